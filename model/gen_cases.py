@@ -1,0 +1,412 @@
+#!/usr/bin/env python3
+"""Write the test cases of tests/cases from the reference model.
+
+Run from anywhere: python3 model/gen_cases.py [OUTPUT_FOLDER]
+"""
+
+import math
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+
+import kpt_model as kpt  # noqa: E402
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+
+BASELINE = 1000
+NOISE_SIGMA = 3.0
+POLE = 0.5
+DECAY = 2000.0
+DRAIN = 8 * kpt.GUARD + 8
+
+# coefficient and initial words shared by every channel
+POLE_SHIFT = 1
+STEP_EXPONENT = 24
+THRESHOLD = 25 * 256
+GAIN = 31130
+INITIAL_NOISE = 9 * 256
+INITIAL_PROCESS = 16
+
+
+def coefficients(gain=GAIN, offset=0, threshold=THRESHOLD):
+    return kpt.coefficient_words(threshold=threshold, gain=gain, offset=offset,
+                                 pole_shift=POLE_SHIFT, step_exponent=STEP_EXPONENT,
+                                 noise_shift=6, process_shift=6,
+                                 noise_min=256, process_min=1)
+
+
+def initial_words(baseline=BASELINE):
+    covariance = {"bb": 1 << 20, "ba": 0, "aa": 1 << 10, "bs": 0, "as": 0, "ss": 1 << 10}
+    return kpt.state_words(baseline << 8, 0, 0, covariance, INITIAL_NOISE,
+                           INITIAL_PROCESS, baseline)
+
+
+def waveform(rng, periods, pulses, baseline=BASELINE):
+    values = []
+    for n in range(periods):
+        level = float(baseline)
+        for start, amplitude in pulses:
+            age = n - start
+            if age > 0:
+                level += amplitude * (1.0 - POLE ** age) * math.exp(-age / DECAY)
+        level += rng.gauss(0.0, NOISE_SIGMA)
+        values.append(max(0, min(16383, int(round(level)))))
+    return values
+
+
+def random_pulses(rng, first, last, mean_gap, lines, pileup=0.15):
+    pulses = []
+    t = first + rng.random() * mean_gap
+    while t < last:
+        amplitude = rng.choice(lines) * (1.0 + rng.gauss(0.0, 0.01))
+        pulses.append((t, amplitude))
+        if rng.random() < pileup:
+            t += 2.0 + rng.random() * 1.5
+        else:
+            t += 4.0 + rng.expovariate(1.0 / mean_gap)
+    return pulses
+
+
+def hex_lines(path, width_bits, values):
+    digits = (width_bits + 3) // 4
+    with open(path, "w") as handle:
+        for value in values:
+            handle.write(format(value, "0{}x".format(digits)) + "\n")
+
+
+class Case:
+    def __init__(self, name, periods, seed):
+        self.name = name
+        self.periods = periods
+        self.rng = random.Random(seed)
+        self.samples = [[[None] * 12 for _ in range(4)] for _ in range(periods)]
+        self.regs = []
+        self.syncs = []
+        self.midregs = []
+        self.reads = []
+        self.flags = 0
+
+    def common_setup(self):
+        for index, word in enumerate(initial_words()):
+            self.broadcast_word(kpt.WORD_INIT + index, word)
+        word0, word1 = coefficients()
+        self.broadcast_word(kpt.WORD_COEF0, word0)
+        self.broadcast_word(kpt.WORD_COEF1, word1)
+
+    def broadcast_word(self, word, value):
+        for half in range(2):
+            self.regs.append((0x5000 + 0x200 + 0x080 + 2 * word + half,
+                              (value >> (32 * half)) & kpt.MASK32))
+
+    def lane_word(self, partition, lane, word, value, target=None):
+        base = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 0x080 + 2 * word
+        for half in range(2):
+            (target if target is not None else self.regs).append(
+                (base + half, (value >> (32 * half)) & kpt.MASK32))
+
+    def enable_all(self):
+        self.regs.append((0x5000, 0xFFF))
+
+    def fill(self, channels, pulses_of, first=0, last=None, baseline_of=None):
+        last = self.periods if last is None else last
+        for channel in channels:
+            partition, local = divmod(channel, 12)
+            baseline = baseline_of(channel) if baseline_of else BASELINE + self.rng.randint(-40, 40)
+            values = waveform(self.rng, self.periods, pulses_of(channel), baseline)
+            for n in range(first, last):
+                self.samples[n][partition][local] = values[n]
+
+    def run(self):
+        chip = kpt.ChipModel()
+        for address, data in self.regs:
+            chip.write_register(address, data)
+        sync_periods = {period for period, phase in self.syncs}
+        midregs = {}
+        for period, address, data in self.midregs:
+            midregs.setdefault(period, []).append((address, data))
+        empty = [[None] * 12 for _ in range(4)]
+        for n in range(self.periods + DRAIN):
+            samples = self.samples[n] if n < self.periods else empty
+            chip.sample_period(samples, clear=n in sync_periods)
+            for address, data in midregs.get(n, []):
+                chip.write_register(address, data)
+        self.chip = chip
+        return chip
+
+    def add_reads(self):
+        chip = self.chip
+        used = set()
+        for event in chip.events:
+            used.add(kpt.record_fields(event)["energy"] >> 8)
+        bins = sorted(used)[:12] + [255]
+        for partition in range(4):
+            self.reads.append((0x0008 + partition, 0))
+        for bin_index in bins:
+            for column in range(2):
+                self.reads.append((0x0800 + 2 * bin_index + column,
+                                   chip.summed_word(bin_index, column)))
+        for partition, lane in ((0, 0), (1, 2), (2, 1), (3, 2)):
+            for bin_index in bins[:6]:
+                for half in range(2):
+                    address = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 0x200 + 2 * bin_index + half
+                    self.reads.append((address, chip.lane_spectrum_word(partition, lane, bin_index, half)))
+
+    def write(self, folder):
+        path = os.path.join(folder, self.name)
+        os.makedirs(path, exist_ok=True)
+        chip = self.chip
+        meta = [self.periods, len(self.regs), len(chip.events), len(self.reads),
+                len(self.syncs), len(self.midregs), kpt.GUARD, self.flags]
+        hex_lines(os.path.join(path, "meta.hex"), 32, meta)
+        hex_lines(os.path.join(path, "regs.hex"), 48,
+                  [(address << 32) | data for address, data in self.regs])
+        sample_words = []
+        for n in range(self.periods):
+            for partition in range(4):
+                for local in range(12):
+                    value = self.samples[n][partition][local]
+                    sample_words.append(0 if value is None else (1 << 14) | value)
+        hex_lines(os.path.join(path, "samples.hex"), 16, sample_words)
+        hex_lines(os.path.join(path, "syncs.hex"), 16,
+                  [(period << 6) | phase for period, phase in self.syncs])
+        hex_lines(os.path.join(path, "midregs.hex"), 64,
+                  [(period << 48) | (address << 32) | data for period, address, data in self.midregs])
+        hex_lines(os.path.join(path, "events.hex"), 64, chip.events)
+        hex_lines(os.path.join(path, "reads.hex"), 48,
+                  [(address << 32) | data for address, data in self.reads])
+
+
+SPECTRUM_LINES = [520, 760, 1180, 1640, 2300]
+
+
+def swap_at_end(case):
+    case.midregs.append((case.periods - 1, 0x0020, 1))
+
+
+def workload():
+    case = Case("workload", 160, 11)
+    case.common_setup()
+    case.enable_all()
+    case.fill(range(48), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES))
+    swap_at_end(case)
+    return case
+
+
+def timesync():
+    case = Case("timesync", 120, 12)
+    case.common_setup()
+    case.enable_all()
+    case.fill(range(48), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 22, SPECTRUM_LINES))
+    case.syncs = [(30, 5), (52, 33), (71, 47), (95, 18)]
+    return case
+
+
+def burst():
+    case = Case("burst", 70, 13)
+    case.common_setup()
+    case.enable_all()
+    case.flags = 1
+
+    def pulses(channel):
+        found = [(30.35, 1650.0)]
+        if channel % 5 == 0:
+            found.append((12.6 + channel % 7, 900.0))
+        if channel % 3 == 1:
+            found.append((44.2 + channel % 4, 2200.0))
+        return found
+
+    case.fill(range(48), pulses)
+    swap_at_end(case)
+    return case
+
+
+def gains():
+    case = Case("gains", 110, 14)
+    case.common_setup()
+    for partition in range(4):
+        for lane in range(3):
+            index = 3 * partition + lane
+            gain = 9000 + 2100 * index
+            offset = -300 + 55 * index
+            word0, word1 = coefficients(gain=gain, offset=offset)
+            case.lane_word(partition, lane, kpt.WORD_COEF0, word0)
+    case.enable_all()
+
+    def pulses(channel):
+        found = random_pulses(case.rng, 6, case.periods - 14, 20, SPECTRUM_LINES)
+        if channel in (44, 45):
+            found.append((60.5, 12500.0))
+        if channel in (1, 2):
+            found.append((70.5, 60.0 + 40 * channel))
+        return found
+
+    case.fill(range(48), pulses)
+    swap_at_end(case)
+    return case
+
+
+def hostwrite():
+    case = Case("hostwrite", 120, 15)
+    case.common_setup()
+    case.enable_all()
+    rewritten = (14, 17, 45)
+    quiet_from, quiet_to = 34, 70
+
+    def pulses(channel):
+        found = random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES)
+        if channel in rewritten:
+            found = [pulse for pulse in found if pulse[0] < quiet_from - 8 or pulse[0] > quiet_to + 2]
+        return found
+
+    case.fill(range(48), pulses)
+    for channel in rewritten:
+        partition, local = divmod(channel, 12)
+        for n in range(quiet_from, quiet_to):
+            case.samples[n][partition][local] = None
+    # disable, rewrite the initial baseline, enable
+    case.midregs.append((40, 0x2000, 0xFFF & ~(1 << 2) & ~(1 << 5)))
+    case.midregs.append((40, 0x4000, 0xFFF & ~(1 << 9)))
+    for channel in rewritten:
+        partition, local = divmod(channel, 12)
+        lane, k = divmod(local, 4)
+        address = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 2 * (16 * k + kpt.WORD_INIT)
+        case.midregs.append((44, address, (BASELINE + 20) << 8))
+    case.midregs.append((52, 0x2000, 0xFFF))
+    case.midregs.append((52, 0x4000, 0xFFF))
+    return case
+
+
+# lane-level cases for the lane core's own testbench
+
+def lane_case(name, periods, seed, setup):
+    rng = random.Random(seed)
+    lane = kpt.LaneModel(0)
+    host = []
+
+    def write(address, value):
+        host.append((address, value))
+        lane.write(address, value)
+
+    enables, samples, extra = setup(rng, write)
+    records = []
+    stamp_base = 0xFFFFFFFC0
+    previous = [0, 0, 0, 0]
+    for n in range(periods):
+        for k in range(4):
+            if previous[k] and not enables[n][k]:
+                lane.flush_channel(k)
+        previous = enables[n]
+        batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], samples[n])
+        for word in batch:
+            records.append((n, word))
+    path = os.path.join(extra["folder"], name)
+    os.makedirs(path, exist_ok=True)
+    hex_lines(os.path.join(path, "meta.hex"), 32,
+              [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32])
+    hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
+    words = []
+    for n in range(periods):
+        for k in range(4):
+            value = samples[n][k]
+            words.append((enables[n][k] << 15) | (0 if value is None else (1 << 14) | value))
+    hex_lines(os.path.join(path, "samples.hex"), 16, words)
+    hex_lines(os.path.join(path, "records.hex"), 80, [(n << 64) | word for n, word in records])
+    hex_lines(os.path.join(path, "memory.hex"), 64, lane.memory)
+    return records
+
+
+def lane_basic(folder):
+    def setup(rng, write):
+        periods = 90
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(BASELINE + 30 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=GAIN - 3000 * k, offset=40 * k)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        plans = [
+            [(10.2, 1500.0), (30.7, 800.0), (33.1, 1200.0), (50.5, 2400.0)],
+            [(12.9, 3000.0), (14.95, 900.0), (17.3, 700.0), (40.0, 5000.0)],
+            [(20.5, 12000.0), (60.25, 400.0)],
+            [(15.05, 1000.0), (25.6, 1000.0), (35.4, 1000.0), (45.8, 1000.0)],
+        ]
+        for k in range(4):
+            values = waveform(rng, periods, plans[k], BASELINE + 30 * k)
+            for n in range(periods - 10):
+                if k == 3 and n % 7 == 3:
+                    continue
+                samples[n][k] = values[n]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        return enables, samples, {"folder": folder}
+
+    return lane_case("lane_basic", 90, 21, setup)
+
+
+def lane_edge(folder):
+    def setup(rng, write):
+        periods = 80
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(300 + 2000 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+        settings = [(32767, -500), (20000, 3000), (5000, -20000), (31130, 0)]
+        for k, (gain, offset) in enumerate(settings):
+            word0, word1 = coefficients(gain=gain, offset=offset, threshold=16 * 256)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        plans = [
+            [(8.5, 15000.0)],
+            [(9.3, 6000.0), (11.4, 6000.0), (40.9, 200.0)],
+            [(12.2, 300.0), (30.5, 9000.0)],
+            [(10.1, 1200.0), (44.7, 1500.0), (46.9, 1500.0)],
+        ]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        for k in range(4):
+            values = waveform(rng, periods, plans[k], 300 + 2000 * k)
+            for n in range(periods - 10):
+                samples[n][k] = values[n]
+        # channel 3 disabled mid-pulse, then enabled again from its initial words
+        for n in range(20, 26):
+            enables[n][3] = 0
+            samples[n][3] = None
+        samples[40][1] = None
+        samples[41][1] = None
+        return enables, samples, {"folder": folder}
+
+    return lane_case("lane_edge", 80, 22, setup)
+
+
+README = """\
+Test cases
+==========
+
+Every file in these folders is generated by ``model/gen_cases.py`` from the
+reference model ``model/kpt_model.py``; none is edited by hand. After a change
+to the model or the generator, regenerate them all with
+``python3 model/gen_cases.py`` from the repository root and commit the result
+together with the change. The folders named ``lane_*`` are read by the lane
+core testbench, the others by the top-level testbench.
+"""
+
+
+def main():
+    folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
+    os.makedirs(folder, exist_ok=True)
+    for build in (workload, timesync, burst, gains, hostwrite):
+        case = build()
+        case.run()
+        case.add_reads()
+        case.write(folder)
+        print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
+    for build in (lane_basic, lane_edge):
+        records = build(folder)
+        print("{:10s} records {:3d}".format(build.__name__, len(records)))
+    with open(os.path.join(folder, "README.rst"), "w") as handle:
+        handle.write(README)
+
+
+if __name__ == "__main__":
+    main()
