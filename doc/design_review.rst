@@ -1,0 +1,172 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the
+requirements and the plan. Each finding below is a case that fails under the
+plan as first written, with the fix now in :doc:`spec` and the run or check
+that covers it. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were
+found in a second reading of the revised plan.
+
+A serious finding breaks a function or a target. A minor one costs margin or
+effort. Every entry in the last column is planned and has not yet been run.
+
+.. list-table:: Findings
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - ``time_sync`` at phase 40 restarts the phase while channel 0 is in its
+       third stage. Slot 0 starts again, the stale state is read, the shared
+       multipliers go to the wrong stages, a write-back lands on the wrong
+       channel, and records that wait for a count value are stranded by the
+       clear.
+     - serious
+     - The phase never moves under traffic. ``time_sync`` clears the count at
+       the next period boundary, and records leave by their age in periods.
+     - Bench run timesync (pulses at several phases in mid-traffic, compared
+       with the model), planned
+   * - DR-2
+     - Forwarding the smallest head is not an exact merge. A lane 0 record two
+       link registers behind a lane 2 record leaves after it, a one-cycle gap
+       in a registered valid/ready loop lets a later head out first, and the
+       36-bit count wraps after about 9.8 hours.
+     - serious
+     - Batches per period closed by a marker sent even when empty. A merge
+       forwards the smallest head only when every input shows a record or its
+       marker, and compares fraction and channel, never the count.
+     - Bench runs burst and workload, with ``event_ready`` stalls, and a
+       timestamp order assertion at ``event_data``, planned. The count wrap
+       is not run, because no register sets the count.
+   * - DR-3
+     - The summed spectrum serves 0.5 increments per cycle, but a batch of 48
+       records arrives in 48 cycles, and two records of one bin read the word
+       before the first write-back, so a count is lost. At G = 1 the mean load
+       is 1.5 accesses per cycle.
+     - serious
+     - G = 2, a 32-entry increment queue, and forwarding between increments
+       of the same bin in flight
+     - Bench run burst (48 records of one bin in one batch, summed spectrum
+       read back and compared with the model), planned
+   * - DR-4
+     - The record held only the raw amplitude, so lanes with different gains
+       put one spectral line into different bins of the summed spectrum.
+     - minor
+     - Gain and offset are applied in the lane before the record is formed.
+       Both spectra bin by ``energy[15:8]``.
+     - Bench run gains (unequal gains, lane and summed spectra read back),
+       planned
+   * - DR-5
+     - A BIST start with traffic running accesses a macro in the cycle next to
+       an ``A_BIST_EN`` change, puts March patterns on ``event_data``, and
+       leaves every word at 0, so ``S`` = 0 gives ``1/0`` in the lanes.
+     - serious
+     - Entry sequence with ready low, the datapath held ahead of the wrapper
+       registers and 2 idle cycles around each ``A_BIST_EN`` change. After
+       the run channels are disabled and buffers and spectra cleared.
+     - Bench run bist_traffic, and an assertion in the bench's macro models
+       on accesses next to an ``A_BIST_EN`` change, planned
+   * - DR-6
+     - Scan shift passes 0s through the reset synchronizer flops, which clear
+       their domain in mid-shift.
+     - serious
+     - A reset multiplexer after every synchronizer and partition reset stage
+       passes the port reset while ``scan_mode`` is high.
+     - Scan shift simulation through every chain with alternating patterns,
+       and crossing entries for the test modes, planned
+   * - DR-7
+     - With each reset synchronized once and clearing both bridge halves, the
+       ctrl half leaves reset on a clk edge. A release in the removal window
+       toggles the request twice, so an access runs twice or is acknowledged
+       with stale data.
+     - serious
+     - Each reset is synchronized into both domains (four synchronizers, each
+       a reset crossing), and the minimum reset length counts the slower
+       synchronizer.
+     - Bench run resets (each reset alone during an access at each cycle of
+       the transfer, minimum length, random start state), planned
+   * - DR-8
+     - Channel state in SRAM is unknown after power-up (X in four-state
+       simulation, ``S`` can be 0), torn by a reset between write-backs, and a
+       host write to a running channel is overwritten by the write-back.
+     - serious
+     - A channel enable cleared by ``rst_n`` and BIST, samples of disabled
+       channels accepted and dropped, disable, write, enable, and a first
+       update that starts from the initial words
+     - Four-state simulation with no unknown control output after reset, and
+       bench runs resets and hostwrite, planned
+   * - DR-9
+     - Fourteen state memory accesses per update are too few. About 13
+       changed 32-bit terms need 7 reads and 7 write-backs, plus at least one
+       coefficient read.
+     - serious
+     - At most 15 accesses per update (60 per period) and at least 4
+       configuration cycles per period, counted from the model's widths
+       before the program table was written
+     - Access-count assertion in the lane core, and bench runs workload and
+       hostwrite (register traffic at full rate), planned
+   * - DR-10
+     - The 7 mm2 limit rested on 17 um2 per cell. A scan flop is 63.5 um2, and
+       about 4,300 flops per partition give about 19 um2 and a die of about
+       7.0 mm2.
+     - serious
+     - Area budgeted from the flop count, halos of 10 um on pin edges and
+       2 um elsewhere, break-even at about 19.9 um2, flop storage moved into
+       SRAM words if the first synthesis needs it
+     - First synthesis cell and flop counts per level, the solved outline,
+       and the die area of the first placed top, planned
+   * - DR-11
+     - Input hold at the fast corner is about 0.4 ns at ``A_DIN`` against
+       about 0.14 ns clock-to-output, which needs delay cells on several
+       hundred pins per partition.
+     - minor
+     - The clock pins of all 27 macros are advanced by about 0.35 ns after
+       the clock tree is built.
+     - Hold at the fast corner in the first clock tree run, and sign-off
+       timing, planned
+   * - DR-12
+     - The outline as first printed met neither utilization target (the top
+       band was at 47%).
+     - minor
+     - The outline is solved for 62% in the partitions, 64% in the band and a
+       2:1 die (band about 260 um tall).
+     - Target check script on the placed levels, planned
+   * - R2-1
+     - With a free-running phase, a front end frame that straddles a period
+       boundary has samples of one instant stamped a whole period apart.
+     - serious
+     - ``time_sync`` also restarts the phase while every channel is disabled
+       and nothing is in flight, and the sample arrival window relative to
+       ``time_sync`` keeps clear of the boundary.
+     - Bench run timesync, and the sample timing of every bench run, planned
+   * - R2-2
+     - Disabling a channel left its open record and its running update
+       undefined, so a record or a write-back could follow the disable.
+     - serious
+     - A disable discards the channel's open and frozen records and detector
+       state and is acknowledged only after its last update has written back.
+       BIST also discards the records in lanes and merges.
+     - Bench runs hostwrite and bist_traffic, planned
+   * - R2-3
+     - A reset of one domain cleared bridge flops that feed the other, still
+       running domain asynchronously, so the other domain could capture a
+       changing value or a half-finished handshake.
+     - serious
+     - Assertion and release are both synchronized where a reset enters the
+       other domain. An access that has started finishes and its reply is
+       discarded before a new one is accepted.
+     - Bench run resets (each reset alone at each cycle of the transfer, and
+       an access in the first cycle after each reset), planned
+   * - R2-4
+     - Lane spectra started from undefined SRAM contents after power-up and
+       from March patterns after BIST.
+     - serious
+     - Each lane clears its spectrum memory in hardware after ``rst_n`` and
+       after BIST (256 writes), and channel enables are held off until it is
+       done, as :doc:`interface` states.
+     - Four-state simulation, and lane spectra read back in bench runs
+       workload, gains and bist_traffic, planned

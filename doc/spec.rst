@@ -1,0 +1,720 @@
+Specification
+=============
+
+elorn-kpt tracks pulse amplitudes on the 48 channels of a CdTe pixel sensor
+front end. Each channel delivers a 14-bit sample every 64 cycles of the
+125 MHz clock (1.953 MS/s). Every sample updates a three-state fixed-point
+Kalman model of the preamplifier step and the CR-RC shaper, a detector finds
+the steps, and the block emits one time-stamped record of calibrated energy per
+pulse together with energy spectra per channel and summed over all channels.
+
+The block is four instances of one hardened partition (``kpt_part``, instances
+``u_part0`` to ``u_part3``) and a top level (``kpt_top``). The process is IHP
+SG13G2 with the PDK's corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
+``fast_1p32V_m40C``. The ports and the register map are specified in
+:doc:`interface`.
+
+Structure
+---------
+
+Partition ``p`` serves global channels ``12p`` to ``12p+11``. Inside it, lane
+``l`` serves the four partition-local channels ``4l`` to ``4l+3``, so global
+channel ``c`` is lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4`` in
+partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
+``kpt_part`` (3, accepted range 1 to 3). Every figure in this document assumes
+3.
+
+.. list-table:: Units
+   :header-rows: 1
+   :widths: 22 10 68
+
+   * - Unit
+     - Count
+     - Function
+   * - Sequencer
+     - 1 per partition
+     - Accepts the partition's sample stream and hands one sample per channel
+       and period to the lanes
+   * - Lane core
+     - 3 per partition
+     - Runs the update program of its four channels, the pulse detector and
+       the calibration, and forms records
+   * - Histogram
+     - 1 per lane
+     - Counts the lane's records per channel and energy bin
+   * - Lane sorter
+     - 1 per lane
+     - Sorts the lane's batch of records and closes it with a marker
+   * - Merge
+     - 1 per partition, 1 at the top
+     - Merges batches in time order (three inputs in a partition, four at the
+       top)
+   * - Time base
+     - 1
+     - Keeps the phase and the period count and handles ``time_sync``
+   * - Register bridge
+     - 1
+     - Carries register accesses from ``ctrl_clk`` into the ``clk`` domain
+   * - Configuration master
+     - 1
+     - Drives the configuration bus to the partitions
+   * - Event buffer
+     - 1
+     - 1024-entry FIFO in front of ``event_data``
+   * - Summed spectrum
+     - 1
+     - Double-buffered spectrum of all merged records
+   * - BIST controller and engines
+     - 1 and 27
+     - March C- on every memory macro
+   * - Raw capture stages
+     - 1
+     - Two register stages on the front end's capture bus
+
+Sample period
+-------------
+
+Time is divided into periods of 64 cycles of ``clk``. The time base at the top
+holds a 6-bit phase, which counts freely from reset, and a 36-bit period count,
+which advances at every period boundary (phase 63 to 0). A period is split into
+four slots of 16 cycles. Slot ``k`` covers phases ``16k`` to ``16k+15`` and
+starts the update of lane-local channel ``k`` in every lane.
+
+Each partition keeps its own phase and its own copy of the period count. The
+top sends a period strobe and a clear strobe through register stages of equal
+depth to all four partitions, so every partition reaches its boundary in the
+same cycle, less than 8 cycles after the top's boundary. The partition's phase
+restarts at 0 in the cycle after it registers the strobe. Nothing in the block
+waits for a particular count value. Records are released by their age in
+periods, so clearing the count never strands a record.
+
+A sample accepted in period ``p`` of its partition is stamped with count ``p``
+and processed in period ``p+1``. Each channel takes at most one sample per
+period. A channel without a sample in a period is skipped in that period and
+its state is left unchanged.
+
+Update program
+--------------
+
+A channel update runs as a fixed program over four stages of 16 cycles:
+prediction, innovation and reciprocal, gain and state update, covariance and
+noise update. Channel ``k`` starts its first stage in slot ``k``, so four
+updates are in flight in every lane, one in each stage. The channel's words are
+read from the state memory at the start of the first stage and written back by
+the end of the fourth, before the same channel's next read 64 cycles later.
+
+The four stages in flight share four two-stage pipelined multipliers with
+registered operand multiplexers and one pipelined reciprocal for the gain
+``1/S`` (a table seed refined by one Newton step). The program table in the RTL
+fixes which stage uses which unit in each cycle. The table, the fixed-point
+formats and the exact access count are given in :doc:`lane`.
+
+An update makes at most 15 accesses of the state memory (reads, write-backs and
+the coefficient read), which is 60 per period. At least 4 cycles of every period
+are left free for configuration accesses, which serve the host's accesses to
+the state memory. An assertion in the lane core checks both numbers in every
+period.
+
+The throughput figure is the number of cycles per update and lane, measured at
+the sample ports as the lanes present (12) times the cycles of the measured
+window divided by the samples accepted in it. Its limit is 16.
+
+Word widths
+-----------
+
+The widths that cross a unit boundary are listed below. The internal widths of
+the update (innovation, gain, reciprocal, covariance scaling) are chosen in the
+reference model and listed in :doc:`lane`.
+
+.. list-table:: Word widths
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Quantity
+     - Bits
+     - Format
+   * - Sample
+     - 14
+     - unsigned
+   * - Stored state, covariance and noise terms
+     - 32
+     - signed, two terms per 64-bit state word
+   * - Energy
+     - 16
+     - unsigned, saturated, overflow flag when clipped
+   * - Arrival fraction
+     - 4
+     - unsigned, 1/16 sample
+   * - Period count
+     - 36
+     - unsigned, wraps after 2\ :sup:`36` periods (about 9.8 hours)
+   * - Timestamp
+     - 40
+     - period count and fraction
+   * - Lane spectrum count
+     - 16
+     - unsigned, saturating
+   * - Summed spectrum count
+     - 32
+     - unsigned, saturating
+
+Detection and release
+---------------------
+
+The detector flags a step when the squared innovation exceeds a programmed
+threshold times the innovation variance ``S``. It interpolates the arrival time
+to 1/16 sample from the rise of two consecutive samples. Each flag opens a
+record and starts a retrigger guard of G = 2 periods. A record leaves the lane
+exactly R = 2G = 4 periods after its step period, so each channel holds at most
+one frozen record in flip-flops besides its open one and releases at most one
+record per period.
+
+A step that arrives while a pulse is still being estimated (pile-up) resets the
+amplitude covariance and restarts the amplitude estimate. The earlier pulse is
+then frozen with the amplitude it had at the new step and leaves with the
+pile-up flag set. The lane applies the channel's gain and offset before the
+record is formed, so the record carries the calibrated energy. The details are
+given in :doc:`lane`.
+
+Records and batches
+-------------------
+
+A record is one 64-bit word.
+
+.. list-table:: Record format
+   :header-rows: 1
+   :widths: 15 20 65
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 63:58
+     - channel
+     - Partition-local channel (0 to 11) inside a partition, global channel
+       ``12p + local`` (0 to 47) from the top merge on
+   * - 57
+     - pileup
+     - The pulse was frozen by a following step
+   * - 56
+     - overflow
+     - The calibrated energy was clipped to 0 or 65535
+   * - 55:40
+     - energy
+     - Calibrated energy
+   * - 39:4
+     - period
+     - Period count of the step period
+   * - 3:0
+     - fraction
+     - Arrival within the step period, in 1/16 sample
+
+The records released in one period form a batch. All records of a batch have
+the same step period, because each leaves exactly R periods after its step. A
+batch is closed by an end marker, which is sent even when the batch is empty.
+Each lane sorter collects its batch (at most four records), sorts it by
+fraction and then channel, and sends the records and the marker on a
+valid/ready stream.
+
+A merge forwards the smallest head of its inputs, ordered by fraction and then
+channel, but only when every input shows either a record or its marker for the
+current batch. Once it has taken the marker of every input it emits its own
+marker. Link latency, one-cycle gaps in a registered valid/ready loop and the
+wrap of the period count can therefore not reorder records. The partition
+merges its three lanes. The top merges the four partitions, replaces the
+channel by the global channel, and passes every record to the event buffer and
+to the summed spectrum.
+
+At ``event_data`` the records therefore appear batch by batch in the order of
+their release period, and within a batch by fraction and then global channel.
+The timestamps are non-decreasing except where the count was cleared by
+``time_sync`` or wrapped.
+
+The peak load is one record per channel every G periods, 48/(64G) = 0.375
+records per cycle, with bursts of up to 48 records in one batch.
+
+Spectra
+-------
+
+Each lane histogram counts the lane's records by channel and energy bin. The
+bin is the top eight bits of the energy (``energy[15:8]``). An increment is a
+read, a saturating add and a write of the channel's 16-bit field (two accesses
+of the spectrum memory). Increments in flight to the same bin are forwarded,
+so no count is lost.
+
+The summed spectrum holds two banks of 256 bins. Every record that leaves the
+top merge increments the active bank, including records that the event buffer
+then drops. A word holds two 32-bit counts: all records, and records without
+the pile-up flag. An increment costs two accesses, which is 0.5 increments per
+cycle. A 32-entry queue absorbs a 48-record batch (the backlog reaches at most
+24 entries), and an increment whose bin matches one still in flight takes the
+pending result. When the queue is full the top merge stalls, so no count is
+lost.
+
+The host swaps the banks and clears the inactive bank through ``SPEC_CTRL``.
+A swap takes effect at the next batch boundary of the top merge. Every record
+is counted in the bank that was active when it left the top merge. The host
+reads only the inactive bank. The outcomes where a command or a read meets an
+increment are given in :ref:`interface-contention`.
+
+Event buffer
+------------
+
+Two 512x64 macros form one 1024-entry FIFO. Consecutive entries alternate
+between the macros (entry ``n`` is in macro ``n mod 2`` at address
+``n div 2``), and register stages absorb the bank conflicts, so one write and
+one read per cycle are sustained. When the buffer is full, an arriving record
+is dropped and counted in ``DROP_COUNT`` of its partition. The output
+registers drive ``event_data`` and ``event_valid`` at the north edge.
+
+Memories
+--------
+
+.. list-table:: Memory macros
+   :header-rows: 1
+   :widths: 14 30 18 8 30
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Count
+     - Contents
+   * - Lane state
+     - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
+     - 784.48 x 64.36
+     - 12
+     - 16 words per channel (channel ``k`` owns words ``16k`` to ``16k+15``),
+       map in :doc:`lane`
+   * - Lane spectrum
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - 12
+     - Word = bin, bits ``16k+15:16k`` = count of lane-local channel ``k``
+   * - Event buffer
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 2
+     - One record per word
+   * - Summed spectrum
+     - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
+     - 784.48 x 191.34
+     - 1
+     - Address = bank x 256 + bin, bits 31:0 all records, bits 63:32 records
+       without pile-up
+
+Every macro sits behind the wrapper ``kpt_sram``. The wrapper registers the
+address, data, bit mask and enables, and captures ``A_DOUT`` in a register at
+the macro's pins with no logic in between. A request in cycle ``t`` returns its
+read data in cycle ``t+3``. The functional pins are driven only by those
+registers. BIST drives the macro's own ``A_BIST_*`` pins and compares the
+wrapper's registered read data, so the functional path carries no test
+multiplexer and the data outputs carry one load. ``A_DLY`` is tied high. The
+macro's write-through (read and write enabled together) is not used.
+
+Read access at the slow corner is 5.15 ns for the 64x64 and the 256x64 and
+6.42 ns for the 512x64. With 5% derate, 0.24 ns uncertainty and the required
+0.4 ns slack, the 512x64 read path keeps about 0.5 ns for wire and setup, so its
+capture registers are placed at the pins. Input hold at the fast corner is
+about 0.4 ns at ``A_DIN`` against about 0.14 ns of clock-to-output from an
+adjacent flop. The clock pins of all 27 macros are therefore advanced by about
+0.35 ns with useful skew after the clock tree is built. Input setup has more
+than 6 ns to spare, input hold is met without delay cells, and the read paths
+gain the same amount. These figures come from the macros' Liberty views, which
+model a typical macro, and are estimates until the routed design is timed.
+
+Clocks
+------
+
+.. list-table:: Clocks
+   :header-rows: 1
+   :widths: 14 14 26 46
+
+   * - Clock
+     - Port
+     - Period
+     - Domain
+   * - clk
+     - ``clk``
+     - 8 ns (func, bist), 40 ns (shift)
+     - All datapath logic at both levels, the clk half of the register bridge
+   * - ctrl_clk
+     - ``ctrl_clk``
+     - 40 ns, asynchronous to clk
+     - The ctrl half of the register bridge, ``ID`` and ``SCRATCH``
+
+While ``scan_mode`` is high, a clock multiplexer (``kpt_clock_mux``) clocks the
+ctrl_clk domain from ``clk``, so shift uses one clock and the chains need no
+lockup latches. Clock gates are the PDK's ``sg13g2_slgcp_1`` behind the wrapper
+``kpt_clock_gate``, with the test enable tied to ``scan_en``.
+
+The domains meet only in the register bridge and in the reset synchronizers.
+The bridge carries a request level from the ctrl half into clk and an
+acknowledge level back, each through a two-flop synchronizer (``kpt_sync``).
+The address, data and read data are held stable by their sender from before the
+level changes until the other side has acknowledged it, so they cross without
+synchronizers.
+
+Resets
+------
+
+``rst_n`` belongs to the clk domain and ``ctrl_rst_n`` to the ctrl_clk domain.
+Each asserts asynchronously in its own domain and is released there through a
+two-flop synchronizer. Each is also brought into the other domain through a
+two-flop synchronizer that synchronizes both its assertion and its release, and
+acts synchronously there. A reset of one domain therefore never clears a flop
+of the other domain asynchronously. There are four synchronizers
+(``kpt_reset_sync``) at the top. The synchronized clk reset reaches the four
+partitions through register stages of equal depth, and each partition adds its
+own last stage, so all partitions leave reset in the same cycle.
+
+.. list-table:: Effect of each reset alone
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Reset
+     - Cleared
+     - Kept
+   * - ``rst_n``
+     - Every clk-domain flop with a reset (partitions, time base, merges,
+       event buffer pointers, summed spectrum control, configuration master,
+       BIST controller and results, clk half of the bridge). The ctrl half of
+       the bridge returns to idle through its synchronizer.
+     - ``ID``, ``SCRATCH``, the raw capture stages, memory contents (which
+       are then cleared or ignored, below)
+   * - ``ctrl_rst_n``
+     - ``SCRATCH`` and the ctrl half of the bridge. The clk half finishes an
+       access it has started, discards its reply and returns to idle.
+     - Every clk-domain unit. Channels keep running and records keep leaving.
+
+After ``rst_n`` every channel is disabled, the phase and the count restart at
+0, the event buffer is empty, each lane clears its spectrum memory and the top
+clears both banks of the summed spectrum (see `Clearing`_). The state memory is
+not cleared. No update reads it before the host has written the channel's
+words and enabled the channel. A ``time_sync`` with every channel disabled
+must follow the reset to align the period with the front end again.
+
+While a domain is in reset, no port that leads into it accepts a transfer:
+``sample*_ready`` and ``event_valid`` are low during ``rst_n``, and
+``reg_ack`` is withheld during ``ctrl_rst_n`` and, for registers of the clk
+domain, during ``rst_n``. The register outcomes are listed in
+:ref:`interface-resets`.
+
+While ``scan_mode`` is high, a reset multiplexer (``kpt_reset_mux``) behind
+every synchronizer and behind each partition's last stage passes the port
+reset instead of the synchronized one. Shifting a 0 through those flops
+therefore never clears a domain.
+
+.. _spec-reset-length:
+
+Minimum reset length
+~~~~~~~~~~~~~~~~~~~~
+
+Both clocks must run while either reset is asserted. The length of a reset is
+set by the slowest synchronizer it must pass, which samples it as data.
+
+A synchronizer sees a reset only if at least one of its clock edges falls
+inside the reset with setup and hold met. Whatever the phase between the reset
+and the clock, this needs a reset longer than one period of that clock plus
+the flop's setup and hold time. Two periods guarantee it with margin.
+
+``rst_n`` must reach the ctrl half of the bridge through a synchronizer on
+ctrl_clk, which gives 2 x 40 ns. In its own domain the assertion is
+asynchronous. It clears every pipeline stage, the configuration handshake to
+the partitions and the period strobes at once, so the clk domain adds nothing.
+
+``ctrl_rst_n`` must reach the clk half of the bridge through a synchronizer on
+clk, which needs more than 8 ns plus setup and hold. In its own domain the
+assertion is asynchronous. The same 80 ns is required, so that one rule holds
+for both resets and for both together.
+
+.. list-table:: Minimum reset lengths
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Reset
+     - Minimum
+     - Binding path
+   * - ``rst_n``
+     - 80 ns (10 clk cycles, 2 ctrl_clk cycles)
+     - Synchronizer into the ctrl_clk domain
+   * - ``ctrl_rst_n``
+     - 80 ns (2 ctrl_clk cycles)
+     - Synchronizer into the clk domain, rounded up to the ``rst_n`` rule
+   * - Both together
+     - 80 ns each, in any overlap
+     - As above
+
+After release the ctrl_clk domain leaves reset within 3 ctrl_clk cycles and the
+clk domain within the synchronizer and the partition reset stages. Register
+accesses are acknowledged from then on, except where :doc:`interface` defines a
+wait (for example the clears after reset).
+
+Time base and time_sync
+-----------------------
+
+``time_sync`` is registered at the west edge and reaches the time base one
+cycle later. Let E be the clock edge at which ``time_sync`` is sampled high at
+the port.
+
+If every partition reports that it is idle (no channel enabled, no update in
+flight, no record waiting) and the top merge holds no record, the phase
+restarts: the cycle that begins at edge E+3 has phase 0 and count 0. Otherwise
+the phase is left alone, and the first period boundary at or after edge E+3
+loads count 0 instead of incrementing. The period that begins there is period
+0. In both cases the partitions receive the clear with their next period
+strobe, so their copies of the count clear at the same boundary.
+
+In normal operation the front end gives one ``time_sync`` after reset, while
+every channel is disabled, at the start of its frame. This aligns the periods
+with the front end. Later pulses only clear the count and should arrive at the
+same place in the frame, so that edge E+3 is a period boundary.
+
+.. _spec-sample-window:
+
+Sample arrival window
+~~~~~~~~~~~~~~~~~~~~~
+
+A sample belongs to the period in which the sequencer accepts it. The
+partition's boundary lags the top's by less than 8 cycles, so a sample must be
+transferred in a cycle whose top phase is 8 to 40. It is then accepted and
+stamped in the same period by every partition. Counted from the ``time_sync``
+that restarted the phase, the samples of period ``n`` must be transferred in
+the cycles that begin at edges ``E+11+64n`` to ``E+43+64n``.
+
+The window is 33 cycles wide, which holds the 12 samples of a partition at one
+per cycle with 21 cycles for ``sample*_ready`` low. It ends 23 cycles before
+the top's next boundary, which covers the partition's input register and
+strobe latency. A front end frame that stays inside the window can therefore
+never straddle a period boundary and have samples of one instant stamped a
+period apart.
+
+Channel enable and disable
+--------------------------
+
+Every channel has an enable bit in its partition's ``CHAN_ENABLE`` register.
+The bits are cleared by ``rst_n`` and at the end of BIST. The host enables a
+channel after it has written the channel's coefficient words and initial
+words. The first update after an enable takes its state, covariance and noise
+terms from the initial words instead of the state words.
+
+A sample is processed only if its channel is enabled both in the period in
+which the sample is accepted and in the period in which it is processed.
+Samples of a disabled channel are accepted and dropped, so the front end never
+stalls on them.
+
+Enabling takes effect at the first period boundary after the write is
+acknowledged. Disabling stops the channel at the next period boundary after the
+write reaches the partition. The write is acknowledged once the channel's last
+update has written back, and its open and frozen records and its detector
+state are discarded. Records that the lane released before that boundary still
+leave through the merges and are counted in the spectra. A disabled channel
+therefore never leaves a half-written state, and a record of it never appears
+after the acknowledgement unless it had already been released.
+
+A running channel is changed by three writes: disable, write its words,
+enable. The outcome of a write to a running channel's words is given in
+:ref:`interface-contention`.
+
+Clearing
+--------
+
+The lanes' spectrum memories and the summed spectrum are cleared by hardware
+after ``rst_n`` and after every BIST run, because their contents are undefined
+after power-up and hold March patterns after BIST. Each lane writes 0 to its
+256 words, and the top writes 0 to all 512 words of the summed spectrum, bank
+0 becoming active. Until its clear is done, a partition holds back the
+acknowledgement of every ``CHAN_ENABLE`` write, so no channel can start before
+its spectrum is zero. ``STATUS`` shows the clears in progress.
+
+The state memory is not cleared, because a channel reads it only after the
+host has written it. The event buffer is emptied by clearing its pointers.
+
+Modes
+-----
+
+.. list-table:: Modes
+   :header-rows: 1
+   :widths: 12 14 12 22 40
+
+   * - Mode
+     - ``scan_mode``
+     - ``scan_en``
+     - ``clk``
+     - Notes
+   * - func
+     - 0
+     - 0
+     - 8 ns
+     - Normal operation, ctrl_clk at 40 ns
+   * - shift
+     - 1
+     - 1
+     - 40 ns
+     - ctrl_clk domain clocked from ``clk``, port resets bypass the
+       synchronizers
+   * - bist
+     - 0
+     - 0
+     - 8 ns
+     - Entered and left through ``BIST_CTRL``, memories driven from their
+       BIST pins
+
+Scan capture uses ``scan_en`` low with ``scan_mode`` high. The functional
+state after scan is undefined, and ``rst_n`` must be applied before functional
+operation resumes.
+
+.. _spec-bist:
+
+BIST sequence
+~~~~~~~~~~~~~
+
+The macros forbid any access in the cycle before and in the cycle after a
+change of ``A_BIST_EN``. A run is therefore entered and left as follows.
+
+#. The host writes 1 to ``BIST_CTRL``. ``STATUS`` shows BIST busy.
+#. The controller raises the hold to the partitions and to its own units.
+   ``sample*_ready`` and ``event_valid`` go low. Lane programs, merges, the
+   event buffer and the summed spectrum stop by gating ahead of the wrapper
+   registers, so no functional access reaches a macro.
+#. After at least 2 idle cycles the controller starts the 27 engines. Each
+   engine waits 2 more cycles, raises ``A_BIST_EN`` and runs March C-
+   (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one operation
+   per cycle. It keeps pass or fail and the first failing address.
+#. Each engine lowers ``A_BIST_EN``, waits 2 cycles and reports done. When all
+   27 are done, the controller stops them, waits at least 2 more cycles and
+   releases the hold.
+#. A flush then discards every record in the lanes, sorters and merges and all
+   detector state, disables every channel, empties the event buffer and clears
+   the summed spectrum control. The hardware clears of `Clearing`_ follow.
+#. The controller collects the results. ``STATUS`` shows BIST done, and
+   ``BIST_CYCLES`` holds the cycles from the start to done.
+
+All macros run in parallel, so the run length is set by the 512x64: 10
+operations per word, 5,120 operations, plus entry, exit, the clears and the
+collection of results. The limit is 20,000 cycles. Memory contents are lost.
+The period count and phase keep running through BIST.
+
+Floorplan
+---------
+
+The die is a 2:1 rectangle, long east-west, between the front end to the south
+and the readout block to the north. The four partitions stand side by side
+along the south, ``u_part0`` at the west, separated by plain channels of at
+most 30 um. The top band runs along the north over the full width. Samples
+enter each partition from below, records and configuration leave it at its
+north edge into the band, and events leave the band to the north. The register
+port and the scan pins are at the east end of the band and ``time_sync`` at
+its west end.
+
+Inside a partition each lane is a horizontal band. Its 64x64 is at the bottom
+(mirrored, pins up), its logic in the middle and its 256x64 at the top (pins
+down), so both macros face the lane's logic and adjacent lanes meet back to
+back. Macros are flush with the west edge. Halos are 10 um on the pin edge and
+2 um elsewhere, and back-to-back macros of adjacent lanes stand 2 um apart. The
+sequencer is in a strip along the south edge. The partition merge,
+configuration and BIST interface are in a strip along the north edge. A
+vertical corridor of about 60 um on the east side, beside all six macros,
+carries the sample bus, the record stream, the configuration bus, BIST and
+scan between the strips and the lanes (about 130 wires on Metal2 and Metal4).
+
+In the top band the three 512x64 are placed along the north edge with their
+pins facing south. The event buffer pair is west of the die's centre line and
+the summed spectrum east of it, which leaves the centre free for ``raw_out``
+and ``event_*``. The raw capture bus enters at the south in the channel
+between ``u_part1`` and ``u_part2``. Its first stage is placed at the band's
+south side above that channel and its second at the north edge, so
+``raw_out`` leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters
+each partition at its north edge from the band and never uses the channels.
+
+The sizes are derived from the cell counts. With ``A`` the average cell area,
+the partition needs ``28,000 A / 0.62`` of rows plus its six macros with halos,
+and its width cannot fall below about 850 um (the 784.48 um macro, a 2 um halo
+and the 60 um corridor). The top band needs ``16,000 A / 0.64`` plus its three
+macros with halos. The die adds three channels of 30 um and edge strips of
+20 um, and its width is twice its height.
+
+.. list-table:: Outline at an average cell area of 19 um2
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Item
+     - Size
+   * - Partition standard cells at 62%
+     - 0.86 mm2
+   * - Partition macros with halos (3 x 60,200 + 3 x 103,100 um2)
+     - 0.49 mm2
+   * - Partition
+     - 1.35 mm2, 882 x 1528 um
+   * - Top standard cells at 64%
+     - 0.48 mm2
+   * - Top macros with halos (3 x 160,300 um2)
+     - 0.48 mm2
+   * - Channels (3 x 30 um) and edge strips (20 um)
+     - 0.35 mm2
+   * - Die
+     - 6.69 mm2, 3658 x 1829 um
+   * - Top band height
+     - about 260 um, leaving about 57 um of rows under the 512x64
+
+The die reaches the 7 mm2 limit at an average of about 19.9 um2. The outline
+as built, solved from the first synthesis, is described in :doc:`floorplan`.
+
+Clock distribution
+~~~~~~~~~~~~~~~~~~
+
+``clk`` enters at the south edge beside ``raw_in``. Each partition has its own
+clock tree behind its clock pin at its north edge. The top's tree drives the
+four partition clock pins and the band's flops, balanced against the insertion
+delay of the partition's abstract. ``ctrl_clk`` enters at the east end of the
+band and drives only the ctrl half of the bridge. Every port between a
+partition and the band is registered on both sides, so the partition budgets
+are register-to-register paths with one wire across the boundary. The sample
+ports pass from the die edge to the partition through port buffers alone.
+
+Power
+~~~~~
+
+Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
+TopMetal1, with Metal5 straps across every macro's Metal4 supply pins. The top
+routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only, joined
+to the partitions' TopMetal1 supply pins. The 3% static IR drop is shared as
+1.5% in the partition and 1.5% at the top, because the drops of the two levels
+add.
+
+Area
+----
+
+Area is budgeted from the flop count. A scan flop is about 63.5 um2 (every IHP
+flop has a reset pin) and a combinational cell about 11 um2 (no adder cell
+exists, so multipliers map to XOR and AND-OR cells). With about 4,300 flops in
+28,000 partition cells the average is about 19 um2. Utilization is the
+standard-cell area (buffers, clock tree and scan included, fill, taps and decap
+excluded) over the core area outside macros and their halos.
+
+.. list-table:: Area estimate and first synthesis
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Item
+     - Estimate
+     - First synthesis
+   * - Partition cells
+     - 28,000
+     - not yet measured
+   * - Partition flops
+     - 4,300
+     - not yet measured
+   * - Partition average cell area
+     - 19 um2
+     - not yet measured
+   * - Top cells
+     - 16,000
+     - not yet measured
+   * - Top average cell area
+     - 19 um2
+     - not yet measured
+   * - Die
+     - 6.69 mm2
+     - not yet measured
+
+If the first synthesis gives an average above about 19.9 um2, flop storage
+(frozen records, sorters) moves into SRAM words before ``LANES`` is reduced.
