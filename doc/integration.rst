@@ -1,0 +1,216 @@
+Integration
+===========
+
+elorn-kpt is handed to chip integration as one hardened block, ``kpt_top``,
+which contains four instances of the hardened partition ``kpt_part``. The
+block sits between the analog front end to the south and the readout block to
+the north. This chapter lists what is handed over and what the chip must
+provide. The ports and registers are specified in :doc:`interface`.
+
+Views
+-----
+
+The views below are built by the repository's Makefile from a clean checkout.
+They are generated files and are not committed.
+
+.. list-table:: Views handed over
+   :header-rows: 1
+   :widths: 22 14 64
+
+   * - View
+     - Levels
+     - Contents
+   * - GDS
+     - both
+     - Layout of the partition and of the top with the partitions merged
+   * - LEF
+     - both
+     - Abstract with pins, obstructions and supply pins
+   * - Liberty
+     - both
+     - Timing model at the slow, typical and fast corners
+   * - Netlist
+     - both
+     - Verilog netlist after routing, with scan and clock tree
+   * - SPEF
+     - both
+     - Extracted parasitics of the routed design
+   * - SDC
+     - both
+     - Constraints of the modes func, shift and bist
+   * - Scan chain list
+     - both
+     - Chains with their ports and flops in shift order
+   * - BIST register map
+     - top
+     - This chapter, section BIST
+
+The design is not yet signed off. The results against the targets are kept in
+the repository's README and in the run records, and any view handed over
+before sign-off carries the figures of the run it came from.
+
+Clocks and resets
+-----------------
+
+.. list-table:: Clocks to be provided
+   :header-rows: 1
+   :widths: 14 18 22 46
+
+   * - Clock
+     - Pin
+     - Frequency
+     - Notes
+   * - ``clk``
+     - south, beside ``raw_in``
+     - 125 MHz, 25 MHz in shift
+     - Uncertainty 0.24 ns setup and 0.05 ns hold, same clock as the front
+       end's sample and capture buses and the readout's event bus
+   * - ``ctrl_clk``
+     - east
+     - 25 MHz
+     - Asynchronous to ``clk``. Not used in shift, where the ctrl_clk domain
+       runs from ``clk``.
+
+Both clocks must run while either reset is asserted. Each reset must last at
+least the length given in :ref:`spec-reset-length`. After ``rst_n`` the chip
+must give one ``time_sync`` with every channel disabled before channels are
+enabled, so that the periods follow the front end's frame.
+
+Port budgets
+------------
+
+The budgets at the top's ports are listed with the ports in
+:doc:`interface`. They are external delays relative to ``clk`` or
+``ctrl_clk`` at the port, with a minimum of 0 ns.
+
+Every port between a partition and the top band is registered on both sides,
+so each budget inside the block is one wire from a flop to a flop. The
+partition's sample ports pass from the die edge to the partition through port
+buffers alone, so the partition's sample budget is the top's 3.2 ns plus that
+wire. The budgets and their derivation are given in the constraints' README.
+
+.. list-table:: Partition port budgets
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Ports
+     - Budget
+     - Clock and mode
+   * - ``sample_data``, ``sample_valid`` in, ``sample_ready`` out
+     - 3.5 ns
+     - clk, func and bist
+   * - ``record_*``, ``cfg_*``, ``bist_*``, ``period_*``, ``rst_n``
+     - 4.0 ns
+     - clk, func and bist
+   * - ``scan_in``, ``scan_out``, ``scan_en``, ``scan_mode``
+     - 20 ns
+     - clk, shift
+
+The budgets are to be shown in flat timing with extracted parasitics across
+both levels. This has not yet been run.
+
+Raw capture bus
+---------------
+
+``raw_in`` enters at the south edge in the channel between ``u_part1`` and
+``u_part2`` and ``raw_out`` leaves at the north edge above it, 2 cycles later.
+The two register stages belong to the front end's owner and are placed by this
+block, the first at the band's south side and the second at the north edge.
+They have no reset.
+
+Power
+-----
+
+The block's supply pins are on TopMetal2, which carries power alone. The
+static IR drop inside the block is at most 3% of each rail, shared as 1.5% in
+the partition and 1.5% at the top. Drops outside the block come on top of this
+and belong to the chip's budget.
+
+Scan
+----
+
+The block has 16 scan chains, shifted at 25 MHz on ``clk`` with ``scan_mode``
+and ``scan_en`` high. Capture uses ``scan_en`` low with ``scan_mode`` high.
+While ``scan_mode`` is high, the resets come straight from the ports, so the
+chip must hold ``rst_n`` and ``ctrl_rst_n`` high during shift.
+
+.. list-table:: Scan chains
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Ports
+     - Chains
+     - Level
+   * - ``scan_in[3p+2:3p]``, ``scan_out[3p+2:3p]``
+     - 3 per partition
+     - ``u_part0`` to ``u_part3`` (``p`` = 0 to 3)
+   * - ``scan_in[15:12]``, ``scan_out[15:12]``
+     - 4
+     - Top
+
+Chain lengths lie within 10% of each other at each level. The chains are
+stitched by location after placement, and the flow writes the chain list of
+each level with the build. The lengths are not yet measured.
+
+BIST
+----
+
+One controller at the top runs March C- on all 27 memory macros in parallel.
+The test program is:
+
+#. Write 1 to ``BIST_CTRL`` (``0x0030``).
+#. Read ``STATUS`` (``0x0002``) until bit 0 (busy) is 0 and bit 1 (done) is 1.
+#. Read bit 2 of ``STATUS`` for the overall result and ``BIST_CYCLES``
+   (``0x0031``) for the duration.
+#. Read the 27 ``BIST_RESULT`` registers below for pass or fail and the first
+   failing address of each macro.
+
+A full run must take at most 20,000 cycles of ``clk``. The run discards all
+traffic and memory contents, disables every channel and clears the spectra
+(see :ref:`spec-bist`), so the host configures the channels again afterwards.
+The field format is given in :doc:`interface`.
+
+.. list-table:: BIST result addresses
+   :header-rows: 1
+   :widths: 16 14 14 14 14 14 14
+
+   * - Level
+     - Lane 0 state
+     - Lane 0 spectrum
+     - Lane 1 state
+     - Lane 1 spectrum
+     - Lane 2 state
+     - Lane 2 spectrum
+   * - ``u_part0``
+     - ``0x1008``
+     - ``0x1009``
+     - ``0x100A``
+     - ``0x100B``
+     - ``0x100C``
+     - ``0x100D``
+   * - ``u_part1``
+     - ``0x2008``
+     - ``0x2009``
+     - ``0x200A``
+     - ``0x200B``
+     - ``0x200C``
+     - ``0x200D``
+   * - ``u_part2``
+     - ``0x3008``
+     - ``0x3009``
+     - ``0x300A``
+     - ``0x300B``
+     - ``0x300C``
+     - ``0x300D``
+   * - ``u_part3``
+     - ``0x4008``
+     - ``0x4009``
+     - ``0x400A``
+     - ``0x400B``
+     - ``0x400C``
+     - ``0x400D``
+
+The top's three macros report at ``0x0040`` (event buffer macro 0),
+``0x0041`` (event buffer macro 1) and ``0x0042`` (summed spectrum). Lane state
+memories are 64x64, lane spectrum memories 256x64 and the top's macros
+512x64.
