@@ -198,11 +198,6 @@ The samples of one period must be transferred inside the window given in
    * - BIST running (from the start to the release of the hold)
      - Ready low, and samples accepted but not yet processed are discarded
 
-``sample*_ready`` is registered, so it can be high in a cycle in which the
-sequencer would not take a second sample of the offered channel. Such a sample
-is then held back by ready going low in the next cycle without being
-transferred.
-
 Events
 ------
 
@@ -275,7 +270,7 @@ listed reads 0, ignores writes and is acknowledged.
    * - ``0x1000 (p+1)`` + ``a``
      - Window of partition ``p`` (0 to 3), ``a`` is 12 bits
    * - ``0x5000`` + ``a``
-     - All-partitions window, written into every partition
+     - All-partitions window, written into every partition, reads 0
 
 Access types: RO is read only (writes ignored), RW is read and write, WO is
 write only (reads return 0).
@@ -456,7 +451,7 @@ Partition window
 Address ``0x1000 (p+1) + a`` reaches offset ``a`` of partition ``p``.
 Address ``0x5000 + a`` writes offset ``a`` of all four partitions and is
 acknowledged once every partition has acknowledged. A read at ``0x5000 + a``
-returns the bitwise OR of the four partitions' values.
+returns 0.
 
 .. list-table:: Partition window
    :header-rows: 1
