@@ -358,13 +358,21 @@ Resets
 
 ``rst_n`` belongs to the clk domain and ``ctrl_rst_n`` to the ctrl_clk domain.
 Each asserts asynchronously in its own domain and is released there through a
-two-flop synchronizer. Each is also brought into the other domain through a
-two-flop synchronizer that synchronizes both its assertion and its release, and
-acts synchronously there. A reset of one domain therefore never clears a flop
-of the other domain asynchronously. There are four synchronizers
-(``kpt_reset_sync``) at the top. The synchronized clk reset reaches the four
-partitions through register stages of equal depth, and each partition adds its
-own last stage, so all partitions leave reset in the same cycle.
+two-flop synchronizer (``kpt_reset_sync``). The synchronized clk reset reaches
+the four partitions through one register stage at the top and the partition's
+own last stage, equal for all four, so all partitions leave reset in the same
+cycle.
+
+Each domain also presents a ready signal, which drops as soon as its reset
+asserts and rises once the domain has left reset. In the clk domain it rises
+four cycles after the synchronized reset, when the partitions are out of reset
+too. Each ready signal is brought into the other domain through a two-flop
+synchronizer (``kpt_sync``), so both the assertion and the release of a reset
+are synchronized where they enter the other domain, and act synchronously
+there. A reset of one domain therefore never clears a flop of the other domain
+asynchronously. The bridge half in the other domain abandons or finishes its
+side of an access when the ready signal drops, as described in
+:ref:`interface-resets`.
 
 .. list-table:: Effect of each reset alone
    :header-rows: 1
@@ -408,23 +416,30 @@ therefore never clears a domain.
 Minimum reset length
 ~~~~~~~~~~~~~~~~~~~~
 
-Both clocks must run while either reset is asserted. The length of a reset is
-set by the slowest synchronizer it must pass, which samples it as data.
+Both clocks must run while either reset is asserted. A reset must last long
+enough for the other domain's synchronizer to see the ready signal low,
+because a half that misses the reset keeps waiting for a reply that the
+cleared half will never send.
 
-A synchronizer sees a reset only if at least one of its clock edges falls
-inside the reset with setup and hold met. Whatever the phase between the reset
-and the clock, this needs a reset longer than one period of that clock plus
-the flop's setup and hold time. Two periods guarantee it with margin.
+A synchronizer sees a low level only if at least one of its clock edges falls
+inside it with setup and hold met. Whatever the phase between the two clocks,
+this needs a low time longer than one period of the sampling clock plus the
+flop's setup and hold time.
 
-``rst_n`` must reach the ctrl half of the bridge through a synchronizer on
-ctrl_clk, which gives 2 x 40 ns. In its own domain the assertion is
-asynchronous. It clears every pipeline stage, the configuration handshake to
-the partitions and the period strobes at once, so the clk domain adds nothing.
+``rst_n`` is seen by the ctrl half through a synchronizer on ctrl_clk, so the
+clk domain's ready signal must stay low for more than 40 ns. It stays low for
+the length of ``rst_n`` plus 5 to 6 clk cycles (two synchronizer flops and
+four ready stages). A ``rst_n`` of 80 ns keeps it low for at least 120 ns,
+which holds three ctrl_clk edges, so at least two of them are clean. Inside
+the clk domain the assertion is asynchronous everywhere, including the
+partitions, and clears every pipeline, the configuration handshake and the
+period strobes at once.
 
-``ctrl_rst_n`` must reach the clk half of the bridge through a synchronizer on
-clk, which needs more than 8 ns plus setup and hold. In its own domain the
-assertion is asynchronous. The same 80 ns is required, so that one rule holds
-for both resets and for both together.
+``ctrl_rst_n`` is seen by the clk half through a synchronizer on clk. The
+ctrl_clk domain's ready signal stays low for the length of ``ctrl_rst_n`` plus
+2 to 3 ctrl_clk cycles, far more than the 8 ns that synchronizer needs. Inside
+its own domain the assertion is asynchronous. The same 80 ns is required so
+that one rule holds for both resets and for both together.
 
 .. list-table:: Minimum reset lengths
    :header-rows: 1
@@ -443,10 +458,14 @@ for both resets and for both together.
      - 80 ns each, in any overlap
      - As above
 
-After release the ctrl_clk domain leaves reset within 3 ctrl_clk cycles and the
-clk domain within the synchronizer and the partition reset stages. Register
-accesses are acknowledged from then on, except where :doc:`interface` defines a
-wait (for example the clears after reset).
+After ``ctrl_rst_n`` is released, the ctrl_clk domain leaves reset at the
+second ctrl_clk edge, and the clk half accepts a new access about one
+ctrl_clk cycle and two clk cycles later. After ``rst_n`` is released, the clk
+domain leaves reset at the second clk edge and the partitions after their
+reset stages, within the four ready stages. The ctrl half sees the clk domain
+ready two ctrl_clk edges after the ready stages have filled. Register accesses are acknowledged from then
+on, except where :doc:`interface` defines a wait, for example for the clears
+after reset.
 
 Time base and time_sync
 -----------------------
