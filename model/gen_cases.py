@@ -43,14 +43,14 @@ def initial_words(baseline=BASELINE):
                            INITIAL_PROCESS, baseline)
 
 
-def waveform(rng, periods, pulses, baseline=BASELINE):
+def waveform(rng, periods, pulses, baseline=BASELINE, decay=DECAY):
     values = []
     for n in range(periods):
         level = float(baseline)
         for start, amplitude in pulses:
             age = n - start
             if age > 0:
-                level += amplitude * (1.0 - POLE ** age) * math.exp(-age / DECAY)
+                level += amplitude * (1.0 - POLE ** age) * math.exp(-age / decay)
         level += rng.gauss(0.0, NOISE_SIGMA)
         values.append(max(0, min(16383, int(round(level)))))
     return values
@@ -379,6 +379,34 @@ def lane_edge(folder):
     return lane_case("lane_edge", 80, 22, setup)
 
 
+def lane_random(folder):
+    def setup(rng, write):
+        periods = 400
+        samples = [[None] * 4 for _ in range(periods)]
+        baselines = [rng.randint(200, 3000) for _ in range(4)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(baselines[k])):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=rng.randint(4000, 32767), offset=rng.randint(-2000, 2000),
+                                        threshold=rng.randint(9, 40) * 256)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        for k in range(4):
+            pulses = random_pulses(rng, 5, periods - 20, 12, [80, 200, 500, 1000, 2500], pileup=0.4)
+            values = waveform(rng, periods, pulses, baselines[k], decay=100.0)
+            for n in range(periods - 10):
+                if rng.random() < 0.9:
+                    samples[n][k] = values[n]
+            start = rng.randint(60, 300)
+            for n in range(start, start + rng.randint(1, 6)):
+                enables[n][k] = 0
+                samples[n][k] = None
+        return enables, samples, {"folder": folder}
+
+    return lane_case("lane_random", 400, 23, setup)
+
+
 README = """\
 Test cases
 ==========
@@ -401,7 +429,7 @@ def main():
         case.add_reads()
         case.write(folder)
         print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
-    for build in (lane_basic, lane_edge):
+    for build in (lane_basic, lane_edge, lane_random):
         records = build(folder)
         print("{:10s} records {:3d}".format(build.__name__, len(records)))
     with open(os.path.join(folder, "README.rst"), "w") as handle:
