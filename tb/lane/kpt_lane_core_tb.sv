@@ -1,0 +1,222 @@
+module kpt_lane_core_tb;
+
+  logic              clk;
+  logic              rst_n;
+  logic [5:0]        phase;
+  logic              period_start;
+  logic [35:0]       stamp_period;
+  logic [3:0]        sample_valid;
+  logic [3:0][13:0]  sample_value;
+  logic [3:0]        chan_enable;
+  logic              hold;
+  logic              flush;
+  logic [3:0]        chan_flush;
+  logic [3:0]        chan_busy;
+  logic              mem_req;
+  logic              mem_write;
+  logic [5:0]        mem_addr;
+  logic [63:0]       mem_wdata;
+  logic [63:0]       mem_wmask;
+  logic [63:0]       mem_rdata;
+  logic              host_req;
+  logic              host_write;
+  logic [5:0]        host_addr;
+  logic [63:0]       host_wdata;
+  logic [63:0]       host_wmask;
+  logic              host_ack;
+  logic [63:0]       host_rdata;
+  logic              rec_valid;
+  logic [63:0]       rec_data;
+  logic              rec_end;
+
+  kpt_lane_core #(.LANE(0)) dut (.*);
+
+  kpt_lane_tb_sram u_sram (
+    .clk   (clk),
+    .req   (mem_req),
+    .write (mem_write),
+    .addr  (mem_addr),
+    .wdata (mem_wdata),
+    .wmask (mem_wmask),
+    .rdata (mem_rdata)
+  );
+
+  string        case_name;
+  string        folder;
+  logic [31:0]  meta [8];
+  logic [71:0]  host_words [64];
+  logic [15:0]  samples [4096];
+  logic [79:0]  records [1024];
+  logic [63:0]  memory [64];
+  int           periods;
+  int           host_count;
+  int           record_count;
+  int           seen;
+  int           errors;
+  int           period_index;
+  int           first_period;
+  int           batches;
+  logic [35:0]  stamp_base;
+
+  initial begin
+    clk = 1'b0;
+    forever #4 clk = ~clk;
+  end
+
+  // watchdog
+  initial begin
+    repeat (100000) @(posedge clk);
+    $error("watchdog expired");
+    $finish;
+  end
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= '0;
+      period_index <= 0;
+    end else begin
+      phase <= phase + 6'd1;
+      if (phase == 6'd63) begin
+        period_index <= period_index + 1;
+      end
+    end
+  end
+
+  assign period_start = phase == 6'd0;
+
+  // record checker
+  always @(posedge clk) begin
+    if (rst_n && rec_end) begin
+      batches <= batches + 1;
+    end
+    if (rst_n && rec_valid) begin
+      if (seen >= record_count) begin
+        $error("unexpected record %h in batch %0d", rec_data, batches - 1);
+        errors++;
+      end else if (records[seen][63:0] !== rec_data || int'(records[seen][79:64]) + first_period != batches - 1) begin
+        $error("record %0d: got %h in batch %0d, expected %h in batch %0d", seen, rec_data,
+               batches - 1, records[seen][63:0], int'(records[seen][79:64]) + first_period);
+        errors++;
+      end
+      seen++;
+    end
+  end
+
+  task automatic host_access(input logic write, input logic [5:0] address, input logic [63:0] data);
+    @(negedge clk);
+    host_req = 1'b1;
+    host_write = write;
+    host_addr = address;
+    host_wdata = data;
+    host_wmask = '1;
+    @(negedge clk);
+    host_req = 1'b0;
+    while (!host_ack) begin
+      @(negedge clk);
+    end
+  endtask
+
+  initial begin
+    if (!$value$plusargs("case=%s", case_name)) begin
+      case_name = "lane_basic";
+    end
+    folder = {"tests/cases/", case_name, "/"};
+    $readmemh({folder, "meta.hex"}, meta);
+    periods = int'(meta[0]);
+    host_count = int'(meta[1]);
+    record_count = int'(meta[2]);
+    stamp_base = {meta[4][3:0], meta[3]};
+    $readmemh({folder, "host.hex"}, host_words, 0, host_count - 1);
+    $readmemh({folder, "samples.hex"}, samples, 0, 4 * periods - 1);
+    if (record_count > 0) begin
+      $readmemh({folder, "records.hex"}, records, 0, record_count - 1);
+    end
+    $readmemh({folder, "memory.hex"}, memory);
+
+    seen = 0;
+    errors = 0;
+    batches = 0;
+    first_period = 1 << 30;
+    rst_n = 1'b0;
+    stamp_period = '0;
+    sample_valid = '0;
+    sample_value = '0;
+    chan_enable = '0;
+    hold = 1'b0;
+    flush = 1'b0;
+    chan_flush = '0;
+    host_req = 1'b0;
+    host_write = 1'b0;
+    host_addr = '0;
+    host_wdata = '0;
+    host_wmask = '0;
+    repeat (5) @(negedge clk);
+    rst_n = 1'b1;
+
+    for (int i = 0; i < host_count; i++) begin
+      host_access(1'b1, host_words[i][69:64], host_words[i][63:0]);
+    end
+    host_access(1'b0, host_words[0][69:64], '0);
+    if (host_rdata !== host_words[0][63:0]) begin
+      $error("host read back %h, expected %h", host_rdata, host_words[0][63:0]);
+      errors++;
+    end
+
+    while (phase != 6'd0) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    while (phase != 6'd0) begin
+      @(negedge clk);
+    end
+    first_period = period_index;
+
+    // one case period per loop, inputs change in the phase 0 cycle
+    for (int n = 0; n < periods; n++) begin
+      logic [3:0] falling;
+      falling = '0;
+      stamp_period = stamp_base + 36'(n);
+      for (int k = 0; k < 4; k++) begin
+        logic [15:0] word;
+        word = samples[4 * n + k];
+        falling[k] = chan_enable[k] && !word[15];
+        chan_enable[k] = word[15];
+        sample_valid[k] = word[14];
+        sample_value[k] = word[13:0];
+      end
+      for (int c = 1; c < 64; c++) begin
+        @(negedge clk);
+        chan_flush = '0;
+        // a disabled channel is flushed between its stage two and its next release point
+        for (int k = 0; k < 4; k++) begin
+          if (c == 16 * k + 8 && falling[k]) begin
+            chan_flush[k] = 1'b1;
+          end
+        end
+      end
+      @(negedge clk);
+      chan_flush = '0;
+    end
+    sample_valid = '0;
+    repeat (3 * 64) @(negedge clk);
+
+    if (seen != record_count) begin
+      $error("%0d records seen, %0d expected", seen, record_count);
+      errors++;
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (u_sram.words[i] !== memory[i]) begin
+        $error("state word %0d: %h, expected %h", i, u_sram.words[i], memory[i]);
+        errors++;
+      end
+    end
+    if (errors == 0) begin
+      $display("%s: %0d records and 64 state words match the model", case_name, seen);
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %0d errors", errors);
+    end
+    $finish;
+  end
+
+endmodule
