@@ -206,7 +206,7 @@ and ``event_ready`` are both high. While ``event_valid`` is high and
 ``event_ready`` is low, ``event_data`` holds its record, with one exception: a
 BIST start lowers ``event_valid`` at once, and the record on offer is lost.
 ``event_valid`` is low during ``rst_n``. The record format and the order of
-records are given in the specification's sections Records and batches.
+records are given in :ref:`spec-records`.
 
 When ``event_ready`` stays low, the event buffer fills. Once its 1024 entries
 are full, every further record is dropped and counted in ``DROP_COUNT`` of its
@@ -223,10 +223,10 @@ are part of the scan chains.
 time_sync
 ---------
 
-``time_sync`` is a pulse of one clk cycle. Its effect on the phase and the
-period count is given in the specification's section Time base and time_sync.
-Pulses must be at least 64 cycles apart. A pulse that arrives while an earlier
-one still waits for its period boundary is absorbed into it.
+``time_sync`` is normally a pulse of one clk cycle. Its effect on the phase
+and the period count is given in :ref:`spec-time-base`. A pulse that arrives
+while an earlier one still waits for its period boundary is absorbed into it.
+When several pulses restart the phase, the last one sets it.
 
 Register port
 -------------
@@ -238,8 +238,7 @@ sampled at rising edges of ``ctrl_clk``.
    ``reg_wdata``, and raises ``reg_req``. They stay unchanged until
    ``reg_ack`` is high.
 #. The block performs the access and raises ``reg_ack``. For a read,
-   ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it carries no
-   information.
+   ``reg_rdata`` is valid while ``reg_ack`` is high. For a write it is 0.
 #. The host lowers ``reg_req``.
 #. The block lowers ``reg_ack``. The host raises ``reg_req`` for the next
    access only after it has seen ``reg_ack`` low.

@@ -176,6 +176,8 @@ pile-up flag set. The lane applies the channel's gain and offset before the
 record is formed, so the record carries the calibrated energy. The details are
 given in :doc:`lane`.
 
+.. _spec-records:
+
 Records and batches
 -------------------
 
@@ -466,6 +468,8 @@ reset stages, within the four ready stages. The ctrl half sees the clk domain
 ready two ctrl_clk edges after the ready stages have filled. Register accesses are acknowledged from then
 on, except where :doc:`interface` defines a wait, for example for the clears
 after reset.
+
+.. _spec-time-base:
 
 Time base and time_sync
 -----------------------
