@@ -1,0 +1,1257 @@
+`timescale 1ns/1ps
+module kpt_tb;
+  import kpt_tb_pkg::*;
+
+  // clocks and resets
+  real clk_period_ns = 8.0;
+  real ctrl_period_ns = 40.15;
+  logic clk = 1'b0;
+  logic ctrl_clk = 1'b0;
+  logic rst_n = 1'b1;
+  logic ctrl_rst_n = 1'b1;
+
+  // ports of the design
+  logic [17:0] sample_data [PARTITIONS];
+  logic [PARTITIONS-1:0] sample_valid = '0;
+  wire [PARTITIONS-1:0] sample_ready;
+  logic [65:0] raw_in = '0;
+  wire [65:0] raw_out;
+  wire [63:0] event_data;
+  wire event_valid;
+  logic event_ready = 1'b0;
+  logic time_sync = 1'b0;
+  logic reg_req = 1'b0;
+  wire reg_ack;
+  logic reg_write = 1'b0;
+  logic [15:0] reg_addr = '0;
+  logic [31:0] reg_wdata = '0;
+  wire [31:0] reg_rdata;
+  logic [15:0] scan_in = '0;
+  wire [15:0] scan_out;
+  logic scan_en = 1'b0;
+  logic scan_mode = 1'b0;
+
+  kpt_top dut (
+    .clk(clk),
+    .rst_n(rst_n),
+    .ctrl_clk(ctrl_clk),
+    .ctrl_rst_n(ctrl_rst_n),
+    .sample0_data(sample_data[0]),
+    .sample0_valid(sample_valid[0]),
+    .sample0_ready(sample_ready[0]),
+    .sample1_data(sample_data[1]),
+    .sample1_valid(sample_valid[1]),
+    .sample1_ready(sample_ready[1]),
+    .sample2_data(sample_data[2]),
+    .sample2_valid(sample_valid[2]),
+    .sample2_ready(sample_ready[2]),
+    .sample3_data(sample_data[3]),
+    .sample3_valid(sample_valid[3]),
+    .sample3_ready(sample_ready[3]),
+    .raw_in(raw_in),
+    .raw_out(raw_out),
+    .event_data(event_data),
+    .event_valid(event_valid),
+    .event_ready(event_ready),
+    .time_sync(time_sync),
+    .reg_req(reg_req),
+    .reg_ack(reg_ack),
+    .reg_write(reg_write),
+    .reg_addr(reg_addr),
+    .reg_wdata(reg_wdata),
+    .reg_rdata(reg_rdata),
+    .scan_in(scan_in),
+    .scan_out(scan_out),
+    .scan_en(scan_en),
+    .scan_mode(scan_mode)
+  );
+
+  // run state
+  string test_name = "workload";
+  int unsigned seed = 1;
+  int unsigned random_state = 32'h2545_f491;
+  int failures = 0;
+  longint cycle = 0;
+  bit armed = 0;
+  longint phase_origin = 0;
+  longint period_zero = 0;
+  int order_decreases_allowed = 0;
+  real watchdog_ns = 1.0e6;
+  real reset_asserted_ns = 0.0;
+
+  // clocks
+  initial begin
+    if (!$value$plusargs("period_ns=%f", clk_period_ns)) begin
+      clk_period_ns = 8.0;
+    end
+    forever begin
+      #(clk_period_ns / 2.0);
+      clk = ~clk;
+    end
+  end
+
+  // ctrl_clk starts at a seed-dependent offset and runs slightly off 40 ns so that its edges sweep across clk
+  initial begin
+    int unsigned clock_seed;
+    if (!$value$plusargs("seed=%d", clock_seed)) begin
+      clock_seed = 1;
+    end
+    #(1.3 + real'(clock_seed % 17) * 1.7);
+    forever begin
+      #(ctrl_period_ns / 2.0);
+      ctrl_clk = ~ctrl_clk;
+    end
+  end
+
+  always @(posedge clk) begin
+    cycle <= cycle + 1;
+  end
+
+  // watchdog
+  initial begin
+    forever begin
+      #10000;
+      if ($realtime > watchdog_ns) begin
+        $display("BENCH FAIL watchdog at %0t in test %s", $time, test_name);
+        $error("watchdog");
+        $finish;
+      end
+    end
+  end
+
+  // helpers
+  function automatic int unsigned random_next();
+    random_state = random_state ^ (random_state << 13);
+    random_state = random_state ^ (random_state >> 17);
+    random_state = random_state ^ (random_state << 5);
+    return random_state;
+  endfunction
+
+  function automatic int random_range(int low, int high);
+    return low + int'(random_next() % unsigned'(high - low + 1));
+  endfunction
+
+  function automatic void fail(string message);
+    failures++;
+    if (failures <= 40) begin
+      $display("BENCH FAIL %s (cycle %0d, %0t)", message, cycle, $time);
+    end
+  endfunction
+
+  function automatic int phase_of(longint at_cycle);
+    return int'(((at_cycle - phase_origin) % PERIOD_CYCLES + PERIOD_CYCLES) % PERIOD_CYCLES);
+  endfunction
+
+  function automatic bit ctrl_domain_address(logic [15:0] address);
+    return address == REG_ID || address == REG_SCRATCH;
+  endfunction
+
+  task automatic wait_cycle(longint target);
+    while (cycle < target) begin
+      @(negedge clk);
+    end
+  endtask
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  // raw capture bus: two stages, no reset
+  logic [65:0] raw_previous;
+  int raw_driven = 0;
+
+  always @(negedge clk) begin
+    if (raw_driven >= 2 && raw_out !== raw_previous) begin
+      fail($sformatf("raw_out %h, expected %h two cycles after raw_in", raw_out, raw_previous));
+    end
+    raw_previous = raw_in;
+    raw_in = 66'({random_next(), random_next(), random_next()});
+    if (raw_driven < 2) begin
+      raw_driven++;
+    end
+  end
+
+  // ports while rst_n is asserted and for two edges after its release
+  int edges_since_reset = 0;
+
+  always @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      edges_since_reset <= 0;
+    end
+    else if (edges_since_reset < 1000) begin
+      edges_since_reset <= edges_since_reset + 1;
+    end
+  end
+
+  always @(negedge clk) begin
+    // settle first: a reset asserted at this edge must reach the port flops before they are judged
+    #0.1;
+    if (armed) begin
+      if (!rst_n || edges_since_reset < 3) begin
+        if (sample_ready !== '0) begin
+          fail($sformatf("sample_ready %b while the clk domain is in reset", sample_ready));
+        end
+        if (event_valid !== 1'b0) begin
+          fail("event_valid while the clk domain is in reset");
+        end
+      end
+      else begin
+        if ($isunknown(sample_ready)) begin
+          fail($sformatf("sample_ready unknown (%b)", sample_ready));
+        end
+        if ($isunknown(event_valid)) begin
+          fail("event_valid unknown");
+        end
+        if (event_valid === 1'b1 && $isunknown(event_data)) begin
+          fail($sformatf("event_data unknown (%h)", event_data));
+        end
+      end
+    end
+  end
+
+  // register port protocol
+  logic reg_ack_last = 1'b0;
+  bit request_acked = 0;
+
+  // sampled just after the rising edge, before the host reacts at the falling edge
+  always @(posedge ctrl_clk) begin
+    #1;
+    if (armed) begin
+      if (!ctrl_rst_n && reg_ack !== 1'b0) begin
+        fail("reg_ack high while ctrl_rst_n is asserted");
+      end
+      if (ctrl_rst_n && $isunknown(reg_ack)) begin
+        fail("reg_ack unknown");
+      end
+      if (reg_ack === 1'b1 && reg_ack_last !== 1'b1) begin
+        if (!reg_req) begin
+          fail("reg_ack rose without a request");
+        end
+        if (request_acked) begin
+          fail("second reg_ack for one request");
+        end
+        if (!rst_n && !ctrl_domain_address(reg_addr)) begin
+          fail($sformatf("access to %h acknowledged while rst_n is asserted (%0.1f ns after its assertion)", reg_addr, $realtime - reset_asserted_ns));
+        end
+        if (!reg_write && $isunknown(reg_rdata)) begin
+          fail($sformatf("reg_rdata unknown for a read of %h", reg_addr));
+        end
+        request_acked = 1;
+      end
+      if (!reg_req) begin
+        request_acked = 0;
+      end
+    end
+    reg_ack_last = reg_ack;
+  end
+
+  // register access: returns done = 0 when a ctrl_rst_n made the host abandon it
+  int register_accesses = 0;
+  longint last_request_cycle = 0;
+  longint last_ack_cycle = 0;
+
+  task automatic reg_access(input bit write, input logic [15:0] address, input logic [31:0] data, input bit immediate, output logic [31:0] read_data, output bit done);
+    int waited;
+    done = 0;
+    read_data = '0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && ctrl_rst_n && waited < REGISTER_TIMEOUT_CYCLES) begin
+      @(negedge ctrl_clk);
+      waited++;
+    end
+    if (!immediate) begin
+      @(negedge ctrl_clk);
+    end
+    reg_write = write;
+    reg_addr = address;
+    reg_wdata = write ? data : 32'h0;
+    reg_req = 1'b1;
+    last_request_cycle = cycle;
+    waited = 0;
+    forever begin
+      @(negedge ctrl_clk);
+      if (!ctrl_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack === 1'b1) begin
+        break;
+      end
+      waited++;
+      if (waited > REGISTER_TIMEOUT_CYCLES) begin
+        fail($sformatf("no reg_ack for %s of %h", write ? "write" : "read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+    last_ack_cycle = cycle;
+    read_data = reg_rdata;
+    reg_req = 1'b0;
+    waited = 0;
+    while (reg_ack !== 1'b0 && ctrl_rst_n) begin
+      @(negedge ctrl_clk);
+      waited++;
+      if (waited > REGISTER_TIMEOUT_CYCLES) begin
+        fail($sformatf("reg_ack stays high after the request of %h", address));
+        return;
+      end
+    end
+    register_accesses++;
+    done = 1;
+  endtask
+
+  task automatic reg_write_word(logic [15:0] address, logic [31:0] data);
+    logic [31:0] ignored;
+    bit done;
+    reg_access(1'b1, address, data, 1'b0, ignored, done);
+    if (!done) begin
+      fail($sformatf("write of %h abandoned", address));
+    end
+    note_write(address, data);
+  endtask
+
+  task automatic reg_read_word(logic [15:0] address, output logic [31:0] data);
+    bit done;
+    reg_access(1'b0, address, 32'h0, 1'b0, data, done);
+    if (!done) begin
+      fail($sformatf("read of %h abandoned", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] expected, logic [31:0] mask, string what);
+    logic [31:0] data;
+    reg_read_word(address, data);
+    if ((data & mask) !== (expected & mask)) begin
+      fail($sformatf("%s: read %h from %h, expected %h (mask %h)", what, data, address, expected, mask));
+    end
+  endtask
+
+  // channel enables as written by the host
+  logic [11:0] enables_written [PARTITIONS];
+
+  function automatic void note_write(logic [15:0] address, logic [31:0] data);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (address == partition_address(p, PART_CHAN_ENABLE) || address == (REG_BROADCAST | 16'(PART_CHAN_ENABLE))) begin
+        enables_written[p] = data[11:0];
+      end
+    end
+  endfunction
+
+  function automatic void forget_enables();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      enables_written[p] = '0;
+    end
+  endfunction
+
+  // reset pulses
+  // asserted off the falling edge, where the bench's monitors sample
+  task automatic assert_resets(bit clk_domain, bit ctrl_domain);
+    #0.7;
+    if (clk_domain) begin
+      rst_n = 1'b0;
+      reset_asserted_ns = $realtime;
+    end
+    if (ctrl_domain) begin
+      ctrl_rst_n = 1'b0;
+    end
+    order_decreases_allowed++;
+    if (clk_domain) begin
+      forget_enables();
+    end
+  endtask
+
+  task automatic reset_pulse(bit clk_domain, bit ctrl_domain);
+    real length;
+    length = 0.0;
+    if (clk_domain && RESET_MIN_NS > length) begin
+      length = RESET_MIN_NS;
+    end
+    if (ctrl_domain && CTRL_RESET_MIN_NS > length) begin
+      length = CTRL_RESET_MIN_NS;
+    end
+    assert_resets(clk_domain, ctrl_domain);
+    #(length);
+    rst_n = 1'b1;
+    ctrl_rst_n = 1'b1;
+  endtask
+
+  task automatic reset_all();
+    #1;
+    assert_resets(1'b1, 1'b1);
+    armed = 1;
+    macro_checks_enabled = 1;
+    #(RESET_MIN_NS + CTRL_RESET_MIN_NS + 3.3);
+    rst_n = 1'b1;
+    #(7.9);
+    ctrl_rst_n = 1'b1;
+    wait_cycles(8);
+  endtask
+
+  // case files
+  logic [31:0] case_meta [0:7];
+  logic [47:0] case_regs [0:MAX_CONFIG_WRITES-1];
+  logic [15:0] case_samples [0:MAX_SAMPLE_LINES-1];
+  logic [15:0] case_syncs [0:MAX_SYNCS-1];
+  logic [63:0] case_midregs [0:MAX_MIDREGS-1];
+  logic [63:0] case_events [0:MAX_EVENTS-1];
+  logic [47:0] case_reads [0:MAX_READS-1];
+  string case_name = "";
+  int case_periods = 0;
+  int case_writes = 0;
+  int case_event_count = 0;
+  int case_read_count = 0;
+  int case_sync_count = 0;
+  int case_midreg_count = 0;
+  int case_guard = 2;
+  bit case_stalls = 0;
+
+  task automatic load_case(string name);
+    string folder;
+    folder = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 8; i++) begin
+      case_meta[i] = 'x;
+    end
+    $readmemh({folder, "meta.hex"}, case_meta);
+    if ($isunknown(case_meta[7])) begin
+      fail($sformatf("case %s: meta.hex is missing or short", name));
+      return;
+    end
+    case_periods = int'(case_meta[0]);
+    case_writes = int'(case_meta[1]);
+    case_event_count = int'(case_meta[2]);
+    case_read_count = int'(case_meta[3]);
+    case_sync_count = int'(case_meta[4]);
+    case_midreg_count = int'(case_meta[5]);
+    case_guard = int'(case_meta[6]);
+    case_stalls = case_meta[7][0];
+    if (case_writes > MAX_CONFIG_WRITES || case_periods * 48 > MAX_SAMPLE_LINES || case_event_count > MAX_EVENTS
+        || case_read_count > MAX_READS || case_sync_count > MAX_SYNCS || case_midreg_count > MAX_MIDREGS) begin
+      fail($sformatf("case %s exceeds the bench's capacities", name));
+      return;
+    end
+    if (case_writes > 0) begin
+      $readmemh({folder, "regs.hex"}, case_regs);
+    end
+    if (case_periods > 0) begin
+      $readmemh({folder, "samples.hex"}, case_samples);
+    end
+    if (case_sync_count > 0) begin
+      $readmemh({folder, "syncs.hex"}, case_syncs);
+    end
+    if (case_midreg_count > 0) begin
+      $readmemh({folder, "midregs.hex"}, case_midregs);
+    end
+    if (case_event_count > 0) begin
+      $readmemh({folder, "events.hex"}, case_events);
+    end
+    if (case_read_count > 0) begin
+      $readmemh({folder, "reads.hex"}, case_reads);
+    end
+    $display("case %s: %0d periods, %0d writes, %0d events, %0d reads, %0d syncs, %0d mid-run writes, G %0d, stalls %0d",
+             name, case_periods, case_writes, case_event_count, case_read_count, case_sync_count, case_midreg_count, case_guard, case_stalls);
+  endtask
+
+  // events
+  typedef enum int {EVENTS_IGNORE, EVENTS_NONE, EVENTS_COMPARE, EVENTS_PREFIX} event_mode_t;
+  event_mode_t event_mode = EVENTS_IGNORE;
+  bit stall_events = 0;
+  int stall_left = 0;
+  int events_seen = 0;
+  int events_compared = 0;
+  int event_mismatches = 0;
+  int prefix_count = 0;
+  logic [45:0] last_event_key = '0;
+  bit have_last_event = 0;
+  int event_handshakes_total = 0;
+
+  function automatic string describe_event(logic [63:0] data);
+    return $sformatf("%h (channel %0d pileup %0d overflow %0d energy %0d period %0d fraction %0d)",
+                     data, data[63:58], data[57], data[56], data[55:40], data[39:4], data[3:0]);
+  endfunction
+
+  function automatic void take_event(logic [63:0] data);
+    logic [45:0] key;
+    key = {data[39:4], data[3:0], data[63:58]};
+    if (data[63:58] >= 6'd48) begin
+      fail($sformatf("event with channel %0d", data[63:58]));
+    end
+    if (have_last_event && key <= last_event_key) begin
+      if (key[45:10] < last_event_key[45:10] && order_decreases_allowed > 0) begin
+        order_decreases_allowed--;
+      end
+      else begin
+        fail($sformatf("event out of timestamp order: %s after %h", describe_event(data), last_event_key));
+      end
+    end
+    last_event_key = key;
+    have_last_event = 1;
+    case (event_mode)
+      EVENTS_NONE: begin
+        fail($sformatf("event where none may leave: %s", describe_event(data)));
+      end
+      EVENTS_COMPARE, EVENTS_PREFIX: begin
+        int limit;
+        limit = event_mode == EVENTS_COMPARE ? case_event_count : prefix_count;
+        if (events_compared < limit) begin
+          if (data !== case_events[events_compared]) begin
+            event_mismatches++;
+            if (event_mismatches <= 10) begin
+              fail($sformatf("event %0d of case %s: got %s, expected %s", events_compared, case_name,
+                             describe_event(data), describe_event(case_events[events_compared])));
+            end
+          end
+          events_compared++;
+        end
+        else if (event_mode == EVENTS_COMPARE) begin
+          fail($sformatf("event beyond the %0d expected: %s", case_event_count, describe_event(data)));
+        end
+      end
+      default: begin
+      end
+    endcase
+    events_seen++;
+  endfunction
+
+  always @(negedge clk) begin
+    logic ready;
+    ready = 1'b1;
+    if (stall_events) begin
+      if (stall_left > 0) begin
+        stall_left--;
+        ready = 1'b0;
+      end
+      else if (random_next() % 16 == 0) begin
+        stall_left = (random_next() % 8 == 0) ? random_range(40, 160) : random_range(1, 12);
+      end
+    end
+    event_ready = ready;
+    if (armed && rst_n && event_valid === 1'b1 && ready) begin
+      event_handshakes_total++;
+      take_event(event_data);
+    end
+  end
+
+  // samples
+  bit traffic_stop = 0;
+  bit late_samples_allowed = 0;
+  longint window_start = 0;
+  longint window_end = 0;
+  int samples_in_window = 0;
+  int samples_accepted = 0;
+  int late_samples = 0;
+
+  task automatic drive_partition(int partition, int first_period, int last_period);
+    for (int n = first_period; n < last_period && !traffic_stop; n++) begin
+      longint period_start;
+      period_start = period_zero + longint'(n) * PERIOD_CYCLES;
+      wait_cycle(period_start + SAMPLE_FIRST_PHASE);
+      for (int channel = 0; channel < CHANNELS_PER_PARTITION && !traffic_stop; channel++) begin
+        logic [15:0] line;
+        line = case_samples[(n * PARTITIONS + partition) * CHANNELS_PER_PARTITION + channel];
+        if (line[14]) begin
+          bit abandoned;
+          abandoned = 0;
+          sample_data[partition] = {4'(channel), line[13:0]};
+          sample_valid[partition] = 1'b1;
+          while (sample_ready[partition] !== 1'b1 && !abandoned && !traffic_stop) begin
+            @(negedge clk);
+            if (cycle >= period_start + 56) begin
+              abandoned = 1;
+            end
+          end
+          if (abandoned || traffic_stop) begin
+            late_samples++;
+            if (!late_samples_allowed) begin
+              fail($sformatf("partition %0d: sample of channel %0d of period %0d not taken by phase 56", partition, channel, n));
+            end
+            break;
+          end
+          if (cycle - period_start > SAMPLE_LAST_PHASE && !late_samples_allowed) begin
+            fail($sformatf("partition %0d: sample of channel %0d of period %0d taken at phase %0d", partition, channel, n, cycle - period_start));
+          end
+          samples_accepted++;
+          if (cycle >= window_start && cycle < window_end) begin
+            samples_in_window++;
+          end
+          @(negedge clk);
+        end
+      end
+      sample_valid[partition] = 1'b0;
+    end
+    sample_valid[partition] = 1'b0;
+  endtask
+
+  task automatic drive_samples(int first_period, int last_period);
+    fork
+      drive_partition(0, first_period, last_period);
+      drive_partition(1, first_period, last_period);
+      drive_partition(2, first_period, last_period);
+      drive_partition(3, first_period, last_period);
+    join
+  endtask
+
+  // time_sync
+  task automatic pulse_time_sync(output longint sampled_edge);
+    time_sync = 1'b1;
+    sampled_edge = cycle + 1;
+    @(negedge clk);
+    time_sync = 1'b0;
+  endtask
+
+  task automatic restart_time_base();
+    longint edge_e;
+    @(negedge clk);
+    pulse_time_sync(edge_e);
+    phase_origin = edge_e + 3;
+    order_decreases_allowed++;
+  endtask
+
+  task automatic clear_period_count();
+    longint edge_e;
+    longint boundary;
+    @(negedge clk);
+    pulse_time_sync(edge_e);
+    boundary = edge_e + 3;
+    while (phase_of(boundary) != 0) begin
+      boundary++;
+    end
+    period_zero = boundary;
+    order_decreases_allowed++;
+  endtask
+
+  task automatic apply_syncs();
+    for (int i = 0; i < case_sync_count && !traffic_stop; i++) begin
+      longint at;
+      longint edge_e;
+      at = period_zero + longint'(case_syncs[i][15:6]) * PERIOD_CYCLES + case_syncs[i][5:0];
+      wait_cycle(at);
+      if (cycle != at) begin
+        fail($sformatf("time_sync %0d missed its cycle", i));
+      end
+      pulse_time_sync(edge_e);
+      order_decreases_allowed++;
+    end
+  endtask
+
+  // period count after the restart: TIME_LO lies between the counts at request and acknowledge
+  task automatic check_time_base();
+    logic [31:0] value;
+    longint low;
+    longint high;
+    reg_read_word(REG_TIME_LO, value);
+    low = (last_request_cycle - phase_origin) / PERIOD_CYCLES - 1;
+    high = (last_ack_cycle - phase_origin) / PERIOD_CYCLES + 1;
+    if (longint'(value) < low || longint'(value) > high) begin
+      fail($sformatf("TIME_LO %0d after the restart, expected %0d to %0d", value, low, high));
+    end
+  endtask
+
+  // configuration and start of a case: restart, writes, count clear
+  task automatic start_case(string name);
+    load_case(name);
+    restart_time_base();
+    wait_cycles(4);
+    for (int i = 0; i < case_writes; i++) begin
+      reg_write_word(case_regs[i][47:32], case_regs[i][31:0]);
+    end
+    check_time_base();
+    clear_period_count();
+    stall_events = case_stalls;
+    events_compared = 0;
+    event_mismatches = 0;
+  endtask
+
+  // register traffic beside the samples: mid-run writes at their phase, background accesses between them
+  bit background_traffic = 0;
+  bit registers_stop = 0;
+  logic [31:0] scratch_value = 32'h0;
+
+  task automatic background_access();
+    logic [31:0] data;
+    int choice;
+    int partition;
+    choice = random_range(0, 7);
+    partition = random_range(0, PARTITIONS - 1);
+    case (choice)
+      0: reg_expect(REG_ID, ID_VALUE, '1, "ID");
+      1: begin
+        scratch_value = random_next();
+        reg_write_word(REG_SCRATCH, scratch_value);
+        reg_expect(REG_SCRATCH, scratch_value, '1, "SCRATCH");
+      end
+      2: reg_read_word(REG_STATUS, data);
+      3: reg_read_word(REG_TIME_LO, data);
+      4: begin
+        reg_read_word(REG_EVENT_LEVEL, data);
+        if (data > EVENT_LEVEL_MAX) begin
+          fail($sformatf("EVENT_LEVEL %0d", data));
+        end
+      end
+      5: reg_read_word(partition_address(partition, PART_STATUS), data);
+      6: reg_expect(partition_address(partition, PART_CHAN_ENABLE), {20'h0, enables_written[partition]}, 32'h0000_0fff, "CHAN_ENABLE");
+      default: reg_read_word(partition_address(partition, 12'(16'h400 * random_range(1, 3) + random_range(0, 127))), data);
+    endcase
+  endtask
+
+  task automatic register_traffic(int last_period);
+    int next_midreg;
+    next_midreg = 0;
+    while (!registers_stop && !traffic_stop) begin
+      longint due;
+      due = -1;
+      if (next_midreg < case_midreg_count) begin
+        due = period_zero + longint'(case_midregs[next_midreg][63:48]) * PERIOD_CYCLES + MIDREG_PHASE;
+      end
+      if (due >= 0 && cycle >= due) begin
+        reg_write_word(case_midregs[next_midreg][47:32], case_midregs[next_midreg][31:0]);
+        next_midreg++;
+      end
+      else if (background_traffic && (due < 0 || due - cycle > 2 * PERIOD_CYCLES) && cycle < period_zero + longint'(last_period) * PERIOD_CYCLES) begin
+        background_access();
+      end
+      else begin
+        @(negedge clk);
+      end
+    end
+    if (next_midreg < case_midreg_count && !traffic_stop) begin
+      fail($sformatf("%0d mid-run writes not issued", case_midreg_count - next_midreg));
+    end
+  endtask
+
+  // full case: every expected event in order, then the reads
+  task automatic run_case(string name, bit with_background);
+    int idle_periods;
+    start_case(name);
+    event_mode = EVENTS_COMPARE;
+    window_start = period_zero;
+    window_end = period_zero + longint'(case_periods) * PERIOD_CYCLES;
+    samples_in_window = 0;
+    background_traffic = with_background;
+    registers_stop = 0;
+    idle_periods = 8 * case_guard + 8;
+    fork
+      drive_samples(0, case_periods);
+      apply_syncs();
+      begin
+        register_traffic(case_periods);
+      end
+      begin
+        wait_cycle(period_zero + longint'(case_periods + idle_periods) * PERIOD_CYCLES);
+        registers_stop = 1;
+      end
+    join
+    background_traffic = 0;
+    stall_events = 0;
+    wait_cycles(2 * PERIOD_CYCLES);
+    if (events_compared != case_event_count) begin
+      fail($sformatf("case %s: %0d events, expected %0d", name, events_compared, case_event_count));
+    end
+    if (event_valid !== 1'b0) begin
+      fail("event_valid still high after the case");
+    end
+    for (int i = 0; i < case_read_count; i++) begin
+      reg_expect(case_reads[i][47:32], case_reads[i][31:0], '1, $sformatf("read %0d of case %s", i, name));
+    end
+    event_mode = EVENTS_IGNORE;
+    $display("case %s: %0d events compared, %0d reads, %0d samples, %0d register accesses", name, events_compared, case_read_count, samples_accepted, register_accesses);
+  endtask
+
+  // prefix of a case: the first periods, and the events whose step period is early enough to be complete
+  task automatic start_prefix(string name, int periods);
+    int threshold;
+    start_case(name);
+    if (case_sync_count != 0) begin
+      fail($sformatf("case %s has time_sync pulses and cannot be cut short", name));
+    end
+    threshold = periods - 2 * case_guard - 2;
+    prefix_count = 0;
+    while (prefix_count < case_event_count && int'(case_events[prefix_count][39:4]) <= threshold) begin
+      prefix_count++;
+    end
+    event_mode = EVENTS_PREFIX;
+  endtask
+
+  task automatic check_prefix();
+    if (events_compared != prefix_count) begin
+      fail($sformatf("case %s: %0d events of the first %0d expected", case_name, events_compared, prefix_count));
+    end
+  endtask
+
+  // every channel disabled and the buffer empty
+  task automatic check_disabled(string when);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_expect(partition_address(p, PART_CHAN_ENABLE), 32'h0, 32'h0000_0fff, {"CHAN_ENABLE ", when});
+    end
+    reg_expect(REG_EVENT_LEVEL, 32'h0, '1, {"EVENT_LEVEL ", when});
+  endtask
+
+  // BIST
+  bit expected_fail [27];
+  int expected_fail_address [27];
+  bit bist_window = 0;
+  longint bist_hold_end = 0;
+  int bist_window_errors = 0;
+
+  function automatic logic [15:0] bist_result_address(int index);
+    if (index < 24) begin
+      return partition_address(index / 6, PART_BIST_RESULT + 12'(index % 6));
+    end
+    return REG_BIST_RESULT + 16'(index - 24);
+  endfunction
+
+  always @(negedge clk) begin
+    // the hold lasts at least as long as March C- on the 512x64, counted from the start request
+    if (bist_window) begin
+      if (sample_ready !== '0 && cycle < bist_hold_end) begin
+        bist_window_errors++;
+        if (bist_window_errors <= 5) begin
+          fail($sformatf("sample_ready %b during BIST", sample_ready));
+        end
+      end
+      if (event_valid !== 1'b0) begin
+        bist_window_errors++;
+        if (bist_window_errors <= 5) begin
+          fail("event_valid during BIST");
+        end
+      end
+    end
+  end
+
+  task automatic run_bist();
+    logic [31:0] status;
+    logic [31:0] reported;
+    longint start_low;
+    longint start_high;
+    longint done_low;
+    longint done_high;
+    longint polls;
+    bit any_fail;
+    any_fail = 0;
+    for (int i = 0; i < 27; i++) begin
+      any_fail = any_fail | expected_fail[i];
+    end
+    start_low = cycle;
+    reg_write_word(REG_BIST_CTRL, 32'h1);
+    start_high = cycle;
+    bist_hold_end = start_low + MARCH_OPERATIONS_512;
+    bist_window = 1;
+    done_low = start_high;
+    polls = 0;
+    forever begin
+      reg_read_word(REG_STATUS, status);
+      polls++;
+      if (status[STATUS_BIST_DONE] && !status[STATUS_BIST_BUSY]) begin
+        break;
+      end
+      done_low = last_request_cycle;
+      if (cycle - start_low > 4 * BIST_CYCLE_LIMIT) begin
+        fail("BIST not done");
+        break;
+      end
+    end
+    done_high = cycle;
+    bist_window = 0;
+    if (status[STATUS_BIST_FAIL] !== any_fail) begin
+      fail($sformatf("STATUS any-fail %b, expected %b", status[STATUS_BIST_FAIL], any_fail));
+    end
+    reg_read_word(REG_BIST_CYCLES, reported);
+    reported = reported & 32'h0000_ffff;
+    $display("FIGURE bist_cycles %0d", reported);
+    $display("BIST: %0d cycles reported, bench sees %0d to %0d, %0d status polls", reported, done_low - start_high, done_high - start_low, polls);
+    if (longint'(reported) < done_low - start_high - 4 || longint'(reported) > done_high - start_low + 4) begin
+      fail($sformatf("BIST_CYCLES %0d outside the bench's count of %0d to %0d", reported, done_low - start_high, done_high - start_low));
+    end
+    if (reported < MARCH_OPERATIONS_512) begin
+      fail($sformatf("BIST_CYCLES %0d below the %0d operations of March C- on 512 words", reported, MARCH_OPERATIONS_512));
+    end
+    if (reported > BIST_CYCLE_LIMIT) begin
+      fail($sformatf("BIST_CYCLES %0d above %0d", reported, BIST_CYCLE_LIMIT));
+    end
+    for (int i = 0; i < 27; i++) begin
+      logic [31:0] result;
+      reg_read_word(bist_result_address(i), result);
+      if (!result[31]) begin
+        fail($sformatf("BIST result %0d (%h) not done: %h", i, bist_result_address(i), result));
+      end
+      if (result[30] !== expected_fail[i]) begin
+        fail($sformatf("BIST result %0d (%h): fail %b, expected %b (%h)", i, bist_result_address(i), result[30], expected_fail[i], result));
+      end
+      if (int'(result[8:0]) != (expected_fail[i] ? expected_fail_address[i] : 0)) begin
+        fail($sformatf("BIST result %0d (%h): first failing address %0d, expected %0d", i, bist_result_address(i), result[8:0], expected_fail_address[i]));
+      end
+    end
+  endtask
+
+  // macros for the fault runs, by their instance paths
+  string fault_pattern_part = "u_part2*lane*1*";
+  string fault_pattern_buffer = "u_event_buffer*[1]*";
+  string fault_pattern_spectrum = "u_summed_spectrum*";
+
+  task automatic arm_faults();
+    for (int i = 0; i < 27; i++) begin
+      expected_fail[i] = 0;
+      expected_fail_address[i] = 0;
+    end
+
+    // partition 2, lane 1, spectrum memory: stuck at 1
+    set_fault(0, fault_pattern_part, 256, 90, 17, 1'b1);
+    expected_fail[2 * 6 + 2 * 1 + 1] = 1;
+    expected_fail_address[2 * 6 + 2 * 1 + 1] = 90;
+
+    // event buffer macro 1: stuck at 0
+    set_fault(1, fault_pattern_buffer, 512, 300, 63, 1'b0);
+    expected_fail[24 + 1] = 1;
+    expected_fail_address[24 + 1] = 300;
+
+    // summed spectrum: stuck at 0
+    set_fault(2, fault_pattern_spectrum, 512, 451, 40, 1'b0);
+    expected_fail[24 + 2] = 1;
+    expected_fail_address[24 + 2] = 451;
+
+    wait_cycles(4);
+    for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
+      if (fault_matches[slot] != 1) begin
+        fail($sformatf("fault pattern %s matches %0d macros of depth %0d", fault_instance[slot], fault_matches[slot], fault_depth[slot]));
+      end
+    end
+  endtask
+
+  // tests
+  task automatic test_case(string name, bit with_background);
+    reset_all();
+    run_case(name, with_background);
+  endtask
+
+  task automatic test_workload();
+    real figure;
+    reset_all();
+    run_case("workload", 1'b1);
+    if (samples_in_window == 0) begin
+      fail("no samples accepted in the measured window");
+    end
+    else begin
+      figure = 12.0 * real'(window_end - window_start) / real'(samples_in_window);
+      $display("FIGURE update_cycles %0.2f", figure);
+      if (figure > 16.0) begin
+        fail($sformatf("update_cycles %0.2f above 16", figure));
+      end
+    end
+  endtask
+
+  task automatic test_bist(bit with_faults);
+    reset_all();
+    for (int i = 0; i < 27; i++) begin
+      expected_fail[i] = 0;
+      expected_fail_address[i] = 0;
+    end
+    if (with_faults) begin
+      arm_faults();
+    end
+    run_bist();
+    check_disabled("after BIST");
+  endtask
+
+  task automatic test_bist_traffic(string first_case, string second_case);
+    int periods;
+    int start_period;
+    reset_all();
+    for (int i = 0; i < 27; i++) begin
+      expected_fail[i] = 0;
+      expected_fail_address[i] = 0;
+    end
+    periods = 24;
+    start_prefix(first_case, periods);
+    late_samples_allowed = 1;
+    start_period = random_range(10, 14);
+    fork
+      drive_samples(0, periods);
+      begin
+        wait_cycle(period_zero + longint'(start_period) * PERIOD_CYCLES + random_range(0, 63));
+        event_mode = EVENTS_NONE;
+        run_bist();
+        traffic_stop = 1;
+      end
+    join
+    traffic_stop = 0;
+    late_samples_allowed = 0;
+    wait_cycles(4 * PERIOD_CYCLES);
+    check_disabled("after BIST in traffic");
+    event_mode = EVENTS_IGNORE;
+    run_case(second_case, 1'b0);
+  endtask
+
+  task automatic test_four_state(bit skip_reset);
+    logic [31:0] data;
+    if (skip_reset) begin
+      armed = 1;
+      wait_cycles(40);
+    end
+    else begin
+      reset_all();
+    end
+    wait_cycles(300);
+    reg_expect(REG_ID, ID_VALUE, '1, "ID");
+    reg_read_word(REG_STATUS, data);
+    reg_read_word(REG_EVENT_LEVEL, data);
+    reg_read_word(REG_TIME_LO, data);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_read_word(partition_address(p, PART_STATUS), data);
+      reg_read_word(partition_address(p, PART_CHAN_ENABLE), data);
+    end
+    for (int i = 0; i < 27; i++) begin
+      reg_read_word(bist_result_address(i), data);
+    end
+    wait_cycles(200);
+  endtask
+
+  initial begin
+    for (int p = 0; p < PARTITIONS; p++) begin
+      sample_data[p] = '0;
+    end
+    forget_enables();
+    void'($value$plusargs("test=%s", test_name));
+    if ($value$plusargs("seed=%d", seed)) begin
+      random_state = random_state ^ (seed * 32'h9e37_79b9);
+    end
+    void'($value$plusargs("fault_part=%s", fault_pattern_part));
+    void'($value$plusargs("fault_buffer=%s", fault_pattern_buffer));
+    void'($value$plusargs("fault_spectrum=%s", fault_pattern_spectrum));
+    $display("test %s seed %0d clk %0.3f ns ctrl_clk %0.3f ns", test_name, seed, clk_period_ns, ctrl_period_ns);
+    watchdog_ns = 2.0e6;
+    case (test_name)
+      "workload": test_workload();
+      "timesync", "burst", "gains": test_case(test_name, 1'b0);
+      "hostwrite": test_case(test_name, 1'b1);
+      "bist": test_bist(1'b0);
+      "bist_fault": test_bist(1'b1);
+      "bist_traffic": test_bist_traffic("workload", "gains");
+      "resets": test_resets();
+      "four_state": test_four_state($test$plusargs("no_reset"));
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    if (failures == 0 && model_errors == 0) begin
+      $display("BENCH PASS");
+    end
+    else begin
+      $display("BENCH FAIL %0d failures, %0d macro check failures", failures, model_errors);
+      $error("bench failed");
+    end
+    $finish;
+  end
+
+  // resets
+  localparam logic [15:0] SWEEP_WORD = 16'h141e;
+  localparam logic [15:0] SWEEP_OTHER_WORD = 16'h4c1d;
+
+  function automatic int enabled_partition();
+    for (int p = 0; p < PARTITIONS; p++) begin
+      if (enables_written[p] != '0) begin
+        return p;
+      end
+    end
+    return -1;
+  endfunction
+
+  // ctrl_rst_n alone while a clk-domain read is in flight, then a read in the first ctrl_clk cycle after the release
+  task automatic ctrl_reset_during_read(int offset_cycles);
+    logic [31:0] first_data;
+    logic [31:0] next_data;
+    bit first_done;
+    bit next_done;
+    int partition;
+    partition = enabled_partition();
+    if (partition < 0) begin
+      fail("no partition has channels enabled");
+      return;
+    end
+    fork
+      reg_access(1'b0, partition_address(partition, PART_CHAN_ENABLE), 32'h0, 1'b0, first_data, first_done);
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(offset_cycles) * clk_period_ns + 0.37 * clk_period_ns);
+        reset_pulse(1'b0, 1'b1);
+        reg_access(1'b0, REG_BIST_RESULT, 32'h0, 1'b1, next_data, next_done);
+        if (!next_done || next_data !== 32'h0) begin
+          fail($sformatf("read after ctrl_rst_n (offset %0d): done %0d data %h, expected BIST_RESULT 0", offset_cycles, next_done, next_data));
+        end
+      end
+    join
+    if (first_done && first_data[11:0] !== enables_written[partition]) begin
+      fail($sformatf("read of CHAN_ENABLE completed across ctrl_rst_n with %h", first_data));
+    end
+    reg_expect(partition_address(partition, PART_CHAN_ENABLE), {20'h0, enables_written[partition]}, 32'h0000_0fff, "CHAN_ENABLE after ctrl_rst_n");
+  endtask
+
+  // rst_n alone while a read is in flight, the host holding its request through the reset
+  task automatic clk_reset_during_read(int offset_cycles);
+    logic [31:0] data;
+    bit done;
+    int partition;
+    partition = enabled_partition();
+    if (partition < 0) begin
+      partition = 0;
+    end
+    fork
+      reg_access(1'b0, partition_address(partition, PART_CHAN_ENABLE), 32'h0, 1'b0, data, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(offset_cycles) * clk_period_ns + 0.37 * clk_period_ns);
+        event_mode = EVENTS_NONE;
+        reset_pulse(1'b1, 1'b0);
+      end
+    join
+    if (!done) begin
+      fail("read abandoned across rst_n alone");
+    end
+    else if (data[11:0] !== 12'h0) begin
+      fail($sformatf("read of CHAN_ENABLE across rst_n returned %h, expected the value after the reset", data));
+    end
+  endtask
+
+  // one interrupted write of the sweep: kind 0 ctrl_rst_n, 1 rst_n, 2 both
+  logic [31:0] sweep_word_value;
+  logic [31:0] sweep_other_value;
+
+  task automatic sweep_step(int kind, int offset_cycles);
+    logic [31:0] interrupted;
+    logic [31:0] fresh;
+    logic [31:0] data;
+    logic [31:0] ignored;
+    bit done;
+    bit next_done;
+    string what;
+    case (kind)
+      0: what = "ctrl_rst_n";
+      1: what = "rst_n";
+      default: what = "both resets";
+    endcase
+    what = $sformatf("%s at offset %0d", what, offset_cycles);
+    interrupted = random_next();
+    fresh = random_next();
+    fork
+      begin
+        reg_access(1'b1, SWEEP_WORD, interrupted, 1'b0, ignored, done);
+        if (kind == 1 && !done) begin
+          fail({"write abandoned across ", what});
+        end
+      end
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(offset_cycles) * clk_period_ns + 0.37 * clk_period_ns);
+        reset_pulse(kind != 0, kind != 1);
+        if (kind != 1) begin
+          reg_access(1'b0, SWEEP_OTHER_WORD, 32'h0, 1'b1, data, next_done);
+          if (!next_done || data !== sweep_other_value) begin
+            fail($sformatf("first read after %s: done %0d data %h, expected %h", what, next_done, data, sweep_other_value));
+          end
+        end
+      end
+    join
+    if (kind == 1) begin
+      reg_expect(SWEEP_OTHER_WORD, sweep_other_value, '1, {"read after ", what});
+    end
+    reg_read_word(SWEEP_WORD, data);
+    if (kind == 1 && data !== interrupted) begin
+      fail($sformatf("word after %s holds %h, expected the restarted write's %h", what, data, interrupted));
+    end
+    else if (data !== sweep_word_value && data !== interrupted) begin
+      fail($sformatf("word after %s holds %h, neither %h nor %h", what, data, sweep_word_value, interrupted));
+    end
+    reg_write_word(SWEEP_WORD, fresh);
+    reg_expect(SWEEP_WORD, fresh, '1, {"write after ", what});
+    wait_cycles(random_range(0, 40));
+    reg_expect(SWEEP_WORD, fresh, '1, {"word some cycles after ", what});
+    sweep_word_value = fresh;
+  endtask
+
+  task automatic test_resets();
+    string name;
+    int periods;
+    longint started;
+    int access_cycles;
+    logic [31:0] saved_word;
+    logic [31:0] saved_other;
+    name = "workload";
+    periods = 20;
+    reset_all();
+
+    // ctrl_rst_n alone in mid-traffic, events unchanged
+    start_prefix(name, periods);
+    fork
+      drive_samples(0, periods);
+      begin
+        for (int i = 0; i < 4; i++) begin
+          wait_cycle(period_zero + longint'(2 + 4 * i) * PERIOD_CYCLES + random_range(0, 63));
+          ctrl_reset_during_read(random_range(0, 35));
+        end
+      end
+    join
+    wait_cycles((2 * case_guard + 3) * PERIOD_CYCLES);
+    check_prefix();
+    $display("resets: ctrl_rst_n in traffic done, %0d events compared", events_compared);
+
+    // rst_n alone in mid-traffic: samples waiting across the release, channels disabled after it
+    event_mode = EVENTS_IGNORE;
+    late_samples_allowed = 1;
+    fork
+      drive_samples(periods, periods + 6);
+      begin
+        wait_cycle(period_zero + longint'(periods + 1) * PERIOD_CYCLES + random_range(SAMPLE_FIRST_PHASE, 20));
+        clk_reset_during_read(random_range(0, 10));
+      end
+    join
+    late_samples_allowed = 0;
+    check_disabled("after rst_n in traffic");
+    wait_cycles(3 * PERIOD_CYCLES);
+    $display("resets: rst_n in traffic done");
+
+    // interrupted writes at each clk cycle of a transfer
+    reg_read_word(SWEEP_WORD, saved_word);
+    reg_read_word(SWEEP_OTHER_WORD, saved_other);
+    sweep_word_value = 32'h5a5a_0001;
+    sweep_other_value = 32'h3c3c_0002;
+    reg_write_word(SWEEP_WORD, sweep_word_value);
+    reg_write_word(SWEEP_OTHER_WORD, sweep_other_value);
+    started = cycle;
+    reg_expect(SWEEP_OTHER_WORD, sweep_other_value, '1, "sweep word");
+    access_cycles = int'(cycle - started);
+    $display("resets: a clk-domain read takes %0d clk cycles", access_cycles);
+    for (int kind = 0; kind < 3; kind++) begin
+      for (int offset = 0; offset <= access_cycles + 2; offset++) begin
+        sweep_step(kind, offset);
+      end
+    end
+    reg_write_word(SWEEP_WORD, saved_word);
+    reg_write_word(SWEEP_OTHER_WORD, saved_other);
+    check_disabled("after the sweep");
+    $display("resets: sweep done");
+
+    // fresh configuration after rst_n, then both resets in mid-traffic
+    start_prefix(name, periods);
+    fork
+      begin
+        drive_samples(0, periods);
+        late_samples_allowed = 1;
+        drive_samples(periods, periods + 4);
+      end
+      begin
+        logic [31:0] data;
+        bit done;
+        wait_cycle(period_zero + longint'(periods + 1) * PERIOD_CYCLES + random_range(0, 63));
+        check_prefix();
+        event_mode = EVENTS_NONE;
+        reset_pulse(1'b1, 1'b1);
+        reg_access(1'b0, partition_address(random_range(0, 3), PART_CHAN_ENABLE), 32'h0, 1'b1, data, done);
+        if (!done || data[11:0] !== 12'h0) begin
+          fail($sformatf("CHAN_ENABLE read in the first cycle after both resets: done %0d data %h", done, data));
+        end
+      end
+    join
+    late_samples_allowed = 0;
+    check_disabled("after both resets in traffic");
+    wait_cycles(3 * PERIOD_CYCLES);
+    event_mode = EVENTS_IGNORE;
+  endtask
+
+endmodule
