@@ -129,15 +129,8 @@ module kpt_lane_core #(
   logic signed [31:0] pr_pss;
   logic signed [31:0] pr_noise;
   logic signed [31:0] pr_process;
-  logic signed [31:0] pr_sum;
-  logic signed [31:0] pr_estimate;
   logic signed [31:0] pr_innovation;
   logic signed [15:0] pr_e16;
-  logic signed [31:0] pr_x1;
-  logic signed [31:0] pr_x2;
-  logic signed [31:0] pr_x3;
-  logic signed [31:0] pr_x4;
-  logic signed [31:0] pr_x5;
   logic signed [31:0] pr_cb;
   logic signed [31:0] pr_ca;
   logic signed [31:0] pr_cs;
@@ -145,14 +138,7 @@ module kpt_lane_core #(
   logic signed [31:0] pr_square;
   logic signed [14:0] pr_rise;
   logic [4:0]        pr_exponent;
-  logic [31:0]       pr_norm;
   logic [14:0]       pr_mantissa;
-  logic signed [31:0] pr_step_value;
-  logic signed [31:0] pr_step_alpha;
-  logic signed [31:0] pr_step_alpha2;
-  logic signed [31:0] pr_gain_step;
-  logic signed [31:0] pr_shaper_step;
-  logic signed [31:0] pr_total_step;
 
   logic [3:0]        fresh;
   logic              start;
@@ -205,15 +191,8 @@ module kpt_lane_core #(
       pr_pss <= '0;
       pr_noise <= '0;
       pr_process <= '0;
-      pr_sum <= '0;
-      pr_estimate <= '0;
       pr_innovation <= '0;
       pr_e16 <= '0;
-      pr_x1 <= '0;
-      pr_x2 <= '0;
-      pr_x3 <= '0;
-      pr_x4 <= '0;
-      pr_x5 <= '0;
       pr_cb <= '0;
       pr_ca <= '0;
       pr_cs <= '0;
@@ -221,14 +200,7 @@ module kpt_lane_core #(
       pr_square <= '0;
       pr_rise <= '0;
       pr_exponent <= '0;
-      pr_norm <= '0;
       pr_mantissa <= '0;
-      pr_step_value <= '0;
-      pr_step_alpha <= '0;
-      pr_step_alpha2 <= '0;
-      pr_gain_step <= '0;
-      pr_shaper_step <= '0;
-      pr_total_step <= '0;
     end else begin
       case (cycle)
         4'd0: begin
@@ -251,61 +223,54 @@ module kpt_lane_core #(
         4'd4: begin
           pr_noise_min <= mem_rdata[31:0];
           pr_process_min <= mem_rdata[63:32];
-          pr_step_value <= 32'sd1 <<< pr_step;
         end
         4'd5: begin
           pr_b <= mem_rdata[31:0];
           pr_a <= mem_rdata[63:32];
-          pr_sum <= mem_rdata[31:0] + mem_rdata[63:32];
-          pr_step_alpha <= pr_step_value - (pr_step_value >>> pr_pole);
-          pr_gain_step <= pr_step_value >>> pr_pole;
+          pr_innovation <= mem_rdata[31:0] + mem_rdata[63:32];
         end
         4'd6: begin
           pr_s <= mem_rdata[31:0];
           pr_pbb <= mem_rdata[63:32];
-          pr_estimate <= pr_sum - $signed(mem_rdata[31:0]);
-          pr_step_alpha2 <= pr_step_alpha - (pr_step_alpha >>> pr_pole);
-          pr_shaper_step <= pr_step_alpha >>> pr_pole;
+          pr_innovation <= pr_innovation - $signed(mem_rdata[31:0]);
         end
         4'd7: begin
           pr_pba <= mem_rdata[31:0];
           pr_paa <= mem_rdata[63:32];
-          pr_innovation <= $signed({10'd0, pr_sample, 8'd0}) - pr_estimate;
-          pr_total_step <= pr_gain_step - pr_shaper_step;
+          pr_innovation <= $signed({10'd0, pr_sample, 8'd0}) - pr_innovation;
         end
         4'd8: begin
           pr_pbs <= mem_rdata[31:0];
           pr_pas <= mem_rdata[63:32];
           pr_e16 <= saturate16(48'(pr_innovation >>> 7));
-          pr_x1 <= pr_pbb + pr_pba;
-          pr_x2 <= pr_pba + pr_paa;
+          pr_cb <= pr_pbb + pr_pba;
+          pr_ca <= pr_pba + pr_paa;
         end
         4'd9: begin
           pr_pss <= mem_rdata[31:0];
           pr_noise <= mem_rdata[63:32];
-          pr_cb <= pr_x1 - pr_pbs;
-          pr_ca <= pr_x2 - pr_pas;
-          pr_x3 <= pr_pbs + pr_pas;
+          pr_cb <= pr_cb - pr_pbs;
+          pr_ca <= pr_ca - pr_pas;
+          pr_cs <= pr_pbs + pr_pas;
         end
         4'd10: begin
           pr_process <= mem_rdata[31:0];
           pr_rise <= $signed({1'b0, pr_sample}) - $signed({1'b0, mem_rdata[45:32]});
-          pr_cs <= pr_x3 - pr_pss;
-          pr_x4 <= pr_cb + pr_ca;
+          pr_cs <= pr_cs - pr_pss;
+          pr_total <= pr_cb + pr_ca;
         end
         4'd11: begin
-          pr_x5 <= pr_x4 - pr_cs;
+          pr_total <= pr_total - pr_cs;
         end
         4'd12: begin
-          pr_total <= pr_x5 + pr_noise;
+          pr_total <= pr_total + pr_noise;
           pr_square <= mul_predict_product;
         end
         4'd13: begin
-          pr_norm <= at_least_one(pr_total);
           pr_exponent <= leading_one(at_least_one(pr_total));
         end
         4'd14: begin
-          pr_mantissa <= mantissa_of(pr_norm, pr_exponent);
+          pr_mantissa <= mantissa_of(at_least_one(pr_total), pr_exponent);
         end
         default: begin
         end
@@ -343,6 +308,10 @@ module kpt_lane_core #(
   logic [14:0]       in_gain;
   logic signed [15:0] in_offset;
   logic [2:0]        in_pole;
+  logic [4:0]        in_step;
+  logic signed [34:0] in_noise_work;
+  logic signed [15:0] in_scaled;
+  logic signed [31:0] in_scale_input;
   logic [3:0]        in_noise_shift;
   logic [3:0]        in_process_shift;
   logic signed [31:0] in_noise_min;
@@ -368,7 +337,6 @@ module kpt_lane_core #(
   logic signed [14:0] in_rise;
   logic [4:0]        in_exponent;
   logic [4:0]        in_exponent2;
-  logic [31:0]       in_norm2;
   logic [14:0]       in_mantissa2;
   logic signed [31:0] in_step_value;
   logic signed [31:0] in_step_alpha;
@@ -376,7 +344,6 @@ module kpt_lane_core #(
   logic signed [31:0] in_gain_step;
   logic signed [31:0] in_shaper_step;
   logic signed [31:0] in_total_step;
-  logic signed [31:0] in_pbb_partial;
   logic [32:0]       in_limit;
   logic              in_flag;
   logic              in_reopen;
@@ -421,6 +388,17 @@ module kpt_lane_core #(
     end
   end
 
+  // one shifter scales the three terms in turn
+  always_comb begin
+    case (cycle)
+      4'd6: in_scale_input = in_cb;
+      4'd7: in_scale_input = in_ca;
+      default: in_scale_input = in_cs;
+    endcase
+  end
+
+  assign in_scaled = scale_term(in_scale_input, in_exponent2);
+
   assign candidate = (in_e16 > 16'sd0) && ({1'b0, in_square} > in_limit);
   assign armed = !det_open_valid || det_open_age >= 3'(GUARD);
   assign div_doubled = div_remainder <<< 1;
@@ -443,6 +421,8 @@ module kpt_lane_core #(
       in_gain <= '0;
       in_offset <= '0;
       in_pole <= '0;
+      in_step <= '0;
+      in_noise_work <= '0;
       in_noise_shift <= '0;
       in_process_shift <= '0;
       in_noise_min <= '0;
@@ -468,7 +448,6 @@ module kpt_lane_core #(
       in_rise <= '0;
       in_exponent <= '0;
       in_exponent2 <= '0;
-      in_norm2 <= '0;
       in_mantissa2 <= '0;
       in_step_value <= '0;
       in_step_alpha <= '0;
@@ -476,7 +455,6 @@ module kpt_lane_core #(
       in_gain_step <= '0;
       in_shaper_step <= '0;
       in_total_step <= '0;
-      in_pbb_partial <= '0;
       in_limit <= '0;
       in_flag <= 1'b0;
       in_reopen <= 1'b0;
@@ -489,7 +467,19 @@ module kpt_lane_core #(
       div_quotient <= '0;
     end else begin
       case (cycle)
+        4'd0: begin
+          in_step_value <= 32'sd1 <<< in_step;
+          in_noise_work <= (in_square >= 32'sd33554432) ? 35'sh7fffffff : 35'(in_square <<< 6);
+        end
+        4'd1: begin
+          in_step_alpha <= in_step_value - (in_step_value >>> in_pole);
+          in_gain_step <= in_step_value >>> in_pole;
+          in_noise_work <= in_noise_work - 35'(in_total);
+        end
         4'd2: begin
+          in_step_alpha2 <= in_step_alpha - (in_step_alpha >>> in_pole);
+          in_shaper_step <= in_step_alpha >>> in_pole;
+          in_noise_work <= 35'(in_noise) + (in_noise_work >>> in_noise_shift);
           in_limit <= (in_exponent >= 5'd28) ? (33'(mul_predict_product) << (in_exponent - 5'd28))
                                              : (33'(mul_predict_product) >> (5'd28 - in_exponent));
           div_denominator <= 17'($signed(det_open_rise)) + 17'(in_rise);
@@ -497,15 +487,20 @@ module kpt_lane_core #(
           div_quotient <= '0;
         end
         4'd3: begin
+          in_total_step <= in_gain_step - in_shaper_step;
+          in_noise_work <= raise_to(in_noise_work, in_noise_min);
           in_flag <= in_valid && candidate && armed;
           in_reopen <= in_valid && !(candidate && armed) && det_open_valid && det_open_age != 3'd0 && det_open_age < 3'(GUARD);
           in_quiet <= !(candidate && armed) && !det_open_valid;
         end
         4'd4: begin
-          in_pbb_partial <= in_pbb + in_paa;
+          if (in_quiet) begin
+            in_noise <= limit_term(in_noise_work);
+          end
           if (in_flag) begin
             in_b <= in_b + in_a;
             in_a <= '0;
+            in_pbb <= in_pbb + in_paa;
             in_paa <= in_step_value;
             in_pbs <= in_pbs + in_pas;
             in_pas <= in_step_alpha;
@@ -527,21 +522,20 @@ module kpt_lane_core #(
         end
         4'd5: begin
           if (in_flag) begin
-            in_pbb <= in_pbb_partial + (in_pba <<< 1);
+            in_pbb <= in_pbb + (in_pba <<< 1);
             in_pba <= '0;
           end
-          in_norm2 <= at_least_one(in_total2);
           in_exponent2 <= leading_one(at_least_one(in_total2));
         end
         4'd6: begin
-          in_mantissa2 <= mantissa_of(in_norm2, in_exponent2);
-          in_cn_b <= scale_term(in_cb, in_exponent2);
+          in_mantissa2 <= mantissa_of(at_least_one(in_total2), in_exponent2);
+          in_cn_b <= in_scaled;
         end
         4'd7: begin
-          in_cn_a <= scale_term(in_ca, in_exponent2);
+          in_cn_a <= in_scaled;
         end
         4'd8: begin
-          in_cn_s <= scale_term(in_cs, in_exponent2);
+          in_cn_s <= in_scaled;
         end
         default: begin
         end
@@ -566,6 +560,7 @@ module kpt_lane_core #(
         in_gain <= pr_gain;
         in_offset <= pr_offset;
         in_pole <= pr_pole;
+        in_step <= pr_step;
         in_noise_shift <= pr_noise_shift;
         in_process_shift <= pr_process_shift;
         in_noise_min <= pr_noise_min;
@@ -589,12 +584,6 @@ module kpt_lane_core #(
         in_total <= pr_total;
         in_rise <= pr_rise;
         in_exponent <= pr_exponent;
-        in_step_value <= pr_step_value;
-        in_step_alpha <= pr_step_alpha;
-        in_step_alpha2 <= pr_step_alpha2;
-        in_gain_step <= pr_gain_step;
-        in_shaper_step <= pr_shaper_step;
-        in_total_step <= pr_total_step;
       end else if (kill[in_chan]) begin
         in_valid <= 1'b0;
       end
@@ -663,9 +652,7 @@ module kpt_lane_core #(
   logic [1:0]        up_chan;
   logic [13:0]       up_sample;
   logic [2:0]        up_pole;
-  logic [3:0]        up_noise_shift;
   logic [3:0]        up_process_shift;
-  logic signed [31:0] up_noise_min;
   logic signed [31:0] up_process_min;
   logic signed [31:0] up_b;
   logic signed [31:0] up_a;
@@ -678,9 +665,7 @@ module kpt_lane_core #(
   logic signed [31:0] up_pss;
   logic signed [31:0] up_noise;
   logic signed [31:0] up_process;
-  logic signed [31:0] up_total;
   logic signed [15:0] up_e16;
-  logic signed [31:0] up_square;
   logic signed [15:0] up_cn_b;
   logic signed [15:0] up_cn_a;
   logic signed [15:0] up_cn_s;
@@ -691,15 +676,7 @@ module kpt_lane_core #(
   logic signed [15:0] up_k_a;
   logic signed [15:0] up_k_s;
   logic signed [15:0] up_drift;
-  logic signed [31:0] up_drift_square;
-  logic signed [31:0] up_scaled_square;
-  logic signed [33:0] up_noise_step;
-  logic signed [34:0] up_noise_value;
-  logic signed [34:0] up_noise_low;
-  logic signed [31:0] up_noise_next;
-  logic signed [33:0] up_process_step;
-  logic signed [34:0] up_process_value;
-  logic signed [34:0] up_process_low;
+  logic signed [34:0] up_process_work;
   logic signed [15:0] mul_update_a;
   logic signed [15:0] mul_update_b;
   logic signed [31:0] mul_update_product;
@@ -754,9 +731,7 @@ module kpt_lane_core #(
       up_chan <= '0;
       up_sample <= '0;
       up_pole <= '0;
-      up_noise_shift <= '0;
       up_process_shift <= '0;
-      up_noise_min <= '0;
       up_process_min <= '0;
       up_b <= '0;
       up_a <= '0;
@@ -769,9 +744,7 @@ module kpt_lane_core #(
       up_pss <= '0;
       up_noise <= '0;
       up_process <= '0;
-      up_total <= '0;
       up_e16 <= '0;
-      up_square <= '0;
       up_cn_b <= '0;
       up_cn_a <= '0;
       up_cn_s <= '0;
@@ -782,33 +755,14 @@ module kpt_lane_core #(
       up_k_a <= '0;
       up_k_s <= '0;
       up_drift <= '0;
-      up_drift_square <= '0;
-      up_scaled_square <= '0;
-      up_noise_step <= '0;
-      up_noise_value <= '0;
-      up_noise_low <= '0;
-      up_noise_next <= '0;
-      up_process_step <= '0;
-      up_process_value <= '0;
-      up_process_low <= '0;
+      up_process_work <= '0;
     end else begin
       case (cycle)
-        4'd0: begin
-          up_scaled_square <= (up_square >= 32'sd33554432) ? 32'sh7fffffff : (up_square <<< 6);
-        end
-        4'd1: begin
-          up_noise_step <= 34'(up_scaled_square) - 34'(up_total);
-        end
-        4'd2: begin
-          up_noise_value <= 35'(up_noise) + 35'(up_noise_step >>> up_noise_shift);
-        end
         4'd3: begin
           up_k_b <= saturate16(48'(mul_update_product >>> 14));
-          up_noise_low <= raise_to(up_noise_value, up_noise_min);
         end
         4'd4: begin
           up_k_a <= saturate16(48'(mul_update_product >>> 14));
-          up_noise_next <= up_quiet ? limit_term(up_noise_low) : up_noise;
         end
         4'd5: begin
           up_k_s <= saturate16(48'(mul_update_product >>> 14));
@@ -827,16 +781,16 @@ module kpt_lane_core #(
           up_s <= up_s - (up_s >>> up_pole);
         end
         4'd11: begin
-          up_drift_square <= mul_update_product;
+          up_process_work <= 35'(mul_update_product);
         end
         4'd12: begin
-          up_process_step <= 34'(up_drift_square) - 34'(up_process);
+          up_process_work <= up_process_work - 35'(up_process);
         end
         4'd13: begin
-          up_process_value <= 35'(up_process) + 35'(up_process_step >>> up_process_shift);
+          up_process_work <= 35'(up_process) + (up_process_work >>> up_process_shift);
         end
         4'd14: begin
-          up_process_low <= raise_to(up_process_value, up_process_min);
+          up_process_work <= raise_to(up_process_work, up_process_min);
         end
         default: begin
         end
@@ -848,9 +802,7 @@ module kpt_lane_core #(
         up_chan <= in_chan;
         up_sample <= in_sample;
         up_pole <= in_pole;
-        up_noise_shift <= in_noise_shift;
         up_process_shift <= in_process_shift;
-        up_noise_min <= in_noise_min;
         up_process_min <= in_process_min;
         up_b <= in_b;
         up_a <= in_a;
@@ -863,9 +815,7 @@ module kpt_lane_core #(
         up_pss <= in_pss;
         up_noise <= in_noise;
         up_process <= in_process;
-        up_total <= in_total;
         up_e16 <= in_e16;
-        up_square <= in_square;
         up_cn_b <= in_cn_b;
         up_cn_a <= in_cn_a;
         up_cn_s <= in_cn_s;
@@ -1069,9 +1019,9 @@ module kpt_lane_core #(
         cv_pbs <= up_pbs;
         cv_pas <= up_pas;
         cv_pss <= up_pss;
-        cv_noise <= up_noise_next;
+        cv_noise <= up_noise;
         cv_process <= up_process;
-        cv_process_low <= limit_term(up_process_low);
+        cv_process_low <= limit_term(up_process_work);
         cv_quiet <= up_quiet;
       end else if (kill[cv_chan]) begin
         cv_valid <= 1'b0;
