@@ -7,6 +7,7 @@ module kpt_bist_ctrl (
   input  logic        clear_busy,
   output logic [3:0]  part_hold,
   output logic [3:0]  part_run,
+  output logic        starting,
   output logic        hold,
   output logic        run,
   output logic        flush,
@@ -44,7 +45,7 @@ module kpt_bist_ctrl (
       part_run     <= 4'd0;
     end else begin
       part_done_in <= part_done;
-      if (start && state == IDLE) begin
+      if (starting) begin
         result_done <= 3'd0;
       end else begin
         result_done <= result_done | top_done;
@@ -53,6 +54,8 @@ module kpt_bist_ctrl (
       part_run     <= {4{run}};
     end
   end
+
+  assign starting = start & (state == IDLE);
 
   kpt_incrementer #(.WIDTH(16)) u_elapsed_increment (
     .value    (elapsed),
@@ -78,7 +81,7 @@ module kpt_bist_ctrl (
       end
       case (state)
         IDLE: begin
-          if (start) begin
+          if (starting) begin
             busy       <= 1'b1;
             done       <= 1'b0;
             hold       <= 1'b1;

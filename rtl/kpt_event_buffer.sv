@@ -1,6 +1,7 @@
 module kpt_event_buffer (
   input  logic             clk,
   input  logic             rst_n,
+  input  logic             withdraw,
   input  logic             hold,
   input  logic             flush,
   input  logic             in_valid,
@@ -224,7 +225,7 @@ module kpt_event_buffer (
   assign read_issue = ~hold & ~flush & (stored != 11'd0) & ~head_pending & ((in_flight + queue_count) < 3'(OUT_DEPTH));
   assign queue_push = read_stage[2];
   assign out_load   = ~event_valid | event_ready;
-  assign queue_pop  = out_load & (queue_count != 3'd0) & ~hold;
+  assign queue_pop  = out_load & (queue_count != 3'd0) & ~hold & ~withdraw;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -261,12 +262,12 @@ module kpt_event_buffer (
     end
   end
 
-  // north edge registers; bist withdraws the event on offer, its contents are lost anyway
+  // north edge registers; a bist start withdraws the event on offer in the cycle before the hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_valid <= 1'b0;
       event_data  <= 64'd0;
-    end else if (hold || flush) begin
+    end else if (withdraw || hold || flush) begin
       event_valid <= 1'b0;
     end else if (out_load) begin
       event_valid <= queue_count != 3'd0;
@@ -283,7 +284,7 @@ module kpt_event_buffer (
   logic [10:0] level_inverted_plus;
 
   assign level_up   = accept;
-  assign level_down = event_valid & event_ready & ~hold;
+  assign level_down = event_valid & event_ready;
 
   kpt_incrementer #(.WIDTH(11)) u_level_increment (
     .value    (level),

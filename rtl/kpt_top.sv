@@ -246,6 +246,7 @@ module kpt_top (
 
   // bist sequence
   logic       bist_start;
+  logic       bist_starting;
   logic       bist_hold;
   logic       bist_run;
   logic       bist_flush;
@@ -264,6 +265,7 @@ module kpt_top (
     .clk         (clk),
     .rst_n       (clk_rst_n),
     .start       (bist_start),
+    .starting    (bist_starting),
     .part_done   (part_done),
     .top_done    (top_done),
     .clear_busy  (poll_busy | full_clear_busy),
@@ -362,6 +364,7 @@ module kpt_top (
   kpt_event_buffer u_event_buffer (
     .clk            (clk),
     .rst_n          (clk_rst_n),
+    .withdraw       (bist_starting),
     .hold           (bist_hold),
     .flush          (bist_flush),
     .in_valid       (merged_valid & ~merged_marker & inc_ready),
