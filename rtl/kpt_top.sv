@@ -241,8 +241,8 @@ module kpt_top (
     .scan_mode     (scan_mode)
   );
 
-  // chains are stitched after placement; the top's own four start here
-  assign scan_out = 16'd0;
+  // the top's own four chains are stitched after placement
+  assign scan_out = {4'd0, part_scan_out[3], part_scan_out[2], part_scan_out[1], part_scan_out[0]};
 
   // bist sequence
   logic       bist_start;
