@@ -543,17 +543,21 @@ verification must accept both.
      - Outcome
    * - Host access to the state memory against the update program
      - The host access is served in a configuration cycle and never collides
-       in the macro. It waits for the next such cycle, at most one period.
-   * - Host read of a word that the program writes back, channel enabled
+       in the macro. It waits for the next such cycle, which comes in every
+       16-cycle slot.
+   * - Host read of a word that the program writes back (words 0 to 5 of the
+       channel block), channel enabled
      - Returns the value before or after the write-back of the update in
        flight (order free)
-   * - Host write to a word that the program writes back, channel enabled
+   * - Host write to a word that the program writes back (words 0 to 5),
+       channel enabled
      - The write-back of an update in flight can overwrite it (order free).
        The defined sequence is disable, write, enable.
-   * - Host write to a word that the program only reads (initial words,
-       coefficients), channel enabled
-     - Every update that starts after the acknowledgement uses the new value.
-       An update in flight uses the old or the new value (order free).
+   * - Host write to a word that the program only reads (initial words 6 to
+       11, coefficients 12 and 13), channel enabled
+     - Every update and release that starts after the acknowledgement uses
+       the new value. One in flight uses the old or the new value (order
+       free). Words 14 and 15 are not used by the lane.
    * - ``CHAN_ENABLE`` write against an update in flight of a channel it
        disables
      - The update completes and writes back, its records are discarded, then

@@ -103,17 +103,19 @@ updates are in flight in every lane, one in each stage. The channel's words are
 read from the state memory at the start of the first stage and written back by
 the end of the fourth, before the same channel's next read 64 cycles later.
 
-The four stages in flight share four two-stage pipelined multipliers with
-registered operand multiplexers and one pipelined reciprocal for the gain
-``1/S`` (a table seed refined by one Newton step). The program table in the RTL
-fixes which stage uses which unit in each cycle. The table, the fixed-point
-formats and the exact access count are given in :doc:`lane`.
+Each stage has its own two-stage pipelined multiplier with registered operand
+multiplexers, used in turn by the four channels as they pass through, and the
+second stage also feeds a pipelined reciprocal for the gain ``1/S`` (a table
+seed refined by one Newton step). The program table in the RTL fixes the
+operations of every cycle. The table, the fixed-point formats and the channel
+block map are given in :doc:`lane`.
 
-An update makes at most 15 accesses of the state memory (reads, write-backs and
-the coefficient read), which is 60 per period. At least 4 cycles of every period
-are left free for configuration accesses, which serve the host's accesses to
-the state memory. An assertion in the lane core checks both numbers in every
-period.
+An update may make at most 15 accesses of the state memory (reads, write-backs
+and the coefficient reads), which is 60 per period, and at least 4 cycles of
+every period must stay free for configuration accesses, which serve the host's
+accesses to the state memory. The program in :doc:`lane` makes 14 accesses per
+update (8 reads and 6 write-backs) and keeps 8 cycles of every period for the
+host. An assertion in the lane core checks the bound of 60 in every period.
 
 The throughput figure is the number of cycles per update and lane, measured at
 the sample ports as the lanes present (12) times the cycles of the measured
@@ -741,3 +743,8 @@ excluded) over the core area outside macros and their halos.
 
 If the first synthesis gives an average above about 19.9 um2, flop storage
 (frozen records, sorters) moves into SRAM words before ``LANES`` is reduced.
+
+A trial synthesis of one lane core alone, reported in :doc:`lane`, gave
+29,658 cells with 4,548 registers, against 28,000 cells for a whole partition
+in the estimate above. The estimate therefore does not hold, and the outline
+and ``LANES`` are set from the first synthesis of the partition.
