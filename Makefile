@@ -1,0 +1,144 @@
+SHELL := /bin/bash
+.SHELLFLAGS := -eo pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+TOOLS_DIR := tools
+include $(TOOLS_DIR)/tools.mk
+
+BUILD := build
+THREADS ?= 6
+LEVELS := kpt_part kpt_top
+PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
+
+.PHONY: all flow help
+all: flow
+
+help:
+	@echo "make flow                 synthesis and placement of both levels"
+	@echo "make synth-LEVEL          netlist in build/LEVEL/synth.v"
+	@echo "make place-LEVEL          placed design in build/LEVEL/placed.def"
+	@echo "make abstract-kpt_part    LEF and Liberty views of the placed partition"
+	@echo "make pictures             layout pictures in doc/img"
+	@echo "LEVEL is one of: $(LEVELS)"
+
+flow: place-kpt_part place-kpt_top
+
+# A stamp holds the hash of a step's inputs and is rewritten only when that
+# hash changes, so steps redo on content and never on file dates.
+# $(1): input files, $(2): settings that the step also depends on
+define write_stamp
+	@mkdir -p $(@D)
+	@{ sha256sum $(1) /dev/null; echo '$(strip $(2))'; } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
+.PHONY: FORCE
+FORCE:
+
+# synthesis
+RTL := rtl/kpt_pkg.sv $(filter-out rtl/kpt_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+STDCELL_SLOW := $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+TECH_LEF := $(PLATFORM_DIR)/lef/sg13g2_tech.lef
+STDCELL_LEF := $(PLATFORM_DIR)/lef/sg13g2_stdcell.lef
+DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+
+kpt_part_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+kpt_part_BLACKBOX :=
+kpt_part_PARAMETERS := LANES=3
+kpt_top_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist
+kpt_top_BLACKBOX := kpt_part
+kpt_top_PARAMETERS :=
+
+synth_libs = $(STDCELL_SLOW) $(foreach m,$($(1)_MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+synth_lefs = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+
+define synth_rules
+.PHONY: synth-$(1)
+synth-$(1): $(BUILD)/$(1)/synth.v
+
+$(BUILD)/$(1)/stamps/synth.sha: FORCE
+	$$(call write_stamp,$(RTL) constraints/$(1).sdc $(TOOLS_DIR)/synth.tcl $(TOOLS_DIR)/tools.mk,\
+		$(call synth_libs,$(1)) $(DONT_USE) $($(1)_BLACKBOX) $($(1)_PARAMETERS))
+
+$(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
+	@mkdir -p $(BUILD)/$(1)/synth
+	SYNTH_TOP=$(1) SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/$(1).sdc SYNTH_SDC_DIR=/opt/signoff \
+	SYNTH_LIBS="$(call synth_libs,$(1))" SYNTH_LEFS="$(call synth_lefs,$(1))" SYNTH_DONT_USE="$(DONT_USE)" \
+	SYNTH_BLACKBOX="$($(1)_BLACKBOX)" SYNTH_PARAMETERS="$($(1)_PARAMETERS)" SYNTH_THREADS=$(THREADS) \
+	SYNTH_OUT=$(BUILD)/$(1)/synth SYNTH_NETLIST=$$@ \
+	$(SYNTH_RUN) > $(BUILD)/$(1)/synth/synth.log 2>&1 || { tail -20 $(BUILD)/$(1)/synth/synth.log; exit 1; }
+	@grep -h 'FLOW-040' $(BUILD)/$(1)/synth/synth.log || true
+endef
+$(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
+
+# placement, one OpenROAD-flow-scripts step at a time
+# Each step saves its database and reruns only when its hooks, the level's
+# settings or an earlier step changed.
+PLACE_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2_4_floorplan_pdn \
+	3_1_place_gp_skip_io 3_2_place_iop 3_3_place_gp 3_4_place_resized 3_5_place_dp
+
+step_hooks_1_synth :=
+step_hooks_2_1_floorplan := flow/common/tracks.tcl flow/common/routing.tcl
+step_hooks_2_2_floorplan_macro := flow/LEVEL/macros.tcl
+step_hooks_2_3_floorplan_tapcell := flow/common/scan_swap.tcl
+step_hooks_2_4_floorplan_pdn := flow/LEVEL/grid.tcl
+step_hooks_3_1_place_gp_skip_io := flow/common/scan_stitch.tcl
+step_hooks_3_2_place_iop := flow/LEVEL/pins.tcl
+step_hooks_3_3_place_gp :=
+step_hooks_3_4_place_resized :=
+step_hooks_3_5_place_dp :=
+
+step_before_2_1_floorplan := 1_synth
+step_before_2_2_floorplan_macro := 2_1_floorplan
+step_before_2_3_floorplan_tapcell := 2_2_floorplan_macro
+step_before_2_4_floorplan_pdn := 2_3_floorplan_tapcell
+step_before_3_1_place_gp_skip_io := 2_4_floorplan_pdn
+step_before_3_2_place_iop := 3_1_place_gp_skip_io
+step_before_3_3_place_gp := 3_2_place_iop
+step_before_3_4_place_resized := 3_3_place_gp
+step_before_3_5_place_dp := 3_4_place_resized
+
+step_after_2_4_floorplan_pdn := do-2_floorplan do-2_floorplan.sdc
+step_after_3_5_place_dp := do-3_place do-3_place.sdc
+
+orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
+	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS)
+results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
+
+# $(1): level, $(2): step, $(3): step before it
+define place_step
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(3),,$(BUILD)/$(1)/synth.v)
+	$$(call write_stamp,flow/$(1)/config.mk $(TOOLS_DIR)/tools.mk \
+		$(wildcard $(subst LEVEL,$(1),$(step_hooks_$(2)))) $(if $(3),,$(BUILD)/$(1)/synth.v constraints/$(1).sdc))
+
+$(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(if $(3),$(BUILD)/$(1)/stamps/$(3).done)
+	@mkdir -p $(call results,$(1))
+	$(if $(3),,cp $(BUILD)/$(1)/synth.v $(call results,$(1))/1_2_yosys.v)
+	$(if $(3),,cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc)
+	@start=$$$$(date +%s); \
+	$(call orfs,$(1)) do-$(2) $(step_after_$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
+	echo -e "$(2)\t$$$$(( $$$$(date +%s) - start ))" >> $(BUILD)/$(1)/step_seconds.tsv
+	@touch $$@
+endef
+
+define place_rules
+$(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
+
+.PHONY: place-$(1)
+place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.rpt $(BUILD)/$(1)/scan_chains.tsv
+
+# the fixed path that the sign-off command's early check reads
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/stamps/3_5_place_dp.done flow/common/write_def.tcl
+	$(call orfs,$(1)) DEF_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl \
+		> $(BUILD)/$(1)/write_def.log 2>&1 || { tail -20 $(BUILD)/$(1)/write_def.log; exit 1; }
+
+$(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/stamps/3_5_place_dp.done flow/common/report_placed.tcl
+	$(call orfs,$(1)) CORNERS=slow REPORT_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
+		> $(BUILD)/$(1)/report_placed.log 2>&1 || { tail -20 $(BUILD)/$(1)/report_placed.log; exit 1; }
+	@grep -E '^(wns|tns|utilization)' $$@
+
+$(BUILD)/$(1)/scan_chains.tsv: $(BUILD)/$(1)/stamps/3_5_place_dp.done
+	cp $(call results,$(1))/scan_chains.tsv $$@
+endef
+$(foreach level,$(LEVELS),$(eval $(call place_rules,$(level))))

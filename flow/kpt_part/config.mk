@@ -1,0 +1,40 @@
+export DESIGN_NAME = kpt_part
+export DESIGN_NICKNAME = kpt_part
+export PLATFORM = ihp-sg13g2
+
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+
+# netlist and constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/kpt_part.sdc
+export SCAN_EN_FREE = 1
+
+# memories
+MEMORIES = RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export CORNERS = slow fast
+
+# floorplan
+export DIE_AREA = 0 0 882.24 1527.12
+export CORE_AREA = 2.88 3.78 879.36 1523.34
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = Metal5
+
+# macros, scan swap and grid
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 2 2
+export POST_TAPCELL_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+
+# placement
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_PORTS = 0 1 2
+export SCAN_NOT_LAST = *meta*
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export PLACE_DENSITY = 0.70
