@@ -108,8 +108,8 @@ the channel.
        [50:48] pole shift ``k``, [47:32] offset (signed)
      - [30:16] gain (Q1.14), [14:0] threshold (Q7.8)
    * - 13
-     - ``Q_min`` (signed)
-     - ``R_min`` (signed)
+     - [47:32] ``Q_min`` (unsigned)
+     - [15:0] ``R_min`` (unsigned)
    * - 14, 15
      - not used by the lane
      -
@@ -308,11 +308,13 @@ Control inputs
 ``chan_busy`` is high while the channel has an update in flight, an open or
 frozen record, or a release being calibrated.
 
-The host port takes a one-cycle ``host_req`` with its address, data and bit
-mask, and accepts no new request before ``host_ack``. The access is made in
+The host port takes a one-cycle ``host_req``. ``host_write``, ``host_addr``,
+``host_wdata`` and ``host_wmask`` must stay stable from the request until
+``host_ack``, and no new request may come before it. The access is made in
 cycle 14 or 15 of a slot. ``host_ack`` is a one-cycle pulse, one cycle after
-a write and four cycles after a read with ``host_rdata`` valid. The host must
-not write the words of a running channel.
+the access for a write and three cycles after it for a read, with
+``host_rdata`` valid in the same cycle. The host must not write the words of a
+running channel.
 
 Verification
 ------------
@@ -335,7 +337,8 @@ Implementation
 --------------
 
 A trial synthesis of the lane core alone at the slow corner, 8 ns, gave
-29,658 cells, 4,548 of them registers, and an estimated 0.16 ns of slack
-before layout. The registers are mostly the working terms of the four
+28,142 cells, 4,203 of them registers, and an estimated 0.02 ns of slack
+before layout (synthesis spends spare time on area, so the figure is near 0 by
+construction; the longest path is the first stage of a multiplier). The registers are mostly the working terms of the four
 channels in flight (about 30 terms of 32 bits at every stage boundary), the
 record slots (134 bits per channel) and the multiplier pipelines.

@@ -108,8 +108,8 @@ class Coefficients:
         self.step_exponent = field(word0, 51, 5)
         self.noise_shift = field(word0, 56, 4)
         self.process_shift = field(word0, 60, 4)
-        self.noise_min = field(word1, 0, 32, signed=True)
-        self.process_min = field(word1, 32, 32, signed=True)
+        self.noise_min = field(word1, 0, 16)
+        self.process_min = field(word1, 32, 16)
 
 
 def coefficient_words(threshold, gain, offset, pole_shift, step_exponent,
@@ -119,7 +119,7 @@ def coefficient_words(threshold, gain, offset, pole_shift, step_exponent,
     word0 |= (step_exponent & 31) << 51
     word0 |= (noise_shift & 15) << 56
     word0 |= (process_shift & 15) << 60
-    word1 = pack32(noise_min, process_min)
+    word1 = (noise_min & 0xFFFF) | ((process_min & 0xFFFF) << 32)
     return word0, word1
 
 

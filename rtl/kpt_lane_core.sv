@@ -87,8 +87,8 @@ module kpt_lane_core #(
     return value >>> (5'd24 - exponent);
   endfunction
 
-  function automatic logic signed [34:0] raise_to(input logic signed [34:0] value, input logic signed [31:0] minimum);
-    return (value < 35'(minimum)) ? 35'(minimum) : value;
+  function automatic logic signed [34:0] raise_to(input logic signed [34:0] value, input logic [15:0] minimum);
+    return (value < $signed({19'd0, minimum})) ? $signed({19'd0, minimum}) : value;
   endfunction
 
   function automatic logic signed [31:0] limit_term(input logic signed [34:0] value);
@@ -116,8 +116,8 @@ module kpt_lane_core #(
   logic [4:0]        pr_step;
   logic [3:0]        pr_noise_shift;
   logic [3:0]        pr_process_shift;
-  logic signed [31:0] pr_noise_min;
-  logic signed [31:0] pr_process_min;
+  logic [15:0]       pr_noise_min;
+  logic [15:0]       pr_process_min;
   logic signed [31:0] pr_b;
   logic signed [31:0] pr_a;
   logic signed [31:0] pr_s;
@@ -221,8 +221,8 @@ module kpt_lane_core #(
           pr_process_shift <= mem_rdata[63:60];
         end
         4'd4: begin
-          pr_noise_min <= mem_rdata[31:0];
-          pr_process_min <= mem_rdata[63:32];
+          pr_noise_min <= mem_rdata[15:0];
+          pr_process_min <= mem_rdata[47:32];
         end
         4'd5: begin
           pr_b <= mem_rdata[31:0];
@@ -314,8 +314,8 @@ module kpt_lane_core #(
   logic signed [31:0] in_scale_input;
   logic [3:0]        in_noise_shift;
   logic [3:0]        in_process_shift;
-  logic signed [31:0] in_noise_min;
-  logic signed [31:0] in_process_min;
+  logic [15:0]       in_noise_min;
+  logic [15:0]       in_process_min;
   logic signed [31:0] in_b;
   logic signed [31:0] in_a;
   logic signed [31:0] in_s;
@@ -333,7 +333,6 @@ module kpt_lane_core #(
   logic signed [31:0] in_ca;
   logic signed [31:0] in_cs;
   logic signed [31:0] in_total;
-  logic signed [31:0] in_total2;
   logic signed [14:0] in_rise;
   logic [4:0]        in_exponent;
   logic [4:0]        in_exponent2;
@@ -444,7 +443,6 @@ module kpt_lane_core #(
       in_ca <= '0;
       in_cs <= '0;
       in_total <= '0;
-      in_total2 <= '0;
       in_rise <= '0;
       in_exponent <= '0;
       in_exponent2 <= '0;
@@ -508,16 +506,14 @@ module kpt_lane_core #(
             in_cb <= in_cb + in_ca;
             in_ca <= in_gain_step;
             in_cs <= in_cs + in_shaper_step;
-            in_total2 <= in_total + in_total_step;
+            in_total <= in_total + in_total_step;
           end else if (in_reopen) begin
             in_paa <= in_paa + in_step_value;
             in_pas <= in_pas + in_step_alpha;
             in_pss <= in_pss + in_step_alpha2;
             in_ca <= in_ca + in_gain_step;
             in_cs <= in_cs + in_shaper_step;
-            in_total2 <= in_total + in_total_step;
-          end else begin
-            in_total2 <= in_total;
+            in_total <= in_total + in_total_step;
           end
         end
         4'd5: begin
@@ -525,10 +521,10 @@ module kpt_lane_core #(
             in_pbb <= in_pbb + (in_pba <<< 1);
             in_pba <= '0;
           end
-          in_exponent2 <= leading_one(at_least_one(in_total2));
+          in_exponent2 <= leading_one(at_least_one(in_total));
         end
         4'd6: begin
-          in_mantissa2 <= mantissa_of(at_least_one(in_total2), in_exponent2);
+          in_mantissa2 <= mantissa_of(at_least_one(in_total), in_exponent2);
           in_cn_b <= in_scaled;
         end
         4'd7: begin
@@ -653,7 +649,7 @@ module kpt_lane_core #(
   logic [13:0]       up_sample;
   logic [2:0]        up_pole;
   logic [3:0]        up_process_shift;
-  logic signed [31:0] up_process_min;
+  logic [15:0]       up_process_min;
   logic signed [31:0] up_b;
   logic signed [31:0] up_a;
   logic signed [31:0] up_s;
@@ -885,8 +881,6 @@ module kpt_lane_core #(
   logic signed [31:0] cv_pss;
   logic signed [31:0] cv_noise;
   logic signed [31:0] cv_process;
-  logic signed [31:0] cv_process_low;
-  logic              cv_quiet;
   logic signed [31:0] cv_process_next;
   logic signed [31:0] cv_reduction;
   logic signed [15:0] mul_cov_a;
@@ -954,8 +948,6 @@ module kpt_lane_core #(
       cv_pss <= '0;
       cv_noise <= '0;
       cv_process <= '0;
-      cv_process_low <= '0;
-      cv_quiet <= 1'b0;
       cv_process_next <= '0;
       cv_reduction <= '0;
     end else begin
@@ -963,9 +955,6 @@ module kpt_lane_core #(
         cv_reduction <= scale_product(mul_cov_product, cv_exponent);
       end
       case (cycle)
-        4'd0: begin
-          cv_process_next <= cv_quiet ? cv_process_low : cv_process;
-        end
         4'd4: begin
           cv_pbb <= cv_pbb - cv_reduction;
         end
@@ -1021,8 +1010,7 @@ module kpt_lane_core #(
         cv_pss <= up_pss;
         cv_noise <= up_noise;
         cv_process <= up_process;
-        cv_process_low <= limit_term(up_process_work);
-        cv_quiet <= up_quiet;
+        cv_process_next <= up_quiet ? limit_term(up_process_work) : up_process;
       end else if (kill[cv_chan]) begin
         cv_valid <= 1'b0;
       end
@@ -1032,12 +1020,8 @@ module kpt_lane_core #(
   // state memory program and host accesses
 
   logic              host_pending;
-  logic              host_pending_write;
-  logic [5:0]        host_pending_addr;
-  logic [63:0]       host_pending_wdata;
-  logic [63:0]       host_pending_wmask;
   logic              host_issue;
-  logic [2:0]        host_read_pipe;
+  logic [1:0]        host_read_pipe;
   logic              program_read;
   logic              program_write;
   logic [3:0]        state_word;
@@ -1055,10 +1039,10 @@ module kpt_lane_core #(
     mem_wmask = '1;
     if (host_issue) begin
       mem_req = 1'b1;
-      mem_write = host_pending_write;
-      mem_addr = host_pending_addr;
-      mem_wdata = host_pending_wdata;
-      mem_wmask = host_pending_wmask;
+      mem_write = host_write;
+      mem_addr = host_addr;
+      mem_wdata = host_wdata;
+      mem_wmask = host_wmask;
     end else if (program_read) begin
       mem_req = 1'b1;
       if (cycle == 4'd0) begin
@@ -1086,34 +1070,21 @@ module kpt_lane_core #(
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
-      host_pending_write <= 1'b0;
-      host_pending_addr <= '0;
-      host_pending_wdata <= '0;
-      host_pending_wmask <= '0;
       host_read_pipe <= '0;
       host_ack <= 1'b0;
-      host_rdata <= '0;
     end else begin
-      host_ack <= 1'b0;
-      if (host_req && !host_pending) begin
+      if (host_req) begin
         host_pending <= 1'b1;
-        host_pending_write <= host_write;
-        host_pending_addr <= host_addr;
-        host_pending_wdata <= host_wdata;
-        host_pending_wmask <= host_wmask;
       end else if (host_issue) begin
         host_pending <= 1'b0;
       end
-      host_read_pipe <= {host_read_pipe[1:0], host_issue && !host_pending_write};
-      if (host_issue && host_pending_write) begin
-        host_ack <= 1'b1;
-      end
-      if (host_read_pipe[2]) begin
-        host_ack <= 1'b1;
-        host_rdata <= mem_rdata;
-      end
+      host_read_pipe <= {host_read_pipe[0], host_issue && !host_write};
+      host_ack <= (host_issue && host_write) || host_read_pipe[1];
     end
   end
+
+  // the read word stays on mem_rdata for at least two cycles, the program reads no earlier
+  assign host_rdata = mem_rdata;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
