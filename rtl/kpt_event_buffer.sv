@@ -310,12 +310,27 @@ module kpt_event_buffer (
     end
   end
 
-  // drop counters, saturating
+  // drop counters, saturating; drop and clear are both taken a cycle late, so a clear still wins over a drop of its own cycle
+  logic        drop_seen;
+  logic [1:0]  drop_part;
+  logic [3:0]  clear_seen;
   logic [31:0] drop_selected;
   logic [31:0] drop_plus;
   logic        drop_saturated;
 
-  assign drop_selected = drop_count[record_part];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      drop_seen  <= 1'b0;
+      drop_part  <= 2'd0;
+      clear_seen <= 4'd0;
+    end else begin
+      drop_seen  <= drop;
+      drop_part  <= record_part;
+      clear_seen <= drop_clear;
+    end
+  end
+
+  assign drop_selected = drop_count[drop_part];
 
   kpt_incrementer #(.WIDTH(32)) u_drop_increment (
     .value    (drop_selected),
@@ -328,9 +343,9 @@ module kpt_event_buffer (
       drop_count <= '0;
     end else begin
       for (int part = 0; part < 4; part++) begin
-        if (drop_clear[part]) begin
+        if (clear_seen[part]) begin
           drop_count[part] <= 32'd0;
-        end else if (drop && record_part == part[1:0] && !drop_saturated) begin
+        end else if (drop_seen && drop_part == part[1:0] && !drop_saturated) begin
           drop_count[part] <= drop_plus;
         end
       end

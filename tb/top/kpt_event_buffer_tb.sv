@@ -155,7 +155,7 @@ module kpt_event_buffer_tb;
     drop_clear <= 4'b0000;
     skipped[0] = 0;
     skipped[2] = 0;
-    @(posedge clk);
+    repeat (3) @(posedge clk);
     check_drops("cleared");
 
     // bist hold in mid-traffic: the offer is withdrawn and the buffer emptied by the flush
