@@ -293,18 +293,25 @@ def lane_case(name, periods, seed, setup):
     records = []
     stamp_base = 0xFFFFFFFC0
     previous = [0, 0, 0, 0]
+    flush = extra.get("flush", 0xFFFFFFFF)
     for n in range(periods):
+        values = samples[n]
         for k in range(4):
             if previous[k] and not enables[n][k]:
                 lane.flush_channel(k)
+        # a flush at phase 16 also stops the update that channel 0 has just begun
+        if n == flush:
+            for k in range(4):
+                lane.flush_channel(k)
+            values = [None] + values[1:]
         previous = enables[n]
-        batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], samples[n])
+        batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], values)
         for word in batch:
             records.append((n, word))
     path = os.path.join(extra["folder"], name)
     os.makedirs(path, exist_ok=True)
     hex_lines(os.path.join(path, "meta.hex"), 32,
-              [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32])
+              [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush])
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
     for n in range(periods):
@@ -402,7 +409,7 @@ def lane_random(folder):
             for n in range(start, start + rng.randint(1, 6)):
                 enables[n][k] = 0
                 samples[n][k] = None
-        return enables, samples, {"folder": folder}
+        return enables, samples, {"folder": folder, "flush": 250}
 
     return lane_case("lane_random", 400, 23, setup)
 

@@ -121,6 +121,9 @@ module kpt_lane_core_tb;
       case_name = "lane_basic";
     end
     folder = {"tests/cases/", case_name, "/"};
+    for (int i = 0; i < 8; i++) begin
+      meta[i] = '1;
+    end
     $readmemh({folder, "meta.hex"}, meta);
     periods = int'(meta[0]);
     host_count = int'(meta[1]);
@@ -193,9 +196,11 @@ module kpt_lane_core_tb;
             chan_flush[k] = 1'b1;
           end
         end
+        flush = c == 16 && n == int'(meta[5]);
       end
       @(negedge clk);
       chan_flush = '0;
+      flush = 1'b0;
     end
     sample_valid = '0;
     repeat (3 * 64) @(negedge clk);
