@@ -326,12 +326,14 @@ plays the samples and enables of a case, and compares every record and its
 batch with the model and all 64 state memory words at the end. The cases are
 ``lane_basic`` (pile-ups, missing samples, unequal gains), ``lane_edge``
 (full-scale pulses, saturated energies, a channel disabled in the middle of a
-pulse) and ``lane_random`` (400 periods of random pulses, gaps and disables).
+pulse) and ``lane_random`` (400 periods of random pulses, gaps and disables,
+and a ``flush`` at phase 16 of period 250, which also stops the update that
+channel 0 has begun).
 All three pass in Verilator and in the four-state simulator, and the
 testbench fails when a record or a state word of a case file is altered.
 
-The lane core has not been run at the top level here, and ``flush`` and
-``hold`` are exercised only by the partition and top benches.
+``hold`` is not exercised by the lane testbench, and the lane core has not
+yet run inside a partition.
 
 Implementation
 --------------
