@@ -493,12 +493,14 @@ returns 0.
 After ``rst_n``, ``PART_STATUS`` reads 0x3 until the lane spectrum clear is
 done and 0x1 after it.
 
-A ``CHAN_ENABLE`` write that disables channels is acknowledged once each of
-them has stopped at a period boundary, its last update has written back, and
-its open and frozen records and detector state are discarded. A channel that
-the write enables starts at the first period boundary after the
-acknowledgement. Every ``CHAN_ENABLE`` write waits until the lane spectrum
-clear after ``rst_n`` or BIST is done.
+A ``CHAN_ENABLE`` write first waits until the lane spectrum clear after
+``rst_n`` or BIST is done and no BIST run is in progress. A write that only
+enables channels is then acknowledged, and they start at the first period
+boundary after the acknowledgement. A write that disables channels stops them
+at the next period boundary, discards their open and frozen records and
+detector state in the period after it, once their last update has written
+back, and is acknowledged early in the period after that. The channels it
+enables start at the first boundary after the acknowledgement.
 
 .. list-table:: Lane window
    :header-rows: 1

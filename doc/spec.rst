@@ -527,13 +527,14 @@ Samples of a disabled channel are accepted and dropped, so the front end never
 stalls on them.
 
 Enabling takes effect at the first period boundary after the write is
-acknowledged. Disabling stops the channel at the next period boundary after the
-write reaches the partition. The write is acknowledged once the channel's last
-update has written back, and its open and frozen records and its detector
-state are discarded. Records that the lane released before that boundary still
-leave through the merges and are counted in the spectra. A disabled channel
-therefore never leaves a half-written state, and a record of it never appears
-after the acknowledgement unless it had already been released.
+acknowledged. Disabling stops the channel at the first period boundary after
+the write reaches the partition, so no update of it starts from then on. In
+the following period, after the channel's last update has written back, its
+open and frozen records and its detector state are discarded. The write is
+acknowledged a few cycles into the period after that. Records that the lane
+released before the discard still leave through the merges and are counted in
+the spectra. A disabled channel therefore never leaves a half-written state,
+and no record of it appears that was not released before the acknowledgement.
 
 A running channel is changed by three writes: disable, write its words,
 enable. The outcome of a write to a running channel's words is given in
