@@ -242,8 +242,8 @@ Spectra
 Each lane histogram counts the lane's records by channel and energy bin. The
 bin is the top eight bits of the energy (``energy[15:8]``). An increment is a
 read, a saturating add and a write of the channel's 16-bit field (two accesses
-of the spectrum memory). Increments in flight to the same bin are forwarded,
-so no count is lost.
+of the spectrum memory). Records leave a lane at most once per 16-cycle slot,
+so two increments never overlap and no count is lost.
 
 The summed spectrum holds two banks of 256 bins. Every record that leaves the
 top merge increments the active bank, including records that the event buffer
