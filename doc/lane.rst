@@ -125,7 +125,7 @@ Update program
 An update runs through four stages of 16 cycles, and slot ``j`` (phases
 ``16j`` to ``16j+15``) holds stage 1 of channel ``j``, stage 2 of channel
 ``j-1``, stage 3 of channel ``j-2`` and stage 4 of channel ``j-3``, all modulo
-4. Each stage has its own multiplier, and stage 2 also feeds the reciprocal.
+4. Each stage has its own multiplier.
 Channel ``j`` is read at the start of slot ``j`` and written back in slot
 ``j+3``, so the write-back ends before the next read of the same channel.
 
@@ -188,11 +188,12 @@ downwards, so ``S`` is about ``m * 2^(E - 14)``.
 Reciprocal
 ~~~~~~~~~~
 
-``kpt_recip`` takes the mantissa ``m2`` and returns ``r``, about
-``2^28 / m2``, eight cycles later. A table of 32 seeds,
-``2^20 / (65 + 2i)`` for ``i = m2[13:9]``, is refined by one Newton step:
-``t = (m2 * seed) >> 14``, ``r = (seed * (32768 - t)) >> 14``. Its two
-products have their own multipliers.
+The reciprocal ``r``, about ``2^28 / m2``, starts from a table of 32 seeds
+(``kpt_recip``), ``2^20 / (65 + 2i)`` for ``i = m2[13:9]``, refined by one
+Newton step: ``t = (m2 * seed) >> 14``, ``r = (seed * (32768 - t)) >> 14``.
+The two products use the stage 2 multiplier in cycles 7 and 10, and ``r`` is
+ready in cycle 14. The same multiplier calibrates the released record in
+cycle 1.
 
 Noise adaptation
 ~~~~~~~~~~~~~~~~
@@ -339,8 +340,8 @@ Implementation
 --------------
 
 A trial synthesis of the lane core alone at the slow corner, 8 ns, gave
-28,142 cells, 4,203 of them registers, and an estimated 0.02 ns of slack
-before layout (synthesis spends spare time on area, so the figure is near 0 by
-construction; the longest path is the first stage of a multiplier). The registers are mostly the working terms of the four
+26,813 cells, 4,015 of them registers, and an estimated 0.15 ns of slack
+before layout. Synthesis spends spare time on area, so the slack is small by
+construction. The registers are mostly the working terms of the four
 channels in flight (about 30 terms of 32 bits at every stage boundary), the
-record slots (134 bits per channel) and the multiplier pipelines.
+record slots (134 bits per channel) and the four multiplier pipelines.

@@ -370,7 +370,10 @@ module kpt_lane_core #(
   logic              candidate;
   logic              armed;
   logic [35:0]       stamp_hold;
-  logic [14:0]       recip_out;
+  logic [14:0]       recip_seed;
+  logic [14:0]       in_seed;
+  logic [14:0]       in_reciprocal;
+  logic signed [15:0] recip_correction;
 
   logic              cal_pending;
   logic signed [17:0] cal_raw;
@@ -463,6 +466,8 @@ module kpt_lane_core #(
       div_denominator <= '0;
       div_remainder <= '0;
       div_quotient <= '0;
+      in_seed <= '0;
+      in_reciprocal <= '0;
     end else begin
       case (cycle)
         4'd0: begin
@@ -529,9 +534,13 @@ module kpt_lane_core #(
         end
         4'd7: begin
           in_cn_a <= in_scaled;
+          in_seed <= recip_seed;
         end
         4'd8: begin
           in_cn_s <= in_scaled;
+        end
+        4'd13: begin
+          in_reciprocal <= mul_gain_product[28:14];
         end
         default: begin
         end
@@ -587,16 +596,29 @@ module kpt_lane_core #(
   end
 
   kpt_recip u_recip (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .mantissa   (in_mantissa2),
-    .reciprocal (recip_out)
+    .index    (in_mantissa2[13:9]),
+    .seed     (recip_seed)
   );
 
+  // shared by the calibration (cycle 1) and the Newton step (cycles 7 and 10)
+  assign recip_correction = 16'(17'd32768 - {1'b0, mul_gain_product[29:14]});
 
-  // calibration of the released record
-  assign mul_gain_a = $signed(det_release_amplitude);
-  assign mul_gain_b = $signed({1'b0, in_gain});
+  always_comb begin
+    case (cycle)
+      4'd7: begin
+        mul_gain_a = $signed({1'b0, in_mantissa2});
+        mul_gain_b = $signed({1'b0, recip_seed});
+      end
+      4'd10: begin
+        mul_gain_a = $signed({1'b0, in_seed});
+        mul_gain_b = recip_correction;
+      end
+      default: begin
+        mul_gain_a = $signed(det_release_amplitude);
+        mul_gain_b = $signed({1'b0, in_gain});
+      end
+    endcase
+  end
 
   kpt_mul u_mul_gain (
     .clk     (clk),
@@ -815,7 +837,7 @@ module kpt_lane_core #(
         up_cn_b <= in_cn_b;
         up_cn_a <= in_cn_a;
         up_cn_s <= in_cn_s;
-        up_reciprocal <= recip_out;
+        up_reciprocal <= in_reciprocal;
         up_exponent <= in_exponent2;
         up_quiet <= in_quiet;
       end else if (kill[up_chan]) begin

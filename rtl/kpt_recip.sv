@@ -1,38 +1,11 @@
 module kpt_recip (
-  input  logic        clk,
-  input  logic        rst_n,
-  input  logic [14:0] mantissa,
-  output logic [14:0] reciprocal
+  input  logic [4:0]  index,
+  output logic [14:0] seed
 );
 
-  logic [14:0]        mantissa_q;
-  logic [14:0]        seed;
-  logic [14:0]        seed_q1;
-  logic [14:0]        seed_q2;
-  logic [14:0]        seed_q3;
-  logic signed [31:0] first_product;
-  logic signed [31:0] second_product;
-  logic signed [15:0] correction;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      mantissa_q <= '0;
-      seed_q1 <= '0;
-      seed_q2 <= '0;
-      seed_q3 <= '0;
-      reciprocal <= '0;
-    end else begin
-      mantissa_q <= mantissa;
-      seed_q1 <= seed;
-      seed_q2 <= seed_q1;
-      seed_q3 <= seed_q2;
-      reciprocal <= second_product[28:14];
-    end
-  end
-
-  // seed table, 2^20 / (65 + 2i): 1/x at the middle of each of 32 intervals of [1, 2)
+  // 2^20 / (65 + 2i): 1/x at the middle of each of 32 intervals of [1, 2)
   always_comb begin
-    case (mantissa_q[13:9])
+    case (index)
       5'd0: seed = 15'd16131;
       5'd1: seed = 15'd15650;
       5'd2: seed = 15'd15196;
@@ -68,24 +41,5 @@ module kpt_recip (
       default: seed = 15'd0;
     endcase
   end
-
-  // one Newton step: r = s * (2 - m * s)
-  kpt_mul u_first (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       ({1'b0, mantissa_q}),
-    .b       ({1'b0, seed}),
-    .product (first_product)
-  );
-
-  assign correction = 16'(17'd32768 - {1'b0, first_product[29:14]});
-
-  kpt_mul u_second (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       ({1'b0, seed_q3}),
-    .b       (correction),
-    .product (second_product)
-  );
 
 endmodule
