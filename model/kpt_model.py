@@ -1,10 +1,4 @@
-"""Bit-exact reference model of the pulse-amplitude tracker.
-
-The lane model follows the arithmetic of kpt_lane_core step by step, on
-integers only.  The chip model above it works at record level: it forms the
-per-period batches, merges them in the order of the event output, and keeps
-the lane histograms and the summed spectrum.
-"""
+"""Reference model of the pulse-amplitude tracker, on integers only."""
 
 CHANNELS_PER_LANE = 4
 LANES = 3
