@@ -333,8 +333,8 @@ channel 0 has begun).
 All three pass in Verilator and in the four-state simulator, and the
 testbench fails when a record or a state word of a case file is altered.
 
-``hold`` is not exercised by the lane testbench, and the lane core has not
-yet run inside a partition.
+``hold`` is not exercised by the lane testbench. The top-level testbench
+compares the events and spectra of the whole block with the same model.
 
 Implementation
 --------------
