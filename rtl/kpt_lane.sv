@@ -1,0 +1,306 @@
+module kpt_lane #(
+  parameter int LANE = 0
+) (
+  input  logic              clk,
+  input  logic              rst_n,
+  input  logic              scan_en,
+  input  logic [5:0]        phase,
+  input  logic              period_start,
+  input  logic [35:0]       stamp_period,
+  input  logic [3:0]        sample_valid,
+  input  logic [3:0][13:0]  sample_value,
+  input  logic [3:0]        chan_enable,
+  input  logic              hold,
+  input  logic              flush,
+  input  logic [3:0]        chan_flush,
+  output logic [3:0]        chan_busy,
+  input  logic              bist_run,
+  output logic [1:0]        bist_done,
+  output logic [1:0]        bist_fail,
+  output logic [5:0]        state_fail_addr,
+  output logic [7:0]        spectrum_fail_addr,
+  input  logic              host_req,
+  input  logic              host_write,
+  input  logic [9:0]        host_addr,
+  input  logic [31:0]       host_wdata,
+  output logic              host_ack,
+  output logic [31:0]       host_rdata,
+  output logic              clear_busy,
+  output logic              out_valid,
+  output logic              out_marker,
+  output logic [63:0]       out_data,
+  input  logic              out_ready,
+  output logic              idle
+);
+
+  // lane core and state memory
+  logic        state_req;
+  logic        state_write;
+  logic [5:0]  state_addr;
+  logic [63:0] state_wdata;
+  logic [63:0] state_wmask;
+  logic [63:0] state_rdata;
+  logic        core_host_req;
+  logic [5:0]  core_host_addr;
+  logic        core_host_ack;
+  logic [63:0] core_host_rdata;
+  logic        rec_valid;
+  logic [63:0] rec_data;
+  logic        rec_end;
+
+  logic        access_write;
+  logic [8:0]  access_addr;
+  logic [31:0] access_wdata;
+  logic [63:0] half_mask;
+
+  assign half_mask = access_addr[0] ? {{32{1'b1}}, 32'd0} : {32'd0, {32{1'b1}}};
+
+  kpt_lane_core #(.LANE(LANE)) u_core (
+    .clk          (clk),
+    .rst_n        (rst_n),
+    .phase        (phase),
+    .period_start (period_start),
+    .stamp_period (stamp_period),
+    .sample_valid (sample_valid),
+    .sample_value (sample_value),
+    .chan_enable  (chan_enable),
+    .hold         (hold),
+    .flush        (flush),
+    .chan_flush   (chan_flush),
+    .chan_busy    (chan_busy),
+    .mem_req      (state_req),
+    .mem_write    (state_write),
+    .mem_addr     (state_addr),
+    .mem_wdata    (state_wdata),
+    .mem_wmask    (state_wmask),
+    .mem_rdata    (state_rdata),
+    .host_req     (core_host_req),
+    .host_write   (access_write),
+    .host_addr    (core_host_addr),
+    .host_wdata   ({2{access_wdata}}),
+    .host_wmask   (half_mask),
+    .host_ack     (core_host_ack),
+    .host_rdata   (core_host_rdata),
+    .rec_valid    (rec_valid),
+    .rec_data     (rec_data),
+    .rec_end      (rec_end)
+  );
+
+  logic        state_bist_en;
+  logic        state_bist_men;
+  logic        state_bist_wen;
+  logic        state_bist_ren;
+  logic [5:0]  state_bist_addr;
+  logic [63:0] state_bist_din;
+  logic [63:0] state_bist_bm;
+
+  kpt_sram #(.DEPTH(64)) u_state (
+    .clk       (clk),
+    .hold      (hold),
+    .req       (state_req),
+    .write     (state_write),
+    .addr      (state_addr),
+    .wdata     (state_wdata),
+    .wmask     (state_wmask),
+    .rdata     (state_rdata),
+    .bist_en   (state_bist_en),
+    .bist_men  (state_bist_men),
+    .bist_wen  (state_bist_wen),
+    .bist_ren  (state_bist_ren),
+    .bist_addr (state_bist_addr),
+    .bist_din  (state_bist_din),
+    .bist_bm   (state_bist_bm)
+  );
+
+  kpt_bist_engine #(.DEPTH(64)) u_state_bist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .run       (bist_run),
+    .done      (bist_done[0]),
+    .fail      (bist_fail[0]),
+    .fail_addr (state_fail_addr),
+    .bist_en   (state_bist_en),
+    .bist_men  (state_bist_men),
+    .bist_wen  (state_bist_wen),
+    .bist_ren  (state_bist_ren),
+    .bist_addr (state_bist_addr),
+    .bist_din  (state_bist_din),
+    .bist_bm   (state_bist_bm),
+    .rdata     (state_rdata)
+  );
+
+  // histogram and spectrum memory
+  logic        spectrum_req;
+  logic        spectrum_write;
+  logic [7:0]  spectrum_addr;
+  logic [63:0] spectrum_wdata;
+  logic [63:0] spectrum_wmask;
+  logic [63:0] spectrum_rdata;
+  logic        histogram_req;
+  logic        histogram_ack;
+  logic [31:0] histogram_rdata;
+
+  kpt_histogram u_histogram (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .hold        (hold),
+    .flush       (flush),
+    .rec_valid   (rec_valid),
+    .rec_bin     (rec_data[55:48]),
+    .rec_channel (rec_data[59:58]),
+    .host_req    (histogram_req),
+    .host_write  (access_write),
+    .host_bin    (access_addr[8:1]),
+    .host_half   (access_addr[0]),
+    .host_wdata  (access_wdata),
+    .host_ack    (histogram_ack),
+    .host_rdata  (histogram_rdata),
+    .clear_busy  (clear_busy),
+    .mem_req     (spectrum_req),
+    .mem_write   (spectrum_write),
+    .mem_addr    (spectrum_addr),
+    .mem_wdata   (spectrum_wdata),
+    .mem_wmask   (spectrum_wmask),
+    .mem_rdata   (spectrum_rdata)
+  );
+
+  logic        spectrum_bist_en;
+  logic        spectrum_bist_men;
+  logic        spectrum_bist_wen;
+  logic        spectrum_bist_ren;
+  logic [7:0]  spectrum_bist_addr;
+  logic [63:0] spectrum_bist_din;
+  logic [63:0] spectrum_bist_bm;
+
+  kpt_sram #(.DEPTH(256)) u_spectrum (
+    .clk       (clk),
+    .hold      (hold),
+    .req       (spectrum_req),
+    .write     (spectrum_write),
+    .addr      (spectrum_addr),
+    .wdata     (spectrum_wdata),
+    .wmask     (spectrum_wmask),
+    .rdata     (spectrum_rdata),
+    .bist_en   (spectrum_bist_en),
+    .bist_men  (spectrum_bist_men),
+    .bist_wen  (spectrum_bist_wen),
+    .bist_ren  (spectrum_bist_ren),
+    .bist_addr (spectrum_bist_addr),
+    .bist_din  (spectrum_bist_din),
+    .bist_bm   (spectrum_bist_bm)
+  );
+
+  kpt_bist_engine #(.DEPTH(256)) u_spectrum_bist (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .run       (bist_run),
+    .done      (bist_done[1]),
+    .fail      (bist_fail[1]),
+    .fail_addr (spectrum_fail_addr),
+    .bist_en   (spectrum_bist_en),
+    .bist_men  (spectrum_bist_men),
+    .bist_wen  (spectrum_bist_wen),
+    .bist_ren  (spectrum_bist_ren),
+    .bist_addr (spectrum_bist_addr),
+    .bist_din  (spectrum_bist_din),
+    .bist_bm   (spectrum_bist_bm),
+    .rdata     (spectrum_rdata)
+  );
+
+  // sorter
+  kpt_lane_sorter #(.LANE(LANE)) u_sorter (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .flush      (flush),
+    .scan_en    (scan_en),
+    .rec_valid  (rec_valid),
+    .rec_data   (rec_data[59:0]),
+    .rec_end    (rec_end),
+    .out_valid  (out_valid),
+    .out_marker (out_marker),
+    .out_data   (out_data),
+    .out_ready  (out_ready),
+    .idle       (idle)
+  );
+
+  // lane window
+  typedef enum logic [1:0] {
+    WINDOW_IDLE,
+    WINDOW_STATE,
+    WINDOW_SPECTRUM
+  } window_t;
+
+  window_t    window;
+  logic [1:0] alias_channel;
+  logic       alias_write;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      window <= WINDOW_IDLE;
+      access_write <= 1'b0;
+      access_addr <= '0;
+      access_wdata <= '0;
+      alias_channel <= '0;
+      alias_write <= 1'b0;
+      core_host_req <= 1'b0;
+      core_host_addr <= '0;
+      histogram_req <= 1'b0;
+      host_ack <= 1'b0;
+      host_rdata <= '0;
+    end else begin
+      core_host_req <= 1'b0;
+      histogram_req <= 1'b0;
+      host_ack <= 1'b0;
+      case (window)
+        WINDOW_IDLE: begin
+          if (host_req) begin
+            access_write <= host_write;
+            access_addr <= host_addr[8:0];
+            access_wdata <= host_wdata;
+            alias_channel <= '0;
+            alias_write <= host_write & (host_addr[9:5] == 5'b00100);
+            if (host_addr[9]) begin
+              window <= WINDOW_SPECTRUM;
+              histogram_req <= 1'b1;
+            end else if (host_addr[9:7] == 3'b000) begin
+              window <= WINDOW_STATE;
+              core_host_req <= 1'b1;
+              core_host_addr <= host_addr[6:1];
+            end else if (host_addr[9:5] == 5'b00100) begin
+              window <= WINDOW_STATE;
+              core_host_req <= 1'b1;
+              core_host_addr <= {2'b00, host_addr[4:1]};
+            end else begin
+              host_ack <= 1'b1;
+              host_rdata <= '0;
+            end
+          end
+        end
+        WINDOW_STATE: begin
+          if (core_host_ack) begin
+            if (alias_write && alias_channel != 2'd3) begin
+              alias_channel <= alias_channel + 2'd1;
+              core_host_req <= 1'b1;
+              core_host_addr <= {alias_channel + 2'd1, access_addr[4:1]};
+            end else begin
+              window <= WINDOW_IDLE;
+              host_ack <= 1'b1;
+              host_rdata <= access_addr[0] ? core_host_rdata[63:32] : core_host_rdata[31:0];
+            end
+          end
+        end
+        WINDOW_SPECTRUM: begin
+          if (histogram_ack) begin
+            window <= WINDOW_IDLE;
+            host_ack <= 1'b1;
+            host_rdata <= histogram_rdata;
+          end
+        end
+        default: begin
+          window <= WINDOW_IDLE;
+        end
+      endcase
+    end
+  end
+
+endmodule

@@ -1,0 +1,340 @@
+module kpt_part #(
+  parameter int LANES = 3
+) (
+  input  logic        clk,
+  input  logic        rst_n,
+  input  logic [17:0] sample_data,
+  input  logic        sample_valid,
+  output logic        sample_ready,
+  output logic [63:0] record_data,
+  output logic        record_marker,
+  output logic        record_valid,
+  input  logic        record_ready,
+  input  logic        period_tick,
+  input  logic        period_clear,
+  input  logic        cfg_valid,
+  input  logic        cfg_write,
+  input  logic [11:0] cfg_addr,
+  input  logic [31:0] cfg_wdata,
+  output logic        cfg_ack,
+  output logic [31:0] cfg_rdata,
+  output logic        cfg_idle,
+  input  logic        bist_hold,
+  input  logic        bist_run,
+  output logic        bist_done,
+  input  logic [2:0]  scan_in,
+  output logic [2:0]  scan_out,
+  input  logic        scan_en,
+  input  logic        scan_mode
+);
+
+  // last reset stage, bypassed in scan
+  logic reset_stage;
+  logic part_rst_n;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      reset_stage <= 1'b0;
+    end else begin
+      reset_stage <= 1'b1;
+    end
+  end
+
+  kpt_reset_mux u_reset_mux (
+    .rst_n_internal (reset_stage),
+    .rst_n_port     (rst_n),
+    .scan_mode      (scan_mode),
+    .rst_n_out      (part_rst_n)
+  );
+
+  // scan chains are stitched after placement
+  assign scan_out = 3'b000;
+
+  // input registers
+  logic [17:0] sample_data_q;
+  logic        sample_valid_q;
+  logic        record_ready_q;
+  logic        tick_q;
+  logic        clear_q;
+  logic        cfg_valid_q;
+  logic        cfg_write_q;
+  logic [11:0] cfg_addr_q;
+  logic [31:0] cfg_wdata_q;
+  logic        hold_q;
+  logic        run_q;
+
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      sample_data_q <= '0;
+      sample_valid_q <= 1'b0;
+      record_ready_q <= 1'b0;
+      tick_q <= 1'b0;
+      clear_q <= 1'b0;
+      cfg_valid_q <= 1'b0;
+      cfg_write_q <= 1'b0;
+      cfg_addr_q <= '0;
+      cfg_wdata_q <= '0;
+      hold_q <= 1'b0;
+      run_q <= 1'b0;
+    end else begin
+      sample_data_q <= sample_data;
+      sample_valid_q <= sample_valid;
+      record_ready_q <= record_ready;
+      tick_q <= period_tick;
+      clear_q <= period_clear;
+      cfg_valid_q <= cfg_valid;
+      cfg_write_q <= cfg_write;
+      cfg_addr_q <= cfg_addr;
+      cfg_wdata_q <= cfg_wdata;
+      hold_q <= bist_hold;
+      run_q <= bist_run;
+    end
+  end
+
+  // phase and period count
+  logic [5:0]  phase;
+  logic [35:0] count;
+  logic        period_end;
+  logic        period_start;
+
+  assign period_end = tick_q | (phase == 6'd63);
+  assign period_start = (phase == 6'd0);
+
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      phase <= '0;
+      count <= '0;
+    end else begin
+      phase <= period_end ? 6'd0 : phase + 6'd1;
+      if (tick_q) begin
+        count <= clear_q ? '0 : count + 36'd1;
+      end
+    end
+  end
+
+  // bist hold and the flush at its end
+  logic hold_prev;
+  logic run_prev;
+  logic flush;
+
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      hold_prev <= 1'b0;
+      run_prev <= 1'b0;
+    end else begin
+      hold_prev <= hold_q;
+      run_prev <= run_q;
+    end
+  end
+
+  assign flush = hold_prev & ~hold_q;
+
+  // sequencer
+  logic [11:0]       enable;
+  logic [11:0]       lane_sample_valid;
+  logic [11:0][13:0] lane_sample_value;
+  logic [35:0]       stamp_period;
+
+  kpt_sequencer u_sequencer (
+    .clk          (clk),
+    .rst_n        (part_rst_n),
+    .hold         (hold_q),
+    .scan_en      (scan_en),
+    .period_end   (period_end),
+    .count        (count),
+    .enable       (enable),
+    .in_valid     (sample_valid_q),
+    .in_data      (sample_data_q),
+    .sample_ready (sample_ready),
+    .sample_valid (lane_sample_valid),
+    .sample_value (lane_sample_value),
+    .stamp_period (stamp_period)
+  );
+
+  // lanes
+  logic [11:0]               chan_flush;
+  logic [11:0]               chan_busy;
+  logic [LANES-1:0]          clear_busy;
+  logic [LANES-1:0]          lane_idle;
+  logic [LANES-1:0]          lane_req;
+  logic                      lane_write;
+  logic [9:0]                lane_addr;
+  logic [31:0]               lane_wdata;
+  logic [LANES-1:0]          lane_ack;
+  logic [LANES-1:0][31:0]    lane_rdata;
+  logic [2*LANES-1:0]        engine_done;
+  logic [2*LANES-1:0]        engine_fail;
+  logic [2*LANES-1:0][8:0]   engine_fail_addr;
+  logic [LANES-1:0]          sorted_valid;
+  logic [LANES-1:0]          sorted_marker;
+  logic [LANES-1:0][63:0]    sorted_data;
+  logic [LANES-1:0]          sorted_ready;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_lane
+    logic [5:0] state_fail_addr;
+    logic [7:0] spectrum_fail_addr;
+
+    kpt_lane #(.LANE(l)) u_lane (
+      .clk                (clk),
+      .rst_n              (part_rst_n),
+      .scan_en            (scan_en),
+      .phase              (phase),
+      .period_start       (period_start),
+      .stamp_period       (stamp_period),
+      .sample_valid       (lane_sample_valid[4*l +: 4]),
+      .sample_value       (lane_sample_value[4*l +: 4]),
+      .chan_enable        (enable[4*l +: 4]),
+      .hold               (hold_q),
+      .flush              (flush),
+      .chan_flush         (chan_flush[4*l +: 4]),
+      .chan_busy          (chan_busy[4*l +: 4]),
+      .bist_run           (run_q),
+      .bist_done          (engine_done[2*l +: 2]),
+      .bist_fail          (engine_fail[2*l +: 2]),
+      .state_fail_addr    (state_fail_addr),
+      .spectrum_fail_addr (spectrum_fail_addr),
+      .host_req           (lane_req[l]),
+      .host_write         (lane_write),
+      .host_addr          (lane_addr),
+      .host_wdata         (lane_wdata),
+      .host_ack           (lane_ack[l]),
+      .host_rdata         (lane_rdata[l]),
+      .clear_busy         (clear_busy[l]),
+      .out_valid          (sorted_valid[l]),
+      .out_marker         (sorted_marker[l]),
+      .out_data           (sorted_data[l]),
+      .out_ready          (sorted_ready[l]),
+      .idle               (lane_idle[l])
+    );
+
+    assign engine_fail_addr[2*l] = {3'd0, state_fail_addr};
+    assign engine_fail_addr[2*l+1] = {1'b0, spectrum_fail_addr};
+  end
+
+  if (LANES < 3) begin : g_absent
+    assign chan_busy[11:4*LANES] = '0;
+  end
+
+  // lane merge
+  logic        merged_valid;
+  logic        merged_marker;
+  logic [63:0] merged_data;
+  logic        merged_ready;
+  logic        merge_idle;
+
+  kpt_merge #(.N(LANES)) u_merge (
+    .clk        (clk),
+    .rst_n      (part_rst_n),
+    .hold       (hold_q),
+    .flush      (flush),
+    .in_valid   (sorted_valid),
+    .in_marker  (sorted_marker),
+    .in_data    (sorted_data),
+    .in_ready   (sorted_ready),
+    .out_valid  (merged_valid),
+    .out_marker (merged_marker),
+    .out_data   (merged_data),
+    .out_ready  (merged_ready),
+    .idle       (merge_idle)
+  );
+
+  // record port
+  // record_ready is registered at the edge, so the transfer at an offer is only
+  // known a cycle later: each offer lasts one cycle and is repeated if not taken
+  typedef enum logic [1:0] {
+    PORT_EMPTY,
+    PORT_OFFER,
+    PORT_CHECK
+  } port_t;
+
+  port_t port;
+  logic  port_load;
+
+  always_comb begin
+    port_load = 1'b0;
+    if (!hold_q && merged_valid) begin
+      port_load = (port == PORT_EMPTY) || (port == PORT_CHECK && record_ready_q);
+    end
+  end
+
+  assign merged_ready = port_load;
+
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      port <= PORT_EMPTY;
+      record_valid <= 1'b0;
+      record_marker <= 1'b0;
+      record_data <= '0;
+    end else if (hold_q) begin
+      port <= PORT_EMPTY;
+      record_valid <= 1'b0;
+    end else begin
+      record_valid <= 1'b0;
+      case (port)
+        PORT_OFFER: begin
+          port <= PORT_CHECK;
+        end
+        PORT_CHECK: begin
+          if (!record_ready_q) begin
+            port <= PORT_OFFER;
+            record_valid <= 1'b1;
+          end else if (!port_load) begin
+            port <= PORT_EMPTY;
+          end
+        end
+        default: begin
+        end
+      endcase
+      if (port_load) begin
+        port <= PORT_OFFER;
+        record_valid <= 1'b1;
+        record_marker <= merged_marker;
+        record_data <= merged_data;
+      end
+    end
+  end
+
+  logic records_idle;
+
+  assign records_idle = (&lane_idle) & merge_idle & ((port == PORT_EMPTY) | record_marker);
+
+  // configuration
+  kpt_part_cfg #(.LANES(LANES)) u_cfg (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
+    .phase          (phase),
+    .period_end     (period_end),
+    .flush          (flush),
+    .cfg_valid      (cfg_valid_q),
+    .cfg_write      (cfg_write_q),
+    .cfg_addr       (cfg_addr_q),
+    .cfg_wdata      (cfg_wdata_q),
+    .cfg_ack        (cfg_ack),
+    .cfg_rdata      (cfg_rdata),
+    .cfg_idle       (cfg_idle),
+    .enable         (enable),
+    .chan_flush     (chan_flush),
+    .chan_busy      (chan_busy),
+    .clear_busy     (|clear_busy),
+    .records_idle   (records_idle),
+    .lane_req       (lane_req),
+    .lane_write     (lane_write),
+    .lane_addr      (lane_addr),
+    .lane_wdata     (lane_wdata),
+    .lane_ack       (lane_ack),
+    .lane_rdata     (lane_rdata),
+    .bist_done      (engine_done),
+    .bist_fail      (engine_fail),
+    .bist_fail_addr (engine_fail_addr)
+  );
+
+  // done of this run only, a stale done of the last run is masked for two cycles
+  always_ff @(posedge clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      bist_done <= 1'b0;
+    end else begin
+      bist_done <= run_q & run_prev & (&engine_done);
+    end
+  end
+
+endmodule

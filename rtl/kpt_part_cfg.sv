@@ -1,0 +1,226 @@
+module kpt_part_cfg #(
+  parameter int LANES = 3
+) (
+  input  logic                        clk,
+  input  logic                        rst_n,
+  input  logic [5:0]                  phase,
+  input  logic                        period_end,
+  input  logic                        flush,
+  input  logic                        cfg_valid,
+  input  logic                        cfg_write,
+  input  logic [11:0]                 cfg_addr,
+  input  logic [31:0]                 cfg_wdata,
+  output logic                        cfg_ack,
+  output logic [31:0]                 cfg_rdata,
+  output logic                        cfg_idle,
+  output logic [11:0]                 enable,
+  output logic [11:0]                 chan_flush,
+  input  logic [11:0]                 chan_busy,
+  input  logic                        clear_busy,
+  input  logic                        records_idle,
+  output logic [LANES-1:0]            lane_req,
+  output logic                        lane_write,
+  output logic [9:0]                  lane_addr,
+  output logic [31:0]                 lane_wdata,
+  input  logic [LANES-1:0]            lane_ack,
+  input  logic [LANES-1:0][31:0]      lane_rdata,
+  input  logic [2*LANES-1:0]          bist_done,
+  input  logic [2*LANES-1:0]          bist_fail,
+  input  logic [2*LANES-1:0][8:0]     bist_fail_addr
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    LANE_WAIT,
+    ENABLE_CLEAR,
+    ENABLE_BOUNDARY,
+    ENABLE_FLUSH,
+    ENABLE_BUSY
+  } state_t;
+
+  localparam logic [11:0] PRESENT = 12'((1 << (4 * LANES)) - 1);
+
+  state_t           state;
+  logic [11:0]      enable_reg;
+  logic [11:0]      enable_next;
+  logic [11:0]      disabling;
+  logic [11:0]      busy_q;
+  logic [LANES-1:0] acked;
+  logic [1:0]       busy_wait;
+
+  // effective enables move only at a period boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      enable <= '0;
+    end else if (flush) begin
+      enable <= '0;
+    end else if (period_end) begin
+      enable <= enable_reg & ~disabling & PRESENT;
+    end
+  end
+
+  // a disabled channel is flushed in its own slot, after its last write-back
+  logic [3:0] flush_slot;
+
+  always_comb begin
+    for (int k = 0; k < 4; k++) begin
+      flush_slot[k] = (phase == 6'(16 * k + 7));
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      chan_flush <= '0;
+      busy_q <= '0;
+    end else begin
+      chan_flush <= (state == ENABLE_FLUSH) ? (disabling & {3{flush_slot}}) : '0;
+      busy_q <= chan_busy;
+    end
+  end
+
+  // read data
+  logic [31:0] status;
+  logic [31:0] result;
+  logic [2:0]  result_index;
+
+  assign status = {29'd0, &bist_done, clear_busy, cfg_idle};
+  assign result_index = cfg_addr[2:0];
+
+  logic [7:0]      done_all;
+  logic [7:0]      fail_all;
+  logic [7:0][8:0] fail_addr_all;
+
+  always_comb begin
+    done_all = 8'(bist_done);
+    fail_all = 8'(bist_fail);
+    fail_addr_all = '0;
+    for (int m = 0; m < 2 * LANES; m++) begin
+      fail_addr_all[m] = bist_fail_addr[m];
+    end
+    result = {done_all[result_index], fail_all[result_index], 21'd0, fail_addr_all[result_index]};
+  end
+
+  // requests
+  logic [1:0] lane_field;
+  logic       lane_present;
+
+  assign lane_field = cfg_addr[11:10];
+  localparam logic [3:0] LANE_MAP = 4'((1 << (LANES + 1)) - 2);
+
+  assign lane_present = LANE_MAP[lane_field];
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      state <= IDLE;
+      enable_reg <= '0;
+      enable_next <= '0;
+      disabling <= '0;
+      acked <= '0;
+      busy_wait <= '0;
+      lane_req <= '0;
+      lane_write <= 1'b0;
+      lane_addr <= '0;
+      lane_wdata <= '0;
+      cfg_ack <= 1'b0;
+      cfg_rdata <= '0;
+    end else begin
+      cfg_ack <= 1'b0;
+      lane_req <= '0;
+      if (flush) begin
+        enable_reg <= '0;
+        disabling <= '0;
+      end
+      case (state)
+        IDLE: begin
+          if (cfg_valid) begin
+            lane_write <= cfg_write;
+            lane_wdata <= cfg_wdata;
+            acked <= '0;
+            cfg_rdata <= '0;
+            if (cfg_addr == 12'h000 && cfg_write) begin
+              enable_next <= cfg_wdata[11:0];
+              state <= ENABLE_CLEAR;
+            end else if (cfg_addr[11:9] == 3'b001) begin
+              lane_addr <= {1'b0, cfg_addr[8:0]};
+              lane_req <= cfg_write ? '1 : LANES'(1);
+              acked <= cfg_write ? '0 : ~LANES'(1);
+              state <= LANE_WAIT;
+            end else if (lane_present) begin
+              lane_addr <= cfg_addr[9:0];
+              lane_req <= LANES'(1) << (lane_field - 2'd1);
+              acked <= ~(LANES'(1) << (lane_field - 2'd1));
+              state <= LANE_WAIT;
+            end else begin
+              cfg_ack <= 1'b1;
+              if (cfg_addr == 12'h000) begin
+                cfg_rdata <= {20'd0, enable_reg};
+              end else if (cfg_addr == 12'h001) begin
+                cfg_rdata <= status;
+              end else if (cfg_addr[11:3] == 9'h001) begin
+                cfg_rdata <= result;
+              end
+            end
+          end
+        end
+        LANE_WAIT: begin
+          acked <= acked | lane_ack;
+          for (int l = 0; l < LANES; l++) begin
+            if (lane_ack[l] && !lane_write) begin
+              cfg_rdata <= lane_rdata[l];
+            end
+          end
+          if (&(acked | lane_ack)) begin
+            cfg_ack <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        ENABLE_CLEAR: begin
+          if (!clear_busy) begin
+            if (((enable_reg | enable) & ~enable_next & PRESENT) == '0) begin
+              enable_reg <= enable_next;
+              cfg_ack <= 1'b1;
+              state <= IDLE;
+            end else begin
+              disabling <= (enable_reg | enable) & ~enable_next & PRESENT;
+              state <= ENABLE_BOUNDARY;
+            end
+          end
+        end
+        ENABLE_BOUNDARY: begin
+          if (period_end) begin
+            state <= ENABLE_FLUSH;
+          end
+        end
+        ENABLE_FLUSH: begin
+          busy_wait <= '0;
+          if (period_end) begin
+            state <= ENABLE_BUSY;
+          end
+        end
+        ENABLE_BUSY: begin
+          if (busy_wait != 2'd3) begin
+            busy_wait <= busy_wait + 2'd1;
+          end else if ((busy_q & disabling) == '0) begin
+            enable_reg <= enable_next;
+            disabling <= '0;
+            cfg_ack <= 1'b1;
+            state <= IDLE;
+          end
+        end
+        default: begin
+          state <= IDLE;
+        end
+      endcase
+    end
+  end
+
+  // idle: nothing enabled, nothing in flight, no record waiting
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      cfg_idle <= 1'b0;
+    end else begin
+      cfg_idle <= ((enable_reg & PRESENT) == '0) & (enable == '0) & (busy_q == '0) & records_idle;
+    end
+  end
+
+endmodule

@@ -1,0 +1,135 @@
+module kpt_sequencer (
+  input  logic                clk,
+  input  logic                rst_n,
+  input  logic                hold,
+  input  logic                scan_en,
+  input  logic                period_end,
+  input  logic [35:0]         count,
+  input  logic [11:0]         enable,
+  input  logic                in_valid,
+  input  logic [17:0]         in_data,
+  output logic                sample_ready,
+  output logic [11:0]         sample_valid,
+  output logic [11:0][13:0]   sample_value,
+  output logic [35:0]         stamp_period
+);
+
+  // transfer at the port: valid and our own ready at the same edge
+  logic       ready_seen;
+  logic       accept;
+  logic [3:0] channel;
+  logic [13:0] value;
+  logic       wanted;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ready_seen <= 1'b0;
+    end else begin
+      ready_seen <= sample_ready;
+    end
+  end
+
+  assign accept = in_valid & ready_seen & ~hold;
+  assign channel = in_data[17:14];
+  assign value = in_data[13:0];
+  assign wanted = accept & (channel < 4'd12) & enable[channel];
+
+  // accepting bank
+  logic [11:0]       bank_valid;
+  logic [11:0][13:0] bank_value;
+
+  // samples that wait for a free slot, in arrival order
+  logic [1:0]        wait_valid;
+  logic [1:0][3:0]   wait_channel;
+  logic [1:0][13:0]  wait_value;
+
+  logic              to_bank;
+  logic              to_wait;
+  logic              drain;
+  logic [1:0]        wait_next;
+
+  always_comb begin
+    drain = wait_valid[0] & ~period_end & ~bank_valid[wait_channel[0]];
+    to_bank = wanted & ~wait_valid[0] & (period_end | ~bank_valid[channel]);
+    to_wait = wanted & ~to_bank;
+    wait_next = wait_valid;
+    if (drain) begin
+      wait_next = {1'b0, wait_valid[1]};
+    end
+    if (to_wait) begin
+      if (wait_next[0]) begin
+        wait_next[1] = 1'b1;
+      end else begin
+        wait_next[0] = 1'b1;
+      end
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      bank_valid <= '0;
+      bank_value <= '0;
+      wait_valid <= '0;
+      wait_channel <= '0;
+      wait_value <= '0;
+      sample_ready <= 1'b0;
+    end else if (hold) begin
+      bank_valid <= '0;
+      wait_valid <= '0;
+      sample_ready <= 1'b0;
+    end else begin
+      if (period_end) begin
+        bank_valid <= '0;
+      end
+      if (drain) begin
+        bank_valid[wait_channel[0]] <= 1'b1;
+        bank_value[wait_channel[0]] <= wait_value[0];
+        wait_channel[0] <= wait_channel[1];
+        wait_value[0] <= wait_value[1];
+      end
+      if (to_bank) begin
+        bank_valid[channel] <= 1'b1;
+        bank_value[channel] <= value;
+      end
+      if (to_wait) begin
+        if (wait_next[1]) begin
+          wait_channel[1] <= channel;
+          wait_value[1] <= value;
+        end else begin
+          wait_channel[0] <= channel;
+          wait_value[0] <= value;
+        end
+      end
+      wait_valid <= wait_next;
+      sample_ready <= (wait_next == 2'b00);
+    end
+  end
+
+  // registered ready lets one more sample in after a wait starts, two entries cover it
+  assert property (@(posedge clk) disable iff (!rst_n) to_wait |-> !wait_valid[1] || drain);
+
+  // processing bank, loaded once per period
+  logic gclk;
+
+  kpt_clock_gate u_gate (
+    .clk         (clk),
+    .enable      (period_end | hold),
+    .test_enable (scan_en),
+    .gclk        (gclk)
+  );
+
+  always_ff @(posedge gclk or negedge rst_n) begin
+    if (!rst_n) begin
+      sample_valid <= '0;
+      sample_value <= '0;
+      stamp_period <= '0;
+    end else if (hold) begin
+      sample_valid <= '0;
+    end else begin
+      sample_valid <= bank_valid;
+      sample_value <= bank_value;
+      stamp_period <= count;
+    end
+  end
+
+endmodule
