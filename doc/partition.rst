@@ -1,0 +1,323 @@
+Partition
+=========
+
+The partition (``kpt_part``) serves 12 channels. A sample sequencer takes the
+partition's sample stream and hands one sample per channel and period to the
+lanes. Each lane (``kpt_lane``) holds a lane core, its state memory, its
+spectrum memory with the histogram unit, two BIST engines and a sorter. A
+merge combines the lanes' sorted batches into the partition's record stream,
+and a configuration decoder serves the partition window. The parameter
+``LANES`` (1 to 3, default 3) sets the number of lanes. Lane ``l`` serves
+partition-local channels ``4l`` to ``4l+3``.
+
+Every input except ``clk``, ``rst_n`` and the scan controls is registered at
+the partition edge, and every output is driven from a flop. ``rst_n`` passes
+one more flop stage (asynchronous assertion, release on the next edge), and a
+``kpt_reset_mux`` behind it passes the port reset while ``scan_mode`` is high.
+``scan_out`` is tied low, because the chains are stitched after placement.
+
+Period timing
+-------------
+
+The partition keeps its own 6-bit phase and 36-bit period count. A period
+boundary is the edge after which the phase is 0. It follows the cycle in
+which the registered ``period_tick`` is high, or phase 63 if no tick came. At
+a registered tick the count is cleared if ``period_clear`` came with it and
+incremented otherwise. The lane core gets the phase, a ``period_start`` pulse
+in phase 0 and the stamp period.
+
+Sample sequencer
+----------------
+
+``kpt_sequencer`` owns ``sample_ready``. A transfer is taken from the
+registered valid and data together with the ready value that was on the port
+at that edge, so the registered ready needs no look-ahead.
+
+Each accepted sample is handled as follows:
+
+.. list-table:: Sequencer actions
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Sample
+     - Action
+   * - Channel 12 to 15, or channel not enabled
+     - Dropped
+   * - Channel free in the accepting bank, nothing waiting
+     - Written to the accepting bank
+   * - Channel already holds a sample this period, or a sample is waiting
+     - Put in the wait buffer, ``sample_ready`` low
+
+The wait buffer has two entries. Ready goes low in the cycle after the first
+sample enters it, so one more sample can be transferred before the port sees
+ready low. Waiting samples move into the accepting bank in arrival order, one
+per cycle, once their channel is free, which is after the next boundary.
+Ready returns high when the buffer is empty.
+
+At each boundary the accepting bank is copied to the processing bank and
+cleared, and the count of the period that ends becomes the stamp period. The
+processing bank (180 flops and the 36-bit stamp) is clocked through a
+``kpt_clock_gate`` that opens only at the boundary and during the BIST hold.
+While ``bist_hold`` is high, ready is low and both banks and the wait buffer
+are cleared, so samples accepted before the hold are discarded.
+
+Lane assembly
+-------------
+
+.. list-table:: Lane contents
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Instance
+     - Function
+   * - ``u_core``
+     - ``kpt_lane_core``, described in :doc:`lane`
+   * - ``u_state``, ``u_state_bist``
+     - 64x64 state memory and its BIST engine
+   * - ``u_histogram``
+     - Histogram unit, spectrum clear and host access to the spectrum memory
+   * - ``u_spectrum``, ``u_spectrum_bist``
+     - 256x64 spectrum memory and its BIST engine
+   * - ``u_sorter``
+     - Batch sorter towards the partition merge
+
+The lane window decoder turns a partition window access into one access of
+the state or spectrum memory. State memory accesses go through the core's
+host port with the data on both halves and a 32-bit bit mask, so a write
+changes only the addressed half. A write to the all-channels alias becomes
+four core writes, to words ``i``, ``16 + i``, ``32 + i`` and ``48 + i``, and
+is acknowledged after the fourth. Offsets outside the lane window map are
+acknowledged at once and read 0.
+
+Histogram unit
+--------------
+
+Every record that leaves the core is counted in the spectrum memory word of
+its bin (energy bits 15:8), in the 16-bit field of its channel. An increment
+reads the word in the cycle after the record, adds one to the field in the
+cycle the read data arrives (saturating at 65535) and writes the field back
+four cycles after the read, with a bit mask that covers that field only. A
+host write between the two therefore keeps its value in the other three
+fields. The core releases at most one record per 16-cycle slot, so no two
+increments are ever in flight together and no count is lost to a bin hit
+twice in a row. An assertion checks this spacing.
+
+The memory port is given, in order of priority, to the clear, the increment
+read or write, and the host. A host access waits for a cycle that the
+increments leave free and for the end of the clear.
+
+Clearing after reset and BIST
+-----------------------------
+
+After ``rst_n`` and in the first cycle after the BIST hold is released, each
+lane writes 0 to its 256 spectrum words, one per cycle, so the clear takes
+256 cycles. ``PART_STATUS`` bit 1 is high while any lane clears, and
+``CHAN_ENABLE`` writes are acknowledged only after the clear. The state memory is
+not cleared.
+
+Sorter
+------
+
+``kpt_lane_sorter`` collects the records that the core releases between two
+``rec_end`` pulses. Records of one batch share their step period, so each of
+the two batch buffers stores the period once and four entries of 24 bits
+(lane-local channel, flags, energy, fraction). A record is inserted in order
+of fraction and then channel as it arrives. At ``rec_end`` the buffer is
+closed and the next batch fills the other buffer. A closed buffer is sent as
+its records followed by an end marker, which is sent even for an empty batch.
+The buffers are clocked through one ``kpt_clock_gate`` each, opened only when
+a record is inserted. An assertion flags a record that would find its buffer
+still closed.
+
+Merge
+-----
+
+``kpt_merge`` is used with ``N = LANES`` in the partition and with ``N = 4``
+at the top.
+
+.. list-table:: kpt_merge ports
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - Clock and asynchronous reset
+   * - ``hold``
+     - in
+     - No item is forwarded while high
+   * - ``flush``
+     - in
+     - Discards every buffered item and the output
+   * - ``in_valid[N-1:0]``, ``in_marker[N-1:0]``, ``in_data[N-1:0][63:0]``
+     - in
+     - Input streams, one record or end marker per transfer
+   * - ``in_ready[N-1:0]``
+     - out
+     - Registered ready of each input
+   * - ``out_valid``, ``out_marker``, ``out_data[63:0]``
+     - out
+     - Merged stream, registered
+   * - ``out_ready``
+     - in
+     - Ready of the receiver
+   * - ``idle``
+     - out
+     - No record held (end markers do not count)
+
+Each input has a two-entry buffer whose head is a flop, so ``in_ready``
+comes from a flop and one item per cycle passes when the head is taken every
+cycle. The merge forwards only when every input shows a head. If every head
+is an end marker it emits one marker and takes them all. Otherwise it takes
+the record with the smallest key, fraction (bits 3:0) and then channel (bits
+63:58). The 10-bit keys are compared pairwise in parallel, and a head wins
+when it is below every other head, so the select needs one compare and one
+AND of N-1 results.
+
+Record port
+-----------
+
+``record_ready`` is registered at the edge like every other input, so the
+partition learns one cycle late whether an offer was taken. Each record or
+marker is therefore offered for exactly one cycle (``record_valid`` high),
+and in the next cycle the registered ready shows whether it was taken. If it
+was not, the same item is offered again. The link thus carries at most one
+item every two cycles, which is 32 items a period against at most 13 (12
+records and a marker). Note that ``record_valid`` can fall without a transfer,
+so the receiver must take an item only at an edge where valid and ready are
+both high. While the BIST hold is high no item is offered.
+
+Configuration decoder
+---------------------
+
+``kpt_part_cfg`` decodes the partition window given in :doc:`interface`. It
+serves one request at a time and sends exactly one ``cfg_ack``, with
+``cfg_rdata``, per request. All-lanes writes go to every present lane at once
+and are acknowledged when every lane has acknowledged. Windows of absent lanes
+read 0.
+
+A ``CHAN_ENABLE`` write first waits for the spectrum clear. If it disables
+no channel, it is acknowledged at once and the new enables take effect at the
+next boundary. Otherwise the channels it disables are taken out of the
+effective enables at the next boundary. In the period that follows, each of
+them gets a ``chan_flush`` pulse in phase ``16k + 8`` of its slot ``k``, after
+its last update has written back and before its release point. After that
+period the decoder waits until the lane core reports the channels not busy,
+then stores the new value and acknowledges. The bench measured 112 cycles
+from a write in phase 20 to its acknowledgement.
+
+``cfg_idle`` is registered and high when no channel is enabled or pending,
+no lane reports a busy channel, and no record is held in the sorters, the
+merge or the record port.
+
+Memory wrapper and BIST engine
+------------------------------
+
+``kpt_sram`` registers the functional request (enable, write, address, data
+and bit mask) in front of the macro. ``hold`` clears the registered enables,
+so no functional access reaches a macro during BIST. ``A_DOUT`` is captured in
+a register with no logic in between, so read data requested in cycle ``t`` is
+usable in cycle ``t+3``. The BIST pins are driven straight from the engine's
+flops.
+
+``kpt_bist_engine`` runs March C- (``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``,
+``down(r0,w1)``, ``down(r1,w0)``, ``up(r0)``) with all-zero and all-one words
+and a full bit mask, one operation per cycle. The macro forbids any access in
+the cycle before and after ``A_BIST_EN`` changes, so the engine keeps at least
+two idle cycles with ``A_BIST_EN`` high on each side of the march.
+
+.. list-table:: BIST engine sequence
+   :header-rows: 1
+   :widths: 30 15 55
+
+   * - Step
+     - Cycles
+     - Pins
+   * - Start after ``run`` rises
+     - 2
+     - ``A_BIST_EN`` low
+   * - Entry
+     - 3
+     - ``A_BIST_EN`` high, no access
+   * - March
+     - 10 N
+     - One access per cycle
+   * - Exit
+     - 2
+     - ``A_BIST_EN`` high, no access
+   * - Finish
+     - 4
+     - ``A_BIST_EN`` low, compare pipeline drains
+   * - Done
+     - until the next run
+     - ``done`` high
+
+A read's expected value and address follow it through a two-stage pipeline to
+the wrapper's read data, which is compared byte-wise in one cycle and reduced
+in the next. The first mismatch sets ``fail`` and keeps its address. ``done``,
+``fail`` and ``fail_addr`` stay until the next rising edge of ``run`` and are
+cleared by ``rst_n``. From ``run`` rising to ``done`` the engine takes 10 N + 12
+cycles: 652 for the 64x64, 2572 for the 256x64 and 5132 for the 512x64.
+
+The partition's ``bist_done`` is registered and high while ``bist_run`` (as
+registered) has been high for two cycles and every engine is done, so a done
+left over from the previous run is never reported. ``PART_STATUS`` bit 2 and
+the ``BIST_RESULT`` registers show the engines' own outputs.
+
+Clock and reset cells
+---------------------
+
+.. list-table:: Cell wrappers
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Module
+     - Function
+   * - ``kpt_clock_gate``
+     - ``sg13g2_slgcp_1``, enable on ``GATE``, ``scan_en`` on ``SCE``
+   * - ``kpt_clock_mux``
+     - ``sg13g2_mux2_1``, ``clk_test`` when ``select`` is high
+   * - ``kpt_reset_mux``
+     - ``sg13g2_mux2_1``, the port reset when ``scan_mode`` is high
+   * - ``kpt_reset_sync``
+     - Two flops with asynchronous assertion, then ``kpt_reset_mux``
+   * - ``kpt_sync``
+     - Two flops with reset, ``WIDTH`` bits
+
+Verification
+------------
+
+The unit benches in ``tb/part`` (file list ``tb/part/part.f``) use the PDK's
+functional SRAM models and standard-cell models and run in Verilator and in
+the four-state simulator.
+
+.. list-table:: Unit benches
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Bench
+     - Checks
+   * - ``kpt_sram_tb``
+     - Masked writes and reads against a model with the three-cycle latency,
+       a write blocked by ``hold``, a clean March C- run, a stuck-at-1 and a
+       stuck-at-0 bit with their first failing address, a result cleared by
+       the next run, no macro access next to a change of ``A_BIST_EN``, for
+       ``DEPTH`` 64, 256 and 512
+   * - ``kpt_merge_tb``
+     - 400 random batches of up to four records per input with random gaps,
+       output stalls and hold pulses, order against a sorted reference, no
+       change of a stalled output, ``idle`` at the end, for N = 1 to 4
+   * - ``kpt_part_tb``
+     - Reset and clear, unmapped and absent windows, state memory halves,
+       both aliases, spectrum access, 40 periods of injected records in every
+       lane against the sorted batches and the lane spectra, sequencer cases
+       (drop, duplicate, stamp), the disable handshake and its flush pulses,
+       a BIST run with a stuck bit in one 256x64 and the results and clear
+       after it, one acknowledgement per request, for ``LANES`` 1 to 3
+
+In ``kpt_part_tb`` the records are forced onto the lane core's record outputs,
+so the core's own records and the sample-to-record path are covered only by
+the lane and top-level benches. Scan, the reset bypass and resets in mid-traffic
+are not run by these benches.
