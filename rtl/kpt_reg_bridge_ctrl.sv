@@ -71,7 +71,7 @@ module kpt_reg_bridge_ctrl (
         IDLE: begin
           if (req_port && local_access) begin
             reg_ack   <= 1'b1;
-            reg_rdata <= addr_port[0] ? scratch : ID_VALUE;
+            reg_rdata <= write_port ? 32'd0 : (addr_port[0] ? scratch : ID_VALUE);
             if (write_port && addr_port[0]) begin
               scratch <= wdata_port;
             end
