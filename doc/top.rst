@@ -157,7 +157,12 @@ lowers ``cross_ack`` when it sees the request low.
      - A reset of one domain never changes a value that the other domain may
        be sampling
 
-The outcomes seen at the port are listed in :ref:`interface-resets`.
+An access that completed in the clk domain just before ``rst_n`` can still be
+acknowledged in the first two or three ctrl_clk cycles of the reset, while the
+reset passes the synchronizer. Its read data is from before the reset, because
+the reply register has no reset. Writes to ``ID`` and ``SCRATCH`` are
+acknowledged with ``reg_rdata`` 0, like every other write. The outcomes seen
+at the port are listed in :ref:`interface-resets`.
 
 Register decode and configuration master
 ----------------------------------------
@@ -211,8 +216,10 @@ the three-cycle read latency and the register at the port, so one record per
 cycle is sustained. ``event_data`` and ``event_valid`` come from flops.
 
 A record that arrives while 1024 entries are stored is dropped and counted in
-the saturating ``DROP_COUNT`` of its partition (channel divided by 12). A
-``DROP_COUNT`` write in the same cycle as a drop of that partition wins.
+the saturating ``DROP_COUNT`` of its partition (channel divided by 12). The
+count is updated one cycle after the drop, and a ``DROP_COUNT`` write is
+applied with the same delay, so a write still wins over a drop of its own
+cycle.
 ``EVENT_LEVEL`` counts records from acceptance to transfer at the port, at
 most 1030.
 
