@@ -1,0 +1,37 @@
+include = "signoff/kpt_part.limits.toml"
+design = "designs/kpt_part.json"
+
+[files]
+synth = "build/kpt_part/synth.v"
+def = "build/kpt_part/final.def"
+gds = "build/kpt_part/final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["constraints/kpt_part.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/kpt_part.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/kpt_part.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_512x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_256x64_c2_bm_bist.v"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_64x64_c2_bm_bist"
+model = ["tb/models/RM_IHPSG13_1P_64x64_c2_bm_bist.v"]
+
+[[inserted]]
+hold = { scan_en = 0, scan_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement"
