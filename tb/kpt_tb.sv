@@ -146,6 +146,11 @@ module kpt_tb;
     return address == REG_ID || address == REG_SCRATCH;
   endfunction
 
+  // the state memory is never cleared, so a word that nobody wrote reads unknown
+  function automatic bit state_memory_address(logic [15:0] address);
+    return address[15:12] >= 4'h1 && address[15:12] <= 4'h4 && address[11:10] != 2'b00 && address[9] == 1'b0;
+  endfunction
+
   task automatic wait_cycle(longint target);
     while (cycle < target) begin
       @(negedge clk);
@@ -212,6 +217,7 @@ module kpt_tb;
   // register port protocol
   logic reg_ack_last = 1'b0;
   bit request_acked = 0;
+  int acks_in_reset_window = 0;
 
   // sampled just after the rising edge, before the host reacts at the falling edge
   always @(posedge ctrl_clk) begin
@@ -230,11 +236,20 @@ module kpt_tb;
         if (request_acked) begin
           fail("second reg_ack for one request");
         end
+        // a reply already crossing back when rst_n asserts still arrives until the ctrl half's synchronizer sees the reset
         if (!rst_n && !ctrl_domain_address(reg_addr)) begin
-          fail($sformatf("access to %h acknowledged while rst_n is asserted (%0.1f ns after its assertion)", reg_addr, $realtime - reset_asserted_ns));
+          if ($realtime - reset_asserted_ns > 3.0 * ctrl_period_ns) begin
+            fail($sformatf("access to %h acknowledged while rst_n is asserted (%0.1f ns after its assertion)", reg_addr, $realtime - reset_asserted_ns));
+          end
+          else begin
+            acks_in_reset_window++;
+          end
         end
-        if (!reg_write && $isunknown(reg_rdata)) begin
+        if (!reg_write && !state_memory_address(reg_addr) && $isunknown(reg_rdata)) begin
           fail($sformatf("reg_rdata unknown for a read of %h", reg_addr));
+        end
+        if (reg_write && reg_rdata !== 32'h0) begin
+          fail($sformatf("reg_rdata %h for a write of %h, expected 0", reg_rdata, reg_addr));
         end
         request_acked = 1;
       end
@@ -395,6 +410,7 @@ module kpt_tb;
   logic [63:0] case_midregs [0:MAX_MIDREGS-1];
   logic [63:0] case_events [0:MAX_EVENTS-1];
   logic [47:0] case_reads [0:MAX_READS-1];
+  string case_root = "tests/cases/";
   string case_name = "";
   int case_periods = 0;
   int case_writes = 0;
@@ -407,7 +423,7 @@ module kpt_tb;
 
   task automatic load_case(string name);
     string folder;
-    folder = {"tests/cases/", name, "/"};
+    folder = {case_root, name, "/"};
     case_name = name;
     for (int i = 0; i < 8; i++) begin
       case_meta[i] = 'x;
@@ -836,6 +852,7 @@ module kpt_tb;
     start_high = cycle;
     bist_hold_end = start_low + MARCH_OPERATIONS_512;
     bist_window = 1;
+    event_mode = EVENTS_NONE;
     done_low = start_high;
     polls = 0;
     forever begin
@@ -968,7 +985,7 @@ module kpt_tb;
       drive_samples(0, periods);
       begin
         wait_cycle(period_zero + longint'(start_period) * PERIOD_CYCLES + random_range(0, 63));
-        event_mode = EVENTS_NONE;
+        event_mode = EVENTS_IGNORE;
         run_bist();
         traffic_stop = 1;
       end
@@ -1002,7 +1019,13 @@ module kpt_tb;
     for (int i = 0; i < 27; i++) begin
       reg_read_word(bist_result_address(i), data);
     end
-    wait_cycles(200);
+
+    // a few periods of traffic
+    start_prefix("workload", 24);
+    drive_samples(0, 24);
+    wait_cycles((2 * case_guard + 3) * PERIOD_CYCLES);
+    check_prefix();
+    $display("four-state: %0d events compared", events_compared);
   endtask
 
   initial begin
@@ -1014,6 +1037,7 @@ module kpt_tb;
     if ($value$plusargs("seed=%d", seed)) begin
       random_state = random_state ^ (seed * 32'h9e37_79b9);
     end
+    void'($value$plusargs("cases=%s", case_root));
     void'($value$plusargs("fault_part=%s", fault_pattern_part));
     void'($value$plusargs("fault_buffer=%s", fault_pattern_buffer));
     void'($value$plusargs("fault_spectrum=%s", fault_pattern_spectrum));
@@ -1112,6 +1136,8 @@ module kpt_tb;
   // one interrupted write of the sweep: kind 0 ctrl_rst_n, 1 rst_n, 2 both
   logic [31:0] sweep_word_value;
   logic [31:0] sweep_other_value;
+  int sweep_abandoned = 0;
+  int sweep_took_effect = 0;
 
   task automatic sweep_step(int kind, int offset_cycles);
     logic [31:0] interrupted;
@@ -1132,6 +1158,9 @@ module kpt_tb;
     fork
       begin
         reg_access(1'b1, SWEEP_WORD, interrupted, 1'b0, ignored, done);
+        if (!done) begin
+          sweep_abandoned++;
+        end
         if (kind == 1 && !done) begin
           fail({"write abandoned across ", what});
         end
@@ -1152,6 +1181,9 @@ module kpt_tb;
       reg_expect(SWEEP_OTHER_WORD, sweep_other_value, '1, {"read after ", what});
     end
     reg_read_word(SWEEP_WORD, data);
+    if (data === interrupted) begin
+      sweep_took_effect++;
+    end
     if (kind == 1 && data !== interrupted) begin
       fail($sformatf("word after %s holds %h, expected the restarted write's %h", what, data, interrupted));
     end
@@ -1222,6 +1254,8 @@ module kpt_tb;
         sweep_step(kind, offset);
       end
     end
+    $display("resets: %0d sweep steps, %0d writes abandoned, %0d interrupted writes took effect, %0d acknowledged in the first ctrl_clk cycles of rst_n",
+             3 * (access_cycles + 3), sweep_abandoned, sweep_took_effect, acks_in_reset_window);
     reg_write_word(SWEEP_WORD, saved_word);
     reg_write_word(SWEEP_OTHER_WORD, saved_other);
     check_disabled("after the sweep");
