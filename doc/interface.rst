@@ -654,10 +654,13 @@ The reset lengths are given in :ref:`spec-reset-length`.
    * - Case
      - Outcome
    * - ``rst_n`` alone during an access to a clk-domain register
-     - The clk half is reset and the ctrl half abandons the access once it
-       sees the reset. Because ``reg_req`` is still high, the access is
-       started again after the clk domain leaves reset and is acknowledged
-       once, with read data from after the reset. Its effect before the reset
+     - If the access had already completed in the clk domain, it can still be
+       acknowledged in the first two or three ctrl_clk cycles of the reset,
+       with read data from before the reset. Otherwise the ctrl half abandons
+       it once it sees the reset, and because ``reg_req`` is still high, it is
+       started again after the clk domain leaves reset and acknowledged once,
+       with read data from after the reset. Which of the two happens depends
+       on the cycle of the reset (order free). An effect from before the reset
        is cleared by the reset, except a write to a lane memory, which is
        written again with the same data.
    * - ``rst_n`` alone during an access to ``ID`` or ``SCRATCH``

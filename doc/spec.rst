@@ -405,9 +405,9 @@ words and enabled the channel. A ``time_sync`` with every channel disabled
 must follow the reset to align the period with the front end again.
 
 While a domain is in reset, no port that leads into it accepts a transfer:
-``sample*_ready`` and ``event_valid`` are low during ``rst_n``, and
-``reg_ack`` is withheld during ``ctrl_rst_n`` and, for registers of the clk
-domain, during ``rst_n``. The register outcomes are listed in
+``sample*_ready`` and ``event_valid`` are low during ``rst_n``, ``reg_ack`` is
+low during ``ctrl_rst_n``, and no access to a register of the clk domain
+starts during ``rst_n``. The register outcomes are listed in
 :ref:`interface-resets`.
 
 While ``scan_mode`` is high, a reset multiplexer (``kpt_reset_mux``) behind
