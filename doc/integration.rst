@@ -87,7 +87,8 @@ Every port between a partition and the top band is registered on both sides,
 so each budget inside the block is one wire from a flop to a flop. The
 partition's sample ports pass from the die edge to the partition through port
 buffers alone, so the partition's sample budget is the top's 3.2 ns plus that
-wire. The budgets and their derivation are given in the constraints' README.
+wire. The derivation is given in the section Partition port budgets of the
+constraints' README.
 
 .. list-table:: Partition port budgets
    :header-rows: 1

@@ -246,8 +246,8 @@ sampled at rising edges of ``ctrl_clk``.
 One access is in progress at a time. ``ID`` and ``SCRATCH`` are served in the
 ctrl_clk domain and are acknowledged after a few ctrl_clk cycles even while
 ``rst_n`` is asserted. Every other address is served in the clk domain and
-takes at least 20 clk cycles. An access is never acknowledged while the logic
-that serves it is in reset. The accesses that wait for a condition are listed
+takes at least 20 clk cycles. No access starts while the logic that serves it
+is in reset. The accesses that wait for a condition are listed
 in `Where requests meet`_. There is no time-out.
 
 Register map
