@@ -83,7 +83,7 @@ starts the update of lane-local channel ``k`` in every lane.
 Each partition keeps its own phase and its own copy of the period count. The
 top sends a period strobe and a clear strobe through register stages of equal
 depth to all four partitions, so every partition reaches its boundary in the
-same cycle, less than 8 cycles after the top's boundary. The partition's phase
+same cycle, 3 cycles after the top's boundary. The partition's phase
 restarts at 0 in the cycle after it registers the strobe. Nothing in the block
 waits for a particular count value. Records are released by their age in
 periods, so clearing the count never strands a record.
@@ -498,19 +498,20 @@ same place in the frame, so that edge E+3 is a period boundary.
 Sample arrival window
 ~~~~~~~~~~~~~~~~~~~~~
 
-A sample belongs to the period in which the sequencer accepts it. The
-partition's boundary lags the top's by less than 8 cycles, so a sample must be
-transferred in a cycle whose top phase is 8 to 40. It is then accepted and
-stamped in the same period by every partition. Counted from the ``time_sync``
-that restarted the phase, the samples of period ``n`` must be transferred in
-the cycles that begin at edges ``E+11+64n`` to ``E+43+64n``.
+A sample belongs to the period in which the sequencer accepts it. The samples
+of top period ``n`` must be transferred in cycles whose top phase is 8 to 40.
+Counted from the ``time_sync`` that restarted the phase, these are the cycles
+that begin at edges ``E+11+64n`` to ``E+43+64n``.
 
-The window is 33 cycles wide, which holds the 12 samples of a partition at one
-per cycle with 21 cycles for ``sample*_ready`` low. It ends 23 cycles before
-the top's next boundary, which covers the partition's input register and
-strobe latency. A front end frame that stays inside the window can therefore
-never straddle a period boundary and have samples of one instant stamped a
-period apart.
+The partitions start each period 3 cycles after the top (see :doc:`top`), and
+the sequencer takes a transfer in the cycle after the port edge. A transfer
+therefore belongs to period ``n`` of every partition when it falls in a cycle
+from top phase 2 of period ``n`` to top phase 0 of period ``n+1``. The window
+keeps 6 cycles from the first end and 24 from the second. It is 33 cycles
+wide, which holds the 12 samples of a partition at one per cycle with 21
+cycles for ``sample*_ready`` low. A front end frame that stays inside the
+window can therefore never straddle a period boundary and have samples of one
+instant stamped a period apart.
 
 Channel enable and disable
 --------------------------
