@@ -125,6 +125,8 @@ the two batch buffers stores the period once and four entries of 24 bits
 of fraction and then channel as it arrives. At ``rec_end`` the buffer is
 closed and the next batch fills the other buffer. A closed buffer is sent as
 its records followed by an end marker, which is sent even for an empty batch.
+The head is offered straight from the buffer, and the merge's input buffer is
+the register behind it.
 The buffers are clocked through one ``kpt_clock_gate`` each, opened only when
 a record is inserted. An assertion flags a record that would find its buffer
 still closed.

@@ -92,6 +92,14 @@ module kpt_lane_sorter #(
     assign entry[b] = entry_q;
   end
 
+  // the head of the closed buffer is offered straight from the buffer, the merge registers it
+  entry_t head;
+
+  assign head = entry[drain][emit_index[1:0]];
+  assign out_valid = closed[drain];
+  assign out_marker = (emit_index == count[drain]);
+  assign out_data = out_marker ? '0 : {6'(LANE * 4) + {4'd0, head.channel}, head.pileup, head.overflow, head.energy, period[drain], head.fraction};
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed <= '0;
@@ -99,17 +107,12 @@ module kpt_lane_sorter #(
       fill <= 1'b0;
       drain <= 1'b0;
       emit_index <= '0;
-      out_valid <= 1'b0;
-      out_marker <= 1'b0;
-      out_data <= '0;
     end else if (flush) begin
       closed <= '0;
       count <= '0;
       fill <= 1'b0;
       drain <= 1'b0;
       emit_index <= '0;
-      out_valid <= 1'b0;
-      out_marker <= 1'b0;
     end else begin
       if (rec_valid) begin
         count[fill] <= count[fill] + 3'd1;
@@ -119,32 +122,20 @@ module kpt_lane_sorter #(
         fill <= ~fill;
       end
 
-      if (!out_valid || out_ready) begin
-        out_valid <= closed[drain];
-        out_marker <= 1'b0;
-        if (closed[drain]) begin
-          if (emit_index < count[drain]) begin
-            out_data <= {6'(LANE * 4) + {4'd0, entry[drain][emit_index[1:0]].channel},
-                         entry[drain][emit_index[1:0]].pileup,
-                         entry[drain][emit_index[1:0]].overflow,
-                         entry[drain][emit_index[1:0]].energy,
-                         period[drain],
-                         entry[drain][emit_index[1:0]].fraction};
-            emit_index <= emit_index + 3'd1;
-          end else begin
-            out_marker <= 1'b1;
-            out_data <= '0;
-            emit_index <= '0;
-            closed[drain] <= 1'b0;
-            count[drain] <= '0;
-            drain <= ~drain;
-          end
+      if (out_valid && out_ready) begin
+        if (out_marker) begin
+          emit_index <= '0;
+          closed[drain] <= 1'b0;
+          count[drain] <= '0;
+          drain <= ~drain;
+        end else begin
+          emit_index <= emit_index + 3'd1;
         end
       end
     end
   end
 
-  assign idle = (count == '0) & ~(out_valid & ~out_marker);
+  assign idle = (count == '0);
 
   // a batch holds at most four records and must find its buffer drained
   assert property (@(posedge clk) disable iff (!rst_n) rec_valid |-> !closed[fill] && count[fill] < 3'd4);

@@ -32,7 +32,11 @@ module kpt_sequencer (
   assign accept = in_valid & ready_seen & ~hold;
   assign channel = in_data[17:14];
   assign value = in_data[13:0];
-  assign wanted = accept & (channel < 4'd12) & enable[channel];
+  logic [15:0] enable_map;
+
+  // channels 12 to 15 read as disabled
+  assign enable_map = {4'd0, enable};
+  assign wanted = accept & enable_map[channel];
 
   // accepting bank
   logic [11:0]       bank_valid;
@@ -43,14 +47,16 @@ module kpt_sequencer (
   logic [1:0][3:0]   wait_channel;
   logic [1:0][13:0]  wait_value;
 
+  logic [15:0]       occupied;
   logic              to_bank;
   logic              to_wait;
   logic              drain;
   logic [1:0]        wait_next;
 
   always_comb begin
-    drain = wait_valid[0] & ~period_end & ~bank_valid[wait_channel[0]];
-    to_bank = wanted & ~wait_valid[0] & (period_end | ~bank_valid[channel]);
+    occupied = {4'd0, bank_valid};
+    drain = wait_valid[0] & ~period_end & ~occupied[wait_channel[0]];
+    to_bank = wanted & ~wait_valid[0] & (period_end | ~occupied[channel]);
     to_wait = wanted & ~to_bank;
     wait_next = wait_valid;
     if (drain) begin
