@@ -83,7 +83,7 @@ step_hooks_2_1_floorplan := flow/common/tracks.tcl flow/common/routing.tcl
 step_hooks_2_2_floorplan_macro := flow/LEVEL/macros.tcl
 step_hooks_2_3_floorplan_tapcell := flow/common/scan_swap.tcl
 step_hooks_2_4_floorplan_pdn := flow/LEVEL/grid.tcl
-step_hooks_3_1_place_gp_skip_io := flow/common/scan_stitch.tcl
+step_hooks_3_1_place_gp_skip_io := flow/LEVEL/raw_stages.tcl flow/common/scan_stitch.tcl
 step_hooks_3_2_place_iop := flow/LEVEL/pins.tcl
 step_hooks_3_3_place_gp :=
 step_hooks_3_4_place_resized :=
@@ -103,14 +103,14 @@ step_after_2_4_floorplan_pdn := do-2_floorplan do-2_floorplan.sdc
 step_after_3_5_place_dp := do-3_place do-3_place.sdc
 
 orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/$(1)/config.mk \
-	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS)
+	WORK_HOME=$(abspath $(BUILD)/$(1)/orfs) BUILD_DIR=$(abspath $(BUILD)) NUM_CORES=$(THREADS) $(ORFS_TOOL_ARGS)
 results = $(BUILD)/$(1)/orfs/results/ihp-sg13g2/$(1)/base
 
 # $(1): level, $(2): step, $(3): step before it
 define place_step
-$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(3),,$(BUILD)/$(1)/synth.v)
+$(BUILD)/$(1)/stamps/$(2).sha: FORCE $(if $(3),,$(BUILD)/$(1)/synth.v $($(1)_VIEWS))
 	$$(call write_stamp,flow/$(1)/config.mk $(TOOLS_DIR)/tools.mk \
-		$(wildcard $(subst LEVEL,$(1),$(step_hooks_$(2)))) $(if $(3),,$(BUILD)/$(1)/synth.v constraints/$(1).sdc))
+		$(wildcard $(subst LEVEL,$(1),$(step_hooks_$(2)))) $(if $(3),,$(BUILD)/$(1)/synth.v constraints/$(1).sdc $($(1)_VIEWS)))
 
 $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(if $(3),$(BUILD)/$(1)/stamps/$(3).done)
 	@mkdir -p $(call results,$(1))
@@ -121,6 +121,21 @@ $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(if $(3),$(BUILD)
 	echo -e "$(2)\t$$$$(( $$$$(date +%s) - start ))" >> $(BUILD)/$(1)/step_seconds.tsv
 	@touch $$@
 endef
+
+# the partition enters the top as a block, from views of its placed database
+VIEW_CORNERS := slow fast typ
+kpt_part_VIEWS :=
+kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/kpt_part/kpt_part_$(c).lib)
+
+.PHONY: abstract-kpt_part
+abstract-kpt_part: $(kpt_top_VIEWS)
+
+$(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/3_5_place_dp.done flow/common/abstract.tcl constraints/kpt_part.sdc
+	cp constraints/kpt_part.sdc $(call results,kpt_part)/views.sdc
+	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=3_place \
+		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) $(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef)) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl > $(BUILD)/kpt_part/abstract_$(c).log 2>&1 \
+		|| { tail -20 $(BUILD)/kpt_part/abstract_$(c).log; exit 1; };)
 
 define place_rules
 $(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
@@ -142,3 +157,18 @@ $(BUILD)/$(1)/scan_chains.tsv: $(BUILD)/$(1)/stamps/3_5_place_dp.done
 	cp $(call results,$(1))/scan_chains.tsv $$@
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_rules,$(level))))
+
+# layout pictures for the documents, drawn by stock OpenROAD from the DEF
+PICTURE_WIDTH := 300
+kpt_part_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_part_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
+kpt_top_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_top_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) \
+	$(BUILD)/kpt_part/kpt_part.lef
+
+.PHONY: pictures
+pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png
+
+doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	PICTURE_FILE=$@ openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/picture.log; exit 1; }

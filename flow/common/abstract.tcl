@@ -1,0 +1,11 @@
+# views of the placed block, one corner per session
+# The constraints are read without port drivers, which the timing model would
+# otherwise count into every arc.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design $::env(PLACED_STEP).odb views.sdc
+estimate_parasitics -placement
+set_clock_latency -source 0 [all_clocks]
+write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_LIB)
+if {[info exists ::env(VIEW_LEF)]} {
+    write_abstract_lef -bloat_occupied_layers $::env(VIEW_LEF)
+}

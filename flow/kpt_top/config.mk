@@ -1,0 +1,45 @@
+export DESIGN_NAME = kpt_top
+export DESIGN_NICKNAME = kpt_top
+export PLATFORM = ihp-sg13g2
+
+LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
+COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
+PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
+BUILD_DIR ?= $(PROJECT_DIR)/build
+
+# constraints
+export SDC_FILE = $(PROJECT_DIR)/constraints/kpt_top.sdc
+export SCAN_EN_FREE = 1
+
+# memories and the placed partition's views
+MEMORIES = RM_IHPSG13_1P_512x64_c2_bm_bist
+PARTITION = $(BUILD_DIR)/kpt_part/kpt_part
+export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $(PARTITION).lef
+export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PARTITION)_slow.lib
+export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PARTITION)_fast.lib
+export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(PARTITION)_typ.lib
+export CORNERS = slow fast
+
+# floorplan
+export DIE_AREA = 0 0 3658.08 1829.52
+export CORE_AREA = 2.88 3.78 3655.20 1825.74
+export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
+export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
+export MIN_ROUTING_LAYER = Metal2
+export MAX_ROUTING_LAYER = TopMetal1
+
+# macros, scan swap and grid
+export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export MACRO_PLACE_HALO = 0 0
+export POST_TAPCELL_TCL = $(COMMON_DIR)/scan_swap.tcl
+export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+
+# placement
+export PRE_GLOBAL_PLACE_SKIP_IO_TCL = $(LEVEL_DIR)/raw_stages.tcl
+export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export SCAN_CHAIN_PORTS = 12 13 14 15
+export SCAN_NOT_LAST = *meta*
+export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
+export IO_PLACER_H = Metal3 Metal5
+export IO_PLACER_V = Metal2 Metal4
+export PLACE_DENSITY = 0.70

@@ -1,0 +1,86 @@
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_left [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right [expr {double([$core xMax]) / $dbu}]
+set core_top [expr {double([$core yMax]) / $dbu}]
+
+# partitions and memories, found by master
+set partitions {}
+set event_memories {}
+set spectrum_memories {}
+foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {$master eq "kpt_part"} {
+        lappend partitions [$inst getName]
+    } elseif {[string match RM_IHPSG13_1P_512x64_* $master]} {
+        if {[string match *event* [$inst getName]]} {
+            lappend event_memories [$inst getName]
+        } else {
+            lappend spectrum_memories [$inst getName]
+        }
+    }
+}
+set partitions [lsort -dictionary $partitions]
+set event_memories [lsort -dictionary $event_memories]
+if {[llength $partitions] != 4 || [llength $event_memories] != 2 || [llength $spectrum_memories] != 1} {
+    error "macros: [llength $partitions] partitions, [llength $event_memories] event and [llength $spectrum_memories] spectrum memories"
+}
+
+# partitions side by side along the south, u_part0 to the west
+set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
+set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
+set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
+set channel 30.0
+set strip_width [expr {($core_right - $core_left - 4 * $partition_width - 3 * $channel) / 2}]
+set south_strip 16.22
+if {$strip_width < 10.0} {
+    error "macros: edge strips of $strip_width um beside the partitions"
+}
+set x [expr {$core_left + $strip_width}]
+set partition_top [expr {$core_bottom + $south_strip + $partition_height}]
+foreach name $partitions {
+    place_macro -macro_name $name -location [list $x [expr {$core_bottom + $south_strip}]] -orientation R0
+    set x [expr {$x + $partition_width + $channel}]
+}
+
+# memories along the north edge, pins facing south
+# The event buffer pair stands west of the centre line and the summed
+# spectrum east of it, so the centre stays free for raw_out and event_*.
+set memory_master [[$block findInst [lindex $event_memories 0]] getMaster]
+set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
+set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
+set centre [expr {($core_left + $core_right) / 2}]
+set centre_gap 120.0
+set edge_halo 2.0
+set pin_halo 10.0
+set memory_y [expr {$core_top - $edge_halo - $memory_height}]
+place_macro -macro_name [lindex $event_memories 1] \
+    -location [list [expr {$centre - $centre_gap - $memory_width}] $memory_y] -orientation R0
+place_macro -macro_name [lindex $event_memories 0] \
+    -location [list [expr {$centre - $centre_gap - 2 * $memory_width - 2 * $edge_halo}] $memory_y] -orientation R0
+place_macro -macro_name [lindex $spectrum_memories 0] \
+    -location [list [expr {$centre + $centre_gap}] $memory_y] -orientation R0
+
+# memory halos as hard placement blockages, the pin edge wider
+foreach name [concat $event_memories $spectrum_memories] {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block \
+        [expr {[$box xMin] - int($edge_halo * $dbu)}] [expr {[$box yMin] - int($pin_halo * $dbu)}] \
+        [expr {[$box xMax] + int($edge_halo * $dbu)}] [expr {[$box yMax] + int($edge_halo * $dbu)}]
+}
+
+# The channels and the edge strips beside the partitions carry wires only, so
+# that the top's logic stays in the band. The strip along the south edge stays
+# open for the port buffers of the samples and of raw_in.
+set strip_bottom [expr {int(($core_bottom + $south_strip) * $dbu)}]
+set strip_top [expr {int($partition_top * $dbu)}]
+set previous_right [$core xMin]
+foreach name $partitions {
+    set box [[$block findInst $name] getBBox]
+    odb::dbBlockage_create $block $previous_right $strip_bottom [$box xMin] $strip_top
+    set previous_right [$box xMax]
+}
+odb::dbBlockage_create $block $previous_right $strip_bottom [$core xMax] $strip_top
+puts "macros: partitions [format %.2f $partition_width] x [format %.2f $partition_height] um, edge strips [format %.2f $strip_width] um, band [format %.2f [expr {$core_top - $partition_top}]] um"
