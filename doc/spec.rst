@@ -173,8 +173,8 @@ record per period.
 
 A step that arrives while a pulse is still being estimated (pile-up) resets the
 amplitude covariance and restarts the amplitude estimate. The earlier pulse is
-then frozen with the amplitude it had at the new step and leaves with the
-pile-up flag set. The lane applies the channel's gain and offset before the
+then frozen with the amplitude of its last update before the new step and
+leaves with the pile-up flag set. The lane applies the channel's gain and offset before the
 record is formed, so the record carries the calibrated energy. The details are
 given in :doc:`lane`.
 
@@ -223,7 +223,7 @@ A merge forwards the smallest head of its inputs, ordered by fraction and then
 channel, but only when every input shows either a record or its marker for the
 current batch. Once it has taken the marker of every input it emits its own
 marker. Link latency, one-cycle gaps in a registered valid/ready loop and the
-wrap of the period count can therefore not reorder records. The partition
+wrap of the period count therefore cannot reorder records. The partition
 merges its three lanes. The top merges the four partitions, replaces the
 channel by the global channel, and passes every record to the event buffer and
 to the summed spectrum.
