@@ -603,12 +603,13 @@ change of ``A_BIST_EN``. A run is therefore entered and left as follows.
    event buffer and the summed spectrum stop by gating ahead of the wrapper
    registers, so no functional access reaches a macro.
 #. After at least 2 idle cycles the controller starts the 27 engines. Each
-   engine waits 2 more cycles, raises ``A_BIST_EN`` and runs March C-
-   (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one operation
-   per cycle. It keeps pass or fail and the first failing address.
-#. Each engine lowers ``A_BIST_EN``, waits 2 cycles and reports done. When all
-   27 are done, the controller stops them, waits at least 2 more cycles and
-   releases the hold.
+   engine waits 2 more cycles, raises ``A_BIST_EN``, keeps at least 2 idle
+   cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
+   down r1 w0, up r0), one operation per cycle. It keeps pass or fail and the
+   first failing address.
+#. Each engine keeps 2 idle cycles, lowers ``A_BIST_EN``, drains its compare
+   pipeline and reports done. When all 27 are done, the controller stops
+   them, waits at least 2 more cycles and releases the hold.
 #. A flush then discards every record in the lanes, sorters and merges and all
    detector state, disables every channel, empties the event buffer and clears
    the summed spectrum control. The hardware clears of `Clearing`_ follow.
