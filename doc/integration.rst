@@ -10,44 +10,53 @@ provide. The ports and registers are specified in :doc:`interface`.
 Views
 -----
 
-The views below are built by the repository's Makefile from a clean checkout.
-They are generated files and are not committed.
+The views are built by the repository's Makefile from a clean checkout into
+``build/``. They are generated files and are not committed. The flow runs
+through placement so far, so the routed views are not built yet.
 
 .. list-table:: Views handed over
    :header-rows: 1
-   :widths: 22 14 64
+   :widths: 24 20 30 26
 
    * - View
      - Levels
-     - Contents
-   * - GDS
+     - Built by
+     - State
+   * - SDC of the modes func, shift and bist
      - both
-     - Layout of the partition and of the top with the partitions merged
-   * - LEF
+     - committed in ``constraints/``
+     - available
+   * - Netlist after synthesis
      - both
-     - Abstract with pins, obstructions and supply pins
-   * - Liberty
+     - ``make synth-LEVEL``
+     - available
+   * - Placed DEF
      - both
-     - Timing model at the slow, typical and fast corners
-   * - Netlist
-     - both
-     - Verilog netlist after routing, with scan and clock tree
-   * - SPEF
-     - both
-     - Extracted parasitics of the routed design
-   * - SDC
-     - both
-     - Constraints of the modes func, shift and bist
+     - ``make place-LEVEL``
+     - available
    * - Scan chain list
      - both
-     - Chains with their ports and flops in shift order
+     - ``make place-LEVEL``
+     - available
+   * - LEF and Liberty (slow, typical, fast)
+     - partition
+     - ``make abstract-kpt_part``
+     - from the placed partition
+   * - GDS, routed netlist, SPEF
+     - both
+     - not yet in the Makefile
+     - not built
+   * - LEF and Liberty
+     - top
+     - not yet in the Makefile
+     - not built
    * - BIST register map
      - top
-     - This chapter, section BIST
+     - this chapter, section BIST
+     - available
 
 The design is not yet signed off. The results against the targets are kept in
-the repository's README and in the run records, and any view handed over
-before sign-off carries the figures of the run it came from.
+the repository's README and in the run records.
 
 Clocks and resets
 -----------------
