@@ -157,11 +157,24 @@ module kpt_top_unit_tb;
     expect_read(16'h0002, 32'h0000_007F, 32'h0000_0020, "status idle");
     expect_read(16'h0810, 32'hFFFF_FFFF, 32'h0, "summed spectrum after clear");
 
-    // time_sync restarts the count while idle
+    // time_sync restarts phase and count while idle: phase 0 in the cycle from edge E+3
+    @(negedge clk);
+    time_sync = 1'b1;
     @(posedge clk);
-    time_sync <= 1'b1;
+    #1ns;
+    time_sync = 1'b0;
+    repeat (3) @(posedge clk);
+    #1ns;
+    if (dut.u_time_base.phase != 6'd0 || dut.u_time_base.count != 36'd0) begin
+      $error("phase %0d count %0d after edge E+3", dut.u_time_base.phase, dut.u_time_base.count);
+      errors++;
+    end
     @(posedge clk);
-    time_sync <= 1'b0;
+    #1ns;
+    if (dut.period_tick != 4'hF || dut.period_clear != 4'hF) begin
+      $error("period strobes %b %b in top phase 1", dut.period_tick, dut.period_clear);
+      errors++;
+    end
     repeat (64 * 5 + 10) @(posedge clk);
     host(1'b0, 16'h0003, 32'd0, time_before);
     if (time_before < 5 || time_before > 7) begin
