@@ -515,7 +515,7 @@ foreach line $misses {
     puts $line
 }
 if {[llength $misses] > 0} {
-    puts "check_targets: $level misses [llength $misses] targets"
+    puts "check_targets: $level, misses: [llength $misses]"
     exit 1
 }
 puts "check_targets: $level holds every target checked"
