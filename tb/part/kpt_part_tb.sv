@@ -123,8 +123,8 @@ module kpt_part_tb;
   end
 
   // samples
+  // called at a falling edge, so calls in a row give back-to-back samples
   task automatic send_sample(input int channel, input int value);
-    @(negedge clk);
     sample_valid = 1'b1;
     sample_data = {4'(channel), 14'(value)};
     @(posedge clk);
@@ -237,6 +237,42 @@ module kpt_part_tb;
     inject_end = '0;
   endtask
 
+  // sequencer reference: every sample of a present, enabled channel reaches
+  // the processing bank once, in order per channel
+  // the simulator mishandles arrays of queues whose size is not a power of two
+  logic [13:0] sent [16][$];
+  bit          watch_samples = 1'b0;
+  int          samples_sent = 0;
+  int          samples_seen = 0;
+  int          ready_low = 0;
+
+  always @(posedge clk) begin
+    if (watch_samples && sample_valid && sample_ready && sample_data[17:14] < 4'(4 * LANES)) begin
+      sent[sample_data[17:14]].push_back(sample_data[13:0]);
+      samples_sent++;
+    end
+    if (watch_samples && sample_valid && !sample_ready) begin
+      ready_low++;
+    end
+    if (watch_samples && dut.phase == 6'd1) begin
+      for (int c = 0; c < 4 * LANES; c++) begin
+        if (dut.lane_sample_valid[c]) begin
+          samples_seen++;
+          if (sent[c].size() == 0) begin
+            $error("channel %0d processed a sample never sent", c);
+            errors++;
+          end else begin
+            if (dut.lane_sample_value[c] != sent[c][0]) begin
+              $error("channel %0d processed %0d expected %0d", c, dut.lane_sample_value[c], sent[c][0]);
+              errors++;
+            end
+            void'(sent[c].pop_front());
+          end
+        end
+      end
+    end
+  end
+
   initial begin
     logic [31:0] data;
     int start;
@@ -338,6 +374,21 @@ module kpt_part_tb;
     wait_phase(1);
     check(dut.lane_sample_valid[3] && dut.lane_sample_value[3] == 14'd334, "channel 3 second sample in the next period");
     check($countones(dut.lane_sample_valid) == 1, "only the waiting sample");
+
+    // sequencer under random channels, duplicates and channels 12 to 15
+    repeat (130) @(negedge clk);
+    watch_samples = 1'b1;
+    for (int n = 0; n < 600; n++) begin
+      send_sample($urandom_range(0, 15), n);
+      if ($urandom_range(0, 7) == 0) @(negedge clk);
+    end
+    repeat (200) @(negedge clk);
+    watch_samples = 1'b0;
+    for (int c = 0; c < 16; c++) begin
+      check(sent[c].size() == 0, $sformatf("channel %0d: %0d samples not processed", c, sent[c].size()));
+    end
+    $display("sequencer: %0d samples sent, %0d processed, %0d cycles with ready low", samples_sent, samples_seen, ready_low);
+    check(samples_sent == samples_seen && ready_low > 0, "sequencer counts");
 
     // disable: acknowledged after the boundary and the flush period
     wait_phase(20);
