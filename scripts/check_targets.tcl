@@ -234,7 +234,7 @@ if {[catch {
     if {$unplaced > 0} {
         miss placement "$unplaced instances are not placed"
     }
-    set partitions [lsort -command {apply {{a b} {string compare -dictionary [$a getName] [$b getName]}}} $partitions]
+    set partitions [lmap entry [lsort -dictionary -index 0 [lmap inst $partitions {list [$inst getName] $inst}]] {lindex $entry 1}]
     figure memories [llength $memories]
     figure partitions [llength $partitions]
 
@@ -265,12 +265,14 @@ if {[catch {
     foreach partition $partitions {
         lappend blocked [box_of $partition]
     }
-    # The top counts its logic in the band above the partitions, so the strip
-    # that holds them, with its channels and edge strips, is left out.
-    if {[llength $partitions] > 0} {
-        set strip_top [tcl::mathfunc::max {*}[lmap partition $partitions {lindex [box_of $partition] 3}]]
-        lassign $core cx1 cy1 cx2 cy2
-        lappend blocked [list $cx1 $cy1 $cx2 $strip_top]
+
+    # full placement blockages keep cells out as a halo does, partial ones do not
+    foreach blockage [$block getBlockages] {
+        set density [$blockage getMaxDensity]
+        if {[$blockage isSoft] || ($density > 0 && $density < 100)} {
+            continue
+        }
+        lappend blocked [box_of $blockage]
     }
     lassign $core cx1 cy1 cx2 cy2
     set free_area [expr {double($cx2 - $cx1) * ($cy2 - $cy1) - [union_area $blocked $core]}]
