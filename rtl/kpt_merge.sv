@@ -38,7 +38,7 @@ module kpt_merge
   always_comb begin
     all_present = &main_valid;
     all_marker = &main_marker;
-    fire = all_present & (~out_valid | out_ready) & ~hold & ~flush;
+    fire = all_present & (~out_valid | out_ready) & ~hold;
     for (int i = 0; i < N; i++) begin
       key[i] = {main_data[i][FRACTION_MSB:0], main_data[i][CHANNEL_MSB:CHANNEL_LSB]};
     end

@@ -50,7 +50,7 @@ module kpt_part #(
   // scan chains are stitched after placement
   assign scan_out = 3'b000;
 
-  // input registers
+  // input registers, with a copy of the hold for the merge's select path
   logic [17:0] sample_data_q;
   logic        sample_valid_q;
   logic        record_ready_q;
@@ -61,6 +61,7 @@ module kpt_part #(
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic        hold_q;
+  logic        merge_hold;
   logic        run_q;
 
   always_ff @(posedge clk or negedge part_rst_n) begin
@@ -75,6 +76,7 @@ module kpt_part #(
       cfg_addr_q <= '0;
       cfg_wdata_q <= '0;
       hold_q <= 1'b0;
+      merge_hold <= 1'b0;
       run_q <= 1'b0;
     end else begin
       sample_data_q <= sample_data;
@@ -87,6 +89,7 @@ module kpt_part #(
       cfg_addr_q <= cfg_addr;
       cfg_wdata_q <= cfg_wdata;
       hold_q <= bist_hold;
+      merge_hold <= bist_hold;
       run_q <= bist_run;
     end
   end
@@ -100,14 +103,20 @@ module kpt_part #(
   assign period_end = tick_q | (phase == 6'd63);
   assign period_start = (phase == 6'd0);
 
+  // the carry into the upper half is taken from a flop, ticks are a period apart
+  logic low_full;
+
   always_ff @(posedge clk or negedge part_rst_n) begin
     if (!part_rst_n) begin
       phase <= '0;
       count <= '0;
+      low_full <= 1'b0;
     end else begin
       phase <= period_end ? 6'd0 : phase + 6'd1;
+      low_full <= &count[17:0];
       if (tick_q) begin
-        count <= clear_q ? '0 : count + 36'd1;
+        count[17:0] <= clear_q ? '0 : count[17:0] + 18'd1;
+        count[35:18] <= clear_q ? '0 : count[35:18] + 18'(low_full);
       end
     end
   end
@@ -225,7 +234,7 @@ module kpt_part #(
   kpt_merge #(.N(LANES)) u_merge (
     .clk        (clk),
     .rst_n      (part_rst_n),
-    .hold       (hold_q),
+    .hold       (merge_hold),
     .flush      (flush),
     .in_valid   (sorted_valid),
     .in_marker  (sorted_marker),

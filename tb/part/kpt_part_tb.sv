@@ -410,6 +410,15 @@ module kpt_part_tb;
     repeat (10) @(negedge clk);
     check(cfg_idle == 1'b1, "idle after disable");
 
+    // carry into the upper half of the period count
+    wait_phase(5);
+    dut.count = 36'h0_0003_FFFE;
+    repeat (3) begin
+      wait_phase(4);
+      wait_phase(5);
+    end
+    check(dut.count == 36'h0_0004_0001, $sformatf("count %h after the carry", dut.count));
+
     // BIST with a stuck bit in lane 0's spectrum memory
     @(negedge clk);
     bist_hold = 1'b1;
