@@ -45,7 +45,9 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 kpt_part_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 kpt_part_BLACKBOX :=
-kpt_part_PARAMETERS := LANES=3
+# The lanes as synthesized fit the outline limit with one lane only (see the
+# run record of the first synthesis).
+kpt_part_PARAMETERS := LANES=1
 kpt_top_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist
 kpt_top_BLACKBOX := kpt_part
 kpt_top_PARAMETERS :=
@@ -86,7 +88,7 @@ step_hooks_2_4_floorplan_pdn := flow/LEVEL/grid.tcl
 step_hooks_3_1_place_gp_skip_io := flow/LEVEL/raw_stages.tcl flow/common/scan_stitch.tcl
 step_hooks_3_2_place_iop := flow/LEVEL/pins.tcl
 step_hooks_3_3_place_gp :=
-step_hooks_3_4_place_resized :=
+step_hooks_3_4_place_resized := flow/common/placement.tcl
 step_hooks_3_5_place_dp :=
 
 step_before_2_1_floorplan := 1_synth

@@ -19,8 +19,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 882.24 1527.12
-export CORE_AREA = 2.88 3.78 879.36 1523.34
+export DIE_AREA = 0 0 862.56 1447.74
+export CORE_AREA = 2.88 3.78 859.68 1443.96
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -38,3 +38,6 @@ export SCAN_CHAIN_PORTS = 0 1 2
 export SCAN_NOT_LAST = *meta*
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.70
+
+# placement repair
+export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl

@@ -21,8 +21,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3658.08 1829.52
-export CORE_AREA = 2.88 3.78 3655.20 1825.74
+export DIE_AREA = 0 0 3580.32 1791.72
+export CORE_AREA = 2.88 3.78 3577.44 1787.94
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -43,3 +43,6 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.70
+
+# placement repair
+export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl

@@ -32,7 +32,8 @@ if {[llength $partitions] != 4 || [llength $event_memories] != 2 || [llength $sp
 set partition_master [[$block findInst [lindex $partitions 0]] getMaster]
 set partition_width [expr {double([$partition_master getWidth]) / $dbu}]
 set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
-set channel 30.0
+# channels of 62 sites, since place_macro snaps a partition to the site grid
+set channel 29.76
 set strip_width [expr {($core_right - $core_left - 4 * $partition_width - 3 * $channel) / 2}]
 set south_strip 16.22
 if {$strip_width < 10.0} {
@@ -72,8 +73,7 @@ foreach name [concat $event_memories $spectrum_memories] {
 }
 
 # The channels and the edge strips beside the partitions carry wires only, so
-# that the top's logic stays in the band. The strip along the south edge stays
-# open for the port buffers of the samples and of raw_in.
+# that the top's logic stays in the band.
 set strip_bottom [expr {int(($core_bottom + $south_strip) * $dbu)}]
 set strip_top [expr {int($partition_top * $dbu)}]
 set previous_right [$core xMin]
@@ -83,4 +83,42 @@ foreach name $partitions {
     set previous_right [$box xMax]
 }
 odb::dbBlockage_create $block $previous_right $strip_bottom [$core xMax] $strip_top
+
+# The strip along the south edge opens only below each partition's sample pins
+# and below the channel that raw_in climbs, for the port buffers. Logic that
+# strays there pays for it with a wire the height of a partition.
+set sample_window 60.0
+set raw_window 80.0
+set windows {}
+foreach name $partitions {
+    set inst [$block findInst $name]
+    set pin_left ""
+    set pin_right ""
+    foreach mterm [$partition_master getMTerms] {
+        if {![string match sample_* [$mterm getName]]} {
+            continue
+        }
+        set box [$mterm getBBox]
+        set x [expr {[[$inst getBBox] xMin] + ([$box xMin] + [$box xMax]) / 2}]
+        if {$pin_left eq "" || $x < $pin_left} {
+            set pin_left $x
+        }
+        if {$pin_right eq "" || $x > $pin_right} {
+            set pin_right $x
+        }
+    }
+    set middle [expr {($pin_left + $pin_right) / 2.0 / $dbu}]
+    lappend windows [list [expr {$middle - $sample_window / 2}] [expr {$middle + $sample_window / 2}]]
+}
+set west_box [[$block findInst [lindex $partitions 1]] getBBox]
+set east_box [[$block findInst [lindex $partitions 2]] getBBox]
+set channel_middle [expr {([$west_box xMax] + [$east_box xMin]) / 2.0 / $dbu}]
+lappend windows [list [expr {$channel_middle - $raw_window / 2}] [expr {$channel_middle + $raw_window / 2}]]
+set left $core_left
+foreach window [lsort -real -index 0 $windows] {
+    lassign $window window_left window_right
+    odb::dbBlockage_create $block [expr {int($left * $dbu)}] [$core yMin] [expr {int($window_left * $dbu)}] $strip_bottom
+    set left $window_right
+}
+odb::dbBlockage_create $block [expr {int($left * $dbu)}] [$core yMin] [$core xMax] $strip_bottom
 puts "macros: partitions [format %.2f $partition_width] x [format %.2f $partition_height] um, edge strips [format %.2f $strip_width] um, band [format %.2f [expr {$core_top - $partition_top}]] um"

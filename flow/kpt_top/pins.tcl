@@ -21,12 +21,28 @@ foreach inst [$block getInsts] {
 }
 set partitions [lsort -dictionary $partitions]
 
-# samples below their own partition
+# samples below their own partition's sample pins
+set sample_window 60.0
 set index 0
 foreach name $partitions {
-    set box [[$block findInst $name] getBBox]
+    set inst [$block findInst $name]
+    set pin_left ""
+    set pin_right ""
+    foreach iterm [$inst getITerms] {
+        if {![string match sample_* [[$iterm getMTerm] getName]]} {
+            continue
+        }
+        set x [expr {[[$iterm getBBox] xMin] + [[$iterm getBBox] dx] / 2}]
+        if {$pin_left eq "" || $x < $pin_left} {
+            set pin_left $x
+        }
+        if {$pin_right eq "" || $x > $pin_right} {
+            set pin_right $x
+        }
+    }
+    set middle [expr {($pin_left + $pin_right) / 2.0 / $dbu}]
     set_io_pin_constraint -pin_names [port_names sample${index}_*] \
-        -region bottom:[span [expr {double([$box xMin]) / $dbu}] [expr {double([$box xMax]) / $dbu}]]
+        -region bottom:[span [expr {$middle - $sample_window / 2 + 5}] [expr {$middle + $sample_window / 2 - 5}]]
     incr index
 }
 
@@ -35,7 +51,7 @@ set west [[$block findInst [lindex $partitions 1]] getBBox]
 set east [[$block findInst [lindex $partitions 2]] getBBox]
 set centre [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
 set_io_pin_constraint -pin_names [concat [port_names raw_in*] [port_names {clk rst_n}]] \
-    -region bottom:[span [expr {$centre - 40.0}] [expr {$centre + 40.0}]]
+    -region bottom:[span [expr {$centre - 35.0}] [expr {$centre + 35.0}]]
 
 # events and raw_out to the north, above the same channel
 set_io_pin_constraint -pin_names [concat [port_names raw_out*] [port_names event_*]] \
