@@ -7,7 +7,7 @@ TOOLS_DIR := tools
 include $(TOOLS_DIR)/tools.mk
 
 BUILD := build
-THREADS ?= 6
+THREADS ?= $(or $(NUM_CORES),6)
 LEVELS := kpt_part kpt_top
 PLATFORM_DIR := $(FLOW_HOME)/platforms/ihp-sg13g2
 
@@ -20,9 +20,16 @@ help:
 	@echo "make place-LEVEL          placed design in build/LEVEL/placed.def"
 	@echo "make abstract-kpt_part    LEF and Liberty views of the placed partition"
 	@echo "make pictures             layout pictures in doc/img"
+	@echo "make check-targets        placed levels against the floorplan and scan targets"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
+
+# the placed levels against the floorplan and scan targets
+.PHONY: check-targets
+check-targets: flow
+	scripts/check_targets.sh kpt_part
+	PARTITION_LEF=$(BUILD)/kpt_part/kpt_part.lef scripts/check_targets.sh kpt_top
 
 # A stamp holds the hash of a step's inputs and is rewritten only when that
 # hash changes, so steps redo on content and never on file dates.
@@ -161,7 +168,8 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call place_rules,$(level))))
 
 # layout pictures for the documents, drawn by stock OpenROAD from the DEF
-PICTURE_WIDTH := 300
+kpt_part_PICTURE_WIDTH := 240
+kpt_top_PICTURE_WIDTH := 600
 kpt_part_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_part_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
 kpt_top_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_top_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) \
 	$(BUILD)/kpt_part/kpt_part.lef
@@ -171,6 +179,6 @@ pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png
 
 doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
-	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$(PICTURE_WIDTH) \
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
 	PICTURE_FILE=$@ openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/picture.log; exit 1; }
