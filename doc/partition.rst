@@ -291,9 +291,11 @@ Clock and reset cells
 Verification
 ------------
 
-The unit benches in ``tb/part`` (file list ``tb/part/part.f``) use the PDK's
-functional SRAM models and standard-cell models and run in Verilator and in
-the four-state simulator.
+The unit benches in ``tb/part`` (file list ``tb/part/part.f``, read with
+``-F``) use the PDK's functional SRAM models and standard-cell models and run
+in Verilator (with ``--assert``) and in the four-state simulator. Each check
+was seen to fail once on a deliberately broken copy of the RTL (merge order,
+sorter order, BIST data, sequencer ready).
 
 .. list-table:: Unit benches
    :header-rows: 1
@@ -315,7 +317,10 @@ the four-state simulator.
      - Reset and clear, unmapped and absent windows, state memory halves,
        both aliases, spectrum access, 40 periods of injected records in every
        lane against the sorted batches and the lane spectra, sequencer cases
-       (drop, duplicate, stamp), the disable handshake and its flush pulses,
+       (drop, duplicate, stamp), 600 back-to-back samples of random channels
+       against a per-channel reference with ready low after every second
+       sample of a channel, a carry of the period count into bit 18, the
+       disable handshake and its flush pulses,
        a BIST run with a stuck bit in one 256x64 and the results and clear
        after it, one acknowledgement per request, for ``LANES`` 1 to 3
 

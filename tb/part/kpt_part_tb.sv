@@ -246,10 +246,29 @@ module kpt_part_tb;
   int          samples_seen = 0;
   int          ready_low = 0;
 
+  longint last_period [16];
+  bit     second_sample = 1'b0;
+  int     second_cycle = 0;
+  longint second_period = 0;
+
   always @(posedge clk) begin
     if (watch_samples && sample_valid && sample_ready && sample_data[17:14] < 4'(4 * LANES)) begin
       sent[sample_data[17:14]].push_back(sample_data[13:0]);
       samples_sent++;
+      if (last_period[sample_data[17:14]] == longint'(dut.count)) begin
+        second_sample = 1'b1;
+        second_cycle = cycle;
+        second_period = longint'(dut.count);
+      end
+      last_period[sample_data[17:14]] = longint'(dut.count);
+    end
+    if (second_sample && longint'(dut.count) != second_period) begin
+      second_sample = 1'b0;
+    end
+    if (second_sample && cycle > second_cycle + 1 && sample_ready) begin
+      $error("ready high after a second sample of a channel in period %0d", second_period);
+      errors++;
+      second_sample = 1'b0;
     end
     if (watch_samples && sample_valid && !sample_ready) begin
       ready_low++;
@@ -377,6 +396,7 @@ module kpt_part_tb;
 
     // sequencer under random channels, duplicates and channels 12 to 15
     repeat (130) @(negedge clk);
+    for (int c = 0; c < 16; c++) last_period[c] = -1;
     watch_samples = 1'b1;
     for (int n = 0; n < 600; n++) begin
       send_sample($urandom_range(0, 15), n);
