@@ -293,9 +293,10 @@ Verification
 
 The unit benches in ``tb/part`` (file list ``tb/part/part.f``, read with
 ``-F``) use the PDK's functional SRAM models and standard-cell models and run
-in Verilator (with ``--assert``) and in the four-state simulator. Each check
-was seen to fail once on a deliberately broken copy of the RTL (merge order,
-sorter order, BIST data, sequencer ready).
+in Verilator (with ``--assert``) and in the four-state simulator. The merge
+order, sorter order, BIST data, sequencer ready, histogram mask, disable
+acknowledgement and flush slot checks were each seen to fail on a
+deliberately broken copy of the RTL. The other checks were not tried that way.
 
 .. list-table:: Unit benches
    :header-rows: 1
