@@ -1,4 +1,6 @@
-module kpt_lane #(
+module kpt_lane
+  import kpt_pkg::*;
+#(
   parameter int LANE = 0
 ) (
   input  logic              clk,
@@ -146,8 +148,8 @@ module kpt_lane #(
     .hold        (hold),
     .flush       (flush),
     .rec_valid   (rec_valid),
-    .rec_bin     (rec_data[55:48]),
-    .rec_channel (rec_data[59:58]),
+    .rec_bin     (rec_data[ENERGY_MSB:ENERGY_MSB-7]),
+    .rec_channel (rec_data[CHANNEL_LSB+1:CHANNEL_LSB]),
     .host_req    (histogram_req),
     .host_write  (access_write),
     .host_bin    (access_addr[8:1]),

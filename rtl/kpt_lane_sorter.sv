@@ -1,4 +1,6 @@
-module kpt_lane_sorter #(
+module kpt_lane_sorter
+  import kpt_pkg::*;
+#(
   parameter int LANE = 0
 ) (
   input  logic        clk,
@@ -39,11 +41,11 @@ module kpt_lane_sorter #(
   entry_t [3:0]         inserted;
 
   assign incoming = '{
-    channel:  rec_data[59:58],
-    pileup:   rec_data[57],
-    overflow: rec_data[56],
-    energy:   rec_data[55:40],
-    fraction: rec_data[3:0]
+    channel:  rec_data[CHANNEL_LSB+1:CHANNEL_LSB],
+    pileup:   rec_data[PILEUP_BIT],
+    overflow: rec_data[OVERFLOW_BIT],
+    energy:   rec_data[ENERGY_MSB:ENERGY_LSB],
+    fraction: rec_data[FRACTION_MSB:0]
   };
   assign incoming_key = {incoming.fraction, incoming.channel};
 
@@ -83,7 +85,7 @@ module kpt_lane_sorter #(
         period_q <= '0;
         entry_q <= '0;
       end else begin
-        period_q <= rec_data[39:4];
+        period_q <= rec_data[PERIOD_MSB:FRACTION_MSB+1];
         entry_q <= inserted;
       end
     end
@@ -139,6 +141,6 @@ module kpt_lane_sorter #(
 
   // a batch holds at most four records and must find its buffer drained
   assert property (@(posedge clk) disable iff (!rst_n) rec_valid |-> !closed[fill] && count[fill] < 3'd4);
-  assert property (@(posedge clk) disable iff (!rst_n) rec_valid && count[fill] != 3'd0 |-> rec_data[39:4] == period[fill]);
+  assert property (@(posedge clk) disable iff (!rst_n) rec_valid && count[fill] != 3'd0 |-> rec_data[PERIOD_MSB:FRACTION_MSB+1] == period[fill]);
 
 endmodule
