@@ -48,9 +48,9 @@ Each accepted sample is handled as follows:
    * - Channel already holds a sample this period, or a sample is waiting
      - Put in the wait buffer, ``sample_ready`` low
 
-The wait buffer has two entries. Ready goes low in the cycle after the first
-sample enters it, so one more sample can be transferred before the port sees
-ready low. Waiting samples move into the accepting bank in arrival order, one
+The wait buffer has two entries. Ready goes low at the edge at which the
+first sample enters it, one cycle after that sample's transfer, so one more
+sample can be transferred before the port sees ready low. Waiting samples move into the accepting bank in arrival order, one
 per cycle, once their channel is free, which is after the next boundary.
 Ready returns high when the buffer is empty.
 
