@@ -89,7 +89,7 @@ PLACE_STEPS := 1_synth 2_1_floorplan 2_2_floorplan_macro 2_3_floorplan_tapcell 2
 
 step_hooks_1_synth :=
 step_hooks_2_1_floorplan := flow/common/tracks.tcl flow/common/routing.tcl
-step_hooks_2_2_floorplan_macro := flow/LEVEL/macros.tcl
+step_hooks_2_2_floorplan_macro := flow/LEVEL/macros.tcl flow/common/capture_regions.tcl
 step_hooks_2_3_floorplan_tapcell := flow/common/scan_swap.tcl
 step_hooks_2_4_floorplan_pdn := flow/LEVEL/grid.tcl
 step_hooks_3_1_place_gp_skip_io := flow/LEVEL/raw_stages.tcl flow/common/scan_stitch.tcl
@@ -125,6 +125,7 @@ $(BUILD)/$(1)/stamps/$(2).done: $(BUILD)/$(1)/stamps/$(2).sha $(if $(3),$(BUILD)
 	@mkdir -p $(call results,$(1))
 	$(if $(3),,cp $(BUILD)/$(1)/synth.v $(call results,$(1))/1_2_yosys.v)
 	$(if $(3),,cp constraints/$(1).sdc $(call results,$(1))/1_2_yosys.sdc)
+	@echo "$(1): $(2)"
 	@start=$$$$(date +%s); \
 	$(call orfs,$(1)) do-$(2) $(step_after_$(2)) > $(BUILD)/$(1)/$(2).log 2>&1 || { tail -30 $(BUILD)/$(1)/$(2).log; exit 1; }; \
 	echo -e "$(2)\t$$$$(( $$$$(date +%s) - start ))" >> $(BUILD)/$(1)/step_seconds.tsv

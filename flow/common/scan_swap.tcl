@@ -11,6 +11,15 @@ set scan_twins {
     sg13g2_dfrbp_2 sg13g2_sdfrbp_2
 }
 
+# nets held against repair are released while their flops change
+set held {}
+foreach net [$block getNets] {
+    if {[$net isDoNotTouch]} {
+        $net setDoNotTouch 0
+        lappend held $net
+    }
+}
+
 set scan_enable [[$block findBTerm scan_en] getNet]
 set swapped 0
 foreach inst [$block getInsts] {
@@ -29,13 +38,20 @@ foreach inst [$block getInsts] {
             lappend connections [[$iterm getMTerm] getName] $net
         }
     }
+    set group [$inst getGroup]
     $inst rename "${name}_unscanned"
     set scan_flop [odb::dbInst_create $block $twin $name]
+    if {$group ne "NULL"} {
+        $group addInst $scan_flop
+    }
     dict for {pin net} $connections {
         [$scan_flop findITerm $pin] connect $net
     }
     [$scan_flop findITerm SCE] connect $scan_enable
     odb::dbInst_destroy $inst
     incr swapped
+}
+foreach net $held {
+    $net setDoNotTouch 1
 }
 puts "scan swap: $swapped flops"

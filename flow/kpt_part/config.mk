@@ -29,6 +29,7 @@ export MAX_ROUTING_LAYER = Metal5
 # macros, scan swap and grid
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO = 0 0
+export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/capture_regions.tcl
 export POST_TAPCELL_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/grid.tcl
 

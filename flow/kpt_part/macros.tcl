@@ -76,3 +76,4 @@ set corridor [odb::dbBlockage_create $block \
     [expr {int(($core_right - $corridor_width) * $dbu)}] [[$first_state getBBox] yMin] \
     [$core xMax] [[$last_spectrum getBBox] yMax]]
 $corridor setMaxDensity 40
+

@@ -122,3 +122,4 @@ foreach window [lsort -real -index 0 $windows] {
 }
 odb::dbBlockage_create $block [expr {int($left * $dbu)}] [$core yMin] [$core xMax] $strip_bottom
 puts "macros: partitions [format %.2f $partition_width] x [format %.2f $partition_height] um, edge strips [format %.2f $strip_width] um, band [format %.2f [expr {$core_top - $partition_top}]] um"
+

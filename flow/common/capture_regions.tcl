@@ -1,0 +1,45 @@
+# read data capture flops at the memory pins
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set pin_halo [expr {int(10.0 * $dbu)}]
+set depth [expr {int(15.12 * $dbu)}]
+
+foreach memory [$block getInsts] {
+    if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} {
+        continue
+    }
+
+    # The memories' Liberty gives A_DOUT a load limit of 6.4e-14 pF, which no
+    # wire meets, so repair would put a buffer between each pin and its
+    # capture flop. The nets stay as wired and the flops stand at the pins.
+    set flops {}
+    foreach iterm [$memory getITerms] {
+        if {![string match A_DOUT* [[$iterm getMTerm] getName]] || [$iterm getNet] eq "NULL"} {
+            continue
+        }
+        set net [$iterm getNet]
+        $net setDoNotTouch 1
+        foreach load [$net getITerms] {
+            if {[$load getInst] ne $memory && [[$load getInst] findITerm CLK] ne "NULL"} {
+                lappend flops [$load getInst]
+            }
+        }
+    }
+
+    # a strip of four rows beyond the halo of the pin edge
+    set box [$memory getBBox]
+    if {[$memory getOrient] eq "MX"} {
+        set bottom [expr {[$box yMax] + $pin_halo}]
+    } else {
+        set bottom [expr {[$box yMin] - $pin_halo - $depth}]
+    }
+    set name "[$memory getName]_capture"
+    set region [odb::dbRegion_create $block $name]
+    $region setRegionType INCLUSIVE
+    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + $depth}]
+    set group [odb::dbGroup_create $region $name]
+    foreach flop $flops {
+        $group addInst $flop
+    }
+    puts "capture: [llength $flops] flops beside [$memory getName]"
+}
