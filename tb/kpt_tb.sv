@@ -161,7 +161,7 @@ module kpt_tb;
     repeat (count) @(negedge clk);
   endtask
 
-  // raw capture bus: two stages, no reset
+  // raw capture bus, two stages without reset
   logic [65:0] raw_previous;
   int raw_driven = 0;
 
@@ -189,7 +189,7 @@ module kpt_tb;
   end
 
   always @(negedge clk) begin
-    // settle first: a reset asserted at this edge must reach the port flops before they are judged
+    // judged a moment after the edge, so that a reset asserted at the edge has reached the port flops
     #0.1;
     if (armed) begin
       if (!rst_n || edges_since_reset < 3) begin
@@ -260,7 +260,7 @@ module kpt_tb;
     reg_ack_last = reg_ack;
   end
 
-  // register access: returns done = 0 when a ctrl_rst_n made the host abandon it
+  // register access, done stays 0 when ctrl_rst_n makes the host abandon it
   int register_accesses = 0;
   longint last_request_cycle = 0;
   longint last_ack_cycle = 0;
@@ -479,7 +479,6 @@ module kpt_tb;
   int prefix_count = 0;
   logic [45:0] last_event_key = '0;
   bit have_last_event = 0;
-  int event_handshakes_total = 0;
 
   function automatic string describe_event(logic [63:0] data);
     return $sformatf("%h (channel %0d pileup %0d overflow %0d energy %0d period %0d fraction %0d)",
@@ -543,7 +542,6 @@ module kpt_tb;
     end
     event_ready = ready;
     if (armed && rst_n && event_valid === 1'b1 && ready) begin
-      event_handshakes_total++;
       take_event(event_data);
     end
   end
@@ -650,7 +648,7 @@ module kpt_tb;
     end
   endtask
 
-  // period count after the restart: TIME_LO lies between the counts at request and acknowledge
+  // TIME_LO after the restart lies between the counts at request and acknowledge
   task automatic check_time_base();
     logic [31:0] value;
     longint low;
@@ -663,7 +661,7 @@ module kpt_tb;
     end
   endtask
 
-  // configuration and start of a case: restart, writes, count clear
+  // restart, configuration writes and count clear
   task automatic start_case(string name);
     load_case(name);
     restart_time_base();
@@ -678,7 +676,7 @@ module kpt_tb;
     event_mismatches = 0;
   endtask
 
-  // register traffic beside the samples: mid-run writes at their phase, background accesses between them
+  // mid-run writes at their phase, background accesses between them
   bit background_traffic = 0;
   bit registers_stop = 0;
   logic [31:0] scratch_value = 32'h0;
@@ -735,7 +733,7 @@ module kpt_tb;
     end
   endtask
 
-  // full case: every expected event in order, then the reads
+  // full case with every expected event in order, then the reads
   task automatic run_case(string name, bit with_background);
     int idle_periods;
     start_case(name);
@@ -773,7 +771,7 @@ module kpt_tb;
     $display("case %s: %0d events compared, %0d reads, %0d samples, %0d register accesses", name, events_compared, case_read_count, samples_accepted, register_accesses);
   endtask
 
-  // prefix of a case: the first periods, and the events whose step period is early enough to be complete
+  // first periods of a case, and the events whose step period is early enough to be complete
   task automatic start_prefix(string name, int periods);
     int threshold;
     start_case(name);
@@ -901,8 +899,8 @@ module kpt_tb;
   endtask
 
   // macros for the fault runs, by their instance paths
-  string fault_pattern_part = "u_part2*lane*1*";
-  string fault_pattern_buffer = "u_event_buffer*[1]*";
+  string fault_pattern_part = "u_part2*lane?1*spectrum";
+  string fault_pattern_buffer = "u_event_buffer*macro?1*";
   string fault_pattern_spectrum = "u_summed_spectrum*";
 
   task automatic arm_faults();
@@ -911,17 +909,17 @@ module kpt_tb;
       expected_fail_address[i] = 0;
     end
 
-    // partition 2, lane 1, spectrum memory: stuck at 1
+    // spectrum memory of partition 2 lane 1, stuck at 1
     set_fault(0, fault_pattern_part, 256, 90, 17, 1'b1);
     expected_fail[2 * 6 + 2 * 1 + 1] = 1;
     expected_fail_address[2 * 6 + 2 * 1 + 1] = 90;
 
-    // event buffer macro 1: stuck at 0
+    // event buffer macro 1, stuck at 0
     set_fault(1, fault_pattern_buffer, 512, 300, 63, 1'b0);
     expected_fail[24 + 1] = 1;
     expected_fail_address[24 + 1] = 300;
 
-    // summed spectrum: stuck at 0
+    // summed spectrum, stuck at 0
     set_fault(2, fault_pattern_spectrum, 512, 451, 40, 1'b0);
     expected_fail[24 + 2] = 1;
     expected_fail_address[24 + 2] = 451;
@@ -938,6 +936,108 @@ module kpt_tb;
   task automatic test_case(string name, bit with_background);
     reset_all();
     run_case(name, with_background);
+  endtask
+
+  // a second sample of a channel waits for the next period, channels 12 to 15 are dropped
+  task automatic check_sample_cases(int partition);
+    longint period_start;
+    longint taken;
+    int period;
+    period = int'((cycle - period_zero) / PERIOD_CYCLES) + 2;
+    period_start = period_zero + longint'(period) * PERIOD_CYCLES;
+    wait_cycle(period_start + SAMPLE_FIRST_PHASE);
+    for (int i = 0; i < 3; i++) begin
+      sample_data[partition] = i == 2 ? {4'd13, 14'd1000} : {4'd3, 14'd1000 + 14'(i)};
+      sample_valid[partition] = 1'b1;
+      while (sample_ready[partition] !== 1'b1 && cycle < period_start + 3 * PERIOD_CYCLES) begin
+        @(negedge clk);
+      end
+      taken = cycle;
+      @(negedge clk);
+      sample_valid[partition] = 1'b0;
+      if (taken - period_start > SAMPLE_LAST_PHASE) begin
+        fail($sformatf("sample %0d of the sequencer cases taken at phase %0d", i, taken - period_start));
+      end
+
+      // ready is registered, so the duplicate itself can still be transferred, and ready then stays low until the next period
+      if (i == 1) begin
+        if (taken < period_start + PERIOD_CYCLES) begin
+          @(negedge clk);
+          while (cycle < period_start + PERIOD_CYCLES) begin
+            if (sample_ready[partition] !== 1'b0) begin
+              fail($sformatf("sample_ready high at phase %0d after a second sample of channel 3 in one period", cycle - period_start));
+              break;
+            end
+            @(negedge clk);
+          end
+        end
+        period_start = period_start + PERIOD_CYCLES;
+        wait_cycle(period_start + SAMPLE_FIRST_PHASE);
+      end
+    end
+  endtask
+
+  // register map outside the case files
+  task automatic check_register_map();
+    logic [31:0] data;
+    logic [31:0] status;
+    logic [31:0] word;
+    int bank;
+    int waited;
+
+    // unmapped addresses and the write-only windows read 0
+    reg_write_word(16'h0005, 32'hffff_ffff);
+    reg_expect(16'h0005, 32'h0, '1, "unmapped top address");
+    reg_expect(16'h7123, 32'h0, '1, "unmapped address");
+    reg_expect(REG_BROADCAST, 32'h0, '1, "all-partitions window");
+    reg_expect(partition_address(1, PART_BIST_RESULT + 12'h6), 32'h0, '1, "unused partition BIST result");
+    reg_expect(REG_SPEC_CTRL, 32'h0, '1, "SPEC_CTRL read");
+    reg_expect(REG_BIST_CTRL, 32'h0, '1, "BIST_CTRL read");
+    reg_read_word(REG_TIME_LO, data);
+    reg_expect(REG_TIME_HI, 32'h0, '1, "TIME_HI");
+
+    // drop counts clear on a write
+    reg_write_word(REG_DROP_COUNT + 16'd2, 32'h1234);
+    reg_expect(REG_DROP_COUNT + 16'd2, 32'h0, '1, "DROP_COUNT after a write");
+
+    // all-channels alias of a lane reads channel 0, the all-lanes alias writes every lane
+    reg_read_word(partition_address(2, 12'h400), word);
+    reg_expect(partition_address(2, 12'h480), word, '1, "all-channels alias read");
+    reg_write_word(partition_address(3, 12'h200 + 12'h01e), 32'h0bad_cafe);
+    for (int lane = 0; lane < LANES_PER_PARTITION; lane++) begin
+      reg_expect(partition_address(3, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
+    end
+
+    // lane spectrum word written by the host
+    reg_write_word(partition_address(0, 12'hbff), 32'h0005_0007);
+    reg_expect(partition_address(0, 12'hbff), 32'h0005_0007, '1, "lane spectrum write");
+
+    // summed spectrum swap, clear of the inactive bank, and both
+    reg_read_word(REG_STATUS, status);
+    bank = status[STATUS_ACTIVE_BANK];
+    for (int command = 1; command <= 3; command++) begin
+      reg_write_word(REG_SPEC_CTRL, 32'(command));
+      waited = 0;
+      do begin
+        reg_read_word(REG_STATUS, status);
+        waited++;
+      end while (status[STATUS_SPECTRUM_BUSY] && waited < 100);
+      if (status[STATUS_SPECTRUM_BUSY]) begin
+        fail($sformatf("SPEC_CTRL %0d still busy", command));
+      end
+      if (command != 2) begin
+        bank = 1 - bank;
+      end
+      if (status[STATUS_ACTIVE_BANK] != bank[0]) begin
+        fail($sformatf("active bank %0d after SPEC_CTRL %0d, expected %0d", status[STATUS_ACTIVE_BANK], command, bank));
+      end
+      if (command != 1) begin
+        for (int bin = 0; bin < 256; bin += 51) begin
+          reg_expect(16'h0800 + 16'(2 * bin), 32'h0, '1, $sformatf("summed spectrum bin %0d after SPEC_CTRL %0d", bin, command));
+          reg_expect(16'h0801 + 16'(2 * bin), 32'h0, '1, $sformatf("summed spectrum bin %0d after SPEC_CTRL %0d", bin, command));
+        end
+      end
+    end
   endtask
 
   task automatic test_workload();
@@ -1045,7 +1145,15 @@ module kpt_tb;
     watchdog_ns = 2.0e6;
     case (test_name)
       "workload": test_workload();
-      "timesync", "burst", "gains": test_case(test_name, 1'b0);
+      "burst": test_case(test_name, 1'b0);
+      "timesync": begin
+        test_case(test_name, 1'b0);
+        check_sample_cases(random_range(0, PARTITIONS - 1));
+      end
+      "gains": begin
+        test_case(test_name, 1'b0);
+        check_register_map();
+      end
       "hostwrite": test_case(test_name, 1'b1);
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
@@ -1133,7 +1241,7 @@ module kpt_tb;
     end
   endtask
 
-  // one interrupted write of the sweep: kind 0 ctrl_rst_n, 1 rst_n, 2 both
+  // one interrupted write of the sweep (kind 0 ctrl_rst_n, 1 rst_n, 2 both)
   logic [31:0] sweep_word_value;
   logic [31:0] sweep_other_value;
   int sweep_abandoned = 0;
@@ -1223,7 +1331,7 @@ module kpt_tb;
     check_prefix();
     $display("resets: ctrl_rst_n in traffic done, %0d events compared", events_compared);
 
-    // rst_n alone in mid-traffic: samples waiting across the release, channels disabled after it
+    // rst_n alone in mid-traffic, with samples waiting across the release
     event_mode = EVENTS_IGNORE;
     late_samples_allowed = 1;
     fork
@@ -1236,7 +1344,7 @@ module kpt_tb;
     late_samples_allowed = 0;
     check_disabled("after rst_n in traffic");
     wait_cycles(3 * PERIOD_CYCLES);
-    $display("resets: rst_n in traffic done");
+    $display("resets: rst_n in traffic done, %0d samples not taken around the reset", late_samples);
 
     // interrupted writes at each clk cycle of a transfer
     reg_read_word(SWEEP_WORD, saved_word);
@@ -1256,6 +1364,18 @@ module kpt_tb;
     end
     $display("resets: %0d sweep steps, %0d writes abandoned, %0d interrupted writes took effect, %0d acknowledged in the first ctrl_clk cycles of rst_n",
              3 * (access_cycles + 3), sweep_abandoned, sweep_took_effect, acks_in_reset_window);
+    // rst_n alone with no access in flight, then an access raised as it ends
+    for (int i = 0; i < 8; i++) begin
+      logic [31:0] data;
+      bit done;
+      #(real'(random_range(0, 400)) * 0.1);
+      reset_pulse(1'b1, 1'b0);
+      reg_access(1'b0, SWEEP_OTHER_WORD, 32'h0, 1'b1, data, done);
+      if (!done || data !== sweep_other_value) begin
+        fail($sformatf("read raised as rst_n ends: done %0d data %h, expected %h", done, data, sweep_other_value));
+      end
+    end
+
     reg_write_word(SWEEP_WORD, saved_word);
     reg_write_word(SWEEP_OTHER_WORD, saved_other);
     check_disabled("after the sweep");
@@ -1280,6 +1400,9 @@ module kpt_tb;
         if (!done || data[11:0] !== 12'h0) begin
           fail($sformatf("CHAN_ENABLE read in the first cycle after both resets: done %0d data %h", done, data));
         end
+
+        // the summed spectrum clear of 512 words still runs
+        reg_expect(REG_STATUS, 32'(1 << STATUS_ALL_IDLE) | 32'(1 << STATUS_CLEAR_BUSY), 32'h7f, "STATUS after both resets");
       end
     join
     late_samples_allowed = 0;

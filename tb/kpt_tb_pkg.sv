@@ -48,7 +48,7 @@ package kpt_tb_pkg;
   localparam logic [11:0] PART_STATUS = 12'h001;
   localparam logic [11:0] PART_BIST_RESULT = 12'h008;
 
-  // reset lengths (minimum lengths of the specification)
+  // minimum reset lengths
   localparam real RESET_MIN_NS = 80.0;
   localparam real CTRL_RESET_MIN_NS = 80.0;
 
@@ -78,7 +78,17 @@ package kpt_tb_pkg;
   bit macro_checks_enabled = 0;
   int model_errors = 0;
 
-  // true when every '*'-separated piece of the pattern is found in the name, in order
+  // '?' stands for any one character
+  function automatic bit piece_at(string name, int position, string piece);
+    for (int k = 0; k < piece.len(); k++) begin
+      if (piece[k] != "?" && piece[k] != name[position + k]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
+  // true when the pieces of the pattern between '*' are found in the name, in order
   function automatic bit name_matches(string name, string pattern);
     int position;
     int start;
@@ -92,8 +102,8 @@ package kpt_tb_pkg;
         start = i + 1;
         if (piece.len() != 0) begin
           found = 0;
-          for (int j = position; j + piece.len() <= name.len(); j++) begin
-            if (!found && name.substr(j, j + piece.len() - 1) == piece) begin
+          for (int j = position; j + piece.len() <= name.len() && !found; j++) begin
+            if (piece_at(name, j, piece)) begin
               found = 1;
               position = j + piece.len();
             end
