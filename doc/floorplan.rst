@@ -1,0 +1,263 @@
+Floorplan as built
+==================
+
+The partition holds one lane (``LANES = 1``) and measures 862.56 x 1447.74 um.
+The die measures 3580.32 x 1791.72 um (6.41 mm2, a ratio of 2.00). Both
+outlines were solved from the first synthesis of the RTL, which is recorded in
+the run record of 22 December 2026 on the first synthesis. The floorplan
+follows the plan of the specification's Floorplan section. This section gives
+the sizes as built, how they were derived, and the scripts that make them. The
+scripts live in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find
+every macro, partition, flop and port by query.
+
+.. figure:: img/kpt_part_placed.png
+   :width: 30%
+
+   The placed partition. The 64x64 is at the bottom, the 256x64 at the top and
+   the corridor on the east side.
+
+.. figure:: img/kpt_top_placed.png
+   :width: 90%
+
+   The placed top. Four partitions stand along the south and the band with the
+   three 512x64 runs along the north.
+
+Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
+with ``flow/common/picture.tcl``.
+
+Sizing
+------
+
+Utilization is the standard-cell area (buffers, scan and repair included, fill
+excluded) over the core area outside macros and their halos. At the top only
+the band above the partitions counts as free area. Synthesis gives the cells
+without scan. Scan swaps every flop for one of 14.5 um2 more, and placement
+repair adds buffers, so the placed area was taken as a factor of the
+synthesized one. The factor was measured on the placements of commit 1f386f2:
+1.21 in the partition and 1.31 at the top, where scan is a larger share.
+
+.. list-table:: Synthesis and placed area
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Level
+     - Cells
+     - Flops
+     - Synthesized area (um2)
+     - Placed area (um2)
+   * - ``kpt_part``, one lane
+     - 34,296
+     - 5,828
+     - 547,723
+     - 662,486
+   * - ``kpt_top``
+     - 16,343
+     - 4,527
+     - 324,562
+     - 425,716
+
+The partition's width is the macro (784.48 um), its east halo (2 um), the
+corridor (60 um) and 10 um of rows beside it, plus the core margins of
+2.88 um. The core height follows from 62%:
+
+.. list-table:: Partition outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Placed standard cells at 62%
+     - 1,073,000 um2
+   * - 64x64 with halos (786.48 x 76.36 um)
+     - 60,060 um2
+   * - 256x64 with halos (786.48 x 130.78 um)
+     - 102,860 um2
+   * - Core (856.80 um wide)
+     - 856.80 x 1440.18 um (381 rows)
+   * - Die
+     - 862.56 x 1447.74 um
+
+The top's width is four partitions, three channels of 29.76 um and edge strips
+of about 20 um. The band height follows from 64%:
+
+.. list-table:: Top outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Placed standard cells at 64%
+     - 665,000 um2
+   * - Three 512x64 with halos (788.48 x 203.34 um each)
+     - 481,000 um2
+   * - Band (3574.56 um wide)
+     - 320.20 um
+   * - South strip, partitions, band and margins
+     - 20.00 + 1447.74 + 320.20 + 3.78 um
+   * - Die
+     - 3580.32 x 1791.72 um, 6.41 mm2
+
+With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2,
+and the same derivation gives about 16 mm2 of die, over the limit of 7 mm2. Two
+lanes give about 11 mm2. Three lanes fit only if a lane's logic shrinks to
+about 0.14 mm2 (some 9,000 cells), against 0.52 mm2 as synthesized.
+
+Partition
+---------
+
+.. list-table:: Partition floorplan
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Object
+     - Placement
+   * - Core
+     - Inset 2.88 um at the sides and one row (3.78 um) at the bottom and top
+   * - Sequencer strip
+     - 45 um of rows between the core's south edge and the 64x64
+   * - 64x64 (state)
+     - At x = 3.30 um (flush west, on the site grid), y = 48.78 um, mirrored
+       (``MX``), pins up
+   * - Lane logic
+     - 1112.04 um between the two macros' pin halos
+   * - 256x64 (spectrum)
+     - At x = 3.30 um, y = 1245.18 um, unmirrored (``R0``), pins down
+   * - Merge, configuration and BIST strip
+     - 80 um of rows above the 256x64
+   * - Corridor
+     - 60 um at the east edge, beside the macros, kept to 40% cell density by
+       a partial placement blockage
+   * - Halos
+     - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
+   * - Read data capture flops
+     - A region of four rows (15.12 um) beyond each memory's pin halo
+
+``macros.tcl`` places the memories by master, lane by lane from the south.
+``flow/common/capture_regions.tcl`` then finds the flops that ``A_DOUT`` drives
+and holds them in the region beside the pins, and marks the ``A_DOUT`` nets
+do-not-touch. The memories' Liberty gives ``A_DOUT`` a load limit (6.4e-14 pF)
+that no wire meets, and repair would otherwise put a buffer on every read data
+net. With
+more lanes the same script stacks the bands, with back-to-back macros 2 um
+apart, and divides the rows left between the strips equally among the lanes.
+
+The sample ports (``sample_*``) lie on the south edge between 50 and 10 um from
+the east end of the core, below the corridor that takes them up to the lane.
+All other signal ports lie on the north edge, placed by the pin placer after
+the first global placement. Signals route on Metal2 to Metal5.
+
+The grid has Metal1 rails joined to TopMetal1 stripes (2.2 um wide at a
+75.6 um pitch), which are the block's supply pins. Over each memory, Metal5
+straps 2 um wide at a 15 um pitch cross the memory's upright Metal4 supply pins
+(``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join TopMetal1. The pitch puts a
+strap of each net over both the ``VDD!`` part (the 38.8 um next to the pins)
+and the ``VDDARRAY!`` part (beyond 45.5 um) in either orientation. Metal5 stays
+free for signals over the logic.
+
+Top
+---
+
+.. list-table:: Top floorplan
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Object
+     - Placement
+   * - Partitions
+     - ``u_part0`` to ``u_part3`` from the west, at x = 20.64, 912.96, 1805.28
+       and 2697.60 um and y = 20.00 um, unrotated
+   * - Channels
+     - 29.76 um (62 sites), hard placement blockages over the partitions'
+       height, as are the edge strips beside them
+   * - South strip
+     - 16.22 um of rows below the partitions, blocked but for 60 um windows
+       below each partition's sample pins and an 80 um window below the
+       channel between ``u_part1`` and ``u_part2``
+   * - Band
+     - 320.20 um over the full width
+   * - Event buffer pair
+     - At x = 97.38 and 886.02 um, west of the centre line at 1790.16 um
+   * - Summed spectrum
+     - At x = 1910.34 um, east of the centre line
+   * - 512x64 rows
+     - At y = 1594.60 um, 2 um below the core's north edge, unmirrored, pins
+       facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
+       capture flops in four rows below the pin halo
+   * - Raw bus, first stage
+     - 66 flops in an exclusive region 90 x 95 um at the band's south side,
+       centred over the channel between ``u_part1`` and ``u_part2``
+   * - Raw bus, second stage
+     - 66 flops in an exclusive region 90 x 95 um at the north edge, over the
+       same channel
+
+The windows in the south strip exist because the first top placement put
+flops and gates of the BIST controller there, at the bottom of the die, and
+the wires back to the band missed setup by 1.8 ns. The run record of
+22 December 2026 on the top's south strip has the paths.
+
+``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
+every flop whose data comes from ``raw_in`` through buffers, the second every
+flop that drives ``raw_out``.
+
+.. list-table:: Top ports
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Ports
+     - Edge and span
+   * - ``sampleN_*``
+     - South, in the window below partition N's sample pins
+   * - ``raw_in``, ``clk``, ``rst_n``
+     - South, within 35 um of the centre of the channel between ``u_part1``
+       and ``u_part2``
+   * - ``raw_out``, ``event_*``
+     - North, within 110 um of the centre line
+   * - ``time_sync``
+     - West, beside the band
+   * - ``reg_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``
+     - East, beside the band
+
+Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
+has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes
+(5 um at 75.6 um), which are the block's supply pins and carry power alone. The
+partitions join the TopMetal2 stripes at their own TopMetal1 pins, and the
+memories get the same Metal5 straps as in the partition.
+
+Scan
+----
+
+Flops are swapped for their scan twins after the floorplan and before the
+grid (``flow/common/scan_swap.tcl``), with ``SCE`` on ``scan_en``. After a first
+global placement, ``flow/common/scan_stitch.tcl`` divides the scan flops into
+equal columns, one for each chain, west to east. Each chain runs down the west
+half of its column and back up the east half in 20 um bands, alternating
+direction, so both of its ends lie to the north. A chain never ends on a flop
+named ``*meta*``, the first stage of every synchronizer. The last flop's ``Q``
+drives ``scan_out`` in place of the tie that the netlist holds, and placement
+repair buffers ``scan_en`` as a tree. The chain list is
+``build/LEVEL/scan_chains.tsv`` (chain, ``scan_in``, ``scan_out``, position,
+instance).
+
+.. list-table:: Chains as placed
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Level
+     - Chains
+     - Lengths
+   * - ``kpt_part``
+     - ``scan_in[2:0]``
+     - 1,942, 1,943, 1,943
+   * - ``kpt_top``
+     - ``scan_in[15:12]``
+     - 1,131, 1,132, 1,132, 1,132
+
+What was not done
+-----------------
+
+The floorplan has been placed, not routed. The grid was built and every shape
+of ``VDD`` and ``VSS`` is connected at both levels (``check_power_grid``), but no
+IR drop was computed, and the corridor's and channels' routing capacity is unchecked.
+Timing at placement uses ideal clocks, so the memories' clock advance of the
+Memories section is not in it. The partition's views for the top come from the
+placed partition, without a clock tree.

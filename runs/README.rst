@@ -1,0 +1,48 @@
+Runs
+====
+
+``runs.csv`` has one row for each level of each run that decided something.
+The records beside it give the cause, the fix and the figures before and
+after. A run is made by ``make flow`` (or ``make synth-LEVEL``) at the commit
+given. A commit marked ``+`` had changes of the flow settings that the next
+commit holds.
+
+.. list-table:: Columns
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Column
+     - Meaning
+   * - stage reached
+     - The last step that ended without an error
+   * - wns_ns, tns_ns
+     - Setup slack at the slow corner in the functional mode, with 5% derates
+       and 0.24 ns uncertainty. After synthesis it is the synthesis estimate.
+       After placement the clocks are ideal and the wires estimated from the
+       placement.
+   * - hold_ns
+     - Hold slack at the slow corner with ideal clocks. Before the clock tree
+       it is not repaired and only shows that hold paths exist.
+   * - overflow
+     - The global placer's final overflow, until a run routes
+   * - drc
+     - Router violations, once a run routes
+   * - cell_area_um2
+     - Standard-cell area, without macros, fill and decap
+   * - utilization_pct
+     - Standard-cell area over the free core area (outside macros, their
+       halos and, at the top, the strip of the partitions)
+
+``n/r`` marks a figure that the run did not record. The placed timing report of
+the last run of each level is ``build/LEVEL/placed_timing.rpt``, and each
+step's time is in ``build/LEVEL/step_seconds.tsv``.
+
+Records
+-------
+
+The records are named by date and subject:
+
+* First synthesis: cell counts, the number of lanes and the outline (R1)
+* Top placement: logic in the south strip, and setup repair at placement
+  (R2 to R4)
+* Memory read data: buffers from a load limit (R5)

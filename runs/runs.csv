@@ -1,0 +1,12 @@
+run,date,commit,level,stage reached,wns_ns,tns_ns,hold_ns,overflow,drc,cell_area_um2,utilization_pct
+R1,2026-12-22,5e7d1cd,kpt_part (3 lanes),synthesis,0.16,,,,,1604242,
+R1,2026-12-22,5e7d1cd,kpt_part (1 lane),synthesis,0.10,,,,,547900,
+R1,2026-12-22,5e7d1cd,kpt_top,synthesis,0.02,,,,,327679,
+R2,2026-12-22,7ba7080+,kpt_part,placement,0.580,0.000,-0.714,n/r,,667890,62.4
+R2,2026-12-22,7ba7080+,kpt_top,placement,-1.824,-11.129,-0.707,n/r,,447553,63.2
+R3,2026-12-22,8ca4166,kpt_part,placement,1.037,0.000,n/r,n/r,,665357,62.1
+R3,2026-12-22,8ca4166,kpt_top,placement,0.475,0.000,n/r,n/r,,431582,65.9
+R4,2026-12-22,1f386f2,kpt_part,placement,1.017,0.000,-0.712,0.100,,662486,61.9
+R4,2026-12-22,1f386f2,kpt_top,placement,0.388,0.000,-0.694,0.094,,425716,63.7
+R5,2026-12-22,fc0fc4a,kpt_part,placement,0.839,0.000,-0.680,0.096,,665339,62.1
+R5,2026-12-22,fc0fc4a,kpt_top,placement,0.670,0.000,-0.694,0.084,,426435,63.8
