@@ -1,8 +1,8 @@
 Specification
 =============
 
-elorn-kpt tracks pulse amplitudes on the 48 channels of a CdTe pixel sensor
-front end. Each channel delivers a 14-bit sample every 64 cycles of the
+elorn-kpt tracks pulse amplitudes on the channels of a CdTe pixel sensor
+front end, 48 with three lanes per partition and 16 as built with one. Each channel delivers a 14-bit sample every 64 cycles of the
 125 MHz clock (1.953 MS/s). Every sample updates a three-state fixed-point
 Kalman model of the preamplifier step and the CR-RC shaper, a detector finds
 the steps, and the block emits one time-stamped record of calibrated energy per
@@ -21,8 +21,39 @@ Partition ``p`` serves global channels ``12p`` to ``12p+11``. Inside it, lane
 ``l`` serves the four partition-local channels ``4l`` to ``4l+3``, so global
 channel ``c`` is lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4`` in
 partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
-``kpt_part`` (3, accepted range 1 to 3). Every figure in this document assumes
-3.
+``kpt_part``, with a range of 1 to 3.
+
+The first synthesis gave about 33,300 cells per lane, against 28,000 planned
+for a whole partition of three lanes, and only one lane per partition fits
+the die within 7 mm2 (see `Area`_). The partition is therefore built with
+``LANES = 1``. Global channels ``12p`` to ``12p+3`` exist, the others and
+their lanes, registers and macros are absent, and the channel numbering, the
+record format and the register map keep the places they have with three
+lanes. Where a figure depends on the number of lanes, this document gives it
+for three lanes and the table below gives it for both.
+
+.. list-table:: Figures by number of lanes
+   :header-rows: 1
+   :widths: 52 24 24
+
+   * - Figure
+     - ``LANES = 3``
+     - ``LANES = 1`` (as built)
+   * - Channels per partition, in the block
+     - 12, 48
+     - 4, 16
+   * - Lanes in the block
+     - 12
+     - 4
+   * - Memory macros (64x64, 256x64, 512x64)
+     - 27 (12, 12, 3)
+     - 11 (4, 4, 3)
+   * - Peak record rate (records per cycle)
+     - 0.375
+     - 0.125
+   * - Largest batch (records)
+     - 48
+     - 16
 
 .. list-table:: Units
    :header-rows: 1
@@ -36,7 +67,7 @@ partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
      - Accepts the partition's sample stream and hands one sample per channel
        and period to the lanes
    * - Lane core
-     - 3 per partition
+     - ``LANES`` per partition
      - Runs the update program of its four channels, the pulse detector and
        the calibration, and forms records
    * - Histogram
@@ -65,7 +96,7 @@ partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
      - 1
      - Double-buffered spectrum of all merged records
    * - BIST controller and engines
-     - 1 and 27
+     - 1 and 1 per macro
      - March C- on every memory macro
    * - Raw capture stages
      - 1
@@ -285,13 +316,13 @@ Memories
    * - Lane state
      - ``RM_IHPSG13_1P_64x64_c2_bm_bist``
      - 784.48 x 64.36
-     - 12
+     - 1 per lane
      - 16 words per channel (channel ``k`` owns words ``16k`` to ``16k+15``),
        map in :doc:`lane`
    * - Lane spectrum
      - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
      - 784.48 x 118.78
-     - 12
+     - 1 per lane
      - Word = bin, bits ``16k+15:16k`` = count of lane-local channel ``k``
    * - Event buffer
      - ``RM_IHPSG13_1P_512x64_c2_bm_bist``
@@ -319,7 +350,7 @@ Read access at the slow corner is 5.15 ns for the 64x64 and the 256x64 and
 0.4 ns slack, the 512x64 read path keeps about 0.5 ns for wire and setup, so its
 capture registers are placed at the pins. Input hold at the fast corner is
 about 0.4 ns at ``A_DIN`` against about 0.14 ns of clock-to-output from an
-adjacent flop. The clock pins of all 27 macros are therefore advanced by about
+adjacent flop. The clock pins of all memory macros are therefore advanced by about
 0.35 ns with useful skew after the clock tree is built. Input setup has more
 than 6 ns to spare, input hold is met without delay cells, and the read paths
 gain the same amount. These figures come from the macros' Liberty views, which
@@ -602,13 +633,13 @@ change of ``A_BIST_EN``. A run is therefore entered and left as follows.
    ``sample*_ready`` and ``event_valid`` go low. Lane programs, merges, the
    event buffer and the summed spectrum stop by gating ahead of the wrapper
    registers, so no functional access reaches a macro.
-#. After at least 2 idle cycles the controller starts the 27 engines. Each
+#. After at least 2 idle cycles the controller starts all engines. Each
    engine waits 2 more cycles, raises ``A_BIST_EN``, keeps at least 2 idle
    cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
    down r1 w0, up r0), one operation per cycle. It keeps pass or fail and the
    first failing address.
 #. Each engine keeps 2 idle cycles, lowers ``A_BIST_EN``, drains its compare
-   pipeline and reports done. When all 27 are done, the controller stops
+   pipeline and reports done. When all are done, the controller stops
    them, waits at least 2 more cycles and releases the hold.
 #. A flush then discards every record in the lanes, sorters and merges and all
    detector state, disables every channel, empties the event buffer and clears
@@ -640,7 +671,7 @@ back. Macros are flush with the west edge. Halos are 10 um on the pin edge and
 2 um elsewhere, and back-to-back macros of adjacent lanes stand 2 um apart. The
 sequencer is in a strip along the south edge. The partition merge,
 configuration and BIST interface are in a strip along the north edge. A
-vertical corridor of about 60 um on the east side, beside all six macros,
+vertical corridor of about 60 um on the east side, beside the lanes' macros,
 carries the sample bus, the record stream, the configuration bus, BIST and
 scan between the strips and the lanes (about 130 wires on Metal2 and Metal4).
 
@@ -653,38 +684,33 @@ south side above that channel and its second at the north edge, so
 ``raw_out`` leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters
 each partition at its north edge from the band and never uses the channels.
 
-The sizes are derived from the cell counts. With ``A`` the average cell area,
-the partition needs ``28,000 A / 0.62`` of rows plus its six macros with halos,
-and its width cannot fall below about 850 um (the 784.48 um macro, a 2 um halo
-and the 60 um corridor). The top band needs ``16,000 A / 0.64`` plus its three
-macros with halos. The die adds three channels of 30 um and edge strips of
-20 um, and its width is twice its height.
+The sizes are solved from the first synthesis. Scan and repair at placement
+make the placed cell area 1.21 times the synthesized one in the partition and
+1.31 times at the top. The partition's width is the macro (784.48 um), its
+2 um east halo, the 60 um corridor, 10 um of rows beside it and the core
+margins. Its height gives 62% utilization beside the lane's macros and their
+halos. The top band's height gives 64% beside the three 512x64 and their
+halos. The die adds three channels of 29.76 um, edge strips of about 20 um and
+a south strip of 16.22 um for the port buffers, and its width is twice its
+height. The steps are given in :doc:`floorplan`.
 
-.. list-table:: Outline at an average cell area of 19 um2
+.. list-table:: Outline with one lane
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Size
-   * - Partition standard cells at 62%
-     - 0.86 mm2
-   * - Partition macros with halos (3 x 60,200 + 3 x 103,100 um2)
-     - 0.49 mm2
    * - Partition
-     - 1.35 mm2, 882 x 1528 um
-   * - Top standard cells at 64%
-     - 0.48 mm2
-   * - Top macros with halos (3 x 160,300 um2)
-     - 0.48 mm2
-   * - Channels (3 x 30 um) and edge strips (20 um)
-     - 0.35 mm2
-   * - Die
-     - 6.69 mm2, 3658 x 1829 um
+     - 862.56 x 1447.74 um
+   * - Channels between partitions
+     - 29.76 um
    * - Top band height
-     - about 260 um, leaving about 57 um of rows under the 512x64
+     - 320.20 um
+   * - Die
+     - 3580.32 x 1791.72 um, 6.41 mm2
 
-The die reaches the 7 mm2 limit at an average of about 19.9 um2. The outline
-as built, solved from the first synthesis, is described in :doc:`floorplan`.
+The same derivation gives about 16 mm2 with three lanes and about 11 mm2 with
+two.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -711,12 +737,16 @@ add.
 Area
 ----
 
-Area is budgeted from the flop count. A scan flop is about 63.5 um2 (every IHP
-flop has a reset pin) and a combinational cell about 11 um2 (no adder cell
-exists, so multipliers map to XOR and AND-OR cells). With about 4,300 flops in
-28,000 partition cells the average is about 19 um2. Utilization is the
-standard-cell area (buffers, clock tree and scan included, fill, taps and decap
-excluded) over the core area outside macros and their halos.
+The plan budgeted the area from the flop count, at about 63.5 um2 a scan flop
+(every IHP flop has a reset pin) and about 11 um2 a combinational cell (no
+adder cell exists, so multipliers map to XOR and AND-OR cells), which gave an
+average of about 19 um2 over 28,000 cells per partition. Utilization is the
+standard-cell area (buffers, clock tree and scan included, fill, taps and
+decap excluded) over the core area outside macros and their halos.
+
+The first synthesis is recorded in the run record First synthesis: cell
+counts, lanes and outline. Its cells are counted without the memories and
+before scan.
 
 .. list-table:: Area estimate and first synthesis
    :header-rows: 1
@@ -725,29 +755,35 @@ excluded) over the core area outside macros and their halos.
    * - Item
      - Estimate
      - First synthesis
-   * - Partition cells
+   * - Partition cells, three lanes
      - 28,000
-     - not yet measured
-   * - Partition flops
+     - 102,501
+   * - Partition flops, three lanes
      - 4,300
-     - not yet measured
+     - 16,518
    * - Partition average cell area
      - 19 um2
-     - not yet measured
+     - 15.65 um2
+   * - Partition cells, one lane
+     - not estimated
+     - 34,372
    * - Top cells
      - 16,000
-     - not yet measured
+     - 16,778
+   * - Top flops
+     - not estimated
+     - 4,527
    * - Top average cell area
      - 19 um2
-     - not yet measured
+     - 19.53 um2
    * - Die
-     - 6.69 mm2
-     - not yet measured
+     - 6.69 mm2, three lanes
+     - 6.41 mm2, one lane
 
-If the first synthesis gives an average above about 19.9 um2, flop storage
-(frozen records, sorters) moves into SRAM words before ``LANES`` is reduced.
-
-A trial synthesis of one lane core alone, reported in :doc:`lane`, gave
-29,658 cells with 4,548 registers, against 28,000 cells for a whole partition
-in the estimate above. The estimate therefore does not hold, and the outline
-and ``LANES`` are set from the first synthesis of the partition.
+A lane costs about 33,300 cells and 5,350 flops, which is more than the plan
+counted for a whole partition. The plan's fallback of moving flop storage
+(frozen records, sorters) into SRAM words would save a small part of that, so
+``LANES`` was reduced to 1 instead. The placed utilization of the first
+placements is 61.9% in the partition and 63.7% in the top band. The clock
+tree and routing have not yet been run, and the cells they add are not in the
+outline.
