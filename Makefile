@@ -140,7 +140,10 @@ kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BU
 .PHONY: abstract-kpt_part
 abstract-kpt_part: $(kpt_top_VIEWS)
 
-$(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/3_5_place_dp.done flow/common/abstract.tcl constraints/kpt_part.sdc
+$(BUILD)/kpt_part/stamps/views.sha: FORCE
+	$(call write_stamp,flow/common/abstract.tcl constraints/kpt_part.sdc flow/kpt_part/config.mk $(TOOLS_DIR)/tools.mk)
+
+$(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/3_5_place_dp.done $(BUILD)/kpt_part/stamps/views.sha
 	cp constraints/kpt_part.sdc $(call results,kpt_part)/views.sdc
 	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=3_place \
 		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) $(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef)) \
@@ -154,11 +157,17 @@ $(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_befor
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.rpt $(BUILD)/$(1)/scan_chains.tsv
 
 # the fixed path that the sign-off command's early check reads
-$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/stamps/3_5_place_dp.done flow/common/write_def.tcl
+$(BUILD)/$(1)/stamps/placed_def.sha: FORCE
+	$$(call write_stamp,flow/common/write_def.tcl)
+
+$(BUILD)/$(1)/placed.def: $(BUILD)/$(1)/stamps/3_5_place_dp.done $(BUILD)/$(1)/stamps/placed_def.sha
 	$(call orfs,$(1)) DEF_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl \
 		> $(BUILD)/$(1)/write_def.log 2>&1 || { tail -20 $(BUILD)/$(1)/write_def.log; exit 1; }
 
-$(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/stamps/3_5_place_dp.done flow/common/report_placed.tcl
+$(BUILD)/$(1)/stamps/placed_timing.sha: FORCE
+	$$(call write_stamp,flow/common/report_placed.tcl constraints/$(1).sdc)
+
+$(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/stamps/3_5_place_dp.done $(BUILD)/$(1)/stamps/placed_timing.sha
 	$(call orfs,$(1)) CORNERS=slow REPORT_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/report_placed.tcl \
 		> $(BUILD)/$(1)/report_placed.log 2>&1 || { tail -20 $(BUILD)/$(1)/report_placed.log; exit 1; }
 	@grep -E '^(wns|tns|utilization)' $$@
