@@ -165,14 +165,15 @@ each level with the build. The lengths are not yet measured.
 BIST
 ----
 
-One controller at the top runs March C- on all 27 memory macros in parallel.
+One controller at the top runs March C- on every memory macro in parallel,
+11 macros as built with one lane per partition.
 The test program is:
 
 #. Write 1 to ``BIST_CTRL`` (``0x0030``).
 #. Read ``STATUS`` (``0x0002``) until bit 0 (busy) is 0 and bit 1 (done) is 1.
 #. Read bit 2 of ``STATUS`` for the overall result and ``BIST_CYCLES``
    (``0x0031``) for the duration.
-#. Read the 27 ``BIST_RESULT`` registers below for pass or fail and the first
+#. Read the ``BIST_RESULT`` registers below for pass or fail and the first
    failing address of each macro.
 
 A full run must take at most 20,000 cycles of ``clk``. The run discards all
@@ -220,7 +221,8 @@ The field format is given in :doc:`interface`.
      - ``0x400C``
      - ``0x400D``
 
-The top's three macros report at ``0x0040`` (event buffer macro 0),
+As built, only the lane 0 columns hold macros, and the registers of lanes 1
+and 2 read 0. The top's three macros report at ``0x0040`` (event buffer macro 0),
 ``0x0041`` (event buffer macro 1) and ``0x0042`` (summed spectrum). Lane state
 memories are 64x64, lane spectrum memories 256x64 and the top's macros
 512x64.

@@ -366,7 +366,7 @@ write only (reads return 0).
    * - 2
      - BIST fail
      - 0
-     - At least one of the 27 macros failed in the last run
+     - At least one memory macro failed in the last run
    * - 3
      - Spectrum busy
      - 0
@@ -523,10 +523,14 @@ enables start at the first boundary after the acknowledgement.
        channels 2 and 3.
 
 The windows nest, so one write can reach many channels. For example, global
-channel 17 is partition 1, lane 1, lane-local channel 1, and half ``h`` of its
-word ``i`` is at ``0x2820 + 2i + h``. A write at ``0x5280 + 2i + h`` writes
-that half of word ``i`` of all 48 channels. A lane window beyond ``LANES``
-reads 0.
+channel 13 is partition 1, lane 0, lane-local channel 1, and half ``h`` of its
+word ``i`` is at ``0x2420 + 2i + h``. A write at ``0x5280 + 2i + h`` writes
+that half of word ``i`` of every channel.
+
+With fewer than three lanes (one as built, see :doc:`spec`), the windows and
+``BIST_RESULT`` registers of absent lanes read 0 and ignore writes, and the
+enable bits of absent channels have no effect, although ``CHAN_ENABLE``
+returns them as written.
 
 .. _interface-contention:
 
