@@ -8,7 +8,8 @@ that covers it. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were
 found in a second reading of the revised plan.
 
 A serious finding breaks a function or a target. A minor one costs margin or
-effort. Every entry in the last column is planned and has not yet been run.
+effort. An entry in the last column is planned unless it says that it was
+run.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -117,8 +118,9 @@ effort. Every entry in the last column is planned and has not yet been run.
      - Area budgeted from the flop count, halos of 10 um on pin edges and
        2 um elsewhere, break-even at about 19.9 um2, flop storage moved into
        SRAM words if the first synthesis needs it
-     - First synthesis cell and flop counts per level, the solved outline,
-       and the die area of the first placed top, planned
+     - First synthesis, run: a partition of three lanes came to 102,501
+       cells, so ``LANES`` was set to 1 and the outline solved for it
+       (6.41 mm2). Die area of the routed top, planned.
    * - DR-11
      - Input hold at the fast corner is about 0.4 ns at ``A_DIN`` against
        about 0.14 ns clock-to-output, which needs delay cells on several
