@@ -370,7 +370,8 @@ write only (reads return 0).
    * - 3
      - Spectrum busy
      - 0
-     - A swap is pending or a clear of the inactive bank is running
+     - A swap is pending, the old bank's last increments are still being
+       written, or a clear of the inactive bank is running
    * - 4
      - Active bank
      - 0
@@ -439,10 +440,11 @@ are ignored.
      - No action
 
 A ``SPEC_CTRL`` write that arrives while a command is still pending is
-acknowledged, and then performed, only once the earlier command is done. A
-measurement interval is therefore closed by a clear (2) while the interval
-runs, a swap (1) at its end, and the reads of the bank that has become
-inactive.
+acknowledged, and then performed, only once the earlier command is done.
+
+In the usual cycle the host reads the inactive bank and clears it (2) while
+the active bank counts, then swaps (1) at the end of the interval. The next
+interval then starts from zero and the one just ended becomes readable.
 
 Partition window
 ~~~~~~~~~~~~~~~~
