@@ -55,8 +55,9 @@ per cycle, once their channel is free, which is after the next boundary.
 Ready returns high when the buffer is empty.
 
 At each boundary the accepting bank is copied to the processing bank and
-cleared, and the count of the period that ends becomes the stamp period. The
-processing bank (180 flops and the 36-bit stamp) is clocked through a
+cleared, and the count of the period that ends becomes the stamp period. Both
+banks hold the channels of the lanes present (15 flops a channel). The
+processing bank and the 36-bit stamp are clocked through a
 ``kpt_clock_gate`` that opens only at the boundary and during the BIST hold.
 While ``bist_hold`` is high, ready is low and both banks and the wait buffer
 are cleared, so samples accepted before the hold are discarded.
@@ -135,7 +136,8 @@ Merge
 -----
 
 ``kpt_merge`` is used with ``N = LANES`` in the partition and with ``N = 4``
-at the top.
+at the top. A partition with one lane has no merge, and its sorter feeds the
+record port directly.
 
 .. list-table:: kpt_merge ports
    :header-rows: 1

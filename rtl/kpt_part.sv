@@ -50,7 +50,7 @@ module kpt_part #(
   // scan chains are stitched after placement
   assign scan_out = 3'b000;
 
-  // input registers, with a copy of the hold for the merge's select path
+  // input registers
   logic [17:0] sample_data_q;
   logic        sample_valid_q;
   logic        record_ready_q;
@@ -61,7 +61,6 @@ module kpt_part #(
   logic [11:0] cfg_addr_q;
   logic [31:0] cfg_wdata_q;
   logic        hold_q;
-  logic        merge_hold;
   logic        run_q;
 
   always_ff @(posedge clk or negedge part_rst_n) begin
@@ -76,7 +75,6 @@ module kpt_part #(
       cfg_addr_q <= '0;
       cfg_wdata_q <= '0;
       hold_q <= 1'b0;
-      merge_hold <= 1'b0;
       run_q <= 1'b0;
     end else begin
       sample_data_q <= sample_data;
@@ -89,7 +87,6 @@ module kpt_part #(
       cfg_addr_q <= cfg_addr;
       cfg_wdata_q <= cfg_wdata;
       hold_q <= bist_hold;
-      merge_hold <= bist_hold;
       run_q <= bist_run;
     end
   end
@@ -139,12 +136,14 @@ module kpt_part #(
   assign flush = hold_prev & ~hold_q;
 
   // sequencer
-  logic [11:0]       enable;
-  logic [11:0]       lane_sample_valid;
-  logic [11:0][13:0] lane_sample_value;
+  localparam int CHANNELS = 4 * LANES;
+
+  logic [CHANNELS-1:0]       enable;
+  logic [CHANNELS-1:0]       lane_sample_valid;
+  logic [CHANNELS-1:0][13:0] lane_sample_value;
   logic [35:0]       stamp_period;
 
-  kpt_sequencer u_sequencer (
+  kpt_sequencer #(.CHANNELS(CHANNELS)) u_sequencer (
     .clk          (clk),
     .rst_n        (part_rst_n),
     .hold         (hold_q),
@@ -161,8 +160,8 @@ module kpt_part #(
   );
 
   // lanes
-  logic [11:0]               chan_flush;
-  logic [11:0]               chan_busy;
+  logic [CHANNELS-1:0]       chan_flush;
+  logic [CHANNELS-1:0]       chan_busy;
   logic [LANES-1:0]          clear_busy;
   logic [LANES-1:0]          lane_idle;
   logic [LANES-1:0]          lane_req;
@@ -220,10 +219,6 @@ module kpt_part #(
     assign engine_fail_addr[2*l+1] = {1'b0, spectrum_fail_addr};
   end
 
-  if (LANES < 3) begin : g_absent
-    assign chan_busy[11:4*LANES] = '0;
-  end
-
   // lane merge
   logic        merged_valid;
   logic        merged_marker;
@@ -231,21 +226,41 @@ module kpt_part #(
   logic        merged_ready;
   logic        merge_idle;
 
-  kpt_merge #(.N(LANES)) u_merge (
-    .clk        (clk),
-    .rst_n      (part_rst_n),
-    .hold       (merge_hold),
-    .flush      (flush),
-    .in_valid   (sorted_valid),
-    .in_marker  (sorted_marker),
-    .in_data    (sorted_data),
-    .in_ready   (sorted_ready),
-    .out_valid  (merged_valid),
-    .out_marker (merged_marker),
-    .out_data   (merged_data),
-    .out_ready  (merged_ready),
-    .idle       (merge_idle)
-  );
+  if (LANES > 1) begin : g_merge
+    logic merge_hold;
+
+    // a copy of the hold input register keeps its fanout off the merge's select path
+    always_ff @(posedge clk or negedge part_rst_n) begin
+      if (!part_rst_n) begin
+        merge_hold <= 1'b0;
+      end else begin
+        merge_hold <= bist_hold;
+      end
+    end
+
+    kpt_merge #(.N(LANES)) u_merge (
+      .clk        (clk),
+      .rst_n      (part_rst_n),
+      .hold       (merge_hold),
+      .flush      (flush),
+      .in_valid   (sorted_valid),
+      .in_marker  (sorted_marker),
+      .in_data    (sorted_data),
+      .in_ready   (sorted_ready),
+      .out_valid  (merged_valid),
+      .out_marker (merged_marker),
+      .out_data   (merged_data),
+      .out_ready  (merged_ready),
+      .idle       (merge_idle)
+    );
+  end else begin : g_single
+    // one lane needs no merge, its sorter feeds the record port
+    assign merged_valid = sorted_valid[0];
+    assign merged_marker = sorted_marker[0];
+    assign merged_data = sorted_data[0];
+    assign sorted_ready[0] = merged_ready;
+    assign merge_idle = 1'b1;
+  end
 
   // record port
   // record_ready is registered at the edge, so the transfer at an offer is only

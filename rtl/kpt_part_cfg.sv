@@ -13,9 +13,9 @@ module kpt_part_cfg #(
   output logic                        cfg_ack,
   output logic [31:0]                 cfg_rdata,
   output logic                        cfg_idle,
-  output logic [11:0]                 enable,
-  output logic [11:0]                 chan_flush,
-  input  logic [11:0]                 chan_busy,
+  output logic [4*LANES-1:0]         enable,
+  output logic [4*LANES-1:0]         chan_flush,
+  input  logic [4*LANES-1:0]         chan_busy,
   input  logic                        clear_busy,
   input  logic                        records_idle,
   output logic [LANES-1:0]            lane_req,
@@ -38,15 +38,21 @@ module kpt_part_cfg #(
     ENABLE_BUSY
   } state_t;
 
-  localparam logic [11:0] PRESENT = 12'((1 << (4 * LANES)) - 1);
+  localparam int CHANNELS = 4 * LANES;
 
   state_t           state;
   logic [11:0]      enable_reg;
   logic [11:0]      enable_next;
-  logic [11:0]      disabling;
-  logic [11:0]      busy_q;
+  logic [CHANNELS-1:0] present_reg;
+  logic [CHANNELS-1:0] present_next;
+  logic [CHANNELS-1:0] disabling;
+  logic [CHANNELS-1:0] busy_q;
   logic [LANES-1:0] acked;
   logic [1:0]       busy_wait;
+
+  // enable bits of the lanes present, the others are only read back
+  assign present_reg = enable_reg[CHANNELS-1:0];
+  assign present_next = enable_next[CHANNELS-1:0];
 
   // effective enables move only at a period boundary
   always_ff @(posedge clk or negedge rst_n) begin
@@ -55,7 +61,7 @@ module kpt_part_cfg #(
     end else if (flush) begin
       enable <= '0;
     end else if (period_end) begin
-      enable <= enable_reg & ~disabling & PRESENT;
+      enable <= present_reg & ~disabling;
     end
   end
 
@@ -73,7 +79,7 @@ module kpt_part_cfg #(
       chan_flush <= '0;
       busy_q <= '0;
     end else begin
-      chan_flush <= (state == ENABLE_FLUSH) ? (disabling & {3{flush_slot}}) : '0;
+      chan_flush <= (state == ENABLE_FLUSH) ? (disabling & {LANES{flush_slot}}) : '0;
       busy_q <= chan_busy;
     end
   end
@@ -176,12 +182,12 @@ module kpt_part_cfg #(
         end
         ENABLE_CLEAR: begin
           if (!clear_busy) begin
-            if (((enable_reg | enable) & ~enable_next & PRESENT) == '0) begin
+            if (((present_reg | enable) & ~present_next) == '0) begin
               enable_reg <= enable_next;
               cfg_ack <= 1'b1;
               state <= IDLE;
             end else begin
-              disabling <= (enable_reg | enable) & ~enable_next & PRESENT;
+              disabling <= (present_reg | enable) & ~present_next;
               state <= ENABLE_BOUNDARY;
             end
           end
@@ -219,7 +225,7 @@ module kpt_part_cfg #(
     if (!rst_n) begin
       cfg_idle <= 1'b0;
     end else begin
-      cfg_idle <= ((enable_reg & PRESENT) == '0) & (enable == '0) & (busy_q == '0) & records_idle;
+      cfg_idle <= (present_reg == '0) & (enable == '0) & (busy_q == '0) & records_idle;
     end
   end
 

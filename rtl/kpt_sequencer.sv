@@ -1,16 +1,18 @@
-module kpt_sequencer (
+module kpt_sequencer #(
+  parameter int CHANNELS = 12
+) (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                hold,
   input  logic                scan_en,
   input  logic                period_end,
   input  logic [35:0]         count,
-  input  logic [11:0]         enable,
+  input  logic [CHANNELS-1:0] enable,
   input  logic                in_valid,
   input  logic [17:0]         in_data,
   output logic                sample_ready,
-  output logic [11:0]         sample_valid,
-  output logic [11:0][13:0]   sample_value,
+  output logic [CHANNELS-1:0]        sample_valid,
+  output logic [CHANNELS-1:0][13:0]  sample_value,
   output logic [35:0]         stamp_period
 );
 
@@ -34,13 +36,13 @@ module kpt_sequencer (
   assign value = in_data[13:0];
   logic [15:0] enable_map;
 
-  // channels 12 to 15 read as disabled
-  assign enable_map = {4'd0, enable};
+  // channels beyond the lanes present read as disabled
+  assign enable_map = 16'(enable);
   assign wanted = accept & enable_map[channel];
 
   // accepting bank
-  logic [11:0]       bank_valid;
-  logic [11:0][13:0] bank_value;
+  logic [CHANNELS-1:0]       bank_valid;
+  logic [CHANNELS-1:0][13:0] bank_value;
 
   // samples that wait for a free slot, in arrival order
   logic [1:0]        wait_valid;
@@ -54,7 +56,7 @@ module kpt_sequencer (
   logic [1:0]        wait_next;
 
   always_comb begin
-    occupied = {4'd0, bank_valid};
+    occupied = 16'(bank_valid);
     drain = wait_valid[0] & ~period_end & ~occupied[wait_channel[0]];
     to_bank = wanted & ~wait_valid[0] & (period_end | ~occupied[channel]);
     to_wait = wanted & ~to_bank;
@@ -87,15 +89,19 @@ module kpt_sequencer (
       if (period_end) begin
         bank_valid <= '0;
       end
+      for (int c = 0; c < CHANNELS; c++) begin
+        if (drain && wait_channel[0] == 4'(c)) begin
+          bank_valid[c] <= 1'b1;
+          bank_value[c] <= wait_value[0];
+        end
+        if (to_bank && channel == 4'(c)) begin
+          bank_valid[c] <= 1'b1;
+          bank_value[c] <= value;
+        end
+      end
       if (drain) begin
-        bank_valid[wait_channel[0]] <= 1'b1;
-        bank_value[wait_channel[0]] <= wait_value[0];
         wait_channel[0] <= wait_channel[1];
         wait_value[0] <= wait_value[1];
-      end
-      if (to_bank) begin
-        bank_valid[channel] <= 1'b1;
-        bank_value[channel] <= value;
       end
       if (to_wait) begin
         if (wait_next[1]) begin

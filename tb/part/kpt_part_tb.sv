@@ -386,7 +386,9 @@ module kpt_part_tb;
     wait_phase(1);
     check(dut.lane_sample_valid[0] && dut.lane_sample_value[0] == 14'd100, "channel 0 sample");
     check(dut.lane_sample_valid[3] && dut.lane_sample_value[3] == 14'd333, "channel 3 first sample");
-    check(dut.lane_sample_valid[5] == (LANES > 1), "channel 5 sample");
+    if (LANES > 1) begin
+      check(dut.lane_sample_valid[5] == 1'b1, "channel 5 sample");
+    end
     check(dut.stamp_period == dut.count - 36'd1, "stamp period");
     check($countones(dut.lane_sample_valid) == 2 + (LANES > 1), "extra samples");
     wait_phase(0);
