@@ -618,8 +618,8 @@ verification must accept both.
    * - BIST start during a run
      - Ignored
    * - Access to a lane memory window or the summed spectrum during a run
-     - Waits until the run and the clears after it are done, then is
-       performed
+     - Waits until the run has ended, and for a spectrum also until its clear
+       after the run is done, then is performed
    * - ``CHAN_ENABLE`` write during a run
      - Waits until the run and the clears after it are done, then is
        performed, so it decides the enables after the run
@@ -684,7 +684,7 @@ The reset lengths are given in :ref:`spec-reset-length`.
        finished and discarded any access abandoned by the reset.
    * - Access raised in the first cycle after ``rst_n`` ends
      - Served once the clk domain has left reset. ``CHAN_ENABLE`` writes,
-       ``SPEC_CTRL`` writes and summed spectrum reads then wait for the clears
+       ``SPEC_CTRL`` writes and spectrum accesses then wait for the clears
        after reset.
    * - Any port during a reset
      - ``sample*_ready`` and ``event_valid`` are low while ``rst_n`` is
