@@ -96,7 +96,8 @@ module kpt_tb;
     if (!$value$plusargs("seed=%d", clock_seed)) begin
       clock_seed = 1;
     end
-    #(1.3 + real'(clock_seed % 17) * 1.7);
+    ctrl_offset_ns = 1.3 + real'(clock_seed % 17) * 1.7;
+    #(ctrl_offset_ns);
     forever begin
       #(ctrl_period_ns / 2.0);
       ctrl_clk = ~ctrl_clk;
@@ -192,7 +193,7 @@ module kpt_tb;
     // judged a moment after the edge, so that a reset asserted at the edge has reached the port flops
     #0.1;
     if (armed) begin
-      if (!rst_n || edges_since_reset < 3) begin
+      if (!rst_n || (edges_since_reset < 3 && !scan_mode)) begin
         if (sample_ready !== '0) begin
           fail($sformatf("sample_ready %b while the clk domain is in reset", sample_ready));
         end
@@ -211,6 +212,28 @@ module kpt_tb;
           fail($sformatf("event_data unknown (%h)", event_data));
         end
       end
+    end
+  end
+
+  // outputs change only at a rising edge of their clock, or when their reset asserts
+  real ctrl_offset_ns = 0.0;
+
+  function automatic bit at_rising_edge(real period, real first_rise);
+    real phase;
+    phase = $realtime - first_rise;
+    phase = phase - period * $floor(phase / period);
+    return phase < 0.001 || period - phase < 0.001;
+  endfunction
+
+  always @(sample_ready or event_valid or event_data) begin
+    if (armed && rst_n && !scan_mode && !at_rising_edge(clk_period_ns, clk_period_ns / 2.0)) begin
+      fail("a clk-domain output changed away from a rising edge of clk");
+    end
+  end
+
+  always @(reg_ack or reg_rdata) begin
+    if (armed && ctrl_rst_n && !scan_mode && !at_rising_edge(ctrl_period_ns, ctrl_offset_ns + ctrl_period_ns / 2.0)) begin
+      fail("a ctrl_clk-domain output changed away from a rising edge of ctrl_clk");
     end
   end
 
@@ -501,6 +524,9 @@ module kpt_tb;
     end
     last_event_key = key;
     have_last_event = 1;
+    if (int'(data[63:58]) == watch_channel && int'(data[39:4]) >= watch_period) begin
+      fail($sformatf("event of disabled channel %0d: %s", watch_channel, describe_event(data)));
+    end
     case (event_mode)
       EVENTS_NONE: begin
         fail($sformatf("event where none may leave: %s", describe_event(data)));
@@ -977,6 +1003,60 @@ module kpt_tb;
     end
   endtask
 
+  // a channel disabled while its record is open never shows that record
+  int watch_channel = -1;
+  int watch_period = 0;
+
+  task automatic check_disable_discards();
+    int target;
+    int channel;
+    int step;
+    int periods;
+    bit clear;
+    reg_write_word(REG_BROADCAST | 16'(PART_CHAN_ENABLE), 32'h0);
+    periods = 40;
+    start_prefix("workload", periods);
+
+    // an event whose channel has no other event nearby
+    target = -1;
+    for (int i = 0; i < case_event_count && target < 0; i++) begin
+      channel = int'(case_events[i][63:58]);
+      step = int'(case_events[i][39:4]);
+      clear = step >= 8 && step <= periods - 12;
+      for (int j = 0; j < case_event_count; j++) begin
+        if (j != i && int'(case_events[j][63:58]) == channel && int'(case_events[j][39:4]) >= step - 5 && int'(case_events[j][39:4]) <= step + 8) begin
+          clear = 0;
+        end
+      end
+      if (clear) begin
+        target = i;
+      end
+    end
+    if (target < 0) begin
+      fail("no event of the workload suits the disable check");
+      return;
+    end
+    channel = int'(case_events[target][63:58]);
+    step = int'(case_events[target][39:4]);
+
+    fork
+      drive_samples(0, periods);
+      begin
+        wait_cycle(period_zero + longint'(step + 1) * PERIOD_CYCLES + MIDREG_PHASE);
+        event_mode = EVENTS_IGNORE;
+        watch_channel = channel;
+        watch_period = step;
+        reg_write_word(partition_address(channel / 12, PART_CHAN_ENABLE), 32'h0fff & ~(32'h1 << (channel % 12)));
+        if (cycle > period_zero + longint'(step + 4) * PERIOD_CYCLES) begin
+          fail($sformatf("disable of channel %0d acknowledged after the release period of its record", channel));
+        end
+      end
+    join
+    wait_cycles((2 * case_guard + 3) * PERIOD_CYCLES);
+    watch_channel = -1;
+    $display("disable: channel %0d disabled one period after its step in period %0d", channel, step);
+  endtask
+
   // register map outside the case files
   task automatic check_register_map();
     logic [31:0] data;
@@ -1008,9 +1088,19 @@ module kpt_tb;
       reg_expect(partition_address(3, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
     end
 
-    // lane spectrum word written by the host
+    // a state word of one channel leaves the same word of its neighbours alone
+    reg_read_word(partition_address(0, 12'h83e), data);
+    reg_read_word(partition_address(0, 12'h87e), word);
+    reg_write_word(partition_address(0, 12'h85e), 32'h1357_9bdf);
+    reg_expect(partition_address(0, 12'h85e), 32'h1357_9bdf, '1, "state word of channel 2");
+    reg_expect(partition_address(0, 12'h83e), data, '1, "state word of channel 1 after a write to channel 2");
+    reg_expect(partition_address(0, 12'h87e), word, '1, "state word of channel 3 after a write to channel 2");
+
+    // lane spectrum word written by the host, one half at a time
+    reg_read_word(partition_address(0, 12'hbfe), data);
     reg_write_word(partition_address(0, 12'hbff), 32'h0005_0007);
     reg_expect(partition_address(0, 12'hbff), 32'h0005_0007, '1, "lane spectrum write");
+    reg_expect(partition_address(0, 12'hbfe), data, '1, "other half of a lane spectrum word");
 
     // summed spectrum swap, clear of the inactive bank, and both
     reg_read_word(REG_STATUS, status);
@@ -1154,7 +1244,10 @@ module kpt_tb;
         test_case(test_name, 1'b0);
         check_register_map();
       end
-      "hostwrite": test_case(test_name, 1'b1);
+      "hostwrite": begin
+        test_case(test_name, 1'b1);
+        check_disable_discards();
+      end
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
       "bist_traffic": test_bist_traffic("workload", "gains");
@@ -1409,6 +1502,28 @@ module kpt_tb;
     check_disabled("after both resets in traffic");
     wait_cycles(3 * PERIOD_CYCLES);
     event_mode = EVENTS_IGNORE;
+
+    // SCRATCH is cleared by ctrl_rst_n and kept through rst_n
+    reg_write_word(REG_SCRATCH, 32'h600d_f00d);
+    reset_pulse(1'b1, 1'b0);
+    reg_expect(REG_SCRATCH, 32'h600d_f00d, '1, "SCRATCH after rst_n");
+    reset_pulse(1'b0, 1'b1);
+    reg_expect(REG_SCRATCH, 32'h0, '1, "SCRATCH after ctrl_rst_n");
+
+    // with scan_mode high the port resets reach every partition directly
+    wait_cycles(4);
+    scan_mode = 1'b1;
+    wait_cycles(4);
+    reset_pulse(1'b1, 1'b1);
+    wait_cycles(40);
+    if (sample_ready !== 4'b1111) begin
+      fail($sformatf("sample_ready %b after a reset with scan_mode high", sample_ready));
+    end
+    scan_mode = 1'b0;
+    wait_cycles(4);
+    reset_all();
+    reg_expect(REG_ID, ID_VALUE, '1, "ID after leaving scan_mode");
+    check_disabled("after leaving scan_mode");
   endtask
 
 endmodule
