@@ -78,8 +78,8 @@ for three lanes and the table below gives it for both.
      - Sorts the lane's batch of records and closes it with a marker
    * - Merge
      - 1 per partition, 1 at the top
-     - Merges batches in time order (three inputs in a partition, four at the
-       top)
+     - Merges batches in time order (one input per lane in a partition, none
+       with one lane, four at the top)
    * - Time base
      - 1
      - Keeps the phase and the period count and handles ``time_sync``
@@ -255,7 +255,8 @@ channel, but only when every input shows either a record or its marker for the
 current batch. Once it has taken the marker of every input it emits its own
 marker. Link latency, one-cycle gaps in a registered valid/ready loop and the
 wrap of the period count therefore cannot reorder records. The partition
-merges its three lanes. The top merges the four partitions, replaces the
+merges its lanes, and with one lane the sorter feeds the partition's record
+port directly. The top merges the four partitions, replaces the
 channel by the global channel, and passes every record to the event buffer and
 to the summed spectrum.
 
