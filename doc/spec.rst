@@ -77,9 +77,9 @@ for three lanes and the table below gives it for both.
      - 1 per lane
      - Sorts the lane's batch of records and closes it with a marker
    * - Merge
-     - 1 per partition, 1 at the top
-     - Merges batches in time order (one input per lane in a partition, none
-       with one lane, four at the top)
+     - 1 per partition of two or three lanes, 1 at the top
+     - Merges batches in time order (one input per lane in a partition, four
+       at the top)
    * - Time base
      - 1
      - Keeps the phase and the period count and handles ``time_sync``
