@@ -149,8 +149,9 @@ update (8 reads and 6 write-backs) and keeps 8 cycles of every period for the
 host. An assertion in the lane core checks the bound of 60 in every period.
 
 The throughput figure is the number of cycles per update and lane, measured at
-the sample ports as the lanes present (12) times the cycles of the measured
-window divided by the samples accepted in it. Its limit is 16.
+the sample ports as the lanes present (4 as built, 12 with three lanes) times
+the cycles of the measured window divided by the samples accepted in it. Its
+limit is 16.
 
 Word widths
 -----------
