@@ -31,6 +31,9 @@ module kpt_tb;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
 
+  // lanes per partition as built
+  localparam int LANES = kpt_pkg::LANES;
+
   kpt_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -495,6 +498,7 @@ module kpt_tb;
   typedef enum int {EVENTS_IGNORE, EVENTS_NONE, EVENTS_COMPARE, EVENTS_PREFIX} event_mode_t;
   event_mode_t event_mode = EVENTS_IGNORE;
   bit stall_events = 0;
+  bit events_blocked = 0;
   int stall_left = 0;
   int events_seen = 0;
   int events_compared = 0;
@@ -566,6 +570,9 @@ module kpt_tb;
         stall_left = (random_next() % 8 == 0) ? random_range(40, 160) : random_range(1, 12);
       end
     end
+    if (events_blocked) begin
+      ready = 1'b0;
+    end
     event_ready = ready;
     if (armed && rst_n && event_valid === 1'b1 && ready) begin
       take_event(event_data);
@@ -611,7 +618,7 @@ module kpt_tb;
             fail($sformatf("partition %0d: sample of channel %0d of period %0d taken at phase %0d", partition, channel, n, cycle - period_start));
           end
           samples_accepted++;
-          if (cycle >= window_start && cycle < window_end) begin
+          if (cycle >= window_start && cycle < window_end && channel < 4 * LANES) begin
             samples_in_window++;
           end
           @(negedge clk);
@@ -730,7 +737,7 @@ module kpt_tb;
       end
       5: reg_read_word(partition_address(partition, PART_STATUS), data);
       6: reg_expect(partition_address(partition, PART_CHAN_ENABLE), {20'h0, enables_written[partition]}, 32'h0000_0fff, "CHAN_ENABLE");
-      default: reg_read_word(partition_address(partition, 12'(16'h400 * random_range(1, 3) + random_range(0, 127))), data);
+      default: reg_read_word(partition_address(partition, 12'(16'h400 * random_range(1, LANES) + random_range(0, 127))), data);
     endcase
   endtask
 
@@ -912,6 +919,14 @@ module kpt_tb;
     for (int i = 0; i < 27; i++) begin
       logic [31:0] result;
       reg_read_word(bist_result_address(i), result);
+
+      // absent lanes have no macros, and their results read 0
+      if (i < 24 && (i % 6) / 2 >= LANES) begin
+        if (result !== 32'h0) begin
+          fail($sformatf("BIST result %0d (%h) of an absent lane reads %h", i, bist_result_address(i), result));
+        end
+        continue;
+      end
       if (!result[31]) begin
         fail($sformatf("BIST result %0d (%h) not done: %h", i, bist_result_address(i), result));
       end
@@ -925,7 +940,7 @@ module kpt_tb;
   endtask
 
   // macros for the fault runs, by their instance paths
-  string fault_pattern_part = "u_part2*lane?1*spectrum";
+  string fault_pattern_part = $sformatf("u_part2*lane?%0d*spectrum", LANES - 1);
   string fault_pattern_buffer = "u_event_buffer*macro?1*";
   string fault_pattern_spectrum = "u_summed_spectrum*";
 
@@ -935,10 +950,10 @@ module kpt_tb;
       expected_fail_address[i] = 0;
     end
 
-    // spectrum memory of partition 2 lane 1, stuck at 1
+    // spectrum memory of the last lane of partition 2, stuck at 1
     set_fault(0, fault_pattern_part, 256, 90, 17, 1'b1);
-    expected_fail[2 * 6 + 2 * 1 + 1] = 1;
-    expected_fail_address[2 * 6 + 2 * 1 + 1] = 90;
+    expected_fail[2 * 6 + 2 * (LANES - 1) + 1] = 1;
+    expected_fail_address[2 * 6 + 2 * (LANES - 1) + 1] = 90;
 
     // event buffer macro 1, stuck at 0
     set_fault(1, fault_pattern_buffer, 512, 300, 63, 1'b0);
@@ -1003,7 +1018,7 @@ module kpt_tb;
     end
   endtask
 
-  // a channel disabled while its record is open never shows that record
+  // a channel disabled in the period of its step never shows the record, which opens in the next period
   int watch_channel = -1;
   int watch_period = 0;
 
@@ -1012,6 +1027,7 @@ module kpt_tb;
     int channel;
     int step;
     int periods;
+    int disable_cycles;
     bit clear;
     reg_write_word(REG_BROADCAST | 16'(PART_CHAN_ENABLE), 32'h0);
     periods = 40;
@@ -1042,11 +1058,12 @@ module kpt_tb;
     fork
       drive_samples(0, periods);
       begin
-        wait_cycle(period_zero + longint'(step + 1) * PERIOD_CYCLES + MIDREG_PHASE);
+        wait_cycle(period_zero + longint'(step) * PERIOD_CYCLES + MIDREG_PHASE);
         event_mode = EVENTS_IGNORE;
         watch_channel = channel;
         watch_period = step;
         reg_write_word(partition_address(channel / 12, PART_CHAN_ENABLE), 32'h0fff & ~(32'h1 << (channel % 12)));
+        disable_cycles = int'(cycle - period_zero - longint'(step) * PERIOD_CYCLES - MIDREG_PHASE);
         if (cycle > period_zero + longint'(step + 4) * PERIOD_CYCLES) begin
           fail($sformatf("disable of channel %0d acknowledged after the release period of its record", channel));
         end
@@ -1054,7 +1071,74 @@ module kpt_tb;
     join
     wait_cycles((2 * case_guard + 3) * PERIOD_CYCLES);
     watch_channel = -1;
-    $display("disable: channel %0d disabled one period after its step in period %0d", channel, step);
+    $display("disable: channel %0d disabled in the period of its step (%0d), acknowledged %0d cycles later", channel, step, disable_cycles);
+  endtask
+
+  // event buffer overflow: drops are counted per partition and still reach the summed spectrum
+  task automatic check_buffer_overflow();
+    logic [31:0] data;
+    logic [31:0] level;
+    longint total;
+    longint dropped;
+    int delivered;
+    int passes;
+    int full_passes;
+    full_passes = 0;
+    reg_write_word(REG_BROADCAST | 16'(PART_CHAN_ENABLE), 32'h0);
+    for (int i = 0; i < 2; i++) begin
+      reg_write_word(REG_SPEC_CTRL, 32'h3);
+    end
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_write_word(REG_DROP_COUNT + 16'(p), 32'h0);
+    end
+    events_blocked = 1;
+    passes = 0;
+    level = 0;
+
+    // workload passes from a fresh start each, until one more pass follows a full buffer
+    while (passes < 16 && (passes == 0 || level < 1024 || full_passes < 1)) begin
+      if (level >= 1024) begin
+        full_passes++;
+      end
+      reg_write_word(REG_BROADCAST | 16'(PART_CHAN_ENABLE), 32'h0);
+      start_case("workload");
+      event_mode = EVENTS_IGNORE;
+      drive_samples(0, case_periods);
+      wait_cycles((2 * case_guard + 3) * PERIOD_CYCLES);
+      reg_read_word(REG_EVENT_LEVEL, level);
+      passes++;
+    end
+
+    // every record, dropped or not, in the bank that the swap makes inactive
+    reg_write_word(REG_SPEC_CTRL, 32'h1);
+    total = 0;
+    for (int bin = 0; bin < 256; bin++) begin
+      reg_read_word(16'h0800 + 16'(2 * bin), data);
+      total += longint'(data);
+    end
+    dropped = 0;
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_read_word(REG_DROP_COUNT + 16'(p), data);
+      dropped += longint'(data);
+    end
+    reg_read_word(REG_EVENT_LEVEL, level);
+    $display("overflow: %0d passes, %0d records, %0d dropped, %0d in the buffer", passes, total, dropped, level);
+    if (level < 1024 || level > EVENT_LEVEL_MAX) begin
+      fail($sformatf("EVENT_LEVEL %0d with the buffer full", level));
+    end
+    if (dropped == 0 || total != dropped + longint'(level)) begin
+      fail($sformatf("%0d records in the summed spectrum, %0d dropped and %0d buffered", total, dropped, level));
+    end
+
+    // the buffered records drain in order
+    delivered = events_seen;
+    events_blocked = 0;
+    wait_cycles(int'(level) + 200);
+    delivered = events_seen - delivered;
+    if (delivered != int'(level)) begin
+      fail($sformatf("%0d records drained, EVENT_LEVEL was %0d", delivered, level));
+    end
+    reg_expect(REG_EVENT_LEVEL, 32'h0, '1, "EVENT_LEVEL after draining");
   endtask
 
   // register map outside the case files
@@ -1084,23 +1168,23 @@ module kpt_tb;
     reg_read_word(partition_address(2, 12'h400), word);
     reg_expect(partition_address(2, 12'h480), word, '1, "all-channels alias read");
     reg_write_word(partition_address(3, 12'h200 + 12'h01e), 32'h0bad_cafe);
-    for (int lane = 0; lane < LANES_PER_PARTITION; lane++) begin
+    for (int lane = 0; lane < LANES; lane++) begin
       reg_expect(partition_address(3, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
     end
 
     // a state word of one channel leaves the same word of its neighbours alone
-    reg_read_word(partition_address(0, 12'h83e), data);
-    reg_read_word(partition_address(0, 12'h87e), word);
-    reg_write_word(partition_address(0, 12'h85e), 32'h1357_9bdf);
-    reg_expect(partition_address(0, 12'h85e), 32'h1357_9bdf, '1, "state word of channel 2");
-    reg_expect(partition_address(0, 12'h83e), data, '1, "state word of channel 1 after a write to channel 2");
-    reg_expect(partition_address(0, 12'h87e), word, '1, "state word of channel 3 after a write to channel 2");
+    reg_read_word(partition_address(0, 12'h43e), data);
+    reg_read_word(partition_address(0, 12'h47e), word);
+    reg_write_word(partition_address(0, 12'h45e), 32'h1357_9bdf);
+    reg_expect(partition_address(0, 12'h45e), 32'h1357_9bdf, '1, "state word of channel 2");
+    reg_expect(partition_address(0, 12'h43e), data, '1, "state word of channel 1 after a write to channel 2");
+    reg_expect(partition_address(0, 12'h47e), word, '1, "state word of channel 3 after a write to channel 2");
 
     // lane spectrum word written by the host, one half at a time
-    reg_read_word(partition_address(0, 12'hbfe), data);
-    reg_write_word(partition_address(0, 12'hbff), 32'h0005_0007);
-    reg_expect(partition_address(0, 12'hbff), 32'h0005_0007, '1, "lane spectrum write");
-    reg_expect(partition_address(0, 12'hbfe), data, '1, "other half of a lane spectrum word");
+    reg_read_word(partition_address(0, 12'h7fe), data);
+    reg_write_word(partition_address(0, 12'h7ff), 32'h0005_0007);
+    reg_expect(partition_address(0, 12'h7ff), 32'h0005_0007, '1, "lane spectrum write");
+    reg_expect(partition_address(0, 12'h7fe), data, '1, "other half of a lane spectrum word");
 
     // summed spectrum swap, clear of the inactive bank, and both
     reg_read_word(REG_STATUS, status);
@@ -1138,7 +1222,7 @@ module kpt_tb;
       fail("no samples accepted in the measured window");
     end
     else begin
-      figure = 12.0 * real'(window_end - window_start) / real'(samples_in_window);
+      figure = real'(PARTITIONS * LANES) * real'(window_end - window_start) / real'(samples_in_window);
       $display("FIGURE update_cycles %0.2f", figure);
       if (figure > 16.0) begin
         fail($sformatf("update_cycles %0.2f above 16", figure));
@@ -1235,7 +1319,10 @@ module kpt_tb;
     watchdog_ns = 2.0e6;
     case (test_name)
       "workload": test_workload();
-      "burst": test_case(test_name, 1'b0);
+      "burst": begin
+        test_case(test_name, 1'b0);
+        check_buffer_overflow();
+      end
       "timesync": begin
         test_case(test_name, 1'b0);
         check_sample_cases(random_range(0, PARTITIONS - 1));
@@ -1267,7 +1354,7 @@ module kpt_tb;
 
   // resets
   localparam logic [15:0] SWEEP_WORD = 16'h141e;
-  localparam logic [15:0] SWEEP_OTHER_WORD = 16'h4c1d;
+  localparam logic [15:0] SWEEP_OTHER_WORD = 16'h441d;
 
   function automatic int enabled_partition();
     for (int p = 0; p < PARTITIONS; p++) begin

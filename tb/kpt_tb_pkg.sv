@@ -4,7 +4,6 @@ package kpt_tb_pkg;
   localparam int PERIOD_CYCLES = 64;
   localparam int PARTITIONS = 4;
   localparam int CHANNELS_PER_PARTITION = 12;
-  localparam int LANES_PER_PARTITION = 3;
   localparam int CHANNELS = 48;
   localparam int SAMPLE_FIRST_PHASE = 8;
   localparam int SAMPLE_LAST_PHASE = 40;
