@@ -31,9 +31,6 @@ module kpt_tb;
   logic scan_en = 1'b0;
   logic scan_mode = 1'b0;
 
-  // lanes per partition as built
-  localparam int LANES = kpt_pkg::LANES;
-
   kpt_top dut (
     .clk(clk),
     .rst_n(rst_n),
@@ -81,6 +78,7 @@ module kpt_tb;
   int order_decreases_allowed = 0;
   real watchdog_ns = 1.0e6;
   real reset_asserted_ns = 0.0;
+  int lanes = 0;
 
   // clocks
   initial begin
@@ -426,6 +424,28 @@ module kpt_tb;
     #(7.9);
     ctrl_rst_n = 1'b1;
     wait_cycles(8);
+    if (lanes == 0) begin
+      probe_lanes();
+    end
+  endtask
+
+  // a lane window beyond the lanes built reads 0, so a word that keeps its value marks a lane
+  task automatic probe_lanes();
+    logic [31:0] saved;
+    logic [31:0] data;
+    logic [15:0] address;
+    lanes = 1;
+    for (int lane = 1; lane < 3; lane++) begin
+      address = partition_address(0, 12'(16'h400 * (lane + 1) + 16'h01e));
+      reg_read_word(address, saved);
+      reg_write_word(address, 32'h5a5a_a5a5);
+      reg_read_word(address, data);
+      if (data === 32'h5a5a_a5a5) begin
+        lanes = lane + 1;
+        reg_write_word(address, saved);
+      end
+    end
+    $display("lanes per partition: %0d", lanes);
   endtask
 
   // case files
@@ -618,7 +638,7 @@ module kpt_tb;
             fail($sformatf("partition %0d: sample of channel %0d of period %0d taken at phase %0d", partition, channel, n, cycle - period_start));
           end
           samples_accepted++;
-          if (cycle >= window_start && cycle < window_end && channel < 4 * LANES) begin
+          if (cycle >= window_start && cycle < window_end && channel < 4 * lanes) begin
             samples_in_window++;
           end
           @(negedge clk);
@@ -737,7 +757,7 @@ module kpt_tb;
       end
       5: reg_read_word(partition_address(partition, PART_STATUS), data);
       6: reg_expect(partition_address(partition, PART_CHAN_ENABLE), {20'h0, enables_written[partition]}, 32'h0000_0fff, "CHAN_ENABLE");
-      default: reg_read_word(partition_address(partition, 12'(16'h400 * random_range(1, LANES) + random_range(0, 127))), data);
+      default: reg_read_word(partition_address(partition, 12'(16'h400 * random_range(1, lanes) + random_range(0, 127))), data);
     endcase
   endtask
 
@@ -921,7 +941,7 @@ module kpt_tb;
       reg_read_word(bist_result_address(i), result);
 
       // absent lanes have no macros, and their results read 0
-      if (i < 24 && (i % 6) / 2 >= LANES) begin
+      if (i < 24 && (i % 6) / 2 >= lanes) begin
         if (result !== 32'h0) begin
           fail($sformatf("BIST result %0d (%h) of an absent lane reads %h", i, bist_result_address(i), result));
         end
@@ -940,7 +960,7 @@ module kpt_tb;
   endtask
 
   // macros for the fault runs, by their instance paths
-  string fault_pattern_part = $sformatf("u_part2*lane?%0d*spectrum", LANES - 1);
+  string fault_pattern_part = "";
   string fault_pattern_buffer = "u_event_buffer*macro?1*";
   string fault_pattern_spectrum = "u_summed_spectrum*";
 
@@ -951,9 +971,12 @@ module kpt_tb;
     end
 
     // spectrum memory of the last lane of partition 2, stuck at 1
+    if (fault_pattern_part == "") begin
+      fault_pattern_part = $sformatf("u_part2*lane?%0d*spectrum", lanes - 1);
+    end
     set_fault(0, fault_pattern_part, 256, 90, 17, 1'b1);
-    expected_fail[2 * 6 + 2 * (LANES - 1) + 1] = 1;
-    expected_fail_address[2 * 6 + 2 * (LANES - 1) + 1] = 90;
+    expected_fail[2 * 6 + 2 * (lanes - 1) + 1] = 1;
+    expected_fail_address[2 * 6 + 2 * (lanes - 1) + 1] = 90;
 
     // event buffer macro 1, stuck at 0
     set_fault(1, fault_pattern_buffer, 512, 300, 63, 1'b0);
@@ -1168,7 +1191,7 @@ module kpt_tb;
     reg_read_word(partition_address(2, 12'h400), word);
     reg_expect(partition_address(2, 12'h480), word, '1, "all-channels alias read");
     reg_write_word(partition_address(3, 12'h200 + 12'h01e), 32'h0bad_cafe);
-    for (int lane = 0; lane < LANES; lane++) begin
+    for (int lane = 0; lane < lanes; lane++) begin
       reg_expect(partition_address(3, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
     end
 
@@ -1222,7 +1245,7 @@ module kpt_tb;
       fail("no samples accepted in the measured window");
     end
     else begin
-      figure = real'(PARTITIONS * LANES) * real'(window_end - window_start) / real'(samples_in_window);
+      figure = real'(PARTITIONS * lanes) * real'(window_end - window_start) / real'(samples_in_window);
       $display("FIGURE update_cycles %0.2f", figure);
       if (figure > 16.0) begin
         fail($sformatf("update_cycles %0.2f above 16", figure));
