@@ -20,6 +20,7 @@ NOISE_SIGMA = 3.0
 POLE = 0.5
 DECAY = 2000.0
 DRAIN = 8 * kpt.GUARD + 8
+LANE_WINDOWS = 3
 
 # coefficient and initial words shared by every channel
 POLE_SHIFT = 1
@@ -76,12 +77,31 @@ def hex_lines(path, width_bits, values):
             handle.write(format(value, "0{}x".format(digits)) + "\n")
 
 
+def lane_spectrum_address(partition, lane, bin_index, half):
+    return 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 0x200 + 2 * bin_index + half
+
+
+def present(channel):
+    return channel % kpt.PARTITION_CHANNELS < kpt.PRESENT_CHANNELS
+
+
+def check_channels(case):
+    """Stop if an absent channel has a record or a present one has none."""
+    seen = {kpt.record_fields(event)["channel"] for event in case.chip.events}
+    for channel in range(kpt.CHANNELS):
+        if present(channel) != (channel in seen):
+            raise RuntimeError("case {}: channel {} is {} but has {} records".format(
+                case.name, channel, "present" if present(channel) else "absent",
+                "some" if channel in seen else "no"))
+
+
 class Case:
     def __init__(self, name, periods, seed):
         self.name = name
         self.periods = periods
         self.rng = random.Random(seed)
-        self.samples = [[[None] * 12 for _ in range(4)] for _ in range(periods)]
+        self.samples = [[[None] * kpt.PARTITION_CHANNELS for _ in range(kpt.PARTITIONS)]
+                        for _ in range(periods)]
         self.regs = []
         self.syncs = []
         self.midregs = []
@@ -112,7 +132,7 @@ class Case:
     def fill(self, channels, pulses_of, first=0, last=None, baseline_of=None):
         last = self.periods if last is None else last
         for channel in channels:
-            partition, local = divmod(channel, 12)
+            partition, local = divmod(channel, kpt.PARTITION_CHANNELS)
             baseline = baseline_of(channel) if baseline_of else BASELINE + self.rng.randint(-40, 40)
             values = waveform(self.rng, self.periods, pulses_of(channel), baseline)
             for n in range(first, last):
@@ -126,7 +146,7 @@ class Case:
         midregs = {}
         for period, address, data in self.midregs:
             midregs.setdefault(period, []).append((address, data))
-        empty = [[None] * 12 for _ in range(4)]
+        empty = [[None] * kpt.PARTITION_CHANNELS for _ in range(kpt.PARTITIONS)]
         for n in range(self.periods + DRAIN):
             samples = self.samples[n] if n < self.periods else empty
             chip.sample_period(samples, clear=n in sync_periods)
@@ -141,17 +161,23 @@ class Case:
         for event in chip.events:
             used.add(kpt.record_fields(event)["energy"] >> 8)
         bins = sorted(used)[:12] + [255]
-        for partition in range(4):
+        for partition in range(kpt.PARTITIONS):
             self.reads.append((0x0008 + partition, 0))
         for bin_index in bins:
             for column in range(2):
                 self.reads.append((0x0800 + 2 * bin_index + column,
                                    chip.summed_word(bin_index, column)))
-        for partition, lane in ((0, 0), (1, 2), (2, 1), (3, 2)):
+        for partition, lane in enumerate((0, 2, 1, 2)):
+            lane = min(lane, kpt.LANES - 1)
             for bin_index in bins[:6]:
                 for half in range(2):
-                    address = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 0x200 + 2 * bin_index + half
+                    address = lane_spectrum_address(partition, lane, bin_index, half)
                     self.reads.append((address, chip.lane_spectrum_word(partition, lane, bin_index, half)))
+        # absent lanes read 0
+        for partition in range(kpt.PARTITIONS):
+            for lane in range(kpt.LANES, LANE_WINDOWS):
+                for half in range(2):
+                    self.reads.append((lane_spectrum_address(partition, lane, bins[0], half), 0))
 
     def write(self, folder):
         path = os.path.join(folder, self.name)
@@ -164,8 +190,8 @@ class Case:
                   [(address << 32) | data for address, data in self.regs])
         sample_words = []
         for n in range(self.periods):
-            for partition in range(4):
-                for local in range(12):
+            for partition in range(kpt.PARTITIONS):
+                for local in range(kpt.PARTITION_CHANNELS):
                     value = self.samples[n][partition][local]
                     sample_words.append(0 if value is None else (1 << 14) | value)
         hex_lines(os.path.join(path, "samples.hex"), 16, sample_words)
@@ -189,7 +215,7 @@ def workload():
     case = Case("workload", 160, 11)
     case.common_setup()
     case.enable_all()
-    case.fill(range(48), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES))
+    case.fill(range(kpt.CHANNELS), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES))
     swap_at_end(case)
     return case
 
@@ -198,7 +224,7 @@ def timesync():
     case = Case("timesync", 120, 12)
     case.common_setup()
     case.enable_all()
-    case.fill(range(48), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 22, SPECTRUM_LINES))
+    case.fill(range(kpt.CHANNELS), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 22, SPECTRUM_LINES))
     case.syncs = [(30, 5), (52, 33), (71, 47), (95, 18)]
     return case
 
@@ -217,7 +243,7 @@ def burst():
             found.append((44.2 + channel % 4, 2200.0))
         return found
 
-    case.fill(range(48), pulses)
+    case.fill(range(kpt.CHANNELS), pulses)
     swap_at_end(case)
     return case
 
@@ -225,24 +251,31 @@ def burst():
 def gains():
     case = Case("gains", 110, 14)
     case.common_setup()
-    for partition in range(4):
-        for lane in range(3):
-            index = 3 * partition + lane
-            gain = 9000 + 2100 * index
-            offset = -300 + 55 * index
+    lanes = kpt.PARTITIONS * kpt.LANES
+    for partition in range(kpt.PARTITIONS):
+        for lane in range(kpt.LANES):
+            index = kpt.LANES * partition + lane
+            gain = 9000 + 23100 * index // (lanes - 1)
+            offset = -300 + 605 * index // (lanes - 1)
             word0, word1 = coefficients(gain=gain, offset=offset)
             case.lane_word(partition, lane, kpt.WORD_COEF0, word0)
+    # a write to an absent lane must change no present lane
+    for partition in range(kpt.PARTITIONS):
+        for lane in range(kpt.LANES, LANE_WINDOWS):
+            word0, word1 = coefficients(gain=1000, offset=5000)
+            case.lane_word(partition, lane, kpt.WORD_COEF0, word0)
     case.enable_all()
+    saturated = 3 * kpt.PARTITION_CHANNELS + kpt.PRESENT_CHANNELS - 4
 
     def pulses(channel):
         found = random_pulses(case.rng, 6, case.periods - 14, 20, SPECTRUM_LINES)
-        if channel in (44, 45):
+        if channel in (saturated, saturated + 1):
             found.append((60.5, 12500.0))
         if channel in (1, 2):
             found.append((70.5, 60.0 + 40 * channel))
         return found
 
-    case.fill(range(48), pulses)
+    case.fill(range(kpt.CHANNELS), pulses)
     swap_at_end(case)
     return case
 
@@ -251,7 +284,8 @@ def hostwrite():
     case = Case("hostwrite", 120, 15)
     case.common_setup()
     case.enable_all()
-    rewritten = (14, 17, 45)
+    places = ((1, 2), (1, 5 if kpt.LANES > 1 else 1), (3, kpt.PRESENT_CHANNELS - 3))
+    rewritten = [kpt.PARTITION_CHANNELS * partition + local for partition, local in places]
     quiet_from, quiet_to = 34, 70
 
     def pulses(channel):
@@ -260,21 +294,21 @@ def hostwrite():
             found = [pulse for pulse in found if pulse[0] < quiet_from - 8 or pulse[0] > quiet_to + 2]
         return found
 
-    case.fill(range(48), pulses)
-    for channel in rewritten:
-        partition, local = divmod(channel, 12)
+    case.fill(range(kpt.CHANNELS), pulses)
+    disabled = {}
+    for partition, local in places:
+        disabled[partition] = disabled.get(partition, 0) | (1 << local)
         for n in range(quiet_from, quiet_to):
             case.samples[n][partition][local] = None
     # disable, rewrite the initial baseline, enable
-    case.midregs.append((40, 0x2000, 0xFFF & ~(1 << 2) & ~(1 << 5)))
-    case.midregs.append((40, 0x4000, 0xFFF & ~(1 << 9)))
-    for channel in rewritten:
-        partition, local = divmod(channel, 12)
+    for partition, mask in sorted(disabled.items()):
+        case.midregs.append((40, 0x1000 * (partition + 1), 0xFFF & ~mask))
+    for partition, local in places:
         lane, k = divmod(local, 4)
         address = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 2 * (16 * k + kpt.WORD_INIT)
         case.midregs.append((44, address, (BASELINE + 20) << 8))
-    case.midregs.append((52, 0x2000, 0xFFF))
-    case.midregs.append((52, 0x4000, 0xFFF))
+    for partition in sorted(disabled):
+        case.midregs.append((52, 0x1000 * (partition + 1), 0xFFF))
     return case
 
 
@@ -434,6 +468,7 @@ def main():
     for build in (workload, timesync, burst, gains, hostwrite):
         case = build()
         case.run()
+        check_channels(case)
         case.add_reads()
         case.write(folder)
         print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))

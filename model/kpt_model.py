@@ -1,9 +1,29 @@
 """Reference model of the pulse-amplitude tracker, on integers only."""
 
+import os
+import re
+
+
+def rtl_lanes():
+    """Lane count of a partition, read from the RTL package."""
+    path = os.path.join(os.path.dirname(os.path.dirname(os.path.abspath(__file__))),
+                        "rtl", "kpt_pkg.sv")
+    with open(path) as handle:
+        found = re.search(r"localparam\s+int\s+LANES\s*=\s*(\d+)\s*;", handle.read())
+    if found is None:
+        raise RuntimeError("no LANES in " + path)
+    lanes = int(found.group(1))
+    if not 1 <= lanes <= 3:
+        raise RuntimeError("LANES = {} in {}, expected 1 to 3".format(lanes, path))
+    return lanes
+
+
 CHANNELS_PER_LANE = 4
-LANES = 3
+LANES = rtl_lanes()
 PARTITIONS = 4
-CHANNELS = PARTITIONS * LANES * CHANNELS_PER_LANE
+PARTITION_CHANNELS = 12
+CHANNELS = PARTITIONS * PARTITION_CHANNELS
+PRESENT_CHANNELS = LANES * CHANNELS_PER_LANE
 
 GUARD = 2
 RELEASE = 2 * GUARD
@@ -410,7 +430,7 @@ class ChipModel:
         if offset == 0x000:
             old = self.enables[partition]
             new = data & 0xFFF
-            for channel in range(12):
+            for channel in range(PRESENT_CHANNELS):
                 if (old >> channel) & 1 and not (new >> channel) & 1:
                     lane = self.lanes[partition][channel // 4]
                     lane.flush_channel(channel % 4)
@@ -450,7 +470,7 @@ class ChipModel:
                     records = self.lanes[partition][lane].period(stamp_processed, enables, values)
                     for word in records:
                         fields = record_fields(word)
-                        channel = partition * 12 + fields["channel"]
+                        channel = partition * PARTITION_CHANNELS + fields["channel"]
                         batch.append((fields["fraction"], channel, partition, lane, word))
             batch.sort(key=lambda item: (item[0], item[1]))
             for fraction, channel, partition, lane, word in batch:
@@ -463,7 +483,7 @@ class ChipModel:
     def count_event(self, partition, lane, event):
         fields = record_fields(event)
         bin_index = fields["energy"] >> 8
-        k = (fields["channel"] - partition * 12) % 4
+        k = (fields["channel"] - partition * PARTITION_CHANNELS) % CHANNELS_PER_LANE
         row = self.lane_spectrum[partition][lane][bin_index]
         row[k] = min(row[k] + 1, 0xFFFF)
         bank = self.summed[self.active_bank][bin_index]

@@ -1,5 +1,5 @@
 module kpt_part #(
-  parameter int LANES = 3
+  parameter int LANES = kpt_pkg::LANES
 ) (
   input  logic        clk,
   input  logic        rst_n,

@@ -1,5 +1,8 @@
 package kpt_pkg;
 
+  // lane count per partition, set from the cell count of the first synthesis
+  localparam int LANES = 1;
+
   // record fields
   localparam int CHANNEL_MSB = 63;
   localparam int CHANNEL_LSB = 58;
