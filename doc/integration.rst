@@ -158,9 +158,10 @@ chip must hold ``rst_n`` and ``ctrl_rst_n`` high during shift.
      - 4
      - Top
 
-Chain lengths lie within 10% of each other at each level. The chains are
+Chain lengths must lie within 10% of each other at each level. The chains are
 stitched by location after placement, and the flow writes the chain list of
-each level with the build. The lengths are not yet measured.
+each level with the build. The lengths as placed are given in
+:doc:`floorplan`.
 
 BIST
 ----
