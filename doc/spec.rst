@@ -2,11 +2,12 @@ Specification
 =============
 
 elorn-kpt tracks pulse amplitudes on the channels of a CdTe pixel sensor
-front end, 48 with three lanes per partition and 16 as built with one. Each channel delivers a 14-bit sample every 64 cycles of the
-125 MHz clock (1.953 MS/s). Every sample updates a three-state fixed-point
-Kalman model of the preamplifier step and the CR-RC shaper, a detector finds
-the steps, and the block emits one time-stamped record of calibrated energy per
-pulse together with energy spectra per channel and summed over all channels.
+front end, 48 with three lanes per partition and 16 as built with one. Each
+channel delivers a 14-bit sample once in 64 cycles of the 125 MHz clock
+(1.953 MS/s). Each sample updates a three-state fixed-point Kalman model of
+the preamplifier step and the CR-RC shaper, a detector finds the steps, and
+the block emits one time-stamped record of calibrated energy per pulse
+together with energy spectra per channel and summed over all channels.
 
 The block is four instances of one hardened partition (``kpt_part``, instances
 ``u_part0`` to ``u_part3``) and a top level (``kpt_top``). The process is IHP
@@ -18,8 +19,8 @@ Structure
 ---------
 
 Partition ``p`` serves global channels ``12p`` to ``12p+11``. Inside it, lane
-``l`` serves the four partition-local channels ``4l`` to ``4l+3``, so global
-channel ``c`` is lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4`` in
+``l`` serves the four partition-local channels ``4l`` to ``4l+3``. Global
+channel ``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4`` in
 partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
 ``kpt_part``, with a range of 1 to 3.
 
@@ -97,7 +98,7 @@ for three lanes and the table below gives it for both.
      - Double-buffered spectrum of all merged records
    * - BIST controller and engines
      - 1 and 1 per macro
-     - March C- on every memory macro
+     - March C- on each memory macro
    * - Raw capture stages
      - 1
      - Two register stages on the front end's capture bus
@@ -107,17 +108,17 @@ Sample period
 
 Time is divided into periods of 64 cycles of ``clk``. The time base at the top
 holds a 6-bit phase, which counts freely from reset, and a 36-bit period count,
-which advances at every period boundary (phase 63 to 0). A period is split into
+which advances at each period boundary (phase 63 to 0). A period is split into
 four slots of 16 cycles. Slot ``k`` covers phases ``16k`` to ``16k+15`` and
-starts the update of lane-local channel ``k`` in every lane.
+starts the update of lane-local channel ``k`` in each lane.
 
 Each partition keeps its own phase and its own copy of the period count. The
 top sends a period strobe and a clear strobe through register stages of equal
-depth to all four partitions, so every partition reaches its boundary in the
+depth to all four partitions, and all of them reach their boundary in the
 same cycle, 3 cycles after the top's boundary. The partition's phase
 restarts at 0 in the cycle after it registers the strobe. Nothing in the block
 waits for a particular count value. Records are released by their age in
-periods, so clearing the count never strands a record.
+periods, and clearing the count cannot strand one.
 
 A sample accepted in period ``p`` of its partition is stamped with count ``p``
 and processed in period ``p+1``. Each channel takes at most one sample per
@@ -129,8 +130,8 @@ Update program
 
 A channel update runs as a fixed program over four stages of 16 cycles:
 prediction, innovation and reciprocal, gain and state update, covariance and
-noise update. Channel ``k`` starts its first stage in slot ``k``, so four
-updates are in flight in every lane, one in each stage. The channel's words are
+noise update. Channel ``k`` starts its first stage in slot ``k``. Four
+updates are thus in flight in a lane, one in each stage. The channel's words are
 read from the state memory at the start of the first stage and written back by
 the end of the fourth, before the same channel's next read 64 cycles later.
 
@@ -138,15 +139,15 @@ Each stage has its own two-stage pipelined multiplier with registered operand
 multiplexers, used in turn by the four channels as they pass through, and the
 second stage also feeds a pipelined reciprocal for the gain ``1/S`` (a table
 seed refined by one Newton step). The program table in the RTL fixes the
-operations of every cycle. The table, the fixed-point formats and the channel
+operations of each cycle. The table, the fixed-point formats and the channel
 block map are given in :doc:`lane`.
 
 An update may make at most 15 accesses of the state memory (reads, write-backs
 and the coefficient reads), which is 60 per period, and at least 4 cycles of
-every period must stay free for configuration accesses, which serve the host's
+each period must stay free for configuration accesses, which serve the host's
 accesses to the state memory. The program in :doc:`lane` makes 14 accesses per
-update (8 reads and 6 write-backs) and keeps 8 cycles of every period for the
-host. An assertion in the lane core checks the bound of 60 in every period.
+update (8 reads and 6 write-backs) and keeps 8 cycles per period for the
+host. An assertion in the lane core checks the bound of 60 in each period.
 
 The throughput figure is the number of cycles per update and lane, measured at
 the sample ports as the lanes present (4 as built, 12 with three lanes) times
@@ -199,7 +200,7 @@ The detector flags a step when the squared innovation exceeds a programmed
 threshold times the innovation variance ``S``. It interpolates the arrival time
 to 1/16 sample from the rise of two consecutive samples. Each flag opens a
 record and starts a retrigger guard of G = 2 periods. A record leaves the lane
-exactly R = 2G = 4 periods after its step period, so each channel holds at most
+exactly R = 2G = 4 periods after its step period. Each channel therefore holds at most
 one frozen record in flip-flops besides its open one and releases at most one
 record per period.
 
@@ -207,7 +208,7 @@ A step that arrives while a pulse is still being estimated (pile-up) resets the
 amplitude covariance and restarts the amplitude estimate. The earlier pulse is
 then frozen with the amplitude of its last update before the new step and
 leaves with the pile-up flag set. The lane applies the channel's gain and offset before the
-record is formed, so the record carries the calibrated energy. The details are
+record is formed, and the record carries the calibrated energy. The details are
 given in :doc:`lane`.
 
 .. _spec-records:
@@ -253,12 +254,12 @@ valid/ready stream.
 
 A merge forwards the smallest head of its inputs, ordered by fraction and then
 channel, but only when every input shows either a record or its marker for the
-current batch. Once it has taken the marker of every input it emits its own
-marker. Link latency, one-cycle gaps in a registered valid/ready loop and the
+current batch. Once it has taken the markers of all inputs it emits a marker
+of its own. Link latency, one-cycle gaps in a registered valid/ready loop and the
 wrap of the period count therefore cannot reorder records. The partition
 merges its lanes, and with one lane the sorter feeds the partition's record
 port directly. The top merges the four partitions, replaces the
-channel by the global channel, and passes every record to the event buffer and
+channel by the global channel, and passes each record to the event buffer and
 to the summed spectrum.
 
 At ``event_data`` the records therefore appear batch by batch in the order of
@@ -284,11 +285,11 @@ then drops. A word holds two 32-bit counts: all records, and records without
 the pile-up flag. An increment costs two accesses, which is 0.5 increments per
 cycle. A 32-entry queue absorbs a 48-record batch (the backlog reaches at most
 24 entries), and an increment whose bin matches one still in flight takes the
-pending result. When the queue is full the top merge stalls, so no count is
-lost.
+pending result. When the queue is full the top merge stalls rather than lose a
+count.
 
 The host swaps the banks and clears the inactive bank through ``SPEC_CTRL``.
-A swap takes effect at the next batch boundary of the top merge. Every record
+A swap takes effect at the next batch boundary of the top merge. A record
 is counted in the bank that was active when it left the top merge. The host
 reads only the inactive bank. The outcomes where a command or a read meets an
 increment are given in :ref:`interface-contention`.
@@ -298,7 +299,7 @@ Event buffer
 
 Two 512x64 macros form one 1024-entry FIFO. Consecutive entries alternate
 between the macros (entry ``n`` is in macro ``n mod 2`` at address
-``n div 2``), and register stages absorb the bank conflicts, so one write and
+``n div 2``), and register stages absorb the bank conflicts. One write and
 one read per cycle are sustained. When the buffer is full, an arriving record
 is dropped and counted in ``DROP_COUNT`` of its partition. The output
 registers drive ``event_data`` and ``event_valid`` at the north edge.
@@ -338,7 +339,7 @@ Memories
      - Address = bank x 256 + bin, bits 31:0 all records, bits 63:32 records
        without pile-up
 
-Every macro sits behind the wrapper ``kpt_sram``. The wrapper registers the
+Each macro sits behind the wrapper ``kpt_sram``. The wrapper registers the
 address, data, bit mask and enables, and captures ``A_DOUT`` in a register at
 the macro's pins with no logic in between. A request in cycle ``t`` returns its
 read data in cycle ``t+3``. The functional pins are driven only by those
@@ -379,8 +380,8 @@ Clocks
      - The ctrl half of the register bridge, ``ID`` and ``SCRATCH``
 
 While ``scan_mode`` is high, a clock multiplexer (``kpt_clock_mux``) clocks the
-ctrl_clk domain from ``clk``, so shift uses one clock and the chains need no
-lockup latches. Clock gates are the PDK's ``sg13g2_slgcp_1`` behind the wrapper
+ctrl_clk domain from ``clk``. Shift then uses one clock, and the chains need
+no lockup latches. Clock gates are the PDK's ``sg13g2_slgcp_1`` behind the wrapper
 ``kpt_clock_gate``, with the test enable tied to ``scan_en``.
 
 The domains meet only in the register bridge and in the reset synchronizers.
@@ -397,8 +398,8 @@ Resets
 Each asserts asynchronously in its own domain and is released there through a
 two-flop synchronizer (``kpt_reset_sync``). The synchronized clk reset reaches
 the four partitions through one register stage at the top and the partition's
-own last stage, equal for all four, so all partitions leave reset in the same
-cycle.
+own last stage, equal for all four, and all partitions leave reset in the
+same cycle.
 
 Each domain also presents a ready signal, which drops as soon as its reset
 asserts and rises once the domain has left reset. In the clk domain it rises
@@ -406,7 +407,7 @@ four cycles after the synchronized reset, when the partitions are out of reset
 too. Each ready signal is brought into the other domain through a two-flop
 synchronizer (``kpt_sync``), so both the assertion and the release of a reset
 are synchronized where they enter the other domain, and act synchronously
-there. A reset of one domain therefore never clears a flop of the other domain
+there. A reset of one domain therefore does not clear a flop of the other domain
 asynchronously. The bridge half in the other domain abandons or finishes its
 side of an access when the ready signal drops, as described in
 :ref:`interface-resets`.
@@ -419,7 +420,7 @@ side of an access when the ready signal drops, as described in
      - Cleared
      - Kept
    * - ``rst_n``
-     - Every clk-domain flop with a reset (partitions, time base, merges,
+     - All clk-domain flops with a reset (partitions, time base, merges,
        event buffer pointers, summed spectrum control, configuration master,
        BIST controller and results, clk half of the bridge). The ctrl half of
        the bridge returns to idle through its synchronizer.
@@ -428,13 +429,13 @@ side of an access when the ready signal drops, as described in
    * - ``ctrl_rst_n``
      - ``SCRATCH`` and the ctrl half of the bridge. The clk half finishes an
        access it has started, discards its reply and returns to idle.
-     - Every clk-domain unit. Channels keep running and records keep leaving.
+     - All clk-domain units. Channels keep running and records keep leaving.
 
-After ``rst_n`` every channel is disabled, the phase and the count restart at
+After ``rst_n`` all channels are disabled, the phase and the count restart at
 0, the event buffer is empty, each lane clears its spectrum memory and the top
 clears both banks of the summed spectrum (see `Clearing`_). The state memory is
 not cleared. No update reads it before the host has written the channel's
-words and enabled the channel. A ``time_sync`` with every channel disabled
+words and enabled the channel. A ``time_sync`` with all channels disabled
 must follow the reset to align the period with the front end again.
 
 While a domain is in reset, no port that leads into it accepts a transfer:
@@ -444,9 +445,9 @@ starts during ``rst_n``. The register outcomes are listed in
 :ref:`interface-resets`.
 
 While ``scan_mode`` is high, a reset multiplexer (``kpt_reset_mux``) behind
-every synchronizer and behind each partition's last stage passes the port
+each synchronizer and behind each partition's last stage passes the port
 reset instead of the synchronized one. Shifting a 0 through those flops
-therefore never clears a domain.
+therefore does not clear a domain.
 
 .. _spec-reset-length:
 
@@ -467,9 +468,9 @@ flop's setup and hold time.
 clk domain's ready signal must stay low for more than 40 ns. It stays low for
 the length of ``rst_n`` plus 5 to 6 clk cycles (two synchronizer flops and
 four ready stages). A ``rst_n`` of 80 ns keeps it low for at least 120 ns,
-which holds three ctrl_clk edges, so at least two of them are clean. Inside
+which holds three ctrl_clk edges, at least two of them clean. Inside
 the clk domain the assertion is asynchronous everywhere, including the
-partitions, and clears every pipeline, the configuration handshake and the
+partitions, and clears all pipelines, the configuration handshake and the
 period strobes at once.
 
 ``ctrl_rst_n`` is seen by the clk half through a synchronizer on clk. The
@@ -513,7 +514,7 @@ Time base and time_sync
 cycle later. Let E be the clock edge at which ``time_sync`` is sampled high at
 the port.
 
-If every partition reports that it is idle (no channel enabled, no update in
+If all partitions report that they are idle (no channel enabled, no update in
 flight, no record waiting) and the top merge holds no record, the phase
 restarts: the cycle that begins at edge E+3 has phase 0 and count 0. Otherwise
 the phase is left alone, and the first period boundary at or after edge E+3
@@ -522,7 +523,7 @@ loads count 0 instead of incrementing. The period that begins there is period
 strobe, so their copies of the count clear at the same boundary.
 
 In normal operation the front end gives one ``time_sync`` after reset, while
-every channel is disabled, at the start of its frame. This aligns the periods
+all channels are disabled, at the start of its frame. This aligns the periods
 with the front end. Later pulses only clear the count and should arrive at the
 same place in the frame, so that edge E+3 is a period boundary.
 
@@ -538,18 +539,18 @@ that begin at edges ``E+11+64n`` to ``E+43+64n``.
 
 The partitions start each period 3 cycles after the top (see :doc:`top`), and
 the sequencer takes a transfer in the cycle after the port edge. A transfer
-therefore belongs to period ``n`` of every partition when it falls in a cycle
+therefore belongs to period ``n`` of all partitions when it falls in a cycle
 from top phase 2 of period ``n`` to top phase 0 of period ``n+1``. The window
 keeps 6 cycles from the first end and 24 from the second. It is 33 cycles
 wide, which holds the 12 samples of a partition at one per cycle with 21
 cycles for ``sample*_ready`` low. A front end frame that stays inside the
-window can therefore never straddle a period boundary and have samples of one
+window therefore cannot straddle a period boundary and have samples of one
 instant stamped a period apart.
 
 Channel enable and disable
 --------------------------
 
-Every channel has an enable bit in its partition's ``CHAN_ENABLE`` register.
+Each channel has an enable bit in its partition's ``CHAN_ENABLE`` register.
 The bits are cleared by ``rst_n`` and at the end of BIST. The host enables a
 channel after it has written the channel's coefficient words and initial
 words. The first update after an enable takes its state, covariance and noise
@@ -557,17 +558,17 @@ terms from the initial words instead of the state words.
 
 A sample is processed only if its channel is enabled both in the period in
 which the sample is accepted and in the period in which it is processed.
-Samples of a disabled channel are accepted and dropped, so the front end never
-stalls on them.
+Samples of a disabled channel are accepted and dropped, and the front end does
+not stall on them.
 
 Enabling takes effect at the first period boundary after the write is
 acknowledged. Disabling stops the channel at the first period boundary after
-the write reaches the partition, so no update of it starts from then on. In
+the write reaches the partition, and no update of it starts from then on. In
 the following period, after the channel's last update has written back, its
 open and frozen records and its detector state are discarded. The write is
 acknowledged a few cycles into the period after that. Records that the lane
 released before the discard still leave through the merges and are counted in
-the spectra. A disabled channel therefore never leaves a half-written state,
+the spectra. A disabled channel therefore does not leave a half-written state,
 and no record of it appears that was not released before the acknowledgement.
 
 A running channel is changed by three writes: disable, write its words,
@@ -578,11 +579,11 @@ Clearing
 --------
 
 The lanes' spectrum memories and the summed spectrum are cleared by hardware
-after ``rst_n`` and after every BIST run, because their contents are undefined
+after ``rst_n`` and after each BIST run, because their contents are undefined
 after power-up and hold March patterns after BIST. Each lane writes 0 to its
 256 words, and the top writes 0 to all 512 words of the summed spectrum, bank
 0 becoming active. Until its clear is done, a partition holds back the
-acknowledgement of every ``CHAN_ENABLE`` write, so no channel can start before
+acknowledgement of any ``CHAN_ENABLE`` write, so no channel can start before
 its spectrum is zero. ``STATUS`` shows the clears in progress.
 
 The state memory is not cleared, because a channel reads it only after the
@@ -643,13 +644,13 @@ change of ``A_BIST_EN``. A run is therefore entered and left as follows.
 #. Each engine keeps 2 idle cycles, lowers ``A_BIST_EN``, drains its compare
    pipeline and reports done. When all are done, the controller stops
    them, waits at least 2 more cycles and releases the hold.
-#. A flush then discards every record in the lanes, sorters and merges and all
-   detector state, disables every channel, empties the event buffer and clears
+#. A flush then discards all records in the lanes, sorters and merges and all
+   detector state, disables all channels, empties the event buffer and clears
    the summed spectrum control. The hardware clears of `Clearing`_ follow.
 #. The controller collects the results. ``STATUS`` shows BIST done, and
    ``BIST_CYCLES`` holds the cycles from the start to done.
 
-All macros run in parallel, so the run length is set by the 512x64: 10
+All macros run in parallel, and the 512x64 sets the run length: 10
 operations per word, 5,120 operations, plus entry, exit, the clears and the
 collection of results. The limit is 20,000 cycles. Memory contents are lost.
 The period count and phase keep running through BIST.
@@ -721,8 +722,8 @@ Clock distribution
 clock tree behind its clock pin at its north edge. The top's tree drives the
 four partition clock pins and the band's flops, balanced against the insertion
 delay of the partition's abstract. ``ctrl_clk`` enters at the east end of the
-band and drives only the ctrl half of the bridge. Every port between a
-partition and the band is registered on both sides, so the partition budgets
+band and drives only the ctrl half of the bridge. Each port between a
+partition and the band is registered on both sides, which makes the partition budgets
 are register-to-register paths with one wire across the boundary. The sample
 ports pass from the die edge to the partition through port buffers alone.
 
@@ -730,7 +731,7 @@ Power
 ~~~~~
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
-TopMetal1, with Metal5 straps across every macro's Metal4 supply pins. The top
+TopMetal1, with Metal5 straps across the Metal4 supply pins of each macro. The top
 routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only, joined
 to the partitions' TopMetal1 supply pins. The 3% static IR drop is shared as
 1.5% in the partition and 1.5% at the top, because the drops of the two levels
