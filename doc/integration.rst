@@ -222,8 +222,7 @@ The field format is given in :doc:`interface`.
      - ``0x400C``
      - ``0x400D``
 
-As built, only the lane 0 columns hold macros, and the registers of lanes 1
-and 2 read 0. The top's three macros report at ``0x0040`` (event buffer macro 0),
+As built, only the lane 0 columns hold macros, and the registers of lanes 1 and
+2 read 0. The top's three macros report at ``0x0040`` (event buffer macro 0),
 ``0x0041`` (event buffer macro 1) and ``0x0042`` (summed spectrum). Lane state
-memories are 64x64, lane spectrum memories 256x64 and the top's macros
-512x64.
+memories are 64x64, lane spectrum memories 256x64 and the top's macros 512x64.

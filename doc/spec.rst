@@ -20,9 +20,9 @@ Structure
 
 Partition ``p`` serves global channels ``12p`` to ``12p+11``. Inside it, lane
 ``l`` serves the four partition-local channels ``4l`` to ``4l+3``. Global
-channel ``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4`` in
-partition ``c div 12``. The number of lanes is the parameter ``LANES`` of
-``kpt_part``, with a range of 1 to 3.
+channel ``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12)
+div 4`` in partition ``c div 12``. The number of lanes is the parameter
+``LANES`` of ``kpt_part``, with a range of 1 to 3.
 
 The first synthesis gave about 33,300 cells per lane, against 28,000 planned
 for a whole partition of three lanes, and only one lane per partition fits
@@ -130,10 +130,10 @@ Update program
 
 A channel update runs as a fixed program over four stages of 16 cycles:
 prediction, innovation and reciprocal, gain and state update, covariance and
-noise update. Channel ``k`` starts its first stage in slot ``k``. Four
-updates are thus in flight in a lane, one in each stage. The channel's words are
-read from the state memory at the start of the first stage and written back by
-the end of the fourth, before the same channel's next read 64 cycles later.
+noise update. Channel ``k`` starts its first stage in slot ``k``. Four updates
+are thus in flight in a lane, one in each stage. The channel's words are read
+from the state memory at the start of the first stage and written back by the
+end of the fourth, before the same channel's next read 64 cycles later.
 
 Each stage has its own two-stage pipelined multiplier with registered operand
 multiplexers, used in turn by the four channels as they pass through, and the
@@ -200,16 +200,16 @@ The detector flags a step when the squared innovation exceeds a programmed
 threshold times the innovation variance ``S``. It interpolates the arrival time
 to 1/16 sample from the rise of two consecutive samples. Each flag opens a
 record and starts a retrigger guard of G = 2 periods. A record leaves the lane
-exactly R = 2G = 4 periods after its step period. Each channel therefore holds at most
-one frozen record in flip-flops besides its open one and releases at most one
-record per period.
+exactly R = 2G = 4 periods after its step period. Each channel therefore holds
+at most one frozen record in flip-flops besides its open one and releases at
+most one record per period.
 
 A step that arrives while a pulse is still being estimated (pile-up) resets the
 amplitude covariance and restarts the amplitude estimate. The earlier pulse is
 then frozen with the amplitude of its last update before the new step and
-leaves with the pile-up flag set. The lane applies the channel's gain and offset before the
-record is formed, and the record carries the calibrated energy. The details are
-given in :doc:`lane`.
+leaves with the pile-up flag set. The lane applies the channel's gain and
+offset before the record is formed, and the record carries the calibrated
+energy. The details are given in :doc:`lane`.
 
 .. _spec-records:
 
@@ -254,13 +254,13 @@ valid/ready stream.
 
 A merge forwards the smallest head of its inputs, ordered by fraction and then
 channel, but only when every input shows either a record or its marker for the
-current batch. Once it has taken the markers of all inputs it emits a marker
-of its own. Link latency, one-cycle gaps in a registered valid/ready loop and the
-wrap of the period count therefore cannot reorder records. The partition
-merges its lanes, and with one lane the sorter feeds the partition's record
-port directly. The top merges the four partitions, replaces the
-channel by the global channel, and passes each record to the event buffer and
-to the summed spectrum.
+current batch. Once it has taken the markers of all inputs it emits a marker of
+its own. Link latency, one-cycle gaps in a registered valid/ready loop and the
+wrap of the period count therefore cannot reorder records. The partition merges
+its lanes, and with one lane the sorter feeds the partition's record port
+directly. The top merges the four partitions, replaces the channel by the
+global channel, and passes each record to the event buffer and to the summed
+spectrum.
 
 At ``event_data`` the records therefore appear batch by batch in the order of
 their release period, and within a batch by fraction and then global channel.
@@ -348,16 +348,17 @@ wrapper's registered read data, so the functional path carries no test
 multiplexer and the data outputs carry one load. ``A_DLY`` is tied high. The
 macro's write-through (read and write enabled together) is not used.
 
-Read access at the slow corner is 5.15 ns for the 64x64 and the 256x64 and
-6.42 ns for the 512x64. With 5% derate, 0.24 ns uncertainty and the required
-0.4 ns slack, the 512x64 read path keeps about 0.5 ns for wire and setup, so its
+Read access at the slow corner is 5.15 ns for the 64x64 and the 256x64 and 6.42
+ns for the 512x64. With 5% derate, 0.24 ns uncertainty and the required 0.4 ns
+slack, the 512x64 read path keeps about 0.5 ns for wire and setup, so its
 capture registers are placed at the pins. Input hold at the fast corner is
 about 0.4 ns at ``A_DIN`` against about 0.14 ns of clock-to-output from an
-adjacent flop. The clock pins of all memory macros are therefore advanced by about
-0.35 ns with useful skew after the clock tree is built. Input setup has more
-than 6 ns to spare, input hold is met without delay cells, and the read paths
-gain the same amount. These figures come from the macros' Liberty views, which
-model a typical macro, and are estimates until the routed design is timed.
+adjacent flop. The clock pins of all memory macros are therefore advanced by
+about 0.35 ns with useful skew after the clock tree is built. Input setup has
+more than 6 ns to spare, input hold is met without delay cells, and the read
+paths gain the same amount. These figures come from the macros' Liberty views,
+which model a typical macro, and are estimates until the routed design is
+timed.
 
 Clocks
 ------
@@ -380,8 +381,8 @@ Clocks
      - The ctrl half of the register bridge, ``ID`` and ``SCRATCH``
 
 While ``scan_mode`` is high, a clock multiplexer (``kpt_clock_mux``) clocks the
-ctrl_clk domain from ``clk``. Shift then uses one clock, and the chains need
-no lockup latches. Clock gates are the PDK's ``sg13g2_slgcp_1`` behind the wrapper
+ctrl_clk domain from ``clk``. Shift then uses one clock, and the chains need no
+lockup latches. Clock gates are the PDK's ``sg13g2_slgcp_1`` behind the wrapper
 ``kpt_clock_gate``, with the test enable tied to ``scan_en``.
 
 The domains meet only in the register bridge and in the reset synchronizers.
@@ -407,9 +408,9 @@ four cycles after the synchronized reset, when the partitions are out of reset
 too. Each ready signal is brought into the other domain through a two-flop
 synchronizer (``kpt_sync``), so both the assertion and the release of a reset
 are synchronized where they enter the other domain, and act synchronously
-there. A reset of one domain therefore does not clear a flop of the other domain
-asynchronously. The bridge half in the other domain abandons or finishes its
-side of an access when the ready signal drops, as described in
+there. A reset of one domain therefore does not clear a flop of the other
+domain asynchronously. The bridge half in the other domain abandons or finishes
+its side of an access when the ready signal drops, as described in
 :ref:`interface-resets`.
 
 .. list-table:: Effect of each reset alone
@@ -497,13 +498,13 @@ that one rule holds for both resets and for both together.
      - As above
 
 After ``ctrl_rst_n`` is released, the ctrl_clk domain leaves reset at the
-second ctrl_clk edge, and the clk half accepts a new access about one
-ctrl_clk cycle and two clk cycles later. After ``rst_n`` is released, the clk
-domain leaves reset at the second clk edge and the partitions after their
-reset stages, within the four ready stages. The ctrl half sees the clk domain
-ready two ctrl_clk edges after the ready stages have filled. Register accesses are acknowledged from then
-on, except where :doc:`interface` defines a wait, for example for the clears
-after reset.
+second ctrl_clk edge, and the clk half accepts a new access about one ctrl_clk
+cycle and two clk cycles later. After ``rst_n`` is released, the clk domain
+leaves reset at the second clk edge and the partitions after their reset
+stages, within the four ready stages. The ctrl half sees the clk domain ready
+two ctrl_clk edges after the ready stages have filled. Register accesses are
+acknowledged from then on, except where :doc:`interface` defines a wait, for
+example for the clears after reset.
 
 .. _spec-time-base:
 
@@ -722,20 +723,20 @@ Clock distribution
 clock tree behind its clock pin at its north edge. The top's tree drives the
 four partition clock pins and the band's flops, balanced against the insertion
 delay of the partition's abstract. ``ctrl_clk`` enters at the east end of the
-band and drives only the ctrl half of the bridge. Each port between a
-partition and the band is registered on both sides, which makes the partition budgets
-are register-to-register paths with one wire across the boundary. The sample
-ports pass from the die edge to the partition through port buffers alone.
+band and drives only the ctrl half of the bridge. Each port between a partition
+and the band is registered on both sides, which makes the partition budgets are
+register-to-register paths with one wire across the boundary. The sample ports
+pass from the die edge to the partition through port buffers alone.
 
 Power
 ~~~~~
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
-TopMetal1, with Metal5 straps across the Metal4 supply pins of each macro. The top
-routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only, joined
-to the partitions' TopMetal1 supply pins. The 3% static IR drop is shared as
-1.5% in the partition and 1.5% at the top, because the drops of the two levels
-add.
+TopMetal1, with Metal5 straps across the Metal4 supply pins of each macro. The
+top routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only,
+joined to the partitions' TopMetal1 supply pins. The 3% static IR drop is
+shared as 1.5% in the partition and 1.5% at the top, because the drops of the
+two levels add.
 
 Area
 ----
