@@ -9,7 +9,7 @@ Ports
 
 An input budget is the latest arrival of the signal after the clock edge at
 the port, and an output budget is the time the receiver needs before the next
-edge. Every budget has a minimum of 0 ns for hold. Side is the die edge where
+edge. Each budget has a minimum of 0 ns for hold. Side is the die edge where
 the pins are placed.
 
 .. list-table:: Ports of kpt_top
@@ -149,7 +149,7 @@ the pins are placed.
      - clk (shift)
      - 16 ns in, static in func and bist
 
-Every output is driven from a flop. Every input except the clocks, the resets
+All outputs are driven from flops. Each input except the clocks, the resets
 and the scan controls is registered at its edge before use. The sample ports
 pass from the die edge to the partition's own registers through buffers alone.
 
@@ -209,7 +209,7 @@ BIST start lowers ``event_valid`` at once, and the record on offer is lost.
 records are given in :ref:`spec-records`.
 
 When ``event_ready`` stays low, the event buffer fills. Once its 1024 entries
-are full, every further record is dropped and counted in ``DROP_COUNT`` of its
+are full, each further record is dropped and counted in ``DROP_COUNT`` of its
 partition. Dropped records are still counted in the summed spectrum and in the
 lane spectra.
 
@@ -245,10 +245,10 @@ sampled at rising edges of ``ctrl_clk``.
 
 One access is in progress at a time. ``ID`` and ``SCRATCH`` are served in the
 ctrl_clk domain and are acknowledged after a few ctrl_clk cycles even while
-``rst_n`` is asserted. Every other address is served in the clk domain and
-takes at least 20 clk cycles. No access starts while the logic that serves it
-is in reset. The accesses that wait for a condition are listed
-in `Where requests meet`_. There is no time-out.
+``rst_n`` is asserted. All other addresses are served in the clk domain, and an
+access takes at least 20 clk cycles. No access starts while the logic that
+serves it is in reset. The accesses that wait for a condition are listed in
+`Where requests meet`_. There is no time-out.
 
 Register map
 ------------
@@ -269,7 +269,7 @@ listed reads 0, ignores writes and is acknowledged.
    * - ``0x1000 (p+1)`` + ``a``
      - Window of partition ``p`` (0 to 3), ``a`` is 12 bits
    * - ``0x5000`` + ``a``
-     - All-partitions window, written into every partition, reads 0
+     - All-partitions window, written into each partition, reads 0
 
 Access types: RO is read only (writes ignored), RW is read and write, WO is
 write only (reads return 0).
@@ -406,7 +406,7 @@ write only (reads return 0).
        256x64, 9 for the 512x64)
 
 Results are cleared by ``rst_n`` and stay readable until the next run starts.
-The address of every macro's result is listed in :doc:`integration`.
+The address of each macro's result is listed in :doc:`integration`.
 
 Summed spectrum
 ~~~~~~~~~~~~~~~
@@ -484,7 +484,7 @@ returns 0.
      - all lanes
      - WO
      - none
-     - A write at ``0x200 + off`` writes offset ``off`` of every lane window.
+     - A write at ``0x200 + off`` writes offset ``off`` of each lane window.
        A read returns lane 0's value.
    * - ``0x400 (l+1)`` + ``off``
      - lane ``l``
@@ -527,7 +527,7 @@ enables start at the first boundary after the acknowledgement.
 The windows nest, so one write can reach many channels. For example, global
 channel 13 is partition 1, lane 0, lane-local channel 1, and half ``h`` of its
 word ``i`` is at ``0x2420 + 2i + h``. A write at ``0x5280 + 2i + h`` writes
-that half of word ``i`` of every channel.
+that half of word ``i`` of all channels.
 
 With fewer than three lanes (one as built, see :doc:`spec`), the windows and
 ``BIST_RESULT`` registers of absent lanes read 0 and ignore writes, and the
@@ -550,8 +550,8 @@ verification must accept both.
    * - Requests
      - Outcome
    * - Host access to the state memory against the update program
-     - The host access is served in a configuration cycle and never collides
-       in the macro. It waits for the next such cycle, which comes in every
+     - The host access is served in a configuration cycle and cannot collide
+       in the macro. It waits for the next such cycle, which comes in each
        16-cycle slot.
    * - Host read of a word that the program writes back (words 0 to 5 of the
        channel block), channel enabled
@@ -578,14 +578,14 @@ verification must accept both.
        with the increment's result (order free). The other fields take the
        written value.
    * - Host read of the summed spectrum against increments
-     - Never the same word, because increments go to the active bank and
-       reads to the inactive bank. A read waits while ``STATUS`` bit 3 is
+     - They do not meet on a word, because increments go to the active bank
+       and reads to the inactive bank. A read waits while ``STATUS`` bit 3 is
        set, so it always returns a settled count.
    * - Swap against increments
      - Each record is counted in exactly one bank, the one active when the
        record left the top merge
    * - Clear of the inactive bank against increments
-     - Never the same bank, so no increment is lost
+     - They work on different banks, and no increment is lost
    * - ``SPEC_CTRL`` write while a command is pending
      - Acknowledged and performed once the earlier command is done
    * - ``DROP_COUNT`` write against a drop of the same partition in the same
@@ -595,7 +595,7 @@ verification must accept both.
    * - ``TIME_LO`` read against a period boundary
      - ``TIME_LO`` and the copy into ``TIME_HI`` come from the same count
    * - All-partitions write
-     - Performed in every partition. The partitions can perform it in
+     - Performed in each partition. The partitions can perform it in
        different cycles, so enables written this way can take effect in
        different periods (order free between partitions).
 
@@ -609,7 +609,7 @@ verification must accept both.
      - ``sample*_ready`` goes low with the hold. Samples accepted before it
        and not yet processed are discarded.
    * - BIST start against records in flight
-     - Every record in the lanes, sorters, merges and event buffer is
+     - All records in the lanes, sorters, merges and event buffer are
        discarded, including the record on offer at ``event_data``. No record
        leaves during the run.
    * - BIST start against spectrum state
@@ -637,7 +637,7 @@ verification must accept both.
 
    * - Requests
      - Outcome
-   * - ``time_sync`` with every channel disabled and nothing in flight
+   * - ``time_sync`` with all channels disabled and nothing in flight
      - The phase restarts, records and samples are not affected
    * - ``time_sync`` with traffic running
      - Only the count is cleared at a boundary. Records released afterwards
@@ -677,7 +677,7 @@ The reset lengths are given in :ref:`spec-reset-length`.
        there and its reply is discarded. A write can therefore be performed
        or not (order free) and must be repeated after the reset.
    * - Both resets together
-     - The access is abandoned and every clk-domain register returns to its
+     - The access is abandoned and all clk-domain registers return to their
        reset value
    * - Access raised in the first cycle after ``ctrl_rst_n`` ends
      - Served normally. A clk-domain access waits until the clk half has
