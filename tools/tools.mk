@@ -12,3 +12,4 @@ OPENROAD_EXE_STOCK := $(shell command -v openroad)
 # simulation and equivalence
 SIM_EXE := poppy
 EQUIV_EXE := eqcheck
+EQUIV_RUN = $(TOOLS_DIR)/equivalence.sh
