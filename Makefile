@@ -21,9 +21,13 @@ help:
 	@echo "make abstract-kpt_part    LEF and Liberty views of the placed partition"
 	@echo "make pictures             layout pictures in doc/img"
 	@echo "make check-targets        placed levels against the floorplan and scan targets"
+	@echo "make equivalence          placed netlists against the RTL"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
+
+.PHONY: equivalence
+equivalence: equivalence-kpt_part equivalence-kpt_top
 
 # the placed levels against the floorplan and scan targets
 .PHONY: check-targets
@@ -58,6 +62,10 @@ kpt_part_PARAMETERS := LANES=1
 kpt_top_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist
 kpt_top_BLACKBOX := kpt_part
 kpt_top_PARAMETERS :=
+kpt_part_CLOCKS := clk
+kpt_top_CLOCKS := clk ctrl_clk
+kpt_part_RESETS :=
+kpt_top_RESETS := rst_n ctrl_rst_n
 
 synth_libs = $(STDCELL_SLOW) $(foreach m,$($(1)_MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 synth_lefs = $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$($(1)_MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
@@ -174,6 +182,20 @@ $(BUILD)/$(1)/placed_timing.rpt: $(BUILD)/$(1)/stamps/3_5_place_dp.done $(BUILD)
 
 $(BUILD)/$(1)/scan_chains.tsv: $(BUILD)/$(1)/stamps/3_5_place_dp.done
 	cp $(call results,$(1))/scan_chains.tsv $$@
+
+$(BUILD)/$(1)/stamps/placed_netlist.sha: FORCE
+	$$(call write_stamp,flow/common/write_netlist.tcl)
+
+$(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/stamps/3_5_place_dp.done $(BUILD)/$(1)/stamps/placed_netlist.sha
+	$(call orfs,$(1)) NETLIST_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl \
+		> $(BUILD)/$(1)/write_netlist.log 2>&1 || { tail -20 $(BUILD)/$(1)/write_netlist.log; exit 1; }
+
+# the placed netlist against the RTL, with the scan enable held low
+.PHONY: equivalence-$(1)
+equivalence-$(1): $(BUILD)/$(1)/placed.v
+	EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(call synth_libs,$(1))" EQUIV_PARAMETERS="$($(1)_PARAMETERS)" \
+	EQUIV_BLACKBOX="$($(1)_BLACKBOX)" EQUIV_CLOCKS="$($(1)_CLOCKS)" EQUIV_RESETS="$($(1)_RESETS)" EQUIV_NETLIST=$$< \
+	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_DIR=$(BUILD)/$(1)/equivalence $(EQUIV_RUN)
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_rules,$(level))))
 
