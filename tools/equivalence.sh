@@ -41,6 +41,13 @@ clocks=""
 for clock in $EQUIV_CLOCKS; do
     clocks="$clocks${clocks:+, }'$clock'"
 done
+# An x of the reference (such as a read past the end of an array) lets any
+# value of the netlist pass, as gatesyn's findings ask.
+golden_x=free
+if grep -Eq '^(x|undriven|full_case|parallel_case) ' "$work/in/ref.findings"; then
+    golden_x=dont_care
+fi
+
 resets=""
 for reset in $EQUIV_RESETS; do
     resets="$resets${resets:+, }$reset: 0"
@@ -53,7 +60,7 @@ verilog_design1_top: '$EQUIV_TOP'
 verilog_design2_top: '$EQUIV_TOP'
 liberty_files: [$list]
 mode: replace
-golden_x: free
+golden_x: $golden_x
 coarse_cells: true
 clock: [$clocks]
 hints: ['in/stages']
@@ -63,7 +70,7 @@ budget_wall_s: 1200
 report_json: 'report.json'
 JOB
 if [ -n "$resets" ]; then
-    printf 'reset: {%s}\nreset_cycles: 4\n' "$resets" >> "$work/job.yaml"
+    printf 'reset: {%s}\nreset_cycles: 4\nunset_registers: chosen_after_reset\n' "$resets" >> "$work/job.yaml"
 fi
 
 cd "$work"
