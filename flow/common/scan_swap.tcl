@@ -1,6 +1,6 @@
 # swap every flop for its scan twin
-# This runs before the grid is built: the grid's vias would have to follow
-# the wider scan cells otherwise.
+# The swap comes ahead of placement, so that the placer spreads the wider scan
+# cells from the start.
 set block [ord::get_db_block]
 set db [ord::get_db]
 

@@ -6,7 +6,7 @@ LEVEL_DIR := $(abspath $(dir $(DESIGN_CONFIG)))
 COMMON_DIR := $(abspath $(LEVEL_DIR)/../common)
 PROJECT_DIR := $(abspath $(LEVEL_DIR)/../..)
 
-# netlist and constraints
+# constraints
 export SDC_FILE = $(PROJECT_DIR)/constraints/kpt_part.sdc
 export SCAN_EN_FREE = 1
 
@@ -39,6 +39,4 @@ export SCAN_CHAIN_PORTS = 0 1 2
 export SCAN_NOT_LAST = *meta*
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.70
-
-# placement repair
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
