@@ -238,6 +238,21 @@ module kpt_tb;
     end
   end
 
+  // ports that lead into a domain close as soon as its reset asserts
+  always @(negedge rst_n) begin
+    #0.5;
+    if (armed && (sample_ready !== '0 || event_valid !== 1'b0)) begin
+      fail($sformatf("sample_ready %b, event_valid %b just after rst_n asserted", sample_ready, event_valid));
+    end
+  end
+
+  always @(negedge ctrl_rst_n) begin
+    #0.5;
+    if (armed && reg_ack !== 1'b0) begin
+      fail("reg_ack high just after ctrl_rst_n asserted");
+    end
+  end
+
   // register port protocol
   logic reg_ack_last = 1'b0;
   bit request_acked = 0;
@@ -959,38 +974,46 @@ module kpt_tb;
     end
   endtask
 
-  // macros for the fault runs, by their instance paths
-  string fault_pattern_part = "";
-  string fault_pattern_buffer = "u_event_buffer*macro?1*";
-  string fault_pattern_spectrum = "u_summed_spectrum*";
-
+  // one stuck-at fault in every macro built, its polarity alternating with the macro and the seed
   task automatic arm_faults();
+    string pattern;
+    int depth;
+    int address;
     for (int i = 0; i < 27; i++) begin
       expected_fail[i] = 0;
       expected_fail_address[i] = 0;
+      fault_enable[i] = 0;
     end
-
-    // spectrum memory of the last lane of partition 2, stuck at 1
-    if (fault_pattern_part == "") begin
-      fault_pattern_part = $sformatf("u_part2*lane?%0d*spectrum", lanes - 1);
+    for (int i = 0; i < 27; i++) begin
+      if (i < 24) begin
+        if ((i % 6) / 2 >= lanes) begin
+          continue;
+        end
+        depth = i % 2 == 0 ? 64 : 256;
+        pattern = $sformatf("u_part%0d*lane?%0d*", i / 6, (i % 6) / 2);
+        if (i % 2 == 0) begin
+          pattern = {pattern, "state"};
+        end
+        else begin
+          pattern = {pattern, "spectrum"};
+        end
+      end
+      else begin
+        depth = 512;
+        pattern = $sformatf("u_event_buffer*macro?%0d*", i - 24);
+        if (i == 26) begin
+          pattern = "u_summed_spectrum*";
+        end
+      end
+      address = random_range(1, depth - 1);
+      set_fault(i, pattern, depth, address, random_range(0, 63), 1'((i + int'(seed)) % 2));
+      expected_fail[i] = 1;
+      expected_fail_address[i] = address;
     end
-    set_fault(0, fault_pattern_part, 256, 90, 17, 1'b1);
-    expected_fail[2 * 6 + 2 * (lanes - 1) + 1] = 1;
-    expected_fail_address[2 * 6 + 2 * (lanes - 1) + 1] = 90;
-
-    // event buffer macro 1, stuck at 0
-    set_fault(1, fault_pattern_buffer, 512, 300, 63, 1'b0);
-    expected_fail[24 + 1] = 1;
-    expected_fail_address[24 + 1] = 300;
-
-    // summed spectrum, stuck at 0
-    set_fault(2, fault_pattern_spectrum, 512, 451, 40, 1'b0);
-    expected_fail[24 + 2] = 1;
-    expected_fail_address[24 + 2] = 451;
 
     wait_cycles(4);
     for (int slot = 0; slot < FAULT_SLOTS; slot++) begin
-      if (fault_matches[slot] != 1) begin
+      if (fault_enable[slot] && fault_matches[slot] != 1) begin
         fail($sformatf("fault pattern %s matches %0d macros of depth %0d", fault_instance[slot], fault_matches[slot], fault_depth[slot]));
       end
     end
@@ -1164,6 +1187,40 @@ module kpt_tb;
     reg_expect(REG_EVENT_LEVEL, 32'h0, '1, "EVENT_LEVEL after draining");
   endtask
 
+  // the lane spectra of every channel add up to the summed spectrum, bin by bin
+  task automatic check_spectra_agree();
+    logic [31:0] data;
+    longint lane_total;
+    longint summed_total;
+    int last_step;
+    last_step = case_event_count > 0 ? int'(case_events[case_event_count - 1][39:4]) : 0;
+    if (case_sync_count != 0 || last_step > case_periods - 2 * case_guard - 4) begin
+      fail($sformatf("case %s has records near its swap, so its spectra cannot be compared", case_name));
+      return;
+    end
+    summed_total = 0;
+    for (int bin = 0; bin < 256; bin++) begin
+      longint lane_count;
+      lane_count = 0;
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int lane = 0; lane < lanes; lane++) begin
+          for (int half = 0; half < 2; half++) begin
+            reg_read_word(partition_address(p, 12'(16'h400 * (lane + 1) + 16'h200 + 2 * bin + half)), data);
+            lane_count += longint'(data[15:0]) + longint'(data[31:16]);
+          end
+        end
+      end
+      reg_read_word(16'h0800 + 16'(2 * bin), data);
+      summed_total += longint'(data);
+      if (longint'(data) != lane_count) begin
+        fail($sformatf("bin %0d: lane spectra hold %0d records, the summed spectrum %0d", bin, lane_count, data));
+      end
+    end
+    if (summed_total != longint'(case_event_count)) begin
+      fail($sformatf("summed spectrum holds %0d records, the case has %0d", summed_total, case_event_count));
+    end
+  endtask
+
   // register map outside the case files
   task automatic check_register_map();
     logic [31:0] data;
@@ -1187,27 +1244,36 @@ module kpt_tb;
     reg_write_word(REG_DROP_COUNT + 16'd2, 32'h1234);
     reg_expect(REG_DROP_COUNT + 16'd2, 32'h0, '1, "DROP_COUNT after a write");
 
-    // all-channels alias of a lane reads channel 0, the all-lanes alias writes every lane
-    reg_read_word(partition_address(2, 12'h400), word);
-    reg_expect(partition_address(2, 12'h480), word, '1, "all-channels alias read");
-    reg_write_word(partition_address(3, 12'h200 + 12'h01e), 32'h0bad_cafe);
-    for (int lane = 0; lane < lanes; lane++) begin
-      reg_expect(partition_address(3, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
+    for (int p = 0; p < PARTITIONS; p++) begin
+      for (int lane = 0; lane < lanes; lane++) begin
+        logic [11:0] base;
+        base = 12'(16'h400 * (lane + 1));
+
+        // all-channels alias reads channel 0
+        reg_read_word(partition_address(p, base), word);
+        reg_expect(partition_address(p, base + 12'h080), word, '1, "all-channels alias read");
+
+        // a state word of one channel leaves the same word of its neighbours alone
+        reg_read_word(partition_address(p, base + 12'h03e), data);
+        reg_read_word(partition_address(p, base + 12'h07e), word);
+        reg_write_word(partition_address(p, base + 12'h05e), 32'h1357_9bdf ^ 32'(p));
+        reg_expect(partition_address(p, base + 12'h05e), 32'h1357_9bdf ^ 32'(p), '1, "state word of channel 2");
+        reg_expect(partition_address(p, base + 12'h03e), data, '1, "state word of channel 1 after a write to channel 2");
+        reg_expect(partition_address(p, base + 12'h07e), word, '1, "state word of channel 3 after a write to channel 2");
+
+        // lane spectrum word written by the host, one half at a time
+        reg_read_word(partition_address(p, base + 12'h3fe), data);
+        reg_write_word(partition_address(p, base + 12'h3ff), 32'h0005_0007);
+        reg_expect(partition_address(p, base + 12'h3ff), 32'h0005_0007, '1, "lane spectrum write");
+        reg_expect(partition_address(p, base + 12'h3fe), data, '1, "other half of a lane spectrum word");
+      end
+
+      // the all-lanes alias writes every lane
+      reg_write_word(partition_address(p, 12'h200 + 12'h01e), 32'h0bad_cafe);
+      for (int lane = 0; lane < lanes; lane++) begin
+        reg_expect(partition_address(p, 12'(16'h400 * (lane + 1) + 16'h01e)), 32'h0bad_cafe, '1, "all-lanes alias write");
+      end
     end
-
-    // a state word of one channel leaves the same word of its neighbours alone
-    reg_read_word(partition_address(0, 12'h43e), data);
-    reg_read_word(partition_address(0, 12'h47e), word);
-    reg_write_word(partition_address(0, 12'h45e), 32'h1357_9bdf);
-    reg_expect(partition_address(0, 12'h45e), 32'h1357_9bdf, '1, "state word of channel 2");
-    reg_expect(partition_address(0, 12'h43e), data, '1, "state word of channel 1 after a write to channel 2");
-    reg_expect(partition_address(0, 12'h47e), word, '1, "state word of channel 3 after a write to channel 2");
-
-    // lane spectrum word written by the host, one half at a time
-    reg_read_word(partition_address(0, 12'h7fe), data);
-    reg_write_word(partition_address(0, 12'h7ff), 32'h0005_0007);
-    reg_expect(partition_address(0, 12'h7ff), 32'h0005_0007, '1, "lane spectrum write");
-    reg_expect(partition_address(0, 12'h7fe), data, '1, "other half of a lane spectrum word");
 
     // summed spectrum swap, clear of the inactive bank, and both
     reg_read_word(REG_STATUS, status);
@@ -1335,9 +1401,6 @@ module kpt_tb;
       random_state = random_state ^ (seed * 32'h9e37_79b9);
     end
     void'($value$plusargs("cases=%s", case_root));
-    void'($value$plusargs("fault_part=%s", fault_pattern_part));
-    void'($value$plusargs("fault_buffer=%s", fault_pattern_buffer));
-    void'($value$plusargs("fault_spectrum=%s", fault_pattern_spectrum));
     $display("test %s seed %0d clk %0.3f ns ctrl_clk %0.3f ns", test_name, seed, clk_period_ns, ctrl_period_ns);
     watchdog_ns = 2.0e6;
     case (test_name)
@@ -1348,10 +1411,13 @@ module kpt_tb;
       end
       "timesync": begin
         test_case(test_name, 1'b0);
-        check_sample_cases(random_range(0, PARTITIONS - 1));
+        for (int p = 0; p < PARTITIONS; p++) begin
+          check_sample_cases(p);
+        end
       end
       "gains": begin
         test_case(test_name, 1'b0);
+        check_spectra_agree();
         check_register_map();
       end
       "hostwrite": begin

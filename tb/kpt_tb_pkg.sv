@@ -63,7 +63,7 @@ package kpt_tb_pkg;
   endfunction
 
   // stuck-at faults for the macro models
-  localparam int FAULT_SLOTS = 3;
+  localparam int FAULT_SLOTS = 27;
   int fault_generation = 0;
   bit fault_enable [FAULT_SLOTS];
   string fault_instance [FAULT_SLOTS];
