@@ -184,7 +184,7 @@ The samples of one period must be transferred inside the window given in
 
    * - Case
      - Outcome
-   * - Channel 12 to 15
+   * - Channel 12 to 15, or a channel of an absent lane (4 to 11 as built)
      - Accepted and dropped
    * - Channel disabled
      - Accepted and dropped
