@@ -22,6 +22,8 @@ help:
 	@echo "make pictures             layout pictures in doc/img"
 	@echo "make check-targets        placed levels against the floorplan and scan targets"
 	@echo "make equivalence          placed netlists against the RTL"
+	@echo "make check-flow           placed timing against signoff/pending"
+	@echo "make ci                   the checks of continuous integration"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
@@ -34,6 +36,16 @@ equivalence: equivalence-kpt_part equivalence-kpt_top
 check-targets: flow
 	scripts/check_targets.sh kpt_part
 	PARTITION_LEF=$(BUILD)/kpt_part/kpt_part.lef scripts/check_targets.sh kpt_top
+
+# the placed timing against the pending list
+.PHONY: check-flow
+check-flow: flow
+	scripts/check_flow.sh $(BUILD) signoff/pending
+
+# the checks of continuous integration, counted step by step
+.PHONY: ci
+ci:
+	scripts/ci.sh
 
 # A stamp holds the hash of a step's inputs and is rewritten only when that
 # hash changes, so steps redo on content and never on file dates.

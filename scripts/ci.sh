@@ -1,0 +1,68 @@
+#!/usr/bin/env bash
+# steps of continuous integration; each step is run and counted, and the run
+# fails if any step fails
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+jobs=${CI_JOBS:-8}
+log_dir=build/ci
+mkdir -p "$log_dir"
+passed=0
+failed=0
+failed_steps=()
+
+step() {
+    local name=$1
+    shift
+    local started=$SECONDS
+    echo "== $name"
+    if "$@" >"$log_dir/$name.log" 2>&1; then
+        passed=$((passed + 1))
+        echo "   pass ($((SECONDS - started)) s)"
+    else
+        failed=$((failed + 1))
+        failed_steps+=("$name")
+        echo "   FAIL ($((SECONDS - started)) s), last lines of $log_dir/$name.log:"
+        tail -n 30 "$log_dir/$name.log" | sed 's/^/   | /'
+    fi
+}
+
+signoff_only() {
+    local level=$1
+    local checks=$2
+    signoff run "signoff/$level.toml" -j "$jobs" --only "$checks" --out "build/signoff-ci/$level"
+}
+
+signoff_early() {
+    local level=$1
+    signoff run "signoff/$level.toml" -j "$jobs" --early "build/$level/placed.def" --out "build/signoff-ci/$level.early"
+}
+
+# a check of the project's own must fail on its bad case
+expect_failure() {
+    if "$@"; then
+        echo "the bad case passed"
+        return 1
+    fi
+    return 0
+}
+
+step lock signoff lock
+step function-kpt_part signoff_only kpt_part lock,design,bench
+step function-kpt_top signoff_only kpt_top lock,design,bench
+step mutants-kpt_top signoff_only kpt_top mutants
+step flow make flow NUM_CORES="$jobs"
+step early-kpt_part signoff_early kpt_part
+step early-kpt_top signoff_early kpt_top
+step targets make check-targets
+step targets-bad-case expect_failure env CHECK_CONFIG=tests/cases/check_targets/kpt_part_top_layer.mk scripts/check_targets.sh kpt_part
+step flow-report make check-flow
+step flow-report-bad-case expect_failure scripts/check_flow.sh tests/cases/check_flow tests/cases/check_flow/pending
+step equivalence make equivalence
+
+echo
+if [ "$failed" -gt 0 ]; then
+    echo "failed steps: ${failed_steps[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
