@@ -30,7 +30,7 @@ step() {
 signoff_only() {
     local level=$1
     local checks=$2
-    signoff run "signoff/$level.toml" -j "$jobs" --only "$checks" --out "build/signoff-ci/$level"
+    signoff run "signoff/$level.toml" -j "$jobs" --only "$checks" --out "build/signoff-ci/$level-${checks//,/-}"
 }
 
 signoff_early() {
