@@ -128,8 +128,10 @@ run.
      - minor
      - The clock pins of all 27 macros are advanced by about 0.35 ns after
        the clock tree is built.
-     - Hold at the fast corner in the first clock tree run, and sign-off
-       timing, planned
+     - The placements, run with ideal clocks, show the expected hold
+       violation at the memory inputs (about -0.7 ns at both levels). Hold at
+       the fast corner after the clock tree and the advance, and sign-off
+       timing, planned.
    * - DR-12
      - The outline as first printed met neither utilization target (the top
        band was at 47%).
