@@ -1,11 +1,11 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the
-requirements and the plan. Each finding below is a case that fails under the
-plan as first written, with the fix now in :doc:`spec` and the run or check
-that covers it. Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were
-found in a second reading of the revised plan.
+The architecture was reviewed before design work, against the requirements
+alone. Each finding below is a case that fails under the architecture as first
+written, with the fix now in :doc:`spec` and the run or check that covers it.
+Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were found in a
+second reading of the revised architecture.
 
 A serious finding breaks a function or a target. A minor one costs margin or
 effort. An entry in the last column is planned unless it says that it was

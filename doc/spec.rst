@@ -741,7 +741,7 @@ two levels add.
 Area
 ----
 
-The plan budgeted the area from the flop count, at about 63.5 um2 a scan flop
+The area was first budgeted from the flop count, at about 63.5 um2 a scan flop
 (every IHP flop has a reset pin) and about 11 um2 a combinational cell (no
 adder cell exists, so multipliers map to XOR and AND-OR cells), which gave an
 average of about 19 um2 over 28,000 cells per partition. Utilization is the
@@ -784,8 +784,8 @@ before scan.
      - 6.69 mm2, three lanes
      - 6.41 mm2, one lane
 
-A lane costs about 33,300 cells and 5,350 flops, which is more than the plan
-counted for a whole partition. The plan's fallback of moving flop storage
+A lane costs about 33,300 cells and 5,350 flops, which is more than the
+estimate for a whole partition. The fallback of moving flop storage
 (frozen records, sorters) into SRAM words would save a small part of that, so
 ``LANES`` was reduced to 1 instead. The placed utilization of the first
 placements is 61.9% in the partition and 63.7% in the top band. The clock
