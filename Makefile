@@ -68,9 +68,7 @@ DONT_USE := sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 
 kpt_part_MEMORIES := RM_IHPSG13_1P_64x64_c2_bm_bist RM_IHPSG13_1P_256x64_c2_bm_bist
 kpt_part_BLACKBOX :=
-# The lanes as synthesized fit the outline limit with one lane only (see the
-# run record of the first synthesis).
-kpt_part_PARAMETERS := LANES=1
+kpt_part_PARAMETERS :=
 kpt_top_MEMORIES := RM_IHPSG13_1P_512x64_c2_bm_bist
 kpt_top_BLACKBOX := kpt_part
 kpt_top_PARAMETERS :=

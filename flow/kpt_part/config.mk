@@ -19,8 +19,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 862.56 1447.74
-export CORE_AREA = 2.88 3.78 859.68 1443.96
+export DIE_AREA = 0 0 852.48 1425.06
+export CORE_AREA = 2.88 3.78 849.60 1421.28
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2

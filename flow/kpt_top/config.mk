@@ -21,8 +21,8 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3580.32 1791.72
-export CORE_AREA = 2.88 3.78 3577.44 1787.94
+export DIE_AREA = 0 0 3539.52 1772.82
+export CORE_AREA = 2.88 3.78 3536.64 1769.04
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
