@@ -1,8 +1,8 @@
 Floorplan as built
 ==================
 
-The partition holds one lane (``LANES = 1``) and measures 862.56 x 1447.74 um.
-The die measures 3580.32 x 1791.72 um (6.41 mm2, a ratio of 2.00). Both
+The partition holds one lane (``LANES = 1``) and measures 852.48 x 1425.06 um.
+The die measures 3539.52 x 1772.82 um (6.28 mm2, a ratio of 2.00). Both
 outlines were solved from the first synthesis of the RTL, which is recorded in
 the run record of 22 December 2026 on the first synthesis. The floorplan
 follows the plan of the specification's Floorplan section. This section gives
@@ -33,8 +33,8 @@ excluded) over the core area outside macros and their halos. At the top only
 the band above the partitions counts as free area. Synthesis gives the cells
 without scan. Scan swaps every flop for one of 14.5 um2 more, and placement
 repair adds buffers, so the placed area was taken as a factor of the
-synthesized one. The factor was measured on the placements of commit 1f386f2:
-1.21 in the partition and 1.31 at the top, where scan is a larger share.
+synthesized one. The factor was measured on the placements of commit a07298a:
+1.21 in the partition and 1.30 at the top, where scan is a larger share.
 
 .. list-table:: Synthesis and placed area
    :header-rows: 1
@@ -46,19 +46,20 @@ synthesized one. The factor was measured on the placements of commit 1f386f2:
      - Synthesized area (um2)
      - Placed area (um2)
    * - ``kpt_part``, one lane
-     - 34,296
-     - 5,828
-     - 547,723
-     - 662,486
+     - 33,282
+     - 5,596
+     - 529,905
+     - 641,508
    * - ``kpt_top``
      - 16,343
      - 4,527
      - 324,562
-     - 425,716
+     - 423,202
 
-The partition's width is the macro (784.48 um), its east halo (2 um), the
-corridor (60 um) and 10 um of rows beside it, plus the core margins of
-2.88 um. The core height follows from 62%:
+The partition's width is the macro (784.48 um, placed 0.42 um inside the core
+on the site grid), its east halo (2 um) and the corridor (60 um), plus the core
+margins of 2.88 um. This is the narrowest partition that the plan allows, and
+it makes the die 2:1. The core height follows from 62%:
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -67,15 +68,15 @@ corridor (60 um) and 10 um of rows beside it, plus the core margins of
    * - Item
      - Size
    * - Placed standard cells at 62%
-     - 1,073,000 um2
+     - 1,034,700 um2
    * - 64x64 with halos (786.48 x 76.36 um)
      - 60,060 um2
    * - 256x64 with halos (786.48 x 130.78 um)
      - 102,860 um2
-   * - Core (856.80 um wide)
-     - 856.80 x 1440.18 um (381 rows)
+   * - Core (846.72 um wide)
+     - 846.72 x 1417.50 um (375 rows)
    * - Die
-     - 862.56 x 1447.74 um
+     - 852.48 x 1425.06 um
 
 The top's width is four partitions, three channels of 29.76 um and edge strips
 of about 20 um. The band height follows from 64%:
@@ -87,15 +88,15 @@ of about 20 um. The band height follows from 64%:
    * - Item
      - Size
    * - Placed standard cells at 64%
-     - 665,000 um2
+     - 661,300 um2
    * - Three 512x64 with halos (788.48 x 203.34 um each)
      - 481,000 um2
-   * - Band (3574.56 um wide)
-     - 320.20 um
+   * - Band (3533.76 um wide)
+     - 323.98 um
    * - South strip, partitions, band and margins
-     - 20.00 + 1447.74 + 320.20 + 3.78 um
+     - 20.00 + 1425.06 + 323.98 + 3.78 um
    * - Die
-     - 3580.32 x 1791.72 um, 6.41 mm2
+     - 3539.52 x 1772.82 um, 6.28 mm2
 
 With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2,
 and the same derivation gives about 16 mm2 of die, over the limit of 7 mm2. Two
@@ -119,9 +120,9 @@ Partition
      - At x = 3.30 um (flush west, on the site grid), y = 48.78 um, mirrored
        (``MX``), pins up
    * - Lane logic
-     - 1112.04 um between the two macros' pin halos
+     - 1089.36 um between the two macros' pin halos
    * - 256x64 (spectrum)
-     - At x = 3.30 um, y = 1245.18 um, unmirrored (``R0``), pins down
+     - At x = 3.30 um, y = 1222.50 um, unmirrored (``R0``), pins down
    * - Merge, configuration and BIST strip
      - 80 um of rows above the 256x64
    * - Corridor
@@ -164,8 +165,8 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 20.64, 912.96, 1805.28
-       and 2697.60 um and y = 20.00 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 902.40, 1784.64
+       and 2666.88 um and y = 20.00 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
@@ -174,13 +175,13 @@ Top
        below each partition's sample pins and an 80 um window below the
        channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 320.20 um over the full width
+     - 323.98 um over the full width
    * - Event buffer pair
-     - At x = 97.38 and 886.02 um, west of the centre line at 1790.16 um
+     - At x = 77.22 and 865.38 um, west of the centre line at 1769.76 um
    * - Summed spectrum
-     - At x = 1910.34 um, east of the centre line
+     - At x = 1890.18 um, east of the centre line
    * - 512x64 rows
-     - At y = 1594.60 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1575.70 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage
@@ -247,7 +248,7 @@ instance).
      - Lengths
    * - ``kpt_part``
      - ``scan_in[2:0]``
-     - 1,942, 1,943, 1,943
+     - 1,865, 1,865, 1,866
    * - ``kpt_top``
      - ``scan_in[15:12]``
      - 1,131, 1,132, 1,132, 1,132

@@ -46,3 +46,4 @@ The records are named by date and subject:
 * Top placement: logic in the south strip, and setup repair at placement
   (R2 to R4)
 * Memory read data: buffers from a load limit (R5)
+* Outline after the RTL took one lane (R6)

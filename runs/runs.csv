@@ -10,3 +10,5 @@ R4,2026-12-22,1f386f2,kpt_part,placement,1.017,0.000,-0.712,0.100,,662486,61.9
 R4,2026-12-22,1f386f2,kpt_top,placement,0.388,0.000,-0.694,0.094,,425716,63.7
 R5,2026-12-22,fc0fc4a,kpt_part,placement,0.839,0.000,-0.680,0.096,,665339,62.1
 R5,2026-12-22,fc0fc4a,kpt_top,placement,0.670,0.000,-0.694,0.084,,426435,63.8
+R6,2026-12-22,a07298a,kpt_part,placement,0.524,0.000,-0.681,0.096,,641508,61.8
+R6,2026-12-22,a07298a,kpt_top,placement,0.670,0.000,-0.696,0.101,,423202,63.3
