@@ -120,7 +120,7 @@ run.
        SRAM words if the first synthesis needs it
      - First synthesis, run: a partition of three lanes came to 102,501
        cells, so ``LANES`` was set to 1 and the outline solved for it
-       (6.41 mm2). Die area of the routed top, planned.
+       (6.28 mm2). Die area of the routed top, planned.
    * - DR-11
      - Input hold at the fast corner is about 0.4 ns at ``A_DIN`` against
        about 0.14 ns clock-to-output, which needs delay cells on several

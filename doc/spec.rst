@@ -688,15 +688,16 @@ south side above that channel and its second at the north edge, so
 ``raw_out`` leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters
 each partition at its north edge from the band and never uses the channels.
 
-The sizes are solved from the first synthesis. Scan and repair at placement
-make the placed cell area 1.21 times the synthesized one in the partition and
-1.31 times at the top. The partition's width is the macro (784.48 um), its
-2 um east halo, the 60 um corridor, 10 um of rows beside it and the core
-margins. Its height gives 62% utilization beside the lane's macros and their
-halos. The top band's height gives 64% beside the three 512x64 and their
-halos. The die adds three channels of 29.76 um, edge strips of about 20 um and
-a south strip of 16.22 um for the port buffers, and its width is twice its
-height. The steps are given in :doc:`floorplan`.
+The sizes are solved from the synthesized cell area. Scan and repair at
+placement make the placed cell area about 1.21 times the synthesized one in
+the partition and 1.31 times at the top. The partition is as narrow as its
+floorplan allows: the macro (784.48 um), its 2 um east halo, the 60 um
+corridor and the core margins. Its height gives 62% utilization beside the
+lane's macros and their halos. The top band's height gives 64% beside the
+three 512x64 and their halos. The die adds three channels of 29.76 um, edge
+strips of about 20 um and a south strip of 16.22 um for the port buffers, and
+with the narrowest partition its width is twice its height. The steps are
+given in :doc:`floorplan`.
 
 .. list-table:: Outline with one lane
    :header-rows: 1
@@ -705,13 +706,13 @@ height. The steps are given in :doc:`floorplan`.
    * - Item
      - Size
    * - Partition
-     - 862.56 x 1447.74 um
+     - 852.48 x 1425.06 um
    * - Channels between partitions
      - 29.76 um
    * - Top band height
-     - 320.20 um
+     - 323.98 um
    * - Die
-     - 3580.32 x 1791.72 um, 6.41 mm2
+     - 3539.52 x 1772.82 um, 6.28 mm2
 
 The same derivation gives about 16 mm2 with three lanes and about 11 mm2 with
 two.
@@ -782,12 +783,14 @@ before scan.
      - 19.53 um2
    * - Die
      - 6.69 mm2, three lanes
-     - 6.41 mm2, one lane
+     - 6.28 mm2, one lane
 
 A lane costs about 33,300 cells and 5,350 flops, which is more than the
 estimate for a whole partition. The fallback of moving flop storage
 (frozen records, sorters) into SRAM words would save a small part of that, so
-``LANES`` was reduced to 1 instead. The placed utilization of the first
-placements is 61.9% in the partition and 63.7% in the top band. The clock
+``LANES`` was reduced to 1 instead. With one lane as the RTL's default and no
+merge in the partition, the partition synthesizes to 33,282 cells, and the
+placed utilization is 61.8% in the partition and 63.3% in the top band (run
+record Outline after the RTL took one lane). The clock
 tree and routing have not yet been run, and the cells they add are not in the
 outline.
