@@ -262,6 +262,18 @@ module kpt_event_buffer (
     end
   end
 
+  // head of the queue; pointers past the last entry select nothing
+  logic [63:0] head_data;
+
+  always_comb begin
+    head_data = 64'd0;
+    for (int i = 0; i < OUT_DEPTH; i++) begin
+      if (queue_head == 3'(i)) begin
+        head_data = queue_data[i];
+      end
+    end
+  end
+
   // north edge registers; a bist start withdraws the event on offer in the cycle before the hold
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -272,7 +284,7 @@ module kpt_event_buffer (
     end else if (out_load) begin
       event_valid <= queue_count != 3'd0;
       if (queue_count != 3'd0) begin
-        event_data <= queue_data[queue_head];
+        event_data <= head_data;
       end
     end
   end

@@ -108,7 +108,15 @@ module kpt_top_regs (
   logic [31:0] result_word;
 
   assign status_word = {25'd0, reset_clear_busy, all_idle, active_bank, spectrum_busy, bist_any_fail, bist_done, bist_busy};
-  assign result_word = {result_done[addr[1:0]], result_fail[addr[1:0]], 21'd0, result_addr[addr[1:0]]};
+  // the fourth result slot has no macro and reads 0
+  logic [3:0]      slot_done;
+  logic [3:0]      slot_fail;
+  logic [3:0][8:0] slot_addr;
+
+  assign slot_done = {1'b0, result_done};
+  assign slot_fail = {1'b0, result_fail};
+  assign slot_addr = {9'd0, result_addr};
+  assign result_word = {slot_done[addr[1:0]], slot_fail[addr[1:0]], 21'd0, slot_addr[addr[1:0]]};
 
   always_comb begin
     plain_rdata = 32'd0;
