@@ -51,6 +51,8 @@ step lock signoff lock
 step function-kpt_part signoff_only kpt_part lock,design,bench
 step function-kpt_top signoff_only kpt_top lock,design,bench
 step mutants-kpt_top signoff_only kpt_top mutants
+step four-state scripts/four_state.sh
+step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
 step flow make flow NUM_CORES="$jobs"
 step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top
