@@ -79,7 +79,10 @@
       "+test=timesync",
       "+test=burst",
       "+test=gains",
-      "+test=hostwrite"
+      "+test=hostwrite",
+      "+test=bist_fault +seed=2",
+      "+test=resets +seed=2",
+      "+test=bist_traffic +seed=2"
     ]
   },
   "spec": "doc/spec.rst",

@@ -39,6 +39,14 @@ module RM_IHPSG13_1P_64x64_c2_bm_bist (
   int fault = -1;
   int seen_generation = 0;
 
+  // power-up contents are not zero, so that every word the design reads
+  // before writing it shows up in the results
+  initial begin
+    for (int i = 0; i < DEPTH; i++) begin
+      memory[i] = {32'hc3a5_0000 | 32'(i), 32'h5a3c_0000 | 32'(i)};
+    end
+  end
+
   initial begin
     name = $sformatf("%m");
     if ($test$plusargs("list_macros")) begin
