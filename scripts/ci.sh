@@ -50,7 +50,7 @@ expect_failure() {
 step lock signoff lock
 step function-kpt_part signoff_only kpt_part lock,design,bench
 step function-kpt_top signoff_only kpt_top lock,design,bench
-step mutants-kpt_top signoff_only kpt_top mutants
+step coverage-mutants-kpt_top signoff_only kpt_top coverage,mutants
 step four-state scripts/four_state.sh
 step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
 step flow make flow NUM_CORES="$jobs"
