@@ -12,3 +12,5 @@ R5,2026-12-22,fc0fc4a,kpt_part,placement,0.839,0.000,-0.680,0.096,,665339,62.1
 R5,2026-12-22,fc0fc4a,kpt_top,placement,0.670,0.000,-0.694,0.084,,426435,63.8
 R6,2026-12-22,a07298a,kpt_part,placement,0.524,0.000,-0.681,0.096,,641508,61.8
 R6,2026-12-22,a07298a,kpt_top,placement,0.670,0.000,-0.696,0.101,,423202,63.3
+R7,2026-12-22,f1d78dc,kpt_part,placement,0.524,0.000,-0.681,,,641508,61.8
+R7,2026-12-22,f1d78dc,kpt_top,placement,0.640,0.000,-0.686,,,422815,63.2
