@@ -322,6 +322,12 @@ module kpt_part #(
 
   assign records_idle = (&lane_idle) & merge_idle & ((port == PORT_EMPTY) | record_marker);
 
+  // an enable write waits while bist holds the lanes, because the flush at
+  // the end of the hold would wipe it, and while the spectra are cleared
+  logic clear_pending;
+
+  assign clear_pending = (|clear_busy) | hold_q | flush;
+
   // configuration
   kpt_part_cfg #(.LANES(LANES)) u_cfg (
     .clk            (clk),
@@ -339,7 +345,7 @@ module kpt_part #(
     .enable         (enable),
     .chan_flush     (chan_flush),
     .chan_busy      (chan_busy),
-    .clear_busy     (|clear_busy),
+    .clear_busy     (clear_pending),
     .records_idle   (records_idle),
     .lane_req       (lane_req),
     .lane_write     (lane_write),

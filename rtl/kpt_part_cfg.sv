@@ -206,7 +206,7 @@ module kpt_part_cfg #(
         ENABLE_BUSY: begin
           if (busy_wait != 2'd3) begin
             busy_wait <= busy_wait + 2'd1;
-          end else if ((busy_q & disabling) == '0) begin
+          end else if (((busy_q & disabling) == '0) && !clear_busy) begin
             enable_reg <= enable_next;
             disabling <= '0;
             cfg_ack <= 1'b1;
