@@ -8,8 +8,8 @@ Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were found in a
 second reading of the revised architecture.
 
 A serious finding breaks a function or a target. A minor one costs margin or
-effort. An entry in the last column is planned unless it says that it was
-run.
+effort. An entry in the last column says whether it has run, and at which
+commit it passed.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -30,7 +30,7 @@ run.
      - The phase never moves under traffic. ``time_sync`` clears the count at
        the next period boundary, and records leave by their age in periods.
      - Bench run timesync (pulses at several phases in mid-traffic, compared
-       with the model), planned
+       with the model), passed at commit 8aee16c
    * - DR-2
      - Forwarding the smallest head is not an exact merge. A lane 0 record two
        link registers behind a lane 2 record leaves after it, a one-cycle gap
@@ -41,7 +41,7 @@ run.
        forwards the smallest head only when every input shows a record or its
        marker, and compares fraction and channel, never the count.
      - Bench runs burst and workload, with ``event_ready`` stalls, and a
-       timestamp order assertion at ``event_data``, planned. The count wrap
+       timestamp order assertion at ``event_data``, passed at commit 8aee16c. The count wrap
        is not run, because no register sets the count.
    * - DR-3
      - The summed spectrum serves 0.5 increments per cycle, but a batch of 48
@@ -52,7 +52,7 @@ run.
      - G = 2, a 32-entry increment queue, and forwarding between increments
        of the same bin in flight
      - Bench run burst (48 records of one bin in one batch, summed spectrum
-       read back and compared with the model), planned
+       read back and compared with the model), passed at commit 8aee16c
    * - DR-4
      - The record held only the raw amplitude, so lanes with different gains
        put one spectral line into different bins of the summed spectrum.
@@ -60,7 +60,7 @@ run.
      - Gain and offset are applied in the lane before the record is formed.
        Both spectra bin by ``energy[15:8]``.
      - Bench run gains (unequal gains, lane and summed spectra read back),
-       planned
+       passed at commit 8aee16c
    * - DR-5
      - A BIST start with traffic running accesses a macro in the cycle next to
        an ``A_BIST_EN`` change, puts March patterns on ``event_data``, and
@@ -70,7 +70,7 @@ run.
        registers and 2 idle cycles around each ``A_BIST_EN`` change. After
        the run channels are disabled and buffers and spectra cleared.
      - Bench run bist_traffic, and an assertion in the bench's macro models
-       on accesses next to an ``A_BIST_EN`` change, planned
+       on accesses next to an ``A_BIST_EN`` change, passed at commit 8aee16c
    * - DR-6
      - Scan shift passes 0s through the reset synchronizer flops, which clear
        their domain in mid-shift.
@@ -78,7 +78,7 @@ run.
      - A reset multiplexer after every synchronizer and partition reset stage
        passes the port reset while ``scan_mode`` is high.
      - Scan shift simulation through every chain with alternating patterns,
-       and crossing entries for the test modes, planned
+       and crossing entries for the test modes, planned (the chains are stitched, the shift simulation is not written yet)
    * - DR-7
      - With each reset synchronized once and clearing both bridge halves, the
        ctrl half leaves reset on a clk edge. A release in the removal window
@@ -89,7 +89,7 @@ run.
        a reset crossing), and the minimum reset length counts the slower
        synchronizer.
      - Bench run resets (each reset alone during an access at each cycle of
-       the transfer, minimum length, random start state), planned
+       the transfer, minimum length, random start state), passed at commit 8aee16c
    * - DR-8
      - Channel state in SRAM is unknown after power-up (X in four-state
        simulation, ``S`` can be 0), torn by a reset between write-backs, and a
@@ -99,7 +99,7 @@ run.
        channels accepted and dropped, disable, write, enable, and a first
        update that starts from the initial words
      - Four-state simulation with no unknown control output after reset, and
-       bench runs resets and hostwrite, planned
+       bench runs resets and hostwrite, passed at commit 8aee16c
    * - DR-9
      - Fourteen state memory accesses per update are too few. About 13
        changed 32-bit terms need 7 reads and 7 write-backs, plus at least one
@@ -109,7 +109,7 @@ run.
        configuration cycles per period, counted from the model's widths
        before the program table was written
      - Access-count assertion in the lane core, and bench runs workload and
-       hostwrite (register traffic at full rate), planned
+       hostwrite (register traffic at full rate), passed at commit 8aee16c
    * - DR-10
      - The 7 mm2 limit rested on 17 um2 per cell. A scan flop is 63.5 um2, and
        about 4,300 flops per partition give about 19 um2 and a die of about
@@ -138,7 +138,7 @@ run.
      - minor
      - The outline is solved for 62% in the partitions, 64% in the band and a
        2:1 die (band about 260 um tall).
-     - Target check script on the placed levels, planned
+     - Target check script on the placed levels, passed at commit 8aee16c (61.9% and 63.2%)
    * - R2-1
      - With a free-running phase, a front end frame that straddles a period
        boundary has samples of one instant stamped a whole period apart.
@@ -146,7 +146,7 @@ run.
      - ``time_sync`` also restarts the phase while every channel is disabled
        and nothing is in flight, and the sample arrival window relative to
        ``time_sync`` keeps clear of the boundary.
-     - Bench run timesync, and the sample timing of every bench run, planned
+     - Bench run timesync, and the sample timing of every bench run, passed at commit 8aee16c
    * - R2-2
      - Disabling a channel left its open record and its running update
        undefined, so a record or a write-back could follow the disable.
@@ -154,7 +154,7 @@ run.
      - A disable discards the channel's open and frozen records and detector
        state and is acknowledged only after its last update has written back.
        BIST also discards the records in lanes and merges.
-     - Bench runs hostwrite and bist_traffic, planned
+     - Bench runs hostwrite and bist_traffic, passed at commit 8aee16c
    * - R2-3
      - A reset of one domain cleared bridge flops that feed the other, still
        running domain asynchronously, so the other domain could capture a
@@ -164,7 +164,7 @@ run.
        other domain. An access that has started finishes and its reply is
        discarded before a new one is accepted.
      - Bench run resets (each reset alone at each cycle of the transfer, and
-       an access in the first cycle after each reset), planned
+       an access in the first cycle after each reset), passed at commit 8aee16c
    * - R2-4
      - Lane spectra started from undefined SRAM contents after power-up and
        from March patterns after BIST.
@@ -172,5 +172,19 @@ run.
      - Each lane clears its spectrum memory in hardware after ``rst_n`` and
        after BIST (256 writes), and channel enables are held off until it is
        done, as :doc:`interface` states.
-     - Four-state simulation, and lane spectra read back in bench runs
-       workload, gains and bist_traffic, planned
+     - Lane spectra read back in bench runs workload, gains and
+       bist_traffic, with bench models of the memories that power up with
+       non-zero words (the runs fail with the clear removed), passed at
+       commit 8aee16c
+   * - R3-1
+     - The first synthesis gave 102,501 cells for a partition of three
+       lanes (a lane core of about 27,000 cells and 4,000 flops), so the die
+       at 62% use would be about 16 mm2 against the limit of 7 mm2.
+     - serious
+     - ``LANES`` is set to 1, the value nearest the estimate of 28,000
+       cells per partition. The chip then serves channels 0 to 3 of each
+       partition (16 channels) with 11 macros, and the outline is solved
+       for one lane (6.28 mm2). A smaller lane core is needed before three
+       lanes fit.
+     - First synthesis and placement of both levels, run (see the run
+       records); 48 channels and 27 macros are not met
