@@ -38,12 +38,11 @@ unless a row names another run.
 | Scan chains | 16, lengths within 10% per level | 16 stitched: 3 x 1865 to 1866 flops in each partition, 4 x 1131 to 1132 flops at the top | `build/LEVEL/scan_chains.tsv` |
 | Functional SRAM paths | 0.4 ns setup slack in func | not measured | |
 | Static IR drop | 1.5% per level | not measured | |
-| Equivalence, placed netlist to RTL | proved | proved at both levels, with scan held off and an unknown of the reference taken as free to match | `make equivalence` |
+| Equivalence, placed netlist to RTL | proved | proved at both levels, with scan held off (an x of the reference may match any value) | `make equivalence` |
 | Testbench on the RTL | all runs pass | 12 of 12 runs pass (9 tests, 3 with a second seed), at both levels | `signoff run --only bench` |
 | Mutants | 26 of 30 and 14 of 20 | 28 of 30 and 15 of 20 caught; coverage 99.1% of lines, 98.2% of branches | `signoff run --only coverage,mutants` |
 
-Open items are listed with their figures in `signoff/pending` and
-`tb/pending`.
+Open items are listed with their figures in `signoff/pending`.
 
 ## Using the repository
 
