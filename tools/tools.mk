@@ -4,7 +4,11 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
 # place and route, run through OpenROAD-flow-scripts
 PNR_EXE := $(shell command -v laypnr)
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE)
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/routed_repair.tcl
+
+# The tree builds the memories' negative pin latency as skew. These flags
+# replace the flow's own, so the cluster size of 8 is repeated here.
+PNR_CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets -latency_as_skew
 
 # layout reads and pictures that need stock OpenROAD
 OPENROAD_EXE_STOCK := $(shell command -v openroad)
