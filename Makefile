@@ -18,7 +18,8 @@ help:
 	@echo "make flow                 synthesis and placement of both levels"
 	@echo "make synth-LEVEL          netlist in build/LEVEL/synth.v"
 	@echo "make place-LEVEL          placed design in build/LEVEL/placed.def"
-	@echo "make abstract-kpt_part    LEF and Liberty views of the placed partition"
+	@echo "make route-LEVEL          clock tree, routing and GDS in build/LEVEL/final.def and final.gds"
+	@echo "make abstract-kpt_part    LEF and Liberty views of the routed partition"
 	@echo "make pictures             layout pictures in doc/img"
 	@echo "make check-targets        placed levels against the floorplan and scan targets"
 	@echo "make equivalence          placed netlists against the RTL"
@@ -159,17 +160,50 @@ kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BU
 abstract-kpt_part: $(kpt_top_VIEWS)
 
 $(BUILD)/kpt_part/stamps/views.sha: FORCE
-	$(call write_stamp,flow/common/abstract.tcl constraints/kpt_part.sdc flow/kpt_part/config.mk $(TOOLS_DIR)/tools.mk)
+	$(call write_stamp,flow/common/abstract.tcl constraints/kpt_part.sdc flow/kpt_part/config.mk $(TOOLS_DIR)/tools.mk,$(VIEW_STEP))
 
-$(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/3_5_place_dp.done $(BUILD)/kpt_part/stamps/views.sha
+# the routed partition gives the views once it exists
+VIEW_STEP ?= 6_final
+view_done_6_final := 6_1_fill
+view_done_3_place := 3_5_place_dp
+
+$(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BUILD)/kpt_part/stamps/views.sha
 	cp constraints/kpt_part.sdc $(call results,kpt_part)/views.sdc
-	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=3_place \
+	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=$(VIEW_STEP) \
 		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) $(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl > $(BUILD)/kpt_part/abstract_$(c).log 2>&1 \
 		|| { tail -20 $(BUILD)/kpt_part/abstract_$(c).log; exit 1; };)
 
+# clock tree, routing and the final views, in the same manner
+ROUTE_STEPS := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
+
+step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl
+step_hooks_5_1_grt :=
+step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl
+step_hooks_5_3_fillcell :=
+step_hooks_6_1_fill :=
+
+step_before_4_1_cts := 3_5_place_dp
+step_before_5_1_grt := 4_1_cts
+step_before_5_2_route := 5_1_grt
+step_before_5_3_fillcell := 5_2_route
+step_before_6_1_fill := 5_3_fillcell
+
+step_after_4_1_cts := do-4_cts
+step_after_5_3_fillcell := do-5_route do-5_route.sdc
+step_after_6_1_fill := do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
+
 define place_rules
-$(foreach step,$(PLACE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
+$(foreach step,$(PLACE_STEPS) $(ROUTE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
+
+.PHONY: route-$(1)
+route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+
+$(BUILD)/$(1)/final.def: $(BUILD)/$(1)/stamps/6_1_fill.done
+	cp $(call results,$(1))/6_final.def $$@
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/6_1_fill.done
+	cp $(call results,$(1))/6_final.gds $$@
 
 .PHONY: place-$(1)
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.rpt $(BUILD)/$(1)/scan_chains.tsv
@@ -208,6 +242,9 @@ equivalence-$(1): $(BUILD)/$(1)/placed.v
 	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_DIR=$(BUILD)/$(1)/equivalence $(EQUIV_RUN)
 endef
 $(foreach level,$(LEVELS),$(eval $(call place_rules,$(level))))
+
+# the top's GDS takes in the routed partition's
+$(BUILD)/kpt_top/stamps/6_1_fill.done: $(BUILD)/kpt_part/final.gds
 
 # layout pictures for the documents, drawn by stock OpenROAD from the DEF
 kpt_part_PICTURE_WIDTH := 240

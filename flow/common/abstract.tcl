@@ -4,6 +4,11 @@
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PLACED_STEP).odb views.sdc
 estimate_parasitics -placement
+
+# a block with its tree passes the tree's latency into its arcs
+if {$::env(PLACED_STEP) ne "3_place"} {
+    set_propagated_clock [all_clocks]
+}
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

@@ -16,11 +16,12 @@ export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef)
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib)
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib)
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 852.48 1425.06
-export CORE_AREA = 2.88 3.78 849.60 1421.28
+export DIE_AREA = 0 0 942.72 1425.06
+export CORE_AREA = 2.88 3.78 939.84 1421.28
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -40,3 +41,16 @@ export SCAN_NOT_LAST = *meta*
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_advance.tcl
+export MEMORY_CLOCK_ADVANCE = 0.9
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+export SLEW_MARGIN = 30
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2

@@ -18,11 +18,12 @@ export ADDITIONAL_LEFS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lef/$(m).lef) $
 export ADDITIONAL_SLOW_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_slow_1p08V_125C.lib) $(PARTITION)_slow.lib
 export ADDITIONAL_FAST_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_fast_1p32V_m55C.lib) $(PARTITION)_fast.lib
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_typ_1p20V_25C.lib) $(PARTITION)_typ.lib
+export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds) $(BUILD_DIR)/kpt_part/final.gds
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3539.52 1772.82
-export CORE_AREA = 2.88 3.78 3536.64 1769.04
+export DIE_AREA = 0 0 3900.48 1772.82
+export CORE_AREA = 2.88 3.78 3897.60 1769.04
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -45,3 +46,15 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.70
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
+
+# clock tree
+export PRE_CTS_TCL = $(COMMON_DIR)/clock_advance.tcl
+export MEMORY_CLOCK_ADVANCE = 0.9
+export CTS_CLUSTER_SIZE = 8
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
+export CLOCK_TREE_SDC = $(SDC_FILE)
+export HOLD_SLACK_MARGIN = 0.1
+
+# routing
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
