@@ -3,9 +3,9 @@ Runs
 
 ``runs.csv`` has one row for each level of each run that decided something.
 The records beside it give the cause, the fix and the figures before and
-after. A run is made by ``make flow`` (or ``make synth-LEVEL``) at the commit
-given. A commit marked ``+`` had changes of the flow settings that the next
-commit holds.
+after. A run is made by ``make flow`` (or ``make synth-LEVEL`` or
+``make route-LEVEL``) at the commit given. A commit marked ``+`` had changes of
+the flow settings that the next commit holds.
 
 .. list-table:: Columns
    :header-rows: 1
@@ -24,7 +24,8 @@ commit holds.
      - Hold slack at the slow corner with ideal clocks. Before the clock tree
        it is not repaired and only shows that hold paths exist.
    * - overflow
-     - The global placer's final overflow, until a run routes
+     - The global placer's final overflow, until a run routes, and then the
+       global router's total overflow over all layers
    * - drc
      - Router violations, once a run routes
    * - cell_area_um2
@@ -47,3 +48,5 @@ The records are named by date and subject:
   (R2 to R4)
 * Memory read data: buffers from a load limit (R5)
 * Outline after the RTL took one lane (R6)
+* First route: the partition's corridor and the memory clock advance (R8 to
+  R10)

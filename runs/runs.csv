@@ -14,3 +14,7 @@ R6,2026-12-22,a07298a,kpt_part,placement,0.524,0.000,-0.681,0.096,,641508,61.8
 R6,2026-12-22,a07298a,kpt_top,placement,0.670,0.000,-0.696,0.101,,423202,63.3
 R7,2026-12-22,f1d78dc,kpt_part,placement,0.524,0.000,-0.681,,,641508,61.8
 R7,2026-12-22,f1d78dc,kpt_top,placement,0.640,0.000,-0.686,,,422815,63.2
+R8,2026-12-22,d2a9f6c+,kpt_part,clock tree,0.703,0.000,0.100,6892,3595,n/r,n/r
+R9,2026-12-22,d2a9f6c+,kpt_part,GDS,0.354,0.000,0.071,2022,0,662410,n/r
+R10,2026-12-22,d2a9f6c,kpt_part,GDS,0.144,0.000,0.063,3857,0,660020,n/r
+R10,2026-12-22,d2a9f6c,kpt_top,GDS,0.070,0.000,0.054,16431,0,n/r,n/r
