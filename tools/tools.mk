@@ -4,7 +4,8 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 
 # place and route, run through OpenROAD-flow-scripts
 PNR_EXE := $(shell command -v laypnr)
-ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/routed_repair.tcl
+ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS)" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/global_route_repair.tcl \
+	POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/routed_repair.tcl
 
 # The tree builds the memories' negative pin latency as skew. These flags
 # replace the flow's own, so the cluster size of 8 is repeated here.

@@ -1,0 +1,9 @@
+# repair at global route without placing again
+# laypnr places a die that it finds crowded again from scratch during repair
+# behind the clock tree. At the top, where the partitions count as fixed cells,
+# that moved 154 cells by over 100 um, port buffers from the south strip into
+# the band among them, so the flow's repair here keeps every cell where it is.
+rename ::repair_timing_helper ::repair_timing_helper_stock
+proc ::repair_timing_helper {args} {
+    ::repair_timing_helper_stock {*}$args -skip_placing_again
+}
