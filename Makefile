@@ -154,7 +154,8 @@ endef
 # the partition enters the top as a block, from views of its placed database
 VIEW_CORNERS := slow fast typ
 kpt_part_VIEWS :=
-kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/kpt_part/kpt_part_$(c).lib)
+kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/kpt_part/kpt_part_$(c).lib) \
+	$(BUILD)/kpt_part/kpt_part_latency.txt
 
 .PHONY: abstract-kpt_part
 abstract-kpt_part: $(kpt_top_VIEWS)
@@ -170,7 +171,8 @@ view_done_3_place := 3_5_place_dp
 $(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BUILD)/kpt_part/stamps/views.sha
 	cp constraints/kpt_part.sdc $(call results,kpt_part)/views.sdc
 	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=$(VIEW_STEP) \
-		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) $(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef)) \
+		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) \
+		$(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef) VIEW_LATENCY=$(abspath $(BUILD)/kpt_part/kpt_part_latency.txt)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl > $(BUILD)/kpt_part/abstract_$(c).log 2>&1 \
 		|| { tail -20 $(BUILD)/kpt_part/abstract_$(c).log; exit 1; };)
 
@@ -178,7 +180,7 @@ $(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BU
 ROUTE_STEPS := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 
 step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl
-step_hooks_5_1_grt :=
+step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl
 step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl
 step_hooks_5_3_fillcell :=
 step_hooks_6_1_fill :=

@@ -1,14 +1,28 @@
-# views of the placed block, one corner per session
+# views of the block, one corner per session
 # The constraints are read without port drivers, which the timing model would
 # otherwise count into every arc.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(PLACED_STEP).odb views.sdc
-estimate_parasitics -placement
 
-# a block with its tree passes the tree's latency into its arcs
-if {$::env(PLACED_STEP) ne "3_place"} {
+# a routed block gives its arcs on extracted wires and with its tree
+if {$::env(PLACED_STEP) eq "3_place"} {
+    estimate_parasitics -placement
+} else {
+    extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
     set_propagated_clock [all_clocks]
 }
+
+# The top's tree advances the block's clock pin by the mean latency of the
+# block's own registers, so that these stand level with the top's.
+if {[info exists ::env(VIEW_LATENCY)]} {
+    set ::clock_tree_built 1
+    set latency [mean_clock_arrival clk]
+    set file [open $::env(VIEW_LATENCY) w]
+    puts $file [format %.3f $latency]
+    close $file
+    puts "views: mean register clock latency [format %.3f $latency] ns"
+}
+
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {
