@@ -179,9 +179,9 @@ $(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BU
 # clock tree, routing and the final views, in the same manner
 ROUTE_STEPS := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 
-step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl
-step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl
-step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl
+step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl flow/common/modes.tcl
+step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl flow/common/modes.tcl
+step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl flow/common/modes.tcl
 step_hooks_5_3_fillcell :=
 step_hooks_6_1_fill :=
 
@@ -199,13 +199,30 @@ define place_rules
 $(foreach step,$(PLACE_STEPS) $(ROUTE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
 
 .PHONY: route-$(1)
-route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds
+route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/routed_timing.rpt
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/stamps/6_1_fill.done
 	cp $(call results,$(1))/6_final.def $$@
 
 $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/stamps/6_1_fill.done
 	cp $(call results,$(1))/6_final.gds $$@
+
+$(BUILD)/$(1)/stamps/final_netlist.sha: FORCE
+	$$(call write_stamp,flow/common/write_netlist.tcl)
+
+$(BUILD)/$(1)/final.v: $(BUILD)/$(1)/stamps/6_1_fill.done $(BUILD)/$(1)/stamps/final_netlist.sha
+	$(call orfs,$(1)) NETLIST_FILE=$$(abspath $$@) PLACED_STEP=6_final run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl \
+		> $(BUILD)/$(1)/write_final_netlist.log 2>&1 || { tail -20 $(BUILD)/$(1)/write_final_netlist.log; exit 1; }
+
+# slack and router rule check of the routed level
+$(BUILD)/$(1)/stamps/routed_timing.sha: FORCE
+	$$(call write_stamp,flow/common/report_routed.tcl)
+
+$(BUILD)/$(1)/routed_timing.rpt: $(BUILD)/$(1)/stamps/6_1_fill.done $(BUILD)/$(1)/stamps/routed_timing.sha
+	$(call orfs,$(1)) REPORT_FILE=$$(abspath $$@) DRC_FILE=$$(abspath $(BUILD)/$(1)/routed_drc.rpt) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/report_routed.tcl \
+		> $(BUILD)/$(1)/report_routed.log 2>&1 || { tail -20 $(BUILD)/$(1)/report_routed.log; exit 1; }
+	@grep -E '^(wns|tns|hold|drc) ' $$@
 
 .PHONY: place-$(1)
 place-$(1): $(BUILD)/$(1)/placed.def $(BUILD)/$(1)/placed_timing.rpt $(BUILD)/$(1)/scan_chains.tsv

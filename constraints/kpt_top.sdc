@@ -43,7 +43,7 @@ set_case_analysis $test_value [get_ports scan_mode]
 # the timer builds its clock network without case analysis, so the clk input of
 # the ctrl_clk mux is cut as well while that domain runs on ctrl_clk
 if {$mode ne "shift"} {
-    set clock_mux [get_cells -hierarchical -filter "ref_name == sg13g2_mux2_1" *clock_mux*]
+    set clock_mux [get_cells -hierarchical -filter "ref_name =~ sg13g2_mux2_*" *clock_mux*]
     set_disable_timing -from A1 -to X $clock_mux
 }
 

@@ -1,7 +1,6 @@
 # constraints with the tree in place
-# Port budgets follow the tree's latency once this flag is set.
-set ::clock_tree_built 1
-read_sdc $::env(CLOCK_TREE_SDC)
+# Port budgets follow the tree's latency once the modes are read again.
+source $::env(MODES_TCL)
 estimate_parasitics -placement
 
 puts "clock tree: before repair"
