@@ -280,3 +280,9 @@ doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
 	PICTURE_FILE=$@ openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/picture.log; exit 1; }
+
+# scan shift simulation
+.PHONY: scan-shift
+scan-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/scan_chains.tsv)
+	scripts/scan_shift.sh kpt_part
+	scripts/scan_shift.sh kpt_top
