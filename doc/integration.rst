@@ -163,6 +163,33 @@ stitched by location after placement, and the flow writes the chain list of
 each level with the build. The lengths as placed are given in
 :doc:`floorplan`.
 
+Scan shift
+~~~~~~~~~~
+
+``make scan-shift`` simulates shift on the routed netlists of both levels
+(``scripts/scan_shift.sh LEVEL``) with the kit's cell models and the bench
+models of the memories. The top is simulated with the routed partition in its
+four instances, so all 16 chains shift at once. With ``scan_mode`` and
+``scan_en`` high, both resets held inactive and ``clk`` at 40 ns, every chain
+receives a flush of zeros, a flush of ones, 0101... and 0011..., the last two
+inverted on odd chains so that crossed chains are caught. Each scan output
+must show every bit exactly the chain's length in cycles after it entered,
+with the length taken from the chain list, and it is never allowed to be
+unknown once the first bit has arrived. The first one after the zero flush
+gives the length seen. The script prints the expected and seen length of each
+chain and fails on any mismatch, a missing input or a simulator error. Because
+shift passes zeros through the reset synchronizers, a passing run also shows
+that the reset bypass keeps every domain out of reset in scan mode.
+
+The netlists and chain lists default to ``build/LEVEL/final.v`` and
+``build/LEVEL/scan_chains.tsv`` and can be replaced through
+``SCAN_SHIFT_PART_NETLIST``, ``SCAN_SHIFT_TOP_NETLIST``,
+``SCAN_SHIFT_PART_CHAINS`` and ``SCAN_SHIFT_TOP_CHAINS``. ``SCAN_SHIFT_CASE``
+names a folder in ``tests/cases/scan_shift/`` that must make the run fail,
+either by changing one expected length by one flop (``length_off_by_one``) or
+by tying the scan input of one flop low in a copy of the netlist
+(``broken_link``).
+
 BIST
 ----
 
