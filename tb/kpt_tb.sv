@@ -239,16 +239,20 @@ module kpt_tb;
   end
 
   // ports that lead into a domain close as soon as its reset asserts
+  // The power-up assertion is left out: from a random state a synchronized
+  // reset can start low, so its flops see no edge and clear at the first clock.
   always @(negedge rst_n) begin
+    automatic bit judged = armed;
     #0.5;
-    if (armed && (sample_ready !== '0 || event_valid !== 1'b0)) begin
+    if (judged && (sample_ready !== '0 || event_valid !== 1'b0)) begin
       fail($sformatf("sample_ready %b, event_valid %b just after rst_n asserted", sample_ready, event_valid));
     end
   end
 
   always @(negedge ctrl_rst_n) begin
+    automatic bit judged = armed;
     #0.5;
-    if (armed && reg_ack !== 1'b0) begin
+    if (judged && reg_ack !== 1'b0) begin
       fail("reg_ack high just after ctrl_rst_n asserted");
     end
   end

@@ -93,13 +93,20 @@ module RM_IHPSG13_1P_512x64_c2_bm_bist (
   logic operation_before;
   wire operation = (A_MEN && (A_WEN || A_REN)) || (A_BIST_MEN && (A_BIST_WEN || A_BIST_REN));
 
+  // The history holds power-up values until two edges after the checks start,
+  // which a run from a random state fills with anything.
+  int unsigned checked_edges = 0;
+
   always @(posedge A_CLK) begin
-    if (macro_checks_enabled && (bist_en_last === ~bist_en_before) && (bist_en_last !== 1'bx)) begin
+    if (macro_checks_enabled && checked_edges >= 2 && (bist_en_last === ~bist_en_before) && (bist_en_last !== 1'bx)) begin
       if (operation !== 1'b0 || operation_last !== 1'b0 || operation_before !== 1'b0) begin
         model_errors++;
         $display("BENCH FAIL %s: access next to an A_BIST_EN change (%b %b %b)", name, operation_before, operation_last, operation);
         $error("macro access next to an A_BIST_EN change");
       end
+    end
+    if (macro_checks_enabled && checked_edges < 2) begin
+      checked_edges++;
     end
     bist_en_before <= bist_en_last;
     bist_en_last <= A_BIST_EN;
