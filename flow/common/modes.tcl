@@ -7,8 +7,13 @@ set ::clock_tree_built 1
 set_mode func
 set ::SIGNOFF_MODE func
 read_sdc -mode func $::env(CLOCK_TREE_SDC)
+# shift holds scan_en high as sign-off does, so that capture paths between the
+# register domain's tree and clk's are not repaired for a mode that has none
+set scan_en_free $::env(SCAN_EN_FREE)
+set ::env(SCAN_EN_FREE) 0
 set ::SIGNOFF_MODE shift
 read_sdc -mode shift $::env(CLOCK_TREE_SDC)
+set ::env(SCAN_EN_FREE) $scan_en_free
 foreach corner $::env(CORNERS) {
     set libraries {}
     foreach library [get_libs *] {
