@@ -19,15 +19,20 @@ help:
 	@echo "make synth-LEVEL          netlist in build/LEVEL/synth.v"
 	@echo "make place-LEVEL          placed design in build/LEVEL/placed.def"
 	@echo "make route-LEVEL          clock tree, routing and GDS in build/LEVEL/final.def and final.gds"
+	@echo "make route                both levels to GDS"
+	@echo "make signoff              both levels to GDS, the sign-off command and the own checks"
 	@echo "make abstract-kpt_part    LEF and Liberty views of the routed partition"
 	@echo "make pictures             layout pictures in doc/img"
 	@echo "make check-targets        placed levels against the floorplan and scan targets"
-	@echo "make equivalence          placed netlists against the RTL"
-	@echo "make check-flow           placed timing against signoff/pending"
+	@echo "make equivalence          routed netlists against the RTL"
+	@echo "make check-flow           placed and routed timing and router checks against signoff/pending"
 	@echo "make ci                   the checks of continuous integration"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
+
+.PHONY: route
+route: route-kpt_part route-kpt_top
 
 .PHONY: equivalence
 equivalence: equivalence-kpt_part equivalence-kpt_top
@@ -38,15 +43,20 @@ check-targets: flow
 	scripts/check_targets.sh kpt_part
 	PARTITION_LEF=$(BUILD)/kpt_part/kpt_part.lef scripts/check_targets.sh kpt_top
 
-# the placed timing against the pending list
+# the flow's placed and routed results against the pending list
 .PHONY: check-flow
-check-flow: flow
+check-flow: flow route
 	scripts/check_flow.sh $(BUILD) signoff/pending
 
 # the checks of continuous integration, counted step by step
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# both levels from the RTL to GDS, the sign-off command and the own checks
+.PHONY: signoff
+signoff:
+	scripts/signoff.sh
 
 # A stamp holds the hash of a step's inputs and is rewritten only when that
 # hash changes, so steps redo on content and never on file dates.
@@ -253,9 +263,9 @@ $(BUILD)/$(1)/placed.v: $(BUILD)/$(1)/stamps/3_5_place_dp.done $(BUILD)/$(1)/sta
 	$(call orfs,$(1)) NETLIST_FILE=$$(abspath $$@) PLACED_STEP=3_place run RUN_SCRIPT=$(CURDIR)/flow/common/write_netlist.tcl \
 		> $(BUILD)/$(1)/write_netlist.log 2>&1 || { tail -20 $(BUILD)/$(1)/write_netlist.log; exit 1; }
 
-# the placed netlist against the RTL, with the scan enable held low
+# the routed netlist against the RTL, with the scan enable held low
 .PHONY: equivalence-$(1)
-equivalence-$(1): $(BUILD)/$(1)/placed.v
+equivalence-$(1): $(BUILD)/$(1)/final.v
 	EQUIV_TOP=$(1) EQUIV_RTL="$(RTL)" EQUIV_LIBS="$(call synth_libs,$(1))" EQUIV_PARAMETERS="$($(1)_PARAMETERS)" \
 	EQUIV_BLACKBOX="$($(1)_BLACKBOX)" EQUIV_CLOCKS="$($(1)_CLOCKS)" EQUIV_RESETS="$($(1)_RESETS)" EQUIV_NETLIST=$$< \
 	EQUIV_STAGES=$(BUILD)/$(1)/synth/stages EQUIV_DIR=$(BUILD)/$(1)/equivalence $(EQUIV_RUN)

@@ -53,13 +53,15 @@ step function-kpt_top signoff_only kpt_top lock,design,bench
 step coverage-mutants-kpt_top signoff_only kpt_top coverage,mutants
 step four-state scripts/four_state.sh
 step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
-step flow make flow NUM_CORES="$jobs"
+step flow make flow route NUM_CORES="$jobs"
 step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top
 step targets make check-targets
 step targets-bad-case expect_failure env CHECK_CONFIG=tests/cases/check_targets/kpt_part_top_layer.mk scripts/check_targets.sh kpt_part
 step flow-report make check-flow
 step flow-report-bad-case expect_failure scripts/check_flow.sh tests/cases/check_flow tests/cases/check_flow/pending
+step scan-shift make scan-shift
+step scan-shift-bad-case expect_failure env SCAN_SHIFT_CASE=tests/cases/scan_shift/broken_link scripts/scan_shift.sh kpt_part
 step equivalence make equivalence
 
 echo
