@@ -7,5 +7,3 @@ rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
     ::repair_timing_helper_stock {*}$args -skip_placing_again
 }
-
-source $::env(MODES_TCL)
