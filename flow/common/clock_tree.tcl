@@ -1,6 +1,7 @@
 # constraints with the tree in place
-# Port budgets follow the tree's latency once the modes are read again.
-source $::env(MODES_TCL)
+# Port budgets follow the tree's latency once this flag is set.
+set ::clock_tree_built 1
+read_sdc $::env(CLOCK_TREE_SDC)
 estimate_parasitics -placement
 
 puts "clock tree: before repair"

@@ -49,7 +49,6 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
-export MODES_TCL = $(COMMON_DIR)/modes.tcl
 export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 30
 
