@@ -296,3 +296,17 @@ doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 scan-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level)/scan_chains.tsv)
 	scripts/scan_shift.sh kpt_part
 	scripts/scan_shift.sh kpt_top
+
+# flat timing
+.PHONY: flat-timing sram-paths flat-timing-bad-case
+flat-timing:
+	scripts/flat_timing.sh
+
+sram-paths:
+	scripts/sram_paths.sh
+
+# both checks must report a miss (exit 1) on the slowed data paths
+FLAT_BAD_CASE := FLAT_PENDING=/dev/null FLAT_EXTRA_SDC=tests/cases/flat_timing/slow_data.sdc FLAT_CORNERS=slow_1p08V_125C
+flat-timing-bad-case:
+	status=0; $(FLAT_BAD_CASE) FLAT_MODES=func FLAT_DIR=$(BUILD)/flat_timing_bad_case scripts/flat_timing.sh || status=$$?; test $$status -eq 1
+	status=0; $(FLAT_BAD_CASE) SRAM_DIR=$(BUILD)/sram_paths_bad_case scripts/sram_paths.sh || status=$$?; test $$status -eq 1

@@ -116,8 +116,64 @@ constraints' README.
      - 20 ns
      - clk, shift
 
-The budgets are to be shown in flat timing with extracted parasitics across
-both levels. This has not yet been run.
+The budgets are checked in flat timing with the extracted parasitics of both
+levels, as described in the next section.
+
+Flat timing
+-----------
+
+The two levels are also timed as one flat design by ``scripts/flat_timing.sh``
+(``make flat-timing``). It reads the routed netlist and the parasitics that
+sign-off writes for each level, from ``build/signoff/kpt_part`` and
+``build/signoff/kpt_top`` unless ``PART_SIGNOFF_DIR`` and ``TOP_SIGNOFF_DIR``
+name other folders. ``kpt_top`` is linked with the partition's netlist in its
+four instances, and each instance is annotated with the partition's
+parasitics. The top's SDC is read with propagated clocks, in one timer session
+for each of the modes func, shift and bist at each of the three corners. The
+check fails on negative setup or hold slack unless ``flat_timing`` is listed
+in ``signoff/pending``, on a driver without parasitics, on an error or a
+warning of the timer, and on a broken partition budget.
+
+The budgets are checked at every partition port except ``clk``. The arrival is
+measured from the mean clock arrival at the partition's own registers, taken
+midway between early and late as the partition's SDC counts it. It is read at
+the port buffer inside the partition, at its input for an input port and at
+its output for an output port, so the short wire between that buffer and the
+pin is counted against the top for an input and left out for an output.
+
+.. list-table:: Budget rules in flat timing
+   :header-rows: 1
+   :widths: 20 40 40
+
+   * - Port
+     - Latest arrival
+     - Earliest arrival
+   * - Input
+     - at most the budget
+     - not before the mean clock arrival
+   * - Output
+     - at most the period less the budget and the 0.24 ns setup uncertainty
+     - not before 0.05 ns after the mean clock arrival
+
+``scan_en`` and ``scan_mode`` are held by case analysis, and a port that no
+clocked path reaches (``rst_n`` in shift) has no arrival to judge. Both are
+listed in the output. Note that in a flat session the top's SDC counts the
+top's port budgets from the mean over every register of the chip, while the
+top's own sign-off counts the top's registers alone. The check prints the mean
+of the top, of each partition and of the chip.
+
+``scripts/sram_paths.sh`` (``make sram-paths``) reads the same flat design in
+func at the three corners and reports the functional paths of every memory:
+the worst setup and hold slack at ``A_ADDR``, ``A_DIN``, ``A_BM``, ``A_MEN``,
+``A_WEN`` and ``A_REN``, and from ``A_DOUT`` to its capture register. Setup
+must keep 0.4 ns of slack and hold must be met, unless ``sram_path_slack`` is
+listed in ``signoff/pending``. The number of memories timed must equal the
+number of memory instances in the netlists.
+
+Both checks exit with 1 on a miss and with 2 when they cannot run. Both were
+seen to fail on ``tests/cases/flat_timing/slow_data.sdc``, which doubles the
+late delay of every data path. ``make flat-timing-bad-case`` runs that case at
+the slow corner in func and passes when both checks report a miss.
 
 Raw capture bus
 ---------------
