@@ -135,11 +135,14 @@ in ``signoff/pending``, on a driver without parasitics, on an error or a
 warning of the timer, and on a broken partition budget.
 
 The budgets are checked at every partition port except ``clk``. The arrival is
-measured from the mean clock arrival at the partition's own registers, taken
-midway between early and late as the partition's SDC counts it. It is read at
-the port buffer inside the partition, at its input for an input port and at
-its output for an output port, so the short wire between that buffer and the
-pin is counted against the top for an input and left out for an output.
+measured from the mean clock arrival at the partition's own registers. The
+partition's SDC counts the latest arrival at an input from the late clock
+arrival at its reference register and the earliest from the early one, and an
+output the other way round, so the check takes the mean of the late or of the
+early clock arrivals in the same way. The arrival is read at the port buffer
+inside the partition, at its input for an input port and at its output for an
+output port, so the short wire between that buffer and the pin is counted
+against the top for an input and left out for an output.
 
 .. list-table:: Budget rules in flat timing
    :header-rows: 1

@@ -139,8 +139,8 @@ if {"budgets" in $reports} {
     set setup_uncertainty 0.24
     set hold_uncertainty 0.05
 
-    # mean register clock arrival, midway between early and late, for each
-    # partition, the top's own registers and the whole chip
+    # mean early and late register clock arrival of each partition, of the
+    # top's own registers and of the whole chip
     set latencies {}
     foreach pin [all_registers -rise_clock clk -edge_triggered -clock_pins] {
         if {[string match RM_* [get_property [$pin instance] ref_name]]} continue
@@ -149,20 +149,21 @@ if {"budgets" in $reports} {
         if {![finite $early] || ![finite $late]} continue
         set level top
         regexp {^(u_part[0-9]+)/} [get_full_name $pin] -> level
-        dict lappend latencies $level [expr {($early + $late) / 2}]
+        dict lappend latencies $level [list $early $late]
+        dict lappend latencies chip [list $early $late]
     }
-    dict for {level times} $latencies {
-        set mean($level) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
-        fact mean $level [format %.4f $mean($level)] [llength $times]
+    dict for {level pairs} $latencies {
+        set count [llength $pairs]
+        set early_mean($level) [expr {[tcl::mathop::+ {*}[lmap pair $pairs { lindex $pair 0 }]] / $count}]
+        set late_mean($level) [expr {[tcl::mathop::+ {*}[lmap pair $pairs { lindex $pair 1 }]] / $count}]
+        fact mean $level [format %.4f [expr {($early_mean($level) + $late_mean($level)) / 2}]] \
+            [format %.4f $early_mean($level)] [format %.4f $late_mean($level)] $count
     }
-    set everything [concat {*}[dict values $latencies]]
-    fact mean chip [format %.4f [expr {[tcl::mathop::+ {*}$everything] / [llength $everything]}]] [llength $everything]
 
     foreach partition $partitions {
-        if {![info exists mean($partition)]} {
+        if {![info exists early_mean($partition)]} {
             error "no clocked register found in $partition"
         }
-        set mean_arrival $mean($partition)
 
         foreach pin [get_pins $partition/*] {
             set port [get_property $pin lib_pin_name]
@@ -205,18 +206,23 @@ if {"budgets" in $reports} {
                 continue
             }
 
-            # an input must arrive within its budget, and an output must leave
-            # the outside its budget of the cycle
+            # the partition's SDC counts an input from the late clock arrival
+            # for setup and the early one for hold, and an output the other way
+            # round, so the measures use the mean of the same side
             if {$direction eq "input"} {
+                set late_from $late_mean($partition)
+                set early_from $early_mean($partition)
                 set late_limit $budget
                 set early_limit 0.0
             } else {
+                set late_from $early_mean($partition)
+                set early_from $late_mean($partition)
                 set late_limit [expr {$period - $setup_uncertainty - $budget}]
                 set early_limit $hold_uncertainty
             }
             fact budget $partition $port $direction $group $budget \
-                [format %.4f [expr {$late - $mean_arrival}]] [format %.4f $late_limit] \
-                [format %.4f [expr {$early - $mean_arrival}]] [format %.4f $early_limit]
+                [format %.4f [expr {$late - $late_from}]] [format %.4f $late_limit] \
+                [format %.4f [expr {$early - $early_from}]] [format %.4f $early_limit]
         }
     }
 }
