@@ -191,7 +191,7 @@ ROUTE_STEPS := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 
 step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl
 step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl
-step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl
+step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl flow/common/eco_shift.tcl $(TOOLS_DIR)/eco_repair.tcl
 step_hooks_5_3_fillcell :=
 step_hooks_6_1_fill :=
 
@@ -202,6 +202,7 @@ step_before_5_3_fillcell := 5_2_route
 step_before_6_1_fill := 5_3_fillcell
 
 step_after_4_1_cts := do-4_cts
+step_after_5_2_route := run RUN_SCRIPT=$(CURDIR)/flow/common/eco_shift.tcl
 step_after_5_3_fillcell := do-5_route do-5_route.sdc
 step_after_6_1_fill := do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds
 
