@@ -529,8 +529,183 @@ module kpt_tb;
     if (case_read_count > 0) begin
       $readmemh({folder, "reads.hex"}, case_reads);
     end
-    $display("case %s: %0d periods, %0d writes, %0d events, %0d reads, %0d syncs, %0d mid-run writes, G %0d, stalls %0d",
-             name, case_periods, case_writes, case_event_count, case_read_count, case_sync_count, case_midreg_count, case_guard, case_stalls);
+    if (case_shift != 0) begin
+      shift_case();
+    end
+    if (quiet_channel >= 0) begin
+      silence_channel();
+    end
+    $display("case %s: %0d periods, %0d writes, %0d events, %0d reads, %0d syncs, %0d mid-run writes, G %0d, stalls %0d, shifted by %0d, quiet channel %0d",
+             name, case_periods, case_writes, case_event_count, case_read_count, case_sync_count, case_midreg_count, case_guard, case_stalls,
+             case_shift, quiet_channel);
+  endtask
+
+  // a case played with the samples and configuration of partition p in partition p + case_shift, and of
+  // lane-local channel k in channel k + case_shift of the same lane
+  int case_shift = 0;
+
+  function automatic int shifted_channel(int channel);
+    return (channel / 4) * 4 + (channel % 4 + case_shift) % 4;
+  endfunction
+
+  function automatic logic [11:0] shifted_enables(logic [11:0] enables);
+    logic [11:0] moved;
+    for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+      moved[shifted_channel(c)] = enables[c];
+    end
+    return moved;
+  endfunction
+
+  // state memory words through a lane window or the all-lanes alias carry the channel in offset bits 6:5
+  function automatic bit state_word_offset(logic [11:0] offset);
+    return (offset[11:9] == 3'b001 && offset[8:7] == 2'b00) || (offset[11:10] != 2'b00 && offset[9:7] == 3'b000);
+  endfunction
+
+  function automatic bit lane_spectrum_address(logic [15:0] address);
+    return address[15:12] >= 4'h1 && address[15:12] <= 4'h4 && address[11:10] != 2'b00 && address[9];
+  endfunction
+
+  function automatic logic [47:0] shifted_access(logic [47:0] access);
+    logic [15:0] address;
+    logic [31:0] data;
+    address = access[47:32];
+    data = access[31:0];
+    if (address[15:12] >= 4'h1 && address[15:12] <= 4'h5) begin
+      if (address[11:0] == PART_CHAN_ENABLE) begin
+        data[11:0] = shifted_enables(data[11:0]);
+      end
+      if (state_word_offset(address[11:0])) begin
+        address[6:5] = 2'((int'(address[6:5]) + case_shift) % 4);
+      end
+    end
+    if (address[15:12] >= 4'h1 && address[15:12] <= 4'h4) begin
+      address = partition_address((int'(address[15:12]) - 1 + case_shift) % PARTITIONS, address[11:0]);
+    end
+    else if (address[15:2] == REG_DROP_COUNT[15:2]) begin
+      address = REG_DROP_COUNT + 16'((int'(address[1:0]) + case_shift) % PARTITIONS);
+    end
+    return {address, data};
+  endfunction
+
+  function automatic logic [45:0] event_key(logic [63:0] data);
+    return {data[39:0], data[63:58]};
+  endfunction
+
+  logic [47:0] reads_unshifted [0:MAX_READS-1];
+
+  task automatic shift_case();
+    logic [15:0] lines [PARTITIONS * CHANNELS_PER_PARTITION];
+    logic [15:0] fields [4];
+    logic [15:0] moved [4];
+    logic [63:0] moving;
+    int channel;
+    int other;
+    int kept;
+    int j;
+    if (case_sync_count != 0) begin
+      fail($sformatf("case %s has time_sync pulses, so its events cannot be put in order again", case_name));
+    end
+    for (int i = 0; i < case_writes; i++) begin
+      case_regs[i] = shifted_access(case_regs[i]);
+    end
+    for (int i = 0; i < case_midreg_count; i++) begin
+      case_midregs[i][47:0] = shifted_access(case_midregs[i][47:0]);
+    end
+
+    // both halves of a lane spectrum word are needed to move its channel fields
+    for (int i = 0; i < case_read_count; i++) begin
+      reads_unshifted[i] = case_reads[i];
+    end
+    kept = 0;
+    for (int i = 0; i < case_read_count; i++) begin
+      if (!lane_spectrum_address(reads_unshifted[i][47:32])) begin
+        case_reads[kept] = shifted_access(reads_unshifted[i]);
+        kept++;
+        continue;
+      end
+      if (reads_unshifted[i][32]) begin
+        continue;
+      end
+      other = -1;
+      for (int k = 0; k < case_read_count; k++) begin
+        if (reads_unshifted[k][47:32] == (reads_unshifted[i][47:32] | 16'h1)) begin
+          other = k;
+        end
+      end
+      if (other < 0) begin
+        continue;
+      end
+      fields = '{reads_unshifted[i][15:0], reads_unshifted[i][31:16], reads_unshifted[other][15:0], reads_unshifted[other][31:16]};
+      for (int c = 0; c < 4; c++) begin
+        moved[(c + case_shift) % 4] = fields[c];
+      end
+      case_reads[kept] = shifted_access({reads_unshifted[i][47:32], moved[1], moved[0]});
+      case_reads[kept + 1] = shifted_access({reads_unshifted[i][47:32] | 16'h1, moved[3], moved[2]});
+      kept += 2;
+    end
+    case_read_count = kept;
+
+    for (int n = 0; n < case_periods; n++) begin
+      for (int k = 0; k < PARTITIONS * CHANNELS_PER_PARTITION; k++) begin
+        lines[k] = case_samples[n * PARTITIONS * CHANNELS_PER_PARTITION + k];
+      end
+      for (int p = 0; p < PARTITIONS; p++) begin
+        for (int c = 0; c < CHANNELS_PER_PARTITION; c++) begin
+          case_samples[(n * PARTITIONS + (p + case_shift) % PARTITIONS) * CHANNELS_PER_PARTITION + shifted_channel(c)] =
+            lines[p * CHANNELS_PER_PARTITION + c];
+        end
+      end
+    end
+
+    // new channel numbers, then the merge order again: timestamp, then channel
+    for (int i = 0; i < case_event_count; i++) begin
+      channel = int'(case_events[i][63:58]);
+      channel = ((channel / CHANNELS_PER_PARTITION + case_shift) % PARTITIONS) * CHANNELS_PER_PARTITION
+                + shifted_channel(channel % CHANNELS_PER_PARTITION);
+      case_events[i][63:58] = 6'(channel);
+    end
+    for (int i = 1; i < case_event_count; i++) begin
+      moving = case_events[i];
+      j = i - 1;
+      while (j >= 0 && event_key(case_events[j]) > event_key(moving)) begin
+        case_events[j + 1] = case_events[j];
+        j--;
+      end
+      case_events[j + 1] = moving;
+    end
+  endtask
+
+  // one lane-local channel of every partition gets no samples, so its coefficient words can differ from its neighbours'
+  int quiet_channel = -1;
+
+  task automatic silence_channel();
+    int kept;
+    for (int n = 0; n < case_periods; n++) begin
+      for (int p = 0; p < PARTITIONS; p++) begin
+        case_samples[(n * PARTITIONS + p) * CHANNELS_PER_PARTITION + quiet_channel][14] = 1'b0;
+      end
+    end
+    kept = 0;
+    for (int i = 0; i < case_event_count; i++) begin
+      if (int'(case_events[i][63:58]) % CHANNELS_PER_PARTITION != quiet_channel) begin
+        case_events[kept] = case_events[i];
+        kept++;
+      end
+    end
+    case_event_count = kept;
+
+    // the spectra lose the quiet channel's records
+    case_read_count = 0;
+  endtask
+
+  // every field of words 12 and 13 unlike the cases' own, and still valid coefficients
+  task automatic write_quiet_coefficients();
+    logic [15:0] base;
+    base = REG_BROADCAST | 16'(12'h200 + 12'(32 * quiet_channel + 24));
+    reg_write_word(base, 32'h2000_0800);
+    reg_write_word(base + 16'd1, 32'h39a2_0123);
+    reg_write_word(base + 16'd2, 32'h0000_4000);
+    reg_write_word(base + 16'd3, 32'h0000_7fff);
   endtask
 
   // events
@@ -738,10 +913,36 @@ module kpt_tb;
     load_case(name);
     restart_time_base();
     wait_cycles(4);
-    for (int i = 0; i < case_writes; i++) begin
-      reg_write_word(case_regs[i][47:32], case_regs[i][31:0]);
-    end
+    write_case_registers(1'b0);
     check_time_base();
+    begin_case();
+  endtask
+
+  // with keep_enables the enables already written stand, and the case must ask for the same ones
+  task automatic write_case_registers(bit keep_enables);
+    logic [15:0] address;
+    for (int i = 0; i < case_writes; i++) begin
+      address = case_regs[i][47:32];
+      if (keep_enables && enable_address(address)) begin
+        for (int p = 0; p < PARTITIONS; p++) begin
+          if ((address == partition_address(p, PART_CHAN_ENABLE) || address[15:12] == 4'h5) && enables_written[p] != case_regs[i][11:0]) begin
+            fail($sformatf("case %s enables %h in partition %0d, not the %h already written", case_name, case_regs[i][11:0], p, enables_written[p]));
+          end
+        end
+        continue;
+      end
+      reg_write_word(address, case_regs[i][31:0]);
+    end
+    if (quiet_channel >= 0) begin
+      write_quiet_coefficients();
+    end
+  endtask
+
+  function automatic bit enable_address(logic [15:0] address);
+    return address[11:0] == PART_CHAN_ENABLE && address[15:12] >= 4'h1 && address[15:12] <= 4'h5;
+  endfunction
+
+  task automatic begin_case();
     clear_period_count();
     stall_events = case_stalls;
     events_compared = 0;
@@ -807,8 +1008,14 @@ module kpt_tb;
 
   // full case with every expected event in order, then the reads
   task automatic run_case(string name, bit with_background);
-    int idle_periods;
     start_case(name);
+    play_case(with_background);
+  endtask
+
+  task automatic play_case(bit with_background);
+    string name;
+    int idle_periods;
+    name = case_name;
     event_mode = EVENTS_COMPARE;
     window_start = period_zero;
     window_end = period_zero + longint'(case_periods) * PERIOD_CYCLES;
@@ -904,7 +1111,40 @@ module kpt_tb;
     end
   end
 
+  // one macro of the map: register, level, lane, memory
+  function automatic string bist_macro_name(int index);
+    string memory;
+    if (index < 24) begin
+      memory = "spectrum";
+      if (index % 2 == 0) begin
+        memory = "state";
+      end
+      return $sformatf("%h part%0d %0d %s", bist_result_address(index), index / 6, (index % 6) / 2, memory);
+    end
+    if (index == 26) begin
+      return $sformatf("%h top - summed", bist_result_address(index));
+    end
+    return $sformatf("%h top - event%0d", bist_result_address(index), index - 24);
+  endfunction
+
+  longint bist_start_low = 0;
+  longint bist_start_high = 0;
+
   task automatic run_bist();
+    start_bist();
+    finish_bist();
+  endtask
+
+  task automatic start_bist();
+    bist_start_low = cycle;
+    reg_write_word(REG_BIST_CTRL, 32'h1);
+    bist_start_high = cycle;
+    bist_hold_end = bist_start_low + MARCH_OPERATIONS_512;
+    bist_window = 1;
+    event_mode = EVENTS_NONE;
+  endtask
+
+  task automatic finish_bist();
     logic [31:0] status;
     logic [31:0] reported;
     longint start_low;
@@ -917,12 +1157,8 @@ module kpt_tb;
     for (int i = 0; i < 27; i++) begin
       any_fail = any_fail | expected_fail[i];
     end
-    start_low = cycle;
-    reg_write_word(REG_BIST_CTRL, 32'h1);
-    start_high = cycle;
-    bist_hold_end = start_low + MARCH_OPERATIONS_512;
-    bist_window = 1;
-    event_mode = EVENTS_NONE;
+    start_low = bist_start_low;
+    start_high = bist_start_high;
     done_low = start_high;
     polls = 0;
     forever begin
@@ -957,15 +1193,22 @@ module kpt_tb;
     end
     for (int i = 0; i < 27; i++) begin
       logic [31:0] result;
+      string verdict;
       reg_read_word(bist_result_address(i), result);
 
       // absent lanes have no macros, and their results read 0
       if (i < 24 && (i % 6) / 2 >= lanes) begin
+        $display("BIST_MAP %s absent %0d", bist_macro_name(i), result[8:0]);
         if (result !== 32'h0) begin
           fail($sformatf("BIST result %0d (%h) of an absent lane reads %h", i, bist_result_address(i), result));
         end
         continue;
       end
+      verdict = "fail";
+      if (result[31] && !result[30]) begin
+        verdict = "pass";
+      end
+      $display("BIST_MAP %s %s %0d", bist_macro_name(i), verdict, result[8:0]);
       if (!result[31]) begin
         fail($sformatf("BIST result %0d (%h) not done: %h", i, bist_result_address(i), result));
       end
@@ -1013,6 +1256,7 @@ module kpt_tb;
       set_fault(i, pattern, depth, address, random_range(0, 63), 1'((i + int'(seed)) % 2));
       expected_fail[i] = 1;
       expected_fail_address[i] = address;
+      $display("BIST_FAULT %s %0d bit %0d stuck at %0d", bist_macro_name(i), address, fault_bit[i], fault_value[i]);
     end
 
     wait_cycles(4);
@@ -1336,7 +1580,24 @@ module kpt_tb;
     check_disabled("after BIST");
   endtask
 
-  task automatic test_bist_traffic(string first_case, string second_case);
+  // the write waits while BIST holds the lanes, then for the flush and the lane spectrum clear
+  task automatic enable_during_bist(logic [11:0] enables);
+    reg_write_word(REG_BROADCAST | 16'(PART_CHAN_ENABLE), {20'h0, enables});
+    if (last_request_cycle >= bist_start_low + MARCH_OPERATIONS_512) begin
+      fail("enable write raised after the BIST hold could have ended");
+    end
+    if (last_ack_cycle - bist_start_low < MARCH_OPERATIONS_512 + LANE_CLEAR_WRITES) begin
+      fail($sformatf("enable write acknowledged %0d cycles after the BIST start, before the run and the lane spectrum clear could end",
+                     last_ack_cycle - bist_start_low));
+    end
+    $display("bist_enable: enable write raised %0d cycles and acknowledged %0d cycles after the BIST start",
+             last_request_cycle - bist_start_low, last_ack_cycle - bist_start_low);
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_expect(partition_address(p, PART_STATUS), 32'h4, 32'h7, "PART_STATUS after an enable written during BIST");
+    end
+  endtask
+
+  task automatic test_bist_traffic(string first_case, string second_case, bit write_enables);
     int periods;
     int start_period;
     reset_all();
@@ -1353,16 +1614,39 @@ module kpt_tb;
       begin
         wait_cycle(period_zero + longint'(start_period) * PERIOD_CYCLES + random_range(0, 63));
         event_mode = EVENTS_IGNORE;
-        run_bist();
+        start_bist();
+
+        // no sample may reach an enabled channel before the second case has loaded its coefficients
+        if (write_enables) begin
+          traffic_stop = 1;
+          enable_during_bist(12'hfff);
+        end
+        finish_bist();
         traffic_stop = 1;
       end
     join
     traffic_stop = 0;
     late_samples_allowed = 0;
     wait_cycles(4 * PERIOD_CYCLES);
-    check_disabled("after BIST in traffic");
+    if (!write_enables) begin
+      check_disabled("after BIST in traffic");
+      event_mode = EVENTS_IGNORE;
+      run_case(second_case, 1'b0);
+      return;
+    end
+
+    // the enables written during BIST stand, and the second case runs on them
+    for (int p = 0; p < PARTITIONS; p++) begin
+      reg_expect(partition_address(p, PART_CHAN_ENABLE), 32'hfff, 32'h0000_0fff, "CHAN_ENABLE written during BIST");
+    end
+    reg_expect(REG_EVENT_LEVEL, 32'h0, '1, "EVENT_LEVEL after BIST in traffic");
     event_mode = EVENTS_IGNORE;
-    run_case(second_case, 1'b0);
+
+    // channels are enabled, so a time_sync would not restart the phase, which has run on from the first case's restart
+    load_case(second_case);
+    write_case_registers(1'b1);
+    begin_case();
+    play_case(1'b0);
   endtask
 
   task automatic test_four_state(bit skip_reset);
@@ -1420,17 +1704,30 @@ module kpt_tb;
         end
       end
       "gains": begin
+        watchdog_ns = 8.0e6;
         test_case(test_name, 1'b0);
         check_spectra_agree();
+
+        // every partition and lane-local channel takes its turn with the largest pulses of the case
+        for (int shift = 1; shift < PARTITIONS; shift++) begin
+          case_shift = shift;
+          test_case(test_name, 1'b0);
+          check_spectra_agree();
+        end
+        case_shift = 0;
         check_register_map();
       end
       "hostwrite": begin
         test_case(test_name, 1'b1);
         check_disable_discards();
+        quiet_channel = 3;
+        test_case("workload", 1'b0);
+        quiet_channel = -1;
       end
       "bist": test_bist(1'b0);
       "bist_fault": test_bist(1'b1);
-      "bist_traffic": test_bist_traffic("workload", "gains");
+      "bist_traffic": test_bist_traffic("workload", "gains", 1'b0);
+      "bist_enable": test_bist_traffic("workload", "gains", 1'b1);
       "resets": test_resets();
       "four_state": test_four_state($test$plusargs("no_reset"));
       default: fail($sformatf("unknown test %s", test_name));
@@ -1578,6 +1875,53 @@ module kpt_tb;
     sweep_word_value = fresh;
   endtask
 
+  // a swap acknowledged within the first ctrl_clk cycles of rst_n was done before it and is undone by it, a later one
+  // is done once after the clears
+  int swaps_acked_early = 0;
+
+  task automatic swap_step(int offset_cycles);
+    logic [31:0] ignored;
+    logic [31:0] status;
+    longint released;
+    bit done;
+    int expected_bank;
+    int waited;
+    released = 0;
+    fork
+      reg_access(1'b1, REG_SPEC_CTRL, 32'h1, 1'b0, ignored, done);
+      begin
+        wait (reg_req === 1'b1);
+        #(real'(offset_cycles) * clk_period_ns + 0.37 * clk_period_ns);
+        reset_pulse(1'b1, 1'b0);
+        released = cycle;
+      end
+    join
+    if (!done) begin
+      fail($sformatf("swap abandoned across rst_n at offset %0d", offset_cycles));
+      return;
+    end
+    if (last_ack_cycle < released + longint'(3.0 * ctrl_period_ns / clk_period_ns)) begin
+      expected_bank = 0;
+      swaps_acked_early++;
+    end
+    else if (last_ack_cycle >= released + SUMMED_CLEAR_WRITES) begin
+      expected_bank = 1;
+    end
+    else begin
+      fail($sformatf("swap across rst_n at offset %0d acknowledged %0d cycles after the release, during the clears", offset_cycles, last_ack_cycle - released));
+      return;
+    end
+    waited = 0;
+    do begin
+      reg_read_word(REG_STATUS, status);
+      waited++;
+    end while (status[STATUS_SPECTRUM_BUSY] && waited < 100);
+    if (status[STATUS_SPECTRUM_BUSY] || status[STATUS_ACTIVE_BANK] != expected_bank[0]) begin
+      fail($sformatf("active bank %0d after a swap across rst_n at offset %0d (acknowledged %0d cycles after the release), expected %0d",
+                     status[STATUS_ACTIVE_BANK], offset_cycles, last_ack_cycle - released, expected_bank));
+    end
+  endtask
+
   task automatic test_resets();
     string name;
     int periods;
@@ -1648,6 +1992,12 @@ module kpt_tb;
         fail($sformatf("read raised as rst_n ends: done %0d data %h, expected %h", done, data, sweep_other_value));
       end
     end
+
+    // interrupted swaps, which must not run twice
+    for (int offset = 0; offset <= access_cycles + 2; offset++) begin
+      swap_step(offset);
+    end
+    $display("resets: %0d swaps interrupted by rst_n, %0d acknowledged before the reset cleared them", access_cycles + 3, swaps_acked_early);
 
     reg_write_word(SWEEP_WORD, saved_word);
     reg_write_word(SWEEP_OTHER_WORD, saved_other);

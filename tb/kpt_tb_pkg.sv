@@ -58,6 +58,10 @@ package kpt_tb_pkg;
   localparam int BIST_CYCLE_LIMIT = 20000;
   localparam int MARCH_OPERATIONS_512 = 10 * 512;
 
+  // clears after reset and BIST
+  localparam int LANE_CLEAR_WRITES = 256;
+  localparam int SUMMED_CLEAR_WRITES = 512;
+
   function automatic logic [15:0] partition_address(int partition, logic [11:0] offset);
     return 16'((partition + 1) * 16'h1000) | 16'(offset);
   endfunction
