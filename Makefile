@@ -298,6 +298,11 @@ scan-shift: $(foreach level,$(LEVELS),$(BUILD)/$(level)/final.v $(BUILD)/$(level
 	scripts/scan_shift.sh kpt_part
 	scripts/scan_shift.sh kpt_top
 
+# BIST result map
+.PHONY: bist-map
+bist-map:
+	scripts/bist_map.sh
+
 # flat timing
 .PHONY: flat-timing sram-paths flat-timing-bad-case
 flat-timing:
