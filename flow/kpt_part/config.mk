@@ -54,3 +54,5 @@ export SLEW_MARGIN = 30
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+# wires across the memories read about 30% slower at sign-off than here
+export ROUTED_MAX_SLEW = 0.7

@@ -59,3 +59,4 @@ export HOLD_SLACK_MARGIN = 0.1
 
 # routing
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
+export ROUTED_MAX_SLEW = 0.8
