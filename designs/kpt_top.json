@@ -82,7 +82,7 @@
       "+test=hostwrite",
       "+test=bist_fault +seed=2",
       "+test=resets +seed=2",
-      "+test=bist_traffic +seed=2"
+      "+test=bist_enable +seed=2"
     ]
   },
   "spec": "doc/spec.rst",
