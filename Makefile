@@ -210,7 +210,8 @@ define place_rules
 $(foreach step,$(PLACE_STEPS) $(ROUTE_STEPS),$(eval $(call place_step,$(1),$(step),$(step_before_$(step)))))
 
 .PHONY: route-$(1)
-route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/routed_timing.rpt
+route-$(1): $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.gds $(BUILD)/$(1)/final.v $(BUILD)/$(1)/routed_timing.rpt \
+	$(BUILD)/$(1)/scan_chains.tsv
 
 $(BUILD)/$(1)/final.def: $(BUILD)/$(1)/stamps/6_1_fill.done
 	cp $(call results,$(1))/6_final.def $$@
