@@ -312,3 +312,81 @@ As built, only the lane 0 columns hold macros, and the registers of lanes 1 and
 2 read 0. The top's three macros report at ``0x0040`` (event buffer macro 0),
 ``0x0041`` (event buffer macro 1) and ``0x0042`` (summed spectrum). Lane state
 memories are 64x64, lane spectrum memories 256x64 and the top's macros 512x64.
+
+BIST result map
+~~~~~~~~~~~~~~~
+
+``make bist-map`` (``scripts/bist_map.sh``) runs the testbench's runs
+``bist`` and ``bist_fault`` in the simulator and prints the cycle count and
+the result of every register above, with its level, lane and memory. The
+registers of absent lanes are shown as absent. A clean run takes 5,653
+cycles as built, and the script holds it to exactly that count and to a pass
+from every macro. In the fault run the testbench places a stuck-at bit in
+every macro, and each must show fail at the faulty address. The script also
+applies the clean check to the fault run and fails if that check accepts it.
+
+Testbench
+---------
+
+The top-level testbench ``tb/kpt_tb.sv`` drives ``kpt_top`` at its ports
+only. It plays the cases that the reference model writes into
+``tests/cases/``, compares every event in order and checks the register reads
+listed with each case. Its memory models can hold a stuck-at bit. The sign-off
+command builds it in Verilator for both levels and runs the plusargs listed in
+``designs/``, at most twelve runs. Every run also passes in the simulator
+(``tools/sim.sh``).
+
+.. list-table:: Testbench runs
+   :header-rows: 1
+   :widths: 22 78
+
+   * - Run
+     - Checks
+   * - ``workload``
+     - Sustained traffic at full rate with register accesses in between, and
+       the throughput figure
+   * - ``timesync``
+     - ``time_sync`` pulses in mid-traffic, a second sample of a channel in
+       one period, and samples of channels 12 to 15
+   * - ``burst``
+     - 48 records in one period with ``event_ready`` stalls, then the event
+       buffer filled until records are dropped and counted
+   * - ``gains``
+     - Unequal lane gains. The case is played four times, with the samples
+       and configuration of partition ``p`` and lane-local channel ``k``
+       moved to partition ``p+s`` and channel ``k+s`` (``s`` = 0 to 3), so
+       that every partition and channel takes the largest pulses. After each
+       play the lane spectra are compared with the summed spectrum. The
+       register map is checked at the end.
+   * - ``hostwrite``
+     - Host writes to running channels and a disable in the period of a
+       step. Then the workload case with lane-local channel 3 of every
+       partition left without samples and given coefficient words unlike its
+       neighbours'. No other channel may take them up.
+   * - ``bist``
+     - A BIST run after reset, its cycle count, every result, and every
+       channel disabled after it
+   * - ``bist_fault`` (seeds 1 and 2)
+     - A stuck-at bit in every macro, each reported with its first failing
+       address
+   * - ``bist_traffic``
+     - BIST started in mid-traffic, no event during the run, every channel
+       disabled after it, and a case after reconfiguration
+   * - ``bist_enable`` (seed 2)
+     - The same start, followed by a ``CHAN_ENABLE`` write to all channels
+       while BIST holds the lanes. Its acknowledgement must come at least
+       5,376 cycles after the start (5,120 March operations and 256 lane
+       clear writes), ``PART_STATUS`` must then read 0x4, and the second case
+       runs on these enables without writing them again.
+   * - ``resets`` (seeds 1 and 2)
+     - Each reset alone and both in mid-traffic, writes cut by each reset at
+       each clk cycle of a transfer, and ``SPEC_CTRL`` swaps cut by ``rst_n``
+       alone. A swap acknowledged within three ctrl_clk cycles after the
+       release must leave bank 0 active, a later one bank 1.
+
+Two changes of the RTL cannot be seen by any run. A fault in bit 23 of the
+period count needs 2^23 periods, about 4.3 s of simulated time. In
+``kpt_lane_core``, the first program stage may drop its update on a flush in
+cycle 0 or in cycle 1 of a slot with the same outcome, because no flush comes
+in cycle 0 while that stage holds an update. A disable flushes a channel in
+cycle 8, and the flush after BIST follows a hold in which no update starts.
