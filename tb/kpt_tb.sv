@@ -73,12 +73,20 @@ module kpt_tb;
   int failures = 0;
   longint cycle = 0;
   bit armed = 0;
+  bit powered_up = 0;
   longint phase_origin = 0;
   longint period_zero = 0;
   int order_decreases_allowed = 0;
   real watchdog_ns = 1.0e6;
   real reset_asserted_ns = 0.0;
   int lanes = 0;
+
+  // The design's assertions wait for the power-up reset. From a random state a
+  // synchronized reset can start low and give its flops no edge, so they clear
+  // only at the first clock edge, where the assertions would judge that state.
+  initial begin
+    $assertoff(0, dut);
+  end
 
   // clocks
   initial begin
@@ -242,7 +250,7 @@ module kpt_tb;
   // The power-up assertion is left out: from a random state a synchronized
   // reset can start low, so its flops see no edge and clear at the first clock.
   always @(negedge rst_n) begin
-    automatic bit judged = armed;
+    automatic bit judged = powered_up;
     #0.5;
     if (judged && (sample_ready !== '0 || event_valid !== 1'b0)) begin
       fail($sformatf("sample_ready %b, event_valid %b just after rst_n asserted", sample_ready, event_valid));
@@ -250,7 +258,7 @@ module kpt_tb;
   end
 
   always @(negedge ctrl_rst_n) begin
-    automatic bit judged = armed;
+    automatic bit judged = powered_up;
     #0.5;
     if (judged && reg_ack !== 1'b0) begin
       fail("reg_ack high just after ctrl_rst_n asserted");
@@ -437,11 +445,13 @@ module kpt_tb;
     #1;
     assert_resets(1'b1, 1'b1);
     armed = 1;
-    macro_checks_enabled = 1;
     #(RESET_MIN_NS + CTRL_RESET_MIN_NS + 3.3);
     rst_n = 1'b1;
     #(7.9);
     ctrl_rst_n = 1'b1;
+    powered_up = 1;
+    macro_checks_enabled = 1;
+    $asserton(0, dut);
     wait_cycles(8);
     if (lanes == 0) begin
       probe_lanes();
