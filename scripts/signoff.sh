@@ -42,9 +42,14 @@ step() {
 }
 
 # A whole run ends in PASS, or OPEN with every miss on the pending list.
+# SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, to be committed.
 signoff_level() {
     local level=$1
-    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level"
+    local record=()
+    if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
+        record=(--record)
+    fi
+    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${record[@]}"
 }
 
 step route "" make route NUM_CORES="$jobs"
