@@ -1,5 +1,5 @@
-# sourced by flat_timing.sh and sram_paths.sh: runs one timer session of the
-# flat chip for each mode and corner, FLAT_JOBS at a time
+# sourced by flat_timing.sh and sram_paths.sh, which set modes, corners,
+# reports and out_dir
 
 part_dir=${PART_SIGNOFF_DIR:-build/signoff/kpt_part}
 top_dir=${TOP_SIGNOFF_DIR:-build/signoff/kpt_top}

@@ -26,7 +26,7 @@ for mode in $modes; do
     done
 done
 
-awk -F '\t' -v waived="$waived" -v pending="$pending" '
+awk -F '\t' -v waived="$waived" -v pending="$pending" -v out_dir="$out_dir" '
 function miss(text) {
     missed[++misses] = text
 }
@@ -48,10 +48,7 @@ $1 == "setup" || $1 == "hold" {
     worst[mode, corner, $1] = $2
     total[mode, corner, $1] = $3
     failing[mode, corner, $1] = $4
-    if (!(($1) in overall) || $2 < overall[$1]) {
-        overall[$1] = $2
-        overall_path[$1] = sprintf("%s %s: %s to %s", mode, corner, $5, $6)
-    }
+    path[mode, corner, $1] = $5 " to " $6
 }
 $1 == "mean" {
     mean[mode, corner, $2] = $3
@@ -106,7 +103,12 @@ END {
             }
         }
     }
-    printf "\nworst setup path, %s\nworst hold path, %s\n", overall_path["setup"], overall_path["hold"]
+    printf "\nworst paths (reports in %s/MODE/CORNER/setup.rpt and hold.rpt)\n", out_dir
+    for (i = 1; i <= order; i++) {
+        split(sessions[i], name, SUBSEP)
+        printf "%-6s %-16s setup %s\n", name[1], name[2], path[name[1], name[2], "setup"]
+        printf "%-6s %-16s hold  %s\n", name[1], name[2], path[name[1], name[2], "hold"]
+    }
 
     printf "\nmean register clock arrival (ns)\n"
     printf "%-6s %-16s %8s %8s %8s %8s %8s %8s\n", "mode", "corner", "chip", "top", "u_part0", "u_part1", "u_part2", "u_part3"
