@@ -164,8 +164,7 @@ endef
 # the partition enters the top as a block, from views of its placed database
 VIEW_CORNERS := slow fast typ
 kpt_part_VIEWS :=
-kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/kpt_part/kpt_part_$(c).lib) \
-	$(BUILD)/kpt_part/kpt_part_latency.txt
+kpt_top_VIEWS := $(BUILD)/kpt_part/kpt_part.lef $(foreach c,$(VIEW_CORNERS),$(BUILD)/kpt_part/kpt_part_$(c).lib)
 
 .PHONY: abstract-kpt_part
 abstract-kpt_part: $(kpt_top_VIEWS)
@@ -182,7 +181,7 @@ $(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BU
 	cp constraints/kpt_part.sdc $(call results,kpt_part)/views.sdc
 	$(foreach c,$(VIEW_CORNERS),$(call orfs,kpt_part) CORNERS=$(c) SDC_FOR_VIEWS=1 PLACED_STEP=$(VIEW_STEP) \
 		VIEW_LIB=$(abspath $(BUILD)/kpt_part/kpt_part_$(c).lib) \
-		$(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef) VIEW_LATENCY=$(abspath $(BUILD)/kpt_part/kpt_part_latency.txt)) \
+		$(if $(filter slow,$(c)),VIEW_LEF=$(abspath $(BUILD)/kpt_part/kpt_part.lef)) \
 		run RUN_SCRIPT=$(CURDIR)/flow/common/abstract.tcl > $(BUILD)/kpt_part/abstract_$(c).log 2>&1 \
 		|| { tail -20 $(BUILD)/kpt_part/abstract_$(c).log; exit 1; };)
 

@@ -12,17 +12,6 @@ if {$::env(PLACED_STEP) eq "3_place"} {
     set_propagated_clock [all_clocks]
 }
 
-# The top's tree advances the block's clock pin by the mean latency of the
-# block's own registers, so that these stand level with the top's.
-if {[info exists ::env(VIEW_LATENCY)]} {
-    set ::clock_tree_built 1
-    set latency [mean_clock_arrival clk]
-    set file [open $::env(VIEW_LATENCY) w]
-    puts $file [format %.3f $latency]
-    close $file
-    puts "views: mean register clock latency [format %.3f $latency] ns"
-}
-
 set_clock_latency -source 0 [all_clocks]
 write_timing_model -library_name $::env(DESIGN_NAME)_$::env(CORNERS) $::env(VIEW_LIB)
 if {[info exists ::env(VIEW_LEF)]} {

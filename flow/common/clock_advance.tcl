@@ -12,14 +12,3 @@ foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
 puts "clock advance: [llength $memory_clock_pins] memory clock pins, $::env(MEMORY_CLOCK_ADVANCE) ns"
 set_clock_latency -[expr {abs($::env(MEMORY_CLOCK_ADVANCE))}] $memory_clock_pins
 
-# partition clock advance
-# A partition's registers stand behind its own tree, so its clock pin is
-# advanced by that tree's mean latency, which the views step writes.
-if {[info exists ::env(PARTITION_LATENCY_FILE)]} {
-    set file [open $::env(PARTITION_LATENCY_FILE)]
-    set partition_latency [string trim [read $file]]
-    close $file
-    set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kpt_part" *] -filter "lib_pin_name == clk"]
-    puts "clock advance: [llength $partition_clock_pins] partition clock pins, $partition_latency ns"
-    set_clock_latency -$partition_latency $partition_clock_pins
-}

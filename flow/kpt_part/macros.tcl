@@ -69,7 +69,7 @@ foreach name $spectrum_memories {
 # routing corridor east of the memories
 # A partial blockage keeps cells sparse there, so that the sample, record,
 # configuration, BIST and scan wires of the lanes have room on Metal2 and Metal4.
-set corridor_width 150.24
+set corridor_width 100.32
 set first_state [$block findInst [lindex $state_memories 0]]
 set last_spectrum [$block findInst [lindex $spectrum_memories end]]
 set corridor [odb::dbBlockage_create $block \
