@@ -12,10 +12,11 @@ ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS) $(PNR_CTS_ARG
 # replace the flow's own, so the cluster size of 8 is repeated here.
 PNR_CTS_ARGS := -sink_clustering_size 8 -repair_clock_nets -latency_as_skew
 
-# Left free, the top's tree put the partition clock pins 2.45 ns ahead of the
-# band's registers at the slow corner, where 0.9 ns was asked, which took 2,180
-# hold cells at the fast corner on the partitions' outputs. The bound holds
-# the skew, the asked advances aside, to 0.3 ns.
+# Left free, the top's tree clocked the partitions' registers about 1.1 ns
+# ahead of the band's at the slow corner (a partition clock pin at 0.96 ns,
+# the band at 3.09 ns, the views' clock tree path about 1.0 ns), which cost
+# hold cells on every partition output. The bound holds the skew, the memories'
+# asked advance aside, to 0.3 ns.
 PNR_CTS_ARGS_kpt_top := -max_skew 0.3
 
 # layout reads and pictures that need stock OpenROAD
