@@ -123,7 +123,7 @@ step_hooks_2_3_floorplan_tapcell := flow/common/scan_swap.tcl
 step_hooks_2_4_floorplan_pdn := flow/LEVEL/grid.tcl
 step_hooks_3_1_place_gp_skip_io := flow/LEVEL/raw_stages.tcl flow/common/scan_stitch.tcl
 step_hooks_3_2_place_iop := flow/LEVEL/pins.tcl
-step_hooks_3_3_place_gp :=
+step_hooks_3_3_place_gp := flow/common/port_buffers.tcl
 step_hooks_3_4_place_resized := flow/common/placement.tcl
 step_hooks_3_5_place_dp :=
 

@@ -40,6 +40,7 @@ export SCAN_CHAIN_PORTS = 0 1 2
 export SCAN_NOT_LAST = *meta*
 export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/port_buffers.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
 
 # clock tree

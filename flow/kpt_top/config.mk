@@ -50,6 +50,7 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
 # clock tree
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_advance.tcl
 export MEMORY_CLOCK_ADVANCE = 0.9
+export PARTITION_CLOCK_ADVANCE = 0.45
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
