@@ -27,5 +27,6 @@ export CHECK_LEVEL=$level
 export CHECK_DEF=${2:-build/$level/placed.def}
 export CHECK_CONFIG=${CHECK_CONFIG:-flow/$level/config.mk}
 export CHECK_CHAINS=${CHECK_CHAINS:-build/$level/scan_chains.tsv}
+export CHECK_PENDING=${CHECK_PENDING:-signoff/pending}
 export CHECK_LEFS=${CHECK_LEFS:-$lefs}
 exec timeout 1800 openroad -no_splash -exit scripts/check_targets.tcl

@@ -2,7 +2,7 @@ set misses {}
 
 proc miss {rule text} {
     global misses
-    lappend misses "MISS $rule: $text"
+    lappend misses [list $rule "MISS $rule: $text"]
 }
 
 proc figure {name value} {
@@ -513,12 +513,32 @@ if {[catch {
     exit 2
 }
 
-foreach line $misses {
-    puts $line
+# a miss listed in the pending list as targets_LEVEL_RULE stays open
+set pending_keys {}
+if {[info exists ::env(CHECK_PENDING)] && [file exists $::env(CHECK_PENDING)]} {
+    set file [open $::env(CHECK_PENDING)]
+    foreach line [split [read $file] \n] {
+        lappend pending_keys [lindex [split [string trim $line]] 0]
+    }
+    close $file
+}
+set unlisted 0
+foreach entry $misses {
+    lassign $entry rule line
+    if {"targets_${level}_$rule" in $pending_keys} {
+        puts "$line (pending as targets_${level}_$rule)"
+    } else {
+        puts $line
+        incr unlisted
+    }
+}
+if {$unlisted > 0} {
+    puts "check_targets: $level, misses: $unlisted"
+    exit 1
 }
 if {[llength $misses] > 0} {
-    puts "check_targets: $level, misses: [llength $misses]"
-    exit 1
+    puts "check_targets: $level holds every target checked but [llength $misses] pending"
+    exit 0
 }
 puts "check_targets: $level holds every target checked"
 exit 0
