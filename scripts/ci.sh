@@ -53,7 +53,7 @@ step function-kpt_top signoff_only kpt_top lock,design,bench
 step coverage-mutants-kpt_top signoff_only kpt_top coverage,mutants
 step four-state scripts/four_state.sh
 step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
-step flow make flow route NUM_CORES="$jobs"
+step flow make flow route THREADS=8
 step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top
 step targets make check-targets

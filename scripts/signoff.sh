@@ -52,7 +52,8 @@ signoff_level() {
     signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${record[@]}"
 }
 
-step route "" make route NUM_CORES="$jobs"
+# the flow runs at a fixed thread count, since its results follow the count
+step route "" make route THREADS=8
 step signoff-kpt_part "" signoff_level kpt_part
 grep -h "^SIGNOFF" "$log_dir/signoff-kpt_part.log"
 step signoff-kpt_top "" signoff_level kpt_top
