@@ -77,8 +77,10 @@ commit it passed.
      - serious
      - A reset multiplexer after every synchronizer and partition reset stage
        passes the port reset while ``scan_mode`` is high.
-     - Scan shift simulation through every chain with alternating patterns,
-       and crossing entries for the test modes, planned (the chains are stitched, the shift simulation is not written yet)
+     - Scan shift simulation of the routed netlists through all 16 chains
+       with 0101 and 0011 patterns and flushes (``scripts/scan_shift.sh``),
+       which shifts zeros through the synchronizers without a reset, and the
+       sign-off command's crossings check; run in ``make signoff``
    * - DR-7
      - With each reset synchronized once and clearing both bridge halves, the
        ctrl half leaves reset on a clk edge. A release in the removal window
@@ -120,7 +122,8 @@ commit it passed.
        SRAM words if the first synthesis needs it
      - First synthesis, run: a partition of three lanes came to 102,501
        cells, so ``LANES`` was set to 1 and the outline solved for it
-       (6.28 mm2). Die area of the routed top, planned.
+       (6.28 mm2). Routing needed a partition corridor of 100.32 um, and the
+       routed die is 3700.80 x 1848.42 um (6.84 mm2), within 7 mm2.
    * - DR-11
      - Input hold at the fast corner is about 0.4 ns at ``A_DIN`` against
        about 0.14 ns clock-to-output, which needs delay cells on several
@@ -128,17 +131,19 @@ commit it passed.
      - minor
      - The clock pins of all 27 macros are advanced by about 0.35 ns after
        the clock tree is built.
-     - The placements, run with ideal clocks, show the expected hold
-       violation at the memory inputs (about -0.7 ns at both levels). Hold at
-       the fast corner after the clock tree and the advance, and sign-off
-       timing, planned.
+     - The memories' clock pins needed an advance of 0.9 ns, not 0.35 ns,
+       built as skew by the tree. Sign-off hold passes at both routed levels
+       and flat timing finds the memory inputs' hold at +0.084 ns at the fast
+       corner (``scripts/sram_paths.sh``).
    * - DR-12
      - The outline as first printed met neither utilization target (the top
        band was at 47%).
      - minor
      - The outline is solved for 62% in the partitions, 64% in the band and a
        2:1 die (band about 260 um tall).
-     - Target check script on the placed levels, passed at commit 8aee16c (61.9% and 63.2%)
+     - Target check script on the placed levels, passed at commit 8aee16c
+       (61.9% and 63.2%). With the wider corridor and the 2:1 die the routed
+       levels hold 56.7% and 61.6%, listed as open.
    * - R2-1
      - With a free-running phase, a front end frame that straddles a period
        boundary has samples of one instant stamped a whole period apart.

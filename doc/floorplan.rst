@@ -1,10 +1,12 @@
 Floorplan as built
 ==================
 
-The partition holds one lane (``LANES = 1``) and measures 852.48 x 1425.06 um.
-The die measures 3539.52 x 1772.82 um (6.28 mm2, a ratio of 2.00). Both
-outlines were solved from the first synthesis of the RTL, which is recorded in
-the run record of 22 December 2026 on the first synthesis. The floorplan
+The partition holds one lane (``LANES = 1``) and measures 892.80 x 1500.66 um.
+The die measures 3700.80 x 1848.42 um (6.84 mm2, a ratio of 2.00). Both
+outlines were first solved from the first synthesis of the RTL, which is
+recorded in the run record of 22 December 2026 on the first synthesis, and
+then widened for routing (run records of the first route and of the routed
+levels). The floorplan
 follows the plan of the specification's Floorplan section. This section gives
 the sizes as built, how they were derived, and the scripts that make them. The
 scripts live in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find
@@ -57,9 +59,12 @@ synthesized one. The factor was measured on the placements of commit a07298a:
      - 423,202
 
 The partition's width is the macro (784.48 um, placed 0.42 um inside the core
-on the site grid), its east halo (2 um) and the corridor (60 um), plus the core
-margins of 2.88 um. This is the narrowest partition that the plan allows, and
-it makes the die 2:1. The core height follows from 62%:
+on the site grid), its east halo (2 um) and the corridor (100.32 um), plus the
+core margins of 2.88 um. The corridor of 60 um that the plan asks for failed
+global routing (about 650 nets leave the lane's band through it), 80.16 um
+failed as well, and 100.32 um routed. The die is held at 2:1, so the
+partition's height follows from the die's and no longer from 62%. Utilization
+after routing is 56.7% in the partition and 61.6% in the band.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -67,19 +72,18 @@ it makes the die 2:1. The core height follows from 62%:
 
    * - Item
      - Size
-   * - Placed standard cells at 62%
-     - 1,034,700 um2
    * - 64x64 with halos (786.48 x 76.36 um)
      - 60,060 um2
    * - 256x64 with halos (786.48 x 130.78 um)
      - 102,860 um2
-   * - Core (846.72 um wide)
-     - 846.72 x 1417.50 um (375 rows)
+   * - Core
+     - 887.04 x 1493.10 um (395 rows)
    * - Die
-     - 852.48 x 1425.06 um
+     - 892.80 x 1500.66 um
 
 The top's width is four partitions, three channels of 29.76 um and edge strips
-of about 20 um. The band height follows from 64%:
+of 17.28 um. The band height follows from 64%, and the die's height is half its
+width:
 
 .. list-table:: Top outline
    :header-rows: 1
@@ -91,12 +95,12 @@ of about 20 um. The band height follows from 64%:
      - 661,300 um2
    * - Three 512x64 with halos (788.48 x 203.34 um each)
      - 481,000 um2
-   * - Band (3533.76 um wide)
+   * - Band (3694.92 um wide)
      - 323.98 um
    * - South strip, partitions, band and margins
-     - 20.00 + 1425.06 + 323.98 + 3.78 um
+     - 20.00 + 1500.66 + 323.98 + 3.78 um
    * - Die
-     - 3539.52 x 1772.82 um, 6.28 mm2
+     - 3700.80 x 1848.42 um, 6.84 mm2
 
 With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2,
 and the same derivation gives about 16 mm2 of die, over the limit of 7 mm2. Two
@@ -120,14 +124,14 @@ Partition
      - At x = 3.30 um (flush west, on the site grid), y = 48.78 um, mirrored
        (``MX``), pins up
    * - Lane logic
-     - 1089.36 um between the two macros' pin halos
+     - 1164.96 um between the two macros' pin halos
    * - 256x64 (spectrum)
-     - At x = 3.30 um, y = 1222.50 um, unmirrored (``R0``), pins down
+     - At x = 3.30 um, y = 1298.10 um, unmirrored (``R0``), pins down
    * - Merge, configuration and BIST strip
      - 80 um of rows above the 256x64
    * - Corridor
-     - 60 um at the east edge, beside the macros, kept to 40% cell density by
-       a partial placement blockage
+     - 100.32 um at the east edge, beside the macros, kept to 40% cell density
+       by a partial placement blockage
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
    * - Read data capture flops
@@ -145,7 +149,10 @@ apart, and divides the rows left between the strips equally among the lanes.
 The sample ports (``sample_*``) lie on the south edge between 50 and 10 um from
 the east end of the core, below the corridor that takes them up to the lane.
 All other signal ports lie on the north edge, placed by the pin placer after
-the first global placement. Signals route on Metal2 to Metal5.
+the first global placement. After global placement every port's buffer is
+moved beside its pin and the net between them is kept as it is, because repair
+had otherwise replaced the sample ports' buffers and left each pin driving a
+wire 550 um long into the lane. Signals route on Metal2 to Metal5.
 
 The grid has Metal1 rails joined to TopMetal1 stripes (2.2 um wide at a
 75.6 um pitch), which are the block's supply pins. Over each memory, Metal5
@@ -165,8 +172,8 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 902.40, 1784.64
-       and 2666.88 um and y = 20.00 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 942.72, 1865.28
+       and 2787.84 um and y = 20.00 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
@@ -177,11 +184,11 @@ Top
    * - Band
      - 323.98 um over the full width
    * - Event buffer pair
-     - At x = 77.22 and 865.38 um, west of the centre line at 1769.76 um
+     - At x = 157.86 and 946.02 um, west of the centre line at 1850.40 um
    * - Summed spectrum
-     - At x = 1890.18 um, east of the centre line
+     - At x = 1970.82 um, east of the centre line
    * - 512x64 rows
-     - At y = 1575.70 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1651.30 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage

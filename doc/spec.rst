@@ -675,9 +675,10 @@ back. Macros are flush with the west edge. Halos are 10 um on the pin edge and
 2 um elsewhere, and back-to-back macros of adjacent lanes stand 2 um apart. The
 sequencer is in a strip along the south edge. The partition merge,
 configuration and BIST interface are in a strip along the north edge. A
-vertical corridor of about 60 um on the east side, beside the lanes' macros,
+vertical corridor of 100.32 um on the east side, beside the lanes' macros,
 carries the sample bus, the record stream, the configuration bus, BIST and
-scan between the strips and the lanes (about 130 wires on Metal2 and Metal4).
+scan between the strips and the lanes. About 650 nets leave the lane's band
+through it, so a corridor of 60 um failed global routing.
 
 In the top band the three 512x64 are placed along the north edge with their
 pins facing south. The event buffer pair is west of the die's centre line and
@@ -688,31 +689,33 @@ south side above that channel and its second at the north edge, so
 ``raw_out`` leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters
 each partition at its north edge from the band and never uses the channels.
 
-The sizes are solved from the synthesized cell area. Scan and repair at
-placement make the placed cell area about 1.21 times the synthesized one in
-the partition and 1.31 times at the top. The partition is as narrow as its
-floorplan allows: the macro (784.48 um), its 2 um east halo, the 60 um
-corridor and the core margins. Its height gives 62% utilization beside the
-lane's macros and their halos. The top band's height gives 64% beside the
-three 512x64 and their halos. The die adds three channels of 29.76 um, edge
-strips of about 20 um and a south strip of 16.22 um for the port buffers, and
-with the narrowest partition its width is twice its height. The steps are
+The partition's width is the macro (784.48 um), its 2 um east halo, the
+corridor and the core margins. The die's width is four partitions, three
+channels of 29.76 um and edge strips of 17.28 um, and its height is set to half
+its width. The top band's height gives 64% utilization beside the three 512x64
+and their halos, and the partition takes the rest of the height. The steps are
 given in :doc:`floorplan`.
 
-.. list-table:: Outline with one lane
+.. list-table:: Solved outline with one lane, as routed
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Size
    * - Partition
-     - 852.48 x 1425.06 um
+     - 892.80 x 1500.66 um
+   * - Partition corridor
+     - 100.32 um
    * - Channels between partitions
      - 29.76 um
    * - Top band height
      - 323.98 um
    * - Die
-     - 3539.52 x 1772.82 um, 6.28 mm2
+     - 3700.80 x 1848.42 um, 6.84 mm2, 2.00:1
+
+At this outline the partitions hold 56.7% and the top band 61.6% after
+routing, against the plan's 62% and 64%. A partition at 62% and a 2:1 die
+need a corridor of about 60 um, which does not route.
 
 The same derivation gives about 16 mm2 with three lanes and about 11 mm2 with
 two.
@@ -723,7 +726,9 @@ Clock distribution
 ``clk`` enters at the south edge beside ``raw_in``. Each partition has its own
 clock tree behind its clock pin at its north edge. The top's tree drives the
 four partition clock pins and the band's flops, balanced against the insertion
-delay of the partition's abstract. ``ctrl_clk`` enters at the east end of the
+delay of the partition's abstract (its clock tree path) and advanced by 0.45 ns
+more, which flat timing of the routed levels showed was needed. The memories'
+clock pins are advanced by 0.9 ns. ``ctrl_clk`` enters at the east end of the
 band and drives only the ctrl half of the bridge. Each port between a partition
 and the band is registered on both sides, which makes the partition budgets are
 register-to-register paths with one wire across the boundary. The sample ports
@@ -790,7 +795,19 @@ estimate for a whole partition. The fallback of moving flop storage
 (frozen records, sorters) into SRAM words would save a small part of that, so
 ``LANES`` was reduced to 1 instead. With one lane as the RTL's default and no
 merge in the partition, the partition synthesizes to 33,282 cells, and the
-placed utilization is 61.8% in the partition and 63.3% in the top band (run
-record Outline after the RTL took one lane). The clock
-tree and routing have not yet been run, and the cells they add are not in the
-outline.
+placed utilization was 61.8% in the partition and 63.3% in the top band (run
+record Outline after the RTL took one lane). Routing then needed the wider
+corridor given above (run records First route and Routed levels and the first
+whole sign-off).
+
+RTL freeze
+----------
+
+The RTL is frozen as it stands at commit 8aee16c, the last commit that changed
+``rtl/``. The routed levels and their sign-off runs called for no further RTL
+change: the gate-level failures of the first whole run came from the
+testbench's start from a random state, which was mended in the testbench. At
+freeze the testbench covers 99.1% of the RTL's lines and 98.4% of its
+branches, and continuous integration holds coverage and mutants to their
+limits from here on. A later change to ``rtl/`` needs a reason from a report,
+a review or a failing test, named in its commit.
