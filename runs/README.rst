@@ -50,3 +50,4 @@ The records are named by date and subject:
 * Outline after the RTL took one lane (R6)
 * First route: the partition's corridor and the memory clock advance (R8 to
   R10)
+* Routed levels and the first whole sign-off (R11 to R17)

@@ -18,3 +18,13 @@ R8,2026-12-22,d2a9f6c+,kpt_part,clock tree,0.703,0.000,0.100,6892,3595,n/r,n/r
 R9,2026-12-22,d2a9f6c+,kpt_part,GDS,0.354,0.000,0.071,2022,0,662410,n/r
 R10,2026-12-22,d2a9f6c,kpt_part,GDS,0.144,0.000,0.063,3857,0,660020,n/r
 R10,2026-12-22,d2a9f6c,kpt_top,GDS,0.070,0.000,0.054,16431,0,n/r,n/r
+R11,2026-12-23,b0642f0,kpt_part,GDS,0.738,0.000,0.075,n/r,0,n/r,n/r
+R11,2026-12-23,b0642f0,kpt_top,GDS,0.262,0.000,0.051,n/r,0,n/r,n/r
+R12,2026-12-23,bc6996d,kpt_top,clock tree,n/r,n/r,n/r,25697,n/r,n/r,n/r
+R13,2026-12-23,7fed258,kpt_top,global route,n/r,n/r,n/r,29315,n/r,n/r,n/r
+R14,2026-12-23,0de4753,kpt_part,GDS,0.730,0.000,0.075,n/r,0,n/r,n/r
+R14,2026-12-23,0de4753,kpt_top,GDS,0.494,0.000,0.067,n/r,0,n/r,n/r
+R15,2026-12-23,762b63b,kpt_top,GDS,0.982,0.000,0.069,n/r,0,n/r,n/r
+R16,2026-12-23,762b63b+,kpt_part,placement,n/r,n/r,n/r,5777,n/r,n/r,n/r
+R17,2026-12-23,efc91f8,kpt_part,GDS,0.983,0.000,0.082,1542,0,n/r,56.7
+R17,2026-12-23,efc91f8,kpt_top,GDS,0.956,0.000,0.054,7082,0,n/r,61.6
