@@ -38,6 +38,11 @@ the flow settings that the next commit holds.
 the last run of each level is ``build/LEVEL/placed_timing.rpt``, and each
 step's time is in ``build/LEVEL/step_seconds.tsv``.
 
+``signoff.csv`` holds the main figures of the last whole sign-off run of each
+level. The sign-off command writes it when run with ``--record``
+(``SIGNOFF_RECORD=1 make signoff``), and a later whole run fails its record
+check when a figure moves by more than 2% from it.
+
 Records
 -------
 
@@ -51,3 +56,5 @@ The records are named by date and subject:
 * First route: the partition's corridor and the memory clock advance (R8 to
   R10)
 * Routed levels and the first whole sign-off (R11 to R17)
+* Whole sign-off of the routed levels (R17), with the figures recorded in
+  ``signoff.csv``
