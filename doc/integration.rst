@@ -11,8 +11,9 @@ Views
 -----
 
 The views are built by the repository's Makefile from a clean checkout into
-``build/``. They are generated files and are not committed. The flow runs
-through placement so far, so the routed views are not built yet.
+``build/``. They are generated files and are not committed. ``make route``
+builds both levels to GDS in about 4 minutes at 8 threads, and ``make
+signoff`` adds the sign-off outputs.
 
 .. list-table:: Views handed over
    :header-rows: 1
@@ -41,11 +42,15 @@ through placement so far, so the routed views are not built yet.
    * - LEF and Liberty (slow, typical, fast)
      - partition
      - ``make abstract-kpt_part``
-     - from the placed partition
-   * - GDS, routed netlist, SPEF
+     - from the routed partition, one corner per session
+   * - Routed DEF, GDS and netlist
      - both
-     - not yet in the Makefile
-     - not built
+     - ``make route`` (``build/LEVEL/final.def``, ``final.gds``, ``final.v``)
+     - available
+   * - SPEF at the three corners
+     - both
+     - ``make signoff`` (``build/signoff/LEVEL/parasitics/``)
+     - available
    * - LEF and Liberty
      - top
      - not yet in the Makefile
@@ -56,7 +61,8 @@ through placement so far, so the routed views are not built yet.
      - available
 
 The design is not yet signed off. The results against the targets are kept in
-the repository's README and in the run records.
+the repository's README and in the run records. The top's own LEF and
+Liberty are not built yet.
 
 Clocks and resets
 -----------------
