@@ -88,7 +88,14 @@ Own checks
 
 Flat timing and the SRAM paths were run beside the top's DRC on the sign-off
 outputs of both levels, and again by ``make signoff`` after it, with the same
-figures.
+figures. ``make signoff`` ended with
+
+.. code-block:: text
+
+   failed steps: signoff-kpt_part signoff-kpt_top targets-kpt_part
+   8 passed, 1 pending, 3 failed
+
+The partition's utilization row was not yet in the pending list of that run.
 
 Not run or not judged
 ---------------------
