@@ -24,3 +24,7 @@ uncertainty_ns = [0.05, 0.24]
 [[goal]]
 figure = "bench_update_cycles"
 max = 16.0
+
+[[goal]]
+figure = "die_area_um2"
+max = 1245000
