@@ -183,7 +183,7 @@ if {[catch {
     switch $level {
         kpt_part {
             set utilization_target 62.0
-            set facing {RM_IHPSG13_1P_64x64_* N RM_IHPSG13_1P_256x64_* S}
+            set facing {RM_IHPSG13_1P_64x64_* E RM_IHPSG13_1P_256x64_* W}
             set chain_ports {0 1 2}
             set sides {sample_* S * N}
             set top_layer Metal5

@@ -47,6 +47,17 @@ expect_failure() {
     return 0
 }
 
+# the placed partition with its state memory unturned must miss the plan
+turned_memory_fails() {
+    local def=build/ci/kpt_part_memory_turned.def
+    sed -f tests/cases/check_targets/kpt_part_memory_turned.sed build/kpt_part/placed.def > "$def"
+    if cmp -s "$def" build/kpt_part/placed.def; then
+        echo "the bad case changed nothing in the placed DEF"
+        return 1
+    fi
+    expect_failure scripts/check_targets.sh kpt_part "$def"
+}
+
 step lock signoff lock
 step function-kpt_part signoff_only kpt_part lock,design,bench
 step function-kpt_top signoff_only kpt_top lock,design,bench
@@ -58,6 +69,7 @@ step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top
 step targets make check-targets
 step targets-bad-case expect_failure env CHECK_CONFIG=tests/cases/check_targets/kpt_part_top_layer.mk scripts/check_targets.sh kpt_part
+step targets-orientation-bad-case turned_memory_fails
 step flow-report make check-flow
 step flow-report-bad-case expect_failure scripts/check_flow.sh tests/cases/check_flow tests/cases/check_flow/pending
 step scan-shift make scan-shift

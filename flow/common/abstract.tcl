@@ -8,7 +8,11 @@ load_design $::env(PLACED_STEP).odb views.sdc
 if {$::env(PLACED_STEP) eq "3_place"} {
     estimate_parasitics -placement
 } else {
+    # The timer sees the extracted wires only once they are read back.
     extract_parasitics -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+    set spef [file rootname $::env(VIEW_LIB)].spef
+    write_spef $spef
+    read_spef $spef
     set_propagated_clock [all_clocks]
 }
 

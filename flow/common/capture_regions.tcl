@@ -3,6 +3,7 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set pin_halo [expr {int(10.0 * $dbu)}]
 set depth [expr {int(15.12 * $dbu)}]
+set width [expr {int(24.96 * $dbu)}]
 
 foreach memory [$block getInsts] {
     if {![string match RM_IHPSG13_* [[$memory getMaster] getName]]} {
@@ -26,17 +27,30 @@ foreach memory [$block getInsts] {
         }
     }
 
-    # a strip of four rows beyond the halo of the pin edge
+    # a strip beyond the halo of the pin edge, four rows deep along a
+    # horizontal edge and a scan flop and a half wide along an upright one
     set box [$memory getBBox]
-    if {[$memory getOrient] eq "MX"} {
-        set bottom [expr {[$box yMax] + $pin_halo}]
-    } else {
-        set bottom [expr {[$box yMin] - $pin_halo - $depth}]
+    switch [$memory getOrient] {
+        R0 - MY {
+            set strip [list [$box xMin] [expr {[$box yMin] - $pin_halo - $depth}] [$box xMax] [expr {[$box yMin] - $pin_halo}]]
+        }
+        MX - R180 {
+            set strip [list [$box xMin] [expr {[$box yMax] + $pin_halo}] [$box xMax] [expr {[$box yMax] + $pin_halo + $depth}]]
+        }
+        R90 - MXR90 {
+            set strip [list [expr {[$box xMax] + $pin_halo}] [$box yMin] [expr {[$box xMax] + $pin_halo + $width}] [$box yMax]]
+        }
+        R270 - MYR90 {
+            set strip [list [expr {[$box xMin] - $pin_halo - $width}] [$box yMin] [expr {[$box xMin] - $pin_halo}] [$box yMax]]
+        }
+        default {
+            error "capture: [$memory getName] has orientation [$memory getOrient]"
+        }
     }
     set name "[$memory getName]_capture"
     set region [odb::dbRegion_create $block $name]
     $region setRegionType INCLUSIVE
-    odb::dbBox_create $region [$box xMin] $bottom [$box xMax] [expr {$bottom + $depth}]
+    odb::dbBox_create $region {*}$strip
     set group [odb::dbGroup_create $region $name]
     foreach flop $flops {
         $group addInst $flop

@@ -12,12 +12,3 @@ foreach pin [get_pins -of_objects $memories -filter "direction == input"] {
 puts "clock advance: [llength $memory_clock_pins] memory clock pins, $::env(MEMORY_CLOCK_ADVANCE) ns"
 set_clock_latency -[expr {abs($::env(MEMORY_CLOCK_ADVANCE))}] $memory_clock_pins
 
-# partition clock advance
-# The tree takes a partition's insertion delay from its views' clock tree path,
-# but flat timing still found the partitions' registers clocked about 0.5 ns
-# after the band's, so their clock pins are advanced by that much more.
-if {[info exists ::env(PARTITION_CLOCK_ADVANCE)]} {
-    set partition_clock_pins [get_pins -of_objects [get_cells -filter "ref_name == kpt_part" *] -filter "lib_pin_name == clk"]
-    puts "clock advance: [llength $partition_clock_pins] partition clock pins, $::env(PARTITION_CLOCK_ADVANCE) ns"
-    set_clock_latency -[expr {abs($::env(PARTITION_CLOCK_ADVANCE))}] $partition_clock_pins
-}

@@ -10,3 +10,4 @@ set_global_routing_layer_adjustment Metal5 0.15
 if {$::env(MAX_ROUTING_LAYER) eq "TopMetal1"} {
     set_global_routing_layer_adjustment TopMetal1 0.15
 }
+

@@ -8,24 +8,54 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid, block pins on TopMetal1
-# Metal5 stays free for signals over the logic and carries straps over the
-# memories only.
+# Over the logic VDD and VSS stripes alternate every 37.8 um. The upright memories have Metal4 supply pins that run east to west
+# over part of the width only (VDD! within 38.8 um of the pin edge, VDDARRAY!
+# beyond 45.5 um), so over each memory the stripes alternate every 18.9 um
+# from 11.4 um inside its west edge, and a VDD stripe crosses both parts.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2 -pitch 75.6 -offset 13.6
-add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
-# memories, by master
-# Their supply pins run upright on Metal4 and cover only part of the height
-# (VDD! by the pins, VDDARRAY! beyond), so Metal5 straps cross them closely.
-set memory_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-    set master [$inst getMaster]
-    if {[$master getType] eq "BLOCK" && [lsearch $memory_masters [$master getName]] < 0} {
-        lappend memory_masters [$master getName]
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_left [expr {double([[$block getCoreArea] xMin]) / $dbu}]
+set stripe_width 2.2
+set columns {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getType] eq "BLOCK"} {
+        lappend columns [list [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] xMax]) / $dbu}]]
     }
 }
-define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0 -spacing 5.5
-add_pdn_connect -grid memories -layers {Metal4 Metal5}
-add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
+set columns [lsort -real -index 0 $columns]
+if {[llength $columns] != 2} {
+    error "grid: [llength $columns] memories, the floorplan has two columns"
+}
+lassign $columns west east
+foreach column $columns {
+    lassign $column left right
+    set first [expr {$left + 11.4}]
+    set count [expr {int(($right - $stripe_width - $first) / 37.8) + 1}]
+    add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 37.8 -starts_with POWER \
+        -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
+}
+set first [expr {[lindex $west 1] + 30.0}]
+set count [expr {int(([lindex $east 0] - 30.0 - $stripe_width - 37.8 - $first) / 75.6) + 1}]
+add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 75.6 -starts_with POWER \
+    -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
+add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+
+# memories, by master and orientation
+# Metal5 straps lie on the Metal4 supply pins, which alternate VDD and VSS
+# every 5.62 um in height, and join them over their whole length. The straps
+# meet the TopMetal1 stripes above. The offsets centre the straps on the pins
+# in each orientation.
+foreach {master orientation offset} {
+    RM_IHPSG13_1P_64x64_c2_bm_bist R90 3.255
+    RM_IHPSG13_1P_256x64_c2_bm_bist R270 5.665
+} {
+    set name [string range $master 14 [expr {[string first _c2 $master] - 1}]]
+    define_pdn_grid -name $name -macro -cells $master -orient $orientation -voltage_domains CORE -halo 2.0
+    add_pdn_stripe -grid $name -layer Metal5 -width 2.0 -pitch 11.24 -spacing 3.62 -offset $offset -starts_with POWER
+    add_pdn_connect -grid $name -layers {Metal4 Metal5}
+    add_pdn_connect -grid $name -layers {Metal4 TopMetal1}
+    add_pdn_connect -grid $name -layers {Metal5 TopMetal1}
+}

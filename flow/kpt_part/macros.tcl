@@ -21,35 +21,28 @@ set lanes [llength $state_memories]
 if {$lanes == 0 || $lanes != [llength $spectrum_memories]} {
     error "macros: $lanes state and [llength $spectrum_memories] spectrum memories"
 }
-set state_height [expr {double([[[$block findInst [lindex $state_memories 0]] getMaster] getHeight]) / $dbu}]
-set spectrum_height [expr {double([[[$block findInst [lindex $spectrum_memories 0]] getMaster] getHeight]) / $dbu}]
 
-# lane bands between the sequencer strip and the merge strip
-# Each band holds its state memory at the bottom with pins up and its
-# spectrum memory at the top with pins down, so both face the lane's logic.
-set south_strip 45.0
-set north_strip 80.0
-set pin_halo 10.0
-set edge_halo 2.0
-set lane_gap 2.0
-set fixed_height [expr {$lanes * ($state_height + $spectrum_height + 2 * $pin_halo) + ($lanes - 1) * $lane_gap}]
-set logic_height [expr {($core_top - $core_bottom - $south_strip - $north_strip - $fixed_height) / $lanes}]
-if {$logic_height < 20.0} {
-    error "macros: lane logic band of $logic_height um"
+# memories upright along the west and east edges
+# Turned a quarter, each memory stands 784 um tall with its pin edge facing
+# the lane logic between them, so no wire to the north or south ports passes
+# a memory. The state memory is R90 (pins east), the spectrum memory R270
+# (pins west). The outline holds one lane, the size as built.
+if {$lanes != 1} {
+    error "macros: the partition floorplan holds one lane, the netlist has $lanes"
 }
-puts "macros: $lanes lanes, logic band [format %.2f $logic_height] um"
+set state [lindex $state_memories 0]
+set spectrum [lindex $spectrum_memories 0]
+set spectrum_width [expr {double([[[$block findInst $spectrum] getMaster] getHeight]) / $dbu}]
+set memory_height [expr {double([[[$block findInst $state] getMaster] getWidth]) / $dbu}]
 
-set y [expr {$core_bottom + $south_strip}]
-for {set lane 0} {$lane < $lanes} {incr lane} {
-    set state [lindex $state_memories $lane]
-    set spectrum [lindex $spectrum_memories $lane]
-    place_macro -macro_name $state -location [list $core_left $y] -orientation MX
-    set y [expr {$y + $state_height + 2 * $pin_halo + $logic_height}]
-    place_macro -macro_name $spectrum -location [list $core_left $y] -orientation R0
-    set y [expr {$y + $spectrum_height + $lane_gap}]
-}
+set y [expr {($core_bottom + $core_top - $memory_height) / 2.0}]
+place_macro -macro_name $state -location [list $core_left $y] -orientation R90
+place_macro -macro_name $spectrum -location [list [expr {$core_right - $spectrum_width}] $y] -orientation R270
+puts "macros: memories from y = [format %.2f $y] um"
 
 # halos as hard placement blockages, the pin edge wider
+set pin_halo 10.0
+set edge_halo 2.0
 proc halo_blockage {block inst left bottom right top} {
     set dbu [$block getDbUnitsPerMicron]
     set box [$inst getBBox]
@@ -60,20 +53,8 @@ proc halo_blockage {block inst left bottom right top} {
     odb::dbBlockage_create $block $x1 $y1 $x2 $y2
 }
 foreach name $state_memories {
-    halo_blockage $block [$block findInst $name] $edge_halo $edge_halo $edge_halo $pin_halo
+    halo_blockage $block [$block findInst $name] $edge_halo $edge_halo $pin_halo $edge_halo
 }
 foreach name $spectrum_memories {
-    halo_blockage $block [$block findInst $name] $edge_halo $pin_halo $edge_halo $edge_halo
+    halo_blockage $block [$block findInst $name] $pin_halo $edge_halo $edge_halo $edge_halo
 }
-
-# routing corridor east of the memories
-# A partial blockage keeps cells sparse there, so that the sample, record,
-# configuration, BIST and scan wires of the lanes have room on Metal2 and Metal4.
-set corridor_width 100.32
-set first_state [$block findInst [lindex $state_memories 0]]
-set last_spectrum [$block findInst [lindex $spectrum_memories end]]
-set corridor [odb::dbBlockage_create $block \
-    [expr {int(($core_right - $corridor_width) * $dbu)}] [[$first_state getBBox] yMin] \
-    [$core xMax] [[$last_spectrum getBBox] yMax]]
-$corridor setMaxDensity 40
-

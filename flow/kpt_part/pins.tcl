@@ -1,8 +1,8 @@
-# Samples enter below the east end, where the corridor takes them up to the
-# lanes. Everything else faces the top band.
+# Samples enter at the middle of the south edge, between the memory columns,
+# where the sequencer stands. Everything else faces the top band.
 set core [[ord::get_db_block] getCoreArea]
 set dbu [[ord::get_db_block] getDbUnitsPerMicron]
-set east [expr {double([$core xMax]) / $dbu}]
+set middle [expr {([$core xMin] + [$core xMax]) / 2.0 / $dbu}]
 set south_pins {}
 set north_pins {}
 foreach port [concat [all_inputs] [all_outputs]] {
@@ -13,5 +13,5 @@ foreach port [concat [all_inputs] [all_outputs]] {
         lappend north_pins $name
     }
 }
-set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$east - 50.0}]-[expr {$east - 10.0}]
+set_io_pin_constraint -pin_names $south_pins -region bottom:[expr {$middle - 20.0}]-[expr {$middle + 20.0}]
 set_io_pin_constraint -pin_names $north_pins -region top:*

@@ -22,8 +22,8 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds) $(
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3700.80 1848.42
-export CORE_AREA = 2.88 3.78 3697.92 1844.64
+export DIE_AREA = 0 0 3581.76 1791.72
+export CORE_AREA = 2.88 3.78 3578.88 1787.94
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -50,7 +50,6 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
 # clock tree
 export PRE_CTS_TCL = $(COMMON_DIR)/clock_advance.tcl
 export MEMORY_CLOCK_ADVANCE = 0.9
-export PARTITION_CLOCK_ADVANCE = 0.45
 export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl

@@ -21,7 +21,10 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 
 # memories, by master
 # Their supply pins run upright on Metal4 and cover only part of the height
-# (VDD! by the pins, VDDARRAY! beyond), so Metal5 straps cross them closely.
+# (VDD! within 38.8 um of the pins, VDDARRAY! beyond 45.5 um), so Metal5
+# straps cross them. At a 30 um pitch a VDD strap crosses both parts of a
+# 512x64 and the straps take 13% of Metal5 over the memories, where the band's
+# east-west wires run.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]
@@ -30,6 +33,6 @@ foreach inst [[ord::get_db_block] getInsts] {
     }
 }
 define_pdn_grid -name memories -macro -cells $memory_masters -voltage_domains CORE -halo 2.0
-add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 15.0 -offset 4.0 -spacing 5.5
+add_pdn_stripe -grid memories -layer Metal5 -width 2.0 -pitch 30.0 -offset 4.0 -spacing 5.5
 add_pdn_connect -grid memories -layers {Metal4 Metal5}
 add_pdn_connect -grid memories -layers {Metal5 TopMetal1}
