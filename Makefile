@@ -316,3 +316,42 @@ FLAT_BAD_CASE := FLAT_PENDING=/dev/null FLAT_EXTRA_SDC=tests/cases/flat_timing/s
 flat-timing-bad-case:
 	status=0; $(FLAT_BAD_CASE) FLAT_MODES=func FLAT_DIR=$(BUILD)/flat_timing_bad_case scripts/flat_timing.sh || status=$$?; test $$status -eq 1
 	status=0; $(FLAT_BAD_CASE) SRAM_DIR=$(BUILD)/sram_paths_bad_case scripts/sram_paths.sh || status=$$?; test $$status -eq 1
+
+# hand-off views of the routed levels in build/views/LEVEL
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow corner's delays.
+VIEW_MODES := func shift bist
+VIEW_PARTITIONS_kpt_part :=
+VIEW_PARTITIONS_kpt_top := kpt_part
+VIEW_SCRIPTS := flow/common/write_views.tcl flow/common/layout_report.tcl flow/common/write_mode_sdc.tcl
+
+handoff_views = $(addprefix $(BUILD)/views/$(1)/$(1),.gds .lef .v _physical.v _layout.rpt \
+	$(foreach c,$(VIEW_CORNERS),_$(c).lib _$(c).spef _clocks_$(c).rpt) $(foreach m,$(VIEW_MODES),_$(m).sdc)) \
+	$(BUILD)/views/$(1)/manifest.tsv
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),views-$(level))
+
+define handoff_rules
+.PHONY: views-$(1)
+views-$(1): $(call handoff_views,$(1))
+
+$(BUILD)/$(1)/stamps/handoff.sha: FORCE | $(BUILD)/$(1)/stamps/6_1_fill.done
+	$$(call write_stamp,$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds constraints/$(1).sdc \
+		$(VIEW_SCRIPTS) flow/$(1)/config.mk $(TOOLS_DIR)/tools.mk $($(1)_VIEWS),$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(call handoff_views,$(1)) &: $(BUILD)/$(1)/stamps/handoff.sha
+	rm -rf $(BUILD)/views/$(1)
+	mkdir -p $(BUILD)/views/$(1)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/views/$(1)/$(1).gds
+	$(foreach c,slow $(filter-out slow,$(VIEW_CORNERS)),$(call orfs,$(1)) CORNERS=$(c) \
+		VIEW_DIR=$(abspath $(BUILD)/views/$(1)) VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_PARTITIONS="$(VIEW_PARTITIONS_$(1))" \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl > $(BUILD)/views/$(1)/views_$(c).log 2>&1 \
+		|| { tail -20 $(BUILD)/views/$(1)/views_$(c).log; exit 1; };)
+	$(foreach m,$(VIEW_MODES),$(call orfs,$(1)) CORNERS=slow VIEW_MODE=$(m) VIEW_DIR=$(abspath $(BUILD)/views/$(1)) \
+		VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_SPEF=$(abspath $(BUILD)/views/$(1)/$(1)_slow.spef) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/write_mode_sdc.tcl > $(BUILD)/views/$(1)/sdc_$(m).log 2>&1 \
+		|| { tail -20 $(BUILD)/views/$(1)/sdc_$(m).log; exit 1; };)
+	scripts/view_manifest.sh $(1) $(call results,$(1))/6_final.odb $(call handoff_views,$(1)) > $(BUILD)/views/$(1)/manifest.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
