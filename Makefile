@@ -355,3 +355,40 @@ $(call handoff_views,$(1)) &: $(BUILD)/$(1)/stamps/handoff.sha
 	scripts/view_manifest.sh $(1) $(call results,$(1))/6_final.odb $(call handoff_views,$(1)) > $(BUILD)/views/$(1)/manifest.tsv
 endef
 $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# scan chain list for test, traced on the routed databases
+SCAN_LIST_MODES := func shift
+
+# $(1): level, $(2): mode, $(3): chain table, $(4): output
+scan_trace = $(call orfs,$(1)) CORNERS=slow SCAN_LIST_MODE=$(2) SCAN_LIST_SDC=$(CURDIR)/constraints/$(1).sdc \
+	SCAN_LIST_TABLE=$(abspath $(3)) SCAN_LIST_OUT=$(abspath $(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_trace.tcl \
+	> $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }
+
+define scan_list_rules
+$(BUILD)/$(1)/stamps/scan_list.sha: FORCE | $(BUILD)/$(1)/stamps/6_1_fill.done $(BUILD)/$(1)/scan_chains.tsv
+	$$(call write_stamp,$(call results,$(1))/6_final.odb $(BUILD)/$(1)/scan_chains.tsv constraints/$(1).sdc \
+		flow/common/scan_trace.tcl $(TOOLS_DIR)/tools.mk,$(SCAN_LIST_MODES))
+
+$(foreach m,$(SCAN_LIST_MODES),$(BUILD)/$(1)/scan_list_$(m).tsv) &: $(BUILD)/$(1)/stamps/scan_list.sha
+	$(foreach m,$(SCAN_LIST_MODES),$(call scan_trace,$(1),$(m),$(BUILD)/$(1)/scan_chains.tsv,$(BUILD)/$(1)/scan_list_$(m).tsv);)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_list_rules,$(level))))
+
+.PHONY: scan-list scan-list-bad-case
+scan-list: $(foreach level,$(LEVELS),$(foreach m,$(SCAN_LIST_MODES),$(BUILD)/$(level)/scan_list_$(m).tsv))
+	scripts/scan_list.sh doc > $(BUILD)/scan_chains.rst
+	mv $(BUILD)/scan_chains.rst doc/scan_chains.rst
+
+# the check must fail on a chain table with two flops of one chain swapped
+SCAN_LIST_BAD := $(BUILD)/scan_list_bad_case
+scan-list-bad-case: $(BUILD)/kpt_part/stamps/6_1_fill.done $(BUILD)/kpt_part/scan_chains.tsv
+	mkdir -p $(SCAN_LIST_BAD)
+	awk -F'\t' -v OFS='\t' 'FNR == 1 { pass++ } \
+		pass == 1 { if (FNR > 1) { port = $$1; swap[$$2] = $$3; swap[$$3] = $$2 } next } \
+		pass == 2 { if ($$3 == port && $$4 in swap) name[$$4] = $$5; next } \
+		FNR > 1 && $$3 == port && $$4 in swap { $$5 = name[swap[$$4]] } { print }' \
+		tests/cases/scan_list/swapped_flops.tsv $(BUILD)/kpt_part/scan_chains.tsv $(BUILD)/kpt_part/scan_chains.tsv \
+		> $(SCAN_LIST_BAD)/scan_chains.tsv
+	! cmp -s $(SCAN_LIST_BAD)/scan_chains.tsv $(BUILD)/kpt_part/scan_chains.tsv
+	$(call scan_trace,kpt_part,shift,$(SCAN_LIST_BAD)/scan_chains.tsv,$(SCAN_LIST_BAD)/scan_list_shift.tsv)
+	status=0; scripts/scan_list.sh check $(SCAN_LIST_BAD)/scan_list_shift.tsv $(SCAN_LIST_BAD)/scan_chains.tsv || status=$$?; test $$status -eq 1
