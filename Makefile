@@ -392,3 +392,8 @@ scan-list-bad-case: $(BUILD)/kpt_part/stamps/6_1_fill.done $(BUILD)/kpt_part/sca
 	! cmp -s $(SCAN_LIST_BAD)/scan_chains.tsv $(BUILD)/kpt_part/scan_chains.tsv
 	$(call scan_trace,kpt_part,shift,$(SCAN_LIST_BAD)/scan_chains.tsv,$(SCAN_LIST_BAD)/scan_list_shift.tsv)
 	status=0; scripts/scan_list.sh check $(SCAN_LIST_BAD)/scan_list_shift.tsv $(SCAN_LIST_BAD)/scan_chains.tsv || status=$$?; test $$status -eq 1
+
+# the BIST map check must fail on a register table with two rows swapped
+.PHONY: bist-map-bad-case
+bist-map-bad-case:
+	status=0; BIST_MAP_DOC=tests/cases/bist_map/swapped_rows.rst scripts/bist_map.sh || status=$$?; test $$status -eq 1

@@ -405,8 +405,7 @@ write only (reads return 0).
      - First failing address, 0 if none (6 bits used for the 64x64, 8 for the
        256x64, 9 for the 512x64)
 
-Results are cleared by ``rst_n`` and stay readable until the next run starts.
-The address of each macro's result is listed in :doc:`integration`.
+The address of each macro's result is listed in `Memory BIST`_.
 
 Summed spectrum
 ~~~~~~~~~~~~~~~
@@ -533,6 +532,143 @@ With fewer than three lanes (one as built, see :doc:`spec`), the windows and
 ``BIST_RESULT`` registers of absent lanes read 0 and ignore writes, and the
 enable bits of absent channels have no effect, although ``CHAN_ENABLE``
 returns them as written.
+
+.. _interface-bist:
+
+Memory BIST
+-----------
+
+One controller at the top runs March C- on every memory macro at once, at the
+clk frequency. The host starts and ends a run through the register port
+alone.
+
+#. Write 1 to ``BIST_CTRL`` (``0x0030``). ``STATUS`` bit 0 (BIST busy) is set
+   and bit 1 (BIST done) is cleared.
+#. Read ``STATUS`` (``0x0002``) until bit 0 is 0 and bit 1 is 1. Busy covers
+   the whole run, including the flush, the clears after it and the
+   collection of the results.
+#. Read ``STATUS`` bit 2 (BIST fail), which is 1 when at least one macro
+   failed, and ``BIST_CYCLES`` (``0x0031``) for the length of the run.
+#. Read the ``BIST_RESULT`` register of each macro (below). Bit 31 (done) is
+   1 once the macro's engine has finished, bit 30 is 1 on a fail, and bits
+   8:0 give the first failing address, or 0 when the macro passed.
+
+A full run must take at most 20,000 clk cycles. As built it takes 5,653
+(bench run ``bist``), set by March C- on the 512x64: 10 operations a word, so
+5,120 operations, plus entry, exit, the clears and the collection of results.
+The results are cleared by ``rst_n`` and stay readable until the next start.
+``PART_STATUS`` bit 2 of each partition shows that the partition's engines
+have finished.
+
+.. list-table:: BIST result registers
+   :header-rows: 1
+   :widths: 10 10 10 6 12 52
+
+   * - Address
+     - Level
+     - Instance
+     - Lane
+     - Memory
+     - Macro
+   * - ``0x1008``
+     - kpt_part
+     - ``u_part0``
+     - 0
+     - state
+     - ``g_lane[0].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x1009``
+     - kpt_part
+     - ``u_part0``
+     - 0
+     - spectrum
+     - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x2008``
+     - kpt_part
+     - ``u_part1``
+     - 0
+     - state
+     - ``g_lane[0].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x2009``
+     - kpt_part
+     - ``u_part1``
+     - 0
+     - spectrum
+     - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x3008``
+     - kpt_part
+     - ``u_part2``
+     - 0
+     - state
+     - ``g_lane[0].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x3009``
+     - kpt_part
+     - ``u_part2``
+     - 0
+     - spectrum
+     - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x4008``
+     - kpt_part
+     - ``u_part3``
+     - 0
+     - state
+     - ``g_lane[0].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x4009``
+     - kpt_part
+     - ``u_part3``
+     - 0
+     - spectrum
+     - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x0040``
+     - kpt_top
+     - top
+     - none
+     - event0
+     - ``u_event_buffer.g_macro[0].u_sram.g_512.u_macro`` (512x64)
+   * - ``0x0041``
+     - kpt_top
+     - top
+     - none
+     - event1
+     - ``u_event_buffer.g_macro[1].u_sram.g_512.u_macro`` (512x64)
+   * - ``0x0042``
+     - kpt_top
+     - top
+     - none
+     - summed
+     - ``u_summed_spectrum.u_sram.g_512.u_macro`` (512x64)
+
+In a partition, lane ``l`` reports its state memory at offset
+``0x008 + 2l`` and its spectrum memory at ``0x009 + 2l`` of the partition
+window. With one lane as built, the registers of lanes 1 and 2
+(``0x100A`` to ``0x100D`` in ``u_part0``, and so on) read 0. The macro names
+are the instance paths inside the level's netlist.
+
+While a run is in progress the other ports behave as follows. The register
+accesses are listed in `Where requests meet`_.
+
+.. list-table:: Ports during BIST
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Port
+     - Behaviour
+   * - ``sample*_ready``
+     - Low from the start until the hold is released. Samples accepted and
+       not yet processed are discarded.
+   * - ``event_valid``, ``event_data``
+     - ``event_valid`` goes low at the start, and the record on offer is
+       lost. No record leaves during the run, and every record held in the
+       block is discarded.
+   * - ``raw_in``, ``raw_out``
+     - Not affected
+   * - ``time_sync``
+     - Handled as usual. The period count and phase keep running.
+   * - Register port
+     - Served, except the accesses that wait for the end of the run
+
+After a run every channel is disabled, both summed spectrum banks and the
+lane spectra are cleared with bank 0 active, and the memory contents are
+lost, so the host configures the channels again.
 
 .. _interface-contention:
 
