@@ -719,11 +719,21 @@ verification must accept both.
        set, so it always returns a settled count.
    * - Swap against increments
      - Each record is counted in exactly one bank, the one active when the
-       record left the top merge
+       record left the top merge. Increments still queued for the old bank
+       are written to it after the swap, and ``STATUS`` bit 3 stays set until
+       the last of them is written, so summed spectrum reads and a following
+       ``SPEC_CTRL`` command wait for them.
    * - Clear of the inactive bank against increments
      - They work on different banks, and no increment is lost
    * - ``SPEC_CTRL`` write while a command is pending
      - Acknowledged and performed once the earlier command is done
+   * - ``event_ready`` low with the event buffer full
+     - ``event_data`` holds the record on offer. Each record that reaches the
+       full buffer is dropped and counted in ``DROP_COUNT`` of its partition,
+       and is still counted in the spectra. A record that arrives in the
+       cycle in which a full buffer passes one on is dropped too, because the
+       buffer is judged full before that cycle's read. The records kept leave
+       in their order.
    * - ``DROP_COUNT`` write against a drop of the same partition in the same
        cycle
      - The count reads 0 after the write, the record dropped in that cycle is
@@ -826,3 +836,25 @@ The reset lengths are given in :ref:`spec-reset-length`.
      - ``sample*_ready`` and ``event_valid`` are low while ``rst_n`` is
        asserted and until the partitions have left reset. ``reg_ack`` stays
        low while ``ctrl_rst_n`` is asserted.
+
+.. list-table:: Resets against traffic
+   :header-rows: 1
+   :widths: 36 64
+
+   * - Case
+     - Outcome
+   * - ``rst_n`` alone while a sample is on offer
+     - ``sample*_ready`` goes low as the reset is asserted, so no sample is
+       transferred during the reset. A sample still on offer once the
+       partition has left reset is accepted and dropped, because the reset
+       disables every channel.
+   * - ``rst_n`` alone while a record is on offer
+     - ``event_valid`` goes low as the reset is asserted. The record on offer
+       and every record held in the block are lost.
+   * - ``rst_n`` alone during ``raw_in`` traffic
+     - No effect. ``raw_out`` keeps following ``raw_in`` by 2 cycles.
+   * - ``time_sync`` while ``rst_n`` is asserted
+     - Ignored, since the time base is held in reset
+   * - ``ctrl_rst_n`` alone during sample, record or ``time_sync`` traffic
+     - No effect. Only the ctrl half of the register bridge and ``SCRATCH``
+       are reset.
