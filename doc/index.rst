@@ -17,4 +17,5 @@ from four instances of one hardened partition and a top level.
    top
    floorplan
    integration
+   scan_chains
    design_review

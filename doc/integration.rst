@@ -2,70 +2,80 @@ Integration
 ===========
 
 elorn-kpt is handed to chip integration as one hardened block, ``kpt_top``,
-which contains four instances of the hardened partition ``kpt_part``. The
-block sits between the analog front end to the south and the readout block to
-the north. This chapter lists what is handed over and what the chip must
-provide. The ports and registers are specified in :doc:`interface`.
+which contains four instances (``u_part0`` to ``u_part3``) of the hardened
+partition ``kpt_part``. The block sits between the analog front end to the
+south and the readout block to the north. The ports and registers are
+specified in :doc:`interface`, and the scan chains are listed in
+:doc:`scan_chains`.
 
-Views
+The layout is still being changed, so no figure of the outline, the pins or
+the clock tree is given here. Each is read from the routed database by
+``make views`` into the reports named below, and every view folder names the
+database and the commit it was made from.
+
+Placing the block
+-----------------
+
+The die is a 2:1 rectangle, long east-west. The four partitions stand side by
+side along the south, ``u_part0`` at the west, with plain channels of at most
+30 um between them. The top band runs along the north over the full width and
+holds the three 512x64 macros at its north edge. The outline, the partition
+and macro placements, the channel widths and the pins by edge are in
+``build/views/kpt_top/kpt_top_layout.rpt`` (rows ``die``, ``block``,
+``channel``, ``pins``), and those of the partition in
+``build/views/kpt_part/kpt_part_layout.rpt``. A row ``pins`` gives the edge,
+the port or bus, its pin count, its layers and the span of its pin centres
+along the edge.
+
+.. list-table:: Pins by edge
+   :header-rows: 1
+   :widths: 14 86
+
+   * - Edge
+     - Ports
+   * - South
+     - ``sample<p>_*`` below partition ``p``, ``raw_in`` in the channel
+       between ``u_part1`` and ``u_part2``, ``clk`` and ``rst_n`` beside it
+   * - North
+     - ``event_data``, ``event_valid``, ``event_ready``, and ``raw_out``
+       above the channel of ``raw_in``
+   * - West
+     - ``time_sync``
+   * - East
+     - The register port with ``ctrl_clk`` and ``ctrl_rst_n``, and the scan
+       pins
+
+The raw capture bus (66 bits) crosses the block from south to north through
+two register stages of its owner, which this block places. The first stage
+stands at the band's south side above the channel between ``u_part1`` and
+``u_part2``, the second at the north edge above it, so ``raw_out`` equals
+``raw_in`` delayed by exactly 2 clk cycles, within the 3 cycles allowed. The
+stages have no reset, and in shift they are part of the scan chains. The rows
+``raw_stage`` of the layout report give the area that each stage's flops
+cover. The channels between the partitions carry no signal wires of the
+block, since the BIST and configuration wiring enters each partition from the
+band at its north edge.
+
+Signal pins are on Metal2 to Metal5 and the top routes on Metal2 to
+TopMetal1. TopMetal2 carries power alone.
+
+Power
 -----
 
-The views are built by the repository's Makefile from a clean checkout into
-``build/``. They are generated files and are not committed. ``make route``
-builds both levels to GDS in about 4 minutes at 8 threads, and ``make
-signoff`` adds the sign-off outputs.
+The block's supply pins (``VDD`` and ``VSS``) are straps on TopMetal2 over
+the whole block, and the chip's grid must join them there. Each partition's
+own pins are TopMetal1 straps, which the top joins from TopMetal2. The rows
+``supply`` of the layout reports give the layers, the count, the width and
+the extent of the straps of each level.
 
-.. list-table:: Views handed over
-   :header-rows: 1
-   :widths: 24 20 30 26
+The static IR drop is held to 3% of each rail across both levels, because the
+drops of the levels add. It is shared as 1.5% inside the partition and 1.5% in
+the top's grid, each judged by sign-off with the level's supply pins as the
+source. Drops outside the block come on top of this and belong to the chip's
+budget.
 
-   * - View
-     - Levels
-     - Built by
-     - State
-   * - SDC of the modes func, shift and bist
-     - both
-     - committed in ``constraints/``
-     - available
-   * - Netlist after synthesis
-     - both
-     - ``make synth-LEVEL``
-     - available
-   * - Placed DEF
-     - both
-     - ``make place-LEVEL``
-     - available
-   * - Scan chain list
-     - both
-     - ``make place-LEVEL``
-     - available
-   * - LEF and Liberty (slow, typical, fast)
-     - partition
-     - ``make abstract-kpt_part``
-     - from the routed partition, one corner per session
-   * - Routed DEF, GDS and netlist
-     - both
-     - ``make route`` (``build/LEVEL/final.def``, ``final.gds``, ``final.v``)
-     - available
-   * - SPEF at the three corners
-     - both
-     - ``make signoff`` (``build/signoff/LEVEL/parasitics/``)
-     - available
-   * - LEF and Liberty
-     - top
-     - not yet in the Makefile
-     - not built
-   * - BIST register map
-     - top
-     - this chapter, section BIST
-     - available
-
-The design is not yet signed off. The results against the targets are kept in
-the repository's README and in the run records. The top's own LEF and
-Liberty are not built yet.
-
-Clocks and resets
------------------
+Clocks
+------
 
 .. list-table:: Clocks to be provided
    :header-rows: 1
@@ -78,18 +88,131 @@ Clocks and resets
    * - ``clk``
      - south, beside ``raw_in``
      - 125 MHz, 25 MHz in shift
-     - Uncertainty 0.24 ns setup and 0.05 ns hold, same clock as the front
-       end's sample and capture buses and the readout's event bus
+     - Uncertainty 0.24 ns setup and 0.05 ns hold. The same clock as the
+       front end's sample and capture buses and the readout's event bus.
    * - ``ctrl_clk``
      - east
      - 25 MHz
      - Asynchronous to ``clk``. Not used in shift, where the ctrl_clk domain
        runs from ``clk``.
 
+Inside the block every clock tree is built from its port. The port budgets
+count from the mean clock arrival at the level's registers, so the chip must
+deliver ``clk`` to the block's pin with the same timing as to the front end's
+and the readout's registers, less that mean arrival. The trees take three
+deliberate offsets.
+
+.. list-table:: Clock advances
+   :header-rows: 1
+   :widths: 32 14 54
+
+   * - Pins
+     - Advance
+     - Reason
+   * - Memory clock pins, both levels
+     - 0.9 ns
+     - The memories' input hold is about 1 ns at the slow corner, against a
+       flop's clock-to-output
+   * - Partition clock pins (``u_part<p>/clk``), top
+     - 0.45 ns
+     - The top's tree takes the partition's insertion delay from the views'
+       clock tree path, yet flat timing found the partitions' registers
+       clocked about 0.5 ns after the band's (see `Not checked`_)
+   * - ``ctrl_clk`` domain
+     - none
+     - Its own tree from the ``ctrl_clk`` port, behind the scan clock
+       multiplexer
+
+The latencies of each corner are in ``build/views/LEVEL/LEVEL_clocks_CORNER.rpt``
+(``make views``): the earliest and latest arrival at the registers of each
+clock, and the arrival at every macro clock pin, the partition clock pins
+among them. The partition's Liberty views carry the partition's own insertion
+delay as its clock tree path.
+
 Both clocks must run while either reset is asserted. Each reset must last at
 least the length given in :ref:`spec-reset-length`. After ``rst_n`` the chip
 must give one ``time_sync`` with every channel disabled before channels are
 enabled, so that the periods follow the front end's frame.
+
+Drive and load at the ports
+---------------------------
+
+The block was timed with every input driven by an ``sg13g2_buf_4`` and every
+port, inputs included, loaded with 10 fF, as the locked limits give for each
+port group. The chip must drive each input with at least the strength of an
+``sg13g2_buf_4`` and load each output with at most 10 fF, or time the port
+again with the views. Inputs are registered at their edge, except the clocks,
+the resets, the scan controls and the sample ports, which reach the
+partitions' own registers through buffers alone. All outputs are driven from
+flops. In the last whole sign-off run four ``raw_in`` ports met their
+first-stage flops without a buffer, which the README lists as open.
+
+Views
+-----
+
+``make views`` builds the views of both levels from their routed databases
+into ``build/views/LEVEL/``, after ``make route``. They are build outputs and
+are never committed. Each corner is written in a session of its own, because
+with several corners loaded the fast view takes the slow delays. A view is made
+again only when the database, the level's constraints and settings or the view
+scripts change, as the Makefile's stamps record. ``manifest.tsv`` in each
+folder lists every file with its hash, the database's hash and the commit it
+was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
+``slow``, ``typ`` or ``fast``.
+
+.. list-table:: Views of each level
+   :header-rows: 1
+   :widths: 30 70
+
+   * - File
+     - Made by
+   * - ``LEVEL.gds``
+     - The flow's GDS with the memories merged (at the top also the
+       partition's GDS), copied from the routed level
+   * - ``LEVEL.lef``
+     - Abstract of the routed level (``write_abstract_lef``), occupied layers
+       blocked
+   * - ``LEVEL_CORNER.lib``
+     - Timing model (``write_timing_model``) in func, from the routed level
+       with its own extracted parasitics and propagated clocks, without port
+       drivers
+   * - ``LEVEL_CORNER.spef``
+     - Extraction of the routed level with the platform's rules
+       (``extract_parasitics``), in the session of that corner
+   * - ``LEVEL.v``
+     - Netlist without fill, decap, tap and antenna cells (by their LEF
+       class)
+   * - ``LEVEL_physical.v``
+     - Netlist with every cell and the supply connections
+   * - ``LEVEL_func.sdc``, ``_shift.sdc``, ``_bist.sdc``
+     - The committed ``constraints/LEVEL.sdc`` read as sign-off reads it, with
+       ``SIGNOFF_MODE`` set, the clock tree built and the slow parasitics
+       read, then written out (``write_sdc``), so the port budgets carry the
+       reference pins chosen at the slow corner
+   * - ``LEVEL_layout.rpt``
+     - Outline, pins by edge, supply pins, macros and partitions, channels
+       and the raw stages
+   * - ``LEVEL_clocks_CORNER.rpt``
+     - Clock latencies and macro clock pin arrivals at that corner
+
+The views at hand were last made from a rebuild of run R17 (the layout of
+commit ``efc91f8``, whose flow is unchanged at the commit that the manifests
+name). The scan chain list and the BIST map are committed documents, made by
+``make scan-list`` and checked by ``make bist-map``.
+
+Memory corners
+~~~~~~~~~~~~~~
+
+The PDK gives the memories' Liberty at three corners: slow (1.08 V, 125 C),
+typical (1.20 V, 25 C) and fast (1.32 V, -55 C). The logic's fast corner is
+1.32 V at -40 C, so at the fast corner every path into or out of a macro is
+timed with the macro at -55 C and the cells at -40 C. This holds for the
+fast-corner hold slack of both levels at sign-off, for the fast views of both
+levels, whose arcs through the memories come from the -55 C data, for the
+hold figures of ``make sram-paths`` and for the fast sessions of flat timing.
+The setup figures rest on the slow data, which matches the logic's corner. The
+BIST run length and the March C- results come from the testbench's memory
+models, not from the Liberty.
 
 Port budgets
 ------------
@@ -184,49 +307,14 @@ seen to fail on ``tests/cases/flat_timing/slow_data.sdc``, which doubles the
 late delay of every data path. ``make flat-timing-bad-case`` runs that case at
 the slow corner in func and passes when both checks report a miss.
 
-Raw capture bus
----------------
-
-``raw_in`` enters at the south edge in the channel between ``u_part1`` and
-``u_part2`` and ``raw_out`` leaves at the north edge above it, 2 cycles later.
-The two register stages belong to the front end's owner and are placed by this
-block, the first at the band's south side and the second at the north edge.
-They have no reset.
-
-Power
------
-
-The block's supply pins are on TopMetal2, which carries power alone. The
-static IR drop inside the block is at most 3% of each rail, shared as 1.5% in
-the partition and 1.5% at the top. Drops outside the block come on top of this
-and belong to the chip's budget.
-
 Scan
 ----
 
-The block has 16 scan chains, shifted at 25 MHz on ``clk`` with ``scan_mode``
-and ``scan_en`` high. Capture uses ``scan_en`` low with ``scan_mode`` high.
-While ``scan_mode`` is high, the resets come straight from the ports, so the
-chip must hold ``rst_n`` and ``ctrl_rst_n`` high during shift.
-
-.. list-table:: Scan chains
-   :header-rows: 1
-   :widths: 30 30 40
-
-   * - Ports
-     - Chains
-     - Level
-   * - ``scan_in[3p+2:3p]``, ``scan_out[3p+2:3p]``
-     - 3 per partition
-     - ``u_part0`` to ``u_part3`` (``p`` = 0 to 3)
-   * - ``scan_in[15:12]``, ``scan_out[15:12]``
-     - 4
-     - Top
-
-Chain lengths must lie within 10% of each other at each level. The chains are
-stitched by location after placement, and the flow writes the chain list of
-each level with the build. The lengths as placed are given in
-:doc:`floorplan`.
+The block has 16 scan chains, shifted at 25 MHz on ``clk`` with
+``scan_mode`` and ``scan_en`` high. The chains, their lengths, ends and clocks
+and the shift protocol are listed in :doc:`scan_chains`, which ``make
+scan-list`` generates from the routed databases. Chain lengths must lie within
+10% of each other at each level.
 
 Scan shift
 ~~~~~~~~~~
@@ -258,78 +346,32 @@ by tying the scan input of one flop low in a copy of the netlist
 BIST
 ----
 
-One controller at the top runs March C- on every memory macro in parallel,
-11 macros as built with one lane per partition.
-The test program is:
-
-#. Write 1 to ``BIST_CTRL`` (``0x0030``).
-#. Read ``STATUS`` (``0x0002``) until bit 0 (busy) is 0 and bit 1 (done) is 1.
-#. Read bit 2 of ``STATUS`` for the overall result and ``BIST_CYCLES``
-   (``0x0031``) for the duration.
-#. Read the ``BIST_RESULT`` registers below for pass or fail and the first
-   failing address of each macro.
-
-A full run must take at most 20,000 cycles of ``clk``. The run discards all
-traffic and memory contents, disables every channel and clears the spectra
-(see :ref:`spec-bist`), so the host configures the channels again afterwards.
-The field format is given in :doc:`interface`.
-
-.. list-table:: BIST result addresses
-   :header-rows: 1
-   :widths: 16 14 14 14 14 14 14
-
-   * - Level
-     - Lane 0 state
-     - Lane 0 spectrum
-     - Lane 1 state
-     - Lane 1 spectrum
-     - Lane 2 state
-     - Lane 2 spectrum
-   * - ``u_part0``
-     - ``0x1008``
-     - ``0x1009``
-     - ``0x100A``
-     - ``0x100B``
-     - ``0x100C``
-     - ``0x100D``
-   * - ``u_part1``
-     - ``0x2008``
-     - ``0x2009``
-     - ``0x200A``
-     - ``0x200B``
-     - ``0x200C``
-     - ``0x200D``
-   * - ``u_part2``
-     - ``0x3008``
-     - ``0x3009``
-     - ``0x300A``
-     - ``0x300B``
-     - ``0x300C``
-     - ``0x300D``
-   * - ``u_part3``
-     - ``0x4008``
-     - ``0x4009``
-     - ``0x400A``
-     - ``0x400B``
-     - ``0x400C``
-     - ``0x400D``
-
-As built, only the lane 0 columns hold macros, and the registers of lanes 1 and
-2 read 0. The top's three macros report at ``0x0040`` (event buffer macro 0),
-``0x0041`` (event buffer macro 1) and ``0x0042`` (summed spectrum). Lane state
-memories are 64x64, lane spectrum memories 256x64 and the top's macros 512x64.
+The BIST register map, the test program and the behaviour of the ports during
+a run are specified in :ref:`interface-bist`.
 
 BIST result map
 ~~~~~~~~~~~~~~~
 
 ``make bist-map`` (``scripts/bist_map.sh``) runs the testbench's runs
 ``bist`` and ``bist_fault`` in the simulator and prints the cycle count and
-the result of every register above, with its level, lane and memory. The
+the result of every result register, with its level, lane and memory. The
 registers of absent lanes are shown as absent. A clean run takes 5,653
 cycles as built, and the script holds it to exactly that count and to a pass
 from every macro. In the fault run the testbench places a stuck-at bit in
 every macro, and each must show fail at the faulty address. The script also
 applies the clean check to the fault run and fails if that check accepts it.
+
+The script then reads the table BIST result registers from
+:doc:`interface` and compares each row with the bench's report: every macro
+that the bench finds must stand in the table at the address that the bench
+read it from, with the same instance, lane and memory, and the table must hold
+no other row. Because the fault run finds each injected fault, which the bench
+places by the macro's instance name, at the register that the bench names, the
+table is tied to the RTL through the bench. The addresses of ``STATUS``,
+``BIST_CTRL``, ``BIST_CYCLES`` and ``BIST_RESULT`` and the busy, done and fail
+bits of ``STATUS`` are compared with the bench's own. ``make
+bist-map-bad-case`` feeds it ``tests/cases/bist_map/swapped_rows.rst``, a copy
+of the tables with two rows swapped, and passes only when the check fails.
 
 Testbench
 ---------
@@ -396,3 +438,30 @@ period count needs 2^23 periods, about 4.3 s of simulated time. In
 cycle 0 or in cycle 1 of a slot with the same outcome, because no flush comes
 in cycle 0 while that stage holds an update. A disable flushes a channel in
 cycle 8, and the flush after BIST follows a hold in which no update starts.
+
+Not checked
+-----------
+
+* The platform's extraction rules hold one process corner, so the SPEF of
+  every corner, and the Liberty made from it, carry the nominal RC. Sign-off
+  extracts its own parasitics with the maximum RC at the slow corner and the
+  minimum at the fast one, and writes them to
+  ``build/signoff/LEVEL/parasitics/``. The views were not compared with
+  sign-off's timing.
+* The partition's Liberty that the top is built against
+  (``build/kpt_part/kpt_part_CORNER.lib``, ``make abstract-kpt_part``) is
+  written without the extracted wires, because the extraction there is not
+  read back into the timer. Its clock tree path at the slow corner is about
+  0.9 ns, against about 1.5 ns in the hand-off view of the same database, and
+  its clock-to-output arcs are shorter by a similar amount. This is a likely
+  cause of the 0.5 ns that the partition clock advance makes up for. The
+  hand-off views read their extraction back and are not affected.
+* The abstracts carry no antenna data, and the hand-off LEF and netlists were
+  not read back by another tool. The physical netlist was not run through LVS.
+* The mode SDCs were written at the slow corner. Sign-off picks the reference
+  pin of each port budget at each corner, which can name another register.
+* The fast views combine the memories at -55 C with the logic at -40 C (see
+  `Memory corners`_).
+* No whole sign-off run was made on the databases that the views at hand come
+  from. That run, R17, is recorded in ``runs/``.
+

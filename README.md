@@ -78,6 +78,14 @@ the BIST result map. It takes about an hour and a half on 12 cores. `make
 help` lists the other targets. The tools that run each step, and their
 versions, are in `tools/README.rst`.
 
+    make views scan-list bist-map
+
+builds the hand-off views of both routed levels (GDS, LEF, Liberty and SPEF
+at three corners, netlists and the SDC of each mode) into `build/views/`,
+regenerates the scan chain list `doc/scan_chains.rst` from the routed
+databases, and checks the BIST register map of the interface chapter against
+the testbench. The integration notes describe what each view holds.
+
 | Folder | Contents |
 |---|---|
 | rtl/ | SystemVerilog, one module per file |
@@ -89,7 +97,7 @@ versions, are in `tools/README.rst`.
 | tools/ | everything specific to the synthesis, layout, simulation and equivalence tools, with their versions |
 | signoff/ | sign-off configurations, locked limits, pending list |
 | designs/ | design descriptions for the sign-off command |
-| doc/ | specification, interface, lane, partition and top manuals, floorplan, design review, integration notes |
+| doc/ | specification, interface, lane, partition and top manuals, floorplan, design review, integration notes, scan chain list |
 | runs/ | table of runs, records of the runs that decided something, recorded sign-off figures |
 | scripts/ | the project's own checks, CI and the sign-off run |
 
