@@ -358,9 +358,10 @@ $(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
 
 # scan chain list for test, traced on the routed databases
 SCAN_LIST_MODES := func shift
+COMMIT_NAME = $(shell scripts/commit_name.sh)
 
 # $(1): level, $(2): mode, $(3): chain table, $(4): output
-scan_trace = $(call orfs,$(1)) CORNERS=slow SCAN_LIST_MODE=$(2) SCAN_LIST_SDC=$(CURDIR)/constraints/$(1).sdc \
+scan_trace = $(call orfs,$(1)) CORNERS=slow SCAN_LIST_MODE=$(2) SCAN_LIST_COMMIT=$(COMMIT_NAME) SCAN_LIST_SDC=$(CURDIR)/constraints/$(1).sdc \
 	SCAN_LIST_TABLE=$(abspath $(3)) SCAN_LIST_OUT=$(abspath $(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_trace.tcl \
 	> $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }
 

@@ -31,12 +31,8 @@ for log in "$folder"/views_*.log; do
     fi
 done
 
-commit=$(git rev-parse --short HEAD)
-if ! git diff --quiet HEAD -- rtl constraints flow tools Makefile; then
-    commit="$commit+"
-fi
 printf 'level\t%s\n' "$level"
-printf 'commit\t%s\n' "$commit"
+printf 'commit\t%s\n' "$(scripts/commit_name.sh)"
 printf 'database\t%s\t%s\n' "$database" "$(sha256sum "$database" | cut -c1-16)"
 printf 'made\t%s\n' "$(date -u +%Y-%m-%dT%H:%M:%SZ)"
 printf 'file\tbytes\tsha256\n'

@@ -68,6 +68,7 @@ close $table
 
 set out [open $::env(SCAN_LIST_OUT) w]
 puts $out "mode\t$mode"
+puts $out "commit\t$::env(SCAN_LIST_COMMIT)"
 dict for {scan_out flops} $chains {
     set scan_in [dict get $inputs $scan_out]
     set breaks {}
