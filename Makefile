@@ -316,3 +316,85 @@ FLAT_BAD_CASE := FLAT_PENDING=/dev/null FLAT_EXTRA_SDC=tests/cases/flat_timing/s
 flat-timing-bad-case:
 	status=0; $(FLAT_BAD_CASE) FLAT_MODES=func FLAT_DIR=$(BUILD)/flat_timing_bad_case scripts/flat_timing.sh || status=$$?; test $$status -eq 1
 	status=0; $(FLAT_BAD_CASE) SRAM_DIR=$(BUILD)/sram_paths_bad_case scripts/sram_paths.sh || status=$$?; test $$status -eq 1
+
+# hand-off views of the routed levels in build/views/LEVEL
+# Each corner is written in a session of its own, since with several corners
+# loaded the fast view takes the slow corner's delays.
+VIEW_MODES := func shift bist
+VIEW_PARTITIONS_kpt_part :=
+VIEW_PARTITIONS_kpt_top := kpt_part
+VIEW_SCRIPTS := flow/common/write_views.tcl flow/common/layout_report.tcl flow/common/write_mode_sdc.tcl
+
+handoff_views = $(addprefix $(BUILD)/views/$(1)/$(1),.gds .lef .v _physical.v _layout.rpt \
+	$(foreach c,$(VIEW_CORNERS),_$(c).lib _$(c).spef _clocks_$(c).rpt) $(foreach m,$(VIEW_MODES),_$(m).sdc)) \
+	$(BUILD)/views/$(1)/manifest.tsv
+
+.PHONY: views
+views: $(foreach level,$(LEVELS),views-$(level))
+
+define handoff_rules
+.PHONY: views-$(1)
+views-$(1): $(call handoff_views,$(1))
+
+$(BUILD)/$(1)/stamps/handoff.sha: FORCE | $(BUILD)/$(1)/stamps/6_1_fill.done
+	$$(call write_stamp,$(call results,$(1))/6_final.odb $(call results,$(1))/6_final.gds constraints/$(1).sdc \
+		$(VIEW_SCRIPTS) flow/$(1)/config.mk $(TOOLS_DIR)/tools.mk $($(1)_VIEWS),$(VIEW_CORNERS) $(VIEW_MODES))
+
+$(call handoff_views,$(1)) &: $(BUILD)/$(1)/stamps/handoff.sha
+	rm -rf $(BUILD)/views/$(1)
+	mkdir -p $(BUILD)/views/$(1)
+	cp $(call results,$(1))/6_final.gds $(BUILD)/views/$(1)/$(1).gds
+	$(foreach c,slow $(filter-out slow,$(VIEW_CORNERS)),$(call orfs,$(1)) CORNERS=$(c) \
+		VIEW_DIR=$(abspath $(BUILD)/views/$(1)) VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_PARTITIONS="$(VIEW_PARTITIONS_$(1))" \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/write_views.tcl > $(BUILD)/views/$(1)/views_$(c).log 2>&1 \
+		|| { tail -20 $(BUILD)/views/$(1)/views_$(c).log; exit 1; };)
+	$(foreach m,$(VIEW_MODES),$(call orfs,$(1)) CORNERS=slow VIEW_MODE=$(m) VIEW_DIR=$(abspath $(BUILD)/views/$(1)) \
+		VIEW_SDC=$(CURDIR)/constraints/$(1).sdc VIEW_SPEF=$(abspath $(BUILD)/views/$(1)/$(1)_slow.spef) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/write_mode_sdc.tcl > $(BUILD)/views/$(1)/sdc_$(m).log 2>&1 \
+		|| { tail -20 $(BUILD)/views/$(1)/sdc_$(m).log; exit 1; };)
+	scripts/view_manifest.sh $(1) $(call results,$(1))/6_final.odb $(call handoff_views,$(1)) > $(BUILD)/views/$(1)/manifest.tsv
+endef
+$(foreach level,$(LEVELS),$(eval $(call handoff_rules,$(level))))
+
+# scan chain list for test, traced on the routed databases
+SCAN_LIST_MODES := func shift
+COMMIT_NAME = $(shell scripts/commit_name.sh)
+
+# $(1): level, $(2): mode, $(3): chain table, $(4): output
+scan_trace = $(call orfs,$(1)) CORNERS=slow SCAN_LIST_MODE=$(2) SCAN_LIST_COMMIT=$(COMMIT_NAME) SCAN_LIST_SDC=$(CURDIR)/constraints/$(1).sdc \
+	SCAN_LIST_TABLE=$(abspath $(3)) SCAN_LIST_OUT=$(abspath $(4)) run RUN_SCRIPT=$(CURDIR)/flow/common/scan_trace.tcl \
+	> $(4:.tsv=.log) 2>&1 || { tail -20 $(4:.tsv=.log); exit 1; }
+
+define scan_list_rules
+$(BUILD)/$(1)/stamps/scan_list.sha: FORCE | $(BUILD)/$(1)/stamps/6_1_fill.done $(BUILD)/$(1)/scan_chains.tsv
+	$$(call write_stamp,$(call results,$(1))/6_final.odb $(BUILD)/$(1)/scan_chains.tsv constraints/$(1).sdc \
+		flow/common/scan_trace.tcl $(TOOLS_DIR)/tools.mk,$(SCAN_LIST_MODES))
+
+$(foreach m,$(SCAN_LIST_MODES),$(BUILD)/$(1)/scan_list_$(m).tsv) &: $(BUILD)/$(1)/stamps/scan_list.sha
+	$(foreach m,$(SCAN_LIST_MODES),$(call scan_trace,$(1),$(m),$(BUILD)/$(1)/scan_chains.tsv,$(BUILD)/$(1)/scan_list_$(m).tsv);)
+endef
+$(foreach level,$(LEVELS),$(eval $(call scan_list_rules,$(level))))
+
+.PHONY: scan-list scan-list-bad-case
+scan-list: $(foreach level,$(LEVELS),$(foreach m,$(SCAN_LIST_MODES),$(BUILD)/$(level)/scan_list_$(m).tsv))
+	scripts/scan_list.sh doc > $(BUILD)/scan_chains.rst
+	mv $(BUILD)/scan_chains.rst doc/scan_chains.rst
+
+# the check must fail on a chain table with two flops of one chain swapped
+SCAN_LIST_BAD := $(BUILD)/scan_list_bad_case
+scan-list-bad-case: $(BUILD)/kpt_part/stamps/6_1_fill.done $(BUILD)/kpt_part/scan_chains.tsv
+	mkdir -p $(SCAN_LIST_BAD)
+	awk -F'\t' -v OFS='\t' 'FNR == 1 { pass++ } \
+		pass == 1 { if (FNR > 1) { port = $$1; swap[$$2] = $$3; swap[$$3] = $$2 } next } \
+		pass == 2 { if ($$3 == port && $$4 in swap) name[$$4] = $$5; next } \
+		FNR > 1 && $$3 == port && $$4 in swap { $$5 = name[swap[$$4]] } { print }' \
+		tests/cases/scan_list/swapped_flops.tsv $(BUILD)/kpt_part/scan_chains.tsv $(BUILD)/kpt_part/scan_chains.tsv \
+		> $(SCAN_LIST_BAD)/scan_chains.tsv
+	! cmp -s $(SCAN_LIST_BAD)/scan_chains.tsv $(BUILD)/kpt_part/scan_chains.tsv
+	$(call scan_trace,kpt_part,shift,$(SCAN_LIST_BAD)/scan_chains.tsv,$(SCAN_LIST_BAD)/scan_list_shift.tsv)
+	status=0; scripts/scan_list.sh check $(SCAN_LIST_BAD)/scan_list_shift.tsv $(SCAN_LIST_BAD)/scan_chains.tsv || status=$$?; test $$status -eq 1
+
+# the BIST map check must fail on a register table with two rows swapped
+.PHONY: bist-map-bad-case
+bist-map-bad-case:
+	status=0; BIST_MAP_DOC=tests/cases/bist_map/swapped_rows.rst scripts/bist_map.sh || status=$$?; test $$status -eq 1
