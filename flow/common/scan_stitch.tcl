@@ -53,6 +53,40 @@ proc scan_output_net {block flop} {
     return $net
 }
 
+# The clock port that reaches a flop's clock pin, through clock gates, or
+# the cell that drives it otherwise (a clock mux).
+proc scan_clock_source {flop} {
+    set net [[$flop findITerm CLK] getNet]
+    for {set depth 0} {$depth < 8 && $net ne "NULL"} {incr depth} {
+        foreach bterm [$net getBTerms] {
+            return [$bterm getName]
+        }
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq "" || ![string match sg13g2_slgcp_* [[$driver getMaster] getName]]} {
+            return [expr {$driver eq "" ? "" : [$driver getName]}]
+        }
+        set net [[$driver findITerm CLK] getNet]
+    }
+    return ""
+}
+
+# A chain must end on a flop of the level's clock port, so that scan_out is
+# timed in that clock's domain, and never on the first stage of a
+# synchronizer.
+proc scan_may_end {flop} {
+    foreach pattern $::env(SCAN_NOT_LAST) {
+        if {[string match $pattern [$flop getName]]} {
+            return 0
+        }
+    }
+    return [expr {[scan_clock_source $flop] eq "clk"}]
+}
+
 # scan flops, by the scan enable pin
 set flops {}
 foreach inst [$block getInsts] {
@@ -71,7 +105,6 @@ foreach flop $flops {
 set by_x [lsort -integer -index 0 $by_x]
 set total [llength $by_x]
 set band [expr {int(20 * $dbu)}]
-set not_last $::env(SCAN_NOT_LAST)
 
 set list_file [open $::env(RESULTS_DIR)/scan_chains.tsv w]
 puts $list_file "chain\tscan_in\tscan_out\tposition\tinstance"
@@ -90,13 +123,16 @@ for {set chain 0} {$chain < $chain_count} {incr chain} {
     set east [scan_serpentine [lrange $column $half end] $band 0]
     set order [concat $west $east]
 
-    # A chain must not end on the first stage of a synchronizer, so such a flop
-    # trades places with the nearest one before it.
+    # a flop that may not end the chain trades places with the nearest one
+    # before it that may
     set end [expr {[llength $order] - 1}]
     for {set index $end} {$index >= 0} {incr index -1} {
-        if {![string match $not_last [[lindex $order $index] getName]]} {
+        if {[scan_may_end [lindex $order $index]]} {
             break
         }
+    }
+    if {$index < 0} {
+        error "scan: no flop of chain $chain may end it"
     }
     if {$index != $end} {
         set keep [lindex $order $index]

@@ -45,6 +45,7 @@ export PRE_IO_PLACEMENT_TCL = $(LEVEL_DIR)/pins.tcl
 export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.70
+export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/port_buffers.tcl
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
 
 # clock tree

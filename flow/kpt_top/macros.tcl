@@ -72,17 +72,6 @@ foreach name [concat $event_memories $spectrum_memories] {
         [expr {[$box xMax] + int($edge_halo * $dbu)}] [expr {[$box yMax] + int($edge_halo * $dbu)}]
 }
 
-# channels for the global router
-# They hold no cells, so Metal2 needs no reserve for pin access there. At the
-# 65% reserve the channel that raw_in climbs had about 10 tracks too few over
-# the whole height of the partitions.
-for {set index 1} {$index < [llength $partitions]} {incr index} {
-    set west [[$block findInst [lindex $partitions [expr {$index - 1}]]] getBBox]
-    set east [[$block findInst [lindex $partitions $index]] getBBox]
-    set_global_routing_region_adjustment [list [expr {double([$west xMax]) / $dbu}] [expr {double([$west yMin]) / $dbu}] \
-        [expr {double([$east xMin]) / $dbu}] [expr {double([$east yMax]) / $dbu}]] -layer Metal2 -adjustment 0.1
-}
-
 # The channels and the edge strips beside the partitions carry wires only, so
 # that the top's logic stays in the band.
 set strip_bottom [expr {int(($core_bottom + $south_strip) * $dbu)}]
