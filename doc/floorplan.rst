@@ -1,22 +1,19 @@
 Floorplan as built
 ==================
 
-The partition holds one lane (``LANES = 1``) and measures 892.80 x 1500.66 um.
-The die measures 3700.80 x 1848.42 um (6.84 mm2, a ratio of 2.00). Both
-outlines were first solved from the first synthesis of the RTL, which is
-recorded in the run record of 22 December 2026 on the first synthesis, and
-then widened for routing (run records of the first route and of the routed
-levels). The floorplan
-follows the plan of the specification's Floorplan section. This section gives
-the sizes as built, how they were derived, and the scripts that make them. The
-scripts live in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find
-every macro, partition, flop and port by query.
+The partition holds one lane (``LANES = 1``) and measures 863.04 x 1436.40 um.
+The die measures 3581.76 x 1791.72 um (6.42 mm2, a ratio of 2.00). Both
+outlines are solved from the routed cell areas of flow run R17 for the
+specification's utilization of 62% in the partition and 64% in the top band,
+with the die held at 2:1. The scripts live in ``flow/kpt_part``, ``flow/kpt_top``
+and ``flow/common`` and find every macro, partition, flop and port by query.
 
 .. figure:: img/kpt_part_placed.png
    :width: 30%
 
-   The placed partition. The 64x64 is at the bottom, the 256x64 at the top and
-   the corridor on the east side.
+   The placed partition. The 64x64 stands upright along the west edge and the
+   256x64 along the east edge, with their pins facing the lane logic between
+   them.
 
 .. figure:: img/kpt_top_placed.png
    :width: 90%
@@ -27,44 +24,58 @@ every macro, partition, flop and port by query.
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
 with ``flow/common/picture.tcl``.
 
+Partition plan
+--------------
+
+The partition's nets leave it through three interfaces. The table counts them
+from the partition's ports and the memories' pins.
+
+.. list-table:: Nets by interface
+   :header-rows: 1
+   :widths: 34 12 54
+
+   * - Interface
+     - Nets
+     - Edge
+   * - Samples (``sample_*``)
+     - 20
+     - South edge of the partition
+   * - Records, configuration, BIST, period strobes, scan, clock and reset
+     - 162
+     - North edge of the partition
+   * - 64x64 (data, mask, address, enables and their BIST twins)
+     - about 270
+     - The memory's pin edge, 784 um long
+   * - 256x64, the same
+     - about 275
+     - The memory's pin edge, 784 um long
+
+A memory obstructs Metal1 to Metal4 over its whole outline. In the first
+floorplan both memories lay across the partition, 784 um wide in an 887 um
+core, and about 650 nets between the lane logic and the north strip had to
+pass the 256x64 through a corridor of 100 um beside it (about 330 tracks on
+Metal2 and Metal4 after the router's reserve). That corridor overflowed at
+60 and 80 um, cost 0.08 mm2 and held utilization at 56.7%.
+
+The floorplan as built turns both memories upright (``R90`` and ``R270``, which
+their LEF's ``SYMMETRY`` allows) and stands them along the west and east
+edges, centred in height, with their pin edges facing each other across the
+lane logic. No net then has to pass a memory. The 162 north nets leave the
+logic column straight up, and the column is about 650 um wide between the pin
+halos, which gives 1,354 tracks on each of Metal2 and Metal4 before the
+router's reserve. The full width of the partition is free above and below the
+memories (about 320 um each way), where the sequencer stands at the south
+edge and the merge, configuration and BIST interface at the north edge. Each
+memory's data pins are spread over its 784 um edge, so the lane logic meets
+them along the whole height of the column.
+
 Sizing
 ------
 
-Utilization is the standard-cell area (buffers, scan and repair included, fill
-excluded) over the core area outside macros and their halos. At the top only
-the band above the partitions counts as free area. Synthesis gives the cells
-without scan. Scan swaps every flop for one of 14.5 um2 more, and placement
-repair adds buffers, so the placed area was taken as a factor of the
-synthesized one. The factor was measured on the placements of commit a07298a:
-1.21 in the partition and 1.30 at the top, where scan is a larger share.
-
-.. list-table:: Synthesis and placed area
-   :header-rows: 1
-   :widths: 28 18 18 18 18
-
-   * - Level
-     - Cells
-     - Flops
-     - Synthesized area (um2)
-     - Placed area (um2)
-   * - ``kpt_part``, one lane
-     - 33,282
-     - 5,596
-     - 529,905
-     - 641,508
-   * - ``kpt_top``
-     - 16,343
-     - 4,527
-     - 324,562
-     - 423,202
-
-The partition's width is the macro (784.48 um, placed 0.42 um inside the core
-on the site grid), its east halo (2 um) and the corridor (100.32 um), plus the
-core margins of 2.88 um. The corridor of 60 um that the plan asks for failed
-global routing (about 650 nets leave the lane's band through it), 80.16 um
-failed as well, and 100.32 um routed. The die is held at 2:1, so the
-partition's height follows from the die's and no longer from 62%. Utilization
-after routing is 56.7% in the partition and 61.6% in the band.
+Utilization is the standard-cell area (buffers, clock tree, scan and repair
+included, fill, taps and decap excluded) over the core area outside macros and
+their halos. At the top only the band above the partitions counts as free
+area.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -72,40 +83,36 @@ after routing is 56.7% in the partition and 61.6% in the band.
 
    * - Item
      - Size
-   * - 64x64 with halos (786.48 x 76.36 um)
-     - 60,060 um2
-   * - 256x64 with halos (786.48 x 130.78 um)
-     - 102,860 um2
-   * - Core
-     - 887.04 x 1493.10 um (395 rows)
-   * - Die
-     - 892.80 x 1500.66 um
+   * - Routed cell area of flow run R17
+     - 658,482 um2
+   * - Free core area at 62%
+     - 1,062,068 um2
+   * - 64x64 upright with halos (76.36 x 788.48 um)
+     - 60,208 um2
+   * - 256x64 upright with halos (130.78 x 788.48 um)
+     - 103,117 um2
+   * - Core needed
+     - 1,225,393 um2
+   * - Core as built (1,786 sites by 378 rows)
+     - 857.28 x 1428.84 um, 1,224,916 um2
+   * - Die (core inset 2.88 um at the sides and one row at the bottom and top)
+     - 863.04 x 1436.40 um, 1,239,671 um2
 
-The top's width is four partitions, three channels of 29.76 um and edge strips
-of 17.28 um. The band height follows from 64%, and the die's height is half its
-width:
+The width and height follow from the die. Its width is four partitions, three
+channels of 29.76 um, two edge strips of 17.28 um and the core margins, and its
+height is the partition, the south strip (20.00 um), the band and the top
+margin (3.78 um). The band's height comes from the top's routed cell area of
+R17 (443,835 um2) at 64% plus the three 512x64 with halos (480,989 um2),
+which is 1,174,481 um2 over a band 3576 um wide, or 328 um. A 2:1 die and a
+core of 1,225,393 um2 then give a partition of about 863 x 1437 um, which was
+rounded to whole sites and rows. The rows fall 0.04% short of the core
+needed, so R17's cells would fill 62.03% of it. One site more would put the
+die 900 um2 over its goal of 6,420,000 um2.
 
-.. list-table:: Top outline
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Size
-   * - Placed standard cells at 64%
-     - 661,300 um2
-   * - Three 512x64 with halos (788.48 x 203.34 um each)
-     - 481,000 um2
-   * - Band (3694.92 um wide)
-     - 323.98 um
-   * - South strip, partitions, band and margins
-     - 20.00 + 1500.66 + 323.98 + 3.78 um
-   * - Die
-     - 3700.80 x 1848.42 um, 6.84 mm2
-
-With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2,
-and the same derivation gives about 16 mm2 of die, over the limit of 7 mm2. Two
-lanes give about 11 mm2. Three lanes fit only if a lane's logic shrinks to
-about 0.14 mm2 (some 9,000 cells), against 0.52 mm2 as synthesized.
+With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2.
+The same derivation from the synthesized area alone gives a die of about
+14 mm2, before scan and repair add their 15 to 20%, against the limit of
+7 mm2.
 
 Partition
 ---------
@@ -118,49 +125,49 @@ Partition
      - Placement
    * - Core
      - Inset 2.88 um at the sides and one row (3.78 um) at the bottom and top
-   * - Sequencer strip
-     - 45 um of rows between the core's south edge and the 64x64
    * - 64x64 (state)
-     - At x = 3.30 um (flush west, on the site grid), y = 48.78 um, mirrored
-       (``MX``), pins up
-   * - Lane logic
-     - 1164.96 um between the two macros' pin halos
+     - Flush with the core's west edge, ``R90`` (pins east), centred in height
+       (y = 325.96 um)
    * - 256x64 (spectrum)
-     - At x = 3.30 um, y = 1298.10 um, unmirrored (``R0``), pins down
-   * - Merge, configuration and BIST strip
-     - 80 um of rows above the 256x64
-   * - Corridor
-     - 100.32 um at the east edge, beside the macros, kept to 40% cell density
-       by a partial placement blockage
+     - Flush with the core's east edge, ``R270`` (pins west), at the same height
+   * - Lane logic
+     - The column of about 650 um between the two pin halos, and the full
+       width above and below the memories
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
    * - Read data capture flops
-     - A region of four rows (15.12 um) beyond each memory's pin halo
+     - A region 24.96 um wide beyond each memory's pin halo, over the memory's
+       height
+   * - Sample ports
+     - South edge, within 20 um of the middle of the core
+   * - Other ports
+     - North edge, placed by the pin placer after the first global placement
 
-``macros.tcl`` places the memories by master, lane by lane from the south.
+``macros.tcl`` places the memories by master and stops if the netlist holds
+more than one lane, since the outline is solved for one.
 ``flow/common/capture_regions.tcl`` then finds the flops that ``A_DOUT`` drives
-and holds them in the region beside the pins, and marks the ``A_DOUT`` nets
-do-not-touch. The memories' Liberty gives ``A_DOUT`` a load limit (6.4e-14 pF)
-that no wire meets, and repair would otherwise put a buffer on every read data
-net. With
-more lanes the same script stacks the bands, with back-to-back macros 2 um
-apart, and divides the rows left between the strips equally among the lanes.
+and holds them in the region beside the pins, whatever the memory's
+orientation, and marks the ``A_DOUT`` nets do-not-touch. The memories' Liberty
+gives ``A_DOUT`` a load limit of 6.4e-14 in its unit of 1 pF, which no wire
+meets, and repair would otherwise put a buffer on every read data net. Along
+an upright memory the
+region is a scan flop and a half wide (a scan flop is 16.8 um), and one flop a
+row is enough for the 64 capture flops.
 
-The sample ports (``sample_*``) lie on the south edge between 50 and 10 um from
-the east end of the core, below the corridor that takes them up to the lane.
-All other signal ports lie on the north edge, placed by the pin placer after
-the first global placement. After global placement every port's buffer is
-moved beside its pin and the net between them is kept as it is, because repair
-had otherwise replaced the sample ports' buffers and left each pin driving a
-wire 550 um long into the lane. Signals route on Metal2 to Metal5.
+After global placement every port's buffer is moved beside its pin and the net
+between them is kept as it is, because repair had otherwise replaced the
+sample ports' buffers and left each pin driving a long wire into the lane.
+Signals route on Metal2 to Metal5.
 
-The grid has Metal1 rails joined to TopMetal1 stripes (2.2 um wide at a
-75.6 um pitch), which are the block's supply pins. Over each memory, Metal5
-straps 2 um wide at a 15 um pitch cross the memory's upright Metal4 supply pins
-(``VDD!``, ``VDDARRAY!`` and ``VSS!``) and join TopMetal1. The pitch puts a
-strap of each net over both the ``VDD!`` part (the 38.8 um next to the pins)
-and the ``VDDARRAY!`` part (beyond 45.5 um) in either orientation. Metal5 stays
-free for signals over the logic.
+The grid has Metal1 rails joined to TopMetal1 stripes 2.2 um wide, which are
+the block's supply pins. The memories' Metal4 supply pins run east to west in
+the upright orientation and cover part of the width only: ``VDD!`` within
+38.8 um of the pin edge and ``VDDARRAY!`` beyond 45.5 um (18.9 um wide on the
+64x64). Over each memory VDD and VSS stripes therefore alternate every 18.9 um
+from 11.4 um inside its west edge, so that a VDD stripe crosses each part and a
+VSS stripe each memory, and a macro grid joins the pins to the stripes above
+them. Over the logic the stripes alternate every 37.8 um, as in the first
+floorplan. Metal5 carries no supply and stays free for signals.
 
 Top
 ---
@@ -172,8 +179,8 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 942.72, 1865.28
-       and 2787.84 um and y = 20.00 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 912.96, 1805.76
+       and 2698.56 um and y = 20.00 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
@@ -182,13 +189,13 @@ Top
        below each partition's sample pins and an 80 um window below the
        channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 323.98 um over the full width
+     - 331.54 um over the full width
    * - Event buffer pair
-     - At x = 157.86 and 946.02 um, west of the centre line at 1850.40 um
+     - At x = 98.34 and 886.50 um, west of the centre line at 1790.88 um
    * - Summed spectrum
-     - At x = 1970.82 um, east of the centre line
+     - At x = 1911.30 um, east of the centre line
    * - 512x64 rows
-     - At y = 1651.30 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1594.60 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage
@@ -228,8 +235,12 @@ flop that drives ``raw_out``.
 Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
 has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes
 (5 um at 75.6 um), which are the block's supply pins and carry power alone. The
-partitions join the TopMetal2 stripes at their own TopMetal1 pins, and the
-memories get the same Metal5 straps as in the partition.
+partitions join the TopMetal2 stripes at their own TopMetal1 pins. Over each
+512x64, whose Metal4 supply pins run upright, Metal5 straps 2 um wide at a
+30 um pitch cross them and join TopMetal1. At that pitch a VDD strap crosses
+both the ``VDD!`` part (38.8 um by the pins) and the ``VDDARRAY!`` part (beyond
+45.5 um), and the straps take 13% of Metal5 over the memories, where the
+band's east-west wires run.
 
 Scan
 ----

@@ -28,3 +28,16 @@ R15,2026-12-23,762b63b,kpt_top,GDS,0.982,0.000,0.069,n/r,0,n/r,n/r
 R16,2026-12-23,762b63b+,kpt_part,placement,n/r,n/r,n/r,5777,n/r,n/r,n/r
 R17,2026-12-23,efc91f8,kpt_part,GDS,0.983,0.000,0.082,1542,0,n/r,56.7
 R17,2026-12-23,efc91f8,kpt_top,GDS,0.956,0.000,0.054,7082,0,n/r,61.6
+R18,2026-12-23,345d52d+,kpt_part,placement (failed),n/r,n/r,n/r,n/r,n/r,n/r,n/r
+R19,2026-12-23,345d52d+,kpt_part,GDS (power check failed),n/r,n/r,n/r,n/r,0,n/r,n/r
+R20,2026-12-23,345d52d+,kpt_part,GDS,0.995,0.000,0.089,94,0,n/r,n/r
+R21,2026-12-23,345d52d+,kpt_part,GDS,1.188,0.000,0.055,2,0,n/r,n/r
+R22,2026-12-23,345d52d+,kpt_part,GDS,1.308,0.000,0.085,n/r,0,n/r,n/r
+R23,2026-12-23,345d52d+,kpt_top,GDS,0.513,0.000,0.056,5426,0,n/r,n/r
+R24,2026-12-23,345d52d+,kpt_top,GDS,0.828,0.000,0.050,4687,0,n/r,n/r
+R25,2026-12-23,4ce43fe,kpt_part,GDS,0.894,0.000,0.071,5,0,n/r,n/r
+R25,2026-12-23,4ce43fe,kpt_top,GDS,0.692,0.000,0.050,5086,0,n/r,n/r
+R26,2026-12-23,4ce43fe+,kpt_top,GDS,0.840,0.000,0.054,5964,0,n/r,n/r
+R27,2026-12-23,b48fae1,kpt_top,GDS,0.062,0.000,0.081,n/r,0,n/r,n/r
+R28,2026-12-23,b48fae1+,kpt_part,GDS,1.162,0.000,0.073,3,0,655661,61.6
+R28,2026-12-23,b48fae1+,kpt_top,GDS,1.359,0.000,0.106,4994,0,444787,62.5

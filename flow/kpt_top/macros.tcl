@@ -86,9 +86,11 @@ odb::dbBlockage_create $block $previous_right $strip_bottom [$core xMax] $strip_
 
 # The strip along the south edge opens only below each partition's sample pins
 # and below the channel that raw_in climbs, for the port buffers. Logic that
-# strays there pays for it with a wire the height of a partition.
+# strays there pays for it with a wire the height of a partition. The raw
+# window holds 68 buffers strong enough for the climb (sg13g2_buf_8), which
+# 80 um of four rows did not.
 set sample_window 60.0
-set raw_window 80.0
+set raw_window 200.0
 set windows {}
 foreach name $partitions {
     set inst [$block findInst $name]
