@@ -68,6 +68,8 @@ step four-state four_state scripts/four_state.sh
 step targets-kpt_part routed_targets scripts/check_targets.sh kpt_part build/kpt_part/final.def
 step targets-kpt_top routed_targets scripts/check_targets.sh kpt_top build/kpt_top/final.def
 step bist-map bist_map scripts/bist_map.sh
+step views "" make views THREADS=8
+step scan-list "" make scan-list
 
 echo
 if [ "$failed" -gt 0 ]; then

@@ -1,0 +1,142 @@
+Upright memories and the outline for 62%
+========================================
+
+Flow runs R18 to R28 rebuilt both levels from the RTL frozen at 8aee16c at
+the outline that 62% and 64% give, 863.04 x 1436.40 um for the partition and
+3581.76 x 1791.72 um for the die. Each run was judged at global routing and on
+the flow's routed report (``build/LEVEL/routed_timing.rpt``), and the last one
+also by the sign-off command's slack, electrical, clock and crossing checks
+and by flat timing.
+
+Partition floorplan (R18 to R22)
+--------------------------------
+
+In R17 about 650 nets between the lane logic and the north strip passed the
+full-width 256x64 through a corridor of 100.32 um, and the first global route
+ended with 1,542 tracks of overflow. Both memories now stand upright along
+the west and east edges (``R90`` and ``R270``), centred in height, with their
+pins facing the lane logic, so no net passes a memory (floorplan chapter).
+
+R18 failed in detailed placement, because the capture region beside an
+upright memory was four rows deep, narrower than a scan flop (16.8 um):
+
+.. code-block:: text
+
+   [INFO DPL-9533] By their widths alone, 8132 um^2 of cells find no place in the free pieces of rows.
+   [ERROR DPL-0036] Detailed placement failed.
+
+The region along an upright edge is now 24.96 um wide. R19 placed and routed
+but failed the flow's power check: a macro grid with TopMetal1 straps of its
+own had removed the core stripes over the memories and stood apart from them.
+
+.. code-block:: text
+
+   [WARNING PSM-9098] Cut off from the main part of net VDD: 2 part(s) with 0 cell and 4 block pins.
+
+The core stripes now pass over the memories, placed by query from each
+memory's outline so that a VDD stripe crosses the ``VDD!`` and the
+``VDDARRAY!`` part of each memory (R20 used a 37.8 um pitch everywhere, R21
+and later keep 75.6 um over the logic). R22 lowered the placement density from
+0.70 to 0.66 and ended the global route with more overflow (10 tracks against
+2), so it was taken back. R25 added Metal5 straps on the memories' Metal4
+supply pins, which turned upright run east to west.
+
+Partition views on extracted wires (R25)
+----------------------------------------
+
+The views that the top is built against were timed without the partition's
+wires, because the extracted parasitics reach the timer only once they are
+written and read back. The slow view's clock tree path was about 0.90 ns and
+``record_valid``'s clock-to-output 1.45 ns, against about 1.50 and 2.54 ns on
+the extracted wires. That was the 0.5 ns that the partition clock advance of
+R17 made up for. The views now read the SPEF back, the clock tree path is
+1.52 ns, and the advance is gone.
+
+Top (R23 to R28)
+----------------
+
+.. code-block:: text
+
+   R23 [INFO GRT-9011] Tightest area (2404.8, 1598.4) (2433.6, 1627.2) um: 128% of what detailed routing can fill
+
+The congestion map of R23 had two parts. Horizontal overflow lay along the
+band from x = 1000 to 2750 um between y = 1450 and 1600 um, the rows under
+the 512x64s where the record, configuration and BIST buses run east and west.
+Vertical overflow of about 10 tracks a gcell edge lay along the whole height
+of the channel between ``u_part1`` and ``u_part2``, which ``raw_in`` climbs.
+The memory straps at the top went from a 15 to a 30 um pitch, which frees
+Metal5 over the memories (R24: 5,426 to 4,687 tracks). A region adjustment
+meant to drop the Metal2 reserve in the channels cut the channels' capacity
+further in this router (Metal2 derated from 81,167 to 78,108 tracks, R26),
+so it was taken back.
+
+R27 held the port buffers beside their pins at the top as in the partition,
+and ended every chain on a ``clk`` flop. The sign-off command still found four
+``raw_in`` ports without a buffer and 19 pins over 1 ns of slew: repair had
+replaced the port buffers of ``raw_in`` by buffers up to 2,770 um from their
+pins, in the band, because the 80 um window below the channel could not hold
+the upsized buffers. In R28 each port buffer is held with its net, a buffer
+that timing-driven placement put in its place counts as the port buffer, one
+whose loads lie over 300 um away takes ``sg13g2_buf_8``, and the window is
+200 um wide. The repair at global routing then added fewer cells, and the
+overflow entering detailed routing fell from 11,193 (R25) to 4,783 tracks.
+
+Results
+-------
+
+.. list-table:: Before and after (flow figures, slow corner)
+   :header-rows: 1
+   :widths: 28 18 18 18 18
+
+   * - Figure
+     - R17 partition
+     - R28 partition
+     - R17 top
+     - R28 top
+   * - Outline (um)
+     - 892.80 x 1500.66
+     - 863.04 x 1436.40
+     - 3700.80 x 1848.42
+     - 3581.76 x 1791.72
+   * - First global route overflow (tracks)
+     - 1,542
+     - 3
+     - 7,082
+     - 4,994
+   * - Overflow entering detailed routing (tracks)
+     - n/r
+     - 1
+     - n/r
+     - 4,783
+   * - Routed WNS / hold (ns)
+     - +0.983 / +0.082
+     - +1.162 / +0.073
+     - +0.956 / +0.054
+     - +1.359 / +0.106
+   * - Router DRC
+     - 0
+     - 0
+     - 0
+     - 0
+   * - Routed utilization
+     - 56.7%
+     - 61.6%
+     - 61.6%
+     - 62.5%
+
+The sign-off command's slack, electrical and clock checks on R28 passed at
+both levels, and its crossing check at the top: setup +1.103 ns and hold
++0.076 ns in the partition, +1.115 ns and +0.071 ns at the top, clock pin slew
+at most 64 ps in the partition (239 ps in R17).
+
+What is open
+------------
+
+Neither level reaches detailed routing from zero overflow. The partition
+enters it with 1 track over on one gcell edge at (237.6, 374.4) um, in the
+lane's covariance datapath beside a TopMetal1 stripe whose via stacks take 6 of
+17 vertical tracks. The top enters it with 4,783 tracks over the adjusted
+capacity, on edges that all have free tracks, in the band's rows under the
+memories and in the raw bus channel. Detailed routing ends with no violation at
+both levels. The R17 clock slew of 239 ps was not traced to its leaf net before
+the floorplan changed, and R28 does not show it.
