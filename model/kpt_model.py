@@ -39,6 +39,7 @@ TERM_LIMIT = 1 << 30
 
 MASK32 = (1 << 32) - 1
 MASK64 = (1 << 64) - 1
+COUNT_MASK = (1 << 36) - 1
 
 # reciprocal seed, 1/x on [1, 2) at the middle of 32 intervals, Q1.14
 RECIP_SEED = [(1 << 20) // (65 + 2 * i) for i in range(32)]
@@ -181,7 +182,7 @@ def record_word(channel, pileup, overflow, energy, period, fraction):
     word |= (pileup & 1) << 57
     word |= (overflow & 1) << 56
     word |= (energy & 0xFFFF) << 40
-    word |= (period & ((1 << 36) - 1)) << 4
+    word |= (period & COUNT_MASK) << 4
     word |= fraction & 15
     return word
 
@@ -394,7 +395,7 @@ def record_fields(word):
         "pileup": (word >> 57) & 1,
         "overflow": (word >> 56) & 1,
         "energy": (word >> 40) & 0xFFFF,
-        "period": (word >> 4) & ((1 << 36) - 1),
+        "period": (word >> 4) & COUNT_MASK,
         "fraction": word & 15,
     }
 
@@ -402,7 +403,7 @@ def record_fields(word):
 class ChipModel:
     """Record-level model of the whole block, driven one sample period at a time."""
 
-    def __init__(self):
+    def __init__(self, start=0):
         self.lanes = [[LaneModel(lane) for lane in range(LANES)] for _ in range(PARTITIONS)]
         self.enables = [0] * PARTITIONS
         self.lane_spectrum = [[[[0] * 4 for _ in range(256)] for _ in range(LANES)]
@@ -410,7 +411,7 @@ class ChipModel:
         self.summed = [[[0, 0] for _ in range(256)] for _ in range(2)]
         self.active_bank = 0
         self.events = []
-        self.count = 0
+        self.count = start & COUNT_MASK
         self.pending_samples = None
 
     # register writes through the top map
@@ -478,7 +479,7 @@ class ChipModel:
                 self.count_event(partition, lane, event)
                 self.events.append(event)
         self.pending_samples = (stamp, samples)
-        self.count = 0 if clear else self.count + 1
+        self.count = 0 if clear else (self.count + 1) & COUNT_MASK
 
     def count_event(self, partition, lane, event):
         fields = record_fields(event)

@@ -53,6 +53,9 @@ step function-kpt_top signoff_only kpt_top lock,design,bench
 step coverage-mutants-kpt_top signoff_only kpt_top coverage,mutants
 step four-state scripts/four_state.sh
 step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
+step count-wrap scripts/count_wrap.sh
+step count-wrap-bad-top expect_failure env COUNT_WRAP_PATCH=tests/cases/count_wrap/top_count_bit23_stuck.patch scripts/count_wrap.sh
+step count-wrap-bad-partition expect_failure env COUNT_WRAP_PATCH=tests/cases/count_wrap/partition_count_saturates.patch scripts/count_wrap.sh
 step flow make flow route THREADS=8
 step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top

@@ -65,6 +65,7 @@ step sram-paths sram_path_slack scripts/sram_paths.sh
 step scan-shift-kpt_part scan_shift scripts/scan_shift.sh kpt_part
 step scan-shift-kpt_top scan_shift scripts/scan_shift.sh kpt_top
 step four-state four_state scripts/four_state.sh
+step count-wrap count_wrap scripts/count_wrap.sh
 step targets-kpt_part routed_targets scripts/check_targets.sh kpt_part build/kpt_part/final.def
 step targets-kpt_top routed_targets scripts/check_targets.sh kpt_top build/kpt_top/final.def
 step bist-map bist_map scripts/bist_map.sh

@@ -35,3 +35,4 @@ rtl/kpt_time_base.sv
 rtl/kpt_top.sv
 rtl/kpt_top_regs.sv
 tb/kpt_tb.sv
+tb/kpt_tb_count_preset.sv

@@ -478,7 +478,7 @@ module kpt_tb;
   endtask
 
   // case files
-  logic [31:0] case_meta [0:7];
+  logic [31:0] case_meta [0:9];
   logic [47:0] case_regs [0:MAX_CONFIG_WRITES-1];
   logic [15:0] case_samples [0:MAX_SAMPLE_LINES-1];
   logic [15:0] case_syncs [0:MAX_SYNCS-1];
@@ -495,16 +495,18 @@ module kpt_tb;
   int case_midreg_count = 0;
   int case_guard = 2;
   bit case_stalls = 0;
+  logic [COUNT_BITS-1:0] case_start = '0;
+  logic [COUNT_BITS-1:0] count_base = '0;
 
   task automatic load_case(string name);
     string folder;
     folder = {case_root, name, "/"};
     case_name = name;
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 10; i++) begin
       case_meta[i] = 'x;
     end
     $readmemh({folder, "meta.hex"}, case_meta);
-    if ($isunknown(case_meta[7])) begin
+    if ($isunknown(case_meta[9])) begin
       fail($sformatf("case %s: meta.hex is missing or short", name));
       return;
     end
@@ -516,6 +518,8 @@ module kpt_tb;
     case_midreg_count = int'(case_meta[5]);
     case_guard = int'(case_meta[6]);
     case_stalls = case_meta[7][0];
+    case_start = {case_meta[9][3:0], case_meta[8]};
+    count_base = case_start;
     if (case_writes > MAX_CONFIG_WRITES || case_periods * 48 > MAX_SAMPLE_LINES || case_event_count > MAX_EVENTS
         || case_read_count > MAX_READS || case_sync_count > MAX_SYNCS || case_midreg_count > MAX_MIDREGS) begin
       fail($sformatf("case %s exceeds the bench's capacities", name));
@@ -544,6 +548,9 @@ module kpt_tb;
     end
     if (quiet_channel >= 0) begin
       silence_channel();
+    end
+    if (case_start != '0 && !count_preset_built) begin
+      rebase_case();
     end
     $display("case %s: %0d periods, %0d writes, %0d events, %0d reads, %0d syncs, %0d mid-run writes, G %0d, stalls %0d, shifted by %0d, quiet channel %0d",
              name, case_periods, case_writes, case_event_count, case_read_count, case_sync_count, case_midreg_count, case_guard, case_stalls,
@@ -683,6 +690,14 @@ module kpt_tb;
       end
       case_events[j + 1] = moving;
     end
+  endtask
+
+  // without the count preset the case runs from count 0, and its timestamps move with it
+  task automatic rebase_case();
+    for (int i = 0; i < case_event_count; i++) begin
+      case_events[i][39:4] = case_events[i][39:4] - case_start;
+    end
+    count_base = '0;
   endtask
 
   // one lane-local channel of every partition gets no samples, so its coefficient words can differ from its neighbours'
@@ -918,6 +933,41 @@ module kpt_tb;
     end
   endtask
 
+  // TIME_LO, then TIME_HI with the bits 35:32 that the TIME_LO read copied, both
+  // from one count between the request and the acknowledge of the TIME_LO read
+  longint time_checks_from = -1;
+  longint time_checks_to = -1;
+  int time_pairs = 0;
+  int time_pairs_wrapped = 0;
+
+  task automatic check_time_pair();
+    logic [31:0] low;
+    logic [31:0] high;
+    logic [COUNT_BITS-1:0] value;
+    longint first;
+    longint last;
+    bit found;
+    reg_read_word(REG_TIME_LO, low);
+    first = (last_request_cycle - period_zero) / PERIOD_CYCLES - 1;
+    last = (last_ack_cycle - period_zero) / PERIOD_CYCLES + 1;
+    reg_read_word(REG_TIME_HI, high);
+    value = {high[3:0], low};
+    found = 0;
+    for (longint n = first; n <= last; n++) begin
+      if (value == count_base + COUNT_BITS'(n)) begin
+        found = 1;
+      end
+    end
+    if (!found || high[31:4] != '0) begin
+      fail($sformatf("TIME_HI, TIME_LO %h %h, expected the count of period %0d to %0d (%h to %h)", high, low, first, last,
+                     count_base + COUNT_BITS'(first), count_base + COUNT_BITS'(last)));
+    end
+    time_pairs++;
+    if (value < count_base) begin
+      time_pairs_wrapped++;
+    end
+  endtask
+
   // restart, configuration writes and count clear
   task automatic start_case(string name);
     load_case(name);
@@ -1003,6 +1053,9 @@ module kpt_tb;
       if (due >= 0 && cycle >= due) begin
         reg_write_word(case_midregs[next_midreg][47:32], case_midregs[next_midreg][31:0]);
         next_midreg++;
+      end
+      else if (cycle >= time_checks_from && cycle < time_checks_to && (due < 0 || due - cycle > 2 * PERIOD_CYCLES)) begin
+        check_time_pair();
       end
       else if (background_traffic && (due < 0 || due - cycle > 2 * PERIOD_CYCLES) && cycle < period_zero + longint'(last_period) * PERIOD_CYCLES) begin
         background_access();
@@ -1577,6 +1630,39 @@ module kpt_tb;
     end
   endtask
 
+  // Steps on both sides of the wrap of the period count in every partition,
+  // read out with event_ready stalls. The count is set at phase 4 of period 0,
+  // after the clear has reached the partitions and before the first sample.
+  task automatic test_count_wrap();
+    longint wrap_period;
+    reset_all();
+    start_case("wrap");
+    wrap_period = (longint'(1) << COUNT_BITS) - longint'(case_start);
+    if (count_preset_built) begin
+      wait_cycle(period_zero + 4);
+      count_preset_value = case_start;
+      count_preset_request = 1;
+      wait (count_preset_request == 1'b0);
+      order_decreases_allowed++;
+      $display("count wrap: count set to %h in the top and every partition, wrap at the end of period %0d", case_start, wrap_period - 1);
+    end
+    else begin
+      $display("count wrap: skipped, this build has no count preset (sign-off and netlist builds), case wrap played from count 0");
+    end
+    time_pairs = 0;
+    time_pairs_wrapped = 0;
+    time_checks_from = period_zero + (wrap_period - 5) * PERIOD_CYCLES;
+    time_checks_to = period_zero + (wrap_period + 4) * PERIOD_CYCLES;
+    play_case(1'b0);
+    time_checks_from = -1;
+    time_checks_to = -1;
+    if (time_pairs < 4 || (count_preset_built && (time_pairs_wrapped == 0 || time_pairs_wrapped == time_pairs))) begin
+      fail($sformatf("count wrap: %0d TIME_LO and TIME_HI pairs, %0d after the wrap", time_pairs, time_pairs_wrapped));
+    end
+    $display("count wrap: %0d events compared, %0d TIME_LO and TIME_HI pairs read, %0d of them after the wrap",
+             events_compared, time_pairs, time_pairs_wrapped);
+  endtask
+
   task automatic test_bist(bit with_faults);
     reset_all();
     for (int i = 0; i < 27; i++) begin
@@ -1712,6 +1798,7 @@ module kpt_tb;
         for (int p = 0; p < PARTITIONS; p++) begin
           check_sample_cases(p);
         end
+        test_count_wrap();
       end
       "gains": begin
         watchdog_ns = 8.0e6;

@@ -77,6 +77,14 @@ package kpt_tb_pkg;
   bit fault_value [FAULT_SLOTS];
   int fault_matches [FAULT_SLOTS];
 
+  // Period count preset, served by tb/kpt_tb_count_preset.sv in the RTL
+  // builds that list it. The sign-off builds and the netlists have no such
+  // hierarchy, and their runs play the wrap case from count 0 instead.
+  localparam int COUNT_BITS = 36;
+  bit count_preset_built = 0;
+  bit count_preset_request = 0;
+  logic [COUNT_BITS-1:0] count_preset_value = '0;
+
   // macro model checks, armed once the first reset has acted
   bit macro_checks_enabled = 0;
   int model_errors = 0;
