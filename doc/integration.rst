@@ -340,7 +340,18 @@ only. It plays the cases that the reference model writes into
 listed with each case. Its memory models can hold a stuck-at bit. The sign-off
 command builds it in Verilator for both levels and runs the plusargs listed in
 ``designs/``, at most twelve runs. Every run also passes in the simulator
-(``tools/sim.sh``).
+(``tools/sim.sh``), which builds from ``tb/bench.f``.
+
+No register sets the period count, so ``tb/bench.f`` also holds
+``tb/kpt_tb_count_preset.sv``, bound into the testbench. On request it forces
+the top's count and the copy in every partition to one value for one cycle,
+which is the only place where the testbench reaches inside the design. The
+sign-off command's bench leaves that file out, because the command bars a
+bench that reaches inside the design and runs the same bench on netlists and
+on a flattened design for its mutants, where the names do not exist. Its runs
+play the wrap case from count 0 and say in their log that the wrap is
+skipped. ``scripts/count_wrap.sh`` runs ``timesync`` with the preset in the
+simulator and fails unless the wrap was reached.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -353,10 +364,18 @@ command builds it in Verilator for both levels and runs the plusargs listed in
        the throughput figure
    * - ``timesync``
      - ``time_sync`` pulses in mid-traffic, a second sample of a channel in
-       one period, and samples of channels 12 to 15
+       one period, and samples of channels 12 to 15. Then the wrap case,
+       with steps in every partition on both sides of the wrap of the period
+       count, pile-ups among them, read out with ``event_ready`` stalls.
+       Every event is compared with the model, and ``TIME_LO`` and
+       ``TIME_HI`` are read in pairs across the wrap. The count is set to
+       2\ :sup:`36` - 28 at phase 4 of the case's first period, after the
+       clear has reached the partitions and before the first sample, so the
+       wrap follows period 27. Without the preset the case runs from count 0.
    * - ``burst``
-     - 48 records in one period with ``event_ready`` stalls, then the event
-       buffer filled until records are dropped and counted
+     - A record from every channel in one period (16 records of one bin as
+       built) with ``event_ready`` stalls, then the event buffer filled until
+       records are dropped and counted
    * - ``gains``
      - Unequal lane gains. The case is played four times, with the samples
        and configuration of partition ``p`` and lane-local channel ``k``
@@ -390,9 +409,15 @@ command builds it in Verilator for both levels and runs the plusargs listed in
        alone. A swap acknowledged within three ctrl_clk cycles after the
        release must leave bank 0 active, a later one bank 1.
 
-Two changes of the RTL cannot be seen by any run. A fault in bit 23 of the
-period count needs 2^23 periods, about 4.3 s of simulated time. In
-``kpt_lane_core``, the first program stage may drop its update on a flush in
-cycle 0 or in cycle 1 of a slot with the same outcome, because no flush comes
-in cycle 0 while that stage holds an update. A disable flushes a channel in
-cycle 8, and the flush after BIST follows a hold in which no update starts.
+Two changes of the RTL survive the sign-off command's mutant check. A fault in
+bit 23 of the top's period count needs 2^23 periods, about 4.3 s of simulated
+time, unless the count is set near a value, which only the preset can do.
+``scripts/count_wrap.sh`` does, and its failing cases in
+``tests/cases/count_wrap/`` are copies of the RTL with bit 23 of the top's
+count stuck at 0 and with a partition count that stops at all ones. Both must
+fail. The mutant check runs the sign-off bench, which has no preset, so the
+fault stays a survivor there. In ``kpt_lane_core``, the first program stage
+may drop its update on a flush in cycle 0 or in cycle 1 of a slot with the
+same outcome, because no flush comes in cycle 0 while that stage holds an
+update. A disable flushes a channel in cycle 8, and the flush after BIST
+follows a hold in which no update starts.

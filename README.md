@@ -61,22 +61,22 @@ The test command, also run by continuous integration, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state run, the flow at full size to GDS at both levels, the
-sign-off command's early check on each placed level, the floorplan and scan
-target check, the flow's placed and routed slack and router rule check against
-`signoff/pending`, the scan shift simulation, and the equivalence of each
-routed netlist with the RTL. Each of the project's own checks is also run on a
-bad case that must fail.
+checks, the four-state run, the count wrap run, the flow at full size to GDS
+at both levels, the sign-off command's early check on each placed level, the
+floorplan and scan target check, the flow's placed and routed slack and router
+rule check against `signoff/pending`, the scan shift simulation, and the
+equivalence of each routed netlist with the RTL. Each of the project's own
+checks is also run on a bad case that must fail.
 
     make signoff
 
 builds both levels to GDS, runs the whole sign-off command at the partition
 and then at the top, and runs the project's own checks on the result: flat
 timing with the partition budgets, the functional SRAM path slack, the scan
-shift simulation, the four-state run, the targets on the routed layouts and
-the BIST result map. It takes about an hour and a half on 12 cores. `make
-help` lists the other targets. The tools that run each step, and their
-versions, are in `tools/README.rst`.
+shift simulation, the four-state run, the count wrap run, the targets on the
+routed layouts and the BIST result map. It takes about an hour and a half on
+12 cores. `make help` lists the other targets. The tools that run each step,
+and their versions, are in `tools/README.rst`.
 
 | Folder | Contents |
 |---|---|
@@ -106,4 +106,6 @@ versions, are in `tools/README.rst`.
 - Top: four `raw_in` ports meet their first-stage flops without a buffer
   (sign-off `electrical`), and chain 15 ends on a ctrl_clk flop, which makes
   `scan_out[15]` an unlisted crossing in func and bist (sign-off `crossings`).
-- The wrap of the 36-bit period count is not reached by any run.
+- The wrap of the 36-bit period count is checked on the RTL alone
+  (`scripts/count_wrap.sh`), because only a force inside the design sets the
+  count. The sign-off runs, on RTL and netlists, play that case from count 0.
