@@ -8,8 +8,10 @@ Findings DR-1 to DR-12 come from that review. R2-1 to R2-4 were found in a
 second reading of the revised architecture.
 
 A serious finding breaks a function or a target. A minor one costs margin or
-effort. An entry in the last column says whether it has run, and at which
-commit it passed.
+effort. An entry in the last column names the run or check that covers the
+finding and its last result. Testbench runs are named with their seed and the
+commit at which they passed. They were run by the sign-off command's bench
+check of both levels, in which the partition is tested through the top.
 
 .. list-table:: Findings
    :header-rows: 1
@@ -29,8 +31,8 @@ commit it passed.
      - serious
      - The phase never moves under traffic. ``time_sync`` clears the count at
        the next period boundary, and records leave by their age in periods.
-     - Bench run timesync (pulses at several phases in mid-traffic, compared
-       with the model), passed at commit 8aee16c
+     - Bench run timesync, seed 1 (pulses at four phases in mid-traffic,
+       every event compared with the model), passed at commit e1b1943
    * - DR-2
      - Forwarding the smallest head is not an exact merge. A lane 0 record two
        link registers behind a lane 2 record leaves after it, a one-cycle gap
@@ -40,9 +42,14 @@ commit it passed.
      - Batches per period closed by a marker sent even when empty. A merge
        forwards the smallest head only when every input shows a record or its
        marker, and compares fraction and channel, never the count.
-     - Bench runs burst and workload, with ``event_ready`` stalls, and a
-       timestamp order assertion at ``event_data``, passed at commit 8aee16c. The count wrap
-       is not run, because no register sets the count.
+     - Bench runs burst and timesync, seed 1, with ``event_ready`` stalls,
+       and the timestamp order check at ``event_data`` in every run, passed
+       at commit e1b1943. The wrap is crossed by timesync's wrap case in
+       ``scripts/count_wrap.sh`` (the count preset on the RTL, 79 events and
+       7 ``TIME_LO`` and ``TIME_HI`` pairs across the wrap), passed at commit
+       e1b1943 and failed on both faulty copies of the RTL. As built there is no
+       partition merge, and the merge unit bench (four inputs, random gaps
+       and stalls) passed at commit e1b1943.
    * - DR-3
      - The summed spectrum serves 0.5 increments per cycle, but a batch of 48
        records arrives in 48 cycles, and two records of one bin read the word
@@ -51,16 +58,18 @@ commit it passed.
      - serious
      - G = 2, a 32-entry increment queue, and forwarding between increments
        of the same bin in flight
-     - Bench run burst (48 records of one bin in one batch, summed spectrum
-       read back and compared with the model), passed at commit 8aee16c
+     - Bench run burst, seed 1 (16 records of one bin in one batch, the
+       largest batch as built, summed spectrum read back and compared with
+       the model), passed at commit e1b1943. A batch of 48 needs three lanes and
+       is not run.
    * - DR-4
      - The record held only the raw amplitude, so lanes with different gains
        put one spectral line into different bins of the summed spectrum.
      - minor
      - Gain and offset are applied in the lane before the record is formed.
        Both spectra bin by ``energy[15:8]``.
-     - Bench run gains (unequal gains, lane and summed spectra read back),
-       passed at commit 8aee16c
+     - Bench run gains, seed 1 (unequal gains, lane and summed spectra read
+       back and compared), passed at commit e1b1943
    * - DR-5
      - A BIST start with traffic running accesses a macro in the cycle next to
        an ``A_BIST_EN`` change, puts March patterns on ``event_data``, and
@@ -69,8 +78,9 @@ commit it passed.
      - Entry sequence with ready low, the datapath held ahead of the wrapper
        registers and 2 idle cycles around each ``A_BIST_EN`` change. After
        the run channels are disabled and buffers and spectra cleared.
-     - Bench run bist_traffic, and an assertion in the bench's macro models
-       on accesses next to an ``A_BIST_EN`` change, passed at commit 8aee16c
+     - Bench runs bist_traffic, seed 1, and bist_enable, seed 2, with the
+       check in the bench's macro models against any access next to an
+       ``A_BIST_EN`` change, passed at commit e1b1943
    * - DR-6
      - Scan shift passes 0s through the reset synchronizer flops, which clear
        their domain in mid-shift.
@@ -80,7 +90,8 @@ commit it passed.
      - Scan shift simulation of the routed netlists through all 16 chains
        with 0101 and 0011 patterns and flushes (``scripts/scan_shift.sh``),
        which shifts zeros through the synchronizers without a reset, and the
-       sign-off command's crossings check; run in ``make signoff``
+       sign-off command's crossings check. The shift passed with no mismatch
+       in ``make signoff`` on flow run R17 (commit efc91f8).
    * - DR-7
      - With each reset synchronized once and clearing both bridge halves, the
        ctrl half leaves reset on a clk edge. A release in the removal window
@@ -90,8 +101,10 @@ commit it passed.
      - Each reset is synchronized into both domains (four synchronizers, each
        a reset crossing), and the minimum reset length counts the slower
        synchronizer.
-     - Bench run resets (each reset alone during an access at each cycle of
-       the transfer, minimum length, random start state), passed at commit 8aee16c
+     - Bench run resets, seeds 1 and 2 (each reset alone and both during an
+       access at each clk cycle of the transfer, at the minimum length),
+       passed at commit e1b1943, and on the RTL from random start states
+       (simulator seeds 3 and 7) and from all ones
    * - DR-8
      - Channel state in SRAM is unknown after power-up (X in four-state
        simulation, ``S`` can be 0), torn by a reset between write-backs, and a
@@ -100,8 +113,9 @@ commit it passed.
      - A channel enable cleared by ``rst_n`` and BIST, samples of disabled
        channels accepted and dropped, disable, write, enable, and a first
        update that starts from the initial words
-     - Four-state simulation with no unknown control output after reset, and
-       bench runs resets and hostwrite, passed at commit 8aee16c
+     - Four-state run with no unknown control output after reset (and its
+       failing case without a reset), and bench runs resets, seeds 1 and 2,
+       and hostwrite, seed 1, passed at commit e1b1943
    * - DR-9
      - Fourteen state memory accesses per update are too few. About 13
        changed 32-bit terms need 7 reads and 7 write-backs, plus at least one
@@ -110,8 +124,9 @@ commit it passed.
      - At most 15 accesses per update (60 per period) and at least 4
        configuration cycles per period, counted from the model's widths
        before the program table was written
-     - Access-count assertion in the lane core, and bench runs workload and
-       hostwrite (register traffic at full rate), passed at commit 8aee16c
+     - Access-count assertion in the lane core, checked in every bench run,
+       and bench runs workload and hostwrite, seed 1, with register accesses
+       back to back, passed at commit e1b1943
    * - DR-10
      - The 7 mm2 limit rested on 17 um2 per cell. A scan flop is 63.5 um2, and
        about 4,300 flops per partition give about 19 um2 and a die of about
@@ -151,7 +166,8 @@ commit it passed.
      - ``time_sync`` also restarts the phase while every channel is disabled
        and nothing is in flight, and the sample arrival window relative to
        ``time_sync`` keeps clear of the boundary.
-     - Bench run timesync, and the sample timing of every bench run, passed at commit 8aee16c
+     - Bench run timesync, seed 1, and the sample timing of every bench run
+       (each sample taken by phase 40), passed at commit e1b1943
    * - R2-2
      - Disabling a channel left its open record and its running update
        undefined, so a record or a write-back could follow the disable.
@@ -159,7 +175,8 @@ commit it passed.
      - A disable discards the channel's open and frozen records and detector
        state and is acknowledged only after its last update has written back.
        BIST also discards the records in lanes and merges.
-     - Bench runs hostwrite and bist_traffic, passed at commit 8aee16c
+     - Bench runs hostwrite (a disable in the period of a step, whose record
+       never appears) and bist_traffic, seed 1, passed at commit e1b1943
    * - R2-3
      - A reset of one domain cleared bridge flops that feed the other, still
        running domain asynchronously, so the other domain could capture a
@@ -168,8 +185,9 @@ commit it passed.
      - Assertion and release are both synchronized where a reset enters the
        other domain. An access that has started finishes and its reply is
        discarded before a new one is accepted.
-     - Bench run resets (each reset alone at each cycle of the transfer, and
-       an access in the first cycle after each reset), passed at commit 8aee16c
+     - Bench run resets, seeds 1 and 2 (each reset alone at each clk cycle of
+       the transfer, and an access raised in the first cycle after each
+       reset), passed at commit e1b1943
    * - R2-4
      - Lane spectra started from undefined SRAM contents after power-up and
        from March patterns after BIST.
@@ -177,10 +195,13 @@ commit it passed.
      - Each lane clears its spectrum memory in hardware after ``rst_n`` and
        after BIST (256 writes), and channel enables are held off until it is
        done, as :doc:`interface` states.
-     - Lane spectra read back in bench runs workload, gains and
-       bist_traffic, with bench models of the memories that power up with
-       non-zero words (the runs fail with the clear removed), passed at
-       commit 8aee16c
+     - Lane spectra read back and compared in bench runs workload and
+       gains, seed 1, passed at commit e1b1943. The bench's memory models power
+       up with non-zero words, and both runs fail on a copy of the RTL whose
+       lane spectrum clear writes nothing. After BIST the clear cannot be
+       told apart at the ports, because March C- leaves every word at 0 in a
+       macro without faults. Bench run bist_enable checks that an enable
+       write waits for it.
    * - R3-1
      - The first synthesis gave 102,501 cells for a partition of three
        lanes (a lane core of about 27,000 cells and 4,000 flops), so the die
