@@ -58,3 +58,5 @@ The records are named by date and subject:
 * Routed levels and the first whole sign-off (R11 to R17)
 * Whole sign-off of the routed levels (R17), with the figures recorded in
   ``signoff.csv``
+* Count wrap and the mutant survivors: the testbench's wrap case, its failing
+  cases, and why two mutants survive the sign-off command's check
