@@ -53,8 +53,8 @@ sequence reaches that case.
 
 The design review claimed that the lane spectrum clear is seen by workload,
 gains and bist_traffic. On a copy of the RTL whose clear writes nothing,
-workload and gains fail (41 failures each, the first a lane spectrum read of
-0x5a3c0000 where 0 was expected) and bist_traffic passes, because March C-
+workload and gains fail (48 and 1,216 failures, the first in each a lane
+spectrum read of a power-up word where the model's count was expected) and bist_traffic passes, because March C-
 leaves every word at 0. The review's entry was corrected.
 
 The resets, hostwrite and timesync runs also passed on the RTL from random
