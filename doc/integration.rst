@@ -382,7 +382,18 @@ only. It plays the cases that the reference model writes into
 listed with each case. Its memory models can hold a stuck-at bit. The sign-off
 command builds it in Verilator for both levels and runs the plusargs listed in
 ``designs/``, at most twelve runs. Every run also passes in the simulator
-(``tools/sim.sh``).
+(``tools/sim.sh``), which builds from ``tb/bench.f``.
+
+No register sets the period count, so ``tb/bench.f`` also holds
+``tb/kpt_tb_count_preset.sv``, bound into the testbench. On request it forces
+the top's count and the copy in every partition to one value for one cycle,
+which is the only place where the testbench reaches inside the design. The
+sign-off command's bench leaves that file out, because the command bars a
+bench that reaches inside the design and runs the same bench on netlists and
+on a flattened design for its mutants, where the names do not exist. Its runs
+play the wrap case from count 0 and say in their log that the wrap is
+skipped. ``scripts/count_wrap.sh`` runs ``timesync`` with the preset in the
+simulator and fails unless the wrap was reached.
 
 .. list-table:: Testbench runs
    :header-rows: 1
@@ -395,10 +406,18 @@ command builds it in Verilator for both levels and runs the plusargs listed in
        the throughput figure
    * - ``timesync``
      - ``time_sync`` pulses in mid-traffic, a second sample of a channel in
-       one period, and samples of channels 12 to 15
+       one period, and samples of channels 12 to 15. Then the wrap case,
+       with steps in every partition on both sides of the wrap of the period
+       count, pile-ups among them, read out with ``event_ready`` stalls.
+       Every event is compared with the model, and ``TIME_LO`` and
+       ``TIME_HI`` are read in pairs across the wrap. The count is set to
+       2\ :sup:`36` - 28 at phase 4 of the case's first period, after the
+       clear has reached the partitions and before the first sample, so the
+       wrap follows period 27. Without the preset the case runs from count 0.
    * - ``burst``
-     - 48 records in one period with ``event_ready`` stalls, then the event
-       buffer filled until records are dropped and counted
+     - A record from every channel in one period (16 records of one bin as
+       built) with ``event_ready`` stalls, then the event buffer filled until
+       records are dropped and counted
    * - ``gains``
      - Unequal lane gains. The case is played four times, with the samples
        and configuration of partition ``p`` and lane-local channel ``k``
@@ -432,12 +451,18 @@ command builds it in Verilator for both levels and runs the plusargs listed in
        alone. A swap acknowledged within three ctrl_clk cycles after the
        release must leave bank 0 active, a later one bank 1.
 
-Two changes of the RTL cannot be seen by any run. A fault in bit 23 of the
-period count needs 2^23 periods, about 4.3 s of simulated time. In
-``kpt_lane_core``, the first program stage may drop its update on a flush in
-cycle 0 or in cycle 1 of a slot with the same outcome, because no flush comes
-in cycle 0 while that stage holds an update. A disable flushes a channel in
-cycle 8, and the flush after BIST follows a hold in which no update starts.
+Two changes of the RTL survive the sign-off command's mutant check. A fault in
+bit 23 of the top's period count needs 2^23 periods, about 4.3 s of simulated
+time, unless the count is set near a value, which only the preset can do.
+``scripts/count_wrap.sh`` does, and its failing cases in
+``tests/cases/count_wrap/`` are copies of the RTL with bit 23 of the top's
+count stuck at 0 and with a partition count that stops at all ones. Both must
+fail. The mutant check runs the sign-off bench, which has no preset, so the
+fault stays a survivor there. In ``kpt_lane_core``, the first program stage
+may drop its update on a flush in cycle 0 or in cycle 1 of a slot with the
+same outcome, because no flush comes in cycle 0 while that stage holds an
+update. A disable flushes a channel in cycle 8, and the flush after BIST
+follows a hold in which no update starts.
 
 Not checked
 -----------
@@ -450,18 +475,14 @@ Not checked
   sign-off's timing.
 * The partition's Liberty that the top is built against
   (``build/kpt_part/kpt_part_CORNER.lib``, ``make abstract-kpt_part``) is
-  written without the extracted wires, because the extraction there is not
-  read back into the timer. Its clock tree path at the slow corner is about
-  0.9 ns, against about 1.5 ns in the hand-off view of the same database, and
-  its clock-to-output arcs are shorter by a similar amount. This is a likely
-  cause of the 0.5 ns that the partition clock advance makes up for. The
-  hand-off views read their extraction back and are not affected.
+  timed on the partition's extracted wires, read back into the timer, from
+  flow run R25 on. Before that it was timed without them (clock tree path
+  about 0.9 ns at the slow corner against 1.5 ns), which the 0.45 ns
+  partition clock advance of R17 made up for.
 * The abstracts carry no antenna data, and the hand-off LEF and netlists were
   not read back by another tool. The physical netlist was not run through LVS.
 * The mode SDCs were written at the slow corner. Sign-off picks the reference
   pin of each port budget at each corner, which can name another register.
 * The fast views combine the memories at -55 C with the logic at -40 C (see
   `Memory corners`_).
-* No whole sign-off run was made on the databases that the views at hand come
-  from. That run, R17, is recorded in ``runs/``.
 
