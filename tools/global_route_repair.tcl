@@ -7,3 +7,9 @@ rename ::repair_timing_helper ::repair_timing_helper_stock
 proc ::repair_timing_helper {args} {
     ::repair_timing_helper_stock {*}$args -skip_placing_again
 }
+
+# the level's own settings for global routing, such as region adjustments,
+# which the database does not keep from the floorplan
+if {[info exists ::env(GLOBAL_ROUTE_SETUP_TCL)] && $::env(GLOBAL_ROUTE_SETUP_TCL) ne ""} {
+    source $::env(GLOBAL_ROUTE_SETUP_TCL)
+}
