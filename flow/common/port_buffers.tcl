@@ -38,7 +38,7 @@ foreach bterm [$block getBTerms] {
     # repair can no longer size it, so it takes a strong cell here.
     set far 0
     foreach iterm [[[$inst findITerm X] getNet] getITerms] {
-        set box [[$iterm getInst] getBBox]
+        set box [$iterm getBBox]
         if {abs([$box xMin] - $x) + abs([$box yMin] - $y) > 300 * $dbu} {
             set far 1
         }

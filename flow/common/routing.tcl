@@ -2,8 +2,14 @@
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER) \
     -clock $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
-# Metal2 carries most pin access, so it keeps the largest reserve.
-set_global_routing_layer_adjustment Metal2 0.65
+# Metal2 carries most pin access, so it keeps the largest reserve. A level
+# whose channels hold no cells takes a smaller one and restores it over its
+# logic with a region adjustment at global routing.
+set metal2_reserve 0.65
+if {[info exists ::env(METAL2_RESERVE)]} {
+    set metal2_reserve $::env(METAL2_RESERVE)
+}
+set_global_routing_layer_adjustment Metal2 $metal2_reserve
 set_global_routing_layer_adjustment Metal3 0.5
 set_global_routing_layer_adjustment Metal4 0.15
 set_global_routing_layer_adjustment Metal5 0.15

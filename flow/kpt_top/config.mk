@@ -28,6 +28,7 @@ export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+export METAL2_RESERVE = 0.35
 
 # macros, scan swap and grid
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
@@ -58,5 +59,6 @@ export CLOCK_TREE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
+export GLOBAL_ROUTE_SETUP_TCL = $(LEVEL_DIR)/band_reserve.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 export ROUTED_MAX_SLEW = 0.8

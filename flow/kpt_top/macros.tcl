@@ -48,7 +48,10 @@ foreach name $partitions {
 
 # memories along the north edge, pins facing south
 # The event buffer pair stands west of the centre line and the summed
-# spectrum east of it, so the centre stays free for raw_out and event_*.
+# spectrum at the east end, so the centre stays free for raw_out and event_*.
+# Beside the centre line the summed spectrum's logic had stood east of it, and
+# some 300 wires to its pins ran along the rows below it, the band's most
+# crowded part.
 set memory_master [[$block findInst [lindex $event_memories 0]] getMaster]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
 set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
@@ -62,7 +65,7 @@ place_macro -macro_name [lindex $event_memories 1] \
 place_macro -macro_name [lindex $event_memories 0] \
     -location [list [expr {$centre - $centre_gap - 2 * $memory_width - 2 * $edge_halo}] $memory_y] -orientation R0
 place_macro -macro_name [lindex $spectrum_memories 0] \
-    -location [list [expr {$centre + $centre_gap}] $memory_y] -orientation R0
+    -location [list [expr {$core_right - $edge_halo - $memory_width}] $memory_y] -orientation R0
 
 # memory halos as hard placement blockages, the pin edge wider
 foreach name [concat $event_memories $spectrum_memories] {

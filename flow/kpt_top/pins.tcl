@@ -61,5 +61,14 @@ set_io_pin_constraint -pin_names [concat [port_names raw_out*] [port_names event
 set band_bottom [expr {double([[[$block findInst [lindex $partitions 0]] getBBox] yMax]) / $dbu}]
 set band_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
 set_io_pin_constraint -pin_names [port_names time_sync] -region left:[span $band_bottom $band_top]
+
+# The summed spectrum stands in the north-east corner, so the east pins stay
+# in the rows below its pin halo.
+set memory_bottom $band_top
+foreach inst [$block getInsts] {
+    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+        set memory_bottom [expr {min($memory_bottom, double([[$inst getBBox] yMin]) / $dbu - 10.0)}]
+    }
+}
 set_io_pin_constraint -pin_names [concat [port_names reg_*] [port_names {ctrl_clk ctrl_rst_n}] [port_names scan_*]] \
-    -region right:[span $band_bottom $band_top]
+    -region right:[span $band_bottom $memory_bottom]
