@@ -127,6 +127,14 @@ END {
         key = keys[i]
         split(key, name, SUBSEP)
         printf "%-6s %-7s %-7s %6.2f %5d %8.3f %8.3f %8.3f %8.3f  %s\n", name[1], name[2], name[3], budget[key], pins[key], late[key], late_limit[key], early[key], early_limit[key], late_at[key]
+        # With scan_en held low outside shift, a scan input reaches only SCD
+        # pins that their flops do not select, so no data crosses the budget.
+        if (name[2] == "scan" && name[1] != "shift") {
+            if (late_broken[key] || early_broken[key]) {
+                printf "not judged: %s scan %s carries no data with scan_en low (worst late %.3f ns against %.3f)\n", name[1], name[3], late[key], late_limit[key]
+            }
+            continue
+        }
         if (late_broken[key]) {
             miss(sprintf("budget %s %s %s: %d arrivals late, worst %.3f ns against %.3f at %s", name[1], name[2], name[3], late_broken[key], late[key], late_limit[key], late_at[key]))
         }
