@@ -214,3 +214,68 @@ check of both levels, in which the partition is tested through the top.
        lanes fit.
      - First synthesis and placement of both levels, run (see the run
        records); 48 channels and 27 macros are not met
+
+Partition floorplan review
+--------------------------
+
+The floorplan with upright memories was reviewed before it was built, against
+the requirements and the floorplan chapter alone. Findings FR-1 to FR-6 come
+from that review.
+
+.. list-table:: Findings on the partition floorplan
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FR-1
+     - The die area was given as 1,239,889 um2. 863.04 x 1436.40 um is
+       1,239,671 um2.
+     - minor
+     - Corrected in the floorplan chapter.
+     - Sign-off figure ``die_area_um2`` against the goal of 1,245,000 um2
+   * - FR-2
+     - The core as built (1,224,916 um2) is smaller than the core that
+       R17's cells need at 62% (1,225,393 um2), so those cells would fill
+       62.03% of it.
+     - minor
+     - None. One site more would put the die 900 um2 over its goal of
+       6,420,000 um2. The chapter states the shortfall.
+     - Routed utilization of flow run R28, 61.58% (target check, accepted
+       range 59% to 63%)
+   * - FR-3
+     - The chapter gives the ``A_DOUT`` load limit as 6.4e-14 pF and the
+       review read it as 64 fF, so the do-not-touch reason would be false.
+     - none
+     - None. The kit's Liberty gives ``max_capacitance : "6.4e-14"`` with
+       a unit of 1 pF, so the limit is far below any wire. The chapter now
+       names the unit.
+     - The memories' Liberty at the slow corner, read
+   * - FR-4
+     - The requirements put the partition grid on Metal5 and TopMetal1, and
+       the floorplan as reviewed had no Metal5 in the grid.
+     - serious
+     - Metal5 straps lie on the upright memories' Metal4 supply pins and
+       join them to the TopMetal1 stripes. Metal5 stripes over the logic
+       were tried and stopped the grid builder (PDN-0179), because their
+       shapes blocked the via stacks from the Metal1 rails.
+     - Sign-off ``grid``, ``ir`` and ``lvs`` of the partition in the whole
+       run of flow run R28
+   * - FR-5
+     - Three lanes were said to need about 16 mm2. The derivation from the
+       synthesized area gives about 14 mm2.
+     - minor
+     - Corrected. The conclusion, over the limit of 7 mm2, stands.
+     - Floorplan chapter
+   * - FR-6
+     - The 512x64 read path at the top has about 0.7 ns of slack before
+       skew and wire, so the 0.4 ns target leaves about 0.3 ns, and the
+       chapter gave no capture region or skew rule for the top.
+     - minor
+     - The top places the 512x64 capture flops in four rows beyond each
+       memory's pin halo and advances the memory clock pins by 0.9 ns, as
+       the top section of the floorplan chapter states.
+     - ``scripts/sram_paths.sh`` on flow run R28, flat, every memory
