@@ -1,12 +1,10 @@
 #!/bin/sh
-# the timesync run in the simulator with the count preset built in, so that its
-# wrap case crosses the wrap of the 36-bit period count; with COUNT_WRAP_PATCH
-# the run takes a copy of the RTL with that patch applied
 set -u
 cd "$(dirname "$0")/.."
 log=build/bench/count_wrap.log
 list=tb/bench.f
 
+# a failing case runs on a patched copy of the RTL
 if [ -n "${COUNT_WRAP_PATCH:-}" ]; then
     copy=build/bench/count_wrap_rtl
     rm -rf "$copy"

@@ -1,7 +1,6 @@
 `timescale 1ns/1ps
-// Sets the top's period count and the copy in every partition to one value,
-// for the runs that cross the wrap of the count. It reaches inside the design,
-// so it stays out of the sign-off bench and is built only from tb/bench.f.
+// This module reaches inside the design, so it stays out of the sign-off
+// bench and is built only from tb/bench.f.
 module kpt_tb_count_preset;
   import kpt_tb_pkg::*;
 
