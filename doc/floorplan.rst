@@ -186,14 +186,14 @@ Top
        height, as are the edge strips beside them
    * - South strip
      - 16.22 um of rows below the partitions, blocked but for 60 um windows
-       below each partition's sample pins and an 80 um window below the
+       below each partition's sample pins and a 200 um window below the
        channel between ``u_part1`` and ``u_part2``
    * - Band
      - 331.54 um over the full width
    * - Event buffer pair
      - At x = 98.34 and 886.50 um, west of the centre line at 1790.88 um
    * - Summed spectrum
-     - At x = 1911.30 um, east of the centre line
+     - At x = 2792.40 um, flush with the east end of the core (2 um halo)
    * - 512x64 rows
      - At y = 1594.60 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
@@ -209,6 +209,22 @@ The windows in the south strip exist because the first top placement put
 flops and gates of the BIST controller there, at the bottom of the die, and
 the wires back to the band missed setup by 1.8 ns. The run record of
 22 December 2026 on the top's south strip has the paths.
+
+The summed spectrum stood east of the centre line in the first floorplans.
+Its logic was then placed east of it, in the only part of the band with rows
+over the full height, and some 300 wires between that logic and the memory's
+pins ran along the rows below the memory, the most crowded part of the band
+(run record of the upright memories). At the east end the memory stands over
+its own logic. The raw window holds the 68 port buffers of ``raw_in``,
+``clk`` and ``rst_n``, which drive the climb up the channel and so take
+``sg13g2_buf_8``. An 80 um window could not hold them, and the legalizer then
+moved some into the band, 1,500 um and more from their pins.
+
+The global router keeps a Metal2 reserve of 35% over the channels, which hold
+no cells, and 65% over the band, as in the partition
+(``flow/kpt_top/band_reserve.tcl``). With 65% everywhere the channel that
+``raw_in`` climbs was about 10 tracks short over the whole height of the
+partitions.
 
 ``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
 every flop whose data comes from ``raw_in`` through buffers, the second every
@@ -230,7 +246,7 @@ flop that drives ``raw_out``.
    * - ``time_sync``
      - West, beside the band
    * - ``reg_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``
-     - East, beside the band
+     - East, beside the band below the summed spectrum's pin halo
 
 Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
 has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes

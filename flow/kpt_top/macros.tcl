@@ -91,9 +91,9 @@ odb::dbBlockage_create $block $previous_right $strip_bottom [$core xMax] $strip_
 # and below the channel that raw_in climbs, for the port buffers. Logic that
 # strays there pays for it with a wire the height of a partition. The raw
 # window holds 68 buffers strong enough for the climb (sg13g2_buf_8), which
-# 80 um of four rows did not.
+# 80 um of four rows did not, and 200 um did not with their hold buffers.
 set sample_window 60.0
-set raw_window 200.0
+set raw_window 400.0
 set windows {}
 foreach name $partitions {
     set inst [$block findInst $name]
