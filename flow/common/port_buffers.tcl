@@ -9,22 +9,10 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 set clock_ports {clk ctrl_clk}
-set moved 0
-foreach bterm [$block getBTerms] {
-    set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
-        continue
-    }
-    set iterms [$net getITerms]
-    if {[llength $iterms] != 1} {
-        continue
-    }
-    # the port buffer, or the buffer that timing-driven placement put in its
-    # place
-    set inst [[lindex $iterms 0] getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-        continue
-    }
+
+proc hold_port_buffer {block bterm inst} {
+    set dbu [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
     set pin [[lindex [$bterm getBPins] 0] getBBox]
     set master [$inst getMaster]
     set x [expr {([$pin xMin] + [$pin xMax]) / 2 - [$master getWidth] / 2}]
@@ -46,18 +34,50 @@ foreach bterm [$block getBTerms] {
     if {$far && [$master getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4}} {
         $inst swapMaster [[ord::get_db] findMaster sg13g2_buf_8]
     }
-    $net setDoNotTouch 1
+    [$bterm getNet] setDoNotTouch 1
     $inst setDoNotTouch 1
-    incr moved
 }
-puts "port buffers: $moved placed at their pins"
 
+# the port buffer, or the buffer that timing-driven placement put in its
+# place
+set moved 0
 set unbuffered {}
 foreach bterm [$block getBTerms] {
     set net [$bterm getNet]
-    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL" || [$net isDoNotTouch]} {
+    if {$net eq "NULL" || [$bterm getName] in $clock_ports || [$net getSigType] ne "SIGNAL"} {
         continue
     }
-    lappend unbuffered [$bterm getName]
+    set iterms [$net getITerms]
+    set inst ""
+    if {[llength $iterms] == 1} {
+        set inst [[lindex $iterms 0] getInst]
+    }
+    if {$inst ne "" && [string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+        hold_port_buffer $block $bterm $inst
+        incr moved
+    } else {
+        lappend unbuffered $bterm
+    }
 }
-puts "port buffers: [llength $unbuffered] signal ports without a buffer: [lrange $unbuffered 0 9]"
+puts "port buffers: $moved placed at their pins"
+
+# An input whose buffer timing-driven placement took out, or replaced by an
+# inverter, gets a new buffer. Without it a sample pin drove a wire 550 um
+# into the partition, and the level above buffered that load again.
+set inserted 0
+set left {}
+foreach bterm $unbuffered {
+    set net [$bterm getNet]
+    if {[$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] == 0} {
+        lappend left [$bterm getName]
+        continue
+    }
+    insert_buffer -net [$net getName] -buffer_cell sg13g2_buf_2 -buffer_name port_buffer -net_name port_net
+    set iterms [$net getITerms]
+    if {[llength $iterms] != 1} {
+        error "port buffers: [$bterm getName] still has [llength $iterms] loads after its buffer"
+    }
+    hold_port_buffer $block $bterm [[lindex $iterms 0] getInst]
+    incr inserted
+}
+puts "port buffers: $inserted inserted, [llength $left] ports left as they are: [lrange $left 0 9]"
