@@ -61,14 +61,14 @@ foreach bterm [$block getBTerms] {
 }
 puts "port buffers: $moved placed at their pins"
 
-# An input whose buffer timing-driven placement took out, or replaced by an
-# inverter, gets a new buffer. Without it a sample pin drove a wire 550 um
+# An input with a single load that is no buffer, where timing-driven
+# placement replaced the port buffer by an inverter, gets a new buffer. Without it a sample pin drove a wire 550 um
 # into the partition, and the level above buffered that load again.
 set inserted 0
 set left {}
 foreach bterm $unbuffered {
     set net [$bterm getNet]
-    if {[$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] == 0} {
+    if {[$bterm getIoType] ne "INPUT" || [llength [$net getITerms]] != 1} {
         lappend left [$bterm getName]
         continue
     }
