@@ -81,6 +81,75 @@ whose loads lie over 300 um away takes ``sg13g2_buf_8``, and the window is
 200 um wide. The repair at global routing then added fewer cells, and the
 overflow entering detailed routing fell from 11,193 (R25) to 4,783 tracks.
 
+The band and the port buffers (R29 to R35)
+------------------------------------------
+
+The congestion map of R28 put the worst horizontal overflow under the summed
+spectrum (x = 2200 to 2600 um). Among the nets named there, the memory's own
+interface (read data, masks, data) and the configuration buses stood out, and
+the summed spectrum's logic had been placed east of its memory, in the only
+part of the band with rows over the full height. With the memory at the east
+end over that logic, the first global route fell from 4,994 to 3,523 tracks
+(R29). The register port and scan pins then moved below the memory's pin
+halo (R30).
+
+Flat timing of R28 put the sample inputs at 4.009 ns against 3.5 ns. The
+top's buffer of ``sample1_data[7]`` stood 874 um from its pin: the port buffer
+script had judged its load far by the partition instance's corner, not by the
+partition pin, and upsized every sample buffer until the windows in the south
+strip overflowed. Judged by pins (R31), the buffers stay beside their pins.
+The raw window still overflowed with the ``raw_in`` buffers and their hold
+buffers, and at 400 um it holds them (R33).
+
+The channels and the band now take different Metal2 reserves: 35% for the
+channels, which hold no cells, and 65% over the band by a region adjustment at
+global routing (R32). The channel between ``u_part1`` and ``u_part2`` then
+showed 390 instead of 1,730 overflow in the congestion map.
+
+Flat timing of R33 still put ``u_part2/sample_data[16]`` at 3.863 ns. Its path
+ran through a top buffer inserted by repair and an inverter 550 um inside the
+partition, because timing-driven placement had replaced the partition's port
+buffer by an inverter pair, which the port buffer script did not take for a
+port buffer:
+
+.. code-block:: text
+
+   3.200    5.595 ^ input external delay
+   0.018    5.613 ^ sample2_data[16] (in)
+   0.104    5.717 ^ input2682/X (sg13g2_buf_1)
+   0.465    6.182 ^ rebuffer7823/X (sg13g2_buf_1)
+   0.582    6.764 v u_part2/rebuffer6863/Y (sg13g2_inv_1)
+
+Such an input now gets a new buffer beside its pin (R34). A new buffer on
+every unbuffered input put one on ``scan_mode`` at the east edge of the top,
+which then broke the slew limit at the partitions' ``scan_mode`` pins
+(1.014 ns), so only inputs with a single load get one (R35).
+
+.. list-table:: Flat timing, func, slow corner
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Figure
+     - R17
+     - R28
+     - R35
+   * - Setup WNS (ns)
+     - +0.409
+     - +1.103
+     - +0.527
+   * - Hold WNS, any corner (ns)
+     - +0.044
+     - +0.013
+     - +0.024
+   * - Sample inputs, latest (budget 3.5 ns)
+     - 5.593
+     - 4.009
+     - 3.451
+   * - Band inputs, latest (budget 4.0 ns)
+     - n/r
+     - 3.818
+     - 2.700
+
 Results
 -------
 
@@ -90,9 +159,9 @@ Results
 
    * - Figure
      - R17 partition
-     - R28 partition
+     - R35 partition
      - R17 top
-     - R28 top
+     - R35 top
    * - Outline (um)
      - 892.80 x 1500.66
      - 863.04 x 1436.40
@@ -100,19 +169,19 @@ Results
      - 3581.76 x 1791.72
    * - First global route overflow (tracks)
      - 1,542
-     - 3
+     - 2
      - 7,082
-     - 4,994
+     - 1,783
    * - Overflow entering detailed routing (tracks)
      - n/r
-     - 1
+     - 0
      - n/r
-     - 4,783
+     - 1,822
    * - Routed WNS / hold (ns)
      - +0.983 / +0.082
-     - +1.162 / +0.073
+     - +0.880 / +0.081
      - +0.956 / +0.054
-     - +1.359 / +0.106
+     - +1.440 / +0.077
    * - Router DRC
      - 0
      - 0
@@ -120,9 +189,9 @@ Results
      - 0
    * - Routed utilization
      - 56.7%
+     - 61.5%
      - 61.6%
-     - 61.6%
-     - 62.5%
+     - 61.8%
 
 The sign-off command's slack, electrical and clock checks on R28 passed at
 both levels, and its crossing check at the top: setup +1.103 ns and hold
@@ -132,11 +201,11 @@ at most 64 ps in the partition (239 ps in R17).
 What is open
 ------------
 
-Neither level reaches detailed routing from zero overflow. The partition
-enters it with 1 track over on one gcell edge at (237.6, 374.4) um, in the
-lane's covariance datapath beside a TopMetal1 stripe whose via stacks take 6 of
-17 vertical tracks. The top enters it with 4,783 tracks over the adjusted
-capacity, on edges that all have free tracks, in the band's rows under the
-memories and in the raw bus channel. Detailed routing ends with no violation at
-both levels. The R17 clock slew of 239 ps was not traced to its leaf net before
-the floorplan changed, and R28 does not show it.
+The top enters detailed routing with 1,822 tracks over the adjusted
+capacity (R35), all on edges with free tracks. The congestion map has them in
+the band's rows under the event buffer pair (x = 600 to 1800 um), where the
+record buses, the configuration buses to ``u_part0`` and ``u_part1`` and the
+event buffer's own data to and from its two memories run east and west, with
+pins spread along 1,570 um of memory edge. Detailed routing ends with no
+violation at both levels. The R17 clock slew of 239 ps was not traced to its
+leaf net before the floorplan changed, and the new floorplans do not show it.

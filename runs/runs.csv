@@ -41,3 +41,12 @@ R26,2026-12-23,4ce43fe+,kpt_top,GDS,0.840,0.000,0.054,5964,0,n/r,n/r
 R27,2026-12-23,b48fae1,kpt_top,GDS,0.062,0.000,0.081,n/r,0,n/r,n/r
 R28,2026-12-23,b48fae1+,kpt_part,GDS,1.162,0.000,0.073,3,0,655661,61.6
 R28,2026-12-23,b48fae1+,kpt_top,GDS,1.359,0.000,0.106,4994,0,444787,62.5
+R29,2026-12-23,d070fbf (part),kpt_top,GDS,1.339,0.000,0.090,3523,0,n/r,n/r
+R30,2026-12-23,d070fbf (part),kpt_top,GDS,0.765,0.000,0.088,3056,0,n/r,n/r
+R31,2026-12-23,d070fbf (part),kpt_top,GDS,1.192,0.000,0.096,2997,0,n/r,n/r
+R32,2026-12-23,d070fbf,kpt_top,GDS,0.794,0.000,0.083,1526,0,n/r,n/r
+R33,2026-12-23,fefc3ec,kpt_top,GDS,1.246,0.000,0.068,1595,0,n/r,n/r
+R34,2026-12-23,b71dbf9,kpt_part,GDS,0.880,0.000,0.081,2,0,n/r,n/r
+R34,2026-12-23,b71dbf9,kpt_top,GDS,1.113,0.000,0.084,1714,0,n/r,n/r
+R35,2026-12-23,912b4c1,kpt_part,GDS,0.880,0.000,0.081,2,0,654835,61.5
+R35,2026-12-23,912b4c1,kpt_top,GDS,1.440,0.000,0.077,1783,0,441652,61.8
