@@ -137,8 +137,8 @@ check of both levels, in which the partition is tested through the top.
        SRAM words if the first synthesis needs it
      - First synthesis, run: a partition of three lanes came to 102,501
        cells, so ``LANES`` was set to 1 and the outline solved for it
-       (6.28 mm2). Routing needed a partition corridor of 100.32 um, and the
-       routed die is 3700.80 x 1848.42 um (6.84 mm2), within 7 mm2.
+       (6.28 mm2). The routed die of flow run R35 is 3581.76 x 1791.72 um
+       (6.42 mm2), within 7 mm2.
    * - DR-11
      - Input hold at the fast corner is about 0.4 ns at ``A_DIN`` against
        about 0.14 ns clock-to-output, which needs delay cells on several
@@ -156,9 +156,9 @@ check of both levels, in which the partition is tested through the top.
      - minor
      - The outline is solved for 62% in the partitions, 64% in the band and a
        2:1 die (band about 260 um tall).
-     - Target check script on the placed levels, passed at commit 8aee16c
-       (61.9% and 63.2%). With the wider corridor and the 2:1 die the routed
-       levels hold 56.7% and 61.6%, listed as open.
+     - Target check script on the routed levels of flow run R35: 61.5% in
+       the partition and 61.8% in the band, both within the accepted ranges.
+       The band holds 59.0% after placement, listed as open.
    * - R2-1
      - With a free-running phase, a front end frame that straddles a period
        boundary has samples of one instant stamped a whole period apart.

@@ -290,9 +290,10 @@ instance).
 What was not done
 -----------------
 
-The floorplan has been placed, not routed. The grid was built and every shape
-of ``VDD`` and ``VSS`` is connected at both levels (``check_power_grid``), but no
-IR drop was computed, and the corridor's and channels' routing capacity is unchecked.
-Timing at placement uses ideal clocks, so the memories' clock advance of the
-Memories section is not in it. The partition's views for the top come from the
-placed partition, without a clock tree.
+The global router's overflow entering detailed routing is zero in the
+partition and 1,822 tracks at the top (flow run R35), where the band's rows
+under the event buffer pair stay crowded. Detailed routing ends with no
+violation at both levels. Metal5 stripes over the partition's logic were tried
+and stopped the grid builder, so the partition's Metal5 supply shapes are the
+straps on the memories' pins alone. A second lane does not fit the outline,
+and ``macros.tcl`` stops on a netlist with more than one.

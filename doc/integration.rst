@@ -114,10 +114,11 @@ deliberate offsets.
      - The memories' input hold is about 1 ns at the slow corner, against a
        flop's clock-to-output
    * - Partition clock pins (``u_part<p>/clk``), top
-     - 0.45 ns
+     - none
      - The top's tree takes the partition's insertion delay from the views'
-       clock tree path, yet flat timing found the partitions' registers
-       clocked about 0.5 ns after the band's (see `Not checked`_)
+       clock tree path, timed on the partition's extracted wires. Flat timing
+       of flow run R35 finds the band's registers 0.12 to 0.19 ns after the
+       partitions' at the slow corner
    * - ``ctrl_clk`` domain
      - none
      - Its own tree from the ``ctrl_clk`` port, behind the scan clock

@@ -668,33 +668,30 @@ north edge into the band, and events leave the band to the north. The register
 port and the scan pins are at the east end of the band and ``time_sync`` at
 its west end.
 
-Inside a partition each lane is a horizontal band. Its 64x64 is at the bottom
-(mirrored, pins up), its logic in the middle and its 256x64 at the top (pins
-down), so both macros face the lane's logic and adjacent lanes meet back to
-back. Macros are flush with the west edge. Halos are 10 um on the pin edge and
-2 um elsewhere, and back-to-back macros of adjacent lanes stand 2 um apart. The
-sequencer is in a strip along the south edge. The partition merge,
-configuration and BIST interface are in a strip along the north edge. A
-vertical corridor of 100.32 um on the east side, beside the lanes' macros,
-carries the sample bus, the record stream, the configuration bus, BIST and
-scan between the strips and the lanes. About 650 nets leave the lane's band
-through it, so a corridor of 60 um failed global routing.
+Inside the partition the lane's two memories stand upright, turned a quarter
+(the 64x64 ``R90`` along the west edge, the 256x64 ``R270`` along the east
+edge), centred in height, with their pin edges facing the lane logic between
+them. No wire to the north or south ports passes a memory, and the full width
+is free above and below them. The sequencer stands at the south edge and the
+partition merge, configuration and BIST interface at the north edge. Halos are
+10 um on the pin edge and 2 um elsewhere. The read data capture flops stand in
+a strip 24.96 um wide beyond each memory's pin halo. The floorplan holds one
+lane, the size as built.
 
 In the top band the three 512x64 are placed along the north edge with their
 pins facing south. The event buffer pair is west of the die's centre line and
-the summed spectrum east of it, which leaves the centre free for ``raw_out``
-and ``event_*``. The raw capture bus enters at the south in the channel
-between ``u_part1`` and ``u_part2``. Its first stage is placed at the band's
-south side above that channel and its second at the north edge, so
-``raw_out`` leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters
-each partition at its north edge from the band and never uses the channels.
+the summed spectrum at the east end, over the logic that increments it, which
+leaves the centre free for ``raw_out`` and ``event_*``. The raw capture bus
+enters at the south in the channel between ``u_part1`` and ``u_part2``. Its
+first stage is placed at the band's south side above that channel and its
+second at the north edge, so ``raw_out`` leaves 2 cycles after ``raw_in``
+arrives. The BIST wiring enters each partition at its north edge from the band
+and never uses the channels.
 
-The partition's width is the macro (784.48 um), its 2 um east halo, the
-corridor and the core margins. The die's width is four partitions, three
-channels of 29.76 um and edge strips of 17.28 um, and its height is set to half
-its width. The top band's height gives 64% utilization beside the three 512x64
-and their halos, and the partition takes the rest of the height. The steps are
-given in :doc:`floorplan`.
+The partition's outline is solved for 62% from the routed cell area of flow
+run R17, and the die's for a 2:1 ratio with the top band at 64%. The die's
+width is four partitions, three channels of 29.76 um and edge strips of
+17.28 um. The steps are given in :doc:`floorplan`.
 
 .. list-table:: Solved outline with one lane, as routed
    :header-rows: 1
@@ -703,22 +700,19 @@ given in :doc:`floorplan`.
    * - Item
      - Size
    * - Partition
-     - 892.80 x 1500.66 um
-   * - Partition corridor
-     - 100.32 um
+     - 863.04 x 1436.40 um, 1,239,671 um2
    * - Channels between partitions
      - 29.76 um
    * - Top band height
-     - 323.98 um
+     - 331.54 um
    * - Die
-     - 3700.80 x 1848.42 um, 6.84 mm2, 2.00:1
+     - 3581.76 x 1791.72 um, 6.42 mm2, 2.00:1
 
-At this outline the partitions hold 56.7% and the top band 61.6% after
-routing, against the plan's 62% and 64%. A partition at 62% and a 2:1 die
-need a corridor of about 60 um, which does not route.
+After routing (flow run R35) the partitions hold 61.5% and the top band 61.8%
+of their free core area.
 
-The same derivation gives about 16 mm2 with three lanes and about 11 mm2 with
-two.
+The same derivation gives a die of about 14 mm2 with three lanes, from the
+synthesized area alone.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -726,23 +720,67 @@ Clock distribution
 ``clk`` enters at the south edge beside ``raw_in``. Each partition has its own
 clock tree behind its clock pin at its north edge. The top's tree drives the
 four partition clock pins and the band's flops, balanced against the insertion
-delay of the partition's abstract (its clock tree path) and advanced by 0.45 ns
-more, which flat timing of the routed levels showed was needed. The memories'
-clock pins are advanced by 0.9 ns. ``ctrl_clk`` enters at the east end of the
-band and drives only the ctrl half of the bridge. Each port between a partition
-and the band is registered on both sides, which makes the partition budgets are
+delay of the partition's views (their clock tree path, 1.52 ns at the slow
+corner on the partition's extracted wires). The memories' clock pins are
+advanced by 0.9 ns. ``ctrl_clk`` enters at the east end of the band and drives
+only the ctrl half of the bridge. Each port between a partition and the band
+is registered on both sides, which makes the partition budgets
 register-to-register paths with one wire across the boundary. The sample ports
 pass from the die edge to the partition through port buffers alone.
+
+Partition port budgets
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every budget is an external delay at the partition's pins, counted from the
+mean clock arrival at the partition's registers for setup (late) and hold
+(early), with a minimum of 0 ns. Flat timing with extracted parasitics of both
+levels measures each one from the same mean (``scripts/flat_timing.sh``).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 12 12 14 36
+
+   * - Ports
+     - Input
+     - Output
+     - Modes
+     - Derivation
+   * - ``sample_data``, ``sample_valid``, ``sample_ready``
+     - 3.5 ns
+     - 3.5 ns
+     - all
+     - The die's 3.2 ns plus 0.3 ns for the top's port buffer, about 20 um of
+       wire to the partition pin and any offset between the levels' clocks
+   * - ``record_*``, ``cfg_*``, ``bist_*``, ``period_*``, ``rst_n``
+     - 4.0 ns
+     - 4.0 ns
+     - all
+     - One register-to-register transfer of 7.76 ns (8 ns less 0.24 ns of
+       uncertainty) split evenly between the band's register and wire and
+       the partition's wire and edge register
+   * - ``scan_*``
+     - 20 ns
+     - 20 ns
+     - shift
+     - The die's 16 ns plus up to 4 ns of wire along the band from the east
+       end to the farthest partition
+   * - ``scan_*``
+     - 4.0 ns
+     - 4.0 ns
+     - func, bist
+     - No data crosses with ``scan_en`` held low. The ports are constrained
+       because every port is, and flat timing does not judge them
 
 Power
 ~~~~~
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
-TopMetal1, with Metal5 straps across the Metal4 supply pins of each macro. The
-top routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only,
-joined to the partitions' TopMetal1 supply pins. The 3% static IR drop is
-shared as 1.5% in the partition and 1.5% at the top, because the drops of the
-two levels add.
+TopMetal1. TopMetal1 stripes cross the upright memories' Metal4 supply pins,
+and Metal5 straps lie on those pins and join them to the stripes. The top
+routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only,
+joined to the partitions' TopMetal1 supply pins, with Metal5 straps across the
+512x64s' Metal4 pins. The 3% static IR drop is shared as 1.5% in the partition
+and 1.5% at the top, because the drops of the two levels add.
 
 Area
 ----
@@ -796,9 +834,10 @@ estimate for a whole partition. The fallback of moving flop storage
 ``LANES`` was reduced to 1 instead. With one lane as the RTL's default and no
 merge in the partition, the partition synthesizes to 33,282 cells, and the
 placed utilization was 61.8% in the partition and 63.3% in the top band (run
-record Outline after the RTL took one lane). Routing then needed the wider
-corridor given above (run records First route and Routed levels and the first
-whole sign-off).
+record Outline after the RTL took one lane). Routing then needed a corridor
+of 100.32 um beside the memories, which took the partition to 56.7%, and the
+partition floorplan with upright memories given above replaced it (run record
+Upright memories and the outline for 62%).
 
 RTL freeze
 ----------
