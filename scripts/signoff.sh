@@ -53,7 +53,7 @@ signoff_level() {
 }
 
 # the flow runs at a fixed thread count, since its results follow the count
-step route "" make route THREADS=8
+step route "" make flow route THREADS=8
 step signoff-kpt_part "" signoff_level kpt_part
 grep -h "^SIGNOFF" "$log_dir/signoff-kpt_part.log"
 step signoff-kpt_top "" signoff_level kpt_top
