@@ -1663,8 +1663,55 @@ module kpt_tb;
              events_compared, time_pairs, time_pairs_wrapped);
   endtask
 
+  // a fail bit must not show before the first read that can see the fault
+  task automatic watch_first_fail(int index);
+    logic [31:0] result;
+    int depth;
+    int first_read;
+    longint earliest;
+    int polls;
+    depth = index % 2 == 0 ? 64 : 256;
+
+    // stuck at 1 meets r0 of element 1, stuck at 0 meets r1 of element 2
+    first_read = fault_value[index] ? depth + 2 * expected_fail_address[index] : 3 * depth + 2 * expected_fail_address[index];
+
+    // hold, 2 idle cycles, then start and entry of the engine
+    earliest = bist_start_low + 7 + longint'(first_read);
+    polls = 0;
+    while (cycle < earliest) begin
+      reg_read_word(bist_result_address(index), result);
+      polls++;
+      if (result[30] && last_ack_cycle < earliest) begin
+        fail($sformatf("BIST result %0d (%h) shows a fail %0d cycles after the start, before read %0d of March C- could fail",
+                       index, bist_result_address(index), last_ack_cycle - bist_start_low, first_read));
+        break;
+      end
+    end
+    $display("BIST: %s polled %0d times up to %0d cycles after the start, first failing read %0d",
+             bist_macro_name(index), polls, cycle - bist_start_low, first_read);
+  endtask
+
+  // a lane spectrum read raised during the clear after rst_n waits for it and returns 0
+  task automatic read_during_clear();
+    logic [31:0] status;
+    logic [31:0] data;
+    reg_read_word(partition_address(0, PART_STATUS), status);
+    reg_read_word(partition_address(0, 12'h600), data);
+    if (status[2:0] !== 3'h3) begin
+      fail($sformatf("PART_STATUS %h during the lane spectrum clear, expected 0x3", status));
+    end
+    if (data !== 32'h0) begin
+      fail($sformatf("lane spectrum read %h during the clear after rst_n, expected 0", data));
+    end
+    reg_expect(partition_address(0, PART_STATUS), 32'h1, 32'h7, "PART_STATUS after a read during the clear");
+  endtask
+
   task automatic test_bist(bit with_faults);
     reset_all();
+
+    // the first reset also probes the lanes, which can outlast the clear
+    reset_all();
+    read_during_clear();
     for (int i = 0; i < 27; i++) begin
       expected_fail[i] = 0;
       expected_fail_address[i] = 0;
@@ -1672,7 +1719,11 @@ module kpt_tb;
     if (with_faults) begin
       arm_faults();
     end
-    run_bist();
+    start_bist();
+    if (with_faults) begin
+      watch_first_fail(0);
+    end
+    finish_bist();
     check_disabled("after BIST");
   endtask
 
