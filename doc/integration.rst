@@ -432,11 +432,15 @@ simulator and fails unless the wrap was reached.
        partition left without samples and given coefficient words unlike its
        neighbours'. No other channel may take them up.
    * - ``bist``
-     - A BIST run after reset, its cycle count, every result, and every
-       channel disabled after it
+     - A lane spectrum read of partition 0 raised while ``PART_STATUS``
+       reads 0x3 after ``rst_n``, which must wait for the clear and return 0.
+       Then a BIST run, its cycle count, every result, and every channel
+       disabled after it.
    * - ``bist_fault`` (seeds 1 and 2)
-     - A stuck-at bit in every macro, each reported with its first failing
-       address
+     - The same read, then a stuck-at bit in every macro, each reported with
+       its first failing address. ``BIST_RESULT`` of the state memory of
+       partition 0 is read during the run until the first read of March C-
+       that can meet the fault. It must not show a fail before then.
    * - ``bist_traffic``
      - BIST started in mid-traffic, no event during the run, every channel
        disabled after it, and a case after reconfiguration
@@ -452,10 +456,10 @@ simulator and fails unless the wrap was reached.
        alone. A swap acknowledged within three ctrl_clk cycles after the
        release must leave bank 0 active, a later one bank 1.
 
-Two changes of the RTL survive the sign-off command's mutant check. A fault in
-bit 23 of the top's period count needs 2^23 periods, about 4.3 s of simulated
-time, unless the count is set near a value, which only the preset can do.
-``scripts/count_wrap.sh`` does, and its failing cases in
+Two changes of the RTL survive the sign-off command's mutant check at the
+top. A fault in bit 23 of the top's period count needs 2^23 periods, about
+4.3 s of simulated time, unless the count is set near a value, which only the
+preset can do. ``scripts/count_wrap.sh`` does, and its failing cases in
 ``tests/cases/count_wrap/`` are copies of the RTL with bit 23 of the top's
 count stuck at 0 and with a partition count that stops at all ones. Both must
 fail. The mutant check runs the sign-off bench, which has no preset, so the
@@ -464,6 +468,36 @@ may drop its update on a flush in cycle 0 or in cycle 1 of a slot with the
 same outcome, because no flush comes in cycle 0 while that stage holds an
 update. A disable flushes a channel in cycle 8, and the flush after BIST
 follows a hold in which no update starts.
+
+The fail bit of an engine may rise only on a read. An engine that also
+compares its writes reports the same first failing address for a stuck-at
+bit, because the write and the later read meet the same word, but it reports
+the fail earlier. The poll in ``bist_fault`` sees that 65 to 127 cycles before
+the first failing read. The earliest time a read may fail is counted from the
+request of the ``BIST_CTRL`` write, with the 2 idle cycles of the controller
+and the 5 cycles of start and entry, so the bound holds for any longer delay
+in the controller. A lost host request in the histogram shows as a read that
+is never acknowledged, and the read during the clear after ``rst_n`` is the
+case where the request must wait.
+
+Three survivors of the mutant check at the partition cannot change a port.
+
+* A stuck bit 1 of the update stage's channel in the busy flags of
+  ``kpt_lane_core`` moves the busy flag of an update of channel 0 or 1 to
+  channel 2 or 3. ``PART_STATUS`` bit 0 takes the OR of all flags, which
+  does not change. The flags are otherwise read only by a disable, five
+  cycles after the period boundary, when the update stage holds channel 2.
+  By then the disabled channels were flushed in the period before, so they
+  are not busy and the write is acknowledged at the first check.
+* The action strobe of the detector that ignores the kill of its channel
+  writes the detector fields of a channel flushed in that cycle. The flush
+  is applied after the action and clears the open, pending and frozen flags,
+  and each field the action wrote is written again when the channel next
+  opens a record, before it is read.
+* The inverted buffer select in the sorter's insertion takes effect in
+  ``inserted[3]`` alone, which keeps the old entry only when four entries
+  sort ahead of the incoming record. A batch holds at most one record for
+  each of the four channels of a lane, so that fifth record never comes.
 
 Not checked
 -----------
