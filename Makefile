@@ -22,7 +22,7 @@ help:
 	@echo "make route                both levels to GDS"
 	@echo "make signoff              both levels to GDS, the sign-off command and the own checks"
 	@echo "make abstract-kpt_part    LEF and Liberty views of the routed partition"
-	@echo "make pictures             layout pictures in doc/img"
+	@echo "make pictures             placed and routed layout pictures in doc/img"
 	@echo "make check-targets        placed levels against the floorplan and scan targets"
 	@echo "make equivalence          routed netlists against the RTL"
 	@echo "make check-flow           placed and routed timing and router checks against signoff/pending"
@@ -284,7 +284,13 @@ kpt_top_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_top_MEMORIE
 	$(BUILD)/kpt_part/kpt_part.lef
 
 .PHONY: pictures
-pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png
+pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png doc/img/kpt_part_routed.png doc/img/kpt_top_routed.png
+
+doc/img/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
+	PICTURE_FILE=$@ openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
+		|| { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
 
 doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
