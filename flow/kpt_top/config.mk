@@ -57,6 +57,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
 export HOLD_SLACK_MARGIN = 0.1
+# Flat timing counts the top's port budgets from the mean clock arrival of
+# every register on the die, which the partitions' registers bring up to
+# 0.1 ns earlier than the top's own at the fast corner, so the ECO round in
+# shift keeps that much more hold on the register port's inputs.
+export ECO_HOLD_MARGIN = 0.13
 
 # routing
 export GLOBAL_ROUTE_SETUP_TCL = $(LEVEL_DIR)/band_reserve.tcl
