@@ -8,51 +8,45 @@ spectra through a 64-bit event port and a register port. The block is four
 instances of one hardened partition (`kpt_part`) and a top level (`kpt_top`),
 with memory BIST on every SRAM and scan.
 
-![placed top level](doc/img/kpt_top_placed.png)
+![routed top level](doc/img/kpt_top_routed.png)
 
 Each partition is built with one lane (`LANES = 1`, the accepted range being
 1 to 3), so the chip as built serves channels 0 to 3 of each partition, 16
 channels in all, with 11 SRAMs. The first synthesis gave 34,000 cells for a
 one-lane partition and 102,000 for three lanes, against a budget of 28,000, so
 the lane count was set from that count as the specification's sizing rule
-asks. The run record of the first synthesis (runs/) gives the figures.
+asks. The 48 channels and 27 SRAMs of the requirements need three lanes, which
+would take a die of about 14 mm2. The run record of the first synthesis
+(runs/) gives the figures.
 
 ## Status
 
-Both levels are built from the RTL to GDS at full size and have had a whole
-sign-off run in every mode at every corner. Neither is signed off. The
-partition's run failed only on the clock slew of two register pins (28 checks
-passed); the top's failed on four `raw_in` port buffers, one crossing at a
-chain end and the partition's verdict (27 checks passed), with slack, DRC,
-LVS and IR drop passing at both levels. These misses were listed in
-`signoff/pending` after the runs, so a run now ends OPEN at best; no run has
-been made with them listed.
-The RTL is frozen at commit `8aee16c` (see the specification's RTL freeze
-section). Figures come from flow run R17 at commit `efc91f8` (the layout) and
-the whole sign-off runs recorded in `runs/signoff.csv` and
-`runs/2026-12-23-sign-off-record.rst`, unless a row names another run.
+@STATUS@
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Setup, sign-off, slow corner | >= 0 | +0.878 ns partition, +0.573 ns top | `make signoff` |
-| Hold, sign-off, every corner and mode | >= 0 | +0.097 ns partition, +0.024 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup +0.409 ns, hold +0.044 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | sample and scan inputs over (listed) | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.478 ns setup, +0.097 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1 | 6.84 mm2 (3700.80 x 1848.42 um, 2.00:1) | flow/kpt_top/config.mk |
-| Utilization, partition | 62% | 56.7% routed, 55.3% placed (listed) | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 61.6% routed, 58.5% placed (placed listed) | `scripts/check_targets.sh` |
+| Sign-off verdict | SIGNOFF PASS | @VERDICTS@ | `make signoff` |
+| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, @TOP_SETUP@ top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, @TOP_HOLD@ top | `make signoff` |
+| Flat timing of both levels | >= 0 | @FLAT@ | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | @BUDGETS@ | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | @SRAM@ | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,454 um2, 2.00:1) | sign-off `goals` |
+| Utilization, partition | 62% | 61.5% routed, 59.9% placed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% | 61.8% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | passes at both levels | sign-off `ir` |
+| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; @TOP_IR@ at the top | sign-off `ir` |
+| Power, workload run, typical corner | | 43.3 mW a partition, @TOP_POWER@ at the top | sign-off `power` |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
+| Global route overflow entering detailed routing | 0 | 0 in the partition, 1,822 tracks at the top (listed) | flow run R35 |
 | Router DRC | 0 | 0 at both levels | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | `make bist-map` |
 | BIST on all 27 macros | 27 | 11 macros built (one lane per partition) | bench runs `bist`, `bist_fault` |
-| Scan chains | 16, lengths within 10% per level | 3 x 1865 to 1866 flops in each partition, 4 x 1131 to 1132 at the top; all 16 shift | `make scan-shift` |
-| Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | `make equivalence` |
-| Testbench on the RTL | all runs pass | 12 of 12 runs at both levels; gate-level runs pass from random and all-ones starts | sign-off `bench`, `gatesim` |
-| Coverage and mutants | 90%, 85% and 70% | 99.1% of lines, 98.4% of branches; 29 of 30 and 19 of 20 mutants caught | sign-off `coverage`, `mutants` |
+| Scan chains | 16, lengths within 10% per level | @SCAN@; all 16 shift | `make scan-shift` |
+| Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | sign-off `equiv`, `make equivalence` |
+| Testbench on the RTL and netlists | all runs pass | 12 of 12 runs at both levels, on the RTL and the routed netlists | sign-off `bench`, `gatesim` |
+| Coverage and mutants | 90%, 85% and 70% | @COVERAGE@ | sign-off `coverage`, `mutants` |
 
 ## Using the repository
 
@@ -103,17 +97,17 @@ the testbench. The integration notes describe what each view holds.
 
 ## Open items
 
-- One lane per partition: 16 of 48 channels and 11 of 27 SRAMs.
-- Partition utilization below 62% and top utilization at placement below 64%:
-  the partition corridor had to widen to 100.32 um to route, and the die is
-  held at 2:1.
-- Flat timing finds the sample inputs and the scan inputs over their
-  partition budgets.
-- Partition: two register clock pins at 239 ps of slew at the typical corner
-  against 150 ps (sign-off `clocks`).
-- Top: four `raw_in` ports meet their first-stage flops without a buffer
-  (sign-off `electrical`), and chain 15 ends on a ctrl_clk flop, which makes
-  `scan_out[15]` an unlisted crossing in func and bist (sign-off `crossings`).
+- One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
+  decision, listed as `lanes_built`).
+- The top enters detailed routing with 1,822 tracks of global route overflow
+  against the router's adjusted capacity, all on edges with free tracks, in
+  the band's rows under the event buffer pair. Detailed routing ends clean.
+- The top band holds 59.0% after placement against 64% (61.8% after routing).
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
+- Mutants that no run can catch at the ports are explained in the
+  integration notes (section Testbench): bit 23 of the period count outside
+  the count wrap check, the early kill of `pr_valid`, and three partition
+  mutants (`chan_busy`, `action_strobe`, the sorter's buffer select). The
+  reasoning for `chan_busy` has not been confirmed by a run or a proof.
