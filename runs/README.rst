@@ -60,3 +60,8 @@ The records are named by date and subject:
   ``signoff.csv``
 * Count wrap and the mutant survivors: the testbench's wrap case, its failing
   cases, and why two mutants survive the sign-off command's check
+* Upright memories and the outline for 62%: the partition floorplan, the
+  partition views on extracted wires, the top band and the port buffers (R18
+  to R35)
+* Whole sign-off of flow run R36: SIGNOFF PASS at both levels, with the
+  figures recorded in ``signoff.csv``

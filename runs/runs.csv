@@ -50,4 +50,4 @@ R34,2026-12-23,b71dbf9,kpt_part,GDS,0.880,0.000,0.081,2,0,n/r,n/r
 R34,2026-12-23,b71dbf9,kpt_top,GDS,1.113,0.000,0.084,1714,0,n/r,n/r
 R35,2026-12-23,912b4c1,kpt_part,GDS,0.880,0.000,0.081,2,0,654835,61.5
 R35,2026-12-23,912b4c1,kpt_top,GDS,1.440,0.000,0.077,1783,0,441652,61.8
-R36,2026-12-23,dea58e5,kpt_top,GDS,1.440,0.000,0.131,1783,0,441652,61.8
+R36,2026-12-23,dea58e5,kpt_top,GDS,1.440,0.000,0.131,1783,0,443782,62.1

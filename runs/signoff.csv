@@ -1,30 +1,30 @@
 name,figure,value
 kpt_part,bench_bist_cycles,5653
 kpt_part,bench_update_cycles,16
-kpt_part,cell_area_um2,658482
-kpt_part,core_area_um2,1.32444e+06
-kpt_part,die_area_um2,1.33979e+06
+kpt_part,cell_area_um2,654835
+kpt_part,core_area_um2,1.22492e+06
+kpt_part,die_area_um2,1.23967e+06
 kpt_part,excepted_endpoints,0
 kpt_part,exceptions,2
-kpt_part,hold_slack_ns,0.096717
+kpt_part,hold_slack_ns,0.08941
 kpt_part,period_ns,8
-kpt_part,power_mw,43.2064
-kpt_part,setup_slack_ns,0.878356
+kpt_part,power_mw,43.3025
+kpt_part,setup_slack_ns,0.527539
 kpt_part,synth_cells,33372
 kpt_part,timed_endpoints,50745
-kpt_part,wire_length_um,2.36779e+06
+kpt_part,wire_length_um,2.01888e+06
 kpt_top,bench_bist_cycles,5653
 kpt_top,bench_update_cycles,16
-kpt_top,cell_area_um2,443835
-kpt_top,core_area_um2,6.80205e+06
-kpt_top,die_area_um2,6.84063e+06
-kpt_top,excepted_endpoints,6256
+kpt_top,cell_area_um2,443782
+kpt_top,core_area_um2,6.38016e+06
+kpt_top,die_area_um2,6.41751e+06
+kpt_top,excepted_endpoints,6248
 kpt_top,exceptions,9
-kpt_top,hold_slack_ns,0.024498
+kpt_top,hold_slack_ns,0.116841
 kpt_top,max_delays_ns,28
 kpt_top,period_ns,8
-kpt_top,power_mw,206.467
-kpt_top,setup_slack_ns,0.572783
+kpt_top,power_mw,206.713
+kpt_top,setup_slack_ns,1.09448
 kpt_top,synth_cells,16437
 kpt_top,timed_endpoints,38188
-kpt_top,wire_length_um,2.48958e+06
+kpt_top,wire_length_um,2.05504e+06

@@ -21,32 +21,40 @@ would take a die of about 14 mm2. The run record of the first synthesis
 
 ## Status
 
-@STATUS@
+Both levels are signed off. `make signoff` from a clean checkout at commit
+`8d21edd` (flow run R36, the figures below) gave SIGNOFF PASS at `kpt_part`
+(29 checks passed) and at `kpt_top` (30 passed), in func, shift and bist at
+the slow, typical and fast corners, and every project check passed (15 of 15
+steps, none pending). The record of that run is
+`runs/2026-12-23-release-sign-off.rst`. Later commits change documents and run
+records only. The RTL is frozen at commit `8aee16c`. What stays open is listed
+at the end and in `signoff/pending`: the lane count, the top's global route
+overflow and the top band's utilization after placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | @VERDICTS@ | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, @TOP_SETUP@ top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, @TOP_HOLD@ top | `make signoff` |
-| Flat timing of both levels | >= 0 | @FLAT@ | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | @BUDGETS@ | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | @SRAM@ | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,454 um2, 2.00:1) | sign-off `goals` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | `make signoff` |
+| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, +1.094 ns top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, +0.117 ns top | `make signoff` |
+| Flat timing of both levels | >= 0 | setup +0.527 ns, hold +0.039 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.451 ns against 3.5, band input 2.701 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.549 ns read setup, +4.888 ns input setup, +0.091 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,511 um2, 2.00:1) | sign-off `goals` |
 | Utilization, partition | 62% | 61.5% routed, 59.9% placed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 61.8% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% | 62.1% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; @TOP_IR@ at the top | sign-off `ir` |
-| Power, workload run, typical corner | | 43.3 mW a partition, @TOP_POWER@ at the top | sign-off `power` |
+| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; VDD 0.271%, VSS 0.386% at the top | sign-off `ir` |
+| Power, workload run, typical corner | | 43.3 mW a partition, 206.7 mW for the top level | sign-off `power` |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
-| Global route overflow entering detailed routing | 0 | 0 in the partition, 1,822 tracks at the top (listed) | flow run R35 |
+| Global route overflow entering detailed routing | 0 | 0 in the partition, 1,822 tracks at the top (listed) | flow runs R35 and R36 |
 | Router DRC | 0 | 0 at both levels | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | `make bist-map` |
 | BIST on all 27 macros | 27 | 11 macros built (one lane per partition) | bench runs `bist`, `bist_fault` |
-| Scan chains | 16, lengths within 10% per level | @SCAN@; all 16 shift | `make scan-shift` |
+| Scan chains | 16, lengths within 10% per level | 3 x 1865 to 1866 flops in each partition, 4 x 1131 to 1132 at the top; all 16 shift | `make scan-shift` |
 | Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | sign-off `equiv`, `make equivalence` |
 | Testbench on the RTL and netlists | all runs pass | 12 of 12 runs at both levels, on the RTL and the routed netlists | sign-off `bench`, `gatesim` |
-| Coverage and mutants | 90%, 85% and 70% | @COVERAGE@ | sign-off `coverage`, `mutants` |
+| Coverage and mutants | 90%, 85% and 70% | top 99.1% of lines, 98.4% of branches, 29 of 30 and 19 of 20 mutants; partition 98.8%, 97.7%, 29 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
 
 ## Using the repository
 
@@ -68,9 +76,9 @@ builds both levels to GDS, runs the whole sign-off command at the partition
 and then at the top, and runs the project's own checks on the result: flat
 timing with the partition budgets, the functional SRAM path slack, the scan
 shift simulation, the four-state run, the count wrap run, the targets on the
-routed layouts and the BIST result map. It takes about an hour and a half on
-12 cores. `make help` lists the other targets. The tools that run each step,
-and their versions, are in `tools/README.rst`.
+routed layouts, the BIST result map, the hand-off views and the scan chain
+list. It takes about an hour at 8 jobs. `make help` lists the other targets.
+The tools that run each step, and their versions, are in `tools/README.rst`.
 
     make views scan-list bist-map
 
@@ -102,7 +110,7 @@ the testbench. The integration notes describe what each view holds.
 - The top enters detailed routing with 1,822 tracks of global route overflow
   against the router's adjusted capacity, all on edges with free tracks, in
   the band's rows under the event buffer pair. Detailed routing ends clean.
-- The top band holds 59.0% after placement against 64% (61.8% after routing).
+- The top band holds 59.0% after placement against 64% (62.1% after routing).
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
