@@ -196,9 +196,8 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views at hand were last made from a rebuild of run R17 (the layout of
-commit ``efc91f8``, whose flow is unchanged at the commit that the manifests
-name). The scan chain list and the BIST map are committed documents, made by
+The views were last made by ``make signoff`` from flow run R36 at commit
+``8d21edd``, whose manifests name that commit. The scan chain list and the BIST map are committed documents, made by
 ``make scan-list`` and checked by ``make bist-map``.
 
 Memory corners
