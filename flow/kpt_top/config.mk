@@ -29,6 +29,11 @@ export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
 export METAL2_RESERVE = 0.35
+# The top's detailed routing takes about 20 s, so its Metal3 reserve is 0.3:
+# at 0.5 the band's rows under the event buffer pair, where the east-west
+# buses run on Metal3 and Metal5, entered detailed routing 1,783 tracks over
+# the global router's capacity; at 0.3, 222.
+export METAL3_RESERVE = 0.3
 
 # macros, scan swap and grid
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

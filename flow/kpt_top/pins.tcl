@@ -47,11 +47,17 @@ foreach name $partitions {
 }
 
 # raw bus, clock and reset in the channel between u_part1 and u_part2
+# The raw bus's pins spread over the raw window in the south strip, so that
+# each port buffer stands above its pin and each wire runs east or west in the
+# strip once, to the channel. Packed within 35 um of the channel, each ran out
+# to its buffer and back, and the strip's rows there were 142 tracks over.
 set west [[$block findInst [lindex $partitions 1]] getBBox]
 set east [[$block findInst [lindex $partitions 2]] getBBox]
 set centre [expr {([$west xMax] + [$east xMin]) / 2.0 / $dbu}]
-set_io_pin_constraint -pin_names [concat [port_names raw_in*] [port_names {clk rst_n}]] \
+set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
     -region bottom:[span [expr {$centre - 35.0}] [expr {$centre + 35.0}]]
+set_io_pin_constraint -pin_names [port_names raw_in*] \
+    -region bottom:[span [expr {$centre - 190.0}] [expr {$centre + 190.0}]]
 
 # events and raw_out to the north, above the same channel
 set_io_pin_constraint -pin_names [concat [port_names raw_out*] [port_names event_*]] \
