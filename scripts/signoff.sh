@@ -43,13 +43,16 @@ step() {
 
 # A whole run ends in PASS, or OPEN with every miss on the pending list.
 # SIGNOFF_RECORD=1 renews the figures in runs/signoff.csv, to be committed.
+# SIGNOFF_RELEASE=1 judges by the release bars, where nothing may be open.
 signoff_level() {
     local level=$1
-    local record=()
+    local flags=()
     if [ "${SIGNOFF_RECORD:-0}" = 1 ]; then
-        record=(--record)
+        flags=(--record)
+    elif [ "${SIGNOFF_RELEASE:-0}" = 1 ]; then
+        flags=(--release)
     fi
-    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${record[@]}"
+    signoff run "signoff/$level.toml" -j "$jobs" --out "build/signoff/$level" "${flags[@]}"
 }
 
 # the flow runs at a fixed thread count, since its results follow the count
