@@ -91,7 +91,8 @@ check of both levels, in which the partition is tested through the top.
        with 0101 and 0011 patterns and flushes (``scripts/scan_shift.sh``),
        which shifts zeros through the synchronizers without a reset, and the
        sign-off command's crossings check. The shift passed with no mismatch
-       in ``make signoff`` on flow run R36 (commit 8d21edd).
+       in ``make signoff`` on flow runs R36 (commit 8d21edd) and R43
+       (commit adcff35).
    * - DR-7
      - With each reset synchronized once and clearing both bridge halves, the
        ctrl half leaves reset on a clk edge. A release in the removal window

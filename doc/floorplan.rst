@@ -224,7 +224,13 @@ The global router keeps a Metal2 reserve of 35% over the channels, which hold
 no cells, and 65% over the band, as in the partition
 (``flow/kpt_top/band_reserve.tcl``). With 65% everywhere the channel that
 ``raw_in`` climbs was about 10 tracks short over the whole height of the
-partitions.
+partitions. Its Metal3 reserve is 30% at the top and 50% in the partition:
+the reserve halves the partition's detailed routing time, and the top's takes
+about 20 s either way, while at 50% the band's rows under the event buffer
+pair entered detailed routing about 1,800 tracks over the router's capacity.
+The ``raw_in`` pins spread over the raw window, so that each port buffer
+stands above its pin and each wire crosses the south strip once on its way
+to the channel.
 
 ``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
 every flop whose data comes from ``raw_in`` through buffers, the second every
@@ -238,9 +244,11 @@ flop that drives ``raw_out``.
      - Edge and span
    * - ``sampleN_*``
      - South, in the window below partition N's sample pins
-   * - ``raw_in``, ``clk``, ``rst_n``
-     - South, within 35 um of the centre of the channel between ``u_part1``
-       and ``u_part2``
+   * - ``raw_in``
+     - South, within 190 um of the centre of the channel between ``u_part1``
+       and ``u_part2``, over the raw window
+   * - ``clk``, ``rst_n``
+     - South, within 35 um of the same centre
    * - ``raw_out``, ``event_*``
      - North, within 110 um of the centre line
    * - ``time_sync``
@@ -290,9 +298,10 @@ instance).
 What was not done
 -----------------
 
-The global router's overflow entering detailed routing is zero in the
-partition and 1,822 tracks at the top (flow run R35), where the band's rows
-under the event buffer pair stay crowded. Detailed routing ends with no
+The global router's overflow entering detailed routing is 2 tracks on 2
+gcell edges in the partition and 183 tracks at the top (flow run R43), where
+the band's rows under the event buffer pair stay crowded (run record of the
+top's global route overflow). Detailed routing ends with no
 violation at both levels. Metal5 stripes over the partition's logic were tried
 and stopped the grid builder, so the partition's Metal5 supply shapes are the
 straps on the memories' pins alone. A second lane does not fit the outline,

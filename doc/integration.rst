@@ -34,8 +34,9 @@ along the edge.
    * - Edge
      - Ports
    * - South
-     - ``sample<p>_*`` below partition ``p``, ``raw_in`` in the channel
-       between ``u_part1`` and ``u_part2``, ``clk`` and ``rst_n`` beside it
+     - ``sample<p>_*`` below partition ``p``, ``raw_in`` spread over 380 um
+       centred on the channel between ``u_part1`` and ``u_part2``, ``clk``
+       and ``rst_n`` within 35 um of that centre
    * - North
      - ``event_data``, ``event_valid``, ``event_ready``, and ``raw_out``
        above the channel of ``raw_in``
@@ -145,8 +146,9 @@ port group. The chip must drive each input with at least the strength of an
 again with the views. Inputs are registered at their edge, except the clocks,
 the resets, the scan controls and the sample ports, which reach the
 partitions' own registers through buffers alone. All outputs are driven from
-flops. In the last whole sign-off run four ``raw_in`` ports met their
-first-stage flops without a buffer, which the README lists as open.
+flops. Each ``raw_in`` port drives a port buffer ahead of its first-stage
+flop (flow run R43: 51 ``sg13g2_buf_1`` and 15 ``sg13g2_buf_8``); in flow run R17 four of them met their flops without
+one.
 
 Views
 -----
@@ -196,8 +198,8 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views were last made by ``make signoff`` from flow run R36 at commit
-``8d21edd``, whose manifests name that commit. The scan chain list and the BIST map are committed documents, made by
+The views were last made by ``make signoff`` from flow run R43 at commit
+``adcff35``, whose manifests name that commit. The scan chain list and the BIST map are committed documents, made by
 ``make scan-list`` and checked by ``make bist-map``.
 
 Memory corners
@@ -517,13 +519,14 @@ Not checked
   physical netlist was not run through LVS. The LEF abstracts carry antenna
   data: a gate area on every input pin and a diffusion area on every output
   pin (77 and 105 pins of ``kpt_part``, 216 and 184 of ``kpt_top``, counted in
-  the views of flow run R36). The top's flow reads them with the partition's
+  the views of flow runs R36 and R43). The top's flow reads them with the partition's
   LEF.
 * Antennas across the partitions' edges were probed once by hand, outside
   ``make signoff``: a stricter copy of the kit's antenna deck, in which a
   diode counts for a layer only when the layers checked so far join it to the
   gate, found no violation in the merged GDS of either level of flow run R36
-  (run record "Antenna probe of flow run R36"). The probe is not part of CI or of
+  (run record "Antenna probe of flow run R36"). It was not repeated on the
+  top of flow run R43. The probe is not part of CI or of
   ``make signoff`` and was not run on a layout with a known violation.
 * The mode SDCs were written at the slow corner. Sign-off picks the reference
   pin of each port budget at each corner, which can name another register.

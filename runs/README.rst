@@ -34,6 +34,10 @@ the flow settings that the next commit holds.
      - Standard-cell area over the free core area (outside macros, their
        halos and, at the top, the strip of the partitions)
 
+A run that tried a change which no commit holds names the commit it started
+from, and its record names the patch in ``patches/`` that gives the change
+(``git apply`` at that commit).
+
 ``n/r`` marks a figure that the run did not record. The placed timing report of
 the last run of each level is ``build/LEVEL/placed_timing.rpt``, and each
 step's time is in ``build/LEVEL/step_seconds.tsv``.
@@ -67,3 +71,7 @@ The records are named by date and subject:
   figures recorded in ``signoff.csv``
 * Antenna probe of flow run R36: a stricter antenna deck on the merged GDS
   of both levels, run by hand
+* Top global route overflow: the Metal3 reserve and the raw window (R37 to
+  R42)
+* Whole sign-off of flow run R43: SIGNOFF PASS at both levels with the top's
+  new routing settings, with the figures recorded in ``signoff.csv``

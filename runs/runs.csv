@@ -51,3 +51,11 @@ R34,2026-12-23,b71dbf9,kpt_top,GDS,1.113,0.000,0.084,1714,0,n/r,n/r
 R35,2026-12-23,912b4c1,kpt_part,GDS,0.880,0.000,0.081,2,0,654835,61.5
 R35,2026-12-23,912b4c1,kpt_top,GDS,1.440,0.000,0.077,1783,0,441652,61.8
 R36,2026-12-23,dea58e5,kpt_top,GDS,1.440,0.000,0.131,1783,0,443782,62.1
+R37,2026-12-23,045bc80,kpt_top,GDS,1.440,0.000,0.131,1783,0,n/r,n/r
+R38,2026-12-23,045bc80,kpt_top,GDS,1.396,0.000,0.110,20089,0,n/r,n/r
+R39,2026-12-23,045bc80,kpt_top,GDS,1.416,0.000,0.128,222,0,n/r,n/r
+R40,2026-12-23,045bc80,kpt_top,GDS,0.742,0.000,0.106,1772,0,n/r,n/r
+R41,2026-12-23,adcff35,kpt_top,GDS,1.469,0.000,0.101,202,0,n/r,n/r
+R42,2026-12-23,045bc80,kpt_top,GDS,1.237,0.000,0.130,236,0,n/r,n/r
+R43,2026-12-23,adcff35,kpt_part,GDS,0.880,0.000,0.081,2,0,654835,61.5
+R43,2026-12-23,adcff35,kpt_top,GDS,1.469,0.000,0.101,202,0,441019,61.7

@@ -15,16 +15,16 @@ kpt_part,timed_endpoints,50745
 kpt_part,wire_length_um,2.01888e+06
 kpt_top,bench_bist_cycles,5653
 kpt_top,bench_update_cycles,16
-kpt_top,cell_area_um2,443782
+kpt_top,cell_area_um2,441019
 kpt_top,core_area_um2,6.38016e+06
 kpt_top,die_area_um2,6.41751e+06
 kpt_top,excepted_endpoints,6248
 kpt_top,exceptions,9
-kpt_top,hold_slack_ns,0.116841
+kpt_top,hold_slack_ns,0.087301
 kpt_top,max_delays_ns,28
 kpt_top,period_ns,8
-kpt_top,power_mw,206.713
-kpt_top,setup_slack_ns,1.09448
+kpt_top,power_mw,206.002
+kpt_top,setup_slack_ns,1.31134
 kpt_top,synth_cells,16437
 kpt_top,timed_endpoints,38188
-kpt_top,wire_length_um,2.05504e+06
+kpt_top,wire_length_um,2.03567e+06

@@ -19,34 +19,40 @@ asks. The 48 channels and 27 SRAMs of the requirements need three lanes, which
 would take a die of about 14 mm2. The run record of the first synthesis
 (runs/) gives the figures.
 
-## Status
+## Status: Release 1.0
 
-Both levels are signed off. `make signoff` from a clean checkout at commit
-`8d21edd` (flow run R36, the figures below) gave SIGNOFF PASS at `kpt_part`
+This commit is Release 1.0 of elorn-kpt (tag `v1.0`). Both levels are signed
+off. The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a
+clean checkout of commit `adcff35` (flow run R43): SIGNOFF PASS at `kpt_part`
 (29 checks passed) and at `kpt_top` (30 passed), in func, shift and bist at
 the slow, typical and fast corners, and every project check passed (15 of 15
 steps, none pending). The record of that run is
-`runs/2026-12-23-release-sign-off.rst`. Later commits change documents and run
-records only. The RTL is frozen at commit `8aee16c`. What stays open is listed
-at the end and in `signoff/pending`: the lane count, the top's global route
-overflow and the top band's utilization after placement.
+`runs/2026-12-23-sign-off-r43.rst`. Between `adcff35` and this commit only
+documents, run records and an option of the sign-off script changed, and the
+flow repeats exactly at its fixed thread count. The release run,
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of this commit, judges
+both levels by the sign-off command's release bars and compares every main
+figure with `runs/signoff.csv`; it is recorded under `runs/` in the commit
+that follows this one. The RTL is frozen at commit `8aee16c`. What stays open
+is listed at the end and in `signoff/pending`: the lane count, the top's
+global route overflow and the top band's utilization after placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, +1.094 ns top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, +0.117 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup +0.527 ns, hold +0.039 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.451 ns against 3.5, band input 2.701 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.549 ns read setup, +4.888 ns input setup, +0.091 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
+| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, +1.311 ns top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, +0.087 ns top | `make signoff` |
+| Flat timing of both levels | >= 0 | setup +0.527 ns, hold +0.069 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.408 ns against 3.5, band input 2.668 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.498 ns read setup, +4.897 ns input setup, +0.087 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
 | Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,511 um2, 2.00:1) | sign-off `goals` |
 | Utilization, partition | 62% | 61.5% routed, 59.9% placed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 62.1% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% | 61.7% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; VDD 0.271%, VSS 0.386% at the top | sign-off `ir` |
-| Power, workload run, typical corner | | 43.3 mW a partition, 206.7 mW for the top level | sign-off `power` |
+| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; VDD 0.399%, VSS 0.443% at the top | sign-off `ir` |
+| Power, workload run, typical corner | | 43.3 mW a partition, 206.0 mW for the top level | sign-off `power` |
 | DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
-| Global route overflow entering detailed routing | 0 | 0 in the partition, 1,822 tracks at the top (listed) | flow runs R35 and R36 |
+| Global route overflow entering detailed routing | 0 | 2 tracks in the partition, 183 at the top (listed) | flow run R43 |
 | Router DRC | 0 | 0 at both levels | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | `make bist-map` |
@@ -78,7 +84,10 @@ timing with the partition budgets, the functional SRAM path slack, the scan
 shift simulation, the four-state run, the count wrap run, the targets on the
 routed layouts, the BIST result map, the hand-off views and the scan chain
 list. It takes about an hour at 8 jobs. `make help` lists the other targets.
-The tools that run each step, and their versions, are in `tools/README.rst`.
+The project needs the `signoff` command (version 1.6d), which makes every
+sign-off check; the repository does not hold or install it. The other tools
+that run each step (synthesis, layout, simulation, equivalence), and their
+versions, are in `tools/README.rst`.
 
     make views scan-list bist-map
 
@@ -107,10 +116,12 @@ the testbench. The integration notes describe what each view holds.
 
 - One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
   decision, listed as `lanes_built`).
-- The top enters detailed routing with 1,822 tracks of global route overflow
-  against the router's adjusted capacity, all on edges with free tracks, in
-  the band's rows under the event buffer pair. Detailed routing ends clean.
-- The top band holds 59.0% after placement against 64% (62.1% after routing).
+- The top enters detailed routing with 183 tracks of global route overflow
+  against the router's adjusted capacity (1,822 before flow run R43), one or
+  two on each of 182 gcell edges with free tracks, in the band's rows under
+  the event buffer pair and at the memories' pin edges; the partition with 2
+  tracks on 2 edges. Detailed routing ends clean at both levels.
+- The top band holds 59.0% after placement against 64% (61.7% after routing).
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
