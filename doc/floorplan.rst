@@ -22,7 +22,8 @@ and ``flow/common`` and find every macro, partition, flop and port by query.
    three 512x64 runs along the north.
 
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
-with ``flow/common/picture.tcl``.
+with ``flow/common/picture.tcl``. The committed pictures of the top are those of
+flow run R43; the partition's layout is the same in R36 and R43.
 
 Partition plan
 --------------

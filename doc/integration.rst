@@ -524,9 +524,9 @@ Not checked
 * Antennas across the partitions' edges were probed once by hand, outside
   ``make signoff``: a stricter copy of the kit's antenna deck, in which a
   diode counts for a layer only when the layers checked so far join it to the
-  gate, found no violation in the merged GDS of either level of flow run R36
-  (run record "Antenna probe of flow run R36"). It was not repeated on the
-  top of flow run R43. The probe is not part of CI or of
+  gate, found no violation in the merged GDS of either level of flow run R36,
+  nor in the merged top of flow run R43 (run record "Antenna probe of flow
+  run R36"). The probe is not part of CI or of
   ``make signoff`` and was not run on a layout with a known violation.
 * The mode SDCs were written at the slow corner. Sign-off picks the reference
   pin of each port budget at each corner, which can name another register.

@@ -36,6 +36,9 @@ Result
    * - ``kpt_top`` (merged)
      - 0
 
+The top of flow run R43 (commit adcff35, whose partition is that of R36) was
+probed the same way after its sign-off run: 0 violations in 16 minutes.
+
 The abstract does carry antenna data: ``build/kpt_part/kpt_part.lef`` of R36
 gives a gate area on each of its 77 input pins and a diffusion area on each
 of its 105 output pins, and the top's flow repairs antennas against them.

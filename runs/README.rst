@@ -75,3 +75,5 @@ The records are named by date and subject:
   R42)
 * Whole sign-off of flow run R43: SIGNOFF PASS at both levels with the top's
   new routing settings, with the figures recorded in ``signoff.csv``
+* Release 1.0: the release run at commit 215e019, SIGNOFF PASS at both levels
+  under the release bars, with R43's figures

@@ -21,21 +21,25 @@ would take a die of about 14 mm2. The run record of the first synthesis
 
 ## Status: Release 1.0
 
-This commit is Release 1.0 of elorn-kpt (tag `v1.0`). Both levels are signed
-off. The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a
-clean checkout of commit `adcff35` (flow run R43): SIGNOFF PASS at `kpt_part`
-(29 checks passed) and at `kpt_top` (30 passed), in func, shift and bist at
-the slow, typical and fast corners, and every project check passed (15 of 15
+Release 1.0 of elorn-kpt is commit `215e019` (tag `v1.0`); the commits after
+it add the record of its release run, the pictures of flow run R43 and
+documents only. Both levels are signed off.
+
+The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a clean
+checkout of commit `adcff35` (flow run R43): SIGNOFF PASS at `kpt_part` (29
+checks passed) and at `kpt_top` (30 passed), in func, shift and bist at the
+slow, typical and fast corners, and every project check passed (15 of 15
 steps, none pending). The record of that run is
-`runs/2026-12-23-sign-off-r43.rst`. Between `adcff35` and this commit only
-documents, run records and an option of the sign-off script changed, and the
-flow repeats exactly at its fixed thread count. The release run,
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of this commit, judges
-both levels by the sign-off command's release bars and compares every main
-figure with `runs/signoff.csv`; it is recorded under `runs/` in the commit
-that follows this one. The RTL is frozen at commit `8aee16c`. What stays open
-is listed at the end and in `signoff/pending`: the lane count, the top's
-global route overflow and the top band's utilization after placement.
+`runs/2026-12-23-sign-off-r43.rst`. Between `adcff35` and `215e019` only
+documents, run records and an option of the sign-off script changed. The
+release run, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of
+`215e019`, judged both levels by the sign-off command's release bars and
+compared every main figure with `runs/signoff.csv`: SIGNOFF PASS at both
+levels, R43's figures reproduced, and 15 of 15 project checks passed
+(`runs/2026-12-23-release-1.0.rst`). The RTL is frozen at commit `8aee16c`.
+What stays open is listed at the end and in `signoff/pending`: the lane count,
+the top's global route overflow and the top band's utilization after
+placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
