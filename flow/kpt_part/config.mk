@@ -33,6 +33,7 @@ export MACRO_PLACE_HALO = 0 0
 export POST_MACRO_PLACE_TCL = $(COMMON_DIR)/capture_regions.tcl
 export POST_TAPCELL_TCL = $(COMMON_DIR)/scan_swap.tcl
 export PDN_TCL = $(LEVEL_DIR)/grid.tcl
+export POST_PDN_TCL = $(LEVEL_DIR)/metal5_stripes.tcl
 
 # placement
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(COMMON_DIR)/scan_stitch.tcl

@@ -43,6 +43,8 @@ add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 75.6 -sta
     -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
+# Metal5 stripes on the rails follow the grid, in metal5_stripes.tcl
+
 # memories, by master and orientation
 # Metal5 straps lie on the Metal4 supply pins, which alternate VDD and VSS
 # every 5.62 um in height, and join them over their whole length. The straps
