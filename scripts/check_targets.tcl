@@ -187,6 +187,7 @@ if {[catch {
             set chain_ports {0 1 2}
             set sides {sample_* S * N}
             set top_layer Metal5
+            set grid_layers {Metal1 Metal5 TopMetal1}
         }
         kpt_top {
             set utilization_target 64.0
@@ -194,6 +195,7 @@ if {[catch {
             set chain_ports {12 13 14 15}
             set sides {sample* S raw_in* S clk S rst_n S event_* N raw_out* N time_sync W reg_* E ctrl_clk E ctrl_rst_n E scan_* E}
             set top_layer TopMetal1
+            set grid_layers {Metal1 TopMetal1 TopMetal2}
         }
         default {
             error "unknown level $level"
@@ -426,6 +428,44 @@ if {[catch {
     figure nets_above_top_layer $high_nets
     if {$high_nets > 0} {
         miss routing_layers "$high_nets signal nets are routed above $top_layer"
+    }
+
+    # grid layers over the logic, away from the macros and their straps
+    set macro_boxes [lmap inst [concat $memories $partitions] {box_of $inst}]
+    set supply_layers {}
+    foreach net [$block getNets] {
+        if {[$net getSigType] ni {POWER GROUND}} {
+            continue
+        }
+        foreach swire [$net getSWires] {
+            foreach box [$swire getWires] {
+                # the patches that pad the via stacks are no stripes
+                if {[$box isVia] || [$box getWireShapeType] eq "DRCFILL"} {
+                    continue
+                }
+                set over_macro 0
+                foreach macro_box $macro_boxes {
+                    if {[overlaps [corners $box] $macro_box]} {
+                        set over_macro 1
+                        break
+                    }
+                }
+                if {!$over_macro} {
+                    dict incr supply_layers [[$box getTechLayer] getName]
+                }
+            }
+        }
+    }
+    figure grid_layers [join [lsort [dict keys $supply_layers]] ,]
+    foreach layer $grid_layers {
+        if {![dict exists $supply_layers $layer]} {
+            miss grid_layers "no supply stripe on $layer over the logic, the plan puts the grid on [join $grid_layers {, }]"
+        }
+    }
+    foreach layer [dict keys $supply_layers] {
+        if {$layer ni $grid_layers} {
+            miss grid_layers "supply stripes on $layer over the logic, the plan puts the grid on [join $grid_layers {, }]"
+        }
     }
 
     # scan chains, from the flow's chain list, traced in the layout

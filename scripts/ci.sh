@@ -47,10 +47,11 @@ expect_failure() {
     return 0
 }
 
-# the placed partition with its state memory unturned must miss the plan
-turned_memory_fails() {
-    local def=build/ci/kpt_part_memory_turned.def
-    sed -f tests/cases/check_targets/kpt_part_memory_turned.sed build/kpt_part/placed.def > "$def"
+# the placed partition edited by a sed script must miss the plan
+edited_partition_fails() {
+    local case=$1
+    local def=build/ci/kpt_part_$(basename "$case" .sed).def
+    sed -f "$case" build/kpt_part/placed.def > "$def"
     if cmp -s "$def" build/kpt_part/placed.def; then
         echo "the bad case changed nothing in the placed DEF"
         return 1
@@ -72,7 +73,8 @@ step early-kpt_part signoff_early kpt_part
 step early-kpt_top signoff_early kpt_top
 step targets make check-targets
 step targets-bad-case expect_failure env CHECK_CONFIG=tests/cases/check_targets/kpt_part_top_layer.mk scripts/check_targets.sh kpt_part
-step targets-orientation-bad-case turned_memory_fails
+step targets-orientation-bad-case edited_partition_fails tests/cases/check_targets/kpt_part_memory_turned.sed
+step targets-grid-bad-case edited_partition_fails tests/cases/check_targets/kpt_part_no_metal5_stripes.sed
 step flow-report make check-flow
 step flow-report-bad-case expect_failure scripts/check_flow.sh tests/cases/check_flow tests/cases/check_flow/pending
 step scan-shift make scan-shift
