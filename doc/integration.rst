@@ -516,18 +516,10 @@ Not checked
   about 0.9 ns at the slow corner against 1.5 ns), which the 0.45 ns
   partition clock advance of R17 made up for.
 * The hand-off LEF and netlists were not read back by another tool. The
-  physical netlist was not run through LVS. The LEF abstracts carry antenna
-  data: a gate area on every input pin and a diffusion area on every output
-  pin (77 and 105 pins of ``kpt_part``, 216 and 184 of ``kpt_top``, counted in
-  the views of flow runs R36 and R43). The top's flow reads them with the partition's
-  LEF.
-* Antennas across the partitions' edges were probed once by hand, outside
-  ``make signoff``: a stricter copy of the kit's antenna deck, in which a
-  diode counts for a layer only when the layers checked so far join it to the
-  gate, found no violation in the merged GDS of either level of flow run R36,
-  nor in the merged top of flow run R43 (run record "Antenna probe of flow
-  run R36"). The probe is not part of CI or of
-  ``make signoff`` and was not run on a layout with a known violation.
+  physical netlist was not run through LVS.
+* The partition's LEF abstract carries antenna data, read from the LEF of
+  flow run R36: a gate area on each of its 77 input pins and a diffusion area
+  on each of its 105 output pins. The top's flow reads them with the LEF.
 * The mode SDCs were written at the slow corner. Sign-off picks the reference
   pin of each port budget at each corner, which can name another register.
 * The fast views combine the memories at -55 C with the logic at -40 C (see

@@ -69,8 +69,6 @@ The records are named by date and subject:
   to R35)
 * Whole sign-off of flow run R36: SIGNOFF PASS at both levels, with the
   figures recorded in ``signoff.csv``
-* Antenna probe of flow run R36: a stricter antenna deck on the merged GDS
-  of both levels, run by hand
 * Top global route overflow: the Metal3 reserve and the raw window (R37 to
   R42)
 * Whole sign-off of flow run R43: SIGNOFF PASS at both levels with the top's
