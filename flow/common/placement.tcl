@@ -7,11 +7,11 @@ estimate_parasitics -placement
 # The constraints hold scan_mode constant, so the estimates leave its nets
 # without wires and repair passes them by, while sign-off judges their slew
 # too (at the top an inv_1 drove 0.25 pF of scan_mode wire at 1.54 ns). The
-# constant is lifted for one electrical repair, with the margin that routed
-# wires need, and then set again to the functional mode's value.
+# constant is lifted for one electrical repair, which then finds only those
+# nets, and set again to the functional mode's value.
 unset_case_analysis [get_ports scan_mode]
 estimate_parasitics -placement
-repair_design -slew_margin 30
+repair_design
 set_case_analysis 0 [get_ports scan_mode]
 estimate_parasitics -placement
 
