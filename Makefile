@@ -284,13 +284,20 @@ kpt_top_PICTURE_LEFS := $(TECH_LEF) $(STDCELL_LEF) $(foreach m,$(kpt_top_MEMORIE
 	$(BUILD)/kpt_part/kpt_part.lef
 
 .PHONY: pictures
-pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png doc/img/kpt_part_routed.png doc/img/kpt_top_routed.png
+pictures: doc/img/kpt_part_placed.png doc/img/kpt_top_placed.png doc/img/kpt_part_routed.png doc/img/kpt_top_routed.png \
+	doc/img/kpt_part_grid.png
 
 doc/img/%_routed.png: $(BUILD)/%/final.def flow/common/picture.tcl
 	@mkdir -p $(@D)
 	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$($*_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=$($*_PICTURE_WIDTH) \
 	PICTURE_FILE=$@ openroad -no_init -exit flow/common/picture.tcl > $(BUILD)/$*/picture_routed.log 2>&1 \
 		|| { tail -20 $(BUILD)/$*/picture_routed.log; exit 1; }
+
+doc/img/kpt_part_grid.png: $(BUILD)/kpt_part/final.def flow/common/grid_picture.tcl
+	@mkdir -p $(@D)
+	QT_QPA_PLATFORM=offscreen PICTURE_LEFS="$(kpt_part_PICTURE_LEFS)" PICTURE_DEF=$< PICTURE_WIDTH=600 \
+	PICTURE_FILE=$@ openroad -no_init -exit flow/common/grid_picture.tcl > $(BUILD)/kpt_part/picture_grid.log 2>&1 \
+		|| { tail -20 $(BUILD)/kpt_part/picture_grid.log; exit 1; }
 
 doc/img/%_placed.png: $(BUILD)/%/placed.def flow/common/picture.tcl
 	@mkdir -p $(@D)
