@@ -13,3 +13,6 @@ proc ::repair_timing_helper {args} {
 if {[info exists ::env(GLOBAL_ROUTE_SETUP_TCL)] && $::env(GLOBAL_ROUTE_SETUP_TCL) ne ""} {
     source $::env(GLOBAL_ROUTE_SETUP_TCL)
 }
+
+# the antenna repair at global routing keeps its margin
+source [file join [file dirname [info script]] antenna_margin.tcl]

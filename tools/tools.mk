@@ -5,6 +5,7 @@ SYNTH_RUN = $(SYNTH_EXE) $(TOOLS_DIR)/synth.tcl
 # place and route, run through OpenROAD-flow-scripts
 PNR_EXE := $(shell command -v laypnr)
 ORFS_TOOL_ARGS = OPENROAD_EXE=$(PNR_EXE) CTS_ARGS="$(PNR_CTS_ARGS) $(PNR_CTS_ARGS_$(1))" PRE_GLOBAL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/global_route_repair.tcl \
+	PRE_DETAIL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/antenna_margin.tcl \
 	ECO_REPAIR_TCL=$(CURDIR)/$(TOOLS_DIR)/eco_repair.tcl \
 	POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(TOOLS_DIR)/routed_repair.tcl
 
