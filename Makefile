@@ -189,8 +189,8 @@ $(kpt_top_VIEWS) &: $(BUILD)/kpt_part/stamps/$(view_done_$(VIEW_STEP)).done $(BU
 ROUTE_STEPS := 4_1_cts 5_1_grt 5_2_route 5_3_fillcell 6_1_fill
 
 step_hooks_4_1_cts := flow/common/clock_advance.tcl flow/common/clock_tree.tcl
-step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl flow/LEVEL/band_reserve.tcl
-step_hooks_5_2_route := $(TOOLS_DIR)/routed_repair.tcl flow/common/eco_shift.tcl $(TOOLS_DIR)/eco_repair.tcl
+step_hooks_5_1_grt := $(TOOLS_DIR)/global_route_repair.tcl $(TOOLS_DIR)/antenna_margin.tcl flow/LEVEL/band_reserve.tcl
+step_hooks_5_2_route := $(TOOLS_DIR)/antenna_margin.tcl $(TOOLS_DIR)/routed_repair.tcl flow/common/eco_shift.tcl $(TOOLS_DIR)/eco_repair.tcl
 step_hooks_5_3_fillcell :=
 step_hooks_6_1_fill :=
 

@@ -55,6 +55,11 @@ export HOLD_SLACK_MARGIN = 0.1
 export SLEW_MARGIN = 30
 
 # routing
+# The memories' pins bring their own metal into the antenna ratio of the nets
+# that reach them, so antenna repair keeps 30% below the ratios here. The top
+# passed the antenna check without a margin, and with one its layout moved
+# hold buffers onto the raw stage that broke the slew limit.
+export ANTENNA_RATIO_MARGIN = 30
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 # wires across the memories read about 30% slower at sign-off than here
 export ROUTED_MAX_SLEW = 0.7
