@@ -81,3 +81,44 @@ foreach bterm $unbuffered {
     incr inserted
 }
 puts "port buffers: $inserted inserted, [llength $left] ports left as they are: [lrange $left 0 9]"
+
+# port nets into a block
+# The block's port budget leaves 0.3 ns between the top's sample ports and the
+# partition's sample pins, which the top's repairs do not see, since the
+# block's timing view passes the path with 3 ns to spare. Hold repair put two
+# buffers on 21 of these nets and the arrival at the partition pin reached
+# 3.591 ns against 3.5 in flat timing, while flat hold at those pins kept
+# 0.23 ns without them. The net from each such port buffer to the block is
+# kept as it is.
+if {[info exists ::env(PORT_BLOCK_MASTERS)]} {
+    set kept 0
+    foreach bterm [$block getBTerms] {
+        if {[$bterm getIoType] ne "INPUT" || [$bterm getName] in $clock_ports} {
+            continue
+        }
+        set iterms [[$bterm getNet] getITerms]
+        if {[llength $iterms] != 1} {
+            continue
+        }
+        set buffer [[lindex $iterms 0] getInst]
+        set output [[$buffer findITerm X] getNet]
+        set loads [lsearch -all -inline -not [$output getITerms] [$buffer findITerm X]]
+        if {[llength $loads] == 0} {
+            continue
+        }
+        set into_block 1
+        foreach iterm $loads {
+            if {[[[$iterm getInst] getMaster] getName] ni $::env(PORT_BLOCK_MASTERS)} {
+                set into_block 0
+            }
+        }
+        if {$into_block} {
+            $output setDoNotTouch 1
+            incr kept
+        }
+    }
+    if {$kept == 0} {
+        error "port buffers: no port buffer drives a pin of $::env(PORT_BLOCK_MASTERS) alone"
+    }
+    puts "port buffers: $kept nets from a port buffer into a block kept"
+}

@@ -52,6 +52,7 @@ export IO_PLACER_H = Metal3 Metal5
 export IO_PLACER_V = Metal2 Metal4
 export PLACE_DENSITY = 0.70
 export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/port_buffers.tcl
+export PORT_BLOCK_MASTERS = kpt_part
 export POST_RESIZE_TCL = $(COMMON_DIR)/placement.tcl
 
 # clock tree
