@@ -259,12 +259,15 @@ from that review.
      - The requirements put the partition grid on Metal5 and TopMetal1, and
        the floorplan as reviewed had no Metal5 in the grid.
      - serious
-     - Metal5 straps lie on the upright memories' Metal4 supply pins and
-       join them to the TopMetal1 stripes. Metal5 stripes over the logic
-       were tried and stopped the grid builder (PDN-0179), because their
-       shapes blocked the via stacks from the Metal1 rails.
-     - Sign-off ``grid``, ``ir`` and ``lvs`` of the partition in the whole
-       run of flow run R28
+     - Metal5 stripes 1.0 um wide lie on every fifth rail, on a rail of
+       their own net, and stacks join them to the rail and to TopMetal1 under
+       every TopMetal1 stripe that crosses them. Metal5 straps lie on the
+       memories' Metal4 supply pins as before. The grid builder's own Metal5
+       stripes had stopped it (PDN-0179), because a stripe blocks the stacks
+       from the rail under it, so a script adds the stripes after the grid.
+     - Sign-off ``grid``, ``ir``, ``lvs``, ``drc`` and ``antenna`` at both
+       levels in the whole sign-off of flow run R57, and the target check's
+       ``grid_layers`` item on every placed and routed partition
    * - FR-5
      - Three lanes were said to need about 16 mm2. The derivation from the
        synthesized area gives about 14 mm2.

@@ -22,8 +22,9 @@ and ``flow/common`` and find every macro, partition, flop and port by query.
    three 512x64 runs along the north.
 
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
-with ``flow/common/picture.tcl``. The committed pictures of the top are those of
-flow run R43; the partition's layout is the same in R36 and R43.
+with ``flow/common/picture.tcl``, and the picture of the partition's grid below
+from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
+pictures are those of flow run R57.
 
 Partition plan
 --------------
@@ -160,15 +161,75 @@ between them is kept as it is, because repair had otherwise replaced the
 sample ports' buffers and left each pin driving a long wire into the lane.
 Signals route on Metal2 to Metal5.
 
-The grid has Metal1 rails joined to TopMetal1 stripes 2.2 um wide, which are
-the block's supply pins. The memories' Metal4 supply pins run east to west in
-the upright orientation and cover part of the width only: ``VDD!`` within
-38.8 um of the pin edge and ``VDDARRAY!`` beyond 45.5 um (18.9 um wide on the
-64x64). Over each memory VDD and VSS stripes therefore alternate every 18.9 um
-from 11.4 um inside its west edge, so that a VDD stripe crosses each part and a
-VSS stripe each memory, and a macro grid joins the pins to the stripes above
-them. Over the logic the stripes alternate every 37.8 um, as in the first
-floorplan. Metal5 carries no supply and stays free for signals.
+Partition grid
+~~~~~~~~~~~~~~
+
+The grid has Metal1 rails, Metal5 stripes on the rails and TopMetal1 stripes
+2.2 um wide across them, which are the block's supply pins. Over the logic the
+TopMetal1 stripes alternate VDD and VSS every 37.8 um, and a via stack joins
+each rail to every TopMetal1 stripe of its net that crosses it.
+
+Metal5 runs east to west, as the rails do, so each Metal5 stripe lies on a
+rail of its own net, 1.0 um wide and centred on it. Every fifth rail carries
+one. Since the rails alternate VDD and VSS, so do the stripes, one every
+18.9 um, and each net has a stripe every 37.8 um. Under every TopMetal1 stripe
+that crosses a Metal5 stripe a stack joins the rail below to the stripe, so
+each stripe meets its rail every 37.8 um and TopMetal1 of its net every
+75.6 um. The grid builder cannot draw this pattern, because a Metal5 stripe
+blocks its stacks from the rail to TopMetal1.
+``flow/kpt_part/metal5_stripes.tcl`` therefore adds the stripes after the grid
+and copies the builder's own stack under the other net's TopMetal1 stripes
+(run record of the partition grid).
+
+.. list-table:: Partition grid sizing
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Value
+   * - Drop budget of a level, 1.5% of 1.2 V
+     - 18 mV
+   * - Partition current in the workload run (43.3 mW, flow run R43)
+     - 36 mA
+   * - Rail current, over 378 rows of 857 um
+     - 0.11 uA per um of rail
+   * - Rail resistance, Metal1 0.44 um wide at 0.135 ohm a square
+     - 0.31 ohm per um
+   * - Drop along a rail fed every 75.6 um (current times length squared
+       times resistance, over 8)
+     - 0.02 mV
+   * - Metal5 used by the lane logic, global route of flow run R43
+     - 63,341 of 368,845 track edges (17%)
+   * - Metal5 tracks taken by one stripe in 18.9 um
+     - 3 of 45 (6.7%)
+
+.. figure:: img/kpt_part_grid.png
+   :width: 80%
+
+   Supply wires of the routed partition, 120 x 80 um at the centre of the
+   core: Metal1 rails, Metal5 stripes on every fifth rail and TopMetal1
+   stripes, with the cells below.
+
+The drop budget does not set the stripes. Flow run R43, whose partition had
+no Metal5 over the logic, dropped 0.094% on VDD and 0.065% on VSS, and a rail
+fed every 75.6 um loses 0.02 mV. The stripes are therefore sized by the
+Metal5 tracks they take. In R43 the lane logic used 17% of Metal5, the least
+of the signal layers (the global router filled 49% of Metal2, 38% of Metal3
+and 42% of Metal4). A rail lies on a Metal5 track, and a stripe 1.0 um wide
+centred on it takes that track and one on each side, since the wire on the
+second track lies 0.24 um from the stripe's edge, the spacing that a stripe
+wider than 0.39 um needs. That is 3 of the 45 tracks in 18.9 um, 6.7% of
+Metal5 over the logic. The global router's Metal5 capacity fell by 5.5%
+(368,845 to 348,420 track edges), since the stripes cover the rows alone. A
+stripe 1.6 um wide took 5 tracks and 9.8% (trial in the run record).
+
+Over each memory the memories' Metal4 supply pins run east to west in the
+upright orientation and cover part of the width only: ``VDD!`` within 38.8 um
+of the pin edge and ``VDDARRAY!`` beyond 45.5 um (18.9 um wide on the 64x64).
+Over each memory VDD and VSS TopMetal1 stripes therefore alternate every
+18.9 um from 11.4 um inside its west edge, so that a VDD stripe crosses each
+part and a VSS stripe each memory. Metal5 straps 2 um wide lie on the pins,
+join them over their whole length and meet the TopMetal1 stripes above.
 
 Top
 ---
@@ -299,11 +360,10 @@ instance).
 What was not done
 -----------------
 
-The global router's overflow entering detailed routing is 2 tracks on 2
-gcell edges in the partition and 183 tracks at the top (flow run R43), where
-the band's rows under the event buffer pair stay crowded (run record of the
+The global router's overflow entering detailed routing is 1 track on 1
+gcell edge in the partition and 139 tracks on 137 edges at the top (flow run
+R57), where the band's rows under the 512x64 row and beside the event buffer
+pair stay crowded (run record of the
 top's global route overflow). Detailed routing ends with no
-violation at both levels. Metal5 stripes over the partition's logic were tried
-and stopped the grid builder, so the partition's Metal5 supply shapes are the
-straps on the memories' pins alone. A second lane does not fit the outline,
+violation at both levels. A second lane does not fit the outline,
 and ``macros.tcl`` stops on a netlist with more than one.

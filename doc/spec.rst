@@ -775,8 +775,10 @@ Power
 ~~~~~
 
 Partitions route signals on Metal1 to Metal5 and carry their grid on Metal5 and
-TopMetal1. TopMetal1 stripes cross the upright memories' Metal4 supply pins,
-and Metal5 straps lie on those pins and join them to the stripes. The top
+TopMetal1. Over the logic, Metal5 stripes lie on every fifth Metal1 rail, on a
+rail of their own net, and TopMetal1 stripes cross them, with via stacks from
+the rails to both. TopMetal1 stripes cross the upright memories' Metal4 supply
+pins, and Metal5 straps lie on those pins and join them to the stripes. The top
 routes signals on Metal1 to TopMetal1 and uses TopMetal2 for power only,
 joined to the partitions' TopMetal1 supply pins, with Metal5 straps across the
 512x64s' Metal4 pins. The 3% static IR drop is shared as 1.5% in the partition

@@ -75,3 +75,9 @@ The records are named by date and subject:
   new routing settings, with the figures recorded in ``signoff.csv``
 * Release 1.0: the release run at commit 215e019, SIGNOFF PASS at both levels
   under the release bars, with R43's figures
+* Partition grid on Metal5 and TopMetal1: the grid builder's stop on Metal5
+  stripes, the stripes on the rails, and what the new layouts brought out at
+  sign-off (the ``scan_mode`` slew, an antenna at a memory pin, the slew of
+  the ECO round's hold cells, hold cells on the top's sample nets against the
+  partition's sample budget), with the whole sign-off of flow run R57 (R44 to
+  R57)

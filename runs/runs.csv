@@ -59,3 +59,24 @@ R41,2026-12-23,adcff35,kpt_top,GDS,1.469,0.000,0.101,202,0,n/r,n/r
 R42,2026-12-23,045bc80,kpt_top,GDS,1.237,0.000,0.130,236,0,n/r,n/r
 R43,2026-12-23,adcff35,kpt_part,GDS,0.880,0.000,0.081,2,0,654835,61.5
 R43,2026-12-23,adcff35,kpt_top,GDS,1.469,0.000,0.101,202,0,441019,61.7
+R44,2026-12-23,86b2028+,kpt_part,GDS,0.988,0.000,0.053,3,0,n/r,n/r
+R45,2026-12-23,86b2028,kpt_part,GDS,0.898,0.000,0.088,3,0,n/r,n/r
+R45,2026-12-23,86b2028,kpt_top,GDS,0.823,0.000,0.151,191,0,n/r,n/r
+R46,2026-12-23,b50ac54,kpt_part,GDS,0.898,0.000,0.088,3,0,664431,n/r
+R46,2026-12-23,b50ac54,kpt_top,GDS,0.823,0.000,0.151,191,0,444087,n/r
+R47,2026-12-23,477d535,kpt_part,GDS,0.771,0.000,0.089,5,0,n/r,n/r
+R47,2026-12-23,477d535,kpt_top,GDS,0.829,0.000,0.144,211,0,n/r,n/r
+R48,2026-12-23,477d535+,kpt_top,GDS,0.958,0.000,0.175,n/r,0,n/r,n/r
+R49,2026-12-23,477d535+,kpt_top,GDS,0.967,0.000,0.087,n/r,0,n/r,n/r
+R50,2026-12-23,a4e7e66,kpt_part,GDS,1.080,0.000,0.093,3,0,n/r,n/r
+R50,2026-12-23,a4e7e66,kpt_top,GDS,0.843,0.000,0.126,206,0,n/r,n/r
+R51,2026-12-23,a4e7e66,kpt_part,GDS,1.080,0.000,0.093,3,0,656330,n/r
+R52,2026-12-23,2c6d926+,kpt_top,GDS,0.998,0.000,0.150,n/r,0,n/r,n/r
+R53,2026-12-23,2c6d926+,kpt_top,GDS,0.998,0.000,0.150,n/r,0,n/r,n/r
+R54,2026-12-23,2c6d926,kpt_part,GDS,1.080,0.000,0.093,3,0,n/r,n/r
+R54,2026-12-23,2c6d926,kpt_top,GDS,0.998,0.000,0.151,157,0,n/r,n/r
+R55,2026-12-24,2c6d926,kpt_part,GDS,1.080,0.000,0.093,3,0,656328,61.6
+R55,2026-12-24,2c6d926,kpt_top,GDS,0.998,0.000,0.151,157,0,449970,n/r
+R56,2026-12-24,4945249,kpt_top,GDS,0.998,0.000,0.150,157,0,n/r,n/r
+R57,2026-12-24,4945249,kpt_part,GDS,1.080,0.000,0.093,3,0,656328,61.6
+R57,2026-12-24,4945249,kpt_top,GDS,0.998,0.000,0.150,157,0,449583,62.9
