@@ -19,44 +19,42 @@ asks. The 48 channels and 27 SRAMs of the requirements need three lanes, which
 would take a die of about 14 mm2. The run record of the first synthesis
 (runs/) gives the figures.
 
-## Status: Release 1.0
+## Status: Release 1.1
 
-Release 1.0 of elorn-kpt is commit `215e019` (tag `v1.0`); the commits after
-it add the record of its release run, the pictures of flow run R43 and
-documents only. Both levels are signed off.
+Release 1.1 of elorn-kpt is the commit tagged `v1.1`. It adds to release 1.0
+(commit `215e019`, tag `v1.0`) the partition's supply grid on Metal5 and
+TopMetal1 as the requirements state it: Metal5 stripes on every fifth Metal1
+rail, joined to the rails and to the TopMetal1 stripes by via stacks. Both
+levels are signed off.
 
 The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a clean
-checkout of commit `adcff35` (flow run R43): SIGNOFF PASS at `kpt_part` (29
+checkout of commit `4945249` (flow run R57): SIGNOFF PASS at `kpt_part` (29
 checks passed) and at `kpt_top` (30 passed), in func, shift and bist at the
 slow, typical and fast corners, and every project check passed (15 of 15
-steps, none pending). The record of that run is
-`runs/2026-12-23-sign-off-r43.rst`. Between `adcff35` and `215e019` only
-documents, run records and an option of the sign-off script changed. The
-release run, `SIGNOFF_RELEASE=1 make signoff` from a clean checkout of
-`215e019`, judged both levels by the sign-off command's release bars and
-compared every main figure with `runs/signoff.csv`: SIGNOFF PASS at both
-levels, R43's figures reproduced, and 15 of 15 project checks passed
-(`runs/2026-12-23-release-1.0.rst`). The RTL is frozen at commit `8aee16c`.
-What stays open is listed at the end and in `signoff/pending`: the lane count,
-the top's global route overflow and the top band's utilization after
-placement.
+steps, none pending). The run record is
+`runs/2026-12-23-partition-grid.rst`, which also shows the grid before and
+after. Between `4945249` and the release commit only documents and run
+records changed. The RTL is frozen at commit `8aee16c`. What stays open is
+listed at the end and in `signoff/pending`: the lane count, the top's global
+route overflow and the top band's utilization after placement.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | +0.528 ns partition, +1.311 ns top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.089 ns partition, +0.087 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup +0.527 ns, hold +0.069 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.408 ns against 3.5, band input 2.668 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.498 ns read setup, +4.897 ns input setup, +0.087 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
+| Setup, sign-off, every mode and corner | >= 0 | +1.022 ns partition, +1.070 ns top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.083 ns partition, +0.138 ns top | `make signoff` |
+| Flat timing of both levels | >= 0 | setup +1.022 ns, hold +0.083 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.394 ns against 3.5, band input 2.848 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.495 ns read setup, +5.154 ns input setup, +0.083 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
 | Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,511 um2, 2.00:1) | sign-off `goals` |
-| Utilization, partition | 62% | 61.5% routed, 59.9% placed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 61.7% routed, 59.0% placed (placed listed) | `scripts/check_targets.sh` |
+| Utilization, partition | 62% | 61.6% routed, 60.0% placed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% | 62.9% routed, 58.7% placed (placed listed) | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | VDD 0.094%, VSS 0.065% in the partition; VDD 0.399%, VSS 0.443% at the top | sign-off `ir` |
-| Power, workload run, typical corner | | 43.3 mW a partition, 206.0 mW for the top level | sign-off `power` |
-| DRC and LVS | clean | pass at both levels | sign-off `drc`, `lvs` |
-| Global route overflow entering detailed routing | 0 | 2 tracks in the partition, 183 at the top (listed) | flow run R43 |
+| Static IR drop | 1.5% per level | VDD 0.101%, VSS 0.070% in the partition; VDD 0.581%, VSS 0.407% at the top | sign-off `ir` |
+| Power, workload run, typical corner | | 42.8 mW a partition, 205.5 mW for the top level | sign-off `power` |
+| Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | no net above Metal5 (signals) or TopMetal1 (supply) in the partition, none above TopMetal1 or TopMetal2 at the top; grid on Metal1, Metal5 and TopMetal1 over the partition's logic, Metal1, TopMetal1 and TopMetal2 over the top's; both grids whole | sign-off `routing`, `grid`; `scripts/check_targets.sh` (`grid_layers`) |
+| DRC, LVS and antennas | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna` |
+| Global route overflow entering detailed routing | 0 | 1 track in the partition, 139 at the top (listed) | flow run R57 |
 | Router DRC | 0 | 0 at both levels | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | `make bist-map` |
@@ -120,12 +118,15 @@ the testbench. The integration notes describe what each view holds.
 
 - One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
   decision, listed as `lanes_built`).
-- The top enters detailed routing with 183 tracks of global route overflow
+- The top enters detailed routing with 139 tracks of global route overflow
   against the router's adjusted capacity (1,822 before flow run R43), one or
-  two on each of 182 gcell edges with free tracks, in the band's rows under
-  the event buffer pair and at the memories' pin edges; the partition with 2
-  tracks on 2 edges. Detailed routing ends clean at both levels.
-- The top band holds 59.0% after placement against 64% (61.7% after routing).
+  two on each of 137 gcell edges with free tracks, in the band's rows under
+  the 512x64 row and beside the event buffer pair; the partition with 1 track
+  on 1 edge. Detailed routing ends clean at both levels.
+- The top band holds 58.7% after placement against 64% (62.9% after routing).
+- The partition's Metal5 stripes carry almost no current in the workload run,
+  so the drop does not show what they add; no run compared the grid with and
+  without them on one placement, and current density was not judged.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
