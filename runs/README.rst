@@ -81,3 +81,5 @@ The records are named by date and subject:
   the ECO round's hold cells, hold cells on the top's sample nets against the
   partition's sample budget), with the whole sign-off of flow run R57 (R44 to
   R57)
+* Release 1.1: the release run at commit 62b5a0f, SIGNOFF PASS at both levels
+  under the release bars, with R57's figures
