@@ -13,6 +13,7 @@ from four instances of one hardened partition and a top level.
    spec
    interface
    lane
+   lane_rebuild
    partition
    top
    floorplan
