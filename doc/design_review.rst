@@ -283,3 +283,203 @@ from that review.
        memory's pin halo and advances the memory clock pins by 0.9 ns, as
        the top section of the floorplan chapter states.
      - ``scripts/sram_paths.sh`` on flow run R28, flat, every memory
+
+Review of the rebuilt lane plan
+-------------------------------
+
+One reviewer, given only the requirements, the specification, the interface
+chapter and the chapter Lane rebuilt for area, tried to break that plan before
+its RTL. Findings LR-1 to LR-11 come from that review, and the chapter now
+carries each fix. The first table carries findings LA-1 to LA-3 of the review
+of the lane's area recovery, which preceded the chapter, with their fixes as
+the chapter now has them. None of the runs in the last column of either table
+has been made, because the rebuilt lane's RTL is not written.
+
+.. list-table:: Findings on the lane's area recovery
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LA-1
+     - Two channels in flight miss the state memory port. With read data
+       three cycles after the request and products three cycles after issue,
+       the gain chain makes word 0 ready in cycle 28 of an update, its six
+       write-backs run to cycle 33, and the third channel starts in cycle 32
+       with no spare port cycle.
+     - serious
+     - Single-stage multipliers whose product is used two cycles after issue
+       (a trial met 6.5 ns at the slow corner). The program of 28 cycles keeps
+       two updates in flight, writes back in cycles 22 to 27 and leaves cycles
+       12 and 15 of each slot to the host, as the chapter's cycle table shows.
+     - The chapter's cycle table. The lane's assertions on the program table
+       and on 60 accesses a period, in the locked testbench's workload run at
+       full rate and its hostwrite run with register traffic
+   * - LA-2
+     - Three lanes cannot reach about 139,000 um2 a lane. One channel's six
+       words, the wrappers' registers, the sorter and the multipliers leave
+       about 2,000 flops (about 100,000 um2) and 39,000 um2 for logic that
+       takes 269,000 um2 in release 1.0.
+     - serious
+     - The lane is estimated at 248,800 um2 and 2,511 flops, which supports
+       one lane. ``LANES`` becomes 2 only if the first synthesis meets the
+       chapter's conditions, and three lanes are not planned.
+     - Synthesis record of the rebuilt lane by sub-block, with flops by
+       group, from which ``LANES`` is set
+   * - LA-3
+     - A step period computed back from the count at release breaks across a
+       ``time_sync`` clear. A sample stamped 29 that flags in period 30, with
+       the count cleared after period 30, is released as 2 - 4, which wraps in
+       36 bits, while the model keeps 29.
+     - serious
+     - The detector keeps ages, and the partition keeps the counts of the
+       last five periods once for its lanes. A record released in period
+       ``P`` carries ``H5``, copied and never computed.
+     - The locked testbench's timesync run against the model, with a record
+       in flight across each of its four clears (7, 4, 4 and 3 records in the
+       case for one lane), and the count wrap check
+
+.. list-table:: Findings on the rebuilt lane plan
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - LR-1
+     - The one-lane outline of about 4.3 mm2 cannot hold the top band as
+       placed. That die is about 2,930 um wide, so its west half is about
+       1,465 um, and the event buffer pair with its halos (1,577 um) does not
+       fit west of the centre line, where ``raw_out`` and ``event_*`` pass.
+     - serious
+     - The chapter gives the outline at each lane count (4.35, 7.34 and
+       10.17 mm2 at the estimate) and the band's bound on a one-lane die, at
+       least 3249.7 um wide (5.28 mm2), or 5.77 mm2 with the pair as placed,
+       where the partitions would hold 36% to 49%. The floorplan chapter is
+       derived again only after the first synthesis sets ``LANES``, and a
+       band arranged again gets its own review.
+     - The floorplan chapter as derived again and its review, the target
+       check script (utilization, macro placement, pin sides) on the new
+       outline, and a placed run of the top
+   * - LR-2
+     - The two-lane budget counted the four lane memories as area only. Two
+       upright memories stacked on one edge need 1,577 um against a partition
+       1,532.7 um tall, and the conditions for ``LANES = 2`` had no
+       floorplan condition.
+     - minor
+     - Four upright memories side by side, the two 256x64 back to back in the
+       middle, which leaves about 243 um for each lane's logic column. A
+       placed and globally routed two-lane partition is a condition for
+       ``LANES = 2``.
+     - Synthesis record of the first two-lane synthesis, then a placement and
+       global route of the partition at ``LANES = 2`` before the parameter
+       changes
+   * - LR-3
+     - The all-channels write contradicted its bounds. With the next request
+       raised two cycles after the acknowledgement, a write in slot cycle 12
+       is followed by a request in cycle 15 that is served in cycle 28, and a
+       first request in cycle 15 gives writes in cycles 28, 44, 60 and 76,
+       61 cycles against the stated 32.
+     - minor
+     - The decoder takes ``host_req`` in its own cycle as well as the pending
+       bit, and the lane window raises the next request in the cycle after
+       the acknowledgement, as in release 1.0. Two writes then share a slot,
+       and the bounds are 13 cycles to the access and 33 to the alias's
+       acknowledgement.
+     - Sweep case lane_host of the lane testbench (the alias raised in every
+       phase), with assertions of both bounds
+   * - LR-4
+     - The control register was counted at 50 flops. About 45 registered
+       enables, the operand selects of the multipliers and the memory
+       controls need at least 58 before any select of the units or the
+       register inputs.
+     - minor
+     - Counted field by field from the program at 149 flops. The lane
+       becomes 2,511 flops and 248,800 um2 with a decoder of that size
+       synthesized in a trial, and one lane stays the outcome.
+     - Synthesis record of the first synthesis, with flops by group
+   * - LR-5
+     - The plan did not say when ``resolve`` is decided. A record flagged in
+       period ``P`` with its fraction pending and no sample in ``P + 1`` to
+       ``P + 3`` leaves in ``P + 4`` with fraction 0. If the sample of
+       ``P + 4`` flags, the rule of cycle 22 gave the dropped fraction to the
+       new open record.
+     - minor
+     - ``resolve`` is decided in cycle 10, after the release point, and is
+       set only when the open record is still there and pending.
+     - Case lane_totals, whose generator fails unless the model's trace holds
+       this sequence
+   * - LR-6
+     - The changed interface row left out the freeze. A host write to word 0
+       of an enabled channel after its write-back, followed by a sample that
+       flags, freezes the open record with ``sat16(a >> 7)`` of the written
+       word, which the row did not allow.
+     - minor
+     - The row says that where the written word 0 stands, a record released,
+       or frozen by a pile-up, before the channel's next write-back takes its
+       amplitude from it.
+     - Case lane_word0 of the lane testbench, which accepts either outcome
+       that the row allows
+   * - LR-7
+     - Moving the flush of lane_random to phase 4 of period 250 drops all six
+       write-backs of channel 3's update of period 249, which the model has
+       written. The check of all 64 words passes only if channel 3 updates
+       again, which nothing guaranteed.
+     - minor
+     - The generator fails unless channel 3 has a sample after period 250,
+       and every sweep case keeps the same rule for each channel whose update
+       it cuts.
+     - The check in the case generator
+   * - LR-8
+     - The formats table was inexact. ``r`` runs from 8,192 to 16,380, which
+       is [0.5, 1) (``m2`` of 32,767 with seed 8,256 gives 8,192), and ``v``
+       needs 33 bits, not 35.
+     - minor
+     - Formats corrected (``seed`` and ``r`` in 14 bits, ``v`` in 33) and the
+       flop counts with them
+     - Assertion on the range of ``r`` in the lane core, with lane_totals
+       driving seed index 31 at ``m2`` of 32,765 to 32,767
+   * - LR-9
+     - The changes to the specification were incomplete. The plan edited
+       sections at RTL freeze while the specification records the RTL as
+       frozen at 8aee16c, left out the Units table, the Floorplan and Area
+       sections and the figures by lane count, and sent the reader to itself
+       for the channel block map, which it does not hold.
+     - minor
+     - The chapter states how the rebuild relates to the freeze, lists every
+       document and section that changes at the new freeze, and points the
+       program, the formats and the block map to the lane chapter.
+     - Review of the documents at the new RTL freeze
+   * - LR-10
+     - The step constants are formed where they are used, so in cycle 13 one
+       path runs from the coefficient fields through the decode of ``Ps``,
+       two shifts by ``k``, a subtraction, the addition of ``cs``, the shift
+       by ``12 - E2`` and the saturation into ``cn_s``. Cycles 10 and 12 are
+       similar, and the conditions named only the multiplier and control
+       paths.
+     - minor
+     - The three paths are conditions for ``LANES = 2``. Trial syntheses of
+       each alone met 8 ns at the slow corner. If the first synthesis finds
+       one short, ``Ps >> k`` and ``alpha Ps >> k`` are registered in cycle 9
+       (64 flops).
+     - Synthesis record of the first synthesis, with these paths reported at
+       the slow corner
+   * - LR-11
+     - The verification plan did not test the program against asynchronous
+       events. No case killed a channel, raised the BIST hold, asserted a
+       reset or made a host access in each cycle of both updates in flight,
+       and the check of port and multiplier conflicts lived in a script
+       outside the repository.
+     - minor
+     - An assertion in the lane core compares the state memory and multiplier
+       use of every cycle with its own copy of the program table. Sweep cases
+       put a kill, the hold, ``rst_n`` and host accesses in each of the 64
+       phases. ``ctrl_rst_n`` does not reach the lane and is swept at the top.
+     - Sweep cases lane_kill, lane_hold, lane_reset and lane_host of the lane
+       testbench with the assertions, and the locked testbench's bist and
+       resets runs

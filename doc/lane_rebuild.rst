@@ -12,11 +12,14 @@ and the partition keeps the counts of the last five periods once for all its
 lanes, so the record's stamp stays the sample's stamp period across a clear by
 ``time_sync``.
 
-The estimate below puts the rebuilt lane at about 243,000 um2 of synthesized
-area and 2,415 flops, against about 496,500 um2 and 5,091 flops for the lane of
+The estimate below puts the rebuilt lane at about 248,800 um2 of synthesized
+area and 2,511 flops, against about 496,500 um2 and 5,091 flops for the lane of
 release 1.0 synthesized the same way. Two lanes fit 7 mm2 only at 221,500 to
 228,000 um2 a lane, so the estimate supports one lane, and the first synthesis
-of the rebuilt lane decides (see `Area estimate`_).
+of the rebuilt lane decides (see `Area estimate`_). With one rebuilt lane the
+die is no longer set by utilization but by the width that the top band needs
+for the event buffer pair (see `Outline at each lane count`_). The floorplan
+chapter is derived again only after that synthesis has set ``LANES``.
 
 Update program
 --------------
@@ -350,17 +353,26 @@ accesses an update and 60 a period and asks for at least 4 configuration cycles
 a period, the figures that design review finding DR-9 set. All 16 cycles of a
 slot are used when all four channels update.
 
-The host port keeps release 1.0's handshake. A one-cycle ``host_req`` is served
-in the first configuration cycle after it, at most 13 cycles later.
-``host_ack`` follows one cycle after a write and three cycles after a read.
-``host_rdata`` is valid in the ``host_ack`` cycle only, because the next
-program read lands on the wrapper's read data one cycle later, and the lane
-window captures it there. A write at the all-channels alias becomes four core
-writes. The lane window raises each further request two cycles after the
-previous write's acknowledgement, so two of the writes can share a slot
-(cycles 12 and 15). The fourth write is made at most 32 cycles after the lane
-window raises its first request, and the core acknowledges it one cycle later,
-at most 33 cycles after that request.
+The host port keeps release 1.0's handshake. A one-cycle ``host_req`` in cycle
+``r`` is served in the first configuration cycle after ``r``, at most 13
+cycles later. The decoder therefore takes ``host_req`` in its own cycle as well
+as the pending bit that holds it, because the controls of configuration cycle
+``c`` are decoded in cycle ``c - 1``. ``host_ack`` follows one cycle after a
+write and three cycles after a read. ``host_rdata`` is valid in the
+``host_ack`` cycle only, because the next program read lands on the wrapper's
+read data one cycle later, and the lane window captures it there.
+
+A write at the all-channels alias becomes four core writes. As in release 1.0,
+the lane window raises each further request in the cycle after the previous
+write's acknowledgement. A write in cycle 12 is acknowledged in cycle 13, the
+next request comes in cycle 14 and is served in cycle 15, so two writes share
+a slot. The worst start is a first request in slot cycle 12, with writes in
+cycles 15, 28, 31 and 44 counted from the slot. The fourth write is therefore
+made at most 32 cycles after the lane window raises its first request, and the
+core acknowledges it at most 33 cycles after that request. A decoder that saw
+only the pending bit would serve the request of cycle 14 in cycle 28, no two
+writes would share a slot, and the bounds would grow to 14 cycles for one
+access and 63 cycles for the alias.
 
 Channel ``k`` is read from phase ``16k`` and written back by phase
 ``16k + 27``, so the recursion through the multipliers and the reciprocal takes
@@ -377,7 +389,7 @@ cycles 7 and 6 and are written back in cycles 23 and 22, so each of their
 terms needs one register. Words 2 to 4 arrive in cycles 3 to 5 and are written
 back in cycles 24 to 27, so their terms move into second registers in cycle
 15, with the restart applied. The boundary between cycles 15 and 16 carries
-457 bits, and the end of an update carries none.
+455 bits, and the end of an update carries none.
 
 .. list-table:: Live terms at the phase boundary
    :header-rows: 1
@@ -396,7 +408,7 @@ back in cycles 24 to 27, so their terms move into second registers in cycle
      - 48
      - last reduction, cycle 23
    * - Noise work ``v``
-     - 35
+     - 33
      - ``R`` update, cycle 16
    * - ``e16``
      - 16
@@ -414,7 +426,7 @@ back in cycles 24 to 27, so their terms move into second registers in cycle
      - 8
      - write-back and detector, cycle 27
    * - Total
-     - 457
+     - 455
      -
 
 The reciprocal crosses the boundary in the first multiplier's product
@@ -457,9 +469,16 @@ different form, are the following.
    * - ``E``, ``E2``
      - unsigned 5
      - position of the leading one, 0 to 30
-   * - ``m``, ``m2``, ``seed``, ``r``
+   * - ``m``, ``m2``
      - unsigned 15, Q1.14
-     - ``m`` in [1, 2), ``seed`` and ``r`` in (0.5, 1]
+     - [1, 2), 16,384 to 32,767
+   * - ``seed``
+     - unsigned 14, Q1.14
+     - (0.5, 1), 8,256 (index 31) to 16,131 (index 0)
+   * - ``r``
+     - unsigned 14, Q1.14
+     - [0.5, 1), 8,192 to 16,380. ``m2`` of 32,765 to 32,767 gives 8,192,
+       and ``m2`` near 16,384 gives 16,380
    * - ``t``, correction
      - unsigned 15
      - ``t`` = ``(m2 * seed) >> 14`` from 16,131 to 16,634, the correction
@@ -469,8 +488,9 @@ different form, are the following.
      - unsigned 30
      - shifted by ``E - 28`` into a 33-bit limit
    * - Noise work ``v``
-     - signed 35
-     - ``min(e16^2 << 6, 2^31 - 1) - S`` for ``R``, ``d16^2 - Q`` for ``Q``
+     - signed 33
+     - ``min(e16^2 << 6, 2^31 - 1) - S`` for ``R``, ``d16^2 - Q`` for ``Q``,
+       both within -(2^31 - 1) to 2^32 - 1
    * - Rise
      - signed 15
      - sample minus the previous sample
@@ -496,7 +516,44 @@ or group of terms, opened by the registered enables. A register with one source
 then needs no multiplexer, where release 1.0 held each of its registers by a
 multiplexer of about 19 um2 a bit in the trial synthesis (40% of a flop). Most
 of its 6,182 ``a22oi`` cells were these hold multiplexers and the operand
-multiplexers. The rebuilt lane core has about 45 clock gates.
+multiplexers.
+
+The control register is counted field by field from the program. Each select
+is binary and is decoded after its register, which adds one level of logic
+ahead of an operand register that has most of the cycle to spare. The register
+enables are one for each clock gate, 55 in all: 43 for the groups of terms in
+the core, 4 for the operand and product registers of the two multipliers and 8
+for the open and frozen records of the four channels.
+
+.. list-table:: Control register
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Fields
+     - Bits
+   * - Register enables
+     - 55
+   * - Operand selects of the multipliers (8 and 7 sources on the first, 6 and
+       6 on the second)
+     - 12
+   * - State memory request, write, word, channel of this slot or the one
+       before, host access, write data select and state word read
+     - 12
+   * - Operand selects of the two three-input adders (12 and 8 bits), the gain
+       operand scaling (4), the covariance reduction (5), the decay (3), the
+       state correction (3), the noise terms (2) and the normalizer (1), and
+       the strobes of the division, the calibration and the detection compare
+       (3)
+     - 41
+   * - Input selects of the registers with more than one source (6 bits for
+       the first registers of words 2 to 4, 9 for the second registers, 8 for
+       ``b``, ``a``, ``s`` and ``Pbb`` and 1 for ``Q``)
+     - 24
+   * - Detector strobes (release point, freeze and open, fraction, rise,
+       record to the sorter)
+     - 5
+   * - Total
+     - 149
 
 Detector and stamps
 -------------------
@@ -535,11 +592,20 @@ assertion in the lane checks the rule.
 A flag acts on the detector in two steps. In cycle 11 the open record becomes
 the frozen one, with its age, its fraction and the amplitude ``sat16(a >> 7)``
 of word 0 as read, and a new open record starts at age 0 with its fraction
-pending. In cycle 22, after the division, the fraction of a record that was
-pending goes to the open record or, if that record was frozen in cycle 11, to
-the frozen one, and a new record takes the rise of the flagging sample. The
-division reads the old record's rise in cycle 17, before cycle 22 overwrites
-it.
+pending. In cycle 22, after the division, a new record takes the rise of the
+flagging sample.
+
+The update's ``resolve`` flag is decided in cycle 10, after the release point
+of cycle 9. It is set when the open record is still there and still pending
+after the release. In cycle 22 the fraction then goes to the record that was
+open in cycle 10, which is either still open or was frozen in cycle 11 by the
+same update's flag. A pending record that leaves at the release point leaves
+with fraction 0, as in the model, and no fraction is computed for it. For
+example, a record flagged in period ``P`` with no sample of its channel in
+periods ``P + 1`` to ``P + 3`` leaves in period ``P + 4`` with fraction 0. If
+the sample of ``P + 4`` flags, its new record stays pending until the
+channel's next sample, and nothing is resolved in that update. The division
+reads the old record's rise in cycle 17, before cycle 22 overwrites it.
 
 The released record is calibrated on the second multiplier in cycle 9, its
 energy formed in cycle 11 and offered to the sorter with ``rec_valid`` at phase
@@ -699,9 +765,9 @@ Registers
    * - Normalizer output and ``E2``
      - 25
    * - ``e16``, ``r``, ``cn_b``, ``cn_s``, ``cn_a``, ``Kb``, ``Ks``, ``Ka``
-     - 127
+     - 126
    * - Noise work ``v``
-     - 35
+     - 33
    * - Coefficient fields (``k`` twice), ``Q_min``
      - 66
    * - Rise and fraction division
@@ -710,14 +776,14 @@ Registers
      - 20
    * - Released record and record to the sorter
      - 34
-   * - Control registers
-     - 50
+   * - Control register
+     - 149
    * - Host port, first-update bits, access count
      - 15
    * - Detector (4 channels)
      - 192
    * - Lane core
-     - 1,336
+     - 1,432
 
 The threshold and ``R_min`` are used in the cycle their word arrives and are
 not stored. The lane's two memory wrappers keep one mask flop for each group of
@@ -728,18 +794,24 @@ the lane saves 122 flops. Each wrapper still registers its mask ahead of the
 macro. A flop is counted at 48.99 um2 (``sg13g2_dfrbpq_1``), because the budget
 is synthesized area and the factor of 1.21 already holds the swap to scan flops
 with reset (``sg13g2_sdfrbpq_1``, 63.50 um2). After that swap the lane's flops
-add about 35,000 um2 to its placed area.
+add about 36,400 um2 to its placed area.
 
 Area by sub-block
 ~~~~~~~~~~~~~~~~~
 
-Release 1.0's lane, and its partition with one and two lanes, were
+Release 1.0's lane, and its partition with one, two and three lanes, were
 synthesized with their hierarchy kept, and each new unit alone, in trial
 syntheses made for this chapter at the slow corner with an 8 ns clock, 0.24 ns
 of uncertainty, every port at 4 ns and the registers kept as in the flow. None
 of them is a flow run. The unchanged sub-blocks take their
 trial figures. The lane core's logic is the sum of its units below, with 10%
 added for buffers.
+
+The decoder was synthesized as a table of 16 slot cycles by 149 registered
+bits, 55 of them gated by a condition, filled at random with three bits in
+ten set. It came to 2,320 um2 besides its flops. The program's own table is
+sparser, so the figure is high rather than low. The 55 clock gates add
+1,700 um2 (``sg13g2_slgcp_1``, 30.85 um2).
 
 .. list-table:: Logic of the rebuilt lane core
    :header-rows: 1
@@ -795,13 +867,13 @@ added for buffers.
      - 3,500
    * - Control decode and clock gates
      -
-     - 3,400
+     - 4,020
    * - Detector logic
      -
      - 3,500
    * - Total, with 10% for buffers
      -
-     - 85,930
+     - 86,610
 
 .. list-table:: Rebuilt lane against release 1.0 (synthesized)
    :header-rows: 1
@@ -813,9 +885,9 @@ added for buffers.
      - Area (um2)
      - Release 1.0 (um2)
    * - Lane core without detector
-     - 1,144
+     - 1,240
      - 2,988
-     - 138,100
+     - 143,500
      - 312,000
    * - Detector
      - 192
@@ -853,26 +925,25 @@ added for buffers.
      - 7,300
      - 7,300
    * - Lane
-     - 2,415
+     - 2,511
      - 5,091
-     - 243,400
+     - 248,800
      - 496,500
 
 Release 1.0's lane core includes the seed table (789 um2). Its flop counts are
 those of the trial, which agree with the first synthesis's 4,018 flops for the
 lane core with its detector and multipliers. The new logic's estimate
-(85,930 um2 in the core and the detector) is uncertain by about 20% and the
-flop count by about 5%, which puts the lane between about 223,000 and
-264,000 um2.
+(86,610 um2 in the core and the detector) is uncertain by about 20% and the
+flop count by about 5%, which puts the lane between about 227,900 and
+269,700 um2.
 
 Lane count
 ~~~~~~~~~~
 
-The estimate supports one lane. At 243,400 um2 two lanes need a partition of
-about 565,800 um2 synthesized and a die of about 7.25 mm2, over the limit of
-7 mm2, and only the low end of the estimate's range reaches the 221,500 to
-228,000 um2 that two lanes allow. With one rebuilt lane the outline is derived
-again for its smaller area, about 4.3 mm2 by the floorplan chapter's method.
+The estimate supports one lane. At 248,800 um2 two lanes need a partition of
+about 576,600 um2 synthesized and a die of about 7.34 mm2, over the limit of
+7 mm2, and only the low end of the estimate's range (227,900 um2) reaches the
+221,500 to 228,000 um2 that two lanes allow.
 
 The first synthesis of the rebuilt lane must show the following before
 ``LANES`` is set to 2.
@@ -881,15 +952,152 @@ The first synthesis of the rebuilt lane must show the following before
   keeps 7 mm2 at release 1.0's routed ratio. Release 1.0's one-lane partition
   came to 529,400 um2 in the trial synthesis, so two rebuilt lanes must take
   less area than one lane of release 1.0 does.
-* About 2,415 flops a lane, with the lane core near 1,336, and no hold
-  multiplexers on the gated registers (the lane's ``a22oi`` count far below
-  release 1.0's 6,182).
-* The single-stage multipliers' product paths and the paths from the control
-  registers with positive slack at 8 ns.
+* About 2,511 flops a lane, with the lane core near 1,432 and its control
+  register near 149, and no hold multiplexers on the gated registers (the
+  lane's ``a22oi`` count far below release 1.0's 6,182).
+* Positive slack at 8 ns on the single-stage multipliers' product paths, on
+  the paths from the control register, and on the paths from the coefficient
+  fields through the step constants (see `Step constant paths`_).
+* A placement and global route of the two-lane partition at its derived
+  outline, with the four memories arranged as in `Two lanes in the
+  partition`_, that enters detailed routing with no more global route
+  overflow than the one-lane partition of flow run R43 (2 tracks).
 
 Otherwise ``LANES`` stays 1. The partition's top-level logic grows by about
 25,600 um2 from one lane to two, mostly the two-input merge, and a lighter
 merge would add to each lane's budget half of what it saves.
+
+Step constant paths
+~~~~~~~~~~~~~~~~~~~
+
+The step constants are formed where they are used, so three paths run in one
+cycle from the coefficient fields (step exponent and ``k``) through the
+decode of ``Ps``, a shift by ``k``, a subtraction and a second shift. In
+cycle 10 the path ends in the three-input adder that forms ``S + tPs``. In
+cycle 12 it ends in the restart sum ``Pss + alpha^2 Ps``. In cycle 13 it
+continues through the addition of ``cs``, the shift by ``12 - E2`` and the
+saturation into ``cn_s``, which is the longest. Each of the three was
+synthesized alone in a trial, from registered inputs to a register at the
+slow corner, and each met 8 ns with an estimated 2.4 to 3.0 ns to spare when
+built for speed. The trials have no operand multiplexers in front of the
+adders, which the lane adds. If the first synthesis finds any of these paths
+short, ``Ps >> k`` and ``alpha Ps >> k`` are registered in cycle 9, after the
+coefficient fields arrive in cycle 8, which costs 64 flops (about 3,100 um2)
+and removes the step constant decode from all three paths.
+
+Outline at each lane count
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The outline at each lane count is derived below by the floorplan chapter's
+method, for 62% in the partitions, the band of release 1.0 at 64% and a 2:1
+die, with the routed area at 1.21 times the synthesized area. The partition's
+logic outside the lanes comes from the trial syntheses of release 1.0's
+partition (35,500, 71,600 and 92,150 um2 for one, two and three lanes), and
+the stamp history adds 7,400 um2. The range runs over the estimate's range
+of the lane and the routed ratios of 1.21 and 1.24.
+
+.. list-table:: Outline solved for utilization, lane at 248,800 um2
+   :header-rows: 1
+   :widths: 10 18 26 22 24
+
+   * - Lanes
+     - Partition, synthesized (um2)
+     - Die
+     - Partition
+     - Die over the range
+   * - 1
+     - 291,700
+     - 2950.7 x 1475.3 um, 4.35 mm2
+     - 706.7 x 1052.7 um
+     - 4.18 to 4.59 mm2
+   * - 2
+     - 576,600
+     - 3830.3 x 1915.2 um, 7.34 mm2
+     - 926.6 x 1584.3 um
+     - 7.00 to 7.80 mm2
+   * - 3
+     - 846,000
+     - 4509.9 x 2254.9 um, 10.17 mm2
+     - 1096.5 x 1970.4 um
+     - 9.67 to 10.85 mm2
+
+With one lane the die cannot be as small as the table gives, because the top
+band must hold the event buffer pair west of the centre line. The pair with
+its halos is 1576.96 um wide (two memories of 784.48 um, 4 um apart, with
+2 um halos at both ends), and it starts at the core's west edge, 2.88 um from
+the die's edge. East of it, the second stage of the raw capture bus stands
+in a region 90 um wide centred on the channel between ``u_part1`` and
+``u_part2``, under ``raw_out`` and ``event_*``. The die's half width must
+therefore be at least 2.88 + 1576.96 + 45 um, and a 2:1 die at least 3249.7 x
+1624.8 um (5.28 mm2). The top's macro placement of release 1.0 stands the
+pair 120 um west of the centre line, which needs 3395.7 x 1697.8 um
+(5.77 mm2). Either die is larger than the partition needs. With the band at
+64%, the one-lane partition would then hold 41% to 49% of its free core at
+5.28 mm2 and 36% to 43% at 5.77 mm2, below the accepted range of 59% to 63%.
+Held at 62% in a die of 5.28 mm2, the partitions would leave a band of 577 to
+702 um at 25% to 32%.
+
+The one-lane outline of about 4.35 mm2 therefore holds only with a band
+arranged differently, for example with ``raw_out``, ``event_*`` and the raw
+bus's second stage in the gap between the event buffer pair and the summed
+spectrum, which at that outline is about 580 um wide and starts about 105 um
+east of the centre line. With two lanes the die is 3830 um wide at the
+estimate and the band as placed fits, and three lanes are over 7 mm2 at every
+point of the range.
+
+The floorplan chapter is derived again only after the first synthesis of the
+rebuilt lane has set ``LANES``, from that synthesis's areas and not from this
+estimate. For one lane it must choose between the band as placed, with the
+die set by the band's width and the partitions below their utilization
+target, and a band arranged again, which then goes through its own review.
+The figures above are estimates for that choice and are not goals. The die
+area goals in the locked limits stay those of release 1.0 until the new
+outline is derived and locked.
+
+Two lanes in the partition
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+With two lanes the partition holds four memories. Upright with halos each is
+788.48 um tall, so two cannot stand one above the other on one edge of a
+partition that fits 7 mm2 (at most 1532.7 um tall, a core of 1525.1 um). The
+arrangement of release 1.0, with the 64x64 on the west edge and the 256x64 on
+the east edge, therefore does not extend to two lanes. The four memories stand
+upright side by side instead, each lane's pair facing its own logic column.
+
+.. list-table:: Memories of a two-lane partition, west to east
+   :header-rows: 1
+   :widths: 40 20 40
+
+   * - Object
+     - Width with halos
+     - Orientation
+   * - Lane 0, 64x64
+     - 76.36 um
+     - ``R90``, flush with the west edge, pins east
+   * - Lane 0 logic column
+     - about 243 um
+     -
+   * - Lane 0, 256x64, and lane 1, 256x64
+     - 259.56 um
+     - ``R270`` and ``R90``, back to back, 2 um apart, pins west and east
+   * - Lane 1 logic column
+     - about 243 um
+     -
+   * - Lane 1, 64x64
+     - 76.36 um
+     - ``R270``, flush with the east edge, pins west
+
+At the two-lane partition of the 7 mm2 budget (904.5 x 1532.7 um) the
+memories take 412.28 um of the 898.7 um core width, which leaves about 243 um
+between the pin halos for each lane's logic, and 736.6 um of the height above
+and below the memories for the sequencer, the merge, the configuration decoder
+and the BIST interface. Each column is about 506 tracks wide on Metal2 and
+Metal4 (0.48 um pitch) before the router's reserve, against 1,354 in the
+single column of release 1.0. Whether that holds the lane's memory nets and
+its share of the north traffic is not derived here, which is why a placed and
+globally routed two-lane partition is a condition for ``LANES = 2``. The
+partition's macro script, which stops today on a netlist with more than one
+lane, is written for this arrangement before that run.
 
 Verification for the RTL work
 -----------------------------
@@ -903,44 +1111,191 @@ all 64 state words at the end, with these changes.
   and the generator's comment says so. Channel 0's update started at phase 0
   and must be stopped, as the case drops that sample, and phase 4 lies before
   the release points of the period (phase ``16k + 9``). The flush also drops
-  the write-backs of channel 3's update of period 249, which run to phase 11.
-  The model wrote them, but channel 3's next update is a first update that
-  writes words 48 to 53 again, so the final words agree.
+  all six write-backs of channel 3's update of period 249, which run in phases
+  6 to 11, while the model has written words 48 to 53. The final words agree
+  only because channel 3's next update is a first update that writes them
+  again, so the generator fails unless channel 3 is enabled and has a sample
+  in a period after 250.
 * A new case ``lane_totals``, generated from the unchanged model, checks the
   lane's totals. Its coefficient and initial words give updates with ``S``
   below 1, ``E`` and ``E2`` on both sides of 14 and at 28 or more, seed
-  indices 0 and 31, ``S + tPs`` wrapping past ``2^31 - 1``, a flag and a
-  reopen where ``S2`` has another exponent than ``S``, saturated ``cn`` and
-  ``K`` terms, ``R`` and ``Q`` held at both bounds, a pile-up in the update
-  that resolves a pending fraction after a skipped period, and a release and a
-  freeze of one channel in one update. The generator fails unless the model's
-  trace shows each of these at least once.
-* Assertions check that no program access falls in a configuration cycle, that
-  no channel has a record when its first update starts, and the bound of 60
-  program accesses a period.
+  indices 0 and 31 with ``m2`` from 32,765 to 32,767 (``r`` = 8,192),
+  ``S + tPs`` wrapping past ``2^31 - 1``, a flag and a reopen where ``S2``
+  has another exponent than ``S``, saturated ``cn`` and ``K`` terms, ``R``
+  and ``Q`` held at both bounds, a pile-up in the update that resolves a
+  pending fraction after a skipped period, a release and a freeze of one
+  channel in one update, and a pending record that leaves with fraction 0 in
+  the period in which its channel flags again. The generator fails unless the
+  model's trace shows each of these at least once.
+* A new case ``lane_word0`` has the host write word 0 of an enabled channel
+  whose open record is at least one period old, in each phase of a period in
+  turn (64 runs), followed by a sample that flags. The generator runs the
+  model twice, with the write standing and with the write overwritten by the
+  write-back of the update in flight, and fails unless the first run freezes
+  the open record. The testbench accepts either sequence of records and final
+  words, as the interface chapter's row allows.
+
+Assertions in the lane core check the following in every simulation of the
+RTL, in the lane testbench, the partition testbench and the locked top-level
+testbench alike.
+
+* The program: the assertion holds its own copy of the slot table of this
+  chapter, typed in from the table and not taken from the RTL's decoder, so
+  that a fault of the decoder is not copied into its check. In every cycle it
+  compares the state memory request, read or write, word and channel with the
+  table's entry for the phase, and each multiplier's issue and operand pair
+  with the table's entries. Where the entry's update is not running (no
+  sample, channel disabled, killed or held) no request and no issue may be
+  made, except the reads of words 0 and 12 and the calibration product, which
+  serve the release point in every slot that is not held. On a first update
+  words 10 to 6 and 11 stand in for words 4 to 0 and 5. A host access may
+  fall only in cycles 12 and 15 of a slot, and each word is loaded into its
+  register three cycles after its read request.
+* The bound of 60 program accesses a period, and that no channel has a record
+  when its first update starts.
+* ``r`` from 8,192 to 16,380 whenever it is used.
+* A host request reaches the state memory at most 13 cycles after it is
+  raised, and an all-channels write is acknowledged at most 33 cycles after
+  the lane window's first request.
+
+Further cases sweep the events that can cut the program. Each is a set of runs
+of a short case in which the event falls in each of the 64 phases of one
+period, which puts it in every cycle of both updates in flight and in both
+configuration cycles. The generator maps the event onto the model. The
+channel's releases at points before the event take place, an update of the
+channel that has started and not finished is dropped with its write-backs,
+and the channel's next update is a first update. The generator fails unless
+every channel whose update the event cuts has a later update before the end
+of the run, for the reason given for ``lane_random`` above.
+
+.. list-table:: Sweep cases of the lane core testbench
+   :header-rows: 1
+   :widths: 18 40 42
+
+   * - Case
+     - Event
+     - Checks besides records and final words
+   * - ``lane_kill``
+     - ``chan_flush`` of each channel in turn, in each phase (256 runs)
+     - No record of the channel leaves after the kill, and no write-back of
+       its cut update follows it
+   * - ``lane_hold``
+     - ``hold`` raised in each phase for the length of a BIST entry and run,
+       followed by ``flush`` (64 runs)
+     - No state memory access, update start, release or host access from the
+       cycle after the hold is registered until it is released
+   * - ``lane_reset``
+     - ``rst_n`` asserted in each phase for the specification's minimum
+       length of the clk reset, then the channels reloaded and enabled
+       (64 runs)
+     - No access while ``rst_n`` is low, a first update of every channel
+       after it, no record of the time before the reset, and a host access
+       raised in the first cycle after the reset ends served as usual
+   * - ``lane_host``
+     - Host reads of words 0, 6 and 12 of a running channel, a write of word
+       12 of a disabled channel and an all-channels write of word 14, which
+       the lane does not use, each raised in each phase (320 runs)
+     - The access falls in the next configuration cycle, ``host_ack`` and
+       ``host_rdata`` come when stated, a read of words 0 to 5 of a running
+       channel returns the value before or after its write-back, and no
+       program access moves
+
+``ctrl_rst_n`` does not reach the lane. A reset of the control clock domain
+alone during a lane window access lets the access finish in the lane and
+discards its reply at the register bridge, which the locked top-level
+testbench's resets run covers at each cycle of the transfer. From the lane's
+side that access is an ordinary host access, which ``lane_host`` sweeps over
+every phase.
 
 The locked top-level testbench covers the stamp history through its
 ``timesync`` run and the count wrap check, and the workload run measures the
-update rate.
+update rate with register traffic running. In the ``timesync`` case as
+generated for one lane, the model releases 7, 4, 4 and 3 records after its
+four clears whose stamps come from before the clear, so a record is in flight
+across each clear. When the cases are generated for another lane count, the
+generator fails unless every clear has at least one record in flight across
+it.
 
 What was derived and what was not run
 -------------------------------------
 
 The program was checked by a short script kept outside the repository for
 conflicts of the port, both multipliers and each unit modulo 16, for each
-operand being ready when used, and for the register lifetimes behind the
-register counts. The area figures come from the trial syntheses named above.
+operand being ready when used, for the register lifetimes behind the register
+counts and for the host port's bounds. The assertion on the program table
+takes over that check in the RTL. The control register was counted from the
+program's fields, and the outlines were solved by the floorplan chapter's
+method in a script, also outside the repository. The range of ``r`` and the
+width of ``v`` were worked out from the model's formulas, and the records in
+flight across the clears of ``timesync`` were counted on the model.
+
+The area figures come from the trial syntheses named above: release 1.0's
+lane and its partition with one, two and three lanes, each new unit alone,
+the single-stage multiplier at 6.5 ns, the decoder of 149 bits and the three
+step constant paths. None of them is a flow run.
+
 No RTL was written, no update was simulated against the model and no flow was
-run, so the program's bit-exactness rests on the model's formulas as
-transcribed here, and the single-stage multiplier's timing is a synthesis
-estimate.
+run. The program's bit-exactness therefore rests on the model's formulas as
+transcribed here, and the timing of the single-stage multiplier and of the
+step constant paths is a synthesis estimate. No partition with two lanes was
+placed, and no band for the one-lane outline was arranged or placed.
 
 Specification at RTL freeze
 ---------------------------
 
-At RTL freeze the sections Update program and Detection and release of the
-specification take the text below, the lane chapter takes the program and the
-detector of this chapter, and one row of the interface chapter changes.
+The specification records the RTL as frozen at commit 8aee16c, and until the
+rebuilt lane is written and passes its tests it describes release 1.0. The
+rebuild changes ``rtl/`` after that freeze. Its reason is the first
+synthesis's report, which gave about 33,300 cells a lane and held the block to
+one lane (design review finding R3-1), and its commits name that reason, as
+the specification's section RTL freeze asks of a later change. The rebuild
+ends in a new RTL freeze once the rebuilt lane passes the lane testbench with
+the cases above and the locked top-level testbench. At that freeze the
+documents change as the table lists, and the RTL freeze section names the new
+commit and its coverage.
+
+.. list-table:: Changes at the new RTL freeze
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Document and section
+     - Change
+   * - Specification, opening and Structure
+     - The channel counts and the table of figures by number of lanes for the
+       ``LANES`` that the first synthesis sets. In the Units table the lane
+       core row names the detector's ages, a row is added for the stamp
+       history (one per partition), and the merge row follows the lane count.
+   * - Specification, Update program
+     - The text below
+   * - Specification, Detection and release
+     - The text below
+   * - Specification, Floorplan
+     - The partition's memory arrangement and the solved outline table, from
+       the floorplan chapter as derived again
+   * - Specification, Area
+     - The rebuilt lane's first synthesis and the lane count taken from it
+   * - Specification, RTL freeze
+     - The new commit and its coverage
+   * - Interface, Where requests meet
+     - The row below. If ``LANES`` changes, the partition window and the BIST
+       result map follow the lane count.
+   * - Lane core, all sections but Signal model and Channel block
+     - The program, the formats, the control register, the detector and
+       stamps, the control inputs (``release_period`` in place of
+       ``stamp_period``, host accesses in cycles 12 and 15, ``rec_valid`` at
+       phase ``16k + 12``), the verification and the implementation of this
+       chapter. The channel block map stays as it is.
+   * - Partition, Period timing, Lane assembly and Memory wrapper and BIST
+       engine
+     - The stamp history and ``release_period``, and the wrappers' mask
+       groups
+   * - Floorplan as built
+     - Derived again for the lane count that the first synthesis sets
+   * - Integration
+     - The BIST result map and the figures, if ``LANES`` changes
+
+The texts below point to the lane chapter, which at that freeze holds the
+program, the formats and the channel block map.
 
 Update program section
 ~~~~~~~~~~~~~~~~~~~~~~
@@ -963,7 +1318,7 @@ the reciprocal, three gains, three state corrections, six covariance
 reductions and one for the process noise. The reciprocal of the gain total
 starts from a table of 32 seeds and takes one Newton step, with both products
 on the first multiplier. The program, the fixed-point formats and the channel
-block map are given in :doc:`lane_rebuild`.
+block map are given in :doc:`lane`.
 
 Each operand select, register enable and state memory control is decoded from
 the phase one cycle before its use and held in a register. The lane's
@@ -975,7 +1330,8 @@ each period must stay free for configuration accesses, which serve the host's
 accesses to the state memory. The program makes 14 accesses per update (8
 reads and 6 write-backs) and keeps cycles 12 and 15 of each slot, 8 cycles per
 period, for the host. An assertion in the lane core checks the bound of 60 in
-each period.
+each period, and another compares the state memory and multiplier use of every
+cycle with the program table.
 
 The throughput figure is the number of cycles per update and lane, measured at
 the sample ports as the lanes present times the cycles of the measured window
@@ -1015,7 +1371,7 @@ amplitude covariance and restarts the amplitude estimate. The earlier pulse is
 then frozen with the amplitude of its last update before the new step and
 leaves with the pile-up flag set. The lane applies the channel's gain and
 offset before the record is formed, and the record carries the calibrated
-energy. The details are given in :doc:`lane_rebuild`.
+energy. The details are given in :doc:`lane`.
 
 A disabled channel must be flushed after its last write-back and before its
 next release point, because its first update after the enable reads word 6 in
@@ -1038,7 +1394,8 @@ disable.
      - Outcome
    * - Host write to a word that the program writes back (words 0 to 5),
        channel enabled
-     - The write-back of an update in flight can overwrite it (order free), and
-       a record of the channel released before the channel's next write-back
-       takes its amplitude from the written word 0. The defined sequence is
-       disable, write, enable.
+     - The write-back of an update in flight can overwrite it (order free).
+       Where the written word 0 stands, a record of the channel that is
+       released, or frozen by a pile-up, before the channel's next write-back
+       takes its amplitude from it. The defined sequence is disable, write,
+       enable.
