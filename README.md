@@ -21,7 +21,9 @@ would take a die of about 14 mm2. The run record of the first synthesis
 
 ## Status: Release 1.1
 
-Release 1.1 of elorn-kpt is the commit tagged `v1.1`. It adds to release 1.0
+Release 1.1 of elorn-kpt is commit `62b5a0f` (tag `v1.1`); the commits after
+it add the record of its release run, the plan of the lane rebuilt for area
+and documents only. It adds to release 1.0
 (commit `215e019`, tag `v1.0`) the partition's supply grid on Metal5 and
 TopMetal1 as the requirements state it: Metal5 stripes on every fifth Metal1
 rail, joined to the rails and to the TopMetal1 stripes by via stacks. Both
@@ -34,7 +36,12 @@ slow, typical and fast corners, and every project check passed (15 of 15
 steps, none pending). The run record is
 `runs/2026-12-23-partition-grid.rst`, which also shows the grid before and
 after. Between `4945249` and the release commit only documents and run
-records changed. The RTL is frozen at commit `8aee16c`. What stays open is
+records changed. The release run, `SIGNOFF_RELEASE=1 make signoff` from a
+clean checkout of `62b5a0f`, judged both levels by the sign-off command's
+release bars and compared every main figure with `runs/signoff.csv`: SIGNOFF
+PASS at both levels (30 and 31 checks passed), R57's figures reproduced with
+the same layouts, and 15 of 15 project checks passed
+(`runs/2026-12-24-release-1.1.rst`). The RTL is frozen at commit `8aee16c`. What stays open is
 listed at the end and in `signoff/pending`: the lane count, the top's global
 route overflow and the top band's utilization after placement.
 
@@ -127,6 +134,13 @@ the testbench. The integration notes describe what each view holds.
 - The partition's Metal5 stripes carry almost no current in the workload run,
   so the drop does not show what they add; no run compared the grid with and
   without them on one placement, and current density was not judged.
+- The sign-off command's DRC notes at both levels that metal density was not
+  checked.
+- The lane rebuilt for area is planned and its plan reviewed (chapter Lane
+  rebuilt for area, and the design review's section on it); its RTL is not
+  written, and no run in that chapter's tests has been made. Its estimate,
+  about 248,800 um2 a lane, supports one lane unless the first synthesis
+  meets the chapter's conditions for two.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
