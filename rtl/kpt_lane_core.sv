@@ -5,7 +5,7 @@ module kpt_lane_core #(
   input  logic              rst_n,
   input  logic [5:0]        phase,
   input  logic              period_start,
-  input  logic [35:0]       stamp_period,
+  input  logic [35:0]       release_period,
   input  logic [3:0]        sample_valid,
   input  logic [3:0][13:0]  sample_value,
   input  logic [3:0]        chan_enable,
@@ -87,74 +87,333 @@ module kpt_lane_core #(
     return value >>> (5'd24 - exponent);
   endfunction
 
-  function automatic logic signed [34:0] raise_to(input logic signed [34:0] value, input logic [15:0] minimum);
-    return (value < $signed({19'd0, minimum})) ? $signed({19'd0, minimum}) : value;
+  function automatic logic signed [31:0] clamp_term(input logic signed [34:0] value, input logic [15:0] minimum);
+    if (value < $signed({19'd0, minimum})) begin
+      return 32'({16'd0, minimum});
+    end else if (value > 35'(TERM_LIMIT)) begin
+      return TERM_LIMIT;
+    end
+    return value[31:0];
   endfunction
 
-  function automatic logic signed [31:0] limit_term(input logic signed [34:0] value);
-    return (value > 35'(TERM_LIMIT)) ? TERM_LIMIT : value[31:0];
+  // operand pairs of the two multipliers
+  localparam logic [3:0] M1_CNB_R = 4'd0;
+  localparam logic [3:0] M1_CNA_R = 4'd1;
+  localparam logic [3:0] M1_KS_E = 4'd2;
+  localparam logic [3:0] M1_KB_E = 4'd3;
+  localparam logic [3:0] M1_KA_E = 4'd4;
+  localparam logic [3:0] M1_KA_CNS = 4'd5;
+  localparam logic [3:0] M1_KA_CNA = 4'd6;
+  localparam logic [3:0] M1_KB_CNA = 4'd7;
+  localparam logic [3:0] M1_THRESHOLD_M = 4'd8;
+  localparam logic [3:0] M1_M2_SEED = 4'd9;
+  localparam logic [3:0] M1_SEED_CORRECTION = 4'd10;
+
+  localparam logic [2:0] M2_CNS_R = 3'd0;
+  localparam logic [2:0] M2_KB_CNB = 3'd1;
+  localparam logic [2:0] M2_KS_CNS = 3'd2;
+  localparam logic [2:0] M2_KB_CNS = 3'd3;
+  localparam logic [2:0] M2_D_D = 3'd4;
+  localparam logic [2:0] M2_E_E = 3'd5;
+  localparam logic [2:0] M2_A_GAIN = 3'd6;
+
+  // update source of a program access
+  localparam logic [1:0] RUN_ALWAYS = 2'd0;
+  localparam logic [1:0] RUN_START = 2'd1;
+  localparam logic [1:0] RUN_FIRST = 2'd2;
+  localparam logic [1:0] RUN_SECOND = 2'd3;
+
+  typedef struct packed {
+    logic       read;
+    logic       write;
+    logic [3:0] word;
+    logic [1:0] run;
+    logic       shift;
+    logic       host;
+    logic       mul1_issue;
+    logic [3:0] mul1_pair;
+    logic [1:0] mul1_run;
+    logic       mul2_issue;
+    logic [2:0] mul2_pair;
+    logic [1:0] mul2_run;
+    // second phase
+    logic       noise_update;
+    logic       process_load;
+    logic       gains_bs;
+    logic       gain_a;
+    logic       correct_s;
+    logic       correct_b;
+    logic       correct_a;
+    logic       reduce_bb;
+    logic       reduce_ss;
+    logic       reduce_bs;
+    logic       reduce_as;
+    logic       reduce_aa;
+    logic       reduce_ba;
+    logic       reduce_second;
+    logic       decay_s;
+    logic       decay_ss;
+    logic       decay_bs;
+    logic       decay_as;
+    logic       divide;
+    logic       fraction;
+    logic       process_work;
+    logic       process_update;
+    // first phase
+    logic       word4;
+    logic       word3;
+    logic       word2;
+    logic       word1;
+    logic       word0;
+    logic       coefficients;
+    logic       terms_cs;
+    logic       release_point;
+    logic       detect;
+    logic       restart_first;
+    logic       restart_second;
+    logic       scale_cb;
+    logic       scale_cs;
+    logic       scale_ca;
+    logic       handover;
+  } control_t;
+
+  function automatic control_t decode(input logic [3:0] step);
+    control_t c;
+    c = '0;
+    case (step)
+      4'd0: begin
+        c.read = 1'b1;
+        c.word = 4'd4;
+        c.run = RUN_START;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_CNB_R;
+        c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_CNS_R;
+        c.mul2_run = RUN_SECOND;
+        c.noise_update = 1'b1;
+      end
+      4'd1: begin
+        c.read = 1'b1;
+        c.word = 4'd3;
+        c.run = RUN_FIRST;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_CNA_R;
+        c.mul1_run = RUN_SECOND;
+        c.process_load = 1'b1;
+      end
+      4'd2: begin
+        c.read = 1'b1;
+        c.word = 4'd2;
+        c.run = RUN_FIRST;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KS_E;
+        c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_KB_CNB;
+        c.mul2_run = RUN_SECOND;
+        c.gains_bs = 1'b1;
+        c.divide = 1'b1;
+      end
+      4'd3: begin
+        c.read = 1'b1;
+        c.word = 4'd1;
+        c.run = RUN_FIRST;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KB_E;
+        c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_KS_CNS;
+        c.mul2_run = RUN_SECOND;
+        c.gain_a = 1'b1;
+        c.divide = 1'b1;
+        c.word4 = 1'b1;
+      end
+      4'd4: begin
+        c.read = 1'b1;
+        c.word = 4'd0;
+        c.run = RUN_ALWAYS;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KA_E;
+        c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_KB_CNS;
+        c.mul2_run = RUN_SECOND;
+        c.correct_s = 1'b1;
+        c.reduce_bb = 1'b1;
+        c.reduce_second = 1'b1;
+        c.divide = 1'b1;
+        c.word3 = 1'b1;
+      end
+      4'd5: begin
+        c.read = 1'b1;
+        c.word = 4'd12;
+        c.run = RUN_ALWAYS;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KA_CNS;
+        c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_D_D;
+        c.mul2_run = RUN_SECOND;
+        c.correct_b = 1'b1;
+        c.reduce_ss = 1'b1;
+        c.reduce_second = 1'b1;
+        c.decay_s = 1'b1;
+        c.divide = 1'b1;
+        c.word2 = 1'b1;
+      end
+      4'd6: begin
+        c.write = 1'b1;
+        c.word = 4'd1;
+        c.run = RUN_SECOND;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KA_CNA;
+        c.mul1_run = RUN_SECOND;
+        c.correct_a = 1'b1;
+        c.reduce_bs = 1'b1;
+        c.reduce_second = 1'b1;
+        c.decay_ss = 1'b1;
+        c.fraction = 1'b1;
+        c.word1 = 1'b1;
+      end
+      4'd7: begin
+        c.write = 1'b1;
+        c.word = 4'd0;
+        c.run = RUN_SECOND;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_KB_CNA;
+        c.mul1_run = RUN_SECOND;
+        c.reduce_as = 1'b1;
+        c.decay_ss = 1'b1;
+        c.process_work = 1'b1;
+        c.word0 = 1'b1;
+      end
+      4'd8: begin
+        c.write = 1'b1;
+        c.word = 4'd4;
+        c.run = RUN_SECOND;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_THRESHOLD_M;
+        c.mul1_run = RUN_FIRST;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_E_E;
+        c.mul2_run = RUN_FIRST;
+        c.reduce_aa = 1'b1;
+        c.decay_bs = 1'b1;
+        c.process_update = 1'b1;
+        c.coefficients = 1'b1;
+      end
+      4'd9: begin
+        c.write = 1'b1;
+        c.word = 4'd5;
+        c.run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_A_GAIN;
+        c.mul2_run = RUN_ALWAYS;
+        c.reduce_ba = 1'b1;
+        c.decay_as = 1'b1;
+        c.terms_cs = 1'b1;
+        c.release_point = 1'b1;
+      end
+      4'd10: begin
+        c.write = 1'b1;
+        c.word = 4'd2;
+        c.run = RUN_SECOND;
+        c.detect = 1'b1;
+      end
+      4'd11: begin
+        c.write = 1'b1;
+        c.word = 4'd3;
+        c.run = RUN_SECOND;
+        c.restart_first = 1'b1;
+      end
+      4'd12: begin
+        c.host = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_M2_SEED;
+        c.mul1_run = RUN_FIRST;
+        c.restart_second = 1'b1;
+        c.scale_cb = 1'b1;
+      end
+      4'd13: begin
+        c.read = 1'b1;
+        c.word = 4'd13;
+        c.run = RUN_FIRST;
+        c.scale_cs = 1'b1;
+      end
+      4'd14: begin
+        c.read = 1'b1;
+        c.word = 4'd5;
+        c.run = RUN_FIRST;
+        c.shift = 1'b1;
+        c.mul1_issue = 1'b1;
+        c.mul1_pair = M1_SEED_CORRECTION;
+        c.mul1_run = RUN_FIRST;
+        c.scale_ca = 1'b1;
+      end
+      default: begin
+        c.host = 1'b1;
+        c.handover = 1'b1;
+      end
+    endcase
+    return c;
   endfunction
 
   logic [3:0] cycle;
   logic [1:0] slot;
   logic [3:0] kill;
+  control_t   ctl;
 
   assign cycle = phase[3:0];
   assign slot = phase[5:4];
   assign kill = flush ? 4'hf : chan_flush;
 
-  // stage 1: read and predict the measurement
+  // control register, decoded a cycle ahead
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      ctl <= '0;
+    end else begin
+      ctl <= decode(cycle + 4'd1);
+    end
+  end
 
-  logic              pr_valid;
-  logic              pr_fresh;
-  logic [1:0]        pr_chan;
-  logic [13:0]       pr_sample;
-  logic [14:0]       pr_threshold;
-  logic [14:0]       pr_gain;
-  logic signed [15:0] pr_offset;
-  logic [2:0]        pr_pole;
-  logic [4:0]        pr_step;
-  logic [3:0]        pr_noise_shift;
-  logic [3:0]        pr_process_shift;
-  logic [15:0]       pr_noise_min;
-  logic [15:0]       pr_process_min;
-  logic signed [31:0] pr_b;
-  logic signed [31:0] pr_a;
-  logic signed [31:0] pr_s;
-  logic signed [31:0] pr_pbb;
-  logic signed [31:0] pr_pba;
-  logic signed [31:0] pr_paa;
-  logic signed [31:0] pr_pbs;
-  logic signed [31:0] pr_pas;
-  logic signed [31:0] pr_pss;
-  logic signed [31:0] pr_noise;
-  logic signed [31:0] pr_process;
-  logic signed [31:0] pr_innovation;
-  logic signed [15:0] pr_e16;
-  logic signed [31:0] pr_cb;
-  logic signed [31:0] pr_ca;
-  logic signed [31:0] pr_cs;
-  logic signed [31:0] pr_total;
-  logic signed [31:0] pr_square;
-  logic signed [14:0] pr_rise;
-  logic [4:0]        pr_exponent;
-  logic [14:0]       pr_mantissa;
+  // update flags
+  logic [3:0] fresh;
+  logic       start;
+  logic       first_valid;
+  logic       first_fresh;
+  logic [1:0] first_chan;
+  logic       first_flag;
+  logic       first_reopen;
+  logic       first_quiet;
+  logic       first_resolve;
+  logic       second_valid;
+  logic [1:0] second_chan;
+  logic       second_flag;
+  logic       second_quiet;
+  logic       second_resolve;
+  logic       restart;
 
-  logic [3:0]        fresh;
-  logic              start;
-  logic signed [15:0] mul_predict_a;
-  logic signed [15:0] mul_predict_b;
-  logic signed [31:0] mul_predict_product;
+  assign start = ctl.run == RUN_START && sample_valid[slot] && chan_enable[slot] && !hold && !kill[slot];
+  assign restart = first_flag || first_reopen;
 
-  assign start = sample_valid[slot] && chan_enable[slot] && !hold && !kill[slot];
+  // indexed by the run field of the control register
+  logic [3:0] running;
+
+  assign running = {second_valid, first_valid, start, 1'b1};
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       fresh <= 4'hf;
     end else begin
-      if (cycle == 4'd1 && !chan_enable[slot]) begin
+      if (ctl.run == RUN_START && !chan_enable[slot]) begin
         fresh[slot] <= 1'b1;
-      end else if (cycle == 4'd1 && start) begin
+      end else if (start) begin
         fresh[slot] <= 1'b0;
       end
       for (int k = 0; k < 4; k++) begin
@@ -167,891 +426,679 @@ module kpt_lane_core #(
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      pr_valid <= 1'b0;
-      pr_fresh <= 1'b0;
-      pr_chan <= '0;
-      pr_sample <= '0;
-      pr_threshold <= '0;
-      pr_gain <= '0;
-      pr_offset <= '0;
-      pr_pole <= '0;
-      pr_step <= '0;
-      pr_noise_shift <= '0;
-      pr_process_shift <= '0;
-      pr_noise_min <= '0;
-      pr_process_min <= '0;
-      pr_b <= '0;
-      pr_a <= '0;
-      pr_s <= '0;
-      pr_pbb <= '0;
-      pr_pba <= '0;
-      pr_paa <= '0;
-      pr_pbs <= '0;
-      pr_pas <= '0;
-      pr_pss <= '0;
-      pr_noise <= '0;
-      pr_process <= '0;
-      pr_innovation <= '0;
-      pr_e16 <= '0;
-      pr_cb <= '0;
-      pr_ca <= '0;
-      pr_cs <= '0;
-      pr_total <= '0;
-      pr_square <= '0;
-      pr_rise <= '0;
-      pr_exponent <= '0;
-      pr_mantissa <= '0;
+      first_valid <= 1'b0;
+      first_fresh <= 1'b0;
+      first_chan <= '0;
+      second_valid <= 1'b0;
+      second_chan <= '0;
+      second_flag <= 1'b0;
+      second_quiet <= 1'b0;
+      second_resolve <= 1'b0;
     end else begin
-      case (cycle)
-        4'd0: begin
-          pr_chan <= slot;
-        end
-        4'd1: begin
-          pr_valid <= start;
-          pr_fresh <= fresh[slot];
-          pr_sample <= sample_value[slot];
-        end
-        4'd3: begin
-          pr_threshold <= mem_rdata[14:0];
-          pr_gain <= mem_rdata[30:16];
-          pr_offset <= mem_rdata[47:32];
-          pr_pole <= mem_rdata[50:48];
-          pr_step <= mem_rdata[55:51];
-          pr_noise_shift <= mem_rdata[59:56];
-          pr_process_shift <= mem_rdata[63:60];
-        end
-        4'd4: begin
-          pr_noise_min <= mem_rdata[15:0];
-          pr_process_min <= mem_rdata[47:32];
-        end
-        4'd5: begin
-          pr_b <= mem_rdata[31:0];
-          pr_a <= mem_rdata[63:32];
-          pr_innovation <= mem_rdata[31:0] + mem_rdata[63:32];
-        end
-        4'd6: begin
-          pr_s <= mem_rdata[31:0];
-          pr_pbb <= mem_rdata[63:32];
-          pr_innovation <= pr_innovation - $signed(mem_rdata[31:0]);
-        end
-        4'd7: begin
-          pr_pba <= mem_rdata[31:0];
-          pr_paa <= mem_rdata[63:32];
-          pr_innovation <= $signed({10'd0, pr_sample, 8'd0}) - pr_innovation;
-        end
-        4'd8: begin
-          pr_pbs <= mem_rdata[31:0];
-          pr_pas <= mem_rdata[63:32];
-          pr_e16 <= saturate16(48'(pr_innovation >>> 7));
-          pr_cb <= pr_pbb + pr_pba;
-          pr_ca <= pr_pba + pr_paa;
-        end
-        4'd9: begin
-          pr_pss <= mem_rdata[31:0];
-          pr_noise <= mem_rdata[63:32];
-          pr_cb <= pr_cb - pr_pbs;
-          pr_ca <= pr_ca - pr_pas;
-          pr_cs <= pr_pbs + pr_pas;
-        end
-        4'd10: begin
-          pr_process <= mem_rdata[31:0];
-          pr_rise <= $signed({1'b0, pr_sample}) - $signed({1'b0, mem_rdata[45:32]});
-          pr_cs <= pr_cs - pr_pss;
-          pr_total <= pr_cb + pr_ca;
-        end
-        4'd11: begin
-          pr_total <= pr_total - pr_cs;
-        end
-        4'd12: begin
-          pr_total <= pr_total + pr_noise;
-          pr_square <= mul_predict_product;
-        end
-        4'd13: begin
-          pr_exponent <= leading_one(at_least_one(pr_total));
-        end
-        4'd14: begin
-          pr_mantissa <= mantissa_of(at_least_one(pr_total), pr_exponent);
-        end
-        default: begin
-        end
-      endcase
-      if (kill[pr_chan] && cycle != 4'd1) begin
-        pr_valid <= 1'b0;
+      if (ctl.run == RUN_START) begin
+        first_valid <= start;
+        first_fresh <= fresh[slot];
+        first_chan <= slot;
+      end else if (kill[first_chan]) begin
+        first_valid <= 1'b0;
+      end
+      if (ctl.handover) begin
+        second_valid <= first_valid && !kill[first_chan];
+        second_chan <= first_chan;
+        second_flag <= first_flag;
+        second_quiet <= first_quiet;
+        second_resolve <= first_resolve;
+      end else if (kill[second_chan]) begin
+        second_valid <= 1'b0;
       end
     end
   end
 
-  // innovation square, then threshold times the normalized total
-  always_comb begin
-    if (cycle == 4'd15) begin
-      mul_predict_a = $signed({1'b0, pr_threshold});
-      mul_predict_b = $signed({1'b0, pr_mantissa});
-    end else begin
-      mul_predict_a = pr_e16;
-      mul_predict_b = pr_e16;
-    end
-  end
+  // multipliers
+  logic signed [15:0] mul1_a;
+  logic signed [15:0] mul1_b;
+  logic signed [31:0] product1;
+  logic signed [15:0] mul2_a;
+  logic signed [15:0] mul2_b;
+  logic signed [31:0] product2;
 
-  kpt_mul u_mul_predict (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (mul_predict_a),
-    .b       (mul_predict_b),
-    .product (mul_predict_product)
-  );
+  // first phase terms
+  logic signed [31:0] term_b;
+  logic signed [31:0] term_a;
+  logic signed [31:0] term_s;
+  logic signed [31:0] term_bb;
+  logic signed [31:0] first_ba;
+  logic signed [31:0] first_aa;
+  logic signed [31:0] first_bs;
+  logic signed [31:0] first_as;
+  logic signed [31:0] first_ss;
+  logic signed [31:0] first_noise;
+  logic signed [31:0] total_work;
+  logic signed [31:0] restart_total;
+  logic signed [31:0] term_cb;
+  logic signed [31:0] term_ca;
+  logic signed [31:0] term_cs;
+  logic signed [15:0] e16;
+  logic [4:0]        exponent;
+  logic [14:0]       mantissa;
+  logic [4:0]        exponent2;
+  logic [14:0]       mantissa2;
+  logic [14:0]       gain;
+  logic signed [15:0] offset;
+  logic [2:0]        pole;
+  logic [4:0]        step_exponent;
+  logic [3:0]        noise_shift;
+  logic [3:0]        process_shift;
+  logic signed [32:0] noise_work;
+  logic signed [15:0] cn_b;
+  logic signed [15:0] cn_s;
+  logic signed [15:0] cn_a;
 
-  // stage 2: detector, step restart and reciprocal
+  // second phase terms
+  logic signed [31:0] second_ba;
+  logic signed [31:0] second_aa;
+  logic signed [31:0] second_bs;
+  logic signed [31:0] second_as;
+  logic signed [31:0] second_ss;
+  logic signed [31:0] second_noise;
+  logic [13:0]       second_sample;
+  logic [2:0]        second_pole;
+  logic signed [31:0] process;
+  logic [15:0]       process_min;
+  logic signed [15:0] gain_b;
+  logic signed [15:0] gain_s;
+  logic signed [15:0] gain_a;
 
-  logic              in_valid;
-  logic [1:0]        in_chan;
-  logic [13:0]       in_sample;
-  logic [14:0]       in_gain;
-  logic signed [15:0] in_offset;
-  logic [2:0]        in_pole;
-  logic [4:0]        in_step;
-  logic signed [34:0] in_noise_work;
-  logic signed [15:0] in_scaled;
-  logic signed [31:0] in_scale_input;
-  logic [3:0]        in_noise_shift;
-  logic [3:0]        in_process_shift;
-  logic [15:0]       in_noise_min;
-  logic [15:0]       in_process_min;
-  logic signed [31:0] in_b;
-  logic signed [31:0] in_a;
-  logic signed [31:0] in_s;
-  logic signed [31:0] in_pbb;
-  logic signed [31:0] in_pba;
-  logic signed [31:0] in_paa;
-  logic signed [31:0] in_pbs;
-  logic signed [31:0] in_pas;
-  logic signed [31:0] in_pss;
-  logic signed [31:0] in_noise;
-  logic signed [31:0] in_process;
-  logic signed [15:0] in_e16;
-  logic signed [31:0] in_square;
-  logic signed [31:0] in_cb;
-  logic signed [31:0] in_ca;
-  logic signed [31:0] in_cs;
-  logic signed [31:0] in_total;
-  logic signed [14:0] in_rise;
-  logic [4:0]        in_exponent;
-  logic [4:0]        in_exponent2;
-  logic [14:0]       in_mantissa2;
-  logic signed [31:0] in_step_value;
-  logic signed [31:0] in_step_alpha;
-  logic signed [31:0] in_step_alpha2;
-  logic signed [31:0] in_gain_step;
-  logic signed [31:0] in_shaper_step;
-  logic signed [31:0] in_total_step;
-  logic [32:0]       in_limit;
-  logic              in_flag;
-  logic              in_reopen;
-  logic              in_quiet;
-  logic signed [15:0] in_cn_b;
-  logic signed [15:0] in_cn_a;
-  logic signed [15:0] in_cn_s;
-  logic signed [16:0] div_denominator;
-  logic signed [17:0] div_remainder;
-  logic [3:0]        div_quotient;
-  logic [3:0]        div_fraction;
-  logic signed [17:0] div_doubled;
+  // step constants, formed from the coefficient fields where used
+  logic signed [31:0] step_value;
+  logic signed [31:0] step_alpha;
+  logic signed [31:0] step_alpha2;
+  logic signed [31:0] step_gain;
+  logic signed [31:0] step_shaper;
+  logic signed [31:0] step_total;
 
-  logic              det_open_valid;
-  logic [2:0]        det_open_age;
-  logic              det_open_pending;
-  logic [14:0]       det_open_rise;
-  logic              det_release_valid;
-  logic              det_release_pileup;
-  logic [15:0]       det_release_amplitude;
-  logic [35:0]       det_release_period;
-  logic [3:0]        det_release_fraction;
-  logic [1:0]        det_release_source;
-  logic [3:0]        det_busy;
+  assign step_value = 32'sd1 <<< step_exponent;
+  assign step_gain = step_value >>> pole;
+  assign step_alpha = step_value - step_gain;
+  assign step_shaper = step_alpha >>> pole;
+  assign step_alpha2 = step_alpha - step_shaper;
+  assign step_total = step_gain - step_shaper;
+
+  // innovation of the sample against the prediction
+  logic signed [31:0] innovation;
+  logic signed [31:0] normalizer_input;
+  logic [4:0]        normalizer_exponent;
+  logic [14:0]       normalizer_mantissa;
+  logic [14:0]       seed;
+  logic [14:0]       reciprocal;
+  logic [14:0]       seed_product;
+  logic signed [15:0] seed_correction;
+  logic [32:0]       limit;
   logic              candidate;
   logic              armed;
-  logic [35:0]       stamp_hold;
-  logic [14:0]       recip_seed;
-  logic [14:0]       in_seed;
-  logic [14:0]       in_reciprocal;
-  logic signed [15:0] recip_correction;
+  logic signed [31:0] square_scaled;
 
-  logic              cal_pending;
-  logic signed [17:0] cal_raw;
-  logic signed [15:0] mul_gain_a;
-  logic signed [15:0] mul_gain_b;
-  logic signed [31:0] mul_gain_product;
+  logic              open_valid;
+  logic [2:0]        open_age;
+  logic              open_pending;
+  logic [14:0]       open_rise;
 
-  // stage 2 of slot k's channel ends at phase 16k + 31, possibly in the next period
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      stamp_hold <= '0;
-    end else if (phase == 6'd16) begin
-      stamp_hold <= stamp_period;
-    end
-  end
+  assign innovation = $signed({10'd0, sample_value[first_chan], 8'd0})
+                    - ($signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]) - term_s);
 
-  // one shifter scales the three terms in turn
-  always_comb begin
-    case (cycle)
-      4'd6: in_scale_input = in_cb;
-      4'd7: in_scale_input = in_ca;
-      default: in_scale_input = in_cs;
-    endcase
-  end
-
-  assign in_scaled = scale_term(in_scale_input, in_exponent2);
-
-  assign candidate = (in_e16 > 16'sd0) && ({1'b0, in_square} > in_limit);
-  assign armed = !det_open_valid || det_open_age >= 3'(GUARD);
-  assign div_doubled = div_remainder <<< 1;
-
-  always_comb begin
-    if (in_rise <= 15'sd0) begin
-      div_fraction = 4'd0;
-    end else if (div_denominator <= 17'sd0 || 17'(in_rise) >= div_denominator) begin
-      div_fraction = 4'd15;
-    end else begin
-      div_fraction = div_quotient;
-    end
-  end
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      in_valid <= 1'b0;
-      in_chan <= '0;
-      in_sample <= '0;
-      in_gain <= '0;
-      in_offset <= '0;
-      in_pole <= '0;
-      in_step <= '0;
-      in_noise_work <= '0;
-      in_noise_shift <= '0;
-      in_process_shift <= '0;
-      in_noise_min <= '0;
-      in_process_min <= '0;
-      in_b <= '0;
-      in_a <= '0;
-      in_s <= '0;
-      in_pbb <= '0;
-      in_pba <= '0;
-      in_paa <= '0;
-      in_pbs <= '0;
-      in_pas <= '0;
-      in_pss <= '0;
-      in_noise <= '0;
-      in_process <= '0;
-      in_e16 <= '0;
-      in_square <= '0;
-      in_cb <= '0;
-      in_ca <= '0;
-      in_cs <= '0;
-      in_total <= '0;
-      in_rise <= '0;
-      in_exponent <= '0;
-      in_exponent2 <= '0;
-      in_mantissa2 <= '0;
-      in_step_value <= '0;
-      in_step_alpha <= '0;
-      in_step_alpha2 <= '0;
-      in_gain_step <= '0;
-      in_shaper_step <= '0;
-      in_total_step <= '0;
-      in_limit <= '0;
-      in_flag <= 1'b0;
-      in_reopen <= 1'b0;
-      in_quiet <= 1'b0;
-      in_cn_b <= '0;
-      in_cn_a <= '0;
-      in_cn_s <= '0;
-      div_denominator <= '0;
-      div_remainder <= '0;
-      div_quotient <= '0;
-      in_seed <= '0;
-      in_reciprocal <= '0;
-    end else begin
-      case (cycle)
-        4'd0: begin
-          in_step_value <= 32'sd1 <<< in_step;
-          in_noise_work <= (in_square >= 32'sd33554432) ? 35'sh7fffffff : 35'(in_square <<< 6);
-        end
-        4'd1: begin
-          in_step_alpha <= in_step_value - (in_step_value >>> in_pole);
-          in_gain_step <= in_step_value >>> in_pole;
-          in_noise_work <= in_noise_work - 35'(in_total);
-        end
-        4'd2: begin
-          in_step_alpha2 <= in_step_alpha - (in_step_alpha >>> in_pole);
-          in_shaper_step <= in_step_alpha >>> in_pole;
-          in_noise_work <= 35'(in_noise) + (in_noise_work >>> in_noise_shift);
-          in_limit <= (in_exponent >= 5'd28) ? (33'(mul_predict_product) << (in_exponent - 5'd28))
-                                             : (33'(mul_predict_product) >> (5'd28 - in_exponent));
-          div_denominator <= 17'($signed(det_open_rise)) + 17'(in_rise);
-          div_remainder <= 18'(in_rise);
-          div_quotient <= '0;
-        end
-        4'd3: begin
-          in_total_step <= in_gain_step - in_shaper_step;
-          in_noise_work <= raise_to(in_noise_work, in_noise_min);
-          in_flag <= in_valid && candidate && armed;
-          in_reopen <= in_valid && !(candidate && armed) && det_open_valid && det_open_age != 3'd0 && det_open_age < 3'(GUARD);
-          in_quiet <= !(candidate && armed) && !det_open_valid;
-        end
-        4'd4: begin
-          if (in_quiet) begin
-            in_noise <= limit_term(in_noise_work);
-          end
-          if (in_flag) begin
-            in_b <= in_b + in_a;
-            in_a <= '0;
-            in_pbb <= in_pbb + in_paa;
-            in_paa <= in_step_value;
-            in_pbs <= in_pbs + in_pas;
-            in_pas <= in_step_alpha;
-            in_pss <= in_pss + in_step_alpha2;
-            in_cb <= in_cb + in_ca;
-            in_ca <= in_gain_step;
-            in_cs <= in_cs + in_shaper_step;
-            in_total <= in_total + in_total_step;
-          end else if (in_reopen) begin
-            in_paa <= in_paa + in_step_value;
-            in_pas <= in_pas + in_step_alpha;
-            in_pss <= in_pss + in_step_alpha2;
-            in_ca <= in_ca + in_gain_step;
-            in_cs <= in_cs + in_shaper_step;
-            in_total <= in_total + in_total_step;
-          end
-        end
-        4'd5: begin
-          if (in_flag) begin
-            in_pbb <= in_pbb + (in_pba <<< 1);
-            in_pba <= '0;
-          end
-          in_exponent2 <= leading_one(at_least_one(in_total));
-        end
-        4'd6: begin
-          in_mantissa2 <= mantissa_of(at_least_one(in_total), in_exponent2);
-          in_cn_b <= in_scaled;
-        end
-        4'd7: begin
-          in_cn_a <= in_scaled;
-          in_seed <= recip_seed;
-        end
-        4'd8: begin
-          in_cn_s <= in_scaled;
-        end
-        4'd13: begin
-          in_reciprocal <= mul_gain_product[28:14];
-        end
-        default: begin
-        end
-      endcase
-
-      // fraction of the rise, four restoring steps
-      if (cycle >= 4'd3 && cycle <= 4'd6) begin
-        if (div_doubled >= 18'(div_denominator)) begin
-          div_remainder <= div_doubled - 18'(div_denominator);
-          div_quotient <= {div_quotient[2:0], 1'b1};
-        end else begin
-          div_remainder <= div_doubled;
-          div_quotient <= {div_quotient[2:0], 1'b0};
-        end
-      end
-
-      // hand-over from stage 1
-      if (cycle == 4'd15) begin
-        in_valid <= pr_valid && !kill[pr_chan];
-        in_chan <= pr_chan;
-        in_sample <= pr_sample;
-        in_gain <= pr_gain;
-        in_offset <= pr_offset;
-        in_pole <= pr_pole;
-        in_step <= pr_step;
-        in_noise_shift <= pr_noise_shift;
-        in_process_shift <= pr_process_shift;
-        in_noise_min <= pr_noise_min;
-        in_process_min <= pr_process_min;
-        in_b <= pr_b;
-        in_a <= pr_a;
-        in_s <= pr_s;
-        in_pbb <= pr_pbb;
-        in_pba <= pr_pba;
-        in_paa <= pr_paa;
-        in_pbs <= pr_pbs;
-        in_pas <= pr_pas;
-        in_pss <= pr_pss;
-        in_noise <= pr_noise;
-        in_process <= pr_process;
-        in_e16 <= pr_e16;
-        in_square <= pr_square;
-        in_cb <= pr_cb;
-        in_ca <= pr_ca;
-        in_cs <= pr_cs;
-        in_total <= pr_total;
-        in_rise <= pr_rise;
-        in_exponent <= pr_exponent;
-      end else if (kill[in_chan]) begin
-        in_valid <= 1'b0;
-      end
-    end
-  end
+  assign normalizer_input = at_least_one(ctl.restart_first && restart ? restart_total : total_work);
+  assign normalizer_exponent = leading_one(normalizer_input);
+  assign normalizer_mantissa = mantissa_of(normalizer_input, normalizer_exponent);
 
   kpt_recip u_recip (
-    .index    (in_mantissa2[13:9]),
-    .seed     (recip_seed)
+    .index (mantissa2[13:9]),
+    .seed  (seed)
   );
 
-  // shared by the calibration (cycle 1) and the Newton step (cycles 7 and 10)
-  assign recip_correction = 16'(17'd32768 - {1'b0, mul_gain_product[29:14]});
+  assign reciprocal = product1[28:14];
+  assign seed_product = product1[28:14];
+  assign seed_correction = 16'(17'd32768 - {2'd0, seed_product});
+
+  assign limit = (exponent >= 5'd28) ? (33'(product1) << (exponent - 5'd28))
+                                     : (33'(product1) >> (5'd28 - exponent));
+  assign candidate = (e16 > 16'sd0) && ({1'b0, product2} > limit);
+  assign armed = !open_valid || open_age >= 3'(GUARD);
+  assign square_scaled = (product2 >= 32'sd33554432) ? 32'sh7fffffff : (product2 <<< 6);
+
+  // calibration operand
+  logic              release_frozen;
+  logic              release_open;
+  logic [3:0]        release_fraction;
+  logic [15:0]       frozen_amplitude;
+  logic signed [15:0] amplitude;
+
+  assign amplitude = saturate16(48'(term_a >>> 7));
+
+  // shared units of the second phase
+  logic signed [31:0] delta;
+  logic signed [31:0] reduction;
+  logic signed [31:0] reduced;
+  logic signed [31:0] decay_input;
+  logic signed [31:0] decayed;
+  logic signed [15:0] drift;
+
+  assign delta = product1 >>> 5;
+  assign reduction = scale_product(ctl.reduce_second ? product2 : product1, exponent2);
+  assign drift = saturate16(48'(product1 >>> 9));
 
   always_comb begin
-    case (cycle)
-      4'd7: begin
-        mul_gain_a = $signed({1'b0, in_mantissa2});
-        mul_gain_b = $signed({1'b0, recip_seed});
+    if (ctl.reduce_bb) begin
+      reduced = term_bb - reduction + process;
+    end else if (ctl.reduce_ss) begin
+      reduced = second_ss - reduction;
+    end else if (ctl.reduce_bs) begin
+      reduced = second_bs - reduction;
+    end else if (ctl.reduce_as) begin
+      reduced = second_as - reduction;
+    end else if (ctl.reduce_aa) begin
+      reduced = second_aa - reduction;
+    end else begin
+      reduced = second_ba - reduction;
+    end
+  end
+
+  always_comb begin
+    if (ctl.decay_s) begin
+      decay_input = term_s;
+    end else if (ctl.decay_bs) begin
+      decay_input = second_bs;
+    end else if (ctl.decay_as) begin
+      decay_input = second_as;
+    end else begin
+      decay_input = second_ss;
+    end
+  end
+
+  assign decayed = decay_input - (decay_input >>> second_pole);
+
+  // operand selection
+  always_comb begin
+    case (ctl.mul1_pair)
+      M1_CNB_R: begin
+        mul1_a = cn_b;
+        mul1_b = $signed({1'b0, reciprocal});
       end
-      4'd10: begin
-        mul_gain_a = $signed({1'b0, in_seed});
-        mul_gain_b = recip_correction;
+      M1_CNA_R: begin
+        mul1_a = cn_a;
+        mul1_b = $signed({1'b0, reciprocal});
+      end
+      M1_KS_E: begin
+        mul1_a = saturate16(48'(product2 >>> 14));
+        mul1_b = e16;
+      end
+      M1_KB_E: begin
+        mul1_a = gain_b;
+        mul1_b = e16;
+      end
+      M1_KA_E: begin
+        mul1_a = gain_a;
+        mul1_b = e16;
+      end
+      M1_KA_CNS: begin
+        mul1_a = gain_a;
+        mul1_b = cn_s;
+      end
+      M1_KA_CNA: begin
+        mul1_a = gain_a;
+        mul1_b = cn_a;
+      end
+      M1_KB_CNA: begin
+        mul1_a = gain_b;
+        mul1_b = cn_a;
+      end
+      M1_THRESHOLD_M: begin
+        mul1_a = $signed({1'b0, mem_rdata[14:0]});
+        mul1_b = $signed({1'b0, mantissa});
+      end
+      M1_M2_SEED: begin
+        mul1_a = $signed({1'b0, mantissa2});
+        mul1_b = $signed({1'b0, seed});
       end
       default: begin
-        mul_gain_a = $signed(det_release_amplitude);
-        mul_gain_b = $signed({1'b0, in_gain});
+        mul1_a = $signed({1'b0, seed});
+        mul1_b = seed_correction;
       end
     endcase
   end
 
-  kpt_mul u_mul_gain (
+  always_comb begin
+    case (ctl.mul2_pair)
+      M2_CNS_R: begin
+        mul2_a = cn_s;
+        mul2_b = $signed({1'b0, reciprocal});
+      end
+      M2_KB_CNB: begin
+        mul2_a = saturate16(48'(product1 >>> 14));
+        mul2_b = cn_b;
+      end
+      M2_KS_CNS: begin
+        mul2_a = gain_s;
+        mul2_b = cn_s;
+      end
+      M2_KB_CNS: begin
+        mul2_a = gain_b;
+        mul2_b = cn_s;
+      end
+      M2_D_D: begin
+        mul2_a = drift;
+        mul2_b = drift;
+      end
+      M2_E_E: begin
+        mul2_a = e16;
+        mul2_b = e16;
+      end
+      default: begin
+        mul2_a = release_frozen ? $signed(frozen_amplitude) : amplitude;
+        mul2_b = $signed({1'b0, gain});
+      end
+    endcase
+  end
+
+  // no issue for an update that is not running
+  logic mul1_issue;
+  logic mul2_issue;
+
+  assign mul1_issue = !hold && ctl.mul1_issue && running[ctl.mul1_run];
+  assign mul2_issue = !hold && ctl.mul2_issue && running[ctl.mul2_run];
+
+  kpt_mul u_mul1 (
     .clk     (clk),
     .rst_n   (rst_n),
-    .a       (mul_gain_a),
-    .b       (mul_gain_b),
-    .product (mul_gain_product)
+    .issue   (mul1_issue),
+    .a       (mul1_a),
+    .b       (mul1_b),
+    .product (product1)
   );
 
+  kpt_mul u_mul2 (
+    .clk     (clk),
+    .rst_n   (rst_n),
+    .issue   (mul2_issue),
+    .a       (mul2_a),
+    .b       (mul2_b),
+    .product (product2)
+  );
+
+  // first phase: sums, innovation, detection, restart and scaled terms
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cal_pending <= 1'b0;
-      cal_raw <= '0;
-      rec_valid <= 1'b0;
-      rec_data <= '0;
-      rec_end <= 1'b0;
+      first_ss <= '0;
+      first_noise <= '0;
+      first_bs <= '0;
+      first_as <= '0;
+      first_ba <= '0;
+      first_aa <= '0;
+      total_work <= '0;
+      restart_total <= '0;
+      term_cb <= '0;
+      term_ca <= '0;
+      term_cs <= '0;
+      e16 <= '0;
+      exponent <= '0;
+      mantissa <= '0;
+      exponent2 <= '0;
+      mantissa2 <= '0;
+      gain <= '0;
+      offset <= '0;
+      pole <= '0;
+      step_exponent <= '0;
+      noise_shift <= '0;
+      process_shift <= '0;
+      first_flag <= 1'b0;
+      first_reopen <= 1'b0;
+      first_quiet <= 1'b0;
+      first_resolve <= 1'b0;
+      cn_b <= '0;
+      cn_s <= '0;
+      cn_a <= '0;
     end else begin
-      rec_valid <= 1'b0;
-      rec_end <= phase == 6'd8;
-      if (cycle == 4'd1) begin
-        cal_pending <= det_release_valid;
-      end else if (kill[det_release_source]) begin
-        cal_pending <= 1'b0;
+      if (ctl.word4) begin
+        first_ss <= mem_rdata[31:0];
+        first_noise <= mem_rdata[63:32];
+        total_work <= $signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]);
       end
-      if (cycle == 4'd4) begin
-        cal_raw <= 18'(mul_gain_product >>> 14) + 18'(in_offset);
+      if (ctl.word3) begin
+        first_bs <= mem_rdata[31:0];
+        first_as <= mem_rdata[63:32];
+        total_work <= total_work - ($signed(mem_rdata[31:0]) <<< 1) - ($signed(mem_rdata[63:32]) <<< 1);
       end
-      if (cycle == 4'd5 && cal_pending && !kill[det_release_source]) begin
-        rec_valid <= 1'b1;
-        rec_data[63:58] <= 6'(LANE * 4) + {4'd0, det_release_source};
-        rec_data[57] <= det_release_pileup;
-        rec_data[56] <= cal_raw < 18'sd0 || cal_raw > 18'sd65535;
-        if (cal_raw < 18'sd0) begin
-          rec_data[55:40] <= 16'd0;
-        end else if (cal_raw > 18'sd65535) begin
-          rec_data[55:40] <= 16'hffff;
+      if (ctl.word2) begin
+        first_ba <= mem_rdata[31:0];
+        first_aa <= mem_rdata[63:32];
+        total_work <= total_work + ($signed(mem_rdata[31:0]) <<< 1) + $signed(mem_rdata[63:32]);
+      end
+      if (ctl.word1) begin
+        total_work <= total_work + $signed(mem_rdata[63:32]);
+      end
+      if (ctl.word0) begin
+        e16 <= saturate16(48'(innovation >>> 7));
+        exponent <= normalizer_exponent;
+        mantissa <= normalizer_mantissa;
+        term_cb <= term_bb + first_ba - first_bs;
+      end
+      if (ctl.coefficients) begin
+        term_ca <= first_ba + first_aa - first_as;
+        gain <= mem_rdata[30:16];
+        offset <= mem_rdata[47:32];
+        pole <= mem_rdata[50:48];
+        step_exponent <= mem_rdata[55:51];
+        noise_shift <= mem_rdata[59:56];
+        process_shift <= mem_rdata[63:60];
+      end
+      if (ctl.terms_cs) begin
+        term_cs <= first_bs + first_as - first_ss;
+      end
+      if (ctl.detect) begin
+        first_flag <= first_valid && candidate && armed;
+        first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
+        first_quiet <= !(candidate && armed) && !open_valid;
+        first_resolve <= open_valid && open_pending;
+        restart_total <= total_work + step_total;
+      end
+      if (ctl.restart_first) begin
+        exponent2 <= normalizer_exponent;
+        mantissa2 <= normalizer_mantissa;
+        if (first_flag) begin
+          first_aa <= step_value;
+        end else if (first_reopen) begin
+          first_aa <= first_aa + step_value;
+        end
+      end
+      if (ctl.restart_second) begin
+        if (first_flag) begin
+          first_bs <= first_bs + first_as;
+          first_as <= step_alpha;
+          first_ss <= first_ss + step_alpha2;
+        end else if (first_reopen) begin
+          first_as <= first_as + step_alpha;
+          first_ss <= first_ss + step_alpha2;
+        end
+      end
+      if (ctl.scale_cb) begin
+        cn_b <= scale_term(first_flag ? term_cb + term_ca : term_cb, exponent2);
+      end
+      if (ctl.scale_cs) begin
+        cn_s <= scale_term(restart ? term_cs + step_shaper : term_cs, exponent2);
+      end
+      if (ctl.scale_ca) begin
+        if (first_flag) begin
+          cn_a <= scale_term(step_gain, exponent2);
+        end else if (first_reopen) begin
+          cn_a <= scale_term(term_ca + step_gain, exponent2);
         end else begin
-          rec_data[55:40] <= cal_raw[15:0];
+          cn_a <= scale_term(term_ca, exponent2);
         end
-        rec_data[39:4] <= det_release_period;
-        rec_data[3:0] <= det_release_fraction;
       end
     end
   end
 
-  // stage 3: gain, state and noise update
-
-  logic              up_valid;
-  logic [1:0]        up_chan;
-  logic [13:0]       up_sample;
-  logic [2:0]        up_pole;
-  logic [3:0]        up_process_shift;
-  logic [15:0]       up_process_min;
-  logic signed [31:0] up_b;
-  logic signed [31:0] up_a;
-  logic signed [31:0] up_s;
-  logic signed [31:0] up_pbb;
-  logic signed [31:0] up_pba;
-  logic signed [31:0] up_paa;
-  logic signed [31:0] up_pbs;
-  logic signed [31:0] up_pas;
-  logic signed [31:0] up_pss;
-  logic signed [31:0] up_noise;
-  logic signed [31:0] up_process;
-  logic signed [15:0] up_e16;
-  logic signed [15:0] up_cn_b;
-  logic signed [15:0] up_cn_a;
-  logic signed [15:0] up_cn_s;
-  logic [14:0]       up_reciprocal;
-  logic [4:0]        up_exponent;
-  logic              up_quiet;
-  logic signed [15:0] up_k_b;
-  logic signed [15:0] up_k_a;
-  logic signed [15:0] up_k_s;
-  logic signed [15:0] up_drift;
-  logic signed [34:0] up_process_work;
-  logic signed [15:0] mul_update_a;
-  logic signed [15:0] mul_update_b;
-  logic signed [31:0] mul_update_product;
-  logic signed [31:0] up_delta;
-
-  assign up_delta = mul_update_product >>> 5;
-
-  always_comb begin
-    case (cycle)
-      4'd0: begin
-        mul_update_a = up_cn_b;
-        mul_update_b = $signed({1'b0, up_reciprocal});
-      end
-      4'd1: begin
-        mul_update_a = up_cn_a;
-        mul_update_b = $signed({1'b0, up_reciprocal});
-      end
-      4'd2: begin
-        mul_update_a = up_cn_s;
-        mul_update_b = $signed({1'b0, up_reciprocal});
-      end
-      4'd4: begin
-        mul_update_a = up_k_b;
-        mul_update_b = up_e16;
-      end
-      4'd5: begin
-        mul_update_a = up_k_a;
-        mul_update_b = up_e16;
-      end
-      4'd6: begin
-        mul_update_a = up_k_s;
-        mul_update_b = up_e16;
-      end
-      default: begin
-        mul_update_a = up_drift;
-        mul_update_b = up_drift;
-      end
-    endcase
+  // noise work: the R term in the first phase, the Q term in the second
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      noise_work <= '0;
+    end else if (ctl.detect) begin
+      noise_work <= 33'(square_scaled) - 33'(total_work);
+    end else if (ctl.process_work) begin
+      noise_work <= 33'(product2) - 33'(process);
+    end
   end
 
-  kpt_mul u_mul_update (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (mul_update_a),
-    .b       (mul_update_b),
-    .product (mul_update_product)
-  );
+  // words 0 and 1, shared by both phases
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_b <= '0;
+      term_a <= '0;
+      term_s <= '0;
+      term_bb <= '0;
+    end else begin
+      if (ctl.word1) begin
+        term_s <= mem_rdata[31:0];
+        term_bb <= mem_rdata[63:32];
+      end
+      if (ctl.word0) begin
+        term_b <= mem_rdata[31:0];
+        term_a <= mem_rdata[63:32];
+      end
+      if (ctl.restart_first && first_flag) begin
+        term_b <= term_b + term_a;
+        term_a <= '0;
+        term_bb <= term_bb + (first_ba <<< 1) + first_aa;
+      end
+      if (ctl.correct_s) begin
+        term_s <= term_s + delta;
+      end
+      if (ctl.decay_s) begin
+        term_s <= decayed;
+      end
+      if (ctl.correct_b) begin
+        term_b <= term_b + delta;
+      end
+      if (ctl.correct_a) begin
+        term_a <= term_a + delta;
+      end
+      if (ctl.reduce_bb) begin
+        term_bb <= reduced;
+      end
+    end
+  end
+
+  // second phase: gains, covariance and noise terms
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_ba <= '0;
+      second_aa <= '0;
+      second_bs <= '0;
+      second_as <= '0;
+      second_ss <= '0;
+      second_noise <= '0;
+      second_sample <= '0;
+      second_pole <= '0;
+      process <= '0;
+      process_min <= '0;
+      gain_b <= '0;
+      gain_s <= '0;
+      gain_a <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_ba <= first_flag ? 32'sd0 : first_ba;
+        second_aa <= first_aa;
+        second_bs <= first_bs;
+        second_as <= first_as;
+        second_ss <= first_ss;
+        second_noise <= first_noise;
+        second_sample <= sample_value[first_chan];
+        second_pole <= pole;
+      end
+      if (ctl.noise_update) begin
+        process_min <= mem_rdata[47:32];
+        if (second_quiet) begin
+          second_noise <= clamp_term(35'(second_noise) + 35'(noise_work >>> noise_shift), mem_rdata[15:0]);
+        end
+      end
+      if (ctl.process_load) begin
+        process <= mem_rdata[31:0];
+      end
+      if (ctl.gains_bs) begin
+        gain_b <= saturate16(48'(product1 >>> 14));
+        gain_s <= saturate16(48'(product2 >>> 14));
+      end
+      if (ctl.gain_a) begin
+        gain_a <= saturate16(48'(product1 >>> 14));
+      end
+      if (ctl.reduce_ss || ctl.decay_ss) begin
+        second_ss <= ctl.reduce_ss ? reduced : decayed;
+      end
+      if (ctl.reduce_bs || ctl.decay_bs) begin
+        second_bs <= ctl.reduce_bs ? reduced : decayed;
+      end
+      if (ctl.reduce_as || ctl.decay_as) begin
+        second_as <= ctl.reduce_as ? reduced : decayed;
+      end
+      if (ctl.reduce_aa) begin
+        second_aa <= reduced;
+      end
+      if (ctl.reduce_ba) begin
+        second_ba <= reduced;
+      end
+      if (ctl.process_update && second_quiet) begin
+        process <= clamp_term(35'(process) + 35'(noise_work >>> process_shift), process_min);
+      end
+    end
+  end
+
+  // rise and its fraction, four restoring steps
+  logic signed [14:0] rise;
+  logic signed [14:0] rise_next;
+  logic signed [16:0] divide_denominator;
+  logic signed [17:0] divide_remainder;
+  logic signed [17:0] divide_doubled;
+  logic [3:0]        divide_quotient;
+  logic [3:0]        fraction;
+
+  assign rise_next = $signed({1'b0, second_sample}) - $signed({1'b0, mem_rdata[45:32]});
+  assign divide_doubled = divide_remainder <<< 1;
+
+  always_comb begin
+    if (rise <= 15'sd0) begin
+      fraction = 4'd0;
+    end else if (divide_denominator <= 17'sd0 || 17'(rise) >= divide_denominator) begin
+      fraction = 4'd15;
+    end else begin
+      fraction = divide_quotient;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      up_valid <= 1'b0;
-      up_chan <= '0;
-      up_sample <= '0;
-      up_pole <= '0;
-      up_process_shift <= '0;
-      up_process_min <= '0;
-      up_b <= '0;
-      up_a <= '0;
-      up_s <= '0;
-      up_pbb <= '0;
-      up_pba <= '0;
-      up_paa <= '0;
-      up_pbs <= '0;
-      up_pas <= '0;
-      up_pss <= '0;
-      up_noise <= '0;
-      up_process <= '0;
-      up_e16 <= '0;
-      up_cn_b <= '0;
-      up_cn_a <= '0;
-      up_cn_s <= '0;
-      up_reciprocal <= '0;
-      up_exponent <= '0;
-      up_quiet <= 1'b0;
-      up_k_b <= '0;
-      up_k_a <= '0;
-      up_k_s <= '0;
-      up_drift <= '0;
-      up_process_work <= '0;
-    end else begin
-      case (cycle)
-        4'd3: begin
-          up_k_b <= saturate16(48'(mul_update_product >>> 14));
-        end
-        4'd4: begin
-          up_k_a <= saturate16(48'(mul_update_product >>> 14));
-        end
-        4'd5: begin
-          up_k_s <= saturate16(48'(mul_update_product >>> 14));
-        end
-        4'd7: begin
-          up_b <= up_b + up_delta;
-          up_drift <= saturate16(48'(mul_update_product >>> 9));
-        end
-        4'd8: begin
-          up_a <= up_a + up_delta;
-        end
-        4'd9: begin
-          up_s <= up_s + up_delta;
-        end
-        4'd10: begin
-          up_s <= up_s - (up_s >>> up_pole);
-        end
-        4'd11: begin
-          up_process_work <= 35'(mul_update_product);
-        end
-        4'd12: begin
-          up_process_work <= up_process_work - 35'(up_process);
-        end
-        4'd13: begin
-          up_process_work <= 35'(up_process) + (up_process_work >>> up_process_shift);
-        end
-        4'd14: begin
-          up_process_work <= raise_to(up_process_work, up_process_min);
-        end
-        default: begin
-        end
-      endcase
-
-      // hand-over from stage 2
-      if (cycle == 4'd15) begin
-        up_valid <= in_valid && !kill[in_chan];
-        up_chan <= in_chan;
-        up_sample <= in_sample;
-        up_pole <= in_pole;
-        up_process_shift <= in_process_shift;
-        up_process_min <= in_process_min;
-        up_b <= in_b;
-        up_a <= in_a;
-        up_s <= in_s;
-        up_pbb <= in_pbb;
-        up_pba <= in_pba;
-        up_paa <= in_paa;
-        up_pbs <= in_pbs;
-        up_pas <= in_pas;
-        up_pss <= in_pss;
-        up_noise <= in_noise;
-        up_process <= in_process;
-        up_e16 <= in_e16;
-        up_cn_b <= in_cn_b;
-        up_cn_a <= in_cn_a;
-        up_cn_s <= in_cn_s;
-        up_reciprocal <= in_reciprocal;
-        up_exponent <= in_exponent2;
-        up_quiet <= in_quiet;
-      end else if (kill[up_chan]) begin
-        up_valid <= 1'b0;
+      rise <= '0;
+      divide_denominator <= '0;
+      divide_remainder <= '0;
+      divide_quotient <= '0;
+    end else if (ctl.process_load) begin
+      rise <= rise_next;
+      divide_denominator <= 17'($signed(open_rise)) + 17'(rise_next);
+      divide_remainder <= 18'(rise_next);
+      divide_quotient <= '0;
+    end else if (ctl.divide) begin
+      if (divide_doubled >= 18'(divide_denominator)) begin
+        divide_remainder <= divide_doubled - 18'(divide_denominator);
+        divide_quotient <= {divide_quotient[2:0], 1'b1};
+      end else begin
+        divide_remainder <= divide_doubled;
+        divide_quotient <= {divide_quotient[2:0], 1'b0};
       end
     end
   end
+
+  // detector
+  logic [3:0] detector_busy;
+  logic [1:0] query_channel;
+
+  assign query_channel = ctl.process_load ? second_chan : first_chan;
 
   kpt_detector #(
     .RELEASE (RELEASE)
   ) u_detector (
-    .clk               (clk),
-    .rst_n             (rst_n),
-    .flush             (flush),
-    .chan_flush        (chan_flush),
-    .release_strobe    (cycle == 4'd0 && !hold),
-    .release_channel   (in_chan),
-    .release_valid     (det_release_valid),
-    .release_pileup    (det_release_pileup),
-    .release_amplitude (det_release_amplitude),
-    .release_period    (det_release_period),
-    .release_fraction  (det_release_fraction),
-    .release_source    (det_release_source),
-    .query_channel     (in_chan),
-    .open_valid        (det_open_valid),
-    .open_age          (det_open_age),
-    .open_pending      (det_open_pending),
-    .open_rise         (det_open_rise),
-    .action_strobe     (cycle == 4'd7 && in_valid && !kill[in_chan]),
-    .action_channel    (in_chan),
-    .action_resolve    (det_open_valid && det_open_pending),
-    .action_fraction   (div_fraction),
-    .action_flag       (in_flag),
-    .action_period     (stamp_hold),
-    .action_rise       (in_rise),
-    .amplitude_strobe  (cycle == 4'd9 && up_valid && !kill[up_chan]),
-    .amplitude_channel (up_chan),
-    .amplitude_value   (saturate16(48'(up_a >>> 7))),
-    .busy              (det_busy)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .flush            (flush),
+    .chan_flush       (chan_flush),
+    .release_strobe   (ctl.release_point && !hold),
+    .release_channel  (first_chan),
+    .release_frozen   (release_frozen),
+    .release_open     (release_open),
+    .release_fraction (release_fraction),
+    .frozen_amplitude (frozen_amplitude),
+    .query_channel    (query_channel),
+    .open_valid       (open_valid),
+    .open_age         (open_age),
+    .open_pending     (open_pending),
+    .open_rise        (open_rise),
+    .freeze_strobe    (ctl.restart_first && first_valid && first_flag && !kill[first_chan]),
+    .freeze_channel   (first_chan),
+    .freeze_amplitude (amplitude),
+    .resolve_strobe   (ctl.fraction && second_valid && second_resolve && !kill[second_chan]),
+    .resolve_channel  (second_chan),
+    .resolve_frozen   (second_flag),
+    .resolve_fraction (fraction),
+    .rise_strobe      (ctl.fraction && second_valid && second_flag && !kill[second_chan]),
+    .rise_value       (rise),
+    .busy             (detector_busy)
   );
 
-  // stage 4: covariance update, prediction and write-back
+  // released record, calibrated on the second multiplier
+  logic              release_valid;
+  logic              release_pileup;
+  logic [3:0]        release_record_fraction;
+  logic [1:0]        release_chan;
+  logic signed [17:0] energy_raw;
 
-  logic              cv_valid;
-  logic [1:0]        cv_chan;
-  logic [13:0]       cv_sample;
-  logic [2:0]        cv_pole;
-  logic [4:0]        cv_exponent;
-  logic signed [15:0] cv_k_b;
-  logic signed [15:0] cv_k_a;
-  logic signed [15:0] cv_k_s;
-  logic signed [15:0] cv_cn_b;
-  logic signed [15:0] cv_cn_a;
-  logic signed [15:0] cv_cn_s;
-  logic signed [31:0] cv_b;
-  logic signed [31:0] cv_a;
-  logic signed [31:0] cv_s;
-  logic signed [31:0] cv_pbb;
-  logic signed [31:0] cv_pba;
-  logic signed [31:0] cv_paa;
-  logic signed [31:0] cv_pbs;
-  logic signed [31:0] cv_pas;
-  logic signed [31:0] cv_pss;
-  logic signed [31:0] cv_noise;
-  logic signed [31:0] cv_process;
-  logic signed [31:0] cv_process_next;
-  logic signed [31:0] cv_reduction;
-  logic signed [15:0] mul_cov_a;
-  logic signed [15:0] mul_cov_b;
-  logic signed [31:0] mul_cov_product;
-
-  always_comb begin
-    case (cycle)
-      4'd0: begin
-        mul_cov_a = cv_k_b;
-        mul_cov_b = cv_cn_b;
-      end
-      4'd1: begin
-        mul_cov_a = cv_k_b;
-        mul_cov_b = cv_cn_a;
-      end
-      4'd2: begin
-        mul_cov_a = cv_k_a;
-        mul_cov_b = cv_cn_a;
-      end
-      4'd3: begin
-        mul_cov_a = cv_k_b;
-        mul_cov_b = cv_cn_s;
-      end
-      4'd4: begin
-        mul_cov_a = cv_k_a;
-        mul_cov_b = cv_cn_s;
-      end
-      default: begin
-        mul_cov_a = cv_k_s;
-        mul_cov_b = cv_cn_s;
-      end
-    endcase
-  end
-
-  kpt_mul u_mul_cov (
-    .clk     (clk),
-    .rst_n   (rst_n),
-    .a       (mul_cov_a),
-    .b       (mul_cov_b),
-    .product (mul_cov_product)
-  );
+  assign energy_raw = 18'(product2 >>> 14) + 18'(offset);
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      cv_valid <= 1'b0;
-      cv_chan <= '0;
-      cv_sample <= '0;
-      cv_pole <= '0;
-      cv_exponent <= '0;
-      cv_k_b <= '0;
-      cv_k_a <= '0;
-      cv_k_s <= '0;
-      cv_cn_b <= '0;
-      cv_cn_a <= '0;
-      cv_cn_s <= '0;
-      cv_b <= '0;
-      cv_a <= '0;
-      cv_s <= '0;
-      cv_pbb <= '0;
-      cv_pba <= '0;
-      cv_paa <= '0;
-      cv_pbs <= '0;
-      cv_pas <= '0;
-      cv_pss <= '0;
-      cv_noise <= '0;
-      cv_process <= '0;
-      cv_process_next <= '0;
-      cv_reduction <= '0;
+      release_valid <= 1'b0;
+      release_pileup <= 1'b0;
+      release_record_fraction <= '0;
+      release_chan <= '0;
+      rec_valid <= 1'b0;
+      rec_data <= '0;
+      rec_end <= 1'b0;
     end else begin
-      if (cycle >= 4'd3 && cycle <= 4'd8) begin
-        cv_reduction <= scale_product(mul_cov_product, cv_exponent);
+      rec_end <= phase == 6'd8;
+      rec_valid <= 1'b0;
+      if (ctl.release_point) begin
+        release_valid <= !hold && (release_frozen || release_open) && !kill[first_chan];
+        release_pileup <= release_frozen;
+        release_record_fraction <= release_fraction;
+        release_chan <= first_chan;
+      end else if (kill[release_chan]) begin
+        release_valid <= 1'b0;
       end
-      case (cycle)
-        4'd4: begin
-          cv_pbb <= cv_pbb - cv_reduction;
+      if (ctl.restart_first && release_valid && !kill[release_chan]) begin
+        release_valid <= 1'b0;
+        rec_valid <= 1'b1;
+        rec_data[63:58] <= 6'(LANE * 4) + {4'd0, release_chan};
+        rec_data[57] <= release_pileup;
+        rec_data[56] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
+        if (energy_raw < 18'sd0) begin
+          rec_data[55:40] <= 16'd0;
+        end else if (energy_raw > 18'sd65535) begin
+          rec_data[55:40] <= 16'hffff;
+        end else begin
+          rec_data[55:40] <= energy_raw[15:0];
         end
-        4'd5: begin
-          cv_pba <= cv_pba - cv_reduction;
-          cv_pbb <= cv_pbb + cv_process;
-        end
-        4'd6: begin
-          cv_paa <= cv_paa - cv_reduction;
-        end
-        4'd7: begin
-          cv_pbs <= cv_pbs - cv_reduction;
-        end
-        4'd8: begin
-          cv_pas <= cv_pas - cv_reduction;
-          cv_pbs <= cv_pbs - (cv_pbs >>> cv_pole);
-        end
-        4'd9: begin
-          cv_pss <= cv_pss - cv_reduction;
-          cv_pas <= cv_pas - (cv_pas >>> cv_pole);
-        end
-        4'd10: begin
-          cv_pss <= cv_pss - (cv_pss >>> cv_pole);
-        end
-        4'd11: begin
-          cv_pss <= cv_pss - (cv_pss >>> cv_pole);
-        end
-        default: begin
-        end
-      endcase
-
-      // hand-over from stage 3
-      if (cycle == 4'd15) begin
-        cv_valid <= up_valid && !kill[up_chan];
-        cv_chan <= up_chan;
-        cv_sample <= up_sample;
-        cv_pole <= up_pole;
-        cv_exponent <= up_exponent;
-        cv_k_b <= up_k_b;
-        cv_k_a <= up_k_a;
-        cv_k_s <= up_k_s;
-        cv_cn_b <= up_cn_b;
-        cv_cn_a <= up_cn_a;
-        cv_cn_s <= up_cn_s;
-        cv_b <= up_b;
-        cv_a <= up_a;
-        cv_s <= up_s;
-        cv_pbb <= up_pbb;
-        cv_pba <= up_pba;
-        cv_paa <= up_paa;
-        cv_pbs <= up_pbs;
-        cv_pas <= up_pas;
-        cv_pss <= up_pss;
-        cv_noise <= up_noise;
-        cv_process <= up_process;
-        cv_process_next <= up_quiet ? limit_term(up_process_work) : up_process;
-      end else if (kill[cv_chan]) begin
-        cv_valid <= 1'b0;
+        rec_data[39:4] <= release_period;
+        rec_data[3:0] <= release_record_fraction;
       end
     end
   end
 
-  // state memory program and host accesses
+  // state memory port: program accesses and the host's in the configuration cycles
+  logic        host_pending;
+  logic        host_go;
+  logic        host_issue;
+  logic [1:0]  host_read_pipe;
+  logic        program_run;
+  logic        program_first;
+  logic        program_read;
+  logic        program_write;
+  logic [3:0]  read_word;
+  logic        next_host;
 
-  logic              host_pending;
-  logic              host_issue;
-  logic [1:0]        host_read_pipe;
-  logic              program_read;
-  logic              program_write;
-  logic [3:0]        state_word;
+  assign program_run = running[ctl.run];
 
-  assign host_issue = host_pending && !hold && (cycle == 4'd14 || cycle == 4'd15);
-  assign program_read = !hold && (cycle <= 4'd1 || (cycle <= 4'd7 && pr_valid));
-  assign program_write = !hold && cycle >= 4'd8 && cycle <= 4'd13 && cv_valid;
-  assign state_word = (cycle <= 4'd7) ? cycle - 4'd2 + (pr_fresh ? 4'd6 : 4'd0) : cycle - 4'd8;
+  assign program_first = (ctl.run == RUN_START) ? fresh[slot] : first_fresh;
+  assign program_read = !hold && ctl.read && program_run;
+  assign program_write = !hold && ctl.write && program_run;
+  assign host_issue = !hold && ctl.host && host_go;
+  assign read_word = ctl.word + ((ctl.shift && program_first && (ctl.run == RUN_START || first_valid)) ? 4'd6 : 4'd0);
+  assign next_host = (cycle == 4'd11) || (cycle == 4'd14);
 
   always_comb begin
     mem_req = 1'b0;
@@ -1067,31 +1114,27 @@ module kpt_lane_core #(
       mem_wmask = host_wmask;
     end else if (program_read) begin
       mem_req = 1'b1;
-      if (cycle == 4'd0) begin
-        mem_addr = {slot, 4'd12};
-      end else if (cycle == 4'd1) begin
-        mem_addr = {slot, 4'd13};
-      end else begin
-        mem_addr = {pr_chan, state_word};
-      end
+      mem_addr = {slot, read_word};
     end else if (program_write) begin
       mem_req = 1'b1;
       mem_write = 1'b1;
-      mem_addr = {cv_chan, state_word};
-      case (cycle)
-        4'd8: mem_wdata = {cv_a, cv_b};
-        4'd9: mem_wdata = {cv_pbb, cv_s};
-        4'd10: mem_wdata = {cv_paa, cv_pba};
-        4'd11: mem_wdata = {cv_pas, cv_pbs};
-        4'd12: mem_wdata = {cv_noise, cv_pss};
-        default: mem_wdata = {18'd0, cv_sample, cv_process_next};
+      mem_addr = {second_chan, ctl.word};
+      case (ctl.word)
+        4'd1: mem_wdata = {term_bb, term_s};
+        4'd0: mem_wdata = {term_a, term_b};
+        4'd4: mem_wdata = {second_noise, second_ss};
+        4'd5: mem_wdata = {18'd0, second_sample, process};
+        4'd2: mem_wdata = {second_aa, second_ba};
+        default: mem_wdata = {second_as, second_bs};
       endcase
     end
   end
 
+  // the request of the cycle before a configuration cycle is served in it
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       host_pending <= 1'b0;
+      host_go <= 1'b0;
       host_read_pipe <= '0;
       host_ack <= 1'b0;
     end else begin
@@ -1100,22 +1143,21 @@ module kpt_lane_core #(
       end else if (host_issue) begin
         host_pending <= 1'b0;
       end
+      host_go <= next_host && (host_req || (host_pending && !host_issue));
       host_read_pipe <= {host_read_pipe[0], host_issue && !host_write};
       host_ack <= (host_issue && host_write) || host_read_pipe[1];
     end
   end
 
-  // the read word stays on mem_rdata for at least two cycles, the program reads no earlier
+  // read data stays on mem_rdata for the acknowledge cycle only
   assign host_rdata = mem_rdata;
 
   always_comb begin
     for (int k = 0; k < 4; k++) begin
-      chan_busy[k] = det_busy[k]
-                   || (pr_valid && pr_chan == 2'(k))
-                   || (in_valid && in_chan == 2'(k))
-                   || (up_valid && up_chan == 2'(k))
-                   || (cv_valid && cv_chan == 2'(k))
-                   || (cal_pending && det_release_source == 2'(k));
+      chan_busy[k] = detector_busy[k]
+                   || (first_valid && first_chan == 2'(k))
+                   || (second_valid && second_chan == 2'(k))
+                   || (release_valid && release_chan == 2'(k));
     end
   end
 
@@ -1133,5 +1175,12 @@ module kpt_lane_core #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) period_start |-> access_count <= 7'd60);
+
+  // a first update reads word 6 where the release takes the amplitude from word 0
+  assert property (@(posedge clk) disable iff (!rst_n) start && fresh[slot] |-> !detector_busy[slot]);
+
+  // the reciprocal stays in [0.5, 1) wherever a gain uses it
+  assert property (@(posedge clk) disable iff (!rst_n)
+    second_valid && (ctl.noise_update || ctl.process_load) |-> reciprocal >= 15'd8192 && reciprocal <= 15'd16380);
 
 endmodule

@@ -159,6 +159,25 @@ module kpt_part #(
     .stamp_period (stamp_period)
   );
 
+  // stamp history: the sequencer's stamp is H1, these hold H2 to H5
+  logic [3:0][35:0] stamp_history;
+  logic             history_clk;
+
+  kpt_clock_gate u_history_gate (
+    .clk         (clk),
+    .enable      (period_end & ~hold_q),
+    .test_enable (scan_en),
+    .gclk        (history_clk)
+  );
+
+  always_ff @(posedge history_clk or negedge part_rst_n) begin
+    if (!part_rst_n) begin
+      stamp_history <= '0;
+    end else begin
+      stamp_history <= {stamp_history[2:0], stamp_period};
+    end
+  end
+
   // lanes
   logic [CHANNELS-1:0]       chan_flush;
   logic [CHANNELS-1:0]       chan_busy;
@@ -188,7 +207,7 @@ module kpt_part #(
       .scan_en            (scan_en),
       .phase              (phase),
       .period_start       (period_start),
-      .stamp_period       (stamp_period),
+      .release_period     (stamp_history[3]),
       .sample_valid       (lane_sample_valid[4*l +: 4]),
       .sample_value       (lane_sample_value[4*l +: 4]),
       .chan_enable        (enable[4*l +: 4]),

@@ -4,7 +4,7 @@ module kpt_lane_core_tb;
   logic              rst_n;
   logic [5:0]        phase;
   logic              period_start;
-  logic [35:0]       stamp_period;
+  logic [35:0]       release_period;
   logic [3:0]        sample_valid;
   logic [3:0][13:0]  sample_value;
   logic [3:0]        chan_enable;
@@ -141,7 +141,7 @@ module kpt_lane_core_tb;
     batches = 0;
     first_period = 1 << 30;
     rst_n = 1'b0;
-    stamp_period = '0;
+    release_period = '0;
     sample_valid = '0;
     sample_value = '0;
     chan_enable = '0;
@@ -178,7 +178,8 @@ module kpt_lane_core_tb;
     for (int n = 0; n < periods; n++) begin
       logic [3:0] falling;
       falling = '0;
-      stamp_period = stamp_base + 36'(n);
+      // the lane cases have no clear, so the stamp history is the count four periods back
+      release_period = stamp_base + 36'(n) - 36'd4;
       for (int k = 0; k < 4; k++) begin
         logic [15:0] word;
         word = samples[4 * n + k];
@@ -190,13 +191,13 @@ module kpt_lane_core_tb;
       for (int c = 1; c < 64; c++) begin
         @(negedge clk);
         chan_flush = '0;
-        // a disabled channel is flushed between its stage two and its next release point
+        // a disabled channel is flushed after its last write-back and before its next release point
         for (int k = 0; k < 4; k++) begin
           if (c == 16 * k + 8 && falling[k]) begin
             chan_flush[k] = 1'b1;
           end
         end
-        flush = c == 16 && n == int'(meta[5]);
+        flush = c == 4 && n == int'(meta[5]);
       end
       @(negedge clk);
       chan_flush = '0;
