@@ -293,9 +293,11 @@ module kpt_part #(
   port_t port;
   logic  port_load;
 
+  // a batch closed during the hold is still offered in the flush cycle, which
+  // wipes it, so the port takes nothing in that cycle either
   always_comb begin
     port_load = 1'b0;
-    if (!hold_q && merged_valid) begin
+    if (!hold_q && !flush && merged_valid) begin
       port_load = (port == PORT_EMPTY) || (port == PORT_CHECK && record_ready_q);
     end
   end
