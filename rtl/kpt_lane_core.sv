@@ -376,7 +376,7 @@ module kpt_lane_core #(
   // control register, decoded a cycle ahead
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl <= '0;
+      ctl <= decode(4'd0);
     end else begin
       ctl <= decode(cycle + 4'd1);
     end
@@ -1179,8 +1179,172 @@ module kpt_lane_core #(
   // a first update reads word 6 where the release takes the amplitude from word 0
   assert property (@(posedge clk) disable iff (!rst_n) start && fresh[slot] |-> !detector_busy[slot]);
 
-  // the reciprocal stays in [0.5, 1) wherever a gain uses it
+  // the reciprocal stays in [0.5, 1) wherever a gain uses it, a held update has none
   assert property (@(posedge clk) disable iff (!rst_n)
-    second_valid && (ctl.noise_update || ctl.process_load) |-> reciprocal >= 15'd8192 && reciprocal <= 15'd16380);
+    second_valid && !hold && (ctl.noise_update || ctl.process_load) |-> reciprocal >= 15'd8192 && reciprocal <= 15'd16380);
+
+  // program check
+  // The slot table is typed in here from the plan of the program and not taken
+  // from the decoder, so that a fault of the decoder is not copied into its check.
+  localparam logic [15:0] TABLE_READ = 16'b0110_0000_0011_1111;
+  localparam logic [15:0] TABLE_WRITE = 16'b0000_1111_1100_0000;
+  localparam logic [15:0] TABLE_HOST = 16'b1001_0000_0000_0000;
+  localparam logic [15:0] TABLE_ALWAYS = 16'b0000_0000_0011_0000;
+  localparam logic [15:0] TABLE_SHIFTED = 16'b0100_0000_0001_1111;
+  localparam logic [15:0][3:0] TABLE_WORD = {
+    4'd0, 4'd5, 4'd13, 4'd0, 4'd3, 4'd2, 4'd5, 4'd4,
+    4'd0, 4'd1, 4'd12, 4'd0, 4'd1, 4'd2, 4'd3, 4'd4
+  };
+  localparam logic [15:0] TABLE_MUL1_SECOND = 16'b0000_0000_1111_1111;
+  localparam logic [15:0] TABLE_MUL1_FIRST = 16'b0101_0001_0000_0000;
+  localparam logic [15:0] TABLE_MUL2_SECOND = 16'b0000_0000_0011_1101;
+  localparam logic [15:0] TABLE_MUL2_FIRST = 16'b0000_0001_0000_0000;
+  localparam logic [15:0] TABLE_MUL2_ALWAYS = 16'b0000_0010_0000_0000;
+
+  logic              table_first_run;
+  logic              table_first_word;
+  logic              table_read;
+  logic              table_write;
+  logic [5:0]        table_address;
+  logic              table_mul1;
+  logic              table_mul2;
+  logic signed [15:0] table_mul1_a;
+  logic signed [15:0] table_mul1_b;
+  logic signed [15:0] table_mul2_a;
+  logic signed [15:0] table_mul2_b;
+  logic [5:0]        last_phase;
+  logic              in_order;
+  logic              port_ok;
+  logic              mul1_ok;
+  logic              mul2_ok;
+  logic              load_ok;
+
+  // a phase restart by time_sync leaves one cycle decoded for the old phase
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      last_phase <= 6'd63;
+    end else begin
+      last_phase <= phase;
+    end
+  end
+
+  assign in_order = phase == last_phase + 6'd1;
+
+  always_comb begin
+    if (cycle == 4'd0) begin
+      table_first_run = sample_valid[slot] && chan_enable[slot] && !kill[slot];
+      table_first_word = fresh[slot];
+    end else begin
+      table_first_run = first_valid;
+      table_first_word = first_fresh;
+    end
+    table_read = !hold && TABLE_READ[cycle] && (TABLE_ALWAYS[cycle] || table_first_run);
+    table_write = !hold && TABLE_WRITE[cycle] && second_valid;
+    table_address = table_write ? {second_chan, TABLE_WORD[cycle]} : {slot, TABLE_WORD[cycle]};
+    if (table_read && table_first_run && table_first_word && TABLE_SHIFTED[cycle]) begin
+      table_address = table_address + 6'd6;
+    end
+
+    if (TABLE_HOST[cycle]) begin
+      port_ok = !mem_req || (!hold && mem_addr == host_addr && mem_write == host_write);
+    end else if (table_read || table_write) begin
+      port_ok = mem_req && mem_write == table_write && mem_addr == table_address;
+    end else begin
+      port_ok = !mem_req;
+    end
+
+    table_mul1 = !hold && ((TABLE_MUL1_SECOND[cycle] && second_valid) || (TABLE_MUL1_FIRST[cycle] && first_valid));
+    table_mul2 = !hold && ((TABLE_MUL2_SECOND[cycle] && second_valid) || (TABLE_MUL2_FIRST[cycle] && first_valid)
+                           || TABLE_MUL2_ALWAYS[cycle]);
+    table_mul1_a = '0;
+    table_mul1_b = '0;
+    table_mul2_a = '0;
+    table_mul2_b = '0;
+    case (cycle)
+      4'd0: begin
+        table_mul1_a = cn_b;
+        table_mul1_b = $signed({1'b0, product1[28:14]});
+        table_mul2_a = cn_s;
+        table_mul2_b = $signed({1'b0, product1[28:14]});
+      end
+      4'd1: begin
+        table_mul1_a = cn_a;
+        table_mul1_b = $signed({1'b0, product1[28:14]});
+      end
+      4'd2: begin
+        table_mul1_a = saturate16(48'(product2 >>> 14));
+        table_mul1_b = e16;
+        table_mul2_a = saturate16(48'(product1 >>> 14));
+        table_mul2_b = cn_b;
+      end
+      4'd3: begin
+        table_mul1_a = gain_b;
+        table_mul1_b = e16;
+        table_mul2_a = gain_s;
+        table_mul2_b = cn_s;
+      end
+      4'd4: begin
+        table_mul1_a = gain_a;
+        table_mul1_b = e16;
+        table_mul2_a = gain_b;
+        table_mul2_b = cn_s;
+      end
+      4'd5: begin
+        table_mul1_a = gain_a;
+        table_mul1_b = cn_s;
+        table_mul2_a = saturate16(48'(product1 >>> 9));
+        table_mul2_b = saturate16(48'(product1 >>> 9));
+      end
+      4'd6: begin
+        table_mul1_a = gain_a;
+        table_mul1_b = cn_a;
+      end
+      4'd7: begin
+        table_mul1_a = gain_b;
+        table_mul1_b = cn_a;
+      end
+      4'd8: begin
+        table_mul1_a = $signed({1'b0, mem_rdata[14:0]});
+        table_mul1_b = $signed({1'b0, mantissa});
+        table_mul2_a = e16;
+        table_mul2_b = e16;
+      end
+      4'd9: begin
+        table_mul2_a = release_frozen ? $signed(frozen_amplitude) : saturate16(48'(term_a >>> 7));
+        table_mul2_b = $signed({1'b0, gain});
+      end
+      4'd12: begin
+        table_mul1_a = $signed({1'b0, mantissa2});
+        table_mul1_b = $signed({1'b0, seed});
+      end
+      4'd14: begin
+        table_mul1_a = $signed({1'b0, seed});
+        table_mul1_b = 16'(17'd32768 - {2'd0, product1[28:14]});
+      end
+      default: begin
+      end
+    endcase
+    mul1_ok = mul1_issue == table_mul1 && (!table_mul1 || (mul1_a == table_mul1_a && mul1_b == table_mul1_b));
+    mul2_ok = mul2_issue == table_mul2 && (!table_mul2 || (mul2_a == table_mul2_a && mul2_b == table_mul2_b));
+
+    // read data is loaded three cycles after its request
+    load_ok = ctl.word4 == (cycle == 4'd3)
+           && ctl.word3 == (cycle == 4'd4)
+           && ctl.word2 == (cycle == 4'd5)
+           && ctl.word1 == (cycle == 4'd6)
+           && ctl.word0 == (cycle == 4'd7)
+           && ctl.coefficients == (cycle == 4'd8)
+           && ctl.noise_update == (cycle == 4'd0)
+           && ctl.process_load == (cycle == 4'd1);
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) in_order |-> port_ok)
+    else $error("state memory access in slot cycle %0d differs from the program table", $sampled(cycle));
+  assert property (@(posedge clk) disable iff (!rst_n) in_order |-> mul1_ok)
+    else $error("multiplier 1 in slot cycle %0d differs from the program table", $sampled(cycle));
+  assert property (@(posedge clk) disable iff (!rst_n) in_order |-> mul2_ok)
+    else $error("multiplier 2 in slot cycle %0d differs from the program table", $sampled(cycle));
+  assert property (@(posedge clk) disable iff (!rst_n) in_order |-> load_ok)
+    else $error("read data load in slot cycle %0d differs from the program table", $sampled(cycle));
 
 endmodule
