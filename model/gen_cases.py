@@ -356,8 +356,13 @@ def lane_case(name, periods, seed, setup):
         for k in range(4):
             if previous[k] and not enables[n][k]:
                 lane.flush_channel(k)
-        # a flush at phase 16 also stops the update that channel 0 has just begun
+        # A flush at phase 4 also stops the update that channel 0 began at phase 0,
+        # and drops the write-backs of channel 3's update of the period before,
+        # which run in phases 6 to 11. The model has made those writes, so the
+        # final words agree only if channel 3 later runs a first update.
         if n == flush:
+            if not any(enables[m][3] and samples[m][3] is not None for m in range(n + 1, periods)):
+                raise RuntimeError("{}: channel 3 has no sample after the flush".format(name))
             for k in range(4):
                 lane.flush_channel(k)
             values = [None] + values[1:]

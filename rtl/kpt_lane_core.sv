@@ -1149,6 +1149,21 @@ module kpt_lane_core #(
     end
   end
 
+  // a request reaches the state memory within 13 cycles, holds aside
+  logic [4:0] host_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait <= '0;
+    end else if (host_issue || hold) begin
+      host_wait <= '0;
+    end else if (host_req || host_pending) begin
+      host_wait <= host_wait + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) host_issue |-> host_wait <= 5'd13);
+
   // read data stays on mem_rdata for the acknowledge cycle only
   assign host_rdata = mem_rdata;
 
