@@ -60,6 +60,7 @@ module kpt_lane
   kpt_lane_core #(.LANE(LANE)) u_core (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .phase          (phase),
     .period_start   (period_start),
     .release_period (release_period),

@@ -3,6 +3,7 @@ module kpt_lane_core #(
 ) (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
   input  logic [5:0]        phase,
   input  logic              period_start,
   input  logic [35:0]       release_period,
@@ -709,6 +710,7 @@ module kpt_lane_core #(
   kpt_mul u_mul1 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .issue   (mul1_issue),
     .a       (mul1_a),
     .b       (mul1_b),
@@ -718,236 +720,669 @@ module kpt_lane_core #(
   kpt_mul u_mul2 (
     .clk     (clk),
     .rst_n   (rst_n),
+    .scan_en (scan_en),
     .issue   (mul2_issue),
     .a       (mul2_a),
     .b       (mul2_b),
     .product (product2)
   );
 
-  // first phase: sums, innovation, detection, restart and scaled terms
-  always_ff @(posedge clk or negedge rst_n) begin
+  // first phase: word 4, then the restart
+  logic first_noise_clk;
+
+  kpt_clock_gate u_first_noise_gate (
+    .clk         (clk),
+    .enable      (ctl.word4),
+    .test_enable (scan_en),
+    .gclk        (first_noise_clk)
+  );
+
+  always_ff @(posedge first_noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_noise <= '0;
+    end else begin
+      first_noise <= mem_rdata[63:32];
+    end
+  end
+
+  logic first_ss_clk;
+
+  kpt_clock_gate u_first_ss_gate (
+    .clk         (clk),
+    .enable      (ctl.word4 | (ctl.restart_second & restart)),
+    .test_enable (scan_en),
+    .gclk        (first_ss_clk)
+  );
+
+  always_ff @(posedge first_ss_clk or negedge rst_n) begin
     if (!rst_n) begin
       first_ss <= '0;
-      first_noise <= '0;
+    end else begin
+      if (ctl.word4) begin
+        first_ss <= mem_rdata[31:0];
+      end else begin
+        first_ss <= first_ss + step_alpha2;
+      end
+    end
+  end
+
+  logic first_bs_clk;
+
+  kpt_clock_gate u_first_bs_gate (
+    .clk         (clk),
+    .enable      (ctl.word3 | (ctl.restart_second & first_flag)),
+    .test_enable (scan_en),
+    .gclk        (first_bs_clk)
+  );
+
+  always_ff @(posedge first_bs_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_bs <= '0;
+    end else begin
+      if (ctl.word3) begin
+        first_bs <= mem_rdata[31:0];
+      end else begin
+        first_bs <= first_bs + first_as;
+      end
+    end
+  end
+
+  logic first_as_clk;
+
+  kpt_clock_gate u_first_as_gate (
+    .clk         (clk),
+    .enable      (ctl.word3 | (ctl.restart_second & restart)),
+    .test_enable (scan_en),
+    .gclk        (first_as_clk)
+  );
+
+  always_ff @(posedge first_as_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_as <= '0;
+    end else begin
+      if (ctl.word3) begin
+        first_as <= mem_rdata[63:32];
+      end else if (first_flag) begin
+        first_as <= step_alpha;
+      end else begin
+        first_as <= first_as + step_alpha;
+      end
+    end
+  end
+
+  logic first_ba_clk;
+
+  kpt_clock_gate u_first_ba_gate (
+    .clk         (clk),
+    .enable      (ctl.word2),
+    .test_enable (scan_en),
+    .gclk        (first_ba_clk)
+  );
+
+  always_ff @(posedge first_ba_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_ba <= '0;
+    end else begin
+      first_ba <= mem_rdata[31:0];
+    end
+  end
+
+  logic first_aa_clk;
+
+  kpt_clock_gate u_first_aa_gate (
+    .clk         (clk),
+    .enable      (ctl.word2 | (ctl.restart_first & restart)),
+    .test_enable (scan_en),
+    .gclk        (first_aa_clk)
+  );
+
+  always_ff @(posedge first_aa_clk or negedge rst_n) begin
+    if (!rst_n) begin
       first_aa <= '0;
+    end else begin
+      if (ctl.word2) begin
+        first_aa <= mem_rdata[63:32];
+      end else if (first_flag) begin
+        first_aa <= step_value;
+      end else begin
+        first_aa <= first_aa + step_value;
+      end
+    end
+  end
+
+  logic total_clk;
+
+  kpt_clock_gate u_total_gate (
+    .clk         (clk),
+    .enable      (ctl.word4 | ctl.word3 | ctl.word2 | ctl.word1),
+    .test_enable (scan_en),
+    .gclk        (total_clk)
+  );
+
+  always_ff @(posedge total_clk or negedge rst_n) begin
+    if (!rst_n) begin
       total_work <= '0;
-      restart_total <= '0;
-      term_cb <= '0;
-      term_ca <= '0;
-      term_cs <= '0;
+    end else begin
+      if (ctl.word4) begin
+        total_work <= $signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]);
+      end else if (ctl.word3) begin
+        total_work <= total_work - ($signed(mem_rdata[31:0]) <<< 1) - ($signed(mem_rdata[63:32]) <<< 1);
+      end else if (ctl.word2) begin
+        total_work <= total_work + ($signed(mem_rdata[31:0]) <<< 1) + $signed(mem_rdata[63:32]);
+      end else begin
+        total_work <= total_work + $signed(mem_rdata[63:32]);
+      end
+    end
+  end
+
+  logic innovation_clk;
+
+  kpt_clock_gate u_innovation_gate (
+    .clk         (clk),
+    .enable      (ctl.word0),
+    .test_enable (scan_en),
+    .gclk        (innovation_clk)
+  );
+
+  always_ff @(posedge innovation_clk or negedge rst_n) begin
+    if (!rst_n) begin
       e16 <= '0;
       exponent <= '0;
       mantissa <= '0;
-      exponent2 <= '0;
-      mantissa2 <= '0;
+      term_cb <= '0;
+    end else begin
+      e16 <= saturate16(48'(innovation >>> 7));
+      exponent <= normalizer_exponent;
+      mantissa <= normalizer_mantissa;
+      term_cb <= term_bb + first_ba - first_bs;
+    end
+  end
+
+  logic coefficients_clk;
+
+  kpt_clock_gate u_coefficients_gate (
+    .clk         (clk),
+    .enable      (ctl.coefficients),
+    .test_enable (scan_en),
+    .gclk        (coefficients_clk)
+  );
+
+  always_ff @(posedge coefficients_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_ca <= '0;
       gain <= '0;
       offset <= '0;
       pole <= '0;
       step_exponent <= '0;
       noise_shift <= '0;
       process_shift <= '0;
-      first_flag <= 1'b0;
-      first_reopen <= 1'b0;
-      first_quiet <= 1'b0;
-      first_resolve <= 1'b0;
+    end else begin
+      term_ca <= first_ba + first_aa - first_as;
+      gain <= mem_rdata[30:16];
+      offset <= mem_rdata[47:32];
+      pole <= mem_rdata[50:48];
+      step_exponent <= mem_rdata[55:51];
+      noise_shift <= mem_rdata[59:56];
+      process_shift <= mem_rdata[63:60];
+    end
+  end
+
+  logic term_cs_clk;
+
+  kpt_clock_gate u_term_cs_gate (
+    .clk         (clk),
+    .enable      (ctl.terms_cs),
+    .test_enable (scan_en),
+    .gclk        (term_cs_clk)
+  );
+
+  always_ff @(posedge term_cs_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_cs <= '0;
+    end else begin
+      term_cs <= first_bs + first_as - first_ss;
+    end
+  end
+
+  logic detect_clk;
+
+  kpt_clock_gate u_detect_gate (
+    .clk         (clk),
+    .enable      (ctl.detect),
+    .test_enable (scan_en),
+    .gclk        (detect_clk)
+  );
+
+  always_ff @(posedge detect_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      first_flag <= '0;
+      first_reopen <= '0;
+      first_quiet <= '0;
+      first_resolve <= '0;
+      restart_total <= '0;
+    end else begin
+      first_flag <= first_valid && candidate && armed;
+      first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
+      first_quiet <= !(candidate && armed) && !open_valid;
+      first_resolve <= open_valid && open_pending;
+      restart_total <= total_work + step_total;
+    end
+  end
+
+  logic normalizer_clk;
+
+  kpt_clock_gate u_normalizer_gate (
+    .clk         (clk),
+    .enable      (ctl.restart_first),
+    .test_enable (scan_en),
+    .gclk        (normalizer_clk)
+  );
+
+  always_ff @(posedge normalizer_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      exponent2 <= '0;
+      mantissa2 <= '0;
+    end else begin
+      exponent2 <= normalizer_exponent;
+      mantissa2 <= normalizer_mantissa;
+    end
+  end
+
+  logic cn_b_clk;
+
+  kpt_clock_gate u_cn_b_gate (
+    .clk         (clk),
+    .enable      (ctl.scale_cb),
+    .test_enable (scan_en),
+    .gclk        (cn_b_clk)
+  );
+
+  always_ff @(posedge cn_b_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cn_b <= '0;
+    end else begin
+      cn_b <= scale_term(first_flag ? term_cb + term_ca : term_cb, exponent2);
+    end
+  end
+
+  logic cn_s_clk;
+
+  kpt_clock_gate u_cn_s_gate (
+    .clk         (clk),
+    .enable      (ctl.scale_cs),
+    .test_enable (scan_en),
+    .gclk        (cn_s_clk)
+  );
+
+  always_ff @(posedge cn_s_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cn_s <= '0;
+    end else begin
+      cn_s <= scale_term(restart ? term_cs + step_shaper : term_cs, exponent2);
+    end
+  end
+
+  logic cn_a_clk;
+
+  kpt_clock_gate u_cn_a_gate (
+    .clk         (clk),
+    .enable      (ctl.scale_ca),
+    .test_enable (scan_en),
+    .gclk        (cn_a_clk)
+  );
+
+  always_ff @(posedge cn_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
       cn_a <= '0;
     end else begin
-      if (ctl.word4) begin
-        first_ss <= mem_rdata[31:0];
-        first_noise <= mem_rdata[63:32];
-        total_work <= $signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]);
-      end
-      if (ctl.word3) begin
-        first_bs <= mem_rdata[31:0];
-        first_as <= mem_rdata[63:32];
-        total_work <= total_work - ($signed(mem_rdata[31:0]) <<< 1) - ($signed(mem_rdata[63:32]) <<< 1);
-      end
-      if (ctl.word2) begin
-        first_ba <= mem_rdata[31:0];
-        first_aa <= mem_rdata[63:32];
-        total_work <= total_work + ($signed(mem_rdata[31:0]) <<< 1) + $signed(mem_rdata[63:32]);
-      end
-      if (ctl.word1) begin
-        total_work <= total_work + $signed(mem_rdata[63:32]);
-      end
-      if (ctl.word0) begin
-        e16 <= saturate16(48'(innovation >>> 7));
-        exponent <= normalizer_exponent;
-        mantissa <= normalizer_mantissa;
-        term_cb <= term_bb + first_ba - first_bs;
-      end
-      if (ctl.coefficients) begin
-        term_ca <= first_ba + first_aa - first_as;
-        gain <= mem_rdata[30:16];
-        offset <= mem_rdata[47:32];
-        pole <= mem_rdata[50:48];
-        step_exponent <= mem_rdata[55:51];
-        noise_shift <= mem_rdata[59:56];
-        process_shift <= mem_rdata[63:60];
-      end
-      if (ctl.terms_cs) begin
-        term_cs <= first_bs + first_as - first_ss;
-      end
-      if (ctl.detect) begin
-        first_flag <= first_valid && candidate && armed;
-        first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
-        first_quiet <= !(candidate && armed) && !open_valid;
-        first_resolve <= open_valid && open_pending;
-        restart_total <= total_work + step_total;
-      end
-      if (ctl.restart_first) begin
-        exponent2 <= normalizer_exponent;
-        mantissa2 <= normalizer_mantissa;
-        if (first_flag) begin
-          first_aa <= step_value;
-        end else if (first_reopen) begin
-          first_aa <= first_aa + step_value;
-        end
-      end
-      if (ctl.restart_second) begin
-        if (first_flag) begin
-          first_bs <= first_bs + first_as;
-          first_as <= step_alpha;
-          first_ss <= first_ss + step_alpha2;
-        end else if (first_reopen) begin
-          first_as <= first_as + step_alpha;
-          first_ss <= first_ss + step_alpha2;
-        end
-      end
-      if (ctl.scale_cb) begin
-        cn_b <= scale_term(first_flag ? term_cb + term_ca : term_cb, exponent2);
-      end
-      if (ctl.scale_cs) begin
-        cn_s <= scale_term(restart ? term_cs + step_shaper : term_cs, exponent2);
-      end
-      if (ctl.scale_ca) begin
-        if (first_flag) begin
-          cn_a <= scale_term(step_gain, exponent2);
-        end else if (first_reopen) begin
-          cn_a <= scale_term(term_ca + step_gain, exponent2);
-        end else begin
-          cn_a <= scale_term(term_ca, exponent2);
-        end
+      if (first_flag) begin
+        cn_a <= scale_term(step_gain, exponent2);
+      end else if (first_reopen) begin
+        cn_a <= scale_term(term_ca + step_gain, exponent2);
+      end else begin
+        cn_a <= scale_term(term_ca, exponent2);
       end
     end
   end
 
   // noise work: the R term in the first phase, the Q term in the second
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic noise_work_clk;
+
+  kpt_clock_gate u_noise_work_gate (
+    .clk         (clk),
+    .enable      (ctl.detect | ctl.process_work),
+    .test_enable (scan_en),
+    .gclk        (noise_work_clk)
+  );
+
+  always_ff @(posedge noise_work_clk or negedge rst_n) begin
     if (!rst_n) begin
       noise_work <= '0;
-    end else if (ctl.detect) begin
-      noise_work <= 33'(square_scaled) - 33'(total_work);
-    end else if (ctl.process_work) begin
-      noise_work <= 33'(product2) - 33'(process);
+    end else begin
+      if (ctl.detect) begin
+        noise_work <= 33'(square_scaled) - 33'(total_work);
+      end else begin
+        noise_work <= 33'(product2) - 33'(process);
+      end
     end
   end
 
   // words 0 and 1, shared by both phases
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic term_b_clk;
+
+  kpt_clock_gate u_term_b_gate (
+    .clk         (clk),
+    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_b),
+    .test_enable (scan_en),
+    .gclk        (term_b_clk)
+  );
+
+  always_ff @(posedge term_b_clk or negedge rst_n) begin
     if (!rst_n) begin
       term_b <= '0;
-      term_a <= '0;
-      term_s <= '0;
-      term_bb <= '0;
     end else begin
-      if (ctl.word1) begin
-        term_s <= mem_rdata[31:0];
-        term_bb <= mem_rdata[63:32];
-      end
       if (ctl.word0) begin
         term_b <= mem_rdata[31:0];
-        term_a <= mem_rdata[63:32];
-      end
-      if (ctl.restart_first && first_flag) begin
-        term_b <= term_b + term_a;
-        term_a <= '0;
-        term_bb <= term_bb + (first_ba <<< 1) + first_aa;
-      end
-      if (ctl.correct_s) begin
-        term_s <= term_s + delta;
-      end
-      if (ctl.decay_s) begin
-        term_s <= decayed;
-      end
-      if (ctl.correct_b) begin
+      end else if (ctl.correct_b) begin
         term_b <= term_b + delta;
-      end
-      if (ctl.correct_a) begin
-        term_a <= term_a + delta;
-      end
-      if (ctl.reduce_bb) begin
-        term_bb <= reduced;
+      end else begin
+        term_b <= term_b + term_a;
       end
     end
   end
 
-  // second phase: gains, covariance and noise terms
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic term_a_clk;
+
+  kpt_clock_gate u_term_a_gate (
+    .clk         (clk),
+    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_a),
+    .test_enable (scan_en),
+    .gclk        (term_a_clk)
+  );
+
+  always_ff @(posedge term_a_clk or negedge rst_n) begin
     if (!rst_n) begin
-      second_ba <= '0;
-      second_aa <= '0;
-      second_bs <= '0;
-      second_as <= '0;
-      second_ss <= '0;
-      second_noise <= '0;
+      term_a <= '0;
+    end else begin
+      if (ctl.word0) begin
+        term_a <= mem_rdata[63:32];
+      end else if (ctl.correct_a) begin
+        term_a <= term_a + delta;
+      end else begin
+        term_a <= '0;
+      end
+    end
+  end
+
+  logic term_s_clk;
+
+  kpt_clock_gate u_term_s_gate (
+    .clk         (clk),
+    .enable      (ctl.word1 | ctl.correct_s | ctl.decay_s),
+    .test_enable (scan_en),
+    .gclk        (term_s_clk)
+  );
+
+  always_ff @(posedge term_s_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_s <= '0;
+    end else begin
+      if (ctl.word1) begin
+        term_s <= mem_rdata[31:0];
+      end else if (ctl.correct_s) begin
+        term_s <= term_s + delta;
+      end else begin
+        term_s <= decayed;
+      end
+    end
+  end
+
+  logic term_bb_clk;
+
+  kpt_clock_gate u_term_bb_gate (
+    .clk         (clk),
+    .enable      (ctl.word1 | (ctl.restart_first & first_flag) | ctl.reduce_bb),
+    .test_enable (scan_en),
+    .gclk        (term_bb_clk)
+  );
+
+  always_ff @(posedge term_bb_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      term_bb <= '0;
+    end else begin
+      if (ctl.word1) begin
+        term_bb <= mem_rdata[63:32];
+      end else if (ctl.reduce_bb) begin
+        term_bb <= reduced;
+      end else begin
+        term_bb <= term_bb + (first_ba <<< 1) + first_aa;
+      end
+    end
+  end
+
+  // second phase: the handover, then gains, covariance and noise terms
+  logic handover_clk;
+
+  kpt_clock_gate u_handover_gate (
+    .clk         (clk),
+    .enable      (ctl.handover),
+    .test_enable (scan_en),
+    .gclk        (handover_clk)
+  );
+
+  always_ff @(posedge handover_clk or negedge rst_n) begin
+    if (!rst_n) begin
       second_sample <= '0;
       second_pole <= '0;
-      process <= '0;
-      process_min <= '0;
-      gain_b <= '0;
-      gain_s <= '0;
-      gain_a <= '0;
+    end else begin
+      second_sample <= sample_value[first_chan];
+      second_pole <= pole;
+    end
+  end
+
+  logic second_noise_clk;
+
+  kpt_clock_gate u_second_noise_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | (ctl.noise_update & second_quiet)),
+    .test_enable (scan_en),
+    .gclk        (second_noise_clk)
+  );
+
+  always_ff @(posedge second_noise_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_noise <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_noise <= first_noise;
+      end else begin
+        second_noise <= clamp_term(35'(second_noise) + 35'(noise_work >>> noise_shift), mem_rdata[15:0]);
+      end
+    end
+  end
+
+  logic second_ba_clk;
+
+  kpt_clock_gate u_second_ba_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | ctl.reduce_ba),
+    .test_enable (scan_en),
+    .gclk        (second_ba_clk)
+  );
+
+  always_ff @(posedge second_ba_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_ba <= '0;
     end else begin
       if (ctl.handover) begin
         second_ba <= first_flag ? 32'sd0 : first_ba;
-        second_aa <= first_aa;
-        second_bs <= first_bs;
-        second_as <= first_as;
-        second_ss <= first_ss;
-        second_noise <= first_noise;
-        second_sample <= sample_value[first_chan];
-        second_pole <= pole;
-      end
-      if (ctl.noise_update) begin
-        process_min <= mem_rdata[47:32];
-        if (second_quiet) begin
-          second_noise <= clamp_term(35'(second_noise) + 35'(noise_work >>> noise_shift), mem_rdata[15:0]);
-        end
-      end
-      if (ctl.process_load) begin
-        process <= mem_rdata[31:0];
-      end
-      if (ctl.gains_bs) begin
-        gain_b <= saturate16(48'(product1 >>> 14));
-        gain_s <= saturate16(48'(product2 >>> 14));
-      end
-      if (ctl.gain_a) begin
-        gain_a <= saturate16(48'(product1 >>> 14));
-      end
-      if (ctl.reduce_ss || ctl.decay_ss) begin
-        second_ss <= ctl.reduce_ss ? reduced : decayed;
-      end
-      if (ctl.reduce_bs || ctl.decay_bs) begin
-        second_bs <= ctl.reduce_bs ? reduced : decayed;
-      end
-      if (ctl.reduce_as || ctl.decay_as) begin
-        second_as <= ctl.reduce_as ? reduced : decayed;
-      end
-      if (ctl.reduce_aa) begin
-        second_aa <= reduced;
-      end
-      if (ctl.reduce_ba) begin
+      end else begin
         second_ba <= reduced;
       end
-      if (ctl.process_update && second_quiet) begin
+    end
+  end
+
+  logic second_aa_clk;
+
+  kpt_clock_gate u_second_aa_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | ctl.reduce_aa),
+    .test_enable (scan_en),
+    .gclk        (second_aa_clk)
+  );
+
+  always_ff @(posedge second_aa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_aa <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_aa <= first_aa;
+      end else begin
+        second_aa <= reduced;
+      end
+    end
+  end
+
+  logic second_bs_clk;
+
+  kpt_clock_gate u_second_bs_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | ctl.reduce_bs | ctl.decay_bs),
+    .test_enable (scan_en),
+    .gclk        (second_bs_clk)
+  );
+
+  always_ff @(posedge second_bs_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_bs <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_bs <= first_bs;
+      end else if (ctl.reduce_bs) begin
+        second_bs <= reduced;
+      end else begin
+        second_bs <= decayed;
+      end
+    end
+  end
+
+  logic second_as_clk;
+
+  kpt_clock_gate u_second_as_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | ctl.reduce_as | ctl.decay_as),
+    .test_enable (scan_en),
+    .gclk        (second_as_clk)
+  );
+
+  always_ff @(posedge second_as_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_as <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_as <= first_as;
+      end else if (ctl.reduce_as) begin
+        second_as <= reduced;
+      end else begin
+        second_as <= decayed;
+      end
+    end
+  end
+
+  logic second_ss_clk;
+
+  kpt_clock_gate u_second_ss_gate (
+    .clk         (clk),
+    .enable      (ctl.handover | ctl.reduce_ss | ctl.decay_ss),
+    .test_enable (scan_en),
+    .gclk        (second_ss_clk)
+  );
+
+  always_ff @(posedge second_ss_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      second_ss <= '0;
+    end else begin
+      if (ctl.handover) begin
+        second_ss <= first_ss;
+      end else if (ctl.reduce_ss) begin
+        second_ss <= reduced;
+      end else begin
+        second_ss <= decayed;
+      end
+    end
+  end
+
+  logic process_min_clk;
+
+  kpt_clock_gate u_process_min_gate (
+    .clk         (clk),
+    .enable      (ctl.noise_update),
+    .test_enable (scan_en),
+    .gclk        (process_min_clk)
+  );
+
+  always_ff @(posedge process_min_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      process_min <= '0;
+    end else begin
+      process_min <= mem_rdata[47:32];
+    end
+  end
+
+  logic process_clk;
+
+  kpt_clock_gate u_process_gate (
+    .clk         (clk),
+    .enable      (ctl.process_load | (ctl.process_update & second_quiet)),
+    .test_enable (scan_en),
+    .gclk        (process_clk)
+  );
+
+  always_ff @(posedge process_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      process <= '0;
+    end else begin
+      if (ctl.process_load) begin
+        process <= mem_rdata[31:0];
+      end else begin
         process <= clamp_term(35'(process) + 35'(noise_work >>> process_shift), process_min);
       end
+    end
+  end
+
+  logic gains_clk;
+
+  kpt_clock_gate u_gains_gate (
+    .clk         (clk),
+    .enable      (ctl.gains_bs),
+    .test_enable (scan_en),
+    .gclk        (gains_clk)
+  );
+
+  always_ff @(posedge gains_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_b <= '0;
+      gain_s <= '0;
+    end else begin
+      gain_b <= saturate16(48'(product1 >>> 14));
+      gain_s <= saturate16(48'(product2 >>> 14));
+    end
+  end
+
+  logic gain_a_clk;
+
+  kpt_clock_gate u_gain_a_gate (
+    .clk         (clk),
+    .enable      (ctl.gain_a),
+    .test_enable (scan_en),
+    .gclk        (gain_a_clk)
+  );
+
+  always_ff @(posedge gain_a_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      gain_a <= '0;
+    end else begin
+      gain_a <= saturate16(48'(product1 >>> 14));
     end
   end
 
@@ -973,25 +1408,46 @@ module kpt_lane_core #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic rise_clk;
+  logic divide_clk;
+
+  kpt_clock_gate u_rise_gate (
+    .clk         (clk),
+    .enable      (ctl.process_load),
+    .test_enable (scan_en),
+    .gclk        (rise_clk)
+  );
+
+  kpt_clock_gate u_divide_gate (
+    .clk         (clk),
+    .enable      (ctl.process_load | ctl.divide),
+    .test_enable (scan_en),
+    .gclk        (divide_clk)
+  );
+
+  always_ff @(posedge rise_clk or negedge rst_n) begin
     if (!rst_n) begin
       rise <= '0;
       divide_denominator <= '0;
+    end else begin
+      rise <= rise_next;
+      divide_denominator <= 17'($signed(open_rise)) + 17'(rise_next);
+    end
+  end
+
+  always_ff @(posedge divide_clk or negedge rst_n) begin
+    if (!rst_n) begin
       divide_remainder <= '0;
       divide_quotient <= '0;
     end else if (ctl.process_load) begin
-      rise <= rise_next;
-      divide_denominator <= 17'($signed(open_rise)) + 17'(rise_next);
       divide_remainder <= 18'(rise_next);
       divide_quotient <= '0;
-    end else if (ctl.divide) begin
-      if (divide_doubled >= 18'(divide_denominator)) begin
-        divide_remainder <= divide_doubled - 18'(divide_denominator);
-        divide_quotient <= {divide_quotient[2:0], 1'b1};
-      end else begin
-        divide_remainder <= divide_doubled;
-        divide_quotient <= {divide_quotient[2:0], 1'b0};
-      end
+    end else if (divide_doubled >= 18'(divide_denominator)) begin
+      divide_remainder <= divide_doubled - 18'(divide_denominator);
+      divide_quotient <= {divide_quotient[2:0], 1'b1};
+    end else begin
+      divide_remainder <= divide_doubled;
+      divide_quotient <= {divide_quotient[2:0], 1'b0};
     end
   end
 
@@ -1040,41 +1496,69 @@ module kpt_lane_core #(
 
   assign energy_raw = 18'(product2 >>> 14) + 18'(offset);
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  logic release_clk;
+  logic record_clk;
+  logic record_load;
+
+  assign record_load = ctl.restart_first && release_valid && !kill[release_chan];
+
+  kpt_clock_gate u_release_gate (
+    .clk         (clk),
+    .enable      (ctl.release_point),
+    .test_enable (scan_en),
+    .gclk        (release_clk)
+  );
+
+  kpt_clock_gate u_record_gate (
+    .clk         (clk),
+    .enable      (record_load),
+    .test_enable (scan_en),
+    .gclk        (record_clk)
+  );
+
+  always_ff @(posedge release_clk or negedge rst_n) begin
     if (!rst_n) begin
-      release_valid <= 1'b0;
       release_pileup <= 1'b0;
       release_record_fraction <= '0;
       release_chan <= '0;
-      rec_valid <= 1'b0;
+    end else begin
+      release_pileup <= release_frozen;
+      release_record_fraction <= release_fraction;
+      release_chan <= first_chan;
+    end
+  end
+
+  always_ff @(posedge record_clk or negedge rst_n) begin
+    if (!rst_n) begin
       rec_data <= '0;
+    end else begin
+      rec_data[63:58] <= 6'(LANE * 4) + {4'd0, release_chan};
+      rec_data[57] <= release_pileup;
+      rec_data[56] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
+      if (energy_raw < 18'sd0) begin
+        rec_data[55:40] <= 16'd0;
+      end else if (energy_raw > 18'sd65535) begin
+        rec_data[55:40] <= 16'hffff;
+      end else begin
+        rec_data[55:40] <= energy_raw[15:0];
+      end
+      rec_data[39:4] <= release_period;
+      rec_data[3:0] <= release_record_fraction;
+    end
+  end
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      release_valid <= 1'b0;
+      rec_valid <= 1'b0;
       rec_end <= 1'b0;
     end else begin
       rec_end <= phase == 6'd8;
-      rec_valid <= 1'b0;
+      rec_valid <= record_load;
       if (ctl.release_point) begin
         release_valid <= !hold && (release_frozen || release_open) && !kill[first_chan];
-        release_pileup <= release_frozen;
-        release_record_fraction <= release_fraction;
-        release_chan <= first_chan;
-      end else if (kill[release_chan]) begin
+      end else if (record_load || kill[release_chan]) begin
         release_valid <= 1'b0;
-      end
-      if (ctl.restart_first && release_valid && !kill[release_chan]) begin
-        release_valid <= 1'b0;
-        rec_valid <= 1'b1;
-        rec_data[63:58] <= 6'(LANE * 4) + {4'd0, release_chan};
-        rec_data[57] <= release_pileup;
-        rec_data[56] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
-        if (energy_raw < 18'sd0) begin
-          rec_data[55:40] <= 16'd0;
-        end else if (energy_raw > 18'sd65535) begin
-          rec_data[55:40] <= 16'hffff;
-        end else begin
-          rec_data[55:40] <= energy_raw[15:0];
-        end
-        rec_data[39:4] <= release_period;
-        rec_data[3:0] <= release_record_fraction;
       end
     end
   end

@@ -2,6 +2,7 @@ module kpt_lane_core_tb;
 
   logic              clk;
   logic              rst_n;
+  logic              scan_en;
   logic [5:0]        phase;
   logic              period_start;
   logic [35:0]       release_period;
@@ -141,6 +142,7 @@ module kpt_lane_core_tb;
     batches = 0;
     first_period = 1 << 30;
     rst_n = 1'b0;
+    scan_en = 1'b0;
     release_period = '0;
     sample_valid = '0;
     sample_value = '0;
