@@ -3,6 +3,7 @@ module kpt_detector #(
 ) (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
   input  logic        flush,
   input  logic [3:0]  chan_flush,
 
@@ -71,69 +72,107 @@ module kpt_detector #(
 
   assign busy = open_q | frozen_q;
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      open_q <= '0;
-      open_pending_q <= '0;
-      frozen_q <= '0;
-      for (int k = 0; k < 4; k++) begin
-        open_age_q[k] <= '0;
-        open_rise_q[k] <= '0;
-        open_fraction_q[k] <= '0;
-        frozen_age_q[k] <= '0;
-        frozen_fraction_q[k] <= '0;
-        frozen_amplitude_q[k] <= '0;
-      end
-    end else begin
-      // ages advance, the oldest record of age RELEASE leaves
-      if (release_strobe) begin
-        if (open_q[release_channel]) begin
-          open_age_q[release_channel] <= open_next_age;
-        end
-        if (frozen_q[release_channel]) begin
-          frozen_age_q[release_channel] <= frozen_next_age;
-        end
-        if (release_frozen) begin
-          frozen_q[release_channel] <= 1'b0;
-        end
-        if (release_open) begin
-          open_q[release_channel] <= 1'b0;
-        end
-      end
+  // records of each channel, clocked only when one of their steps acts
+  for (genvar k = 0; k < 4; k++) begin : g_channel
+    logic        kill;
+    logic        release_here;
+    logic        freeze_here;
+    logic        resolve_here;
+    logic        open_enable;
+    logic        frozen_enable;
+    logic        open_clk;
+    logic        frozen_clk;
+    logic        open_valid_q;
+    logic [2:0]  open_age_r;
+    logic        open_pending_r;
+    logic [14:0] open_rise_r;
+    logic [3:0]  open_fraction_r;
+    logic        frozen_valid_q;
+    logic [2:0]  frozen_age_r;
+    logic [3:0]  frozen_fraction_r;
+    logic [15:0] frozen_amplitude_r;
 
-      // flag: the open record is frozen and a new one opens
-      if (freeze_strobe) begin
-        if (open_q[freeze_channel]) begin
-          frozen_q[freeze_channel] <= 1'b1;
-          frozen_age_q[freeze_channel] <= open_age_q[freeze_channel];
-          frozen_fraction_q[freeze_channel] <= open_fraction_q[freeze_channel];
-          frozen_amplitude_q[freeze_channel] <= freeze_amplitude;
-        end
-        open_q[freeze_channel] <= 1'b1;
-        open_age_q[freeze_channel] <= '0;
-        open_pending_q[freeze_channel] <= 1'b1;
-        open_fraction_q[freeze_channel] <= '0;
-      end
+    assign open_q[k] = open_valid_q;
+    assign open_age_q[k] = open_age_r;
+    assign open_pending_q[k] = open_pending_r;
+    assign open_rise_q[k] = open_rise_r;
+    assign open_fraction_q[k] = open_fraction_r;
+    assign frozen_q[k] = frozen_valid_q;
+    assign frozen_age_q[k] = frozen_age_r;
+    assign frozen_fraction_q[k] = frozen_fraction_r;
+    assign frozen_amplitude_q[k] = frozen_amplitude_r;
 
-      // the fraction goes to the record that was open when the update decided
-      if (resolve_strobe) begin
-        if (resolve_frozen) begin
-          frozen_fraction_q[resolve_channel] <= resolve_fraction;
-        end else begin
-          open_fraction_q[resolve_channel] <= resolve_fraction;
-          open_pending_q[resolve_channel] <= 1'b0;
-        end
-      end
-      if (rise_strobe) begin
-        open_rise_q[resolve_channel] <= rise_value;
-      end
+    assign kill = flush | chan_flush[k];
+    assign release_here = release_strobe && release_channel == 2'(k);
+    assign freeze_here = freeze_strobe && freeze_channel == 2'(k);
+    assign resolve_here = resolve_channel == 2'(k);
+    assign open_enable = kill | (release_here & open_valid_q) | freeze_here
+                       | (resolve_here & ((resolve_strobe & !resolve_frozen) | rise_strobe));
+    assign frozen_enable = kill | (release_here & frozen_valid_q) | (freeze_here & open_valid_q)
+                         | (resolve_here & resolve_strobe & resolve_frozen);
 
-      for (int k = 0; k < 4; k++) begin
-        if (flush || chan_flush[k]) begin
-          open_q[k] <= 1'b0;
-          open_pending_q[k] <= 1'b0;
-          frozen_q[k] <= 1'b0;
+    kpt_clock_gate u_open_gate (
+      .clk         (clk),
+      .enable      (open_enable),
+      .test_enable (scan_en),
+      .gclk        (open_clk)
+    );
+
+    kpt_clock_gate u_frozen_gate (
+      .clk         (clk),
+      .enable      (frozen_enable),
+      .test_enable (scan_en),
+      .gclk        (frozen_clk)
+    );
+
+    // ages advance, the oldest record of age RELEASE leaves
+    always_ff @(posedge open_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_valid_q <= 1'b0;
+        open_age_r <= '0;
+        open_pending_r <= 1'b0;
+        open_rise_r <= '0;
+        open_fraction_r <= '0;
+      end else if (kill) begin
+        open_valid_q <= 1'b0;
+        open_pending_r <= 1'b0;
+      end else if (release_here) begin
+        open_valid_q <= !release_open;
+        open_age_r <= open_next_age;
+      end else if (freeze_here) begin
+        open_valid_q <= 1'b1;
+        open_age_r <= '0;
+        open_pending_r <= 1'b1;
+        open_fraction_r <= '0;
+      end else begin
+        if (resolve_strobe && !resolve_frozen) begin
+          open_fraction_r <= resolve_fraction;
+          open_pending_r <= 1'b0;
         end
+        if (rise_strobe) begin
+          open_rise_r <= rise_value;
+        end
+      end
+    end
+
+    always_ff @(posedge frozen_clk or negedge rst_n) begin
+      if (!rst_n) begin
+        frozen_valid_q <= 1'b0;
+        frozen_age_r <= '0;
+        frozen_fraction_r <= '0;
+        frozen_amplitude_r <= '0;
+      end else if (kill) begin
+        frozen_valid_q <= 1'b0;
+      end else if (release_here) begin
+        frozen_valid_q <= !release_frozen;
+        frozen_age_r <= frozen_next_age;
+      end else if (freeze_here) begin
+        frozen_valid_q <= 1'b1;
+        frozen_age_r <= open_age_r;
+        frozen_fraction_r <= open_fraction_r;
+        frozen_amplitude_r <= freeze_amplitude;
+      end else begin
+        frozen_fraction_r <= resolve_fraction;
       end
     end
   end

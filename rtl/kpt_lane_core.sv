@@ -1462,6 +1462,7 @@ module kpt_lane_core #(
   ) u_detector (
     .clk              (clk),
     .rst_n            (rst_n),
+    .scan_en          (scan_en),
     .flush            (flush),
     .chan_flush       (chan_flush),
     .release_strobe   (ctl.release_point && !hold),
@@ -1500,7 +1501,7 @@ module kpt_lane_core #(
   logic record_clk;
   logic record_load;
 
-  assign record_load = ctl.restart_first && release_valid && !kill[release_chan];
+  assign record_load = ctl.restart_first && release_valid && !hold && !kill[release_chan];
 
   kpt_clock_gate u_release_gate (
     .clk         (clk),
@@ -1674,6 +1675,9 @@ module kpt_lane_core #(
   end
 
   assert property (@(posedge clk) disable iff (!rst_n) period_start |-> access_count <= 7'd60);
+
+  // nothing moves while the lane is held
+  assert property (@(posedge clk) disable iff (!rst_n) hold |-> !mem_req && !start && !host_issue && !record_load);
 
   // a first update reads word 6 where the release takes the amplitude from word 0
   assert property (@(posedge clk) disable iff (!rst_n) start && fresh[slot] |-> !detector_busy[slot]);
