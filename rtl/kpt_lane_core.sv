@@ -1827,8 +1827,9 @@ module kpt_lane_core #(
       default: begin
       end
     endcase
-    mul1_ok = mul1_issue == table_mul1 && (!table_mul1 || (mul1_a == table_mul1_a && mul1_b == table_mul1_b));
-    mul2_ok = mul2_issue == table_mul2 && (!table_mul2 || (mul2_a == table_mul2_a && mul2_b == table_mul2_b));
+    // operands may be unknown in four states where unwritten words are read, the table's copy is then unknown alike
+    mul1_ok = mul1_issue == table_mul1 && (!table_mul1 || (mul1_a === table_mul1_a && mul1_b === table_mul1_b));
+    mul2_ok = mul2_issue == table_mul2 && (!table_mul2 || (mul2_a === table_mul2_a && mul2_b === table_mul2_b));
 
     // read data is loaded three cycles after its request
     load_ok = ctl.word4 == (cycle == 4'd3)
