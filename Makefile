@@ -27,6 +27,7 @@ help:
 	@echo "make equivalence          routed netlists against the RTL"
 	@echo "make check-flow           placed and routed timing and router checks against signoff/pending"
 	@echo "make ci                   the checks of continuous integration"
+	@echo "make lane-bench           the lane core testbench on its cases and the kill sweep"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
@@ -52,6 +53,11 @@ check-flow: flow route
 .PHONY: ci
 ci:
 	scripts/ci.sh
+
+# the lane core testbench on its cases and on the kill sweep
+.PHONY: lane-bench
+lane-bench:
+	LANE_DIR=$(BUILD)/lane scripts/lane_bench.sh
 
 # both levels from the RTL to GDS, the sign-off command and the own checks
 .PHONY: signoff

@@ -2,6 +2,8 @@
 """Write the test cases of tests/cases from the reference model.
 
 Run from anywhere: python3 model/gen_cases.py [OUTPUT_FOLDER]
+The sweep cases of the lane testbench are written into a folder of their own:
+python3 model/gen_cases.py --kill-sweep FOLDER
 """
 
 import math
@@ -351,11 +353,28 @@ def lane_case(name, periods, seed, setup):
     stamp_base = 0xFFFFFFFC0
     previous = [0, 0, 0, 0]
     flush = extra.get("flush", 0xFFFFFFFF)
+    kill_period, kill_channel, kill_phase = extra.get("kill", (0xFFFFFFFF, 0, 0))
     for n in range(periods):
-        values = samples[n]
+        values = list(samples[n])
         for k in range(4):
             if previous[k] and not enables[n][k]:
                 lane.flush_channel(k)
+
+        # A kill drops the channel's update in flight, and its release too unless
+        # the record has left by phase 16k + 12. Channel 3's update runs on to
+        # phase 11 of the next period.
+        kill_after = False
+        if n == kill_period - 1 and kill_channel == 3 and kill_phase <= 11:
+            values[3] = None
+        if n == kill_period:
+            if kill_phase <= 16 * kill_channel + 11:
+                lane.flush_channel(kill_channel)
+                if kill_phase >= 16 * kill_channel:
+                    values[kill_channel] = None
+            else:
+                if kill_phase <= 16 * kill_channel + 27:
+                    values[kill_channel] = None
+                kill_after = True
         # A flush at phase 4 also stops the update that channel 0 began at phase 0,
         # and drops the write-backs of channel 3's update of the period before,
         # which run in phases 6 to 11. The model has made those writes, so the
@@ -370,10 +389,14 @@ def lane_case(name, periods, seed, setup):
         batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], values)
         for word in batch:
             records.append((n, word))
+        if kill_after:
+            lane.flush_channel(kill_channel)
     path = os.path.join(extra["folder"], name)
     os.makedirs(path, exist_ok=True)
-    hex_lines(os.path.join(path, "meta.hex"), 32,
-              [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush])
+    meta = [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush]
+    if "kill" in extra:
+        meta += [kill_period, (kill_channel << 8) | kill_phase]
+    hex_lines(os.path.join(path, "meta.hex"), 32, meta)
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
     for n in range(periods):
@@ -476,6 +499,32 @@ def lane_random(folder):
     return lane_case("lane_random", 400, 23, setup)
 
 
+def lane_kill(folder, channel, phase):
+    """Short case with chan_flush of one channel at one phase of period 14."""
+    kill_period = 14
+
+    def setup(rng, write):
+        periods = 30
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(BASELINE + 40 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        plans = [(4.3, 2000.0), (10.2, 1500.0), (12.6, 900.0), (18.4, 1200.0), (22.7, 800.0)]
+        for k in range(4):
+            values = waveform(rng, periods, plans, BASELINE + 40 * k)
+            for n in range(periods - 6):
+                samples[n][k] = values[n]
+        if not any(samples[n][channel] is not None for n in range(kill_period + 1, periods)):
+            raise RuntimeError("lane_kill: channel {} has no update after the kill".format(channel))
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        return enables, samples, {"folder": folder, "kill": (kill_period, channel, phase)}
+
+    return lane_case("lane_kill_{}_{:02d}".format(channel, phase), 30, 24, setup)
+
+
 README = """\
 Test cases
 ==========
@@ -491,6 +540,13 @@ testbench, the other six by the top-level testbench.
 
 
 def main():
+    if len(sys.argv) > 2 and sys.argv[1] == "--kill-sweep":
+        folder = sys.argv[2]
+        os.makedirs(folder, exist_ok=True)
+        for channel in range(4):
+            for phase in range(64):
+                lane_kill(folder, channel, phase)
+        return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
     for build in (workload, timesync, burst, gains, hostwrite, wrap):

@@ -44,6 +44,7 @@ module kpt_lane_core_tb;
 
   string        case_name;
   string        folder;
+  string        case_root;
   logic [31:0]  meta [8];
   logic [71:0]  host_words [64];
   logic [15:0]  samples [4096];
@@ -58,6 +59,10 @@ module kpt_lane_core_tb;
   int           first_period;
   int           batches;
   logic [35:0]  stamp_base;
+  int           kill_period;
+  logic [1:0]   kill_channel;
+  int           kill_phase;
+  logic         kill_seen;
 
   initial begin
     clk = 1'b0;
@@ -103,6 +108,20 @@ module kpt_lane_core_tb;
     end
   end
 
+  // a killed channel writes nothing back until its next update reads word 10
+  always @(posedge clk) begin
+    if (!rst_n) begin
+      kill_seen <= 1'b0;
+    end else if (period_index - first_period == kill_period && chan_flush[kill_channel]) begin
+      kill_seen <= 1'b1;
+    end else if (kill_seen && mem_req && !mem_write && mem_addr == {kill_channel, 4'd10}) begin
+      kill_seen <= 1'b0;
+    end else if (kill_seen && mem_req && mem_write && mem_addr[5:4] == kill_channel) begin
+      $error("write of word %0d after the kill of channel %0d", mem_addr, kill_channel);
+      errors++;
+    end
+  end
+
   task automatic host_access(input logic write, input logic [5:0] address, input logic [63:0] data);
     @(negedge clk);
     host_req = 1'b1;
@@ -121,7 +140,10 @@ module kpt_lane_core_tb;
     if (!$value$plusargs("case=%s", case_name)) begin
       case_name = "lane_basic";
     end
-    folder = {"tests/cases/", case_name, "/"};
+    if (!$value$plusargs("cases=%s", case_root)) begin
+      case_root = "tests/cases";
+    end
+    folder = {case_root, "/", case_name, "/"};
     for (int i = 0; i < 8; i++) begin
       meta[i] = '1;
     end
@@ -130,6 +152,9 @@ module kpt_lane_core_tb;
     host_count = int'(meta[1]);
     record_count = int'(meta[2]);
     stamp_base = {meta[4][3:0], meta[3]};
+    kill_period = int'(meta[6]);
+    kill_channel = meta[7][9:8];
+    kill_phase = int'(meta[7][5:0]);
     $readmemh({folder, "host.hex"}, host_words, 0, host_count - 1);
     $readmemh({folder, "samples.hex"}, samples, 0, 4 * periods - 1);
     if (record_count > 0) begin
@@ -190,6 +215,9 @@ module kpt_lane_core_tb;
         sample_valid[k] = word[14];
         sample_value[k] = word[13:0];
       end
+      if (n == kill_period && kill_phase == 0) begin
+        chan_flush[kill_channel] = 1'b1;
+      end
       for (int c = 1; c < 64; c++) begin
         @(negedge clk);
         chan_flush = '0;
@@ -198,6 +226,9 @@ module kpt_lane_core_tb;
           if (c == 16 * k + 8 && falling[k]) begin
             chan_flush[k] = 1'b1;
           end
+        end
+        if (n == kill_period && c == kill_phase) begin
+          chan_flush[kill_channel] = 1'b1;
         end
         flush = c == 4 && n == int'(meta[5]);
       end
