@@ -3,7 +3,7 @@
 
 Run from anywhere: python3 model/gen_cases.py [OUTPUT_FOLDER]
 The sweep cases of the lane testbench are written into a folder of their own:
-python3 model/gen_cases.py --kill-sweep FOLDER
+python3 model/gen_cases.py --sweeps FOLDER
 """
 
 import math
@@ -354,6 +354,9 @@ def lane_case(name, periods, seed, setup):
     previous = [0, 0, 0, 0]
     flush = extra.get("flush", 0xFFFFFFFF)
     kill_period, kill_channel, kill_phase = extra.get("kill", (0xFFFFFFFF, 0, 0))
+    hold_period, hold_phase, hold_cycles = extra.get("hold", (0xFFFFFFFF, 0, 0))
+    release_cycle = 64 * hold_period + hold_phase + hold_cycles
+    release_period, release_phase = divmod(release_cycle, 64)
     for n in range(periods):
         values = list(samples[n])
         for k in range(4):
@@ -386,16 +389,36 @@ def lane_case(name, periods, seed, setup):
                 lane.flush_channel(k)
             values = [None] + values[1:]
         previous = enables[n]
+        # A hold drops every update in flight and the releases whose record has
+        # not left, starts nothing until it ends and is followed by a flush.
+        if n == hold_period - 1 and hold_phase <= 11:
+            values[3] = None
+        if n == hold_period:
+            for k in range(4):
+                if hold_phase <= 16 * k + 11:
+                    lane.flush_channel(k)
+        if hold_period <= n < release_period:
+            values = [None] * 4
+        if n == release_period:
+            for k in range(4):
+                if 16 * k <= release_phase:
+                    values[k] = None
+
         batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], values)
         for word in batch:
             records.append((n, word))
         if kill_after:
             lane.flush_channel(kill_channel)
+        if n == hold_period:
+            for k in range(4):
+                lane.flush_channel(k)
     path = os.path.join(extra["folder"], name)
     os.makedirs(path, exist_ok=True)
     meta = [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush]
-    if "kill" in extra:
+    if "kill" in extra or "hold" in extra:
         meta += [kill_period, (kill_channel << 8) | kill_phase]
+    if "hold" in extra:
+        meta += [64 * hold_period + hold_phase, hold_cycles]
     hex_lines(os.path.join(path, "meta.hex"), 32, meta)
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
@@ -512,7 +535,8 @@ def lane_kill(folder, channel, phase):
             word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
             write(16 * k + kpt.WORD_COEF0, word0)
             write(16 * k + kpt.WORD_COEF1, word1)
-        plans = [(4.3, 2000.0), (10.2, 1500.0), (12.6, 900.0), (18.4, 1200.0), (22.7, 800.0)]
+        # a record flagged in period 10 leaves in period 14, the period of the kill
+        plans = [(4.3, 2000.0), (9.5, 1500.0), (12.6, 900.0), (18.4, 1200.0), (22.7, 800.0)]
         for k in range(4):
             values = waveform(rng, periods, plans, BASELINE + 40 * k)
             for n in range(periods - 6):
@@ -523,6 +547,37 @@ def lane_kill(folder, channel, phase):
         return enables, samples, {"folder": folder, "kill": (kill_period, channel, phase)}
 
     return lane_case("lane_kill_{}_{:02d}".format(channel, phase), 30, 24, setup)
+
+
+# cycles of a BIST entry and run, as the sign-off bench measures it
+BIST_HOLD_CYCLES = 5653
+
+
+def lane_hold(folder, phase):
+    """Short case with a hold from one phase of period 14 for the length of a BIST run."""
+    hold_period = 14
+    release_period = hold_period + (phase + BIST_HOLD_CYCLES) // 64
+    periods = release_period + 24
+
+    def setup(rng, write):
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(BASELINE + 40 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        # a record flagged in period 10 leaves in period 14, when the hold starts
+        plans = [(4.3, 2000.0), (9.5, 1500.0), (12.6, 900.0),
+                 (release_period + 3.4, 1200.0), (release_period + 8.7, 800.0)]
+        for k in range(4):
+            values = waveform(rng, periods, plans, BASELINE + 40 * k)
+            for n in range(periods - 6):
+                samples[n][k] = values[n]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        return enables, samples, {"folder": folder, "hold": (hold_period, phase, BIST_HOLD_CYCLES)}
+
+    return lane_case("lane_hold_{:02d}".format(phase), periods, 25, setup)
 
 
 README = """\
@@ -540,12 +595,13 @@ testbench, the other six by the top-level testbench.
 
 
 def main():
-    if len(sys.argv) > 2 and sys.argv[1] == "--kill-sweep":
+    if len(sys.argv) > 2 and sys.argv[1] == "--sweeps":
         folder = sys.argv[2]
         os.makedirs(folder, exist_ok=True)
-        for channel in range(4):
-            for phase in range(64):
+        for phase in range(64):
+            for channel in range(4):
                 lane_kill(folder, channel, phase)
+            lane_hold(folder, phase)
         return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)

@@ -1,16 +1,16 @@
 #!/bin/bash
-# lane core testbench: the three cases of tests/cases and the kill sweep, four runs at a time
+# lane core testbench: the three cases of tests/cases and the sweeps, four runs at a time
 set -u
 out=${LANE_DIR:-build/lane}
 jobs=${LANE_JOBS:-4}
 mkdir -p "$out"
-python3 model/gen_cases.py --kill-sweep "$out/sweep" >/dev/null
+python3 model/gen_cases.py --sweeps "$out/sweep" >/dev/null
 
 {
   for name in lane_basic lane_edge lane_random; do
     echo "tests/cases $name"
   done
-  for folder in "$out"/sweep/lane_kill_*; do
+  for folder in "$out"/sweep/lane_*; do
     echo "$out/sweep $(basename "$folder")"
   done
 } | xargs -P "$jobs" -L 1 sh -c 'tools/lane_sim.sh "'"$out"'/log/$1.log" "$0" "$1"'

@@ -45,7 +45,7 @@ module kpt_lane_core_tb;
   string        case_name;
   string        folder;
   string        case_root;
-  logic [31:0]  meta [8];
+  logic [31:0]  meta [16];
   logic [71:0]  host_words [64];
   logic [15:0]  samples [4096];
   logic [79:0]  records [1024];
@@ -63,6 +63,8 @@ module kpt_lane_core_tb;
   logic [1:0]   kill_channel;
   int           kill_phase;
   logic         kill_seen;
+  longint       hold_start;
+  longint       hold_end;
 
   initial begin
     clk = 1'b0;
@@ -122,6 +124,18 @@ module kpt_lane_core_tb;
     end
   end
 
+  function automatic logic hold_at(longint cycle);
+    return cycle >= hold_start && cycle < hold_end;
+  endfunction
+
+  // nothing reaches the state memory while held
+  always @(posedge clk) begin
+    if (rst_n && hold && mem_req) begin
+      $error("state memory access at %h while held", mem_addr);
+      errors++;
+    end
+  end
+
   task automatic host_access(input logic write, input logic [5:0] address, input logic [63:0] data);
     @(negedge clk);
     host_req = 1'b1;
@@ -144,7 +158,7 @@ module kpt_lane_core_tb;
       case_root = "tests/cases";
     end
     folder = {case_root, "/", case_name, "/"};
-    for (int i = 0; i < 8; i++) begin
+    for (int i = 0; i < 16; i++) begin
       meta[i] = '1;
     end
     $readmemh({folder, "meta.hex"}, meta);
@@ -155,6 +169,8 @@ module kpt_lane_core_tb;
     kill_period = int'(meta[6]);
     kill_channel = meta[7][9:8];
     kill_phase = int'(meta[7][5:0]);
+    hold_start = longint'(meta[8]);
+    hold_end = hold_start + longint'(meta[9]);
     $readmemh({folder, "host.hex"}, host_words, 0, host_count - 1);
     $readmemh({folder, "samples.hex"}, samples, 0, 4 * periods - 1);
     if (record_count > 0) begin
@@ -218,6 +234,8 @@ module kpt_lane_core_tb;
       if (n == kill_period && kill_phase == 0) begin
         chan_flush[kill_channel] = 1'b1;
       end
+      hold = hold_at(64 * n);
+      flush = 64 * n == hold_end;
       for (int c = 1; c < 64; c++) begin
         @(negedge clk);
         chan_flush = '0;
@@ -230,11 +248,13 @@ module kpt_lane_core_tb;
         if (n == kill_period && c == kill_phase) begin
           chan_flush[kill_channel] = 1'b1;
         end
-        flush = c == 4 && n == int'(meta[5]);
+        hold = hold_at(64 * n + c);
+        flush = (c == 4 && n == int'(meta[5])) || 64 * n + c == hold_end;
       end
       @(negedge clk);
       chan_flush = '0;
       flush = 1'b0;
+      hold = 1'b0;
     end
     sample_valid = '0;
     repeat (3 * 64) @(negedge clk);
