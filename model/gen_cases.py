@@ -355,6 +355,9 @@ def lane_case(name, periods, seed, setup):
     flush = extra.get("flush", 0xFFFFFFFF)
     kill_period, kill_channel, kill_phase = extra.get("kill", (0xFFFFFFFF, 0, 0))
     hold_period, hold_phase, hold_cycles = extra.get("hold", (0xFFFFFFFF, 0, 0))
+    host_period, host_phase, host_count, host_write, host_address, host_value = \
+        extra.get("host", (0xFFFFFFFF, 0, 0, 0, 0, 0))
+    host_before = host_after = host_value
     release_cycle = 64 * hold_period + hold_phase + hold_cycles
     release_period, release_phase = divmod(release_cycle, 64)
     for n in range(periods):
@@ -404,9 +407,17 @@ def lane_case(name, periods, seed, setup):
                 if 16 * k <= release_phase:
                     values[k] = None
 
+        # a host read returns the word before or after the update of its period
+        if n == host_period and not host_write:
+            host_before = lane.memory[host_address]
         batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], values)
         for word in batch:
             records.append((n, word))
+        if n == host_period and not host_write:
+            host_after = lane.memory[host_address]
+        if n == host_period and host_write:
+            for index in range(host_count):
+                lane.write(host_address + 16 * index, host_value)
         if kill_after:
             lane.flush_channel(kill_channel)
         if n == hold_period:
@@ -415,10 +426,12 @@ def lane_case(name, periods, seed, setup):
     path = os.path.join(extra["folder"], name)
     os.makedirs(path, exist_ok=True)
     meta = [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush]
-    if "kill" in extra or "hold" in extra:
+    if any(event in extra for event in ("kill", "hold", "host")):
         meta += [kill_period, (kill_channel << 8) | kill_phase]
-    if "hold" in extra:
-        meta += [64 * hold_period + hold_phase, hold_cycles]
+        meta += [64 * hold_period + hold_phase if "hold" in extra else 0xFFFFFFFF, hold_cycles]
+    if "host" in extra:
+        meta += [64 * host_period + host_phase, (host_count << 12) | (host_write << 8) | host_address,
+                 host_before & kpt.MASK32, host_before >> 32, host_after & kpt.MASK32, host_after >> 32]
     hex_lines(os.path.join(path, "meta.hex"), 32, meta)
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
@@ -580,6 +593,48 @@ def lane_hold(folder, phase):
     return lane_case("lane_hold_{:02d}".format(phase), periods, 25, setup)
 
 
+# host accesses of the host sweep: count, write, word address, value
+HOST_SWEEP = [
+    ("read0", 1, 0, 16 + kpt.WORD_STATE, 0),
+    ("read6", 1, 0, 32 + kpt.WORD_INIT, 0),
+    ("read12", 1, 0, 48 + kpt.WORD_COEF0, 0),
+    ("write12", 1, 1, kpt.WORD_COEF0, 0x5A5A_0000_1234_4321),
+    ("alias14", 4, 1, 14, 0x0F0F_F0F0_3C3C_C3C3),
+]
+
+
+def lane_host(folder, kind, phase):
+    """Short case with one host access raised at one phase of period 14."""
+    host_period = 14
+    name, count, write_access, address, value = kind
+
+    def setup(rng, write):
+        periods = 30
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(BASELINE + 40 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        plans = [(4.3, 2000.0), (9.5, 1500.0), (12.6, 900.0), (18.4, 1200.0)]
+        for k in range(4):
+            values = waveform(rng, periods, plans, BASELINE + 40 * k)
+            for n in range(periods - 6):
+                samples[n][k] = values[n]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+
+        # the word 12 write goes to channel 0, disabled from period 12
+        if name == "write12":
+            for n in range(12, periods):
+                enables[n][0] = 0
+                samples[n][0] = None
+        return enables, samples, {"folder": folder,
+                                  "host": (host_period, phase, count, write_access, address, value)}
+
+    return lane_case("lane_host_{}_{:02d}".format(name, phase), 30, 26, setup)
+
+
 README = """\
 Test cases
 ==========
@@ -602,6 +657,8 @@ def main():
             for channel in range(4):
                 lane_kill(folder, channel, phase)
             lane_hold(folder, phase)
+            for kind in HOST_SWEEP:
+                lane_host(folder, kind, phase)
         return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)

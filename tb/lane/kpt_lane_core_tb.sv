@@ -65,6 +65,18 @@ module kpt_lane_core_tb;
   logic         kill_seen;
   longint       hold_start;
   longint       hold_end;
+  longint       sweep_start;
+  int           sweep_count;
+  int           sweep_left;
+  logic         sweep_write;
+  logic [5:0]   sweep_address;
+  logic [63:0]  sweep_before;
+  logic [63:0]  sweep_after;
+  logic         sweep_next;
+  logic         sweep_outstanding;
+  longint       sweep_first;
+  longint       sweep_expected;
+  longint       sweep_served;
 
   initial begin
     clk = 1'b0;
@@ -136,6 +148,71 @@ module kpt_lane_core_tb;
     end
   end
 
+  // host sweep: each further request of an alias comes in the cycle after the acknowledgement
+  function automatic longint case_cycle();
+    return 64 * longint'(period_index - first_period) + longint'(phase);
+  endfunction
+
+  function automatic longint configuration_after(longint cycle);
+    longint next;
+    next = cycle + 1;
+    while (next % 16 != 12 && next % 16 != 15) begin
+      next++;
+    end
+    return next;
+  endfunction
+
+  always @(negedge clk) begin
+    if (rst_n && sweep_start >= 0 && first_period < (1 << 30)) begin
+      if (sweep_outstanding) begin
+        host_req = 1'b0;
+      end
+      if (sweep_left > 0 && (sweep_next || (sweep_left == sweep_count && case_cycle() == sweep_start))) begin
+        host_req = 1'b1;
+        host_write = sweep_write;
+        host_addr = sweep_address + 6'(16 * (sweep_count - sweep_left));
+        host_wdata = sweep_before;
+        host_wmask = '1;
+        if (sweep_left == sweep_count) begin
+          sweep_first = case_cycle();
+        end
+        sweep_expected = configuration_after(case_cycle());
+        sweep_left--;
+        sweep_next = 1'b0;
+        sweep_outstanding = 1'b1;
+      end
+    end
+  end
+
+  always @(posedge clk) begin
+    if (rst_n && sweep_outstanding) begin
+      if (mem_req && (phase[3:0] == 4'd12 || phase[3:0] == 4'd15)) begin
+        sweep_served = case_cycle();
+        if (sweep_served != sweep_expected || mem_addr != host_addr || mem_write != host_write) begin
+          $error("host access to %0d in cycle %0d, expected to %0d in cycle %0d", mem_addr, sweep_served,
+                 host_addr, sweep_expected);
+          errors++;
+        end
+      end
+      if (host_ack) begin
+        if (case_cycle() != sweep_served + (host_write ? 1 : 3)) begin
+          $error("host_ack in cycle %0d for the access in cycle %0d", case_cycle(), sweep_served);
+          errors++;
+        end
+        if (!host_write && host_rdata !== sweep_before && host_rdata !== sweep_after) begin
+          $error("host read %h, expected %h or %h", host_rdata, sweep_before, sweep_after);
+          errors++;
+        end
+        if (sweep_left == 0 && case_cycle() - sweep_first > 33) begin
+          $error("last acknowledgement %0d cycles after the first request", case_cycle() - sweep_first);
+          errors++;
+        end
+        sweep_outstanding <= 1'b0;
+        sweep_next <= sweep_left > 0;
+      end
+    end
+  end
+
   task automatic host_access(input logic write, input logic [5:0] address, input logic [63:0] data);
     @(negedge clk);
     host_req = 1'b1;
@@ -171,6 +248,15 @@ module kpt_lane_core_tb;
     kill_phase = int'(meta[7][5:0]);
     hold_start = longint'(meta[8]);
     hold_end = hold_start + longint'(meta[9]);
+    sweep_start = (meta[10] == '1) ? -1 : longint'(meta[10]);
+    sweep_count = int'(meta[11][15:12]);
+    sweep_left = sweep_count;
+    sweep_write = meta[11][8];
+    sweep_address = meta[11][5:0];
+    sweep_before = {meta[13], meta[12]};
+    sweep_after = {meta[15], meta[14]};
+    sweep_next = 1'b0;
+    sweep_outstanding = 1'b0;
     $readmemh({folder, "host.hex"}, host_words, 0, host_count - 1);
     $readmemh({folder, "samples.hex"}, samples, 0, 4 * periods - 1);
     if (record_count > 0) begin
@@ -259,6 +345,10 @@ module kpt_lane_core_tb;
     sample_valid = '0;
     repeat (3 * 64) @(negedge clk);
 
+    if (sweep_start >= 0 && (sweep_left != 0 || sweep_outstanding)) begin
+      $error("%0d host accesses not made, %0d outstanding", sweep_left, sweep_outstanding);
+      errors++;
+    end
     if (seen != record_count) begin
       $error("%0d records seen, %0d expected", seen, record_count);
       errors++;
