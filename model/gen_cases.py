@@ -635,6 +635,33 @@ def lane_host(folder, kind, phase):
     return lane_case("lane_host_{}_{:02d}".format(name, phase), 30, 26, setup)
 
 
+def lane_words(folder, index):
+    """Random coefficient and initial words over their whole range, random samples and gaps."""
+
+    def setup(rng, write):
+        periods = 40
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for word in range(kpt.WORD_INIT, kpt.WORD_COEF1 + 1):
+                value = rng.getrandbits(64)
+                # a third of the covariance terms stay small, so that both scales occur
+                if word < kpt.WORD_COEF0 and rng.random() < 0.3:
+                    value &= 0x0000_FFFF_0000_FFFF
+                write(16 * k + word, value)
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        for k in range(4):
+            level = rng.randint(0, 16383)
+            for n in range(periods - 6):
+                if rng.random() < 0.15:
+                    level = rng.randint(0, 16383)
+                level = max(0, min(16383, level + rng.randint(-40, 40)))
+                if rng.random() < 0.85:
+                    samples[n][k] = level
+        return enables, samples, {"folder": folder}
+
+    return lane_case("lane_words_{:02d}".format(index), 40, 1000 + index, setup)
+
+
 README = """\
 Test cases
 ==========
@@ -659,6 +686,7 @@ def main():
             lane_hold(folder, phase)
             for kind in HOST_SWEEP:
                 lane_host(folder, kind, phase)
+            lane_words(folder, phase)
         return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)
