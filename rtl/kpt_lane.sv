@@ -97,7 +97,7 @@ module kpt_lane
   logic [63:0] state_bist_din;
   logic [63:0] state_bist_bm;
 
-  kpt_sram #(.DEPTH(64)) u_state (
+  kpt_sram #(.DEPTH(64), .MASK_GROUPS(2)) u_state (
     .clk       (clk),
     .hold      (hold),
     .req       (state_req),
@@ -175,7 +175,7 @@ module kpt_lane
   logic [63:0] spectrum_bist_din;
   logic [63:0] spectrum_bist_bm;
 
-  kpt_sram #(.DEPTH(256)) u_spectrum (
+  kpt_sram #(.DEPTH(256), .MASK_GROUPS(4)) u_spectrum (
     .clk       (clk),
     .hold      (hold),
     .req       (spectrum_req),

@@ -1,6 +1,8 @@
 module kpt_sram #(
   parameter int DEPTH = 64,
-  localparam int AW = $clog2(DEPTH)
+  parameter int MASK_GROUPS = 64,
+  localparam int AW = $clog2(DEPTH),
+  localparam int GROUP_BITS = 64 / MASK_GROUPS
 ) (
   input  logic          clk,
   input  logic          hold,
@@ -19,13 +21,21 @@ module kpt_sram #(
   input  logic [63:0]   bist_bm
 );
 
-  logic          men_q;
-  logic          wen_q;
-  logic          ren_q;
-  logic [AW-1:0] addr_q;
-  logic [63:0]   din_q;
-  logic [63:0]   bm_q;
-  logic [63:0]   dout;
+  logic                   men_q;
+  logic                   wen_q;
+  logic                   ren_q;
+  logic [AW-1:0]          addr_q;
+  logic [63:0]            din_q;
+  logic [MASK_GROUPS-1:0] group_q;
+  logic [63:0]            bm_q;
+  logic [63:0]            dout;
+  logic [MASK_GROUPS-1:0] group_mask;
+
+  // one mask flop for each group of bits that its users write alone
+  for (genvar g = 0; g < MASK_GROUPS; g++) begin : g_group
+    assign group_mask[g] = wmask[g * GROUP_BITS];
+    assign bm_q[g * GROUP_BITS +: GROUP_BITS] = {GROUP_BITS{group_q[g]}};
+  end
 
   // macro input registers, hold gates the enables ahead of them
   always_ff @(posedge clk) begin
@@ -34,7 +44,7 @@ module kpt_sram #(
     ren_q <= req & ~write & ~hold;
     addr_q <= addr;
     din_q <= wdata;
-    bm_q <= wmask;
+    group_q <= group_mask;
   end
 
   // read data capture at the macro pins
@@ -105,5 +115,10 @@ module kpt_sram #(
       );
     end
   endgenerate
+
+  // a write mask must be the same across each group
+  for (genvar g = 0; g < MASK_GROUPS; g++) begin : g_group_check
+    assert property (@(posedge clk) req && write |-> wmask[g * GROUP_BITS +: GROUP_BITS] == {GROUP_BITS{wmask[g * GROUP_BITS]}});
+  end
 
 endmodule
