@@ -967,6 +967,45 @@ Otherwise ``LANES`` stays 1. The partition's top-level logic grows by about
 25,600 um2 from one lane to two, mostly the two-input merge, and a lighter
 merge would add to each lane's budget half of what it saves.
 
+First synthesis
+~~~~~~~~~~~~~~~
+
+The first cut was synthesized with the partition's flow settings at
+``LANES`` = 1, and its lane core alone with the same settings. The figures
+below leave out the two memory macros (143,670 um2).
+
+.. list-table:: First synthesis against the estimate
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Estimate
+     - Synthesized
+     - Release 1.0
+   * - Lane core with detector and multipliers, area (um2)
+     - 181,700
+     - 242,110
+     - 423,600
+   * - Lane core with detector and multipliers, flops
+     - 1,560
+     - 1,501
+     - 4,018
+   * - Lane flops
+     - 2,511
+     - 2,448
+     - 5,091
+   * - Partition logic, area (um2)
+     - 291,700
+     - 352,569
+     - 529,400
+
+The partition met 8 ns by the synthesis estimate with 0.03 ns to spare, on a
+path from the control register through the state correction into ``b``. The
+lane core holds 2,533 ``a22oi`` cells, against 6,182 in release 1.0's lane.
+At 352,569 um2
+for one lane the partition with two lanes would exceed the 522,000 um2 that
+7 mm2 allows, so ``LANES`` stays 1.
+
 Step constant paths
 ~~~~~~~~~~~~~~~~~~~
 
@@ -1162,9 +1201,11 @@ Further cases sweep the events that can cut the program. Each is a set of runs
 of a short case in which the event falls in each of the 64 phases of one
 period, which puts it in every cycle of both updates in flight and in both
 configuration cycles. The generator maps the event onto the model. The
-channel's releases at points before the event take place, an update of the
-channel that has started and not finished is dropped with its write-backs,
-and the channel's next update is a first update. The generator fails unless
+channel's releases whose record has left before the event take place, an
+update of the channel that has started and not finished is dropped with its
+write-backs, and the channel's next update is a first update. A record leaves
+at phase ``16k + 12``, so an event from the release point to phase
+``16k + 11`` drops the record that the release point has chosen. The generator fails unless
 every channel whose update the event cuts has a later update before the end
 of the run, for the reason given for ``lane_random`` above.
 
@@ -1234,11 +1275,16 @@ lane and its partition with one, two and three lanes, each new unit alone,
 the single-stage multiplier at 6.5 ns, the decoder of 149 bits and the three
 step constant paths. None of them is a flow run.
 
-No RTL was written, no update was simulated against the model and no flow was
-run. The program's bit-exactness therefore rests on the model's formulas as
-transcribed here, and the timing of the single-stage multiplier and of the
-step constant paths is a synthesis estimate. No partition with two lanes was
-placed, and no band for the one-lane outline was arranged or placed.
+The first cut of the RTL follows this chapter at ``LANES`` = 1. The lane
+testbench (``make lane-bench``) passes ``lane_basic``, ``lane_edge`` and
+``lane_random``, the sweeps ``lane_kill``, ``lane_hold`` and ``lane_host``,
+and ``lane_words``, 64 short cases whose initial and coefficient words are
+drawn at random over their whole range, 707 runs in all. The locked top-level
+testbench passes all eleven of its runs on the RTL, and the sign-off command's
+design and bench checks pass for the partition. The cases ``lane_totals``,
+``lane_word0`` and ``lane_reset`` are not written yet, and no flow was run. No
+partition with two lanes was placed, and no band for the one-lane outline was
+arranged or placed.
 
 Specification at RTL freeze
 ---------------------------
