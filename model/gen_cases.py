@@ -339,6 +339,16 @@ def hostwrite():
 
 # lane-level cases for the lane core's own testbench
 
+def host_store(lane, address, count, value):
+    """A host write in the model; the lane takes an open record's amplitude from word 0."""
+    for index in range(count):
+        target = address + 16 * index
+        lane.write(target, value)
+        record = lane.detectors[target // 16]["open"]
+        if target % 16 == kpt.WORD_STATE and record is not None:
+            record.amplitude = kpt.sat(kpt.field(value, 32, 32, True) >> 7, 16)
+
+
 def lane_case(name, periods, seed, setup):
     rng = random.Random(seed)
     lane = kpt.LaneModel(0)
@@ -358,6 +368,8 @@ def lane_case(name, periods, seed, setup):
     host_period, host_phase, host_count, host_write, host_address, host_value = \
         extra.get("host", (0xFFFFFFFF, 0, 0, 0, 0, 0))
     host_before = host_after = host_value
+    # where a host write lands against the update of its period: after it, before it or overwritten
+    host_landing = extra.get("landing", "after")
     release_cycle = 64 * hold_period + hold_phase + hold_cycles
     release_period, release_phase = divmod(release_cycle, 64)
     for n in range(periods):
@@ -410,14 +422,15 @@ def lane_case(name, periods, seed, setup):
         # a host read returns the word before or after the update of its period
         if n == host_period and not host_write:
             host_before = lane.memory[host_address]
+        if n == host_period and host_write and host_landing == "before":
+            host_store(lane, host_address, host_count, host_value)
         batch = lane.period((stamp_base + n) & ((1 << 36) - 1), enables[n], values)
         for word in batch:
             records.append((n, word))
         if n == host_period and not host_write:
             host_after = lane.memory[host_address]
-        if n == host_period and host_write:
-            for index in range(host_count):
-                lane.write(host_address + 16 * index, host_value)
+        if n == host_period and host_write and host_landing == "after":
+            host_store(lane, host_address, host_count, host_value)
         if kill_after:
             lane.flush_channel(kill_channel)
         if n == hold_period:
@@ -425,6 +438,11 @@ def lane_case(name, periods, seed, setup):
                 lane.flush_channel(k)
     path = os.path.join(extra["folder"], name)
     os.makedirs(path, exist_ok=True)
+    suffix = extra.get("suffix", "")
+    if suffix:
+        hex_lines(os.path.join(path, "records" + suffix + ".hex"), 80, [(n << 64) | word for n, word in records])
+        hex_lines(os.path.join(path, "memory" + suffix + ".hex"), 64, lane.memory)
+        return records
     meta = [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush]
     if any(event in extra for event in ("kill", "hold", "host")):
         meta += [kill_period, (kill_channel << 8) | kill_phase]
@@ -432,6 +450,7 @@ def lane_case(name, periods, seed, setup):
     if "host" in extra:
         meta += [64 * host_period + host_phase, (host_count << 12) | (host_write << 8) | host_address,
                  host_before & kpt.MASK32, host_before >> 32, host_after & kpt.MASK32, host_after >> 32]
+    meta += extra.get("alternatives", [])
     hex_lines(os.path.join(path, "meta.hex"), 32, meta)
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
@@ -662,6 +681,53 @@ def lane_words(folder, index):
     return lane_case("lane_words_{:02d}".format(index), 40, 1000 + index, setup)
 
 
+def lane_word0(folder, phase):
+    """A host write of word 0 of a running channel with an open record, then a flag."""
+    host_period = 8
+    name = "lane_word0_{:02d}".format(phase)
+    runs = {}
+
+    def make_setup(landing, alternatives):
+        def setup(rng, write):
+            periods = 24
+            samples = [[None] * 4 for _ in range(periods)]
+            for k in range(4):
+                for index, word in enumerate(initial_words(BASELINE + 40 * k)):
+                    write(16 * k + kpt.WORD_INIT + index, word)
+                word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
+                write(16 * k + kpt.WORD_COEF0, word0)
+                write(16 * k + kpt.WORD_COEF1, word1)
+            # channel 1 flags in period 6 and again in period 9, freezing the first record
+            plans = [[(3.5, 1500.0)], [(5.5, 2000.0), (8.5, 6000.0)], [(4.5, 1000.0)], [(6.5, 800.0)]]
+            for k in range(4):
+                values = waveform(rng, periods, plans[k], BASELINE + 40 * k)
+                for n in range(periods - 6):
+                    samples[n][k] = values[n]
+            enables = [[1, 1, 1, 1] for _ in range(periods)]
+            value = kpt.pack32((BASELINE + 40) << 8, 3000 << 8)
+            extra = {"folder": folder, "landing": landing,
+                     "host": (host_period, phase, 1, 1, 16 + kpt.WORD_STATE, value)}
+            if landing != "after":
+                extra["suffix"] = "_" + landing
+            else:
+                extra["alternatives"] = alternatives
+            return enables, samples, extra
+        return setup
+
+    for landing in ("none", "before"):
+        runs[landing] = lane_case(name, 24, 27, make_setup(landing, []))
+    alternatives = [len(runs["none"]), len(runs["before"])]
+    runs["after"] = lane_case(name, 24, 27, make_setup("after", alternatives))
+
+    # the write that stands is frozen with the open record by the flag of period 9
+    def frozen(records):
+        return [word for n, word in records
+                if kpt.record_fields(word)["channel"] == 1 and kpt.record_fields(word)["pileup"]]
+    if not frozen(runs["after"]) or frozen(runs["after"]) == frozen(runs["none"]):
+        raise RuntimeError("{}: the flag after the write froze no record with the written word".format(name))
+    return runs["after"]
+
+
 README = """\
 Test cases
 ==========
@@ -687,6 +753,7 @@ def main():
             for kind in HOST_SWEEP:
                 lane_host(folder, kind, phase)
             lane_words(folder, phase)
+            lane_word0(folder, phase)
         return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)

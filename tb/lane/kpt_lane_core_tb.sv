@@ -45,11 +45,19 @@ module kpt_lane_core_tb;
   string        case_name;
   string        folder;
   string        case_root;
-  logic [31:0]  meta [16];
+  logic [31:0]  meta [18];
   logic [71:0]  host_words [64];
   logic [15:0]  samples [4096];
   logic [79:0]  records [1024];
   logic [63:0]  memory [64];
+  logic [79:0]  records_none [1024];
+  logic [63:0]  memory_none [64];
+  logic [79:0]  records_before [1024];
+  logic [63:0]  memory_before [64];
+  logic [79:0]  got [1024];
+  bit           landings;
+  int           count_none;
+  int           count_before;
   int           periods;
   int           host_count;
   int           record_count;
@@ -109,7 +117,12 @@ module kpt_lane_core_tb;
     if (rst_n && rec_end) begin
       batches <= batches + 1;
     end
-    if (rst_n && rec_valid) begin
+    if (rst_n && rec_valid && seen < 1024) begin
+      got[seen] = {16'(batches - 1 - first_period), rec_data};
+    end
+    if (rst_n && rec_valid && landings) begin
+      seen++;
+    end else if (rst_n && rec_valid) begin
       if (seen >= record_count) begin
         $error("unexpected record %h in batch %0d", rec_data, batches - 1);
         errors++;
@@ -213,6 +226,23 @@ module kpt_lane_core_tb;
     end
   end
 
+  function automatic bit outcome(logic [79:0] expected [1024], int count, logic [63:0] words [64]);
+    if (seen != count) begin
+      return 0;
+    end
+    for (int i = 0; i < count; i++) begin
+      if (got[i] !== expected[i]) begin
+        return 0;
+      end
+    end
+    for (int i = 0; i < 64; i++) begin
+      if (u_sram.words[i] !== words[i]) begin
+        return 0;
+      end
+    end
+    return 1;
+  endfunction
+
   task automatic host_access(input logic write, input logic [5:0] address, input logic [63:0] data);
     @(negedge clk);
     host_req = 1'b1;
@@ -235,7 +265,7 @@ module kpt_lane_core_tb;
       case_root = "tests/cases";
     end
     folder = {case_root, "/", case_name, "/"};
-    for (int i = 0; i < 16; i++) begin
+    for (int i = 0; i < 18; i++) begin
       meta[i] = '1;
     end
     $readmemh({folder, "meta.hex"}, meta);
@@ -263,6 +293,19 @@ module kpt_lane_core_tb;
       $readmemh({folder, "records.hex"}, records, 0, record_count - 1);
     end
     $readmemh({folder, "memory.hex"}, memory);
+    landings = meta[16] != '1;
+    if (landings) begin
+      count_none = int'(meta[16]);
+      count_before = int'(meta[17]);
+      if (count_none > 0) begin
+        $readmemh({folder, "records_none.hex"}, records_none, 0, count_none - 1);
+      end
+      if (count_before > 0) begin
+        $readmemh({folder, "records_before.hex"}, records_before, 0, count_before - 1);
+      end
+      $readmemh({folder, "memory_none.hex"}, memory_none);
+      $readmemh({folder, "memory_before.hex"}, memory_before);
+    end
 
     seen = 0;
     errors = 0;
@@ -349,14 +392,28 @@ module kpt_lane_core_tb;
       $error("%0d host accesses not made, %0d outstanding", sweep_left, sweep_outstanding);
       errors++;
     end
-    if (seen != record_count) begin
-      $error("%0d records seen, %0d expected", seen, record_count);
-      errors++;
-    end
-    for (int i = 0; i < 64; i++) begin
-      if (u_sram.words[i] !== memory[i]) begin
-        $error("state word %0d: %h, expected %h", i, u_sram.words[i], memory[i]);
+    if (landings) begin
+      // the host write may stand, land before the update of its period or be overwritten
+      if (outcome(records, record_count, memory)) begin
+        $display("the host write stands after the update of its period");
+      end else if (outcome(records_none, count_none, memory_none)) begin
+        $display("the host write is overwritten by the update of its period");
+      end else if (outcome(records_before, count_before, memory_before)) begin
+        $display("the host write lands before the update of its period");
+      end else begin
+        $error("records and state words match none of the three landings of the host write");
         errors++;
+      end
+    end else begin
+      if (seen != record_count) begin
+        $error("%0d records seen, %0d expected", seen, record_count);
+        errors++;
+      end
+      for (int i = 0; i < 64; i++) begin
+        if (u_sram.words[i] !== memory[i]) begin
+          $error("state word %0d: %h, expected %h", i, u_sram.words[i], memory[i]);
+          errors++;
+        end
       end
     end
     if (errors == 0) begin
