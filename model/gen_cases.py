@@ -370,6 +370,7 @@ def lane_case(name, periods, seed, setup):
     host_before = host_after = host_value
     # where a host write lands against the update of its period: after it, before it or overwritten
     host_landing = extra.get("landing", "after")
+    reset_period, reset_phase = extra.get("reset", (0xFFFFFFFF, 0))
     release_cycle = 64 * hold_period + hold_phase + hold_cycles
     release_period, release_phase = divmod(release_cycle, 64)
     for n in range(periods):
@@ -419,6 +420,16 @@ def lane_case(name, periods, seed, setup):
                 if 16 * k <= release_phase:
                     values[k] = None
 
+        # A reset drops every update in flight and each release whose record was
+        # not taken before it; then the channels are reloaded and run first updates.
+        if n == reset_period - 1 and reset_phase <= 11:
+            values[3] = None
+        if n == reset_period:
+            for k in range(4):
+                if reset_phase <= 16 * k + 12:
+                    lane.flush_channel(k)
+            values = [None] * 4
+
         # a host read returns the word before or after the update of its period
         if n == host_period and not host_write:
             host_before = lane.memory[host_address]
@@ -433,7 +444,7 @@ def lane_case(name, periods, seed, setup):
             host_store(lane, host_address, host_count, host_value)
         if kill_after:
             lane.flush_channel(kill_channel)
-        if n == hold_period:
+        if n == hold_period or n == reset_period:
             for k in range(4):
                 lane.flush_channel(k)
     path = os.path.join(extra["folder"], name)
@@ -444,13 +455,15 @@ def lane_case(name, periods, seed, setup):
         hex_lines(os.path.join(path, "memory" + suffix + ".hex"), 64, lane.memory)
         return records
     meta = [periods, len(host), len(records), stamp_base & kpt.MASK32, stamp_base >> 32, flush]
-    if any(event in extra for event in ("kill", "hold", "host")):
+    if any(event in extra for event in ("kill", "hold", "host", "reset")):
         meta += [kill_period, (kill_channel << 8) | kill_phase]
         meta += [64 * hold_period + hold_phase if "hold" in extra else 0xFFFFFFFF, hold_cycles]
     if "host" in extra:
         meta += [64 * host_period + host_phase, (host_count << 12) | (host_write << 8) | host_address,
                  host_before & kpt.MASK32, host_before >> 32, host_after & kpt.MASK32, host_after >> 32]
     meta += extra.get("alternatives", [])
+    if "reset" in extra:
+        meta += [0xFFFFFFFF] * (18 - len(meta)) + [reset_period, reset_phase]
     hex_lines(os.path.join(path, "meta.hex"), 32, meta)
     hex_lines(os.path.join(path, "host.hex"), 72, [(address << 64) | value for address, value in host])
     words = []
@@ -728,6 +741,31 @@ def lane_word0(folder, phase):
     return runs["after"]
 
 
+def lane_reset(folder, phase):
+    """rst_n for the minimum length from one phase of period 14, then a reload."""
+    reset_period = 14
+
+    def setup(rng, write):
+        periods = 32
+        samples = [[None] * 4 for _ in range(periods)]
+        for k in range(4):
+            for index, word in enumerate(initial_words(BASELINE + 40 * k)):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            word0, word1 = coefficients(gain=GAIN - 2000 * k, offset=30 * k)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, word1)
+        # a record of every channel leaves in the period of the reset
+        plans = [(4.3, 2000.0), (9.5, 1500.0), (12.6, 900.0), (18.4, 1200.0), (23.7, 800.0)]
+        for k in range(4):
+            values = waveform(rng, periods, plans, BASELINE + 40 * k)
+            for n in range(periods - 6):
+                samples[n][k] = values[n]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        return enables, samples, {"folder": folder, "reset": (reset_period, phase)}
+
+    return lane_case("lane_reset_{:02d}".format(phase), 32, 28, setup)
+
+
 README = """\
 Test cases
 ==========
@@ -754,6 +792,7 @@ def main():
                 lane_host(folder, kind, phase)
             lane_words(folder, phase)
             lane_word0(folder, phase)
+            lane_reset(folder, phase)
         return
     folder = sys.argv[1] if len(sys.argv) > 1 else os.path.join(ROOT, "tests", "cases")
     os.makedirs(folder, exist_ok=True)

@@ -45,7 +45,7 @@ module kpt_lane_core_tb;
   string        case_name;
   string        folder;
   string        case_root;
-  logic [31:0]  meta [18];
+  logic [31:0]  meta [20];
   logic [71:0]  host_words [64];
   logic [15:0]  samples [4096];
   logic [79:0]  records [1024];
@@ -56,6 +56,10 @@ module kpt_lane_core_tb;
   logic [63:0]  memory_before [64];
   logic [79:0]  got [1024];
   bit           landings;
+  int           reset_period;
+  int           reset_phase;
+  int           second_period;
+  logic [3:0]   first_pending;
   int           count_none;
   int           count_before;
   int           periods;
@@ -112,9 +116,18 @@ module kpt_lane_core_tb;
 
   assign period_start = phase == 6'd0;
 
-  // record checker
+  // record checker, batches count again from a reset
+  function automatic int batch_of(int case_period);
+    if (case_period > reset_period) begin
+      return case_period - reset_period - 1 + second_period;
+    end
+    return case_period + first_period;
+  endfunction
+
   always @(posedge clk) begin
-    if (rst_n && rec_end) begin
+    if (!rst_n) begin
+      batches <= 0;
+    end else if (rec_end) begin
       batches <= batches + 1;
     end
     if (rst_n && rec_valid && seen < 1024) begin
@@ -126,9 +139,9 @@ module kpt_lane_core_tb;
       if (seen >= record_count) begin
         $error("unexpected record %h in batch %0d", rec_data, batches - 1);
         errors++;
-      end else if (records[seen][63:0] !== rec_data || int'(records[seen][79:64]) + first_period != batches - 1) begin
+      end else if (records[seen][63:0] !== rec_data || batch_of(int'(records[seen][79:64])) != batches - 1) begin
         $error("record %0d: got %h in batch %0d, expected %h in batch %0d", seen, rec_data,
-               batches - 1, records[seen][63:0], int'(records[seen][79:64]) + first_period);
+               batches - 1, records[seen][63:0], batch_of(int'(records[seen][79:64])));
         errors++;
       end
       seen++;
@@ -148,6 +161,53 @@ module kpt_lane_core_tb;
       errors++;
     end
   end
+
+  // no access during reset, and a first update of every channel after it
+  always @(posedge clk) begin
+    if (!rst_n && mem_req) begin
+      $error("state memory access at %h during reset", mem_addr);
+      errors++;
+    end
+    for (int k = 0; k < 4; k++) begin
+      if (first_pending[k] && mem_req && !mem_write && mem_addr == {2'(k), 4'd4}) begin
+        $error("channel %0d reads word 4 after the reset", k);
+        errors++;
+      end
+      if (first_pending[k] && mem_req && !mem_write && mem_addr == {2'(k), 4'd10}) begin
+        first_pending[k] = 1'b0;
+      end
+    end
+  end
+
+  task automatic reset_and_reload();
+    for (int c = 1; c <= reset_phase; c++) begin
+      @(negedge clk);
+      chan_flush = '0;
+    end
+    rst_n = 1'b0;
+    sample_valid = '0;
+    chan_enable = '0;
+    repeat (10) @(negedge clk);
+    rst_n = 1'b1;
+    first_pending = '1;
+
+    // a host access raised in the first cycle after the reset is served as usual
+    for (int i = 0; i < host_count; i++) begin
+      host_access(1'b1, host_words[i][69:64], host_words[i][63:0]);
+      if (i == 0 && phase != 6'd13) begin
+        $error("first host write after the reset acknowledged in phase %0d, not 13", phase);
+        errors++;
+      end
+    end
+    while (phase != 6'd0) begin
+      @(negedge clk);
+    end
+    @(negedge clk);
+    while (phase != 6'd0) begin
+      @(negedge clk);
+    end
+    second_period = period_index;
+  endtask
 
   function automatic logic hold_at(longint cycle);
     return cycle >= hold_start && cycle < hold_end;
@@ -265,7 +325,7 @@ module kpt_lane_core_tb;
       case_root = "tests/cases";
     end
     folder = {case_root, "/", case_name, "/"};
-    for (int i = 0; i < 18; i++) begin
+    for (int i = 0; i < 20; i++) begin
       meta[i] = '1;
     end
     $readmemh({folder, "meta.hex"}, meta);
@@ -294,6 +354,10 @@ module kpt_lane_core_tb;
     end
     $readmemh({folder, "memory.hex"}, memory);
     landings = meta[16] != '1;
+    reset_period = (meta[18] == '1) ? (1 << 30) : int'(meta[18]);
+    reset_phase = int'(meta[19]);
+    second_period = 1 << 30;
+    first_pending = '0;
     if (landings) begin
       count_none = int'(meta[16]);
       count_before = int'(meta[17]);
@@ -360,6 +424,10 @@ module kpt_lane_core_tb;
         sample_valid[k] = word[14];
         sample_value[k] = word[13:0];
       end
+      if (n == reset_period) begin
+        reset_and_reload();
+        continue;
+      end
       if (n == kill_period && kill_phase == 0) begin
         chan_flush[kill_channel] = 1'b1;
       end
@@ -405,6 +473,10 @@ module kpt_lane_core_tb;
         errors++;
       end
     end else begin
+      if (first_pending != '0) begin
+        $error("channels %b ran no first update after the reset", first_pending);
+        errors++;
+      end
       if (seen != record_count) begin
         $error("%0d records seen, %0d expected", seen, record_count);
         errors++;
