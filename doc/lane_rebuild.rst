@@ -1276,15 +1276,15 @@ the single-stage multiplier at 6.5 ns, the decoder of 149 bits and the three
 step constant paths. None of them is a flow run.
 
 The first cut of the RTL follows this chapter at ``LANES`` = 1. The lane
-testbench (``make lane-bench``) passes ``lane_basic``, ``lane_edge`` and
-``lane_random``, the sweeps ``lane_kill``, ``lane_hold`` and ``lane_host``,
-and ``lane_words``, 64 short cases whose initial and coefficient words are
-drawn at random over their whole range, 707 runs in all. The locked top-level
-testbench passes all eleven of its runs on the RTL, and the sign-off command's
-design and bench checks pass for the partition. The cases ``lane_totals``,
-``lane_word0`` and ``lane_reset`` are not written yet, and no flow was run. No
-partition with two lanes was placed, and no band for the one-lane outline was
-arranged or placed.
+testbench (``make lane-bench``) passes ``lane_basic``, ``lane_edge``,
+``lane_random``, ``lane_word0``, the sweeps ``lane_kill``, ``lane_hold``,
+``lane_reset`` and ``lane_host``, and ``lane_words``, 64 short cases whose
+initial and coefficient words are drawn at random over their whole range, 835
+runs in all. The locked top-level testbench passes all eleven of its runs on
+the RTL, and the sign-off command's design and bench checks pass for the
+partition. The case ``lane_totals`` is not written yet, and no flow was run.
+No partition with two lanes was placed, and no band for the one-lane outline
+was arranged or placed.
 
 Specification at RTL freeze
 ---------------------------
