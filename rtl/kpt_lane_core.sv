@@ -504,7 +504,7 @@ module kpt_lane_core #(
   logic signed [31:0] second_noise;
   logic [13:0]       second_sample;
   logic [2:0]        second_pole;
-  logic signed [31:0] process;
+  logic signed [31:0] process_noise;
   logic [15:0]       process_min;
   logic signed [15:0] gain_b;
   logic signed [15:0] gain_s;
@@ -556,6 +556,7 @@ module kpt_lane_core #(
     .seed  (seed)
   );
 
+  // the first product holds m2 * seed in cycle 14 and the reciprocal in cycles 16 and 17
   assign reciprocal = product1[28:14];
   assign seed_product = product1[28:14];
   assign seed_correction = 16'(17'd32768 - {2'd0, seed_product});
@@ -589,7 +590,7 @@ module kpt_lane_core #(
 
   always_comb begin
     if (ctl.reduce_bb) begin
-      reduced = term_bb - reduction + process;
+      reduced = term_bb - reduction + process_noise;
     end else if (ctl.reduce_ss) begin
       reduced = second_ss - reduction;
     end else if (ctl.reduce_bs) begin
@@ -1062,7 +1063,7 @@ module kpt_lane_core #(
       if (ctl.detect) begin
         noise_work <= 33'(square_scaled) - 33'(total_work);
       end else begin
-        noise_work <= 33'(product2) - 33'(process);
+        noise_work <= 33'(product2) - 33'(process_noise);
       end
     end
   end
@@ -1340,12 +1341,12 @@ module kpt_lane_core #(
 
   always_ff @(posedge process_clk or negedge rst_n) begin
     if (!rst_n) begin
-      process <= '0;
+      process_noise <= '0;
     end else begin
       if (ctl.process_load) begin
-        process <= mem_rdata[31:0];
+        process_noise <= mem_rdata[31:0];
       end else begin
-        process <= clamp_term(35'(process) + 35'(noise_work >>> process_shift), process_min);
+        process_noise <= clamp_term(35'(process_noise) + 35'(noise_work >>> process_shift), process_min);
       end
     end
   end
@@ -1608,7 +1609,7 @@ module kpt_lane_core #(
         4'd1: mem_wdata = {term_bb, term_s};
         4'd0: mem_wdata = {term_a, term_b};
         4'd4: mem_wdata = {second_noise, second_ss};
-        4'd5: mem_wdata = {18'd0, second_sample, process};
+        4'd5: mem_wdata = {18'd0, second_sample, process_noise};
         4'd2: mem_wdata = {second_aa, second_ba};
         default: mem_wdata = {second_as, second_bs};
       endcase
