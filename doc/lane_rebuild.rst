@@ -1277,14 +1277,18 @@ step constant paths. None of them is a flow run.
 
 The first cut of the RTL follows this chapter at ``LANES`` = 1. The lane
 testbench (``make lane-bench``) passes ``lane_basic``, ``lane_edge``,
-``lane_random``, ``lane_word0``, the sweeps ``lane_kill``, ``lane_hold``,
-``lane_reset`` and ``lane_host``, and ``lane_words``, 64 short cases whose
-initial and coefficient words are drawn at random over their whole range, 835
-runs in all. The locked top-level testbench passes all eleven of its runs on
-the RTL, and the sign-off command's design and bench checks pass for the
-partition. The case ``lane_totals`` is not written yet, and no flow was run.
-No partition with two lanes was placed, and no band for the one-lane outline
-was arranged or placed.
+``lane_random``, ``lane_totals``, ``lane_word0``, the sweeps ``lane_kill``,
+``lane_hold``, ``lane_reset`` and ``lane_host``, and ``lane_words``, 64 short
+cases whose initial and coefficient words are drawn at random over their whole
+range, 836 runs in all, in the four-state simulator and in Verilator. The
+locked top-level testbench passes all eleven of its runs on the RTL, and the
+sign-off command's design and bench checks pass at both levels. No flow was
+run, no partition with two lanes was placed, and no band for the one-lane
+outline was arranged or placed.
+
+A gain term cannot saturate, because ``r`` stays below 16,384 and a gain
+reaches at most 32,759 in magnitude. ``lane_totals`` therefore shows gains
+formed from a saturated ``cn`` in place of a saturated gain.
 
 Specification at RTL freeze
 ---------------------------

@@ -766,6 +766,177 @@ def lane_reset(folder, phase):
     return lane_case("lane_reset_{:02d}".format(phase), 32, 28, setup)
 
 
+def totals_coverage(memory, enables, samples):
+    """Run the lane model over a case and name the totals and detector events it shows."""
+    lane = kpt.LaneModel(0, memory)
+    lane.trace = []
+    seen = set()
+    previous_sample = [None] * 4
+    for n in range(len(samples)):
+        for k in range(4):
+            base = 16 * k
+            coefficients = kpt.Coefficients(lane.memory[base + kpt.WORD_COEF0], lane.memory[base + kpt.WORD_COEF1])
+            detector = lane.detectors[k]
+            record = lane.release(k, coefficients)
+            sample = samples[n][k]
+            if sample is None or not enables[n][k]:
+                previous_sample[k] = None
+                continue
+            first = kpt.WORD_INIT if lane.fresh[k] else kpt.WORD_STATE
+            words = lane.memory[base + first: base + first + kpt.STATE_WORDS]
+            b, a, s, p, noise, process, old = kpt.unpack_state(words)
+            cb, ca, cs = kpt.innovation_terms(p)
+            total = kpt.s32(cb + ca - cs + noise)
+            exponent = kpt.normalize(total)[0]
+            opened = detector["open"]
+            pending = opened is not None and opened.pending
+            reopen_age = opened is not None and 0 < opened.age < kpt.GUARD
+            step = kpt.s32(1 << coefficients.step_exponent)
+            shift = coefficients.pole_shift
+            alpha = kpt.s32(step - (step >> shift))
+            step_total = (step >> shift) - (alpha >> shift)
+
+            lane.memory[base: base + kpt.STATE_WORDS] = kpt.channel_update(
+                words, coefficients, sample, 0, detector, lane.trace)
+            lane.fresh[k] = False
+            entry = lane.trace[-1]
+            restart = entry["flag"] or (reopen_age and not entry["flag"])
+            exponent2 = entry["exponent"]
+
+            if total < 1:
+                seen.add("S below 1")
+            for name, value in (("E", exponent), ("E2", exponent2)):
+                seen.add(name + (" below 14" if value < 14 else " above 14" if value > 14 else " at 14"))
+                if value >= 28:
+                    seen.add(name + " at 28 or more")
+            index = (entry["mantissa"] >> 9) & 31
+            if index in (0, 31):
+                seen.add("seed index {}".format(index))
+            if entry["reciprocal"] == 8192:
+                seen.add("r at 8192")
+            if restart and total + step_total > (1 << 31) - 1:
+                seen.add("S + tPs wraps")
+            if restart and exponent2 != exponent:
+                seen.add(("flag" if entry["flag"] else "reopen") + " with another exponent")
+            if restart:
+                cb2, ca2, cs2 = cb, ca, cs
+                if entry["flag"]:
+                    cb2 = kpt.s32(cb + ca)
+                    ca2 = step >> shift
+                else:
+                    ca2 = kpt.s32(ca + (step >> shift))
+                cs2 = kpt.s32(cs + (alpha >> shift))
+                terms = (cb2, ca2, cs2)
+            else:
+                terms = (cb, ca, cs)
+            for term in terms:
+                raw = kpt.shift_signed(term, 12 - exponent2)
+                if raw != kpt.sat(raw, 16):
+                    seen.add("cn saturated")
+                    if any(abs(gain) > 8192 for gain in entry["gain"]):
+                        seen.add("K from a saturated cn")
+            b2, a2, s2, p2, noise2, process2, old2 = kpt.unpack_state(lane.memory[base: base + kpt.STATE_WORDS])
+            for name, value, low in (("R", noise2, coefficients.noise_min), ("Q", process2, coefficients.process_min)):
+                if value == low and value != (noise if name == "R" else process):
+                    seen.add(name + " held at its minimum")
+                if value == kpt.TERM_LIMIT:
+                    seen.add(name + " held at its limit")
+            if entry["flag"] and pending and previous_sample[k] is None and n > 0:
+                seen.add("pile-up resolving a fraction after a skipped period")
+            if entry["flag"] and record is not None and opened is not None:
+                seen.add("release and freeze in one update")
+            if entry["flag"] and record is not None and kpt.record_fields(record)["fraction"] == 0 \
+                    and not kpt.record_fields(record)["pileup"]:
+                seen.add("pending record leaves with fraction 0 as its channel flags")
+            previous_sample[k] = sample
+    return seen
+
+
+TOTALS_EVENTS = [
+    "S below 1", "E below 14", "E above 14", "E at 28 or more", "E2 below 14", "E2 above 14",
+    "E2 at 28 or more", "seed index 0", "seed index 31", "r at 8192", "S + tPs wraps",
+    "flag with another exponent", "reopen with another exponent", "cn saturated",
+    "K from a saturated cn", "R held at its minimum", "R held at its limit", "Q held at its minimum",
+    "Q held at its limit", "pile-up resolving a fraction after a skipped period",
+    "release and freeze in one update", "pending record leaves with fraction 0 as its channel flags",
+]
+
+
+def lane_totals(folder):
+    """Coefficient and initial words chosen for the lane's totals and rare detector events."""
+    periods = 48
+    captured = {}
+
+    def setup(rng, write):
+        memory = [0] * 64
+
+        def store(address, value):
+            write(address, value)
+            memory[address] = value
+
+        samples = [[None] * 4 for _ in range(periods)]
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        zero = {"bb": 0, "ba": 0, "aa": 0, "bs": 0, "as": 0, "ss": 0}
+
+        # channel 0: pulses and gaps for the detector events
+        for index, word in enumerate(initial_words(BASELINE)):
+            store(kpt.WORD_INIT + index, word)
+        word0, word1 = coefficients()
+        store(kpt.WORD_COEF0, word0)
+        store(kpt.WORD_COEF1, word1)
+        values = waveform(rng, periods, [(3.5, 3000.0), (5.5, 3000.0), (15.5, 2500.0), (19.5, 2500.0),
+                                         (28.5, 2000.0), (30.5, 2500.0), (32.5, 2500.0)], BASELINE)
+        for n in range(periods - 4):
+            if n not in (5, 17, 18, 19):
+                samples[n][0] = values[n]
+
+        # channel 1: S at 32766 on the first update, R and Q pulled to their bounds
+        words = kpt.state_words(BASELINE << 8, 0, 0, zero, 32766, (1 << 31) - 1, BASELINE)
+        for index, word in enumerate(words):
+            store(16 + kpt.WORD_INIT + index, word)
+        word0, word1 = kpt.coefficient_words(threshold=THRESHOLD, gain=GAIN, offset=0, pole_shift=1,
+                                             step_exponent=STEP_EXPONENT, noise_shift=0, process_shift=15,
+                                             noise_min=65535, process_min=1)
+        store(16 + kpt.WORD_COEF0, word0)
+        store(16 + kpt.WORD_COEF1, word1)
+        for n in range(periods - 4):
+            samples[n][1] = BASELINE + rng.randint(-2, 2)
+
+        # channel 2: a total near 2^31 that flags with a large step, so that S + tPs wraps
+        big = {"bb": 2_000_000_000, "ba": 0, "aa": 0, "bs": 0, "as": 0, "ss": 0}
+        words = kpt.state_words(BASELINE << 8, 0, 0, big, (1 << 31) - 1, 0, BASELINE)
+        for index, word in enumerate(words):
+            store(32 + kpt.WORD_INIT + index, word)
+        word0, word1 = kpt.coefficient_words(threshold=0, gain=GAIN, offset=0, pole_shift=1,
+                                             step_exponent=30, noise_shift=15, process_shift=0,
+                                             noise_min=0, process_min=100)
+        store(32 + kpt.WORD_COEF0, word0)
+        store(32 + kpt.WORD_COEF1, word1)
+        level = BASELINE
+        for n in range(periods - 4):
+            level += 300 if n % 6 == 0 else 0
+            samples[n][2] = min(16383, level)
+
+        # channel 3: a total below 1
+        words = kpt.state_words(BASELINE << 8, 0, 0, zero, 0, 0, BASELINE)
+        for index, word in enumerate(words):
+            store(48 + kpt.WORD_INIT + index, word)
+        word0, word1 = coefficients()
+        store(48 + kpt.WORD_COEF0, word0)
+        store(48 + kpt.WORD_COEF1, word1)
+        for n in range(periods - 4):
+            samples[n][3] = BASELINE + rng.randint(-1, 1)
+        captured.update(memory=memory, samples=samples, enables=enables)
+        return enables, samples, {"folder": folder}
+
+    records = lane_case("lane_totals", periods, 29, setup)
+    seen = totals_coverage(captured["memory"], captured["enables"], captured["samples"])
+    missing = [event for event in TOTALS_EVENTS if event not in seen]
+    if missing:
+        raise RuntimeError("lane_totals: the model shows no " + ", ".join(missing))
+    return records
+
+
 README = """\
 Test cases
 ==========
@@ -803,7 +974,7 @@ def main():
         case.add_reads()
         case.write(folder)
         print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
-    for build in (lane_basic, lane_edge, lane_random):
+    for build in (lane_basic, lane_edge, lane_random, lane_totals):
         records = build(folder)
         print("{:10s} records {:3d}".format(build.__name__, len(records)))
     with open(os.path.join(folder, "README.rst"), "w") as handle:

@@ -7,7 +7,7 @@ mkdir -p "$out"
 python3 model/gen_cases.py --sweeps "$out/sweep" >/dev/null
 
 {
-  for name in lane_basic lane_edge lane_random; do
+  for name in lane_basic lane_edge lane_random lane_totals; do
     echo "tests/cases $name"
   done
   for folder in "$out"/sweep/lane_*; do
