@@ -585,6 +585,13 @@ module kpt_lane_core #(
   logic signed [15:0] drift;
 
   assign delta = product1 >>> 5;
+
+  // a gain needs no saturation, because r stays below 16,384 and |cn * r| >> 14 below 32,760
+  logic signed [15:0] gain1;
+  logic signed [15:0] gain2;
+
+  assign gain1 = product1[29:14];
+  assign gain2 = product2[29:14];
   assign reduction = scale_product(ctl.reduce_second ? product2 : product1, exponent2);
   assign drift = saturate16(48'(product1 >>> 9));
 
@@ -630,7 +637,7 @@ module kpt_lane_core #(
         mul1_b = $signed({1'b0, reciprocal});
       end
       M1_KS_E: begin
-        mul1_a = saturate16(48'(product2 >>> 14));
+        mul1_a = gain2;
         mul1_b = e16;
       end
       M1_KB_E: begin
@@ -675,7 +682,7 @@ module kpt_lane_core #(
         mul2_b = $signed({1'b0, reciprocal});
       end
       M2_KB_CNB: begin
-        mul2_a = saturate16(48'(product1 >>> 14));
+        mul2_a = gain1;
         mul2_b = cn_b;
       end
       M2_KS_CNS: begin
@@ -1365,8 +1372,8 @@ module kpt_lane_core #(
       gain_b <= '0;
       gain_s <= '0;
     end else begin
-      gain_b <= saturate16(48'(product1 >>> 14));
-      gain_s <= saturate16(48'(product2 >>> 14));
+      gain_b <= gain1;
+      gain_s <= gain2;
     end
   end
 
@@ -1383,7 +1390,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       gain_a <= '0;
     end else begin
-      gain_a <= saturate16(48'(product1 >>> 14));
+      gain_a <= gain1;
     end
   end
 
