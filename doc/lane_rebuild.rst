@@ -984,7 +984,7 @@ below leave out the two memory macros (143,670 um2).
      - Release 1.0
    * - Lane core with detector and multipliers, area (um2)
      - 181,700
-     - 242,110
+     - 242,703
      - 423,600
    * - Lane core with detector and multipliers, flops
      - 1,560
@@ -996,15 +996,14 @@ below leave out the two memory macros (143,670 um2).
      - 5,091
    * - Partition logic, area (um2)
      - 291,700
-     - 352,569
+     - 351,760
      - 529,400
 
-The partition met 8 ns by the synthesis estimate with 0.03 ns to spare, on a
-path from the control register through the state correction into ``b``. The
-lane core holds 2,533 ``a22oi`` cells, against 6,182 in release 1.0's lane.
-At 352,569 um2
-for one lane the partition with two lanes would exceed the 522,000 um2 that
-7 mm2 allows, so ``LANES`` stays 1.
+The partition met 8 ns by the synthesis estimate with 0.07 ns to spare, on a
+path from the control register through the covariance reduction into
+``Pss``. The lane core holds 2,491 ``a22oi`` cells, against 6,182 in release
+1.0's lane. At 351,760 um2 for one lane the partition with two lanes would
+exceed the 522,000 um2 that 7 mm2 allows, so ``LANES`` stays 1.
 
 Step constant paths
 ~~~~~~~~~~~~~~~~~~~
