@@ -80,3 +80,5 @@ R55,2026-12-24,2c6d926,kpt_top,GDS,0.998,0.000,0.151,157,0,449970,n/r
 R56,2026-12-24,4945249,kpt_top,GDS,0.998,0.000,0.150,157,0,n/r,n/r
 R57,2026-12-24,4945249,kpt_part,GDS,1.080,0.000,0.093,3,0,656328,61.6
 R57,2026-12-24,4945249,kpt_top,GDS,0.998,0.000,0.150,157,0,449583,62.9
+R58,2026-12-24,7e52d61,kpt_part,GDS,0.385,0.000,0.067,2,0,426894,40.1
+R58,2026-12-24,7e52d61,kpt_top,GDS,1.159,0.000,0.126,82,0,444247,62.1

@@ -22,12 +22,12 @@ would take a die of about 14 mm2. The run record of the first synthesis
 ## Status: Release 1.1
 
 Release 1.1 of elorn-kpt is commit `62b5a0f` (tag `v1.1`); the commits after
-it add the record of its release run, the plan of the lane rebuilt for area
-and documents only. It adds to release 1.0
+it add the record of its release run and the lane rebuilt for area (see
+below). It adds to release 1.0
 (commit `215e019`, tag `v1.0`) the partition's supply grid on Metal5 and
 TopMetal1 as the requirements state it: Metal5 stripes on every fifth Metal1
 rail, joined to the rails and to the TopMetal1 stripes by via stacks. Both
-levels are signed off.
+levels of release 1.1 are signed off.
 
 The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a clean
 checkout of commit `4945249` (flow run R57): SIGNOFF PASS at `kpt_part` (29
@@ -41,9 +41,38 @@ clean checkout of `62b5a0f`, judged both levels by the sign-off command's
 release bars and compared every main figure with `runs/signoff.csv`: SIGNOFF
 PASS at both levels (30 and 31 checks passed), R57's figures reproduced with
 the same layouts, and 15 of 15 project checks passed
-(`runs/2026-12-24-release-1.1.rst`). The RTL is frozen at commit `8aee16c`. What stays open is
+(`runs/2026-12-24-release-1.1.rst`). Release 1.1's RTL is the one frozen at
+commit `8aee16c`. What stays open is
 listed at the end and in `signoff/pending`: the lane count, the top's global
 route overflow and the top band's utilization after placement.
+
+### Main after release 1.1
+
+Main holds the first cut of the lane rebuilt for area (chapter Lane rebuilt
+for area), with `LANES = 1`. The RTL freeze of `8aee16c` is lifted for it,
+because the first synthesis held the block to one lane at about 33,300 cells
+a lane. The lane runs its update as a 28-cycle program with two channels in
+flight on two single-stage multipliers, its detector keeps ages in periods,
+and the partition keeps the stamp history once. The lane chapter, the
+specification's update program and the interface chapter still describe
+release 1.1's lane; the chapter Lane rebuilt for area describes main's and
+lists what changes at the next freeze.
+
+At commit `7e52d61` the lane's unit bench (`make lane-bench`, 836 runs) and
+the eleven runs of the locked top-level testbench pass on the RTL, as do the
+sign-off command's design and bench checks at both levels. The first synthesis
+of the rebuilt lane gives 242,703 um2 and 1,501 flops for the lane core
+against 423,600 um2 and 4,018 flops in release 1.0, and 351,760 um2 of
+partition logic, so `LANES` stays 1. Flow run R58 of that commit routes both
+levels in release 1.1's outlines with no router violation, setup +0.385 ns and
+hold +0.067 ns in the partition and +1.159 ns and +0.126 ns at the top (the
+flow's own report). The partition then holds 39.1% of its outline after
+placement against 62% (listed in `signoff/pending`). The partition's mutant
+run caught 25 of 30 mutants before the last change to the gains, under the bar
+of 85%, and was not run again. No whole `make signoff` run has been made on
+main since release 1.1, so the table below gives release 1.1's figures. The
+lane count's further rounds of area recovery, the outline at that count, the
+documents due at the next freeze and a whole sign-off are open.
 
 | Target | Limit | Measured | Source |
 |---|---|---|---|
@@ -136,11 +165,10 @@ the testbench. The integration notes describe what each view holds.
   without them on one placement, and current density was not judged.
 - The sign-off command's DRC notes at both levels that metal density was not
   checked.
-- The lane rebuilt for area is planned and its plan reviewed (chapter Lane
-  rebuilt for area, and the design review's section on it); its RTL is not
-  written, and no run in that chapter's tests has been made. Its estimate,
-  about 248,800 um2 a lane, supports one lane unless the first synthesis
-  meets the chapter's conditions for two.
+- The lane rebuilt for area is a first cut on main (section Main after
+  release 1.1): its partition is not signed off, its outline is still
+  release 1.1's, the partition's mutant bar was missed in the last run made,
+  and the lane bench is not yet a step of continuous integration.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
