@@ -292,8 +292,12 @@ chapter and the chapter Lane rebuilt for area, tried to break that plan before
 its RTL. Findings LR-1 to LR-11 come from that review, and the chapter now
 carries each fix. The first table carries findings LA-1 to LA-3 of the review
 of the lane's area recovery, which preceded the chapter, with their fixes as
-the chapter now has them. None of the runs in the last column of either table
-has been made, because the rebuilt lane's RTL is not written.
+the chapter now has them. The tables were written before the RTL. The first
+cut of the RTL has since passed the lane testbench's cases and sweeps and the
+locked testbench's eleven runs on the RTL, as the chapter's section What was
+derived and what was not run states, and its first synthesis is in that
+chapter. The gate-level runs, a synthesis record by sub-block in a run record
+and the placed two-lane partition named in the last column are not made.
 
 .. list-table:: Findings on the lane's area recovery
    :header-rows: 1

@@ -1281,9 +1281,10 @@ testbench (``make lane-bench``) passes ``lane_basic``, ``lane_edge``,
 cases whose initial and coefficient words are drawn at random over their whole
 range, 836 runs in all, in the four-state simulator and in Verilator. The
 locked top-level testbench passes all eleven of its runs on the RTL, and the
-sign-off command's design and bench checks pass at both levels. No flow was
-run, no partition with two lanes was placed, and no band for the one-lane
-outline was arranged or placed.
+sign-off command's design and bench checks pass at both levels. Flow run
+R58 of commit 7e52d61 routed both levels in release 1.1's outlines with
+positive setup and hold in the flow's own report. No partition with two lanes
+was placed, and no band for the one-lane outline was arranged or placed.
 
 A gain term cannot saturate, because ``r`` stays below 16,384 and a gain
 reaches at most 32,759 in magnitude. ``lane_totals`` therefore shows gains
