@@ -69,8 +69,13 @@ for three lanes and the table below gives it for both.
        and period to the lanes
    * - Lane core
      - ``LANES`` per partition
-     - Runs the update program of its four channels, the pulse detector and
-       the calibration, and forms records
+     - Runs the update program of its four channels, the pulse detector with
+       the ages of each channel's open and frozen record in periods, and the
+       calibration, and forms records
+   * - Stamp history
+     - 1 per partition
+     - Keeps the period counts of the last five periods and gives every lane
+       the stamp of the records it releases
    * - Histogram
      - 1 per lane
      - Counts the lane's records per channel and energy bin
@@ -128,26 +133,38 @@ its state is left unchanged.
 Update program
 --------------
 
-A channel update runs as a fixed program over four stages of 16 cycles:
-prediction, innovation and reciprocal, gain and state update, covariance and
-noise update. Channel ``k`` starts its first stage in slot ``k``. Four updates
-are thus in flight in a lane, one in each stage. The channel's words are read
-from the state memory at the start of the first stage and written back by the
-end of the fourth, before the same channel's next read 64 cycles later.
+A channel update runs as a fixed program of 28 cycles. Channel ``k`` starts
+its update in slot ``k`` and finishes it in the next slot, so two updates are
+in flight in a lane. The update that started in the current slot reads the
+channel's words, forms the innovation and the gain total ``S``, decides the
+flag and computes the reciprocal of the gain total. The update that started a
+slot earlier forms the gains, corrects the state and the covariance and
+writes the words back. The words are read in cycles 0 to 5, 13 and 14 of the
+update and written back in cycles 22 to 27, at least 37 cycles before the
+channel's next update reads them.
 
-Each stage has its own two-stage pipelined multiplier with registered operand
-multiplexers, used in turn by the four channels as they pass through, and the
-second stage also feeds a pipelined reciprocal for the gain ``1/S`` (a table
-seed refined by one Newton step). The program table in the RTL fixes the
-operations of each cycle. The table, the fixed-point formats and the channel
-block map are given in :doc:`lane`.
+Two 16x16 signed multipliers serve the whole program. Each registers its
+operands, chosen by multiplexers, and its product, which is used two cycles
+after issue. An update takes 18 products out of the 32 multiplier cycles of a
+slot. These are one for the calibration of the released record, two for the
+detection, two for the reciprocal, three gains, three state corrections, six
+covariance reductions and one for the process noise. The reciprocal of the
+gain total starts from a table of 32 seeds and takes one Newton step, with
+both products on the first multiplier. The program, the fixed-point formats
+and the channel block map are given in :doc:`lane`.
 
-An update may make at most 15 accesses of the state memory (reads, write-backs
-and the coefficient reads), which is 60 per period, and at least 4 cycles of
-each period must stay free for configuration accesses, which serve the host's
-accesses to the state memory. The program in :doc:`lane` makes 14 accesses per
-update (8 reads and 6 write-backs) and keeps 8 cycles per period for the
-host. An assertion in the lane core checks the bound of 60 in each period.
+Each operand select, register enable and state memory control is decoded
+from the phase one cycle before its use and held in a register. The lane's
+registers are clocked through clock gates, which these controls open.
+
+An update may make at most 15 accesses of the state memory (reads,
+write-backs and the coefficient reads), which is 60 per period, and at least
+4 cycles of each period must stay free for configuration accesses, which
+serve the host's accesses to the state memory. The program makes 14 accesses
+per update (8 reads and 6 write-backs) and keeps cycles 12 and 15 of each
+slot, 8 cycles per period, for the host. An assertion in the lane core checks
+the bound of 60 in each period, and another compares the state memory and
+multiplier use of every cycle with the program table.
 
 The throughput figure is the number of cycles per update and lane, measured at
 the sample ports as the lanes present (4 as built, 12 with three lanes) times
@@ -204,12 +221,35 @@ exactly R = 2G = 4 periods after its step period. Each channel therefore holds
 at most one frozen record in flip-flops besides its open one and releases at
 most one record per period.
 
+The detector keeps each record's age in periods. Each partition keeps the
+counts of the last five periods once for all its lanes. During period ``P``,
+``H1`` to ``H5`` hold the counts of periods ``P - 1`` to ``P - 5``, and at each
+period boundary ``H1`` takes the count of the period that ends and ``H2`` to
+``H5`` the values of ``H1`` to ``H4``. A record released in period ``P``
+carries ``H5``, the stamp of the sample that flagged it in period ``P - 4``.
+The counts are copied and never computed, so a record keeps its sample's stamp
+across a clear by ``time_sync`` and across the wrap of the count.
+
+The release point of lane-local channel ``k`` is phase ``16k + 9``. There the
+channel's ages advance, and a frozen record of age 4 leaves, or else an open
+one of age 4. The open record's amplitude is taken from word 0 of the channel
+block, which is read in every slot, and the frozen record's from the detector.
+The lane applies the channel's gain and offset and offers the record to its
+sorter at phase ``16k + 12``. ``rec_end`` at phase 9 closes the records
+released in the period before, so all records of a batch carry the same
+stamp.
+
 A step that arrives while a pulse is still being estimated (pile-up) resets the
 amplitude covariance and restarts the amplitude estimate. The earlier pulse is
 then frozen with the amplitude of its last update before the new step and
 leaves with the pile-up flag set. The lane applies the channel's gain and
 offset before the record is formed, and the record carries the calibrated
 energy. The details are given in :doc:`lane`.
+
+A disabled channel must be flushed after its last write-back and before its
+next release point, because its first update after the enable reads word 6 in
+place of word 0. The partition flushes it at phase ``16k + 8`` of the first
+disabled period.
 
 .. _spec-records:
 
