@@ -696,7 +696,10 @@ verification must accept both.
    * - Host write to a word that the program writes back (words 0 to 5),
        channel enabled
      - The write-back of an update in flight can overwrite it (order free).
-       The defined sequence is disable, write, enable.
+       Where the written word 0 stands, a record of the channel that is
+       released, or frozen by a pile-up, before the channel's next write-back
+       takes its amplitude from it. The defined sequence is disable, write,
+       enable.
    * - Host write to a word that the program only reads (initial words 6 to
        11, coefficients 12 and 13), channel enabled
      - Every update and release that starts after the acknowledgement uses
