@@ -3,9 +3,10 @@ Lane core
 
 The lane core (``kpt_lane_core``) runs the Kalman update of its four channels,
 detects pulses, calibrates their energies and forms the records. It keeps all
-channel state in its 64x64 state memory and its record slots in flip-flops.
-The Python model ``model/kpt_model.py`` is the reference for every result
-below, bit for bit, and ``model/gen_cases.py`` writes the test cases from it.
+channel state in its 64x64 state memory, and the open and frozen record of
+each channel, with their ages in periods, in flip-flops. The Python model
+``model/kpt_model.py`` is the reference for every result below, bit for bit,
+and ``model/gen_cases.py`` writes the test cases from it.
 
 Signal model
 ------------
@@ -28,10 +29,11 @@ innovation. A channel without a sample in a period is not updated.
 Number formats
 --------------
 
-Terms are stored in 32 bits. Products are formed by 16x16 signed multipliers,
-so each operand is taken from a stored term by a shift and saturation.
+Terms are stored in 32 bits. Products are formed by two 16x16 signed
+multipliers, so each operand is taken from a stored term by a shift and
+saturation.
 
-.. list-table:: Formats
+.. list-table:: Formats of the stored terms and the operands
    :header-rows: 1
    :widths: 30 18 52
 
@@ -54,15 +56,69 @@ so each operand is taken from a stored term by a shift and saturation.
    * - Gain ``K``, scaled terms ``cn``
      - signed 16, Q3.12
      - a gain of 1/(1 - alpha) is 2 at ``k`` = 1 and 4 at ``k`` = 2
-   * - Mantissa ``m``, reciprocal ``r``
+   * - Mantissas ``m``, ``m2``
      - unsigned 15, Q1.14
-     - ``m`` in [1, 2), ``r`` in (0.5, 1]
+     - [1, 2), 16,384 to 32,767
+   * - Reciprocal ``r``
+     - unsigned 15, Q1.14
+     - [0.5, 1), 8,192 to 16,380
    * - Amplitude ``A16``
      - signed 16, LSB/2
      - a full-scale pulse is 32766
    * - Energy
      - unsigned 16
      - saturated, bin is bits 15 to 8
+
+The program holds the following working terms.
+
+.. list-table:: Formats of the working terms
+   :header-rows: 1
+   :widths: 24 22 54
+
+   * - Quantity
+     - Format
+     - Range and rule
+   * - ``X``, ``S``, ``S + tPs``
+     - signed 32
+     - sums wrap to 32 bits, so ``S + tPs`` equals the model's total after
+       the restart modulo 2^32
+   * - ``tPs``
+     - signed 32
+     - ``(Ps >> k) - ((Ps - (Ps >> k)) >> k)``, with ``Ps`` (2 to the step
+       exponent) wrapped to 32 bits
+   * - ``S2``
+     - signed 32
+     - ``S + tPs`` on a flag or reopen, ``S`` otherwise
+   * - Normalizer input
+     - signed 32
+     - ``S`` in cycle 7 and ``S2`` in cycle 11, values below 1 count as 1
+   * - ``E``, ``E2``
+     - unsigned 5
+     - position of the leading one, 0 to 30
+   * - ``seed``
+     - unsigned 15, Q1.14
+     - (0.5, 1), 8,256 (index 31) to 16,131 (index 0)
+   * - ``t``, correction
+     - unsigned 15
+     - ``t`` from 16,131 to 16,634, the correction ``32768 - t`` from
+       16,134 to 16,637, both positive as signed 16 operands
+   * - ``threshold * m``
+     - unsigned 30
+     - shifted by ``E - 28`` into a 33-bit limit
+   * - Noise work ``v``
+     - signed 33
+     - ``min(e16^2 << 6, 2^31 - 1) - S`` for ``R``, ``d16^2 - Q`` for ``Q``,
+       both within -(2^31 - 1) to 2^32 - 1
+   * - Rise
+     - signed 15
+     - sample minus the previous sample
+   * - ``d16``
+     - signed 16
+     - ``sat16(product >> 9)`` of ``Kb * e16``
+
+A gain is taken as bits 29 to 14 of its product without a saturation. Because
+``r`` stays below 16,384, a gain reaches at most 32,760 in magnitude and the
+saturation could never act.
 
 ``sat16(x)`` below clips to a signed 16-bit value, ``>>`` is an arithmetic
 shift right that rounds towards minus infinity, and every 32-bit sum wraps.
@@ -122,68 +178,258 @@ and ``Q_min`` = 1.
 Update program
 --------------
 
-An update runs through four stages of 16 cycles, and slot ``j`` (phases
-``16j`` to ``16j+15``) holds stage 1 of channel ``j``, stage 2 of channel
-``j-1``, stage 3 of channel ``j-2`` and stage 4 of channel ``j-3``, all modulo
-4. Each stage has its own multiplier.
-Channel ``j`` is read at the start of slot ``j`` and written back in slot
-``j+3``, so the write-back ends before the next read of the same channel.
+Slot ``k`` (phases ``16k`` to ``16k+15``) starts the update of lane-local
+channel ``k``. The update runs for 28 cycles, counted from the start of its
+slot. Its first phase (cycles 0 to 15) reads the channel's words, forms the
+innovation and the gain total ``S``, decides the flag and computes the
+reciprocal. Its second phase (cycles 16 to 27), in the next slot, forms the
+gains, corrects the state and the covariance and writes the words back. The
+step of a slot is the phase's bits 3:0, and each step carries cycle ``c`` of
+the update of channel ``k`` and cycle ``c + 16`` of the update of channel
+``k - 1`` (modulo 4). The table gives the program step by step. The cycle of
+the update that makes an access or issues a product is given in parentheses.
 
-.. list-table:: State memory accesses in every slot (cycle = phase bits 3:0)
+.. list-table:: Program of one slot
    :header-rows: 1
-   :widths: 14 30 56
+   :widths: 6 14 14 14 26 26
 
-   * - Cycle
-     - Access
-     - Condition
-   * - 0, 1
-     - read words 12, 13 of channel ``j``
-     - always (the release of stage 2 needs the gain)
-   * - 2 to 7
-     - read words 0 to 5 of channel ``j`` (6 to 11 on a first update)
-     - channel ``j`` has a sample and is enabled
-   * - 8 to 13
-     - write words 0 to 5 of channel ``j-3``
-     - that channel's update is still valid
-   * - 14, 15
-     - host access
-     - a host request is waiting
-
-An update makes 14 accesses (8 reads and 6 writes), a period at most 56, and
-8 cycles of every period are kept for the host. An assertion in the lane core
-checks that no period holds more than 60 program accesses. Read data is used
-three cycles after its request.
-
-.. list-table:: Arithmetic of one update
-   :header-rows: 1
-   :widths: 10 90
-
-   * - Stage
-     - Operations
+   * - Step
+     - State memory
+     - Multiplier 1
+     - Multiplier 2
+     - First phase (cycle = step)
+     - Second phase (cycle = step + 16)
+   * - 0
+     - read word 4 (0)
+     - ``Kb = cn_b * r`` (16)
+     - ``Ks = cn_s * r`` (16)
+     - start if the sample is valid, the channel enabled and not killed, and
+       the lane not held
+     - ``R`` update, with ``R_min`` from word 13; ``Q_min`` kept
    * - 1
-     - ``e = (y << 8) - (b + a - s)``, ``e16 = sat16(e >> 7)``,
-       ``cb = Pbb + Pba - Pbs``, ``ca = Pba + Paa - Pas``,
-       ``cs = Pbs + Pas - Pss``, ``S = cb + ca - cs + R``,
-       ``rise = y - previous``, ``E`` and ``m`` of ``max(S, 1)``,
-       ``e16^2`` and ``threshold * m``
+     - read word 3 (1)
+     - ``Ka = cn_a * r`` (17)
+     -
+     -
+     - ``Q`` loaded from word 5, rise of the sample, divisor, division starts
    * - 2
-     - release of the channel's due record, detection, step restart or
-       reopening, fraction division, ``E2`` and ``m2`` of ``max(S2, 1)``,
-       reciprocal of ``m2``, ``cn = sat16(c * 2^(12 - E2))``, noise update
-       ``R``, calibration of the released record
+     - read word 2 (2)
+     - ``Ks * e16`` (18)
+     - ``Kb * cn_b`` (18)
+     -
+     - ``Kb`` and ``Ks`` registered, division step
    * - 3
-     - ``K = sat16((cn * r) >> 14)``, ``x += (K * e16) >> 5``,
-       ``A16 = sat16(a >> 7)``, ``s -= s >> k``,
-       ``d16 = sat16(((Kb * e16) >> 5) >> 4)``, process noise update ``Q``
+     - read word 1 (3)
+     - ``Kb * e16`` (19)
+     - ``Ks * cn_s`` (19)
+     - ``X = Pss + R`` (word 4)
+     - ``Ka`` registered, division step
    * - 4
-     - ``P_ij -= (K_i * cn_j) * 2^(E2 - 24)`` for
-       ``(i, j)`` = ``bb``, ``ba``, ``aa``, ``bs``, ``as``, ``ss``, then the
-       prediction ``Pbb += Q_old``, ``Pbs -= Pbs >> k``,
-       ``Pas -= Pas >> k``, ``Pss`` reduced twice the same way, and the
-       write-back
+     - read word 0 (4)
+     - ``Ka * e16`` (20)
+     - ``Kb * cn_s`` (20)
+     - ``X = X - 2 Pbs - 2 Pas`` (word 3)
+     - ``s += ds``, ``Pbb = Pbb - rbb + Q``, division step
+   * - 5
+     - read word 12 (5)
+     - ``Ka * cn_s`` (21)
+     - ``d16 * d16`` (21)
+     - ``X = X + 2 Pba + Paa`` (word 2)
+     - ``b += db``, ``Pss -= rss``, ``s -= s >> k``, division step
+   * - 6
+     - write word 1 (22)
+     - ``Ka * cn_a`` (22)
+     -
+     - ``S = X + Pbb`` (word 1, also ``s``)
+     - ``a += da``, ``Pbs -= rbs``, ``Pss -= Pss >> k``, fraction and rise
+       to the detector
+   * - 7
+     - write word 0 (23)
+     - ``Kb * cn_a`` (23)
+     -
+     - ``e16`` (word 0, ``s``, sample), ``E`` and ``m`` of ``max(S, 1)``,
+       ``cb``
+     - ``Pas -= ras``, ``Pss -= Pss >> k``, ``v = d16^2 - Q``
+   * - 8
+     - write word 4 (24)
+     - ``threshold * m`` (8)
+     - ``e16 * e16`` (8)
+     - ``ca``, coefficient fields (word 12)
+     - ``Paa -= raa``, ``Pbs -= Pbs >> k``, ``Q`` update
+   * - 9
+     - write word 5 (25)
+     -
+     - ``A16 * gain`` (9)
+     - ``cs``, release point
+     - ``Pba -= rba``, ``Pas -= Pas >> k``
+   * - 10
+     - write word 2 (26)
+     -
+     -
+     - flag, reopen, quiet and resolve,
+       ``v = min(e16^2 << 6, 2^31 - 1) - S``, ``S + tPs``
+     -
+   * - 11
+     - write word 3 (27)
+     -
+     -
+     - ``E2`` and ``m2`` of ``max(S2, 1)``, released record with its energy,
+       freeze and open, restart of ``b``, ``a``, ``Pbb``, ``Paa``
+     -
+   * - 12
+     - host access
+     - ``m2 * seed`` (12)
+     -
+     - ``cn_b``, restart of ``Pbs``, ``Pas``, ``Pss``, ``rec_valid``
+     -
+   * - 13
+     - read word 13 (13)
+     -
+     -
+     - ``cn_s``
+     -
+   * - 14
+     - read word 5 (14)
+     - ``seed * (32768 - t)`` (14)
+     -
+     - ``cn_a``
+     -
+   * - 15
+     - host access
+     -
+     -
+     - words 2 to 4 to their second registers, sample and ``k`` kept, update
+       flags handed over
+     -
+
+Read data requested in cycle ``c`` is loaded in cycle ``c + 3``: the core
+drives the request in cycle ``c``, the wrapper registers it, the macro reads at
+the next edge and the wrapper captures ``A_DOUT`` one edge later. A product
+issued in cycle ``c`` is used in cycle ``c + 2``, straight from the
+multiplier's product register. ``Kb`` and ``Ks`` are taken from the product
+registers as operands in cycle 18 and registered there for their later uses,
+``Ka`` is registered in cycle 19, and ``d16`` is taken from the product in
+cycle 21. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
+``{R, Pss}`` (word 4), the sample and ``Q`` (word 5), ``{Paa, Pba}`` (word 2)
+and ``{Pas, Pbs}`` (word 3).
+
+On a first update words 10 to 6 and 11 are read in place of words 4 to 0 and
+5. Words 0 and 12 are read in every slot that is not held, also without a
+sample, and the calibration product is issued there, because the release
+point needs the amplitude, the gain and the offset. Every other access and
+product belongs to an update that is running, and none is made for an update
+that has not started or has been killed.
+
+The first phase accumulates the gain total from the words as they arrive,
+``S = Pss + R - 2 Pbs - 2 Pas + 2 Pba + Paa + Pbb``, which equals
+``cb + ca - cs + R`` modulo 2^32 with
+
+* ``cb = Pbb + Pba - Pbs``, ``ca = Pba + Paa - Pas``,
+  ``cs = Pbs + Pas - Pss``,
+* ``e = (y << 8) - (b + a - s)``, ``e16 = sat16(e >> 7)``.
 
 ``E`` is the position of the leading one and ``m`` the 15 bits from it
-downwards, so ``S`` is about ``m * 2^(E - 14)``.
+downwards, so ``S`` is about ``m * 2^(E - 14)``. ``E2`` and ``m2`` are taken
+the same way from ``S2``. The scaled terms are
+``cn = sat16(c * 2^(12 - E2))`` for ``c`` = ``cb``, ``cs``, ``ca``, and the
+second phase computes
+
+* the gains ``K = (cn * r) >> 14`` for ``Kb``, ``Ks``, ``Ka``,
+* the state corrections ``x += (K * e16) >> 5`` (``ds``, ``db``, ``da``),
+* the covariance reductions ``P_ij -= (K_i * cn_j) * 2^(E2 - 24)``, wrapped to
+  32 bits, for ``(i, j)`` = ``bb``, ``ba``, ``aa``, ``bs``, ``as``, ``ss``,
+  where ``rij`` names the shifted product,
+* the prediction ``Pbb += Q``, ``Pbs -= Pbs >> k``, ``Pas -= Pas >> k``,
+  ``Pss`` reduced twice the same way, and ``s -= s >> k``,
+* ``d16 = sat16(((Kb * e16) >> 5) >> 4)`` for the process noise.
+
+The covariance prediction uses the ``Q`` that was read. Each reduction takes
+its product two cycles after issue, so ``Pbb`` follows in cycle 20, ``Pss`` in
+21, ``Pbs`` in 22, ``Pas`` in 23, ``Paa`` in 24 and ``Pba`` in 25.
+
+Restart
+~~~~~~~
+
+A flag restarts the amplitude estimate in cycles 11 and 12, and the update
+one period after a flag (reopen) adds the step covariance again in the same
+cycles. The step constants ``Ps`` (2 to the step exponent ``m``),
+``alpha Ps = Ps - (Ps >> k)``, ``alpha^2 Ps = alpha Ps - (alpha Ps >> k)``,
+``Ps >> k``, ``alpha Ps >> k`` and ``tPs`` are formed from the coefficient
+fields where they are used and are never stored.
+
+.. list-table:: Restart of the terms
+   :header-rows: 1
+   :widths: 20 10 35 35
+
+   * - Term
+     - Cycle
+     - Flag
+     - Reopen
+   * - ``b``, ``a``
+     - 11
+     - ``b = b + a``, ``a = 0``
+     - unchanged
+   * - ``Pbb``
+     - 11
+     - ``Pbb + 2 Pba + Paa``
+     - unchanged
+   * - ``Paa``
+     - 11
+     - ``Ps``
+     - ``Paa + Ps``
+   * - ``Pbs``
+     - 12
+     - ``Pbs + Pas``
+     - unchanged
+   * - ``Pas``
+     - 12
+     - ``alpha Ps``
+     - ``Pas + alpha Ps``
+   * - ``Pss``
+     - 12
+     - ``Pss + alpha^2 Ps``
+     - ``Pss + alpha^2 Ps``
+   * - ``Pba``
+     - 15
+     - 0
+     - unchanged
+   * - ``cn_b``
+     - 12
+     - scales ``cb + ca``
+     - scales ``cb``
+   * - ``cn_s``
+     - 13
+     - scales ``cs + (alpha Ps >> k)``
+     - scales ``cs + (alpha Ps >> k)``
+   * - ``cn_a``
+     - 14
+     - scales ``Ps >> k``
+     - scales ``ca + (Ps >> k)``
+
+``cb``, ``ca`` and ``cs`` keep the values of cycles 7 to 9, and the scaled
+terms take the equivalent constants, so the gains of the flagged update
+already follow the step. ``S2`` is ``S + tPs`` on a flag or reopen, which is
+the model's total after the restart.
+
+State memory accesses
+~~~~~~~~~~~~~~~~~~~~~
+
+An update makes 14 accesses (8 reads and 6 write-backs), a period at most 56.
+Steps 12 and 15 of every slot serve the host's accesses, 8 cycles a period.
+An assertion in the lane core checks that no period holds more than 60
+program accesses. Channel ``k`` is read from phase ``16k`` and written back
+by phase ``16k+27``, and its next update reads it at phase ``16k+64``, so each
+word is written back at least 37 cycles before its next read.
+
+Terms of words 2 to 4 (``Pba``, ``Paa``, ``Pbs``, ``Pas``, ``Pss`` and
+``R``) live from their arrival in cycles 3 to 5 to their write-back in cycles
+24 to 27, longer than a slot. They move into second registers in cycle 15,
+with the restart applied, and the next update loads the first registers. The
+sample, ``k`` and the update's flags are copied in the same cycle. The terms
+of words 0 and 1, the noise work ``v``, ``e16``, the scaled terms and ``E2``
+are written back or last used no later than the cycle in which the next
+update loads them, so each has one register. The reciprocal crosses the
+phase boundary in the first multiplier's product register.
 
 Reciprocal
 ~~~~~~~~~~
@@ -191,22 +437,85 @@ Reciprocal
 The reciprocal ``r``, about ``2^28 / m2``, starts from a table of 32 seeds
 (``kpt_recip``), ``2^20 / (65 + 2i)`` for ``i = m2[13:9]``, refined by one
 Newton step: ``t = (m2 * seed) >> 14``, ``r = (seed * (32768 - t)) >> 14``.
-The two products use the stage 2 multiplier in cycles 7 and 10, and ``r`` is
-ready in cycle 14. The same multiplier calibrates the released record in
-cycle 1.
+Both products use the first multiplier, issued in cycles 12 and 14. ``r`` is
+bits 28 to 14 of the second product, which the product register holds in
+cycles 16 and 17, where it is the operand of the three gains. ``m2`` from
+32,765 to 32,767 gives 8,192 and ``m2`` of 16,384 or 16,385 gives 16,380, and
+an assertion checks that ``r`` stays from 8,192 to 16,380 wherever a gain uses
+it.
 
 Noise adaptation
 ~~~~~~~~~~~~~~~~
 
-Both noise terms adapt only while the channel has no open record. ``R``
-moves towards the innovation power that ``P`` does not explain, and ``Q``
-towards the square of the baseline correction::
+Both noise terms adapt only while the channel has no open record after the
+update. ``R`` moves towards the innovation power that ``P`` does not explain,
+and ``Q`` towards the square of the baseline correction::
 
     R = min(max(R + ((min(e16^2 << 6, 2^31 - 1) - S) >> kR), R_min), 2^30)
     Q = min(max(Q + ((d16^2 - Q) >> kQ), Q_min), 2^30)
 
-The new ``R`` is written back. The prediction of ``Pbb`` uses the ``Q`` that
-was read, and the new ``Q`` is written back for the next update.
+The noise work ``v`` for ``R`` is formed in cycle 10 from the product
+``e16^2`` of cycle 8, and ``R`` is updated in cycle 16 with ``R_min`` from
+word 13, which also gives ``Q_min``. ``Q`` is loaded from word 5 in cycle 17,
+its noise work is formed in cycle 23 from the product ``d16^2`` of cycle 21,
+and ``Q`` is updated in cycle 24. The prediction of ``Pbb`` uses the ``Q``
+that was read, and the new ``R`` and ``Q`` are written back for the next
+update.
+
+Control register
+----------------
+
+The program counter is the phase. In every cycle the decoder takes the step
+of the next cycle and loads the control register, so each control comes from
+a flop in the cycle of its use. After ``rst_n`` the register holds the
+controls of step 0.
+
+.. list-table:: Control register
+   :header-rows: 1
+   :widths: 80 20
+
+   * - Fields
+     - Bits
+   * - State memory: read, write, word, the update that the access belongs
+       to, first-update word offset, host cycle
+     - 10
+   * - Multiplier 1: issue, operand pair (one of 11), the update that the
+       product belongs to
+     - 7
+   * - Multiplier 2: issue, operand pair (one of 7), the update that the
+       product belongs to
+     - 6
+   * - Second phase: ``R`` update, ``Q`` load and update, registering of
+       ``Kb`` and ``Ks`` and of ``Ka``, the three state corrections, the six
+       covariance reductions and the choice of product, the four decays,
+       the division, the fraction and the process noise work
+     - 22
+   * - First phase: the loads of words 4 to 0 and 12, ``cs``, the release
+       point, the detection, the two restart steps, the three scaled terms
+       and the handover
+     - 15
+   * - Total
+     - 60
+
+An access or product belongs to the update that starts in the cycle, to the
+update in its first phase, to the update in its second phase, or to none, in
+which case it is made in every slot. The conditions that depend on data are
+held in registers of their own: the first-update bit of each channel, the
+valid bit, channel and first-update bit of the update in each phase, and the
+update's flag, reopen, quiet and resolve bits. They meet the decoded controls
+in a gate or two, and ``hold`` and the kills act on that gate. The start of an
+update is formed in step 0 from the sample's valid bit and the channel's
+enable. The operand pairs are binary and are decoded after the register.
+
+The registers of the core are clocked through ``kpt_clock_gate`` cells, one
+for each register or group of registers that are loaded in the same steps,
+opened by the controls of those steps. A register with one source therefore
+needs no multiplexer to hold its value.
+
+A phase restart by ``time_sync`` leaves the register decoded for the old
+phase during one cycle. The restart happens only while every channel is
+disabled and no record is held, so that cycle can start nothing, and the
+program check below skips it.
 
 Pulse detector
 --------------
@@ -214,27 +523,73 @@ Pulse detector
 A step is flagged when ``e16 > 0`` and ``e16^2 > (threshold * m) * 2^(E - 28)``,
 that is when the squared innovation exceeds the threshold times ``S``, and the
 detector is armed. It is armed when the channel has no open record or the
-open record is at least ``G`` = 2 periods old.
+open record is at least ``G`` = 2 periods old. Both products are issued in
+cycle 8, and the flag is decided in cycle 10, after the release point of
+cycle 9.
 
 A flag restarts the amplitude estimate. The previous amplitude joins the
 baseline (``b += a``, ``a = 0``), the covariance is transformed the same way
 (``Pbb += 2 Pba + Paa``, ``Pbs += Pas``, ``Pba = 0``) and the step covariance
 ``Ps * u u'`` with ``u = (0, 1, alpha)`` and ``Ps = 2^m`` is set into the
 amplitude terms (``Paa = Ps``, ``Pas = alpha Ps``, ``Pss += alpha^2 Ps``).
-``cb``, ``ca``, ``cs`` and ``S`` are corrected by the equivalent constants, so
-the gain of the flagged update already follows the step. In the update one
-period after a flag the step covariance is added once more, without the
-transform, because the step arrives part way between two samples and its
-first sample does not fix both ``a`` and ``s``.
+``cn_b``, ``cn_s``, ``cn_a`` and ``S2`` take the equivalent constants, so the
+gain of the flagged update already follows the step. In the update one period
+after a flag, when the open record is of age 1, the step covariance is added
+once more, without the transform, because the step arrives part way between
+two samples and its first sample does not fix both ``a`` and ``s``. The
+cycles are given in `Restart`_.
 
-Records
-~~~~~~~
+Ages
+~~~~
 
-A flag opens a record with the stamp period of the flagging sample. Its
-amplitude is ``A16`` of each update from the flagging one on, until the record
-leaves. Its fraction is computed in the next update from the rise ``d1`` of
-the flagging sample and the rise ``d2`` of the next one, each taken from the
-previous sample:
+The detector keeps for each channel an open and a frozen record, with their
+ages in periods and no period number. A record is of age 0 in the period of
+its flag, and its age advances at each release point of its channel, with or
+without a sample.
+
+.. list-table:: Detector registers of one channel
+   :header-rows: 1
+   :widths: 20 50 30
+
+   * - Record
+     - Fields
+     - Bits
+   * - Open
+     - valid, age, fraction pending, rise, fraction
+     - 1 + 3 + 1 + 15 + 4 = 24
+   * - Frozen
+     - valid, age, fraction, amplitude
+     - 1 + 3 + 4 + 16 = 24
+
+The open record holds no amplitude. Its amplitude is ``A16 = sat16(a >> 7)``
+of the channel's latest update, which is the ``a`` that word 0 holds, so the
+release takes it from word 0 as read in cycle 4. Where a host write of word
+0 stands, a record of the channel released or frozen before the channel's next
+write-back takes its amplitude from the written word. A first update reads
+word 6 in that cycle, so a channel must have no record when its first update
+starts, and an assertion checks it. The partition's disable handshake guarantees it
+(see `Control inputs`_).
+
+A flag acts on the detector in two steps. In cycle 11 the open record becomes
+the frozen one, with its age, its fraction and the amplitude ``sat16(a >> 7)``
+of word 0 as read, and a new open record starts at age 0 with its fraction
+pending. In cycle 22, after the division, the new record takes the rise of
+the flagging sample. An assertion checks that a flag never finds both records
+of its channel taken.
+
+The update's resolve bit is decided in cycle 10, after the release point. It
+is set when the open record is still there and still pending after the
+release. In cycle 22 the fraction then goes to the record that was open in
+cycle 10, which is either still open or was frozen in cycle 11 by the same
+update's flag. The division reads that record's rise in cycle 17, before
+cycle 22 overwrites it, and runs four restoring steps in cycles 18 to 21.
+
+Records and stamps
+~~~~~~~~~~~~~~~~~~
+
+A flag opens a record. Its fraction is computed in the next update of the
+channel from the rise ``d1`` of the flagging sample and the rise ``d2`` of the
+next one, each taken from the previous sample:
 
 .. list-table:: Fraction
    :header-rows: 1
@@ -251,7 +606,16 @@ previous sample:
 
 The timestamp is ``{period, fraction}``, so a step that arrives just after the
 previous sample has a small fraction. A record whose next sample never came
-leaves with fraction 0.
+leaves with fraction 0, and no fraction is computed for it. For example, a
+record flagged in period ``P`` with no sample of its channel in periods
+``P + 1`` to ``P + 3`` leaves in period ``P + 4`` with fraction 0. If the
+sample of ``P + 4`` flags, its new record stays pending until the channel's
+next sample, and nothing is resolved in that update.
+
+The lane core holds no period count. The period field of a record is the
+input ``release_period``, taken when the record is formed in cycle 11. The
+partition drives it with ``H5`` of its stamp history, the stamp of the sample
+that flagged the record four periods earlier (see :doc:`partition`).
 
 A flag while a record is open is a pile-up. The open record becomes the
 frozen record, with the amplitude of the last update before the new step,
@@ -263,19 +627,25 @@ record per channel suffices.
 Release and calibration
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-The release point of channel ``k`` is the first cycle of its stage 2, phase
-``16k + 16`` (channel 3 at phase 0 of the next period). There the ages of
-its records advance, and a frozen record of age 4 leaves, or else an open one
-of age 4. The release point lies after the last stage 3 of the previous update
-and before the detection of the current one. The energy is::
+The release point of channel ``k`` is cycle 9 of its update, phase
+``16k + 9``, in every slot that is not held. It comes 46 cycles after the
+last write-back of the channel's previous update and one cycle before the
+detection of the current one. There the ages of the
+channel's records advance, and a frozen record of age 4 leaves, or else an
+open one of age 4. An open record that is still pending leaves with fraction
+0.
+
+The released record is calibrated on the second multiplier in cycle 9, with
+the frozen record's amplitude or ``A16`` of word 0. The energy is formed in
+cycle 11::
 
     raw = ((A16 * gain) >> 14) + offset
     energy = min(max(raw, 0), 65535), overflow = (raw != energy)
 
-``rec_valid`` follows at phase ``16k + 22`` with channel ``4 * LANE + k``.
-``rec_end`` is asserted at phase 9 of every period and closes the records
-released since the previous ``rec_end``, so every record of a batch carries
-the same stamp period.
+``rec_valid`` follows at phase ``16k + 12`` with channel ``4 * LANE + k``.
+``rec_end`` is asserted at phase 9 of every period and closes the records of
+phases 12, 28, 44 and 60 of the period before, so every record of a batch
+carries the same stamp.
 
 Control inputs
 --------------
@@ -286,62 +656,175 @@ Control inputs
 
    * - Input
      - Effect
+   * - ``phase``, ``period_start``
+     - The program counter and the start of the count of program accesses
    * - ``chan_enable``
-     - Sampled in cycle 1 of the channel's slot. A disabled channel starts no
+     - Sampled in cycle 0 of the channel's slot. A disabled channel starts no
        update and its next update is a first update. Its records still leave
        by age.
    * - ``chan_flush``
-     - Discards the channel's records, detector state and any update of it
-       in flight (its write-back is suppressed), and makes its next update a
-       first update. To match the model, a disabled channel is flushed between
-       its stage 2 and its next release point, for example at phase
-       ``16k + 8``.
+     - Kills the channel. Its records and detector state are discarded, an
+       update of it in either phase is dropped with its later write-backs and
+       detector steps, and its next update is a first update. A record whose
+       release point has passed is dropped by a kill up to phase ``16k + 11``
+       and has left after it. A disabled channel must be flushed after its
+       last write-back and before its next release point. The partition
+       flushes it at phase ``16k + 8`` of the first disabled period.
    * - ``flush``
-     - ``chan_flush`` for all four channels.
+     - ``chan_flush`` for all four channels
    * - ``hold``
-     - No state memory access, no update start, no release and no host access.
-       Updates in flight lose their write-back, so ``hold`` is followed by
-       ``flush``.
-   * - ``stamp_period``
-     - Captured at phase 16, which covers every stage 2 until phase 15 of the
-       next period.
+     - No state memory access, no update start, no multiplier issue, no
+       release and no host access. The updates in flight lose their
+       write-backs, so ``hold`` is followed by ``flush``.
+   * - ``release_period``
+     - The period field of every record, taken at phase ``16k + 11``. It
+       must hold one value through each period.
 
 ``chan_busy`` is high while the channel has an update in flight, an open or
-frozen record, or a release being calibrated.
+frozen record, or a released record that has not yet been offered.
 
 The host port takes a one-cycle ``host_req``. ``host_write``, ``host_addr``,
 ``host_wdata`` and ``host_wmask`` must stay stable from the request until
-``host_ack``, and no new request may come before it. The access is made in
-cycle 14 or 15 of a slot. ``host_ack`` is a one-cycle pulse, one cycle after
-the access for a write and three cycles after it for a read, with
-``host_rdata`` valid in the same cycle. The host must not write the words of a
-running channel.
+``host_ack``, and no new request may come before it. ``host_wmask`` must be
+uniform within each 32-bit half, because the state memory's wrapper keeps one
+mask bit for each half. The access is made in the first host cycle (step 12
+or 15) after the request, at most 13 cycles later. The decoder takes
+``host_req`` in its own cycle as well as the pending bit that holds it,
+because the access of a host cycle is decided in the cycle before. ``host_ack``
+is a one-cycle pulse, one cycle after the access for a write and three cycles
+after it for a read. ``host_rdata`` is valid in the ``host_ack`` cycle only,
+because the next program read reaches the read data one cycle later. The
+host must not write the words of a running channel. Where it does, the
+outcomes are those of :ref:`interface-contention`.
 
 Verification
 ------------
 
 The lane testbench ``tb/lane/kpt_lane_core_tb.sv`` drives the core with a
-behavioural model of the SRAM wrapper (``kpt_lane_tb_sram``, read data three
-cycles after the request), loads the channel blocks through the host port,
-plays the samples and enables of a case, and compares every record and its
-batch with the model and all 64 state memory words at the end. The cases are
-``lane_basic`` (pile-ups, missing samples, unequal gains), ``lane_edge``
-(full-scale pulses, saturated energies, a channel disabled in the middle of a
-pulse) and ``lane_random`` (400 periods of random pulses, gaps and disables,
-and a ``flush`` at phase 16 of period 250, which also stops the update that
-channel 0 has begun).
-All three pass in Verilator and in the four-state simulator, and the
-testbench fails when a record or a state word of a case file is altered.
+behavioural model of the memory wrapper (``kpt_lane_tb_sram``, read data
+three cycles after the request). It loads the channel blocks through the host
+port, plays the samples and enables of a case, and compares every record and
+its batch with the model and all 64 state memory words at the end. The lane
+cases have no clear, so the testbench drives ``release_period`` with the
+case's base stamp plus ``n - 4`` during case period ``n``.
 
-``hold`` is not exercised by the lane testbench. The top-level testbench
-compares the events and spectra of the whole block with the same model.
+``make lane-bench`` runs 836 runs: the four cases of ``tests/cases`` and the
+sweep cases, which ``model/gen_cases.py --sweeps`` generates into the build
+folder. Each sweep case puts its event in each of the 64 phases of one
+period, which places it in every step of both updates in flight and in both
+host cycles. The generator maps the event onto the model. The channel's
+releases whose record has left before the event take place, an update of the
+channel that has started and not finished is dropped with its write-backs,
+and the channel's next update is a first update. A record leaves at phase
+``16k + 12``, so an event from the release point to phase ``16k + 11`` drops
+the record that the release point has chosen. A cut update can leave some of
+its words written and others not, where the model drops the whole update, so
+the final words agree only after the channel's next update, a first update,
+has written them again. The generator of ``lane_kill`` fails unless the killed channel has a
+later sample, and every channel has samples after the hold of ``lane_hold``
+and the reset of ``lane_reset``.
+
+.. list-table:: Lane testbench runs
+   :header-rows: 1
+   :widths: 16 10 74
+
+   * - Case
+     - Runs
+     - Content and checks besides records and final words
+   * - ``lane_basic``
+     - 1
+     - Pile-ups, missing samples, unequal gains
+   * - ``lane_edge``
+     - 1
+     - Full-scale pulses, saturated energies, a channel disabled in the
+       middle of a pulse
+   * - ``lane_random``
+     - 1
+     - 400 periods of random pulses, gaps and disables, and a ``flush`` at
+       phase 4 of period 250, which stops the update that channel 0 began at
+       phase 0 and drops the write-backs of channel 3's update of period 249
+       (phases 6 to 11). Channel 3 runs a first update later in the case,
+       which writes its words again.
+   * - ``lane_totals``
+     - 1
+     - ``S`` below 1, ``E`` and ``E2`` on both sides of 14 and at 28 or
+       more, seed indices 0 and 31 with ``r`` at 8,192, ``S + tPs`` wrapping
+       past 2^31 - 1, a flag and a reopen where ``S2`` has another exponent
+       than ``S``, saturated ``cn`` terms and the gains formed from them,
+       ``R`` and ``Q`` held at both bounds, a pile-up in the update that
+       resolves a pending fraction after a skipped period, a release and a
+       freeze of one channel in one update, and a pending record that leaves
+       with fraction 0. The generator fails unless the model shows each.
+   * - ``lane_words``
+     - 64
+     - Every initial and coefficient word drawn at random over its whole
+       range (a third of the covariance words kept small), random samples
+       and gaps
+   * - ``lane_kill``
+     - 256
+     - ``chan_flush`` of each channel in each phase of period 14. No
+       write-back of the cut update follows the kill.
+   * - ``lane_hold``
+     - 64
+     - ``hold`` raised in each phase of period 14 for 5,653 cycles, the
+       length of a BIST entry and run, then ``flush``. No state memory access
+       while held.
+   * - ``lane_reset``
+     - 64
+     - ``rst_n`` asserted for 10 cycles in each phase of period 14, then the
+       channels reloaded through the host port. No access during the reset,
+       a first update of every channel after it, no record of the time
+       before it, and the first host write acknowledged in phase 13.
+   * - ``lane_host``
+     - 320
+     - A read of word 0, 6 or 12 of a running channel, a write of word 12 of
+       a disabled channel, or an all-channels write of word 14, raised in
+       each phase of period 14. The access falls in the next host cycle,
+       ``host_ack`` comes one cycle after a write and three after a read, a
+       read returns the word before or after its write-back, and the alias's
+       last acknowledgement comes within 33 cycles of its first request.
+   * - ``lane_word0``
+     - 64
+     - A host write of word 0 of a running channel whose open record is two
+       periods old, in each phase of period 8, before a sample that flags.
+       The model is run with the write landing before the period's update,
+       overwritten by its write-back and standing after it, and the
+       generator fails unless the standing write is frozen with the record.
+       The testbench accepts any of the three and names it.
+
+Assertions in the lane core check the following in every simulation of the
+RTL, in the lane testbench, the partition benches and the top-level testbench
+alike.
+
+* The program. The assertion holds its own copy of the slot table, typed in
+  and not taken from the decoder, so that a fault of the decoder is not
+  copied into its check. In every cycle it compares the state memory
+  request, read or write, word and channel, and each multiplier's issue and
+  operand pair, with the table. Where the entry's update is not running, no
+  request and no issue may be made, except the reads of words 0 and 12 and
+  the calibration product. A host access may fall only in steps 12 and 15,
+  and each word is loaded three cycles after its read request. The cycle
+  after a phase restart is skipped.
+* At most 60 program accesses a period.
+* No access, update start, host access or record while held.
+* No record of a channel whose first update starts.
+* ``r`` from 8,192 to 16,380 wherever a gain uses it.
+* A host request reaches the state memory at most 13 cycles after it is
+  raised.
+* No flag finds both records of its channel taken.
+
+All 836 runs pass in the simulator and in Verilator. Continuous integration
+runs ``make lane-bench`` and its bad case, a patch in
+``tests/cases/lane_bench`` that adds 1 to every product of both multipliers.
+With that patch the four cases of ``tests/cases`` run on a patched copy of the
+RTL, and the step passes only when the testbench fails.
 
 Implementation
 --------------
 
-A trial synthesis of the lane core alone at the slow corner, 8 ns, gave
-26,813 cells, 4,015 of them registers, and an estimated 0.15 ns of slack
-before layout. Synthesis spends spare time on area, so the slack is small by
-construction. The registers are mostly the working terms of the four
-channels in flight (about 30 terms of 32 bits at every stage boundary), the
-record slots (134 bits per channel) and the four multiplier pipelines.
+The registers of the lane core hold the terms of the two updates in flight,
+the control register, the detector's records and the multipliers' operands
+and products. Each register or group of registers is clocked through a
+``kpt_clock_gate`` opened in the steps that load it. The synthesized area and
+the flops of the lane and of its sub-blocks are given in the run record Lane
+synthesis by sub-block.
