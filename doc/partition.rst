@@ -23,8 +23,85 @@ The partition keeps its own 6-bit phase and 36-bit period count. A period
 boundary is the edge after which the phase is 0. It follows the cycle in
 which the registered ``period_tick`` is high, or phase 63 if no tick came. At
 a registered tick the count is cleared if ``period_clear`` came with it and
-incremented otherwise. The lane core gets the phase, a ``period_start`` pulse
-in phase 0 and the stamp period.
+incremented otherwise. The lanes get the phase, a ``period_start`` pulse in
+phase 0 and ``release_period``.
+
+Stamp history
+~~~~~~~~~~~~~
+
+The partition keeps the counts of the last five periods once for all its
+lanes. During period ``P`` the registers ``H1`` to ``H5`` hold the counts of
+periods ``P - 1`` to ``P - 5``. ``H1`` is the sequencer's stamp period, the
+stamp of the samples processed in ``P``. At each period boundary ``H2`` to
+``H5`` take the values of ``H1`` to ``H4`` as ``H1`` takes the count of the
+period that ends. ``H2`` to ``H5`` (144 flops) are clocked through one
+``kpt_clock_gate`` opened at the boundary. A record released in period ``P``
+was flagged in period ``P - 4`` by a sample stamped with the count of period
+``P - 5``, so every lane gets ``H5`` as its input ``release_period`` and
+writes it into the period field of the records it forms.
+
+The counts are copied and never computed, so a clear by ``time_sync``, the
+wrap of the count and the count preset of the count wrap check need no rule
+of their own. In the example below a sample stamped 29 flags in the period
+with count 30, after which ``time_sync`` clears the count. The record leaves
+in the period with count 3 with the stamp 29, where a stamp computed back
+from the count (``2 - 4``) would wrap in 36 bits.
+
+.. list-table:: Stamp history across a clear
+   :header-rows: 1
+   :widths: 20 12 12 12 12 12 20
+
+   * - Period count
+     - ``H1``
+     - ``H2``
+     - ``H3``
+     - ``H4``
+     - ``H5``
+     - Record
+   * - 30
+     - 29
+     - 28
+     - 27
+     - 26
+     - 25
+     - flagged, age 0
+   * - 0
+     - 30
+     - 29
+     - 28
+     - 27
+     - 26
+     - age 1
+   * - 1
+     - 0
+     - 30
+     - 29
+     - 28
+     - 27
+     - age 2
+   * - 2
+     - 1
+     - 0
+     - 30
+     - 29
+     - 28
+     - age 3
+   * - 3
+     - 2
+     - 1
+     - 0
+     - 30
+     - 29
+     - age 4, leaves with 29
+
+After ``rst_n`` the history is 0. The enables wait for the spectrum clear,
+which takes four periods, and a record leaves four periods after its flag, so
+no record leaves before the history has filled. A phase restart by
+``time_sync`` happens only with no record in the block, and its short period
+shifts the history like any other. While the BIST hold is high, neither the
+sequencer's stamp nor the history moves at a boundary. The flush at the end of
+the hold discards every record, and a record flagged after it leaves four
+boundaries later, when the history has shifted four times.
 
 Sample sequencer
 ----------------
@@ -74,20 +151,31 @@ Lane assembly
    * - ``u_core``
      - ``kpt_lane_core``, described in :doc:`lane`
    * - ``u_state``, ``u_state_bist``
-     - 64x64 state memory and its BIST engine
+     - 64x64 state memory, its wrapper with two mask groups, and its BIST
+       engine
    * - ``u_histogram``
      - Histogram unit, spectrum clear and host access to the spectrum memory
    * - ``u_spectrum``, ``u_spectrum_bist``
-     - 256x64 spectrum memory and its BIST engine
+     - 256x64 spectrum memory, its wrapper with four mask groups, and its
+       BIST engine
    * - ``u_sorter``
      - Batch sorter towards the partition merge
+
+Each lane gets the phase, ``period_start`` and ``release_period`` from the
+partition, the samples and enables of its four channels from the sequencer,
+and ``hold``, ``flush`` and ``chan_flush``.
 
 The lane window decoder turns a partition window access into one access of
 the state or spectrum memory. State memory accesses go through the core's
 host port with the data on both halves and a 32-bit bit mask, so a write
 changes only the addressed half. A write to the all-channels alias becomes
 four core writes, to words ``i``, ``16 + i``, ``32 + i`` and ``48 + i``, and
-is acknowledged after the fourth. Offsets outside the lane window map are
+is acknowledged after the fourth. The decoder raises each further request in
+the cycle after the previous write's acknowledgement. The core serves host
+accesses in steps 12 and 15 of each slot, so two writes can share a slot. The
+worst start is a first request in step 12, with the writes in cycles 15, 28,
+31 and 44 counted from that slot, and the fourth write is acknowledged at most
+33 cycles after the first request. Offsets outside the lane window map are
 acknowledged at once and read 0.
 
 Histogram unit
@@ -225,6 +313,33 @@ so no functional access reaches a macro during BIST. ``A_DOUT`` is captured in
 a register with no logic in between, so read data requested in cycle ``t`` is
 usable in cycle ``t+3``. The BIST pins are driven straight from the engine's
 flops.
+
+The bit mask is registered in mask groups. The parameter ``MASK_GROUPS``
+divides the 64 bits into groups of equal width, and the wrapper keeps one
+mask flop for each group, taken from the group's lowest mask bit and driven
+onto every ``A_BM`` pin of the group. Every user of a wrapper must therefore
+write each group whole, and an assertion checks that the mask of every write
+is uniform across each group.
+
+.. list-table:: Mask groups
+   :header-rows: 1
+   :widths: 34 16 50
+
+   * - Wrapper
+     - ``MASK_GROUPS``
+     - Writes
+   * - Lane state memory
+     - 2
+     - 32-bit halves from the host, whole words from the program
+   * - Lane spectrum memory
+     - 4
+     - 16-bit fields from the increments, 32-bit halves from the host,
+       whole words from the clear
+   * - Event buffer and summed spectrum (top)
+     - 64 (default)
+     - Whole words
+
+The lane's two wrappers thus keep 6 mask flops in place of 128.
 
 ``kpt_bist_engine`` runs March C- (``up(w0)``, ``up(r0,w1)``, ``up(r1,w0)``,
 ``down(r0,w1)``, ``down(r1,w0)``, ``up(r0)``) with all-zero and all-one words
