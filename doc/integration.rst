@@ -465,11 +465,11 @@ preset can do. ``scripts/count_wrap.sh`` does, and its failing cases in
 ``tests/cases/count_wrap/`` are copies of the RTL with bit 23 of the top's
 count stuck at 0 and with a partition count that stops at all ones. Both must
 fail. The mutant check runs the sign-off bench, which has no preset, so the
-fault stays a survivor there. In ``kpt_lane_core``, the first program stage
-may drop its update on a flush in cycle 0 or in cycle 1 of a slot with the
-same outcome, because no flush comes in cycle 0 while that stage holds an
-update. A disable flushes a channel in cycle 8, and the flush after BIST
-follows a hold in which no update starts.
+fault stays a survivor there. In release 1.1's ``kpt_lane_core``, the first
+program stage may drop its update on a flush in cycle 0 or in cycle 1 of a
+slot with the same outcome, because no flush comes in cycle 0 while that
+stage holds an update. A disable flushes a channel in cycle 8, and the flush
+after BIST follows a hold in which no update starts.
 
 The fail bit of an engine may rise only on a read. An engine that also
 compares its writes reports the same first failing address for a stuck-at
@@ -482,7 +482,8 @@ in the controller. A lost host request in the histogram shows as a read that
 is never acknowledged, and the read during the clear after ``rst_n`` is the
 case where the request must wait.
 
-Three survivors of the mutant check at the partition cannot change a port.
+Three survivors of the mutant check at the partition with release 1.1's lane
+core cannot change a port.
 
 * A stuck bit 1 of the update stage's channel in the busy flags of
   ``kpt_lane_core`` moves the busy flag of an update of channel 0 or 1 to
@@ -525,4 +526,8 @@ Not checked
   pin of each port budget at each corner, which can name another register.
 * The fast views combine the memories at -55 C with the logic at -40 C (see
   `Memory corners`_).
+* The survivors of the mutant checks in ``kpt_lane_core`` are explained in
+  `Testbench`_ for release 1.1's lane core, whose four-stage program and
+  detector the rebuilt lane replaces. The survivors of the rebuilt lane core
+  have not been explained.
 
