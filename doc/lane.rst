@@ -205,7 +205,7 @@ the update that makes an access or issues a product is given in parentheses.
      - ``Ks = cn_s * r`` (16)
      - start if the sample is valid, the channel enabled and not killed, and
        the lane not held
-     - ``R`` update, with ``R_min`` from word 13; ``Q_min`` kept
+     - ``R`` update with ``R_min`` from word 13, ``Q_min`` kept
    * - 1
      - read word 3 (1)
      - ``Ka = cn_a * r`` (17)
