@@ -1,14 +1,15 @@
 Partition
 =========
 
-The partition (``kpt_part``) serves 12 channels. A sample sequencer takes the
+The partition (``kpt_part``) serves four channels a lane. A sample sequencer takes the
 partition's sample stream and hands one sample per channel and period to the
 lanes. Each lane (``kpt_lane``) holds a lane core, its state memory, its
 spectrum memory with the histogram unit, two BIST engines and a sorter. A
 merge combines the lanes' sorted batches into the partition's record stream,
 and a configuration decoder serves the partition window. The parameter
-``LANES`` (1 to 3, default 3) sets the number of lanes. Lane ``l`` serves
-partition-local channels ``4l`` to ``4l+3``.
+``LANES`` (1 to 3) sets the number of lanes. It defaults to ``kpt_pkg::LANES``,
+which is 1 as built, and lane ``l`` serves partition-local channels ``4l`` to
+``4l+3``.
 
 Every input except ``clk``, ``rst_n`` and the scan controls is registered at
 the partition edge, and every output is driven from a flop. ``rst_n`` passes
