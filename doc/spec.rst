@@ -394,9 +394,9 @@ slack, the 512x64 read path keeps about 0.5 ns for wire and setup, so its
 capture registers are placed at the pins. Input hold at the fast corner is
 about 0.4 ns at ``A_DIN`` against about 0.14 ns of clock-to-output from an
 adjacent flop. The clock pins of all memory macros are therefore advanced by
-about 0.35 ns with useful skew after the clock tree is built. Input setup has
-more than 6 ns to spare, input hold is met without delay cells, and the read
-paths gain the same amount. These figures come from the macros' Liberty views,
+0.9 ns with useful skew after the clock tree is built (the flow's
+``MEMORY_CLOCK_ADVANCE``). Input setup has more than 5 ns to spare, input hold
+is met without delay cells, and the read paths gain the same amount. These figures come from the macros' Liberty views,
 which model a typical macro, and are estimates until the routed design is
 timed.
 
