@@ -125,22 +125,37 @@ module kpt_detector #(
       .gclk        (frozen_clk)
     );
 
+    // The valid bits run on the free clock, so that a reset held from power-up
+    // clears them in simulation too, where a closed clock gate would leave
+    // them at their initial value.
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        open_valid_q <= 1'b0;
+        frozen_valid_q <= 1'b0;
+      end else if (kill) begin
+        open_valid_q <= 1'b0;
+        frozen_valid_q <= 1'b0;
+      end else if (release_here) begin
+        open_valid_q <= open_valid_q && !release_open;
+        frozen_valid_q <= frozen_valid_q && !release_frozen;
+      end else if (freeze_here) begin
+        open_valid_q <= 1'b1;
+        frozen_valid_q <= frozen_valid_q || open_valid_q;
+      end
+    end
+
     // ages advance, the oldest record of age RELEASE leaves
     always_ff @(posedge open_clk or negedge rst_n) begin
       if (!rst_n) begin
-        open_valid_q <= 1'b0;
         open_age_r <= '0;
         open_pending_r <= 1'b0;
         open_rise_r <= '0;
         open_fraction_r <= '0;
       end else if (kill) begin
-        open_valid_q <= 1'b0;
         open_pending_r <= 1'b0;
       end else if (release_here) begin
-        open_valid_q <= !release_open;
         open_age_r <= open_next_age;
       end else if (freeze_here) begin
-        open_valid_q <= 1'b1;
         open_age_r <= '0;
         open_pending_r <= 1'b1;
         open_fraction_r <= '0;
@@ -157,22 +172,19 @@ module kpt_detector #(
 
     always_ff @(posedge frozen_clk or negedge rst_n) begin
       if (!rst_n) begin
-        frozen_valid_q <= 1'b0;
         frozen_age_r <= '0;
         frozen_fraction_r <= '0;
         frozen_amplitude_r <= '0;
-      end else if (kill) begin
-        frozen_valid_q <= 1'b0;
-      end else if (release_here) begin
-        frozen_valid_q <= !release_frozen;
-        frozen_age_r <= frozen_next_age;
-      end else if (freeze_here) begin
-        frozen_valid_q <= 1'b1;
-        frozen_age_r <= open_age_r;
-        frozen_fraction_r <= open_fraction_r;
-        frozen_amplitude_r <= freeze_amplitude;
-      end else begin
-        frozen_fraction_r <= resolve_fraction;
+      end else if (!kill) begin
+        if (release_here) begin
+          frozen_age_r <= frozen_next_age;
+        end else if (freeze_here) begin
+          frozen_age_r <= open_age_r;
+          frozen_fraction_r <= open_fraction_r;
+          frozen_amplitude_r <= freeze_amplitude;
+        end else begin
+          frozen_fraction_r <= resolve_fraction;
+        end
       end
     end
   end
