@@ -40,10 +40,43 @@ def coefficients(gain=GAIN, offset=0, threshold=THRESHOLD):
                                  noise_min=256, process_min=1)
 
 
-def initial_words(baseline=BASELINE):
+def initial_words(baseline=BASELINE, start=None):
     covariance = {"bb": 1 << 20, "ba": 0, "aa": 1 << 10, "bs": 0, "as": 0, "ss": 1 << 10}
-    return kpt.state_words(baseline << 8, 0, 0, covariance, INITIAL_NOISE,
+    start = baseline if start is None else start
+    return kpt.state_words(start << 8, 0, 0, covariance, INITIAL_NOISE,
                            INITIAL_PROCESS, baseline)
+
+
+# coefficient sets over the legal range (1 <= k <= 2, 2k <= m <= 28):
+# pole shift, step exponent, kR, kQ, R_min, Q_min, threshold
+EXTREME_SETS = [
+    (1, 27, 6, 6, 256, 1, 25),
+    (2, 26, 12, 9, 64, 16, 20),
+    (1, 28, 9, 3, 1, 0, 30),
+    (2, 28, 2, 12, 1024, 300, 25),
+]
+SPREAD_SETS = [
+    (1, 2, 6, 6, 256, 1, 25),
+    (2, 4, 8, 5, 512, 1, 25),
+    (1, 8, 3, 10, 128, 8, 22),
+    (2, 11, 6, 6, 256, 64, 28),
+    (1, 14, 10, 2, 32, 1, 25),
+    (2, 17, 5, 14, 256, 0, 18),
+    (1, 19, 7, 7, 2048, 1, 25),
+    (2, 21, 1, 8, 256, 2, 32),
+    (1, 23, 12, 4, 16, 1, 25),
+    (2, 24, 6, 15, 256, 1000, 24),
+    (1, 25, 0, 6, 4096, 1, 36),
+    (2, 27, 15, 0, 256, 1, 25),
+]
+
+
+def spread_coefficients(values, gain=GAIN, offset=0):
+    pole_shift, step_exponent, noise_shift, process_shift, noise_min, process_min, threshold = values
+    return kpt.coefficient_words(threshold=threshold * 256, gain=gain, offset=offset,
+                                 pole_shift=pole_shift, step_exponent=step_exponent,
+                                 noise_shift=noise_shift, process_shift=process_shift,
+                                 noise_min=noise_min, process_min=process_min)
 
 
 def waveform(rng, periods, pulses, baseline=BASELINE, decay=DECAY):
@@ -128,6 +161,21 @@ class Case:
         for half in range(2):
             (target if target is not None else self.regs).append(
                 (base + half, (value >> (32 * half)) & kpt.MASK32))
+
+    def channel_word(self, partition, local, word, value, target=None):
+        lane, k = divmod(local, 4)
+        base = 0x1000 * (partition + 1) + 0x400 * (lane + 1) + 2 * (16 * k + word)
+        for half in range(2):
+            (target if target is not None else self.regs).append(
+                (base + half, (value >> (32 * half)) & kpt.MASK32))
+
+    def channel_setup(self, partition, local, values, gain=GAIN, offset=0, start=None):
+        """Own coefficient words, and an initial baseline away from the samples when start is given."""
+        word0, word1 = spread_coefficients(values, gain, offset)
+        self.channel_word(partition, local, kpt.WORD_COEF0, word0)
+        self.channel_word(partition, local, kpt.WORD_COEF1, word1)
+        if start is not None:
+            self.channel_word(partition, local, kpt.WORD_INIT, initial_words(start=start)[0])
 
     def enable_all(self):
         self.regs.append((0x5000, 0xFFF))
@@ -218,6 +266,15 @@ def swap_at_end(case):
 def workload():
     case = Case("workload", 160, 11)
     case.common_setup()
+    for partition in range(kpt.PARTITIONS):
+        for local in range(kpt.PRESENT_CHANNELS):
+            if partition == 0 and local < 4:
+                values = EXTREME_SETS[local]
+            else:
+                values = SPREAD_SETS[(4 * partition + local) % len(SPREAD_SETS)]
+            # innovation saturated below and above on the first updates
+            start = {1: 17700, 2: -20000}.get(local) if partition == 0 else None
+            case.channel_setup(partition, local, values, start=start)
     case.enable_all()
     case.fill(range(kpt.CHANNELS), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES))
     swap_at_end(case)
@@ -227,6 +284,9 @@ def workload():
 def timesync():
     case = Case("timesync", 120, 12)
     case.common_setup()
+    for partition in range(kpt.PARTITIONS):
+        for local in range(kpt.PRESENT_CHANNELS):
+            case.channel_setup(partition, local, SPREAD_SETS[(4 * partition + local + 4) % len(SPREAD_SETS)])
     case.enable_all()
     case.fill(range(kpt.CHANNELS), lambda channel: random_pulses(case.rng, 6, case.periods - 14, 22, SPECTRUM_LINES))
     case.syncs = [(30, 5), (52, 33), (71, 47), (95, 18)]
@@ -277,13 +337,19 @@ def gains():
     case = Case("gains", 110, 14)
     case.common_setup()
     lanes = kpt.PARTITIONS * kpt.LANES
+    sets = EXTREME_SETS + SPREAD_SETS
+    # initial baselines far above and below the samples, each shift brings one to partition 0
+    starts = {(2, 0): 17600, (2, 3): -18000, (3, 0): 17800, (3, 2): -21000}
     for partition in range(kpt.PARTITIONS):
         for lane in range(kpt.LANES):
             index = kpt.LANES * partition + lane
             gain = 9000 + 23100 * index // (lanes - 1)
             offset = -300 + 605 * index // (lanes - 1)
-            word0, word1 = coefficients(gain=gain, offset=offset)
-            case.lane_word(partition, lane, kpt.WORD_COEF0, word0)
+            for k in range(4):
+                local = 4 * lane + k
+                values = sets[(4 * index + k) % len(sets)]
+                case.channel_setup(partition, local, values, gain=gain, offset=offset,
+                                   start=starts.get((partition, local)))
     # a write to an absent lane must change no present lane
     for partition in range(kpt.PARTITIONS):
         for lane in range(kpt.LANES, LANE_WINDOWS):
@@ -300,7 +366,9 @@ def gains():
             found.append((70.5, 60.0 + 40 * channel))
         return found
 
-    case.fill(range(kpt.CHANNELS), pulses)
+    # samples stop early, because channels far from their initial baseline
+    # flag for a while and the spectra are compared only without records near the swap
+    case.fill(range(kpt.CHANNELS), pulses, last=case.periods - 10)
     swap_at_end(case)
     return case
 
@@ -310,21 +378,40 @@ def hostwrite():
     case.common_setup()
     case.enable_all()
     places = ((1, 2), (1, 5 if kpt.LANES > 1 else 1), (3, kpt.PRESENT_CHANNELS - 3))
-    rewritten = [kpt.PARTITION_CHANNELS * partition + local for partition, local in places]
     quiet_from, quiet_to = 34, 70
+
+    # Partition 0 is disabled and enabled again quickly. A disable discards the
+    # records in flight a period or two after the model does, so each channel
+    # is quiet around its sequence, as are the rewritten channels.
+    sequences = [(14, 0xFFE), (17, 0xFFF), (24, 0xFF9), (26, 0xFFF), (32, 0xFF7), (35, 0xFFE), (38, 0xFFF)]
+    quiet = {0: [(8, 20), (31, 41)], 1: [(20, 29)], 2: [(20, 29)], 3: [(28, 41)]}
+    for partition, local in places:
+        quiet[kpt.PARTITION_CHANNELS * partition + local] = [(quiet_from, quiet_to)]
 
     def pulses(channel):
         found = random_pulses(case.rng, 6, case.periods - 14, 18, SPECTRUM_LINES)
-        if channel in rewritten:
-            found = [pulse for pulse in found if pulse[0] < quiet_from - 8 or pulse[0] > quiet_to + 2]
+        for first, last in quiet.get(channel, []):
+            found = [pulse for pulse in found if pulse[0] < first - 8 or pulse[0] > last + 2]
+        if channel == 0:
+            found += [(60.5, 1640.0), (84.5, 1180.0)]
         return found
 
     case.fill(range(kpt.CHANNELS), pulses)
+    for channel, windows in quiet.items():
+        partition, local = divmod(channel, kpt.PARTITION_CHANNELS)
+        for first, last in windows:
+            for n in range(first, last):
+                case.samples[n][partition][local] = None
+
+    # channel 0 enabled as soon as its disable is acknowledged, channels 1 and 2
+    # by a write queued behind theirs, then one write that disables channel 0
+    # and enables channel 3
+    for period, enables in sequences:
+        case.midregs.append((period, 0x1000, enables))
+
     disabled = {}
     for partition, local in places:
         disabled[partition] = disabled.get(partition, 0) | (1 << local)
-        for n in range(quiet_from, quiet_to):
-            case.samples[n][partition][local] = None
     # disable, rewrite the initial baseline, enable
     for partition, mask in sorted(disabled.items()):
         case.midregs.append((40, 0x1000 * (partition + 1), 0xFFF & ~mask))
@@ -957,6 +1044,9 @@ def main():
         case = build()
         case.run()
         check_channels(case)
+        last = max(kpt.record_fields(event)["period"] for event in case.chip.events)
+        if case.name == "gains" and last > case.periods - 2 * kpt.GUARD - 4:
+            raise RuntimeError("case gains: a record of period {} is too near the swap".format(last))
         case.add_reads()
         case.write(folder)
         print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
