@@ -406,7 +406,10 @@ simulator and fails unless the wrap was reached.
      - Checks
    * - ``workload``
      - Sustained traffic at full rate with register accesses in between, and
-       the throughput figure
+       the throughput figure. Each channel has its own coefficients. In
+       partition 0 the step exponent is 26 to 28 with pole shifts 1 and 2,
+       and two channels start from an initial baseline far above and far
+       below their samples, so the innovation saturates on both sides.
    * - ``timesync``
      - ``time_sync`` pulses in mid-traffic, a second sample of a channel in
        one period, and samples of channels 12 to 15. Then the wrap case,
@@ -425,12 +428,18 @@ simulator and fails unless the wrap was reached.
      - Unequal lane gains. The case is played four times, with the samples
        and configuration of partition ``p`` and lane-local channel ``k``
        moved to partition ``p+s`` and channel ``k+s`` (``s`` = 0 to 3), so
-       that every partition and channel takes the largest pulses. After each
-       play the lane spectra are compared with the summed spectrum. The
-       register map is checked at the end.
+       that every partition and channel takes the largest pulses. Each
+       channel also has its own coefficient set, and four channels start far
+       from their samples, so each play brings other sets and another
+       saturated start to partition 0. After each play the lane spectra are
+       compared with the summed spectrum. The register map is checked at the
+       end.
    * - ``hostwrite``
      - Host writes to running channels and a disable in the period of a
-       step. Then the workload case with lane-local channel 3 of every
+       step. Partition 0 is disabled and enabled again as quickly as the
+       interface allows: an enable written as soon as the disable is
+       acknowledged, an enable queued behind a disable, and one write that
+       disables one channel and enables another. Then the workload case with lane-local channel 3 of every
        partition left without samples and given coefficient words unlike its
        neighbours'. No other channel may take them up.
    * - ``bist``
@@ -502,6 +511,29 @@ core cannot change a port.
   sort ahead of the incoming record. A batch holds at most one record for
   each of the four channels of a lane, so that fifth record never comes.
 
+Three survivors of the mutant check at the partition with the rebuilt lane
+core cannot be reached through the ports of the top.
+
+* ``cfg_ack`` of ``kpt_part_cfg`` without its reset keeps an acknowledge that
+  was high when ``rst_n`` asserted until the first clk edge after the
+  partition leaves reset. The configuration master at the top leaves reset
+  two cycles earlier and takes no acknowledge before ``logic_ready``, four
+  cycles after its own release, when the partition has already cleared it.
+  The testbench times its resets from its own random numbers, so no case
+  file can move them.
+* A read enable of the state memory that is also high on writes makes the
+  macro model return the written word after a write. The lane core uses the
+  memory's output only in the steps after its own reads, and the twelve runs
+  pass with this change in the state memory of every partition.
+* A flush that clears ``fresh`` instead of setting it in ``kpt_lane_core``
+  changes nothing, because the slot of a flushed channel always starts once
+  more with the channel disabled, which sets ``fresh`` again. A disable
+  flushes in the period after the boundary that stopped the channel, and an
+  enable takes effect at the boundary after its acknowledgement, a period
+  later. The flush after BIST clears every enable, and the lane spectrum
+  clear after it lasts four periods. Only a phase restart by ``time_sync``
+  could skip that start, and a restart needs every channel disabled.
+
 Not checked
 -----------
 
@@ -528,6 +560,6 @@ Not checked
   `Memory corners`_).
 * The survivors of the mutant checks in ``kpt_lane_core`` are explained in
   `Testbench`_ for release 1.1's lane core, whose four-stage program and
-  detector the rebuilt lane replaces. The survivors of the rebuilt lane core
-  have not been explained.
+  detector the rebuilt lane replaces. Of the survivors of the rebuilt lane
+  core only the flush of ``fresh`` is explained.
 

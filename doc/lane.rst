@@ -171,9 +171,11 @@ the channel.
      -
 
 The coefficients must satisfy 1 <= ``k`` <= 2, 2k <= ``m`` <= 28 and
-``R_min`` >= 1. The cases use ``k`` = 1, ``m`` = 24, threshold 25 (a step is
-flagged above five standard deviations), ``kR`` = ``kQ`` = 6, ``R_min`` = 256
-and ``Q_min`` = 1.
+``R_min`` >= 1. Most channels of the cases use ``k`` = 1, ``m`` = 24,
+threshold 25 (a step is flagged above five standard deviations), ``kR`` =
+``kQ`` = 6, ``R_min`` = 256 and ``Q_min`` = 1. In the workload, timesync and
+gains cases each channel has its own set instead, with ``k`` of 1 and 2, ``m``
+from 2 to 28, ``kR`` and ``kQ`` from 0 to 15 and thresholds from 18 to 36.
 
 Update program
 --------------
