@@ -996,6 +996,18 @@ module kpt_lane_core #(
     end
   end
 
+  // one scaler for the cn terms, loaded in steps 12 to 14
+  logic signed [31:0] scale_base;
+  logic signed [31:0] scale_addend;
+  logic signed [15:0] scaled;
+
+  assign scale_base = ({32{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & term_ca)
+                    | ({32{ctl.scale_cs}} & term_cs);
+  assign scale_addend = ({32{ctl.scale_cb}} & term_cb)
+                      | ({32{ctl.scale_cs && restart}} & step_shaper)
+                      | ({32{ctl.scale_ca && restart}} & step_gain);
+  assign scaled = scale_term(scale_base + scale_addend, exponent2);
+
   logic cn_b_clk;
 
   kpt_clock_gate u_cn_b_gate (
@@ -1009,7 +1021,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       cn_b <= '0;
     end else begin
-      cn_b <= scale_term(first_flag ? term_cb + term_ca : term_cb, exponent2);
+      cn_b <= scaled;
     end
   end
 
@@ -1026,7 +1038,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       cn_s <= '0;
     end else begin
-      cn_s <= scale_term(restart ? term_cs + step_shaper : term_cs, exponent2);
+      cn_s <= scaled;
     end
   end
 
@@ -1043,13 +1055,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       cn_a <= '0;
     end else begin
-      if (first_flag) begin
-        cn_a <= scale_term(step_gain, exponent2);
-      end else if (first_reopen) begin
-        cn_a <= scale_term(term_ca + step_gain, exponent2);
-      end else begin
-        cn_a <= scale_term(term_ca, exponent2);
-      end
+      cn_a <= scaled;
     end
   end
 
