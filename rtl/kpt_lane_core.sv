@@ -883,6 +883,24 @@ module kpt_lane_core #(
     end
   end
 
+  // one adder for the c terms and the restart total, steps 7 to 10
+  logic signed [31:0] combine_first;
+  logic signed [31:0] combine_second;
+  logic signed [31:0] combine_less;
+  logic signed [31:0] combined;
+
+  assign combine_first = ({32{ctl.word0 || ctl.coefficients}} & first_ba)
+                       | ({32{ctl.terms_cs}} & first_bs)
+                       | ({32{ctl.detect}} & total_work);
+  assign combine_second = ({32{ctl.word0}} & term_bb)
+                        | ({32{ctl.coefficients}} & first_aa)
+                        | ({32{ctl.terms_cs}} & first_as)
+                        | ({32{ctl.detect}} & step_total);
+  assign combine_less = ({32{ctl.word0}} & first_bs)
+                      | ({32{ctl.coefficients}} & first_as)
+                      | ({32{ctl.terms_cs}} & first_ss);
+  assign combined = combine_first + combine_second - combine_less;
+
   logic innovation_clk;
 
   kpt_clock_gate u_innovation_gate (
@@ -902,7 +920,7 @@ module kpt_lane_core #(
       e16 <= saturate16(48'(innovation >>> 7));
       exponent <= normalizer_exponent;
       mantissa <= normalizer_mantissa;
-      term_cb <= term_bb + first_ba - first_bs;
+      term_cb <= combined;
     end
   end
 
@@ -925,7 +943,7 @@ module kpt_lane_core #(
       noise_shift <= '0;
       process_shift <= '0;
     end else begin
-      term_ca <= first_ba + first_aa - first_as;
+      term_ca <= combined;
       gain <= mem_rdata[30:16];
       offset <= mem_rdata[47:32];
       pole <= mem_rdata[50:48];
@@ -948,7 +966,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       term_cs <= '0;
     end else begin
-      term_cs <= first_bs + first_as - first_ss;
+      term_cs <= combined;
     end
   end
 
@@ -973,7 +991,7 @@ module kpt_lane_core #(
       first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
       first_quiet <= !(candidate && armed) && !open_valid;
       first_resolve <= open_valid && open_pending;
-      restart_total <= total_work + step_total;
+      restart_total <= combined;
     end
   end
 
