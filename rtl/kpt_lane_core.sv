@@ -1091,11 +1091,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       noise_work <= '0;
     end else begin
-      if (ctl.detect) begin
-        noise_work <= 33'(square_scaled) - 33'(total_work);
-      end else begin
-        noise_work <= 33'(product2) - 33'(process_noise);
-      end
+      noise_work <= 33'(ctl.detect ? square_scaled : product2) - 33'(ctl.detect ? total_work : process_noise);
     end
   end
 
@@ -1212,6 +1208,17 @@ module kpt_lane_core #(
     end
   end
 
+  // one clamp for the R and Q terms, steps 0 and 8
+  logic signed [31:0] noise_term;
+  logic [3:0]        noise_step;
+  logic [15:0]       noise_floor;
+  logic signed [31:0] noise_next;
+
+  assign noise_term = ctl.noise_update ? second_noise : process_noise;
+  assign noise_step = ctl.noise_update ? noise_shift : process_shift;
+  assign noise_floor = ctl.noise_update ? mem_rdata[15:0] : process_min;
+  assign noise_next = clamp_term(35'(noise_term) + 35'(noise_work >>> noise_step), noise_floor);
+
   logic second_noise_clk;
 
   kpt_clock_gate u_second_noise_gate (
@@ -1228,7 +1235,7 @@ module kpt_lane_core #(
       if (ctl.handover) begin
         second_noise <= first_noise;
       end else begin
-        second_noise <= clamp_term(35'(second_noise) + 35'(noise_work >>> noise_shift), mem_rdata[15:0]);
+        second_noise <= noise_next;
       end
     end
   end
@@ -1377,7 +1384,7 @@ module kpt_lane_core #(
       if (ctl.process_load) begin
         process_noise <= mem_rdata[31:0];
       end else begin
-        process_noise <= clamp_term(35'(process_noise) + 35'(noise_work >>> process_shift), process_min);
+        process_noise <= noise_next;
       end
     end
   end
