@@ -858,6 +858,22 @@ module kpt_lane_core #(
     end
   end
 
+  // total over words 4 to 1 as one sum, the subtraction of word 3 as complement and carry
+  logic [31:0] total_base;
+  logic [31:0] total_low;
+  logic [31:0] total_high;
+  logic [31:0] total_sum;
+
+  assign total_base = ctl.word4 ? 32'd0 : total_work;
+  assign total_low = ({32{ctl.word4}} & mem_rdata[31:0])
+                   | ({32{ctl.word3}} & ~{mem_rdata[30:0], 1'b0})
+                   | ({32{ctl.word2}} & {mem_rdata[30:0], 1'b0});
+  assign total_high = ctl.word3 ? ~{mem_rdata[62:32], 1'b0} : mem_rdata[63:32];
+  logic [31:0] total_carry;
+
+  assign total_carry = (total_base & total_low) | (total_base & total_high) | (total_low & total_high);
+  assign total_sum = (total_base ^ total_low ^ total_high) + {total_carry[30:0], ctl.word3} + {31'd0, ctl.word3};
+
   logic total_clk;
 
   kpt_clock_gate u_total_gate (
@@ -871,15 +887,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       total_work <= '0;
     end else begin
-      if (ctl.word4) begin
-        total_work <= $signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]);
-      end else if (ctl.word3) begin
-        total_work <= total_work - ($signed(mem_rdata[31:0]) <<< 1) - ($signed(mem_rdata[63:32]) <<< 1);
-      end else if (ctl.word2) begin
-        total_work <= total_work + ($signed(mem_rdata[31:0]) <<< 1) + $signed(mem_rdata[63:32]);
-      end else begin
-        total_work <= total_work + $signed(mem_rdata[63:32]);
-      end
+      total_work <= total_sum;
     end
   end
 
