@@ -70,22 +70,18 @@ module kpt_lane_core #(
     return 15'(value >> (exponent - 5'd14));
   endfunction
 
+  // a right shift of value * 2^12 gives both directions of the shift about exponent 12
   function automatic logic signed [15:0] scale_term(input logic signed [31:0] value, input logic [4:0] exponent);
-    logic signed [47:0] wide;
-    wide = 48'(value);
-    if (exponent <= 5'd12) begin
-      wide = wide <<< (5'd12 - exponent);
-    end else begin
-      wide = wide >>> (exponent - 5'd12);
-    end
-    return saturate16(wide);
+    logic signed [43:0] wide;
+    wide = $signed({value, 12'd0}) >>> exponent;
+    return saturate16(48'(wide));
   endfunction
 
+  // likewise a right shift of value * 2^7 by 31 - exponent
   function automatic logic signed [31:0] scale_product(input logic signed [31:0] value, input logic [4:0] exponent);
-    if (exponent >= 5'd24) begin
-      return value <<< (exponent - 5'd24);
-    end
-    return value >>> (5'd24 - exponent);
+    logic signed [38:0] wide;
+    wide = $signed({value, 7'd0}) >>> (~exponent);
+    return wide[31:0];
   endfunction
 
   function automatic logic signed [31:0] clamp_term(input logic signed [34:0] value, input logic [15:0] minimum);
