@@ -64,10 +64,9 @@ module kpt_lane_core #(
   endfunction
 
   function automatic logic [14:0] mantissa_of(input logic [31:0] value, input logic [4:0] exponent);
-    if (exponent <= 5'd14) begin
-      return 15'(value << (5'd14 - exponent));
-    end
-    return 15'(value >> (exponent - 5'd14));
+    logic [45:0] wide;
+    wide = {value, 14'd0} >> exponent;
+    return wide[14:0];
   endfunction
 
   // a right shift of value * 2^12 gives both directions of the shift about exponent 12
@@ -530,6 +529,7 @@ module kpt_lane_core #(
   logic [14:0]       reciprocal;
   logic [14:0]       seed_product;
   logic signed [15:0] seed_correction;
+  logic [35:0]       limit_wide;
   logic [32:0]       limit;
   logic              candidate;
   logic              armed;
@@ -557,8 +557,8 @@ module kpt_lane_core #(
   assign seed_product = product1[28:14];
   assign seed_correction = 16'(17'd32768 - {2'd0, seed_product});
 
-  assign limit = (exponent >= 5'd28) ? (33'(product1) << (exponent - 5'd28))
-                                     : (33'(product1) >> (5'd28 - exponent));
+  assign limit_wide = {33'(product1), 3'd0} >> (~exponent);
+  assign limit = limit_wide[32:0];
   assign candidate = (e16 > 16'sd0) && ({1'b0, product2} > limit);
   assign armed = !open_valid || open_age >= 3'(GUARD);
   assign square_scaled = (product2 >= 32'sd33554432) ? 32'sh7fffffff : (product2 <<< 6);
