@@ -18,6 +18,11 @@ set_register_policy keep
 set_keep_registers
 set_design_rules -same_polarity -keep_cells
 
+# units kept apart for an area record by sub-block
+if {[info exists ::env(SYNTH_KEEP)] && $::env(SYNTH_KEEP) ne ""} {
+    set_keep_hierarchy {*}$::env(SYNTH_KEEP)
+}
+
 set rtl_options {}
 foreach module $::env(SYNTH_BLACKBOX) {
     lappend rtl_options -blackbox $module
@@ -35,6 +40,7 @@ synthesize -stages $out/stages
 
 report_results > $out/results.txt
 report_cell_usage -flat > $out/cells.txt
+report_cell_usage > $out/cells_by_module.txt
 report_estimate -path_count 4 > $out/estimate.txt
 report_checks -path_count 20 > $out/paths.txt
 write_register_record -flat $out/registers.tsv
