@@ -22,9 +22,9 @@ add_pdn_connect -grid partitions -layers {TopMetal1 TopMetal2}
 # memories, by master
 # Their supply pins run upright on Metal4 and cover only part of the height
 # (VDD! within 38.8 um of the pins, VDDARRAY! beyond 45.5 um), so Metal5
-# straps cross them. At a 30 um pitch a VDD strap crosses both parts of a
-# 512x64 and the straps take 13% of Metal5 over the memories, where the band's
-# east-west wires run.
+# straps cross them. With a VDD and a VSS strap in every 30 um, a VDD strap
+# crosses both parts of a 512x64, and the straps take about 13 of the 71
+# Metal5 tracks (18%) over the memories, where the band's east-west wires run.
 set memory_masters {}
 foreach inst [[ord::get_db_block] getInsts] {
     set master [$inst getMaster]

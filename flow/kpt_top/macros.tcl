@@ -35,7 +35,8 @@ set partition_height [expr {double([$partition_master getHeight]) / $dbu}]
 # channels of 62 sites, since place_macro snaps a partition to the site grid
 set channel 29.76
 set strip_width [expr {($core_right - $core_left - 4 * $partition_width - 3 * $channel) / 2}]
-set south_strip 16.22
+# four rows of south strip keep the band on the row grid
+set south_strip 15.12
 if {$strip_width < 10.0} {
     error "macros: edge strips of $strip_width um beside the partitions"
 }
@@ -47,25 +48,28 @@ foreach name $partitions {
 }
 
 # memories along the north edge, pins facing south
-# The event buffer pair stands west of the centre line and the summed
-# spectrum at the east end, so the centre stays free for raw_out and event_*.
-# Beside the centre line the summed spectrum's logic had stood east of it, and
-# some 300 wires to its pins ran along the rows below it, the band's most
-# crowded part.
+# The event buffer pair stands at the west end and the summed spectrum at the
+# east end. The gap between them holds the raw bus's second stage and the
+# north ports, since the pair is wider than half the die. At the centre line
+# the summed spectrum's logic had stood east of it, and some 300 wires to its
+# pins ran along the rows below it, the band's most crowded part.
 set memory_master [[$block findInst [lindex $event_memories 0]] getMaster]
 set memory_width [expr {double([$memory_master getWidth]) / $dbu}]
 set memory_height [expr {double([$memory_master getHeight]) / $dbu}]
-set centre [expr {($core_left + $core_right) / 2}]
-set centre_gap 120.0
 set edge_halo 2.0
 set pin_halo 10.0
 set memory_y [expr {$core_top - $edge_halo - $memory_height}]
-place_macro -macro_name [lindex $event_memories 1] \
-    -location [list [expr {$centre - $centre_gap - $memory_width}] $memory_y] -orientation R0
-place_macro -macro_name [lindex $event_memories 0] \
-    -location [list [expr {$centre - $centre_gap - 2 * $memory_width - 2 * $edge_halo}] $memory_y] -orientation R0
+set x [expr {$core_left + $edge_halo}]
+foreach name $event_memories {
+    place_macro -macro_name $name -location [list $x $memory_y] -orientation R0
+    set x [expr {$x + $memory_width + 2 * $edge_halo}]
+}
 place_macro -macro_name [lindex $spectrum_memories 0] \
     -location [list [expr {$core_right - $edge_halo - $memory_width}] $memory_y] -orientation R0
+set gap [expr {$core_right - $edge_halo - $memory_width - $x}]
+if {$gap < 400.0} {
+    error "macros: [format %.2f $gap] um between the event buffer pair and the summed spectrum"
+}
 
 # memory halos as hard placement blockages, the pin edge wider
 foreach name [concat $event_memories $spectrum_memories] {

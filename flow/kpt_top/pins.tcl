@@ -59,22 +59,27 @@ set_io_pin_constraint -pin_names [port_names {clk rst_n}] \
 set_io_pin_constraint -pin_names [port_names raw_in*] \
     -region bottom:[span [expr {$centre - 190.0}] [expr {$centre + 190.0}]]
 
-# events and raw_out to the north, above the same channel
-set_io_pin_constraint -pin_names [concat [port_names raw_out*] [port_names event_*]] \
-    -region top:[span [expr {$centre - 110.0}] [expr {$centre + 110.0}]]
-
-# time sync west, register port and scan east, beside the band
-set band_bottom [expr {double([[[$block findInst [lindex $partitions 0]] getBBox] yMax]) / $dbu}]
-set band_top [expr {double([[$block getDieArea] yMax]) / $dbu}]
-set_io_pin_constraint -pin_names [port_names time_sync] -region left:[span $band_bottom $band_top]
-
-# The summed spectrum stands in the north-east corner, so the east pins stay
-# in the rows below its pin halo.
-set memory_bottom $band_top
+# events and raw_out to the north, over the raw bus's second stage in the gap
+# east of the event buffer pair
+set pair_east 0
+set memory_bottom [expr {double([[$block getDieArea] yMax]) / $dbu}]
 foreach inst [$block getInsts] {
-    if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
-        set memory_bottom [expr {min($memory_bottom, double([[$inst getBBox] yMin]) / $dbu - 10.0)}]
+    set master [[$inst getMaster] getName]
+    if {![string match RM_IHPSG13_* $master]} {
+        continue
+    }
+    set memory_bottom [expr {min($memory_bottom, double([[$inst getBBox] yMin]) / $dbu - 10.0)}]
+    if {[string match *event* [$inst getName]]} {
+        set pair_east [expr {max($pair_east, double([[$inst getBBox] xMax]) / $dbu)}]
     }
 }
+set_io_pin_constraint -pin_names [concat [port_names raw_out*] [port_names event_*]] \
+    -region top:[span [expr {$pair_east + 5.0}] [expr {$pair_east + 225.0}]]
+
+# time sync west, register port and scan east, beside the band below the
+# memories' pin halos
+set band_bottom [expr {double([[[$block findInst [lindex $partitions 0]] getBBox] yMax]) / $dbu}]
+set_io_pin_constraint -pin_names [port_names time_sync] -region left:[span $band_bottom $memory_bottom]
+
 set_io_pin_constraint -pin_names [concat [port_names reg_*] [port_names {ctrl_clk ctrl_rst_n}] [port_names scan_*]] \
     -region right:[span $band_bottom $memory_bottom]

@@ -48,26 +48,32 @@ foreach bterm [$block getBTerms] {
 }
 
 # first stage at the band's south side above the channel between u_part1 and
-# u_part2, second stage at the north edge above the same channel
+# u_part2, second stage at the north edge just east of the event buffer pair,
+# in the gap that the north ports face
 set partitions {}
+set pair_east 0
 foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] eq "kpt_part"} {
+    set master [[$inst getMaster] getName]
+    if {$master eq "kpt_part"} {
         lappend partitions $inst
+    } elseif {[string match RM_IHPSG13_1P_512x64_* $master] && [string match *event* [$inst getName]]} {
+        set pair_east [expr {max($pair_east, [[$inst getBBox] xMax])}]
     }
 }
 set partitions [lsort -command {apply {{a b} {expr {[[$a getBBox] xMin] - [[$b getBBox] xMin]}}}} $partitions]
 set centre [expr {([[[lindex $partitions 1] getBBox] xMax] + [[[lindex $partitions 2] getBBox] xMin]) / 2}]
 set band_bottom [[[lindex $partitions 0] getBBox] yMax]
 set core_top [[$block getCoreArea] yMax]
-set half_width [expr {int(45 * $dbu)}]
+set width [expr {int(90 * $dbu)}]
 set height [expr {int(95 * $dbu)}]
+set halo [expr {int(2 * $dbu)}]
 
-foreach {name flops y1 y2} [list \
-        raw_stage_one $stage_one $band_bottom [expr {$band_bottom + $height}] \
-        raw_stage_two $stage_two [expr {$core_top - $height}] $core_top] {
+foreach {name flops x1 y1 y2} [list \
+        raw_stage_one $stage_one [expr {$centre - $width / 2}] $band_bottom [expr {$band_bottom + $height}] \
+        raw_stage_two $stage_two [expr {$pair_east + $halo}] [expr {$core_top - $height}] $core_top] {
     set region [odb::dbRegion_create $block $name]
     $region setRegionType EXCLUSIVE
-    odb::dbBox_create $region [expr {$centre - $half_width}] $y1 [expr {$centre + $half_width}] $y2
+    odb::dbBox_create $region $x1 $y1 [expr {$x1 + $width}] $y2
     set group [odb::dbGroup_create $region $name]
     foreach flop $flops {
         $group addInst $flop
