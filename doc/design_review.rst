@@ -487,3 +487,92 @@ and the placed two-lane partition named in the last column are not made.
      - Sweep cases lane_kill, lane_hold, lane_reset and lane_host of the lane
        testbench with the assertions, and the locked testbench's bist and
        resets runs
+
+Review of the floorplan for the rebuilt lane
+--------------------------------------------
+
+One reviewer, given only the requirements, the specification, the interface
+chapter and the floorplan chapter as first derived for the rebuilt lane (a
+partition of 748.80 x 1156.68 um and a die of 3124.80 x 1557.36 um, solved
+from the routed cell areas of flow run R58), tried to break it before the
+scripts changed on main. Findings FP-1 to FP-9 come from that review, and the
+floorplan chapter as built carries each fix.
+
+.. list-table:: Findings on the floorplan of the rebuilt lane
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP-1
+     - The outlines were solved from routed cell area, while the target
+       check holds the placed design to 62% and 64% (59% to 63% and 61% to
+       65% accepted). The top's cells grow 7% after placement, so the band
+       held 59.3% after placement in flow run R60 and no band height meets both
+       stages.
+     - serious
+     - Both outlines are solved from placed cell area, so placement meets
+       the targets and the routed figures are reported beside them.
+     - The target check on flow run R63 (61.79% and 63.11% after placement,
+       no router violation) and on the record run
+   * - FP-2
+     - The partition grid's sizing table took release 1.0's outline (378
+       rows of 857 um) and flow run R43's current. At this outline the rails
+       carry about 0.2 uA per um and drop about 0.04 mV.
+     - moderate
+     - The table is derived again from this outline and the record run's
+       power figure.
+     - The sign-off command's static IR drop on the record run
+   * - FP-3
+     - Over the 512x64 the Metal5 straps, a VDD and a VSS strap 2 um wide in
+       every 30 um, take about 13 of 71 tracks (18%), not 13%, which counts
+       their width alone.
+     - moderate
+     - The floorplan chapter and the top's grid script give the share by
+       tracks.
+     - Text
+   * - FP-4
+     - The specification's Floorplan section still gave release 1.0's
+       outline, band and utilizations.
+     - moderate
+     - The section gives the outline and arrangement as built and points to
+       the floorplan chapter for the derivation.
+     - Text
+   * - FP-5
+     - The interface chapter put ``raw_out`` above the channel between
+       ``u_part1`` and ``u_part2``, while the band places it east of the
+       event buffer pair.
+     - minor
+     - The interface chapter gives the north edge and the span as built.
+     - The target check's pin sides on the record run
+   * - FP-6
+     - The memories stand flush with the partition's core edge, so their
+       outer halos lie outside the core, the logic column is 539.90 um wide
+       and not 535.90, and the partition table still said about 650 um.
+     - minor
+     - The derivation counts the halos inside the core only and the tables
+       give the column and each memory's position.
+     - The target check's free area on the record run
+   * - FP-7
+     - The partitions stood at y = 20.00 um, off the top's row grid of
+       3.78 um, so 2.68 um of band had no rows.
+     - minor
+     - The partitions stand at y = 18.90 um on four rows of south strip, and
+       the band is a whole number of rows.
+     - The top's floorplan as built
+   * - FP-8
+     - The memories' net counts (about 270 and 275) matched neither the LEF's
+       pins nor the netlist's nets.
+     - minor
+     - The table gives the pins from the LEF and the nets from the
+       synthesized netlist.
+     - Text
+   * - FP-9
+     - The specification gave the memory clock advance as about 0.35 ns in
+       one section and 0.9 ns in another.
+     - minor
+     - Both give 0.9 ns, the flow's ``MEMORY_CLOCK_ADVANCE``.
+     - Text, and the flat SRAM path report of the record run

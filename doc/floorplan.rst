@@ -1,12 +1,13 @@
 Floorplan as built
 ==================
 
-The partition holds one lane (``LANES = 1``) and measures 863.04 x 1436.40 um.
-The die measures 3581.76 x 1791.72 um (6.42 mm2, a ratio of 2.00). Both
-outlines are solved from the routed cell areas of flow run R17 for the
-specification's utilization of 62% in the partition and 64% in the top band,
-with the die held at 2:1. The scripts live in ``flow/kpt_part``, ``flow/kpt_top``
-and ``flow/common`` and find every macro, partition, flop and port by query.
+The partition holds one rebuilt lane (``LANES = 1``) and measures 718.08 x
+1103.76 um. The die measures 3001.92 x 1504.44 um (4.52 mm2, a ratio of
+1.995). Both outlines are solved from the placed cell areas of flow run R62,
+the rebuilt lane as frozen, for the specification's utilization of 62% in the
+partition and 64% in the top band, with the die held at 2:1. The scripts live
+in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find every
+macro, partition, flop and port by query.
 
 .. figure:: img/kpt_part_placed.png
    :width: 30%
@@ -24,7 +25,9 @@ and ``flow/common`` and find every macro, partition, flop and port by query.
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
 with ``flow/common/picture.tcl``, and the picture of the partition's grid below
 from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
-pictures are those of flow run R57.
+pictures of the placed levels are those of flow run R63 and the grid picture
+that of R57, in release 1.1's outline, where the grid over the logic is the
+same.
 
 Partition plan
 --------------
@@ -46,11 +49,14 @@ from the partition's ports and the memories' pins.
      - 162
      - North edge of the partition
    * - 64x64 (data, mask, address, enables and their BIST twins)
-     - about 270
+     - 152 nets on 342 pins
      - The memory's pin edge, 784 um long
    * - 256x64, the same
-     - about 275
+     - 158 nets on 346 pins
      - The memory's pin edge, 784 um long
+
+The memories' pins are counted from their LEF and the nets from the
+synthesized partition, where the mask pins of each mask group share one net.
 
 A memory obstructs Metal1 to Metal4 over its whole outline. In the first
 floorplan both memories lay across the partition, 784 um wide in an 887 um
@@ -61,23 +67,28 @@ Metal2 and Metal4 after the router's reserve). That corridor overflowed at
 
 The floorplan as built turns both memories upright (``R90`` and ``R270``, which
 their LEF's ``SYMMETRY`` allows) and stands them along the west and east
-edges, centred in height, with their pin edges facing each other across the
-lane logic. No net then has to pass a memory. The 162 north nets leave the
-logic column straight up, and the column is about 650 um wide between the pin
-halos, which gives 1,354 tracks on each of Metal2 and Metal4 before the
-router's reserve. The full width of the partition is free above and below the
-memories (about 320 um each way), where the sequencer stands at the south
-edge and the merge, configuration and BIST interface at the north edge. Each
-memory's data pins are spread over its 784 um edge, so the lane logic meets
-them along the whole height of the column.
+edges of the core, centred in height, with their pin edges facing each other
+across the lane logic. No net then has to pass a memory. The 162 north nets
+leave the logic column straight up. The column is 509.18 um wide between the
+pin halos, which gives 1,060 tracks on each of Metal2 and Metal4 before the
+router's reserve, so the north nets take 15% of one layer's tracks across it.
+The full width of the partition is free above and below the memories (about
+154 um each way), where the sequencer stands at the south edge and the
+merge, configuration and BIST interface at the north edge. Each memory's data
+pins are spread over its 784 um edge, so the lane logic meets them along the
+whole height of the column.
 
 Sizing
 ------
 
-Utilization is the standard-cell area (buffers, clock tree, scan and repair
-included, fill, taps and decap excluded) over the core area outside macros and
-their halos. At the top only the band above the partitions counts as free
-area.
+Utilization is the standard-cell area after placement (scan flops, port
+buffers and placement repair included, fill and taps excluded) over the core
+area outside macros and their halos, as the target check measures it. At the
+top only the band above the partitions and the windows of the south strip
+count as free area. The outlines are solved for the targets after placement,
+since the clock tree and the repairs after it add about 3% of cell area in
+the partition and 7% at the top, which no routed figure can leave within the
+accepted range at both stages.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -85,36 +96,75 @@ area.
 
    * - Item
      - Size
-   * - Routed cell area of flow run R17
-     - 658,482 um2
+   * - Placed cell area of flow run R62
+     - 384,591 um2
    * - Free core area at 62%
-     - 1,062,068 um2
-   * - 64x64 upright with halos (76.36 x 788.48 um)
-     - 60,208 um2
-   * - 256x64 upright with halos (130.78 x 788.48 um)
-     - 103,117 um2
+     - 620,308 um2
+   * - 64x64 upright with its halos inside the core (74.36 x 788.48 um)
+     - 58,631 um2
+   * - 256x64 upright with its halos inside the core (128.78 x 788.48 um)
+     - 101,540 um2
    * - Core needed
-     - 1,225,393 um2
-   * - Core as built (1,786 sites by 378 rows)
-     - 857.28 x 1428.84 um, 1,224,916 um2
-   * - Die (core inset 2.88 um at the sides and one row at the bottom and top)
-     - 863.04 x 1436.40 um, 1,239,671 um2
+     - 780,480 um2
+   * - Core as built (1,484 sites by 290 rows)
+     - 712.32 x 1096.20 um, 780,845 um2
+   * - Partition (core inset 2.88 um at the sides and one row at the bottom
+       and top)
+     - 718.08 x 1103.76 um, 792,588 um2
 
-The width and height follow from the die. Its width is four partitions, three
-channels of 29.76 um, two edge strips of 17.28 um and the core margins, and its
-height is the partition, the south strip (20.00 um), the band and the top
-margin (3.78 um). The band's height comes from the top's routed cell area of
-R17 (443,835 um2) at 64% plus the three 512x64 with halos (480,989 um2),
-which is 1,174,481 um2 over a band 3576 um wide, or 328 um. A 2:1 die and a
-core of 1,225,393 um2 then give a partition of about 863 x 1437 um, which was
-rounded to whole sites and rows. The rows fall 0.04% short of the core
-needed, so R17's cells would fill 62.03% of it. One site more would put the
-die 900 um2 over its goal of 6,420,000 um2.
+The memories stand flush with the core's west and east edges, so their outer
+halos lie outside the core and only 10 um on the pin edge and 2 um above and
+below count. The rows are chosen first and the sites rounded up, so the core
+is the smallest of whole rows and sites that holds the core needed at a 2:1
+die. R62's placed cells would fill 61.96% of the partition's free core.
 
-With three lanes the synthesized partition has 102,501 cells on 1,604,242 um2.
-The same derivation from the synthesized area alone gives a die of about
-14 mm2, before scan and repair add their 15 to 20%, against the limit of
-7 mm2.
+.. list-table:: Die outline
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Item
+     - Size
+   * - Four partitions, three channels, two edge strips, core margins
+     - 2872.32 + 89.28 + 34.56 + 5.76 = 3001.92 um
+   * - Band needed, R62's placed top cells (416,545 um2) at 64% and three
+       512x64 with halos (480,989 um2), over the core width of 2996.16 um
+     - 1,131,840 um2, 377.76 um
+   * - South margin and strip, partition, band (100 rows), top margin
+     - 3.78 + 15.12 + 1103.76 + 378.00 + 3.78 = 1504.44 um
+   * - Die
+     - 3001.92 x 1504.44 um, 4,516,209 um2, ratio 1.995
+
+The partitions stand on four rows of south strip, so the band is a whole
+number of rows. R62's placed top cells would fill 63.93% of the band. The
+routed figures of the record run are given in the specification.
+
+Both outlines are below the die area goals of the specification's limits
+(1,245,000 um2 for the partition and 6,420,000 um2 for the die), which were
+set for release 1.0's lane. The same derivation from routed areas gives
+release 1.0's outline of 863.04 x 1436.40 um and 3581.76 x 1791.72 um from
+flow run R17 to within one site.
+
+A second rebuilt lane does not fit 7 mm2 (chapter Lane rebuilt for area and
+the run record of the lane's synthesis by sub-block), so the partition holds
+one lane and ``macros.tcl`` stops on a netlist with more than one.
+
+Band
+~~~~
+
+The band holds the three 512x64 along the north edge, their logic below them,
+and the raw bus's stages. The event buffer pair with its halos is 1576.96 um
+wide (two memories of 784.48 um, 4 um apart, with 2 um halos at both ends),
+more than half the core's width of 2996.16 um. The pair therefore cannot
+stand west of the centre line, as it did in release 1.1, and stands at the
+core's west end. The summed spectrum stands at the east end, over its own
+logic, as before. The gap between their halos is 630.72 um, and it holds the
+raw bus's second stage and the north ports (``raw_out`` and ``event_*``), just
+east of the pair, whose logic drives ``event_*``. The second stage lies
+between 79 and 169 um east of the centre line, and the first stage stays over
+the channel between ``u_part1`` and ``u_part2``, so the bus climbs that
+channel as before and crosses about 300 um of the band to the second stage.
+Below the memories and their pin halos (203.34 um) the band has 174.66 um of
+rows over the full width, against 128.20 um in release 1.1.
 
 Partition
 ---------
@@ -129,11 +179,12 @@ Partition
      - Inset 2.88 um at the sides and one row (3.78 um) at the bottom and top
    * - 64x64 (state)
      - Flush with the core's west edge, ``R90`` (pins east), centred in height
-       (y = 325.96 um)
+       (x = 2.88 um, y = 159.64 um)
    * - 256x64 (spectrum)
      - Flush with the core's east edge, ``R270`` (pins west), at the same height
+       (x = 596.42 um)
    * - Lane logic
-     - The column of about 650 um between the two pin halos, and the full
+     - The column of 509.18 um between the two pin halos, and the full
        width above and below the memories
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
@@ -189,17 +240,20 @@ and copies the builder's own stack under the other net's TopMetal1 stripes
      - Value
    * - Drop budget of a level, 1.5% of 1.2 V
      - 18 mV
-   * - Partition current in the workload run (43.3 mW, flow run R43)
-     - 36 mA
-   * - Rail current, over 378 rows of 857 um
-     - 0.11 uA per um of rail
+   * - Partition current in the workload run (16.0 mW, flow run R59)
+     - 13.3 mA
+   * - Rail length, 80 rows of 712.32 um above and below the memories and
+       210 rows of 509.18 um beside them
+     - 163,900 um
+   * - Rail current
+     - 0.08 uA per um of rail
    * - Rail resistance, Metal1 0.44 um wide at 0.135 ohm a square
      - 0.31 ohm per um
    * - Drop along a rail fed every 75.6 um (current times length squared
        times resistance, over 8)
      - 0.02 mV
-   * - Metal5 used by the lane logic, global route of flow run R43
-     - 63,341 of 368,845 track edges (17%)
+   * - Metal5 used by the lane logic, global route of flow run R63
+     - 36,884 of 175,526 track edges (21%)
    * - Metal5 tracks taken by one stripe in 18.9 um
      - 3 of 45 (6.7%)
 
@@ -212,8 +266,10 @@ and copies the builder's own stack under the other net's TopMetal1 stripes
 
 The drop budget does not set the stripes. Flow run R43, whose partition had
 no Metal5 over the logic, dropped 0.094% on VDD and 0.065% on VSS, and a rail
-fed every 75.6 um loses 0.02 mV. The stripes are therefore sized by the
-Metal5 tracks they take. In R43 the lane logic used 17% of Metal5, the least
+fed every 75.6 um loses 0.02 mV in the outline as built. The stripes are
+therefore sized by the Metal5 tracks they take. In R63 the lane logic used
+21% of the Metal5 left beside the stripes (53% of Metal2, 42% of Metal3 and
+46% of Metal4). In R43, the run that set the stripes, it used 17%, the least
 of the signal layers (the global router filled 49% of Metal2, 38% of Metal3
 and 42% of Metal4). A rail lies on a Metal5 track, and a stripe 1.0 um wide
 centred on it takes that track and one on each side, since the wire on the
@@ -241,31 +297,31 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 912.96, 1805.76
-       and 2698.56 um and y = 20.00 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 768.00, 1515.84
+       and 2263.68 um and y = 18.90 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
    * - South strip
-     - 16.22 um of rows below the partitions, blocked but for 60 um windows
-       below each partition's sample pins and a 200 um window below the
+     - 15.12 um (four rows) below the partitions, blocked but for 60 um windows
+       below each partition's sample pins and a 400 um window below the
        channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 331.54 um over the full width
+     - 378.00 um (100 rows) over the full width
    * - Event buffer pair
-     - At x = 98.34 and 886.50 um, west of the centre line at 1790.88 um
+     - At x = 4.88 and 793.36 um, from the core's west end (2 um halo)
    * - Summed spectrum
-     - At x = 2792.40 um, flush with the east end of the core (2 um halo)
+     - At x = 2212.56 um, flush with the east end of the core (2 um halo)
    * - 512x64 rows
-     - At y = 1594.60 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1307.32 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage
      - 66 flops in an exclusive region 90 x 95 um at the band's south side,
        centred over the channel between ``u_part1`` and ``u_part2``
    * - Raw bus, second stage
-     - 66 flops in an exclusive region 90 x 95 um at the north edge, over the
-       same channel
+     - 66 flops in an exclusive region 90 x 95 um at the north edge, from the
+       event buffer pair's east halo (x = 1579.84 um)
 
 The windows in the south strip exist because the first top placement put
 flops and gates of the BIST controller there, at the bottom of the die, and
@@ -312,9 +368,9 @@ flop that drives ``raw_out``.
    * - ``clk``, ``rst_n``
      - South, within 35 um of the same centre
    * - ``raw_out``, ``event_*``
-     - North, within 110 um of the centre line
+     - North, from 5 to 225 um east of the event buffer pair
    * - ``time_sync``
-     - West, beside the band
+     - West, beside the band below the event buffer pair's pin halo
    * - ``reg_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``
      - East, beside the band below the summed spectrum's pin halo
 
@@ -322,11 +378,12 @@ Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
 has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes
 (5 um at 75.6 um), which are the block's supply pins and carry power alone. The
 partitions join the TopMetal2 stripes at their own TopMetal1 pins. Over each
-512x64, whose Metal4 supply pins run upright, Metal5 straps 2 um wide at a
-30 um pitch cross them and join TopMetal1. At that pitch a VDD strap crosses
-both the ``VDD!`` part (38.8 um by the pins) and the ``VDDARRAY!`` part (beyond
-45.5 um), and the straps take 13% of Metal5 over the memories, where the
-band's east-west wires run.
+512x64, whose Metal4 supply pins run upright, Metal5 straps 2 um wide cross
+them and join TopMetal1, a VDD and a VSS strap in every 30 um. At that pitch a
+VDD strap crosses both the ``VDD!`` part (38.8 um by the pins) and the
+``VDDARRAY!`` part (beyond 45.5 um). A strap 2 um wide with its spacing takes
+6 or 7 Metal5 tracks of 0.42 um, so the straps take about 13 of the 71 tracks
+in 30 um (18%) over the memories, where the band's east-west wires run.
 
 Scan
 ----
@@ -352,7 +409,7 @@ instance).
      - Lengths
    * - ``kpt_part``
      - ``scan_in[2:0]``
-     - 1,865, 1,865, 1,866
+     - 1,032, 1,032, 1,033
    * - ``kpt_top``
      - ``scan_in[15:12]``
      - 1,131, 1,132, 1,132, 1,132
@@ -360,10 +417,9 @@ instance).
 What was not done
 -----------------
 
-The global router's overflow entering detailed routing is 1 track on 1
-gcell edge in the partition and 139 tracks on 137 edges at the top (flow run
-R57), where the band's rows under the 512x64 row and beside the event buffer
-pair stay crowded (run record of the
-top's global route overflow). Detailed routing ends with no
-violation at both levels. A second lane does not fit the outline,
-and ``macros.tcl`` stops on a netlist with more than one.
+In flow run R63, the first run in the outline as built, the global router's
+overflow entering detailed routing is 5 tracks on 5 gcell edges in the
+partition, one track an edge in the middle of the lane logic, and 41 tracks
+on 34 edges at the top (139 on 137 in release 1.1's band). Detailed routing
+ends with no violation at both levels. Placement puts 61.79% of the
+partition's free core and 63.11% of the band under cells.

@@ -61,7 +61,7 @@ the pins are placed.
    * - ``raw_out``
      - out
      - 66
-     - north, above the same channel
+     - north, just east of the event buffer pair (about 80 to 300 um east of the centre line)
      - clk
      - 3.6 ns out
    * - ``event_data``

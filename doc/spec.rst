@@ -719,40 +719,39 @@ a strip 24.96 um wide beyond each memory's pin halo. The floorplan holds one
 lane, the size as built.
 
 In the top band the three 512x64 are placed along the north edge with their
-pins facing south. The event buffer pair is west of the die's centre line and
-the summed spectrum at the east end, over the logic that increments it, which
-leaves the centre free for ``raw_out`` and ``event_*``. The raw capture bus
+pins facing south. The event buffer pair stands at the band's west end and
+the summed spectrum at the east end, over the logic that increments it, and
+the gap between them holds ``raw_out`` and ``event_*``. The raw capture bus
 enters at the south in the channel between ``u_part1`` and ``u_part2``. Its
 first stage is placed at the band's south side above that channel and its
-second at the north edge, so ``raw_out`` leaves 2 cycles after ``raw_in``
-arrives. The BIST wiring enters each partition at its north edge from the band
-and never uses the channels.
+second at the north edge just east of the event buffer pair, so ``raw_out``
+leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters each
+partition at its north edge from the band and never uses the channels.
 
-The partition's outline is solved for 62% from the routed cell area of flow
-run R17, and the die's for a 2:1 ratio with the top band at 64%. The die's
-width is four partitions, three channels of 29.76 um and edge strips of
-17.28 um. The steps are given in :doc:`floorplan`.
+The partition's outline is solved for 62% of its free core after placement,
+from the placed cell area of flow run R62, and the die's for a 2:1 ratio with
+the top band at 64%. The die's width is four partitions, three channels of
+29.76 um and edge strips of 17.28 um. The steps are given in
+:doc:`floorplan`.
 
-.. list-table:: Solved outline with one lane, as routed
+.. list-table:: Solved outline with one rebuilt lane
    :header-rows: 1
    :widths: 50 50
 
    * - Item
      - Size
    * - Partition
-     - 863.04 x 1436.40 um, 1,239,671 um2
+     - 718.08 x 1103.76 um, 792,588 um2
    * - Channels between partitions
      - 29.76 um
    * - Top band height
-     - 331.54 um
+     - 378.00 um
    * - Die
-     - 3581.76 x 1791.72 um, 6.42 mm2, 2.00:1
+     - 3001.92 x 1504.44 um, 4.52 mm2, 1.995:1
 
-After routing (flow run R35) the partitions hold 61.5% and the top band 61.8%
-of their free core area.
-
-The same derivation gives a die of about 14 mm2 with three lanes, from the
-synthesized area alone.
+After placement in flow run R63 the partitions hold 61.8% and the top band
+63.1% of their free core area. A second rebuilt lane would take a die above
+7 mm2 (chapter Lane rebuilt for area).
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
