@@ -21,6 +21,12 @@ die is no longer set by utilization but by the width that the top band needs
 for the event buffer pair (see `Outline at each lane count`_). The floorplan
 chapter is derived again only after that synthesis has set ``LANES``.
 
+As built, the lane synthesizes to 279,433 um2 and 2,448 flops after two rounds
+of recovery (section `As built`_), so ``LANES`` stays 1, and the floorplan
+chapter holds the outline derived for one rebuilt lane with the band arranged
+again. The chapter below is the plan as reviewed, and the section `As built`_
+lists where the RTL differs from it.
+
 Update program
 --------------
 
@@ -1289,6 +1295,43 @@ was placed, and no band for the one-lane outline was arranged or placed.
 A gain term cannot saturate, because ``r`` stays below 16,384 and a gain
 reaches at most 32,759 in magnitude. ``lane_totals`` therefore shows gains
 formed from a saturated ``cn`` in place of a saturated gain.
+
+As built
+--------
+
+The rebuilt lane was frozen at commit 09b55de. The run record of the lane's
+synthesis by sub-block gives its figures and the two rounds of recovery. The
+second round shared the operators that the program uses in different steps
+(one scaler for ``cn_a``, ``cn_s`` and ``cn_b``, one adder for the ``c``
+terms and the restart total, one unit for both noise terms and one sum for
+``total_work``), which took the lane from 310,066 to 279,433 um2, still 23%
+over the 226,900 um2 a lane that two lanes allow. The RTL differs from the
+plan above as follows, and the lane chapter describes the RTL.
+
+* The control register has 60 bits, not 149: the register enables are
+  decoded from its fields, and the lane core has 35 clock gates and the
+  detector 8. A kill is an input of the core, not a register.
+* The gains take the product's bits 29 to 14 without a saturation, which
+  cannot act because ``r`` stays below 16,384. A gain reaches at most 32,760
+  in magnitude (``cn`` of -32,768 at ``r`` of 16,380), so ``lane_totals``
+  shows gains formed from a saturated ``cn``, not saturated gains.
+* ``Ka`` is registered in cycle 19 and used from that register from cycle 20.
+* ``r`` and the seed are carried in 15 bits, although their values fit in 14.
+* Only the bound of 13 cycles for one host request is an assertion. The bound
+  of 33 cycles for an all-channels write is checked by the lane testbench in
+  ``lane_host``.
+* The generator checks that a channel whose update was cut has a later update
+  for ``lane_kill`` and channel 3 of ``lane_random``. ``lane_hold`` and
+  ``lane_reset`` have later samples by construction.
+* ``lane_word0`` accepts three outcomes of a host write of word 0: landed
+  before the update, overwritten, or standing.
+* The stamp history does not shift while the BIST hold is high. The flush at
+  the end of the hold discards every record, so no stamp is lost.
+* Of the terms that cross the phase boundary the RTL copies ``k`` alone (3
+  bits) of the coefficient fields, and 6 update flags.
+* The detector's valid bits run on the free clock, because behind a clock
+  gate closed through reset they kept their start value in simulation (run
+  record of the first sign-off run of the rebuilt lane).
 
 Specification at RTL freeze
 ---------------------------
