@@ -83,3 +83,12 @@ The records are named by date and subject:
   R57)
 * Release 1.1: the release run at commit 62b5a0f, SIGNOFF PASS at both levels
   under the release bars, with R57's figures
+* First sign-off run of the rebuilt lane: the gate-level runs from a random
+  start state and the detector's gated valid bits, and the partition's
+  mutants with the extended cases (R59)
+* Lane synthesis by sub-block: release 1.1, the first cut and the frozen RTL
+  of the rebuilt lane, the rounds of recovery and the lane count, and the
+  placed timing of the partition (R62, R63)
+* Floorplan of the rebuilt lane: the outline solved from placed cell area and
+  the band arranged again, with the whole sign-off of the frozen RTL (R60 to
+  R64)

@@ -82,3 +82,21 @@ R57,2026-12-24,4945249,kpt_part,GDS,1.080,0.000,0.093,3,0,656328,61.6
 R57,2026-12-24,4945249,kpt_top,GDS,0.998,0.000,0.150,157,0,449583,62.9
 R58,2026-12-24,7e52d61,kpt_part,GDS,0.385,0.000,0.067,2,0,426894,40.1
 R58,2026-12-24,7e52d61,kpt_top,GDS,1.159,0.000,0.126,82,0,444247,62.1
+R59,2026-12-24,791e2f2,kpt_part,sign-off,0.347,0.000,0.087,2,0,426894,40.1
+R59,2026-12-24,791e2f2,kpt_top,sign-off,1.332,0.000,0.100,82,0,444247,62.1
+R60,2026-12-24,791e2f2+,kpt_part,placement,0.736,0.000,-0.660,,,415349,59.9
+R60,2026-12-24,791e2f2+,kpt_part,GDS,0.549,0.000,0.065,11,0,,
+R60,2026-12-24,791e2f2+,kpt_top,placement,,,,,,417842,59.3
+R60,2026-12-24,791e2f2+,kpt_top,GDS,1.291,0.000,0.065,40,0,,
+R61,2026-12-24,791e2f2+,kpt_part,placement,,,,,,416608,62.2
+R61,2026-12-24,791e2f2+,kpt_part,GDS,0.715,0.000,0.077,8,0,,
+R61,2026-12-24,791e2f2+,kpt_top,placement,,,,,,418715,63.0
+R61,2026-12-24,791e2f2+,kpt_top,GDS,1.352,0.000,0.072,38,0,,
+R62,2026-12-24,d205457+,kpt_part,placement,,,,,,384591,57.4
+R62,2026-12-24,d205457+,kpt_part,GDS,0.677,0.000,0.053,4,0,,
+R62,2026-12-24,d205457+,kpt_top,placement,,,,,,416545,62.7
+R62,2026-12-24,d205457+,kpt_top,GDS,0.757,0.000,0.082,43,0,,
+R63,2026-12-24,e72aeb4+,kpt_part,placement,0.849,0.000,-0.680,,,383495,61.8
+R63,2026-12-24,e72aeb4+,kpt_part,GDS,0.654,0.000,0.077,5,0,,
+R63,2026-12-24,e72aeb4+,kpt_top,placement,,,,,,417359,63.1
+R63,2026-12-24,e72aeb4+,kpt_top,GDS,1.125,0.000,0.104,41,0,,
