@@ -296,8 +296,10 @@ the chapter now has them. The tables were written before the RTL. The first
 cut of the RTL has since passed the lane testbench's cases and sweeps and the
 locked testbench's eleven runs on the RTL, as the chapter's section What was
 derived and what was not run states, and its first synthesis is in that
-chapter. The gate-level runs, a synthesis record by sub-block in a run record
-and the placed two-lane partition named in the last column are not made.
+chapter. The synthesis record by sub-block is the run record of the lane's
+synthesis, the gate-level runs are those of the whole sign-off runs R59 and
+R64, and the placed two-lane partition named in the last column was not made,
+because the frozen lane is 23% over the area that two lanes allow.
 
 .. list-table:: Findings on the lane's area recovery
    :header-rows: 1

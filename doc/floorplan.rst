@@ -25,9 +25,7 @@ macro, partition, flop and port by query.
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
 with ``flow/common/picture.tcl``, and the picture of the partition's grid below
 from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
-pictures of the placed levels are those of flow run R63 and the grid picture
-that of R57, in release 1.1's outline, where the grid over the logic is the
-same.
+pictures are those of flow run R63, whose layouts R64 signed off.
 
 Partition plan
 --------------

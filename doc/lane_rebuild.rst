@@ -1292,6 +1292,11 @@ R58 of commit 7e52d61 routed both levels in release 1.1's outlines with
 positive setup and hold in the flow's own report. No partition with two lanes
 was placed, and no band for the one-lane outline was arranged or placed.
 
+The frozen RTL (section `As built`_) passed the whole sign-off run R64 at
+both levels, with the gate-level runs from four start states, the partition's
+mutants (28 of 30) and flat timing, in the outline that the floorplan chapter
+derives for one rebuilt lane.
+
 A gain term cannot saturate, because ``r`` stays below 16,384 and a gain
 reaches at most 32,759 in magnitude. ``lane_totals`` therefore shows gains
 formed from a saturated ``cn`` in place of a saturated gain.
@@ -1299,7 +1304,8 @@ formed from a saturated ``cn`` in place of a saturated gain.
 As built
 --------
 
-The rebuilt lane was frozen at commit 09b55de. The run record of the lane's
+The rebuilt lane is frozen as it stands at commit d205457, the last commit
+that changed ``rtl/``. The run record of the lane's
 synthesis by sub-block gives its figures and the two rounds of recovery. The
 second round shared the operators that the program uses in different steps
 (one scaler for ``cn_a``, ``cn_s`` and ``cn_b``, one adder for the ``c``

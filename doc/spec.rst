@@ -880,14 +880,23 @@ of 100.32 um beside the memories, which took the partition to 56.7%, and the
 partition floorplan with upright memories given above replaced it (run record
 Upright memories and the outline for 62%).
 
+The lane rebuilt for area (chapter Lane rebuilt for area) synthesizes to
+279,433 um2 and 2,448 flops a lane, against 497,767 um2 and 5,091 flops for
+release 1.1's lane, and the partition to 21,426 cells and 322,128 um2 without
+the memories (run record Lane synthesis by sub-block). Two lanes would need
+about 226,900 um2 a lane, so ``LANES`` stays 1 and the outline was solved
+again for one rebuilt lane.
+
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit 8aee16c, the last commit that changed
-``rtl/``. The routed levels and their sign-off runs called for no further RTL
-change: the gate-level failures of the first whole run came from the
-testbench's start from a random state, which was mended in the testbench. At
-freeze the testbench covers 99.1% of the RTL's lines and 98.4% of its
-branches, and continuous integration holds coverage and mutants to their
+The RTL is frozen as it stands at commit d205457, the last commit that changed
+``rtl/``, which holds the lane rebuilt for area. Its changes after the freeze
+of release 1.1 at commit 8aee16c name their reason, the first synthesis's
+report (design review finding R3-1), and the detector's change names the
+gate-level failure that called for it. The whole sign-off run R64 of commit
+09b55de passed at both levels. At freeze the testbench covers 99.2% of the
+RTL's lines and 98.5% of its branches at the top and 99.1% and 98.2% in the
+partition, and continuous integration holds coverage and mutants to their
 limits from here on. A later change to ``rtl/`` needs a reason from a report,
 a review or a failing test, named in its commit.

@@ -100,3 +100,5 @@ R63,2026-12-24,e72aeb4+,kpt_part,placement,0.849,0.000,-0.680,,,383495,61.8
 R63,2026-12-24,e72aeb4+,kpt_part,GDS,0.654,0.000,0.077,5,0,,
 R63,2026-12-24,e72aeb4+,kpt_top,placement,,,,,,417359,63.1
 R63,2026-12-24,e72aeb4+,kpt_top,GDS,1.125,0.000,0.104,41,0,,
+R64,2026-12-24,09b55de,kpt_part,sign-off,0.584,0.000,0.083,5,0,394082,63.5
+R64,2026-12-24,09b55de,kpt_top,sign-off,1.037,0.000,0.112,41,0,443419,67.1

@@ -12,93 +12,69 @@ with memory BIST on every SRAM and scan.
 
 Each partition is built with one lane (`LANES = 1`, the accepted range being
 1 to 3), so the chip as built serves channels 0 to 3 of each partition, 16
-channels in all, with 11 SRAMs. The first synthesis gave 34,000 cells for a
-one-lane partition and 102,000 for three lanes, against a budget of 28,000, so
-the lane count was set from that count as the specification's sizing rule
-asks. The 48 channels and 27 SRAMs of the requirements need three lanes, which
-would take a die of about 14 mm2. The run record of the first synthesis
-(runs/) gives the figures.
+channels in all, with 11 SRAMs. The first synthesis gave about 33,300 cells a
+lane against a budget of 28,000 for a whole partition, so the lane count was
+set from it as the specification's sizing rule asks. The lane was then
+rebuilt for area with the same function: it now synthesizes to 279,433 um2
+and 2,448 flops against 497,767 um2 and 5,091 flops, but two lanes need about
+226,900 um2 a lane to fit 7 mm2, so `LANES` stays 1. The 48 channels and 27
+SRAMs of the requirements need three lanes. The run records of the first
+synthesis and of the lane's synthesis by sub-block (runs/) give the figures.
 
-## Status: Release 1.1
+## Status
 
-Release 1.1 of elorn-kpt is commit `62b5a0f` (tag `v1.1`); the commits after
-it add the record of its release run and the lane rebuilt for area (see
-below). It adds to release 1.0
-(commit `215e019`, tag `v1.0`) the partition's supply grid on Metal5 and
-TopMetal1 as the requirements state it: Metal5 stripes on every fifth Metal1
-rail, joined to the rails and to the TopMetal1 stripes by via stacks. Both
-levels of release 1.1 are signed off.
+Main holds the lane rebuilt for area (chapter Lane rebuilt for area) at
+`LANES = 1`, in an outline derived again for it: partition 718.08 x
+1103.76 um, die 3001.92 x 1504.44 um (4.52 mm2), with the top band's event
+buffer pair at its west end. Its RTL is frozen as it stands at commit
+`d205457`. `SIGNOFF_RECORD=1 make signoff` from a clean checkout of commit
+`09b55de` (flow run R64) gave SIGNOFF PASS at `kpt_part` (29 checks passed)
+and at `kpt_top` (30 passed), in func, shift and bist at the slow, typical
+and fast corners, and 13 of the 15 project checks passed. The two others are
+the target check on the routed layouts, which finds 63.49% of the partition
+and 67.05% of the top band under cells after routing, above the accepted
+ranges, because the outlines are solved for 62% and 64% after placement
+(61.79% and 63.11%); they are listed in `signoff/pending` as
+`routed_targets`. Main is not a release. The run records are
+`runs/2026-12-24-rebuilt-lane-floorplan.rst`,
+`runs/2026-12-24-lane-synthesis.rst` and
+`runs/2026-12-24-rebuilt-lane-sign-off.rst`. Between `09b55de` and the
+present commit only documents, run records and the layout pictures changed.
 
-The figures below come from `SIGNOFF_RECORD=1 make signoff` run from a clean
-checkout of commit `4945249` (flow run R57): SIGNOFF PASS at `kpt_part` (29
-checks passed) and at `kpt_top` (30 passed), in func, shift and bist at the
-slow, typical and fast corners, and every project check passed (15 of 15
-steps, none pending). The run record is
-`runs/2026-12-23-partition-grid.rst`, which also shows the grid before and
-after. Between `4945249` and the release commit only documents and run
-records changed. The release run, `SIGNOFF_RELEASE=1 make signoff` from a
-clean checkout of `62b5a0f`, judged both levels by the sign-off command's
-release bars and compared every main figure with `runs/signoff.csv`: SIGNOFF
-PASS at both levels (30 and 31 checks passed), R57's figures reproduced with
-the same layouts, and 15 of 15 project checks passed
-(`runs/2026-12-24-release-1.1.rst`). Release 1.1's RTL is the one frozen at
-commit `8aee16c`. What stays open is
-listed at the end and in `signoff/pending`: the lane count, the top's global
-route overflow and the top band's utilization after placement.
+Release 1.1, commit `62b5a0f` (tag `v1.1`), remains the signed-off release.
+It holds release 1.0's lane in the outline of release 1.0 (partition 863.04 x
+1436.40 um, die 3581.76 x 1791.72 um) and adds to release 1.0 (commit
+`215e019`, tag `v1.0`) the partition's supply grid on Metal5 and TopMetal1.
+Its figures come from flow run R57 at commit `4945249`, and its release run,
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of `62b5a0f`, passed
+at both levels with 15 of 15 project checks
+(`runs/2026-12-24-release-1.1.rst`).
 
-### Main after release 1.1
-
-Main holds the first cut of the lane rebuilt for area (chapter Lane rebuilt
-for area), with `LANES = 1`. The RTL freeze of `8aee16c` is lifted for it,
-because the first synthesis held the block to one lane at about 33,300 cells
-a lane. The lane runs its update as a 28-cycle program with two channels in
-flight on two single-stage multipliers, its detector keeps ages in periods,
-and the partition keeps the stamp history once. The lane chapter, the
-specification's update program and the interface chapter still describe
-release 1.1's lane; the chapter Lane rebuilt for area describes main's and
-lists what changes at the next freeze.
-
-At commit `7e52d61` the lane's unit bench (`make lane-bench`, 836 runs) and
-the eleven runs of the locked top-level testbench pass on the RTL, as do the
-sign-off command's design and bench checks at both levels. The first synthesis
-of the rebuilt lane gives 242,703 um2 and 1,501 flops for the lane core
-against 423,600 um2 and 4,018 flops in release 1.0, and 351,760 um2 of
-partition logic, so `LANES` stays 1. Flow run R58 of that commit routes both
-levels in release 1.1's outlines with no router violation, setup +0.385 ns and
-hold +0.067 ns in the partition and +1.159 ns and +0.126 ns at the top (the
-flow's own report). The partition then holds 39.1% of its outline after
-placement against 62% (listed in `signoff/pending`). The partition's mutant
-run caught 25 of 30 mutants before the last change to the gains, under the bar
-of 85%, and was not run again. No whole `make signoff` run has been made on
-main since release 1.1, so the table below gives release 1.1's figures. The
-lane count's further rounds of area recovery, the outline at that count, the
-documents due at the next freeze and a whole sign-off are open.
-
-| Target | Limit | Measured | Source |
-|---|---|---|---|
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | +1.022 ns partition, +1.070 ns top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.083 ns partition, +0.138 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup +1.022 ns, hold +0.083 ns (func, shift and bist at every corner) | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.394 ns against 3.5, band input 2.848 against 4.0 (scan inputs judged in shift) | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.495 ns read setup, +5.154 ns input setup, +0.083 ns hold, all 11 memories, flat | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 863.04 x 1436.40 um (1,239,671 um2), die 3581.76 x 1791.72 um (6,417,511 um2, 2.00:1) | sign-off `goals` |
-| Utilization, partition | 62% | 61.6% routed, 60.0% placed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 62.9% routed, 58.7% placed (placed listed) | `scripts/check_targets.sh` |
-| Channels between partitions | <= 30 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | VDD 0.101%, VSS 0.070% in the partition; VDD 0.581%, VSS 0.407% at the top | sign-off `ir` |
-| Power, workload run, typical corner | | 42.8 mW a partition, 205.5 mW for the top level | sign-off `power` |
-| Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | no net above Metal5 (signals) or TopMetal1 (supply) in the partition, none above TopMetal1 or TopMetal2 at the top; grid on Metal1, Metal5 and TopMetal1 over the partition's logic, Metal1, TopMetal1 and TopMetal2 over the top's; both grids whole | sign-off `routing`, `grid`; `scripts/check_targets.sh` (`grid_layers`) |
-| DRC, LVS and antennas | clean | pass at both levels | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow entering detailed routing | 0 | 1 track in the partition, 139 at the top (listed) | flow run R57 |
-| Router DRC | 0 | 0 at both levels | `build/LEVEL/routed_timing.rpt` |
-| Throughput | <= 16 cycles per update | 16 | bench run `workload` |
-| March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | `make bist-map` |
-| BIST on all 27 macros | 27 | 11 macros built (one lane per partition) | bench runs `bist`, `bist_fault` |
-| Scan chains | 16, lengths within 10% per level | 3 x 1865 to 1866 flops in each partition, 4 x 1131 to 1132 at the top; all 16 shift | `make scan-shift` |
-| Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | sign-off `equiv`, `make equivalence` |
-| Testbench on the RTL and netlists | all runs pass | 12 of 12 runs at both levels, on the RTL and the routed netlists | sign-off `bench`, `gatesim` |
-| Coverage and mutants | 90%, 85% and 70% | top 99.1% of lines, 98.4% of branches, 29 of 30 and 19 of 20 mutants; partition 98.8%, 97.7%, 29 of 30 and 18 of 20 | sign-off `coverage`, `mutants` |
+| Target | Limit | Main, flow run R64 (`09b55de`) | Release 1.1, flow run R57 | Source |
+|---|---|---|---|---|
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff` |
+| Setup, sign-off, every mode and corner | >= 0 | +0.584 ns partition, +1.037 ns top | +1.022 ns, +1.070 ns | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.083 ns partition, +0.112 ns top | +0.083 ns, +0.138 ns | `make signoff` |
+| Flat timing of both levels | >= 0 | setup +0.584 ns, hold +0.083 ns | setup +1.022 ns, hold +0.083 ns | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.434 ns against 3.5, band input 2.325 against 4.0 | every budget met; 3.394 ns and 2.848 | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.493 ns read setup, +5.355 ns input setup, +0.083 ns hold, all 11 memories, flat | +1.495 ns, +5.154 ns, +0.083 ns | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 792,588 um2, die 4,516,209 um2, 1.995:1 | 1,239,671 um2, 6,417,511 um2, 2.00:1 | sign-off `goals` |
+| Utilization, partition | 62% | 61.8% placed, 63.5% routed (routed listed) | 60.0% placed, 61.6% routed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% | 63.1% placed, 67.1% routed (routed listed) | 58.7% placed (listed), 62.9% routed | `scripts/check_targets.sh` |
+| Channels between partitions | <= 30 um | 29.76 um | 29.76 um | `scripts/check_targets.sh` |
+| Static IR drop | 1.5% per level | VDD 0.093%, VSS 0.063% in the partition; VDD 0.222%, VSS 0.515% at the top | 0.101%, 0.070%; 0.581%, 0.407% | sign-off `ir` |
+| Power, workload run, typical corner | | 14.7 mW a partition, 91.9 mW for the top level | 42.8 mW, 205.5 mW | sign-off `power` |
+| Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | as required at both levels, both grids whole | as required | sign-off `routing`, `grid`; `scripts/check_targets.sh` |
+| DRC, LVS and antennas | clean | pass at both levels | pass | sign-off `drc`, `lvs`, `antenna` |
+| Global route overflow entering detailed routing | 0 | 5 tracks in the partition, 41 at the top (listed) | 1 and 139 (listed) | flow log |
+| Router DRC | 0 | 0 at both levels | 0 | `build/LEVEL/routed_timing.rpt` |
+| Throughput | <= 16 cycles per update | 16 | 16 | bench run `workload` |
+| March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | 5,653 | `make bist-map` |
+| BIST on all 27 macros | 27 | 11 macros built (one lane per partition) | 11 | bench runs `bist`, `bist_fault` |
+| Scan chains | 16, lengths within 10% per level | 3 x 1,032 to 1,033 flops in each partition, 4 x 1,131 to 1,132 at the top; all 16 shift | 3 x 1,865 to 1,866, 4 x 1,131 to 1,132 | `make scan-shift` |
+| Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | proved | sign-off `equiv`, `make equivalence` |
+| Testbench on the RTL and netlists | all runs pass | 12 of 12 runs at both levels, on the RTL and on both netlists from four start states | 12 of 12 | sign-off `bench`, `gatesim` |
+| Coverage and mutants | 90%, 85% and 70% | top 99.2% of lines, 98.5% of branches, 28 of 30 and 19 of 20 mutants; partition 99.1%, 98.2%, 28 of 30 and 17 of 20 | top 99.1%, 98.4%, 29 of 30, 19 of 20; partition 98.8%, 97.7%, 29 of 30, 18 of 20 | sign-off `coverage`, `mutants` |
 
 ## Using the repository
 
@@ -107,12 +83,12 @@ The test command, also run by continuous integration, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state run, the count wrap run, the flow at full size to GDS
-at both levels, the sign-off command's early check on each placed level, the
-floorplan and scan target check, the flow's placed and routed slack and router
-rule check against `signoff/pending`, the scan shift simulation, and the
-equivalence of each routed netlist with the RTL. Each of the project's own
-checks is also run on a bad case that must fail.
+checks, the four-state run, the count wrap run, the lane core testbench, the
+flow at full size to GDS at both levels, the sign-off command's early check on
+each placed level, the floorplan and scan target check, the flow's placed and
+routed slack and router rule check against `signoff/pending`, the scan shift
+simulation, and the equivalence of each routed netlist with the RTL. Each of
+the project's own checks is also run on a bad case that must fail.
 
     make signoff
 
@@ -153,27 +129,32 @@ the testbench. The integration notes describe what each view holds.
 ## Open items
 
 - One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
-  decision, listed as `lanes_built`).
-- The top enters detailed routing with 139 tracks of global route overflow
-  against the router's adjusted capacity (1,822 before flow run R43), one or
-  two on each of 137 gcell edges with free tracks, in the band's rows under
-  the 512x64 row and beside the event buffer pair; the partition with 1 track
-  on 1 edge. Detailed routing ends clean at both levels.
-- The top band holds 58.7% after placement against 64% (62.9% after routing).
+  decision, listed as `lanes_built`). After two rounds of area recovery the
+  rebuilt lane is 23% over the area that two lanes allow; the measures left
+  in the same style are estimated at 10,000 to 15,000 um2 of its 52,500 um2
+  excess, so two lanes need a structural change of the lane and its review.
+  No third round was made.
+- Utilization after routing is 63.5% in the partition and 67.1% in the top
+  band, above the accepted ranges, since the outlines are solved for the
+  targets after placement (listed as `routed_targets`).
+- The top enters detailed routing with 41 tracks of global route overflow
+  against the router's adjusted capacity, the partition with 5; detailed
+  routing ends clean at both levels (listed as `global_route_overflow`).
 - The partition's Metal5 stripes carry almost no current in the workload run,
   so the drop does not show what they add; no run compared the grid with and
   without them on one placement, and current density was not judged.
 - The sign-off command's DRC notes at both levels that metal density was not
   checked.
-- The lane rebuilt for area is a first cut on main (section Main after
-  release 1.1): its partition is not signed off, its outline is still
-  release 1.1's, the partition's mutant bar was missed in the last run made,
-  and the lane bench is not yet a step of continuous integration.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
 - Mutants that no run can catch at the ports are explained in the
   integration notes (section Testbench): bit 23 of the period count outside
-  the count wrap check, the early kill of `pr_valid`, and three partition
-  mutants (`chan_busy`, `action_strobe`, the sorter's buffer select). The
-  reasoning for `chan_busy` has not been confirmed by a run or a proof.
+  the count wrap check, and in the partition the configuration acknowledge's
+  reset, the state memory's read enable on a write and the `fresh` flag after
+  a flush. The reasoning for these has been checked by runs with the mutant
+  applied, not by a proof.
+- Two of the six steps of the second round of recovery (the noise unit and
+  the `total_work` sum) were not proved equal to the RTL before them, as the
+  equivalence checker ran out of time; they rest on the lane testbench and
+  the sign-off command's equivalence of the netlists with the frozen RTL.
