@@ -29,6 +29,7 @@ help:
 	@echo "make ci                   the checks of continuous integration"
 	@echo "make lane-bench           the lane core testbench on its cases and the kill sweep"
 	@echo "make synth-record         the partition's area by sub-block, the lane's units kept apart"
+	@echo "make cell-growth          standard-cell area by class at each stage after placement"
 	@echo "LEVEL is one of: $(LEVELS)"
 
 flow: place-kpt_part place-kpt_top
@@ -351,6 +352,24 @@ FLAT_BAD_CASE := FLAT_PENDING=/dev/null FLAT_EXTRA_SDC=tests/cases/flat_timing/s
 flat-timing-bad-case:
 	status=0; $(FLAT_BAD_CASE) FLAT_MODES=func FLAT_DIR=$(BUILD)/flat_timing_bad_case scripts/flat_timing.sh || status=$$?; test $$status -eq 1
 	status=0; $(FLAT_BAD_CASE) SRAM_DIR=$(BUILD)/sram_paths_bad_case scripts/sram_paths.sh || status=$$?; test $$status -eq 1
+
+# standard-cell area by class at each stage after placement
+GROWTH_STAGES := 4_cts 5_1_grt 5_route 6_final
+
+.PHONY: cell-growth
+cell-growth: $(foreach level,$(LEVELS),cell-growth-$(level))
+
+define growth_rules
+.PHONY: cell-growth-$(1)
+cell-growth-$(1): $(BUILD)/$(1)/stamps/6_1_fill.done $(BUILD)/$(1)/placed.def
+	@mkdir -p $(BUILD)/$(1)/growth
+	$(foreach s,$(GROWTH_STAGES),$(call orfs,$(1)) DEF_FILE=$(abspath $(BUILD)/$(1)/growth/$(s).def) PLACED_STEP=$(s) \
+		run RUN_SCRIPT=$(CURDIR)/flow/common/write_def.tcl > $(BUILD)/$(1)/growth/$(s).log 2>&1 \
+		|| { tail -20 $(BUILD)/$(1)/growth/$(s).log; exit 1; };)
+	scripts/cell_growth.py "$($(1)_PICTURE_LEFS)" placed=$(BUILD)/$(1)/placed.def \
+		$(foreach s,$(GROWTH_STAGES),$(s)=$(BUILD)/$(1)/growth/$(s).def) | tee $(BUILD)/$(1)/cell_growth.txt
+endef
+$(foreach level,$(LEVELS),$(eval $(call growth_rules,$(level))))
 
 # hand-off views of the routed levels in build/views/LEVEL
 # Each corner is written in a session of its own, since with several corners
