@@ -91,7 +91,8 @@ The program holds the following working terms.
      - ``S + tPs`` on a flag or reopen, ``S`` otherwise
    * - Normalizer input
      - signed 32
-     - ``S`` in cycle 7 and ``S2`` in cycle 11, values below 1 count as 1
+     - ``S`` in cycle 7 and ``S2`` in cycle 11, read as signed, values below
+       1 count as 1
    * - ``E``, ``E2``
      - unsigned 5
      - position of the leading one, 0 to 30
@@ -315,6 +316,10 @@ cycle 21. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
 ``{R, Pss}`` (word 4), the sample and ``Q`` (word 5), ``{Paa, Pba}`` (word 2)
 and ``{Pas, Pbs}`` (word 3).
 
+An update issues 18 products, 11 on multiplier 1 and 7 on multiplier 2, so 14
+of the 32 multiplier cycles of a slot stay free. Both multipliers take signed
+16-bit operands and give a signed 32-bit product.
+
 On a first update words 10 to 6 and 11 are read in place of words 4 to 0 and
 5. Words 0 and 12 are read in every slot that is not held, also without a
 sample, and the calibration product is issued there, because the release
@@ -512,7 +517,9 @@ enable. The operand pairs are binary and are decoded after the register.
 The registers of the core are clocked through ``kpt_clock_gate`` cells, one
 for each register or group of registers that are loaded in the same steps,
 opened by the controls of those steps. A register with one source therefore
-needs no multiplexer to hold its value.
+needs no multiplexer to hold its value. The lane core has 35 clock gates of
+its own, each multiplier two (operands and product) and the detector two a
+channel (open and frozen record).
 
 A phase restart by ``time_sync`` leaves the register decoded for the old
 phase during one cycle. The restart happens only while every channel is
@@ -562,6 +569,12 @@ without a sample.
    * - Frozen
      - valid, age, fraction, amplitude
      - 1 + 3 + 4 + 16 = 24
+
+The valid bits of both records run on the free clock, and the other fields sit
+behind the records' clock gates. A gate stays closed while the reset is low,
+and in simulation from a random start state the gated valid bits kept their
+start value, so records of channels that were never enabled aged and left
+(run record First sign-off run of the rebuilt lane).
 
 The open record holds no amplitude. Its amplitude is ``A16 = sat16(a >> 7)``
 of the channel's latest update, which is the ``a`` that word 0 holds, so the
@@ -722,9 +735,10 @@ and the channel's next update is a first update. A record leaves at phase
 the record that the release point has chosen. A cut update can leave some of
 its words written and others not, where the model drops the whole update, so
 the final words agree only after the channel's next update, a first update,
-has written them again. The generator of ``lane_kill`` fails unless the killed channel has a
-later sample, and every channel has samples after the hold of ``lane_hold``
-and the reset of ``lane_reset``.
+has written them again. The generator therefore fails unless the killed
+channel of ``lane_kill`` has a later update and channel 3 of ``lane_random`` a
+later sample. Every channel has samples after the hold of ``lane_hold`` and
+the reset of ``lane_reset``.
 
 .. list-table:: Lane testbench runs
    :header-rows: 1
@@ -756,7 +770,8 @@ and the reset of ``lane_reset``.
        ``R`` and ``Q`` held at both bounds, a pile-up in the update that
        resolves a pending fraction after a skipped period, a release and a
        freeze of one channel in one update, and a pending record that leaves
-       with fraction 0. The generator fails unless the model shows each.
+       with fraction 0 in the period in which its channel flags again. The
+       generator fails unless the model shows each.
    * - ``lane_words``
      - 64
      - Every initial and coefficient word drawn at random over its whole
@@ -793,6 +808,11 @@ and the reset of ``lane_reset``.
        overwritten by its write-back and standing after it, and the
        generator fails unless the standing write is frozen with the record.
        The testbench accepts any of the three and names it.
+
+``ctrl_rst_n`` does not reach the lane. A reset of the control domain alone
+during a lane window access lets the access finish in the lane and discards
+its reply at the register bridge, which the top-level testbench's ``resets``
+run covers at each clk cycle of a transfer.
 
 Assertions in the lane core check the following in every simulation of the
 RTL, in the lane testbench, the partition benches and the top-level testbench

@@ -95,14 +95,19 @@ from the count (``2 - 4``) would wrap in 36 bits.
      - 29
      - age 4, leaves with 29
 
-After ``rst_n`` the history is 0. The enables wait for the spectrum clear,
-which takes four periods, and a record leaves four periods after its flag, so
-no record leaves before the history has filled. A phase restart by
+Without a clear, a record flagged in the period with count 101 leaves in the
+period with count 105 and carries ``H5`` = 100. After ``rst_n`` the history is
+0. The enables wait for the spectrum clear, which takes four periods, and a
+record leaves four periods after its flag, so no record leaves before the
+history has filled. A phase restart by
 ``time_sync`` happens only with no record in the block, and its short period
 shifts the history like any other. While the BIST hold is high, neither the
 sequencer's stamp nor the history moves at a boundary. The flush at the end of
 the hold discards every record, and a record flagged after it leaves four
 boundaries later, when the history has shifted four times.
+
+The top-level testbench's ``timesync`` run, whose clears fall in mid-traffic,
+and the count wrap check compare the stamps with the model.
 
 Sample sequencer
 ----------------
