@@ -48,9 +48,9 @@ with the partition as a black box.
 
 A lane costs 33,300 cells, 5,350 flops and 520,000 um2, of which the lane core
 is 4,018 flops. The plan counted on 28,000 cells and about 4,300 flops for a
-whole partition of three lanes. The mean cell area is lower than planned
-(16 um2 against 19 um2), but the count is 3.7 times higher, so the area is
-3.1 times the plan's.
+whole partition of three lanes, 16,000 cells at the top and a die of
+6.69 mm2. The mean cell area is lower than planned (16 um2 against 19 um2),
+but the count is 3.7 times higher, so the area is 3.1 times the plan's.
 
 Lanes and outline
 -----------------

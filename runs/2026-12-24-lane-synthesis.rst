@@ -99,13 +99,69 @@ it the stamp history (144 flops). The lane came down by 44% and its flops by
 52%. The synthesis estimate meets 8 ns at the slow corner by 0.06 ns at the
 frozen RTL, on a path from ``term_bb`` through the covariance restart sum.
 
+Estimate and first synthesis
+----------------------------
+
+The plan put the rebuilt lane at about 248,800 um2 and 2,511 flops, against
+about 496,500 um2 and 5,091 flops for release 1.0's lane synthesized the same
+way, with a range of 227,900 to 269,700 um2 (20% on the new logic, 5% on the
+flops). Its figures came from trial syntheses of release 1.0's lane and
+partition and of each new unit alone, none of them a flow run. The trial of a
+single-stage 16x16 multiplier met 6.5 ns at the slow corner (12,776 um2,
+against 12,444 um2 at 8 ns), and the trials of release 1.0's partition put
+its logic outside the lanes at 35,500, 71,600 and 92,150 um2 for one, two and
+three lanes, to which the stamp history adds 7,400 um2.
+
+Two lanes fit a 2:1 die of 7 mm2 only at 221,500 to 228,000 um2 a lane, with
+the routed area taken as 1.21 or 1.24 times the synthesized area, so the
+two-lane partition had to stay at or below 522,000 um2 synthesized. The plan
+also asked for about 2,511 flops a lane, positive slack at 8 ns and a placed
+and globally routed two-lane partition with no more overflow than flow run
+R43 (2 tracks) before ``LANES`` became 2. Solved at the estimate, the die came
+to 4.35, 7.34 and 10.17 mm2 for one, two and three lanes (partitions of
+291,700, 576,600 and 846,000 um2 synthesized). With one lane the event buffer
+pair as then placed held the die to at least 3249.7 x 1624.8 um (5.28 mm2).
+
+.. list-table:: First cut with the partition's synthesis settings, against the estimate
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Item
+     - Estimate
+     - First cut
+     - Release 1.0
+   * - Lane core with detector and multipliers, um2
+     - 181,700
+     - 242,703
+     - 423,600
+   * - Lane core with detector and multipliers, flops
+     - 1,560
+     - 1,501
+     - 4,018
+   * - Lane flops
+     - 2,511
+     - 2,448
+     - 5,091
+   * - Partition without memories, um2
+     - 291,700
+     - 351,760
+     - 529,400
+
+The first cut met 8 ns by the synthesis estimate with 0.07 ns to spare, on a
+path from the control register through the covariance reduction into
+``Pss``. Its lane core held 2,491 ``a22oi`` cells against 6,182 in release
+1.0's lane, where most of them were hold and operand multiplexers. At
+351,760 um2 for one lane a two-lane partition would exceed 522,000 um2, so
+``LANES`` stayed 1.
+
 Rounds of recovery
 ------------------
 
-The first cut (commits up to 7e52d61) is the plan of the chapter Lane rebuilt
-for area: a 28-cycle program with two updates in flight, two single-stage
-multipliers in place of four, clock gates in place of hold multiplexers and
-the detector's ages in place of period numbers. It left the lane 36% over
+The first cut (commits up to 7e52d61) follows the plan that the design
+review examined (section Review of the rebuilt lane plan): a 28-cycle program
+with two updates in flight, two single-stage multipliers in place of four,
+clock gates in place of hold multiplexers and the detector's ages in place of
+period numbers. It left the lane 36% over
 the figure for two lanes. A cone attribution of the lane core's netlist (each
 gate's area shared among the register groups that it reaches) showed where
 the core's 137,117 um2 of logic went: the three scaled terms ``cn_a``,
@@ -172,7 +228,8 @@ measures left in the same style (sharing the restart adders of steps 11 and
 adder, one-hot operand selects) add up to an estimated 10,000 to 15,000 um2,
 which leaves the lane about 40,000 um2 over. Two lanes need a structural
 change, such as narrower terms or terms kept in a register file in place of
-flip-flops, which changes the chapter's plan and its review. No third round
+flip-flops, which would change the lane's program and need a review of its
+own. No third round
 was made, and ``LANES`` stays 1.
 
 Placed timing
@@ -189,4 +246,6 @@ What was not run
 The release 1.1 and first-cut figures come from the committed synthesis
 script applied to those commits' RTL in a scratch folder, not from ``make
 synth-record`` at those commits, which did not have the target. The cone
-attribution was made with a script kept outside the repository.
+attribution was made with a script kept outside the repository. The plan's
+estimate rests on trial syntheses, and its outlines were solved by the
+floorplan chapter's method in a script kept outside the repository.
