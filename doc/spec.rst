@@ -1,37 +1,34 @@
 Specification
 =============
 
-elorn-kpt tracks pulse amplitudes on the channels of a CdTe pixel sensor
-front end, 48 with three lanes per partition and 16 as built with one. Each
-channel delivers a 14-bit sample once in 64 cycles of the 125 MHz clock
-(1.953 MS/s). Each sample updates a three-state fixed-point Kalman model of
-the preamplifier step and the CR-RC shaper, a detector finds the steps, and
+elorn-kpt tracks pulse amplitudes on the channels of a CdTe pixel sensor front
+end. Each channel delivers a 14-bit sample once in 64 cycles of the 125 MHz
+clock (1.953 MS/s). Each sample updates a three-state fixed-point Kalman model
+of the preamplifier step and the CR-RC shaper, a detector finds the steps, and
 the block emits one time-stamped record of calibrated energy per pulse
 together with energy spectra per channel and summed over all channels.
 
 The block is four instances of one hardened partition (``kpt_part``, instances
-``u_part0`` to ``u_part3``) and a top level (``kpt_top``). The process is IHP
-SG13G2 with the PDK's corners ``slow_1p08V_125C``, ``typ_1p20V_25C`` and
-``fast_1p32V_m40C``. The ports and the register map are specified in
+``u_part0`` to ``u_part3``) and a top level (``kpt_top``). Each partition is
+built with one lane of four channels, so the block serves 16 channels with 11
+SRAM macros. The RTL's sizing parameter ``LANES`` accepts 1 to 3 lanes a
+partition, and three were planned, for 48 channels and 27 macros. The process
+is IHP SG13G2 with the PDK's corners ``slow_1p08V_125C``, ``typ_1p20V_25C``
+and ``fast_1p32V_m40C``. The ports and the register map are specified in
 :doc:`interface`.
 
 Structure
 ---------
 
-Partition ``p`` serves global channels ``12p`` to ``12p+11``. Inside it, lane
-``l`` serves the four partition-local channels ``4l`` to ``4l+3``. Global
-channel ``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12)
-div 4`` in partition ``c div 12``. The number of lanes is the parameter
-``LANES`` of ``kpt_part``, with a range of 1 to 3.
-
-The first synthesis gave about 33,300 cells per lane, against 28,000 planned
-for a whole partition of three lanes, and only one lane per partition fits
-the die within 7 mm2 (see `Area`_). The partition is therefore built with
-``LANES = 1``. Global channels ``12p`` to ``12p+3`` exist, the others and
-their lanes, registers and macros are absent, and the channel numbering, the
-record format and the register map keep the places they have with three
-lanes. Where a figure depends on the number of lanes, this document gives it
-for three lanes and the table below gives it for both.
+Partition ``p`` owns global channels ``12p`` to ``12p+11``, and its lane
+``l`` serves the partition-local channels ``4l`` to ``4l+3``. Global channel
+``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4``
+in partition ``c div 12``. As built ``LANES`` is 1 (see `Lane count`_), so
+global channels ``12p`` to ``12p+3`` exist and the others are absent with
+their lanes, registers and macros. The channel numbering, the record format
+and the register map keep the places they have with three lanes. Where a
+figure depends on the number of lanes, this document gives it for three lanes
+and the table below gives it for both.
 
 .. list-table:: Figures by number of lanes
    :header-rows: 1
@@ -750,8 +747,7 @@ the top band at 64%. The die's width is four partitions, three channels of
      - 3001.92 x 1504.44 um, 4.52 mm2, 1.995:1
 
 After placement in flow run R63 the partitions hold 61.8% and the top band
-63.1% of their free core area. A second rebuilt lane would take a die above
-7 mm2 (chapter Lane rebuilt for area).
+63.1% of their free core area.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -826,66 +822,24 @@ and 1.5% at the top, because the drops of the two levels add.
 Area
 ----
 
-The area was first budgeted from the flop count, at about 63.5 um2 a scan flop
-(every IHP flop has a reset pin) and about 11 um2 a combinational cell (no
-adder cell exists, so multipliers map to XOR and AND-OR cells), which gave an
-average of about 19 um2 over 28,000 cells per partition. Utilization is the
-standard-cell area (buffers, clock tree and scan included, fill, taps and
-decap excluded) over the core area outside macros and their halos.
+Utilization is the standard-cell area over the core area outside macros and
+their halos. Buffers, the clock tree and scan count as cells, and fill, taps
+and decap do not.
 
-The first synthesis is recorded in the run record First synthesis: cell
-counts, lanes and outline. Its cells are counted without the memories and
-before scan.
+Lane count
+~~~~~~~~~~
 
-.. list-table:: Area estimate and first synthesis
-   :header-rows: 1
-   :widths: 40 30 30
+The first synthesis of the original lane gave about 33,300 cells a lane, more
+than the 28,000 budgeted for a whole partition of three lanes, and only one
+lane a partition fitted the die limit of 7 mm2 (run record First synthesis:
+cell counts, lanes and outline). ``LANES`` was set to 1 and the lane was
+rebuilt for area with the same function.
 
-   * - Item
-     - Estimate
-     - First synthesis
-   * - Partition cells, three lanes
-     - 28,000
-     - 102,501
-   * - Partition flops, three lanes
-     - 4,300
-     - 16,518
-   * - Partition average cell area
-     - 19 um2
-     - 15.65 um2
-   * - Partition cells, one lane
-     - not estimated
-     - 34,372
-   * - Top cells
-     - 16,000
-     - 16,778
-   * - Top flops
-     - not estimated
-     - 4,527
-   * - Top average cell area
-     - 19 um2
-     - 19.53 um2
-   * - Die
-     - 6.69 mm2, three lanes
-     - 6.28 mm2, one lane
-
-A lane costs about 33,300 cells and 5,350 flops, which is more than the
-estimate for a whole partition. The fallback of moving flop storage
-(frozen records, sorters) into SRAM words would save a small part of that, so
-``LANES`` was reduced to 1 instead. With one lane as the RTL's default and no
-merge in the partition, the partition synthesizes to 33,282 cells, and the
-placed utilization was 61.8% in the partition and 63.3% in the top band (run
-record Outline after the RTL took one lane). Routing then needed a corridor
-of 100.32 um beside the memories, which took the partition to 56.7%, and the
-partition floorplan with upright memories given above replaced it (run record
-Upright memories and the outline for 62%).
-
-The lane rebuilt for area (chapter Lane rebuilt for area) synthesizes to
-279,433 um2 and 2,448 flops a lane, against 497,767 um2 and 5,091 flops for
-release 1.1's lane, and the partition to 21,426 cells and 322,128 um2 without
-the memories (run record Lane synthesis by sub-block). Two lanes would need
-about 226,900 um2 a lane, so ``LANES`` stays 1 and the outline was solved
-again for one rebuilt lane.
+The rebuilt lane, frozen at commit d205457, synthesizes to 279,433 um2 and
+2,448 flops a lane without its memories, and the partition to 21,426 cells
+and 322,128 um2. Two lanes fit 7 mm2 only at about 226,900 um2 a lane, so
+``LANES`` stays 1 (run record Lane synthesis by sub-block, section Rounds of
+recovery).
 
 RTL freeze
 ----------
