@@ -288,16 +288,17 @@ Review of the rebuilt lane plan
 -------------------------------
 
 One reviewer, given only the requirements, the specification, the interface
-chapter and the chapter Lane rebuilt for area, tried to break that plan before
-its RTL. Findings LR-1 to LR-11 come from that review, and the chapter now
-carries each fix. The first table carries findings LA-1 to LA-3 of the review
-of the lane's area recovery, which preceded the chapter, with their fixes as
-the chapter now has them. The tables were written before the RTL. The first
+chapter and the chapter Lane rebuilt for area (removed at release 2.0, its
+content is in the lane chapter and the run record Lane synthesis by
+sub-block), tried to break that plan before its RTL. Findings LR-1 to LR-11
+come from that review. The first table carries findings LA-1 to LA-3 of the
+review of the lane's area recovery, which preceded the chapter. In both tables
+"the chapter" is that chapter as it stood at commit 3060728, and the fixes
+are given as it had them. The tables were written before the RTL. The first
 cut of the RTL has since passed the lane testbench's cases and sweeps and the
-locked testbench's eleven runs on the RTL, as the chapter's section What was
-derived and what was not run states, and its first synthesis is in that
-chapter. The synthesis record by sub-block is the run record of the lane's
-synthesis, the gate-level runs are those of the whole sign-off runs R59 and
+locked testbench's eleven runs on the RTL. Its first synthesis and the
+synthesis record by sub-block are in the run record Lane synthesis by
+sub-block, the gate-level runs are those of the whole sign-off runs R59 and
 R64, and the placed two-lane partition named in the last column was not made,
 because the frozen lane is 23% over the area that two lanes allow.
 

@@ -142,8 +142,8 @@ set for release 1.0's lane. The same derivation from routed areas gives
 release 1.0's outline of 863.04 x 1436.40 um and 3581.76 x 1791.72 um from
 flow run R17 to within one site.
 
-A second rebuilt lane does not fit 7 mm2 (chapter Lane rebuilt for area and
-the run record of the lane's synthesis by sub-block), so the partition holds
+A second rebuilt lane does not fit 7 mm2 (specification, section Lane count,
+and the run record Lane synthesis by sub-block), so the partition holds
 one lane and ``macros.tcl`` stops on a netlist with more than one.
 
 Band

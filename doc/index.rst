@@ -16,7 +16,6 @@ three lanes that were planned would serve 48 channels with 27 SRAMs.
    spec
    interface
    lane
-   lane_rebuild
    partition
    top
    floorplan

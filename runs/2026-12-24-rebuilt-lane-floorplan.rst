@@ -3,10 +3,11 @@ Floorplan of the rebuilt lane
 
 Release 1.1's outline was solved for release 1.0's lane, and the rebuilt lane
 filled 40% of its partition (flow runs R58 and R59). The floorplan chapter was
-derived again for one rebuilt lane. The chapter Lane rebuilt for area had
-found that the top band as placed sets the die once the partition shrinks,
-because the event buffer pair stood west of the centre line and is 1576.96 um
-wide with its halos, which needs a die at least 3249.7 um wide.
+derived again for one rebuilt lane. The plan of the rebuilt lane had found
+that the top band as placed sets the die once the partition shrinks, because
+the event buffer pair stood west of the centre line and is 1576.96 um wide
+with its halos, which needs a die at least 3249.7 um wide (run record Lane
+synthesis by sub-block, section Estimate and first synthesis).
 
 Band arranged again
 -------------------
