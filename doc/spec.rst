@@ -829,15 +829,15 @@ and decap do not.
 Lane count
 ~~~~~~~~~~
 
-The first synthesis of the original lane gave about 33,300 cells a lane, more
+The first synthesis of release 1.0's lane gave about 33,300 cells a lane, more
 than the 28,000 budgeted for a whole partition of three lanes, and only one
 lane a partition fitted the die limit of 7 mm2 (run record First synthesis:
 cell counts, lanes and outline). ``LANES`` was set to 1 and the lane was
 rebuilt for area with the same function.
 
-The rebuilt lane, frozen at commit d205457, synthesizes to 279,433 um2 and
-2,448 flops a lane without its memories, and the partition to 21,426 cells
-and 322,128 um2. Two lanes fit 7 mm2 only at about 226,900 um2 a lane, so
+Without the memories, the rebuilt lane as frozen at commit d205457
+synthesizes to 279,433 um2 and 2,448 flops a lane, and the partition to
+21,426 cells and 322,128 um2. Two lanes fit 7 mm2 only at about 226,900 um2 a lane, so
 ``LANES`` stays 1 (run record Lane synthesis by sub-block, section Rounds of
 recovery).
 
