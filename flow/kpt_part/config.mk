@@ -51,7 +51,8 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# hold repair keeps the margin of the repair on extracted wires
+export HOLD_SLACK_MARGIN = 0.05
 export SLEW_MARGIN = 30
 
 # routing

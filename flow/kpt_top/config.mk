@@ -62,12 +62,17 @@ export CTS_CLUSTER_SIZE = 8
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/clock_tree.tcl
 export CLOCK_TREE_SDC = $(SDC_FILE)
-export HOLD_SLACK_MARGIN = 0.1
+# Hold repair keeps the margin of the repair on extracted wires. At 0.1 ns
+# it put 546 cells on partition outputs into the band that had 0.065 ns.
+export HOLD_SLACK_MARGIN = 0.05
 # Flat timing counts the top's port budgets from the mean clock arrival of
 # every register on the die, which the partitions' registers bring up to
 # 0.1 ns earlier than the top's own at the fast corner, so the ECO round in
-# shift keeps that much more hold on the register port's inputs.
-export ECO_HOLD_MARGIN = 0.13
+# shift times the register port's inputs that much earlier. As a margin of
+# 0.13 ns for the whole round, this put 764 hold cells in the band, 475 of
+# them on memory inputs.
+export EARLY_INPUTS = reg_req reg_write reg_addr* reg_wdata*
+export EARLY_INPUT_NS = 0.1
 
 # routing
 export GLOBAL_ROUTE_SETUP_TCL = $(LEVEL_DIR)/band_reserve.tcl
