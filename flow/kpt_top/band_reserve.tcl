@@ -12,6 +12,18 @@ foreach inst [$block getInsts] {
         set band_bottom [expr {max($band_bottom, [[$inst getBBox] yMax])}]
     }
 }
+
+# The reserve starts at the first gcell row wholly in the band. Cut from the
+# band's edge, it also took the channel's last row of gcells, where the raw
+# bus and the clock turn into the band, and that row was 15 tracks over.
+set gcell 7.2
+set band_bottom [expr {ceil(double($band_bottom) / $dbu / $gcell) * $gcell}]
 set die [$block getDieArea]
-set_global_routing_region_adjustment [list [expr {double([$die xMin]) / $dbu}] [expr {double($band_bottom) / $dbu}] \
-    [expr {double([$die xMax]) / $dbu}] [expr {double([$die yMax]) / $dbu}]] -layer Metal2 -adjustment 0.3
+
+# The last column of gcells, where the east edge's remainder joins the last
+# full gcell, holds the register port's and scan's port buffers and little
+# else, and is left out as well. Inside the reserve its Metal2 was one track
+# over on several edges beside those buffers.
+set band_east [expr {(floor(double([$die xMax]) / $dbu / $gcell) - 1) * $gcell}]
+set_global_routing_region_adjustment [list [expr {double([$die xMin]) / $dbu}] $band_bottom \
+    $band_east [expr {double([$die yMax]) / $dbu}]] -layer Metal2 -adjustment 0.3
