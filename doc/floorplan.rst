@@ -2,10 +2,11 @@ Floorplan as built
 ==================
 
 The partition holds one rebuilt lane (``LANES = 1``) and measures 718.08 x
-1103.76 um. The die measures 3001.92 x 1504.44 um (4.52 mm2, a ratio of
-1.995). Both outlines are solved from the placed cell areas of flow run R62,
-the rebuilt lane as frozen, for the specification's utilization of 62% in the
-partition and 64% in the top band, with the die held at 2:1. The scripts live
+1111.32 um. The die measures 3001.92 x 1515.78 um (4.55 mm2, a ratio of
+1.980). Both outlines are solved from the placed cell areas and the growth
+after placement of flow run R69, so that the specification's utilization of
+62% in the partition and 64% in the top band holds within its accepted range
+both after placement and after routing. The scripts live
 in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find every
 macro, partition, flop and port by query.
 
@@ -25,7 +26,7 @@ macro, partition, flop and port by query.
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
 with ``flow/common/picture.tcl``, and the picture of the partition's grid below
 from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
-pictures are those of flow run R63, whose layouts R64 signed off.
+pictures are those of flow run R69.
 
 Partition plan
 --------------
@@ -67,11 +68,11 @@ The floorplan as built turns both memories upright (``R90`` and ``R270``, which
 their LEF's ``SYMMETRY`` allows) and stands them along the west and east
 edges of the core, centred in height, with their pin edges facing each other
 across the lane logic. No net then has to pass a memory. The 162 north nets
-leave the logic column straight up. The column is 509.18 um wide between the
-pin halos, which gives 1,060 tracks on each of Metal2 and Metal4 before the
+leave the logic column straight up. The column is 510.14 um wide between the
+pin halos, which gives 1,062 tracks on each of Metal2 and Metal4 before the
 router's reserve, so the north nets take 15% of one layer's tracks across it.
 The full width of the partition is free above and below the memories (about
-154 um each way), where the sequencer stands at the south edge and the
+158 um each way), where the sequencer stands at the south edge and the
 merge, configuration and BIST interface at the north edge. Each memory's data
 pins are spread over its 784 um edge, so the lane logic meets them along the
 whole height of the column.
@@ -79,14 +80,26 @@ whole height of the column.
 Sizing
 ------
 
-Utilization is the standard-cell area after placement (scan flops, port
-buffers and placement repair included, fill and taps excluded) over the core
-area outside macros and their halos, as the target check measures it. At the
-top only the band above the partitions and the windows of the south strip
-count as free area. The outlines are solved for the targets after placement,
-since the clock tree and the repairs after it add about 3% of cell area in
-the partition and 7% at the top, which no routed figure can leave within the
-accepted range at both stages.
+Utilization is the standard-cell area (scan flops, port buffers and repair
+included, fill and taps excluded) over the core area outside macros and their
+halos, as the target check measures it. At the top only the band above the
+partitions and the windows of the south strip count as free area. The target
+check holds it to the specification's target less 3 points and plus 1 point
+(59% to 63% in the partition and 61% to 65% in the band) both after placement
+and on the routed layout.
+
+Cell area grows between placement and routing. The clock tree, the hold cells
+and the repairs of slew, load and setup are the growth, and ``make
+cell-growth`` gives it by class at each stage (run record Cell growth, overflow
+and the outline of release 2.0). In the outline as built the partition grows
+by 2.5% (10,400 um2 of clock tree, 1,300 um2 of hold cells, 900 um2 of slew
+and fanout repair, less 2,600 um2 of setup repair and resizing), and the top
+by 3.9% (12,900 um2 of clock tree, 2,200 um2 of hold cells and 1,700 um2 of
+slew and fanout repair). Runs of the same settings in nearby outlines gave
+2.4% to 3.4% in the partition and 3.8% to 4.1% at the top. An outline meets
+both stages when its free area lies between the routed cell area (placed area
+times 1 + growth) over the upper bound and the placed area over the lower
+bound.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -94,27 +107,33 @@ accepted range at both stages.
 
    * - Item
      - Size
-   * - Placed cell area of flow run R62
-     - 384,591 um2
-   * - Free core area at 62%
-     - 620,308 um2
+   * - Placed cell area, flow run R69
+     - 383,867 um2
+   * - Free core area for 63% after routing at 3.0% growth, and for 59% after
+       placement
+     - 627,600 to 650,600 um2
    * - 64x64 upright with its halos inside the core (74.36 x 788.48 um)
      - 58,631 um2
    * - 256x64 upright with its halos inside the core (128.78 x 788.48 um)
      - 101,540 um2
-   * - Core needed
-     - 780,480 um2
-   * - Core as built (1,484 sites by 290 rows)
-     - 712.32 x 1096.20 um, 780,845 um2
-   * - Partition (core inset 2.88 um at the sides and one row at the bottom
+   * - Core as built (1,486 sites by 292 rows)
+     - 713.28 x 1103.76 um, 787,290 um2
+   * - Free core area as built
+     - 627,119 um2
+   * - Partition (core inset 2.40 um at the sides and one row at the bottom
        and top)
-     - 718.08 x 1103.76 um, 792,588 um2
+     - 718.08 x 1111.32 um, 798,017 um2
 
-The memories stand flush with the core's west and east edges, so their outer
-halos lie outside the core and only 10 um on the pin edge and 2 um above and
-below count. The rows are chosen first and the sites rounded up, so the core
-is the smallest of whole rows and sites that holds the core needed at a 2:1
-die. R62's placed cells would fill 61.96% of the partition's free core.
+The die area goal of the specification's limits, 800,000 um2, bounds the
+partition, and the outline as built is the largest of whole rows and sites
+within it. The memories stand flush with the core's west and east edges, so
+their outer halos lie outside the core and only 10 um on the pin edge and
+2 um above and below count. The core's inset at the sides is 2.40 um (five
+sites), the least that holds a memory's 2 um halo inside the die, and gives
+the core two more sites than an inset of 2.88 um. A row more, at 717.12 um
+width for the goal, placed the lane logic differently and grew by 3.4%
+(R68). In R69 placement fills 61.21% and the routed cells 62.75%, so the
+routed figure holds while the growth stays below 2.9%.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -124,23 +143,24 @@ die. R62's placed cells would fill 61.96% of the partition's free core.
      - Size
    * - Four partitions, three channels, two edge strips, core margins
      - 2872.32 + 89.28 + 34.56 + 5.76 = 3001.92 um
-   * - Band needed, R62's placed top cells (416,545 um2) at 64% and three
-       512x64 with halos (480,989 um2), over the core width of 2996.16 um
-     - 1,131,840 um2, 377.76 um
-   * - South margin and strip, partition, band (100 rows), top margin
-     - 3.78 + 15.12 + 1103.76 + 378.00 + 3.78 = 1504.44 um
+   * - Band's free area for 65% after routing at 4.1% growth, and for 61%
+       after placement, from R69's placed top cells (417,501 um2)
+     - 668,700 to 684,400 um2
+   * - One band row over the core width of 2996.16 um
+     - 11,325 um2
+   * - Band as built, 101 rows below the three 512x64 and their halos
+     - 381.78 um, free area 672,629 um2
+   * - South margin and strip, partition, band, top margin
+     - 3.78 + 15.12 + 1111.32 + 381.78 + 3.78 = 1515.78 um
    * - Die
-     - 3001.92 x 1504.44 um, 4,516,209 um2, ratio 1.995
+     - 3001.92 x 1515.78 um, 4,550,224 um2, ratio 1.980
 
+With 100 rows the band's free area is 661,338 um2, which the routed top cells
+of R65 filled to 65.7%. With 101 rows R69 places 62.07% and routes 64.47%.
+The die area goal is 4,560,000 um2, so the die cannot widen to 2:1 at this
+height (3031.56 um would be needed), and the ratio is 1.980, 1% short of 2:1.
 The partitions stand on four rows of south strip, so the band is a whole
-number of rows. R62's placed top cells would fill 63.93% of the band. The
-routed figures of the record run are given in the specification.
-
-Both outlines are below the die area goals of the specification's limits
-(1,245,000 um2 for the partition and 6,420,000 um2 for the die), which were
-set for release 1.0's lane. The same derivation from routed areas gives
-release 1.0's outline of 863.04 x 1436.40 um and 3581.76 x 1791.72 um from
-flow run R17 to within one site.
+number of rows.
 
 A second rebuilt lane does not fit 7 mm2 (specification, section Lane count,
 and the run record Lane synthesis by sub-block), so the partition holds
@@ -161,7 +181,7 @@ east of the pair, whose logic drives ``event_*``. The second stage lies
 between 79 and 169 um east of the centre line, and the first stage stays over
 the channel between ``u_part1`` and ``u_part2``, so the bus climbs that
 channel as before and crosses about 300 um of the band to the second stage.
-Below the memories and their pin halos (203.34 um) the band has 174.66 um of
+Below the memories and their pin halos (203.34 um) the band has 178.44 um of
 rows over the full width, against 128.20 um in release 1.1.
 
 Partition
@@ -174,15 +194,15 @@ Partition
    * - Object
      - Placement
    * - Core
-     - Inset 2.88 um at the sides and one row (3.78 um) at the bottom and top
+     - Inset 2.40 um at the sides and one row (3.78 um) at the bottom and top
    * - 64x64 (state)
      - Flush with the core's west edge, ``R90`` (pins east), centred in height
-       (x = 2.88 um, y = 159.64 um)
+       (x = 2.40 um, y = 163.42 um)
    * - 256x64 (spectrum)
      - Flush with the core's east edge, ``R270`` (pins west), at the same height
-       (x = 596.42 um)
+       (x = 596.90 um)
    * - Lane logic
-     - The column of 509.18 um between the two pin halos, and the full
+     - The column of 510.14 um between the two pin halos, and the full
        width above and below the memories
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
@@ -305,13 +325,13 @@ Top
        below each partition's sample pins and a 400 um window below the
        channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 378.00 um (100 rows) over the full width
+     - 381.78 um (101 rows) over the full width
    * - Event buffer pair
-     - At x = 4.88 and 793.36 um, from the core's west end (2 um halo)
+     - At x = 5.22 and 793.38 um, from the core's west end (2 um halo)
    * - Summed spectrum
-     - At x = 2212.56 um, flush with the east end of the core (2 um halo)
+     - At x = 2212.74 um, flush with the east end of the core (2 um halo)
    * - 512x64 rows
-     - At y = 1307.32 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1318.66 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage
@@ -319,7 +339,7 @@ Top
        centred over the channel between ``u_part1`` and ``u_part2``
    * - Raw bus, second stage
      - 66 flops in an exclusive region 90 x 95 um at the north edge, from the
-       event buffer pair's east halo (x = 1579.84 um)
+       event buffer pair's east halo (x = 1579.86 um)
 
 The windows in the south strip exist because the first top placement put
 flops and gates of the BIST controller there, at the bottom of the die, and
@@ -340,13 +360,24 @@ The global router keeps a Metal2 reserve of 35% over the channels, which hold
 no cells, and 65% over the band, as in the partition
 (``flow/kpt_top/band_reserve.tcl``). With 65% everywhere the channel that
 ``raw_in`` climbs was about 10 tracks short over the whole height of the
-partitions. Its Metal3 reserve is 30% at the top and 50% in the partition:
+partitions. The band's reserve starts at the first row of gcells (7.2 um)
+wholly in the band and ends before the last column at the east edge. Cut at
+the band's edge, it took the channel's last row of gcells as well, where the
+raw bus and the clock turn into the band, and that row was 15 tracks over.
+The last column holds the port buffers of the register port and scan and
+little else, and inside the reserve its Metal2 was one track over on several
+edges. Its Metal3 reserve is 30% at the top and 50% in the partition:
 the reserve halves the partition's detailed routing time, and the top's takes
 about 20 s either way, while at 50% the band's rows under the event buffer
 pair entered detailed routing about 1,800 tracks over the router's capacity.
-The ``raw_in`` pins spread over the raw window, so that each port buffer
-stands above its pin and each wire crosses the south strip once on its way
-to the channel.
+The ``raw_in`` pins are placed one by one in bit order at an even pitch
+(5.76 um) over the raw window, so that each port buffer stands above its pin
+and each wire crosses the south strip once on its way to the channel. The pin
+placer, given the window, had packed all 66 pins within 77 um of the channel,
+towards the first stage, and each wire then ran out to its port buffer in the
+strip and back. The east edge's 119 ports are spread the same way over their
+stretch (1.47 um apart, alternating Metal3 and Metal5), scan first from the
+south, since the pin placer had packed them at 0.84 um.
 
 ``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
 every flop whose data comes from ``raw_in`` through buffers, the second every
@@ -361,16 +392,17 @@ flop that drives ``raw_out``.
    * - ``sampleN_*``
      - South, in the window below partition N's sample pins
    * - ``raw_in``
-     - South, within 190 um of the centre of the channel between ``u_part1``
-       and ``u_part2``, over the raw window
+     - South, in bit order from 190 um west to 190 um east of the centre of
+       the channel between ``u_part1`` and ``u_part2``, over the raw window
    * - ``clk``, ``rst_n``
      - South, within 35 um of the same centre
    * - ``raw_out``, ``event_*``
      - North, from 5 to 225 um east of the event buffer pair
    * - ``time_sync``
      - West, beside the band below the event buffer pair's pin halo
-   * - ``reg_*``, ``ctrl_clk``, ``ctrl_rst_n``, ``scan_*``
-     - East, beside the band below the summed spectrum's pin halo
+   * - ``scan_*``, ``ctrl_rst_n``, ``ctrl_clk``, ``reg_*``
+     - East, in that order from the south, evenly over the band below the
+       summed spectrum's pin halo
 
 Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
 has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes
@@ -415,9 +447,14 @@ instance).
 What was not done
 -----------------
 
-In flow run R63, the first run in the outline as built, the global router's
-overflow entering detailed routing is 5 tracks on 5 gcell edges in the
-partition, one track an edge in the middle of the lane logic, and 41 tracks
-on 34 edges at the top (139 on 137 in release 1.1's band). Detailed routing
-ends with no violation at both levels. Placement puts 61.79% of the
-partition's free core and 63.11% of the band under cells.
+In flow run R69, the run of the outline as built, the global router's
+overflow entering detailed routing is 4 tracks on 4 gcell edges in the
+partition, one track an edge in the lane core's datapath, where the busiest
+gcells hold 103% to 105% of what detailed routing fills, and 3 tracks on 3
+edges at the top, in the band's lowest rows where the configuration bus fans
+out to the partitions' north pins (41 tracks on 34 edges in R63). Every such
+edge has free tracks, and detailed routing ends with no violation at both
+levels. A lower placement density in the partition (0.65 in place of 0.70)
+left the datapath's busiest gcells at 105% and grew the partition's routed
+cell area by 0.8% against the same outline at 0.70 (R66 and R67), so it was
+not kept.

@@ -22,8 +22,8 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds) $(
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3001.92 1504.44
-export CORE_AREA = 2.88 3.78 2999.04 1500.66
+export DIE_AREA = 0 0 3001.92 1515.78
+export CORE_AREA = 2.88 3.78 2999.04 1512.00
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
