@@ -20,8 +20,8 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 718.08 1111.32
-export CORE_AREA = 2.40 3.78 715.68 1107.54
+export DIE_AREA = 0 0 724.32 1103.76
+export CORE_AREA = 2.40 3.78 721.92 1099.98
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -23,7 +23,9 @@ set die [$block getDieArea]
 # The last column of gcells, where the east edge's remainder joins the last
 # full gcell, holds the register port's and scan's port buffers and little
 # else, and is left out as well. Inside the reserve its Metal2 was one track
-# over on several edges beside those buffers.
-set band_east [expr {(floor(double([$die xMax]) / $dbu / $gcell) - 1) * $gcell}]
+# over on several edges beside those buffers. The region ends in the middle
+# of the column before it, since a corner on a gcell's edge takes the gcell
+# beyond it.
+set band_east [expr {(floor(double([$die xMax]) / $dbu / $gcell) - 1.5) * $gcell}]
 set_global_routing_region_adjustment [list [expr {double([$die xMin]) / $dbu}] $band_bottom \
     $band_east [expr {double([$die yMax]) / $dbu}]] -layer Metal2 -adjustment 0.3

@@ -22,8 +22,8 @@ export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds) $(
 export CORNERS = slow fast
 
 # floorplan
-export DIE_AREA = 0 0 3001.92 1515.78
-export CORE_AREA = 2.88 3.78 2999.04 1512.00
+export DIE_AREA = 0 0 3017.28 1508.22
+export CORE_AREA = 2.88 3.78 3014.40 1504.44
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
@@ -68,10 +68,10 @@ export HOLD_SLACK_MARGIN = 0.05
 # Flat timing counts the top's port budgets from the mean clock arrival of
 # every register on the die, which the partitions' registers bring up to
 # 0.1 ns earlier than the top's own at the fast corner, so the ECO round in
-# shift times the register port's inputs that much earlier. As a margin of
-# 0.13 ns for the whole round, this put 764 hold cells in the band, 475 of
-# them on memory inputs.
-export EARLY_INPUTS = reg_req reg_write reg_addr* reg_wdata*
+# shift times the register port's and the scan inputs that much earlier. As a
+# margin of 0.13 ns for the whole round, this put 764 hold cells in the band,
+# 475 of them on memory inputs.
+export EARLY_INPUTS = reg_req reg_write reg_addr* reg_wdata* scan_in*
 export EARLY_INPUT_NS = 0.1
 
 # routing
