@@ -148,18 +148,21 @@ check of both levels, in which the partition is tested through the top.
      - The clock pins of all 27 macros are advanced by about 0.35 ns after
        the clock tree is built.
      - The memories' clock pins needed an advance of 0.9 ns, not 0.35 ns,
-       built as skew by the tree. Sign-off hold passes at both routed levels
-       and flat timing finds the memory inputs' hold at +0.084 ns at the fast
-       corner (``scripts/sram_paths.sh``).
+       built as skew by the tree, which is about 0.35 ns at the fast corner.
+       With the hold repair's margin at 0.05 ns (release 2.0), flat timing of
+       flow run R71 finds the memory inputs' hold at +0.068 ns at the fast
+       corner (``scripts/sram_paths.sh``), with 232 hold cells in the
+       partition, most of them on ``A_DIN`` paths, and the record run R72
+       repeats it.
    * - DR-12
      - The outline as first printed met neither utilization target (the top
        band was at 47%).
      - minor
      - The outline is solved for 62% in the partitions, 64% in the band and a
        2:1 die (band about 260 um tall).
-     - Target check script on the routed levels of flow run R35: 61.5% in
-       the partition and 61.8% in the band, both within the accepted ranges.
-       The band holds 59.0% after placement, listed as open.
+     - Target check script on the placed and routed levels of flow run R71:
+       61.07% and 62.80% in the partition, 61.62% and 64.27% in the band, all
+       within the accepted ranges, and on the record run R72.
    * - R2-1
      - With a free-running phase, a front end frame that straddles a period
        boundary has samples of one instant stamped a whole period apart.
@@ -520,7 +523,11 @@ floorplan chapter as built carries each fix.
      - Both outlines are solved from placed cell area, so placement meets
        the targets and the routed figures are reported beside them.
      - The target check on flow run R63 (61.79% and 63.11% after placement,
-       no router violation) and on the record run
+       no router violation). The outline of release 2.0 is solved for both
+       stages from the growth by class (section Review of the outline of
+       release 2.0): the target check on flow run R71 (61.07% and 61.62%
+       after placement, 62.80% and 64.27% after routing) and on the record
+       run R72
    * - FP-2
      - The partition grid's sizing table took release 1.0's outline (378
        rows of 857 um) and flow run R43's current. At this outline the rails
@@ -579,3 +586,71 @@ floorplan chapter as built carries each fix.
      - minor
      - Both give 0.9 ns, the flow's ``MEMORY_CLOCK_ADVANCE``.
      - Text, and the flat SRAM path report of the record run
+
+Review of the outline of release 2.0
+------------------------------------
+
+The outline was solved again so that utilization lies in the accepted range
+both after placement and after routing, after the hold margins of the flow
+had been cut to what the paths need. One reviewer, given only the
+requirements and the floorplan chapter as it stood for flow run R69 (a
+partition of 718.08 x 1111.32 um, a die of 3001.92 x 1515.78 um at a ratio of
+1.980), with the flow settings that it names, tried to break the sizing, the
+pin placement, the band's routing reserve and the hold margins. Findings
+FP2-1 to FP2-5 come from that review, and the floorplan chapter as built
+carries each fix.
+
+.. list-table:: Findings on the outline of release 2.0
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - FP2-1
+     - The chapter called 718.08 um the widest partition within the die
+       area goal, but 719.52 x 1111.32 um is 799,617 um2. The free area as
+       built, 627,119 um2, held 63% after routing only while the growth
+       stayed below 2.92%, against 2.4% to 3.4% seen in nearby outlines.
+     - serious
+     - The partition takes the widest core of whole sites within the goal at
+       290 rows (724.32 x 1103.76 um, 628,566 um2 free), which holds to
+       3.16%, and the chapter gives that bound.
+     - The target check on flow run R71 (62.80% after routing) and on the
+       record run R72
+   * - FP2-2
+     - The die's ratio of 1.980 was not forced: a partition of 724.32 x
+       1103.76 um with edge strips of 12.48 um makes a die of 3017.28 x
+       1508.22 um (4,550,722 um2) at 2.0006, within both goals.
+     - minor
+     - That outline is the outline as built.
+     - Flow run R71 and the record run R72 (die area in the sign-off
+       command's goals)
+   * - FP2-3
+     - The band's Metal2 reserve ended at x = 2988.00 um, on the edge of the
+       last gcell column, and a corner on a gcell's edge takes the gcell
+       beyond it, so the column that the reserve was to leave out stayed in.
+     - minor
+     - The region ends in the middle of the column before the last.
+     - Global route of flow run R71 (no overflow in the east column)
+   * - FP2-4
+     - The margin of 0.05 ns covers the top's own timing, while flat timing
+       counts every clk input from the mean arrival of the whole die, up to
+       0.1 ns earlier. Only the register port's inputs were timed earlier in
+       the shift repair. In R69 flat timing found ``scan_in[15]`` at
+       +0.031 ns of hold in shift at the fast corner. The resets have no hold
+       check (false path), and the functional inputs kept +0.067 ns.
+     - serious
+     - The ECO round in shift times the scan inputs 0.1 ns earlier as well.
+     - Flat timing of flow run R71 (worst hold +0.068 ns) and of the record
+       run R72
+   * - FP2-5
+     - The chapter gave the east pins 1.47 um apart (the script gives
+       1.50 um), growth parts that did not add up to the totals, and the
+       specification's outline table still gave R64's outline.
+     - minor
+     - The figures are taken again from R71 and the scripts.
+     - Text
+

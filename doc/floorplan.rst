@@ -1,10 +1,10 @@
 Floorplan as built
 ==================
 
-The partition holds one rebuilt lane (``LANES = 1``) and measures 718.08 x
-1111.32 um. The die measures 3001.92 x 1515.78 um (4.55 mm2, a ratio of
-1.980). Both outlines are solved from the placed cell areas and the growth
-after placement of flow run R69, so that the specification's utilization of
+The partition holds one rebuilt lane (``LANES = 1``) and measures 724.32 x
+1103.76 um. The die measures 3017.28 x 1508.22 um (4.55 mm2, a ratio of
+2.0006). Both outlines are solved from the placed cell areas and the growth
+after placement of flow run R71, so that the specification's utilization of
 62% in the partition and 64% in the top band holds within its accepted range
 both after placement and after routing. The scripts live
 in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find every
@@ -26,7 +26,7 @@ macro, partition, flop and port by query.
 Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
 with ``flow/common/picture.tcl``, and the picture of the partition's grid below
 from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
-pictures are those of flow run R69.
+pictures are those of flow run R71.
 
 Partition plan
 --------------
@@ -68,11 +68,11 @@ The floorplan as built turns both memories upright (``R90`` and ``R270``, which
 their LEF's ``SYMMETRY`` allows) and stands them along the west and east
 edges of the core, centred in height, with their pin edges facing each other
 across the lane logic. No net then has to pass a memory. The 162 north nets
-leave the logic column straight up. The column is 510.14 um wide between the
-pin halos, which gives 1,062 tracks on each of Metal2 and Metal4 before the
+leave the logic column straight up. The column is 516.38 um wide between the
+pin halos, which gives 1,075 tracks on each of Metal2 and Metal4 before the
 router's reserve, so the north nets take 15% of one layer's tracks across it.
 The full width of the partition is free above and below the memories (about
-158 um each way), where the sequencer stands at the south edge and the
+154 um each way), where the sequencer stands at the south edge and the
 merge, configuration and BIST interface at the north edge. Each memory's data
 pins are spread over its 784 um edge, so the lane logic meets them along the
 whole height of the column.
@@ -92,14 +92,15 @@ Cell area grows between placement and routing. The clock tree, the hold cells
 and the repairs of slew, load and setup are the growth, and ``make
 cell-growth`` gives it by class at each stage (run record Cell growth, overflow
 and the outline of release 2.0). In the outline as built the partition grows
-by 2.5% (10,400 um2 of clock tree, 1,300 um2 of hold cells, 900 um2 of slew
-and fanout repair, less 2,600 um2 of setup repair and resizing), and the top
-by 3.9% (12,900 um2 of clock tree, 2,200 um2 of hold cells and 1,700 um2 of
-slew and fanout repair). Runs of the same settings in nearby outlines gave
-2.4% to 3.4% in the partition and 3.8% to 4.1% at the top. An outline meets
-both stages when its free area lies between the routed cell area (placed area
-times 1 + growth) over the upper bound and the placed area over the lower
-bound.
+by 2.8% (9,760 um2 of clock tree, 1,678 um2 of hold cells, 608 um2 of slew and
+fanout repair and 488 um2 of setup repair, less 1,411 um2 of resizing and
+241 um2 of cells that repair took out), and the top by 4.3% (13,065 um2 of
+clock tree, 3,657 um2 of slew and fanout repair and 1,484 um2 of hold cells,
+less 706 um2 of setup repair). Runs of the same settings in nearby outlines
+gave 2.4% to 3.4% in the partition and 3.8% to 4.3% at the top. An outline
+meets both stages when its free area lies between the routed cell area
+(placed area times 1 + growth) over the upper bound and the placed area over
+the lower bound.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -107,33 +108,33 @@ bound.
 
    * - Item
      - Size
-   * - Placed cell area, flow run R69
-     - 383,867 um2
+   * - Placed cell area, flow run R71
+     - 383,885 um2
    * - Free core area for 63% after routing at 3.0% growth, and for 59% after
        placement
-     - 627,600 to 650,600 um2
+     - 627,600 to 650,700 um2
    * - 64x64 upright with its halos inside the core (74.36 x 788.48 um)
      - 58,631 um2
    * - 256x64 upright with its halos inside the core (128.78 x 788.48 um)
      - 101,540 um2
-   * - Core as built (1,486 sites by 292 rows)
-     - 713.28 x 1103.76 um, 787,290 um2
+   * - Core as built (1,499 sites by 290 rows)
+     - 719.52 x 1096.20 um, 788,737 um2
    * - Free core area as built
-     - 627,119 um2
+     - 628,566 um2
    * - Partition (core inset 2.40 um at the sides and one row at the bottom
        and top)
-     - 718.08 x 1111.32 um, 798,017 um2
+     - 724.32 x 1103.76 um, 799,475 um2
 
 The die area goal of the specification's limits, 800,000 um2, bounds the
-partition, and the outline as built is the largest of whole rows and sites
-within it. The memories stand flush with the core's west and east edges, so
-their outer halos lie outside the core and only 10 um on the pin edge and
-2 um above and below count. The core's inset at the sides is 2.40 um (five
-sites), the least that holds a memory's 2 um halo inside the die, and gives
-the core two more sites than an inset of 2.88 um. A row more, at 717.12 um
-width for the goal, placed the lane logic differently and grew by 3.4%
-(R68). In R69 placement fills 61.21% and the routed cells 62.75%, so the
-routed figure holds while the growth stays below 2.9%.
+partition, and the die's 2:1 ratio then sets its shape: with 290 rows the
+partition takes the widest core of whole sites within the goal, and the die
+that four of them make with the band comes out at 2:1. The memories stand
+flush with the core's west and east edges, so their outer halos lie outside
+the core and only 10 um on the pin edge and 2 um above and below count. The
+core's inset at the sides is 2.40 um (five sites), the least that holds a
+memory's 2 um halo inside the die. In R71 placement fills 61.07% and the
+routed cells 62.80%, and the routed figure holds while the growth stays
+below 3.16%. No outline within the goal holds the 3.4% of the worst run.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -142,25 +143,24 @@ routed figure holds while the growth stays below 2.9%.
    * - Item
      - Size
    * - Four partitions, three channels, two edge strips, core margins
-     - 2872.32 + 89.28 + 34.56 + 5.76 = 3001.92 um
-   * - Band's free area for 65% after routing at 4.1% growth, and for 61%
-       after placement, from R69's placed top cells (417,501 um2)
-     - 668,700 to 684,400 um2
-   * - One band row over the core width of 2996.16 um
-     - 11,325 um2
+     - 2897.28 + 89.28 + 24.96 + 5.76 = 3017.28 um
+   * - Band's free area for 65% after routing at 4.3% growth, and for 61%
+       after placement, from R71's placed top cells (418,107 um2)
+     - 670,900 to 685,400 um2
+   * - One band row over the core width of 3011.52 um
+     - 11,384 um2
    * - Band as built, 101 rows below the three 512x64 and their halos
-     - 381.78 um, free area 672,629 um2
+     - 381.78 um, free area 678,525 um2
    * - South margin and strip, partition, band, top margin
-     - 3.78 + 15.12 + 1111.32 + 381.78 + 3.78 = 1515.78 um
+     - 3.78 + 15.12 + 1103.76 + 381.78 + 3.78 = 1508.22 um
    * - Die
-     - 3001.92 x 1515.78 um, 4,550,224 um2, ratio 1.980
+     - 3017.28 x 1508.22 um, 4,550,722 um2, ratio 2.0006
 
-With 100 rows the band's free area is 661,338 um2, which the routed top cells
-of R65 filled to 65.7%. With 101 rows R69 places 62.07% and routes 64.47%.
-The die area goal is 4,560,000 um2, so the die cannot widen to 2:1 at this
-height (3031.56 um would be needed), and the ratio is 1.980, 1% short of 2:1.
-The partitions stand on four rows of south strip, so the band is a whole
-number of rows.
+With 100 rows the band's free area would be about 667,100 um2, which R71's
+routed top cells would fill to 65.4%. With 101 rows R71 places 61.62% and
+routes 64.27%. The edge strips beside the partitions take what is left of the
+width, 12.48 um each. The partitions stand on four rows of south strip, so
+the band is a whole number of rows.
 
 A second rebuilt lane does not fit 7 mm2 (specification, section Lane count,
 and the run record Lane synthesis by sub-block), so the partition holds
@@ -172,13 +172,13 @@ Band
 The band holds the three 512x64 along the north edge, their logic below them,
 and the raw bus's stages. The event buffer pair with its halos is 1576.96 um
 wide (two memories of 784.48 um, 4 um apart, with 2 um halos at both ends),
-more than half the core's width of 2996.16 um. The pair therefore cannot
+more than half the core's width of 3011.52 um. The pair therefore cannot
 stand west of the centre line, as it did in release 1.1, and stands at the
 core's west end. The summed spectrum stands at the east end, over its own
-logic, as before. The gap between their halos is 630.72 um, and it holds the
+logic, as before. The gap between their halos is 646.24 um, and it holds the
 raw bus's second stage and the north ports (``raw_out`` and ``event_*``), just
 east of the pair, whose logic drives ``event_*``. The second stage lies
-between 79 and 169 um east of the centre line, and the first stage stays over
+between 71 and 161 um east of the centre line, and the first stage stays over
 the channel between ``u_part1`` and ``u_part2``, so the bus climbs that
 channel as before and crosses about 300 um of the band to the second stage.
 Below the memories and their pin halos (203.34 um) the band has 178.44 um of
@@ -197,12 +197,12 @@ Partition
      - Inset 2.40 um at the sides and one row (3.78 um) at the bottom and top
    * - 64x64 (state)
      - Flush with the core's west edge, ``R90`` (pins east), centred in height
-       (x = 2.40 um, y = 163.42 um)
+       (x = 2.40 um, y = 159.64 um)
    * - 256x64 (spectrum)
      - Flush with the core's east edge, ``R270`` (pins west), at the same height
-       (x = 596.90 um)
+       (x = 603.14 um)
    * - Lane logic
-     - The column of 510.14 um between the two pin halos, and the full
+     - The column of 516.38 um between the two pin halos, and the full
        width above and below the memories
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
@@ -260,9 +260,9 @@ and copies the builder's own stack under the other net's TopMetal1 stripes
      - 18 mV
    * - Partition current in the workload run (16.0 mW, flow run R59)
      - 13.3 mA
-   * - Rail length, 80 rows of 712.32 um above and below the memories and
-       210 rows of 509.18 um beside them
-     - 163,900 um
+   * - Rail length, 80 rows of 719.52 um above and below the memories and
+       210 rows of 516.38 um beside them
+     - 166,000 um
    * - Rail current
      - 0.08 uA per um of rail
    * - Rail resistance, Metal1 0.44 um wide at 0.135 ohm a square
@@ -315,8 +315,8 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 20.16, 768.00, 1515.84
-       and 2263.68 um and y = 18.90 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 15.36, 769.44, 1523.52
+       and 2277.60 um and y = 18.90 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
@@ -329,9 +329,9 @@ Top
    * - Event buffer pair
      - At x = 5.22 and 793.38 um, from the core's west end (2 um halo)
    * - Summed spectrum
-     - At x = 2212.74 um, flush with the east end of the core (2 um halo)
+     - At x = 2228.10 um, flush with the east end of the core (2 um halo)
    * - 512x64 rows
-     - At y = 1318.66 um, 2 um below the core's north edge, unmirrored, pins
+     - At y = 1311.10 um, 2 um below the core's north edge, unmirrored, pins
        facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
        capture flops in four rows below the pin halo
    * - Raw bus, first stage
@@ -376,7 +376,7 @@ and each wire crosses the south strip once on its way to the channel. The pin
 placer, given the window, had packed all 66 pins within 77 um of the channel,
 towards the first stage, and each wire then ran out to its port buffer in the
 strip and back. The east edge's 119 ports are spread the same way over their
-stretch (1.47 um apart, alternating Metal3 and Metal5), scan first from the
+stretch (1.50 um apart, alternating Metal3 and Metal5), scan first from the
 south, since the pin placer had packed them at 0.84 um.
 
 ``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
@@ -447,14 +447,14 @@ instance).
 What was not done
 -----------------
 
-In flow run R69, the run of the outline as built, the global router's
-overflow entering detailed routing is 4 tracks on 4 gcell edges in the
+In flow run R71, the run of the outline as built, the global router's
+overflow entering detailed routing is 6 tracks on 6 gcell edges in the
 partition, one track an edge in the lane core's datapath, where the busiest
-gcells hold 103% to 105% of what detailed routing fills, and 3 tracks on 3
-edges at the top, in the band's lowest rows where the configuration bus fans
-out to the partitions' north pins (41 tracks on 34 edges in R63). Every such
-edge has free tracks, and detailed routing ends with no violation at both
-levels. A lower placement density in the partition (0.65 in place of 0.70)
-left the datapath's busiest gcells at 105% and grew the partition's routed
-cell area by 0.8% against the same outline at 0.70 (R66 and R67), so it was
-not kept.
+gcells hold 103% to 105% of what detailed routing fills, and 6 tracks on 6
+edges at the top, one an edge in the band's lowest rows, where the
+configuration and record buses meet the partitions' north pins, and below the
+event buffer pair (27 tracks on 24 edges in R64). Every such edge has free
+tracks, and detailed routing ends with no violation at both levels. A lower
+placement density in the partition (0.65 in place of 0.70) left the
+datapath's busiest gcells at 105% and grew the partition's routed cell area
+by 0.8% against the same outline at 0.70 (R66 and R67), so it was not kept.

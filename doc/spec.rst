@@ -392,10 +392,12 @@ capture registers are placed at the pins. Input hold at the fast corner is
 about 0.4 ns at ``A_DIN`` against about 0.14 ns of clock-to-output from an
 adjacent flop. The clock pins of all memory macros are therefore advanced by
 0.9 ns with useful skew after the clock tree is built (the flow's
-``MEMORY_CLOCK_ADVANCE``). Input setup has more than 5 ns to spare, input hold
-is met without delay cells, and the read paths gain the same amount. These figures come from the macros' Liberty views,
-which model a typical macro, and are estimates until the routed design is
-timed.
+``MEMORY_CLOCK_ADVANCE``). Input setup has more than 5 ns to spare and the
+read paths gain the same amount. At the fast corner the advance is about
+0.35 ns, so the memories' inputs keep a few tens of picoseconds of hold after
+it and the flow's hold repair keeps them at its margin with a few delay cells.
+These figures come from the macros' Liberty views, which model a typical
+macro, and are estimates until the routed design is timed.
 
 Clocks
 ------
@@ -725,11 +727,12 @@ second at the north edge just east of the event buffer pair, so ``raw_out``
 leaves 2 cycles after ``raw_in`` arrives. The BIST wiring enters each
 partition at its north edge from the band and never uses the channels.
 
-The partition's outline is solved for 62% of its free core after placement,
-from the placed cell area of flow run R62, and the die's for a 2:1 ratio with
-the top band at 64%. The die's width is four partitions, three channels of
-29.76 um and edge strips of 17.28 um. The steps are given in
-:doc:`floorplan`.
+The outlines are solved so that the partition's 62% and the top band's 64%
+hold within their accepted range both after placement and after routing,
+from the placed cell areas and the growth after placement of flow run R71.
+The partition is the widest outline of whole sites within its die area goal,
+which makes the die 2:1. The die's width is four partitions, three channels of
+29.76 um and edge strips of 12.48 um. The steps are given in :doc:`floorplan`.
 
 .. list-table:: Solved outline with one rebuilt lane
    :header-rows: 1
@@ -738,16 +741,16 @@ the top band at 64%. The die's width is four partitions, three channels of
    * - Item
      - Size
    * - Partition
-     - 718.08 x 1103.76 um, 792,588 um2
+     - 724.32 x 1103.76 um, 799,475 um2
    * - Channels between partitions
      - 29.76 um
    * - Top band height
-     - 378.00 um
+     - 381.78 um
    * - Die
-     - 3001.92 x 1504.44 um, 4.52 mm2, 1.995:1
+     - 3017.28 x 1508.22 um, 4.55 mm2, 2.0006:1
 
-After placement in flow run R63 the partitions hold 61.8% and the top band
-63.1% of their free core area.
+In flow run R71 the partitions hold 61.1% of their free core area after
+placement and 62.8% after routing, and the top band 61.6% and 64.3%.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -762,6 +765,20 @@ only the ctrl half of the bridge. Each port between a partition and the band
 is registered on both sides, which makes the partition budgets
 register-to-register paths with one wire across the boundary. The sample ports
 pass from the die edge to the partition through port buffers alone.
+
+Hold repair keeps 0.05 ns above the 0.05 ns hold uncertainty at every
+endpoint of both levels, the margin that the repair on extracted wires keeps.
+Before any repair no path was closer than 0.02 ns in the partition and
+0.08 ns at the top, so the margin covers the difference between the flow's
+wire estimates and sign-off's extraction and nothing more. One group of paths
+needs more: flat timing counts the top's port budgets from the mean clock
+arrival of every register on the die, which the partitions' registers bring
+up to 0.1 ns earlier than the band's at the fast corner, so the register
+port's inputs (``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``) are
+timed 0.1 ns earlier in the shift mode's hold repair. A margin of 0.1 ns for
+every endpoint, and 0.13 ns for the whole top in shift, had put 1,373 hold
+cells in the band (run record Cell growth, overflow and the outline of
+release 2.0).
 
 Partition port budgets
 ~~~~~~~~~~~~~~~~~~~~~~

@@ -92,3 +92,7 @@ The records are named by date and subject:
 * Floorplan of the rebuilt lane: the outline solved from placed cell area and
   the band arranged again, with the whole sign-off of the frozen RTL (R60 to
   R64)
+* Cell growth, overflow and the outline of release 2.0: the growth after
+  placement by class, the hold margins, the top's overflow at the raw bus,
+  the channel's last gcell row and the east edge, and the outline solved for
+  both stages (R65 to R71)

@@ -102,3 +102,28 @@ R63,2026-12-24,e72aeb4+,kpt_top,placement,,,,,,417359,63.1
 R63,2026-12-24,e72aeb4+,kpt_top,GDS,1.125,0.000,0.104,41,0,,
 R64,2026-12-24,09b55de,kpt_part,sign-off,0.584,0.000,0.083,5,0,394082,63.5
 R64,2026-12-24,09b55de,kpt_top,sign-off,1.037,0.000,0.112,41,0,443419,67.1
+R65,2026-12-24,3af120d+,kpt_part,placement,n/r,n/r,n/r,,,383495,61.8
+R65,2026-12-24,3af120d+,kpt_part,GDS,0.554,0.000,0.080,2,0,392669,63.3
+R65,2026-12-24,3af120d+,kpt_top,placement,n/r,n/r,n/r,,,417248,63.1
+R65,2026-12-24,3af120d+,kpt_top,GDS,0.539,0.000,0.089,2,0,434500,65.7
+R66,2026-12-24,5ae8970+,kpt_part,placement,n/r,n/r,n/r,,,384638,61.4
+R66,2026-12-24,5ae8970+,kpt_part,GDS,0.513,0.000,0.079,2,0,397958,63.6
+R66,2026-12-24,5ae8970+,kpt_top,placement,n/r,n/r,n/r,,,417265,62.0
+R66,2026-12-24,5ae8970+,kpt_top,GDS,1.454,0.000,0.076,1,0,443029,65.9
+R67,2026-12-24,5ae8970+,kpt_part,placement,n/r,n/r,n/r,,,383651,61.3
+R67,2026-12-24,5ae8970+,kpt_part,GDS,0.375,0.000,0.084,3,0,394679,63.0
+R67,2026-12-24,5ae8970+,kpt_top,placement,n/r,n/r,n/r,,,418493,62.2
+R67,2026-12-24,5ae8970+,kpt_top,GDS,0.687,0.000,0.071,2,0,434268,64.6
+R68,2026-12-24,5ae8970+,kpt_part,placement,n/r,n/r,n/r,,,384252,61.2
+R68,2026-12-24,5ae8970+,kpt_part,GDS,0.311,0.000,0.089,2,0,397169,63.3
+R68,2026-12-24,5ae8970+,kpt_top,placement,n/r,n/r,n/r,,,417562,62.2
+R68,2026-12-24,5ae8970+,kpt_top,GDS,1.435,0.000,0.091,13,0,436909,65.1
+R69,2026-12-24,5ae8970+,kpt_part,placement,0.830,0.000,-0.664,,,383867,61.2
+R69,2026-12-24,5ae8970+,kpt_part,GDS,0.385,0.000,0.084,4,0,393485,62.8
+R69,2026-12-24,5ae8970+,kpt_top,placement,0.670,0.000,-0.695,,,417501,62.1
+R69,2026-12-24,5ae8970+,kpt_top,GDS,1.486,0.000,0.073,3,0,433656,64.5
+R70,2026-12-24,9e6b12c,kpt_part,sign-off (stopped),n/r,n/r,n/r,4,0,393485,62.8
+R71,2026-12-24,9e6b12c+,kpt_part,placement,0.820,0.000,-0.658,,,383885,61.1
+R71,2026-12-24,9e6b12c+,kpt_part,GDS,0.732,0.000,0.078,6,0,394768,62.8
+R71,2026-12-24,9e6b12c+,kpt_top,placement,0.671,0.000,-0.683,,,418107,61.6
+R71,2026-12-24,9e6b12c+,kpt_top,GDS,1.442,0.000,0.074,6,0,436064,64.3
