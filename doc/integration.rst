@@ -147,7 +147,7 @@ again with the views. Inputs are registered at their edge, except the clocks,
 the resets, the scan controls and the sample ports, which reach the
 partitions' own registers through buffers alone. All outputs are driven from
 flops. Each ``raw_in`` port drives a port buffer ahead of its first-stage
-flop (flow run R64: 51 ``sg13g2_buf_1`` and 15 ``sg13g2_buf_2``; R57, in
+flop (flow run R71: 58 ``sg13g2_buf_1`` and 8 ``sg13g2_buf_2``; R57, in
 release 1.1's taller outline, had 43 ``sg13g2_buf_1``, 16 ``sg13g2_buf_8``
 and 7 ``sg13g2_buf_16``).
 
@@ -199,9 +199,10 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views were last made by ``make signoff`` from flow run R64 at commit
-``09b55de``, whose manifests name that commit. The scan chain list and the BIST map are committed documents, made by
-``make scan-list`` and checked by ``make bist-map``.
+The views were last made by ``make signoff`` from flow run R72 at commit
+``18137e1``, whose manifests name that commit. The scan chain list and the
+BIST map are committed documents, made by ``make scan-list`` and checked by
+``make bist-map``.
 
 Memory corners
 ~~~~~~~~~~~~~~

@@ -1,5 +1,5 @@
-Cell growth, overflow and the outline of release 2.0 (R65 to R71)
-=================================================================
+Cell growth, overflow and the outline of release 2.0 (R65 to R72)
+==================================================================
 
 Flow run R64 signed off the rebuilt lane with utilization after routing of
 63.49% in the partition and 67.05% in the band, above the accepted ranges of
@@ -251,6 +251,60 @@ R71 the worst flat hold is +0.068 ns.
 
 A record run of R69's commit (R70) was stopped in the partition's sign-off
 when the review's outline was taken up.
+
+Whole sign-off of the outline as built
+--------------------------------------
+
+Flow run R72 is ``SIGNOFF_RECORD=1 SIGNOFF_JOBS=12 make signoff`` from a clean
+checkout of commit 18137e1 with an empty home folder. It rebuilt R71's
+layouts bit for bit (the final DEF files are equal), took 55 minutes, and
+renewed ``runs/signoff.csv`` and the scan chain list:
+
+.. code-block:: text
+
+   SIGNOFF PASS kpt_part: 29 passed; not applicable: frozen, rebuilt, levels, faults, record
+   SIGNOFF PASS kpt_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+   15 passed, 0 pending, 0 failed
+
+.. list-table:: Sign-off figures, R72 against R64
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R72
+     - R64
+   * - Partition setup, hold (ns)
+     - +0.646, +0.083
+     - +0.584, +0.083
+   * - Top setup, hold (ns)
+     - +1.454, +0.068
+     - +1.037, +0.112
+   * - Partition, die (um2)
+     - 799,475, 4,550,722
+     - 792,588, 4,516,209
+   * - Cell area, partition and top (um2)
+     - 394,768, 436,064
+     - 394,082, 443,419
+   * - Utilization after routing, partition and band
+     - 62.80%, 64.27%
+     - 63.49%, 67.05%
+   * - Power, partition and top (mW)
+     - 14.7, 92.5
+     - 14.7, 91.9
+   * - IR drop, partition and top (worst rail)
+     - 0.119%, 0.497%
+     - 0.093%, 0.515%
+   * - Mutants caught, partition and top
+     - 28 of 30, 28 of 30
+     - 28 of 30, 28 of 30
+
+The project's checks all passed: flat timing (setup +0.645 ns, hold
++0.068 ns, latest sample input 3.425 ns against 3.5), the SRAM paths (read
+setup +1.488 ns, input hold +0.068 ns), the scan shift of all 16 chains, the
+four-state and count wrap runs, the targets on the routed layouts, the BIST
+map (5,653 cycles), the views and the scan list. The sign-off command's DRC
+ran the kit's extra rules at both levels (a record run is not a release)
+and notes that metal density was not checked.
 
 What was not done: no run compared the tree with a smaller memory clock
 advance, since the inputs' hold after it is already small at the fast corner.

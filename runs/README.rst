@@ -95,4 +95,4 @@ The records are named by date and subject:
 * Cell growth, overflow and the outline of release 2.0: the growth after
   placement by class, the hold margins, the top's overflow at the raw bus,
   the channel's last gcell row and the east edge, and the outline solved for
-  both stages (R65 to R71)
+  both stages, with the whole sign-off of flow run R72 (R65 to R72)

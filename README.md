@@ -10,63 +10,60 @@ with memory BIST on every SRAM and scan.
 
 ![routed top level](doc/img/kpt_top_routed.png)
 
-Each partition is built with one lane (`LANES = 1`, the accepted range being
-1 to 3), so the chip as built serves channels 0 to 3 of each partition, 16
-channels in all, with 11 SRAMs. The first synthesis gave about 33,300 cells a
-lane against a budget of 28,000 for a whole partition, so the lane count was
-set from it as the specification's sizing rule asks. The lane was then
-rebuilt for area with the same function: it now synthesizes to 279,433 um2
-and 2,448 flops against 497,767 um2 and 5,091 flops, but two lanes need about
-226,900 um2 a lane to fit 7 mm2, so `LANES` stays 1. The 48 channels and 27
-SRAMs of the requirements need three lanes. The run records of the first
-synthesis and of the lane's synthesis by sub-block (runs/) give the figures.
+As built, each partition carries one lane (`LANES = 1`): the chip serves
+channels 0 to 3 of each partition, 16 channels in all, with 11 SRAMs. The RTL
+is parameterized for 1 to 3 lanes of four channels (48 channels and 27 SRAMs
+at three, as the requirements plan). The first synthesis gave about 33,300
+cells a lane against a budget of 28,000 for a whole partition, so the lane
+count was set from it as the specification's sizing rule asks, and the lane
+was then rebuilt for area with the same function. It synthesizes to
+279,433 um2 and 2,448 flops a lane, while two lanes fit 7 mm2 only at about
+226,900 um2 a lane, so `LANES` stays 1 (specification, section Lane count).
 
 ## Status
 
-Main holds the lane rebuilt for area (chapter Lane rebuilt for area) at
-`LANES = 1`, in an outline derived again for it: partition 718.08 x
-1103.76 um, die 3001.92 x 1504.44 um (4.52 mm2), with the top band's event
-buffer pair at its west end. Its RTL is frozen as it stands at commit
-`d205457`. `SIGNOFF_RECORD=1 make signoff` from a clean checkout of commit
-`09b55de` (flow run R64) gave SIGNOFF PASS at `kpt_part` (29 checks passed)
-and at `kpt_top` (30 passed), in func, shift and bist at the slow, typical
-and fast corners, and 13 of the 15 project checks passed. The two others are
-the target check on the routed layouts, which finds 63.49% of the partition
-and 67.05% of the top band under cells after routing, above the accepted
-ranges, because the outlines are solved for 62% and 64% after placement
-(61.79% and 63.11%); they are listed in `signoff/pending` as
-`routed_targets`. Main is not a release. The run records are
-`runs/2026-12-24-rebuilt-lane-floorplan.rst`,
-`runs/2026-12-24-lane-synthesis.rst` and
-`runs/2026-12-24-rebuilt-lane-sign-off.rst`. Between `09b55de` and the
-present commit only documents, run records and the layout pictures changed.
+Release 2.0 (tag `v2.0`) is the area recovery release. It holds the lane
+rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
+`d205457`, in an outline solved for it: partition 724.32 x 1103.76 um, die
+3017.28 x 1508.22 um (4.55 mm2, 2:1), against 863.04 x 1436.40 um and
+6.42 mm2 in release 1.1. `SIGNOFF_RECORD=1 make signoff` from a clean
+checkout of commit `18137e1` (flow run R72, the layouts of R71 bit for bit)
+gave SIGNOFF PASS at `kpt_part` (29 checks passed) and at `kpt_top` (30
+passed), in func, shift and bist at the slow, typical and fast corners, and
+15 of 15 project checks passed. Both levels' utilization lies in the
+accepted range after placement and after routing, since the outline is
+solved from the growth after placement by class, once the hold margins that
+had grown the top by 6.2% were cut to what the paths need. The run records
+are `runs/2026-12-24-cell-growth-outline.rst` and, for the lane,
+`runs/2026-12-24-lane-synthesis.rst`. Between `18137e1` and the release
+commit only documents and run records changed.
 
-Release 1.1, commit `62b5a0f` (tag `v1.1`), remains the signed-off release.
-It holds release 1.0's lane in the outline of release 1.0 (partition 863.04 x
-1436.40 um, die 3581.76 x 1791.72 um) and adds to release 1.0 (commit
-`215e019`, tag `v1.0`) the partition's supply grid on Metal5 and TopMetal1.
-Its figures come from flow run R57 at commit `4945249`, and its release run,
-`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of `62b5a0f`, passed
-at both levels with 15 of 15 project checks
-(`runs/2026-12-24-release-1.1.rst`).
+Release 1.1, commit `62b5a0f` (tag `v1.1`), holds release 1.0's lane in the
+outline of release 1.0 and adds the partition's supply grid on Metal5 and
+TopMetal1 to release 1.0 (commit `215e019`, tag `v1.0`). Its figures come
+from flow run R57, and its release run passed at both levels with 15 of 15
+project checks (`runs/2026-12-24-release-1.1.rst`). It was signed off against
+the die area goals of its own outline (1,245,000 and 6,420,000 um2), which
+the specification's limits now give as 800,000 and 4,560,000 um2.
 
-| Target | Limit | Main, flow run R64 (`09b55de`) | Release 1.1, flow run R57 | Source |
+| Target | Limit | Release 2.0, flow run R72 (`18137e1`) | Release 1.1, flow run R57 | Source |
 |---|---|---|---|---|
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at both levels | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | +0.584 ns partition, +1.037 ns top | +1.022 ns, +1.070 ns | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.083 ns partition, +0.112 ns top | +0.083 ns, +0.138 ns | `make signoff` |
-| Flat timing of both levels | >= 0 | setup +0.584 ns, hold +0.083 ns | setup +1.022 ns, hold +0.083 ns | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.434 ns against 3.5, band input 2.325 against 4.0 | every budget met; 3.394 ns and 2.848 | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.493 ns read setup, +5.355 ns input setup, +0.083 ns hold, all 11 memories, flat | +1.495 ns, +5.154 ns, +0.083 ns | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1; goals 1,245,000 and 6,420,000 um2 | partition 792,588 um2, die 4,516,209 um2, 1.995:1 | 1,239,671 um2, 6,417,511 um2, 2.00:1 | sign-off `goals` |
-| Utilization, partition | 62% | 61.8% placed, 63.5% routed (routed listed) | 60.0% placed, 61.6% routed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% | 63.1% placed, 67.1% routed (routed listed) | 58.7% placed (listed), 62.9% routed | `scripts/check_targets.sh` |
+| Setup, sign-off, every mode and corner | >= 0 | +0.646 ns partition, +1.454 ns top | +1.022 ns, +1.070 ns | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.083 ns partition, +0.068 ns top | +0.083 ns, +0.138 ns | `make signoff` |
+| Flat timing of both levels | >= 0 | setup +0.645 ns, hold +0.068 ns | setup +1.022 ns, hold +0.083 ns | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.425 ns against 3.5, band input 2.548 against 4.0 | every budget met; 3.394 ns and 2.848 | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.488 ns read setup, +4.801 ns input setup, +0.068 ns hold, all 11 memories, flat | +1.495 ns, +5.154 ns, +0.083 ns | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 800,000 and 4,560,000 um2 | partition 799,475 um2, die 4,550,722 um2, 2.0006:1 | 1,239,671 um2, 6,417,511 um2, 2.00:1 (goals of its time) | sign-off `goals` |
+| Utilization, partition | 62% (59% to 63%) | 61.07% placed, 62.80% routed | 60.0% placed, 61.6% routed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% (61% to 65%) | 61.62% placed, 64.27% routed | 58.7% placed (listed), 62.9% routed | `scripts/check_targets.sh` |
+| Cell growth after placement | | 2.83% in the partition, 4.29% at the top (6.24% in R64) | n/r | `make cell-growth` |
 | Channels between partitions | <= 30 um | 29.76 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | VDD 0.093%, VSS 0.063% in the partition; VDD 0.222%, VSS 0.515% at the top | 0.101%, 0.070%; 0.581%, 0.407% | sign-off `ir` |
-| Power, workload run, typical corner | | 14.7 mW a partition, 91.9 mW for the top level | 42.8 mW, 205.5 mW | sign-off `power` |
+| Static IR drop | 1.5% per level | VDD 0.119%, VSS 0.067% in the partition; VDD 0.240%, VSS 0.497% at the top | 0.101%, 0.070%; 0.581%, 0.407% | sign-off `ir` |
+| Power, workload run, typical corner | | 14.7 mW a partition, 92.5 mW for the top level | 42.8 mW, 205.5 mW | sign-off `power` |
 | Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | as required at both levels, both grids whole | as required | sign-off `routing`, `grid`; `scripts/check_targets.sh` |
 | DRC, LVS and antennas | clean | pass at both levels | pass | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow entering detailed routing | 0 | 5 tracks in the partition, 41 at the top (listed) | 1 and 139 (listed) | flow log |
+| Global route overflow entering detailed routing | 0 | 6 tracks in the partition, 6 at the top, one an edge (listed) | 1 and 139 (listed) | flow log |
 | Router DRC | 0 | 0 at both levels | 0 | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 11 macros pass | 5,653 | `make bist-map` |
@@ -134,12 +131,13 @@ the testbench. The integration notes describe what each view holds.
   in the same style are estimated at 10,000 to 15,000 um2 of its 52,500 um2
   excess, so two lanes need a structural change of the lane and its review.
   No third round was made.
-- Utilization after routing is 63.5% in the partition and 67.1% in the top
-  band, above the accepted ranges, since the outlines are solved for the
-  targets after placement (listed as `routed_targets`).
-- The top enters detailed routing with 41 tracks of global route overflow
-  against the router's adjusted capacity, the partition with 5; detailed
-  routing ends clean at both levels (listed as `global_route_overflow`).
+- Both levels enter detailed routing with 6 tracks of global route overflow
+  against the router's adjusted capacity, one track an edge, in the lane
+  core's datapath and in the band's lowest rows; every such edge has free
+  tracks and detailed routing ends clean (listed as `global_route_overflow`).
+- The partition's routed utilization holds the accepted range while its
+  growth after placement stays below 3.16% (2.83% as built); the die area
+  goal leaves no outline that holds the 3.4% that one nearby outline gave.
 - The partition's Metal5 stripes carry almost no current in the workload run,
   so the drop does not show what they add; no run compared the grid with and
   without them on one placement, and current density was not judged.
