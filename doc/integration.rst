@@ -199,8 +199,9 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views were last made by ``make signoff`` from flow run R72 at commit
-``18137e1``, whose manifests name that commit. The scan chain list and the
+The views were last made by the release run of release 2.0, ``make
+signoff`` at commit ``be6b5a3`` (tag ``v2.0``), whose manifests name that
+commit, with the layouts of flow run R72. The scan chain list and the
 BIST map are committed documents, made by ``make scan-list`` and checked by
 ``make bist-map``.
 

@@ -96,3 +96,5 @@ The records are named by date and subject:
   placement by class, the hold margins, the top's overflow at the raw bus,
   the channel's last gcell row and the east edge, and the outline solved for
   both stages, with the whole sign-off of flow run R72 (R65 to R72)
+* Release 2.0: the release run at commit be6b5a3, SIGNOFF PASS at both levels
+  under the release bars, with R72's figures

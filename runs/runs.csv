@@ -129,3 +129,5 @@ R71,2026-12-24,9e6b12c+,kpt_top,placement,0.671,0.000,-0.683,,,418107,61.6
 R71,2026-12-24,9e6b12c+,kpt_top,GDS,1.442,0.000,0.074,6,0,436064,64.3
 R72,2026-12-24,18137e1,kpt_part,sign-off,0.646,0.000,0.083,6,0,394768,62.8
 R72,2026-12-24,18137e1,kpt_top,sign-off,1.454,0.000,0.068,6,0,436064,64.3
+R73,2026-12-24,be6b5a3,kpt_part,release,0.646,0.000,0.083,6,0,394768,62.8
+R73,2026-12-24,be6b5a3,kpt_top,release,1.454,0.000,0.068,6,0,436064,64.3

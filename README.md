@@ -22,7 +22,7 @@ was then rebuilt for area with the same function. It synthesizes to
 
 ## Status
 
-Release 2.0 (tag `v2.0`) is the area recovery release. It holds the lane
+Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
 rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
 `d205457`, in an outline solved for it: partition 724.32 x 1103.76 um, die
 3017.28 x 1508.22 um (4.55 mm2, 2:1), against 863.04 x 1436.40 um and
@@ -36,7 +36,11 @@ solved from the growth after placement by class, once the hold margins that
 had grown the top by 6.2% were cut to what the paths need. The run records
 are `runs/2026-12-24-cell-growth-outline.rst` and, for the lane,
 `runs/2026-12-24-lane-synthesis.rst`. Between `18137e1` and the release
-commit only documents and run records changed.
+commit only documents and run records changed. The release run,
+`SIGNOFF_RELEASE=1 make signoff` from a clean checkout of `be6b5a3`, passed
+at both levels under the release bars with 15 of 15 project checks and
+rebuilt R72's layouts bit for bit (`runs/2026-12-24-release-2.0.rst`). The
+hand-off views and the scan chain list are those of the release run.
 
 Release 1.1, commit `62b5a0f` (tag `v1.1`), holds release 1.0's lane in the
 outline of release 1.0 and adds the partition's supply grid on Metal5 and
