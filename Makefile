@@ -28,7 +28,7 @@ help:
 	@echo "make check-flow           placed and routed timing and router checks against signoff/pending"
 	@echo "make ci                   the checks of continuous integration"
 	@echo "make lane-bench           the lane core testbench on its cases and the kill sweep"
-	@echo "make synth-record         the partition's area by sub-block, the lane's units kept apart"
+	@echo "make synth-record         the partition's area by sub-block, the lane's units kept apart (RECORD_LANES=2 for two lanes)"
 	@echo "make cell-growth          standard-cell area by class at each stage after placement"
 	@echo "LEVEL is one of: $(LEVELS)"
 
@@ -119,15 +119,17 @@ endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # the partition synthesized with the lane's units kept apart, for the area
-# record of the lane by sub-block
+# record of the lane by sub-block; RECORD_LANES overrides the lane count, and
+# the merge exists only with more than one lane
+RECORD_LANES ?=
 LANE_UNITS := kpt_lane kpt_lane_core kpt_mul kpt_recip kpt_detector kpt_lane_sorter kpt_histogram \
-	kpt_sram kpt_bist_engine kpt_sequencer kpt_part_cfg
+	kpt_sram kpt_bist_engine kpt_sequencer kpt_part_cfg $(if $(filter-out 1,$(RECORD_LANES)),kpt_merge)
 .PHONY: synth-record
 synth-record:
 	@mkdir -p $(BUILD)/synth_record
 	SYNTH_TOP=kpt_part SYNTH_RTL="$(RTL)" SYNTH_SDC=constraints/kpt_part.sdc SYNTH_SDC_DIR=/opt/signoff \
 	SYNTH_LIBS="$(call synth_libs,kpt_part)" SYNTH_LEFS="$(call synth_lefs,kpt_part)" SYNTH_DONT_USE="$(DONT_USE)" \
-	SYNTH_BLACKBOX="" SYNTH_PARAMETERS="" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="$(LANE_UNITS)" \
+	SYNTH_BLACKBOX="" SYNTH_PARAMETERS="$(if $(RECORD_LANES),LANES=$(RECORD_LANES))" SYNTH_THREADS=$(THREADS) SYNTH_KEEP="$(LANE_UNITS)" \
 	SYNTH_OUT=$(BUILD)/synth_record SYNTH_NETLIST=$(BUILD)/synth_record/netlist.v \
 	$(SYNTH_RUN) > $(BUILD)/synth_record/synth.log 2>&1 || { tail -20 $(BUILD)/synth_record/synth.log; exit 1; }
 	@grep -h 'FLOW-040' $(BUILD)/synth_record/synth.log
