@@ -654,3 +654,130 @@ carries each fix.
      - The figures are taken again from R71 and the scripts.
      - Text
 
+
+Review of the two-lane plan
+---------------------------
+
+The plan of the chapter Two lanes a partition was read twice before its RTL.
+A first reading of its outline, against the requirements, the lane synthesis
+run record, the partition and lane chapters, the locked testbench and the
+kit's Liberty, gave findings TL-1 to TL-5. A second reviewer, given the
+requirements, the chapter with its trial figures and the documents of
+release 2.0, tried to break the chapter's budgets, limits, mode changes and
+ordinary operation, reproduced its figures and simulated the sorter's drain,
+and gave findings TP-1 to TP-7. The chapter carries each fix. "Not yet run"
+in the last column names a check of a later gate.
+
+.. list-table:: Findings on the two-lane plan
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - TL-1
+     - The estimate was about 30,000 um2 low. The partition outside the
+       lanes is about 79,000 um2 at two lanes, and a sorter of eight entries
+       in two buffers costs about as much as two lane sorters, so sharing it
+       saves the merge and not a sorter as well.
+     - serious
+     - Each shared unit is costed by trial synthesis as one unit. The
+       sorter's entries are indexed by lane and channel, so it needs no
+       insertion logic and saves 36,328 um2 with the merge.
+     - Run record Two-lane trial syntheses (commits c5b54bd to 9661eef)
+   * - TL-2
+     - The lanes run in lockstep, so both release at phase ``16k + 12`` and
+       a shared unit that takes one record a cycle loses one. A shared seed
+       table would need two read ports. A program offset of 5 cycles or more
+       stamps channel 3's records a period late.
+     - serious
+     - Every record has its own sorter entry, the histogram serves lane
+       ``l`` ``l`` cycles after the record, the seed table stays in each
+       core, and the programs have no offset.
+     - Cases workload, gains and burst at two lanes, whose generator fails
+       unless both lanes release in one slot and one bin is hit by both
+       lanes in one period; the histogram's spacing assertions
+   * - TL-3
+     - Latches were costed against a scan flop, and a latch cannot hold a
+       term that is read and rewritten in consecutive cycles. Step 7 loads
+       seven register groups, so fewer registers need a new schedule.
+     - serious
+     - Latches are costed at 18.2 um2 a bit and hold only ``R`` as read and
+       the gains. The main lever is the schedule on shared adders.
+     - The chapter's cycle table; trials of all load-once terms as latches
+       (+9,621 um2, 8 ns missed) and of the four kept (-1,615 um2)
+   * - TL-4
+     - A shared generator or histogram that takes the macros out of
+       ``g_lane[l]`` breaks the locked testbench, and a generator stepping
+       0 to 255 on a 64x64 fails a clean macro at address 64.
+     - serious
+     - Macros and wrappers keep their paths. The generator drives a 64x64
+       only below address 64.
+     - Bench runs bist and bist_fault at one and two lanes; ``make
+       bist-map`` (not yet run on the new RTL)
+   * - TL-5
+     - Solving for 62% and 64% after placement routes above the accepted
+       ranges with the measured growth.
+     - serious
+     - The floorplan gate solves the outline from the placed area and the
+       growth after placement.
+     - Not yet run (floorplan gate)
+   * - TP-1
+     - The RTL gate judged 8 ns on the record by sub-block, which misses by
+       0.24 ns inside a multiplier that both lanes share as one module
+       netlist, while the flat synthesis that the flow places meets 8 ns by
+       0.14 ns at 490,607 um2. The chapter blamed the second lane.
+     - serious
+     - The gate judges area and 8 ns on the flat synthesis and keeps the
+       record for attribution. The diagnosis is corrected.
+     - Flat synthesis at two lanes in the run record Two-lane trial
+       syntheses
+   * - TP-2
+     - At three lanes, with every channel releasing in one period at
+       fraction 0, the top's merge takes the partitions in turn and
+       partition 3's buffer is still draining at phase 12 of the next
+       period. Its first record finds the filling buffer closed.
+     - serious
+     - A third buffer at three lanes, with a deadline of 131 cycles.
+     - The drain simulation of four sorters and the top's merge at two and
+       three lanes
+   * - TP-3
+     - ``make synth-record`` stops on the plan's RTL, because its list of
+       kept modules names units that the partition no longer holds.
+     - minor
+     - The list names the shared units.
+     - ``make synth-record RECORD_LANES=2`` on the merged RTL
+   * - TP-4
+     - The die area goals of the limits (800,000 and 4,560,000 um2) fail any
+       two-lane outline, about 1.31 and 6.66 mm2 at the predicted area, and
+       the floorplan gate had lost its overflow and placed slack conditions.
+     - minor
+     - The goals stay pending with the two-lane figures until the
+       specification's limits take the new outline. The gate's conditions
+       are restored.
+     - Not yet run (floorplan gate)
+   * - TP-5
+     - The latches fail the sign-off command's structure check, which allows
+       a latch only by name, and the chapter said that they are transparent
+       in capture, where ``scan_en`` is low.
+     - minor
+     - The latches are allowed by name with their reason, and the chapter
+       states what a capture tests.
+     - Sign-off structure check of the placed partition (not yet run)
+   * - TP-6
+     - The tables did not add up to the measured total (9,247 um2 short),
+       the core's savings at one lane do not hold at two, and the record by
+       sub-block lies 1.8% above the flat synthesis, so 557 um2 below
+       500,000 meant nothing.
+     - minor
+     - The chapter gives the flat figure, the two-lane core and the noise
+       as measured.
+     - Run record Two-lane trial syntheses
+   * - TP-7
+     - The specification still says that every control is held in a
+       register, while the controls are ORs of the step register's bits.
+     - minor
+     - The specification states the rule as built once the RTL lands.
+     - Text

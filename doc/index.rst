@@ -19,6 +19,7 @@ three lanes that were planned would serve 48 channels with 27 SRAMs.
    partition
    top
    floorplan
+   two_lanes
    integration
    scan_chains
    design_review

@@ -1,0 +1,241 @@
+Two-lane trial syntheses
+========================
+
+The plan of the chapter Two lanes a partition was costed by trial syntheses
+of the partition at ``LANES = 2`` with the partition's synthesis settings,
+the sub-blocks kept apart and the memory macros left out. Each trial is the
+RTL of the commit named, with ``LANES`` set by the synthesis parameter, and
+its area is the synthesis total less the four macros (287,339.3 um2). Kept
+boundaries stop a few optimizations across modules, and the area of one RTL
+moved by up to about 1,500 um2 from one such synthesis to another, most of it
+in the lane core.
+
+The first of these syntheses showed that the area by sub-block counted a
+module once where synthesis shares it between identical instances, so that a
+whole 256x64 wrapper of 143 flops went missing at two lanes. The record now
+weights each module by its instances (commit c6b91a3). The figures of release
+2.0 were not affected, since none of its modules was shared.
+
+Units kept once a partition
+---------------------------
+
+.. list-table:: Two-lane partition without memories
+   :header-rows: 1
+   :widths: 40 14 14 12 20
+
+   * - RTL
+     - Commit
+     - um2
+     - Flops
+     - 8 ns by the estimate
+   * - Release 2.0
+     - 6a94c17
+     - 634,966
+     - 6,016
+     - met by 0.06 ns
+   * - One batch sorter, 24-bit lane record
+     - c5b54bd
+     - 594,886
+     - 5,500
+     - met by 0.11 ns
+   * - One March C- generator
+     - ead2696
+     - 584,750
+     - 5,347
+     - met by 0.01 ns
+   * - One histogram, one lane window decoder
+     - 77b1401
+     - 554,570
+     - 4,899
+     - met by 0.13 ns
+   * - Lint fixes of the above
+     - 9661eef
+     - 551,884
+     - 4,898
+     - met by 0.05 ns
+
+.. list-table:: Units replaced and their successors at 9661eef
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Module
+     - Release 2.0, um2 / flops
+     - 9661eef, um2 / flops
+     - Saving, um2
+   * - Lane sorters (2) and merge
+     - 66,474 / 886
+     - 30,146 / 444
+     - 36,328
+   * - BIST engines (4), generator
+     - 23,262 / 288
+     - 11,850 / 135
+     - 11,412
+   * - Histograms (2), histogram
+     - 25,999 / 320
+     - 5,355 / 41
+     - 20,644
+   * - Lane windows (2) and configuration decoder
+     - 25,959 / 318
+     - 14,831 / 148
+     - 11,128
+
+The lane core's flops fell by 73 with its 24-bit record. The sorter saves
+more than the plan's 25,000 um2 because its entries are indexed by lane and
+channel, so a record is stored where it arrives and no insertion multiplexer
+is needed. About 250 of the 279 flops that the histogram saves come from
+reading bin, channel and host fields from registers that already hold them.
+
+At one lane the same RTL gives 298,689 um2 against 322,128 um2 (8 ns met by
+0.02 ns).
+
+Lane core
+---------
+
+Each measure below was applied on top of the ones before it and synthesized
+at one lane, the lane core kept as a module (release 2.0's core is 168,630
+um2 with 1,175 flops, 8 ns met by 0.06 ns).
+
+.. list-table:: Lane core by measure
+   :header-rows: 1
+   :widths: 44 11 12 15 18
+
+   * - Measure
+     - Commit
+     - Core um2
+     - Flops, latches
+     - 8 ns, lane bench
+   * - Step constants from a table
+     - fe3db7b
+     - 161,036
+     - 1,175, 0
+     - 0.06 ns, 836 of 836
+   * - Restart in the second-phase reductions
+     - a9b1b76
+     - 147,147
+     - 1,175, 0
+     - 0.08 ns, not run
+   * - Latches for ``R`` and the gains
+     - d58cba8
+     - 145,532
+     - 1,094, 80
+     - 0.16 ns, not run
+   * - Innovation on the total adder
+     - f1408a1
+     - 142,171
+     - 1,094, 80
+     - 0.04 ns, not run
+   * - One correction adder
+     - cddd981
+     - 141,093
+     - 1,094, 80
+     - 0.04 ns, 836 of 836
+   * - Noise work on the scaler's adder
+     - 702472d
+     - 140,743
+     - 1,094, 80
+     - 0.16 ns, 836 of 836
+   * - ``S + tPs`` into the normalizer
+     - 11203ce
+     - 140,096
+     - 1,063, 80
+     - 0.19 ns, not run
+   * - One mantissa register
+     - 0dc6833
+     - 139,248
+     - 1,048, 80
+     - 0.16 ns, 836 of 836
+   * - One-hot step register
+     - be42196
+     - 137,786
+     - 1,005, 80
+     - 0.17 ns, 836 of 836
+
+Commits marked "not run" were not run through the lane testbench on their
+own. Each of their measures passed it alone, applied to release 2.0's core,
+and the commits after them passed it. Measures that were costed and not kept
+are listed in the chapter Two lanes a partition.
+
+Both together
+-------------
+
+The two lines of work were merged (commit ed745c9) and synthesized at both
+lane counts.
+
+.. list-table:: Partition without memories, units shared and core restructured
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Lanes
+     - um2
+     - Flops
+     - Latches
+     - 8 ns by the estimate
+   * - 1
+     - 268,330
+     - 2,621
+     - 80
+     - met by 0.12 ns
+   * - 2
+     - 499,443
+     - 4,559
+     - 160
+     - missed by 0.24 ns
+
+In the record by sub-block the estimate's latest path runs inside the first
+multiplier of the lane module, from its operand register ``b_q`` to bit 29 of
+its product::
+
+    Note: [FLOW-040] 34321 cells, 4719 of them registers, area 786782.6;
+    the clock of 8.00 ns is missed by 0.24 ns
+
+Both lanes are one module netlist in that synthesis, so the path is the same
+in both. The multiplier's RTL is that of release 2.0. The flat synthesis of
+the same RTL, which the flow places (``make synth-kpt_part`` with
+``kpt_part_PARAMETERS=LANES=2``), meets 8 ns with its latest path elsewhere::
+
+    Note: [FLOW-040] 33299 cells, 4718 of them registers, area 777946.5;
+    the clock of 8.00 ns is met with 0.14 ns to spare
+
+.. list-table:: Flat synthesis, partition without memories
+   :header-rows: 1
+   :widths: 34 22 22 22
+
+   * - RTL
+     - um2
+     - Registers
+     - 8 ns by the estimate
+   * - Release 2.0, one lane
+     - 319,693
+     - 3,097
+     - met by 0.05 ns
+   * - Release 2.0, two lanes
+     - 628,177
+     - 6,016
+     - met by 0.02 ns
+   * - Merged, one lane
+     - 266,049
+     - 2,701
+     - met by 0.10 ns
+   * - Merged, two lanes
+     - 490,607
+     - 4,718
+     - met by 0.14 ns
+
+The record by sub-block lies 1.1% above the flat synthesis for release 2.0 at
+two lanes and 1.8% above it for the merged RTL. The flat figure is the one
+that the chapter Two lanes a partition predicts.
+
+The merged RTL passed the lane testbench (836 runs), the sign-off command's
+design and bench checks at ``kpt_part`` (15 of 15 runs) and ``kpt_top`` (16 of
+16), the four-state run and the count wrap run, all at one lane.
+
+What was not run
+----------------
+
+No trial was placed. The two-lane figures are single syntheses. The locked
+testbench was not run at two lanes on these trials, because the case
+generator of release 2.0 writes no valid case set for eight channels a
+partition. The sorter's drain was simulated outside the repository for the
+plan's review, with four sorters, their record ports and the top's merge: at
+two lanes the last batch left 53 cycles after its close against the 67
+available, and at three lanes the two-buffer sorter overran.
