@@ -120,7 +120,7 @@ $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
 # the partition synthesized with the lane's units kept apart, for the area
 # record of the lane by sub-block
-LANE_UNITS := kpt_lane kpt_lane_core kpt_mul kpt_recip kpt_detector kpt_lane_sorter kpt_histogram \
+LANE_UNITS := kpt_lane kpt_lane_core kpt_mul kpt_recip kpt_detector kpt_batch_sorter kpt_histogram \
 	kpt_sram kpt_bist_engine kpt_sequencer kpt_part_cfg
 .PHONY: synth-record
 synth-record:

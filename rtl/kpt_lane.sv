@@ -8,7 +8,6 @@ module kpt_lane
   input  logic              scan_en,
   input  logic [5:0]        phase,
   input  logic              period_start,
-  input  logic [35:0]       release_period,
   input  logic [3:0]        sample_valid,
   input  logic [3:0][13:0]  sample_value,
   input  logic [3:0]        chan_enable,
@@ -28,11 +27,9 @@ module kpt_lane
   output logic              host_ack,
   output logic [31:0]       host_rdata,
   output logic              clear_busy,
-  output logic              out_valid,
-  output logic              out_marker,
-  output logic [63:0]       out_data,
-  input  logic              out_ready,
-  output logic              idle
+  output logic              rec_valid,
+  output logic [LANE_RECORD_MSB:0] rec_data,
+  output logic              rec_end
 );
 
   // lane core and state memory
@@ -46,9 +43,6 @@ module kpt_lane
   logic [5:0]  core_host_addr;
   logic        core_host_ack;
   logic [63:0] core_host_rdata;
-  logic        rec_valid;
-  logic [63:0] rec_data;
-  logic        rec_end;
 
   logic        access_write;
   logic [8:0]  access_addr;
@@ -63,7 +57,6 @@ module kpt_lane
     .scan_en        (scan_en),
     .phase          (phase),
     .period_start   (period_start),
-    .release_period (release_period),
     .sample_valid   (sample_valid),
     .sample_value   (sample_value),
     .chan_enable    (chan_enable),
@@ -149,8 +142,8 @@ module kpt_lane
     .hold        (hold),
     .flush       (flush),
     .rec_valid   (rec_valid),
-    .rec_bin     (rec_data[ENERGY_MSB:ENERGY_MSB-7]),
-    .rec_channel (rec_data[CHANNEL_LSB+1:CHANNEL_LSB]),
+    .rec_bin     (rec_data[LANE_ENERGY_MSB:LANE_ENERGY_MSB-7]),
+    .rec_channel (rec_data[LANE_CHANNEL_MSB:LANE_CHANNEL_LSB]),
     .host_req    (histogram_req),
     .host_write  (access_write),
     .host_bin    (access_addr[8:1]),
@@ -208,22 +201,6 @@ module kpt_lane
     .bist_din  (spectrum_bist_din),
     .bist_bm   (spectrum_bist_bm),
     .rdata     (spectrum_rdata)
-  );
-
-  // sorter
-  kpt_lane_sorter #(.LANE(LANE)) u_sorter (
-    .clk        (clk),
-    .rst_n      (rst_n),
-    .flush      (flush),
-    .scan_en    (scan_en),
-    .rec_valid  (rec_valid),
-    .rec_data   (rec_data[59:0]),
-    .rec_end    (rec_end),
-    .out_valid  (out_valid),
-    .out_marker (out_marker),
-    .out_data   (out_data),
-    .out_ready  (out_ready),
-    .idle       (idle)
   );
 
   // lane window

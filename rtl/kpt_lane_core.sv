@@ -1,4 +1,6 @@
-module kpt_lane_core #(
+module kpt_lane_core
+  import kpt_pkg::*;
+#(
   parameter int LANE = 0
 ) (
   input  logic              clk,
@@ -6,7 +8,6 @@ module kpt_lane_core #(
   input  logic              scan_en,
   input  logic [5:0]        phase,
   input  logic              period_start,
-  input  logic [35:0]       release_period,
   input  logic [3:0]        sample_valid,
   input  logic [3:0][13:0]  sample_value,
   input  logic [3:0]        chan_enable,
@@ -31,7 +32,7 @@ module kpt_lane_core #(
   output logic [63:0]       host_rdata,
 
   output logic              rec_valid,
-  output logic [63:0]       rec_data,
+  output logic [LANE_RECORD_MSB:0] rec_data,
   output logic              rec_end
 );
 
@@ -1576,17 +1577,16 @@ module kpt_lane_core #(
     if (!rst_n) begin
       rec_data <= '0;
     end else begin
-      rec_data[63:58] <= 6'(LANE * 4) + {4'd0, release_chan};
-      rec_data[57] <= release_pileup;
-      rec_data[56] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
+      rec_data[LANE_CHANNEL_MSB:LANE_CHANNEL_LSB] <= release_chan;
+      rec_data[LANE_PILEUP_BIT] <= release_pileup;
+      rec_data[LANE_OVERFLOW_BIT] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
       if (energy_raw < 18'sd0) begin
-        rec_data[55:40] <= 16'd0;
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= 16'd0;
       end else if (energy_raw > 18'sd65535) begin
-        rec_data[55:40] <= 16'hffff;
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= 16'hffff;
       end else begin
-        rec_data[55:40] <= energy_raw[15:0];
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= energy_raw[15:0];
       end
-      rec_data[39:4] <= release_period;
       rec_data[3:0] <= release_record_fraction;
     end
   end

@@ -182,7 +182,6 @@ module kpt_part #(
   logic [CHANNELS-1:0]       chan_flush;
   logic [CHANNELS-1:0]       chan_busy;
   logic [LANES-1:0]          clear_busy;
-  logic [LANES-1:0]          lane_idle;
   logic [LANES-1:0]          lane_req;
   logic                      lane_write;
   logic [9:0]                lane_addr;
@@ -192,10 +191,9 @@ module kpt_part #(
   logic [2*LANES-1:0]        engine_done;
   logic [2*LANES-1:0]        engine_fail;
   logic [2*LANES-1:0][8:0]   engine_fail_addr;
-  logic [LANES-1:0]          sorted_valid;
-  logic [LANES-1:0]          sorted_marker;
-  logic [LANES-1:0][63:0]    sorted_data;
-  logic [LANES-1:0]          sorted_ready;
+  logic [LANES-1:0]          rec_valid;
+  logic [LANES-1:0][kpt_pkg::LANE_RECORD_MSB:0] rec_data;
+  logic [LANES-1:0]          rec_end;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
     logic [5:0] state_fail_addr;
@@ -207,7 +205,6 @@ module kpt_part #(
       .scan_en            (scan_en),
       .phase              (phase),
       .period_start       (period_start),
-      .release_period     (stamp_history[3]),
       .sample_valid       (lane_sample_valid[4*l +: 4]),
       .sample_value       (lane_sample_value[4*l +: 4]),
       .chan_enable        (enable[4*l +: 4]),
@@ -227,59 +224,37 @@ module kpt_part #(
       .host_ack           (lane_ack[l]),
       .host_rdata         (lane_rdata[l]),
       .clear_busy         (clear_busy[l]),
-      .out_valid          (sorted_valid[l]),
-      .out_marker         (sorted_marker[l]),
-      .out_data           (sorted_data[l]),
-      .out_ready          (sorted_ready[l]),
-      .idle               (lane_idle[l])
+      .rec_valid          (rec_valid[l]),
+      .rec_data           (rec_data[l]),
+      .rec_end            (rec_end[l])
     );
 
     assign engine_fail_addr[2*l] = {3'd0, state_fail_addr};
     assign engine_fail_addr[2*l+1] = {1'b0, spectrum_fail_addr};
   end
 
-  // lane merge
-  logic        merged_valid;
-  logic        merged_marker;
-  logic [63:0] merged_data;
-  logic        merged_ready;
-  logic        merge_idle;
+  // batch sorter for all lanes, the lanes close their batches in lockstep
+  logic        batch_valid;
+  logic        batch_marker;
+  logic [63:0] batch_data;
+  logic        batch_ready;
+  logic        sorter_idle;
 
-  if (LANES > 1) begin : g_merge
-    logic merge_hold;
-
-    // a copy of the hold input register keeps its fanout off the merge's select path
-    always_ff @(posedge clk or negedge part_rst_n) begin
-      if (!part_rst_n) begin
-        merge_hold <= 1'b0;
-      end else begin
-        merge_hold <= bist_hold;
-      end
-    end
-
-    kpt_merge #(.N(LANES)) u_merge (
-      .clk        (clk),
-      .rst_n      (part_rst_n),
-      .hold       (merge_hold),
-      .flush      (flush),
-      .in_valid   (sorted_valid),
-      .in_marker  (sorted_marker),
-      .in_data    (sorted_data),
-      .in_ready   (sorted_ready),
-      .out_valid  (merged_valid),
-      .out_marker (merged_marker),
-      .out_data   (merged_data),
-      .out_ready  (merged_ready),
-      .idle       (merge_idle)
-    );
-  end else begin : g_single
-    // one lane needs no merge, its sorter feeds the record port
-    assign merged_valid = sorted_valid[0];
-    assign merged_marker = sorted_marker[0];
-    assign merged_data = sorted_data[0];
-    assign sorted_ready[0] = merged_ready;
-    assign merge_idle = 1'b1;
-  end
+  kpt_batch_sorter #(.LANES(LANES)) u_sorter (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
+    .flush          (flush),
+    .scan_en        (scan_en),
+    .rec_valid      (rec_valid),
+    .rec_data       (rec_data),
+    .rec_end        (rec_end[0]),
+    .release_period (stamp_history[3]),
+    .out_valid      (batch_valid),
+    .out_marker     (batch_marker),
+    .out_data       (batch_data),
+    .out_ready      (batch_ready),
+    .idle           (sorter_idle)
+  );
 
   // record port
   // record_ready is registered at the edge, so the transfer at an offer is only
@@ -297,12 +272,12 @@ module kpt_part #(
   // wipes it, so the port takes nothing in that cycle either
   always_comb begin
     port_load = 1'b0;
-    if (!hold_q && !flush && merged_valid) begin
+    if (!hold_q && !flush && batch_valid) begin
       port_load = (port == PORT_EMPTY) || (port == PORT_CHECK && record_ready_q);
     end
   end
 
-  assign merged_ready = port_load;
+  assign batch_ready = port_load;
 
   always_ff @(posedge clk or negedge part_rst_n) begin
     if (!part_rst_n) begin
@@ -333,15 +308,15 @@ module kpt_part #(
       if (port_load) begin
         port <= PORT_OFFER;
         record_valid <= 1'b1;
-        record_marker <= merged_marker;
-        record_data <= merged_data;
+        record_marker <= batch_marker;
+        record_data <= batch_data;
       end
     end
   end
 
   logic records_idle;
 
-  assign records_idle = (&lane_idle) & merge_idle & ((port == PORT_EMPTY) | record_marker);
+  assign records_idle = sorter_idle & ((port == PORT_EMPTY) | record_marker);
 
   // an enable write waits while bist holds the lanes, because the flush at
   // the end of the hold would wipe it, and while the spectra are cleared

@@ -13,4 +13,13 @@ package kpt_pkg;
   localparam int PERIOD_MSB = 39;
   localparam int FRACTION_MSB = 3;
 
+  // lane record fields, the partition adds the period and the lane's channel base
+  localparam int LANE_RECORD_MSB = 23;
+  localparam int LANE_CHANNEL_MSB = 23;
+  localparam int LANE_CHANNEL_LSB = 22;
+  localparam int LANE_PILEUP_BIT = 21;
+  localparam int LANE_OVERFLOW_BIT = 20;
+  localparam int LANE_ENERGY_MSB = 19;
+  localparam int LANE_ENERGY_LSB = 4;
+
 endpackage
