@@ -15,11 +15,17 @@ module kpt_lane
   input  logic              flush,
   input  logic [3:0]        chan_flush,
   output logic [3:0]        chan_busy,
-  input  logic              bist_run,
-  output logic [1:0]        bist_done,
-  output logic [1:0]        bist_fail,
-  output logic [5:0]        state_fail_addr,
-  output logic [7:0]        spectrum_fail_addr,
+  input  logic              bist_en,
+  input  logic              state_bist_men,
+  input  logic              state_bist_wen,
+  input  logic              state_bist_ren,
+  input  logic              spectrum_bist_men,
+  input  logic              spectrum_bist_wen,
+  input  logic              spectrum_bist_ren,
+  input  logic [7:0]        bist_addr,
+  input  logic              bist_pattern,
+  output logic [63:0]       state_rdata,
+  output logic [63:0]       spectrum_rdata,
   input  logic              host_req,
   input  logic              host_write,
   input  logic [9:0]        host_addr,
@@ -38,7 +44,6 @@ module kpt_lane
   logic [5:0]  state_addr;
   logic [63:0] state_wdata;
   logic [63:0] state_wmask;
-  logic [63:0] state_rdata;
   logic        core_host_req;
   logic [5:0]  core_host_addr;
   logic        core_host_ack;
@@ -82,14 +87,6 @@ module kpt_lane
     .rec_end        (rec_end)
   );
 
-  logic        state_bist_en;
-  logic        state_bist_men;
-  logic        state_bist_wen;
-  logic        state_bist_ren;
-  logic [5:0]  state_bist_addr;
-  logic [63:0] state_bist_din;
-  logic [63:0] state_bist_bm;
-
   kpt_sram #(.DEPTH(64), .MASK_GROUPS(2)) u_state (
     .clk       (clk),
     .hold      (hold),
@@ -99,30 +96,13 @@ module kpt_lane
     .wdata     (state_wdata),
     .wmask     (state_wmask),
     .rdata     (state_rdata),
-    .bist_en   (state_bist_en),
+    .bist_en   (bist_en),
     .bist_men  (state_bist_men),
     .bist_wen  (state_bist_wen),
     .bist_ren  (state_bist_ren),
-    .bist_addr (state_bist_addr),
-    .bist_din  (state_bist_din),
-    .bist_bm   (state_bist_bm)
-  );
-
-  kpt_bist_engine #(.DEPTH(64)) u_state_bist (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .run       (bist_run),
-    .done      (bist_done[0]),
-    .fail      (bist_fail[0]),
-    .fail_addr (state_fail_addr),
-    .bist_en   (state_bist_en),
-    .bist_men  (state_bist_men),
-    .bist_wen  (state_bist_wen),
-    .bist_ren  (state_bist_ren),
-    .bist_addr (state_bist_addr),
-    .bist_din  (state_bist_din),
-    .bist_bm   (state_bist_bm),
-    .rdata     (state_rdata)
+    .bist_addr (bist_addr[5:0]),
+    .bist_din  ({64{bist_pattern}}),
+    .bist_bm   ('1)
   );
 
   // histogram and spectrum memory
@@ -131,7 +111,6 @@ module kpt_lane
   logic [7:0]  spectrum_addr;
   logic [63:0] spectrum_wdata;
   logic [63:0] spectrum_wmask;
-  logic [63:0] spectrum_rdata;
   logic        histogram_req;
   logic        histogram_ack;
   logic [31:0] histogram_rdata;
@@ -160,14 +139,6 @@ module kpt_lane
     .mem_rdata   (spectrum_rdata)
   );
 
-  logic        spectrum_bist_en;
-  logic        spectrum_bist_men;
-  logic        spectrum_bist_wen;
-  logic        spectrum_bist_ren;
-  logic [7:0]  spectrum_bist_addr;
-  logic [63:0] spectrum_bist_din;
-  logic [63:0] spectrum_bist_bm;
-
   kpt_sram #(.DEPTH(256), .MASK_GROUPS(4)) u_spectrum (
     .clk       (clk),
     .hold      (hold),
@@ -177,30 +148,13 @@ module kpt_lane
     .wdata     (spectrum_wdata),
     .wmask     (spectrum_wmask),
     .rdata     (spectrum_rdata),
-    .bist_en   (spectrum_bist_en),
+    .bist_en   (bist_en),
     .bist_men  (spectrum_bist_men),
     .bist_wen  (spectrum_bist_wen),
     .bist_ren  (spectrum_bist_ren),
-    .bist_addr (spectrum_bist_addr),
-    .bist_din  (spectrum_bist_din),
-    .bist_bm   (spectrum_bist_bm)
-  );
-
-  kpt_bist_engine #(.DEPTH(256)) u_spectrum_bist (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .run       (bist_run),
-    .done      (bist_done[1]),
-    .fail      (bist_fail[1]),
-    .fail_addr (spectrum_fail_addr),
-    .bist_en   (spectrum_bist_en),
-    .bist_men  (spectrum_bist_men),
-    .bist_wen  (spectrum_bist_wen),
-    .bist_ren  (spectrum_bist_ren),
-    .bist_addr (spectrum_bist_addr),
-    .bist_din  (spectrum_bist_din),
-    .bist_bm   (spectrum_bist_bm),
-    .rdata     (spectrum_rdata)
+    .bist_addr (bist_addr[7:0]),
+    .bist_din  ({64{bist_pattern}}),
+    .bist_bm   ('1)
   );
 
   // lane window

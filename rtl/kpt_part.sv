@@ -191,14 +191,22 @@ module kpt_part #(
   logic [2*LANES-1:0]        engine_done;
   logic [2*LANES-1:0]        engine_fail;
   logic [2*LANES-1:0][8:0]   engine_fail_addr;
+  logic                      bist_en;
+  logic                      state_bist_men;
+  logic                      state_bist_wen;
+  logic                      state_bist_ren;
+  logic                      spectrum_bist_men;
+  logic                      spectrum_bist_wen;
+  logic                      spectrum_bist_ren;
+  logic [7:0]                bist_addr;
+  logic                      bist_pattern;
+  logic [LANES-1:0][63:0]    state_rdata;
+  logic [LANES-1:0][63:0]    spectrum_rdata;
   logic [LANES-1:0]          rec_valid;
   logic [LANES-1:0][kpt_pkg::LANE_RECORD_MSB:0] rec_data;
   logic [LANES-1:0]          rec_end;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [5:0] state_fail_addr;
-    logic [7:0] spectrum_fail_addr;
-
     kpt_lane #(.LANE(l)) u_lane (
       .clk                (clk),
       .rst_n              (part_rst_n),
@@ -212,11 +220,17 @@ module kpt_part #(
       .flush              (flush),
       .chan_flush         (chan_flush[4*l +: 4]),
       .chan_busy          (chan_busy[4*l +: 4]),
-      .bist_run           (run_q),
-      .bist_done          (engine_done[2*l +: 2]),
-      .bist_fail          (engine_fail[2*l +: 2]),
-      .state_fail_addr    (state_fail_addr),
-      .spectrum_fail_addr (spectrum_fail_addr),
+      .bist_en            (bist_en),
+      .state_bist_men     (state_bist_men),
+      .state_bist_wen     (state_bist_wen),
+      .state_bist_ren     (state_bist_ren),
+      .spectrum_bist_men  (spectrum_bist_men),
+      .spectrum_bist_wen  (spectrum_bist_wen),
+      .spectrum_bist_ren  (spectrum_bist_ren),
+      .bist_addr          (bist_addr),
+      .bist_pattern       (bist_pattern),
+      .state_rdata        (state_rdata[l]),
+      .spectrum_rdata     (spectrum_rdata[l]),
       .host_req           (lane_req[l]),
       .host_write         (lane_write),
       .host_addr          (lane_addr),
@@ -228,10 +242,28 @@ module kpt_part #(
       .rec_data           (rec_data[l]),
       .rec_end            (rec_end[l])
     );
-
-    assign engine_fail_addr[2*l] = {3'd0, state_fail_addr};
-    assign engine_fail_addr[2*l+1] = {1'b0, spectrum_fail_addr};
   end
+
+  // one march for every macro of the partition
+  kpt_part_bist #(.LANES(LANES)) u_bist (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
+    .run            (run_q),
+    .bist_en        (bist_en),
+    .state_men      (state_bist_men),
+    .state_wen      (state_bist_wen),
+    .state_ren      (state_bist_ren),
+    .spectrum_men   (spectrum_bist_men),
+    .spectrum_wen   (spectrum_bist_wen),
+    .spectrum_ren   (spectrum_bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .state_rdata    (state_rdata),
+    .spectrum_rdata (spectrum_rdata),
+    .done           (engine_done),
+    .fail           (engine_fail),
+    .fail_addr      (engine_fail_addr)
+  );
 
   // batch sorter for all lanes, the lanes close their batches in lockstep
   logic        batch_valid;
