@@ -181,13 +181,23 @@ module kpt_part #(
   // lanes
   logic [CHANNELS-1:0]       chan_flush;
   logic [CHANNELS-1:0]       chan_busy;
-  logic [LANES-1:0]          clear_busy;
-  logic [LANES-1:0]          lane_req;
-  logic                      lane_write;
-  logic [9:0]                lane_addr;
-  logic [31:0]               lane_wdata;
-  logic [LANES-1:0]          lane_ack;
-  logic [LANES-1:0][31:0]    lane_rdata;
+  logic                      clear_busy;
+  logic [LANES-1:0]          host_req;
+  logic                      host_write;
+  logic [5:0]                host_addr;
+  logic                      host_half;
+  logic [31:0]               host_wdata;
+  logic [LANES-1:0]          host_ack;
+  logic [LANES-1:0][63:0]    host_rdata;
+  logic                      spectrum_host_req;
+  logic [1:0]                spectrum_host_lane;
+  logic [7:0]                spectrum_host_bin;
+  logic                      spectrum_host_done;
+  logic [LANES-1:0]          spectrum_req;
+  logic [LANES-1:0]          spectrum_write;
+  logic [7:0]                spectrum_addr;
+  logic [63:0]               spectrum_wdata;
+  logic [63:0]               spectrum_wmask;
   logic [2*LANES-1:0]        engine_done;
   logic [2*LANES-1:0]        engine_fail;
   logic [2*LANES-1:0][8:0]   engine_fail_addr;
@@ -231,18 +241,56 @@ module kpt_part #(
       .bist_pattern       (bist_pattern),
       .state_rdata        (state_rdata[l]),
       .spectrum_rdata     (spectrum_rdata[l]),
-      .host_req           (lane_req[l]),
-      .host_write         (lane_write),
-      .host_addr          (lane_addr),
-      .host_wdata         (lane_wdata),
-      .host_ack           (lane_ack[l]),
-      .host_rdata         (lane_rdata[l]),
-      .clear_busy         (clear_busy[l]),
+      .host_req           (host_req[l]),
+      .host_write         (host_write),
+      .host_addr          (host_addr),
+      .host_half          (host_half),
+      .host_wdata         (host_wdata),
+      .host_ack           (host_ack[l]),
+      .host_rdata         (host_rdata[l]),
+      .spectrum_req       (spectrum_req[l]),
+      .spectrum_write     (spectrum_write[l]),
+      .spectrum_addr      (spectrum_addr),
+      .spectrum_wdata     (spectrum_wdata),
+      .spectrum_wmask     (spectrum_wmask),
       .rec_valid          (rec_valid[l]),
       .rec_data           (rec_data[l]),
       .rec_end            (rec_end[l])
     );
   end
+
+  // one histogram for every lane's spectrum memory
+  logic [LANES-1:0][7:0] rec_bin;
+  logic [LANES-1:0][1:0] rec_channel;
+
+  for (genvar l = 0; l < LANES; l++) begin : g_record_fields
+    assign rec_bin[l] = rec_data[l][kpt_pkg::LANE_ENERGY_MSB -: 8];
+    assign rec_channel[l] = rec_data[l][kpt_pkg::LANE_CHANNEL_MSB:kpt_pkg::LANE_CHANNEL_LSB];
+  end
+
+  kpt_histogram #(.LANES(LANES)) u_histogram (
+    .clk         (clk),
+    .rst_n       (part_rst_n),
+    .hold        (hold_q),
+    .flush       (flush),
+    .rec_valid   (rec_valid),
+    .rec_bin     (rec_bin),
+    .rec_channel (rec_channel),
+    .host_req    (spectrum_host_req),
+    .host_lane   (spectrum_host_lane),
+    .host_write  (host_write),
+    .host_bin    (spectrum_host_bin),
+    .host_half   (host_half),
+    .host_wdata  (host_wdata),
+    .host_done   (spectrum_host_done),
+    .clear_busy  (clear_busy),
+    .mem_req     (spectrum_req),
+    .mem_write   (spectrum_write),
+    .mem_addr    (spectrum_addr),
+    .mem_wdata   (spectrum_wdata),
+    .mem_wmask   (spectrum_wmask),
+    .mem_rdata   (spectrum_rdata)
+  );
 
   // one march for every macro of the partition
   kpt_part_bist #(.LANES(LANES)) u_bist (
@@ -354,7 +402,7 @@ module kpt_part #(
   // the end of the hold would wipe it, and while the spectra are cleared
   logic clear_pending;
 
-  assign clear_pending = (|clear_busy) | hold_q | flush;
+  assign clear_pending = clear_busy | hold_q | flush;
 
   // configuration
   kpt_part_cfg #(.LANES(LANES)) u_cfg (
@@ -375,12 +423,18 @@ module kpt_part #(
     .chan_busy      (chan_busy),
     .clear_busy     (clear_pending),
     .records_idle   (records_idle),
-    .lane_req       (lane_req),
-    .lane_write     (lane_write),
-    .lane_addr      (lane_addr),
-    .lane_wdata     (lane_wdata),
-    .lane_ack       (lane_ack),
-    .lane_rdata     (lane_rdata),
+    .host_req       (host_req),
+    .host_write     (host_write),
+    .host_addr      (host_addr),
+    .host_half      (host_half),
+    .host_wdata     (host_wdata),
+    .host_ack       (host_ack),
+    .host_rdata     (host_rdata),
+    .spectrum_req   (spectrum_host_req),
+    .spectrum_lane  (spectrum_host_lane),
+    .spectrum_bin   (spectrum_host_bin),
+    .spectrum_done  (spectrum_host_done),
+    .spectrum_rdata (spectrum_rdata),
     .bist_done      (engine_done),
     .bist_fail      (engine_fail),
     .bist_fail_addr (engine_fail_addr)

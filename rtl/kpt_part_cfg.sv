@@ -18,12 +18,18 @@ module kpt_part_cfg #(
   input  logic [4*LANES-1:0]         chan_busy,
   input  logic                        clear_busy,
   input  logic                        records_idle,
-  output logic [LANES-1:0]            lane_req,
-  output logic                        lane_write,
-  output logic [9:0]                  lane_addr,
-  output logic [31:0]                 lane_wdata,
-  input  logic [LANES-1:0]            lane_ack,
-  input  logic [LANES-1:0][31:0]      lane_rdata,
+  output logic [LANES-1:0]            host_req,
+  output logic                        host_write,
+  output logic [5:0]                  host_addr,
+  output logic                        host_half,
+  output logic [31:0]                 host_wdata,
+  input  logic [LANES-1:0]            host_ack,
+  input  logic [LANES-1:0][63:0]      host_rdata,
+  output logic                        spectrum_req,
+  output logic [1:0]                  spectrum_lane,
+  output logic [7:0]                  spectrum_bin,
+  input  logic                        spectrum_done,
+  input  logic [LANES-1:0][63:0]      spectrum_rdata,
   input  logic [2*LANES-1:0]          bist_done,
   input  logic [2*LANES-1:0]          bist_fail,
   input  logic [2*LANES-1:0][8:0]     bist_fail_addr
@@ -31,7 +37,8 @@ module kpt_part_cfg #(
 
   typedef enum logic [2:0] {
     IDLE,
-    LANE_WAIT,
+    STATE_WAIT,
+    SPECTRUM_WAIT,
     ENABLE_CLEAR,
     ENABLE_BOUNDARY,
     ENABLE_FLUSH,
@@ -48,6 +55,10 @@ module kpt_part_cfg #(
   logic [CHANNELS-1:0] disabling;
   logic [CHANNELS-1:0] busy_q;
   logic [LANES-1:0] acked;
+  logic [LANES-1:0] selected;
+  logic [8:0]       offset;
+  logic [1:0]       alias_channel;
+  logic             alias_write;
   logic [1:0]       busy_wait;
 
   // enable bits of the lanes present, the others are only read back
@@ -106,14 +117,30 @@ module kpt_part_cfg #(
     result = {done_all[result_index], fail_all[result_index], 21'd0, fail_addr_all[result_index]};
   end
 
-  // requests
-  logic [1:0] lane_field;
-  logic       lane_present;
+  // requests: a lane window offset becomes one state memory access through
+  // the lane core's host port, one spectrum access or an immediate reply
+  logic [1:0]       lane_field;
+  logic             lane_present;
+  logic             all_lanes;
+  logic [9:0]       window_offset;
+  logic [LANES-1:0] window_lanes;
+  logic [1:0]       window_lane;
+  logic             read_half;
 
-  assign lane_field = cfg_addr[11:10];
   localparam logic [3:0] LANE_MAP = 4'((1 << (LANES + 1)) - 2);
 
+  assign lane_field = cfg_addr[11:10];
   assign lane_present = LANE_MAP[lane_field];
+  assign all_lanes = (cfg_addr[11:9] == 3'b001);
+  assign window_offset = all_lanes ? {1'b0, cfg_addr[8:0]} : cfg_addr[9:0];
+  assign window_lane = all_lanes ? 2'd0 : lane_field - 2'd1;
+  assign window_lanes = (all_lanes && cfg_write) ? '1 : LANES'(1) << window_lane;
+
+  // the alias writes word i of each channel in turn, a read takes channel 0
+  assign host_addr = (offset[8:7] == 2'b00) ? offset[6:1] : {alias_channel, offset[4:1]};
+  assign host_half = offset[0];
+  assign spectrum_bin = offset[8:1];
+  assign read_half = offset[0];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -122,16 +149,22 @@ module kpt_part_cfg #(
       enable_next <= '0;
       disabling <= '0;
       acked <= '0;
+      selected <= '0;
+      offset <= '0;
+      alias_channel <= '0;
+      alias_write <= 1'b0;
       busy_wait <= '0;
-      lane_req <= '0;
-      lane_write <= 1'b0;
-      lane_addr <= '0;
-      lane_wdata <= '0;
+      host_req <= '0;
+      host_write <= 1'b0;
+      host_wdata <= '0;
+      spectrum_req <= 1'b0;
+      spectrum_lane <= '0;
       cfg_ack <= 1'b0;
       cfg_rdata <= '0;
     end else begin
       cfg_ack <= 1'b0;
-      lane_req <= '0;
+      host_req <= '0;
+      spectrum_req <= 1'b0;
       if (flush) begin
         enable_reg <= '0;
         disabling <= '0;
@@ -139,23 +172,28 @@ module kpt_part_cfg #(
       case (state)
         IDLE: begin
           if (cfg_valid) begin
-            lane_write <= cfg_write;
-            lane_wdata <= cfg_wdata;
-            acked <= '0;
+            host_write <= cfg_write;
+            host_wdata <= cfg_wdata;
+            offset <= window_offset[8:0];
+            alias_channel <= '0;
+            alias_write <= 1'b0;
+            selected <= window_lanes;
+            acked <= ~window_lanes;
+            spectrum_lane <= window_lane;
             cfg_rdata <= '0;
             if (cfg_addr == 12'h000 && cfg_write) begin
               enable_next <= cfg_wdata[11:0];
               state <= ENABLE_CLEAR;
-            end else if (cfg_addr[11:9] == 3'b001) begin
-              lane_addr <= {1'b0, cfg_addr[8:0]};
-              lane_req <= cfg_write ? '1 : LANES'(1);
-              acked <= cfg_write ? '0 : ~LANES'(1);
-              state <= LANE_WAIT;
-            end else if (lane_present) begin
-              lane_addr <= cfg_addr[9:0];
-              lane_req <= LANES'(1) << (lane_field - 2'd1);
-              acked <= ~(LANES'(1) << (lane_field - 2'd1));
-              state <= LANE_WAIT;
+            end else if ((all_lanes || lane_present) && window_offset[9]) begin
+              spectrum_req <= 1'b1;
+              state <= SPECTRUM_WAIT;
+            end else if ((all_lanes || lane_present) && window_offset[9:7] == 3'b000) begin
+              host_req <= window_lanes;
+              state <= STATE_WAIT;
+            end else if ((all_lanes || lane_present) && window_offset[9:5] == 5'b00100) begin
+              alias_write <= cfg_write;
+              host_req <= window_lanes;
+              state <= STATE_WAIT;
             end else begin
               cfg_ack <= 1'b1;
               if (cfg_addr == 12'h000) begin
@@ -168,14 +206,29 @@ module kpt_part_cfg #(
             end
           end
         end
-        LANE_WAIT: begin
-          acked <= acked | lane_ack;
+        STATE_WAIT: begin
+          acked <= acked | host_ack;
           for (int l = 0; l < LANES; l++) begin
-            if (lane_ack[l] && !lane_write) begin
-              cfg_rdata <= lane_rdata[l];
+            if (host_ack[l] && !host_write) begin
+              cfg_rdata <= read_half ? host_rdata[l][63:32] : host_rdata[l][31:0];
             end
           end
-          if (&(acked | lane_ack)) begin
+          if (&(acked | host_ack)) begin
+            if (alias_write && alias_channel != 2'd3) begin
+              alias_channel <= alias_channel + 2'd1;
+              acked <= ~selected;
+              host_req <= selected;
+            end else begin
+              cfg_ack <= 1'b1;
+              state <= IDLE;
+            end
+          end
+        end
+        SPECTRUM_WAIT: begin
+          if (spectrum_done) begin
+            if (!host_write) begin
+              cfg_rdata <= read_half ? spectrum_rdata[spectrum_lane][63:32] : spectrum_rdata[spectrum_lane][31:0];
+            end
             cfg_ack <= 1'b1;
             state <= IDLE;
           end
