@@ -5,14 +5,13 @@
     "rtl/kpt_clock_gate.sv",
     "rtl/kpt_reset_mux.sv",
     "rtl/kpt_sram.sv",
-    "rtl/kpt_bist_engine.sv",
-    "rtl/kpt_merge.sv",
     "rtl/kpt_mul.sv",
     "rtl/kpt_recip.sv",
     "rtl/kpt_detector.sv",
     "rtl/kpt_lane_core.sv",
     "rtl/kpt_histogram.sv",
     "rtl/kpt_batch_sorter.sv",
+    "rtl/kpt_part_bist.sv",
     "rtl/kpt_lane.sv",
     "rtl/kpt_sequencer.sv",
     "rtl/kpt_part_cfg.sv",
@@ -47,6 +46,8 @@
       "rtl/kpt_bist_ctrl.sv",
       "rtl/kpt_raw_stage.sv",
       "rtl/kpt_record_port.sv",
+      "rtl/kpt_bist_engine.sv",
+      "rtl/kpt_merge.sv",
       "rtl/kpt_event_buffer.sv",
       "rtl/kpt_summed_spectrum.sv",
       "rtl/kpt_top.sv",

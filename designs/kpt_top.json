@@ -13,6 +13,7 @@
     "rtl/kpt_lane_core.sv",
     "rtl/kpt_histogram.sv",
     "rtl/kpt_batch_sorter.sv",
+    "rtl/kpt_part_bist.sv",
     "rtl/kpt_lane.sv",
     "rtl/kpt_sequencer.sv",
     "rtl/kpt_part_cfg.sv",

@@ -1,6 +1,4 @@
-module kpt_batch_sorter
-  import kpt_pkg::*;
-#(
+module kpt_batch_sorter #(
   parameter int LANES = 1,
   localparam int ENTRIES = 4 * LANES,
   localparam int INDEX_BITS = $clog2(ENTRIES)
@@ -10,7 +8,7 @@ module kpt_batch_sorter
   input  logic                             flush,
   input  logic                             scan_en,
   input  logic [LANES-1:0]                 rec_valid,
-  input  logic [LANES-1:0][LANE_RECORD_MSB:0] rec_data,
+  input  logic [LANES-1:0][kpt_pkg::LANE_RECORD_MSB:0] rec_data,
   input  logic                             rec_end,
   input  logic [35:0]                      release_period,
   output logic                             out_valid,
@@ -41,12 +39,12 @@ module kpt_batch_sorter
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
       for (int k = 0; k < 4; k++) begin
-        arrive[4 * l + k] = rec_valid[l] & (rec_data[l][LANE_CHANNEL_MSB:LANE_CHANNEL_LSB] == 2'(k));
+        arrive[4 * l + k] = rec_valid[l] & (rec_data[l][kpt_pkg::LANE_CHANNEL_MSB:kpt_pkg::LANE_CHANNEL_LSB] == 2'(k));
         incoming[4 * l + k] = '{
-          pileup:   rec_data[l][LANE_PILEUP_BIT],
-          overflow: rec_data[l][LANE_OVERFLOW_BIT],
-          energy:   rec_data[l][LANE_ENERGY_MSB:LANE_ENERGY_LSB],
-          fraction: rec_data[l][FRACTION_MSB:0]
+          pileup:   rec_data[l][kpt_pkg::LANE_PILEUP_BIT],
+          overflow: rec_data[l][kpt_pkg::LANE_OVERFLOW_BIT],
+          energy:   rec_data[l][kpt_pkg::LANE_ENERGY_MSB:kpt_pkg::LANE_ENERGY_LSB],
+          fraction: rec_data[l][kpt_pkg::FRACTION_MSB:0]
         };
       end
     end

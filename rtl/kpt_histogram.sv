@@ -1,5 +1,6 @@
 module kpt_histogram #(
-  parameter int LANES = 1
+  parameter int LANES = 1,
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                  clk,
   input  logic                  rst_n,
@@ -9,7 +10,7 @@ module kpt_histogram #(
   input  logic [LANES-1:0][7:0] rec_bin,
   input  logic [LANES-1:0][1:0] rec_channel,
   input  logic                  host_req,
-  input  logic [1:0]            host_lane,
+  input  logic [LANE_BITS-1:0]  host_lane,
   input  logic                  host_write,
   input  logic [7:0]            host_bin,
   input  logic                  host_half,
@@ -52,22 +53,22 @@ module kpt_histogram #(
   assign start[0] = rec_valid[0] & ~clear_busy;
 
   for (genvar l = 1; l < LANES; l++) begin : g_delay
-    logic [l-1:0] queue;
+    logic [l:0] queue;
+
+    assign queue[0] = rec_valid[l] & ~clear_busy;
 
     always_ff @(posedge clk or negedge rst_n) begin
       if (!rst_n) begin
-        queue <= '0;
+        queue[l:1] <= '0;
       end else if (flush || hold) begin
-        queue <= '0;
-      end else if (l == 1) begin
-        queue <= rec_valid[l] & ~clear_busy;
+        queue[l:1] <= '0;
       end else begin
-        queue <= {queue, rec_valid[l] & ~clear_busy};
+        queue[l:1] <= queue[l-1:0];
       end
     end
 
-    assign start[l] = queue[l-1];
-    assign delay[l] = |queue;
+    assign start[l] = queue[l];
+    assign delay[l] = |queue[l:1];
   end
 
   assign delay[0] = 1'b0;

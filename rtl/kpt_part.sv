@@ -137,6 +137,7 @@ module kpt_part #(
 
   // sequencer
   localparam int CHANNELS = 4 * LANES;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic [CHANNELS-1:0]       enable;
   logic [CHANNELS-1:0]       lane_sample_valid;
@@ -190,7 +191,7 @@ module kpt_part #(
   logic [LANES-1:0]          host_ack;
   logic [LANES-1:0][63:0]    host_rdata;
   logic                      spectrum_host_req;
-  logic [1:0]                spectrum_host_lane;
+  logic [LANE_BITS-1:0] spectrum_host_lane;
   logic [7:0]                spectrum_host_bin;
   logic                      spectrum_host_done;
   logic [LANES-1:0]          spectrum_req;

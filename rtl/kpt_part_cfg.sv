@@ -1,5 +1,6 @@
 module kpt_part_cfg #(
-  parameter int LANES = 3
+  parameter int LANES = 3,
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
@@ -26,7 +27,7 @@ module kpt_part_cfg #(
   input  logic [LANES-1:0]            host_ack,
   input  logic [LANES-1:0][63:0]      host_rdata,
   output logic                        spectrum_req,
-  output logic [1:0]                  spectrum_lane,
+  output logic [LANE_BITS-1:0]        spectrum_lane,
   output logic [7:0]                  spectrum_bin,
   input  logic                        spectrum_done,
   input  logic [LANES-1:0][63:0]      spectrum_rdata,
@@ -179,7 +180,7 @@ module kpt_part_cfg #(
             alias_write <= 1'b0;
             selected <= window_lanes;
             acked <= ~window_lanes;
-            spectrum_lane <= window_lane;
+            spectrum_lane <= LANE_BITS'(window_lane);
             cfg_rdata <= '0;
             if (cfg_addr == 12'h000 && cfg_write) begin
               enable_next <= cfg_wdata[11:0];

@@ -6,6 +6,7 @@
 ../../rtl/kpt_lane.sv
 ../../rtl/kpt_histogram.sv
 ../../rtl/kpt_batch_sorter.sv
+../../rtl/kpt_part_bist.sv
 ../../rtl/kpt_merge.sv
 ../../rtl/kpt_sram.sv
 ../../rtl/kpt_bist_engine.sv

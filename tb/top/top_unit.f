@@ -13,6 +13,7 @@ rtl/kpt_incrementer.sv
 rtl/kpt_lane.sv
 rtl/kpt_lane_core.sv
 rtl/kpt_batch_sorter.sv
+rtl/kpt_part_bist.sv
 rtl/kpt_merge.sv
 rtl/kpt_mul.sv
 rtl/kpt_part.sv
