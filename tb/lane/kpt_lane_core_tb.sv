@@ -27,10 +27,15 @@ module kpt_lane_core_tb;
   logic              host_ack;
   logic [63:0]       host_rdata;
   logic              rec_valid;
-  logic [63:0]       rec_data;
+  logic [23:0]       rec_data;
+  logic [63:0]       rec_record;
   logic              rec_end;
 
   kpt_lane_core #(.LANE(0)) dut (.*);
+
+  // the lane's record carries no period, the partition adds the stamp that
+  // the bench would have given the lane
+  assign rec_record = {4'd0, rec_data[23:4], release_period, rec_data[3:0]};
 
   kpt_lane_tb_sram u_sram (
     .clk   (clk),
@@ -131,16 +136,16 @@ module kpt_lane_core_tb;
       batches <= batches + 1;
     end
     if (rst_n && rec_valid && seen < 1024) begin
-      got[seen] = {16'(batches - 1 - first_period), rec_data};
+      got[seen] = {16'(batches - 1 - first_period), rec_record};
     end
     if (rst_n && rec_valid && landings) begin
       seen++;
     end else if (rst_n && rec_valid) begin
       if (seen >= record_count) begin
-        $error("unexpected record %h in batch %0d", rec_data, batches - 1);
+        $error("unexpected record %h in batch %0d", rec_record, batches - 1);
         errors++;
-      end else if (records[seen][63:0] !== rec_data || batch_of(int'(records[seen][79:64])) != batches - 1) begin
-        $error("record %0d: got %h in batch %0d, expected %h in batch %0d", seen, rec_data,
+      end else if (records[seen][63:0] !== rec_record || batch_of(int'(records[seen][79:64])) != batches - 1) begin
+        $error("record %0d: got %h in batch %0d, expected %h in batch %0d", seen, rec_record,
                batches - 1, records[seen][63:0], batch_of(int'(records[seen][79:64])));
         errors++;
       end
