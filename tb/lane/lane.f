@@ -1,3 +1,4 @@
+rtl/kpt_pkg.sv
 rtl/kpt_clock_gate.sv
 rtl/kpt_mul.sv
 rtl/kpt_recip.sv
