@@ -137,9 +137,9 @@ module kpt_part_tb;
     while (dut.phase != 6'(phase)) @(negedge clk);
   endtask
 
-  // record injection at the lane core outputs
+  // record injection at the lane core outputs, in the 24-bit lane format
   logic [2:0]        inject_valid = '0;
-  logic [2:0][63:0]  inject_data = '0;
+  logic [2:0][23:0]  inject_data = '0;
   logic [2:0]        inject_end = '0;
   logic              inject_on = 1'b0;
 
@@ -155,7 +155,6 @@ module kpt_part_tb;
   logic [63:0] received [$];
   int spectrum_count [3][4][256];
   int batch = 0;
-  logic [63:0] pending_last [3];
   logic [63:0] previous_batch [$];
 
   function automatic logic [9:0] key_of(input logic [63:0] record);
@@ -170,21 +169,19 @@ module kpt_part_tb;
     record_ready <= ($urandom_range(0, 3) != 0);
   end
 
-  // one batch per lane per period: slots 0-2 at phases 22, 38, 54, slot 3 at phase 6
-  // of the next period, the end at phase 9
+  // one batch per lane per period, slot k at phase 16k + 12 in every lane at
+  // once as the lane cores release, the end at phase 9 of the next period.
+  // The partition adds the stamp history's H5 as the period of every record.
   task automatic inject_batches(input int periods);
     logic [63:0] record;
     logic [63:0] pending [3][4];
-    logic [63:0] batch_records [$];
     logic [5:0]  phase;
     for (int p = 0; p < periods + 1; p++) begin
-      batch_records.delete();
       for (int l = 0; l < LANES; l++) begin
         for (int k = 0; k < 4; k++) begin
           if (p < periods && $urandom_range(0, 2) != 0) begin
             record = {$urandom, $urandom};
             record[63:58] = 6'(4 * l + k);
-            record[39:4] = 36'(1000 + batch);
             pending[l][k] = record;
           end else begin
             pending[l][k] = '0;
@@ -198,23 +195,17 @@ module kpt_part_tb;
         inject_valid = '0;
         inject_end = '0;
         for (int l = 0; l < LANES; l++) begin
-          for (int k = 0; k < 3; k++) begin
-            if (phase == 6'(16 * k + 22) && pending[l][k] != '0) begin
+          for (int k = 0; k < 4; k++) begin
+            if (phase == 6'(16 * k + 12) && pending[l][k] != '0) begin
+              pending[l][k][39:4] = dut.stamp_history[3];
               inject_valid[l] = 1'b1;
-              inject_data[l] = pending[l][k];
+              inject_data[l] = {pending[l][k][59:40], pending[l][k][3:0]};
             end
-          end
-          if (phase == 6'd6 && p > 0 && pending_last[l] != '0) begin
-            inject_valid[l] = 1'b1;
-            inject_data[l] = pending_last[l];
           end
           if (phase == 6'd9 && p > 0) begin
             inject_end[l] = 1'b1;
           end
         end
-      end
-      for (int l = 0; l < LANES; l++) begin
-        pending_last[l] = pending[l][3];
       end
       if (p > 0) begin
         previous_batch.sort() with (key_of(item));
@@ -296,8 +287,6 @@ module kpt_part_tb;
     logic [31:0] data;
     int start;
     int seen;
-
-    for (int l = 0; l < 3; l++) pending_last[l] = '0;
 
     // reset
     repeat (10) @(negedge clk);
