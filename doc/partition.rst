@@ -3,10 +3,12 @@ Partition
 
 The partition (``kpt_part``) serves four channels a lane. A sample sequencer takes the
 partition's sample stream and hands one sample per channel and period to the
-lanes. Each lane (``kpt_lane``) holds a lane core, its state memory, its
-spectrum memory with the histogram unit, two BIST engines and a sorter. A
-merge combines the lanes' sorted batches into the partition's record stream,
-and a configuration decoder serves the partition window. The parameter
+lanes. Each lane (``kpt_lane``) holds a lane core, its state memory and its
+spectrum memory. The partition keeps one of each of the other units for all
+its lanes: a batch sorter that forms the partition's record stream, a
+histogram for every lane's spectrum memory, a March C- generator for every
+macro and a configuration decoder that serves the partition window and the
+lane windows. The parameter
 ``LANES`` (1 to 3) sets the number of lanes. It defaults to ``kpt_pkg::LANES``,
 which is 1 as built, and lane ``l`` serves partition-local channels ``4l`` to
 ``4l+3``.
@@ -24,8 +26,8 @@ The partition keeps its own 6-bit phase and 36-bit period count. A period
 boundary is the edge after which the phase is 0. It follows the cycle in
 which the registered ``period_tick`` is high, or phase 63 if no tick came. At
 a registered tick the count is cleared if ``period_clear`` came with it and
-incremented otherwise. The lanes get the phase, a ``period_start`` pulse in
-phase 0 and ``release_period``.
+incremented otherwise. The lanes get the phase and a ``period_start`` pulse in
+phase 0.
 
 Stamp history
 ~~~~~~~~~~~~~
@@ -38,8 +40,8 @@ stamp of the samples processed in ``P``. At each period boundary ``H2`` to
 period that ends. ``H2`` to ``H5`` (144 flops) are clocked through one
 ``kpt_clock_gate`` opened at the boundary. A record released in period ``P``
 was flagged in period ``P - 4`` by a sample stamped with the count of period
-``P - 5``, so every lane gets ``H5`` as its input ``release_period`` and
-writes it into the period field of the records it forms.
+``P - 5``, so the batch sorter stores ``H5`` with each batch and writes it
+into the period field of the batch's records.
 
 The counts are copied and never computed, so a clear by ``time_sync``, the
 wrap of the count and the count preset of the count wrap check need no rule
@@ -156,22 +158,44 @@ Lane assembly
      - Function
    * - ``u_core``
      - ``kpt_lane_core``, described in :doc:`lane`
-   * - ``u_state``, ``u_state_bist``
-     - 64x64 state memory, its wrapper with two mask groups, and its BIST
-       engine
-   * - ``u_histogram``
-     - Histogram unit, spectrum clear and host access to the spectrum memory
-   * - ``u_spectrum``, ``u_spectrum_bist``
-     - 256x64 spectrum memory, its wrapper with four mask groups, and its
-       BIST engine
-   * - ``u_sorter``
-     - Batch sorter towards the partition merge
+   * - ``u_state``
+     - 64x64 state memory and its wrapper with two mask groups
+   * - ``u_spectrum``
+     - 256x64 spectrum memory and its wrapper with four mask groups
 
-Each lane gets the phase, ``period_start`` and ``release_period`` from the
-partition, the samples and enables of its four channels from the sequencer,
-and ``hold``, ``flush`` and ``chan_flush``.
+Each lane gets the phase and ``period_start`` from the partition, the samples
+and enables of its four channels from the sequencer, and ``hold``, ``flush``
+and ``chan_flush``. It sends its records (``rec_valid``, a 24-bit
+``rec_data`` and ``rec_end``) to the sorter and the histogram, and the read
+data of both wrappers to the histogram, the BIST generator and the
+configuration decoder. The spectrum wrapper's request comes from the
+histogram, and the BIST pins of both wrappers come from the generator.
 
-The lane window decoder turns a partition window access into one access of
+.. list-table:: Lane record
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Bits
+     - Field
+   * - 23:22
+     - Lane-local channel
+   * - 21
+     - pileup
+   * - 20
+     - overflow
+   * - 19:4
+     - energy
+   * - 3:0
+     - fraction
+
+The lane core loads ``rec_data`` only in the cycle before ``rec_valid``, so the
+record stays on ``rec_data`` for the 16 cycles of a slot. The histogram relies
+on this.
+
+Lane windows
+------------
+
+The configuration decoder turns a lane window access into one access of
 the state or spectrum memory. State memory accesses go through the core's
 host port with the data on both halves and a 32-bit bit mask, so a write
 changes only the addressed half. A write to the all-channels alias becomes
@@ -184,54 +208,78 @@ worst start is a first request in step 12, with the writes in cycles 15, 28,
 33 cycles after the first request. Offsets outside the lane window map are
 acknowledged at once and read 0.
 
-Histogram unit
---------------
+Histogram
+---------
 
-Every record that leaves the core is counted in the spectrum memory word of
-its bin (energy bits 15:8), in the 16-bit field of its channel. An increment
-reads the word in the cycle after the record, adds one to the field in the
-cycle the read data arrives (saturating at 65535) and writes the field back
-four cycles after the read, with a bit mask that covers that field only. A
-host write between the two therefore keeps its value in the other three
-fields. The core releases at most one record per 16-cycle slot, so no two
-increments are ever in flight together and no count is lost to a bin hit
-twice in a row. An assertion checks this spacing.
+``kpt_histogram`` counts every record that leaves a lane core in the lane's
+spectrum memory word of its bin (energy bits 15:8), in the 16-bit field of its
+channel. The increment of lane ``l`` reads the word ``l + 1`` cycles after the
+record, adds one to the field in the cycle the read data arrives (saturating
+at 65535) and writes the field back four cycles after the read, with a bit
+mask that covers that field only. A host write between the two therefore keeps
+its value in the other three fields. Bin and channel are taken from the
+lane's ``rec_data`` in each of these cycles.
+
+The lanes release in the same cycle, so with two lanes the reads fall in
+cycles 1 and 2 after the records, the adds in cycles 4 and 5 and the writes in
+cycles 5 and 6. One adder serves every lane, and no two lanes access in one
+cycle, so the address, write data and mask are one bus to every spectrum
+wrapper and only the request and write enable are per lane. A lane releases at
+most one record per 16-cycle slot, so no two increments of one lane are ever in
+flight together and no count is lost to a bin hit twice in a row. A bin hit
+by two lanes in one period is a word in each lane's own memory. Assertions
+check both spacings.
 
 The memory port is given, in order of priority, to the clear, the increment
-read or write, and the host. A host access waits for a cycle that the
-increments leave free and for the end of the clear.
+reads and writes, and the host. A host access waits for a cycle that no
+increment of any lane uses and for the end of the clear. It takes bin, half and
+data from the configuration decoder, which holds them until its
+acknowledgement.
 
 Clearing after reset and BIST
 -----------------------------
 
-After ``rst_n`` and in the first cycle after the BIST hold is released, each
-lane writes 0 to its 256 spectrum words, one per cycle, so the clear takes
-256 cycles. ``PART_STATUS`` bit 1 is high while any lane clears, and
+After ``rst_n`` and in the first cycle after the BIST hold is released, the
+histogram writes 0 to word ``n`` of every lane's spectrum memory in cycle
+``n``, so the clear takes 256 cycles. ``PART_STATUS`` bit 1 is high during the
+clear, and
 ``CHAN_ENABLE`` writes are acknowledged only after the clear. The state memory is
 not cleared.
 
 Sorter
 ------
 
-``kpt_lane_sorter`` collects the records that the core releases between two
-``rec_end`` pulses. Records of one batch share their step period, so each of
-the two batch buffers stores the period once and four entries of 24 bits
-(lane-local channel, flags, energy, fraction). A record is inserted in order
-of fraction and then channel as it arrives. At ``rec_end`` the buffer is
-closed and the next batch fills the other buffer. A closed buffer is sent as
-its records followed by an end marker, which is sent even for an empty batch.
-The head is offered straight from the buffer, and the merge's input buffer is
-the register behind it.
-The buffers are clocked through one ``kpt_clock_gate`` each, opened only when
-a record is inserted. An assertion flags a record that would find its buffer
-still closed.
+``kpt_batch_sorter`` collects the records that the lane cores release between
+two ``rec_end`` pulses of lane 0. Each of its two buffers holds ``4 LANES``
+entries, and entry ``4l + k`` holds the record of lane ``l``, channel ``k``. A
+channel releases at most one record a period, so each record is stored where
+it arrives, also when every lane releases in the same cycle. An entry holds
+pileup, overflow, energy and fraction (22 bits) and a present bit. Records of
+one batch share their step period, so each buffer stores ``H5`` once, when a
+record arrives. Each entry and each period register is clocked through its own
+``kpt_clock_gate``, opened only when it is loaded.
+
+At ``rec_end`` the buffer is closed and the next batch fills the other
+buffer. A closed buffer is sent in order of fraction and then channel, and
+then an end marker, which is sent even for an empty batch. The present
+entries' fractions are compared pairwise, ties go to the lower entry, and the
+winner is offered straight to the record port with the channel ``4l + k`` and
+the buffer's period. The assertion flags a record that finds its buffer closed
+or its entry taken.
+
+A batch closes at phase 9 and the next batch's first records arrive at phase
+12, while the closed batch is still leaving, so two buffers are needed. The
+closed buffer must be empty by phase 12 of the following period, 67 cycles
+after the close. With two lanes a batch is at most 8 records and a marker,
+which leave in 18 cycles when the top takes every offer. When the top merge
+serializes the partitions, the last partition's batch leaves about 59 cycles
+after the close.
 
 Merge
 -----
 
-``kpt_merge`` is used with ``N = LANES`` in the partition and with ``N = 4``
-at the top. A partition with one lane has no merge, and its sorter feeds the
-record port directly.
+``kpt_merge`` is used at the top with ``N = 4``, one input for each
+partition.
 
 .. list-table:: kpt_merge ports
    :header-rows: 1
@@ -294,7 +342,10 @@ Configuration decoder
 serves one request at a time and sends exactly one ``cfg_ack``, with
 ``cfg_rdata``, per request. All-lanes writes go to every present lane at once
 and are acknowledged when every lane has acknowledged. Windows of absent lanes
-read 0.
+read 0. The decoder drives the lane cores' host ports (one request a lane,
+with word, half and data shared) and the histogram's host access, as given in
+`Lane windows`_. Read data is taken from the core's ``host_rdata`` or from the
+spectrum wrapper's read data in the cycle of the acknowledgement.
 
 A ``CHAN_ENABLE`` write first waits for the spectrum clear. If it disables
 no channel, it is acknowledged at once and the new enables take effect at the
@@ -307,8 +358,8 @@ then stores the new value and acknowledges. The bench measured 112 cycles
 from a write in phase 20 to its acknowledgement.
 
 ``cfg_idle`` is registered and high when no channel is enabled or pending,
-no lane reports a busy channel, and no record is held in the sorters, the
-merge or the record port.
+no lane reports a busy channel, and no record is held in the sorter or the
+record port.
 
 Memory wrapper and BIST engine
 ------------------------------
@@ -386,10 +437,24 @@ in the next. The first mismatch sets ``fail`` and keeps its address. ``done``,
 cleared by ``rst_n``. From ``run`` rising to ``done`` the engine takes 10 N + 12
 cycles: 652 for the 64x64, 2572 for the 256x64 and 5132 for the 512x64.
 
+The top's macros have one engine each. The partition has one generator,
+``kpt_part_bist``, for all its macros. It runs the engine's sequence over 256
+words and drives every spectrum memory. It drives the state memories only
+while the address is below 64, through their own enable flops. An up element
+therefore reaches a 64x64 at words 0 to 63 in order and then leaves it idle,
+and a down element leaves it idle down to word 64 and then runs from 63 to 0.
+No 64x64 is ever accessed above word 63, and the partition's run takes the
+2572 cycles of the 256x64. The two-stage expected-value pipeline is shared.
+Each macro keeps its own byte-wise compare, fail flag and first failing
+address, and a state memory is compared only below word 64. Every macro
+reports done at the end of the run. The macros and their wrappers stay in the
+lanes, which take the pins through lane ports (``bist_en``, three enables for
+each depth, ``bist_addr`` and ``bist_pattern``).
+
 The partition's ``bist_done`` is registered and high while ``bist_run`` (as
-registered) has been high for two cycles and every engine is done, so a done
+registered) has been high for two cycles and the generator is done, so a done
 left over from the previous run is never reported. ``PART_STATUS`` bit 2 and
-the ``BIST_RESULT`` registers show the engines' own outputs.
+the ``BIST_RESULT`` registers show the generator's outputs for each macro.
 
 Clock and reset cells
 ---------------------
