@@ -513,12 +513,46 @@ module kpt_lane_core #(
   logic signed [31:0] step_shaper;
   logic signed [31:0] step_total;
 
-  assign step_value = 32'sd1 <<< step_exponent;
-  assign step_gain = step_value >>> pole;
-  assign step_alpha = step_value - step_gain;
-  assign step_shaper = step_alpha >>> pole;
-  assign step_alpha2 = step_alpha - step_shaper;
-  assign step_total = step_gain - step_shaper;
+  typedef struct packed {
+    logic signed [31:0] value;
+    logic signed [31:0] gain;
+    logic signed [31:0] alpha;
+    logic signed [31:0] shaper;
+    logic signed [31:0] alpha2;
+    logic signed [31:0] total;
+  } step_t;
+
+  function automatic step_t step_of(input logic [4:0] exponent, input logic [2:0] shift);
+    step_t c;
+    c.value = 32'sd1 <<< exponent;
+    c.gain = c.value >>> shift;
+    c.alpha = c.value - c.gain;
+    c.shaper = c.alpha >>> shift;
+    c.alpha2 = c.alpha - c.shaper;
+    c.total = c.gain - c.shaper;
+    return c;
+  endfunction
+
+  // every exponent and pole shift of the coefficient word, as a table of constants
+  function automatic step_t [255:0] step_table();
+    step_t [255:0] t;
+    for (int i = 0; i < 256; i++) begin
+      t[i] = step_of(5'(i >> 3), 3'(i));
+    end
+    return t;
+  endfunction
+
+  localparam step_t [255:0] STEP_TABLE = step_table();
+
+  step_t step;
+
+  assign step = STEP_TABLE[{step_exponent, pole}];
+  assign step_value = step.value;
+  assign step_gain = step.gain;
+  assign step_alpha = step.alpha;
+  assign step_shaper = step.shaper;
+  assign step_alpha2 = step.alpha2;
+  assign step_total = step.total;
 
   // innovation of the sample against the prediction
   logic signed [31:0] innovation;
