@@ -391,6 +391,7 @@ module kpt_lane_core #(
   logic       second_valid;
   logic [1:0] second_chan;
   logic       second_flag;
+  logic       second_reopen;
   logic       second_quiet;
   logic       second_resolve;
   logic       restart;
@@ -428,6 +429,7 @@ module kpt_lane_core #(
       second_valid <= 1'b0;
       second_chan <= '0;
       second_flag <= 1'b0;
+      second_reopen <= 1'b0;
       second_quiet <= 1'b0;
       second_resolve <= 1'b0;
     end else begin
@@ -442,6 +444,7 @@ module kpt_lane_core #(
         second_valid <= first_valid && !kill[first_chan];
         second_chan <= first_chan;
         second_flag <= first_flag;
+        second_reopen <= first_reopen;
         second_quiet <= first_quiet;
         second_resolve <= first_resolve;
       end else if (kill[second_chan]) begin
@@ -474,6 +477,7 @@ module kpt_lane_core #(
   logic signed [31:0] term_cb;
   logic signed [31:0] term_ca;
   logic signed [31:0] term_cs;
+  logic signed [31:0] combined;
   logic signed [15:0] e16;
   logic [4:0]        exponent;
   logic [14:0]       mantissa;
@@ -489,6 +493,7 @@ module kpt_lane_core #(
   logic signed [15:0] cn_b;
   logic signed [15:0] cn_s;
   logic signed [15:0] cn_a;
+  logic signed [31:0] scale_sum;
 
   // second phase terms
   logic signed [31:0] second_ba;
@@ -625,21 +630,24 @@ module kpt_lane_core #(
   assign reduction = scale_product(ctl.reduce_second ? product2 : product1, exponent2);
   assign drift = saturate16(48'(product1 >>> 9));
 
-  always_comb begin
-    if (ctl.reduce_bb) begin
-      reduced = term_bb - reduction + process_noise;
-    end else if (ctl.reduce_ss) begin
-      reduced = second_ss - reduction;
-    end else if (ctl.reduce_bs) begin
-      reduced = second_bs - reduction;
-    end else if (ctl.reduce_as) begin
-      reduced = second_as - reduction;
-    end else if (ctl.reduce_aa) begin
-      reduced = second_aa - reduction;
-    end else begin
-      reduced = second_ba - reduction;
-    end
-  end
+  // the restart's step covariance and transform join the reductions of Pss, Pbs, Pas, Paa and Pba
+  logic               second_restart;
+  logic signed [31:0] reduce_base;
+  logic signed [31:0] reduce_addend;
+
+  assign second_restart = second_flag || second_reopen;
+  assign reduce_base = ({32{ctl.reduce_bb}} & term_bb)
+                     | ({32{ctl.reduce_ss}} & second_ss)
+                     | ({32{ctl.reduce_bs}} & second_bs)
+                     | ({32{ctl.reduce_as && !second_flag}} & second_as)
+                     | ({32{ctl.reduce_aa && !second_flag}} & second_aa)
+                     | ({32{ctl.reduce_ba && !second_flag}} & second_ba);
+  assign reduce_addend = ({32{ctl.reduce_bb}} & process_noise)
+                       | ({32{ctl.reduce_ss && second_restart}} & step_alpha2)
+                       | ({32{ctl.reduce_bs && second_flag}} & second_as)
+                       | ({32{ctl.reduce_as && second_restart}} & step_alpha)
+                       | ({32{ctl.reduce_aa && second_restart}} & step_value);
+  assign reduced = reduce_base - reduction + reduce_addend;
 
   always_comb begin
     if (ctl.decay_s) begin
@@ -787,7 +795,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_ss_gate (
     .clk         (clk),
-    .enable      (ctl.word4 | (ctl.restart_second & restart)),
+    .enable      (ctl.word4),
     .test_enable (scan_en),
     .gclk        (first_ss_clk)
   );
@@ -796,11 +804,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_ss <= '0;
     end else begin
-      if (ctl.word4) begin
-        first_ss <= mem_rdata[31:0];
-      end else begin
-        first_ss <= first_ss + step_alpha2;
-      end
+      first_ss <= mem_rdata[31:0];
     end
   end
 
@@ -808,7 +812,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_bs_gate (
     .clk         (clk),
-    .enable      (ctl.word3 | (ctl.restart_second & first_flag)),
+    .enable      (ctl.word3),
     .test_enable (scan_en),
     .gclk        (first_bs_clk)
   );
@@ -817,11 +821,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_bs <= '0;
     end else begin
-      if (ctl.word3) begin
-        first_bs <= mem_rdata[31:0];
-      end else begin
-        first_bs <= first_bs + first_as;
-      end
+      first_bs <= mem_rdata[31:0];
     end
   end
 
@@ -829,7 +829,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_as_gate (
     .clk         (clk),
-    .enable      (ctl.word3 | (ctl.restart_second & restart)),
+    .enable      (ctl.word3),
     .test_enable (scan_en),
     .gclk        (first_as_clk)
   );
@@ -838,13 +838,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_as <= '0;
     end else begin
-      if (ctl.word3) begin
-        first_as <= mem_rdata[63:32];
-      end else if (first_flag) begin
-        first_as <= step_alpha;
-      end else begin
-        first_as <= first_as + step_alpha;
-      end
+      first_as <= mem_rdata[63:32];
     end
   end
 
@@ -869,7 +863,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_aa_gate (
     .clk         (clk),
-    .enable      (ctl.word2 | (ctl.restart_first & restart)),
+    .enable      (ctl.word2),
     .test_enable (scan_en),
     .gclk        (first_aa_clk)
   );
@@ -878,13 +872,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_aa <= '0;
     end else begin
-      if (ctl.word2) begin
-        first_aa <= mem_rdata[63:32];
-      end else if (first_flag) begin
-        first_aa <= step_value;
-      end else begin
-        first_aa <= first_aa + step_value;
-      end
+      first_aa <= mem_rdata[63:32];
     end
   end
 
@@ -921,23 +909,26 @@ module kpt_lane_core #(
     end
   end
 
-  // one adder for the c terms and the restart total, steps 7 to 10
+  // one adder for the c terms and the restart total in steps 7 to 10, and for the restart of Pbb in step 11
   logic signed [31:0] combine_first;
   logic signed [31:0] combine_second;
-  logic signed [31:0] combine_less;
-  logic signed [31:0] combined;
+  logic signed [31:0] combine_third;
+  logic               combine_carry;
 
   assign combine_first = ({32{ctl.word0 || ctl.coefficients}} & first_ba)
                        | ({32{ctl.terms_cs}} & first_bs)
-                       | ({32{ctl.detect}} & total_work);
+                       | ({32{ctl.detect}} & total_work)
+                       | ({32{ctl.restart_first}} & term_bb);
   assign combine_second = ({32{ctl.word0}} & term_bb)
-                        | ({32{ctl.coefficients}} & first_aa)
+                        | ({32{ctl.coefficients || ctl.restart_first}} & first_aa)
                         | ({32{ctl.terms_cs}} & first_as)
                         | ({32{ctl.detect}} & step_total);
-  assign combine_less = ({32{ctl.word0}} & first_bs)
-                      | ({32{ctl.coefficients}} & first_as)
-                      | ({32{ctl.terms_cs}} & first_ss);
-  assign combined = combine_first + combine_second - combine_less;
+  assign combine_third = ({32{ctl.word0}} & ~first_bs)
+                       | ({32{ctl.coefficients}} & ~first_as)
+                       | ({32{ctl.terms_cs}} & ~first_ss)
+                       | ({32{ctl.restart_first}} & (first_ba <<< 1));
+  assign combine_carry = ctl.word0 || ctl.coefficients || ctl.terms_cs;
+  assign combined = combine_first + combine_second + combine_third + 32'(combine_carry);
 
   logic innovation_clk;
 
@@ -1058,11 +1049,14 @@ module kpt_lane_core #(
   logic signed [15:0] scaled;
 
   assign scale_base = ({32{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & term_ca)
-                    | ({32{ctl.scale_cs}} & term_cs);
+                    | ({32{ctl.scale_cs}} & term_cs)
+                    | ({32{ctl.handover}} & term_b);
   assign scale_addend = ({32{ctl.scale_cb}} & term_cb)
                       | ({32{ctl.scale_cs && restart}} & step_shaper)
-                      | ({32{ctl.scale_ca && restart}} & step_gain);
-  assign scaled = scale_term(scale_base + scale_addend, exponent2);
+                      | ({32{ctl.scale_ca && restart}} & step_gain)
+                      | ({32{ctl.handover}} & term_a);
+  assign scale_sum = scale_base + scale_addend;
+  assign scaled = scale_term(scale_sum, exponent2);
 
   logic cn_b_clk;
 
@@ -1138,7 +1132,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_b_gate (
     .clk         (clk),
-    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_b),
+    .enable      (ctl.word0 | (ctl.handover & first_flag) | ctl.correct_b),
     .test_enable (scan_en),
     .gclk        (term_b_clk)
   );
@@ -1152,7 +1146,7 @@ module kpt_lane_core #(
       end else if (ctl.correct_b) begin
         term_b <= term_b + delta;
       end else begin
-        term_b <= term_b + term_a;
+        term_b <= scale_sum;
       end
     end
   end
@@ -1161,7 +1155,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_a_gate (
     .clk         (clk),
-    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_a),
+    .enable      (ctl.word0 | (ctl.handover & first_flag) | ctl.correct_a),
     .test_enable (scan_en),
     .gclk        (term_a_clk)
   );
@@ -1221,7 +1215,7 @@ module kpt_lane_core #(
       end else if (ctl.reduce_bb) begin
         term_bb <= reduced;
       end else begin
-        term_bb <= term_bb + (first_ba <<< 1) + first_aa;
+        term_bb <= combined;
       end
     end
   end
@@ -1292,7 +1286,7 @@ module kpt_lane_core #(
       second_ba <= '0;
     end else begin
       if (ctl.handover) begin
-        second_ba <= first_flag ? 32'sd0 : first_ba;
+        second_ba <= first_ba;
       end else begin
         second_ba <= reduced;
       end
