@@ -778,15 +778,13 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_noise_gate (
     .clk         (clk),
-    .enable      (ctl.word4),
+    .enable      (ctl.gains_bs),
     .test_enable (scan_en),
     .gclk        (first_noise_clk)
   );
 
-  always_ff @(posedge first_noise_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_noise <= '0;
-    end else begin
+  always_latch begin
+    if (first_noise_clk) begin
       first_noise <= mem_rdata[63:32];
     end
   end
@@ -1425,16 +1423,13 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_gains_gate (
     .clk         (clk),
-    .enable      (ctl.gains_bs),
+    .enable      (ctl.process_load),
     .test_enable (scan_en),
     .gclk        (gains_clk)
   );
 
-  always_ff @(posedge gains_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_b <= '0;
-      gain_s <= '0;
-    end else begin
+  always_latch begin
+    if (gains_clk) begin
       gain_b <= gain1;
       gain_s <= gain2;
     end
@@ -1444,15 +1439,13 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_gain_a_gate (
     .clk         (clk),
-    .enable      (ctl.gain_a),
+    .enable      (ctl.gains_bs),
     .test_enable (scan_en),
     .gclk        (gain_a_clk)
   );
 
-  always_ff @(posedge gain_a_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_a <= '0;
-    end else begin
+  always_latch begin
+    if (gain_a_clk) begin
       gain_a <= gain1;
     end
   end
