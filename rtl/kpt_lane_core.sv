@@ -579,8 +579,6 @@ module kpt_lane_core #(
   logic              open_pending;
   logic [14:0]       open_rise;
 
-  assign innovation = $signed({10'd0, sample_value[first_chan], 8'd0})
-                    - ($signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]) - term_s);
 
   assign normalizer_input = at_least_one(ctl.restart_first && restart ? restart_total : total_work);
   assign normalizer_exponent = leading_one(normalizer_input);
@@ -874,21 +872,32 @@ module kpt_lane_core #(
     end
   end
 
-  // total over words 4 to 1 as one sum, the subtraction of word 3 as complement and carry
+  // total over words 4 to 1 as one sum, the subtraction of word 3 as complement and carry,
+  // and in step 7 the innovation (y << 8) + s - b - a on the same adder
   logic [31:0] total_base;
   logic [31:0] total_low;
   logic [31:0] total_high;
+  logic [31:0] total_sample;
+  logic        total_negate;
   logic [31:0] total_sum;
 
-  assign total_base = ctl.word4 ? 32'd0 : total_work;
+  assign total_base = ({32{ctl.word3 | ctl.word2 | ctl.word1}} & total_work)
+                    | ({32{ctl.word0}} & term_s);
   assign total_low = ({32{ctl.word4}} & mem_rdata[31:0])
                    | ({32{ctl.word3}} & ~{mem_rdata[30:0], 1'b0})
-                   | ({32{ctl.word2}} & {mem_rdata[30:0], 1'b0});
-  assign total_high = ctl.word3 ? ~{mem_rdata[62:32], 1'b0} : mem_rdata[63:32];
+                   | ({32{ctl.word2}} & {mem_rdata[30:0], 1'b0})
+                   | ({32{ctl.word0}} & ~mem_rdata[31:0]);
+  assign total_high = ({32{ctl.word3}} & ~{mem_rdata[62:32], 1'b0})
+                    | ({32{ctl.word0}} & ~mem_rdata[63:32])
+                    | ({32{!(ctl.word3 || ctl.word0)}} & mem_rdata[63:32]);
+  assign total_sample = {10'd0, {14{ctl.word0}} & sample_value[first_chan], 8'd0};
+  assign total_negate = ctl.word3 | ctl.word0;
   logic [31:0] total_carry;
 
   assign total_carry = (total_base & total_low) | (total_base & total_high) | (total_low & total_high);
-  assign total_sum = (total_base ^ total_low ^ total_high) + {total_carry[30:0], ctl.word3} + {31'd0, ctl.word3};
+  assign total_sum = (total_base ^ total_low ^ total_high) + {total_carry[30:0], total_negate}
+                   + {31'd0, total_negate} + total_sample;
+  assign innovation = $signed(total_sum);
 
   logic total_clk;
 
