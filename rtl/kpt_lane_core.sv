@@ -619,6 +619,15 @@ module kpt_lane_core #(
 
   assign delta = product1 >>> 5;
 
+  // one adder for the three state corrections, steps 4 to 6
+  logic signed [31:0] correct_input;
+  logic signed [31:0] corrected;
+
+  assign correct_input = ({32{ctl.correct_s}} & term_s)
+                       | ({32{ctl.correct_b}} & term_b)
+                       | ({32{ctl.correct_a}} & term_a);
+  assign corrected = correct_input + delta;
+
   // a gain needs no saturation, because r stays below 16,384 and |cn * r| >> 14 below 32,760
   logic signed [15:0] gain1;
   logic signed [15:0] gain2;
@@ -1151,7 +1160,7 @@ module kpt_lane_core #(
       if (ctl.word0) begin
         term_b <= mem_rdata[31:0];
       end else if (ctl.correct_b) begin
-        term_b <= term_b + delta;
+        term_b <= corrected;
       end else begin
         term_b <= scale_sum;
       end
@@ -1174,7 +1183,7 @@ module kpt_lane_core #(
       if (ctl.word0) begin
         term_a <= mem_rdata[63:32];
       end else if (ctl.correct_a) begin
-        term_a <= term_a + delta;
+        term_a <= corrected;
       end else begin
         term_a <= '0;
       end
@@ -1197,7 +1206,7 @@ module kpt_lane_core #(
       if (ctl.word1) begin
         term_s <= mem_rdata[31:0];
       end else if (ctl.correct_s) begin
-        term_s <= term_s + delta;
+        term_s <= corrected;
       end else begin
         term_s <= decayed;
       end
