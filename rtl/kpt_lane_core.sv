@@ -493,7 +493,7 @@ module kpt_lane_core #(
   logic signed [15:0] cn_b;
   logic signed [15:0] cn_s;
   logic signed [15:0] cn_a;
-  logic signed [31:0] scale_sum;
+  logic signed [32:0] scale_sum;
 
   // second phase terms
   logic signed [31:0] second_ba;
@@ -1059,20 +1059,26 @@ module kpt_lane_core #(
     end
   end
 
-  // one scaler for the cn terms, loaded in steps 12 to 14
-  logic signed [31:0] scale_base;
-  logic signed [31:0] scale_addend;
+  // one adder for the cn terms in steps 12 to 14, b + a in step 15 and the noise work in steps 7 and 10
+  logic signed [32:0] scale_base;
+  logic signed [32:0] scale_addend;
+  logic               scale_carry;
   logic signed [15:0] scaled;
 
-  assign scale_base = ({32{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & term_ca)
-                    | ({32{ctl.scale_cs}} & term_cs)
-                    | ({32{ctl.handover}} & term_b);
-  assign scale_addend = ({32{ctl.scale_cb}} & term_cb)
-                      | ({32{ctl.scale_cs && restart}} & step_shaper)
-                      | ({32{ctl.scale_ca && restart}} & step_gain)
-                      | ({32{ctl.handover}} & term_a);
-  assign scale_sum = scale_base + scale_addend;
-  assign scaled = scale_term(scale_sum, exponent2);
+  assign scale_base = ({33{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & 33'(term_ca))
+                    | ({33{ctl.scale_cs}} & 33'(term_cs))
+                    | ({33{ctl.handover}} & 33'(term_b))
+                    | ({33{ctl.detect}} & 33'(square_scaled))
+                    | ({33{ctl.process_work}} & 33'(product2));
+  assign scale_addend = ({33{ctl.scale_cb}} & 33'(term_cb))
+                      | ({33{ctl.scale_cs && restart}} & 33'(step_shaper))
+                      | ({33{ctl.scale_ca && restart}} & 33'(step_gain))
+                      | ({33{ctl.handover}} & 33'(term_a))
+                      | ({33{ctl.detect}} & ~33'(total_work))
+                      | ({33{ctl.process_work}} & ~33'(process_noise));
+  assign scale_carry = ctl.detect | ctl.process_work;
+  assign scale_sum = scale_base + scale_addend + 33'(scale_carry);
+  assign scaled = scale_term(scale_sum[31:0], exponent2);
 
   logic cn_b_clk;
 
@@ -1139,7 +1145,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       noise_work <= '0;
     end else begin
-      noise_work <= 33'(ctl.detect ? square_scaled : product2) - 33'(ctl.detect ? total_work : process_noise);
+      noise_work <= scale_sum;
     end
   end
 
@@ -1162,7 +1168,7 @@ module kpt_lane_core #(
       end else if (ctl.correct_b) begin
         term_b <= corrected;
       end else begin
-        term_b <= scale_sum;
+        term_b <= scale_sum[31:0];
       end
     end
   end
