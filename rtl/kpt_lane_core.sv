@@ -473,7 +473,6 @@ module kpt_lane_core #(
   logic signed [31:0] first_ss;
   logic signed [31:0] first_noise;
   logic signed [31:0] total_work;
-  logic signed [31:0] restart_total;
   logic signed [31:0] term_cb;
   logic signed [31:0] term_ca;
   logic signed [31:0] term_cs;
@@ -580,7 +579,7 @@ module kpt_lane_core #(
   logic [14:0]       open_rise;
 
 
-  assign normalizer_input = at_least_one(ctl.restart_first && restart ? restart_total : total_work);
+  assign normalizer_input = at_least_one(ctl.restart_first && restart ? combined : total_work);
   assign normalizer_exponent = leading_one(normalizer_input);
   assign normalizer_mantissa = mantissa_of(normalizer_input, normalizer_exponent);
 
@@ -925,7 +924,7 @@ module kpt_lane_core #(
     end
   end
 
-  // one adder for the c terms and the restart total in steps 7 to 10, and for the restart of Pbb in step 11
+  // one adder for the c terms in steps 7 to 9, S + tPs in step 11 and the restart of Pbb in step 12
   logic signed [31:0] combine_first;
   logic signed [31:0] combine_second;
   logic signed [31:0] combine_third;
@@ -933,16 +932,16 @@ module kpt_lane_core #(
 
   assign combine_first = ({32{ctl.word0 || ctl.coefficients}} & first_ba)
                        | ({32{ctl.terms_cs}} & first_bs)
-                       | ({32{ctl.detect}} & total_work)
-                       | ({32{ctl.restart_first}} & term_bb);
+                       | ({32{ctl.restart_first}} & total_work)
+                       | ({32{ctl.restart_second}} & term_bb);
   assign combine_second = ({32{ctl.word0}} & term_bb)
-                        | ({32{ctl.coefficients || ctl.restart_first}} & first_aa)
+                        | ({32{ctl.coefficients || ctl.restart_second}} & first_aa)
                         | ({32{ctl.terms_cs}} & first_as)
-                        | ({32{ctl.detect}} & step_total);
+                        | ({32{ctl.restart_first}} & step_total);
   assign combine_third = ({32{ctl.word0}} & ~first_bs)
                        | ({32{ctl.coefficients}} & ~first_as)
                        | ({32{ctl.terms_cs}} & ~first_ss)
-                       | ({32{ctl.restart_first}} & (first_ba <<< 1));
+                       | ({32{ctl.restart_second}} & (first_ba <<< 1));
   assign combine_carry = ctl.word0 || ctl.coefficients || ctl.terms_cs;
   assign combined = combine_first + combine_second + combine_third + 32'(combine_carry);
 
@@ -1030,13 +1029,11 @@ module kpt_lane_core #(
       first_reopen <= '0;
       first_quiet <= '0;
       first_resolve <= '0;
-      restart_total <= '0;
     end else begin
       first_flag <= first_valid && candidate && armed;
       first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
       first_quiet <= !(candidate && armed) && !open_valid;
       first_resolve <= open_valid && open_pending;
-      restart_total <= combined;
     end
   end
 
@@ -1223,7 +1220,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_bb_gate (
     .clk         (clk),
-    .enable      (ctl.word1 | (ctl.restart_first & first_flag) | ctl.reduce_bb),
+    .enable      (ctl.word1 | (ctl.restart_second & first_flag) | ctl.reduce_bb),
     .test_enable (scan_en),
     .gclk        (term_bb_clk)
   );
