@@ -481,7 +481,6 @@ module kpt_lane_core #(
   logic [4:0]        exponent;
   logic [14:0]       mantissa;
   logic [4:0]        exponent2;
-  logic [14:0]       mantissa2;
   logic [14:0]       gain;
   logic signed [15:0] offset;
   logic [2:0]        pole;
@@ -579,12 +578,12 @@ module kpt_lane_core #(
   logic [14:0]       open_rise;
 
 
-  assign normalizer_input = at_least_one(ctl.restart_first && restart ? combined : total_work);
+  assign normalizer_input = at_least_one(ctl.restart_first ? combined : total_work);
   assign normalizer_exponent = leading_one(normalizer_input);
   assign normalizer_mantissa = mantissa_of(normalizer_input, normalizer_exponent);
 
   kpt_recip u_recip (
-    .index (mantissa2[13:9]),
+    .index (mantissa[13:9]),
     .seed  (seed)
   );
 
@@ -709,7 +708,7 @@ module kpt_lane_core #(
         mul1_b = $signed({1'b0, mantissa});
       end
       M1_M2_SEED: begin
-        mul1_a = $signed({1'b0, mantissa2});
+        mul1_a = $signed({1'b0, mantissa});
         mul1_b = $signed({1'b0, seed});
       end
       default: begin
@@ -958,12 +957,10 @@ module kpt_lane_core #(
     if (!rst_n) begin
       e16 <= '0;
       exponent <= '0;
-      mantissa <= '0;
       term_cb <= '0;
     end else begin
       e16 <= saturate16(48'(innovation >>> 7));
       exponent <= normalizer_exponent;
-      mantissa <= normalizer_mantissa;
       term_cb <= combined;
     end
   end
@@ -1037,6 +1034,24 @@ module kpt_lane_core #(
     end
   end
 
+  // the mantissa of S in step 7, replaced by that of S + tPs in step 11 on a restart
+  logic mantissa_clk;
+
+  kpt_clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (ctl.word0 | (ctl.restart_first & restart)),
+    .test_enable (scan_en),
+    .gclk        (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa <= '0;
+    end else begin
+      mantissa <= normalizer_mantissa;
+    end
+  end
+
   logic normalizer_clk;
 
   kpt_clock_gate u_normalizer_gate (
@@ -1049,10 +1064,8 @@ module kpt_lane_core #(
   always_ff @(posedge normalizer_clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent2 <= '0;
-      mantissa2 <= '0;
     end else begin
-      exponent2 <= normalizer_exponent;
-      mantissa2 <= normalizer_mantissa;
+      exponent2 <= restart ? normalizer_exponent : exponent;
     end
   end
 
@@ -1902,7 +1915,7 @@ module kpt_lane_core #(
         table_mul2_b = $signed({1'b0, gain});
       end
       4'd12: begin
-        table_mul1_a = $signed({1'b0, mantissa2});
+        table_mul1_a = $signed({1'b0, mantissa});
         table_mul1_b = $signed({1'b0, seed});
       end
       4'd14: begin
