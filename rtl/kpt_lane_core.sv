@@ -369,12 +369,23 @@ module kpt_lane_core #(
   assign slot = phase[5:4];
   assign kill = flush ? 4'hf : chan_flush;
 
-  // control register, decoded a cycle ahead
+  // one-hot step register, loaded a cycle ahead, and the controls as ORs of its bits
+  logic [15:0] step_hot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl <= decode(4'd0);
+      step_hot <= 16'd1;
     end else begin
-      ctl <= decode(cycle + 4'd1);
+      step_hot <= 16'd1 << (cycle + 4'd1);
+    end
+  end
+
+  always_comb begin
+    ctl = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (step_hot[k]) begin
+        ctl = ctl | decode(4'(k));
+      end
     end
   end
 
