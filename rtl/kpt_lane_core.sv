@@ -135,8 +135,8 @@ module kpt_lane_core #(
     // second phase
     logic       noise_update;
     logic       process_load;
-    logic       gains_bs;
-    logic       gain_a;
+    logic       open_gains;
+    logic       open_gain_a;
     logic       correct_s;
     logic       correct_b;
     logic       correct_a;
@@ -156,6 +156,7 @@ module kpt_lane_core #(
     logic       process_work;
     logic       process_update;
     // first phase
+    logic       open_noise;
     logic       word4;
     logic       word3;
     logic       word2;
@@ -199,6 +200,7 @@ module kpt_lane_core #(
         c.mul1_pair = M1_CNA_R;
         c.mul1_run = RUN_SECOND;
         c.process_load = 1'b1;
+        c.open_gains = 1'b1;
       end
       4'd2: begin
         c.read = 1'b1;
@@ -211,7 +213,8 @@ module kpt_lane_core #(
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_KB_CNB;
         c.mul2_run = RUN_SECOND;
-        c.gains_bs = 1'b1;
+        c.open_gain_a = 1'b1;
+        c.open_noise = 1'b1;
         c.divide = 1'b1;
       end
       4'd3: begin
@@ -225,7 +228,6 @@ module kpt_lane_core #(
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_KS_CNS;
         c.mul2_run = RUN_SECOND;
-        c.gain_a = 1'b1;
         c.divide = 1'b1;
         c.word4 = 1'b1;
       end
@@ -519,7 +521,7 @@ module kpt_lane_core #(
   logic signed [15:0] gain_s;
   logic signed [15:0] gain_a;
 
-  // step constants, formed from the coefficient fields where used
+  // step constants of the coefficient fields
   logic signed [31:0] step_value;
   logic signed [31:0] step_alpha;
   logic signed [31:0] step_alpha2;
@@ -789,12 +791,15 @@ module kpt_lane_core #(
     .product (product2)
   );
 
-  // first phase: word 4, then the restart
+  // first phase: words 4 to 2 as read
+  // R is kept in a latch, opened in the cycle before its data so that it is transparent in the
+  // first half of cycle 3 and shuts while the read data register still holds. Nothing reads it
+  // before the handover. In scan mode the gate stays open and the latch is transparent.
   logic first_noise_clk;
 
   kpt_clock_gate u_first_noise_gate (
     .clk         (clk),
-    .enable      (ctl.gains_bs),
+    .enable      (ctl.open_noise),
     .test_enable (scan_en),
     .gclk        (first_noise_clk)
   );
@@ -1464,11 +1469,13 @@ module kpt_lane_core #(
     end
   end
 
+  // gain latches, transparent in the cycle in which the product registers hold Kb and Ks (cycle 18)
+  // and Ka (cycle 19), and read only from the next cycle
   logic gains_clk;
 
   kpt_clock_gate u_gains_gate (
     .clk         (clk),
-    .enable      (ctl.process_load),
+    .enable      (ctl.open_gains),
     .test_enable (scan_en),
     .gclk        (gains_clk)
   );
@@ -1484,7 +1491,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_gain_a_gate (
     .clk         (clk),
-    .enable      (ctl.gains_bs),
+    .enable      (ctl.open_gain_a),
     .test_enable (scan_en),
     .gclk        (gain_a_clk)
   );
