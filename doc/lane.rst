@@ -220,13 +220,13 @@ the update that makes an access or issues a product is given in parentheses.
      - ``Ks * e16`` (18)
      - ``Kb * cn_b`` (18)
      -
-     - ``Kb`` and ``Ks`` registered, division step
+     - ``Kb`` and ``Ks`` latched, division step
    * - 3
      - read word 1 (3)
      - ``Kb * e16`` (19)
      - ``Ks * cn_s`` (19)
      - ``X = Pss + R`` (word 4)
-     - ``Ka`` registered, division step
+     - ``Ka`` latched, division step
    * - 4
      - read word 0 (4)
      - ``Ka * e16`` (20)
@@ -238,52 +238,54 @@ the update that makes an access or issues a product is given in parentheses.
      - ``Ka * cn_s`` (21)
      - ``d16 * d16`` (21)
      - ``X = X + 2 Pba + Paa`` (word 2)
-     - ``b += db``, ``Pss -= rss``, ``s -= s >> k``, division step
+     - ``b += db``, ``Pss -= rss`` with its restart, ``s -= s >> k``,
+       division step
    * - 6
      - write word 1 (22)
      - ``Ka * cn_a`` (22)
      -
      - ``S = X + Pbb`` (word 1, also ``s``)
-     - ``a += da``, ``Pbs -= rbs``, ``Pss -= Pss >> k``, fraction and rise
-       to the detector
+     - ``a += da``, ``Pbs -= rbs`` with its restart, ``Pss -= Pss >> k``,
+       fraction and rise to the detector
    * - 7
      - write word 0 (23)
      - ``Kb * cn_a`` (23)
      -
      - ``e16`` (word 0, ``s``, sample), ``E`` and ``m`` of ``max(S, 1)``,
        ``cb``
-     - ``Pas -= ras``, ``Pss -= Pss >> k``, ``v = d16^2 - Q``
+     - ``Pas -= ras`` with its restart, ``Pss -= Pss >> k``,
+       ``v = d16^2 - Q``
    * - 8
      - write word 4 (24)
      - ``threshold * m`` (8)
      - ``e16 * e16`` (8)
      - ``ca``, coefficient fields (word 12)
-     - ``Paa -= raa``, ``Pbs -= Pbs >> k``, ``Q`` update
+     - ``Paa -= raa`` with its restart, ``Pbs -= Pbs >> k``, ``Q`` update
    * - 9
      - write word 5 (25)
      -
      - ``A16 * gain`` (9)
      - ``cs``, release point
-     - ``Pba -= rba``, ``Pas -= Pas >> k``
+     - ``Pba -= rba`` with its restart, ``Pas -= Pas >> k``
    * - 10
      - write word 2 (26)
      -
      -
      - flag, reopen, quiet and resolve,
-       ``v = min(e16^2 << 6, 2^31 - 1) - S``, ``S + tPs``
+       ``v = min(e16^2 << 6, 2^31 - 1) - S``
      -
    * - 11
      - write word 3 (27)
      -
      -
-     - ``E2`` and ``m2`` of ``max(S2, 1)``, released record with its energy,
-       freeze and open, restart of ``b``, ``a``, ``Pbb``, ``Paa``
+     - ``S + tPs``, ``E2`` and ``m2`` of ``max(S2, 1)``, released record
+       with its energy, freeze and open
      -
    * - 12
      - host access
      - ``m2 * seed`` (12)
      -
-     - ``cn_b``, restart of ``Pbs``, ``Pas``, ``Pss``, ``rec_valid``
+     - ``cn_b``, restart of ``Pbb``, ``rec_valid``
      -
    * - 13
      - read word 13 (13)
@@ -301,8 +303,8 @@ the update that makes an access or issues a product is given in parentheses.
      - host access
      -
      -
-     - words 2 to 4 to their second registers, sample and ``k`` kept, update
-       flags handed over
+     - restart of ``b`` and ``a``, words 2 to 4 to their second registers,
+       sample and ``k`` kept, update flags handed over
      -
 
 Read data requested in cycle ``c`` is loaded in cycle ``c + 3``: the core
@@ -310,8 +312,8 @@ drives the request in cycle ``c``, the wrapper registers it, the macro reads at
 the next edge and the wrapper captures ``A_DOUT`` one edge later. A product
 issued in cycle ``c`` is used in cycle ``c + 2``, straight from the
 multiplier's product register. ``Kb`` and ``Ks`` are taken from the product
-registers as operands in cycle 18 and registered there for their later uses,
-``Ka`` is registered in cycle 19, and ``d16`` is taken from the product in
+registers as operands in cycle 18 and latched there for their later uses,
+``Ka`` is latched in cycle 19, and ``d16`` is taken from the product in
 cycle 21. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
 ``{R, Pss}`` (word 4), the sample and ``Q`` (word 5), ``{Paa, Pba}`` (word 2)
 and ``{Pas, Pbs}`` (word 3).
@@ -357,12 +359,17 @@ its product two cycles after issue, so ``Pbb`` follows in cycle 20, ``Pss`` in
 Restart
 ~~~~~~~
 
-A flag restarts the amplitude estimate in cycles 11 and 12, and the update
-one period after a flag (reopen) adds the step covariance again in the same
-cycles. The step constants ``Ps`` (2 to the step exponent ``m``),
-``alpha Ps = Ps - (Ps >> k)``, ``alpha^2 Ps = alpha Ps - (alpha Ps >> k)``,
-``Ps >> k``, ``alpha Ps >> k`` and ``tPs`` are formed from the coefficient
-fields where they are used and are never stored.
+A flag restarts the amplitude estimate, and the update one period after a
+flag (reopen) adds the step covariance again. ``Pbb``, ``b`` and ``a`` are
+restarted in the first phase. The restart of ``Pss``, ``Pbs``, ``Pas``,
+``Paa`` and ``Pba`` is applied with their reductions in the second phase, as
+a third operand of the reduction and a base of 0 where the flag replaces the
+term. The second phase reads the step constants of its own update, so the
+coefficient fields must not change before cycle 24. The step constants
+``Ps`` (2 to the step exponent ``m``), ``alpha Ps = Ps - (Ps >> k)``,
+``alpha^2 Ps = alpha Ps - (alpha Ps >> k)``, ``Ps >> k``, ``alpha Ps >> k``
+and ``tPs`` are read from a table of every step exponent and pole shift and
+are never stored.
 
 .. list-table:: Restart of the terms
    :header-rows: 1
@@ -372,34 +379,34 @@ fields where they are used and are never stored.
      - Cycle
      - Flag
      - Reopen
-   * - ``b``, ``a``
-     - 11
-     - ``b = b + a``, ``a = 0``
-     - unchanged
    * - ``Pbb``
-     - 11
+     - 12
      - ``Pbb + 2 Pba + Paa``
      - unchanged
-   * - ``Paa``
-     - 11
-     - ``Ps``
-     - ``Paa + Ps``
-   * - ``Pbs``
-     - 12
-     - ``Pbs + Pas``
-     - unchanged
-   * - ``Pas``
-     - 12
-     - ``alpha Ps``
-     - ``Pas + alpha Ps``
-   * - ``Pss``
-     - 12
-     - ``Pss + alpha^2 Ps``
-     - ``Pss + alpha^2 Ps``
-   * - ``Pba``
+   * - ``b``, ``a``
      - 15
-     - 0
+     - ``b = b + a``, ``a = 0``
      - unchanged
+   * - ``Pss``
+     - 21
+     - ``Pss + alpha^2 Ps - rss``
+     - ``Pss + alpha^2 Ps - rss``
+   * - ``Pbs``
+     - 22
+     - ``Pbs + Pas - rbs``
+     - ``Pbs - rbs``
+   * - ``Pas``
+     - 23
+     - ``alpha Ps - ras``
+     - ``Pas + alpha Ps - ras``
+   * - ``Paa``
+     - 24
+     - ``Ps - raa``
+     - ``Paa + Ps - raa``
+   * - ``Pba``
+     - 25
+     - ``-rba``
+     - ``Pba - rba``
    * - ``cn_b``
      - 12
      - scales ``cb + ca``
@@ -413,6 +420,7 @@ fields where they are used and are never stored.
      - scales ``Ps >> k``
      - scales ``ca + (Ps >> k)``
 
+``Pbs`` takes ``Pas`` as read, because ``Pas`` is reduced one cycle later.
 ``cb``, ``ca`` and ``cs`` keep the values of cycles 7 to 9, and the scaled
 terms take the equivalent constants, so the gains of the flagged update
 already follow the step. ``S2`` is ``S + tPs`` on a flag or reopen, which is
@@ -430,8 +438,8 @@ word is written back at least 37 cycles before its next read.
 
 Terms of words 2 to 4 (``Pba``, ``Paa``, ``Pbs``, ``Pas``, ``Pss`` and
 ``R``) live from their arrival in cycles 3 to 5 to their write-back in cycles
-24 to 27, longer than a slot. They move into second registers in cycle 15,
-with the restart applied, and the next update loads the first registers. The
+24 to 27, longer than a slot. They move into second registers in cycle 15 as
+read, and the next update loads the first registers. The
 sample, ``k`` and the update's flags are copied in the same cycle. The terms
 of words 0 and 1, the noise work ``v``, ``e16``, the scaled terms and ``E2``
 are written back or last used no later than the cycle in which the next
@@ -469,15 +477,16 @@ and ``Q`` is updated in cycle 24. The prediction of ``Pbb`` uses the ``Q``
 that was read, and the new ``R`` and ``Q`` are written back for the next
 update.
 
-Control register
-----------------
+Controls
+--------
 
-The program counter is the phase. In every cycle the decoder takes the step
-of the next cycle and loads the control register, so each control comes from
-a flop in the cycle of its use. After ``rst_n`` the register holds the
-controls of step 0.
+The program counter is the phase. In every cycle the step of the next cycle
+is loaded into a one-hot step register of 16 flops, and each control is the OR
+of the step bits in which it is set, so each control comes from a flop or an
+OR of a few flops in the cycle of its use. After ``rst_n`` the register holds
+step 0.
 
-.. list-table:: Control register
+.. list-table:: Controls
    :header-rows: 1
    :widths: 80 20
 
@@ -492,17 +501,17 @@ controls of step 0.
    * - Multiplier 2: issue, operand pair (one of 7), the update that the
        product belongs to
      - 6
-   * - Second phase: ``R`` update, ``Q`` load and update, registering of
-       ``Kb`` and ``Ks`` and of ``Ka``, the three state corrections, the six
-       covariance reductions and the choice of product, the four decays,
-       the division, the fraction and the process noise work
+   * - Second phase: ``R`` update, ``Q`` load and update, opening of the
+       ``Kb`` and ``Ks`` latches and of the ``Ka`` latch, the three state
+       corrections, the six covariance reductions and the choice of product,
+       the four decays, the division, the fraction and the process noise work
      - 22
-   * - First phase: the loads of words 4 to 0 and 12, ``cs``, the release
-       point, the detection, the two restart steps, the three scaled terms
-       and the handover
-     - 15
+   * - First phase: opening of the ``R`` latch, the loads of words 4 to 0 and
+       12, ``cs``, the release point, the detection, the two restart steps,
+       the three scaled terms and the handover
+     - 16
    * - Total
-     - 60
+     - 61
 
 An access or product belongs to the update that starts in the cycle, to the
 update in its first phase, to the update in its second phase, or to none, in
@@ -512,16 +521,27 @@ valid bit, channel and first-update bit of the update in each phase, and the
 update's flag, reopen, quiet and resolve bits. They meet the decoded controls
 in a gate or two, and ``hold`` and the kills act on that gate. The start of an
 update is formed in step 0 from the sample's valid bit and the channel's
-enable. The operand pairs are binary and are decoded after the register.
+enable. The operand pairs are binary and are decoded after the OR.
 
 The registers of the core are clocked through ``kpt_clock_gate`` cells, one
 for each register or group of registers that are loaded in the same steps,
 opened by the controls of those steps. A register with one source therefore
-needs no multiplexer to hold its value. The lane core has 35 clock gates of
+needs no multiplexer to hold its value. The lane core has 36 clock gates of
 its own, each multiplier two (operands and product) and the detector two a
 channel (open and frozen record).
 
-A phase restart by ``time_sync`` leaves the register decoded for the old
+``R`` as read (``first_noise``) and the three gains are held in latches. Each
+latch is opened by the control of the cycle before its data, so it is
+transparent in the first half of the cycle in which its source holds the
+value (the read data register in cycle 3, the product registers in cycles 18
+and 19) and shuts half a period before that source changes. No control reads
+a latch in the cycle in which it opens. In scan mode the gates stay open and
+the latches are transparent, so they are observed through the operand
+registers and ``second_noise`` and are not part of a chain. Only terms loaded
+once from a flop and read through short paths are latches, because the
+synthesis estimate starts paths from a latch at its closing edge.
+
+A phase restart by ``time_sync`` leaves the step register loaded for the old
 phase during one cycle. The restart happens only while every channel is
 disabled and no record is held, so that cycle can start nothing, and the
 program check below skips it.
@@ -845,8 +865,35 @@ Implementation
 --------------
 
 The registers of the lane core hold the terms of the two updates in flight,
-the control register, the detector's records and the multipliers' operands
-and products. Each register or group of registers is clocked through a
+the step register, the detector's records and the multipliers' operands
+and products. The shared adders serve the program as follows.
+
+.. list-table:: Shared adders of the lane core
+   :header-rows: 1
+   :widths: 30 70
+
+   * - Adder
+     - Work and cycle
+   * - Total (carry-save, four operands)
+     - the total of words 4 to 1 (3 to 6), the innovation
+       ``(y << 8) + s - b - a`` (7)
+   * - c terms (three operands)
+     - ``cb`` (7), ``ca`` (8), ``cs`` (9), ``S + tPs`` for the normalizer
+       (11), restart of ``Pbb`` (12)
+   * - Scaler (33 bits)
+     - ``v`` of ``Q`` (23), ``v`` of ``R`` (10), ``cn_b``, ``cn_s``, ``cn_a``
+       (12 to 14), ``b + a`` (15)
+   * - Reduction (three operands)
+     - the six reductions with ``Q`` or the restart as third operand (20 to 25)
+   * - Corrections
+     - ``s``, ``b``, ``a`` (20 to 22)
+   * - Decays
+     - ``s`` (21), ``Pss`` (22, 23), ``Pbs`` (24), ``Pas`` (25)
+   * - Noise clamp
+     - ``R`` (16), ``Q`` (24)
+
+The mantissa register holds ``m`` from cycle 7 and ``m2`` from cycle 11, where
+it is loaded only on a flag or reopen. ``E2`` takes ``E`` otherwise. Each register or group of registers is clocked through a
 ``kpt_clock_gate`` opened in the steps that load it. The synthesized area and
 the flops of the lane and of its sub-blocks are given in the run record Lane
 synthesis by sub-block.
