@@ -627,10 +627,10 @@ record flagged in period ``P`` with no sample of its channel in periods
 sample of ``P + 4`` flags, its new record stays pending until the channel's
 next sample, and nothing is resolved in that update.
 
-The lane core holds no period count. The period field of a record is the
-input ``release_period``, taken when the record is formed in cycle 11. The
-partition drives it with ``H5`` of its stamp history, the stamp of the sample
-that flagged the record four periods earlier (see :doc:`partition`).
+The lane core holds no period count, and its 24-bit record carries no
+period. The partition's batch sorter adds ``H5`` of its stamp history, the
+stamp of the sample that flagged the record four periods earlier (see
+:doc:`partition`).
 
 A flag while a record is open is a pile-up. The open record becomes the
 frozen record, with the amplitude of the last update before the new step,
@@ -691,9 +691,6 @@ Control inputs
      - No state memory access, no update start, no multiplier issue, no
        release and no host access. The updates in flight lose their
        write-backs, so ``hold`` is followed by ``flush``.
-   * - ``release_period``
-     - The period field of every record, taken at phase ``16k + 11``. It
-       must hold one value through each period.
 
 ``chan_busy`` is high while the channel has an update in flight, an open or
 frozen record, or a released record that has not yet been offered.
@@ -720,8 +717,8 @@ behavioural model of the memory wrapper (``kpt_lane_tb_sram``, read data
 three cycles after the request). It loads the channel blocks through the host
 port, plays the samples and enables of a case, and compares every record and
 its batch with the model and all 64 state memory words at the end. The lane
-cases have no clear, so the testbench drives ``release_period`` with the
-case's base stamp plus ``n - 4`` during case period ``n``.
+cases have no clear, so the testbench adds the case's base stamp plus
+``n - 4`` as the period of the records of case period ``n``.
 
 ``make lane-bench`` runs 836 runs: the four cases of ``tests/cases`` and the
 sweep cases, which ``model/gen_cases.py --sweeps`` generates into the build

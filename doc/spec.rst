@@ -71,18 +71,19 @@ and the table below gives it for both.
        calibration, and forms records
    * - Stamp history
      - 1 per partition
-     - Keeps the period counts of the last five periods and gives every lane
-       the stamp of the records it releases
+     - Keeps the period counts of the last five periods and gives the batch
+       sorter the stamp of the records that the lanes release
    * - Histogram
-     - 1 per lane
-     - Counts the lane's records per channel and energy bin
-   * - Lane sorter
-     - 1 per lane
-     - Sorts the lane's batch of records and closes it with a marker
+     - 1 per partition
+     - Counts each lane's records per channel and energy bin in the lane's
+       spectrum memory
+   * - Batch sorter
+     - 1 per partition
+     - Sorts the batch of records of all the partition's lanes and closes it
+       with a marker
    * - Merge
-     - 1 per partition of two or three lanes, 1 at the top
-     - Merges batches in time order (one input per lane in a partition, four
-       at the top)
+     - 1 at the top
+     - Merges the four partitions' batches in time order
    * - Time base
      - 1
      - Keeps the phase and the period count and handles ``time_sync``
@@ -285,17 +286,16 @@ A record is one 64-bit word.
 The records released in one period form a batch. All records of a batch have
 the same step period, because each leaves exactly R periods after its step. A
 batch is closed by an end marker, which is sent even when the batch is empty.
-Each lane sorter collects its batch (at most four records), sorts it by
-fraction and then channel, and sends the records and the marker on a
-valid/ready stream.
+The partition's batch sorter collects the batch of all its lanes (at most
+four records a lane), sorts it by fraction and then channel, and sends the
+records and the marker on a valid/ready stream.
 
 A merge forwards the smallest head of its inputs, ordered by fraction and then
 channel, but only when every input shows either a record or its marker for the
 current batch. Once it has taken the markers of all inputs it emits a marker of
 its own. Link latency, one-cycle gaps in a registered valid/ready loop and the
-wrap of the period count therefore cannot reorder records. The partition merges
-its lanes, and with one lane the sorter feeds the partition's record port
-directly. The top merges the four partitions, replaces the channel by the
+wrap of the period count therefore cannot reorder records. The top merges the
+four partitions, replaces the channel by the
 global channel, and passes each record to the event buffer and to the summed
 spectrum.
 
@@ -310,11 +310,13 @@ records per cycle, with bursts of up to 48 records in one batch.
 Spectra
 -------
 
-Each lane histogram counts the lane's records by channel and energy bin. The
+The partition's histogram counts each lane's records by channel and energy
+bin in the lane's spectrum memory. The
 bin is the top eight bits of the energy (``energy[15:8]``). An increment is a
 read, a saturating add and a write of the channel's 16-bit field (two accesses
 of the spectrum memory). Records leave a lane at most once per 16-cycle slot,
-so two increments never overlap and no count is lost.
+and the lanes' increments are a cycle apart, so no two increments share an
+access and no count is lost.
 
 The summed spectrum holds two banks of 256 bins. Every record that leaves the
 top merge increments the active bank, including records that the event buffer
