@@ -118,12 +118,11 @@ $(BUILD)/$(1)/synth.v: $(BUILD)/$(1)/stamps/synth.sha
 endef
 $(foreach level,$(LEVELS),$(eval $(call synth_rules,$(level))))
 
-# the partition synthesized with the lane's units kept apart, for the area
-# record of the lane by sub-block; RECORD_LANES overrides the lane count, and
-# the merge exists only with more than one lane
+# the partition synthesized with its units kept apart, for the area
+# record by sub-block; RECORD_LANES overrides the lane count
 RECORD_LANES ?=
-LANE_UNITS := kpt_lane kpt_lane_core kpt_mul kpt_recip kpt_detector kpt_lane_sorter kpt_histogram \
-	kpt_sram kpt_bist_engine kpt_sequencer kpt_part_cfg $(if $(filter-out 1,$(RECORD_LANES)),kpt_merge)
+LANE_UNITS := kpt_lane kpt_lane_core kpt_mul kpt_recip kpt_detector kpt_batch_sorter kpt_histogram \
+	kpt_sram kpt_part_bist kpt_sequencer kpt_part_cfg
 .PHONY: synth-record
 synth-record:
 	@mkdir -p $(BUILD)/synth_record

@@ -1,4 +1,6 @@
-module kpt_lane_core #(
+module kpt_lane_core
+  import kpt_pkg::*;
+#(
   parameter int LANE = 0
 ) (
   input  logic              clk,
@@ -6,7 +8,6 @@ module kpt_lane_core #(
   input  logic              scan_en,
   input  logic [5:0]        phase,
   input  logic              period_start,
-  input  logic [35:0]       release_period,
   input  logic [3:0]        sample_valid,
   input  logic [3:0][13:0]  sample_value,
   input  logic [3:0]        chan_enable,
@@ -31,7 +32,7 @@ module kpt_lane_core #(
   output logic [63:0]       host_rdata,
 
   output logic              rec_valid,
-  output logic [63:0]       rec_data,
+  output logic [LANE_RECORD_MSB:0] rec_data,
   output logic              rec_end
 );
 
@@ -135,8 +136,8 @@ module kpt_lane_core #(
     // second phase
     logic       noise_update;
     logic       process_load;
-    logic       gains_bs;
-    logic       gain_a;
+    logic       open_gains;
+    logic       open_gain_a;
     logic       correct_s;
     logic       correct_b;
     logic       correct_a;
@@ -156,6 +157,7 @@ module kpt_lane_core #(
     logic       process_work;
     logic       process_update;
     // first phase
+    logic       open_noise;
     logic       word4;
     logic       word3;
     logic       word2;
@@ -199,6 +201,7 @@ module kpt_lane_core #(
         c.mul1_pair = M1_CNA_R;
         c.mul1_run = RUN_SECOND;
         c.process_load = 1'b1;
+        c.open_gains = 1'b1;
       end
       4'd2: begin
         c.read = 1'b1;
@@ -211,7 +214,8 @@ module kpt_lane_core #(
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_KB_CNB;
         c.mul2_run = RUN_SECOND;
-        c.gains_bs = 1'b1;
+        c.open_gain_a = 1'b1;
+        c.open_noise = 1'b1;
         c.divide = 1'b1;
       end
       4'd3: begin
@@ -225,7 +229,6 @@ module kpt_lane_core #(
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_KS_CNS;
         c.mul2_run = RUN_SECOND;
-        c.gain_a = 1'b1;
         c.divide = 1'b1;
         c.word4 = 1'b1;
       end
@@ -369,12 +372,23 @@ module kpt_lane_core #(
   assign slot = phase[5:4];
   assign kill = flush ? 4'hf : chan_flush;
 
-  // control register, decoded a cycle ahead
+  // one-hot step register, loaded a cycle ahead, and the controls as ORs of its bits
+  logic [15:0] step_hot;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      ctl <= decode(4'd0);
+      step_hot <= 16'd1;
     end else begin
-      ctl <= decode(cycle + 4'd1);
+      step_hot <= 16'd1 << (cycle + 4'd1);
+    end
+  end
+
+  always_comb begin
+    ctl = '0;
+    for (int k = 0; k < 16; k++) begin
+      if (step_hot[k]) begin
+        ctl = ctl | decode(4'(k));
+      end
     end
   end
 
@@ -391,6 +405,7 @@ module kpt_lane_core #(
   logic       second_valid;
   logic [1:0] second_chan;
   logic       second_flag;
+  logic       second_reopen;
   logic       second_quiet;
   logic       second_resolve;
   logic       restart;
@@ -428,6 +443,7 @@ module kpt_lane_core #(
       second_valid <= 1'b0;
       second_chan <= '0;
       second_flag <= 1'b0;
+      second_reopen <= 1'b0;
       second_quiet <= 1'b0;
       second_resolve <= 1'b0;
     end else begin
@@ -442,6 +458,7 @@ module kpt_lane_core #(
         second_valid <= first_valid && !kill[first_chan];
         second_chan <= first_chan;
         second_flag <= first_flag;
+        second_reopen <= first_reopen;
         second_quiet <= first_quiet;
         second_resolve <= first_resolve;
       end else if (kill[second_chan]) begin
@@ -470,15 +487,14 @@ module kpt_lane_core #(
   logic signed [31:0] first_ss;
   logic signed [31:0] first_noise;
   logic signed [31:0] total_work;
-  logic signed [31:0] restart_total;
   logic signed [31:0] term_cb;
   logic signed [31:0] term_ca;
   logic signed [31:0] term_cs;
+  logic signed [31:0] combined;
   logic signed [15:0] e16;
   logic [4:0]        exponent;
   logic [14:0]       mantissa;
   logic [4:0]        exponent2;
-  logic [14:0]       mantissa2;
   logic [14:0]       gain;
   logic signed [15:0] offset;
   logic [2:0]        pole;
@@ -489,6 +505,7 @@ module kpt_lane_core #(
   logic signed [15:0] cn_b;
   logic signed [15:0] cn_s;
   logic signed [15:0] cn_a;
+  logic signed [32:0] scale_sum;
 
   // second phase terms
   logic signed [31:0] second_ba;
@@ -505,7 +522,7 @@ module kpt_lane_core #(
   logic signed [15:0] gain_s;
   logic signed [15:0] gain_a;
 
-  // step constants, formed from the coefficient fields where used
+  // step constants of the coefficient fields
   logic signed [31:0] step_value;
   logic signed [31:0] step_alpha;
   logic signed [31:0] step_alpha2;
@@ -513,12 +530,46 @@ module kpt_lane_core #(
   logic signed [31:0] step_shaper;
   logic signed [31:0] step_total;
 
-  assign step_value = 32'sd1 <<< step_exponent;
-  assign step_gain = step_value >>> pole;
-  assign step_alpha = step_value - step_gain;
-  assign step_shaper = step_alpha >>> pole;
-  assign step_alpha2 = step_alpha - step_shaper;
-  assign step_total = step_gain - step_shaper;
+  typedef struct packed {
+    logic signed [31:0] value;
+    logic signed [31:0] gain;
+    logic signed [31:0] alpha;
+    logic signed [31:0] shaper;
+    logic signed [31:0] alpha2;
+    logic signed [31:0] total;
+  } step_t;
+
+  function automatic step_t step_of(input logic [4:0] exponent, input logic [2:0] shift);
+    step_t c;
+    c.value = 32'sd1 <<< exponent;
+    c.gain = c.value >>> shift;
+    c.alpha = c.value - c.gain;
+    c.shaper = c.alpha >>> shift;
+    c.alpha2 = c.alpha - c.shaper;
+    c.total = c.gain - c.shaper;
+    return c;
+  endfunction
+
+  // every exponent and pole shift of the coefficient word, as a table of constants
+  function automatic step_t [255:0] step_table();
+    step_t [255:0] t;
+    for (int i = 0; i < 256; i++) begin
+      t[i] = step_of(5'(i >> 3), 3'(i));
+    end
+    return t;
+  endfunction
+
+  localparam step_t [255:0] STEP_TABLE = step_table();
+
+  step_t step;
+
+  assign step = STEP_TABLE[{step_exponent, pole}];
+  assign step_value = step.value;
+  assign step_gain = step.gain;
+  assign step_alpha = step.alpha;
+  assign step_shaper = step.shaper;
+  assign step_alpha2 = step.alpha2;
+  assign step_total = step.total;
 
   // innovation of the sample against the prediction
   logic signed [31:0] innovation;
@@ -540,15 +591,13 @@ module kpt_lane_core #(
   logic              open_pending;
   logic [14:0]       open_rise;
 
-  assign innovation = $signed({10'd0, sample_value[first_chan], 8'd0})
-                    - ($signed(mem_rdata[31:0]) + $signed(mem_rdata[63:32]) - term_s);
 
-  assign normalizer_input = at_least_one(ctl.restart_first && restart ? restart_total : total_work);
+  assign normalizer_input = at_least_one(ctl.restart_first ? combined : total_work);
   assign normalizer_exponent = leading_one(normalizer_input);
   assign normalizer_mantissa = mantissa_of(normalizer_input, normalizer_exponent);
 
   kpt_recip u_recip (
-    .index (mantissa2[13:9]),
+    .index (mantissa[13:9]),
     .seed  (seed)
   );
 
@@ -582,6 +631,15 @@ module kpt_lane_core #(
 
   assign delta = product1 >>> 5;
 
+  // one adder for the three state corrections, steps 4 to 6
+  logic signed [31:0] correct_input;
+  logic signed [31:0] corrected;
+
+  assign correct_input = ({32{ctl.correct_s}} & term_s)
+                       | ({32{ctl.correct_b}} & term_b)
+                       | ({32{ctl.correct_a}} & term_a);
+  assign corrected = correct_input + delta;
+
   // a gain needs no saturation, because r stays below 16,384 and |cn * r| >> 14 below 32,760
   logic signed [15:0] gain1;
   logic signed [15:0] gain2;
@@ -591,21 +649,24 @@ module kpt_lane_core #(
   assign reduction = scale_product(ctl.reduce_second ? product2 : product1, exponent2);
   assign drift = saturate16(48'(product1 >>> 9));
 
-  always_comb begin
-    if (ctl.reduce_bb) begin
-      reduced = term_bb - reduction + process_noise;
-    end else if (ctl.reduce_ss) begin
-      reduced = second_ss - reduction;
-    end else if (ctl.reduce_bs) begin
-      reduced = second_bs - reduction;
-    end else if (ctl.reduce_as) begin
-      reduced = second_as - reduction;
-    end else if (ctl.reduce_aa) begin
-      reduced = second_aa - reduction;
-    end else begin
-      reduced = second_ba - reduction;
-    end
-  end
+  // the restart's step covariance and transform join the reductions of Pss, Pbs, Pas, Paa and Pba
+  logic               second_restart;
+  logic signed [31:0] reduce_base;
+  logic signed [31:0] reduce_addend;
+
+  assign second_restart = second_flag || second_reopen;
+  assign reduce_base = ({32{ctl.reduce_bb}} & term_bb)
+                     | ({32{ctl.reduce_ss}} & second_ss)
+                     | ({32{ctl.reduce_bs}} & second_bs)
+                     | ({32{ctl.reduce_as && !second_flag}} & second_as)
+                     | ({32{ctl.reduce_aa && !second_flag}} & second_aa)
+                     | ({32{ctl.reduce_ba && !second_flag}} & second_ba);
+  assign reduce_addend = ({32{ctl.reduce_bb}} & process_noise)
+                       | ({32{ctl.reduce_ss && second_restart}} & step_alpha2)
+                       | ({32{ctl.reduce_bs && second_flag}} & second_as)
+                       | ({32{ctl.reduce_as && second_restart}} & step_alpha)
+                       | ({32{ctl.reduce_aa && second_restart}} & step_value);
+  assign reduced = reduce_base - reduction + reduce_addend;
 
   always_comb begin
     if (ctl.decay_s) begin
@@ -661,7 +722,7 @@ module kpt_lane_core #(
         mul1_b = $signed({1'b0, mantissa});
       end
       M1_M2_SEED: begin
-        mul1_a = $signed({1'b0, mantissa2});
+        mul1_a = $signed({1'b0, mantissa});
         mul1_b = $signed({1'b0, seed});
       end
       default: begin
@@ -731,20 +792,21 @@ module kpt_lane_core #(
     .product (product2)
   );
 
-  // first phase: word 4, then the restart
+  // first phase: words 4 to 2 as read
+  // R is kept in a latch, opened in the cycle before its data so that it is transparent in the
+  // first half of cycle 3 and shuts while the read data register still holds. Nothing reads it
+  // before the handover. In scan mode the gate stays open and the latch is transparent.
   logic first_noise_clk;
 
   kpt_clock_gate u_first_noise_gate (
     .clk         (clk),
-    .enable      (ctl.word4),
+    .enable      (ctl.open_noise),
     .test_enable (scan_en),
     .gclk        (first_noise_clk)
   );
 
-  always_ff @(posedge first_noise_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      first_noise <= '0;
-    end else begin
+  always_latch begin
+    if (first_noise_clk) begin
       first_noise <= mem_rdata[63:32];
     end
   end
@@ -753,7 +815,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_ss_gate (
     .clk         (clk),
-    .enable      (ctl.word4 | (ctl.restart_second & restart)),
+    .enable      (ctl.word4),
     .test_enable (scan_en),
     .gclk        (first_ss_clk)
   );
@@ -762,11 +824,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_ss <= '0;
     end else begin
-      if (ctl.word4) begin
-        first_ss <= mem_rdata[31:0];
-      end else begin
-        first_ss <= first_ss + step_alpha2;
-      end
+      first_ss <= mem_rdata[31:0];
     end
   end
 
@@ -774,7 +832,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_bs_gate (
     .clk         (clk),
-    .enable      (ctl.word3 | (ctl.restart_second & first_flag)),
+    .enable      (ctl.word3),
     .test_enable (scan_en),
     .gclk        (first_bs_clk)
   );
@@ -783,11 +841,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_bs <= '0;
     end else begin
-      if (ctl.word3) begin
-        first_bs <= mem_rdata[31:0];
-      end else begin
-        first_bs <= first_bs + first_as;
-      end
+      first_bs <= mem_rdata[31:0];
     end
   end
 
@@ -795,7 +849,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_as_gate (
     .clk         (clk),
-    .enable      (ctl.word3 | (ctl.restart_second & restart)),
+    .enable      (ctl.word3),
     .test_enable (scan_en),
     .gclk        (first_as_clk)
   );
@@ -804,13 +858,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_as <= '0;
     end else begin
-      if (ctl.word3) begin
-        first_as <= mem_rdata[63:32];
-      end else if (first_flag) begin
-        first_as <= step_alpha;
-      end else begin
-        first_as <= first_as + step_alpha;
-      end
+      first_as <= mem_rdata[63:32];
     end
   end
 
@@ -835,7 +883,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_first_aa_gate (
     .clk         (clk),
-    .enable      (ctl.word2 | (ctl.restart_first & restart)),
+    .enable      (ctl.word2),
     .test_enable (scan_en),
     .gclk        (first_aa_clk)
   );
@@ -844,31 +892,36 @@ module kpt_lane_core #(
     if (!rst_n) begin
       first_aa <= '0;
     end else begin
-      if (ctl.word2) begin
-        first_aa <= mem_rdata[63:32];
-      end else if (first_flag) begin
-        first_aa <= step_value;
-      end else begin
-        first_aa <= first_aa + step_value;
-      end
+      first_aa <= mem_rdata[63:32];
     end
   end
 
-  // total over words 4 to 1 as one sum, the subtraction of word 3 as complement and carry
+  // total over words 4 to 1 as one sum, the subtraction of word 3 as complement and carry,
+  // and in step 7 the innovation (y << 8) + s - b - a on the same adder
   logic [31:0] total_base;
   logic [31:0] total_low;
   logic [31:0] total_high;
+  logic [31:0] total_sample;
+  logic        total_negate;
   logic [31:0] total_sum;
 
-  assign total_base = ctl.word4 ? 32'd0 : total_work;
+  assign total_base = ({32{ctl.word3 | ctl.word2 | ctl.word1}} & total_work)
+                    | ({32{ctl.word0}} & term_s);
   assign total_low = ({32{ctl.word4}} & mem_rdata[31:0])
                    | ({32{ctl.word3}} & ~{mem_rdata[30:0], 1'b0})
-                   | ({32{ctl.word2}} & {mem_rdata[30:0], 1'b0});
-  assign total_high = ctl.word3 ? ~{mem_rdata[62:32], 1'b0} : mem_rdata[63:32];
+                   | ({32{ctl.word2}} & {mem_rdata[30:0], 1'b0})
+                   | ({32{ctl.word0}} & ~mem_rdata[31:0]);
+  assign total_high = ({32{ctl.word3}} & ~{mem_rdata[62:32], 1'b0})
+                    | ({32{ctl.word0}} & ~mem_rdata[63:32])
+                    | ({32{!(ctl.word3 || ctl.word0)}} & mem_rdata[63:32]);
+  assign total_sample = {10'd0, {14{ctl.word0}} & sample_value[first_chan], 8'd0};
+  assign total_negate = ctl.word3 | ctl.word0;
   logic [31:0] total_carry;
 
   assign total_carry = (total_base & total_low) | (total_base & total_high) | (total_low & total_high);
-  assign total_sum = (total_base ^ total_low ^ total_high) + {total_carry[30:0], ctl.word3} + {31'd0, ctl.word3};
+  assign total_sum = (total_base ^ total_low ^ total_high) + {total_carry[30:0], total_negate}
+                   + {31'd0, total_negate} + total_sample;
+  assign innovation = $signed(total_sum);
 
   logic total_clk;
 
@@ -887,23 +940,26 @@ module kpt_lane_core #(
     end
   end
 
-  // one adder for the c terms and the restart total, steps 7 to 10
+  // one adder for the c terms in steps 7 to 9, S + tPs in step 11 and the restart of Pbb in step 12
   logic signed [31:0] combine_first;
   logic signed [31:0] combine_second;
-  logic signed [31:0] combine_less;
-  logic signed [31:0] combined;
+  logic signed [31:0] combine_third;
+  logic               combine_carry;
 
   assign combine_first = ({32{ctl.word0 || ctl.coefficients}} & first_ba)
                        | ({32{ctl.terms_cs}} & first_bs)
-                       | ({32{ctl.detect}} & total_work);
+                       | ({32{ctl.restart_first}} & total_work)
+                       | ({32{ctl.restart_second}} & term_bb);
   assign combine_second = ({32{ctl.word0}} & term_bb)
-                        | ({32{ctl.coefficients}} & first_aa)
+                        | ({32{ctl.coefficients || ctl.restart_second}} & first_aa)
                         | ({32{ctl.terms_cs}} & first_as)
-                        | ({32{ctl.detect}} & step_total);
-  assign combine_less = ({32{ctl.word0}} & first_bs)
-                      | ({32{ctl.coefficients}} & first_as)
-                      | ({32{ctl.terms_cs}} & first_ss);
-  assign combined = combine_first + combine_second - combine_less;
+                        | ({32{ctl.restart_first}} & step_total);
+  assign combine_third = ({32{ctl.word0}} & ~first_bs)
+                       | ({32{ctl.coefficients}} & ~first_as)
+                       | ({32{ctl.terms_cs}} & ~first_ss)
+                       | ({32{ctl.restart_second}} & (first_ba <<< 1));
+  assign combine_carry = ctl.word0 || ctl.coefficients || ctl.terms_cs;
+  assign combined = combine_first + combine_second + combine_third + 32'(combine_carry);
 
   logic innovation_clk;
 
@@ -918,12 +974,10 @@ module kpt_lane_core #(
     if (!rst_n) begin
       e16 <= '0;
       exponent <= '0;
-      mantissa <= '0;
       term_cb <= '0;
     end else begin
       e16 <= saturate16(48'(innovation >>> 7));
       exponent <= normalizer_exponent;
-      mantissa <= normalizer_mantissa;
       term_cb <= combined;
     end
   end
@@ -989,13 +1043,29 @@ module kpt_lane_core #(
       first_reopen <= '0;
       first_quiet <= '0;
       first_resolve <= '0;
-      restart_total <= '0;
     end else begin
       first_flag <= first_valid && candidate && armed;
       first_reopen <= first_valid && !(candidate && armed) && open_valid && open_age == 3'd1;
       first_quiet <= !(candidate && armed) && !open_valid;
       first_resolve <= open_valid && open_pending;
-      restart_total <= combined;
+    end
+  end
+
+  // the mantissa of S in step 7, replaced by that of S + tPs in step 11 on a restart
+  logic mantissa_clk;
+
+  kpt_clock_gate u_mantissa_gate (
+    .clk         (clk),
+    .enable      (ctl.word0 | (ctl.restart_first & restart)),
+    .test_enable (scan_en),
+    .gclk        (mantissa_clk)
+  );
+
+  always_ff @(posedge mantissa_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      mantissa <= '0;
+    end else begin
+      mantissa <= normalizer_mantissa;
     end
   end
 
@@ -1011,24 +1081,31 @@ module kpt_lane_core #(
   always_ff @(posedge normalizer_clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent2 <= '0;
-      mantissa2 <= '0;
     end else begin
-      exponent2 <= normalizer_exponent;
-      mantissa2 <= normalizer_mantissa;
+      exponent2 <= restart ? normalizer_exponent : exponent;
     end
   end
 
-  // one scaler for the cn terms, loaded in steps 12 to 14
-  logic signed [31:0] scale_base;
-  logic signed [31:0] scale_addend;
+  // one adder for the cn terms in steps 12 to 14, b + a in step 15 and the noise work in steps 7 and 10
+  logic signed [32:0] scale_base;
+  logic signed [32:0] scale_addend;
+  logic               scale_carry;
   logic signed [15:0] scaled;
 
-  assign scale_base = ({32{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & term_ca)
-                    | ({32{ctl.scale_cs}} & term_cs);
-  assign scale_addend = ({32{ctl.scale_cb}} & term_cb)
-                      | ({32{ctl.scale_cs && restart}} & step_shaper)
-                      | ({32{ctl.scale_ca && restart}} & step_gain);
-  assign scaled = scale_term(scale_base + scale_addend, exponent2);
+  assign scale_base = ({33{(ctl.scale_cb && first_flag) || (ctl.scale_ca && !first_flag)}} & 33'(term_ca))
+                    | ({33{ctl.scale_cs}} & 33'(term_cs))
+                    | ({33{ctl.handover}} & 33'(term_b))
+                    | ({33{ctl.detect}} & 33'(square_scaled))
+                    | ({33{ctl.process_work}} & 33'(product2));
+  assign scale_addend = ({33{ctl.scale_cb}} & 33'(term_cb))
+                      | ({33{ctl.scale_cs && restart}} & 33'(step_shaper))
+                      | ({33{ctl.scale_ca && restart}} & 33'(step_gain))
+                      | ({33{ctl.handover}} & 33'(term_a))
+                      | ({33{ctl.detect}} & ~33'(total_work))
+                      | ({33{ctl.process_work}} & ~33'(process_noise));
+  assign scale_carry = ctl.detect | ctl.process_work;
+  assign scale_sum = scale_base + scale_addend + 33'(scale_carry);
+  assign scaled = scale_term(scale_sum[31:0], exponent2);
 
   logic cn_b_clk;
 
@@ -1095,7 +1172,7 @@ module kpt_lane_core #(
     if (!rst_n) begin
       noise_work <= '0;
     end else begin
-      noise_work <= 33'(ctl.detect ? square_scaled : product2) - 33'(ctl.detect ? total_work : process_noise);
+      noise_work <= scale_sum;
     end
   end
 
@@ -1104,7 +1181,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_b_gate (
     .clk         (clk),
-    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_b),
+    .enable      (ctl.word0 | (ctl.handover & first_flag) | ctl.correct_b),
     .test_enable (scan_en),
     .gclk        (term_b_clk)
   );
@@ -1116,9 +1193,9 @@ module kpt_lane_core #(
       if (ctl.word0) begin
         term_b <= mem_rdata[31:0];
       end else if (ctl.correct_b) begin
-        term_b <= term_b + delta;
+        term_b <= corrected;
       end else begin
-        term_b <= term_b + term_a;
+        term_b <= scale_sum[31:0];
       end
     end
   end
@@ -1127,7 +1204,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_a_gate (
     .clk         (clk),
-    .enable      (ctl.word0 | (ctl.restart_first & first_flag) | ctl.correct_a),
+    .enable      (ctl.word0 | (ctl.handover & first_flag) | ctl.correct_a),
     .test_enable (scan_en),
     .gclk        (term_a_clk)
   );
@@ -1139,7 +1216,7 @@ module kpt_lane_core #(
       if (ctl.word0) begin
         term_a <= mem_rdata[63:32];
       end else if (ctl.correct_a) begin
-        term_a <= term_a + delta;
+        term_a <= corrected;
       end else begin
         term_a <= '0;
       end
@@ -1162,7 +1239,7 @@ module kpt_lane_core #(
       if (ctl.word1) begin
         term_s <= mem_rdata[31:0];
       end else if (ctl.correct_s) begin
-        term_s <= term_s + delta;
+        term_s <= corrected;
       end else begin
         term_s <= decayed;
       end
@@ -1173,7 +1250,7 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_term_bb_gate (
     .clk         (clk),
-    .enable      (ctl.word1 | (ctl.restart_first & first_flag) | ctl.reduce_bb),
+    .enable      (ctl.word1 | (ctl.restart_second & first_flag) | ctl.reduce_bb),
     .test_enable (scan_en),
     .gclk        (term_bb_clk)
   );
@@ -1187,7 +1264,7 @@ module kpt_lane_core #(
       end else if (ctl.reduce_bb) begin
         term_bb <= reduced;
       end else begin
-        term_bb <= term_bb + (first_ba <<< 1) + first_aa;
+        term_bb <= combined;
       end
     end
   end
@@ -1258,7 +1335,7 @@ module kpt_lane_core #(
       second_ba <= '0;
     end else begin
       if (ctl.handover) begin
-        second_ba <= first_flag ? 32'sd0 : first_ba;
+        second_ba <= first_ba;
       end else begin
         second_ba <= reduced;
       end
@@ -1393,20 +1470,19 @@ module kpt_lane_core #(
     end
   end
 
+  // gain latches, transparent in the cycle in which the product registers hold Kb and Ks (cycle 18)
+  // and Ka (cycle 19), and read only from the next cycle
   logic gains_clk;
 
   kpt_clock_gate u_gains_gate (
     .clk         (clk),
-    .enable      (ctl.gains_bs),
+    .enable      (ctl.open_gains),
     .test_enable (scan_en),
     .gclk        (gains_clk)
   );
 
-  always_ff @(posedge gains_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_b <= '0;
-      gain_s <= '0;
-    end else begin
+  always_latch begin
+    if (gains_clk) begin
       gain_b <= gain1;
       gain_s <= gain2;
     end
@@ -1416,15 +1492,13 @@ module kpt_lane_core #(
 
   kpt_clock_gate u_gain_a_gate (
     .clk         (clk),
-    .enable      (ctl.gain_a),
+    .enable      (ctl.open_gain_a),
     .test_enable (scan_en),
     .gclk        (gain_a_clk)
   );
 
-  always_ff @(posedge gain_a_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      gain_a <= '0;
-    end else begin
+  always_latch begin
+    if (gain_a_clk) begin
       gain_a <= gain1;
     end
   end
@@ -1576,17 +1650,16 @@ module kpt_lane_core #(
     if (!rst_n) begin
       rec_data <= '0;
     end else begin
-      rec_data[63:58] <= 6'(LANE * 4) + {4'd0, release_chan};
-      rec_data[57] <= release_pileup;
-      rec_data[56] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
+      rec_data[LANE_CHANNEL_MSB:LANE_CHANNEL_LSB] <= release_chan;
+      rec_data[LANE_PILEUP_BIT] <= release_pileup;
+      rec_data[LANE_OVERFLOW_BIT] <= energy_raw < 18'sd0 || energy_raw > 18'sd65535;
       if (energy_raw < 18'sd0) begin
-        rec_data[55:40] <= 16'd0;
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= 16'd0;
       end else if (energy_raw > 18'sd65535) begin
-        rec_data[55:40] <= 16'hffff;
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= 16'hffff;
       end else begin
-        rec_data[55:40] <= energy_raw[15:0];
+        rec_data[LANE_ENERGY_MSB:LANE_ENERGY_LSB] <= energy_raw[15:0];
       end
-      rec_data[39:4] <= release_period;
       rec_data[3:0] <= release_record_fraction;
     end
   end
@@ -1860,7 +1933,7 @@ module kpt_lane_core #(
         table_mul2_b = $signed({1'b0, gain});
       end
       4'd12: begin
-        table_mul1_a = $signed({1'b0, mantissa2});
+        table_mul1_a = $signed({1'b0, mantissa});
         table_mul1_b = $signed({1'b0, seed});
       end
       4'd14: begin

@@ -137,6 +137,7 @@ module kpt_part #(
 
   // sequencer
   localparam int CHANNELS = 4 * LANES;
+  localparam int LANE_BITS = (LANES > 1) ? $clog2(LANES) : 1;
 
   logic [CHANNELS-1:0]       enable;
   logic [CHANNELS-1:0]       lane_sample_valid;
@@ -181,33 +182,48 @@ module kpt_part #(
   // lanes
   logic [CHANNELS-1:0]       chan_flush;
   logic [CHANNELS-1:0]       chan_busy;
-  logic [LANES-1:0]          clear_busy;
-  logic [LANES-1:0]          lane_idle;
-  logic [LANES-1:0]          lane_req;
-  logic                      lane_write;
-  logic [9:0]                lane_addr;
-  logic [31:0]               lane_wdata;
-  logic [LANES-1:0]          lane_ack;
-  logic [LANES-1:0][31:0]    lane_rdata;
+  logic                      clear_busy;
+  logic [LANES-1:0]          host_req;
+  logic                      host_write;
+  logic [5:0]                host_addr;
+  logic                      host_half;
+  logic [31:0]               host_wdata;
+  logic [LANES-1:0]          host_ack;
+  logic [LANES-1:0][63:0]    host_rdata;
+  logic                      spectrum_host_req;
+  logic [LANE_BITS-1:0] spectrum_host_lane;
+  logic [7:0]                spectrum_host_bin;
+  logic                      spectrum_host_done;
+  logic [LANES-1:0]          spectrum_req;
+  logic [LANES-1:0]          spectrum_write;
+  logic [7:0]                spectrum_addr;
+  logic [63:0]               spectrum_wdata;
+  logic [63:0]               spectrum_wmask;
   logic [2*LANES-1:0]        engine_done;
   logic [2*LANES-1:0]        engine_fail;
   logic [2*LANES-1:0][8:0]   engine_fail_addr;
-  logic [LANES-1:0]          sorted_valid;
-  logic [LANES-1:0]          sorted_marker;
-  logic [LANES-1:0][63:0]    sorted_data;
-  logic [LANES-1:0]          sorted_ready;
+  logic                      bist_en;
+  logic                      state_bist_men;
+  logic                      state_bist_wen;
+  logic                      state_bist_ren;
+  logic                      spectrum_bist_men;
+  logic                      spectrum_bist_wen;
+  logic                      spectrum_bist_ren;
+  logic [7:0]                bist_addr;
+  logic                      bist_pattern;
+  logic [LANES-1:0][63:0]    state_rdata;
+  logic [LANES-1:0][63:0]    spectrum_rdata;
+  logic [LANES-1:0]          rec_valid;
+  logic [LANES-1:0][kpt_pkg::LANE_RECORD_MSB:0] rec_data;
+  logic [LANES-1:0]          rec_end;
 
   for (genvar l = 0; l < LANES; l++) begin : g_lane
-    logic [5:0] state_fail_addr;
-    logic [7:0] spectrum_fail_addr;
-
     kpt_lane #(.LANE(l)) u_lane (
       .clk                (clk),
       .rst_n              (part_rst_n),
       .scan_en            (scan_en),
       .phase              (phase),
       .period_start       (period_start),
-      .release_period     (stamp_history[3]),
       .sample_valid       (lane_sample_valid[4*l +: 4]),
       .sample_value       (lane_sample_value[4*l +: 4]),
       .chan_enable        (enable[4*l +: 4]),
@@ -215,71 +231,111 @@ module kpt_part #(
       .flush              (flush),
       .chan_flush         (chan_flush[4*l +: 4]),
       .chan_busy          (chan_busy[4*l +: 4]),
-      .bist_run           (run_q),
-      .bist_done          (engine_done[2*l +: 2]),
-      .bist_fail          (engine_fail[2*l +: 2]),
-      .state_fail_addr    (state_fail_addr),
-      .spectrum_fail_addr (spectrum_fail_addr),
-      .host_req           (lane_req[l]),
-      .host_write         (lane_write),
-      .host_addr          (lane_addr),
-      .host_wdata         (lane_wdata),
-      .host_ack           (lane_ack[l]),
-      .host_rdata         (lane_rdata[l]),
-      .clear_busy         (clear_busy[l]),
-      .out_valid          (sorted_valid[l]),
-      .out_marker         (sorted_marker[l]),
-      .out_data           (sorted_data[l]),
-      .out_ready          (sorted_ready[l]),
-      .idle               (lane_idle[l])
+      .bist_en            (bist_en),
+      .state_bist_men     (state_bist_men),
+      .state_bist_wen     (state_bist_wen),
+      .state_bist_ren     (state_bist_ren),
+      .spectrum_bist_men  (spectrum_bist_men),
+      .spectrum_bist_wen  (spectrum_bist_wen),
+      .spectrum_bist_ren  (spectrum_bist_ren),
+      .bist_addr          (bist_addr),
+      .bist_pattern       (bist_pattern),
+      .state_rdata        (state_rdata[l]),
+      .spectrum_rdata     (spectrum_rdata[l]),
+      .host_req           (host_req[l]),
+      .host_write         (host_write),
+      .host_addr          (host_addr),
+      .host_half          (host_half),
+      .host_wdata         (host_wdata),
+      .host_ack           (host_ack[l]),
+      .host_rdata         (host_rdata[l]),
+      .spectrum_req       (spectrum_req[l]),
+      .spectrum_write     (spectrum_write[l]),
+      .spectrum_addr      (spectrum_addr),
+      .spectrum_wdata     (spectrum_wdata),
+      .spectrum_wmask     (spectrum_wmask),
+      .rec_valid          (rec_valid[l]),
+      .rec_data           (rec_data[l]),
+      .rec_end            (rec_end[l])
     );
-
-    assign engine_fail_addr[2*l] = {3'd0, state_fail_addr};
-    assign engine_fail_addr[2*l+1] = {1'b0, spectrum_fail_addr};
   end
 
-  // lane merge
-  logic        merged_valid;
-  logic        merged_marker;
-  logic [63:0] merged_data;
-  logic        merged_ready;
-  logic        merge_idle;
+  // one histogram for every lane's spectrum memory
+  logic [LANES-1:0][7:0] rec_bin;
+  logic [LANES-1:0][1:0] rec_channel;
 
-  if (LANES > 1) begin : g_merge
-    logic merge_hold;
-
-    // a copy of the hold input register keeps its fanout off the merge's select path
-    always_ff @(posedge clk or negedge part_rst_n) begin
-      if (!part_rst_n) begin
-        merge_hold <= 1'b0;
-      end else begin
-        merge_hold <= bist_hold;
-      end
-    end
-
-    kpt_merge #(.N(LANES)) u_merge (
-      .clk        (clk),
-      .rst_n      (part_rst_n),
-      .hold       (merge_hold),
-      .flush      (flush),
-      .in_valid   (sorted_valid),
-      .in_marker  (sorted_marker),
-      .in_data    (sorted_data),
-      .in_ready   (sorted_ready),
-      .out_valid  (merged_valid),
-      .out_marker (merged_marker),
-      .out_data   (merged_data),
-      .out_ready  (merged_ready),
-      .idle       (merge_idle)
-    );
-  end else begin : g_single
-    // one lane needs no merge, its sorter feeds the record port
-    assign merged_valid = sorted_valid[0];
-    assign merged_marker = sorted_marker[0];
-    assign merged_data = sorted_data[0];
-    assign sorted_ready[0] = merged_ready;
-    assign merge_idle = 1'b1;
+  for (genvar l = 0; l < LANES; l++) begin : g_record_fields
+    assign rec_bin[l] = rec_data[l][kpt_pkg::LANE_ENERGY_MSB -: 8];
+    assign rec_channel[l] = rec_data[l][kpt_pkg::LANE_CHANNEL_MSB:kpt_pkg::LANE_CHANNEL_LSB];
   end
+
+  kpt_histogram #(.LANES(LANES)) u_histogram (
+    .clk         (clk),
+    .rst_n       (part_rst_n),
+    .hold        (hold_q),
+    .flush       (flush),
+    .rec_valid   (rec_valid),
+    .rec_bin     (rec_bin),
+    .rec_channel (rec_channel),
+    .host_req    (spectrum_host_req),
+    .host_lane   (spectrum_host_lane),
+    .host_write  (host_write),
+    .host_bin    (spectrum_host_bin),
+    .host_half   (host_half),
+    .host_wdata  (host_wdata),
+    .host_done   (spectrum_host_done),
+    .clear_busy  (clear_busy),
+    .mem_req     (spectrum_req),
+    .mem_write   (spectrum_write),
+    .mem_addr    (spectrum_addr),
+    .mem_wdata   (spectrum_wdata),
+    .mem_wmask   (spectrum_wmask),
+    .mem_rdata   (spectrum_rdata)
+  );
+
+  // one march for every macro of the partition
+  kpt_part_bist #(.LANES(LANES)) u_bist (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
+    .run            (run_q),
+    .bist_en        (bist_en),
+    .state_men      (state_bist_men),
+    .state_wen      (state_bist_wen),
+    .state_ren      (state_bist_ren),
+    .spectrum_men   (spectrum_bist_men),
+    .spectrum_wen   (spectrum_bist_wen),
+    .spectrum_ren   (spectrum_bist_ren),
+    .bist_addr      (bist_addr),
+    .bist_pattern   (bist_pattern),
+    .state_rdata    (state_rdata),
+    .spectrum_rdata (spectrum_rdata),
+    .done           (engine_done),
+    .fail           (engine_fail),
+    .fail_addr      (engine_fail_addr)
+  );
+
+  // batch sorter for all lanes, the lanes close their batches in lockstep
+  logic        batch_valid;
+  logic        batch_marker;
+  logic [63:0] batch_data;
+  logic        batch_ready;
+  logic        sorter_idle;
+
+  kpt_batch_sorter #(.LANES(LANES)) u_sorter (
+    .clk            (clk),
+    .rst_n          (part_rst_n),
+    .flush          (flush),
+    .scan_en        (scan_en),
+    .rec_valid      (rec_valid),
+    .rec_data       (rec_data),
+    .rec_end        (rec_end[0]),
+    .release_period (stamp_history[3]),
+    .out_valid      (batch_valid),
+    .out_marker     (batch_marker),
+    .out_data       (batch_data),
+    .out_ready      (batch_ready),
+    .idle           (sorter_idle)
+  );
 
   // record port
   // record_ready is registered at the edge, so the transfer at an offer is only
@@ -297,12 +353,12 @@ module kpt_part #(
   // wipes it, so the port takes nothing in that cycle either
   always_comb begin
     port_load = 1'b0;
-    if (!hold_q && !flush && merged_valid) begin
+    if (!hold_q && !flush && batch_valid) begin
       port_load = (port == PORT_EMPTY) || (port == PORT_CHECK && record_ready_q);
     end
   end
 
-  assign merged_ready = port_load;
+  assign batch_ready = port_load;
 
   always_ff @(posedge clk or negedge part_rst_n) begin
     if (!part_rst_n) begin
@@ -333,21 +389,21 @@ module kpt_part #(
       if (port_load) begin
         port <= PORT_OFFER;
         record_valid <= 1'b1;
-        record_marker <= merged_marker;
-        record_data <= merged_data;
+        record_marker <= batch_marker;
+        record_data <= batch_data;
       end
     end
   end
 
   logic records_idle;
 
-  assign records_idle = (&lane_idle) & merge_idle & ((port == PORT_EMPTY) | record_marker);
+  assign records_idle = sorter_idle & ((port == PORT_EMPTY) | record_marker);
 
   // an enable write waits while bist holds the lanes, because the flush at
   // the end of the hold would wipe it, and while the spectra are cleared
   logic clear_pending;
 
-  assign clear_pending = (|clear_busy) | hold_q | flush;
+  assign clear_pending = clear_busy | hold_q | flush;
 
   // configuration
   kpt_part_cfg #(.LANES(LANES)) u_cfg (
@@ -368,12 +424,18 @@ module kpt_part #(
     .chan_busy      (chan_busy),
     .clear_busy     (clear_pending),
     .records_idle   (records_idle),
-    .lane_req       (lane_req),
-    .lane_write     (lane_write),
-    .lane_addr      (lane_addr),
-    .lane_wdata     (lane_wdata),
-    .lane_ack       (lane_ack),
-    .lane_rdata     (lane_rdata),
+    .host_req       (host_req),
+    .host_write     (host_write),
+    .host_addr      (host_addr),
+    .host_half      (host_half),
+    .host_wdata     (host_wdata),
+    .host_ack       (host_ack),
+    .host_rdata     (host_rdata),
+    .spectrum_req   (spectrum_host_req),
+    .spectrum_lane  (spectrum_host_lane),
+    .spectrum_bin   (spectrum_host_bin),
+    .spectrum_done  (spectrum_host_done),
+    .spectrum_rdata (spectrum_rdata),
     .bist_done      (engine_done),
     .bist_fail      (engine_fail),
     .bist_fail_addr (engine_fail_addr)
