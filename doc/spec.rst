@@ -151,9 +151,11 @@ gain total starts from a table of 32 seeds and takes one Newton step, with
 both products on the first multiplier. The program, the fixed-point formats
 and the channel block map are given in :doc:`lane`.
 
-Each operand select, register enable and state memory control is decoded
-from the phase one cycle before its use and held in a register. The lane's
-registers are clocked through clock gates, which these controls open.
+The step of the next cycle is loaded from the phase into a one-hot step
+register, and each operand select, register enable and state memory control
+is the OR of the step bits in which it is set, one gate level behind a flop.
+The lane's registers are clocked through clock gates, which these controls
+open.
 
 An update may make at most 15 accesses of the state memory (reads,
 write-backs and the coefficient reads), which is 60 per period, and at least

@@ -36,6 +36,11 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched by location after global placement"
 
+[[allow]]
+what = "latch"
+names = ["g_lane*.u_lane.u_core.first_noise", "g_lane*.u_lane.u_core.gain_b", "g_lane*.u_lane.u_core.gain_s", "g_lane*.u_lane.u_core.gain_a"]
+reason = "R as read and the three gains are loaded once from a flop (the state memory's read data register, the product registers) and kept, in latches opened a cycle ahead of their data (lane chapter, section Controls)"
+
 # partition budgets, derived in the constraints notes
 [[timing.port]]
 name = "sample_*"
