@@ -258,6 +258,9 @@ class Case:
 
 SPECTRUM_LINES = [520, 760, 1180, 1640, 2300]
 
+# coefficient words of the quiet channel in the testbench's hostwrite run
+QUIET_COEFFICIENTS = (0x39A2_0123_2000_0800, 0x0000_7FFF_0000_4000)
+
 
 def swap_at_end(case):
     case.midregs.append((case.periods - 1, 0x0020, 1))
@@ -268,6 +271,12 @@ def workload():
     case.common_setup()
     for partition in range(kpt.PARTITIONS):
         for local in range(kpt.PRESENT_CHANNELS):
+            # The testbench's hostwrite run writes these words to lane-local channel 3 through
+            # the all-lanes alias and silences only channel 3, so the later lanes start with them.
+            if local >= 4 and local % 4 == 3:
+                for word, value in zip((kpt.WORD_COEF0, kpt.WORD_COEF1), QUIET_COEFFICIENTS):
+                    case.channel_word(partition, local, word, value)
+                continue
             if partition == 0 and local < 4:
                 values = EXTREME_SETS[local]
             else:
@@ -347,7 +356,10 @@ def gains():
             offset = -300 + 605 * index // (lanes - 1)
             for k in range(4):
                 local = 4 * lane + k
-                values = sets[(4 * index + k) % len(sets)]
+                # A far start under a step exponent of 26 or more drives R so high that the
+                # channel never flags. Lane 0 keeps the one-lane sets, which keep the extreme
+                # sets off the far starts, and a later lane takes the sets of the next partition.
+                values = sets[(4 * (partition + lane) + k) % len(sets)]
                 case.channel_setup(partition, local, values, gain=gain, offset=offset,
                                    start=starts.get((partition, local)))
     # a write to an absent lane must change no present lane
