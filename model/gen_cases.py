@@ -198,9 +198,12 @@ class Case:
         for period, address, data in self.midregs:
             midregs.setdefault(period, []).append((address, data))
         empty = [[None] * kpt.PARTITION_CHANNELS for _ in range(kpt.PARTITIONS)]
+        self.batches = []
         for n in range(self.periods + DRAIN):
             samples = self.samples[n] if n < self.periods else empty
+            first = len(chip.events)
             chip.sample_period(samples, clear=n in sync_periods)
+            self.batches.append(chip.events[first:])
             for address, data in midregs.get(n, []):
                 chip.write_register(address, data)
         self.chip = chip
@@ -1036,6 +1039,46 @@ def lane_totals(folder):
     return records
 
 
+LANE_EVENTS = [
+    "records of two lanes in one slot",
+    "a later lane's record ahead of an earlier lane's",
+    "equal fractions in two lanes",
+    "one bin from two lanes in one period",
+]
+
+# cases of the top-level testbench that must show the events of two lanes
+LANE_EVENT_CASES = {
+    "workload": LANE_EVENTS,
+    "burst": [LANE_EVENTS[0], LANE_EVENTS[2], LANE_EVENTS[3]],
+    "gains": LANE_EVENTS,
+}
+
+
+def lane_coverage(case):
+    """Count the batches of a case in which two lanes of one partition meet."""
+    counts = dict.fromkeys(LANE_EVENTS, 0)
+    for batch in case.batches:
+        for partition in range(kpt.PARTITIONS):
+            records = []
+            for event in batch:
+                fields = kpt.record_fields(event)
+                if fields["channel"] // kpt.PARTITION_CHANNELS == partition:
+                    lane, k = divmod(fields["channel"] % kpt.PARTITION_CHANNELS, 4)
+                    records.append((lane, k, fields["fraction"], fields["energy"] >> 8))
+            if len({record[0] for record in records}) < 2:
+                continue
+
+            for name, index in ((LANE_EVENTS[0], 1), (LANE_EVENTS[2], 2), (LANE_EVENTS[3], 3)):
+                lanes_of = {}
+                for record in records:
+                    lanes_of.setdefault(record[index], set()).add(record[0])
+                counts[name] += sum(len(lanes) > 1 for lanes in lanes_of.values())
+
+            if any(earlier[0] > later[0] for i, earlier in enumerate(records) for later in records[i + 1:]):
+                counts[LANE_EVENTS[1]] += 1
+    return counts
+
+
 def main():
     if len(sys.argv) > 2 and sys.argv[1] == "--sweeps":
         folder = sys.argv[2]
@@ -1061,7 +1104,14 @@ def main():
             raise RuntimeError("case gains: a record of period {} is too near the swap".format(last))
         case.add_reads()
         case.write(folder)
-        print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
+        line = "{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads))
+        if kpt.LANES > 1:
+            counts = lane_coverage(case)
+            missing = [name for name in LANE_EVENT_CASES.get(case.name, []) if not counts[name]]
+            if missing:
+                raise RuntimeError("case {}: the model shows no {}".format(case.name, ", ".join(missing)))
+            line += " slot {} order {} fraction {} bin {}".format(*[counts[name] for name in LANE_EVENTS])
+        print(line)
     for build in (lane_basic, lane_edge, lane_random, lane_totals):
         records = build(folder)
         print("{:10s} records {:3d}".format(build.__name__, len(records)))
