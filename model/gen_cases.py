@@ -198,9 +198,12 @@ class Case:
         for period, address, data in self.midregs:
             midregs.setdefault(period, []).append((address, data))
         empty = [[None] * kpt.PARTITION_CHANNELS for _ in range(kpt.PARTITIONS)]
+        self.batches = []
         for n in range(self.periods + DRAIN):
             samples = self.samples[n] if n < self.periods else empty
+            first = len(chip.events)
             chip.sample_period(samples, clear=n in sync_periods)
+            self.batches.append(chip.events[first:])
             for address, data in midregs.get(n, []):
                 chip.write_register(address, data)
         self.chip = chip
@@ -258,6 +261,9 @@ class Case:
 
 SPECTRUM_LINES = [520, 760, 1180, 1640, 2300]
 
+# coefficient words of the quiet channel in the testbench's hostwrite run
+QUIET_COEFFICIENTS = (0x39A2_0123_2000_0800, 0x0000_7FFF_0000_4000)
+
 
 def swap_at_end(case):
     case.midregs.append((case.periods - 1, 0x0020, 1))
@@ -268,6 +274,12 @@ def workload():
     case.common_setup()
     for partition in range(kpt.PARTITIONS):
         for local in range(kpt.PRESENT_CHANNELS):
+            # The testbench's hostwrite run writes these words to lane-local channel 3 through
+            # the all-lanes alias and silences only channel 3, so the later lanes start with them.
+            if local >= 4 and local % 4 == 3:
+                for word, value in zip((kpt.WORD_COEF0, kpt.WORD_COEF1), QUIET_COEFFICIENTS):
+                    case.channel_word(partition, local, word, value)
+                continue
             if partition == 0 and local < 4:
                 values = EXTREME_SETS[local]
             else:
@@ -347,7 +359,10 @@ def gains():
             offset = -300 + 605 * index // (lanes - 1)
             for k in range(4):
                 local = 4 * lane + k
-                values = sets[(4 * index + k) % len(sets)]
+                # A far start under a step exponent of 26 or more drives R so high that the
+                # channel never flags. Lane 0 keeps the one-lane sets, which keep the extreme
+                # sets off the far starts, and a later lane takes the sets of the next partition.
+                values = sets[(4 * (partition + lane) + k) % len(sets)]
                 case.channel_setup(partition, local, values, gain=gain, offset=offset,
                                    start=starts.get((partition, local)))
     # a write to an absent lane must change no present lane
@@ -1024,6 +1039,46 @@ def lane_totals(folder):
     return records
 
 
+LANE_EVENTS = [
+    "records of two lanes in one slot",
+    "a later lane's record ahead of an earlier lane's",
+    "equal fractions in two lanes",
+    "one bin from two lanes in one period",
+]
+
+# cases of the top-level testbench that must show the events of two lanes
+LANE_EVENT_CASES = {
+    "workload": LANE_EVENTS,
+    "burst": [LANE_EVENTS[0], LANE_EVENTS[2], LANE_EVENTS[3]],
+    "gains": LANE_EVENTS,
+}
+
+
+def lane_coverage(case):
+    """Count the batches of a case in which two lanes of one partition meet."""
+    counts = dict.fromkeys(LANE_EVENTS, 0)
+    for batch in case.batches:
+        for partition in range(kpt.PARTITIONS):
+            records = []
+            for event in batch:
+                fields = kpt.record_fields(event)
+                if fields["channel"] // kpt.PARTITION_CHANNELS == partition:
+                    lane, k = divmod(fields["channel"] % kpt.PARTITION_CHANNELS, 4)
+                    records.append((lane, k, fields["fraction"], fields["energy"] >> 8))
+            if len({record[0] for record in records}) < 2:
+                continue
+
+            for name, index in ((LANE_EVENTS[0], 1), (LANE_EVENTS[2], 2), (LANE_EVENTS[3], 3)):
+                lanes_of = {}
+                for record in records:
+                    lanes_of.setdefault(record[index], set()).add(record[0])
+                counts[name] += sum(len(lanes) > 1 for lanes in lanes_of.values())
+
+            if any(earlier[0] > later[0] for i, earlier in enumerate(records) for later in records[i + 1:]):
+                counts[LANE_EVENTS[1]] += 1
+    return counts
+
+
 def main():
     if len(sys.argv) > 2 and sys.argv[1] == "--sweeps":
         folder = sys.argv[2]
@@ -1049,7 +1104,14 @@ def main():
             raise RuntimeError("case gains: a record of period {} is too near the swap".format(last))
         case.add_reads()
         case.write(folder)
-        print("{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads)))
+        line = "{:10s} events {:4d} reads {:3d}".format(case.name, len(case.chip.events), len(case.reads))
+        if kpt.LANES > 1:
+            counts = lane_coverage(case)
+            missing = [name for name in LANE_EVENT_CASES.get(case.name, []) if not counts[name]]
+            if missing:
+                raise RuntimeError("case {}: the model shows no {}".format(case.name, ", ".join(missing)))
+            line += " slot {} order {} fraction {} bin {}".format(*[counts[name] for name in LANE_EVENTS])
+        print(line)
     for build in (lane_basic, lane_edge, lane_random, lane_totals):
         records = build(folder)
         print("{:10s} records {:3d}".format(build.__name__, len(records)))
