@@ -229,6 +229,91 @@ The merged RTL passed the lane testbench (836 runs), the sign-off command's
 design and bench checks at ``kpt_part`` (15 of 15 runs) and ``kpt_top`` (16 of
 16), the four-state run and the count wrap run, all at one lane.
 
+The locked testbench at two lanes
+---------------------------------
+
+At commit 29f188c the case generator writes a case set for two lanes (commit
+e7700d7), and fails unless the model shows both lanes releasing in one slot,
+a later lane's record sorted ahead of an earlier lane's, equal fractions in
+two lanes and one bin counted by both lanes in one period (commit 5e80d96).
+At one lane it writes the committed cases byte for byte. In a copy of 29f188c
+with ``LANES = 2`` and the cases generated there, the sign-off command's
+design and bench checks gave:
+
+.. list-table:: Locked testbench at two lanes, commit 29f188c
+   :header-rows: 1
+   :widths: 20 20 60
+
+   * - Level
+     - Runs passed
+     - Failing run
+   * - ``kpt_top``
+     - 15 of 16
+     - gains
+   * - ``kpt_part``
+     - 14 of 15
+     - gains
+
+::
+
+    fail run/test=gains: BENCH FAIL watchdog at 8010000000 in test gains,
+    after: case gains: 229 events compared, 86 reads, 19200 samples,
+    14059 register accesses
+
+Every event of the case was compared before the watchdog of the locked
+testbench ended the run during its final spectrum reads, whose number doubles
+with the lanes. On the RTL of release 2.0 the same run ends the same way (a
+30 ms watchdog let it pass in a copy of the testbench, not committed), and
+its run resets with seed 1 also failed there, on ``sample_ready`` seen high
+in the time step in which ``rst_n`` falls. On the merged RTL that run passes.
+
+The merged RTL at one lane in release 2.0's outline
+-----------------------------------------------------
+
+Flow run R74 (``make flow route`` at 8 threads, at commit 92f451a, the RTL of
+the merge) placed and routed the merged RTL at one lane in release 2.0's
+outline. Both levels routed with no router violation.
+
+.. list-table:: Release 2.0 and the merged RTL at one lane
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - R71, release 2.0
+     - R74, merged RTL
+   * - Partition utilization after placement
+     - 61.07%
+     - 51.01%
+   * - Partition routed setup and hold
+     - +0.732 ns, +0.078 ns
+     - 0.000 ns, +0.081 ns
+   * - Partition overflow entering detailed routing
+     - 6 tracks on 6 edges
+     - 72 tracks on 66 edges
+   * - Top utilization after placement
+     - 61.62%
+     - 61.48%
+   * - Top routed setup and hold
+     - +1.442 ns, +0.074 ns
+     - +1.305 ns, +0.069 ns
+
+The partition's outline now holds 17% less logic, so its utilization lies
+below the accepted range (listed in the pending list). The partition's worst
+setup endpoints are the latches of ``R`` as read, whose data arrive while
+they are open and which the timer reports at a slack of 0 with the time
+borrowed, so the routed figure no longer shows the flops' own margin. The
+global router's overflow rose although the logic shrank::
+
+    [INFO GRT-9010] 66 gcell edges exceed the adjusted capacity by 72 tracks;
+    all have free tracks.
+    [INFO GRT-9011] Tightest area (216.0, 648.0) (244.8, 676.8) um: 108% of
+    what detailed routing can fill; 1.5% of the die is above 100%.
+
+The cause was not found in this run. The shared adders gather many operands
+into few cells, and the tightest gcells lie in the lane logic. The two-lane
+floorplan is to be derived from the nets of each interface, and its first
+placement judges the overflow again.
+
 What was not run
 ----------------
 

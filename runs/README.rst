@@ -98,3 +98,6 @@ The records are named by date and subject:
   both stages, with the whole sign-off of flow run R72 (R65 to R72)
 * Release 2.0: the release run at commit be6b5a3, SIGNOFF PASS at both levels
   under the release bars, with R72's figures
+* Two-lane trial syntheses: the units kept once a partition and the lane
+  core's measures, the merged RTL by flat synthesis at one and two lanes, and
+  the merged RTL at one lane placed and routed in release 2.0's outline (R74)

@@ -131,3 +131,5 @@ R72,2026-12-24,18137e1,kpt_part,sign-off,0.646,0.000,0.083,6,0,394768,62.8
 R72,2026-12-24,18137e1,kpt_top,sign-off,1.454,0.000,0.068,6,0,436064,64.3
 R73,2026-12-24,be6b5a3,kpt_part,release,0.646,0.000,0.083,6,0,394768,62.8
 R73,2026-12-24,be6b5a3,kpt_top,release,1.454,0.000,0.068,6,0,436064,64.3
+R74,2026-12-24,92f451a,kpt_part,routed,0.000,0.000,0.081,72,0,320615,51.0
+R74,2026-12-24,92f451a,kpt_top,routed,1.305,0.000,0.069,2,0,417165,61.5

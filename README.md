@@ -16,11 +16,35 @@ is parameterized for 1 to 3 lanes of four channels (48 channels and 27 SRAMs
 at three, as the requirements plan). The first synthesis gave about 33,300
 cells a lane against a budget of 28,000 for a whole partition, so the lane
 count was set from it as the specification's sizing rule asks, and the lane
-was then rebuilt for area with the same function. It synthesizes to
-279,433 um2 and 2,448 flops a lane, while two lanes fit 7 mm2 only at about
-226,900 um2 a lane, so `LANES` stays 1 (specification, section Lane count).
+was then rebuilt for area with the same function. Release 2.0 holds that lane
+(279,433 um2 and 2,448 flops), with which two lanes do not fit 7 mm2.
+
+Main now holds the two-lane structure (chapter Two lanes a partition): the
+sorter, histogram, March C- generator and lane window decoder are kept once a
+partition, and the lane core forms its terms on a few shared adders. A
+two-lane partition synthesizes to 490,607 um2 without its memories, within
+the 522,000 um2 that two lanes allow in 7 mm2, and a one-lane partition to
+266,049 um2 (flat synthesis, run record Two-lane trial syntheses). `LANES`
+stays 1 until a two-lane floorplan has been placed within its outline.
 
 ## Status
+
+Two lanes a partition, on main from commit `2c0d69f`. The plan (chapter Two
+lanes a partition) predicts 490,607 um2 for the two-lane partition by flat
+synthesis and was reviewed before its RTL (design review, TL-1 to TL-5 and
+TP-1 to TP-7). Its RTL is merged at commit `051c07c`. At one lane it passes
+the lane testbench (836 runs), the sign-off command's design, bench,
+coverage and mutant checks at both levels, the four-state run and the count
+wrap run. At two lanes, with cases that the generator writes for eight
+channels a partition, the locked testbench passes 15 of 16 runs at `kpt_top`
+and 14 of 15 at `kpt_part`; the gains run stops on the testbench's own
+watchdog of 8 ms after comparing all 229 events, because the lane spectrum
+reads double. The flat synthesis at two lanes meets 8 ns by 0.14 ns. Flow
+run R74 placed and routed the new RTL at one lane in release 2.0's outline,
+where it fills only 51.01% of the partition (listed) and enters detailed
+routing with 72 tracks of overflow, with no router violation. The two-lane
+floorplan is not yet derived. The figures of the table below are release
+2.0's, from its own commit.
 
 Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
 rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
@@ -130,15 +154,21 @@ the testbench. The integration notes describe what each view holds.
 ## Open items
 
 - One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
-  decision, listed as `lanes_built`). After two rounds of area recovery the
-  rebuilt lane is 23% over the area that two lanes allow; the measures left
-  in the same style are estimated at 10,000 to 15,000 um2 of its 52,500 um2
-  excess, so two lanes need a structural change of the lane and its review.
-  No third round was made.
-- Both levels enter detailed routing with 6 tracks of global route overflow
-  against the router's adjusted capacity, one track an edge, in the lane
-  core's datapath and in the band's lowest rows; every such edge has free
-  tracks and detailed routing ends clean (listed as `global_route_overflow`).
+  decision, listed as `lanes_built`). The two-lane structure is on main at
+  one lane; its floorplan, the two-lane outline, whose area the die area
+  goals of the limits do not hold, and the first full pass at two lanes are
+  still to come. At three lanes the batch sorter needs a third buffer
+  (review finding TP-2), which the RTL does not yet have.
+- The partition of the two-lane structure at one lane fills 51.01% of
+  release 2.0's outline (listed as `targets_kpt_part_utilization`).
+- At two lanes the locked testbench's gains run exceeds the testbench's own
+  watchdog of 8 ms. The step-by-step equivalence of the lane core's
+  restructure is not complete (see the run record Two-lane trial syntheses).
+- Release 2.0 enters detailed routing with 6 tracks of global route overflow
+  at each level, one track an edge. The two-lane structure at one lane enters
+  it with 72 tracks on 66 edges in the partition, in the lane logic, and 2 at
+  the top (flow run R74); every such edge has free tracks and detailed
+  routing ends clean (listed as `global_route_overflow`).
 - The partition's routed utilization holds the accepted range while its
   growth after placement stays below 3.16% (2.83% as built); the die area
   goal leaves no outline that holds the 3.4% that one nearby outline gave.
