@@ -1,7 +1,11 @@
 module kpt_batch_sorter #(
   parameter int LANES = 1,
   localparam int ENTRIES = 4 * LANES,
-  localparam int INDEX_BITS = $clog2(ENTRIES)
+  localparam int INDEX_BITS = $clog2(ENTRIES),
+  // at three lanes the top's merge can keep the last partition's batch past
+  // phase 12 of the next period, so a third buffer is added there
+  localparam int BUFFERS = (LANES == 3) ? 3 : 2,
+  localparam int POINTER_BITS = $clog2(BUFFERS)
 ) (
   input  logic                             clk,
   input  logic                             rst_n,
@@ -27,14 +31,14 @@ module kpt_batch_sorter #(
 
   // entry 4l + k of a buffer holds the record of lane l, channel k, so records
   // are stored where they arrive and sorted only on the way out
-  logic [1:0]                  closed;
-  logic                        fill;
-  logic                        drain;
-  logic [1:0][ENTRIES-1:0]     present;
-  entry_t [1:0][ENTRIES-1:0]   entry;
-  logic [1:0][35:0]            period;
-  logic [ENTRIES-1:0]          arrive;
-  entry_t [ENTRIES-1:0]        incoming;
+  logic [BUFFERS-1:0]                 closed;
+  logic [POINTER_BITS-1:0]            fill;
+  logic [POINTER_BITS-1:0]            drain;
+  logic [BUFFERS-1:0][ENTRIES-1:0]    present;
+  entry_t [BUFFERS-1:0][ENTRIES-1:0]  entry;
+  logic [BUFFERS-1:0][35:0]           period;
+  logic [ENTRIES-1:0]                 arrive;
+  entry_t [ENTRIES-1:0]               incoming;
 
   always_comb begin
     for (int l = 0; l < LANES; l++) begin
@@ -50,14 +54,14 @@ module kpt_batch_sorter #(
     end
   end
 
-  for (genvar b = 0; b < 2; b++) begin : g_buffer
+  for (genvar b = 0; b < BUFFERS; b++) begin : g_buffer
     logic   period_clk;
     logic [35:0] period_q;
 
     // a batch shares one stamp, stored once per buffer
     kpt_clock_gate u_period_gate (
       .clk         (clk),
-      .enable      ((|arrive) & (fill == 1'(b))),
+      .enable      ((|arrive) & (fill == POINTER_BITS'(b))),
       .test_enable (scan_en),
       .gclk        (period_clk)
     );
@@ -78,7 +82,7 @@ module kpt_batch_sorter #(
 
       kpt_clock_gate u_gate (
         .clk         (clk),
-        .enable      (arrive[e] & (fill == 1'(b))),
+        .enable      (arrive[e] & (fill == POINTER_BITS'(b))),
         .test_enable (scan_en),
         .gclk        (entry_clk)
       );
@@ -129,29 +133,33 @@ module kpt_batch_sorter #(
   assign out_marker = ~|head_present;
   assign out_data = out_marker ? '0 : {6'(head_index), head.pileup, head.overflow, head.energy, period[drain], head.fraction};
 
-  // fill and drain
+  // fill and drain, in turn around the buffers
+  function automatic logic [POINTER_BITS-1:0] next(logic [POINTER_BITS-1:0] pointer);
+    return (pointer == POINTER_BITS'(BUFFERS - 1)) ? '0 : pointer + 1'b1;
+  endfunction
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       closed <= '0;
       present <= '0;
-      fill <= 1'b0;
-      drain <= 1'b0;
+      fill <= '0;
+      drain <= '0;
     end else if (flush) begin
       closed <= '0;
       present <= '0;
-      fill <= 1'b0;
-      drain <= 1'b0;
+      fill <= '0;
+      drain <= '0;
     end else begin
       present[fill] <= present[fill] | arrive;
       if (rec_end) begin
         closed[fill] <= 1'b1;
-        fill <= ~fill;
+        fill <= next(fill);
       end
 
       if (out_valid && out_ready) begin
         if (out_marker) begin
           closed[drain] <= 1'b0;
-          drain <= ~drain;
+          drain <= next(drain);
         end else begin
           present[drain] <= present[drain] & ~win;
         end
