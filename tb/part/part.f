@@ -8,6 +8,7 @@
 ../../rtl/kpt_batch_sorter.sv
 ../../rtl/kpt_part_bist.sv
 ../../rtl/kpt_merge.sv
+../../rtl/kpt_record_port.sv
 ../../rtl/kpt_sram.sv
 ../../rtl/kpt_bist_engine.sv
 ../../rtl/kpt_clock_gate.sv
@@ -25,3 +26,4 @@ ${PDK_ROOT}/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v
 kpt_sram_tb.sv
 kpt_merge_tb.sv
 kpt_part_tb.sv
+kpt_drain_tb.sv
