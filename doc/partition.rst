@@ -250,30 +250,58 @@ Sorter
 ------
 
 ``kpt_batch_sorter`` collects the records that the lane cores release between
-two ``rec_end`` pulses of lane 0. Each of its two buffers holds ``4 LANES``
-entries, and entry ``4l + k`` holds the record of lane ``l``, channel ``k``. A
-channel releases at most one record a period, so each record is stored where
-it arrives, also when every lane releases in the same cycle. An entry holds
-pileup, overflow, energy and fraction (22 bits) and a present bit. Records of
-one batch share their step period, so each buffer stores ``H5`` once, when a
-record arrives. Each entry and each period register is clocked through its own
+two ``rec_end`` pulses of lane 0. It has two buffers at one and two lanes and
+three at three lanes. Each buffer holds ``4 LANES`` entries, and entry
+``4l + k`` holds the record of lane ``l``, channel ``k``. A channel releases
+at most one record a period, so each record is stored where it arrives, also
+when every lane releases in the same cycle. An entry holds pileup, overflow,
+energy and fraction (22 bits) and a present bit. Records of one batch share
+their step period, so each buffer stores ``H5`` once, when a record arrives.
+Each entry and each period register is clocked through its own
 ``kpt_clock_gate``, opened only when it is loaded.
 
-At ``rec_end`` the buffer is closed and the next batch fills the other
-buffer. A closed buffer is sent in order of fraction and then channel, and
-then an end marker, which is sent even for an empty batch. The present
-entries' fractions are compared pairwise, ties go to the lower entry, and the
-winner is offered straight to the record port with the channel ``4l + k`` and
-the buffer's period. The assertion flags a record that finds its buffer closed
-or its entry taken.
+At ``rec_end`` the buffer is closed and the next batch fills the next buffer
+in turn. Closed buffers are sent in the order of their close, each in order
+of fraction and then channel, and then an end marker, which is sent even for
+an empty batch. The present entries' fractions are compared pairwise, ties
+go to the lower entry, and the winner is offered straight to the record port
+with the channel ``4l + k`` and the buffer's period. The assertion flags a
+record that finds its buffer closed or its entry taken.
 
 A batch closes at phase 9 and the next batch's first records arrive at phase
-12, while the closed batch is still leaving, so two buffers are needed. The
-closed buffer must be empty by phase 12 of the following period, 67 cycles
-after the close. With two lanes a batch is at most 8 records and a marker,
-which leave in 18 cycles when the top takes every offer. When the top merge
-serializes the partitions, the last partition's batch leaves about 59 cycles
-after the close.
+12, while the closed batch is still leaving, so at least two buffers are
+needed. With ``B`` buffers a closed buffer is filled again from phase 12 of the
+period ``B - 1`` periods later, so it must be empty ``64 (B - 1) + 3`` cycles
+after its close. The slowest drain comes at the peak release rate, with every
+channel of every partition releasing in one period and every record at
+fraction 0, since the top's merge then takes the partitions one after
+another and the last partition's batch leaves last. At three lanes that batch
+leaves 85 cycles after the close, past the deadline of two buffers, so a third
+buffer is added. One and two lanes keep two buffers and their netlist.
+
+.. list-table:: Sorter buffers and drain
+   :header-rows: 1
+   :widths: 16 16 34 34
+
+   * - ``LANES``
+     - Buffers
+     - Deadline after the close (cycles)
+     - Slowest drain in ``kpt_drain_tb`` (cycles)
+   * - 1
+     - 2
+     - 67
+     - 9
+   * - 2
+     - 2
+     - 67
+     - 53
+   * - 3
+     - 3
+     - 131
+     - 85
+
+The third buffer adds 315 flops, and the sorter grows from 45,370 to 65,135
+um2 in a synthesis of the partition with its sub-blocks kept apart.
 
 Merge
 -----
@@ -484,7 +512,10 @@ The unit benches in ``tb/part`` (file list ``tb/part/part.f``, read with
 in Verilator (with ``--assert``) and in the four-state simulator. The merge
 order, sorter order, BIST data, sequencer ready, histogram mask, disable
 acknowledgement and flush slot checks were each seen to fail on a
-deliberately broken copy of the RTL. The other checks were not tried that way.
+deliberately broken copy of the RTL, and ``kpt_drain_tb`` fails at three lanes
+with a sorter of two buffers. The other checks were not tried that way. Each
+bench is run as the top with its parameter (``LANES``, ``N`` or ``DEPTH``) set
+at elaboration and prints a PASS or FAIL line at the end.
 
 .. list-table:: Unit benches
    :header-rows: 1
@@ -512,6 +543,18 @@ deliberately broken copy of the RTL. The other checks were not tried that way.
        disable handshake and its flush pulses,
        a BIST run with a stuck bit in one 256x64 and the results and clear
        after it, one acknowledgement per request, for ``LANES`` 1 to 3
+   * - ``kpt_drain_tb``
+     - Four batch sorters with a copy of the partition's record port logic,
+       the top's record ports and merge, and a summed spectrum queue of 32
+       entries that takes one increment every other cycle. Every channel of
+       every partition releases in one period, every ``+gap`` periods (2
+       unless given), with fraction 0, partition 3 first or random fractions
+       (``+fraction`` 0, 1 or 2). The merged stream against the released
+       batches, each sorter's end marker against the deadline of its
+       buffers, for ``LANES`` 1 to 3
+
+``kpt_drain_tb`` holds its own copy of the partition's record port, so a
+change to that port must be made in the bench too.
 
 In ``kpt_part_tb`` the records are forced onto the lane core's record outputs,
 so the core's own records and the sample-to-record path are covered only by
