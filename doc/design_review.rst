@@ -741,8 +741,10 @@ in the last column names a check of a later gate.
        period. Its first record finds the filling buffer closed.
      - serious
      - A third buffer at three lanes, with a deadline of 131 cycles.
-     - The drain simulation of four sorters and the top's merge at two and
-       three lanes
+     - ``kpt_drain_tb`` (four sorters, their record ports and the top's
+       merge at the specified peak) at one, two and three lanes: slowest
+       drains of 9, 53 and 85 cycles against 67, 67 and 131; it fails on
+       the two-buffer sorter at three lanes
    * - TP-3
      - ``make synth-record`` stops on the plan's RTL, because its list of
        kept modules names units that the partition no longer holds.

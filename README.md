@@ -157,8 +157,7 @@ the testbench. The integration notes describe what each view holds.
   decision, listed as `lanes_built`). The two-lane structure is on main at
   one lane; its floorplan, the two-lane outline, whose area the die area
   goals of the limits do not hold, and the first full pass at two lanes are
-  still to come. At three lanes the batch sorter needs a third buffer
-  (review finding TP-2), which the RTL does not yet have.
+  still to come.
 - The partition of the two-lane structure at one lane fills 51.01% of
   release 2.0's outline (listed as `targets_kpt_part_utilization`).
 - At two lanes the locked testbench's gains run exceeds the testbench's own
