@@ -10,6 +10,13 @@ both after placement and after routing. The scripts live
 in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find every
 macro, partition, flop and port by query.
 
+The outline was solved for the lane of release 2.0. The RTL as built, the
+two-lane structure at one lane (:doc:`two_lanes`), was placed and routed in
+the same outline by flow run R74, where the partition holds 51.01% after
+placement, below its accepted range, and the top band 61.48% (run record
+Two-lane trial syntheses). The outline has not been solved again for it, and
+the figures below are those of release 2.0.
+
 .. figure:: img/kpt_part_placed.png
    :width: 30%
 
@@ -64,16 +71,16 @@ pass the 256x64 through a corridor of 100 um beside it (about 330 tracks on
 Metal2 and Metal4 after the router's reserve). That corridor overflowed at
 60 and 80 um, cost 0.08 mm2 and held utilization at 56.7%.
 
-The floorplan as built turns both memories upright (``R90`` and ``R270``, which
-their LEF's ``SYMMETRY`` allows) and stands them along the west and east
+The floorplan as built turns both memories upright (``R90`` and ``R270``,
+which their LEF's ``SYMMETRY`` allows) and stands them along the west and east
 edges of the core, centred in height, with their pin edges facing each other
 across the lane logic. No net then has to pass a memory. The 162 north nets
 leave the logic column straight up. The column is 516.38 um wide between the
 pin halos, which gives 1,075 tracks on each of Metal2 and Metal4 before the
 router's reserve, so the north nets take 15% of one layer's tracks across it.
 The full width of the partition is free above and below the memories (about
-154 um each way), where the sequencer stands at the south edge and the
-merge, configuration and BIST interface at the north edge. Each memory's data
+154 um each way), where the sequencer stands at the south edge and the record
+port, configuration and BIST interface at the north edge. Each memory's data
 pins are spread over its 784 um edge, so the lane logic meets them along the
 whole height of the column.
 
@@ -162,9 +169,11 @@ routes 64.27%. The edge strips beside the partitions take what is left of the
 width, 12.48 um each. The partitions stand on four rows of south strip, so
 the band is a whole number of rows.
 
-A second rebuilt lane does not fit 7 mm2 (specification, section Lane count,
-and the run record Lane synthesis by sub-block), so the partition holds
-one lane and ``macros.tcl`` stops on a netlist with more than one.
+A second lane of release 2.0 does not fit 7 mm2 (specification, section Lane
+count, and the run record Lane synthesis by sub-block). The two-lane
+structure is predicted to fit, but its outline is not yet derived, so the
+partition holds one lane and ``macros.tcl`` stops on a netlist with more than
+one.
 
 Band
 ~~~~

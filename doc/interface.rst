@@ -396,7 +396,7 @@ write only (reads return 0).
      - Meaning
    * - 31
      - done
-     - The macro's engine finished its last run
+     - The macro's last March C- run finished
    * - 30
      - fail
      - A read differed from the expected value
@@ -549,16 +549,16 @@ alone.
    collection of the results.
 #. Read ``STATUS`` bit 2 (BIST fail), which is 1 when at least one macro
    failed, and ``BIST_CYCLES`` (``0x0031``) for the length of the run.
-#. Read the ``BIST_RESULT`` register of each macro (below). Bit 31 (done) is
-   1 once the macro's engine has finished, bit 30 is 1 on a fail, and bits
+#. Read the ``BIST_RESULT`` register of each macro (below). Bit 31 (done) is 1
+   once the macro's March C- run has finished, bit 30 is 1 on a fail, and bits
    8:0 give the first failing address, or 0 when the macro passed.
 
 A full run must take at most 20,000 clk cycles. As built it takes 5,653
 (bench run ``bist``), set by March C- on the 512x64: 10 operations a word, so
 5,120 operations, plus entry, exit, the clears and the collection of results.
 The results are cleared by ``rst_n`` and stay readable until the next start.
-``PART_STATUS`` bit 2 of each partition shows that the partition's engines
-have finished.
+``PART_STATUS`` bit 2 of each partition shows that the partition's March C-
+generator has finished.
 
 .. list-table:: BIST result registers
    :header-rows: 1
@@ -758,9 +758,9 @@ verification must accept both.
      - ``sample*_ready`` goes low with the hold. Samples accepted before it
        and not yet processed are discarded.
    * - BIST start against records in flight
-     - All records in the lanes, sorters, merges and event buffer are
-       discarded, including the record on offer at ``event_data``. No record
-       leaves during the run.
+     - All records in the lanes, the batch sorters, the record ports, the
+       merge and the event buffer are discarded, including the record on offer
+       at ``event_data``. No record leaves during the run.
    * - BIST start against spectrum state
      - Lane spectra and both summed spectrum banks are cleared after the run,
        with bank 0 active. A swap or clear pending at the start is dropped.

@@ -677,10 +677,11 @@ cycle 11::
     raw = ((A16 * gain) >> 14) + offset
     energy = min(max(raw, 0), 65535), overflow = (raw != energy)
 
-``rec_valid`` follows at phase ``16k + 12`` with channel ``4 * LANE + k``.
-``rec_end`` is asserted at phase 9 of every period and closes the records of
-phases 12, 28, 44 and 60 of the period before, so every record of a batch
-carries the same stamp.
+``rec_valid`` follows at phase ``16k + 12``, and the record carries lane-local
+channel ``k``, which the batch sorter turns into partition-local channel
+``4l + k`` for lane ``l``. ``rec_end`` is asserted at phase 9 of every period
+and closes the records of phases 12, 28, 44 and 60 of the period before, so
+every record of a batch carries the same stamp.
 
 Control inputs
 --------------
@@ -890,7 +891,9 @@ and products. The shared adders serve the program as follows.
      - ``R`` (16), ``Q`` (24)
 
 The mantissa register holds ``m`` from cycle 7 and ``m2`` from cycle 11, where
-it is loaded only on a flag or reopen. ``E2`` takes ``E`` otherwise. Each register or group of registers is clocked through a
-``kpt_clock_gate`` opened in the steps that load it. The synthesized area and
-the flops of the lane and of its sub-blocks are given in the run record Lane
-synthesis by sub-block.
+it is loaded only on a flag or reopen. ``E2`` takes ``E`` otherwise. Each
+register or group of registers is clocked through a ``kpt_clock_gate`` opened
+in the steps that load it. The synthesized area and flops of the core as
+built are given in the run record Two-lane trial syntheses, and those of
+release 2.0's lane and its sub-blocks in the run record Lane synthesis by
+sub-block.

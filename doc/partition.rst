@@ -303,65 +303,19 @@ buffer is added. One and two lanes keep two buffers and their netlist.
 The third buffer adds 315 flops, and the sorter grows from 45,370 to 65,135
 um2 in a synthesis of the partition with its sub-blocks kept apart.
 
-Merge
------
-
-``kpt_merge`` is used at the top with ``N = 4``, one input for each
-partition.
-
-.. list-table:: kpt_merge ports
-   :header-rows: 1
-   :widths: 30 12 58
-
-   * - Port
-     - Dir
-     - Function
-   * - ``clk``, ``rst_n``
-     - in
-     - Clock and asynchronous reset
-   * - ``hold``
-     - in
-     - No item is forwarded while high
-   * - ``flush``
-     - in
-     - Discards every buffered item and the output
-   * - ``in_valid[N-1:0]``, ``in_marker[N-1:0]``, ``in_data[N-1:0][63:0]``
-     - in
-     - Input streams, one record or end marker per transfer
-   * - ``in_ready[N-1:0]``
-     - out
-     - Registered ready of each input
-   * - ``out_valid``, ``out_marker``, ``out_data[63:0]``
-     - out
-     - Merged stream, registered
-   * - ``out_ready``
-     - in
-     - Ready of the receiver
-   * - ``idle``
-     - out
-     - No record held (end markers do not count)
-
-Each input has a two-entry buffer whose head is a flop, so ``in_ready``
-comes from a flop and one item per cycle passes when the head is taken every
-cycle. The merge forwards only when every input shows a head. If every head
-is an end marker it emits one marker and takes them all. Otherwise it takes
-the record with the smallest key, fraction (bits 3:0) and then channel (bits
-63:58). The 10-bit keys are compared pairwise in parallel, and a head wins
-when it is below every other head, so the select needs one compare and one
-AND of N-1 results.
-
 Record port
 -----------
 
 ``record_ready`` is registered at the edge like every other input, so the
 partition learns one cycle late whether an offer was taken. Each record or
-marker is therefore offered for exactly one cycle (``record_valid`` high),
-and in the next cycle the registered ready shows whether it was taken. If it
-was not, the same item is offered again. The link thus carries at most one
-item every two cycles, which is 32 items a period against at most 13 (12
-records and a marker). Note that ``record_valid`` can fall without a transfer,
-so the receiver must take an item only at an edge where valid and ready are
-both high. While the BIST hold is high no item is offered.
+marker is therefore offered for exactly one cycle (``record_valid`` high), and
+in the next cycle the registered ready shows whether it was taken. If it was
+not, the same item is offered again. The link thus carries at most one item
+every two cycles, which is 32 items a period against at most ``4 LANES``
+records and a marker (13 items at three lanes). Note that ``record_valid`` can
+fall without a transfer, so the receiver must take an item only at an edge
+where valid and ready are both high. While the BIST hold is high no item is
+offered.
 
 Configuration decoder
 ---------------------
@@ -396,8 +350,8 @@ Memory wrapper and BIST engine
 and bit mask) in front of the macro. ``hold`` clears the registered enables,
 so no functional access reaches a macro during BIST. ``A_DOUT`` is captured in
 a register with no logic in between, so read data requested in cycle ``t`` is
-usable in cycle ``t+3``. The BIST pins are driven straight from the engine's
-flops.
+usable in cycle ``t+3``. The BIST pins are driven straight from the flops of
+the engine or, in the partition, of the March C- generator.
 
 The bit mask is registered in mask groups. The parameter ``MASK_GROUPS``
 divides the 64 bits into groups of equal width, and the wrapper keeps one
@@ -530,9 +484,10 @@ at elaboration and prints a PASS or FAIL line at the end.
        the next run, no macro access next to a change of ``A_BIST_EN``, for
        ``DEPTH`` 64, 256 and 512
    * - ``kpt_merge_tb``
-     - 400 random batches of up to four records per input with random gaps,
-       output stalls and hold pulses, order against a sorted reference, no
-       change of a stalled output, ``idle`` at the end, for N = 1 to 4
+     - The top's merge (:doc:`top`), 400 random batches of up to four records
+       per input with random gaps, output stalls and hold pulses, order
+       against a sorted reference, no change of a stalled output, ``idle`` at
+       the end, for N = 1 to 4
    * - ``kpt_part_tb``
      - Reset and clear, unmapped and absent windows, state memory halves,
        both aliases, spectrum access, 40 periods of injected records in every

@@ -81,6 +81,13 @@ and the table below gives it for both.
      - 1 per partition
      - Sorts the batch of records of all the partition's lanes and closes it
        with a marker
+   * - Configuration decoder
+     - 1 per partition
+     - Serves the partition window and every lane window, and runs the
+       enable and disable handshake
+   * - March C- generator
+     - 1 per partition
+     - March C- on every memory macro of the partition
    * - Merge
      - 1 at the top
      - Merges the four partitions' batches in time order
@@ -99,9 +106,13 @@ and the table below gives it for both.
    * - Summed spectrum
      - 1
      - Double-buffered spectrum of all merged records
-   * - BIST controller and engines
-     - 1 and 1 per macro
-     - March C- on each memory macro
+   * - BIST controller
+     - 1
+     - Holds the block, starts every March C- run and ends the run with a
+       flush
+   * - BIST engine
+     - 1 per top macro
+     - March C- on one 512x64 of the top
    * - Raw capture stages
      - 1
      - Two register stages on the front end's capture bus
@@ -234,10 +245,10 @@ The release point of lane-local channel ``k`` is phase ``16k + 9``. There the
 channel's ages advance, and a frozen record of age 4 leaves, or else an open
 one of age 4. The open record's amplitude is taken from word 0 of the channel
 block, which is read in every slot, and the frozen record's from the detector.
-The lane applies the channel's gain and offset and offers the record to its
-sorter at phase ``16k + 12``. ``rec_end`` at phase 9 closes the records
-released in the period before, so all records of a batch carry the same
-stamp.
+The lane applies the channel's gain and offset and offers the record to the
+partition's batch sorter at phase ``16k + 12``. ``rec_end`` at phase 9 closes
+the records released in the period before, so all records of a batch carry
+the same stamp.
 
 A step that arrives while a pulse is still being estimated (pile-up) resets the
 amplitude covariance and restarts the amplitude estimate. The earlier pulse is
@@ -256,7 +267,10 @@ disabled period.
 Records and batches
 -------------------
 
-A record is one 64-bit word.
+A record is one 64-bit word. A lane core sends a 24-bit lane record that
+holds the lane-local channel, the flags, the energy and the fraction (see
+:doc:`partition`), and the batch sorter adds the partition-local channel and
+the period.
 
 .. list-table:: Record format
    :header-rows: 1
@@ -292,14 +306,13 @@ The partition's batch sorter collects the batch of all its lanes (at most
 four records a lane), sorts it by fraction and then channel, and sends the
 records and the marker on a valid/ready stream.
 
-A merge forwards the smallest head of its inputs, ordered by fraction and then
-channel, but only when every input shows either a record or its marker for the
-current batch. Once it has taken the markers of all inputs it emits a marker of
-its own. Link latency, one-cycle gaps in a registered valid/ready loop and the
-wrap of the period count therefore cannot reorder records. The top merges the
-four partitions, replaces the channel by the
-global channel, and passes each record to the event buffer and to the summed
-spectrum.
+The top's merge forwards the smallest head of its inputs, ordered by fraction
+and then channel, but only when every input shows either a record or its
+marker for the current batch. Once it has taken the markers of all inputs it
+emits a marker of its own. Link latency, one-cycle gaps in a registered
+valid/ready loop and the wrap of the period count therefore cannot reorder
+records. The top replaces the channel by the global channel and passes each
+record to the event buffer and to the summed spectrum.
 
 At ``event_data`` the records therefore appear batch by batch in the order of
 their release period, and within a batch by fraction and then global channel.
@@ -464,7 +477,7 @@ its side of an access when the ready signal drops, as described in
      - Cleared
      - Kept
    * - ``rst_n``
-     - All clk-domain flops with a reset (partitions, time base, merges,
+     - All clk-domain flops with a reset (partitions, time base, merge,
        event buffer pointers, summed spectrum control, configuration master,
        BIST controller and results, clk half of the bridge). The ctrl half of
        the bridge returns to idle through its synchronizer.
@@ -611,9 +624,10 @@ the write reaches the partition, and no update of it starts from then on. In
 the following period, after the channel's last update has written back, its
 open and frozen records and its detector state are discarded. The write is
 acknowledged a few cycles into the period after that. Records that the lane
-released before the discard still leave through the merges and are counted in
-the spectra. A disabled channel therefore does not leave a half-written state,
-and no record of it appears that was not released before the acknowledgement.
+released before the discard still leave through the batch sorter and the
+merge and are counted in the spectra. A disabled channel therefore does not
+leave a half-written state, and no record of it appears that was not released
+before the acknowledgement.
 
 A running channel is changed by three writes: disable, write its words,
 enable. The outcome of a write to a running channel's words is given in
@@ -624,11 +638,12 @@ Clearing
 
 The lanes' spectrum memories and the summed spectrum are cleared by hardware
 after ``rst_n`` and after each BIST run, because their contents are undefined
-after power-up and hold March patterns after BIST. Each lane writes 0 to its
-256 words, and the top writes 0 to all 512 words of the summed spectrum, bank
-0 becoming active. Until its clear is done, a partition holds back the
-acknowledgement of any ``CHAN_ENABLE`` write, so no channel can start before
-its spectrum is zero. ``STATUS`` shows the clears in progress.
+after power-up and hold March patterns after BIST. The histogram of each
+partition writes 0 to the 256 words of every lane's spectrum memory, and the
+top writes 0 to all 512 words of the summed spectrum, bank 0 becoming active.
+Until its clear is done, a partition holds back the acknowledgement of any
+``CHAN_ENABLE`` write, so no channel can start before its spectrum is zero.
+``STATUS`` shows the clears in progress.
 
 The state memory is not cleared, because a channel reads it only after the
 host has written it. The event buffer is emptied by clearing its pointers.
@@ -677,20 +692,23 @@ change of ``A_BIST_EN``. A run is therefore entered and left as follows.
 
 #. The host writes 1 to ``BIST_CTRL``. ``STATUS`` shows BIST busy.
 #. The controller raises the hold to the partitions and to its own units.
-   ``sample*_ready`` and ``event_valid`` go low. Lane programs, merges, the
-   event buffer and the summed spectrum stop by gating ahead of the wrapper
-   registers, so no functional access reaches a macro.
-#. After at least 2 idle cycles the controller starts all engines. Each
-   engine waits 2 more cycles, raises ``A_BIST_EN``, keeps at least 2 idle
-   cycles and runs March C- (up w0, up r0 w1, up r1 w0, down r0 w1,
-   down r1 w0, up r0), one operation per cycle. It keeps pass or fail and the
-   first failing address.
-#. Each engine keeps 2 idle cycles, lowers ``A_BIST_EN``, drains its compare
-   pipeline and reports done. When all are done, the controller stops
-   them, waits at least 2 more cycles and releases the hold.
-#. A flush then discards all records in the lanes, sorters and merges and all
-   detector state, disables all channels, empties the event buffer and clears
-   the summed spectrum control. The hardware clears of `Clearing`_ follow.
+   ``sample*_ready`` and ``event_valid`` go low. The lane programs, the
+   histograms, the merge, the event buffer and the summed spectrum stop by
+   gating ahead of the wrapper registers, so no functional access reaches a
+   macro.
+#. After at least 2 idle cycles the controller starts the March C- generator
+   of each partition and the engine of each top macro. Each waits 2 more
+   cycles, raises ``A_BIST_EN``, keeps at least 2 idle cycles and runs March
+   C- (up w0, up r0 w1, up r1 w0, down r0 w1, down r1 w0, up r0), one
+   operation per cycle. Pass or fail and the first failing address are kept
+   for each macro.
+#. Each generator and engine keeps 2 idle cycles, lowers ``A_BIST_EN``,
+   drains its compare pipeline and reports done. When all are done, the
+   controller stops them, waits at least 2 more cycles and releases the hold.
+#. A flush then discards all records in the lanes, the batch sorters, the
+   record ports and the merge and all detector state, disables all channels,
+   empties the event buffer and clears the summed spectrum control. The
+   hardware clears of `Clearing`_ follow.
 #. The controller collects the results. ``STATUS`` shows BIST done, and
    ``BIST_CYCLES`` holds the cycles from the start to done.
 
@@ -716,7 +734,7 @@ Inside the partition the lane's two memories stand upright, turned a quarter
 edge), centred in height, with their pin edges facing the lane logic between
 them. No wire to the north or south ports passes a memory, and the full width
 is free above and below them. The sequencer stands at the south edge and the
-partition merge, configuration and BIST interface at the north edge. Halos are
+record port, configuration and BIST interface at the north edge. Halos are
 10 um on the pin edge and 2 um elsewhere. The read data capture flops stand in
 a strip 24.96 um wide beyond each memory's pin halo. The floorplan holds one
 lane, the size as built.
@@ -856,22 +874,35 @@ lane a partition fitted the die limit of 7 mm2 (run record First synthesis:
 cell counts, lanes and outline). ``LANES`` was set to 1 and the lane was
 rebuilt for area with the same function.
 
-Without the memories, the rebuilt lane as frozen at commit d205457
-synthesizes to 279,433 um2 and 2,448 flops a lane, and the partition to
-21,426 cells and 322,128 um2. Two lanes fit 7 mm2 only at about 226,900 um2 a lane, so
-``LANES`` stays 1 (run record Lane synthesis by sub-block, section Rounds of
+Without the memories, the rebuilt lane of release 2.0, as frozen at commit
+d205457, synthesizes to 279,433 um2 and 2,448 flops a lane, and the partition
+to 21,426 cells and 322,128 um2. Two lanes fit 7 mm2 only at about 226,900
+um2 a lane (run record Lane synthesis by sub-block, section Rounds of
 recovery).
+
+The two-lane structure (:doc:`two_lanes`) keeps the sorter, the histogram,
+the March C- generator and the lane window decoder once a partition and
+forms the lane core's terms on shared adders. By flat synthesis without the
+memories the partition is 266,049 um2 at one lane and 490,607 um2 at two,
+below the 522,000 um2 that two lanes may take in 7 mm2 (run record Two-lane
+trial syntheses). ``LANES`` stays 1 until a two-lane floorplan has been
+placed within its outline.
 
 RTL freeze
 ----------
 
-The RTL is frozen as it stands at commit d205457, the last commit that changed
-``rtl/``, which holds the lane rebuilt for area. Its changes after the freeze
-of release 1.1 at commit 8aee16c name their reason, the first synthesis's
-report (design review finding R3-1), and the detector's change names the
-gate-level failure that called for it. The whole sign-off run R64 of commit
-09b55de passed at both levels. At freeze the testbench covers 99.2% of the
-RTL's lines and 98.5% of its branches at the top and 99.1% and 98.2% in the
-partition, and continuous integration holds coverage and mutants to their
-limits from here on. A later change to ``rtl/`` needs a reason from a report,
-a review or a failing test, named in its commit.
+The RTL of release 2.0 was frozen as it stood at commit d205457, which holds
+the lane rebuilt for area. Its changes after the freeze of release 1.1 at
+commit 8aee16c name their reason, the first synthesis's report (design review
+finding R3-1), and the detector's change names the gate-level failure that
+called for it. The whole sign-off run R64 of commit 09b55de passed at both
+levels. At that freeze the testbench covered 99.2% of the RTL's lines and
+98.5% of its branches at the top and 99.1% and 98.2% in the partition.
+
+The two-lane structure changed ``rtl/`` after that freeze, at merge commit
+051c07c, because two lanes of release 2.0 do not fit 7 mm2 (see `Lane
+count`_ and the design review's findings TL-1 to TL-5 and TP-1 to TP-7). The
+third sorter buffer at three lanes followed at commit ab2a3f4 (finding TP-2).
+Continuous integration holds coverage and mutants to their limits. A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit.

@@ -29,14 +29,17 @@ what they do where requests meet on one resource.
      - Top-side register of each partition's record stream, with the channel
        made global
    * - ``kpt_merge``
-     - Four-way batch merge, shared with the partition (:doc:`partition`)
+     - Four-way merge of the partitions' batches
    * - ``kpt_event_buffer``
      - 1024-entry FIFO on two 512x64 macros, the north event port and the
        drop counters
    * - ``kpt_summed_spectrum``
      - Two banks of 256 bins on one 512x64 macro
    * - ``kpt_bist_ctrl``
-     - BIST sequence for all 27 macros
+     - BIST sequence of the partitions and the top's macros
+   * - ``kpt_bist_engine``
+     - March C- on one 512x64, one in each of the event buffer's macros and
+       one in the summed spectrum
    * - ``kpt_raw_stage``
      - The two stages of the raw capture bus
    * - ``kpt_incrementer``
@@ -191,8 +194,50 @@ Each ``kpt_record_port`` takes its partition's record stream into an output
 register and a spare register, so ``record_ready`` comes from a flop. A record
 is transferred at an edge where ``record_valid`` and ``record_ready`` are both
 high. The port adds ``12 p`` to the channel field of records (not of
-markers). The merge forwards the smallest head by fraction and channel once
-every input shows a record or a marker.
+markers).
+
+``kpt_merge`` takes the four record ports' streams (``N = 4``).
+
+.. list-table:: kpt_merge ports
+   :header-rows: 1
+   :widths: 30 12 58
+
+   * - Port
+     - Dir
+     - Function
+   * - ``clk``, ``rst_n``
+     - in
+     - Clock and asynchronous reset
+   * - ``hold``
+     - in
+     - No item is forwarded while high
+   * - ``flush``
+     - in
+     - Discards every buffered item and the output
+   * - ``in_valid[N-1:0]``, ``in_marker[N-1:0]``, ``in_data[N-1:0][63:0]``
+     - in
+     - Input streams, one record or end marker per transfer
+   * - ``in_ready[N-1:0]``
+     - out
+     - Registered ready of each input
+   * - ``out_valid``, ``out_marker``, ``out_data[63:0]``
+     - out
+     - Merged stream, registered
+   * - ``out_ready``
+     - in
+     - Ready of the receiver
+   * - ``idle``
+     - out
+     - No record held (end markers do not count)
+
+Each input has a two-entry buffer whose head is a flop, so ``in_ready``
+comes from a flop and one item per cycle passes when the head is taken every
+cycle. The merge forwards only when every input shows a head. If every head
+is an end marker it emits one marker and takes them all. Otherwise it takes
+the record with the smallest key, fraction (bits 3:0) and then global channel
+(bits 63:58). The 10-bit keys are compared pairwise in parallel, and a head
+wins when it is below every other head, so the select needs one compare and
+one AND of N-1 results.
 
 A record leaves the merge only when the summed spectrum's increment queue has
 room. A marker always leaves and marks a batch boundary for the summed
@@ -290,8 +335,9 @@ engines and the top units take them directly.
    * - Hold
      - ``bist_hold`` rises. The top units stop and gate their macro enables.
    * - Run
-     - Three cycles later ``bist_run`` rises. Each engine waits 2 cycles before
-       it enables the macro's BIST port.
+     - Three cycles later ``bist_run`` rises. Each engine and each
+       partition's March C- generator waits 2 cycles before it enables the
+       BIST ports of its macros.
    * - Done
      - When all four partitions and the three top engines report done,
        ``bist_run`` falls.
@@ -300,8 +346,8 @@ engines and the top units take them directly.
        merge, the record ports, the event buffer and the summed spectrum.
    * - Collect
      - The configuration master reads the partition results and waits for the
-       lane clears, and the summed spectrum clears both banks. Then
-       ``STATUS`` bit 0 falls, bit 1 rises and ``BIST_CYCLES`` is loaded.
+       partitions' spectrum clears, and the summed spectrum clears both banks.
+       Then ``STATUS`` bit 0 falls, bit 1 rises and ``BIST_CYCLES`` is loaded.
 
 ``BIST_CYCLES`` counts from the start to the end of the collect step and
 saturates at 65535. A run on the top macros alone took 5653 cycles in the
