@@ -469,72 +469,96 @@ simulator and fails unless the wrap was reached.
        alone. A swap acknowledged within three ctrl_clk cycles after the
        release must leave bank 0 active, a later one bank 1.
 
-Two changes of the RTL survive the sign-off command's mutant check at the
-top. A fault in bit 23 of the top's period count needs 2^23 periods, about
-4.3 s of simulated time, unless the count is set near a value, which only the
-preset can do. ``scripts/count_wrap.sh`` does, and its failing cases in
-``tests/cases/count_wrap/`` are copies of the RTL with bit 23 of the top's
-count stuck at 0 and with a partition count that stops at all ones. Both must
-fail. The mutant check runs the sign-off bench, which has no preset, so the
-fault stays a survivor there. In release 1.1's ``kpt_lane_core``, the first
-program stage may drop its update on a flush in cycle 0 or in cycle 1 of a
-slot with the same outcome, because no flush comes in cycle 0 while that
-stage holds an update. A disable flushes a channel in cycle 8, and the flush
-after BIST follows a hold in which no update starts.
+The fail bit of an engine or of a partition's March C- generator may rise only
+on a read. One that also compares its writes reports the same first failing
+address for a stuck-at bit, because the write and the later read meet the same
+word, but it reports the fail earlier. The poll in ``bist_fault`` sees that 65
+to 127 cycles before the first failing read. The earliest time a read may fail
+is counted from the request of the ``BIST_CTRL`` write, with the 2 idle cycles
+of the controller and the 5 cycles of start and entry, so the bound holds for
+any longer delay in the controller. A lost host request in the histogram shows
+as a read that is never acknowledged, and the read during the clear after
+``rst_n`` is the case where the request must wait.
 
-The fail bit of an engine may rise only on a read. An engine that also
-compares its writes reports the same first failing address for a stuck-at
-bit, because the write and the later read meet the same word, but it reports
-the fail earlier. The poll in ``bist_fault`` sees that 65 to 127 cycles before
-the first failing read. The earliest time a read may fail is counted from the
-request of the ``BIST_CTRL`` write, with the 2 idle cycles of the controller
-and the 5 cycles of start and entry, so the bound holds for any longer delay
-in the controller. A lost host request in the histogram shows as a read that
-is never acknowledged, and the read during the clear after ``rst_n`` is the
-case where the request must wait.
+Mutant survivors
+~~~~~~~~~~~~~~~~
 
-Three survivors of the mutant check at the partition with release 1.1's lane
-core cannot change a port.
+The sign-off command's mutant checks of the RTL as built (commit 92f451a, at
+one lane) leave the survivors below at ``kpt_part`` and ``kpt_top``. Each is
+named as the check names it.
 
-* A stuck bit 1 of the update stage's channel in the busy flags of
-  ``kpt_lane_core`` moves the busy flag of an update of channel 0 or 1 to
-  channel 2 or 3. ``PART_STATUS`` bit 0 takes the OR of all flags, which
-  does not change. The flags are otherwise read only by a disable, five
-  cycles after the period boundary, when the update stage holds channel 2.
-  By then the disabled channels were flushed in the period before, so they
-  are not busy and the write is acknowledged at the first check.
-* The action strobe of the detector that ignores the kill of its channel
-  writes the detector fields of a channel flushed in that cycle. The flush
-  is applied after the action and clears the open, pending and frozen flags,
-  and each field the action wrote is written again when the channel next
-  opens a record, before it is read.
-* The inverted buffer select in the sorter's insertion takes effect in
-  ``inserted[3]`` alone, which keeps the old entry only when four entries
-  sort ahead of the incoming record. A batch holds at most one record for
-  each of the four channels of a lane, so that fifth record never comes.
+.. list-table:: Mutant survivors
+   :header-rows: 1
+   :widths: 30 10 60
 
-Three survivors of the mutant check at the partition with the rebuilt lane
-core cannot be reached through the ports of the top.
+   * - Change
+     - Level
+     - Reasoning
+   * - Bit 23 of the top's period count stuck at 0 (``kpt_time_base``)
+     - top
+     - Explained. The fault shows after 2^23 periods, about 4.3 s of
+       simulated time, unless the count is set near that value, which only
+       the preset can do. The sign-off bench has no preset.
+       ``scripts/count_wrap.sh`` has one and fails with this change (its
+       failing case ``tests/cases/count_wrap/top_count_bit23_stuck.patch``).
+   * - Bit 2 of the upper half of the partition's period count (bit 20)
+       stuck at 0 (``kpt_part``)
+     - partition
+     - Explained as above. From count 0 the fault shows after 2^20 periods,
+       about 0.54 s of simulated time. ``scripts/count_wrap.sh`` fails with
+       this change on a patched copy of the RTL, because every stamp of the
+       wrap case loses bit 20, but ``tests/cases/count_wrap/`` holds no
+       failing case for it.
+   * - ``cfg_ack`` of ``kpt_part_cfg`` never reset
+     - partition
+     - Explained. An acknowledge that was high when ``rst_n`` asserted stays
+       until the first clk edge after the partition leaves reset, because
+       ``cfg_ack`` is cleared in every cycle out of reset. The configuration
+       master at the top leaves reset two cycles earlier and takes no
+       acknowledge before ``logic_ready``, four cycles after its own release,
+       when the partition has already cleared it. The testbench times its
+       resets from its own random numbers, so no case file can move them.
+   * - In ``kpt_part_bist``, ``element == 3'd5`` compared with 7 in
+       ``element_end``
+     - partition
+     - Explained. The march of the partition then runs longer, by 256
+       cycles where the change reaches ``element_end`` alone and by 1,024
+       where it also reaches the read select and the end of the march. Its
+       run stays below the 5,132 cycles that the top's 512x64 engines take
+       from ``bist_run`` to done, so ``BIST_CYCLES`` is unchanged. Every
+       added access on a clean macro reads or writes 0 on a word that holds
+       0, and the first failing address comes from an earlier element.
+   * - ``poll_with_results`` of ``kpt_cfg_master`` set to 1 at
+       ``poll_start``
+     - top
+     - Explained. ``kpt_top`` ties ``poll_results`` high, so the flop takes 1
+       at every ``poll_start`` with or without the change.
+   * - Resolve term of ``frozen_enable`` stuck at 0 in the detector
+       (``kpt_detector``, lane-local channel 2)
+     - partition
+     - No explanation yet. A record that the update resolving its fraction
+       also freezes (a pile-up after a skipped period) then leaves with
+       fraction 0, which changes an event. The sign-off bench passes with the
+       change, and whether its cases hold that event on lane-local channel 2
+       was not checked.
+   * - ``idle`` of ``kpt_batch_sorter`` stuck at 0 in ``u_part0``
+     - top
+     - No explanation yet. The change holds partition 0's ``cfg_idle`` low,
+       so ``PART_STATUS`` bit 0 of partition 0 and ``STATUS`` bit 5 stay 0 and
+       a ``time_sync`` never restarts the phase. The sign-off bench passes
+       with the change, and which of its reads and syncs could show this was
+       not checked.
+   * - ``spare_marker`` of the record port of partition 2 stuck at 0
+       (``kpt_record_port``)
+     - top
+     - No explanation yet. An end marker held in the spare register would
+       leave as a record of zeros, so the change alters the events whenever
+       partition 2's marker waits in the spare. The sign-off bench passes
+       with the change, and whether a case can make the marker wait was not
+       checked.
 
-* ``cfg_ack`` of ``kpt_part_cfg`` without its reset keeps an acknowledge that
-  was high when ``rst_n`` asserted until the first clk edge after the
-  partition leaves reset. The configuration master at the top leaves reset
-  two cycles earlier and takes no acknowledge before ``logic_ready``, four
-  cycles after its own release, when the partition has already cleared it.
-  The testbench times its resets from its own random numbers, so no case
-  file can move them.
-* A read enable of the state memory that is also high on writes makes the
-  macro model return the written word after a write. The lane core uses the
-  memory's output only in the steps after its own reads, and the twelve runs
-  pass with this change in the state memory of every partition.
-* A flush that clears ``fresh`` instead of setting it in ``kpt_lane_core``
-  changes nothing, because the slot of a flushed channel always starts once
-  more with the channel disabled, which sets ``fresh`` again. A disable
-  flushes in the period after the boundary that stopped the channel, and an
-  enable takes effect at the boundary after its acknowledgement, a period
-  later. The flush after BIST clears every enable, and the lane spectrum
-  clear after it lasts four periods. Only a phase restart by ``time_sync``
-  could skip that start, and a restart needs every channel disabled.
+The survivors of the runs on the RTL of releases 1.1 and 2.0 are not listed,
+because their units are replaced.
 
 Not checked
 -----------
@@ -560,8 +584,7 @@ Not checked
   pin of each port budget at each corner, which can name another register.
 * The fast views combine the memories at -55 C with the logic at -40 C (see
   `Memory corners`_).
-* The survivors of the mutant checks in ``kpt_lane_core`` are explained in
-  `Testbench`_ for release 1.1's lane core, whose four-stage program and
-  detector the rebuilt lane replaces. Of the survivors of the rebuilt lane
-  core only the flush of ``fresh`` is explained.
+* Three survivors of the mutant checks, in the detector, the batch sorter
+  and the top's record port, have no explanation yet (see `Mutant
+  survivors`_).
 
