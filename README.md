@@ -179,12 +179,12 @@ the testbench. The integration notes describe what each view holds.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
-- Mutants that no run can catch at the ports are explained in the
-  integration notes (section Testbench): bit 23 of the period count outside
-  the count wrap check, and in the partition the configuration acknowledge's
-  reset, the state memory's read enable on a write and the `fresh` flag after
-  a flush. The reasoning for these has been checked by runs with the mutant
-  applied, not by a proof.
+- Mutant survivors of the two-lane structure at one lane (sign-off mutant
+  runs on commit 92f451a: partition 28 of 30 and 18 of 20 caught, top 27 of
+  30 and 19 of 20) are listed in the integration notes (section Testbench)
+  with their reasoning. Three have no explanation yet and may show a gap in
+  the cases: the detector's `frozen_enable` of channel 2, the batch sorter's
+  `idle` in partition 0 and a record port's `spare_marker`.
 - Two of the six steps of the second round of recovery (the noise unit and
   the `total_work` sum) were not proved equal to the RTL before them, as the
   equivalence checker ran out of time; they rest on the lane testbench and
