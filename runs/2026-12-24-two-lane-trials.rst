@@ -229,6 +229,76 @@ The merged RTL passed the lane testbench (836 runs), the sign-off command's
 design and bench checks at ``kpt_part`` (15 of 15 runs) and ``kpt_top`` (16 of
 16), the four-state run and the count wrap run, all at one lane.
 
+Equivalence of the lane core's steps
+------------------------------------
+
+Each commit of the lane core's restructure was checked by the equivalence
+checker against the RTL of the commit before, with the core alone synthesized
+at the slow corner, from reset, the scan enable held low, registers matched
+freely and a budget of up to 1,200 s. The chain is not proved.
+
+.. list-table:: Lane core, step by step
+   :header-rows: 1
+   :widths: 30 35 15 20
+
+   * - Reference RTL, netlist
+     - Measure
+     - Verdict
+     - Time
+   * - 6a94c17, fe3db7b
+     - Step constant table
+     - equal
+     - 6 s
+   * - fe3db7b, a9b1b76
+     - Restart in the reductions
+     - not equal
+     - 38 s
+   * - a9b1b76, d58cba8
+     - Latches
+     - not equal
+     - 31 s
+   * - d58cba8, f1408a1
+     - Innovation on the total adder
+     - undecided
+     - 1,201 s
+   * - f1408a1, cddd981
+     - One correction adder
+     - undecided
+     - 873 s
+   * - cddd981, 702472d
+     - Noise work on the scaler's adder
+     - undecided
+     - 800 s
+   * - 702472d, 11203ce
+     - ``S + tPs`` into the normalizer
+     - not equal
+     - 54 s
+   * - 11203ce, 0dc6833
+     - One mantissa register
+     - not equal
+     - 52 s
+   * - 0dc6833, be42196
+     - One-hot step register
+     - undecided
+     - 838 s
+   * - be42196, 95f51d3
+     - Latch controls renamed
+     - equal (identical netlists)
+     - 6 s
+
+Each "not equal" names a difference on the state memory's write data
+(``mem_wdata``) some 14 to 30 cycles after reset, marks its witness as
+incomplete, and, in the trace of the fifth, shows writes that a run from reset
+does not make. The checker takes ``phase`` as a free input, while the
+partition counts it from reset. Each trace's inputs were replayed in
+simulation into both RTL versions (and for the fifth into the new netlist),
+and no output differed. The release's core against the final core is also
+"not equal" (28 s), with a phase counter in a wrapper as well, and those
+traces did not reproduce either. These are failed proofs whose cause was not
+found, not differences shown. The final core rests on the lane testbench,
+the locked testbench at one and two lanes and the routed netlist's
+equivalence with the RTL in continuous integration, which passed.
+
 The locked testbench at two lanes
 ---------------------------------
 

@@ -161,8 +161,12 @@ the testbench. The integration notes describe what each view holds.
 - The partition of the two-lane structure at one lane fills 51.01% of
   release 2.0's outline (listed as `targets_kpt_part_utilization`).
 - At two lanes the locked testbench's gains run exceeds the testbench's own
-  watchdog of 8 ms. The step-by-step equivalence of the lane core's
-  restructure is not complete (see the run record Two-lane trial syntheses).
+  watchdog of 8 ms.
+- The lane core's restructure is not proved equal to release 2.0's core by
+  the equivalence checker: of its ten steps two are proved, four end in
+  failed proofs whose traces did not reproduce in simulation and four are
+  undecided (run record Two-lane trial syntheses). The final core rests on
+  the testbenches and on the routed netlist's equivalence with its RTL.
 - Release 2.0 enters detailed routing with 6 tracks of global route overflow
   at each level, one track an edge. The two-lane structure at one lane enters
   it with 72 tracks on 66 edges in the partition, in the lane logic, and 2 at
