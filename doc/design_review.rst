@@ -716,7 +716,9 @@ in the last column names a check of a later gate.
      - Macros and wrappers keep their paths. The generator drives a 64x64
        only below address 64.
      - Bench runs bist and bist_fault at one and two lanes; ``make
-       bist-map`` (not yet run on the new RTL)
+       bist-map`` at one lane, and at two lanes its clean and fault runs
+       (19 macros in 5,653 cycles, every fault reported), whose map the
+       interface chapter does not yet give
    * - TL-5
      - Solving for 62% and 64% after placement routes above the accepted
        ranges with the measured growth.

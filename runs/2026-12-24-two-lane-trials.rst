@@ -337,6 +337,12 @@ with the lanes. On the RTL of release 2.0 the same run ends the same way (a
 its run resets with seed 1 also failed there, on ``sample_ready`` seen high
 in the time step in which ``rst_n`` falls. On the merged RTL that run passes.
 
+In the same copy the BIST result map check (``scripts/bist_map.sh``) ran the
+clean and the fault run: all 19 macros pass in 5,653 cycles, and each of the
+19 injected faults is reported. The check then fails, because the map of the
+interface chapter is the one-lane map, which lists no lane 1 registers. At
+one lane ``make bist-map`` passes on commit 29f188c.
+
 The merged RTL at one lane in release 2.0's outline
 -----------------------------------------------------
 
