@@ -101,3 +101,6 @@ The records are named by date and subject:
 * Two-lane trial syntheses: the units kept once a partition and the lane
   core's measures, the merged RTL by flat synthesis at one and two lanes, and
   the merged RTL at one lane placed and routed in release 2.0's outline (R74)
+* First placements of a two-lane partition: the outline solved for two lanes,
+  the memories placed from the nets of each interface, and the overflow at
+  the mouths of the columns between memories (R75 to R77)

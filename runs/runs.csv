@@ -133,3 +133,6 @@ R73,2026-12-24,be6b5a3,kpt_part,release,0.646,0.000,0.083,6,0,394768,62.8
 R73,2026-12-24,be6b5a3,kpt_top,release,1.454,0.000,0.068,6,0,436064,64.3
 R74,2026-12-24,92f451a,kpt_part,routed,0.000,0.000,0.081,72,0,320615,51.0
 R74,2026-12-24,92f451a,kpt_top,routed,1.305,0.000,0.069,2,0,417165,61.5
+R75,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,157,n/r,591509,60.4
+R76,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,213,n/r,596377,60.9
+R77,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,1482,n/r,593028,60.6

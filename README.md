@@ -155,9 +155,12 @@ the testbench. The integration notes describe what each view holds.
 
 - One lane per partition: 16 of 48 channels and 11 of 27 SRAMs (a sizing
   decision, listed as `lanes_built`). The two-lane structure is on main at
-  one lane; its floorplan, the two-lane outline, whose area the die area
-  goals of the limits do not hold, and the first full pass at two lanes are
-  still to come.
+  one lane. A first two-lane floorplan (flow runs R75 to R77, partition
+  902.40 x 1,459.08 um, die 6.95 mm2) placed at 60.4% with +0.60 ns of
+  placed setup but entered detailed routing with 157 tracks of overflow at
+  the mouths of the columns between memories, so the floorplan gate is open;
+  the die area goals of the limits do not hold a two-lane outline, and the
+  first full pass at two lanes is still to come.
 - The partition of the two-lane structure at one lane fills 51.01% of
   release 2.0's outline (listed as `targets_kpt_part_utilization`).
 - At two lanes the locked testbench's gains run exceeds the testbench's own
