@@ -385,7 +385,10 @@ global router's overflow rose although the logic shrank::
     [INFO GRT-9011] Tightest area (216.0, 648.0) (244.8, 676.8) um: 108% of
     what detailed routing can fill; 1.5% of the die is above 100%.
 
-The cause was not found in this run. The shared adders gather many operands
+On R74's netlists the sign-off command's gate-level check passed (24 of 24
+runs, on the synthesized and the routed netlist from random and all-ones
+start states), and its structure check passed with the 80 latches listed by
+name. The cause of the overflow was not found in this run. The shared adders gather many operands
 into few cells, and the tightest gcells lie in the lane logic. The two-lane
 floorplan is to be derived from the nets of each interface, and its first
 placement judges the overflow again.
