@@ -92,6 +92,65 @@ Growth from placement to global route was 2.34% to 2.99%, most of it the
 clock tree (15,473 um2 in R77, 1,115 buffers for 4,558 flops). R75 stays
 within 63% after routing only while its whole growth stays below 4.31%.
 
+Memories lying flat
+-------------------
+
+Flow runs R78 and R79 tried the arrangement that the architecture first
+planned, in the same outline, with ``patches/R78-memories-flat-in-one-band.patch``
+on top of R75's (and ``patches/R79-corridor-partial-blockage.patch`` for R79).
+The four memories lie flat in one band across the middle, flush with the
+west edge: lane 0's 64x64 with its pins to the north, lane 0's 256x64 back to
+back with it and its pins to the south, a strip of 14 rows (52.92 um) for the
+histogram and the spectrum capture registers, lane 1's 256x64 with its pins
+to the north and lane 1's 64x64 back to back with it, its pins to the south.
+Back-to-back memories stand 4.76 um apart, so that every capture region
+starts on a row. A corridor of 111.12 um at the east edge carries the
+north-south nets.
+
+Counted from the netlist before the run, with the sorter, configuration and
+BIST to the north and the sequencer to the south, about 517 nets had to pass
+the corridor beside lane 0's memories and 327 beside lane 1's, against about
+278 tracks (the router counted 274). No placement of the shared units brought
+the north side under that; the best (configuration and BIST in the strip)
+still needed 435.
+
+.. list-table:: Memories lying flat, slow corner
+   :header-rows: 1
+   :widths: 10 30 14 14 18 14
+
+   * - Run
+     - Change
+     - Placed
+     - After the clock tree
+     - Overflow at the end of global route
+     - Setup, placed and after the tree
+   * - R78
+     - flat band, corridor open to cells
+     - 61.0%
+     - 62.9% (+3.02%)
+     - 10,821 tracks on 4,857 edges, 177% at the tightest
+     - +0.57 ns, +0.61 ns
+   * - R79
+     - partial blockage of 20% over the corridor
+     - 61.3%
+     - +2.72%
+     - 11,260 tracks on 5,365 edges, 200% at the tightest
+     - +0.48 ns, +0.50 ns
+
+Global routing ended with GRT-0116 in both runs, so detailed routing could
+not start. The lane cores stayed in their own rows, about 61% full each; the
+traffic of the shared units between the two halves is what fails. Between 393
+and 421 nets crossed the corridor beside lane 0's memories (419 tracks of
+demand against 274), and the strip, which reaches the rest of the partition
+only at its east end, needed about 400 nets through that end against 239
+tracks. A corridor that carries the traffic would be about 170 um wide, which
+makes a partition about 961 um wide and a die of about 7.86 mm2, over 7 mm2.
+
+.. figure:: img/R78_kpt_part_placed.png
+   :width: 40%
+
+   R78, placed partition at two lanes with the memories lying flat
+
 What was not run
 ----------------
 
@@ -99,8 +158,11 @@ Detailed routing, since the overflow was far from zero, so neither the routed
 utilization nor the routed growth is known. The top, the partition's views,
 sign-off, hold at the fast corner, power and IR drop. The net counts, the
 mouth crossings and the flops' own slack came from scripts kept outside the
-repository. The floorplan gate is open: the floorplan chapter is to be
-derived again for two lanes, and the column mouths are the limit that it
-must answer, for example with each lane's memories lying flat and facing its
-lane as the architecture's first plan had them, or with a lane core held in
-its own rows.
+repository. The floorplan gate is open after two
+different arrangements: upright memories overflow at the mouths of the
+columns between them (157 tracks at best), and flat memories at the corridor
+beside them (10,821). The floorplan chapter is to be derived again for two
+lanes, and a third arrangement must let the shared units' traffic pass the
+memories, for example lane cores held in their own rows beside upright
+memories, or shared units split so that each half of the partition holds
+what its lane talks to.

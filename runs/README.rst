@@ -103,4 +103,5 @@ The records are named by date and subject:
   the merged RTL at one lane placed and routed in release 2.0's outline (R74)
 * First placements of a two-lane partition: the outline solved for two lanes,
   the memories placed from the nets of each interface, and the overflow at
-  the mouths of the columns between memories (R75 to R77)
+  the mouths of the columns between memories (R75 to R77), and the memories
+  lying flat in one band with a corridor beside them (R78, R79)

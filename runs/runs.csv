@@ -136,3 +136,5 @@ R74,2026-12-24,92f451a,kpt_top,routed,1.305,0.000,0.069,2,0,417165,61.5
 R75,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,157,n/r,591509,60.4
 R76,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,213,n/r,596377,60.9
 R77,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,1482,n/r,593028,60.6
+R78,2026-12-24,eadac78+,kpt_part (2 lanes),global route (GRT-0116),0.000,0.000,n/r,10821,n/r,n/r,61.0
+R79,2026-12-24,eadac78+,kpt_part (2 lanes),global route (GRT-0116),0.000,0.000,n/r,11260,n/r,n/r,61.3

@@ -158,7 +158,9 @@ the testbench. The integration notes describe what each view holds.
   one lane. A first two-lane floorplan (flow runs R75 to R77, partition
   902.40 x 1,459.08 um, die 6.95 mm2) placed at 60.4% with +0.60 ns of
   placed setup but entered detailed routing with 157 tracks of overflow at
-  the mouths of the columns between memories, so the floorplan gate is open;
+  the mouths of the columns between memories, and the memories lying flat
+  in one band (R78, R79) overflowed far more at the corridor beside them, so
+  the floorplan gate is open after two arrangements;
   the die area goals of the limits do not hold a two-lane outline, and the
   first full pass at two lanes is still to come.
 - The partition of the two-lane structure at one lane fills 51.01% of
