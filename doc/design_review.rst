@@ -769,7 +769,9 @@ in the last column names a check of a later gate.
      - minor
      - The latches are allowed by name with their reason, and the chapter
        states what a capture tests.
-     - Sign-off structure check of the placed partition (not yet run)
+     - Sign-off structure check on the routed partition of flow run R74
+       (80 latches listed), and its slack check at every corner and mode
+       (hold +0.063 ns; setup 0.000 ns at the latches, which borrow)
    * - TP-6
      - The tables did not add up to the measured total (9,247 um2 short),
        the core's savings at one lane do not hold at two, and the record by

@@ -388,7 +388,10 @@ global router's overflow rose although the logic shrank::
 On R74's netlists the sign-off command's gate-level check passed (24 of 24
 runs, on the synthesized and the routed netlist from random and all-ones
 start states), and its structure check passed with the 80 latches listed by
-name. The cause of the overflow was not found in this run. The shared adders gather many operands
+name. Its slack, electrical and clock checks of the routed partition passed
+in func, shift and bist at the three corners: hold +0.063 ns (fast corner),
+setup 0.000 ns, which is the latches' borrowing, so the sign-off figure no
+longer shows the flops' own setup margin. The cause of the overflow was not found in this run. The shared adders gather many operands
 into few cells, and the tightest gcells lie in the lane logic. The two-lane
 floorplan is to be derived from the nets of each interface, and its first
 placement judges the overflow again.
