@@ -305,11 +305,16 @@ def timesync():
     return case
 
 
+# period without a sample of each lane-local channel of partition 0 in burst
+BURST_SKIPPED = {local: 17 + 3 * local for local in range(4)}
+
+
 def burst():
     case = Case("burst", 70, 13)
     case.common_setup()
     case.enable_all()
     case.flags = 1
+    skipped = BURST_SKIPPED
 
     def pulses(channel):
         found = [(30.35, 1650.0)]
@@ -317,11 +322,39 @@ def burst():
             found.append((12.6 + channel % 7, 900.0))
         if channel % 3 == 1:
             found.append((44.2 + channel % 4, 2200.0))
-        return found
+        # a pile-up one period after a skipped sample, whose update both resolves
+        # and freezes the open record
+        if channel in skipped:
+            found = [pulse for pulse in found if pulse[0] > 28.0]
+            found += [(skipped[channel] - 1.6, 1180.0), (skipped[channel] + 0.5, 1640.0)]
+
+        # a second burst with three records in partition 2, sorted behind those of
+        # partitions 0 and 1, so its end marker waits in the spare of its record port
+        partition, local = divmod(channel, kpt.PARTITION_CHANNELS)
+        if partition != 2 or local in (0, 1, 2):
+            found.append((56.35, 1640.0))
+        return sorted(found)
 
     case.fill(range(kpt.CHANNELS), pulses)
+    for channel, period in skipped.items():
+        case.samples[period][0][channel] = None
     swap_at_end(case)
     return case
+
+
+def check_burst(case):
+    """Stop unless burst shows the frozen records resolved late and the waiting batch of partition 2."""
+    for local, period in BURST_SKIPPED.items():
+        if not any(fields["channel"] == local and fields["pileup"] and fields["fraction"]
+                   and fields["period"] == period - 1
+                   for fields in map(kpt.record_fields, case.chip.events)):
+            raise RuntimeError("case burst: channel {} shows no pile-up resolved after period {}".format(
+                local, period))
+    for batch in case.batches:
+        owners = [kpt.record_fields(event)["channel"] // kpt.PARTITION_CHANNELS for event in batch]
+        if owners.count(2) == 3 and owners.index(2) >= 8:
+            return
+    raise RuntimeError("case burst: no batch holds three records of partition 2 behind eight others")
 
 
 def wrap():
@@ -1100,6 +1133,8 @@ def main():
         case.run()
         check_channels(case)
         last = max(kpt.record_fields(event)["period"] for event in case.chip.events)
+        if case.name == "burst":
+            check_burst(case)
         if case.name == "gains" and last > case.periods - 2 * kpt.GUARD - 4:
             raise RuntimeError("case gains: a record of period {} is too near the swap".format(last))
         case.add_reads()
