@@ -425,7 +425,12 @@ simulator and fails unless the wrap was reached.
    * - ``burst``
      - A record from every channel in one period (16 records of one bin as
        built) with ``event_ready`` stalls, then the event buffer filled until
-       records are dropped and counted
+       records are dropped and counted. Before it, every lane-local channel of
+       partition 0 misses the sample one period after a step and steps again
+       in the next, so the update that resolves the pending fraction also
+       freezes the record. A second burst gives partition 2 three records
+       sorted behind the eight of partitions 0 and 1, so that its end marker
+       waits in the spare register of its record port at the top.
    * - ``gains``
      - Unequal lane gains. The case is played four times, with the samples
        and configuration of partition ``p`` and lane-local channel ``k``
@@ -485,7 +490,28 @@ Mutant survivors
 
 The sign-off command's mutant checks of the RTL as built (commit 92f451a, at
 one lane) leave the survivors below at ``kpt_part`` and ``kpt_top``. Each is
-named as the check names it.
+named as the check names it. The last two are caught since the ``burst`` case
+was extended (commit a072cae).
+
+.. list-table:: Mutant check figures at one lane
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level and draw
+     - Commit 92f451a
+     - Commit a072cae
+   * - ``kpt_part``, all modules
+     - 28 of 30
+     - 28 of 30
+   * - ``kpt_part``, control logic
+     - 18 of 20
+     - 19 of 20
+   * - ``kpt_top``, all modules
+     - 27 of 30
+     - 27 of 30
+   * - ``kpt_top``, control logic
+     - 19 of 20
+     - 20 of 20
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -533,29 +559,46 @@ named as the check names it.
      - top
      - Explained. ``kpt_top`` ties ``poll_results`` high, so the flop takes 1
        at every ``poll_start`` with or without the change.
+   * - ``|present`` in ``idle`` of ``kpt_batch_sorter`` stuck at 0 in
+       ``u_part0``
+     - top
+     - Explained. The sorter of partition 0 then reports idle at all times.
+       ``cfg_idle`` also needs every channel of the partition disabled and
+       acknowledged and no record in the detectors. The enables fall at the
+       end of period N, the detectors are flushed in N + 1 before their
+       release points, and the acknowledge follows four cycles after the end
+       of N + 1. The batch closed at the end of N leaves the sorter early in
+       N + 1, so the sorter is empty at the acknowledge unless the merge is
+       stalled. The merge stalls only on a full summed spectrum queue, during
+       the full clear after ``rst_n`` or BIST, and then holds a record
+       itself. ``STATUS`` bit 5 and the restart at ``time_sync`` also need
+       the merge and record ports empty, so they are unchanged. Only a
+       ``PART_STATUS`` read of partition 0 during such a stall could differ,
+       and whether the stall can occur then was not shown. The testbench
+       reads ``PART_STATUS`` in traffic only among its unchecked background
+       accesses, and a case file holds no read before the end of the case.
+       In the twelve runs of the sign-off bench on a copy with the change,
+       partition 0 met the other idle conditions for 5,854 to 121,814
+       cycles a run and its sorter held no record in any of them.
    * - Resolve term of ``frozen_enable`` stuck at 0 in the detector
        (``kpt_detector``, lane-local channel 2)
      - partition
-     - No explanation yet. A record that the update resolving its fraction
-       also freezes (a pile-up after a skipped period) then leaves with
-       fraction 0, which changes an event. The sign-off bench passes with the
-       change, and whether its cases hold that event on lane-local channel 2
-       was not checked.
-   * - ``idle`` of ``kpt_batch_sorter`` stuck at 0 in ``u_part0``
-     - top
-     - No explanation yet. The change holds partition 0's ``cfg_idle`` low,
-       so ``PART_STATUS`` bit 0 of partition 0 and ``STATUS`` bit 5 stay 0 and
-       a ``time_sync`` never restarts the phase. The sign-off bench passes
-       with the change, and which of its reads and syncs could show this was
-       not checked.
+     - Caught by ``burst``. A record flagged in period P whose channel has
+       no sample in P + 1 is still pending when the sample of P + 2 flags
+       again. That update freezes the record in cycle 11 and gives it its
+       fraction in cycle 22, which the change drops, so the pile-up record
+       leaves with fraction 0. No case had this pile-up before. ``burst``
+       now has it on every lane-local channel of partition 0.
    * - ``spare_marker`` of the record port of partition 2 stuck at 0
        (``kpt_record_port``)
      - top
-     - No explanation yet. An end marker held in the spare register would
-       leave as a record of zeros, so the change alters the events whenever
-       partition 2's marker waits in the spare. The sign-off bench passes
-       with the change, and whether a case can make the marker wait was not
-       checked.
+     - Caught by ``burst``. An end marker reaches the spare register only
+       when the batch holds exactly three records and the merge takes none
+       of them for a few cycles. The first two fill the merge's input
+       buffer, the third waits in the output register and the marker in the
+       spare. With the change the marker leaves as a record of zeros, which
+       the merge sends at once. ``burst`` now has such a batch in
+       partition 2, behind eight records of partitions 0 and 1.
 
 The survivors of the runs on the RTL of releases 1.1 and 2.0 are not listed,
 because their units are replaced.
@@ -584,7 +627,8 @@ Not checked
   pin of each port budget at each corner, which can name another register.
 * The fast views combine the memories at -55 C with the logic at -40 C (see
   `Memory corners`_).
-* Three survivors of the mutant checks, in the detector, the batch sorter
-  and the top's record port, have no explanation yet (see `Mutant
-  survivors`_).
+* The survivor in the batch sorter's ``idle`` of partition 0 could differ
+  in a ``PART_STATUS`` read while the merge is stalled by a full summed
+  spectrum queue. Whether that stall can occur with partition 0 disabled
+  was not checked (see `Mutant survivors`_).
 

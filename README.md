@@ -182,9 +182,10 @@ the testbench. The integration notes describe what each view holds.
 - Mutant survivors of the two-lane structure at one lane (sign-off mutant
   runs on commit 92f451a: partition 28 of 30 and 18 of 20 caught, top 27 of
   30 and 19 of 20) are listed in the integration notes (section Testbench)
-  with their reasoning. Three have no explanation yet and may show a gap in
-  the cases: the detector's `frozen_enable` of channel 2, the batch sorter's
-  `idle` in partition 0 and a record port's `spare_marker`.
+  with their reasoning. The `burst` case now catches two of them, the
+  detector's `frozen_enable` of channel 2 and a record port's
+  `spare_marker`. The batch sorter's `idle` in partition 0 could show only
+  in a `PART_STATUS` read during a stalled merge, which no case can place.
 - Two of the six steps of the second round of recovery (the noise unit and
   the `total_work` sum) were not proved equal to the RTL before them, as the
   equivalence checker ran out of time; they rest on the lane testbench and
