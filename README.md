@@ -42,8 +42,12 @@ watchdog of 8 ms after comparing all 229 events, because the lane spectrum
 reads double. The flat synthesis at two lanes meets 8 ns by 0.14 ns. Flow
 run R74 placed and routed the new RTL at one lane in release 2.0's outline,
 where it fills only 51.01% of the partition (listed) and enters detailed
-routing with 72 tracks of overflow, with no router violation. The two-lane
-floorplan is not yet derived. The figures of the table below are release
+routing with 72 tracks of overflow, with no router violation; on its
+layouts the sign-off command's gate-level, structure, slack, electrical and
+clock checks of the partition pass. Two first two-lane floorplans (flow runs
+R75 to R79, upright memories and memories lying flat) placed near 61% with
+more than 0.4 ns of setup but overflowed in global routing, so the floorplan
+gate is open and `LANES` stays 1. The figures of the table below are release
 2.0's, from its own commit.
 
 Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
@@ -189,8 +193,8 @@ the testbench. The integration notes describe what each view holds.
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
 - Mutant survivors of the two-lane structure at one lane (sign-off mutant
-  runs on commit 92f451a: partition 28 of 30 and 18 of 20 caught, top 27 of
-  30 and 19 of 20) are listed in the integration notes (section Testbench)
+  runs with the present cases: partition 28 of 30 and 19 of 20 caught, top
+  27 of 30 and 20 of 20) are listed in the integration notes (section Testbench)
   with their reasoning. The `burst` case now catches two of them, the
   detector's `frozen_enable` of channel 2 and a record port's
   `spare_marker`. The batch sorter's `idle` in partition 0 could show only
