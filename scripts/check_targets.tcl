@@ -183,7 +183,15 @@ if {[catch {
     switch $level {
         kpt_part {
             set utilization_target 62.0
-            set facing {RM_IHPSG13_1P_64x64_* E RM_IHPSG13_1P_256x64_* W}
+            # by memory count: at one lane the state memory faces east and
+            # the spectrum memory west, at two lanes lane 0's memories face
+            # east and lane 1's west
+            set facing {
+                2 * RM_IHPSG13_1P_64x64_* E
+                2 * RM_IHPSG13_1P_256x64_* W
+                4 {g_lane\[0\].*} * E
+                4 {g_lane\[1\].*} * W
+            }
             set chain_ports {0 1 2}
             set sides {sample_* S * N}
             set top_layer Metal5
@@ -191,7 +199,7 @@ if {[catch {
         }
         kpt_top {
             set utilization_target 64.0
-            set facing {RM_IHPSG13_1P_512x64_* S}
+            set facing {3 * RM_IHPSG13_1P_512x64_* S}
             set chain_ports {12 13 14 15}
             set sides {sample* S raw_in* S clk S rst_n S event_* N raw_out* N time_sync W reg_* E ctrl_clk E ctrl_rst_n E scan_* E}
             set top_layer TopMetal1
@@ -315,14 +323,15 @@ if {[catch {
     foreach entry $halos {
         lassign $entry memory edge halo
         set wanted ""
-        foreach {pattern side} $facing {
-            if {[string match $pattern [[$memory getMaster] getName]]} {
+        foreach {count name_pattern pattern side} $facing {
+            if {$count == [llength $memories] && [string match $name_pattern [string map {\\ {}} [$memory getName]]]
+                    && [string match $pattern [[$memory getMaster] getName]]} {
                 set wanted $side
                 break
             }
         }
         if {$wanted eq ""} {
-            miss orientation "[$memory getName] is a [[$memory getMaster] getName], which this level does not plan"
+            miss orientation "[$memory getName] is a [[$memory getMaster] getName] among [llength $memories] memories, which this level does not plan"
         } elseif {$edge ne $wanted} {
             miss orientation "[$memory getName] ([$memory getOrient]) has its pins on the $edge edge, the plan faces them $wanted"
         }

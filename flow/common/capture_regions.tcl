@@ -37,10 +37,10 @@ foreach memory [$block getInsts] {
         MX - R180 {
             set strip [list [$box xMin] [expr {[$box yMax] + $pin_halo}] [$box xMax] [expr {[$box yMax] + $pin_halo + $depth}]]
         }
-        R90 - MXR90 {
+        R90 - MYR90 {
             set strip [list [expr {[$box xMax] + $pin_halo}] [$box yMin] [expr {[$box xMax] + $pin_halo + $width}] [$box yMax]]
         }
-        R270 - MYR90 {
+        R270 - MXR90 {
             set strip [list [expr {[$box xMin] - $pin_halo - $width}] [$box yMin] [expr {[$box xMin] - $pin_halo}] [$box yMax]]
         }
         default {

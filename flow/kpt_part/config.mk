@@ -19,9 +19,15 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds)
 export CORNERS = slow fast
 
-# floorplan
+# floorplan, by the lane count of the RTL
+LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/kpt_pkg.sv)
+ifeq ($(LANES),2)
+export DIE_AREA = 0 0 883.20 1489.32
+export CORE_AREA = 2.40 3.78 880.80 1485.54
+else
 export DIE_AREA = 0 0 724.32 1103.76
 export CORE_AREA = 2.40 3.78 721.92 1099.98
+endif
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2

@@ -26,10 +26,9 @@ foreach inst [$block getInsts] {
     }
 }
 set columns [lsort -real -index 0 $columns]
-if {[llength $columns] != 2} {
-    error "grid: [llength $columns] memories, the floorplan has two columns"
+if {[llength $columns] ni {2 4}} {
+    error "grid: [llength $columns] memories, the floorplan has two or four columns"
 }
-lassign $columns west east
 foreach column $columns {
     lassign $column left right
     set first [expr {$left + 11.4}]
@@ -37,10 +36,17 @@ foreach column $columns {
     add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 37.8 -starts_with POWER \
         -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
 }
-set first [expr {[lindex $west 1] + 30.0}]
-set count [expr {int(([lindex $east 0] - 30.0 - $stripe_width - 37.8 - $first) / 75.6) + 1}]
-add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 75.6 -starts_with POWER \
-    -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
+
+# logic stripes in each gap between memory columns
+foreach west [lrange $columns 0 end-1] east [lrange $columns 1 end] {
+    set first [expr {[lindex $west 1] + 30.0}]
+    set count [expr {int(([lindex $east 0] - 30.0 - $stripe_width - 37.8 - $first) / 75.6) + 1}]
+    if {$count < 1} {
+        error "grid: no logic stripe fits between the memories at x = [lindex $west 1] and [lindex $east 0] um"
+    }
+    add_pdn_stripe -grid core -layer TopMetal1 -width $stripe_width -pitch 75.6 -starts_with POWER \
+        -offset [expr {$first + $stripe_width / 2 - $core_left}] -number_of_straps $count
+}
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 
 # Metal5 stripes on the rails follow the grid, in metal5_stripes.tcl
@@ -49,13 +55,13 @@ add_pdn_connect -grid core -layers {Metal1 TopMetal1}
 # Metal5 straps lie on the Metal4 supply pins, which alternate VDD and VSS
 # every 5.62 um in height, and join them over their whole length. The straps
 # meet the TopMetal1 stripes above. The offsets centre the straps on the pins
-# in each orientation.
-foreach {master orientation offset} {
-    RM_IHPSG13_1P_64x64_c2_bm_bist R90 3.255
-    RM_IHPSG13_1P_256x64_c2_bm_bist R270 5.665
+# in each pair of orientations, whose pins lie at the same heights.
+foreach {master orientations offset} {
+    RM_IHPSG13_1P_64x64_c2_bm_bist {R90 MXR90} 3.255
+    RM_IHPSG13_1P_256x64_c2_bm_bist {R270 MYR90} 5.665
 } {
     set name [string range $master 14 [expr {[string first _c2 $master] - 1}]]
-    define_pdn_grid -name $name -macro -cells $master -orient $orientation -voltage_domains CORE -halo 2.0
+    define_pdn_grid -name $name -macro -cells $master -orient $orientations -voltage_domains CORE -halo 2.0
     add_pdn_stripe -grid $name -layer Metal5 -width 2.0 -pitch 11.24 -spacing 3.62 -offset $offset -starts_with POWER
     add_pdn_connect -grid $name -layers {Metal4 Metal5}
     add_pdn_connect -grid $name -layers {Metal4 TopMetal1}

@@ -21,9 +21,15 @@ export ADDITIONAL_TYP_LIBS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/lib/$(m)_ty
 export ADDITIONAL_GDS = $(foreach m,$(MEMORIES),$(PLATFORM_DIR)/gds/$(m).gds) $(BUILD_DIR)/kpt_part/final.gds
 export CORNERS = slow fast
 
-# floorplan
+# floorplan, by the lane count of the RTL
+LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/kpt_pkg.sv)
+ifeq ($(LANES),2)
+export DIE_AREA = 0 0 3652.80 1829.52
+export CORE_AREA = 2.88 3.78 3649.92 1825.74
+else
 export DIE_AREA = 0 0 3017.28 1508.22
 export CORE_AREA = 2.88 3.78 3014.40 1504.44
+endif
 export MAKE_TRACKS = $(COMMON_DIR)/tracks.tcl
 export FASTROUTE_TCL = $(COMMON_DIR)/routing.tcl
 export MIN_ROUTING_LAYER = Metal2
