@@ -1,7 +1,7 @@
 package kpt_pkg;
 
   // lane count per partition, set from the cell count of the first synthesis
-  localparam int LANES = 1;
+  localparam int LANES = 2;
 
   // record fields
   localparam int CHANNEL_MSB = 63;
