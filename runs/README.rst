@@ -105,3 +105,6 @@ The records are named by date and subject:
   the memories placed from the nets of each interface, and the overflow at
   the mouths of the columns between memories (R75 to R77), and the memories
   lying flat in one band with a corridor beside them (R78, R79)
+* The two-lane floorplan and outline: the memories on the south edge (R80),
+  the staggered pairs (R81, R82) and the outlines of both levels solved for
+  two lanes and routed (R82 to R85), which pass the floorplan gate

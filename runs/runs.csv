@@ -138,3 +138,12 @@ R76,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,213,n/r,
 R77,2026-12-24,eadac78+,kpt_part (2 lanes),global route,0.000,0.000,n/r,1482,n/r,593028,60.6
 R78,2026-12-24,eadac78+,kpt_part (2 lanes),global route (GRT-0116),0.000,0.000,n/r,10821,n/r,n/r,61.0
 R79,2026-12-24,eadac78+,kpt_part (2 lanes),global route (GRT-0116),0.000,0.000,n/r,11260,n/r,n/r,61.3
+R80,2026-12-25,262c20e+,kpt_part (2 lanes),global route,n/r,n/r,n/r,9770,n/r,n/r,n/r
+R81,2026-12-25,262c20e+,kpt_part (2 lanes),global route,0.000,0.000,n/r,197,n/r,n/r,60.7
+R82,2026-12-25,262c20e+,kpt_part (2 lanes),routed,0.000,0.000,0.096,72,0,593717,62.20
+R82,2026-12-25,262c20e+,kpt_top (2 lanes),placement,0.669,0.000,n/r,n/r,n/r,420972,44.29
+R83,2026-12-25,262c20e+,kpt_part (2 lanes),routed,0.000,0.000,0.079,216,0,616580,63.25
+R84,2026-12-25,262c20e+,kpt_part (2 lanes),routed,0.000,0.000,0.092,191,0,611406,62.02
+R84,2026-12-25,262c20e+,kpt_top (2 lanes),routed,1.102,0.000,0.076,530,0,441999,64.07
+R85,2026-12-25,2f4016b,kpt_part,routed,0.000,0.000,0.063,138,0,607594,62.07
+R85,2026-12-25,2f4016b,kpt_top,routed,0.710,0.000,0.069,508,0,438328,63.82

@@ -45,7 +45,7 @@ switch $lanes {
     2 {
         # Lane 0's memories stand on the north edge at the west side, lane
         # 1's on the south edge at the east side, so the memories overlap in
-        # height only over 117 um and the middle stays open from edge to
+        # height only over about 90 um and the middle stays open from edge to
         # edge. Each state memory faces the open rows beside it, where its
         # lane core lies (lane 0 north-east, lane 1 south-west). Each
         # spectrum memory stands at an edge and faces a column of its own
