@@ -184,7 +184,7 @@ The samples of one period must be transferred inside the window given in
 
    * - Case
      - Outcome
-   * - Channel 12 to 15, or a channel of an absent lane (4 to 11 as built)
+   * - Channel 12 to 15, or a channel of an absent lane (8 to 11 as built)
      - Accepted and dropped
    * - Channel disabled
      - Accepted and dropped
@@ -528,7 +528,7 @@ channel 13 is partition 1, lane 0, lane-local channel 1, and half ``h`` of its
 word ``i`` is at ``0x2420 + 2i + h``. A write at ``0x5280 + 2i + h`` writes
 that half of word ``i`` of all channels.
 
-With fewer than three lanes (one as built, see :doc:`spec`), the windows and
+With fewer than three lanes (two as built, see :doc:`spec`), the windows and
 ``BIST_RESULT`` registers of absent lanes read 0 and ignore writes, and the
 enable bits of absent channels have no effect, although ``CHAN_ENABLE``
 returns them as written.
@@ -554,7 +554,7 @@ alone.
    8:0 give the first failing address, or 0 when the macro passed.
 
 A full run must take at most 20,000 clk cycles. As built it takes 5,653
-(bench run ``bist``), set by March C- on the 512x64: 10 operations a word, so
+(bench run ``bist``), at one lane as at two, set by March C- on the 512x64: 10 operations a word, so
 5,120 operations, plus entry, exit, the clears and the collection of results.
 The results are cleared by ``rst_n`` and stay readable until the next start.
 ``PART_STATUS`` bit 2 of each partition shows that the partition's March C-
@@ -582,6 +582,18 @@ generator has finished.
      - 0
      - spectrum
      - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x100A``
+     - kpt_part
+     - ``u_part0``
+     - 1
+     - state
+     - ``g_lane[1].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x100B``
+     - kpt_part
+     - ``u_part0``
+     - 1
+     - spectrum
+     - ``g_lane[1].u_lane.u_spectrum.g_256.u_macro`` (256x64)
    * - ``0x2008``
      - kpt_part
      - ``u_part1``
@@ -594,6 +606,18 @@ generator has finished.
      - 0
      - spectrum
      - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x200A``
+     - kpt_part
+     - ``u_part1``
+     - 1
+     - state
+     - ``g_lane[1].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x200B``
+     - kpt_part
+     - ``u_part1``
+     - 1
+     - spectrum
+     - ``g_lane[1].u_lane.u_spectrum.g_256.u_macro`` (256x64)
    * - ``0x3008``
      - kpt_part
      - ``u_part2``
@@ -606,6 +630,18 @@ generator has finished.
      - 0
      - spectrum
      - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x300A``
+     - kpt_part
+     - ``u_part2``
+     - 1
+     - state
+     - ``g_lane[1].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x300B``
+     - kpt_part
+     - ``u_part2``
+     - 1
+     - spectrum
+     - ``g_lane[1].u_lane.u_spectrum.g_256.u_macro`` (256x64)
    * - ``0x4008``
      - kpt_part
      - ``u_part3``
@@ -618,6 +654,18 @@ generator has finished.
      - 0
      - spectrum
      - ``g_lane[0].u_lane.u_spectrum.g_256.u_macro`` (256x64)
+   * - ``0x400A``
+     - kpt_part
+     - ``u_part3``
+     - 1
+     - state
+     - ``g_lane[1].u_lane.u_state.g_64.u_macro`` (64x64)
+   * - ``0x400B``
+     - kpt_part
+     - ``u_part3``
+     - 1
+     - spectrum
+     - ``g_lane[1].u_lane.u_spectrum.g_256.u_macro`` (256x64)
    * - ``0x0040``
      - kpt_top
      - top
@@ -637,11 +685,14 @@ generator has finished.
      - summed
      - ``u_summed_spectrum.u_sram.g_512.u_macro`` (512x64)
 
-In a partition, lane ``l`` reports its state memory at offset
-``0x008 + 2l`` and its spectrum memory at ``0x009 + 2l`` of the partition
-window. With one lane as built, the registers of lanes 1 and 2
-(``0x100A`` to ``0x100D`` in ``u_part0``, and so on) read 0. The macro names
-are the instance paths inside the level's netlist.
+The table lists the 19 macros of the two lanes as built. In a partition,
+lane ``l`` reports its state memory at offset ``0x008 + 2l`` and its spectrum
+memory at ``0x009 + 2l`` of the partition window, so the registers of lane 2
+(``0x100C`` and ``0x100D`` in ``u_part0``, and so on) read 0. Built with one
+lane (``LANES = 1``, as in release 2.0), the block has 11 macros, and the
+registers of lane 1 (``0x100A`` and ``0x100B`` in ``u_part0``, and so on)
+read 0 as well. The macro names are the instance paths inside the level's
+netlist.
 
 While a run is in progress the other ports behave as follows. The register
 accesses are listed in `Where requests meet`_.
