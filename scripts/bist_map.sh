@@ -83,13 +83,17 @@ table_rows() {
 # the documented register map against the bench: every macro the bench reports
 # at the documented address, level, lane and memory, and the register
 # addresses and status bits that the bench uses
+# A build with fewer lanes than the map lists (LANES = 1) must report the rows
+# of the other lanes absent.
 check_table() {
     local doc=$1
     local log=$2
-    local rows
+    local rows lanes
     rows=$(table_rows "BIST result registers" "$doc")
     [ -n "$rows" ] || { echo "$doc: no table BIST result registers"; return 1; }
-    awk -F'\t' '
+    lanes=$(sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' rtl/kpt_pkg.sv)
+    [ -n "$lanes" ] || { echo "rtl/kpt_pkg.sv: no LANES"; return 1; }
+    awk -F'\t' -v lanes="$lanes" '
         NR == FNR {
             if (NF != 6) {
                 print "unreadable row in the documented map: " $0
@@ -115,8 +119,13 @@ check_table() {
             }
         }
         $1 == "BIST_MAP" && $6 == "absent" && ($2 in documented) {
-            print "register " $2 " is documented, but the bench finds no macro there"
-            bad++
+            split(documented[$2], field, " ")
+            if (field[2] != "-" && field[2] + 0 >= lanes) {
+                seen[$2] = 1
+            } else {
+                print "register " $2 " is documented, but the bench finds no macro there"
+                bad++
+            }
         }
         END {
             for (address in documented) {
