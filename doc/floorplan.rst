@@ -1,88 +1,145 @@
 Floorplan as built
 ==================
 
-The partition holds one rebuilt lane (``LANES = 1``) and measures 724.32 x
-1103.76 um. The die measures 3017.28 x 1508.22 um (4.55 mm2, a ratio of
-2.0006). Both outlines are solved from the placed cell areas and the growth
-after placement of flow run R71, so that the specification's utilization of
-62% in the partition and 64% in the top band holds within its accepted range
-both after placement and after routing. The scripts live
-in ``flow/kpt_part``, ``flow/kpt_top`` and ``flow/common`` and find every
-macro, partition, flop and port by query.
-
-The outline was solved for the lane of release 2.0. The RTL as built, the
-two-lane structure at one lane (:doc:`two_lanes`), was placed and routed in
-the same outline by flow run R74, where the partition holds 51.01% after
-placement, below its accepted range, and the top band 61.48% (run record
-Two-lane trial syntheses). The outline has not been solved again for it, and
-the figures below are those of release 2.0.
-
-.. figure:: img/kpt_part_placed.png
-   :width: 30%
-
-   The placed partition. The 64x64 stands upright along the west edge and the
-   256x64 along the east edge, with their pins facing the lane logic between
-   them.
-
-.. figure:: img/kpt_top_placed.png
-   :width: 90%
-
-   The placed top. Four partitions stand along the south and the band with the
-   three 512x64 runs along the north.
-
-Both pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
-with ``flow/common/picture.tcl``, and the picture of the partition's grid below
-from its routed DEF with ``flow/common/grid_picture.tcl``. The committed
-pictures are those of flow run R71.
+The partition holds two lanes (``LANES = 2``) and measures 883.20 x 1489.32
+um. The die measures 3652.80 x 1829.52 um (6.683 mm2, a ratio of 1.9966).
+Both outlines are solved from the placed cell areas and the growth after
+placement, so that the specification's utilization of 62% in the partition
+and 64% in the top band holds within its accepted range both after placement
+and after routing. Flow run R85 placed and routed both levels in these
+outlines. The scripts live in ``flow/kpt_part``, ``flow/kpt_top`` and
+``flow/common`` and find every macro, partition, flop and port by query. The
+outlines of both levels are chosen in ``config.mk`` by the lane count in
+``rtl/kpt_pkg.sv``, and ``macros.tcl`` places the memories by the number of
+lanes in the netlist, so ``LANES = 1`` still builds the floorplan of release
+2.0 (`One lane, release 2.0`_).
 
 Partition plan
 --------------
 
-The partition's nets leave it through three interfaces. The table counts them
-from the partition's ports and the memories' pins.
+The partition's nets leave it through three interfaces, and each lane adds a
+pair of memories. The table counts the nets from the partition's ports and
+the memories' pins in the synthesized two-lane partition.
 
-.. list-table:: Nets by interface
+.. list-table:: Nets by interface, two lanes
    :header-rows: 1
-   :widths: 34 12 54
+   :widths: 34 14 52
 
    * - Interface
      - Nets
-     - Edge
+     - Destination
    * - Samples (``sample_*``)
      - 20
      - South edge of the partition
    * - Records, configuration, BIST, period strobes, scan, clock and reset
      - 162
      - North edge of the partition
-   * - 64x64 (data, mask, address, enables and their BIST twins)
+   * - Each 64x64 (data, mask, address, enables and their BIST twins)
      - 152 nets on 342 pins
-     - The memory's pin edge, 784 um long
-   * - 256x64, the same
+     - Its own lane, all of them
+   * - Each 256x64, the same
      - 158 nets on 346 pins
-     - The memory's pin edge, 784 um long
+     - 128 of them to the shared histogram
 
-The memories' pins are counted from their LEF and the nets from the
-synthesized partition, where the mask pins of each mask group share one net.
+A memory obstructs Metal1 to Metal4 over its whole outline, and Metal5 runs
+east to west, so no north-south wire can cross a memory. Upright, each memory
+stands 784.48 um tall in a core of 1481.76 um, and every net between the
+north ports, the lane cores and the shared units must pass beside the
+memories. Global routing judged each arrangement that was tried.
 
-A memory obstructs Metal1 to Metal4 over its whole outline. In the first
-floorplan both memories lay across the partition, 784 um wide in an 887 um
-core, and about 650 nets between the lane logic and the north strip had to
-pass the 256x64 through a corridor of 100 um beside it (about 330 tracks on
-Metal2 and Metal4 after the router's reserve). That corridor overflowed at
-60 and 80 um, cost 0.08 mm2 and held utilization at 56.7%.
+.. list-table:: Arrangements of the four memories
+   :header-rows: 1
+   :widths: 12 58 30
 
-The floorplan as built turns both memories upright (``R90`` and ``R270``,
-which their LEF's ``SYMMETRY`` allows) and stands them along the west and east
-edges of the core, centred in height, with their pin edges facing each other
-across the lane logic. No net then has to pass a memory. The 162 north nets
-leave the logic column straight up. The column is 516.38 um wide between the
-pin halos, which gives 1,075 tracks on each of Metal2 and Metal4 before the
-router's reserve, so the north nets take 15% of one layer's tracks across it.
-The full width of the partition is free above and below the memories (about
-154 um each way), where the sequencer stands at the south edge and the record
-port, configuration and BIST interface at the north edge. Each memory's data
-pins are spread over its 784 um edge, so the lane logic meets them along the
-whole height of the column.
+   * - Flow run
+     - Memories
+     - Global route overflow
+   * - R75
+     - Upright in one band across the middle, each state memory at its edge
+       and the spectrum memories facing a middle column. The rows are split
+       into a north and a south half, joined only through the columns
+       between memories.
+     - 157 tracks entering detailed routing, at the column mouths
+   * - R78, R79
+     - Flat in one band across the middle, with a corridor at the east edge
+     - 10,821 tracks at the end of global route, at the corridor
+   * - R80
+     - Upright on the south edge, the logic above them. Every column between
+       memories is a dead end, filled with lane logic.
+     - 9,770 tracks
+   * - R81
+     - Staggered as built, the state memories facing the spectrum memories'
+       columns
+     - 197 tracks
+   * - R82
+     - Staggered as built, the state memories facing the open rows
+     - 72 tracks
+
+The floorplan as built staggers the memories. Lane 0's pair stands flush with
+the north edge at the west side, and lane 1's pair flush with the south edge
+at the east side. The two pairs overlap in height over 87.20 um only, so the
+middle of the partition, 266.04 um between the two state memories' halos, is
+open from the north edge to the south edge. Each state memory faces the open
+rows of its own lane core, lane 0's to the north-east and lane 1's to the
+south-west. Each spectrum memory stands at an outer edge and faces a column
+of its own, which opens into the middle beside the shared histogram. In R81
+the state memories faced those columns instead. The placer then put each lane
+core on the far side of its spectrum memory, away from its state memory, and
+the overflow rose to 197 tracks against 72 in R82.
+
+.. list-table:: Partition floorplan, two lanes
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Object
+     - Placement
+   * - Core
+     - Inset 2.40 um at the sides and one row (3.78 um) at the bottom and top
+   * - Lane 0's 256x64 (spectrum)
+     - ``MYR90`` (pins east), flush with the core's west and north edges
+       (x = 2.40 um, y = 701.06 um)
+   * - Lane 0's 64x64 (state)
+     - ``R90`` (pins east), flush with the north edge, at x = 234.24 um
+   * - Lane 1's 64x64 (state)
+     - ``MXR90`` (pins west), flush with the south edge, at x = 584.64 um
+       (y = 3.78 um)
+   * - Lane 1's 256x64 (spectrum)
+     - ``R270`` (pins west), flush with the core's east and south edges
+       (x = 762.02 um)
+   * - Spectrum columns
+     - 100.80 um between the spectrum memory's pin halo and the state
+       memory's halo, rounded out to whole sites (x = 131.18 to 232.24 um
+       and 651.00 to 752.02 um)
+   * - Halos
+     - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
+   * - Read data capture flops
+     - A region 24.96 um wide beyond each memory's pin halo, over the
+       memory's height
+   * - Sample ports
+     - South edge, within 20 um of the middle of the core (x = 441.60 um)
+   * - Other ports
+     - North edge, on the longest stretch that no memory and its halo stand
+       on (x = 308.60 um to the east end), placed by the pin placer after the
+       first global placement
+
+``macros.tcl`` finds the memories by master and the lanes by instance name.
+The state memory's position follows from the spectrum memory's width, the
+halos and the column, snapped to the site grid. Each pair of orientations,
+``R90`` with ``MXR90`` and ``R270`` with ``MYR90``, puts the memory's supply
+pins at the same heights, so each master keeps one macro grid.
+``pins.tcl`` finds the north stretch from the placed memories.
+``flow/common/capture_regions.tcl`` then finds the flops that ``A_DOUT``
+drives and holds them in the region beside the pins, whatever the memory's
+orientation, and marks the ``A_DOUT`` nets do-not-touch. The memories'
+Liberty gives ``A_DOUT`` a load limit of 6.4e-14 in its unit of 1 pF, which
+no wire meets, and repair would otherwise put a buffer on every read data
+net. Along an upright memory the region is a scan flop and a half wide (a
+scan flop is 16.8 um), and one flop a row is enough for the 64 capture flops.
+
+After global placement every port's buffer is moved beside its pin and the net
+between them is kept as it is, because repair had otherwise replaced the
+sample ports' buffers and left each pin driving a long wire into the lane.
+Signals route on Metal2 to Metal5.
 
 Sizing
 ------
@@ -95,19 +152,36 @@ check holds it to the specification's target less 3 points and plus 1 point
 (59% to 63% in the partition and 61% to 65% in the band) both after placement
 and on the routed layout.
 
-Cell area grows between placement and routing. The clock tree, the hold cells
-and the repairs of slew, load and setup are the growth, and ``make
-cell-growth`` gives it by class at each stage (run record Cell growth, overflow
-and the outline of release 2.0). In the outline as built the partition grows
-by 2.8% (9,760 um2 of clock tree, 1,678 um2 of hold cells, 608 um2 of slew and
-fanout repair and 488 um2 of setup repair, less 1,411 um2 of resizing and
-241 um2 of cells that repair took out), and the top by 4.3% (13,065 um2 of
-clock tree, 3,657 um2 of slew and fanout repair and 1,484 um2 of hold cells,
-less 706 um2 of setup repair). Runs of the same settings in nearby outlines
-gave 2.4% to 3.4% in the partition and 3.8% to 4.3% at the top. An outline
-meets both stages when its free area lies between the routed cell area
-(placed area times 1 + growth) over the upper bound and the placed area over
-the lower bound.
+Cell area grows between placement and routing by the clock tree, the hold
+cells and the repairs of slew, load and setup, and ``make cell-growth`` gives
+the growth by class at each stage. An outline meets both stages when its free
+area lies between the routed cell area (placed area times 1 + growth) over the
+upper bound and the placed area over the lower bound. The two-lane outline
+was solved that way from the trial placements in the arrangement as built,
+and the outlines on either side of it were placed and routed.
+
+.. list-table:: Trial outlines, arrangement as built
+   :header-rows: 1
+   :widths: 12 28 60
+
+   * - Flow run
+     - Partition
+     - Result
+   * - R82
+     - 902.40 x 1459.08 um
+     - Partition 60.57% placed and 62.20% routed, top band 44.3% placed
+   * - R83
+     - 882.72 x 1485.54 um
+     - Partition 63.25% routed, above 63%
+   * - R84
+     - 885.60 x 1493.10 um
+     - Top band 60.88% placed, below 61%
+   * - R85
+     - 883.20 x 1489.32 um
+     - Both levels within their ranges at both stages (below)
+
+The outline as built is one row taller and one site wider than R83's, and
+one row shorter and five sites narrower than R84's.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -115,33 +189,29 @@ the lower bound.
 
    * - Item
      - Size
-   * - Placed cell area, flow run R71
-     - 383,885 um2
-   * - Free core area for 63% after routing at 3.0% growth, and for 59% after
-       placement
-     - 627,600 to 650,700 um2
-   * - 64x64 upright with its halos inside the core (74.36 x 788.48 um)
-     - 58,631 um2
-   * - 256x64 upright with its halos inside the core (128.78 x 788.48 um)
-     - 101,540 um2
-   * - Core as built (1,499 sites by 290 rows)
-     - 719.52 x 1096.20 um, 788,737 um2
+   * - Placed cell area, flow run R85
+     - 592,529 um2
+   * - Routed cell area, flow run R85 (growth 2.5%)
+     - 607,594 um2
+   * - Free core area for 63% after routing and 59% after placement, at
+       R85's areas
+     - 964,400 to 1,004,300 um2
+   * - Each 64x64 upright with its halos inside the core (76.36 x 786.48 um)
+     - 60,056 um2
+   * - Each 256x64 upright with its halos inside the core
+       (128.78 x 786.48 um)
+     - 101,283 um2
+   * - Core as built (1,830 sites by 392 rows)
+     - 878.40 x 1481.76 um, 1,301,578 um2
    * - Free core area as built
-     - 628,566 um2
+     - 978,901 um2
    * - Partition (core inset 2.40 um at the sides and one row at the bottom
        and top)
-     - 724.32 x 1103.76 um, 799,475 um2
+     - 883.20 x 1489.32 um, 1,315,367 um2
 
-The die area goal of the specification's limits, 800,000 um2, bounds the
-partition, and the die's 2:1 ratio then sets its shape: with 290 rows the
-partition takes the widest core of whole sites within the goal, and the die
-that four of them make with the band comes out at 2:1. The memories stand
-flush with the core's west and east edges, so their outer halos lie outside
-the core and only 10 um on the pin edge and 2 um above and below count. The
-core's inset at the sides is 2.40 um (five sites), the least that holds a
-memory's 2 um halo inside the die. In R71 placement fills 61.07% and the
-routed cells 62.80%, and the routed figure holds while the growth stays
-below 3.16%. No outline within the goal holds the 3.4% of the worst run.
+Each memory stands flush with two core edges, so only the halos on its other
+two sides count inside the core. The core's inset at the sides is 2.40 um
+(five sites), the least that holds a memory's 2 um halo inside the die.
 
 .. list-table:: Die outline
    :header-rows: 1
@@ -150,247 +220,190 @@ below 3.16%. No outline within the goal holds the 3.4% of the worst run.
    * - Item
      - Size
    * - Four partitions, three channels, two edge strips, core margins
-     - 2897.28 + 89.28 + 24.96 + 5.76 = 3017.28 um
-   * - Band's free area for 65% after routing at 4.3% growth, and for 61%
-       after placement, from R71's placed top cells (418,107 um2)
-     - 670,900 to 685,400 um2
-   * - One band row over the core width of 3011.52 um
-     - 11,384 um2
-   * - Band as built, 101 rows below the three 512x64 and their halos
-     - 381.78 um, free area 678,525 um2
+     - 3532.80 + 89.28 + 24.96 + 5.76 = 3652.80 um
+   * - Band's free area for 65% after routing at 3.9% growth and for 61%
+       after placement, from R85's top cells (421,982 um2 placed)
+     - 674,400 to 691,800 um2
+   * - One band row over the core width of 3647.04 um
+     - 13,786 um2
+   * - Band as built, 84 rows, with the three 512x64 and their halos
+     - 317.52 um, free area about 686,800 um2
    * - South margin and strip, partition, band, top margin
-     - 3.78 + 15.12 + 1103.76 + 381.78 + 3.78 = 1508.22 um
+     - 3.78 + 15.12 + 1489.32 + 317.52 + 3.78 = 1829.52 um
    * - Die
-     - 3017.28 x 1508.22 um, 4,550,722 um2, ratio 2.0006
+     - 3652.80 x 1829.52 um, 6,682,871 um2, ratio 1.9966
 
-With 100 rows the band's free area would be about 667,100 um2, which R71's
-routed top cells would fill to 65.4%. With 101 rows R71 places 61.62% and
-routes 64.27%. The edge strips beside the partitions take what is left of the
-width, 12.48 um each. The partitions stand on four rows of south strip, so
-the band is a whole number of rows.
+With 83 rows the band's free area would be about 673,000 um2, which R85's
+routed top cells would fill to 65.1%, and with 85 rows about 700,600 um2,
+which its placed cells would fill to 60.2%. The edge strips beside the
+partitions take what is left of the width, 12.48 um each. The partitions
+stand on four rows of south strip, so the band is a whole number of rows. A
+2:1 die of 7 mm2 allows a partition at most 905.4 um wide.
 
-A second lane of release 2.0 does not fit 7 mm2 (specification, section Lane
-count, and the run record Lane synthesis by sub-block). The two-lane
-structure is predicted to fit, but its outline is not yet derived, so the
-partition holds one lane and ``macros.tcl`` stops on a netlist with more than
-one.
+The die area goals of the specification's limits, 800,000 um2 for the
+partition and 4,560,000 um2 for the die, were set for the one-lane outline,
+and the two-lane outline exceeds both.
 
-Band
-~~~~
+Flow run R85
+------------
 
-The band holds the three 512x64 along the north edge, their logic below them,
-and the raw bus's stages. The event buffer pair with its halos is 1576.96 um
-wide (two memories of 784.48 um, 4 um apart, with 2 um halos at both ends),
-more than half the core's width of 3011.52 um. The pair therefore cannot
-stand west of the centre line, as it did in release 1.1, and stands at the
-core's west end. The summed spectrum stands at the east end, over its own
-logic, as before. The gap between their halos is 646.24 um, and it holds the
-raw bus's second stage and the north ports (``raw_out`` and ``event_*``), just
-east of the pair, whose logic drives ``event_*``. The second stage lies
-between 71 and 161 um east of the centre line, and the first stage stays over
-the channel between ``u_part1`` and ``u_part2``, so the bus climbs that
-channel as before and crosses about 300 um of the band to the second stage.
-Below the memories and their pin halos (203.34 um) the band has 178.44 um of
-rows over the full width, against 128.20 um in release 1.1.
-
-Partition
----------
-
-.. list-table:: Partition floorplan
+.. list-table:: Both levels in the outlines as built, flow run R85
    :header-rows: 1
-   :widths: 35 65
+   :widths: 40 30 30
 
-   * - Object
-     - Placement
-   * - Core
-     - Inset 2.40 um at the sides and one row (3.78 um) at the bottom and top
-   * - 64x64 (state)
-     - Flush with the core's west edge, ``R90`` (pins east), centred in height
-       (x = 2.40 um, y = 159.64 um)
-   * - 256x64 (spectrum)
-     - Flush with the core's east edge, ``R270`` (pins west), at the same height
-       (x = 603.14 um)
-   * - Lane logic
-     - The column of 516.38 um between the two pin halos, and the full
-       width above and below the memories
-   * - Halos
-     - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
-   * - Read data capture flops
-     - A region 24.96 um wide beyond each memory's pin halo, over the memory's
-       height
-   * - Sample ports
-     - South edge, within 20 um of the middle of the core
-   * - Other ports
-     - North edge, placed by the pin placer after the first global placement
+   * - Figure
+     - ``kpt_part``
+     - ``kpt_top``
+   * - Utilization, placed
+     - 60.53% (592,529 um2)
+     - 61.44% (421,982 um2)
+   * - Utilization, routed
+     - 62.07% (607,594 um2)
+     - 63.82% (438,328 um2)
+   * - Growth after placement
+     - 2.5%
+     - 3.9%
+   * - Setup at the slow corner
+     - flops +0.562 ns placed, +0.234 ns after global route
+     - +0.668 ns placed, +0.710 ns routed
+   * - Hold at the fast corner, routed
+     - +0.063 ns
+     - +0.069 ns
+   * - Global route overflow entering detailed routing
+     - 138 tracks on 129 gcell edges, in the lane logic
+     - 508 tracks on 483 gcell edges, in the band
+   * - Router violations
+     - 0
+     - 0
+   * - Scan chains
+     - 1,519, 1,519, 1,520 flops
+     - 1,131, 1,132, 1,132, 1,132 flops
 
-``macros.tcl`` places the memories by master and stops if the netlist holds
-more than one lane, since the outline is solved for one.
-``flow/common/capture_regions.tcl`` then finds the flops that ``A_DOUT`` drives
-and holds them in the region beside the pins, whatever the memory's
-orientation, and marks the ``A_DOUT`` nets do-not-touch. The memories' Liberty
-gives ``A_DOUT`` a load limit of 6.4e-14 in its unit of 1 pF, which no wire
-meets, and repair would otherwise put a buffer on every read data net. Along
-an upright memory the
-region is a scan flop and a half wide (a scan flop is 16.8 um), and one flop a
-row is enough for the 64 capture flops.
-
-After global placement every port's buffer is moved beside its pin and the net
-between them is kept as it is, because repair had otherwise replaced the
-sample ports' buffers and left each pin driving a long wire into the lane.
-Signals route on Metal2 to Metal5.
+The partition's setup is given for its flops, because the latches of ``R``
+and the gains borrow time (:doc:`two_lanes`). Every overflowing edge has free
+tracks, and detailed routing ends with no violation at both levels. The
+sign-off command, the static IR drop and the power have not yet been run on
+the two-lane layouts.
 
 Partition grid
-~~~~~~~~~~~~~~
+--------------
 
 The grid has Metal1 rails, Metal5 stripes on the rails and TopMetal1 stripes
-2.2 um wide across them, which are the block's supply pins. Over the logic the
-TopMetal1 stripes alternate VDD and VSS every 37.8 um, and a via stack joins
-each rail to every TopMetal1 stripe of its net that crosses it.
+2.2 um wide across them, which are the block's supply pins. ``grid.tcl``
+draws the TopMetal1 stripes by memory column. Over each memory, VDD and VSS
+stripes alternate every 18.9 um from 11.4 um inside its west edge, and in the
+gap between two memory columns they alternate every 37.8 um from 30 um east
+of the western memory. At two lanes the four memories make four columns and
+three gaps: the two spectrum columns and the open middle. A stripe runs the
+full height of the core, so the rows above and below a memory are fed by that
+memory's stripes. A via stack joins each rail to every TopMetal1 stripe of
+its net that crosses it.
 
 Metal5 runs east to west, as the rails do, so each Metal5 stripe lies on a
 rail of its own net, 1.0 um wide and centred on it. Every fifth rail carries
 one. Since the rails alternate VDD and VSS, so do the stripes, one every
-18.9 um, and each net has a stripe every 37.8 um. Under every TopMetal1 stripe
-that crosses a Metal5 stripe a stack joins the rail below to the stripe, so
-each stripe meets its rail every 37.8 um and TopMetal1 of its net every
-75.6 um. The grid builder cannot draw this pattern, because a Metal5 stripe
+18.9 um, and each net has a stripe every 37.8 um. Under every TopMetal1
+stripe that crosses a Metal5 stripe a stack joins the rail below to the
+stripe. The grid builder cannot draw this pattern, because a Metal5 stripe
 blocks its stacks from the rail to TopMetal1.
-``flow/kpt_part/metal5_stripes.tcl`` therefore adds the stripes after the grid
-and copies the builder's own stack under the other net's TopMetal1 stripes
-(run record of the partition grid).
+``flow/kpt_part/metal5_stripes.tcl`` therefore adds the stripes after the
+grid and copies the builder's own stack under the other net's TopMetal1
+stripes (run record of the partition grid).
 
-.. list-table:: Partition grid sizing
-   :header-rows: 1
-   :widths: 60 40
-
-   * - Item
-     - Value
-   * - Drop budget of a level, 1.5% of 1.2 V
-     - 18 mV
-   * - Partition current in the workload run (16.0 mW, flow run R59)
-     - 13.3 mA
-   * - Rail length, 80 rows of 719.52 um above and below the memories and
-       210 rows of 516.38 um beside them
-     - 166,000 um
-   * - Rail current
-     - 0.08 uA per um of rail
-   * - Rail resistance, Metal1 0.44 um wide at 0.135 ohm a square
-     - 0.31 ohm per um
-   * - Drop along a rail fed every 75.6 um (current times length squared
-       times resistance, over 8)
-     - 0.02 mV
-   * - Metal5 used by the lane logic, global route of flow run R63
-     - 36,884 of 175,526 track edges (21%)
-   * - Metal5 tracks taken by one stripe in 18.9 um
-     - 3 of 45 (6.7%)
-
-.. figure:: img/kpt_part_grid.png
-   :width: 80%
-
-   Supply wires of the routed partition, 120 x 80 um at the centre of the
-   core: Metal1 rails, Metal5 stripes on every fifth rail and TopMetal1
-   stripes, with the cells below.
-
-The drop budget does not set the stripes. Flow run R43, whose partition had
-no Metal5 over the logic, dropped 0.094% on VDD and 0.065% on VSS, and a rail
-fed every 75.6 um loses 0.02 mV in the outline as built. The stripes are
-therefore sized by the Metal5 tracks they take. In R63 the lane logic used
-21% of the Metal5 left beside the stripes (53% of Metal2, 42% of Metal3 and
-46% of Metal4). In R43, the run that set the stripes, it used 17%, the least
-of the signal layers (the global router filled 49% of Metal2, 38% of Metal3
-and 42% of Metal4). A rail lies on a Metal5 track, and a stripe 1.0 um wide
-centred on it takes that track and one on each side, since the wire on the
-second track lies 0.24 um from the stripe's edge, the spacing that a stripe
-wider than 0.39 um needs. That is 3 of the 45 tracks in 18.9 um, 6.7% of
-Metal5 over the logic. The global router's Metal5 capacity fell by 5.5%
-(368,845 to 348,420 track edges), since the stripes cover the rows alone. A
-stripe 1.6 um wide took 5 tracks and 9.8% (trial in the run record).
+The drop budget of a level is 1.5% of 1.2 V, 18 mV. The stripes are sized by
+the Metal5 tracks that they take, not by the drop. Flow run R43, whose
+partition had no Metal5 over the logic, dropped 0.094% on VDD and 0.065% on
+VSS. A stripe 1.0 um wide takes its rail's Metal5 track and one on each side,
+3 of the 45 tracks in 18.9 um (6.7%), while the lane logic used 17% of Metal5
+in R43 and 21% in R63. The static IR drop of the two-lane partition has not
+yet been measured.
 
 Over each memory the memories' Metal4 supply pins run east to west in the
-upright orientation and cover part of the width only: ``VDD!`` within 38.8 um
-of the pin edge and ``VDDARRAY!`` beyond 45.5 um (18.9 um wide on the 64x64).
-Over each memory VDD and VSS TopMetal1 stripes therefore alternate every
-18.9 um from 11.4 um inside its west edge, so that a VDD stripe crosses each
-part and a VSS stripe each memory. Metal5 straps 2 um wide lie on the pins,
-join them over their whole length and meet the TopMetal1 stripes above.
+upright orientations and cover part of the width only: ``VDD!`` within 38.8
+um of the pin edge and ``VDDARRAY!`` beyond 45.5 um (18.9 um wide on the
+64x64). The stripes over the memory are placed so that a VDD stripe crosses
+each part and a VSS stripe each memory in every orientation used. Metal5
+straps 2 um wide lie on the pins, join them over their whole length and meet
+the TopMetal1 stripes above.
 
 Top
 ---
 
-.. list-table:: Top floorplan
+.. list-table:: Top floorplan, two lanes
    :header-rows: 1
    :widths: 35 65
 
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 15.36, 769.44, 1523.52
-       and 2277.60 um and y = 18.90 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 15.36, 928.32,
+       1841.28 and 2754.24 um and y = 18.90 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
    * - South strip
-     - 15.12 um (four rows) below the partitions, blocked but for 60 um windows
-       below each partition's sample pins and a 400 um window below the
-       channel between ``u_part1`` and ``u_part2``
+     - 15.12 um (four rows) below the partitions, blocked but for 60 um
+       windows below each partition's sample pins and a 400 um window below
+       the channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 381.78 um (101 rows) over the full width
+     - 317.52 um (84 rows) over the full width
    * - Event buffer pair
-     - At x = 5.22 and 793.38 um, from the core's west end (2 um halo)
+     - From the core's west end (2 um halo)
    * - Summed spectrum
-     - At x = 2228.10 um, flush with the east end of the core (2 um halo)
+     - Flush with the east end of the core (2 um halo)
    * - 512x64 rows
-     - At y = 1311.10 um, 2 um below the core's north edge, unmirrored, pins
-       facing south, 10 um halo on the pin edge and 2 um elsewhere, with their
-       capture flops in four rows below the pin halo
+     - At y = 1632.40 um, 2 um below the core's north edge, unmirrored,
+       pins facing south, 10 um halo on the pin edge and 2 um elsewhere,
+       with their capture flops in four rows below the pin halo
    * - Raw bus, first stage
      - 66 flops in an exclusive region 90 x 95 um at the band's south side,
        centred over the channel between ``u_part1`` and ``u_part2``
+       (x = 1826.40 um, the die's centre line)
    * - Raw bus, second stage
-     - 66 flops in an exclusive region 90 x 95 um at the north edge, from the
-       event buffer pair's east halo (x = 1579.86 um)
+     - 66 flops in an exclusive region 90 x 95 um at the north edge, from
+       the event buffer pair's east halo
+
+The band holds the three 512x64 along the north edge, their logic below them,
+and the raw bus's stages. The event buffer pair with its halos is 1576.96 um
+wide, and stands at the core's west end. The summed spectrum stands at the
+east end, over its own logic. The gap of about 1,280 um between their halos
+holds the raw bus's second stage and the north ports (``raw_out`` and
+``event_*``) just east of the pair, whose logic drives ``event_*``. At two
+lanes the second stage lies about 157 to 247 um west of the centre line, so
+the bus climbs the channel between ``u_part1`` and ``u_part2`` and crosses
+about 200 um of the band to the west. Below the memories and their pin halos
+(203.34 um) the band has 114.18 um of rows over the full width.
 
 The windows in the south strip exist because the first top placement put
 flops and gates of the BIST controller there, at the bottom of the die, and
-the wires back to the band missed setup by 1.8 ns. The run record of
-22 December 2026 on the top's south strip has the paths.
-
-The summed spectrum stood east of the centre line in the first floorplans.
-Its logic was then placed east of it, in the only part of the band with rows
-over the full height, and some 300 wires between that logic and the memory's
-pins ran along the rows below the memory, the most crowded part of the band
-(run record of the upright memories). At the east end the memory stands over
-its own logic. The raw window holds the 68 port buffers of ``raw_in``,
-``clk`` and ``rst_n``, which drive the climb up the channel and so take
-``sg13g2_buf_8``. An 80 um window could not hold them, and the legalizer then
-moved some into the band, 1,500 um and more from their pins.
+the wires back to the band missed setup by 1.8 ns (run record of 22 December
+2026 on the top's south strip). The summed spectrum stood east of the
+centre line in the first floorplans, where some 300 wires between its logic
+and its pins ran along the band's most crowded rows (run record of the
+upright memories). The raw window holds the 68 port
+buffers of ``raw_in``, ``clk`` and ``rst_n``, which drive the climb up the
+channel and so take ``sg13g2_buf_8``. An 80 um window could not hold them.
 
 The global router keeps a Metal2 reserve of 35% over the channels, which hold
 no cells, and 65% over the band, as in the partition
 (``flow/kpt_top/band_reserve.tcl``). With 65% everywhere the channel that
 ``raw_in`` climbs was about 10 tracks short over the whole height of the
 partitions. The band's reserve starts at the first row of gcells (7.2 um)
-wholly in the band and ends before the last column at the east edge. Cut at
-the band's edge, it took the channel's last row of gcells as well, where the
-raw bus and the clock turn into the band, and that row was 15 tracks over.
-The last column holds the port buffers of the register port and scan and
-little else, and inside the reserve its Metal2 was one track over on several
-edges. Its Metal3 reserve is 30% at the top and 50% in the partition:
-the reserve halves the partition's detailed routing time, and the top's takes
-about 20 s either way, while at 50% the band's rows under the event buffer
-pair entered detailed routing about 1,800 tracks over the router's capacity.
+wholly in the band and ends before the last column at the east edge, which
+holds the port buffers of the register port and scan. Its Metal3 reserve is
+30% at the top and 50% in the partition. At 50% the band's rows under the
+event buffer pair entered detailed routing about 1,800 tracks over the
+router's capacity in release 2.0.
+
 The ``raw_in`` pins are placed one by one in bit order at an even pitch
 (5.76 um) over the raw window, so that each port buffer stands above its pin
-and each wire crosses the south strip once on its way to the channel. The pin
-placer, given the window, had packed all 66 pins within 77 um of the channel,
-towards the first stage, and each wire then ran out to its port buffer in the
-strip and back. The east edge's 119 ports are spread the same way over their
-stretch (1.50 um apart, alternating Metal3 and Metal5), scan first from the
-south, since the pin placer had packed them at 0.84 um.
-
-``raw_stages.tcl`` finds the raw bus flops from the ports: the first stage is
-every flop whose data comes from ``raw_in`` through buffers, the second every
-flop that drives ``raw_out``.
+and each wire crosses the south strip once on its way to the channel. The
+east edge's 119 ports are spread the same way over the band below the summed
+spectrum's pin halo (0.96 um apart at two lanes, alternating Metal3 and
+Metal5), scan first from the south, since the pin placer had packed them at
+0.84 um. ``raw_stages.tcl`` finds the raw bus flops from the ports: the first
+stage is every flop whose data comes from ``raw_in`` through buffers, the
+second every flop that drives ``raw_out``.
 
 .. list-table:: Top ports
    :header-rows: 1
@@ -415,31 +428,28 @@ flop that drives ``raw_out``.
 
 Signals route on Metal2 to TopMetal1, with pins on Metal2 to Metal5. The grid
 has Metal1 rails, TopMetal1 stripes (2.2 um at 75.6 um) and TopMetal2 stripes
-(5 um at 75.6 um), which are the block's supply pins and carry power alone. The
-partitions join the TopMetal2 stripes at their own TopMetal1 pins. Over each
-512x64, whose Metal4 supply pins run upright, Metal5 straps 2 um wide cross
-them and join TopMetal1, a VDD and a VSS strap in every 30 um. At that pitch a
-VDD strap crosses both the ``VDD!`` part (38.8 um by the pins) and the
-``VDDARRAY!`` part (beyond 45.5 um). A strap 2 um wide with its spacing takes
-6 or 7 Metal5 tracks of 0.42 um, so the straps take about 13 of the 71 tracks
-in 30 um (18%) over the memories, where the band's east-west wires run.
+(5 um at 75.6 um), which are the block's supply pins and carry power alone.
+The partitions join the TopMetal2 stripes at their own TopMetal1 pins. Over
+each 512x64, whose Metal4 supply pins run upright, Metal5 straps 2 um wide
+cross them and join TopMetal1, a VDD and a VSS strap in every 30 um, which
+take about 13 of the 71 Metal5 tracks in 30 um (18%) over the memories.
 
 Scan
 ----
 
 Flops are swapped for their scan twins after the floorplan and before the
-grid (``flow/common/scan_swap.tcl``), with ``SCE`` on ``scan_en``. After a first
-global placement, ``flow/common/scan_stitch.tcl`` divides the scan flops into
-equal columns, one for each chain, west to east. Each chain runs down the west
-half of its column and back up the east half in 20 um bands, alternating
-direction, so both of its ends lie to the north. A chain never ends on a flop
-named ``*meta*``, the first stage of every synchronizer. The last flop's ``Q``
-drives ``scan_out`` in place of the tie that the netlist holds, and placement
-repair buffers ``scan_en`` as a tree. The chain list is
-``build/LEVEL/scan_chains.tsv`` (chain, ``scan_in``, ``scan_out``, position,
-instance).
+grid (``flow/common/scan_swap.tcl``), with ``SCE`` on ``scan_en``. After a
+first global placement, ``flow/common/scan_stitch.tcl`` divides the scan
+flops into equal columns, one for each chain, west to east. Each chain runs
+down the west half of its column and back up the east half in 20 um bands,
+alternating direction, so both of its ends lie to the north. A chain never
+ends on a flop named ``*meta*``, the first stage of every synchronizer. The
+last flop's ``Q`` drives ``scan_out`` in place of the tie that the netlist
+holds, and placement repair buffers ``scan_en`` as a tree. The chain list is
+``build/LEVEL/scan_chains.tsv`` (chain, ``scan_in``, ``scan_out``,
+position, instance).
 
-.. list-table:: Chains as placed
+.. list-table:: Chains as placed, flow run R85
    :header-rows: 1
    :widths: 30 30 40
 
@@ -448,22 +458,49 @@ instance).
      - Lengths
    * - ``kpt_part``
      - ``scan_in[2:0]``
-     - 1,032, 1,032, 1,033
+     - 1,519, 1,519, 1,520
    * - ``kpt_top``
      - ``scan_in[15:12]``
      - 1,131, 1,132, 1,132, 1,132
 
-What was not done
------------------
+One lane, release 2.0
+---------------------
 
-In flow run R71, the run of the outline as built, the global router's
-overflow entering detailed routing is 6 tracks on 6 gcell edges in the
-partition, one track an edge in the lane core's datapath, where the busiest
-gcells hold 103% to 105% of what detailed routing fills, and 6 tracks on 6
-edges at the top, one an edge in the band's lowest rows, where the
-configuration and record buses meet the partitions' north pins, and below the
-event buffer pair (27 tracks on 24 edges in R64). Every such edge has free
-tracks, and detailed routing ends with no violation at both levels. A lower
-placement density in the partition (0.65 in place of 0.70) left the
-datapath's busiest gcells at 105% and grew the partition's routed cell area
-by 0.8% against the same outline at 0.70 (R66 and R67), so it was not kept.
+With ``LANES = 1`` the scripts build release 2.0's floorplan. The partition
+measures 724.32 x 1103.76 um (799,475 um2) and the die 3017.28 x 1508.22 um
+(4.55 mm2, a ratio of 2.0006), with a band of 381.78 um (101 rows). The
+64x64 stands upright along the west edge of the core (``R90``) and the
+256x64 along the east edge (``R270``), centred in height (y = 159.64 um),
+with their pin edges facing the lane logic in a column of 516.38 um between
+them. The outline was solved from flow run R71 (383,885 um2 placed in the
+partition, 418,107 um2 at the top, growth 2.8% and 4.3%), which placed the
+partition at 61.07% and routed it at 62.80%, and placed the band at 61.62%
+and routed it at 64.27%. Its scan chains were 1,032 to 1,033 flops in the
+partition. Flow run R74 placed the two-lane structure at one lane in this
+outline at 51.01% of the partition, below its accepted range (run record
+Two-lane trial syntheses).
+
+.. figure:: img/kpt_part_placed.png
+   :width: 30%
+
+   The placed partition of release 2.0 (flow run R71, one lane). The 64x64
+   stands upright along the west edge and the 256x64 along the east edge,
+   with their pins facing the lane logic between them.
+
+.. figure:: img/kpt_top_placed.png
+   :width: 90%
+
+   The placed top of release 2.0 (flow run R71). Four partitions stand along
+   the south and the band with the three 512x64 runs along the north.
+
+.. figure:: img/kpt_part_grid.png
+   :width: 80%
+
+   Supply wires of release 2.0's routed partition (flow run R71), 120 x 80 um
+   at the centre of the core: Metal1 rails, Metal5 stripes on every fifth
+   rail and TopMetal1 stripes, with the cells below.
+
+The pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
+with ``flow/common/picture.tcl``, and the grid from the routed DEF with
+``flow/common/grid_picture.tcl``. Those committed in ``doc/img`` are still
+release 2.0's.
