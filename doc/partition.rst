@@ -10,8 +10,10 @@ histogram for every lane's spectrum memory, a March C- generator for every
 macro and a configuration decoder that serves the partition window and the
 lane windows. The parameter
 ``LANES`` (1 to 3) sets the number of lanes. It defaults to ``kpt_pkg::LANES``,
-which is 1 as built, and lane ``l`` serves partition-local channels ``4l`` to
-``4l+3``.
+which is 2 as built, so a partition serves eight channels with four memories,
+and lane ``l`` serves partition-local channels ``4l`` to ``4l+3``. Lane 0's
+memories stand on the partition's north edge and lane 1's on its south edge
+(:doc:`floorplan`).
 
 Every input except ``clk``, ``rst_n`` and the scan controls is registered at
 the partition edge, and every output is driven from a flop. ``rst_n`` passes
@@ -126,7 +128,8 @@ Each accepted sample is handled as follows:
 
    * - Sample
      - Action
-   * - Channel 12 to 15, or channel not enabled
+   * - Channel 12 to 15, a channel of an absent lane (8 to 11 as built), or
+       a channel not enabled
      - Dropped
    * - Channel free in the accepting bank, nothing waiting
      - Written to the accepting bank

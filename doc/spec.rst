@@ -10,7 +10,7 @@ together with energy spectra per channel and summed over all channels.
 
 The block is four instances of one hardened partition (``kpt_part``, instances
 ``u_part0`` to ``u_part3``) and a top level (``kpt_top``). Each partition is
-built with one lane of four channels, so the block serves 16 channels with 11
+built with two lanes of four channels, so the block serves 32 channels with 19
 SRAM macros. The RTL's sizing parameter ``LANES`` accepts 1 to 3 lanes a
 partition, and three were planned, for 48 channels and 27 macros. The process
 is IHP SG13G2 with the PDK's corners ``slow_1p08V_125C``, ``typ_1p20V_25C``
@@ -23,34 +23,41 @@ Structure
 Partition ``p`` owns global channels ``12p`` to ``12p+11``, and its lane
 ``l`` serves the partition-local channels ``4l`` to ``4l+3``. Global channel
 ``c`` is therefore lane-local channel ``c mod 4`` of lane ``(c mod 12) div 4``
-in partition ``c div 12``. As built ``LANES`` is 1 (see `Lane count`_), so
-global channels ``12p`` to ``12p+3`` exist and the others are absent with
-their lanes, registers and macros. The channel numbering, the record format
-and the register map keep the places they have with three lanes. Where a
-figure depends on the number of lanes, this document gives it for three lanes
-and the table below gives it for both.
+in partition ``c div 12``. As built ``LANES`` is 2 (see `Lane count`_), so
+global channels ``12p`` to ``12p+7`` exist and channels ``12p+8`` to
+``12p+11`` are absent with their lane, registers and macros. The channel
+numbering, the record format and the register map keep the places they have
+with three lanes. Where a figure depends on the number of lanes, this
+document gives it for three lanes and the table below gives it for each
+lane count.
 
 .. list-table:: Figures by number of lanes
    :header-rows: 1
-   :widths: 52 24 24
+   :widths: 40 20 20 20
 
    * - Figure
      - ``LANES = 3``
-     - ``LANES = 1`` (as built)
+     - ``LANES = 2`` (as built)
+     - ``LANES = 1`` (release 2.0)
    * - Channels per partition, in the block
      - 12, 48
+     - 8, 32
      - 4, 16
    * - Lanes in the block
      - 12
+     - 8
      - 4
    * - Memory macros (64x64, 256x64, 512x64)
      - 27 (12, 12, 3)
+     - 19 (8, 8, 3)
      - 11 (4, 4, 3)
    * - Peak record rate (records per cycle)
      - 0.375
+     - 0.25
      - 0.125
    * - Largest batch (records)
      - 48
+     - 32
      - 16
 
 .. list-table:: Units
@@ -178,7 +185,7 @@ the bound of 60 in each period, and another compares the state memory and
 multiplier use of every cycle with the program table.
 
 The throughput figure is the number of cycles per update and lane, measured at
-the sample ports as the lanes present (4 as built, 12 with three lanes) times
+the sample ports as the lanes present (8 as built, 12 with three lanes) times
 the cycles of the measured window divided by the samples accepted in it. Its
 limit is 16.
 
@@ -729,15 +736,20 @@ north edge into the band, and events leave the band to the north. The register
 port and the scan pins are at the east end of the band and ``time_sync`` at
 its west end.
 
-Inside the partition the lane's two memories stand upright, turned a quarter
-(the 64x64 ``R90`` along the west edge, the 256x64 ``R270`` along the east
-edge), centred in height, with their pin edges facing the lane logic between
-them. No wire to the north or south ports passes a memory, and the full width
-is free above and below them. The sequencer stands at the south edge and the
-record port, configuration and BIST interface at the north edge. Halos are
-10 um on the pin edge and 2 um elsewhere. The read data capture flops stand in
-a strip 24.96 um wide beyond each memory's pin halo. The floorplan holds one
-lane, the size as built.
+Inside the partition the four memories stand upright, turned a quarter, and
+staggered. Lane 0's pair stands on the north edge at the west side (the
+256x64 flush with the west edge, pins east, and the 64x64 beside it, pins
+east), and lane 1's pair on the south edge at the east side (the 64x64, pins
+west, and the 256x64 flush with the east edge, pins west). The pairs overlap
+in height over about 87 um only, so the middle of the partition is open from
+the north edge to the south edge. Each state memory faces the open rows of
+its own lane core, and each spectrum memory faces a column of its own that
+opens into the middle beside the shared histogram. Samples enter at the
+middle of the south edge, and the other ports take the north edge east of
+lane 0's memories. Halos are 10 um on the pin edge and 2 um elsewhere. The
+read data capture flops stand in a strip 24.96 um wide beyond each memory's
+pin halo. With one lane the two memories stand along the west and east edges,
+centred in height, as in release 2.0.
 
 In the top band the three 512x64 are placed along the north edge with their
 pins facing south. The event buffer pair stands at the band's west end and
@@ -751,28 +763,37 @@ partition at its north edge from the band and never uses the channels.
 
 The outlines are solved so that the partition's 62% and the top band's 64%
 hold within their accepted range both after placement and after routing,
-from the placed cell areas and the growth after placement of flow run R71.
-The partition is the widest outline of whole sites within its die area goal,
-which makes the die 2:1. The die's width is four partitions, three channels of
-29.76 um and edge strips of 12.48 um. The steps are given in :doc:`floorplan`.
+from the placed cell areas and the growth after placement, within 7 mm2 at
+2:1. The die's width is four partitions, three channels of 29.76 um and edge
+strips of 12.48 um. The steps and the trial outlines are given in
+:doc:`floorplan`.
 
-.. list-table:: Solved outline with one rebuilt lane
+.. list-table:: Solved outlines
    :header-rows: 1
-   :widths: 50 50
+   :widths: 34 33 33
 
    * - Item
-     - Size
+     - Two lanes, as built
+     - One lane, release 2.0
    * - Partition
+     - 883.20 x 1489.32 um, 1,315,367 um2
      - 724.32 x 1103.76 um, 799,475 um2
    * - Channels between partitions
      - 29.76 um
+     - 29.76 um
    * - Top band height
+     - 317.52 um
      - 381.78 um
    * - Die
+     - 3652.80 x 1829.52 um, 6.683 mm2, 1.9966:1
      - 3017.28 x 1508.22 um, 4.55 mm2, 2.0006:1
 
-In flow run R71 the partitions hold 61.1% of their free core area after
-placement and 62.8% after routing, and the top band 61.6% and 64.3%.
+In flow run R85, at two lanes, the partitions hold 60.53% of their free core
+area after placement and 62.07% after routing, and the top band 61.44% and
+63.82%. In flow run R71, release 2.0's, they held 61.1% and 62.8%, and the
+band 61.6% and 64.3%. The one-lane outline is the widest of whole sites
+within the partition's die area goal of 800,000 um2, and the two-lane outline
+exceeds that goal and the die's of 4,560,000 um2.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -885,8 +906,9 @@ the March C- generator and the lane window decoder once a partition and
 forms the lane core's terms on shared adders. By flat synthesis without the
 memories the partition is 266,049 um2 at one lane and 490,607 um2 at two,
 below the 522,000 um2 that two lanes may take in 7 mm2 (run record Two-lane
-trial syntheses). ``LANES`` stays 1 until a two-lane floorplan has been
-placed within its outline.
+trial syntheses). The two-lane floorplan placed and routed both levels
+within their outlines in flow run R85, and ``LANES`` is 2 since commit
+2f4016b.
 
 RTL freeze
 ----------
