@@ -4,9 +4,9 @@ Two lanes a partition
 At two lanes a partition holds eight channels, two lane cores and four
 memories, and the chip serves 32 channels with 19 SRAMs. The lane of release
 2.0 makes a two-lane partition of 634,966 um2 without its memories, where 7
-mm2 allows at most 522,000 um2 (specification, section Lane count). This
-chapter is the plan that brings the partition below that bound by a change of
-structure, with the function unchanged bit for bit.
+mm2 allows at most 522,000 um2 (specification, section Lane count). The
+partition is brought below that bound by a change of structure, with the
+function unchanged bit for bit, and main holds it at ``LANES = 2``.
 
 Two changes carry the plan. The units that each lane held for itself, apart
 from its core, are kept once a partition: one batch sorter in place of the
@@ -19,9 +19,10 @@ table, and it holds the gains and ``R`` in latches. The lane (``kpt_lane``)
 then holds only its core and its two memories with their wrappers, under the
 instance names of release 2.0.
 
-The model, the cases, the register map and the BIST result map stay as they
-are, and ``LANES = 1`` stays buildable. ``LANES`` becomes 2 only once the
-floorplan of two lanes has been placed within its outline.
+The model, the register map and the addresses of the BIST result map stay
+as they are, and ``LANES = 1`` stays buildable. The cases are written by the
+case generator for eight channels a partition. ``LANES`` became 2 once the
+two-lane floorplan had been placed within its outline (`Gates`_).
 
 Area budget
 -----------
@@ -305,7 +306,8 @@ down element leaves it idle down to word 64 and then runs from 63 to 0. No
 cycles of the 256x64, so the chip's run stays at 5,653 cycles with 19 macros.
 The expected-value pipeline is shared. Each macro keeps its byte-wise
 compare, fail flag and first failing address, a state memory is compared
-only below word 64, and the BIST result map is unchanged. The macros and
+only below word 64, and each macro reports at the address that the result map
+has always given its lane. The macros and
 wrappers stay at ``g_lane[l].u_lane.u_state`` and ``u_spectrum``.
 
 Lane windows
@@ -581,19 +583,46 @@ The RTL gate passes when the flat synthesis of the two-lane partition
 cells and flops recorded by ``make synth-record RECORD_LANES=2``.
 
 The floorplan gate then derives the two-lane outline from the nets of each
-interface, with four memories whose pin edges face their lane's logic and the
-partition's grid sized from the new outline's drop and current, and solves
-it from the placed area and the growth after placement so that both stages
-stay within the accepted utilization ranges, within 7 mm2 at 2:1. It passes
-with both levels placed in that outline, little global route overflow and
-placed slack at the slow corner (scan flops, clock gates, OCV and
-uncertainty included) within 5% of the period. Only then does ``LANES``
-become 2.
+interface, with four memories whose pin edges face their lane's logic and
+the partition's grid sized from the new outline's drop and current, and
+solves it from the placed area and the growth after placement so that both
+stages stay within the accepted utilization ranges, within 7 mm2 at 2:1. It
+passes with both levels placed in that outline, little global route overflow
+and placed slack at the slow corner (scan flops, clock gates, OCV and
+uncertainty included) within 5% of the period.
+
+Flow run R85 passed the floorplan gate in the outline of the floorplan
+chapter, and ``LANES`` became 2 at commit 2f4016b. The first full pass of
+both levels at two lanes, with the sign-off command, follows.
+
+.. list-table:: Floorplan gate, flow run R85
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - ``kpt_part``
+     - ``kpt_top``
+   * - Outline
+     - 883.20 x 1489.32 um
+     - 3652.80 x 1829.52 um, 6.683 mm2, 1.9966:1
+   * - Utilization, placed and routed
+     - 60.53% and 62.07%
+     - 61.44% and 63.82%
+   * - Setup at the slow corner, placed
+     - +0.562 ns (flops)
+     - +0.668 ns
+   * - Global route overflow entering detailed routing
+     - 138 tracks on 129 gcell edges
+     - 508 tracks on 483 gcell edges
+   * - Router violations
+     - 0
+     - 0
+
+The partition's grid is drawn by release 2.0's method for each memory column
+(:doc:`floorplan`). Its drop and current at two lanes, and every sign-off
+figure, are not yet measured, and the first full pass gives them.
 
 The die area goals of the specification's limits hold the one-lane outline
-(800,000 um2 for the partition and 4,560,000 um2 for the top), and a
-two-lane outline exceeds both (about 1.31 and 6.66 mm2 by the floorplan
-chapter's method at the predicted area). They are listed as pending with the
-two-lane outline's figures until the specification's limits take that
-outline. A missed gate leaves ``LANES`` at 1 and main at the RTL of release
-2.0, with the attempt's figures in a run record.
+(800,000 um2 for the partition and 4,560,000 um2 for the top), and the
+two-lane outline exceeds both (1,315,367 and 6,682,871 um2). The limits do
+not yet take the two-lane outline.
