@@ -62,7 +62,7 @@ memories. Global routing judged each arrangement that was tried.
      - 157 tracks entering detailed routing, at the column mouths
    * - R78, R79
      - Flat in one band across the middle, with a corridor at the east edge
-     - 10,821 tracks at the end of global route, at the corridor
+     - 10,821 tracks (R78) at the end of global route, at the corridor
    * - R80
      - Upright on the south edge, the logic above them. Every column between
        memories is a dead end, filled with lane logic.
