@@ -716,16 +716,18 @@ in the last column names a check of a later gate.
      - Macros and wrappers keep their paths. The generator drives a 64x64
        only below address 64.
      - Bench runs bist and bist_fault at one and two lanes; ``make
-       bist-map`` at one lane, and at two lanes its clean and fault runs
-       (19 macros in 5,653 cycles, every fault reported), whose map the
-       interface chapter does not yet give
+       bist-map`` at two lanes against the interface chapter's map of 19
+       macros (5,653 cycles, every fault reported at its address), and at
+       one lane
    * - TL-5
      - Solving for 62% and 64% after placement routes above the accepted
        ranges with the measured growth.
      - serious
      - The floorplan gate solves the outline from the placed area and the
        growth after placement.
-     - Not yet run (floorplan gate)
+     - Target check on the placed and routed levels of flow run R85
+       (partition 60.53% and 62.07%, top band 61.44% and 63.82%); run
+       record The two-lane floorplan and outline
    * - TP-1
      - The RTL gate judged 8 ns on the record by sub-block, which misses by
        0.24 ns inside a multiplier that both lanes share as one module
@@ -761,7 +763,10 @@ in the last column names a check of a later gate.
      - The goals stay pending with the two-lane figures until the
        specification's limits take the new outline. The gate's conditions
        are restored.
-     - Not yet run (floorplan gate)
+     - Sign-off goals of the first full pass at two lanes, listed as
+       pending at both levels (partition 1,315,367 um2, die 6,682,871 um2);
+       the gate's overflow and slack in the run record The two-lane
+       floorplan and outline
    * - TP-5
      - The latches fail the sign-off command's structure check, which allows
        a latch only by name, and the chapter said that they are transparent

@@ -14,6 +14,30 @@ outlines of both levels are chosen in ``config.mk`` by the lane count in
 lanes in the netlist, so ``LANES = 1`` still builds the floorplan of release
 2.0 (`One lane, release 2.0`_).
 
+.. figure:: img/kpt_part_placed.png
+   :width: 30%
+
+   The placed partition at two lanes (flow run R85). Lane 0's spectrum and
+   state memories stand on the north edge at the west side, lane 1's on the
+   south edge at the east side.
+
+.. figure:: img/kpt_top_placed.png
+   :width: 90%
+
+   The placed top at two lanes (flow run R85). Four partitions stand along
+   the south and the band with the three 512x64 runs along the north.
+
+.. figure:: img/kpt_part_grid.png
+   :width: 80%
+
+   Supply wires of the routed partition (flow run R85), 120 x 80 um at the
+   centre of the core: Metal1 rails, Metal5 stripes on every fifth rail and
+   TopMetal1 stripes, with the cells below.
+
+The pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
+with ``flow/common/picture.tcl``, and the grid from the routed DEF with
+``flow/common/grid_picture.tcl``.
+
 Partition plan
 --------------
 
@@ -281,9 +305,14 @@ Flow run R85
 
 The partition's setup is given for its flops, because the latches of ``R``
 and the gains borrow time (:doc:`two_lanes`). Every overflowing edge has free
-tracks, and detailed routing ends with no violation at both levels. The
-sign-off command, the static IR drop and the power have not yet been run on
-the two-lane layouts.
+tracks, and detailed routing ends with no violation at both levels.
+
+The first full pass at two lanes ran the sign-off command on R85's layouts
+(run record First full pass at two lanes). Its static IR drop is 0.091% in
+the partition and 0.733% at the top, within the 1.5% that each level is
+given, so the grid of the one-lane floorplan, stripes by memory column at
+the same pitches, is kept. The workload run takes 21.8 mW a partition and
+121.2 mW for the top level at the typical corner.
 
 Partition grid
 --------------
@@ -479,28 +508,3 @@ and routed it at 64.27%. Its scan chains were 1,032 to 1,033 flops in the
 partition. Flow run R74 placed the two-lane structure at one lane in this
 outline at 51.01% of the partition, below its accepted range (run record
 Two-lane trial syntheses).
-
-.. figure:: img/kpt_part_placed.png
-   :width: 30%
-
-   The placed partition of release 2.0 (flow run R71, one lane). The 64x64
-   stands upright along the west edge and the 256x64 along the east edge,
-   with their pins facing the lane logic between them.
-
-.. figure:: img/kpt_top_placed.png
-   :width: 90%
-
-   The placed top of release 2.0 (flow run R71). Four partitions stand along
-   the south and the band with the three 512x64 runs along the north.
-
-.. figure:: img/kpt_part_grid.png
-   :width: 80%
-
-   Supply wires of release 2.0's routed partition (flow run R71), 120 x 80 um
-   at the centre of the core: Metal1 rails, Metal5 stripes on every fifth
-   rail and TopMetal1 stripes, with the cells below.
-
-The pictures are drawn by ``make pictures`` from ``build/LEVEL/placed.def``
-with ``flow/common/picture.tcl``, and the grid from the routed DEF with
-``flow/common/grid_picture.tcl``. Those committed in ``doc/img`` are still
-release 2.0's.

@@ -574,6 +574,17 @@ one slot, records of both lanes in one batch and one bin hit by both lanes in
 one period, and the generator fails unless the model shows each. The mutants
 stay in continuous integration at the lane count that main holds.
 
+As run, every step of the lane core passed the lane testbench (836 runs) and
+the design, bench and four-state checks at one lane. At two lanes each step
+was run later in an export of its commit, with the cases that today's
+generator writes from the step's model (the same as the committed cases,
+since the model is unchanged): every step gives the same result as release
+2.0's core, 14 of 16 runs of the top bench, where the gains run stops on the
+testbench's watchdog and the resets run of seed 1 fails on the testbench's
+check of ``sample_ready`` in the cycle that ``rst_n`` falls. The cores' own
+generator of those commits cannot write a two-lane case set. Main at two
+lanes passes the resets runs.
+
 Gates
 -----
 
@@ -593,7 +604,7 @@ uncertainty included) within 5% of the period.
 
 Flow run R85 passed the floorplan gate in the outline of the floorplan
 chapter, and ``LANES`` became 2 at commit 2f4016b. The first full pass of
-both levels at two lanes, with the sign-off command, follows.
+both levels at two lanes is described below.
 
 .. list-table:: Floorplan gate, flow run R85
    :header-rows: 1
@@ -619,8 +630,28 @@ both levels at two lanes, with the sign-off command, follows.
      - 0
 
 The partition's grid is drawn by release 2.0's method for each memory column
-(:doc:`floorplan`). Its drop and current at two lanes, and every sign-off
-figure, are not yet measured, and the first full pass gives them.
+(:doc:`floorplan`). The first full pass measured its static drop on R85's
+layouts at 0.091%, and 0.733% at the top, against the 1.5% that each level is
+given, and the sign-off command's drop and current checks pass at both
+levels.
+
+First full pass
+---------------
+
+``make signoff`` at commit 2f4016b rebuilt R85's layouts bit for bit and ran
+the sign-off command at both levels in func, shift and bist (run record First
+full pass at two lanes). Both levels end in FAIL. Every failing item is
+listed in ``signoff/pending``, the die area goals and the record of figures
+aside, which the record renewed for two lanes. Timing, layout, DRC, LVS,
+antennas, the grid, IR drop, equivalence of the routed netlists with the
+RTL, crossings and structure pass at both levels. The locked testbench's
+gains run stops on its own 8 ms watchdog, and with it the gate-level gains
+runs fail and coverage and mutants cannot run. The project's own checks pass:
+flat timing (setup 0.000 ns at the latches, hold +0.054 ns), the functional
+SRAM paths of all 19 memories (read setup +1.468 ns, input setup +4.879 ns),
+the scan shift of all 16 chains, the BIST map of 19 macros in 5,653 cycles,
+the four-state run and the count wrap run. The RTL is frozen again as it
+stands at commit 2f4016b.
 
 The die area goals of the specification's limits hold the one-lane outline
 (800,000 um2 for the partition and 4,560,000 um2 for the top), and the
