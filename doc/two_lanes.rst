@@ -585,6 +585,12 @@ check of ``sample_ready`` in the cycle that ``rst_n`` falls. The cores' own
 generator of those commits cannot write a two-lane case set. Main at two
 lanes passes the resets runs.
 
+Of the lane core's ten steps the equivalence checker proved three (the step
+constant table, the step before the final one with the state memory and the
+phase inside the proof, and the last, whose netlists are identical), and the
+other seven were undecided; no proof with the memory inside ended not
+equivalent (run record First full pass at two lanes).
+
 Gates
 -----
 

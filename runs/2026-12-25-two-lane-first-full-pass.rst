@@ -103,6 +103,46 @@ those steps. Since main passes every resets run at both lane counts, the
 change was not merged. Its RTL is kept as
 ``patches/faster-register-access.patch`` against 86c8e81.
 
+Equivalence of the lane core's steps
+------------------------------------
+
+The first round of proofs of the lane core's ten restructuring steps (run
+record Two-lane trial syntheses) left the state memory's read data and, in
+most runs, the phase as free inputs, so two cores that read a word in
+different cycles could look different. A second round put a model of the
+64x64's words (64 words of 64 bits, read data three cycles after the
+request, as the lane chapter gives) and the partition's free-running phase
+counter inside both sides of each proof, with the first round's settings and
+1,500 s a proof.
+
+.. list-table:: Second round, memory and phase inside the proof
+   :header-rows: 1
+   :widths: 12 30 20 38
+
+   * - Step
+     - Commits
+     - Verdict
+     - Note
+   * - s2 to s8
+     - fe3db7b to 0dc6833
+     - undecided
+     - s4 and s5 reached the check of the certificate when time ran out
+   * - s9
+     - 0dc6833 to be42196
+     - proved
+     - inside the wrapper only
+   * - release to final
+     - 6a94c17 to 95f51d3
+     - undecided
+     - about 23,000 compare points left open
+
+With s1 and s10 of the first round, three steps are proved. No proof ended
+not equivalent, and the input traces of the first round's four failed
+proofs, replayed in simulation with the memory and phase inside, show no
+difference at any output or memory access. The wrapper models neither the
+macro's contents at power-up, the restart of the phase nor BIST. Its sources
+and job files were kept outside the repository.
+
 What was not run
 ----------------
 
