@@ -199,9 +199,10 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views were last made by the release run of release 2.0, ``make
-signoff`` at commit ``be6b5a3`` (tag ``v2.0``), whose manifests name that
-commit, with the layouts of flow run R72. The scan chain list and the
+The views were last made by the first full pass at two lanes, ``make
+signoff`` at commit 2f4016b, with the layouts of flow run R85. That run is
+not signed off (run record First full pass at two lanes). Release 2.0's views
+are made by its own release run at commit ``be6b5a3`` (tag ``v2.0``). The scan chain list and the
 BIST map are committed documents, made by ``make scan-list`` and checked by
 ``make bist-map``.
 
@@ -491,7 +492,9 @@ Mutant survivors
 The sign-off command's mutant checks of the RTL as built (commit 92f451a, at
 one lane) leave the survivors below at ``kpt_part`` and ``kpt_top``. Each is
 named as the check names it. The last two are caught since the ``burst`` case
-was extended (commit a072cae).
+was extended (commit a072cae). At two lanes the mutant check does not run,
+because it needs every run of the testbench to pass and the gains run misses
+the testbench's watchdog.
 
 .. list-table:: Mutant check figures at one lane
    :header-rows: 1

@@ -925,6 +925,12 @@ The two-lane structure changed ``rtl/`` after that freeze, at merge commit
 051c07c, because two lanes of release 2.0 do not fit 7 mm2 (see `Lane
 count`_ and the design review's findings TL-1 to TL-5 and TP-1 to TP-7). The
 third sorter buffer at three lanes followed at commit ab2a3f4 (finding TP-2).
-Continuous integration holds coverage and mutants to their limits. A later
-change to ``rtl/`` needs a reason from a report, a review or a failing test,
-named in its commit.
+The RTL is frozen again as it stands at commit 2f4016b, which sets
+``LANES = 2``, after the floorplan gate and with the first full pass at two
+lanes (run record First full pass at two lanes). At two lanes coverage and
+mutants cannot run while the locked testbench's gains run misses its
+watchdog, so the figures of the freeze are those of one lane: 99.2% of lines
+and 98.5% of branches at the top on release 2.0, and 27 of 30 and 20 of 20
+mutants at the top and 28 of 30 and 19 of 20 in the partition for the
+two-lane structure's RTL at one lane. A later change to ``rtl/`` needs a
+reason from a report, a review or a failing test, named in its commit.
