@@ -646,9 +646,9 @@ First full pass
 
 ``make signoff`` at commit 2f4016b rebuilt R85's layouts bit for bit and ran
 the sign-off command at both levels in func, shift and bist (run record First
-full pass at two lanes). Both levels end in FAIL. Every failing item is
-listed in ``signoff/pending``, the die area goals and the record of figures
-aside, which the record renewed for two lanes. Timing, layout, DRC, LVS,
+full pass at two lanes). Both levels ended in FAIL. With every failing item
+listed in ``signoff/pending`` and the record of figures renewed for two
+lanes, a second run ended in SIGNOFF OPEN at both levels. Timing, layout, DRC, LVS,
 antennas, the grid, IR drop, equivalence of the routed netlists with the
 RTL, crossings and structure pass at both levels. The locked testbench's
 gains run stops on its own 8 ms watchdog, and with it the gate-level gains

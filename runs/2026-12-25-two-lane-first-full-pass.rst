@@ -17,6 +17,12 @@ Verdicts
     SIGNOFF FAIL kpt_top (not signed off): 24 passed; failed: coverage, mutants, gatesim, levels, goals, record; open: bench
     13 passed, 0 pending, 2 failed
 
+With the pending rows of the table below and the record renewed, a second
+run of the sign-off command on the same build, partition first, ended::
+
+    SIGNOFF OPEN kpt_part (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, goals
+    SIGNOFF OPEN kpt_top (not signed off): 24 passed; open: bench, coverage, mutants, gatesim, levels, goals
+
 Every check of timing, layout and function but the testbench's gains run
 passes at both levels: slack at every mode and corner (partition setup
 0.000 ns at the borrowing latches and hold +0.051 ns, top setup +0.823 ns and
@@ -54,10 +60,8 @@ equivalence of the routed netlists with the RTL, crossings and structure.
      - The top's check of its partition reads the partition's FAIL.
      - ``kpt_top:levels:kpt_part``
    * - Record
-     - The figures of ``runs/signoff.csv`` were release 2.0's. They were
-       renewed by the sign-off command's ``--record`` on the checks that
-       give them (size, placement, routing, power, slack, constrained,
-       exceptions).
+     - The figures of ``runs/signoff.csv`` were release 2.0's. The second
+       run renewed them with the sign-off command's ``--record``.
      - renewed, not listed
 
 .. list-table:: The project's own checks

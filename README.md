@@ -28,9 +28,11 @@ the 522,000 um2 that two lanes allow in 7 mm2. Three lanes would need about
 Two lanes a partition, `LANES = 2` from commit `2f4016b`, on the floorplan of
 commit `262c20e`. The RTL is frozen again as it stands at `2f4016b`. The
 first full pass at two lanes (`make signoff` at `2f4016b`, the layouts of
-flow run R85 bit for bit) is **not signed off**: the sign-off command ends in
-FAIL at both levels, and every failing item is listed in `signoff/pending`
-(run record `runs/2026-12-25-two-lane-first-full-pass.rst`). Timing at every
+flow run R85 bit for bit) is **not signed off**: the sign-off command ended in
+FAIL at both levels, and once every failing item was listed in
+`signoff/pending` and the record of figures renewed for two lanes, a second
+run of the command at both levels ended in SIGNOFF OPEN (run record
+`runs/2026-12-25-two-lane-first-full-pass.rst`). Timing at every
 mode and corner, layout, DRC, LVS, antennas, the grid, IR drop, crossings,
 structure and the equivalence of the routed netlists with the RTL pass at
 both levels, and the project's 13 own checks pass. What fails:
@@ -47,12 +49,13 @@ both levels, and the project's 13 own checks pass. What fails:
 The floorplan staggers the memories: lane 0's pair stands on the north edge
 at the west side and lane 1's on the south edge at the east side, each state
 memory facing its own core's rows, so the middle stays open from edge to edge
-(run record `runs/2026-12-25-two-lane-floorplan.rst`, after two earlier
+(run record `runs/2026-12-25-two-lane-floorplan.rst`, after three earlier
 arrangements that overflowed in global routing). The outline is solved for
 both levels from the placed areas and growth of R85.
 
 Release 2.0 stays the signed-off release, buildable from its own commit.
-The second column of the table gives its figures.
+The table gives its figures beside those of the first full pass at two lanes,
+which come from `make signoff` at `2f4016b`.
 
 Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
 rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
@@ -84,7 +87,7 @@ the specification's limits now give as 800,000 and 4,560,000 um2.
 
 | Target | Limit | Two lanes, first full pass on R85 (`2f4016b`) | Release 2.0, flow run R72 (`18137e1`) | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF FAIL at both levels, every failing item listed (gains run, coverage, mutants, die area goals) | SIGNOFF PASS at both levels | `make signoff` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN at both levels, every failing item listed (gains run, coverage, mutants, die area goals) | SIGNOFF PASS at both levels | `make signoff` |
 | Setup, sign-off, every mode and corner | >= 0 | 0.000 ns partition (latches borrow), +0.823 ns top | +0.646 ns partition, +1.454 ns top | `make signoff` |
 | Hold, sign-off, every mode and corner | >= 0 | +0.051 ns partition, +0.054 ns top | +0.083 ns partition, +0.068 ns top | `make signoff` |
 | Flat timing of both levels | >= 0 | setup 0.000 ns (latches), hold +0.054 ns | setup +0.645 ns, hold +0.068 ns | `scripts/flat_timing.sh` |
