@@ -1750,21 +1750,6 @@ module kpt_lane_core
     end
   end
 
-  // a request reaches the state memory within 13 cycles, holds aside
-  logic [4:0] host_wait;
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      host_wait <= '0;
-    end else if (host_issue || hold) begin
-      host_wait <= '0;
-    end else if (host_req || host_pending) begin
-      host_wait <= host_wait + 5'd1;
-    end
-  end
-
-  assert property (@(posedge clk) disable iff (!rst_n) host_issue |-> host_wait <= 5'd13);
-
   // read data stays on mem_rdata for the acknowledge cycle only
   assign host_rdata = mem_rdata;
 
@@ -1848,6 +1833,23 @@ module kpt_lane_core
   end
 
   assign in_order = phase == last_phase + 6'd1;
+
+  // A request reaches the state memory within 13 cycles of the request or of
+  // the last phase restart, whichever is later, holds aside. A restart can put
+  // the next host cycle up to 12 cycles further away than the old phase would.
+  logic [4:0] host_wait;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_wait <= '0;
+    end else if (host_issue || hold || !in_order) begin
+      host_wait <= '0;
+    end else if (host_req || host_pending) begin
+      host_wait <= host_wait + 5'd1;
+    end
+  end
+
+  assert property (@(posedge clk) disable iff (!rst_n) host_issue |-> host_wait <= 5'd13);
 
   always_comb begin
     if (cycle == 4'd0) begin

@@ -28,7 +28,8 @@ module kpt_record_port #(
   assign record_ready = ~spare_valid;
   assign take         = record_valid & ~spare_valid;
   assign advance      = ~out_valid | out_ready;
-  assign empty        = ~out_valid & ~spare_valid;
+  // end markers pass every period, so only a held record counts
+  assign empty        = ~(out_valid & ~out_marker) & ~(spare_valid & ~spare_marker);
 
   // output register and a spare, so the ready to the partition comes from a flop
   always_ff @(posedge clk or negedge rst_n) begin
