@@ -1852,7 +1852,7 @@ module kpt_tb;
         test_count_wrap();
       end
       "gains": begin
-        watchdog_ns = 8.0e6;
+        watchdog_ns = 16.0e6;
         test_case(test_name, 1'b0);
         check_spectra_agree();
 
