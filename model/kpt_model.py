@@ -1,5 +1,6 @@
 """Reference model of the pulse-amplitude tracker, on integers only."""
 
+import math
 import os
 import re
 
@@ -97,21 +98,53 @@ def innovation_terms(p):
     return cb, ca, cs
 
 
-def fraction_divide(rise_first, rise_second):
-    if rise_second <= 0:
-        return 0
+def fraction_ratio(rise_first, rise_second):
+    """floor(256 * d2 / (d1 + d2)) by restoring division, for 0 < d2 < d1 + d2."""
     denominator = rise_first + rise_second
-    if denominator <= 0 or rise_second >= denominator:
-        return 15
     remainder = rise_second
     quotient = 0
-    for _ in range(4):
+    for _ in range(8):
         remainder <<= 1
         quotient <<= 1
         if remainder >= denominator:
             quotient |= 1
             remainder -= denominator
     return quotient
+
+
+def arrival_ratio(pole_shift, arrival):
+    """d2 / (d1 + d2) of a clean step that arrives at this fraction of the interval."""
+    alpha = 1.0 - 2.0 ** -pole_shift
+    first_to_second = (alpha ** -(1.0 - arrival) - 1.0) / (1.0 - alpha)
+    return 1.0 / (1.0 + first_to_second)
+
+
+# lowest ratio of each fraction 1 to 15, for pole shifts 1 and 2
+FRACTION_BOUNDS = {
+    1: (91, 96, 102, 109, 116, 123, 132, 141, 150, 161, 173, 186, 201, 217, 236),
+    2: (115, 120, 125, 131, 137, 144, 151, 159, 167, 176, 187, 198, 210, 224, 239),
+}
+
+
+def fraction_bounds(pole_shift):
+    return [math.ceil(256.0 * arrival_ratio(pole_shift, j / 16.0)) for j in range(1, 16)]
+
+
+for _shift, _bounds in FRACTION_BOUNDS.items():
+    if list(_bounds) != fraction_bounds(_shift):
+        raise RuntimeError("fraction bounds of pole shift {} disagree with the step model".format(_shift))
+
+
+def fraction_divide(rise_first, rise_second, pole_shift):
+    """Arrival of the step in 1/16 of the interval, from the rises of its first two samples."""
+    if rise_second <= 0:
+        return 0
+    denominator = rise_first + rise_second
+    if denominator <= 0 or rise_second >= denominator:
+        return 15
+    ratio = fraction_ratio(rise_first, rise_second)
+    bounds = FRACTION_BOUNDS[2 if pole_shift >= 2 else 1]
+    return sum(1 for bound in bounds if ratio >= bound)
 
 
 class Coefficients:
@@ -226,7 +259,7 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
 
     record = detector["open"]
     if record is not None and record.pending:
-        record.fraction = fraction_divide(record.rise, rise)
+        record.fraction = fraction_divide(record.rise, rise, k)
         record.pending = False
     armed = record is None or record.age >= GUARD
     flag = candidate and armed
@@ -237,32 +270,25 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
         detector["open"] = OpenRecord(stamp, rise)
     quiet = detector["open"] is None
 
-    # step restart: previous amplitude joins the baseline
+    # step restart: the previous amplitude joins the baseline, and the step
+    # covariance Ps u u' with u = (0, 1, alpha) enters through the gain only
     step = s32(1 << coefficients.step_exponent)
-    step_alpha = s32(step - (step >> k))
-    step_alpha2 = s32(step_alpha - (step_alpha >> k))
+    step_total = s32((step >> k) - (s32(step - (step >> k)) >> k))
     reopen = not flag and record is not None and 0 < record.age < GUARD
+    restart = flag or reopen
     if flag:
         b = s32(b + a)
         a = 0
         p = {
             "bb": s32(p["bb"] + 2 * p["ba"] + p["aa"]),
             "ba": 0,
-            "aa": step,
+            "aa": 0,
             "bs": s32(p["bs"] + p["as"]),
-            "as": step_alpha,
-            "ss": s32(p["ss"] + step_alpha2),
+            "as": 0,
+            "ss": p["ss"],
         }
-    elif reopen:
-        p = dict(p)
-        p["aa"] = s32(p["aa"] + step)
-        p["as"] = s32(p["as"] + step_alpha)
-        p["ss"] = s32(p["ss"] + step_alpha2)
-    if flag or reopen:
-        cb, ca, cs = innovation_terms(p)
-        gain_total = s32(cb + ca - cs + noise)
-    else:
-        gain_total = total
+        cb, ca = s32(cb + ca), 0
+    gain_total = s32(total + step_total) if restart else total
 
     # reciprocal
     exponent2, mantissa2 = normalize(gain_total)
@@ -270,10 +296,19 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
     product = (mantissa2 * seed) >> 14
     correction = 32768 - product
     reciprocal = (seed * correction) >> 14
-    scaled = [sat(shift_signed(c, 12 - exponent2), 16) for c in (cb, ca, cs)]
+    ratio_shift = max(exponent2 - exponent, 0)
+    scaled = [sat(shift_signed(c, 12 - exponent), 16) for c in (cb, ca, cs)]
+    scaled_total = mantissa >> 2
 
-    # gain and state
-    gain = [sat((c * reciprocal) >> 14, 16) for c in scaled]
+    # gains: the terms without the step, and the step gain Ps 2^-k / S2 on u
+    base_gain = [sat((c * reciprocal) >> (14 + ratio_shift), 16) for c in scaled]
+    if restart:
+        step_gain = sat(shift_signed(reciprocal, coefficients.step_exponent - k - exponent2 - 2), 16)
+    else:
+        step_gain = 0
+    gain = [base_gain[0],
+            sat(base_gain[1] + step_gain, 16),
+            sat(base_gain[2] + step_gain - (step_gain >> k), 16)]
     delta = [(g * innovation16) >> 5 for g in gain]
     b = s32(b + delta[0])
     a = s32(a + delta[1])
@@ -283,18 +318,21 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
     drift = sat(delta[0] >> 4, 16)
     drift_square = drift * drift
 
-    # covariance
-    def reduce(term, gain_index, scaled_index):
-        product = gain[gain_index] * scaled[scaled_index]
-        return s32(term - s32(shift_signed(product, exponent2 - 24)))
+    # covariance: P - K c' with c the terms without the step, and the step's
+    # own part g (S u u' 2^k - c u') in two products of the step gain
+    def reduce(term, product):
+        return s32(term - s32(shift_signed(product, exponent - 24)))
 
+    shaper_spread = sat(((scaled_total << k) - scaled_total) - scaled[2], 16)
+    amplitude_spread = sat((scaled_total << k) - scaled[1], 16)
+    spread = s32(shift_signed(step_gain * shaper_spread, exponent - 24))
     updated = {
-        "bb": reduce(p["bb"], 0, 0),
-        "ba": reduce(p["ba"], 0, 1),
-        "aa": reduce(p["aa"], 1, 1),
-        "bs": reduce(p["bs"], 0, 2),
-        "as": reduce(p["as"], 1, 2),
-        "ss": reduce(p["ss"], 2, 2),
+        "bb": reduce(p["bb"], gain[0] * scaled[0]),
+        "ba": reduce(p["ba"], gain[1] * scaled[0]),
+        "aa": reduce(p["aa"], gain[1] * scaled[1] - step_gain * amplitude_spread),
+        "bs": reduce(p["bs"], gain[2] * scaled[0]),
+        "as": s32(reduce(p["as"], gain[2] * scaled[1]) + spread),
+        "ss": s32(reduce(p["ss"], gain[2] * scaled[2]) + s32(spread - (spread >> k))),
     }
 
     # noise adaptation
@@ -323,7 +361,7 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
         trace.append(dict(sample=sample, innovation=innovation, e16=innovation16,
                           total=total, flag=flag, exponent=exponent2,
                           mantissa=mantissa2, reciprocal=reciprocal, gain=gain,
-                          delta=delta, b=b, a=a, s=s))
+                          step_gain=step_gain, delta=delta, b=b, a=a, s=s))
     return state_words(b, a, s, predicted, new_noise, new_process, sample)
 
 

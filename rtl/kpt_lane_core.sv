@@ -78,8 +78,8 @@ module kpt_lane_core
   endfunction
 
   // likewise a right shift of value * 2^7 by 31 - exponent
-  function automatic logic signed [31:0] scale_product(input logic signed [31:0] value, input logic [4:0] exponent);
-    logic signed [38:0] wide;
+  function automatic logic signed [31:0] scale_product(input logic signed [32:0] value, input logic [4:0] exponent);
+    logic signed [39:0] wide;
     wide = $signed({value, 7'd0}) >>> (~exponent);
     return wide[31:0];
   endfunction
@@ -99,20 +99,22 @@ module kpt_lane_core
   localparam logic [3:0] M1_KS_E = 4'd2;
   localparam logic [3:0] M1_KB_E = 4'd3;
   localparam logic [3:0] M1_KA_E = 4'd4;
-  localparam logic [3:0] M1_KA_CNS = 4'd5;
+  localparam logic [3:0] M1_KS_CNA = 4'd5;
   localparam logic [3:0] M1_KA_CNA = 4'd6;
-  localparam logic [3:0] M1_KB_CNA = 4'd7;
+  localparam logic [3:0] M1_KA_CNB = 4'd7;
   localparam logic [3:0] M1_THRESHOLD_M = 4'd8;
   localparam logic [3:0] M1_M2_SEED = 4'd9;
   localparam logic [3:0] M1_SEED_CORRECTION = 4'd10;
 
-  localparam logic [2:0] M2_CNS_R = 3'd0;
-  localparam logic [2:0] M2_KB_CNB = 3'd1;
-  localparam logic [2:0] M2_KS_CNS = 3'd2;
-  localparam logic [2:0] M2_KB_CNS = 3'd3;
-  localparam logic [2:0] M2_D_D = 3'd4;
-  localparam logic [2:0] M2_E_E = 3'd5;
-  localparam logic [2:0] M2_A_GAIN = 3'd6;
+  localparam logic [3:0] M2_CNS_R = 4'd0;
+  localparam logic [3:0] M2_KB_CNB = 4'd1;
+  localparam logic [3:0] M2_KS_CNS = 4'd2;
+  localparam logic [3:0] M2_KS_CNB = 4'd3;
+  localparam logic [3:0] M2_D_D = 4'd4;
+  localparam logic [3:0] M2_E_E = 4'd5;
+  localparam logic [3:0] M2_A_GAIN = 4'd6;
+  localparam logic [3:0] M2_G_QS = 4'd7;
+  localparam logic [3:0] M2_G_QA = 4'd8;
 
   // update source of a program access
   localparam logic [1:0] RUN_ALWAYS = 2'd0;
@@ -131,7 +133,7 @@ module kpt_lane_core
     logic [3:0] mul1_pair;
     logic [1:0] mul1_run;
     logic       mul2_issue;
-    logic [2:0] mul2_pair;
+    logic [3:0] mul2_pair;
     logic [1:0] mul2_run;
     // second phase
     logic       noise_update;
@@ -148,6 +150,9 @@ module kpt_lane_core
     logic       reduce_aa;
     logic       reduce_ba;
     logic       reduce_second;
+    logic       reduce_difference;
+    logic       step_gain_load;
+    logic       spread_load;
     logic       decay_s;
     logic       decay_ss;
     logic       decay_bs;
@@ -191,6 +196,7 @@ module kpt_lane_core
         c.mul2_pair = M2_CNS_R;
         c.mul2_run = RUN_SECOND;
         c.noise_update = 1'b1;
+        c.step_gain_load = 1'b1;
       end
       4'd1: begin
         c.read = 1'b1;
@@ -200,6 +206,9 @@ module kpt_lane_core
         c.mul1_issue = 1'b1;
         c.mul1_pair = M1_CNA_R;
         c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_G_QS;
+        c.mul2_run = RUN_SECOND;
         c.process_load = 1'b1;
         c.open_gains = 1'b1;
       end
@@ -229,6 +238,8 @@ module kpt_lane_core
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_KS_CNS;
         c.mul2_run = RUN_SECOND;
+        c.reduce_second = 1'b1;
+        c.spread_load = 1'b1;
         c.divide = 1'b1;
         c.word4 = 1'b1;
       end
@@ -241,7 +252,7 @@ module kpt_lane_core
         c.mul1_pair = M1_KA_E;
         c.mul1_run = RUN_SECOND;
         c.mul2_issue = 1'b1;
-        c.mul2_pair = M2_KB_CNS;
+        c.mul2_pair = M2_KS_CNB;
         c.mul2_run = RUN_SECOND;
         c.correct_s = 1'b1;
         c.reduce_bb = 1'b1;
@@ -254,7 +265,7 @@ module kpt_lane_core
         c.word = 4'd12;
         c.run = RUN_ALWAYS;
         c.mul1_issue = 1'b1;
-        c.mul1_pair = M1_KA_CNS;
+        c.mul1_pair = M1_KS_CNA;
         c.mul1_run = RUN_SECOND;
         c.mul2_issue = 1'b1;
         c.mul2_pair = M2_D_D;
@@ -273,6 +284,9 @@ module kpt_lane_core
         c.mul1_issue = 1'b1;
         c.mul1_pair = M1_KA_CNA;
         c.mul1_run = RUN_SECOND;
+        c.mul2_issue = 1'b1;
+        c.mul2_pair = M2_G_QA;
+        c.mul2_run = RUN_SECOND;
         c.correct_a = 1'b1;
         c.reduce_bs = 1'b1;
         c.reduce_second = 1'b1;
@@ -285,7 +299,7 @@ module kpt_lane_core
         c.word = 4'd0;
         c.run = RUN_SECOND;
         c.mul1_issue = 1'b1;
-        c.mul1_pair = M1_KB_CNA;
+        c.mul1_pair = M1_KA_CNB;
         c.mul1_run = RUN_SECOND;
         c.reduce_as = 1'b1;
         c.decay_ss = 1'b1;
@@ -303,6 +317,7 @@ module kpt_lane_core
         c.mul2_pair = M2_E_E;
         c.mul2_run = RUN_FIRST;
         c.reduce_aa = 1'b1;
+        c.reduce_difference = 1'b1;
         c.decay_bs = 1'b1;
         c.process_update = 1'b1;
         c.coefficients = 1'b1;
@@ -521,55 +536,33 @@ module kpt_lane_core
   logic signed [15:0] gain_b;
   logic signed [15:0] gain_s;
   logic signed [15:0] gain_a;
+  logic [4:0]        second_exponent;
+  logic [12:0]       scaled_total;
+  logic signed [31:0] spread;
 
-  // step constants of the coefficient fields
-  logic signed [31:0] step_value;
-  logic signed [31:0] step_alpha;
-  logic signed [31:0] step_alpha2;
-  logic signed [31:0] step_gain;
-  logic signed [31:0] step_shaper;
+  // tPs = Ps 2^-k - alpha Ps 2^-k of the coefficient fields
   logic signed [31:0] step_total;
 
-  typedef struct packed {
+  function automatic logic signed [31:0] step_total_of(input logic [4:0] exponent, input logic [2:0] shift);
     logic signed [31:0] value;
-    logic signed [31:0] gain;
     logic signed [31:0] alpha;
-    logic signed [31:0] shaper;
-    logic signed [31:0] alpha2;
-    logic signed [31:0] total;
-  } step_t;
-
-  function automatic step_t step_of(input logic [4:0] exponent, input logic [2:0] shift);
-    step_t c;
-    c.value = 32'sd1 <<< exponent;
-    c.gain = c.value >>> shift;
-    c.alpha = c.value - c.gain;
-    c.shaper = c.alpha >>> shift;
-    c.alpha2 = c.alpha - c.shaper;
-    c.total = c.gain - c.shaper;
-    return c;
+    value = 32'sd1 <<< exponent;
+    alpha = value - (value >>> shift);
+    return (value >>> shift) - (alpha >>> shift);
   endfunction
 
   // every exponent and pole shift of the coefficient word, as a table of constants
-  function automatic step_t [255:0] step_table();
-    step_t [255:0] t;
+  function automatic logic [255:0][31:0] step_table();
+    logic [255:0][31:0] t;
     for (int i = 0; i < 256; i++) begin
-      t[i] = step_of(5'(i >> 3), 3'(i));
+      t[i] = step_total_of(5'(i >> 3), 3'(i));
     end
     return t;
   endfunction
 
-  localparam step_t [255:0] STEP_TABLE = step_table();
+  localparam logic [255:0][31:0] STEP_TABLE = step_table();
 
-  step_t step;
-
-  assign step = STEP_TABLE[{step_exponent, pole}];
-  assign step_value = step.value;
-  assign step_gain = step.gain;
-  assign step_alpha = step.alpha;
-  assign step_shaper = step.shaper;
-  assign step_alpha2 = step.alpha2;
-  assign step_total = step.total;
+  assign step_total = $signed(STEP_TABLE[{step_exponent, pole}]);
 
   // innovation of the sample against the prediction
   logic signed [31:0] innovation;
@@ -640,21 +633,121 @@ module kpt_lane_core
                        | ({32{ctl.correct_a}} & term_a);
   assign corrected = correct_input + delta;
 
-  // a gain needs no saturation, because r stays below 16,384 and |cn * r| >> 14 below 32,760
+  // The gains of the terms without the step are scaled by S2 = S + tPs, so
+  // their products shift by E2 - E more than 14. The shift never exceeds the
+  // 16 bits, because r stays below 16,384 and |cn * r| >> 14 below 32,760.
+  logic [4:0]         gain_shift;
+  logic signed [31:0] gain1_wide;
+  logic signed [31:0] gain2_wide;
   logic signed [15:0] gain1;
   logic signed [15:0] gain2;
 
-  assign gain1 = product1[29:14];
-  assign gain2 = product2[29:14];
-  assign reduction = scale_product(ctl.reduce_second ? product2 : product1, exponent2);
+  assign gain_shift = (exponent2 > second_exponent) ? exponent2 - second_exponent : 5'd0;
+  assign gain1_wide = (product1 >>> 14) >>> gain_shift;
+  assign gain2_wide = (product2 >>> 14) >>> gain_shift;
+  assign gain1 = gain1_wide[15:0];
+  assign gain2 = gain2_wide[15:0];
   assign drift = saturate16(48'(product1 >>> 9));
 
-  // the restart's step covariance and transform join the reductions of Pss, Pbs, Pas, Paa and Pba
+  // step gain g = Ps 2^-k / S2 on a flag or reopen, r shifted by E2 + k + 2 - m
   logic               second_restart;
+  logic signed [7:0]  step_gain_shift;
+  logic [45:0]        step_gain_raised;
+  logic signed [15:0] step_gain_next;
+  logic signed [15:0] step_gain;
+  logic signed [15:0] step_gain_alpha;
+
+  assign second_restart = second_flag || second_reopen;
+  assign step_gain_shift = 8'(exponent2) + 8'(second_pole) + 8'sd2 - 8'(step_exponent);
+  assign step_gain_raised = 46'(reciprocal) << (-step_gain_shift);
+
+  always_comb begin
+    if (!second_restart) begin
+      step_gain_next = '0;
+    end else if (step_gain_shift >= 8'sd0) begin
+      step_gain_next = 16'(reciprocal >> step_gain_shift);
+    end else if (step_gain_raised > 46'd32767) begin
+      step_gain_next = 16'sh7fff;
+    end else begin
+      step_gain_next = 16'(step_gain_raised);
+    end
+  end
+
+  logic step_gain_clk;
+
+  kpt_clock_gate u_step_gain_gate (
+    .clk         (clk),
+    .enable      (ctl.step_gain_load),
+    .test_enable (scan_en),
+    .gclk        (step_gain_clk)
+  );
+
+  always_ff @(posedge step_gain_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      step_gain <= '0;
+    end else begin
+      step_gain <= step_gain_next;
+    end
+  end
+
+  // full gains: Ka = Ka0 + g, Ks = Ks0 + alpha g, Kb = Kb0
+  logic signed [15:0] gain_s_base;
+  logic signed [15:0] gain_s_full;
+  logic signed [15:0] gain_a_full;
+
+  assign step_gain_alpha = step_gain - (step_gain >>> second_pole);
+  assign gain_s_base = (ctl.mul1_pair == M1_KS_E) ? gain2 : gain_s;
+  assign gain_s_full = saturate16(48'(gain_s_base) + 48'(step_gain_alpha));
+  assign gain_a_full = saturate16(48'(gain_a) + 48'(step_gain));
+
+  // spread terms of the step: (2^k - 1) sn - cn_s and 2^k sn - cn_a
+  logic signed [21:0] total_raised;
+  logic signed [15:0] shaper_spread;
+  logic signed [15:0] amplitude_spread;
+
+  assign total_raised = $signed({9'd0, scaled_total}) <<< second_pole;
+  assign shaper_spread = saturate16(48'(total_raised) - 48'($signed({1'b0, scaled_total})) - 48'(cn_s));
+  assign amplitude_spread = saturate16(48'(total_raised) - 48'(cn_a));
+
+  // one shifter for the reductions and the spread, Paa takes the difference of both products
+  logic signed [32:0] reduce_input;
+
+  always_comb begin
+    if (ctl.reduce_difference) begin
+      reduce_input = 33'(product1) - 33'(product2);
+    end else if (ctl.reduce_second) begin
+      reduce_input = 33'(product2);
+    end else begin
+      reduce_input = 33'(product1);
+    end
+  end
+
+  assign reduction = scale_product(reduce_input, second_exponent);
+
+  logic spread_clk;
+
+  kpt_clock_gate u_spread_gate (
+    .clk         (clk),
+    .enable      (ctl.spread_load),
+    .test_enable (scan_en),
+    .gclk        (spread_clk)
+  );
+
+  always_ff @(posedge spread_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      spread <= '0;
+    end else begin
+      spread <= reduction;
+    end
+  end
+
+  // the flag's transform and the step's spread join the reductions of Pss, Pbs, Pas, Paa and Pba
+  logic signed [31:0] spread_alpha;
   logic signed [31:0] reduce_base;
   logic signed [31:0] reduce_addend;
 
-  assign second_restart = second_flag || second_reopen;
+  assign spread_alpha = spread - (spread >>> second_pole);
+
   assign reduce_base = ({32{ctl.reduce_bb}} & term_bb)
                      | ({32{ctl.reduce_ss}} & second_ss)
                      | ({32{ctl.reduce_bs}} & second_bs)
@@ -662,10 +755,9 @@ module kpt_lane_core
                      | ({32{ctl.reduce_aa && !second_flag}} & second_aa)
                      | ({32{ctl.reduce_ba && !second_flag}} & second_ba);
   assign reduce_addend = ({32{ctl.reduce_bb}} & process_noise)
-                       | ({32{ctl.reduce_ss && second_restart}} & step_alpha2)
+                       | ({32{ctl.reduce_ss}} & spread_alpha)
                        | ({32{ctl.reduce_bs && second_flag}} & second_as)
-                       | ({32{ctl.reduce_as && second_restart}} & step_alpha)
-                       | ({32{ctl.reduce_aa && second_restart}} & step_value);
+                       | ({32{ctl.reduce_as}} & spread);
   assign reduced = reduce_base - reduction + reduce_addend;
 
   always_comb begin
@@ -694,7 +786,7 @@ module kpt_lane_core
         mul1_b = $signed({1'b0, reciprocal});
       end
       M1_KS_E: begin
-        mul1_a = gain2;
+        mul1_a = gain_s_full;
         mul1_b = e16;
       end
       M1_KB_E: begin
@@ -702,20 +794,20 @@ module kpt_lane_core
         mul1_b = e16;
       end
       M1_KA_E: begin
-        mul1_a = gain_a;
+        mul1_a = gain_a_full;
         mul1_b = e16;
       end
-      M1_KA_CNS: begin
-        mul1_a = gain_a;
-        mul1_b = cn_s;
+      M1_KS_CNA: begin
+        mul1_a = gain_s_full;
+        mul1_b = cn_a;
       end
       M1_KA_CNA: begin
-        mul1_a = gain_a;
+        mul1_a = gain_a_full;
         mul1_b = cn_a;
       end
-      M1_KB_CNA: begin
-        mul1_a = gain_b;
-        mul1_b = cn_a;
+      M1_KA_CNB: begin
+        mul1_a = gain_a_full;
+        mul1_b = cn_b;
       end
       M1_THRESHOLD_M: begin
         mul1_a = $signed({1'b0, mem_rdata[14:0]});
@@ -743,12 +835,20 @@ module kpt_lane_core
         mul2_b = cn_b;
       end
       M2_KS_CNS: begin
-        mul2_a = gain_s;
+        mul2_a = gain_s_full;
         mul2_b = cn_s;
       end
-      M2_KB_CNS: begin
-        mul2_a = gain_b;
-        mul2_b = cn_s;
+      M2_KS_CNB: begin
+        mul2_a = gain_s_full;
+        mul2_b = cn_b;
+      end
+      M2_G_QS: begin
+        mul2_a = step_gain;
+        mul2_b = shaper_spread;
+      end
+      M2_G_QA: begin
+        mul2_a = step_gain;
+        mul2_b = amplitude_spread;
       end
       M2_D_D: begin
         mul2_a = drift;
@@ -795,7 +895,8 @@ module kpt_lane_core
   // first phase: words 4 to 2 as read
   // R is kept in a latch, opened in the cycle before its data so that it is transparent in the
   // first half of cycle 3 and shuts while the read data register still holds. Nothing reads it
-  // before the handover. In scan mode the gate stays open and the latch is transparent.
+  // before the handover. The gate's test enable is scan_en, so in shift the latch is transparent
+  // while clk is high, and in capture it follows the functional enable.
   logic first_noise_clk;
 
   kpt_clock_gate u_first_noise_gate (
@@ -1081,8 +1182,10 @@ module kpt_lane_core
   always_ff @(posedge normalizer_clk or negedge rst_n) begin
     if (!rst_n) begin
       exponent2 <= '0;
+      scaled_total <= '0;
     end else begin
       exponent2 <= restart ? normalizer_exponent : exponent;
+      scaled_total <= mantissa[14:2];
     end
   end
 
@@ -1098,14 +1201,12 @@ module kpt_lane_core
                     | ({33{ctl.detect}} & 33'(square_scaled))
                     | ({33{ctl.process_work}} & 33'(product2));
   assign scale_addend = ({33{ctl.scale_cb}} & 33'(term_cb))
-                      | ({33{ctl.scale_cs && restart}} & 33'(step_shaper))
-                      | ({33{ctl.scale_ca && restart}} & 33'(step_gain))
                       | ({33{ctl.handover}} & 33'(term_a))
                       | ({33{ctl.detect}} & ~33'(total_work))
                       | ({33{ctl.process_work}} & ~33'(process_noise));
   assign scale_carry = ctl.detect | ctl.process_work;
   assign scale_sum = scale_base + scale_addend + 33'(scale_carry);
-  assign scaled = scale_term(scale_sum[31:0], exponent2);
+  assign scaled = scale_term(scale_sum[31:0], exponent);
 
   logic cn_b_clk;
 
@@ -1283,9 +1384,11 @@ module kpt_lane_core
     if (!rst_n) begin
       second_sample <= '0;
       second_pole <= '0;
+      second_exponent <= '0;
     end else begin
       second_sample <= sample_value[first_chan];
       second_pole <= pole;
+      second_exponent <= exponent;
     end
   end
 
@@ -1503,17 +1606,45 @@ module kpt_lane_core
     end
   end
 
-  // rise and its fraction, four restoring steps
+  // rise and its fraction: d2 / (d1 + d2) to 8 bits in four cycles of two
+  // restoring steps, then the arrival of the exponential step from a table
+  localparam logic [14:0][7:0] BOUNDS_POLE1 = {
+    8'd236, 8'd217, 8'd201, 8'd186, 8'd173, 8'd161, 8'd150, 8'd141,
+    8'd132, 8'd123, 8'd116, 8'd109, 8'd102, 8'd96, 8'd91
+  };
+  localparam logic [14:0][7:0] BOUNDS_POLE2 = {
+    8'd239, 8'd224, 8'd210, 8'd198, 8'd187, 8'd176, 8'd167, 8'd159,
+    8'd151, 8'd144, 8'd137, 8'd131, 8'd125, 8'd120, 8'd115
+  };
+
   logic signed [14:0] rise;
   logic signed [14:0] rise_next;
   logic signed [16:0] divide_denominator;
   logic signed [17:0] divide_remainder;
   logic signed [17:0] divide_doubled;
-  logic [3:0]        divide_quotient;
-  logic [3:0]        fraction;
+  logic signed [17:0] divide_middle;
+  logic signed [17:0] divide_middle_doubled;
+  logic               divide_high;
+  logic               divide_low;
+  logic [7:0]         divide_quotient;
+  logic [3:0]         arrival;
+  logic [3:0]         fraction;
 
   assign rise_next = $signed({1'b0, second_sample}) - $signed({1'b0, mem_rdata[45:32]});
   assign divide_doubled = divide_remainder <<< 1;
+  assign divide_high = divide_doubled >= 18'(divide_denominator);
+  assign divide_middle = divide_high ? divide_doubled - 18'(divide_denominator) : divide_doubled;
+  assign divide_middle_doubled = divide_middle <<< 1;
+  assign divide_low = divide_middle_doubled >= 18'(divide_denominator);
+
+  always_comb begin
+    arrival = '0;
+    for (int j = 0; j < 15; j++) begin
+      if (divide_quotient >= ((second_pole >= 3'd2) ? BOUNDS_POLE2[j] : BOUNDS_POLE1[j])) begin
+        arrival = arrival + 4'd1;
+      end
+    end
+  end
 
   always_comb begin
     if (rise <= 15'sd0) begin
@@ -1521,7 +1652,7 @@ module kpt_lane_core
     end else if (divide_denominator <= 17'sd0 || 17'(rise) >= divide_denominator) begin
       fraction = 4'd15;
     end else begin
-      fraction = divide_quotient;
+      fraction = arrival;
     end
   end
 
@@ -1559,12 +1690,9 @@ module kpt_lane_core
     end else if (ctl.process_load) begin
       divide_remainder <= 18'(rise_next);
       divide_quotient <= '0;
-    end else if (divide_doubled >= 18'(divide_denominator)) begin
-      divide_remainder <= divide_doubled - 18'(divide_denominator);
-      divide_quotient <= {divide_quotient[2:0], 1'b1};
     end else begin
-      divide_remainder <= divide_doubled;
-      divide_quotient <= {divide_quotient[2:0], 1'b0};
+      divide_remainder <= divide_low ? divide_middle_doubled - 18'(divide_denominator) : divide_middle_doubled;
+      divide_quotient <= {divide_quotient[5:0], divide_high, divide_low};
     end
   end
 
@@ -1801,7 +1929,7 @@ module kpt_lane_core
   };
   localparam logic [15:0] TABLE_MUL1_SECOND = 16'b0000_0000_1111_1111;
   localparam logic [15:0] TABLE_MUL1_FIRST = 16'b0101_0001_0000_0000;
-  localparam logic [15:0] TABLE_MUL2_SECOND = 16'b0000_0000_0011_1101;
+  localparam logic [15:0] TABLE_MUL2_SECOND = 16'b0000_0000_0111_1111;
   localparam logic [15:0] TABLE_MUL2_FIRST = 16'b0000_0001_0000_0000;
   localparam logic [15:0] TABLE_MUL2_ALWAYS = 16'b0000_0010_0000_0000;
 
@@ -1891,38 +2019,42 @@ module kpt_lane_core
       4'd1: begin
         table_mul1_a = cn_a;
         table_mul1_b = $signed({1'b0, product1[28:14]});
+        table_mul2_a = step_gain;
+        table_mul2_b = shaper_spread;
       end
       4'd2: begin
-        table_mul1_a = saturate16(48'(product2 >>> 14));
+        table_mul1_a = saturate16(48'((product2 >>> 14) >>> gain_shift) + 48'(step_gain_alpha));
         table_mul1_b = e16;
-        table_mul2_a = saturate16(48'(product1 >>> 14));
+        table_mul2_a = 16'((product1 >>> 14) >>> gain_shift);
         table_mul2_b = cn_b;
       end
       4'd3: begin
         table_mul1_a = gain_b;
         table_mul1_b = e16;
-        table_mul2_a = gain_s;
+        table_mul2_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
         table_mul2_b = cn_s;
       end
       4'd4: begin
-        table_mul1_a = gain_a;
+        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
         table_mul1_b = e16;
-        table_mul2_a = gain_b;
-        table_mul2_b = cn_s;
+        table_mul2_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
+        table_mul2_b = cn_b;
       end
       4'd5: begin
-        table_mul1_a = gain_a;
-        table_mul1_b = cn_s;
+        table_mul1_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
+        table_mul1_b = cn_a;
         table_mul2_a = saturate16(48'(product1 >>> 9));
         table_mul2_b = saturate16(48'(product1 >>> 9));
       end
       4'd6: begin
-        table_mul1_a = gain_a;
+        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
         table_mul1_b = cn_a;
+        table_mul2_a = step_gain;
+        table_mul2_b = amplitude_spread;
       end
       4'd7: begin
-        table_mul1_a = gain_b;
-        table_mul1_b = cn_a;
+        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
+        table_mul1_b = cn_b;
       end
       4'd8: begin
         table_mul1_a = $signed({1'b0, mem_rdata[14:0]});
