@@ -640,6 +640,151 @@ def lane_basic(folder):
     return lane_case("lane_basic", 90, 21, setup)
 
 
+def covariance_ok(words):
+    """S >= R and every principal minor of the stored covariance at least 0."""
+    p = kpt.unpack_state(words)[3]
+    bb, ba, aa, bs, sa, ss = p["bb"], p["ba"], p["aa"], p["bs"], p["as"], p["ss"]
+    determinant = (bb * (aa * ss - sa * sa) - ba * (ba * ss - sa * bs) + bs * (ba * sa - aa * bs))
+    minors = [bb, aa, ss, bb * aa - ba * ba, bb * ss - bs * bs, aa * ss - sa * sa, determinant]
+    innovation = bb + aa + ss + 2 * ba - 2 * bs - 2 * sa
+    return innovation >= 0 and min(minors) >= 0
+
+
+STEP_INITIAL = [0x00000000_0003E800, 0x00100000_00000000, 0x00001000_00000000, 0,
+                0x00000400_00001000, 0x000003E8_00000004]
+STEP_NOISE_WORD = 0x00000001_00000100
+
+
+def clean_step(pole_shift, flat, arrival, amplitude):
+    """A flat baseline and one step of the lane's signal model after sample len(flat) - 1."""
+    alpha = 1.0 - 2.0 ** -pole_shift
+    values = list(flat)
+    start = len(flat) - 1 + arrival
+    for n in range(len(flat), len(flat) + 10):
+        values.append(int(round(flat[-1] + amplitude * (1.0 - alpha ** (n - start)))))
+    return values
+
+
+def lane_steps(folder):
+    """Steps at the largest step exponents and at both ends of the interval."""
+    flat = [1000, 999, 1000, 1001, 1000, 999]
+    plans = [
+        (0x66C90000_40001900, flat + [1028, 1078, 1101, 1114, 1122, 1123, 1124, 1126, 1127, 1126]),
+        (0x66A20000_40001900, [1000] * 10 + [1048, 1086, 1114, 1136, 1152, 1164, 1173, 1180]),
+        (0x66A10000_40001900, [1000] * 10 + [1081, 1141, 1170, 1185, 1193, 1196, 1198, 1199]),
+        (0x66E20000_40001900, clean_step(2, flat, 0.635, 127.0)),
+    ]
+
+    def setup(rng, write):
+        periods = 30
+        samples = [[None] * 4 for _ in range(periods)]
+        for k, (word0, values) in enumerate(plans):
+            for index, word in enumerate(STEP_INITIAL):
+                write(16 * k + kpt.WORD_INIT + index, word)
+            write(16 * k + kpt.WORD_COEF0, word0)
+            write(16 * k + kpt.WORD_COEF1, STEP_NOISE_WORD)
+            for n, value in enumerate(values):
+                samples[n][k] = value
+        enables = [[1, 1, 1, 1] for _ in range(periods)]
+        return enables, samples, {"folder": folder}
+
+    records = lane_case("lane_steps", 30, 28, setup)
+
+    # the model itself, judged against the signal: one record a step, the
+    # arrival in 1/16 sample, and a positive semidefinite covariance throughout
+    fields = {}
+    for n, word in records:
+        entry = kpt.record_fields(word)
+        fields.setdefault(entry["channel"], []).append((n, entry))
+    expected = {0: (10, 254), 1: (0, None), 2: (4, None), 3: (10, 254)}
+    for k, (fraction, energy) in expected.items():
+        found = fields.get(k, [])
+        if len(found) != 1:
+            raise RuntimeError("lane_steps: channel {} gives {} records, expected one".format(k, len(found)))
+        entry = found[0][1]
+        if abs(entry["fraction"] - fraction) > 1:
+            raise RuntimeError("lane_steps: channel {} fraction {}, expected {}".format(k, entry["fraction"], fraction))
+        if energy is not None and abs(entry["energy"] - energy) > 8:
+            raise RuntimeError("lane_steps: channel {} energy {}, expected {}".format(k, entry["energy"], energy))
+    if fields[1][0][0] != fields[2][0][0] or fields[1][0][1]["fraction"] >= fields[2][0][1]["fraction"]:
+        raise RuntimeError("lane_steps: the step of channel 1 does not sort ahead of channel 2's")
+    coefficients_of = [kpt.Coefficients(word0, STEP_NOISE_WORD) for word0, _ in plans]
+    for k, (word0, values) in enumerate(plans):
+        words = list(STEP_INITIAL)
+        detector = {"open": None, "frozen": None}
+        for n, value in enumerate(values):
+            for name in ("open", "frozen"):
+                if detector[name] is not None:
+                    detector[name].age += 1
+            for name in ("frozen", "open"):
+                if detector[name] is not None and detector[name].age >= kpt.RELEASE:
+                    detector[name] = None
+            words = kpt.channel_update(words, coefficients_of[k], value, n, detector)
+            if not covariance_ok(words):
+                raise RuntimeError("lane_steps: channel {} covariance not positive semidefinite "
+                                   "after sample {}".format(k, n))
+    check_step_sweep()
+    return records
+
+
+def check_step_sweep():
+    """Clean steps at random arrivals at every legal pole shift and step exponent."""
+    rng = random.Random(29)
+    quarters = {1: [[] for _ in range(4)], 2: [[] for _ in range(4)]}
+    for pole_shift in (1, 2):
+        alpha = 1.0 - 2.0 ** -pole_shift
+        for step_exponent in range(2 * pole_shift, 29):
+            word0, word1 = kpt.coefficient_words(threshold=25 * 256, gain=1 << 14, offset=0,
+                                                 pole_shift=pole_shift, step_exponent=step_exponent,
+                                                 noise_shift=6, process_shift=6, noise_min=256,
+                                                 process_min=1)
+            coefficients = kpt.Coefficients(word0, word1)
+            steps = []
+            t = 20.0 + rng.random() * 4
+            while t < 190:
+                steps.append((t, rng.uniform(100.0, 400.0)))
+                t += rng.uniform(12.0, 16.0)
+            words = list(STEP_INITIAL)
+            detector = {"open": None, "frozen": None}
+            flags = {}
+            for n in range(200):
+                level = 1000.0 + sum(a * (1.0 - alpha ** (n - s)) for s, a in steps if n > s)
+                value = int(round(level + rng.gauss(0.0, 1.0)))
+                for name in ("open", "frozen"):
+                    if detector[name] is not None:
+                        detector[name].age += 1
+                for name in ("frozen", "open"):
+                    if detector[name] is not None and detector[name].age >= kpt.RELEASE:
+                        detector[name] = None
+                trace = []
+                words = kpt.channel_update(words, coefficients, value, n, detector, trace)
+                if trace[-1]["flag"]:
+                    flags[n] = detector["open"]
+                if not covariance_ok(words):
+                    raise RuntimeError("step sweep: k {} m {}: covariance not positive semidefinite "
+                                       "after sample {}".format(pole_shift, step_exponent, n))
+            for start, amplitude in steps:
+                first = math.ceil(start)
+                if first not in flags and first + 1 not in flags:
+                    raise RuntimeError("step sweep: k {} m {}: step at {:.2f} missed".format(
+                        pole_shift, step_exponent, start))
+                if first in flags:
+                    quarters[pole_shift][min(3, int((start - first + 1) * 4))].append(flags[first].fraction)
+            # below m = 16 the step covariance is too small to take a step in
+            # one update, and its tail flags again after the guard
+            if step_exponent >= 16 and len(flags) != len(steps):
+                raise RuntimeError("step sweep: k {} m {}: {} flags for {} steps".format(
+                    pole_shift, step_exponent, len(flags), len(steps)))
+    # A late arrival leaves a first rise of a few LSB, which whole samples
+    # quantize, so at k = 2 the last quarter reads about one sixteenth early.
+    for pole_shift, groups in quarters.items():
+        for quarter, fractions in enumerate(groups):
+            mean = sum(fractions) / len(fractions)
+            if abs(mean - (4 * quarter + 1.5)) > 1.25:
+                raise RuntimeError("step sweep: k {}: mean fraction {:.1f} in quarter {}, expected {}".format(
+                    pole_shift, mean, quarter, 4 * quarter + 1.5))
+
+
 def lane_edge(folder):
     def setup(rng, write):
         periods = 80
@@ -1147,7 +1292,7 @@ def main():
                 raise RuntimeError("case {}: the model shows no {}".format(case.name, ", ".join(missing)))
             line += " slot {} order {} fraction {} bin {}".format(*[counts[name] for name in LANE_EVENTS])
         print(line)
-    for build in (lane_basic, lane_edge, lane_random, lane_totals):
+    for build in (lane_basic, lane_edge, lane_random, lane_totals, lane_steps):
         records = build(folder)
         print("{:10s} records {:3d}".format(build.__name__, len(records)))
 

@@ -23,7 +23,7 @@ if [ -n "${LANE_PATCH:-}" ]; then
 fi
 
 {
-  for name in lane_basic lane_edge lane_random lane_totals; do
+  for name in lane_basic lane_edge lane_random lane_totals lane_steps; do
     echo "tests/cases $name"
   done
   if [ "$sweeps" = 1 ]; then
