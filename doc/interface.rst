@@ -254,7 +254,8 @@ Register map
 ------------
 
 Addresses are word addresses of 32-bit registers. An address that is not
-listed reads 0, ignores writes and is acknowledged.
+listed reads 0, ignores writes and is acknowledged. Bits that a register's
+table does not list read 0 and ignore writes.
 
 .. list-table:: Address ranges
    :header-rows: 1
@@ -466,9 +467,9 @@ returns 0.
      - ``CHAN_ENABLE``
      - RW
      - 0
-     - [11:0] enable of partition-local channel ``i`` in bit ``i``. Cleared at
-       the end of BIST. A read returns the last value written. Write timing
-       below.
+     - [11:0] enable of partition-local channel ``i`` in bit ``i``. A read
+       returns the last value written since ``rst_n`` or the end of the last
+       BIST run, which clear it to 0. Write timing below.
    * - ``0x001``
      - ``PART_STATUS``
      - RO
@@ -500,8 +501,9 @@ enables channels is then acknowledged, and they start at the first period
 boundary after the acknowledgement. A write that disables channels stops them
 at the next period boundary, discards their open and frozen records and
 detector state in the period after it, once their last update has written
-back, and is acknowledged early in the period after that. The channels it
-enables start at the first boundary after the acknowledgement.
+back, and is acknowledged at the partition's phase 4 of the period after
+that, whatever the phase of the write. The channels it enables start at the
+first boundary after the acknowledgement.
 
 .. list-table:: Lane window
    :header-rows: 1

@@ -26,6 +26,11 @@ process noise ``Q``. The stored state and covariance are always the
 prediction for the next sample, so an update starts directly with the
 innovation. A channel without a sample in a period is not updated.
 
+A large downward step of the signal (a preamplifier reset or a baseline jump)
+is outside the model, and because its innovation drives ``R`` up towards its
+clamp of 2^30, steps are missed until ``R`` has decayed again, about
+``15 * 2^kR`` updates after a drop that reaches the clamp.
+
 Number formats
 --------------
 
@@ -535,11 +540,13 @@ latch is opened by the control of the cycle before its data, so it is
 transparent in the first half of the cycle in which its source holds the
 value (the read data register in cycle 3, the product registers in cycles 18
 and 19) and shuts half a period before that source changes. No control reads
-a latch in the cycle in which it opens. In scan mode the gates stay open and
-the latches are transparent, so they are observed through the operand
-registers and ``second_noise`` and are not part of a chain. Only terms loaded
-once from a flop and read through short paths are latches, because the
-synthesis estimate starts paths from a latch at its closing edge.
+a latch in the cycle in which it opens. The clock gates take ``scan_en`` as
+test enable. In shift they pass ``clk`` and each latch is transparent while
+``clk`` is high, and in capture they follow the functional enables. The
+latches are observed through the operand registers and ``second_noise`` and
+are not part of a chain. Only terms loaded once from a flop and read through
+short paths are latches, because the synthesis estimate starts paths from a
+latch at its closing edge.
 
 A phase restart by ``time_sync`` leaves the step register loaded for the old
 phase during one cycle. The restart happens only while every channel is

@@ -324,13 +324,18 @@ Configuration decoder
 ---------------------
 
 ``kpt_part_cfg`` decodes the partition window given in :doc:`interface`. It
-serves one request at a time and sends exactly one ``cfg_ack``, with
-``cfg_rdata``, per request. All-lanes writes go to every present lane at once
-and are acknowledged when every lane has acknowledged. Windows of absent lanes
-read 0. The decoder drives the lane cores' host ports (one request a lane,
-with word, half and data shared) and the histogram's host access, as given in
-`Lane windows`_. Read data is taken from the core's ``host_rdata`` or from the
-spectrum wrapper's read data in the cycle of the acknowledgement.
+serves one request at a time and sends exactly one ``cfg_ack`` per request.
+``cfg_valid`` is high for one cycle per request. ``cfg_write``, ``cfg_addr``
+and ``cfg_wdata`` are held from it until ``cfg_ack``, and the next request
+comes after ``cfg_ack``. ``cfg_rdata`` is valid with ``cfg_ack`` for a read
+and free for a write. A level held high would repeat the access, because the
+decoder takes ``cfg_valid`` whenever it is idle. All-lanes writes go to every
+present lane at once and are acknowledged when every lane has acknowledged.
+Windows of absent lanes read 0. The decoder drives the lane cores' host
+ports (one request a lane, with word, half and data shared) and the
+histogram's host access, as given in `Lane windows`_. Read data is taken from
+the core's ``host_rdata`` or from the spectrum wrapper's read data in the
+cycle of the acknowledgement.
 
 A ``CHAN_ENABLE`` write first waits for the spectrum clear. If it disables
 no channel, it is acknowledged at once and the new enables take effect at the

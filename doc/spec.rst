@@ -630,11 +630,11 @@ acknowledged. Disabling stops the channel at the first period boundary after
 the write reaches the partition, and no update of it starts from then on. In
 the following period, after the channel's last update has written back, its
 open and frozen records and its detector state are discarded. The write is
-acknowledged a few cycles into the period after that. Records that the lane
-released before the discard still leave through the batch sorter and the
-merge and are counted in the spectra. A disabled channel therefore does not
-leave a half-written state, and no record of it appears that was not released
-before the acknowledgement.
+acknowledged at the partition's phase 4 of the period after that. Records
+that the lane released before the discard still leave through the batch
+sorter and the merge and are counted in the spectra. A disabled channel
+therefore does not leave a half-written state, and no record of it appears
+that was not released before the acknowledgement.
 
 A running channel is changed by three writes: disable, write its words,
 enable. The outcome of a write to a running channel's words is given in
