@@ -58,9 +58,15 @@ saturation.
    * - Innovation operand ``e16``
      - signed 16, LSB/2
      - full scale either way
-   * - Gain ``K``, scaled terms ``cn``
+   * - Gain ``K``, step gain ``g``, scaled terms ``cn``
      - signed 16, Q3.12
      - a gain of 1/(1 - alpha) is 2 at ``k`` = 1 and 4 at ``k`` = 2
+   * - Scaled total ``sn``
+     - unsigned 13, Q1.12
+     - ``S`` scaled like ``cn``, 4,096 to 8,191
+   * - Spread terms ``qs``, ``qa``
+     - signed 16
+     - ``sat16((2^k - 1) sn - cn_s)`` and ``sat16(2^k sn - cn_a)``
    * - Mantissas ``m``, ``m2``
      - unsigned 15, Q1.14
      - [1, 2), 16,384 to 32,767
@@ -94,6 +100,9 @@ The program holds the following working terms.
    * - ``S2``
      - signed 32
      - ``S + tPs`` on a flag or reopen, ``S`` otherwise
+   * - Gain shift
+     - unsigned 5
+     - ``max(E2 - E, 0)``, 0 without a restart
    * - Normalizer input
      - signed 32
      - ``S`` in cycle 7 and ``S2`` in cycle 11, read as signed, values below
@@ -122,9 +131,10 @@ The program holds the following working terms.
      - signed 16
      - ``sat16(product >> 9)`` of ``Kb * e16``
 
-A gain is taken as bits 29 to 14 of its product without a saturation. Because
-``r`` stays below 16,384, a gain reaches at most 32,760 in magnitude and the
-saturation could never act.
+A gain's product is shifted right by 14 plus the gain shift and taken to 16
+bits without a saturation. Because ``r`` stays below 16,384, the shifted
+product reaches at most 32,760 in magnitude and the saturation could never
+act. The sums with the step gain are saturated.
 
 ``sat16(x)`` below clips to a signed 16-bit value, ``>>`` is an arithmetic
 shift right that rounds towards minus infinity, and every 32-bit sum wraps.
@@ -209,15 +219,16 @@ the update that makes an access or issues a product is given in parentheses.
      - Second phase (cycle = step + 16)
    * - 0
      - read word 4 (0)
-     - ``Kb = cn_b * r`` (16)
-     - ``Ks = cn_s * r`` (16)
+     - ``Kb0 = cn_b * r`` (16)
+     - ``Ks0 = cn_s * r`` (16)
      - start if the sample is valid, the channel enabled and not killed, and
        the lane not held
-     - ``R`` update with ``R_min`` from word 13, ``Q_min`` kept
+     - ``R`` update with ``R_min`` from word 13, ``Q_min`` kept, step gain
+       ``g`` loaded
    * - 1
      - read word 3 (1)
-     - ``Ka = cn_a * r`` (17)
-     -
+     - ``Ka0 = cn_a * r`` (17)
+     - ``g * qs`` (17)
      -
      - ``Q`` loaded from word 5, rise of the sample, divisor, division starts
    * - 2
@@ -225,53 +236,51 @@ the update that makes an access or issues a product is given in parentheses.
      - ``Ks * e16`` (18)
      - ``Kb * cn_b`` (18)
      -
-     - ``Kb`` and ``Ks`` latched, division step
+     - ``Kb0`` and ``Ks0`` latched, division steps
    * - 3
      - read word 1 (3)
      - ``Kb * e16`` (19)
      - ``Ks * cn_s`` (19)
      - ``X = Pss + R`` (word 4)
-     - ``Ka`` latched, division step
+     - ``Ka0`` latched, spread loaded, division steps
    * - 4
      - read word 0 (4)
      - ``Ka * e16`` (20)
-     - ``Kb * cn_s`` (20)
+     - ``Ks * cn_b`` (20)
      - ``X = X - 2 Pbs - 2 Pas`` (word 3)
-     - ``s += ds``, ``Pbb = Pbb - rbb + Q``, division step
+     - ``s += ds``, ``Pbb = Pbb - rbb + Q``, division steps
    * - 5
      - read word 12 (5)
-     - ``Ka * cn_s`` (21)
+     - ``Ks * cn_a`` (21)
      - ``d16 * d16`` (21)
      - ``X = X + 2 Pba + Paa`` (word 2)
-     - ``b += db``, ``Pss -= rss`` with its restart, ``s -= s >> k``,
-       division step
+     - ``b += db``, ``Pss`` reduced, ``s -= s >> k``, division steps
    * - 6
      - write word 1 (22)
      - ``Ka * cn_a`` (22)
-     -
+     - ``g * qa`` (22)
      - ``S = X + Pbb`` (word 1, also ``s``)
-     - ``a += da``, ``Pbs -= rbs`` with its restart, ``Pss -= Pss >> k``,
-       fraction and rise to the detector
+     - ``a += da``, ``Pbs`` reduced, ``Pss -= Pss >> k``, fraction and rise
+       to the detector
    * - 7
      - write word 0 (23)
-     - ``Kb * cn_a`` (23)
+     - ``Ka * cn_b`` (23)
      -
      - ``e16`` (word 0, ``s``, sample), ``E`` and ``m`` of ``max(S, 1)``,
        ``cb``
-     - ``Pas -= ras`` with its restart, ``Pss -= Pss >> k``,
-       ``v = d16^2 - Q``
+     - ``Pas`` reduced, ``Pss -= Pss >> k``, ``v = d16^2 - Q``
    * - 8
      - write word 4 (24)
      - ``threshold * m`` (8)
      - ``e16 * e16`` (8)
      - ``ca``, coefficient fields (word 12)
-     - ``Paa -= raa`` with its restart, ``Pbs -= Pbs >> k``, ``Q`` update
+     - ``Paa`` reduced, ``Pbs -= Pbs >> k``, ``Q`` update
    * - 9
      - write word 5 (25)
      -
      - ``A16 * gain`` (9)
      - ``cs``, release point
-     - ``Pba -= rba`` with its restart, ``Pas -= Pas >> k``
+     - ``Pba`` reduced, ``Pas -= Pas >> k``
    * - 10
      - write word 2 (26)
      -
@@ -283,8 +292,8 @@ the update that makes an access or issues a product is given in parentheses.
      - write word 3 (27)
      -
      -
-     - ``S + tPs``, ``E2`` and ``m2`` of ``max(S2, 1)``, released record
-       with its energy, freeze and open
+     - ``S + tPs``, ``E2`` and ``m2`` of ``max(S2, 1)``, ``sn`` from ``m``,
+       released record with its energy, freeze and open
      -
    * - 12
      - host access
@@ -316,14 +325,16 @@ Read data requested in cycle ``c`` is loaded in cycle ``c + 3``: the core
 drives the request in cycle ``c``, the wrapper registers it, the macro reads at
 the next edge and the wrapper captures ``A_DOUT`` one edge later. A product
 issued in cycle ``c`` is used in cycle ``c + 2``, straight from the
-multiplier's product register. ``Kb`` and ``Ks`` are taken from the product
+multiplier's product register. ``Kb0`` and ``Ks0`` are taken from the product
 registers as operands in cycle 18 and latched there for their later uses,
-``Ka`` is latched in cycle 19, and ``d16`` is taken from the product in
-cycle 21. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
+``Ka0`` is latched in cycle 19, and ``d16`` is taken from the product in
+cycle 21. ``g`` is loaded in cycle 16 from the reciprocal in the first
+product register, and the spread ``gs = (g * qs) * 2^(E - 24)``, wrapped to
+32 bits, is loaded in cycle 19. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
 ``{R, Pss}`` (word 4), the sample and ``Q`` (word 5), ``{Paa, Pba}`` (word 2)
 and ``{Pas, Pbs}`` (word 3).
 
-An update issues 18 products, 11 on multiplier 1 and 7 on multiplier 2, so 14
+An update issues 20 products, 11 on multiplier 1 and 9 on multiplier 2, so 12
 of the 32 multiplier cycles of a slot stay free. Both multipliers take signed
 16-bit operands and give a signed 32-bit product.
 
@@ -344,37 +355,53 @@ The first phase accumulates the gain total from the words as they arrive,
 
 ``E`` is the position of the leading one and ``m`` the 15 bits from it
 downwards, so ``S`` is about ``m * 2^(E - 14)``. ``E2`` and ``m2`` are taken
-the same way from ``S2``. The scaled terms are
-``cn = sat16(c * 2^(12 - E2))`` for ``c`` = ``cb``, ``cs``, ``ca``, and the
-second phase computes
+the same way from ``S2``, and ``sn = m >> 2`` is ``S`` scaled like the
+terms. The scaled terms are ``cn = sat16(c * 2^(12 - E))`` for ``c`` =
+``cb``, ``cs``, ``ca``, without the step (see `Restart`_), and the second
+phase computes
 
-* the gains ``K = (cn * r) >> 14`` for ``Kb``, ``Ks``, ``Ka``,
+* the gains of the terms ``K0 = (cn * r) >> (14 + max(E2 - E, 0))`` for
+  ``Kb0``, ``Ks0``, ``Ka0``,
+* on a flag or reopen the step gain ``g = sat16(r * 2^(m - k - E2 - 2))``,
+  with ``m`` the step exponent (0 otherwise), and the gains
+  ``Kb = Kb0``, ``Ka = sat16(Ka0 + g)``, ``Ks = sat16(Ks0 + g - (g >> k))``,
 * the state corrections ``x += (K * e16) >> 5`` (``ds``, ``db``, ``da``),
-* the covariance reductions ``P_ij -= (K_i * cn_j) * 2^(E2 - 24)``, wrapped to
-  32 bits, for ``(i, j)`` = ``bb``, ``ba``, ``aa``, ``bs``, ``as``, ``ss``,
-  where ``rij`` names the shifted product,
+* the covariance reductions, each ``P_ij -= (K_i * cn_j) * 2^(E - 24)``
+  wrapped to 32 bits, for ``(i, j)`` = ``(b, b)``, ``(s, s)``, ``(s, b)``,
+  ``(s, a)``, ``(a, a)``, ``(a, b)``, with the step's part added to three
+  of them: ``Pss += gs - (gs >> k)``, ``Pas += gs``, and ``Paa`` reduced by
+  ``(Ka * cn_a - g * qa) * 2^(E - 24)``,
 * the prediction ``Pbb += Q``, ``Pbs -= Pbs >> k``, ``Pas -= Pas >> k``,
   ``Pss`` reduced twice the same way, and ``s -= s >> k``,
 * ``d16 = sat16(((Kb * e16) >> 5) >> 4)`` for the process noise.
 
 The covariance prediction uses the ``Q`` that was read. Each reduction takes
 its product two cycles after issue, so ``Pbb`` follows in cycle 20, ``Pss`` in
-21, ``Pbs`` in 22, ``Pas`` in 23, ``Paa`` in 24 and ``Pba`` in 25.
+21, ``Pbs`` in 22, ``Pas`` in 23, ``Paa`` in 24 and ``Pba`` in 25. ``E`` is
+copied at the handover, because the next update loads it in cycle 23.
 
 Restart
 ~~~~~~~
 
 A flag restarts the amplitude estimate, and the update one period after a
-flag (reopen) adds the step covariance again. ``Pbb``, ``b`` and ``a`` are
-restarted in the first phase. The restart of ``Pss``, ``Pbs``, ``Pas``,
-``Paa`` and ``Pba`` is applied with their reductions in the second phase, as
-a third operand of the reduction and a base of 0 where the flag replaces the
-term. The second phase reads the step constants of its own update, so the
-coefficient fields must not change before cycle 24. The step constants
-``Ps`` (2 to the step exponent ``m``), ``alpha Ps = Ps - (Ps >> k)``,
-``alpha^2 Ps = alpha Ps - (alpha Ps >> k)``, ``Ps >> k``, ``alpha Ps >> k``
-and ``tPs`` are read from a table of every step exponent and pole shift and
-are never stored.
+flag (reopen) adds the step covariance again. On a flag the previous
+amplitude joins the baseline, and the terms are transformed the same way
+before the update (``P0`` below). The step covariance ``Ps u u'``, with
+``Ps = 2^m`` and ``u = (0, 1, alpha)``, is then added to ``P0``, but never as
+a stored term. The posterior of ``P0 + Ps u u'`` is
+
+``P0 - K0 c' - g (c u' + u c') + (Ps / S2) S u u'``
+
+with ``c = P0 H'`` the terms without the step, ``S = H P0 H' + R``,
+``S2 = S + Ps 2^-2k`` and ``K0 = c / S2``, and every part of it is of the
+order of ``S``. Subtracting products of the order of ``Ps`` instead would
+leave errors of ``Ps 2^-12`` from the 12 fractional bits of the gains,
+larger than the posterior itself once ``m`` is about 24, and ``Paa`` and
+``Pss`` get no process noise to bring ``P`` back to positive semidefinite.
+Folded into the reductions of `Update program`_, the step's part is the step
+gain ``g`` in ``Ka`` and ``Ks`` and the two products ``g * qs`` and
+``g * qa``, because ``(Ps / S2) S`` is ``g 2^k S`` and ``S`` at the scale of
+the terms is ``sn``.
 
 .. list-table:: Restart of the terms
    :header-rows: 1
@@ -392,44 +419,35 @@ are never stored.
      - 15
      - ``b = b + a``, ``a = 0``
      - unchanged
-   * - ``Pss``
-     - 21
-     - ``Pss + alpha^2 Ps - rss``
-     - ``Pss + alpha^2 Ps - rss``
    * - ``Pbs``
      - 22
      - ``Pbs + Pas - rbs``
      - ``Pbs - rbs``
-   * - ``Pas``
-     - 23
-     - ``alpha Ps - ras``
-     - ``Pas + alpha Ps - ras``
-   * - ``Paa``
-     - 24
-     - ``Ps - raa``
-     - ``Paa + Ps - raa``
-   * - ``Pba``
-     - 25
-     - ``-rba``
-     - ``Pba - rba``
+   * - ``Pas``, ``Paa``, ``Pba``
+     - 23 to 25
+     - reduced from 0
+     - reduced from the term
    * - ``cn_b``
      - 12
      - scales ``cb + ca``
      - scales ``cb``
-   * - ``cn_s``
-     - 13
-     - scales ``cs + (alpha Ps >> k)``
-     - scales ``cs + (alpha Ps >> k)``
    * - ``cn_a``
      - 14
-     - scales ``Ps >> k``
-     - scales ``ca + (Ps >> k)``
+     - 0
+     - scales ``ca``
+   * - ``S2``, ``g``
+     - 11, 16
+     - ``S + tPs``, step gain
+     - ``S + tPs``, step gain
 
 ``Pbs`` takes ``Pas`` as read, because ``Pas`` is reduced one cycle later.
-``cb``, ``ca`` and ``cs`` keep the values of cycles 7 to 9, and the scaled
-terms take the equivalent constants, so the gains of the flagged update
-already follow the step. ``S2`` is ``S + tPs`` on a flag or reopen, which is
-the model's total after the restart.
+``cb``, ``ca`` and ``cs`` keep the values of cycles 7 to 9. ``tPs`` is
+``Ps 2^-k - alpha Ps 2^-k``, read from a table of every step exponent and
+pole shift, and the step gain reads ``m`` and ``k`` from the coefficient
+registers in cycle 16, so the coefficient fields must not change before
+cycle 24. The model's sweep of clean steps at every legal ``k`` and ``m``
+(``model/gen_cases.py``) finds no missed step and no covariance that is not
+positive semidefinite.
 
 State memory accesses
 ~~~~~~~~~~~~~~~~~~~~~
@@ -509,14 +527,16 @@ step 0.
    * - Second phase: ``R`` update, ``Q`` load and update, opening of the
        ``Kb`` and ``Ks`` latches and of the ``Ka`` latch, the three state
        corrections, the six covariance reductions and the choice of product,
-       the four decays, the division, the fraction and the process noise work
-     - 22
+       the difference of both products for ``Paa``, the loads of the step
+       gain and the spread, the four decays, the division, the fraction and
+       the process noise work
+     - 25
    * - First phase: opening of the ``R`` latch, the loads of words 4 to 0 and
        12, ``cs``, the release point, the detection, the two restart steps,
        the three scaled terms and the handover
      - 16
    * - Total
-     - 61
+     - 64
 
 An access or product belongs to the update that starts in the cycle, to the
 update in its first phase, to the update in its second phase, or to none, in
@@ -531,11 +551,12 @@ enable. The operand pairs are binary and are decoded after the OR.
 The registers of the core are clocked through ``kpt_clock_gate`` cells, one
 for each register or group of registers that are loaded in the same steps,
 opened by the controls of those steps. A register with one source therefore
-needs no multiplexer to hold its value. The lane core has 36 clock gates of
+needs no multiplexer to hold its value. The lane core has 38 clock gates of
 its own, each multiplier two (operands and product) and the detector two a
 channel (open and frozen record).
 
-``R`` as read (``first_noise``) and the three gains are held in latches. Each
+``R`` as read (``first_noise``) and the three gains of the terms (``Kb0``,
+``Ks0``, ``Ka0``) are held in latches. Each
 latch is opened by the control of the cycle before its data, so it is
 transparent in the first half of the cycle in which its source holds the
 value (the read data register in cycle 3, the product registers in cycles 18
@@ -565,11 +586,10 @@ cycle 9.
 
 A flag restarts the amplitude estimate. The previous amplitude joins the
 baseline (``b += a``, ``a = 0``), the covariance is transformed the same way
-(``Pbb += 2 Pba + Paa``, ``Pbs += Pas``, ``Pba = 0``) and the step covariance
-``Ps * u u'`` with ``u = (0, 1, alpha)`` and ``Ps = 2^m`` is set into the
-amplitude terms (``Paa = Ps``, ``Pas = alpha Ps``, ``Pss += alpha^2 Ps``).
-``cn_b``, ``cn_s``, ``cn_a`` and ``S2`` take the equivalent constants, so the
-gain of the flagged update already follows the step. In the update one period
+(``Pbb += 2 Pba + Paa``, ``Pbs += Pas``, ``Pba = Paa = Pas = 0``) and the
+step covariance ``Ps * u u'`` with ``u = (0, 1, alpha)`` and ``Ps = 2^m`` is
+added through the step gain, so the gain of the flagged update already
+follows the step. In the update one period
 after a flag, when the open record is of age 1, the step covariance is added
 once more, without the transform, because the step arrives part way between
 two samples and its first sample does not fix both ``a`` and ``s``. The
@@ -624,14 +644,25 @@ is set when the open record is still there and still pending after the
 release. In cycle 22 the fraction then goes to the record that was open in
 cycle 10, which is either still open or was frozen in cycle 11 by the same
 update's flag. The division reads that record's rise in cycle 17, before
-cycle 22 overwrites it, and runs four restoring steps in cycles 18 to 21.
+cycle 22 overwrites it, and runs two restoring steps in each of cycles 18 to
+21.
 
 Records and stamps
 ~~~~~~~~~~~~~~~~~~
 
 A flag opens a record. Its fraction is computed in the next update of the
 channel from the rise ``d1`` of the flagging sample and the rise ``d2`` of the
-next one, each taken from the previous sample:
+next one, each taken from the previous sample. In the signal model a step
+that arrives at ``f`` of the interval gives ``d1 = A (1 - alpha^(1 - f))``
+and ``d2 = A alpha^(1 - f) (1 - alpha)``, so the ratio ``d2 / (d1 + d2)``
+runs from ``alpha / (1 + alpha)`` at ``f = 0`` to 1 and fixes ``f`` for each
+pole. The ratio is taken to 8 bits, ``q = floor(256 d2 / (d1 + d2))``, and
+the fraction is the number of bounds of the table below that ``q`` reaches.
+Each bound is ``ceil(256 x)`` of the ratio ``x`` at ``f = j / 16``, so a
+clean step gets ``floor(16 f)`` but where ``q`` falls within 1/256 below a
+bound. A step that its first sample does not flag (``f`` near 1) is flagged
+by its second, whose rises are in the ratio of ``f = 0``, so it gets
+fraction 0 of the next interval.
 
 .. list-table:: Fraction
    :header-rows: 1
@@ -644,7 +675,18 @@ next one, each taken from the previous sample:
    * - ``d1 + d2 <= 0`` or ``d2 >= d1 + d2``
      - 15
    * - otherwise
-     - ``floor(16 d2 / (d1 + d2))``, four restoring steps
+     - the number of bounds ``B_j`` with ``q >= B_j``
+
+.. list-table:: Bounds of the fractions 1 to 15
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Pole shift
+     - ``B_1`` to ``B_15``
+   * - ``k`` = 1 (and 0)
+     - 91, 96, 102, 109, 116, 123, 132, 141, 150, 161, 173, 186, 201, 217, 236
+   * - ``k`` = 2 (and 3 to 7)
+     - 115, 120, 125, 131, 137, 144, 151, 159, 167, 176, 187, 198, 210, 224, 239
 
 The timestamp is ``{period, fraction}``, so a step that arrives just after the
 previous sample has a small fraction. A record whose next sample never came
@@ -728,7 +770,11 @@ The host port takes a one-cycle ``host_req``. ``host_write``, ``host_addr``,
 ``host_ack``, and no new request may come before it. ``host_wmask`` must be
 uniform within each 32-bit half, because the state memory's wrapper keeps one
 mask bit for each half. The access is made in the first host cycle (step 12
-or 15) after the request, at most 13 cycles later. The decoder takes
+or 15) after the request, at most 13 cycles after the request or after a
+restart of the phase, whichever is later. A restart by ``time_sync`` or a
+``period_tick`` out of turn can move the next host cycle up to 12 cycles
+further away than the old phase would have, so the bound counts from it. The
+decoder takes
 ``host_req`` in its own cycle as well as the pending bit that holds it,
 because the access of a host cycle is decided in the cycle before. ``host_ack``
 is a one-cycle pulse, one cycle after the access for a write and three cycles
@@ -748,7 +794,7 @@ its batch with the model and all 64 state memory words at the end. The lane
 cases have no clear, so the testbench adds the case's base stamp plus
 ``n - 4`` as the period of the records of case period ``n``.
 
-``make lane-bench`` runs 836 runs: the four cases of ``tests/cases`` and the
+``make lane-bench`` runs 837 runs: the five cases of ``tests/cases`` and the
 sweep cases, which ``model/gen_cases.py --sweeps`` generates into the build
 folder. Each sweep case puts its event in each of the 64 phases of one
 period, which places it in every step of both updates in flight and in both
@@ -797,6 +843,20 @@ the reset of ``lane_reset``.
        freeze of one channel in one update, and a pending record that leaves
        with fraction 0 in the period in which its channel flags again. The
        generator fails unless the model shows each.
+   * - ``lane_steps``
+     - 1
+     - A clean step of 127 LSB at 0.635 of the interval with ``m`` = 25 at
+       ``k`` = 1 and ``m`` = 28 at ``k`` = 2, and steps of 200 LSB at 0.05
+       (``k`` = 2) and 0.25 (``k`` = 1) of one interval. The generator
+       fails unless each step gives one record with its arrival within one
+       sixteenth, the earlier step of one interval has the smaller fraction,
+       and ``S - R`` and every principal minor of ``P`` stay at least 0
+       after every update. It also runs the model on clean steps of 100 to
+       400 LSB every 12 to 16 samples at every legal ``k`` and ``m`` and
+       fails on a missed step, a covariance that is not positive
+       semidefinite, a second flag of one step from ``m`` = 16, or a mean
+       fraction of a quarter of the interval more than 1.25 from its
+       middle.
    * - ``lane_words``
      - 64
      - Every initial and coefficient word drawn at random over its whole
@@ -857,13 +917,13 @@ alike.
 * No record of a channel whose first update starts.
 * ``r`` from 8,192 to 16,380 wherever a gain uses it.
 * A host request reaches the state memory at most 13 cycles after it is
-  raised.
+  raised or after the last phase restart, whichever is later.
 * No flag finds both records of its channel taken.
 
-All 836 runs pass in the simulator and in Verilator. Continuous integration
+All 837 runs pass in the simulator. Continuous integration
 runs ``make lane-bench`` and its bad case, a patch in
 ``tests/cases/lane_bench`` that adds 1 to every product of both multipliers.
-With that patch the four cases of ``tests/cases`` run on a patched copy of the
+With that patch the five cases of ``tests/cases`` run on a patched copy of the
 RTL, and the step passes only when the testbench fails.
 
 Implementation
@@ -888,8 +948,13 @@ and products. The shared adders serve the program as follows.
    * - Scaler (33 bits)
      - ``v`` of ``Q`` (23), ``v`` of ``R`` (10), ``cn_b``, ``cn_s``, ``cn_a``
        (12 to 14), ``b + a`` (15)
+   * - Gains
+     - ``Ks0 + alpha g`` and ``Ka0 + g`` at each use (18 to 23), ``qs`` and
+       ``qa`` (17, 22)
    * - Reduction (three operands)
-     - the six reductions with ``Q`` or the restart as third operand (20 to 25)
+     - the spread ``gs`` (19), the six reductions with ``Q``, the flag's
+       transform, ``gs`` or ``gs - (gs >> k)`` as third operand and ``Paa``
+       from the difference of both products (20 to 25)
    * - Corrections
      - ``s``, ``b``, ``a`` (20 to 22)
    * - Decays

@@ -99,8 +99,9 @@ Time base
 ``kpt_time_base`` keeps the 6-bit phase and the 36-bit period count.
 ``time_sync`` is registered at the west edge, passes one more register, and is
 then judged against the idle condition: every partition's registered
-``cfg_idle`` and an empty merge and record ports. The decision is registered,
-so the phase and count change at edge E+3.
+``cfg_idle``, and no record held in the merge or the record ports. The end
+markers that every partition sends each period do not count as held records.
+The decision is registered, so the phase and count change at edge E+3.
 
 .. list-table:: time_sync
    :header-rows: 1
