@@ -161,10 +161,11 @@ channel's next update reads them.
 
 Two 16x16 signed multipliers serve the whole program. Each registers its
 operands, chosen by multiplexers, and its product, which is used two cycles
-after issue. An update takes 18 products out of the 32 multiplier cycles of a
+after issue. An update takes 20 products out of the 32 multiplier cycles of a
 slot. These are one for the calibration of the released record, two for the
 detection, two for the reciprocal, three gains, three state corrections, six
-covariance reductions and one for the process noise. The reciprocal of the
+covariance reductions, two for the step covariance of a flag or reopen and
+one for the process noise. The reciprocal of the
 gain total starts from a table of 32 seeds and takes one Newton step, with
 both products on the first multiplier. The program, the fixed-point formats
 and the channel block map are given in :doc:`lane`.

@@ -14,7 +14,7 @@ lane sorters and the partition merge, one histogram for every lane's spectrum
 memory, one March C- generator for every macro and one decoder of the lane
 windows. The lane core keeps its program of 28 cycles, its two updates in
 flight and its memory and multiplier schedule, but its terms are formed by a
-few shared adders in place of an adder a term, its step constants come from a
+few shared adders in place of an adder a term, its step total comes from a
 table, and it holds the gains and ``R`` in latches. The lane (``kpt_lane``)
 then holds only its core and its two memories with their wrappers, under the
 instance names of release 2.0.
@@ -325,170 +325,13 @@ release 2.0. The register port's protocol allows any such latency.
 Lane core
 ---------
 
-The memory port and the multipliers keep the schedule of release 2.0, so the
-core still makes 14 accesses an update, leaves steps 12 and 15 to the host
-and issues 18 products, and the assertion's typed-in slot table is unchanged.
-The work of the two phases moves onto shared adders.
-
-.. list-table:: Program of one slot
-   :header-rows: 1
-   :widths: 6 13 13 13 27 28
-
-   * - Step
-     - State memory
-     - Multiplier 1
-     - Multiplier 2
-     - First phase (cycle = step)
-     - Second phase (cycle = step + 16)
-   * - 0
-     - read word 4 (0)
-     - ``Kb = cn_b * r`` (16)
-     - ``Ks = cn_s * r`` (16)
-     - start
-     - ``R`` update on the noise clamp, ``R_min`` and ``Q_min`` from word 13
-   * - 1
-     - read word 3 (1)
-     - ``Ka = cn_a * r`` (17)
-     -
-     - gain latches opened
-     - ``Q`` loaded from word 5, rise, divisor
-   * - 2
-     - read word 2 (2)
-     - ``Ks * e16`` (18)
-     - ``Kb * cn_b`` (18)
-     - ``R`` latch opened
-     - ``Kb`` and ``Ks`` latched, ``Ka`` latch opened, division step
-   * - 3
-     - read word 1 (3)
-     - ``Kb * e16`` (19)
-     - ``Ks * cn_s`` (19)
-     - ``X = Pss + R``, ``R`` latched
-     - ``Ka`` latched, division step
-   * - 4
-     - read word 0 (4)
-     - ``Ka * e16`` (20)
-     - ``Kb * cn_s`` (20)
-     - ``X -= 2 Pbs + 2 Pas``
-     - ``s += ds`` (correction adder), ``Pbb = Pbb - rbb + Q`` (reduction
-       adder), division step
-   * - 5
-     - read word 12 (5)
-     - ``Ka * cn_s`` (21)
-     - ``d16 * d16`` (21)
-     - ``X += 2 Pba + Paa``
-     - ``b += db``, ``Pss = Pss - rss`` plus ``alpha^2 Ps`` on a restart,
-       ``s`` decay, division step
-   * - 6
-     - write word 1 (22)
-     - ``Ka * cn_a`` (22)
-     -
-     - ``S = X + Pbb``
-     - ``a += da``, ``Pbs = Pbs - rbs`` plus ``Pas`` on a flag, ``Pss``
-       decay, fraction and rise to the detector
-   * - 7
-     - write word 0 (23)
-     - ``Kb * cn_a`` (23)
-     -
-     - ``e = (y << 8) + s - b - a`` on the total adder, ``e16``, ``E`` and
-       ``m`` of ``S``, ``cb`` on the c-term adder
-     - ``Pas`` (0 on a flag) ``- ras`` plus ``alpha Ps`` on a restart,
-       ``Pss`` decay, ``v = d16^2 - Q`` on the scaler's adder
-   * - 8
-     - write word 4 (24)
-     - ``threshold * m`` (8)
-     - ``e16 * e16`` (8)
-     - ``ca`` on the c-term adder, coefficient fields
-     - ``Paa`` (0 on a flag) ``- raa`` plus ``Ps`` on a restart, ``Pbs``
-       decay, ``Q`` update
-   * - 9
-     - write word 5 (25)
-     -
-     - ``A16 * gain`` (9)
-     - ``cs`` on the c-term adder, release point
-     - ``Pba`` (0 on a flag) ``- rba``, ``Pas`` decay
-   * - 10
-     - write word 2 (26)
-     -
-     -
-     - flag, reopen, quiet and resolve,
-       ``v = min(e16^2 << 6, 2^31 - 1) - S`` on the scaler's adder
-     -
-   * - 11
-     - write word 3 (27)
-     -
-     -
-     - ``S + tPs`` on the c-term adder into the normalizer, ``E2`` and (on a
-       restart) ``m2``, released record, freeze and open
-     -
-   * - 12
-     - host access
-     - ``m2 * seed`` (12)
-     -
-     - ``cn_b``, ``Pbb + 2 Pba + Paa`` on a flag (c-term adder),
-       ``rec_valid``
-     -
-   * - 13
-     - read word 13 (13)
-     -
-     -
-     - ``cn_s``
-     -
-   * - 14
-     - read word 5 (14)
-     - ``seed * (32768 - t)`` (14)
-     -
-     - ``cn_a``
-     -
-   * - 15
-     - host access
-     -
-     -
-     - words 2 to 4, sample, ``k`` and flags to the second registers,
-       ``b = b + a`` and ``a = 0`` on a flag (scaler's adder)
-     -
-
-The restart of ``Pss``, ``Pbs``, ``Pas``, ``Paa`` and ``Pba`` moves from
-cycles 11 and 12 to their reductions in cycles 21 to 25, where the reduction
-adder takes the step constant or ``Pas`` as its third operand and a base of 0
-where a flag replaces the term. ``Pbs`` takes ``Pas`` as read, since ``Pas``
-is reduced a cycle later. The words of the second registers are therefore
-handed over as read, and the second phase reads the coefficient fields of its
-own update until cycle 24, so those fields stay flops. The terms of words 0
-and 1 keep their restart in the first phase, because the next update reads
-those words in cycles 3 and 4.
-
-.. list-table:: Shared adders
-   :header-rows: 1
-   :widths: 32 68
-
-   * - Adder
-     - Work and cycle
-   * - Total (carry-save, four operands)
-     - total of words 4 to 1 (3 to 6), innovation (7)
-   * - c terms (three operands)
-     - ``cb`` (7), ``ca`` (8), ``cs`` (9), ``S + tPs`` (11), restart of
-       ``Pbb`` (12)
-   * - Scaler (33 bits, shift and saturation)
-     - noise work of ``Q`` (23) and of ``R`` (10), ``cn_b``, ``cn_s``,
-       ``cn_a`` (12 to 14), ``b + a`` (15)
-   * - Reduction (three operands, product shift)
-     - the six reductions with ``Q`` or the restart as third operand (20 to 25)
-   * - Corrections
-     - ``s``, ``b``, ``a`` (20 to 22)
-   * - Decays
-     - ``s`` (21), ``Pss`` (22, 23), ``Pbs`` (24), ``Pas`` (25)
-   * - Noise clamp
-     - ``R`` (16), ``Q`` (24)
-
-The step constants (``Ps``, ``alpha Ps``, ``alpha^2 Ps``, ``Ps >> k``,
-``alpha Ps >> k`` and ``tPs``) are read from a table of 256 entries indexed by
-the step exponent and the pole shift, built at elaboration with the model's
-expressions, so it is exact for every field value that a host can write,
-including the pole shifts 0 and 3 to 7 outside the coefficients' rule. The
-controls come from a one-hot step register of 16 flops, loaded a cycle ahead
-from the phase, and each control is the OR of its steps. One mantissa
-register holds ``m`` from cycle 7 and ``m2`` from cycle 11, loaded then only
-on a flag or reopen, and ``E2`` takes ``E`` otherwise.
+The memory port keeps the schedule of release 2.0, so the core still makes
+14 accesses an update and leaves steps 12 and 15 to the host, and the work of
+the two phases moves onto shared adders. The lane core chapter (Update
+program, Restart and Implementation) gives the program, the restart and the
+shared adders as built. The multipliers issue release 2.0's 18 products and
+two more on multiplier 2, in steps 1 and 6, which carry the step covariance
+of a flag or reopen.
 
 The core keeps 21 term registers of 32 bits. Counted at each step, the two
 updates in flight hold at most about 20 live values of 32 bits (steps 8 to
