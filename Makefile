@@ -28,6 +28,7 @@ help:
 	@echo "make check-flow           placed and routed timing and router checks against signoff/pending"
 	@echo "make ci                   the checks of continuous integration"
 	@echo "make lane-bench           the lane core testbench on its cases and the kill sweep"
+	@echo "make unit-bench           the unit testbenches of the top and the partition"
 	@echo "make synth-record         the partition's area by sub-block, the lane's units kept apart (RECORD_LANES=2 for two lanes)"
 	@echo "make cell-growth          standard-cell area by class at each stage after placement"
 	@echo "LEVEL is one of: $(LEVELS)"
@@ -60,6 +61,11 @@ ci:
 .PHONY: lane-bench
 lane-bench:
 	LANE_DIR=$(BUILD)/lane scripts/lane_bench.sh
+
+# the unit testbenches of tb/top and tb/part in the four-state simulator
+.PHONY: unit-bench
+unit-bench:
+	UNIT_DIR=$(BUILD)/unit scripts/unit_bench.sh
 
 # both levels from the RTL to GDS, the sign-off command and the own checks
 .PHONY: signoff

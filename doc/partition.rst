@@ -464,15 +464,20 @@ Clock and reset cells
 Verification
 ------------
 
-The unit benches in ``tb/part`` (file list ``tb/part/part.f``, read with
-``-F``) use the PDK's functional SRAM models and standard-cell models and run
-in Verilator (with ``--assert``) and in the four-state simulator. The merge
-order, sorter order, BIST data, sequencer ready, histogram mask, disable
-acknowledgement and flush slot checks were each seen to fail on a
-deliberately broken copy of the RTL, and ``kpt_drain_tb`` fails at three lanes
-with a sorter of two buffers. The other checks were not tried that way. Each
-bench is run as the top with its parameter (``LANES``, ``N`` or ``DEPTH``) set
-at elaboration and prints a PASS or FAIL line at the end.
+The unit benches in ``tb/part`` (file list ``tb/part/part.f``, with paths
+from the repository root) use the PDK's functional SRAM models and
+standard-cell models and run in Verilator (with ``--assert``) and in the
+four-state simulator. The merge order, sorter order, BIST data, sequencer
+ready, histogram mask, disable acknowledgement and flush slot checks were each
+seen to fail on a deliberately broken copy of the RTL, and ``kpt_drain_tb``
+fails at three lanes with a sorter of two buffers. The host accesses across an
+out-of-turn tick fail on the lane core's host-wait assertion when the wait it
+counts does not restart with the phase. The other checks were not tried that way.
+Each bench is run as the top with its parameter (``LANES``, ``N`` or
+``DEPTH``) set at elaboration and prints a PASS or FAIL line at the end.
+``make unit-bench`` runs every bench of the table at each parameter value it
+names, ``kpt_drain_tb`` at each ``+fraction``, together with the top's unit
+testbenches (see :doc:`top`).
 
 .. list-table:: Unit benches
    :header-rows: 1
@@ -500,7 +505,10 @@ at elaboration and prints a PASS or FAIL line at the end.
        sample of a channel, a carry of the period count into bit 18, the
        disable handshake and its flush pulses,
        a BIST run with a stuck bit in one 256x64 and the results and clear
-       after it, one acknowledgement per request, for ``LANES`` 1 to 3
+       after it, one acknowledgement per request, for ``LANES`` 1 to 3.
+       A write and read-back of a state memory half with ``period_tick`` out
+       of turn 0 to 13 cycles after the request, at each cycle of a slot, of
+       which at least 100 accesses must wait across the phase restart
    * - ``kpt_drain_tb``
      - Four batch sorters with a copy of the partition's record port logic,
        the top's record ports and merge, and a summed spectrum queue of 32

@@ -365,6 +365,15 @@ Testbenches
 -----------
 
 The unit testbenches in ``tb/top`` run in Verilator and in the simulator.
+``make unit-bench`` runs them and the partition's unit benches
+(:doc:`partition`) in the four-state simulator, four at a time, with a log
+per run in ``build/unit/log``. A run passes only when the testbench prints its
+pass line and the simulator exits with status 0. A failed assertion in the
+RTL, such as the lane core's bound on the host wait, sets the exit status but
+leaves the testbench's own verdict alone. Continuous integration runs the
+target and its bad case, a patch in ``tests/cases/unit_bench`` that keeps the
+lane core's host-wait count running across a phase restart, and passes the
+bad case only when a run fails.
 
 .. list-table:: Unit testbenches
    :header-rows: 1
@@ -388,4 +397,14 @@ The unit testbenches in ``tb/top`` run in Verilator and in the simulator.
    * - ``kpt_top_unit_tb``
      - The top with its partitions: ``ID``, ``SCRATCH``, the clears after
        reset, ``time_sync`` while idle, the raw bus delay, a swap, and a full
-       BIST run with its results
+       BIST run with its results. An idle ``time_sync`` sampled at the edge
+       that begins each of the 64 phases gives phase 0 and count 0 from edge
+       E+3. A write and read-back at ``0x2400`` with ``time_sync`` 0 to 60 clk
+       cycles after ``reg_req`` rises, the access begun after each phase of
+       a slot in turn, of which at least 100 accesses must wait in the lane
+       core across the phase restart
+
+The phase sweep of ``kpt_top_unit_tb`` fails at phase 15 when the record
+ports count the partitions' end markers as held records, and its host access
+sweep fails on the lane core's host-wait assertion when the wait it counts
+does not restart with the phase.

@@ -68,6 +68,8 @@ step four-state-bad-case expect_failure scripts/four_state.sh +no_reset
 step count-wrap scripts/count_wrap.sh
 step count-wrap-bad-top expect_failure env COUNT_WRAP_PATCH=tests/cases/count_wrap/top_count_bit23_stuck.patch scripts/count_wrap.sh
 step count-wrap-bad-partition expect_failure env COUNT_WRAP_PATCH=tests/cases/count_wrap/partition_count_saturates.patch scripts/count_wrap.sh
+step unit-bench make unit-bench
+step unit-bench-bad-case expect_failure env UNIT_DIR=build/unit-bad UNIT_PATCH=tests/cases/unit_bench/host_wait_from_request.patch scripts/unit_bench.sh
 step lane-bench make lane-bench
 step lane-bench-bad-case expect_failure env LANE_DIR=build/lane-bad LANE_PATCH=tests/cases/lane_bench/product_off_by_one.patch scripts/lane_bench.sh
 step flow make flow route THREADS=8

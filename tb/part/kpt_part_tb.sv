@@ -67,13 +67,39 @@ module kpt_part_tb;
     end
   endtask
 
-  // period strobes, one tick every 64 cycles
+  // period strobes, one tick every 64 cycles and any out of turn
   logic [5:0] top_phase = '0;
   logic       ticks_on = 1'b0;
+  logic       extra_tick = 1'b0;
 
   always @(posedge clk) begin
     top_phase <= top_phase + 6'd1;
-    period_tick <= ticks_on && (top_phase == 6'd62);
+    period_tick <= (ticks_on && (top_phase == 6'd62)) || extra_tick;
+  end
+
+  // a tick out of turn a number of cycles after the next falling edge
+  task automatic tick_after(input int delay);
+    @(negedge clk);
+    repeat (delay) @(negedge clk);
+    extra_tick = 1'b1;
+    @(negedge clk);
+    extra_tick = 1'b0;
+  endtask
+
+  // state memory accesses of lane 0 that wait across a phase restart
+  wire host_issue    = dut.g_lane[0].u_lane.u_core.host_issue;
+  wire host_waiting  = dut.g_lane[0].u_lane.u_core.host_req || dut.g_lane[0].u_lane.u_core.host_pending;
+  wire lane_in_order = dut.g_lane[0].u_lane.u_core.in_order;
+  int  restarted_waits = 0;
+  bit  restart_in_wait = 1'b0;
+
+  always @(negedge clk) begin
+    if (host_issue) begin
+      restarted_waits += int'(restart_in_wait);
+      restart_in_wait = 1'b0;
+    end else if (host_waiting && !lane_in_order) begin
+      restart_in_wait = 1'b1;
+    end
   end
 
   // configuration access, one-cycle request, then wait for the ack
@@ -285,6 +311,7 @@ module kpt_part_tb;
 
   initial begin
     logic [31:0] data;
+    logic [31:0] written;
     int start;
     int seen;
 
@@ -321,6 +348,25 @@ module kpt_part_tb;
       cfg_expect(12'h400 * (l + 1) + 12'h021, 32'hA000_0000 + l);
       cfg_expect(12'h400 * (l + 1) + 12'h020, 32'h5000_0000 + l);
     end
+
+    // state memory half with a period tick out of turn while the access waits
+    for (int offset = 0; offset < 16; offset++) begin
+      for (int delay = 0; delay < 14; delay++) begin
+        written = {8'h3C, 8'(offset), 16'(delay)};
+        wait_phase(16 + offset);
+        fork
+          cfg_write_word(12'h400, written);
+          tick_after(delay);
+        join
+        wait_phase(16 + offset);
+        fork
+          cfg_expect(12'h400, written);
+          tick_after(delay);
+        join
+      end
+    end
+    $display("host accesses across a phase restart: %0d", restarted_waits);
+    check(restarted_waits >= 100, "too few host accesses across a phase restart");
 
     // all channels of lane 0, word 3 high half
     cfg_write_word(12'h400 + 12'h087, 32'hC0DE_0003);

@@ -129,6 +129,33 @@ module kpt_top_unit_tb;
     end
   end
 
+  // state memory accesses of partition 1, lane 0 that wait across a phase restart
+  wire host_issue    = dut.u_part1.g_lane[0].u_lane.u_core.host_issue;
+  wire host_waiting  = dut.u_part1.g_lane[0].u_lane.u_core.host_req || dut.u_part1.g_lane[0].u_lane.u_core.host_pending;
+  wire lane_in_order = dut.u_part1.g_lane[0].u_lane.u_core.in_order;
+  int  restarted_waits = 0;
+  bit  restart_in_wait = 1'b0;
+
+  always @(negedge clk) begin
+    if (host_issue) begin
+      restarted_waits += int'(restart_in_wait);
+      restart_in_wait = 1'b0;
+    end else if (host_waiting && !lane_in_order) begin
+      restart_in_wait = 1'b1;
+    end
+  end
+
+  // one-cycle time_sync a number of clk cycles after reg_req rises
+  task automatic sync_after_request(input int delay);
+    @(posedge reg_req);
+    repeat (delay) @(posedge clk);
+    #1ns;
+    time_sync = 1'b1;
+    @(posedge clk);
+    #1ns;
+    time_sync = 1'b0;
+  endtask
+
   // no event may leave while the bist holds the datapath
   always @(posedge clk) begin
     if (event_valid && dut.bist_hold) begin
@@ -140,6 +167,7 @@ module kpt_top_unit_tb;
   initial begin
     logic [31:0] value;
     logic [31:0] time_before;
+    logic [31:0] written;
     int          polls;
 
     #100ns;
@@ -182,6 +210,51 @@ module kpt_top_unit_tb;
       errors++;
     end
     expect_read(16'h0004, 32'hFFFF_FFFF, 32'h0, "time high");
+
+    // an idle time_sync restarts at every phase, counted from the last restart
+    for (int target = 0; target < 64; target++) begin
+      repeat (80) @(negedge clk);
+      while (dut.u_time_base.phase != 6'(target - 1)) @(negedge clk);
+      time_sync = 1'b1;
+      @(negedge clk);
+      time_sync = 1'b0;
+      if (dut.u_time_base.phase != 6'(target)) begin
+        $error("time_sync sampled in phase %0d, meant for %0d", dut.u_time_base.phase, target);
+        errors++;
+      end
+      repeat (3) @(negedge clk);
+      if (dut.u_time_base.phase != 6'd0 || dut.u_time_base.count != 36'd0) begin
+        $error("time_sync at phase %0d: phase %0d count %0d after edge E+3", target, dut.u_time_base.phase, dut.u_time_base.count);
+        errors++;
+      end
+    end
+
+    // time_sync 0 to 60 clk cycles into a state memory write and read, each
+    // access begun at the first ctrl_clk edge after each phase of a slot
+    for (int start = 0; start < 16; start++) begin
+      for (int delay = 0; delay <= 60; delay++) begin
+        written = {8'h5A, 8'(start), 16'(delay)};
+        while (dut.u_time_base.phase[3:0] != 4'(start)) @(negedge clk);
+        fork
+          host(1'b1, 16'h2400, written, value);
+          sync_after_request(delay);
+        join
+        while (dut.u_time_base.phase[3:0] != 4'(start)) @(negedge clk);
+        fork
+          host(1'b0, 16'h2400, 32'd0, value);
+          sync_after_request(delay);
+        join
+        if (value !== written) begin
+          $error("state memory read %h after a time_sync at %0d cycles, expected %h", value, delay, written);
+          errors++;
+        end
+      end
+    end
+    $display("FIGURE restarted_host_waits %0d", restarted_waits);
+    if (restarted_waits < 100) begin
+      $error("only %0d host accesses waited across a phase restart", restarted_waits);
+      errors++;
+    end
 
     // drop counters and level
     expect_read(16'h0008, 32'hFFFF_FFFF, 32'h0, "drop count");

@@ -118,11 +118,12 @@ The test command, also run by continuous integration, is
     make ci
 
 It runs the sign-off command's lock, design, bench, coverage and mutant
-checks, the four-state run, the count wrap run, the lane core testbench, the
-flow at full size to GDS at both levels, the sign-off command's early check on
-each placed level, the floorplan and scan target check, the flow's placed and
-routed slack and router rule check against `signoff/pending`, the scan shift
-simulation, and the equivalence of each routed netlist with the RTL. Each of
+checks, the four-state run, the count wrap run, the unit testbenches of the
+top and the partition, the lane core testbench, the flow at full size to GDS
+at both levels, the sign-off command's early check on each placed level, the
+floorplan and scan target check, the flow's placed and routed slack and
+router rule check against `signoff/pending`, the scan shift simulation, and
+the equivalence of each routed netlist with the RTL. Each of
 the project's own checks is also run on a bad case that must fail.
 
     make signoff
