@@ -1098,19 +1098,12 @@ def totals_coverage(memory, enables, samples):
                 seen.add("S + tPs wraps")
             if restart and exponent2 != exponent:
                 seen.add(("flag" if entry["flag"] else "reopen") + " with another exponent")
-            if restart:
-                cb2, ca2, cs2 = cb, ca, cs
-                if entry["flag"]:
-                    cb2 = kpt.s32(cb + ca)
-                    ca2 = step >> shift
-                else:
-                    ca2 = kpt.s32(ca + (step >> shift))
-                cs2 = kpt.s32(cs + (alpha >> shift))
-                terms = (cb2, ca2, cs2)
+            if entry["flag"]:
+                terms = (kpt.s32(cb + ca), 0, cs)
             else:
                 terms = (cb, ca, cs)
             for term in terms:
-                raw = kpt.shift_signed(term, 12 - exponent2)
+                raw = kpt.shift_signed(term, 12 - exponent)
                 if raw != kpt.sat(raw, 16):
                     seen.add("cn saturated")
                     if any(abs(gain) > 8192 for gain in entry["gain"]):
@@ -1184,7 +1177,7 @@ def lane_totals(folder):
 
         # channel 2: a total near 2^31 that flags with a large step, so that S + tPs wraps
         big = {"bb": 2_000_000_000, "ba": 0, "aa": 0, "bs": 0, "as": 0, "ss": 0}
-        words = kpt.state_words(BASELINE << 8, 0, 0, big, (1 << 31) - 1, 0, BASELINE)
+        words = kpt.state_words(BASELINE << 8, 0, 0, big, 100_000_000, 0, BASELINE)
         for index, word in enumerate(words):
             store(32 + kpt.WORD_INIT + index, word)
         word0, word1 = kpt.coefficient_words(threshold=0, gain=GAIN, offset=0, pole_shift=1,

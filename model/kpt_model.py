@@ -301,7 +301,7 @@ def channel_update(words, coefficients, sample, stamp, detector, trace=None):
     scaled_total = mantissa >> 2
 
     # gains: the terms without the step, and the step gain Ps 2^-k / S2 on u
-    base_gain = [sat((c * reciprocal) >> (14 + ratio_shift), 16) for c in scaled]
+    base_gain = [sat((c * (reciprocal >> ratio_shift)) >> 14, 16) for c in scaled]
     if restart:
         step_gain = sat(shift_signed(reciprocal, coefficients.step_exponent - k - exponent2 - 2), 16)
     else:

@@ -159,6 +159,7 @@ module kpt_lane_core
     logic       decay_as;
     logic       divide;
     logic       fraction;
+    logic       resolve;
     logic       process_work;
     logic       process_update;
     // first phase
@@ -291,6 +292,7 @@ module kpt_lane_core
         c.reduce_bs = 1'b1;
         c.reduce_second = 1'b1;
         c.decay_ss = 1'b1;
+        c.divide = 1'b1;
         c.fraction = 1'b1;
         c.word1 = 1'b1;
       end
@@ -303,6 +305,7 @@ module kpt_lane_core
         c.mul1_run = RUN_SECOND;
         c.reduce_as = 1'b1;
         c.decay_ss = 1'b1;
+        c.divide = 1'b1;
         c.process_work = 1'b1;
         c.word0 = 1'b1;
       end
@@ -319,6 +322,7 @@ module kpt_lane_core
         c.reduce_aa = 1'b1;
         c.reduce_difference = 1'b1;
         c.decay_bs = 1'b1;
+        c.divide = 1'b1;
         c.process_update = 1'b1;
         c.coefficients = 1'b1;
       end
@@ -331,6 +335,7 @@ module kpt_lane_core
         c.mul2_run = RUN_ALWAYS;
         c.reduce_ba = 1'b1;
         c.decay_as = 1'b1;
+        c.divide = 1'b1;
         c.terms_cs = 1'b1;
         c.release_point = 1'b1;
       end
@@ -338,6 +343,7 @@ module kpt_lane_core
         c.write = 1'b1;
         c.word = 4'd2;
         c.run = RUN_SECOND;
+        c.resolve = 1'b1;
         c.detect = 1'b1;
       end
       4'd11: begin
@@ -633,43 +639,40 @@ module kpt_lane_core
                        | ({32{ctl.correct_a}} & term_a);
   assign corrected = correct_input + delta;
 
-  // The gains of the terms without the step are scaled by S2 = S + tPs, so
-  // their products shift by E2 - E more than 14. The shift never exceeds the
-  // 16 bits, because r stays below 16,384 and |cn * r| >> 14 below 32,760.
+  // The terms without the step are scaled by E and their gains by S2 = S + tPs,
+  // so r is shifted by E2 - E for the gains. A gain needs no saturation,
+  // because r stays below 16,384 and |cn * r| >> 14 below 32,760.
   logic [4:0]         gain_shift;
-  logic signed [31:0] gain1_wide;
-  logic signed [31:0] gain2_wide;
+  logic [14:0]        gain_reciprocal;
   logic signed [15:0] gain1;
   logic signed [15:0] gain2;
 
   assign gain_shift = (exponent2 > second_exponent) ? exponent2 - second_exponent : 5'd0;
-  assign gain1_wide = (product1 >>> 14) >>> gain_shift;
-  assign gain2_wide = (product2 >>> 14) >>> gain_shift;
-  assign gain1 = gain1_wide[15:0];
-  assign gain2 = gain2_wide[15:0];
+  assign gain_reciprocal = reciprocal >> gain_shift;
+  assign gain1 = product1[29:14];
+  assign gain2 = product2[29:14];
   assign drift = saturate16(48'(product1 >>> 9));
 
-  // step gain g = Ps 2^-k / S2 on a flag or reopen, r shifted by E2 + k + 2 - m
+  // Step gain g = Ps 2^-k / S2 on a flag or reopen, r shifted by E2 + k + 2 - m.
+  // r is at least 8,192, so any left shift by 2 or more saturates.
   logic               second_restart;
   logic signed [7:0]  step_gain_shift;
-  logic [45:0]        step_gain_raised;
   logic signed [15:0] step_gain_next;
   logic signed [15:0] step_gain;
   logic signed [15:0] step_gain_alpha;
 
   assign second_restart = second_flag || second_reopen;
   assign step_gain_shift = 8'(exponent2) + 8'(second_pole) + 8'sd2 - 8'(step_exponent);
-  assign step_gain_raised = 46'(reciprocal) << (-step_gain_shift);
 
   always_comb begin
     if (!second_restart) begin
       step_gain_next = '0;
     end else if (step_gain_shift >= 8'sd0) begin
       step_gain_next = 16'(reciprocal >> step_gain_shift);
-    end else if (step_gain_raised > 46'd32767) begin
-      step_gain_next = 16'sh7fff;
+    end else if (step_gain_shift == -8'sd1) begin
+      step_gain_next = 16'({reciprocal, 1'b0});
     end else begin
-      step_gain_next = 16'(step_gain_raised);
+      step_gain_next = 16'sh7fff;
     end
   end
 
@@ -690,15 +693,13 @@ module kpt_lane_core
     end
   end
 
-  // full gains: Ka = Ka0 + g, Ks = Ks0 + alpha g, Kb = Kb0
-  logic signed [15:0] gain_s_base;
+  // full gains on their way into the latches: Kb = Kb0, Ks = Ks0 + alpha g, Ka = Ka0 + g
   logic signed [15:0] gain_s_full;
   logic signed [15:0] gain_a_full;
 
   assign step_gain_alpha = step_gain - (step_gain >>> second_pole);
-  assign gain_s_base = (ctl.mul1_pair == M1_KS_E) ? gain2 : gain_s;
-  assign gain_s_full = saturate16(48'(gain_s_base) + 48'(step_gain_alpha));
-  assign gain_a_full = saturate16(48'(gain_a) + 48'(step_gain));
+  assign gain_s_full = saturate16(48'(gain2) + 48'(step_gain_alpha));
+  assign gain_a_full = saturate16(48'(gain1) + 48'(step_gain));
 
   // spread terms of the step: (2^k - 1) sn - cn_s and 2^k sn - cn_a
   logic signed [21:0] total_raised;
@@ -779,11 +780,11 @@ module kpt_lane_core
     case (ctl.mul1_pair)
       M1_CNB_R: begin
         mul1_a = cn_b;
-        mul1_b = $signed({1'b0, reciprocal});
+        mul1_b = $signed({1'b0, gain_reciprocal});
       end
       M1_CNA_R: begin
         mul1_a = cn_a;
-        mul1_b = $signed({1'b0, reciprocal});
+        mul1_b = $signed({1'b0, gain_reciprocal});
       end
       M1_KS_E: begin
         mul1_a = gain_s_full;
@@ -794,19 +795,19 @@ module kpt_lane_core
         mul1_b = e16;
       end
       M1_KA_E: begin
-        mul1_a = gain_a_full;
+        mul1_a = gain_a;
         mul1_b = e16;
       end
       M1_KS_CNA: begin
-        mul1_a = gain_s_full;
+        mul1_a = gain_s;
         mul1_b = cn_a;
       end
       M1_KA_CNA: begin
-        mul1_a = gain_a_full;
+        mul1_a = gain_a;
         mul1_b = cn_a;
       end
       M1_KA_CNB: begin
-        mul1_a = gain_a_full;
+        mul1_a = gain_a;
         mul1_b = cn_b;
       end
       M1_THRESHOLD_M: begin
@@ -828,18 +829,18 @@ module kpt_lane_core
     case (ctl.mul2_pair)
       M2_CNS_R: begin
         mul2_a = cn_s;
-        mul2_b = $signed({1'b0, reciprocal});
+        mul2_b = $signed({1'b0, gain_reciprocal});
       end
       M2_KB_CNB: begin
         mul2_a = gain1;
         mul2_b = cn_b;
       end
       M2_KS_CNS: begin
-        mul2_a = gain_s_full;
+        mul2_a = gain_s;
         mul2_b = cn_s;
       end
       M2_KS_CNB: begin
-        mul2_a = gain_s_full;
+        mul2_a = gain_s;
         mul2_b = cn_b;
       end
       M2_G_QS: begin
@@ -1587,7 +1588,7 @@ module kpt_lane_core
   always_latch begin
     if (gains_clk) begin
       gain_b <= gain1;
-      gain_s <= gain2;
+      gain_s <= gain_s_full;
     end
   end
 
@@ -1602,12 +1603,12 @@ module kpt_lane_core
 
   always_latch begin
     if (gain_a_clk) begin
-      gain_a <= gain1;
+      gain_a <= gain_a_full;
     end
   end
 
-  // rise and its fraction: d2 / (d1 + d2) to 8 bits in four cycles of two
-  // restoring steps, then the arrival of the exponential step from a table
+  // rise and its fraction: d2 / (d1 + d2) to 8 bits in eight restoring steps,
+  // then the arrival of the exponential step from a table
   localparam logic [14:0][7:0] BOUNDS_POLE1 = {
     8'd236, 8'd217, 8'd201, 8'd186, 8'd173, 8'd161, 8'd150, 8'd141,
     8'd132, 8'd123, 8'd116, 8'd109, 8'd102, 8'd96, 8'd91
@@ -1622,25 +1623,21 @@ module kpt_lane_core
   logic signed [16:0] divide_denominator;
   logic signed [17:0] divide_remainder;
   logic signed [17:0] divide_doubled;
-  logic signed [17:0] divide_middle;
-  logic signed [17:0] divide_middle_doubled;
-  logic               divide_high;
-  logic               divide_low;
   logic [7:0]         divide_quotient;
   logic [3:0]         arrival;
   logic [3:0]         fraction;
 
   assign rise_next = $signed({1'b0, second_sample}) - $signed({1'b0, mem_rdata[45:32]});
   assign divide_doubled = divide_remainder <<< 1;
-  assign divide_high = divide_doubled >= 18'(divide_denominator);
-  assign divide_middle = divide_high ? divide_doubled - 18'(divide_denominator) : divide_doubled;
-  assign divide_middle_doubled = divide_middle <<< 1;
-  assign divide_low = divide_middle_doubled >= 18'(divide_denominator);
+
+  logic [14:0][7:0] bounds;
+
+  assign bounds = (second_pole >= 3'd2) ? BOUNDS_POLE2 : BOUNDS_POLE1;
 
   always_comb begin
     arrival = '0;
     for (int j = 0; j < 15; j++) begin
-      if (divide_quotient >= ((second_pole >= 3'd2) ? BOUNDS_POLE2[j] : BOUNDS_POLE1[j])) begin
+      if (divide_quotient >= bounds[j]) begin
         arrival = arrival + 4'd1;
       end
     end
@@ -1690,9 +1687,12 @@ module kpt_lane_core
     end else if (ctl.process_load) begin
       divide_remainder <= 18'(rise_next);
       divide_quotient <= '0;
+    end else if (divide_doubled >= 18'(divide_denominator)) begin
+      divide_remainder <= divide_doubled - 18'(divide_denominator);
+      divide_quotient <= {divide_quotient[6:0], 1'b1};
     end else begin
-      divide_remainder <= divide_low ? divide_middle_doubled - 18'(divide_denominator) : divide_middle_doubled;
-      divide_quotient <= {divide_quotient[5:0], divide_high, divide_low};
+      divide_remainder <= divide_doubled;
+      divide_quotient <= {divide_quotient[6:0], 1'b0};
     end
   end
 
@@ -1724,7 +1724,7 @@ module kpt_lane_core
     .freeze_strobe    (ctl.restart_first && first_valid && first_flag && !kill[first_chan]),
     .freeze_channel   (first_chan),
     .freeze_amplitude (amplitude),
-    .resolve_strobe   (ctl.fraction && second_valid && second_resolve && !kill[second_chan]),
+    .resolve_strobe   (ctl.resolve && second_valid && second_resolve && !kill[second_chan]),
     .resolve_channel  (second_chan),
     .resolve_frozen   (second_flag),
     .resolve_fraction (fraction),
@@ -2012,48 +2012,48 @@ module kpt_lane_core
     case (cycle)
       4'd0: begin
         table_mul1_a = cn_b;
-        table_mul1_b = $signed({1'b0, product1[28:14]});
+        table_mul1_b = $signed({1'b0, product1[28:14] >> gain_shift});
         table_mul2_a = cn_s;
-        table_mul2_b = $signed({1'b0, product1[28:14]});
+        table_mul2_b = $signed({1'b0, product1[28:14] >> gain_shift});
       end
       4'd1: begin
         table_mul1_a = cn_a;
-        table_mul1_b = $signed({1'b0, product1[28:14]});
+        table_mul1_b = $signed({1'b0, product1[28:14] >> gain_shift});
         table_mul2_a = step_gain;
         table_mul2_b = shaper_spread;
       end
       4'd2: begin
-        table_mul1_a = saturate16(48'((product2 >>> 14) >>> gain_shift) + 48'(step_gain_alpha));
+        table_mul1_a = saturate16(48'(product2 >>> 14) + 48'(step_gain_alpha));
         table_mul1_b = e16;
-        table_mul2_a = 16'((product1 >>> 14) >>> gain_shift);
+        table_mul2_a = 16'(product1 >>> 14);
         table_mul2_b = cn_b;
       end
       4'd3: begin
         table_mul1_a = gain_b;
         table_mul1_b = e16;
-        table_mul2_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
+        table_mul2_a = gain_s;
         table_mul2_b = cn_s;
       end
       4'd4: begin
-        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
+        table_mul1_a = gain_a;
         table_mul1_b = e16;
-        table_mul2_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
+        table_mul2_a = gain_s;
         table_mul2_b = cn_b;
       end
       4'd5: begin
-        table_mul1_a = saturate16(48'(gain_s) + 48'(step_gain_alpha));
+        table_mul1_a = gain_s;
         table_mul1_b = cn_a;
         table_mul2_a = saturate16(48'(product1 >>> 9));
         table_mul2_b = saturate16(48'(product1 >>> 9));
       end
       4'd6: begin
-        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
+        table_mul1_a = gain_a;
         table_mul1_b = cn_a;
         table_mul2_a = step_gain;
         table_mul2_b = amplitude_spread;
       end
       4'd7: begin
-        table_mul1_a = saturate16(48'(gain_a) + 48'(step_gain));
+        table_mul1_a = gain_a;
         table_mul1_b = cn_b;
       end
       4'd8: begin
