@@ -589,7 +589,7 @@ the testbench's watchdog.
      - Caught by ``burst``. A record flagged in period P whose channel has
        no sample in P + 1 is still pending when the sample of P + 2 flags
        again. That update freezes the record in cycle 11 and gives it its
-       fraction in cycle 22, which the change drops, so the pile-up record
+       fraction in cycle 26, which the change drops, so the pile-up record
        leaves with fraction 0. No case had this pile-up before. ``burst``
        now has it on every lane-local channel of partition 0.
    * - ``spare_marker`` of the record port of partition 2 stuck at 0

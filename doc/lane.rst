@@ -131,10 +131,10 @@ The program holds the following working terms.
      - signed 16
      - ``sat16(product >> 9)`` of ``Kb * e16``
 
-A gain's product is shifted right by 14 plus the gain shift and taken to 16
-bits without a saturation. Because ``r`` stays below 16,384, the shifted
-product reaches at most 32,760 in magnitude and the saturation could never
-act. The sums with the step gain are saturated.
+The gains of the terms take ``r`` shifted right by the gain shift, and each
+is bits 29 to 14 of its product without a saturation. Because ``r`` stays
+below 16,384, a gain of the terms reaches at most 32,760 in magnitude and the
+saturation could never act. The sums with the step gain are saturated.
 
 ``sat16(x)`` below clips to a signed 16-bit value, ``>>`` is an arithmetic
 shift right that rounds towards minus infinity, and every 32-bit sum wraps.
@@ -236,58 +236,59 @@ the update that makes an access or issues a product is given in parentheses.
      - ``Ks * e16`` (18)
      - ``Kb * cn_b`` (18)
      -
-     - ``Kb0`` and ``Ks0`` latched, division steps
+     - ``Kb`` and ``Ks`` latched, division step
    * - 3
      - read word 1 (3)
      - ``Kb * e16`` (19)
      - ``Ks * cn_s`` (19)
      - ``X = Pss + R`` (word 4)
-     - ``Ka0`` latched, spread loaded, division steps
+     - ``Ka`` latched, spread loaded, division step
    * - 4
      - read word 0 (4)
      - ``Ka * e16`` (20)
      - ``Ks * cn_b`` (20)
      - ``X = X - 2 Pbs - 2 Pas`` (word 3)
-     - ``s += ds``, ``Pbb = Pbb - rbb + Q``, division steps
+     - ``s += ds``, ``Pbb = Pbb - rbb + Q``, division step
    * - 5
      - read word 12 (5)
      - ``Ks * cn_a`` (21)
      - ``d16 * d16`` (21)
      - ``X = X + 2 Pba + Paa`` (word 2)
-     - ``b += db``, ``Pss`` reduced, ``s -= s >> k``, division steps
+     - ``b += db``, ``Pss`` reduced, ``s -= s >> k``, division step
    * - 6
      - write word 1 (22)
      - ``Ka * cn_a`` (22)
      - ``g * qa`` (22)
      - ``S = X + Pbb`` (word 1, also ``s``)
-     - ``a += da``, ``Pbs`` reduced, ``Pss -= Pss >> k``, fraction and rise
-       to the detector
+     - ``a += da``, ``Pbs`` reduced, ``Pss -= Pss >> k``, rise to the
+       detector, division step
    * - 7
      - write word 0 (23)
      - ``Ka * cn_b`` (23)
      -
      - ``e16`` (word 0, ``s``, sample), ``E`` and ``m`` of ``max(S, 1)``,
        ``cb``
-     - ``Pas`` reduced, ``Pss -= Pss >> k``, ``v = d16^2 - Q``
+     - ``Pas`` reduced, ``Pss -= Pss >> k``, ``v = d16^2 - Q``, division
+       step
    * - 8
      - write word 4 (24)
      - ``threshold * m`` (8)
      - ``e16 * e16`` (8)
      - ``ca``, coefficient fields (word 12)
-     - ``Paa`` reduced, ``Pbs -= Pbs >> k``, ``Q`` update
+     - ``Paa`` reduced, ``Pbs -= Pbs >> k``, ``Q`` update, division step
    * - 9
      - write word 5 (25)
      -
      - ``A16 * gain`` (9)
      - ``cs``, release point
-     - ``Pba`` reduced, ``Pas -= Pas >> k``
+     - ``Pba`` reduced, ``Pas -= Pas >> k``, division step
    * - 10
      - write word 2 (26)
      -
      -
      - flag, reopen, quiet and resolve,
        ``v = min(e16^2 << 6, 2^31 - 1) - S``
-     -
+     - fraction to the detector
    * - 11
      - write word 3 (27)
      -
@@ -325,9 +326,9 @@ Read data requested in cycle ``c`` is loaded in cycle ``c + 3``: the core
 drives the request in cycle ``c``, the wrapper registers it, the macro reads at
 the next edge and the wrapper captures ``A_DOUT`` one edge later. A product
 issued in cycle ``c`` is used in cycle ``c + 2``, straight from the
-multiplier's product register. ``Kb0`` and ``Ks0`` are taken from the product
-registers as operands in cycle 18 and latched there for their later uses,
-``Ka0`` is latched in cycle 19, and ``d16`` is taken from the product in
+multiplier's product register. ``Kb`` and ``Ks`` are formed from the product
+registers in cycle 18, taken as operands there and latched for their later
+uses, ``Ka`` is latched in cycle 19, and ``d16`` is taken from the product in
 cycle 21. ``g`` is loaded in cycle 16 from the reciprocal in the first
 product register, and the spread ``gs = (g * qs) * 2^(E - 24)``, wrapped to
 32 bits, is loaded in cycle 19. The write-backs carry ``{Pbb, s}`` (word 1), ``{a, b}`` (word 0),
@@ -360,7 +361,7 @@ terms. The scaled terms are ``cn = sat16(c * 2^(12 - E))`` for ``c`` =
 ``cb``, ``cs``, ``ca``, without the step (see `Restart`_), and the second
 phase computes
 
-* the gains of the terms ``K0 = (cn * r) >> (14 + max(E2 - E, 0))`` for
+* the gains of the terms ``K0 = (cn * (r >> max(E2 - E, 0))) >> 14`` for
   ``Kb0``, ``Ks0``, ``Ka0``,
 * on a flag or reopen the step gain ``g = sat16(r * 2^(m - k - E2 - 2))``,
   with ``m`` the step exponent (0 otherwise), and the gains
@@ -555,8 +556,7 @@ needs no multiplexer to hold its value. The lane core has 38 clock gates of
 its own, each multiplier two (operands and product) and the detector two a
 channel (open and frozen record).
 
-``R`` as read (``first_noise``) and the three gains of the terms (``Kb0``,
-``Ks0``, ``Ka0``) are held in latches. Each
+``R`` as read (``first_noise``) and the three gains are held in latches. Each
 latch is opened by the control of the cycle before its data, so it is
 transparent in the first half of the cycle in which its source holds the
 value (the read data register in cycle 3, the product registers in cycles 18
@@ -635,17 +635,17 @@ starts, and an assertion checks it. The partition's disable handshake guarantees
 A flag acts on the detector in two steps. In cycle 11 the open record becomes
 the frozen one, with its age, its fraction and the amplitude ``sat16(a >> 7)``
 of word 0 as read, and a new open record starts at age 0 with its fraction
-pending. In cycle 22, after the division, the new record takes the rise of
-the flagging sample. An assertion checks that a flag never finds both records
+pending. In cycle 22, once the division has read the old record's rise, the
+new record takes the rise of the flagging sample. An assertion checks that a flag never finds both records
 of its channel taken.
 
 The update's resolve bit is decided in cycle 10, after the release point. It
 is set when the open record is still there and still pending after the
-release. In cycle 22 the fraction then goes to the record that was open in
+release. In cycle 26 the fraction then goes to the record that was open in
 cycle 10, which is either still open or was frozen in cycle 11 by the same
 update's flag. The division reads that record's rise in cycle 17, before
-cycle 22 overwrites it, and runs two restoring steps in each of cycles 18 to
-21.
+cycle 22 overwrites it with the new record's rise, and runs one restoring
+step in each of cycles 18 to 25.
 
 Records and stamps
 ~~~~~~~~~~~~~~~~~~
@@ -949,8 +949,8 @@ and products. The shared adders serve the program as follows.
      - ``v`` of ``Q`` (23), ``v`` of ``R`` (10), ``cn_b``, ``cn_s``, ``cn_a``
        (12 to 14), ``b + a`` (15)
    * - Gains
-     - ``Ks0 + alpha g`` and ``Ka0 + g`` at each use (18 to 23), ``qs`` and
-       ``qa`` (17, 22)
+     - ``Ks0 + alpha g`` (18) and ``Ka0 + g`` (19) into the latches, ``qs``
+       and ``qa`` (17, 22)
    * - Reduction (three operands)
      - the spread ``gs`` (19), the six reductions with ``Q``, the flag's
        transform, ``gs`` or ``gs - (gs >> k)`` as third operand and ``Paa``
