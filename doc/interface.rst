@@ -499,7 +499,8 @@ A ``CHAN_ENABLE`` write first waits until the lane spectrum clear after
 ``rst_n`` or BIST is done and no BIST run is in progress. A write that only
 enables channels is then acknowledged, and they start at the first period
 boundary after the acknowledgement. A write that disables channels stops them
-at the next period boundary, discards their open and frozen records and
+at the next period boundary, or at the one after it when the write reaches
+the partition in its phases 61 to 63, discards their open and frozen records and
 detector state in the period after it, once their last update has written
 back, and is acknowledged at the partition's phase 4 of the period after
 that, whatever the phase of the write. The channels it enables start at the

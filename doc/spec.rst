@@ -628,7 +628,9 @@ not stall on them.
 
 Enabling takes effect at the first period boundary after the write is
 acknowledged. Disabling stops the channel at the first period boundary after
-the write reaches the partition, and no update of it starts from then on. In
+the write reaches the partition, or at the one after it when the write
+reaches the partition in its phases 61 to 63, and no update of it starts from
+then on. In
 the following period, after the channel's last update has written back, its
 open and frozen records and its detector state are discarded. The write is
 acknowledged at the partition's phase 4 of the period after that. Records
