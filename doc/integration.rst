@@ -489,12 +489,13 @@ as a read that is never acknowledged, and the read during the clear after
 Mutant survivors
 ~~~~~~~~~~~~~~~~
 
-The sign-off command's mutant checks of the RTL as built (commit 92f451a, at
-one lane) leave the survivors below at ``kpt_part`` and ``kpt_top``. Each is
-named as the check names it. The last two are caught since the ``burst`` case
-was extended (commit a072cae). At two lanes the mutant check does not run,
-because it needs every run of the testbench to pass and the gains run misses
-the testbench's watchdog.
+The sign-off command's mutant checks leave the survivors below at
+``kpt_part`` and ``kpt_top``. Each is named as the check names it. At one lane
+(commit 92f451a) the last two of the table were caught once the ``burst``
+case was extended (commit a072cae). At two lanes the check draws other
+mutants from the RTL as built (commit 7a075f3), and the top's draw of all
+modules catches 25 of 30, below its bar of 85%, which stays listed in
+``signoff/pending``.
 
 .. list-table:: Mutant check figures at one lane
    :header-rows: 1
@@ -515,6 +516,21 @@ the testbench's watchdog.
    * - ``kpt_top``, control logic
      - 19 of 20
      - 20 of 20
+
+.. list-table:: Mutant check figures at two lanes (commit 7a075f3)
+   :header-rows: 1
+   :widths: 40 60
+
+   * - Level and draw
+     - Caught
+   * - ``kpt_part``, all modules
+     - passes, survivor 31 (``element_end`` below)
+   * - ``kpt_part``, control logic
+     - passes, survivors 103 and 108
+   * - ``kpt_top``, all modules
+     - 25 of 30 and 2 proved equivalent, survivors 3, 6, 12, 18 and 19
+   * - ``kpt_top``, control logic
+     - passes, survivors 95 and 109
 
 .. list-table:: Mutant survivors
    :header-rows: 1
@@ -603,8 +619,38 @@ the testbench's watchdog.
        the merge sends at once. ``burst`` now has such a batch in
        partition 2, behind eight records of partitions 0 and 1.
 
+   * - Bit 6 of the address register of the spectrum wrapper of
+       ``u_part0``, lane 1, inverted (``kpt_sram``, survivor 18)
+     - top
+     - Explained by reasoning, not by a run. The histogram's increments and
+       the host's reads both pass that register, so the change is a fixed
+       permutation of the memory's words that no functional access can see.
+       BIST drives the macro's own ``A_BIST_*`` pins, the clears after
+       ``rst_n`` and BIST write every word, and March C- leaves every word
+       at 0.
+   * - Test enable of a lane's record clock gate inverted (``kpt_clock_gate``
+       of ``u_record_gate``, ``u_part1``, lane 1, survivor 19)
+     - top
+     - Explained by reasoning on the cycle plan, not by a run. With
+       ``scan_en`` low the gate is then always open, so ``rec_data`` is
+       loaded in every cycle, from the release registers, which hold until
+       the next release point, and from the calibration product. The second
+       multiplier's product changes next when the running update's product
+       of step 0 arrives in step 2, after the batch sorter has taken the
+       record with ``rec_valid`` and after the histogram's last use of its
+       bin and channel, so every reload repeats the record while it is
+       read.
+   * - The drained sample's value in the sequencer's bank
+       (``kpt_sequencer``, survivor 103, control logic)
+     - partition
+     - Explained. The change keeps the bank's old value when a sample that
+       waited for the next period is drained into it. Only a channel with
+       two samples in one period waits, and a case file gives one sample a
+       channel a period, so no case can show it.
+
 The survivors of the runs on the RTL of releases 1.1 and 2.0 are not listed,
-because their units are replaced.
+because their units are replaced. Survivors 95 and 109 of the top's control
+draw were not looked into, since that draw passes.
 
 Not checked
 -----------

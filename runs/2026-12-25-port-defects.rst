@@ -9,7 +9,8 @@ follow the arrival time, and the lane core's host-wait assertion failing across
 a phase restart. Each was mended at its cause in the RTL, the covariance update
 and the fraction also in the model and the lane chapter, and each has a test
 that fails on ea40b0b and passes after the mend. The design was then laid out
-again by a new flow run (R86) and signed off at both levels.
+again by a new flow run (R87, after a first cut in R86) and signed off at both
+levels.
 
 Idle time_sync at phase 15
 --------------------------
@@ -181,10 +182,11 @@ gain's left shift (``r`` is at least 8,192), forming ``Ks`` and ``Ka`` on their
 way into the latches and taking one division step a cycle gave the rest back
 (7a075f3). Each update issues 20 products in place of 18.
 
-The partition then places at 63.41% and routes at 65.38% of its free core
-area in the outline of R85 (a trial flow at 7a075f3), above the accepted 59% to
-63%. The locked die area goal holds the outline within 1% of R85, and a
-partition 1% larger would still route above 63%, so the miss is listed as
+The first cut placed the partition at 64.12% of its free core area (R86). The
+final RTL places it at 63.41% and routes it at 65.38% in the outline of R85
+(R87), above the accepted 59% to 63%. The locked die area goal holds the
+outline within 1% of R85, and a partition 1% larger would still route above
+63%, so the miss is listed as
 ``targets_kpt_part_utilization``.
 
 Layout and sign-off

@@ -147,3 +147,7 @@ R84,2026-12-25,262c20e+,kpt_part (2 lanes),routed,0.000,0.000,0.092,191,0,611406
 R84,2026-12-25,262c20e+,kpt_top (2 lanes),routed,1.102,0.000,0.076,530,0,441999,64.07
 R85,2026-12-25,2f4016b,kpt_part,routed,0.000,0.000,0.063,138,0,607594,62.07
 R85,2026-12-25,2f4016b,kpt_top,routed,0.710,0.000,0.069,508,0,438328,63.82
+R86,2026-12-25,cc7f8f7,kpt_part,routed,0.000,0.000,0.056,11,0,n/r,n/r
+R86,2026-12-25,cc7f8f7,kpt_top,routed,1.142,0.000,0.092,488,0,n/r,n/r
+R87,2026-12-25,7a075f3,kpt_part,routed,0.000,0.000,0.086,14,0,639964,65.38
+R87,2026-12-25,7a075f3,kpt_top,routed,0.592,0.000,0.102,799,0,441017,64.21
