@@ -791,12 +791,14 @@ strips of 12.48 um. The steps and the trial outlines are given in
      - 3652.80 x 1829.52 um, 6.683 mm2, 1.9966:1
      - 3017.28 x 1508.22 um, 4.55 mm2, 2.0006:1
 
-In flow run R85, at two lanes, the partitions hold 60.53% of their free core
-area after placement and 62.07% after routing, and the top band 61.44% and
-63.82%. In flow run R71, release 2.0's, they held 61.1% and 62.8%, and the
-band 61.6% and 64.3%. The one-lane outline is the widest of whole sites
-within the partition's die area goal of 800,000 um2, and the two-lane outline
-exceeds that goal and the die's of 4,560,000 um2.
+In flow run R87, at two lanes, the partitions hold 63.41% of their free core
+area after placement and 65.38% after routing, above the accepted range, and
+the top band 61.44% and 64.21%. The outline was solved in flow run R85 at
+60.53% and 62.07%, and the mended covariance update and arrival fraction add
+about 12,400 um2 a lane to it. In flow run R71, release 2.0's, the
+partitions held 61.1% and 62.8%, and the band 61.6% and 64.3%. The die area
+goals, 1,328,521 um2 for the partition and 6,749,700 um2 for the die, are
+the two-lane outline plus 1%.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -907,11 +909,12 @@ recovery).
 The two-lane structure (:doc:`two_lanes`) keeps the sorter, the histogram,
 the March C- generator and the lane window decoder once a partition and
 forms the lane core's terms on shared adders. By flat synthesis without the
-memories the partition is 266,049 um2 at one lane and 490,607 um2 at two,
-below the 522,000 um2 that two lanes may take in 7 mm2 (run record Two-lane
-trial syntheses). The two-lane floorplan placed and routed both levels
-within their outlines in flow run R85, and ``LANES`` is 2 since commit
-2f4016b.
+memories the partition is 266,049 um2 at one lane and 515,509 um2 at two
+with the covariance update and arrival fraction as mended (490,607 um2
+before), below the 522,000 um2 that two lanes may take in 7 mm2 (run records
+Two-lane trial syntheses and Four defects at the ports). The two-lane
+floorplan placed and routed both levels within their outlines in flow runs
+R85 and R87, and ``LANES`` is 2 since commit 2f4016b.
 
 RTL freeze
 ----------

@@ -179,8 +179,9 @@ and four quotient bits), and the flat partition synthesis to 802,848 against
 777,947 um2. A first cut (cc7f8f7) gave 811,578 um2; shifting ``r`` for the
 gains of the terms in place of two product shifters, saturating the step
 gain's left shift (``r`` is at least 8,192), forming ``Ks`` and ``Ka`` on their
-way into the latches and taking one division step a cycle gave the rest back
-(7a075f3). Each update issues 20 products in place of 18.
+way into the latches and taking one division step a cycle gave back part of
+it
+(7a075f3), 8,730 um2 in all. Each update issues 20 products in place of 18.
 
 The first cut placed the partition at 64.12% of its free core area (R86). The
 final RTL places it at 63.41% and routes it at 65.38% in the outline of R85
@@ -192,4 +193,69 @@ outline within 1% of R85, and a partition 1% larger would still route above
 Layout and sign-off
 -------------------
 
-To be completed from the run of ``make signoff`` at 5bf781a.
+Flow run R87 placed and routed the RTL of 7a075f3 in the outline and
+floorplan of R85, with no change to the flow. ``SIGNOFF_RECORD=1 make
+signoff`` at 9772ce9 reused R87's layouts, ran the sign-off command at both
+levels in func, shift and bist at the slow, typical and fast corners, renewed
+``runs/signoff.csv`` and ran the project's own checks::
+
+    SIGNOFF PASS kpt_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
+    SIGNOFF OPEN kpt_top (not signed off): 28 passed; open: mutants; not applicable: lock, frozen, rebuilt, faults, record
+    15 passed, 0 pending, 0 failed
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * -
+     - R85 (2f4016b)
+     - R87 (7a075f3)
+   * - Setup, every mode and corner
+     - 0.000 ns (latches), +0.823 ns top
+     - 0.000 ns (latches), +0.307 ns top
+   * - Hold
+     - +0.051 ns, +0.054 ns
+     - +0.087 ns, +0.068 ns
+   * - Utilization, partition, placed and routed
+     - 60.53%, 62.07%
+     - 63.41%, 65.38% (listed)
+   * - Utilization, top band
+     - 61.44%, 63.82%
+     - 61.44%, 64.21%
+   * - Overflow entering detailed routing
+     - 138 and 508 tracks
+     - 14 and 799 tracks
+   * - Static IR drop
+     - 0.091%, 0.733%
+     - 0.125%, 0.843%
+   * - Power, workload run
+     - 21.8 mW, 121.2 mW
+     - 22.7 mW, 124.9 mW
+   * - Functional SRAM paths, read and input setup
+     - +1.468 ns, +4.879 ns
+     - +1.464 ns, +4.740 ns
+   * - Partition scan chains
+     - 1,519 to 1,520 flops
+     - 1,566 flops each
+   * - Testbench runs
+     - gains stopped on its 8 ms watchdog
+     - every run on the RTL and both netlists
+   * - Coverage, lines and branches
+     - not run
+     - top 99.4%, 98.9%; partition 99.2%, 98.7%
+   * - Mutants, all modules and control logic
+     - not run
+     - top 25 of 30 (listed), 18 of 20; partition 29 of 30, 18 of 20
+
+The gains run now ends within the locked testbench's watchdog of 16 ms, so
+its pending rows and those of the gate-level gains runs, coverage and
+mutants were taken off, and the die area goals are now the two-lane outline
+plus 1%, which both levels meet. The top's setup slack falls to +0.307 ns at
+the slow corner in func, and the partition's latches still borrow. The
+partition's three chains each hold 1,566 flops, 46 more than in R85, from the
+70 flops a lane that the mend added. The top's mutant draw and the
+partition's utilization stay listed, and the design is not signed off.
+
+Not run: the lane core's restructure proofs against release 2.0's core,
+which no longer apply since the mend changes its function; the lane bench in
+Verilator; and a run of each of the top's five mutant survivors.

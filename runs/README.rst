@@ -108,3 +108,6 @@ The records are named by date and subject:
 * The two-lane floorplan and outline: the memories on the south edge (R80),
   the staggered pairs (R81, R82) and the outlines of both levels solved for
   two lanes and routed (R82 to R85), which pass the floorplan gate
+* Four defects at the ports: the idle time_sync restart, the covariance
+  update after a flag or reopen, the arrival fraction and the host-wait
+  assertion, mended, laid out again and signed off (R86, R87)

@@ -19,43 +19,39 @@ cells a lane against a budget of 28,000 for a whole partition, so releases
 same function. Its second rebuild (chapter Two lanes a partition) keeps the
 sorter, histogram, March C- generator and lane window decoder once a
 partition and forms the lane core's terms on a few shared adders, so a
-two-lane partition synthesizes to 490,607 um2 without its memories, within
+two-lane partition synthesizes to 515,509 um2 without its memories (490,607
+um2 before the covariance update and arrival fraction were mended), within
 the 522,000 um2 that two lanes allow in 7 mm2. Three lanes would need about
 139,000 um2 a lane.
 
 ## Status
 
-Two lanes a partition, `LANES = 2` from commit `2f4016b`, on the floorplan of
-commit `262c20e`. The RTL is frozen again as it stands at `2f4016b`. The
-first full pass at two lanes (`make signoff` at `2f4016b`, the layouts of
-flow run R85 bit for bit) is **not signed off**: the sign-off command ended in
-FAIL at both levels, and once every failing item was listed in
-`signoff/pending` and the record of figures renewed for two lanes, a second
-run of the command at both levels ended in SIGNOFF OPEN (run record
-`runs/2026-12-25-two-lane-first-full-pass.rst`). Timing at every
-mode and corner, layout, DRC, LVS, antennas, the grid, IR drop, crossings,
-structure and the equivalence of the routed netlists with the RTL pass at
-both levels, and the project's 13 own checks pass. What fails:
+Two lanes a partition, `LANES = 2`, on the floorplan of commit `262c20e` and
+the outline of flow run R85, which the die area goals of the limits now hold
+within 1%. The RTL is frozen again as it stands at `7a075f3`, with four
+defects at the ports mended (run record `runs/2026-12-25-port-defects.rst`):
+an idle `time_sync` at one phase in 64 that did not restart the phase, a
+covariance update after a flag or reopen that left `P` indefinite from a step
+exponent of about 24, an arrival fraction that did not follow the arrival
+time, and the lane core's host-wait assertion across a phase restart. Flow
+run R87 laid both levels out again, and `SIGNOFF_RECORD=1 make signoff` at
+`9772ce9` gave SIGNOFF PASS at `kpt_part` (28 checks passed) and
+SIGNOFF OPEN at `kpt_top` (28 passed, the mutant check open), and
+the project's 15 own checks passed. What is open, each listed in
+`signoff/pending` with its figure:
 
-- the locked testbench's gains run stops on its own 8 ms watchdog during its
-  last spectrum read-back, since it reads every lane spectrum four times and
-  a register access takes about 450 ns (it passes and ends at 8.48 ms with
-  the watchdog raised in an uncommitted copy of the bench); with it the
-  gate-level gains runs fail, and coverage and mutants cannot run;
-- the die area goals of the limits are release 2.0's one-lane outline; the
-  two-lane outline is 1,315,367 um2 for the partition and 6,682,871 um2 for
-  the die, within 7 mm2, and the limits are to take it.
+- the partition's utilization, 63.41% placed and 65.38% routed against the
+  accepted 59% to 63%, because the mended update and fraction add about
+  12,400 um2 a lane to an outline that the locked goal holds within 1%;
+- the top's mutant draw at two lanes, which catches 25 of 30 (85% asked),
+  whose five survivors no run from count 0 can tell apart at the ports
+  (integration notes, Mutant survivors);
+- global route overflow entering detailed routing, 14 tracks in the
+  partition and 799 at the top, which detailed routing clears.
 
-The floorplan staggers the memories: lane 0's pair stands on the north edge
-at the west side and lane 1's on the south edge at the east side, each state
-memory facing its own core's rows, so the middle stays open from edge to edge
-(run record `runs/2026-12-25-two-lane-floorplan.rst`, after three earlier
-arrangements that overflowed in global routing). The outline is solved for
-both levels from the placed areas and growth of R85.
-
-Release 2.0 stays the signed-off release, buildable from its own commit.
-The table gives its figures beside those of the first full pass at two lanes,
-which come from `make signoff` at `2f4016b`.
+The design is therefore **not signed off**. Release 2.0 stays the
+signed-off release, buildable from its own commit. The table gives its
+figures beside those of the two-lane layouts of R87.
 
 Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
 rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
@@ -85,31 +81,31 @@ project checks (`runs/2026-12-24-release-1.1.rst`). It was signed off against
 the die area goals of its own outline (1,245,000 and 6,420,000 um2), which
 the specification's limits now give as 800,000 and 4,560,000 um2.
 
-| Target | Limit | Two lanes, first full pass on R85 (`2f4016b`) | Release 2.0, flow run R72 (`18137e1`) | Source |
+| Target | Limit | Two lanes, flow run R87 (`SIGNOFF_RECORD=1 make signoff` at `9772ce9`) | Release 2.0, flow run R72 (`18137e1`) | Source |
 | --- | --- | --- | --- | --- |
-| Sign-off verdict | SIGNOFF PASS | SIGNOFF OPEN at both levels, every failing item listed (gains run, coverage, mutants, die area goals) | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | 0.000 ns partition (latches borrow), +0.823 ns top | +0.646 ns partition, +1.454 ns top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.051 ns partition, +0.054 ns top | +0.083 ns partition, +0.068 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup 0.000 ns (latches), hold +0.054 ns | setup +0.645 ns, hold +0.068 ns | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.385 ns against 3.5, band input 2.656 against 4.0 | every budget met; 3.425 ns and 2.548 | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.468 ns read setup, +4.879 ns input setup, +0.054 ns hold, all 19 memories, flat | +1.488 ns, +4.801 ns, +0.068 ns, all 11 | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1; goals 800,000 and 4,560,000 um2 | partition 883.20 x 1489.32 um (1,315,367 um2), die 3652.80 x 1829.52 um (6,682,871 um2), 1.9966:1; goals listed | partition 799,475 um2, die 4,550,722 um2, 2.0006:1 | sign-off `goals` |
-| Utilization, partition | 62% (59% to 63%) | 60.53% placed, 62.07% routed | 61.07% placed, 62.80% routed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% (61% to 65%) | 61.44% placed, 63.82% routed | 61.62% placed, 64.27% routed | `scripts/check_targets.sh` |
+| Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `kpt_part`, SIGNOFF OPEN at `kpt_top` (mutant draw listed) | SIGNOFF PASS at both levels | `make signoff` |
+| Setup, sign-off, every mode and corner | >= 0 | 0.000 ns partition (latches borrow), +0.307 ns top | +0.646 ns partition, +1.454 ns top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.087 ns partition, +0.068 ns top | +0.083 ns partition, +0.068 ns top | `make signoff` |
+| Flat timing of both levels | >= 0 | setup 0.000 ns (latches), hold +0.068 ns | setup +0.645 ns, hold +0.068 ns | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.400 ns against 3.5, band input 2.414 against 4.0 | every budget met; 3.425 ns and 2.548 | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.464 ns read setup, +4.740 ns input setup, +0.101 ns hold, all 19 memories, flat | +1.488 ns, +4.801 ns, +0.068 ns, all 11 | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 1,328,521 and 6,749,700 um2 | partition 883.20 x 1489.32 um (1,315,367 um2), die 3652.80 x 1829.52 um (6,682,871 um2), 1.9966:1 | partition 799,475 um2, die 4,550,722 um2, 2.0006:1 (goals of one lane) | sign-off `goals` |
+| Utilization, partition | 62% (59% to 63%) | 63.41% placed, 65.38% routed (listed) | 61.07% placed, 62.80% routed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% (61% to 65%) | 61.44% placed, 64.21% routed | 61.62% placed, 64.27% routed | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | 0.091% in the partition, 0.733% at the top | 0.119% and 0.497% | sign-off `ir` |
-| Power, workload run, typical corner |  | 21.8 mW a partition, 121.2 mW for the top level | 14.7 mW, 92.5 mW | sign-off `power` |
+| Static IR drop | 1.5% per level | 0.125% in the partition, 0.843% at the top | 0.119% and 0.497% | sign-off `ir` |
+| Power, workload run, typical corner |  | 22.7 mW a partition, 124.9 mW for the top level | 14.7 mW, 92.5 mW | sign-off `power` |
 | Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | as required at both levels | as required | sign-off `routing`, `grid`; `scripts/check_targets.sh` |
 | DRC, LVS and antennas | clean | pass at both levels | pass | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow entering detailed routing | 0 | 138 tracks in the partition, 508 at the top (listed) | 6 and 6 (listed) | flow log |
+| Global route overflow entering detailed routing | 0 | 14 tracks in the partition, 799 at the top (listed) | 6 and 6 (listed) | flow log |
 | Router DRC | 0 | 0 at both levels | 0 | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 19 macros pass, every injected fault reported | 5,653, 11 macros | `make bist-map` |
 | BIST on all 27 macros | 27 | 19 macros built (two lanes per partition) | 11 | bench runs `bist`, `bist_fault` |
-| Scan chains | 16, lengths within 10% per level | 3 x 1,519 to 1,520 flops in each partition, 4 x 1,131 to 1,132 at the top; all 16 shift | 3 x 1,032 to 1,033, 4 x 1,131 to 1,132 | `make scan-shift` |
+| Scan chains | 16, lengths within 10% per level | 3 x 1,566 flops in each partition, 4 x 1,131 to 1,132 at the top; all 16 shift | 3 x 1,032 to 1,033, 4 x 1,131 to 1,132 | `make scan-shift` |
 | Equivalence, routed netlist to RTL | proved | proved at both levels, with scan held off | proved | sign-off `equiv`, `make equivalence` |
-| Testbench on the RTL and netlists | all runs pass | 15 of 16 runs at the top and 14 of 15 at the partition on the RTL; gains stops on the bench's watchdog (listed), also on both netlists | 12 of 12 | sign-off `bench`, `gatesim` |
-| Coverage and mutants | 90%, 85% and 70% | not run at two lanes, since the gains run fails (listed) | top 99.2%, 98.5%, 28 of 30, 19 of 20; partition 99.1%, 98.2%, 28 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
+| Testbench on the RTL and netlists | all runs pass | every run at both levels, on the RTL and both netlists | 12 of 12 | sign-off `bench`, `gatesim` |
+| Coverage and mutants | 90%, 85% and 70% | top 99.4% lines, 98.9% branches, 25 of 30 (listed), 18 of 20; partition 99.2%, 98.7%, 29 of 30, 18 of 20 | top 99.2%, 98.5%, 28 of 30, 19 of 20; partition 99.1%, 98.2%, 28 of 30, 17 of 20 | sign-off `coverage`, `mutants` |
 
 ## Using the repository
 
@@ -133,7 +129,7 @@ and then at the top, and runs the project's own checks on the result: flat
 timing with the partition budgets, the functional SRAM path slack, the scan
 shift simulation, the four-state run, the count wrap run, the targets on the
 routed layouts, the BIST result map, the hand-off views and the scan chain
-list. It takes about an hour and a half at 8 jobs. `make help` lists the other targets.
+list. It takes about 70 minutes at 8 jobs. `make help` lists the other targets.
 The project needs the `signoff` command (version 1.6d), which makes every
 sign-off check; the repository does not hold or install it. The other tools
 that run each step (synthesis, layout, simulation, equivalence), and their
@@ -166,28 +162,40 @@ the testbench. The integration notes describe what each view holds.
 
 - Two lanes per partition: 32 of 48 channels and 19 of 27 SRAMs (a sizing
   decision, listed as `lanes_built`).
-- The locked testbench's gains run stops on its own 8 ms watchdog at two
-  lanes, on the RTL and on both netlists, so coverage and mutants cannot run
-  at two lanes (listed). A faster register path passed the gains run at
-  7.71 ms but moved the testbench's random stimulus onto two races of its
-  resets runs, one at each lane count, and was not merged (run record First
-  full pass at two lanes). The resets run of seed 1 also fails on release
-  2.0's lane core at two lanes.
-- The die area goals of the limits are release 2.0's one-lane outline; the
-  two-lane outline exceeds them at both levels (listed) until the limits
-  take it.
-- The lane core's restructure is not proved equal to release 2.0's core by
-  the equivalence checker. In a second round, with a model of the state
-  memory and the partition's phase counter inside each proof, a third step
-  was proved, the other seven and the direct proof from release 2.0 to the
-  final core were undecided within 1,500 s, and no proof failed; the traces
-  of the first round's four failed proofs show no difference with the memory
-  inside (run record First full pass at two lanes). The final core rests on
-  the testbenches and on the routed netlist's equivalence with its RTL.
-- Both levels enter detailed routing with global route overflow (138 tracks
-  on 129 edges in the partition, in the lane logic, and 508 on 483 edges at
-  the top, flow run R85); every such edge has free tracks and detailed
-  routing ends clean (listed as `global_route_overflow`).
+- The partition's utilization is 63.41% placed and 65.38% routed, above the
+  accepted 59% to 63% (listed as `targets_kpt_part_utilization`). The mended
+  covariance update and arrival fraction add about 12,400 um2 of synthesized
+  logic a lane (flat partition synthesis 777,947 to 802,848 um2), and the
+  locked die area goal holds the outline within 1% of R85, where even a
+  partition 1% larger would route above 63%.
+- The top's mutant draw at two lanes catches 25 of 30 against 85% (listed).
+  The five survivors are explained by reasoning in the integration notes
+  (section Mutant survivors), and none was shown by a run on its mutant: one
+  is equivalent by a tie at the top, one needs 2^23 periods, one a
+  `PART_STATUS` read while the merge is stalled, and two (a lane spectrum
+  address bit and a lane's record clock gate) change nothing that a port can
+  see. The partition's draw passes.
+- Both levels enter detailed routing with global route overflow (14 tracks
+  on 14 edges in the partition and 799 on 772 edges at the top, flow run
+  R87); every such edge has free tracks and detailed routing ends clean
+  (listed as `global_route_overflow`).
+- The mended update keeps `P` positive semidefinite in the model's sweep of
+  clean steps at every legal pole shift and step exponent. With random legal
+  coefficient sets, 14 of 1,000 channels still left `P` indefinite (138
+  before the mend), none from the step: with `R` held at its 2^30 clamp a
+  tiny negative `cn` and gain both floor to -1 and take 64 off `Pbb` each
+  update, and with `R_min` of 1 or 2 rounding leaves least eigenvalues of -1
+  to -5 or a gain beyond the 3.12 format (run record
+  `runs/2026-12-25-port-defects.rst`). These belong to the ordinary update
+  and are not mended.
+- The arrival fraction of a clean step at `k` = 2 reads about one sixteenth
+  early on average in the last quarter of the interval, because whole
+  samples quantize a first rise of a few LSB.
+- The lane core differs in function from release 2.0's since the mend, so
+  the earlier partial proofs of the two-lane restructure against release
+  2.0's core no longer apply. The core rests on the lane testbench's 837 runs
+  against the model, the top-level testbench, and the sign-off command's
+  equivalence of the routed netlists with the RTL.
 - The partition's Metal5 stripes carry almost no current in the workload run,
   so the drop does not show what they add; no run compared the grid with and
   without them on one placement, and current density was not judged.
@@ -196,14 +204,7 @@ the testbench. The integration notes describe what each view holds.
 - The wrap of the 36-bit period count is checked on the RTL alone
   (`scripts/count_wrap.sh`), because only a force inside the design sets the
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
-- Mutant survivors of the two-lane structure at one lane (sign-off mutant
-  runs with the present cases: partition 28 of 30 and 19 of 20 caught, top
-  27 of 30 and 20 of 20) are listed in the integration notes (section Testbench)
-  with their reasoning. The `burst` case now catches two of them, the
-  detector's `frozen_enable` of channel 2 and a record port's
-  `spare_marker`. The batch sorter's `idle` in partition 0 could show only
-  in a `PART_STATUS` read during a stalled merge, which no case can place.
-- Two of the six steps of the second round of recovery (the noise unit and
-  the `total_work` sum) were not proved equal to the RTL before them, as the
-  equivalence checker ran out of time; they rest on the lane testbench and
-  the sign-off command's equivalence of the netlists with the frozen RTL.
+- `runs/patches/` holds flow settings that were tried and not kept. Each
+  applies with `git apply` at the commit that `runs/runs.csv` gives for its
+  run (R38 to R81), and `faster-register-access.patch` at `2f4016b`; none is
+  part of the build or of continuous integration.
