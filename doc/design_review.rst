@@ -727,7 +727,9 @@ in the last column names a check of a later gate.
        growth after placement.
      - Target check on the placed and routed levels of flow run R85
        (partition 60.53% and 62.07%, top band 61.44% and 63.82%); run
-       record The two-lane floorplan and outline
+       record The two-lane floorplan and outline. In flow run R87, with the
+       port defects PD-2 and PD-3 mended in the same outline, the partition
+       misses (63.41% and 65.38%, listed in ``signoff/pending``)
    * - TP-1
      - The RTL gate judged 8 ns on the record by sub-block, which misses by
        0.24 ns inside a multiplier that both lanes share as one module
@@ -763,10 +765,10 @@ in the last column names a check of a later gate.
      - The goals stay pending with the two-lane figures until the
        specification's limits take the new outline. The gate's conditions
        are restored.
-     - Sign-off goals of the first full pass at two lanes, listed as
-       pending at both levels (partition 1,315,367 um2, die 6,682,871 um2);
-       the gate's overflow and slack in the run record The two-lane
-       floorplan and outline
+     - Sign-off goals on the layouts of flow run R87, which pass against
+       the limits' two-lane goals (partition 1,315,367 against 1,328,521
+       um2, die 6,682,871 against 6,749,700 um2); the gate's overflow and
+       slack in the run record The two-lane floorplan and outline
    * - TP-5
      - The latches fail the sign-off command's structure check, which allows
        a latch only by name, and the chapter said that they are transparent
@@ -792,3 +794,60 @@ in the last column names a check of a later gate.
      - minor
      - The specification states the rule as built once the RTL lands.
      - Text
+
+
+Defects at the ports at two lanes
+---------------------------------
+
+Four defects were seen at the ports of ``kpt_top`` and ``kpt_part`` as built
+at two lanes (commit ea40b0b). Each is mended at its cause, and the run
+record Four defects at the ports gives the figures before and after.
+
+.. list-table:: Defects at the ports
+   :header-rows: 1
+   :widths: 7 33 9 29 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - PD-1
+     - An idle ``time_sync`` sampled at the edge that begins phase 15 does
+       not restart the phase, because the end markers that every partition
+       sends each period make the top's record ports report a held record.
+     - serious
+     - A record port counts only held records, not markers, as not empty.
+     - ``kpt_top_unit_tb``: an idle ``time_sync`` at each of the 64 phases,
+       phase 0 and count 0 from edge E+3 (fails at phase 15 on ea40b0b)
+   * - PD-2
+     - A step at ``m`` = 25 and ``k`` = 1 leaves ``P`` indefinite after the
+       reopen, and a flat sample is flagged five periods later. The
+       reductions took terms of the order of ``Ps`` off with 12 fractional
+       bits.
+     - serious
+     - The step covariance enters through the step gain and two products of
+       it, so every part of the posterior is of the order of ``S`` (lane
+       chapter, Restart).
+     - Lane case ``lane_steps`` and its generator's sweep of every legal
+       ``k`` and ``m`` (two records and an indefinite ``P`` on the model of
+       ea40b0b); 837 lane bench runs against the model
+   * - PD-3
+     - Steps at 0.05 and 0.25 of one interval read fractions 7 and 6, in
+       the wrong order, because the fraction interpolated a straight line
+       where the step rises exponentially.
+     - serious
+     - The fraction is read from the 8-bit ratio ``d2 / (d1 + d2)`` and a
+       table of bounds of each pole shift from the signal model.
+     - Lane case ``lane_steps`` (fractions and order) and the generator's
+       mean fraction of each quarter of the interval
+   * - PD-4
+     - A host access to a state memory that waits across a phase restart
+       fails the lane core's host-wait assertion with waits of 14 to 22
+       cycles.
+     - minor
+     - The bound of 13 cycles counts from the later of the request and the
+       last phase restart.
+     - ``kpt_top_unit_tb`` and ``kpt_part_tb`` with ``time_sync`` or
+       ``period_tick`` out of turn during the wait (166 and 155 assertion
+       failures on ea40b0b), in ``make unit-bench``
