@@ -483,7 +483,7 @@ holds, and placement repair buffers ``scan_en`` as a tree. The chain list is
 ``build/LEVEL/scan_chains.tsv`` (chain, ``scan_in``, ``scan_out``,
 position, instance).
 
-.. list-table:: Chains as placed, flow run R85
+.. list-table:: Chains as placed, flow run R87
    :header-rows: 1
    :widths: 30 30 40
 
@@ -492,7 +492,7 @@ position, instance).
      - Lengths
    * - ``kpt_part``
      - ``scan_in[2:0]``
-     - 1,519, 1,519, 1,520
+     - 1,566, 1,566, 1,566
    * - ``kpt_top``
      - ``scan_in[15:12]``
      - 1,131, 1,132, 1,132, 1,132
