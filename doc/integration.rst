@@ -199,9 +199,10 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
    * - ``LEVEL_clocks_CORNER.rpt``
      - Clock latencies and macro clock pin arrivals at that corner
 
-The views were last made by the first full pass at two lanes, ``make
-signoff`` at commit 2f4016b, with the layouts of flow run R85. That run is
-not signed off (run record First full pass at two lanes). Release 2.0's views
+The views were last made by ``SIGNOFF_RECORD=1 make signoff`` at commit
+9772ce9, with the layouts of flow run R87. That run passes at ``kpt_part``
+and stays open at ``kpt_top`` on its mutant draw, so the design is not
+signed off (run record Four defects at the ports). Release 2.0's views
 are made by its own release run at commit ``be6b5a3`` (tag ``v2.0``). The scan chain list and the
 BIST map are committed documents, made by ``make scan-list`` and checked by
 ``make bist-map``.
