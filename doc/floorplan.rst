@@ -17,20 +17,20 @@ lanes in the netlist, so ``LANES = 1`` still builds the floorplan of release
 .. figure:: img/kpt_part_placed.png
    :width: 30%
 
-   The placed partition at two lanes (flow run R85). Lane 0's spectrum and
+   The placed partition at two lanes (flow run R87). Lane 0's spectrum and
    state memories stand on the north edge at the west side, lane 1's on the
    south edge at the east side.
 
 .. figure:: img/kpt_top_placed.png
    :width: 90%
 
-   The placed top at two lanes (flow run R85). Four partitions stand along
+   The placed top at two lanes (flow run R87). Four partitions stand along
    the south and the band with the three 512x64 runs along the north.
 
 .. figure:: img/kpt_part_grid.png
    :width: 80%
 
-   Supply wires of the routed partition (flow run R85), 120 x 80 um at the
+   Supply wires of the routed partition (flow run R87), 120 x 80 um at the
    centre of the core: Metal1 rails, Metal5 stripes on every fifth rail and
    TopMetal1 stripes, with the cells below.
 

@@ -8,7 +8,7 @@ spectra through a 64-bit event port and a register port. The block is four
 instances of one hardened partition (`kpt_part`) and a top level (`kpt_top`),
 with memory BIST on every SRAM and scan.
 
-![routed top level](doc/img/kpt_top_routed.png)
+![routed top level, flow run R87](doc/img/kpt_top_routed.png)
 
 As built, each partition carries two lanes (`LANES = 2`): the chip serves
 channels 0 to 7 of each partition, 32 channels in all, with 19 SRAMs. The RTL
