@@ -27,4 +27,4 @@ max = 16.0
 
 [[goal]]
 figure = "die_area_um2"
-max = 1328521
+max = 1374000

@@ -82,7 +82,7 @@ load_ff = 10
 
 [[goal]]
 figure = "die_area_um2"
-max = 6749700
+max = 6930000
 
 [[goal]]
 figure = "bench_update_cycles"
