@@ -27,9 +27,16 @@ prediction for the next sample, so an update starts directly with the
 innovation. A channel without a sample in a period is not updated.
 
 A large downward step of the signal (a preamplifier reset or a baseline jump)
-is outside the model, and because its innovation drives ``R`` up towards its
-clamp of 2^30, steps are missed until ``R`` has decayed again, about
-``15 * 2^kR`` updates after a drop that reaches the clamp.
+is outside the model. Its innovation drives ``R`` up towards its clamp of
+2^30, the baseline corrections that follow drive ``Q`` up, and steps are
+missed until both have decayed again. Without steps, the gain total ``S`` is
+back within twice its earlier value about 650 to 1,000 updates after a drop
+of 5,000 or 10,000 LSB at ``kR`` up to 6 and ``kQ`` = 6, and after up to
+1,800 updates at ``kR`` = 7 and 3,200 at ``kR`` = 8. Steps that arrive
+meanwhile are missed and drive ``R`` up again, so a channel that keeps
+receiving pulses may not recover. Disabling and enabling the channel restarts
+its filter from its initial words, whose baseline must first be set to the
+present level, because the first update would otherwise see the drop again.
 
 Number formats
 --------------
@@ -363,8 +370,8 @@ phase computes
 
 * the gains of the terms ``K0 = (cn * (r >> max(E2 - E, 0))) >> 14`` for
   ``Kb0``, ``Ks0``, ``Ka0``,
-* on a flag or reopen the step gain ``g = sat16(r * 2^(m - k - E2 - 2))``,
-  with ``m`` the step exponent (0 otherwise), and the gains
+* the step gain ``g = sat16(r * 2^(m - k - E2 - 2))`` on a flag or reopen and
+  0 otherwise, with ``m`` the step exponent, and the gains
   ``Kb = Kb0``, ``Ka = sat16(Ka0 + g)``, ``Ks = sat16(Ks0 + g - (g >> k))``,
 * the state corrections ``x += (K * e16) >> 5`` (``ds``, ``db``, ``da``),
 * the covariance reductions, each ``P_ij -= (K_i * cn_j) * 2^(E - 24)``

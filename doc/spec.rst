@@ -794,8 +794,8 @@ strips of 12.48 um. The steps and the trial outlines are given in
 In flow run R87, at two lanes, the partitions hold 63.41% of their free core
 area after placement and 65.38% after routing, above the accepted range, and
 the top band 61.44% and 64.21%. The outline was solved in flow run R85 at
-60.53% and 62.07%, and the mended covariance update and arrival fraction add
-about 12,400 um2 a lane to it. In flow run R71, release 2.0's, the
+60.53% and 62.07%, for RTL with about 12,400 um2 a lane less logic than the
+RTL as built. In flow run R71, release 2.0's, the
 partitions held 61.1% and 62.8%, and the band 61.6% and 64.3%. The die area
 goals, 1,328,521 um2 for the partition and 6,749,700 um2 for the die, are
 the two-lane outline plus 1%.
@@ -909,10 +909,9 @@ recovery).
 The two-lane structure (:doc:`two_lanes`) keeps the sorter, the histogram,
 the March C- generator and the lane window decoder once a partition and
 forms the lane core's terms on shared adders. By flat synthesis without the
-memories the partition is 266,049 um2 at one lane and 515,509 um2 at two
-with the covariance update and arrival fraction as mended (490,607 um2
-before), below the 522,000 um2 that two lanes may take in 7 mm2 (run records
-Two-lane trial syntheses and Four defects at the ports). The two-lane
+memories the partition is 515,509 um2 at two lanes, below the 522,000 um2
+that two lanes may take in 7 mm2 (run records Two-lane trial syntheses and
+Four defects at the ports). The two-lane
 floorplan placed and routed both levels within their outlines in flow runs
 R85 and R87, and ``LANES`` is 2 since commit 2f4016b.
 

@@ -19,8 +19,7 @@ cells a lane against a budget of 28,000 for a whole partition, so releases
 same function. Its second rebuild (chapter Two lanes a partition) keeps the
 sorter, histogram, March C- generator and lane window decoder once a
 partition and forms the lane core's terms on a few shared adders, so a
-two-lane partition synthesizes to 515,509 um2 without its memories (490,607
-um2 before the covariance update and arrival fraction were mended), within
+two-lane partition synthesizes to 515,509 um2 without its memories, within
 the 522,000 um2 that two lanes allow in 7 mm2. Three lanes would need about
 139,000 um2 a lane.
 
@@ -28,12 +27,7 @@ the 522,000 um2 that two lanes allow in 7 mm2. Three lanes would need about
 
 Two lanes a partition, `LANES = 2`, on the floorplan of commit `262c20e` and
 the outline of flow run R85, which the die area goals of the limits now hold
-within 1%. The RTL is frozen again as it stands at `7a075f3`, with four
-defects at the ports mended (run record `runs/2026-12-25-port-defects.rst`):
-an idle `time_sync` at one phase in 64 that did not restart the phase, a
-covariance update after a flag or reopen that left `P` indefinite from a step
-exponent of about 24, an arrival fraction that did not follow the arrival
-time, and the lane core's host-wait assertion across a phase restart. Flow
+within 1%. The RTL is frozen as it stands at `7a075f3`. Flow
 run R87 laid both levels out again, and `SIGNOFF_RECORD=1 make signoff` at
 `9772ce9` gave SIGNOFF PASS at `kpt_part` (28 checks passed) and
 SIGNOFF OPEN at `kpt_top` (28 passed, the mutant check open), and
@@ -179,15 +173,15 @@ the testbench. The integration notes describe what each view holds.
   on 14 edges in the partition and 799 on 772 edges at the top, flow run
   R87); every such edge has free tracks and detailed routing ends clean
   (listed as `global_route_overflow`).
-- The mended update keeps `P` positive semidefinite in the model's sweep of
-  clean steps at every legal pole shift and step exponent. With random legal
-  coefficient sets, 14 of 1,000 channels still left `P` indefinite (138
-  before the mend), none from the step: with `R` held at its 2^30 clamp a
-  tiny negative `cn` and gain both floor to -1 and take 64 off `Pbb` each
-  update, and with `R_min` of 1 or 2 rounding leaves least eigenvalues of -1
-  to -5 or a gain beyond the 3.12 format (run record
+- The update keeps `P` positive semidefinite in the model's sweep of clean
+  steps at every legal pole shift and step exponent. With random legal
+  coefficient sets, 14 of 1,000 channels have an update that leaves `P`
+  indefinite, none from the step: with `R` held at its 2^30 clamp a tiny
+  negative `cn` and gain both floor to -1 and take 64 off `Pbb` each update,
+  and with `R_min` of 1 or 2 rounding leaves least eigenvalues of -1 to -5 or
+  a gain beyond the 3.12 format (run record
   `runs/2026-12-25-port-defects.rst`). These belong to the ordinary update
-  and are not mended.
+  and stay open.
 - The arrival fraction of a clean step at `k` = 2 reads about one sixteenth
   early on average in the last quarter of the interval, because whole
   samples quantize a first rise of a few LSB.
