@@ -22,8 +22,8 @@ export CORNERS = slow fast
 # floorplan, by the lane count of the RTL
 LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/kpt_pkg.sv)
 ifeq ($(LANES),2)
-export DIE_AREA = 0 0 883.20 1489.32
-export CORE_AREA = 2.40 3.78 880.80 1485.54
+export DIE_AREA = 0 0 899.04 1519.56
+export CORE_AREA = 2.40 3.78 896.64 1515.78
 else
 export DIE_AREA = 0 0 724.32 1103.76
 export CORE_AREA = 2.40 3.78 721.92 1099.98

@@ -24,8 +24,8 @@ export CORNERS = slow fast
 # floorplan, by the lane count of the RTL
 LANES := $(shell sed -n 's/^ *localparam int LANES = \([0-9]*\);.*/\1/p' $(PROJECT_DIR)/rtl/kpt_pkg.sv)
 ifeq ($(LANES),2)
-export DIE_AREA = 0 0 3652.80 1829.52
-export CORE_AREA = 2.88 3.78 3649.92 1825.74
+export DIE_AREA = 0 0 3711.84 1855.98
+export CORE_AREA = 2.88 3.78 3708.96 1852.20
 else
 export DIE_AREA = 0 0 3017.28 1508.22
 export CORE_AREA = 2.88 3.78 3014.40 1504.44
