@@ -727,9 +727,10 @@ in the last column names a check of a later gate.
        growth after placement.
      - Target check on the placed and routed levels of flow run R85
        (partition 60.53% and 62.07%, top band 61.44% and 63.82%); run
-       record The two-lane floorplan and outline. In flow run R87, with the
-       port defects PD-2 and PD-3 mended in the same outline, the partition
-       misses (63.41% and 65.38%, listed in ``signoff/pending``)
+       record The two-lane floorplan and outline. With the port defects PD-2
+       and PD-3 mended, the outline solved again from flow run R87's areas
+       (flow run R88: partition 60.37% and 62.11%, top band 61.62% and
+       63.60%); run record Partition utilization in a new outline
    * - TP-1
      - The RTL gate judged 8 ns on the record by sub-block, which misses by
        0.24 ns inside a multiplier that both lanes share as one module
@@ -765,9 +766,9 @@ in the last column names a check of a later gate.
      - The goals stay pending with the two-lane figures until the
        specification's limits take the new outline. The gate's conditions
        are restored.
-     - Sign-off goals on the layouts of flow run R87, which pass against
-       the limits' two-lane goals (partition 1,315,367 against 1,328,521
-       um2, die 6,682,871 against 6,749,700 um2); the gate's overflow and
+     - Sign-off goals on the layouts of flow run R88, which pass against
+       the limits' two-lane goals (partition 1,366,145 against 1,374,000
+       um2, die 6,889,101 against 6,930,000 um2); the gate's overflow and
        slack in the run record The two-lane floorplan and outline
    * - TP-5
      - The latches fail the sign-off command's structure check, which allows

@@ -1,12 +1,12 @@
 Floorplan as built
 ==================
 
-The partition holds two lanes (``LANES = 2``) and measures 883.20 x 1489.32
-um. The die measures 3652.80 x 1829.52 um (6.683 mm2, a ratio of 1.9966).
+The partition holds two lanes (``LANES = 2``) and measures 899.04 x 1519.56
+um. The die measures 3711.84 x 1855.98 um (6.889 mm2, a ratio of 1.9999).
 Both outlines are solved from the placed cell areas and the growth after
 placement, so that the specification's utilization of 62% in the partition
 and 64% in the top band holds within its accepted range both after placement
-and after routing. Flow run R85 placed and routed both levels in these
+and after routing. Flow run R88 placed and routed both levels in these
 outlines. The scripts live in ``flow/kpt_part``, ``flow/kpt_top`` and
 ``flow/common`` and find every macro, partition, flop and port by query. The
 outlines of both levels are chosen in ``config.mk`` by the lane count in
@@ -17,20 +17,20 @@ lanes in the netlist, so ``LANES = 1`` still builds the floorplan of release
 .. figure:: img/kpt_part_placed.png
    :width: 30%
 
-   The placed partition at two lanes (flow run R87). Lane 0's spectrum and
+   The placed partition at two lanes (flow run R88). Lane 0's spectrum and
    state memories stand on the north edge at the west side, lane 1's on the
    south edge at the east side.
 
 .. figure:: img/kpt_top_placed.png
    :width: 90%
 
-   The placed top at two lanes (flow run R87). Four partitions stand along
+   The placed top at two lanes (flow run R88). Four partitions stand along
    the south and the band with the three 512x64 runs along the north.
 
 .. figure:: img/kpt_part_grid.png
    :width: 80%
 
-   Supply wires of the routed partition (flow run R87), 120 x 80 um at the
+   Supply wires of the routed partition (flow run R88), 120 x 80 um at the
    centre of the core: Metal1 rails, Metal5 stripes on every fifth rail and
    TopMetal1 stripes, with the cells below.
 
@@ -101,8 +101,8 @@ memories. Global routing judged each arrangement that was tried.
 
 The floorplan as built staggers the memories. Lane 0's pair stands flush with
 the north edge at the west side, and lane 1's pair flush with the south edge
-at the east side. The two pairs overlap in height over 87.20 um only, so the
-middle of the partition, 266.04 um between the two state memories' halos, is
+at the east side. The two pairs overlap in height over 56.96 um only, so the
+middle of the partition, 281.88 um between the two state memories' halos, is
 open from the north edge to the south edge. Each state memory faces the open
 rows of its own lane core, lane 0's to the north-east and lane 1's to the
 south-west. Each spectrum memory stands at an outer edge and faces a column
@@ -121,26 +121,26 @@ the overflow rose to 197 tracks against 72 in R82.
      - Inset 2.40 um at the sides and one row (3.78 um) at the bottom and top
    * - Lane 0's 256x64 (spectrum)
      - ``MYR90`` (pins east), flush with the core's west and north edges
-       (x = 2.40 um, y = 701.06 um)
+       (x = 2.40 um, y = 731.30 um)
    * - Lane 0's 64x64 (state)
      - ``R90`` (pins east), flush with the north edge, at x = 234.24 um
    * - Lane 1's 64x64 (state)
-     - ``MXR90`` (pins west), flush with the south edge, at x = 584.64 um
+     - ``MXR90`` (pins west), flush with the south edge, at x = 600.48 um
        (y = 3.78 um)
    * - Lane 1's 256x64 (spectrum)
      - ``R270`` (pins west), flush with the core's east and south edges
-       (x = 762.02 um)
+       (x = 777.86 um)
    * - Spectrum columns
      - 100.80 um between the spectrum memory's pin halo and the state
        memory's halo, rounded out to whole sites (x = 131.18 to 232.24 um
-       and 651.00 to 752.02 um)
+       and 666.84 to 767.86 um)
    * - Halos
      - Hard placement blockages, 10 um on the pin edge and 2 um elsewhere
    * - Read data capture flops
      - A region 24.96 um wide beyond each memory's pin halo, over the
        memory's height
    * - Sample ports
-     - South edge, within 20 um of the middle of the core (x = 441.60 um)
+     - South edge, within 20 um of the middle of the core (x = 449.52 um)
    * - Other ports
      - North edge, on the longest stretch that no memory and its halo stand
        on (x = 308.60 um to the east end), placed by the pin placer after the
@@ -180,32 +180,13 @@ Cell area grows between placement and routing by the clock tree, the hold
 cells and the repairs of slew, load and setup, and ``make cell-growth`` gives
 the growth by class at each stage. An outline meets both stages when its free
 area lies between the routed cell area (placed area times 1 + growth) over the
-upper bound and the placed area over the lower bound. The two-lane outline
-was solved that way from the trial placements in the arrangement as built,
-and the outlines on either side of it were placed and routed.
-
-.. list-table:: Trial outlines, arrangement as built
-   :header-rows: 1
-   :widths: 12 28 60
-
-   * - Flow run
-     - Partition
-     - Result
-   * - R82
-     - 902.40 x 1459.08 um
-     - Partition 60.57% placed and 62.20% routed, top band 44.3% placed
-   * - R83
-     - 882.72 x 1485.54 um
-     - Partition 63.25% routed, above 63%
-   * - R84
-     - 885.60 x 1493.10 um
-     - Top band 60.88% placed, below 61%
-   * - R85
-     - 883.20 x 1489.32 um
-     - Both levels within their ranges at both stages (below)
-
-The outline as built is one row taller and one site wider than R83's, and
-one row shorter and five sites narrower than R84's.
+upper bound and the placed area over the lower bound. The two-lane outline is
+solved that way from the cell areas of flow run R87, the RTL as built in the
+previous outline, and both levels were then placed and routed in it (flow run
+R88). The die is 2:1, so its height in rows fixes its width, and the band's
+height in rows fixes the top's free area. The partitions take the width that
+is left beside the channels and edge strips of at least 10 um, and their
+height follows from the partition's free area.
 
 .. list-table:: Partition outline
    :header-rows: 1
@@ -213,25 +194,26 @@ one row shorter and five sites narrower than R84's.
 
    * - Item
      - Size
-   * - Placed cell area, flow run R85
-     - 592,529 um2
-   * - Routed cell area, flow run R85 (growth 2.5%)
-     - 607,594 um2
+   * - Placed cell area, flow run R87
+     - 620,753 um2
+   * - Routed cell area, flow run R87 (growth 3.1%)
+     - 639,964 um2
    * - Free core area for 63% after routing and 59% after placement, at
-       R85's areas
-     - 964,400 to 1,004,300 um2
+       R87's areas
+     - 1,015,800 to 1,052,100 um2
    * - Each 64x64 upright with its halos inside the core (76.36 x 786.48 um)
      - 60,056 um2
    * - Each 256x64 upright with its halos inside the core
        (128.78 x 786.48 um)
      - 101,283 um2
-   * - Core as built (1,830 sites by 392 rows)
-     - 878.40 x 1481.76 um, 1,301,578 um2
+   * - Core as built (1,863 sites by 400 rows)
+     - 894.24 x 1512.00 um, 1,352,091 um2
    * - Free core area as built
-     - 978,901 um2
+     - 1,029,414 um2, which R87's areas fill to 60.30% placed and 62.17%
+       routed
    * - Partition (core inset 2.40 um at the sides and one row at the bottom
        and top)
-     - 883.20 x 1489.32 um, 1,315,367 um2
+     - 899.04 x 1519.56 um, 1,366,145 um2
 
 Each memory stands flush with two core edges, so only the halos on its other
 two sides count inside the core. The core's inset at the sides is 2.40 um
@@ -244,33 +226,38 @@ two sides count inside the core. The core's inset at the sides is 2.40 um
    * - Item
      - Size
    * - Four partitions, three channels, two edge strips, core margins
-     - 3532.80 + 89.28 + 24.96 + 5.76 = 3652.80 um
-   * - Band's free area for 65% after routing at 3.9% growth and for 61%
-       after placement, from R85's top cells (421,982 um2 placed)
-     - 674,400 to 691,800 um2
-   * - One band row over the core width of 3647.04 um
-     - 13,786 um2
-   * - Band as built, 84 rows, with the three 512x64 and their halos
-     - 317.52 um, free area about 686,800 um2
+     - 3596.16 + 89.28 + 20.64 + 5.76 = 3711.84 um
+   * - Band's free area for 65% after routing at R87's growth of 4.5% and
+       for 61% after placement, from R87's top cells (441,017 um2 routed)
+     - 678,500 to 691,800 um2
+   * - One band row over the core width of 3706.08 um
+     - 14,009 um2
+   * - Band as built, 83 rows, with the three 512x64 and their halos
+     - 313.74 um, free area 691,535 um2
    * - South margin and strip, partition, band, top margin
-     - 3.78 + 15.12 + 1489.32 + 317.52 + 3.78 = 1829.52 um
-   * - Die
-     - 3652.80 x 1829.52 um, 6,682,871 um2, ratio 1.9966
+     - 3.78 + 15.12 + 1519.56 + 313.74 + 3.78 = 1855.98 um
+   * - Die (491 rows)
+     - 3711.84 x 1855.98 um, 6,889,101 um2, ratio 1.9999
 
-With 83 rows the band's free area would be about 673,000 um2, which R85's
-routed top cells would fill to 65.1%, and with 85 rows about 700,600 um2,
-which its placed cells would fill to 60.2%. The edge strips beside the
-partitions take what is left of the width, 12.48 um each. The partitions
-stand on four rows of south strip, so the band is a whole number of rows. A
-2:1 die of 7 mm2 allows a partition at most 905.4 um wide.
+A band of 82 rows was placed and routed beside it (flow run R89, partition
+897.60 x 1523.34 um, die 3713.28 x 1855.98 um): its 677,973 um2 of free area
+held the top's cells at 62.63% placed and 64.70% routed, 0.3 points below the
+upper bound, so the band as built has one row more and the partition is one
+row shorter and three sites wider. With 84 rows the band would have about
+705,500 um2, which R88's placed top cells would fill to 60.4%. The edge strips
+beside the partitions take what is left of the width, 20.64 um, which the site
+grid of the partitions' placement splits into 10.56 um at the west and 10.08
+um at the east. The partitions stand on four rows of south strip, so the band
+is a whole number of rows. A 2:1 die of 7 mm2 allows a partition at most 906.6
+um wide.
 
-The die area goals of the specification's limits, 1,328,521 um2 for the
-partition and 6,749,700 um2 for the die, are the two-lane outline plus 1%.
+The die area goals of the specification's limits, 1,374,000 um2 for the
+partition and 6,930,000 um2 for the die, lie 0.6% above the outline as built.
 
-Flow run R85
+Flow run R88
 ------------
 
-.. list-table:: Both levels in the outlines as built, flow run R85
+.. list-table:: Both levels in the outlines as built, flow run R88
    :header-rows: 1
    :widths: 40 30 30
 
@@ -278,46 +265,42 @@ Flow run R85
      - ``kpt_part``
      - ``kpt_top``
    * - Utilization, placed
-     - 60.53% (592,529 um2)
-     - 61.44% (421,982 um2)
+     - 60.37% (621,410 um2)
+     - 61.62% (426,110 um2)
    * - Utilization, routed
-     - 62.07% (607,594 um2)
-     - 63.82% (438,328 um2)
+     - 62.11% (639,409 um2)
+     - 63.60% (439,821 um2)
    * - Growth after placement
-     - 2.5%
-     - 3.9%
-   * - Setup at the slow corner
-     - flops +0.562 ns placed, +0.234 ns after global route
-     - +0.668 ns placed, +0.710 ns routed
+     - 2.9%
+     - 3.2%
+   * - Setup at the slow corner, placed and routed
+     - 0.000 ns and 0.000 ns
+     - +0.669 ns and +1.398 ns
    * - Hold at the fast corner, routed
-     - +0.063 ns
-     - +0.069 ns
+     - +0.091 ns
+     - +0.051 ns
    * - Global route overflow entering detailed routing
-     - 138 tracks on 129 gcell edges, in the lane logic
-     - 508 tracks on 483 gcell edges, in the band
+     - 5 tracks on 5 gcell edges
+     - 517 tracks on 492 gcell edges
    * - Router violations
      - 0
      - 0
    * - Scan chains
-     - 1,519, 1,519, 1,520 flops
+     - 1,566, 1,566, 1,566 flops
      - 1,131, 1,132, 1,132, 1,132 flops
 
-The partition's setup is given for its flops, because the latches of ``R``
-and the gains borrow time (:doc:`two_lanes`). Every overflowing edge has free
-tracks, and detailed routing ends with no violation at both levels.
+The partition's setup reads 0.000 ns because the latches of ``R`` and the
+gains borrow time (:doc:`two_lanes`). Every overflowing edge has free
+tracks, and detailed routing ends with no violation at both levels. The
+figures are those of the flow at eight threads, as ``make signoff`` and
+continuous integration run it.
 
-Flow run R87 laid out the RTL with the mended covariance update and arrival
-fraction (7a075f3) in the same outline and floorplan. Its partition holds
-63.41% of the free core area placed (620,753 um2) and 65.38% routed
-(639,964 um2), above the accepted range, since the mend adds about
-12,400 um2 of logic a lane, and its top band 61.44% and 64.21%. It enters
-detailed routing with 14 tracks of overflow in the partition and 799 at the
-top, and its partition chains hold 1,566 flops each. The sign-off command
-on R87's layouts (run record Four defects at the ports) gives a static IR
-drop of 0.125% in the partition and 0.843% at the top, within the 1.5% that
-each level is given, so the grid of the one-lane floorplan, stripes by
-memory column at the same pitches, is kept. The workload run takes 22.7 mW
-a partition and 124.9 mW for the top level at the typical corner.
+The sign-off command on R88's layouts (run record Partition utilization in a
+new outline) gives a static IR drop of 0.105% in the partition and 0.888% at
+the top, within the 1.5% that each level is given, so the grid of the
+one-lane floorplan, stripes by memory column at the same pitches, is kept.
+The workload run takes 23.2 mW a partition and 125.9 mW for the top level at
+the typical corner.
 
 Partition grid
 --------------
@@ -370,8 +353,8 @@ Top
    * - Object
      - Placement
    * - Partitions
-     - ``u_part0`` to ``u_part3`` from the west, at x = 15.36, 928.32,
-       1841.28 and 2754.24 um and y = 18.90 um, unrotated
+     - ``u_part0`` to ``u_part3`` from the west, at x = 13.44, 942.24,
+       1871.04 and 2799.84 um and y = 18.90 um, unrotated
    * - Channels
      - 29.76 um (62 sites), hard placement blockages over the partitions'
        height, as are the edge strips beside them
@@ -380,19 +363,19 @@ Top
        windows below each partition's sample pins and a 400 um window below
        the channel between ``u_part1`` and ``u_part2``
    * - Band
-     - 317.52 um (84 rows) over the full width
+     - 313.74 um (83 rows) over the full width
    * - Event buffer pair
      - From the core's west end (2 um halo)
    * - Summed spectrum
      - Flush with the east end of the core (2 um halo)
    * - 512x64 rows
-     - At y = 1632.40 um, 2 um below the core's north edge, unmirrored,
+     - At y = 1658.86 um, 2 um below the core's north edge, unmirrored,
        pins facing south, 10 um halo on the pin edge and 2 um elsewhere,
        with their capture flops in four rows below the pin halo
    * - Raw bus, first stage
      - 66 flops in an exclusive region 90 x 95 um at the band's south side,
        centred over the channel between ``u_part1`` and ``u_part2``
-       (x = 1826.40 um, the die's centre line)
+       (x = 1856.16 um, 0.24 um east of the die's centre line)
    * - Raw bus, second stage
      - 66 flops in an exclusive region 90 x 95 um at the north edge, from
        the event buffer pair's east halo
@@ -400,7 +383,7 @@ Top
 The band holds the three 512x64 along the north edge, their logic below them,
 and the raw bus's stages. The event buffer pair with its halos is 1576.96 um
 wide, and stands at the core's west end. The summed spectrum stands at the
-east end, over its own logic. The gap of about 1,280 um between their halos
+east end, over its own logic. The gap of about 1,340 um between their halos
 holds the raw bus's second stage and the north ports (``raw_out`` and
 ``event_*``) just east of the pair, whose logic drives ``event_*``. At two
 lanes the second stage lies about 157 to 247 um west of the centre line, so
@@ -483,7 +466,7 @@ holds, and placement repair buffers ``scan_en`` as a tree. The chain list is
 ``build/LEVEL/scan_chains.tsv`` (chain, ``scan_in``, ``scan_out``,
 position, instance).
 
-.. list-table:: Chains as placed, flow run R87
+.. list-table:: Chains as placed, flow run R88
    :header-rows: 1
    :widths: 30 30 40
 

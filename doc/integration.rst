@@ -200,9 +200,9 @@ was made at. ``LEVEL`` is ``kpt_part`` or ``kpt_top``, and ``CORNER`` is
      - Clock latencies and macro clock pin arrivals at that corner
 
 The views were last made by ``SIGNOFF_RECORD=1 make signoff`` at commit
-9772ce9, with the layouts of flow run R87. That run passes at ``kpt_part``
+d863753, with the layouts of flow run R88. That run passes at ``kpt_part``
 and stays open at ``kpt_top`` on its mutant draw, so the design is not
-signed off (run record Four defects at the ports). Release 2.0's views
+signed off (run record Partition utilization in a new outline). Release 2.0's views
 are made by its own release run at commit ``be6b5a3`` (tag ``v2.0``). The scan chain list and the
 BIST map are committed documents, made by ``make scan-list`` and checked by
 ``make bist-map``.

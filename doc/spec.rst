@@ -768,7 +768,7 @@ The outlines are solved so that the partition's 62% and the top band's 64%
 hold within their accepted range both after placement and after routing,
 from the placed cell areas and the growth after placement, within 7 mm2 at
 2:1. The die's width is four partitions, three channels of 29.76 um and edge
-strips of 12.48 um. The steps and the trial outlines are given in
+strips of about 10.3 um. The steps and the trial outlines are given in
 :doc:`floorplan`.
 
 .. list-table:: Solved outlines
@@ -779,26 +779,24 @@ strips of 12.48 um. The steps and the trial outlines are given in
      - Two lanes, as built
      - One lane, release 2.0
    * - Partition
-     - 883.20 x 1489.32 um, 1,315,367 um2
+     - 899.04 x 1519.56 um, 1,366,145 um2
      - 724.32 x 1103.76 um, 799,475 um2
    * - Channels between partitions
      - 29.76 um
      - 29.76 um
    * - Top band height
-     - 317.52 um
+     - 313.74 um
      - 381.78 um
    * - Die
-     - 3652.80 x 1829.52 um, 6.683 mm2, 1.9966:1
+     - 3711.84 x 1855.98 um, 6.889 mm2, 1.9999:1
      - 3017.28 x 1508.22 um, 4.55 mm2, 2.0006:1
 
-In flow run R87, at two lanes, the partitions hold 63.41% of their free core
-area after placement and 65.38% after routing, above the accepted range, and
-the top band 61.44% and 64.21%. The outline was solved in flow run R85 at
-60.53% and 62.07%, for RTL with about 12,400 um2 a lane less logic than the
-RTL as built. In flow run R71, release 2.0's, the
-partitions held 61.1% and 62.8%, and the band 61.6% and 64.3%. The die area
-goals, 1,328,521 um2 for the partition and 6,749,700 um2 for the die, are
-the two-lane outline plus 1%.
+In flow run R88, at two lanes, the partitions hold 60.37% of their free core
+area after placement and 62.11% after routing, and the top band 61.62% and
+63.60%. In flow run R71, release 2.0's, the partitions held 61.1% and 62.8%,
+and the band 61.6% and 64.3%. The die area goals, 1,374,000 um2 for the
+partition and 6,930,000 um2 for the die, lie 0.6% above the two-lane
+outline.
 
 Clock distribution
 ~~~~~~~~~~~~~~~~~~
@@ -912,8 +910,8 @@ forms the lane core's terms on shared adders. By flat synthesis without the
 memories the partition is 515,509 um2 at two lanes, below the 522,000 um2
 that two lanes may take in 7 mm2 (run records Two-lane trial syntheses and
 Four defects at the ports). The two-lane
-floorplan placed and routed both levels within their outlines in flow runs
-R85 and R87, and ``LANES`` is 2 since commit 2f4016b.
+floorplan placed and routed both levels within their outlines in flow run
+R88, and ``LANES`` is 2 since commit 2f4016b.
 
 RTL freeze
 ----------
@@ -930,12 +928,11 @@ The two-lane structure changed ``rtl/`` after that freeze, at merge commit
 051c07c, because two lanes of release 2.0 do not fit 7 mm2 (see `Lane
 count`_ and the design review's findings TL-1 to TL-5 and TP-1 to TP-7). The
 third sorter buffer at three lanes followed at commit ab2a3f4 (finding TP-2).
-The RTL is frozen again as it stands at commit 2f4016b, which sets
-``LANES = 2``, after the floorplan gate and with the first full pass at two
-lanes (run record First full pass at two lanes). At two lanes coverage and
-mutants cannot run while the locked testbench's gains run misses its
-watchdog, so the figures of the freeze are those of one lane: 99.2% of lines
-and 98.5% of branches at the top on release 2.0, and 27 of 30 and 20 of 20
-mutants at the top and 28 of 30 and 19 of 20 in the partition for the
-two-lane structure's RTL at one lane. A later change to ``rtl/`` needs a
-reason from a report, a review or a failing test, named in its commit.
+The RTL is frozen as it stands at commit 7a075f3, which holds ``LANES = 2``
+and mends four defects seen at the ports (run record Four defects at the
+ports). At this freeze the testbench covers 99.4% of the RTL's lines and
+98.9% of its branches at the top and 99.2% and 98.7% in the partition, and
+the mutant draws catch 25 of 30 and 18 of 20 at the top and 29 of 30 and
+18 of 20 in the partition (``make signoff`` at commit d863753). A later
+change to ``rtl/`` needs a reason from a report, a review or a failing test,
+named in its commit.

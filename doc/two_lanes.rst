@@ -500,11 +500,13 @@ flat timing (setup 0.000 ns at the latches, hold +0.054 ns), the functional
 SRAM paths of all 19 memories (read setup +1.468 ns, input setup +4.879 ns),
 the scan shift of all 16 chains, the BIST map of 19 macros in 5,653 cycles,
 the four-state run and the count wrap run. The testbench's watchdog is now
-16 ms, and the RTL is frozen again as it stands at commit 7a075f3, with four
-defects at the ports mended. On its layouts (flow run R87) the sign-off
-command passes at ``kpt_part`` and stays open at ``kpt_top`` on its mutant
-draw (run record Four defects at the ports).
+16 ms, and the RTL is frozen as it stands at commit 7a075f3, with four
+defects at the ports mended (run record Four defects at the ports). Its
+outline is solved again from the cell areas of that RTL (:doc:`floorplan`),
+and on its layouts (flow run R88) the sign-off command passes at
+``kpt_part`` and stays open at ``kpt_top`` on its mutant draw (run record
+Partition utilization in a new outline).
 
-The die area goals of the specification's limits are now the two-lane
-outline plus 1% (1,328,521 um2 for the partition and 6,749,700 um2 for the
-top), which the outline of 1,315,367 and 6,682,871 um2 meets.
+The die area goals of the specification's limits are 1,374,000 um2 for the
+partition and 6,930,000 um2 for the top, which the outline of 1,366,145 and
+6,889,101 um2 meets.

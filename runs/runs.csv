@@ -151,3 +151,7 @@ R86,2026-12-25,cc7f8f7,kpt_part,routed,0.000,0.000,0.056,11,0,n/r,n/r
 R86,2026-12-25,cc7f8f7,kpt_top,routed,1.142,0.000,0.092,488,0,n/r,n/r
 R87,2026-12-25,7a075f3,kpt_part,routed,0.000,0.000,0.086,14,0,639964,65.38
 R87,2026-12-25,7a075f3,kpt_top,routed,0.592,0.000,0.102,799,0,441017,64.21
+R88,2026-12-25,d863753,kpt_part,routed,0.000,0.000,0.091,5,0,639409,62.11
+R88,2026-12-25,d863753,kpt_top,routed,1.398,0.000,0.051,517,0,439821,63.60
+R89,2026-12-25,bd4897f+,kpt_part,routed,0.000,0.000,0.095,26,0,641869,62.28
+R89,2026-12-25,bd4897f+,kpt_top,routed,0.866,0.000,0.056,413,0,438626,64.70

@@ -8,7 +8,7 @@ spectra through a 64-bit event port and a register port. The block is four
 instances of one hardened partition (`kpt_part`) and a top level (`kpt_top`),
 with memory BIST on every SRAM and scan.
 
-![routed top level, flow run R87](doc/img/kpt_top_routed.png)
+![routed top level, flow run R88](doc/img/kpt_top_routed.png)
 
 As built, each partition carries two lanes (`LANES = 2`): the chip serves
 channels 0 to 7 of each partition, 32 channels in all, with 19 SRAMs. The RTL
@@ -25,27 +25,25 @@ the 522,000 um2 that two lanes allow in 7 mm2. Three lanes would need about
 
 ## Status
 
-Two lanes a partition, `LANES = 2`, on the floorplan of commit `262c20e` and
-the outline of flow run R85, which the die area goals of the limits now hold
-within 1%. The RTL is frozen as it stands at `7a075f3`. Flow
-run R87 laid both levels out again, and `SIGNOFF_RECORD=1 make signoff` at
-`9772ce9` gave SIGNOFF PASS at `kpt_part` (28 checks passed) and
-SIGNOFF OPEN at `kpt_top` (28 passed, the mutant check open), and
-the project's 15 own checks passed. What is open, each listed in
-`signoff/pending` with its figure:
+Two lanes a partition, `LANES = 2`, on the floorplan of commit `262c20e` in
+an outline solved for the RTL as frozen at `7a075f3`: partition 899.04 x
+1519.56 um, die 3711.84 x 1855.98 um (6.889 mm2, 2:1), within the die area
+goals of 1,374,000 and 6,930,000 um2. Flow run R88 laid out both levels, and
+`SIGNOFF_RECORD=1 make signoff` at `d863753` gave SIGNOFF PASS at `kpt_part`
+(28 checks passed) and SIGNOFF OPEN at `kpt_top` (28 passed, the mutant
+check open), and the project's 15 own checks passed (run record
+`runs/2026-12-25-partition-utilization-outline.rst`). What is open, each
+listed in `signoff/pending` with its figure:
 
-- the partition's utilization, 63.41% placed and 65.38% routed against the
-  accepted 59% to 63%, because the mended update and fraction add about
-  12,400 um2 a lane to an outline that the locked goal holds within 1%;
 - the top's mutant draw at two lanes, which catches 25 of 30 (85% asked),
   whose five survivors no run from count 0 can tell apart at the ports
   (integration notes, Mutant survivors);
-- global route overflow entering detailed routing, 14 tracks in the
-  partition and 799 at the top, which detailed routing clears.
+- global route overflow entering detailed routing, 5 tracks in the
+  partition and 517 at the top, which detailed routing clears.
 
 The design is therefore **not signed off**. Release 2.0 stays the
 signed-off release, buildable from its own commit. The table gives its
-figures beside those of the two-lane layouts of R87.
+figures beside those of the two-lane layouts of R88.
 
 Release 2.0, commit `be6b5a3` (tag `v2.0`), is the area recovery release. It holds the lane
 rebuilt for area at `LANES = 1`, its RTL frozen as it stands at commit
@@ -75,23 +73,23 @@ project checks (`runs/2026-12-24-release-1.1.rst`). It was signed off against
 the die area goals of its own outline (1,245,000 and 6,420,000 um2), which
 the specification's limits now give as 800,000 and 4,560,000 um2.
 
-| Target | Limit | Two lanes, flow run R87 (`SIGNOFF_RECORD=1 make signoff` at `9772ce9`) | Release 2.0, flow run R72 (`18137e1`) | Source |
+| Target | Limit | Two lanes, flow run R88 (`SIGNOFF_RECORD=1 make signoff` at `d863753`) | Release 2.0, flow run R72 (`18137e1`) | Source |
 | --- | --- | --- | --- | --- |
 | Sign-off verdict | SIGNOFF PASS | SIGNOFF PASS at `kpt_part`, SIGNOFF OPEN at `kpt_top` (mutant draw listed) | SIGNOFF PASS at both levels | `make signoff` |
-| Setup, sign-off, every mode and corner | >= 0 | 0.000 ns partition (latches borrow), +0.307 ns top | +0.646 ns partition, +1.454 ns top | `make signoff` |
-| Hold, sign-off, every mode and corner | >= 0 | +0.087 ns partition, +0.068 ns top | +0.083 ns partition, +0.068 ns top | `make signoff` |
-| Flat timing of both levels | >= 0 | setup 0.000 ns (latches), hold +0.068 ns | setup +0.645 ns, hold +0.068 ns | `scripts/flat_timing.sh` |
-| Partition port budgets, flat | within budget | every budget met; latest sample input 3.400 ns against 3.5, band input 2.414 against 4.0 | every budget met; 3.425 ns and 2.548 | `scripts/flat_timing.sh` |
-| Functional SRAM paths | 0.4 ns setup slack in func | +1.464 ns read setup, +4.740 ns input setup, +0.101 ns hold, all 19 memories, flat | +1.488 ns, +4.801 ns, +0.068 ns, all 11 | `scripts/sram_paths.sh` |
-| Die area and outline | <= 7 mm2, 2:1; goals 1,328,521 and 6,749,700 um2 | partition 883.20 x 1489.32 um (1,315,367 um2), die 3652.80 x 1829.52 um (6,682,871 um2), 1.9966:1 | partition 799,475 um2, die 4,550,722 um2, 2.0006:1 (goals of one lane) | sign-off `goals` |
-| Utilization, partition | 62% (59% to 63%) | 63.41% placed, 65.38% routed (listed) | 61.07% placed, 62.80% routed | `scripts/check_targets.sh` |
-| Utilization, top logic | 64% (61% to 65%) | 61.44% placed, 64.21% routed | 61.62% placed, 64.27% routed | `scripts/check_targets.sh` |
+| Setup, sign-off, every mode and corner | >= 0 | 0.000 ns partition (latches borrow), +1.329 ns top | +0.646 ns partition, +1.454 ns top | `make signoff` |
+| Hold, sign-off, every mode and corner | >= 0 | +0.069 ns partition, +0.035 ns top | +0.083 ns partition, +0.068 ns top | `make signoff` |
+| Flat timing of both levels | >= 0 | setup 0.000 ns (latches), hold +0.035 ns | setup +0.645 ns, hold +0.068 ns | `scripts/flat_timing.sh` |
+| Partition port budgets, flat | within budget | every budget met; latest sample input 3.421 ns against 3.5, band input 2.358 against 4.0 | every budget met; 3.425 ns and 2.548 | `scripts/flat_timing.sh` |
+| Functional SRAM paths | 0.4 ns setup slack in func | +1.452 ns read setup, +4.811 ns input setup, +0.035 ns hold, all 19 memories, flat | +1.488 ns, +4.801 ns, +0.068 ns, all 11 | `scripts/sram_paths.sh` |
+| Die area and outline | <= 7 mm2, 2:1; goals 1,374,000 and 6,930,000 um2 | partition 899.04 x 1519.56 um (1,366,145 um2), die 3711.84 x 1855.98 um (6,889,101 um2), 1.9999:1 | partition 799,475 um2, die 4,550,722 um2, 2.0006:1 (goals of one lane) | sign-off `goals` |
+| Utilization, partition | 62% (59% to 63%) | 60.37% placed, 62.11% routed | 61.07% placed, 62.80% routed | `scripts/check_targets.sh` |
+| Utilization, top logic | 64% (61% to 65%) | 61.62% placed, 63.60% routed | 61.62% placed, 64.27% routed | `scripts/check_targets.sh` |
 | Channels between partitions | <= 30 um | 29.76 um | 29.76 um | `scripts/check_targets.sh` |
-| Static IR drop | 1.5% per level | 0.125% in the partition, 0.843% at the top | 0.119% and 0.497% | sign-off `ir` |
-| Power, workload run, typical corner |  | 22.7 mW a partition, 124.9 mW for the top level | 14.7 mW, 92.5 mW | sign-off `power` |
+| Static IR drop | 1.5% per level | 0.105% in the partition, 0.888% at the top | 0.119% and 0.497% | sign-off `ir` |
+| Power, workload run, typical corner |  | 23.2 mW a partition, 125.9 mW for the top level | 14.7 mW, 92.5 mW | sign-off `power` |
 | Routing and grid layers | partition: signals Metal1 to Metal5, grid Metal5 and TopMetal1; top: signals to TopMetal1, TopMetal2 for power | as required at both levels | as required | sign-off `routing`, `grid`; `scripts/check_targets.sh` |
 | DRC, LVS and antennas | clean | pass at both levels | pass | sign-off `drc`, `lvs`, `antenna` |
-| Global route overflow entering detailed routing | 0 | 14 tracks in the partition, 799 at the top (listed) | 6 and 6 (listed) | flow log |
+| Global route overflow entering detailed routing | 0 | 5 tracks in the partition, 517 at the top (listed) | 6 and 6 (listed) | flow log |
 | Router DRC | 0 | 0 at both levels | 0 | `build/LEVEL/routed_timing.rpt` |
 | Throughput | <= 16 cycles per update | 16 | 16 | bench run `workload` |
 | March C- run | <= 20,000 cycles | 5,653, all 19 macros pass, every injected fault reported | 5,653, 11 macros | `make bist-map` |
@@ -156,12 +154,6 @@ the testbench. The integration notes describe what each view holds.
 
 - Two lanes per partition: 32 of 48 channels and 19 of 27 SRAMs (a sizing
   decision, listed as `lanes_built`).
-- The partition's utilization is 63.41% placed and 65.38% routed, above the
-  accepted 59% to 63% (listed as `targets_kpt_part_utilization`). The mended
-  covariance update and arrival fraction add about 12,400 um2 of synthesized
-  logic a lane (flat partition synthesis 777,947 to 802,848 um2), and the
-  locked die area goal holds the outline within 1% of R85, where even a
-  partition 1% larger would route above 63%.
 - The top's mutant draw at two lanes catches 25 of 30 against 85% (listed).
   The five survivors are explained by reasoning in the integration notes
   (section Mutant survivors), and none was shown by a run on its mutant: one
@@ -169,9 +161,9 @@ the testbench. The integration notes describe what each view holds.
   `PART_STATUS` read while the merge is stalled, and two (a lane spectrum
   address bit and a lane's record clock gate) change nothing that a port can
   see. The partition's draw passes.
-- Both levels enter detailed routing with global route overflow (14 tracks
-  on 14 edges in the partition and 799 on 772 edges at the top, flow run
-  R87); every such edge has free tracks and detailed routing ends clean
+- Both levels enter detailed routing with global route overflow (5 tracks
+  on 5 edges in the partition and 517 on 492 edges at the top, flow run
+  R88); every such edge has free tracks and detailed routing ends clean
   (listed as `global_route_overflow`).
 - The update keeps `P` positive semidefinite in the model's sweep of clean
   steps at every legal pole shift and step exponent. With random legal
@@ -185,9 +177,9 @@ the testbench. The integration notes describe what each view holds.
 - The arrival fraction of a clean step at `k` = 2 reads about one sixteenth
   early on average in the last quarter of the interval, because whole
   samples quantize a first rise of a few LSB.
-- The lane core differs in function from release 2.0's since the mend, so
-  the earlier partial proofs of the two-lane restructure against release
-  2.0's core no longer apply. The core rests on the lane testbench's 837 runs
+- The lane core differs in function from release 2.0's in its covariance
+  update and arrival fraction, so the earlier partial proofs of the two-lane
+  restructure against release 2.0's core no longer apply. The core rests on the lane testbench's 837 runs
   against the model, the top-level testbench, and the sign-off command's
   equivalence of the routed netlists with the RTL.
 - The partition's Metal5 stripes carry almost no current in the workload run,
@@ -200,5 +192,5 @@ the testbench. The integration notes describe what each view holds.
   count. The sign-off runs, on RTL and netlists, play that case from count 0.
 - `runs/patches/` holds flow settings that were tried and not kept. Each
   applies with `git apply` at the commit that `runs/runs.csv` gives for its
-  run (R38 to R81), and `faster-register-access.patch` at `2f4016b`; none is
+  run (R38 to R89), and `faster-register-access.patch` at `2f4016b`; none is
   part of the build or of continuous integration.
