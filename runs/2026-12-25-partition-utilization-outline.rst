@@ -94,7 +94,7 @@ Sign-off
 --------
 
 ``SIGNOFF_RECORD=1 make signoff`` on a clean checkout of d863753 rebuilt
-R88's layouts and ran the sign-off command at both levels in func, shift and
+R88's layouts bit for bit (the same placed and routed DEF files) and ran the sign-off command at both levels in func, shift and
 bist at the three corners, then the project's own checks::
 
     SIGNOFF PASS kpt_part: 28 passed; not applicable: lock, frozen, rebuilt, levels, faults, record
